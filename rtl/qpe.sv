@@ -152,6 +152,9 @@ module qpe
   logic [63:0]          sq_mod_old;
   logic [63:0]          sq_mod_new;
   logic                 sq_mod_write;
+  logic                 sq_visit_valid;
+  logic                 sq_visit_ready;
+  logic [7:0]           sq_visit_qpn;
 
   // Segments issued and messages completed
   logic                 seg_issue_valid;
@@ -165,9 +168,6 @@ module qpe
   logic                 rq_cqe_valid;
   logic                 rq_cqe_ready;
   cqe_request_t         rq_cqe;
-  logic                 sq_cqe_valid;
-  logic                 sq_cqe_ready;
-  cqe_request_t         sq_cqe;
 
   // CQ doorbells
   logic                 cq_db_valid;
@@ -220,6 +220,7 @@ module qpe
   logic [7:0]           prefetch_depth;
   logic                 qp_error_cmd_valid;
   logic [7:0]           qp_error_cmd_qpn;
+  logic                 qp_error_cmd_restore;
   logic                 ctx_access_valid;
   ctx_access_t          ctx_access;
   logic                 pipe_access_valid;
@@ -279,6 +280,9 @@ module qpe
     .sq_mod_old              (sq_mod_old),
     .sq_mod_new              (sq_mod_new),
     .sq_mod_write            (sq_mod_write),
+    .sq_visit_valid          (sq_visit_valid),
+    .sq_visit_ready          (sq_visit_ready),
+    .sq_visit_qpn            (sq_visit_qpn),
     .seg_issue_valid         (seg_issue_valid),
     .seg_issue_ready         (seg_issue_ready),
     .seg_issue               (seg_issue),
@@ -298,6 +302,7 @@ module qpe
     .sq_protocol_error_qpn   (sq_protocol_error_qpn),
     .qp_error_cmd_valid      (qp_error_cmd_valid),
     .qp_error_cmd_qpn        (qp_error_cmd_qpn),
+    .qp_error_cmd_restore    (qp_error_cmd_restore),
     .rx_drain_query_valid    (rx_drain_query_valid),
     .rx_drain_query_qpn      (rx_drain_query_qpn),
     .rx_drain_idle           (rx_drain_idle),
@@ -350,6 +355,9 @@ module qpe
     .sq_mod_old              (sq_mod_old),
     .sq_mod_new              (sq_mod_new),
     .sq_mod_write            (sq_mod_write),
+    .sq_visit_valid          (sq_visit_valid),
+    .sq_visit_ready          (sq_visit_ready),
+    .sq_visit_qpn            (sq_visit_qpn),
     .seg_issue_valid         (seg_issue_valid),
     .seg_issue_ready         (seg_issue_ready),
     .seg_issue               (seg_issue),
@@ -488,6 +496,7 @@ module qpe
     .prefetch_depth      (prefetch_depth),
     .qp_error_cmd_valid  (qp_error_cmd_valid),
     .qp_error_cmd_qpn    (qp_error_cmd_qpn),
+    .qp_error_cmd_restore (qp_error_cmd_restore),
     .access_valid        (ctx_access_valid),
     .access_ready        (ctx_access_ready),
     .access              (ctx_access),

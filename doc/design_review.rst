@@ -1,0 +1,247 @@
+==============================
+Cranbrook-QPE Design Review
+==============================
+
+The architecture plan was reviewed against the requirements before design
+work, by working concrete cases through it. Each fault found is listed below
+with its failing case, its severity, the fix now in the Cranbrook-QPE
+Specification and the test or run that covers it. Bench runs are named by
+their plusarg (+test=NAME). A finding stays open until its test or run has
+passed.
+
+Severity is high for a fault that loses, duplicates or misorders a
+completion or data, or deadlocks the block, and medium for a fault that
+misses a target of the specification.
+
+
+1. Review of the plan
+=====================
+
+The findings of the review of the plan are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 28 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-1
+     - 129 QPs each post a Read. The 129th finds the 128-entry ORT full and
+       stalls the descriptor input, while the Read Responses that would free
+       entries wait behind it. 257 signalled Sends deadlock the WR-ID table in
+       the same way.
+     - high
+     - The input never stalls on these tables. The offload engine holds 128
+       ORT and 256 WR-ID credits, and each freed entry returns one on
+       desc_ort_credit or desc_wrid_credit. A request over credit is a
+       protocol error. (Specification, Section 5.7)
+     - +test=dr1_credits: 129 Reads and 257 signalled Sends, SQ order kept,
+       the offload-engine model never over credit
+     - open
+   * - DR-2
+     - A message issued without a slot has a tag that names no slot, so the
+       slot taken by the next message never frees. Or a freed slot is taken
+       by another QP and a late done of the first QP sets its bit.
+     - high
+     - The tag holds QP, inbound number bits 5:0 and kind, never a slot.
+       Every slot compares its QP tag with each done, and a QP keeps its slot
+       until none of its messages is incomplete. (Section 5.5)
+     - +test=dr2_slots with both sequences and dones in reverse order, and
+       the formal proof of slot match, take and free
+     - open
+   * - DR-3
+     - An RDMA Write and then a Send on one QP. The Send's done comes first,
+       and its CQE reaches the host while the Write's data is unplaced.
+     - high
+     - Every inbound message, tagged or not, takes the QP's next inbound
+       number, and messages complete in that order. Only Sends make receive
+       CQEs. (Section 5.4)
+     - +test=dr3_write_send with the Write's done held 200 cycles: the CQE
+       write follows the Write's done
+     - open
+   * - DR-4
+     - Single-segment Sends on one QP every 2 cycles need more WQEs than two
+       cached entries hold. A Send whose WQE is still being read had no
+       outcome but an error, and a refill could overwrite an unused WQE.
+     - high
+     - A pool of 256 WQE entries shared by all QPs, prefetched to a depth
+       set by register, with eviction of the newest unmatched entry of the
+       QP that holds the most. A Send whose WQE is posted but not cached
+       waits. (Section 5.6)
+     - +test=dr4_pool: 1,000 single-segment Sends on one QP at host read
+       latencies of 1 and 400 cycles, no QP in error, and the formal proof
+       of take, free and evict
+     - open
+   * - DR-5
+     - At QPE_SLOTS = 37, slot 32 wraps onto slot 0 of the tracker. A held
+       64 KiB Send needs 17 bits of byte count in a 16-bit record. A QP
+       whose frontier message is placed last needs 142 tracker accesses in
+       128 cycles of one macro.
+     - high
+     - QPE_SLOTS is at most 32, checked at elaboration. The byte count is
+       kept with the WQE entry. Even window entries go to u_msg_trk0 and odd
+       ones to u_msg_trk1. (Sections 4.2, 5.5 and 8.1)
+     - elaboration failing at QPE_SLOTS = 33, and +test=dr5_tracker: a held
+       65,536-byte Send, and the late-frontier case at 500 CQEs per 1,000
+       cycles
+     - open
+   * - DR-6
+     - A QP goes to error while one message is at the DMA engine and a later
+       one is held in a slot. A flush from the first WQE gives it two CQEs
+       and frees a buffer still being written, and a flush after it breaks
+       MSN order. A flushed Read frees an entry that a late done still names.
+     - high
+     - A QP in error drains first: issued work completes at its done
+       through the normal order. The flush starts only after the drain and
+       runs to the tail read at each lane visit. A status bit reports the
+       flush done. (Section 5.9)
+     - +test=dr6_flush: the first message's done held 300 cycles, a Read in
+       flight and a doorbell during the walk, one CQE per WQE, slots and
+       tables back to empty
+     - open
+   * - DR-7
+     - cfg_clk comes from a divider outside the block and reaches its pin
+       about 40 ps after core_clk. A core-to-cfg path fails hold and a
+       cfg-to-core path loses the same on setup, while timing shows both
+       clean.
+     - medium
+     - The specification gives the offset, 30 ps early or late, as a
+       chip-integration figure. The SDC adds it as inter-clock uncertainty in
+       both directions, and hold is repaired. (Section 2.1)
+     - the timing run in func at SS and FF with the offset, reporting the
+       paths between the two clocks
+     - open
+   * - DR-8
+     - A core reset of 8 cycles in traffic with cfg_clk running: a context
+       write is accepted and lost with OKAY, or applied to fresh state. A cfg
+       reset between AR and R leaves a stale read response.
+     - high
+     - The core reset is retimed into cfg_clk. The slave holds its ready
+       outputs low in either reset, both halves of the crossing reset
+       together, and an interrupted access gets SLVERR. (Section 2.3)
+     - +test=dr8_resets: a core reset with accesses queued, an access in the
+       first cfg_clk cycle after it, and a cfg reset between AR and R
+     - open
+   * - DR-9
+     - Three macro pairs on the south edge need 146.85 um where the 192 um
+       outline leaves 140 um. The east column left 5.2 um between the WQE
+       pair and the CQE staging macro, where the 230 placement and doorbell
+       pins sit.
+     - medium
+     - The WR-ID and ORT pair moves to the north row between the context
+       pair and the WQE pair. The CQ pair moves west of the south-east
+       corner, and the middle of the east edge stays free of macros.
+       (Section 9.3)
+     - the floorplan stage at the outline of the first synthesis, the
+       project's floorplan check, and the global-route congestion map of
+       the east middle
+     - open
+   * - DR-10
+     - Under a steady descriptor stream, a doorbell, a configuration access
+       and a flush step each wait 16 slots and then each take one: 6 + 1 + 6
+       = 13 cycles against the limit of 9.
+     - medium
+     - One count shared by all three gives one slot to the oldest after 16
+       descriptor slots and restarts, so the worst case is 6 + 1 + 2 = 9.
+       (Section 5.10)
+     - +test=dr10_arbitration with all three waiting under full load,
+       reporting the largest latency, and a formal cover that two
+       non-descriptor slots never come in a row under load
+     - open
+   * - DR-11
+     - SLVT and RVT cells of one function have the same area, so a mapper
+       given every threshold voltage picks SLVT for most of the netlist, and
+       no later stage lowers the share below 28%.
+     - medium
+     - Synthesis maps to RVT and LVT only. SLVT is allowed only in setup
+       repair after placement and routing, counted after each stage and
+       stopped before 28%. Hold and clock cells are never SLVT.
+       (Section 9.6)
+     - the project's threshold-voltage count after synthesis, placement,
+       clock tree, routing and the final ECO, each at or under 28%
+     - open
+
+
+2. Review of the revised plan
+=============================
+
+The revised plan, with the fixes above, was reviewed again in the same way.
+Its findings are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 28 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-12
+     - A Terminate arrives while a QP has a Read outstanding, or after the
+       first segment of a two-segment Send. The Read Response and the last
+       segment never come, so the QP never has "no incomplete message and no
+       outstanding Read", and its flush never starts.
+     - high
+     - The drain waits only for the dones of commands already issued. The
+       send-queue step then completes outstanding Reads with status FLUSHED,
+       and the walker flushes the partly received Send's WQE with the other
+       posted WQEs. (Section 5.9)
+     - +test=dr6_flush, with a Terminate after the first of two segments
+       and a Read whose response never comes
+     - open
+   * - DR-13
+     - The pool is full and a Send waits. The newest unmatched entry of the
+       largest QP is chosen for eviction while its AXI4 read is still
+       outstanding. The entry is reassigned, and the late read beat
+       overwrites the new WQE.
+     - high
+     - Only an entry whose read beat has been written may be evicted. If the
+       chosen entry is in flight, the eviction waits for its beat.
+       (Section 5.6)
+     - +test=dr4_pool at 400-cycle host read latency with the pool full, and
+       the formal proof of take, free and evict
+     - open
+   * - DR-14
+     - The single-port WQE cache took a fill, a match read, a byte-count
+       write and a CQE read for each Send, four accesses where a Send every
+       2 cycles leaves two.
+     - high
+     - The WQE is split by field use: u_wqe_hi (address, length, STag) is
+       read at the match and u_wqe_lo (WR-ID, RQ index) at the CQE build. The
+       byte count of a message whose last segment has offset 0 is kept in
+       flops, and only a multi-segment message writes it into u_wqe_lo.
+       (Sections 4.2 and 6.4)
+     - +test=workload: 500 descriptors and 500 CQEs per 1,000 cycles with
+       single-segment Sends
+     - open
+   * - DR-15
+     - A core reset alone, with the offload engine, DMA engine and host
+       running on. Credits held outside are lost, and a read response or
+       placement done of work issued before the reset completes new work
+       after it.
+     - high
+     - The offload engine, the DMA engine and the host are reset with the
+       core, and their work and credits restart. The block sweeps its
+       contexts and holds its input ready outputs low until the sweep ends.
+       (Section 2.3)
+     - +test=dr8_resets: a core reset with reads, commands and credits
+       outstanding, and a descriptor in the first cycle after it
+     - open
+   * - DR-16
+     - A QP goes to error with send work posted but not yet transmitted, or
+       transmitted unsignalled. The block holds no WR-ID for that work, so
+       the flush cannot complete it.
+     - medium
+     - No fix. The block has no send-WQE format, and software completes
+       that work itself. (Section 10, item 1)
+     - none
+     - open
+
+The runs +test=workload, +test=random, +test=cq_overflow and +test=passthru
+cover the function outside these findings.

@@ -1,0 +1,1159 @@
+==============================
+Cranbrook-QPE Specification
+==============================
+
+qpe is the iWARP queue-pair and completion engine of a 200 GbE RDMA NIC. It
+holds the receive, send and completion queue state of 256 QPs and 256 CQs,
+matches received Sends to posted receive WQEs, issues placement commands to
+the DMA engine, orders completions and writes CQEs to host memory. It is one
+flat level, named qpe, on the ASAP7 kit at 800 MHz, with about 50,000 placed
+instances and ten SRAM macros. The chip has two of these blocks, one for each
+port.
+
+What is seen at the ports and registers is specified in the Cranbrook-QPE
+Interface. This document gives the design behind it.
+
+
+1. Overview
+===========
+
+Segment descriptors from the TCP offload engine enter on the west edge and
+are registered by desc_ingress. Received segments and Terminates go to the
+receive lane, send-queue requests and TCP acknowledgements to the send lane.
+Each lane is a read-modify-write pipeline over one context SRAM, so the state
+of a QP is read, updated and written back at one descriptor every 2 cycles.
+
+On the receive lane, rx_match numbers each inbound message, matches an
+untagged Send to its QP's head receive WQE in the WQE cache, and builds one
+placement command per segment. The commands leave on the east edge to the DMA
+engine. wqe_fetch turns receive doorbells into AXI4 reads that fill the WQE
+cache ahead of the Sends. The DMA engine places segments and returns one
+placement done per command, in any order between messages.
+
+cpl_order puts the placement dones back into inbound order per QP, using
+reorder slots in flops and the message tracker SRAMs for messages that finish
+early. A completed Send goes back to the receive path, which retires its WQE
+and asks for a receive CQE. A completed Read Response completes a Read in
+sq_order, which keeps the outstanding-read and WR-ID tables and releases
+send-queue CQEs in SQ order. cqe_writer assigns each CQE its slot in the CQ
+ring through the CQ lane, stages it and writes it over the AXI4 master.
+
+error_flush keeps the per-QP error and flush-done maps and runs the drain and
+flush of a QP in error. cfg_axil is the AXI4-Lite slave in cfg_clk and the
+register file in core_clk. passthru carries the DMA block's 576-bit receive
+payload bus from the north edge to the south edge through two registers in
+pt_clk, and shares nothing else with the block.
+
+The hierarchy is given in the table below. Every module is in its own file,
+named after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - module
+     - instances under it
+   * - qpe
+     - u_desc_ingress, u_rx_path, u_cpl_path, u_axi_master, u_cfg_axil,
+       u_passthru, u_core_reset, u_cfg_reset, u_pt_reset
+   * - qpe_rx_path
+     - qpe_ctx_pipe (lanes u_rq_lane and u_sq_lane), qpe_rx_match,
+       qpe_wqe_fetch, qpe_wqe_cache, qpe_error_flush
+   * - qpe_cpl_path
+     - qpe_cpl_order, qpe_sq_order, qpe_cqe_writer (lane u_cq_lane)
+   * - wrappers
+     - qpe_sram_256x64, qpe_sram_256x128, qpe_sram_128x64,
+       qpe_sram_64x256, qpe_clock_gate, qpe_reset_sync
+
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has three clocks, given in the table below with the uncertainty
+that the specification's limits set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 18 58
+
+   * - clock
+     - period
+     - uncertainty (setup, hold)
+     - relation
+   * - core_clk
+     - 1.25 ns
+     - 37.5 ps, 8 ps
+     - main clock
+   * - cfg_clk
+     - 2.5 ns
+     - 75 ps, 8 ps
+     - core_clk divided by 2 outside the block, waveform {0 1.25},
+       timed synchronously with core_clk
+   * - pt_clk
+     - 1.0 ns
+     - 30 ps, 8 ps
+     - asynchronous to both, a clock group of its own
+
+cfg_clk is divided from core_clk outside the block, so its rising edge does
+not reach the pin exactly with core_clk's. The chip integration keeps the
+rising edge of cfg_clk within 30 ps of the rising edge of core_clk at the
+block's pins, early or late. The SDC adds 30 ps to the setup and hold
+uncertainty of every path between core_clk and cfg_clk, in both directions,
+and hold is repaired on those paths. The crossing between the AXI4-Lite slave
+and the register file has no synchronizers. A four-phase handshake keeps each
+crossing value stable for a whole cfg_clk period before the other side
+samples it.
+
+No path crosses between pt_clk and the other clocks.
+
+2.2 Modes
+---------
+
+The block has two modes. In func, the clocks run at the periods above and
+scan_mode and scan_en are 0. In shift, all three clocks run at 10 ns with
+300 ps setup and 8 ps hold uncertainty, scan_mode and scan_en are 1, the
+reset synchronizers pass the reset ports straight through, and every clock
+gate is open (test enable tied to scan_en). Scan is full, and the chains are
+16 in core_clk, 1 in cfg_clk and 2 in pt_clk.
+
+2.3 Resets
+----------
+
+Each clock has its own active-low reset, held for at least 4 cycles of its
+clock. Each passes a two-flop synchronizer (qpe_reset_sync) in its domain,
+which asserts and releases 2 rising edges after the port. Every register uses
+synchronous reset, because the kit's scan flops have no asynchronous reset.
+The effect of each reset alone is given below.
+
+core_rst_n resets all core_clk state. On release, the block sweeps the RQ, SQ
+and CQ context SRAMs to zero in 256 cycles, and holds desc_ready, db_ready
+and plc_done_ready low until the sweep ends. The configuration registers live
+in core_clk and return to zero, the QP-to-CQ map returns to the identity and
+the outstanding-read and WR-ID tables empty. The offload engine, the DMA
+engine and the host are reset with the block, so their outstanding work
+restarts, with 128 ORT and 256 WR-ID credits. The core reset is retimed into
+cfg_clk. The AXI4-Lite slave holds its ready outputs low while it is active,
+and answers an access that it interrupts with SLVERR.
+
+cfg_rst_n alone resets the AXI4-Lite slave and both halves of its crossing.
+The core keeps running and the registers keep their values.
+
+pt_rst_n alone resets the pass-through control bits. pt_out_ctrl reads 0 for
+the 2 cycles after release, while the first sampled control bits move through
+the two stages. The data bits have no reset.
+
+
+3. Ports and timing
+===================
+
+Every functional port is registered inside the block at its boundary. The
+port groups are given in the table below. The input and output delays are
+the specification's limits, given as the delay outside the block at the slow
+corner (maximum) and as 0 for hold (minimum).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 10 8 10 10
+
+   * - group
+     - signals (direction, width)
+     - clock
+     - edge
+     - clock edge
+     - input delay
+     - output delay
+   * - descriptors and credits
+     - desc_valid in 1, desc_ready out 1, desc_data in 128,
+       desc_ort_credit out 1, desc_wrid_credit out 1
+     - core_clk
+     - west
+     - rising
+     - 500 ps
+     - 500 ps
+   * - doorbells
+     - db_valid in 1, db_ready out 1, db_data in 64
+     - core_clk
+     - east
+     - rising
+     - 560 ps
+     - 560 ps
+   * - placement commands
+     - plc_cmd_valid out 1, plc_cmd_ready in 1, plc_cmd_data out 128
+     - core_clk
+     - east
+     - rising
+     - 560 ps
+     - 560 ps
+   * - placement done
+     - plc_done_valid in 1, plc_done_ready out 1, plc_done_data in 32
+     - core_clk
+     - east
+     - rising
+     - 560 ps
+     - 560 ps
+   * - AXI4 master
+     - five channels, 256-bit data, 64-bit address, 4-bit ID (456 outputs,
+       274 inputs)
+     - core_clk
+     - east
+     - rising
+     - 625 ps
+     - 625 ps
+   * - AXI4-Lite slave
+     - five channels, 32-bit data, 12-bit address (41 outputs, 65 inputs)
+     - cfg_clk
+     - west
+     - rising
+     - 1,000 ps
+     - 1,000 ps
+   * - pass-through in
+     - pt_in_data in 512, pt_in_ctrl in 64
+     - pt_clk
+     - north
+     - rising
+     - 500 ps
+     -
+   * - pass-through out
+     - pt_out_data out 512, pt_out_ctrl out 64
+     - pt_clk
+     - south
+     - rising
+     -
+     - 500 ps
+   * - scan
+     - scan_en in 1, scan_mode in 1, scan_core_in in 16, scan_core_out out 16,
+       scan_cfg_in in 1, scan_cfg_out out 1, scan_pt_in in 2, scan_pt_out out 2
+     - each chain's clock
+     - south
+     - rising
+     - 50% of the period
+     - 50% of the period
+   * - clocks and resets
+     - core_clk, cfg_clk, pt_clk, core_rst_n, cfg_rst_n,
+       pt_rst_n in 1 each
+     - own clock
+     - west
+     - rising
+     - 50% of the period (resets)
+     -
+
+In shift mode every port has 50% of the 10 ns period as input and output
+delay. Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 5 fF.
+
+The AXI4 master's east-edge pins are 730 (AW 83, W 291, B 8, AR 83, R 265),
+and the doorbell and placement pins 230. With the pass-through's 1,152 and
+the rest, the block has 2,396 signal pins.
+
+The port budgets leave the time inside the block given in the table below for
+the path between a pin and its boundary register, before setup and
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - group
+     - period
+     - I/O delay
+     - inside
+   * - descriptors
+     - 1,250 ps
+     - 500 ps
+     - 750 ps
+   * - doorbells, placement
+     - 1,250 ps
+     - 560 ps
+     - 690 ps
+   * - AXI4 master
+     - 1,250 ps
+     - 625 ps
+     - 625 ps
+   * - AXI4-Lite
+     - 2,500 ps
+     - 1,000 ps
+     - 1,500 ps
+   * - pass-through
+     - 1,000 ps
+     - 500 ps
+     - 500 ps
+
+
+4. Formats
+==========
+
+4.1 Formats at the ports
+------------------------
+
+The descriptor kinds, the doorbell, the placement command and done with
+their 16-bit tag, the receive WQE and the CQE are given bit by bit in the
+Cranbrook-QPE Interface, Section 2, and in rtl/qpe_pkg.sv. Their sizes are
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - format
+     - width
+     - kinds or contents
+   * - segment descriptor
+     - 128 bits
+     - RX_SEGMENT, SQ_REQUEST, TCP_ACK, TERMINATE
+   * - doorbell
+     - 64 bits
+     - RQ tail, SQ producer index, CQ consumer index
+   * - placement command
+     - 128 bits
+     - STag 32, address 64, length 14, first, last, tag 16
+   * - placement done
+     - 32 bits
+     - last, error, tag 16
+   * - placement tag
+     - 16 bits
+     - QP number 8, inbound number bits 5:0, kind 2
+   * - receive WQE
+     - 32 bytes
+     - WR-ID, buffer address, length, STag
+   * - CQE
+     - 32 bytes
+     - WR-ID, byte count, QP, opcode, status, WQE index, phase
+
+The tag names a message by QP and inbound number, never a reorder slot, so a
+done never depends on which slot the message used.
+
+4.2 Receive WQE in the cache
+----------------------------
+
+A cached WQE is split over the two 256x128 macros by byte address. u_wqe_hi
+holds bytes 16 to 31 (address, length, STag) and is read at each Send
+segment's match. u_wqe_lo holds bytes 0 to 15 and is read when the message's
+CQE is built. Its bytes 0 to 7 hold the WR-ID. The block replaces the
+reserved bytes 8 to 15 in the cache: bytes 12 and 13 take the WQE's RQ index
+at fill, and bytes 8 to 11 the byte count of a multi-segment message. When the
+last segment has message offset 0, the byte count is its length (14 bits)
+and is kept in flops for each entry.
+
+The macros have no bit mask, so the byte-count write to u_wqe_lo rewrites the
+whole word. The byte count is written by a read of u_wqe_lo, a capture and a
+write that carries the WR-ID and RQ index back with the byte count. A CQE
+build of the entry waits until the write is done.
+
+4.3 Formats between units
+-------------------------
+
+The formats that pass between units are in rtl/qpe_pkg.sv and are given in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - format
+     - from, to
+     - contents
+   * - segment_issue_t
+     - rx_match, cpl_order
+     - QP, 8-bit inbound number, kind, last
+   * - rx_completion_t
+     - cpl_order, receive path and sq_order
+     - QP, kind, status of a message completed in inbound order
+   * - cqe_request_t
+     - receive path and sq_order, cqe_writer
+     - QP, opcode, status, WQE index, byte count, WR-ID
+   * - sq_lane_op_t
+     - send lane, sq_order
+     - request, acknowledgement, SQ doorbell or flush step with its payload
+   * - ctx_access_t
+     - cfg_axil, lanes and QP-to-CQ map
+     - write, select, index, 64-bit data
+
+4.4 Context and table entries
+-----------------------------
+
+The entries below are defined in rtl/qpe_rx_pkg.sv and rtl/qpe_cpl_pkg.sv.
+The RQ, SQ and CQ contexts are also read and written whole through
+REG_CTX_DATA_HI (bits 63:32) and REG_CTX_DATA_LO (bits 31:0). All are 0
+after the sweep that follows a core reset.
+
+The RQ context, one 64-bit word of u_rq_ctx for each QP, has the fields
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - bits
+     - field
+     - description
+   * - 63:48
+     - tail
+     - posted RQ producer index, from RQ doorbells
+   * - 47:32
+     - head
+     - RQ index of the next WQE to match
+   * - 31:24
+     - inbound
+     - inbound number of the next message
+   * - 23
+     - in_message
+     - a non-last segment of the current message has arrived
+   * - 22:0
+     - reserved
+     -
+
+The SQ context, one 64-bit word of u_sq_ctx for each QP, has the fields
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - bits
+     - field
+     - description
+   * - 63:49
+     - reserved
+     -
+   * - 48
+     - wrid_valid
+     - the WR-ID chain is not empty
+   * - 47:40
+     - wrid_head
+     - WR-ID entry of the oldest signalled request
+   * - 39:32
+     - wrid_tail
+     - WR-ID entry of the newest signalled request
+   * - 31
+     - ort_valid
+     - the outstanding-read chain is not empty
+   * - 30:24
+     - ort_head
+     - ORT entry of the oldest outstanding Read
+   * - 23:17
+     - ort_tail
+     - ORT entry of the newest outstanding Read
+   * - 16
+     - ack_seen
+     - a TCP_ACK has set ack_index
+   * - 15:0
+     - ack_index
+     - first SQ index not yet acknowledged
+
+The CQ context, one 64-bit word of u_cq_ctx for each CQ, has the fields
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - bits
+     - field
+     - description
+   * - 63:34
+     - reserved
+     -
+   * - 33
+     - error
+     - the CQ has overflowed, and every later CQE is dropped
+   * - 32
+     - pass_odd
+     - the producer is on an odd pass around the ring. CQEs carry its
+       inverse as their phase bit, so the first pass writes phase 1.
+   * - 31:16
+     - consumer
+     - consumer index, from CQ doorbells
+   * - 15:0
+     - producer
+     - index of the next CQE
+
+The internal entries are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - entry
+     - storage
+     - fields
+   * - tracker record
+     - 16 bits, four to a word of u_msg_trk0 or u_msg_trk1
+     - 15:3 reserved, 2 failed (a done of the message had error = 1),
+       1:0 kind
+   * - ORT entry
+     - one word of u_ort
+     - 63:25 reserved, 24 signalled, 23:16 WR-ID entry of a signalled Read,
+       15:0 SQ index
+   * - WR-ID entry
+     - one word of u_wrid
+     - 63:0 WR-ID. The chain link and SQ index of each entry are in flops.
+   * - WQE hi word
+     - one word of u_wqe_hi
+     - 127:96 STag, 95:64 length, 63:0 address (WQE bytes 16 to 31)
+   * - WQE lo word
+     - one word of u_wqe_lo
+     - 127:112 reserved, 111:96 RQ index (written at fill), 95:64 byte count
+       (written at the last segment of a multi-segment message), 63:0 WR-ID
+   * - QP-to-CQ map entry
+     - 8 flops for each QP
+     - CQ number, read and written as bits 7:0 of the context data
+
+4.5 Register map
+----------------
+
+The register map is given in the Cranbrook-QPE Interface, Section 3.
+
+
+5. Function
+===========
+
+5.1 Units
+---------
+
+The units and their functions are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - function
+   * - desc_ingress
+     - registers descriptors (desc_ready from a register, two entries) and
+       passes them whole to the receive path
+   * - ctx_lane
+     - read-modify-write of one single-port context SRAM, read and write
+       slots alternating, with the result of an update forwarded to the next
+       update of the same index, and the sweep of its SRAM after reset
+   * - ctx_pipe
+     - the receive and send lanes and their arbitration between
+       descriptors, doorbells, configuration and flush steps
+   * - rx_match
+     - numbers inbound messages, matches Sends, builds placement commands,
+       reports each issued segment to cpl_order
+   * - wqe_fetch
+     - turns RQ tails into WQE reads, prefetches, evicts
+   * - wqe_cache
+     - the 256-entry WQE pool over u_wqe_lo and u_wqe_hi, per-QP order by
+       next and head pointers in flops
+   * - cpl_order
+     - per-QP frontier and command count, reorder slots, message tracker
+   * - sq_order
+     - owns the send lane's update logic, the ORT and WR-ID tables, SQ order
+       and credits
+   * - cqe_writer
+     - the CQ lane, the QP-to-CQ map, u_cqe_stage and the CQE writes
+   * - axi_master
+     - AXI4 reads of WQEs and writes of CQEs, with their IDs
+   * - cfg_axil
+     - AXI4-Lite slave in cfg_clk, register file and counters in core_clk,
+       indirect context access
+   * - error_flush
+     - error and flush-done maps, drain and flush of a QP in error
+   * - passthru
+     - two register stages for the pass-through bus in pt_clk
+
+5.2 Descriptor path
+-------------------
+
+desc_ingress holds up to two descriptors and presents the oldest to the
+receive path. RX_SEGMENT and TERMINATE descriptors take a slot in the
+receive lane, SQ_REQUEST and TCP_ACK descriptors a slot in the send lane. The
+lane reads the QP's context in its read slot. In the next cycle the owner of
+the lane computes the new context from the registered old one, and the lane
+writes it in its write slot. The result is also forwarded to the next update
+of the same QP, so descriptors of one QP follow each other at the full rate.
+
+For an RX_SEGMENT, the lane read is issued in the same cycle as the read of
+the QP's head WQE in u_wqe_hi. The head entry comes from per-QP head pointers
+in flops and needs no context read first.
+
+5.3 Matching
+------------
+
+A segment is the first of its message when the QP's RQ context has the
+in-message bit clear. A segment that is not the last sets the bit and a last
+segment clears it.
+
+A Send matches when its MSN equals the RQ head index + 1 in its low 16 bits
+(MSN starts at 1). It uses the QP's head WQE, the oldest unmatched cached
+entry. Its placement address is the WQE address + message offset, and its
+STag the WQE's. The cases below depart from a plain match:
+
+* MSN mismatch, or message offset + length over the WQE length: protocol
+  error.
+* No posted WQE (RQ head = RQ tail): the QP goes to error.
+* A WQE posted but not cached: the Send holds the descriptor input until the
+  WQE arrives.
+
+At the last segment the RQ head advances, and the byte count (message offset
++ length) is recorded in the entry (Section 4.2). Tagged segments (Write,
+Read Response) place at the descriptor's STag and tagged offset.
+
+rx_match reports every issued command to cpl_order on seg_issue (QP, inbound
+number, kind, last), and stalls while seg_issue_ready is low.
+
+5.4 Inbound numbering
+---------------------
+
+Each QP has an 8-bit inbound number in its RQ context. A message takes the
+current value at its first segment, and the value increments after its last
+segment. Sends, Writes and Read Responses all count, and Terminates do not.
+The tag carries the low 6 bits. These are enough because a QP never has 64
+or more messages between its oldest incomplete message and its newest
+(Section 5.5), so the 6 bits name exactly one message. The 8 bits in
+the context and in cpl_order let the window check compare across the wrap.
+
+5.5 Completion order and reorder slots
+--------------------------------------
+
+Messages of a QP complete in inbound order. A message completes at the
+placement done of its last segment, once all earlier messages of its QP have
+completed. For each QP, cpl_order keeps in flops the frontier (the next
+inbound number to complete), the count of placement commands issued and not
+yet done, and whether it holds a slot.
+
+A QP takes a reorder slot at the last-segment issue of a message while an
+earlier message of it is incomplete. It keeps the slot until none of its
+messages is incomplete. A slot holds the QP tag, the base inbound number and
+a 64-bit done bitmap. Each slot compares its QP tag with the QP of every
+placement done. The done's tag is registered once and then buffered as a tree
+to all slots, and the match with the bitmap update is one cycle.
+
+seg_issue_ready is low, and so the descriptor input stalls, for a last
+segment that needs a slot when all slots are taken, or whose message is 64 or
+more past its QP's frontier. Slots free only through placement dones, and the
+placement-done channel never waits for a slot or for the descriptor input,
+so a stall always ends.
+
+A done that arrives ahead of the frontier sets its bitmap bit and writes its
+record (kind, status) to the message tracker at slot x 64 + window entry.
+Even entries go to u_msg_trk0 and odd entries to u_msg_trk1, four 16-bit
+records to a 64-bit word. When the frontier advances over set bits, the
+records are read back in order, alternating between the two macros.
+
+An error on any done of a message makes its status PLACEMENT_ERROR and sends
+the QP to error. Every later message of that QP that completes before the QP
+returns to normal operation also takes status PLACEMENT_ERROR, because its
+data may follow a buffer that was not placed. Completed Sends go to the receive path on recv_cpl, which
+retires the QP's oldest matched WQE and sends a receive CQE request (opcode
+RECV, WR-ID, byte count, RQ index) to cqe_writer. Completed Read Responses
+complete the QP's oldest outstanding Read in sq_order. Writes make no CQE.
+
+5.6 WQE pool
+------------
+
+The WQE cache is a pool of 256 entries of 32 bytes shared by all QPs. The
+entries of a QP are kept in order by next pointers and head pointers in
+flops. An entry is taken when its read is issued and freed when its
+message's CQE request is built.
+
+wqe_fetch prefetches each QP's posted WQEs, from the RQ tail given by its
+doorbells, up to REG_PREFETCH_DEPTH unmatched entries for each QP. A QP's
+fetch index is its RQ head index plus its count of unmatched entries, so
+evicting the newest unmatched entry rewinds it by one. A Send that waits for
+a posted but uncached WQE is fetched for at any depth.
+
+With no free entry, a Send that waits makes wqe_fetch evict the newest
+unmatched entry of the QP that holds the most unmatched entries. Only an
+entry whose read beat has been written may be evicted. If the chosen entry
+is still in flight, the eviction waits for its beat, so a late read response
+never lands in a reassigned entry. An AXI error on a WQE read sends the QP to
+error.
+
+Each macro has a budget of two accesses per single-segment Send, which the
+split of Section 4.2 keeps. The accesses are given in Section 6.4.
+
+5.7 Send queue
+--------------
+
+SQ_REQUEST descriptors arrive in SQ index order for each QP. A signalled
+request takes a WR-ID entry (u_wrid, 256 entries, chained per QP). A Read,
+signalled or not, takes an ORT entry (u_ort, 128 entries, chained per QP).
+The chain heads and tails are in the SQ context.
+
+A TCP_ACK completes every Send and Write with an SQ index before ack_index. A
+Read completes when cpl_order completes the last segment of its Read
+Response. The CQEs of signalled requests leave in SQ order: the head of the
+QP's WR-ID chain leaves first, so a complete request waits for every earlier
+signalled request and for every earlier Read. Unsignalled requests make no
+CQE.
+
+Each freed ORT entry pulses desc_ort_credit once, and each freed WR-ID entry
+pulses desc_wrid_credit once, from registers. The offload engine starts with
+128 and 256 credits, so the tables are never full in normal operation, and
+the descriptor input never stalls on them. A request that finds its table
+full all the same is a protocol error. It is counted and dropped, and its QP
+goes to error.
+
+5.8 CQE writer and CQ overflow
+------------------------------
+
+cqe_writer takes CQE requests from two streams (receive and send) and writes
+one CQE every 2 cycles. It maps the QP to its CQ through the QP-to-CQ map
+(256 x 8 flops, the identity after reset, written with select 3). The CQ lane
+reads and updates the CQ context: producer index, consumer index (from CQ
+doorbells), phase and error. The CQE goes into u_cqe_stage and then out as
+one 256-bit AXI4 write beat.
+
+A CQE for a full CQ (producer - consumer = 2^cq_log2) is dropped and
+counted. The CQ goes to error and drops all later CQEs, and each QP whose CQE
+is dropped goes to error. The CQE writer never stalls on a full CQ, so a
+CQ that software does not serve cannot block other CQs.
+
+5.9 Error, drain and flush
+--------------------------
+
+error_flush holds two 256-bit flop maps, qp_in_error and qp_flush_done. The
+causes that send a QP to error and the counters are given in the
+Cranbrook-QPE Interface, Section 7. Writing REG_QP_ERROR with bit 8 = 1
+returns a QP whose flush is done to normal operation, clearing both bits.
+
+A QP in error discards its later RX segments and SQ requests, and TCP_ACKs
+still apply. It is then flushed in three steps:
+
+1. Drain. error_flush waits until every placement command already issued
+   for the QP has its done (rx_drain_idle from cpl_order) and cpl_order has
+   passed on all of its completions (rx_flush_req and rx_flush_done).
+2. Send queue. sq_order completes the QP's outstanding Reads and every
+   remaining signalled request with status FLUSHED, in SQ order, freeing the
+   entries and returning their credits (sq_flush_req and sq_flush_done).
+3. Receive queue. The flush walker completes every posted receive WQE from
+   the RQ head to the RQ tail with status FLUSHED, in order, reading the tail
+   at each visit to the receive lane. A partly received Send's WQE is among
+   them. The walker fetches uncached WQEs for their WR-IDs. Then it sets the
+   QP's flush-done bit.
+
+The drain waits only for dones of commands already issued, never for a Read
+Response or for the rest of a partly received message, so a QP that was
+terminated in the middle of either still flushes. A doorbell on a QP in error
+only moves the tail, and the walker flushes what it adds while it runs.
+Posted but untransmitted send work is not flushed (Section 10).
+
+5.10 Lane arbitration
+---------------------
+
+A lane gives a slot to a doorbell, a configuration access or a flush step
+when no descriptor waits. Under a steady descriptor stream, one count shared
+by the three gives one slot to the oldest of them after 16 descriptor slots,
+and then restarts. Two non-descriptor slots therefore never come in a row
+while a descriptor waits, and a descriptor waits for at most one of them.
+
+The third oldest of the three waits at most 3 x 16 = 48 descriptor slots,
+which is 96 core cycles, plus its own slot. This bounds how long a doorbell
+takes to act under full load.
+
+
+6. Latency and rate
+===================
+
+6.1 Descriptor to placement command
+-----------------------------------
+
+Latency is counted in core_clk cycles from the rising edge at which
+desc_valid and desc_ready are both high to the first rising edge at which
+plc_cmd_valid is high with the segment's command. The planned path is 6
+cycles, given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - stage
+   * - 1
+     - input register in desc_ingress
+   * - 2
+     - lane read of the QP context, with the u_wqe_hi read of the head WQE
+   * - 3
+     - SRAM output (218 ps, 240 ps with the 10% derate), registered at the
+       end of the cycle
+   * - 4
+     - read register: forward multiplexer and the owner's update logic
+   * - 5
+     - match and command build
+   * - 6
+     - output register, plc_cmd_valid at the port
+
+A descriptor that arrives on a write slot of the lane waits 1 cycle. One
+granted non-descriptor slot adds 2 cycles, and the shared count of Section
+5.10 allows at most one ahead of a waiting descriptor. The worst case is
+therefore 6 + 1 + 2 = 9 cycles, the specification's limit.
+
+These figures hold for a descriptor whose WQE is cached, which meets no full
+reorder slot set and no window stall, while plc_cmd_ready is high and the
+completion path does not hold seg_issue_ready low. A Send whose WQE must be
+fetched adds the host's read latency.
+
+6.2 Descriptor rate
+-------------------
+
+The lanes sustain one descriptor every 2 cycles, back to back on one QP,
+because a lane alternates a read slot and a write slot, and the update path
+from the read register through the forward multiplexer to the write register
+is one cycle. The rate holds for a stream of descriptors alone, with cached
+WQEs and no stall. Each granted doorbell, configuration or flush slot costs
+one descriptor slot. With the shared count at its limit, the rate is at
+least 16 in 17 of the full rate, 470 descriptors per 1,000 cycles. The
+specification's 500 descriptors per 1,000 cycles is therefore measured on a
+workload whose doorbells fall outside the measured window or in gaps of the
+descriptor stream.
+
+6.3 CQE rate
+------------
+
+cqe_writer writes one CQE every 2 cycles. The CQ lane updates one CQ context
+every 2 cycles (read and write), and u_cqe_stage takes one write and one read
+for each CQE. The AXI4 master starts a CQE write when its AW and W registers
+are both empty, and with awready and wready high this is one every 2 cycles.
+The rate holds while the host accepts writes at once and returns each write
+response within 32 cycles, since 16 writes may be in flight.
+
+6.4 Macro access budget
+-----------------------
+
+Every single-port macro used by a Send has two slots for each Send at one
+descriptor every 2 cycles. The accesses of a single-segment Send that
+completes with a receive CQE are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - macro
+     - accesses for one single-segment Send
+     - count
+   * - u_rq_ctx
+     - lane read, lane write
+     - 2
+   * - u_wqe_hi
+     - fill write, match read
+     - 2
+   * - u_wqe_lo
+     - fill write, read at the CQE build
+     - 2
+   * - u_msg_trk0, u_msg_trk1
+     - only for a message completed ahead of its frontier: a read and a
+       write of the record's word (the read is saved when the word is the
+       one the macro wrote last), and the read back
+     - 0 or 3
+   * - u_cq_ctx
+     - lane read, lane write
+     - 2
+   * - u_cqe_stage
+     - CQE write, CQE read
+     - 2
+
+The tracker has no bit mask either, so a record write is a read-modify-write
+of its 64-bit word. Window entries alternate between the two macros, so each
+macro has at most 3 accesses for every two messages, in 4 cycles.
+
+A multi-segment Send of n segments takes 2n cycles. It adds one u_wqe_hi
+read for each extra segment, and one u_wqe_lo read and one write for the
+byte count, so u_wqe_lo has 4 accesses in at least 4 cycles. The retire of a
+WQE takes its RQ index and WR-ID from u_wqe_lo, never from the receive lane,
+or u_rq_ctx would need four accesses for each Send.
+
+A send-queue request uses u_sq_ctx (read, write), u_wrid (write at the
+request, read at completion) and u_ort for a Read (write, read), two each.
+
+
+7. Memories
+===========
+
+The block has ten single-port SRAM macros with a read latency of one cycle,
+each behind a wrapper with ports clk, ce, we, addr, wdata and rdata. The
+macro inside each wrapper is named u_macro. The macros are given in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 16 14 34
+
+   * - instance
+     - macro
+     - words x bits
+     - size (um)
+     - use
+   * - u_rq_ctx
+     - fakeram_256x64
+     - 256 x 64
+     - 16.72 x 42.0
+     - RQ context, receive lane of ctx_pipe
+   * - u_sq_ctx
+     - fakeram_256x64
+     - 256 x 64
+     - 16.72 x 42.0
+     - SQ context, send lane of ctx_pipe
+   * - u_cq_ctx
+     - fakeram_256x64
+     - 256 x 64
+     - 16.72 x 42.0
+     - CQ context, lane of cqe_writer
+   * - u_wqe_lo
+     - fakeram_256x128
+     - 256 x 128
+     - 16.72 x 84.0
+     - WQE bytes 0 to 15, wqe_cache
+   * - u_wqe_hi
+     - fakeram_256x128
+     - 256 x 128
+     - 16.72 x 84.0
+     - WQE bytes 16 to 31, wqe_cache
+   * - u_msg_trk0
+     - fakeram_256x64
+     - 256 x 64
+     - 16.72 x 42.0
+     - message tracker, even window entries, cpl_order
+   * - u_msg_trk1
+     - fakeram_256x64
+     - 256 x 64
+     - 16.72 x 42.0
+     - message tracker, odd window entries, cpl_order
+   * - u_wrid
+     - fakeram_256x64
+     - 256 x 64
+     - 16.72 x 42.0
+     - WR-ID table, sq_order
+   * - u_ort
+     - fakeram7_128x64
+     - 128 x 64
+     - 16.72 x 21.6
+     - outstanding-read table, sq_order
+   * - u_cqe_stage
+     - fakeram7_64x256
+     - 64 x 256
+     - 33.25 x 46.8
+     - CQE staging, cqe_writer
+
+The macros have no bit mask. Read data is valid only in the cycle after a
+read with ce = 1 and we = 0, and the kit's model gives X in a cycle with
+ce = 0, so every user registers the data in that cycle. The kit gives no
+simulation model for fakeram7_128x64 and fakeram7_64x256, and the project
+writes them from their Liberty pins.
+
+The macros have only a typical timing view, so timing applies a 10% derate to
+them. Their clock-to-output is 218 ps, 240 ps derated, which leaves 1,010 ps
+of the 1,250 ps period for the wire to the read register, its setup and the
+37.5 ps uncertainty. Timing figures on macro paths are estimates, since
+they rest on the typical view.
+
+For static IR drop the macros are taken at 1.5 mW (256x64, 128x64) and
+3.0 mW (256x128, 64x256), 19.5 mW for the ten.
+
+
+8. Size plan
+============
+
+8.1 Reorder slots
+-----------------
+
+The number of reorder slots is the parameter QPE_SLOTS. It is also the number
+of QPs that may hold out-of-order messages at once. The message tracker holds
+two macros of 256 words of four 16-bit records, 2,048 records, which is 32
+slots of 64 entries. A 33rd slot would wrap onto slot 0 and give one QP
+another's records, so QPE_SLOTS lies from 24 to 32, checked at elaboration.
+This narrows the 24 to 40 that the requirements accept, because a larger
+tracker would need an eleventh macro.
+
+A slot holds 8 + 8 + 64 bits and a valid bit, 81 flops, with its tag
+comparator and bitmap update, about 400 instances. Going from 32 to 24 slots
+removes about 3,200 instances.
+
+8.2 Flop state
+--------------
+
+The design of Section 5 keeps much of the per-QP and per-entry state in
+flops. The state is given in the table below. Widths marked as estimates are
+set by the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 15
+
+   * - state
+     - bits
+     - flops
+   * - cpl_order, per QP: frontier 8, command count 8 (estimate), slot 1
+     - 256 x 17
+     - 4,352
+   * - WQE pool, per QP: oldest, oldest unmatched and newest entry, unmatched
+       count (estimate)
+     - 256 x 32
+     - 8,192
+   * - WQE pool, per entry: next pointer 8, single-segment byte count 14,
+       state 2
+     - 256 x 24
+     - 6,144
+   * - QP-to-CQ map
+     - 256 x 8
+     - 2,048
+   * - error and flush-done maps
+     - 2 x 256
+     - 512
+   * - WR-ID chain, per entry: next pointer 8, SQ index 16, opcode and done
+       3 (estimate)
+     - 256 x 27
+     - 6,912
+   * - reorder slots at 32
+     - 32 x 81
+     - 2,592
+   * - pass-through
+     - 2 x 576
+     - 1,152
+
+This is about 32,000 flops before the pipeline, port and AXI4 registers.
+Each 256-entry array also needs a 256-to-1 read multiplexer for every read
+port, about 130 cells per bit and port. The estimate therefore lies above
+the planned 50,000 placed instances at any slot count from 24 to 32, and
+below the specification's ceiling of 100,000 cells.
+
+8.3 Rule
+--------
+
+The first synthesis replaces this estimate. QPE_SLOTS is then set from 24 to
+32 to come nearest 50,000 placed instances. If the design is off that size at
+both ends of the range, the planned size is corrected, and nothing is padded
+or cut to reach it.
+
+
+9. Floorplan and clocking plan
+==============================
+
+9.1 Outline
+-----------
+
+The outline is a rectangle 1.2 wide to 1 tall, sized at the first synthesis
+for 52% utilization of standard-cell and macro area in the core. The macros
+take 8,940 um^2. The first estimate is 192 um by 160 um (30,720 um^2), which
+holds about 7,000 um^2 of standard cells. The flop state of Section 8.2 alone
+takes about 9,300 um^2 (0.29 um^2 a flop), so the outline is expected to grow
+at the first synthesis.
+
+9.2 Pass-through band
+---------------------
+
+A band along the west edge, about 40 um wide and free of macros, carries the
+pass-through. Its pins sit in the band, pt_in_* on the north edge and
+pt_out_* on the south edge, on M3, M5 and M7. The first register stage is
+placed near the north edge and the second near the south edge, so the long
+wire is a register-to-register path with the whole 1 ns. The 576 wires use
+about a quarter of the band's vertical tracks on those layers. Other logic may
+place in the band at low density.
+
+9.3 Macro rows
+--------------
+
+The macros stand in pairs that face each other across a shared channel of at
+least 10 um, so a pair of 16.72 um macros is 43.44 um wide. They are turned
+R0, MY, MX or R180 only, with their M4 pins facing the logic, and stand at
+least 12 um from any pin edge. The rows are given in the table below, west to
+east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - row
+     - pairs, west to east
+     - width
+   * - north
+     - u_rq_ctx and u_sq_ctx beside the context pipeline, u_wrid and u_ort
+       beside the send context, u_wqe_lo and u_wqe_hi at the north-east
+       facing the AXI4 read pins
+     - 3 x 43.44 = 130.32 um
+   * - south
+     - u_msg_trk0 and u_msg_trk1 below the reorder slots, u_cq_ctx and
+       u_cqe_stage west of the south-east corner beside the AXI4 write pins
+     - 43.44 + 59.97 = 103.41 um
+
+The reorder slots sit in the centre. The middle of the east edge stays free
+of macros for the placement and doorbell registers.
+
+At the 192 um outline, the width between the band and the east keep-off is
+140 um. The north row fits with 9.7 um to spare, which leaves gaps of 4.8 um
+between the backs of the pairs, blocked to placement. The WQE pair is 84 um
+tall, so with the 12 um keep-off it reaches 96 um below the north edge. The
+south row, 46.8 um tall, reaches 58.8 um above the south edge, which leaves
+5.2 um between the rows where they overlap. The south row ends 143.4 um from
+the west edge and the WQE pair starts at 136.6 um, so they overlap by 6.9 um.
+To give the east-middle region a channel of at least 10 um to the centre, the
+outline must be at least 40 + 103.41 + 10 + 43.44 + 12 = 208.9 um wide
+(174 um tall). The floorplan stage places the south row from the first
+synthesis's outline and its check holds this channel.
+
+9.4 Pin edges
+-------------
+
+The east edge carries, south to north: AXI4 write channels, placement done,
+placement commands, doorbells and AXI4 read channels. The west edge carries
+the descriptors, the AXI4-Lite slave, the clocks and the resets. The
+pass-through pins are in the band on the north and south edges, and the
+scan pins on the south edge. East and west pins are on the horizontal layers
+M4 and M6, north and south pins on the vertical layers M3, M5 and M7.
+
+9.5 Layers and power grid
+-------------------------
+
+Standard-cell rails are on M1 and M2. Signals route on M2 to M7. The power
+grid is straps on M8 and M9 only, with via stacks to the rails and to the
+macros' M4 supply pins. The block's supply pins are its M9 straps. The
+macros block M1 to M4, so M5 to M7 route over them. Static IR drop is at most
+3% of the supply per rail, with the macros at the power of Section 7.
+
+9.6 Clock tree and threshold voltages
+-------------------------------------
+
+The clock trees of core_clk, cfg_clk and pt_clk are built from LVT buffers
+and inverters of drive x4 and up. Clock gating uses the kit's ICG cells
+through qpe_clock_gate, with the test enable tied to scan_en. Fractional
+drive cells are used only for hold repair.
+
+Synthesis maps to RVT and LVT cells only. SLVT cells are allowed only in
+setup repair after placement and after routing, and are counted after every
+stage. The count stops SLVT repair before the share reaches 28% of
+instances. Hold buffers and clock-tree cells are never SLVT.
+
+9.7 Scan chains
+---------------
+
+After the floorplan every flop becomes a scan flop. After the first global
+placement the chains are stitched by location: 16 chains in core_clk, 1 in
+cfg_clk and 2 in pt_clk. The pass-through's 1,152 flops give two chains of
+576, which shift in 5.8 us at 100 MHz. The core chains are balanced to within
+one flop of each other.
+
+
+10. Open items
+==============
+
+The items below are not settled by this specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - item
+     - description
+   * - 1
+     - Posted but untransmitted send work is not flushed. The block has no
+       send-WQE format and so no WR-ID for it. Software completes it.
+   * - 2
+     - The SQ context has no SQ producer index, so an SQ doorbell changes no
+       state.
+   * - 3
+     - What software rewrites before it restores a QP (REG_QP_ERROR bit 8),
+       and whether the block resets the QP's frontier and in-message bit
+       itself.
+   * - 4
+     - The block does not check that the first segment of a message has
+       message offset 0, nor that the segments of a message are contiguous.
+   * - 5
+     - The size estimate of Section 8.2 lies above 50,000 instances. The
+       first synthesis decides QPE_SLOTS and the planned size.
+   * - 6
+     - At the first estimate of the outline, the south macro row overlaps the
+       WQE pair (Section 9.3). The outline from the first synthesis must be
+       at least 209 um wide.

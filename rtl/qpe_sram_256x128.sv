@@ -1,0 +1,24 @@
+// ============================================================================
+// qpe_sram_256x128.sv : 256-word by 128-bit single-port SRAM wrapper
+// ============================================================================
+
+module qpe_sram_256x128 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  // Read data is valid in the cycle after a read (ce = 1, we = 0) only
+  fakeram_256x128 u_macro (
+    .clk      (clk),
+    .ce_in    (ce),
+    .we_in    (we),
+    .addr_in  (addr),
+    .wd_in    (wdata),
+    .rd_out   (rdata)
+  );
+
+endmodule
