@@ -29,21 +29,95 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "cfg_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "pt_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "pt_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "pt_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "pt_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "qpe_tb",
+    "files": [
+      "tb/qpe_tb_pkg.sv",
+      "tb/qpe_tb_offload.sv",
+      "tb/qpe_tb_doorbell.sv",
+      "tb/qpe_tb_dma.sv",
+      "tb/qpe_tb_host.sv",
+      "tb/qpe_tb_axil.sv",
+      "tb/qpe_tb_passthru.sv",
+      "tb/qpe_tb_scoreboard.sv",
+      "tb/qpe_tb_protocol.sv",
+      "tb/qpe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=dr1_credits",
+      "+test=dr2_slots",
+      "+test=dr3_write_send",
+      "+test=dr4_pool",
+      "+test=dr5_tracker",
+      "+test=dr6_flush",
+      "+test=dr8_resets",
+      "+test=dr10_arbitration",
+      "+test=cq_overflow",
+      "+test=passthru"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/qpe_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/qpe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

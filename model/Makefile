@@ -1,0 +1,31 @@
+# ============================================================================
+# Makefile : reference model, its unit tests and the bench vectors
+# ============================================================================
+
+CXX      ?= g++
+CXXFLAGS := -std=c++17 -O2 -Wall -Wextra
+BUILD    := ../build/model
+CASES    := $(wildcard ../tests/cases/*.case)
+VECTORS  := $(patsubst ../tests/cases/%.case,../tb/vectors/%.hex,$(CASES))
+SOURCES  := qpe_model.cpp case_compiler.cpp
+HEADERS  := $(wildcard *.h)
+
+all: $(BUILD)/qpe_model $(BUILD)/model_tests
+
+$(BUILD)/qpe_model: $(SOURCES) qpe_model_main.cpp $(HEADERS)
+	mkdir -p $(BUILD)
+	$(CXX) $(CXXFLAGS) -o $@ $(SOURCES) qpe_model_main.cpp
+
+$(BUILD)/model_tests: $(SOURCES) model_tests.cpp $(HEADERS)
+	mkdir -p $(BUILD)
+	$(CXX) $(CXXFLAGS) -o $@ $(SOURCES) model_tests.cpp
+
+test: $(BUILD)/model_tests
+	$(BUILD)/model_tests
+
+vectors: $(VECTORS)
+
+../tb/vectors/%.hex: ../tests/cases/%.case $(BUILD)/qpe_model
+	cd .. && build/model/qpe_model tests/cases/$*.case tb/vectors/$*.hex
+
+.PHONY: all test vectors

@@ -1,0 +1,370 @@
+// ============================================================================
+// model_tests.cpp : unit tests of the reference model
+// ============================================================================
+
+#include <functional>
+#include <iostream>
+#include <string>
+#include <vector>
+
+#include "case_compiler.h"
+#include "records.h"
+
+using namespace qpe;
+
+namespace {
+
+int passed = 0;
+int failed = 0;
+std::string current;
+
+void expect(bool condition, const std::string &what) {
+  if (!condition) {
+    std::cout << "FAIL " << current << ": " << what << "\n";
+    throw 0;
+  }
+}
+
+void run(const std::string &name, const std::function<void()> &body) {
+  current = name;
+  try {
+    body();
+    passed++;
+  } catch (...) {
+    failed++;
+  }
+}
+
+// Model with rings of 2^8 and the case compiler's default bases
+QpeModel configured(uint32_t cq_log2 = 8) {
+  QpeModel model;
+  model.register_write(REG_RQ_BASE_LO, 0);
+  model.register_write(REG_RQ_BASE_HI, 0x80);
+  model.register_write(REG_CQ_BASE_LO, 0);
+  model.register_write(REG_CQ_BASE_HI, 0xC0);
+  model.register_write(REG_RING_LOG2, 8 | (8 << 4) | (cq_log2 << 8));
+  model.register_write(REG_PREFETCH_DEPTH, 16);
+  return model;
+}
+
+void post(QpeModel &model, uint8_t qpn, uint16_t tail) { model.doorbell(doorbell_word(DB_RQ, qpn, tail)); }
+
+void send(QpeModel &model, uint8_t qpn, uint16_t msn, uint16_t length, bool last = true, uint32_t offset = 0) {
+  model.descriptor(rx_segment(qpn, RX_OP_SEND, last, length, msn, offset));
+}
+
+void sq(QpeModel &model, uint8_t qpn, uint8_t op, bool signalled, uint16_t index) {
+  model.descriptor(sq_request(qpn, op, signalled, index, 0, 0x1000 + index));
+}
+
+}  // namespace
+
+int main() {
+  run("send matches the head WQE", [] {
+    QpeModel model = configured();
+    post(model, 5, 2);
+    send(model, 5, 1, 100);
+    expect(model.commands.size() == 1, "one command");
+    const PlcCommand &command = model.commands[0];
+    Wqe wqe = model.host.wqe(5, 0);
+    expect(command.address == wqe.address && command.stag == wqe.stag, "WQE address and STag");
+    expect(command.first && command.last && command.inbound == 0 && command.kind == RX_OP_SEND, "flags");
+    expect(model.cqes.size() == 1, "one CQE");
+    const CqeWrite &write = model.cqes[0];
+    expect(write.cqe.opcode == CQE_OP_RECV && write.cqe.byte_count == 100 && write.cqe.wqe_index == 0, "CQE fields");
+    expect(write.cqe.wr_id == wqe.wr_id, "WR-ID");
+    expect(write.address == 0x000000C000000000ULL + (5ULL << 8) * 32, "ring address");
+    expect(write.phase == FIRST_PASS_PHASE, "first-pass phase");
+  });
+
+  run("MSN mismatch is a protocol error and flushes the posted WQEs", [] {
+    QpeModel model = configured();
+    post(model, 7, 3);
+    send(model, 7, 2, 64);
+    expect(model.commands.empty(), "no command");
+    expect(model.qp_in_error(7), "QP in error");
+    expect(model.counter(EVT_PROTOCOL_ERROR) == 1, "protocol error counted");
+    model.settle();
+    expect(model.cqes.size() == 3, "three flushed CQEs");
+    for (int index = 0; index < 3; ++index) {
+      expect(model.cqes[index].cqe.status == CQE_FLUSHED, "flushed status");
+      expect(model.cqes[index].cqe.wqe_index == index, "RQ order");
+    }
+    expect(model.qp_flush_done(7), "flush done");
+  });
+
+  run("Send with no posted WQE sends the QP to error only", [] {
+    QpeModel model = configured();
+    send(model, 3, 1, 64);
+    expect(model.commands.empty() && model.qp_in_error(3), "QP in error");
+    expect(model.counter(EVT_PROTOCOL_ERROR) == 0, "no protocol error");
+  });
+
+  run("overlength Send is a protocol error", [] {
+    QpeModel model = configured();
+    model.host.set_length(2, 0, 1000);
+    post(model, 2, 1);
+    send(model, 2, 1, 600, true, 500);
+    expect(model.commands.empty() && model.qp_in_error(2), "QP in error");
+    expect(model.counter(EVT_PROTOCOL_ERROR) == 1, "counted");
+  });
+
+  run("multi-segment Send gives one CQE with the whole byte count", [] {
+    QpeModel model = configured();
+    post(model, 1, 2);
+    send(model, 1, 1, 16000, false, 0);
+    send(model, 1, 1, 16000, false, 16000);
+    send(model, 1, 1, 1000, true, 32000);
+    send(model, 1, 2, 10);
+    expect(model.commands.size() == 4, "four commands");
+    expect(model.commands[0].first && !model.commands[1].first && !model.commands[2].first, "first flag");
+    expect(model.commands[2].inbound == 0 && model.commands[3].inbound == 1, "inbound numbers");
+    expect(model.commands[1].address == model.host.wqe(1, 0).address + 16000, "offset into the WQE");
+    expect(model.cqes.size() == 2 && model.cqes[0].cqe.byte_count == 33000, "byte count");
+  });
+
+  run("Writes take inbound numbers and make no CQE", [] {
+    QpeModel model = configured();
+    post(model, 4, 1);
+    model.descriptor(rx_segment(4, RX_OP_WRITE, true, 512, 0x7A000400, 0x123456789A));
+    send(model, 4, 1, 64);
+    expect(model.commands[0].address == 0x123456789AULL && model.commands[0].stag == 0x7A000400, "tagged");
+    expect(model.commands[1].inbound == 1, "Send is the second message");
+    expect(model.cqes.size() == 1, "only the Send completes with a CQE");
+  });
+
+  run("send-queue CQEs leave in SQ order behind a Read", [] {
+    QpeModel model = configured();
+    sq(model, 9, SQ_OP_SEND, true, 0);
+    sq(model, 9, SQ_OP_READ, true, 1);
+    sq(model, 9, SQ_OP_WRITE, true, 2);
+    model.descriptor(tcp_ack(9, 3));
+    expect(model.cqes.size() == 1 && model.cqes[0].cqe.opcode == CQE_OP_SEND, "Send completes");
+    expect(model.ort_credits() == ORT_ENTRIES - 1 && model.wrid_credits() == WRID_ENTRIES - 2, "credits held");
+    model.descriptor(rx_segment(9, RX_OP_READ_RESP, true, 100, 0x7B000900, 0x1000));
+    expect(model.cqes.size() == 3, "Read then Write");
+    expect(model.cqes[1].cqe.opcode == CQE_OP_READ && model.cqes[2].cqe.opcode == CQE_OP_WRITE, "order");
+    expect(model.cqes[1].send_queue && model.cqes[2].cqe.wqe_index == 2, "SQ index");
+    expect(model.ort_credits() == ORT_ENTRIES && model.wrid_credits() == WRID_ENTRIES, "credits back");
+  });
+
+  run("acknowledgement index wraps modulo 2^16", [] {
+    QpeModel model = configured();
+    sq(model, 6, SQ_OP_SEND, true, 0xFFFE);
+    sq(model, 6, SQ_OP_SEND, true, 0xFFFF);
+    sq(model, 6, SQ_OP_SEND, true, 0x0000);
+    model.descriptor(tcp_ack(6, 0x0000));
+    expect(model.cqes.size() == 2, "two acknowledged across the wrap");
+    model.descriptor(tcp_ack(6, 0x0001));
+    expect(model.cqes.size() == 3, "third acknowledged");
+  });
+
+  run("a Read past a full table is a protocol error", [] {
+    QpeModel model = configured();
+    for (int qpn = 0; qpn < 128; ++qpn) sq(model, qpn, SQ_OP_READ, false, 0);
+    expect(model.ort_credits() == 0, "credits spent");
+    sq(model, 200, SQ_OP_READ, false, 0);
+    expect(model.qp_in_error(200) && model.counter(EVT_PROTOCOL_ERROR) == 1, "protocol error");
+    expect(model.ort_credits() == -1, "the offload engine overspent");
+    for (int qpn = 0; qpn < 128; ++qpn)
+      model.descriptor(rx_segment(qpn, RX_OP_READ_RESP, true, 8, 1, 0));
+    expect(model.ort_credits() == ORT_ENTRIES - 1, "dropped request returns no credit");
+  });
+
+  run("CQ overflow drops the CQE and the rest", [] {
+    QpeModel model = configured(1);
+    post(model, 0, 4);
+    send(model, 0, 1, 1);
+    send(model, 0, 2, 1);
+    send(model, 0, 3, 1);
+    expect(model.cqes.size() == 3 && model.cqes[2].dropped, "third dropped");
+    expect(model.qp_in_error(0) && model.counter(EVT_CQ_OVERFLOW) == 1, "QP error, counted");
+    model.settle();
+    expect(model.cqes.size() == 4 && model.cqes[3].dropped, "flush CQE dropped too");
+    expect(model.counter(EVT_CQE_WRITTEN) == 2, "two written");
+  });
+
+  run("phase inverts on every pass around the ring", [] {
+    QpeModel model = configured(1);
+    post(model, 0, 4);
+    send(model, 0, 1, 1);
+    send(model, 0, 2, 1);
+    model.doorbell(doorbell_word(DB_CQ, 0, 2));
+    send(model, 0, 3, 1);
+    expect(!model.cqes[2].dropped, "room after the consumer moved");
+    expect(model.cqes[2].address == model.cqes[0].address, "slot 0 again");
+    expect(model.cqes[2].phase != model.cqes[0].phase, "phase inverted");
+  });
+
+  run("terminate flushes the outstanding Read and the part-received Send", [] {
+    QpeModel model = configured();
+    post(model, 12, 3);
+    sq(model, 12, SQ_OP_READ, true, 0);
+    send(model, 12, 1, 100, false);
+    model.descriptor(terminate(12));
+    send(model, 12, 1, 100, true, 100);
+    expect(model.commands.size() == 1, "segment after the terminate dropped");
+    model.settle();
+    expect(model.cqes.size() == 4, "Read and three WQEs");
+    expect(model.cqes[0].cqe.opcode == CQE_OP_READ && model.cqes[0].cqe.status == CQE_FLUSHED, "Read flushed");
+    expect(model.cqes[1].cqe.wqe_index == 0 && model.cqes[1].cqe.status == CQE_FLUSHED, "part-received WQE flushed");
+    expect(model.ort_credits() == ORT_ENTRIES && model.wrid_credits() == WRID_ENTRIES, "credits back");
+  });
+
+  run("placement error completes the message with its status", [] {
+    QpeModel model = configured();
+    post(model, 8, 2);
+    model.mark_done_error(8, 0);
+    send(model, 8, 1, 10);
+    expect(model.cqes[0].cqe.status == CQE_PLACEMENT_ERROR && model.qp_in_error(8), "error status");
+    model.settle();
+    expect(model.cqes.size() == 2 && model.cqes[1].cqe.status == CQE_FLUSHED, "rest flushed");
+  });
+
+  run("resume clears error and flush done", [] {
+    QpeModel model = configured();
+    model.register_write(REG_QP_ERROR, 33);
+    expect(model.register_read(REG_QP_ERROR_MAP_0 + 4) == 2, "error map bit 33");
+    model.register_write(REG_QP_ERROR, 0x100 | 33);
+    expect(model.qp_in_error(33), "no resume before the flush");
+    model.settle();
+    expect(model.register_read(REG_FLUSH_DONE_0 + 4) == 2, "flush map bit 33");
+    model.register_write(REG_QP_ERROR, 0x100 | 33);
+    expect(!model.qp_in_error(33) && !model.qp_flush_done(33), "both clear");
+  });
+
+  run("QP-to-CQ map moves the ring address", [] {
+    QpeModel model = configured();
+    model.register_write(REG_CTX_INDEX, (3 << 8) | 10);
+    model.register_write(REG_CTX_DATA_LO, 77);
+    model.register_write(REG_CTX_COMMAND, 1);
+    post(model, 10, 1);
+    send(model, 10, 1, 1);
+    expect(model.cqes[0].cq == 77 && model.cqes[0].address == 0x000000C000000000ULL + (77ULL << 8) * 32, "CQ 77");
+  });
+
+  run("core reset restores credits and contexts", [] {
+    QpeModel model = configured();
+    sq(model, 1, SQ_OP_READ, true, 0);
+    post(model, 1, 5);
+    model.core_reset();
+    expect(model.ort_credits() == ORT_ENTRIES && model.wrid_credits() == WRID_ENTRIES, "credits");
+    expect(model.rq_tail(1) == 0 && model.register_read(REG_RING_LOG2) == 0, "zeroed");
+  });
+
+  run("placement command encoding", [] {
+    PlcCommand command;
+    command.stag = 0x11223344;
+    command.address = 0x0102030405060708ULL;
+    command.length = 0x3FFF;
+    command.first = true;
+    command.last = false;
+    command.qpn = 0xAB;
+    command.inbound = 0x45;
+    command.kind = 2;
+    Bits128 bits = command.encode();
+    expect(bits.high == 0x1122334401020304ULL, "high word");
+    expect(bits.low == ((0x05060708ULL << 32) | (0x3FFFULL << 18) | (1ULL << 17) | (0xABULL << 8) | (0x05 << 2) | 2),
+           "low word");
+  });
+
+  run("case compiler expands repeat and keeps epochs", [] {
+    CaseCompiler compiler;
+    compiler.compile("config\npost 0 4\nrepeat 3\nsend 0 64\nend_repeat\ncore_reset\nconfig\n");
+    int plc = 0;
+    int cqe = 0;
+    int resets = 0;
+    int after_reset = 0;
+    for (const Word &word : compiler.records()) {
+      uint64_t code = word.get(312, 8);
+      if (code == record::CORE_RESET) resets++;
+      if (code == record::EXPECT_PLC) plc++;
+      if (code == record::EXPECT_CQE) cqe++;
+      if (resets && (code == record::EXPECT_PLC || code == record::EXPECT_CQE)) after_reset++;
+    }
+    expect(plc == 3 && cqe == 3 && resets == 1, "three Sends, one reset");
+    expect(after_reset == 0, "expectations precede the reset");
+  });
+
+  run("random traffic is self-consistent", [] {
+    CaseCompiler compiler;
+    compiler.compile("config\nrandom seed=3 qps=6 messages=200\nwait_idle\nconfig prefetch=2\nrandom seed=4 qps=40 messages=400\n");
+    for (int qpn = 0; qpn < QP_COUNT; ++qpn) expect(!compiler.model().qp_in_error(qpn), "no QP in error");
+    expect(compiler.model().ort_credits() == ORT_ENTRIES, "ORT credits back");
+    expect(compiler.model().wrid_credits() == WRID_ENTRIES, "WR-ID credits back");
+  });
+
+  run("requests on a QP in error use no credit", [] {
+    QpeModel model = configured();
+    model.descriptor(terminate(14));
+    sq(model, 14, SQ_OP_READ, true, 0);
+    expect(model.ort_credits() == ORT_ENTRIES && model.wrid_credits() == WRID_ENTRIES, "credits unchanged");
+    model.settle();
+    expect(model.cqes.empty(), "nothing to flush");
+  });
+
+  run("an unsignalled unacknowledged Send does not hold back a later Read", [] {
+    QpeModel model = configured();
+    sq(model, 15, SQ_OP_SEND, false, 0);
+    sq(model, 15, SQ_OP_READ, true, 1);
+    model.descriptor(rx_segment(15, RX_OP_READ_RESP, true, 10, 1, 0));
+    expect(model.cqes.size() == 1 && model.cqes[0].cqe.opcode == CQE_OP_READ, "Read completes");
+  });
+
+  run("a signalled unacknowledged Send holds back a later Read", [] {
+    QpeModel model = configured();
+    sq(model, 16, SQ_OP_SEND, true, 0);
+    sq(model, 16, SQ_OP_READ, true, 1);
+    model.descriptor(rx_segment(16, RX_OP_READ_RESP, true, 10, 1, 0));
+    expect(model.cqes.empty(), "Read waits");
+    model.descriptor(tcp_ack(16, 1));
+    expect(model.cqes.size() == 2 && model.cqes[0].cqe.opcode == CQE_OP_SEND, "Send, then Read");
+  });
+
+  run("receive op 3 is a protocol error", [] {
+    QpeModel model = configured();
+    post(model, 17, 1);
+    model.descriptor(rx_segment(17, 3, true, 10, 1, 0));
+    expect(model.commands.empty() && model.qp_in_error(17) && model.counter(EVT_PROTOCOL_ERROR) == 1, "error");
+  });
+
+  run("doorbell after the flush moves the tail only", [] {
+    QpeModel model = configured();
+    post(model, 18, 2);
+    model.register_write(REG_QP_ERROR, 18);
+    model.settle();
+    size_t flushed = model.cqes.size();
+    post(model, 18, 5);
+    model.settle();
+    expect(flushed == 2 && model.cqes.size() == 2, "no new flush");
+  });
+
+  run("a failed WQE read in the prefetch window sends the QP to error", [] {
+    QpeModel model = configured();
+    model.mark_read_error(19, 0);
+    post(model, 19, 3);
+    expect(model.qp_in_error(19) && model.counter(EVT_AXI_ERROR) == 1, "AXI error");
+    model.settle();
+    expect(model.cqes.size() == 3 && model.cqes[0].cqe.wr_id == model.host.wqe(19, 0).wr_id, "flushed with WR-IDs");
+  });
+
+  run("byte strobes merge into a register", [] {
+    CaseCompiler compiler;
+    compiler.compile("config prefetch=8\nwrite_strobe 0x018 0x12345678 0x6\nwrite_strobe 0x02c 0xaabbcc11 0x1\n");
+    expect(compiler.model().register_read(REG_SQ_BASE_LO) == 0x00345600, "base bits 4:0 read 0");
+    expect(compiler.model().register_read(REG_PREFETCH_DEPTH) == 0x11, "byte 0 only");
+  });
+
+  run("a context read of the QP-to-CQ map fills the data registers", [] {
+    QpeModel model = configured();
+    model.register_write(REG_CTX_INDEX, (3 << 8) | 77);
+    model.register_write(REG_CTX_DATA_LO, 0x1234);
+    model.register_write(REG_CTX_COMMAND, 1);
+    model.register_write(REG_CTX_DATA_LO, 0);
+    model.register_write(REG_CTX_COMMAND, 0);
+    expect(model.register_read(REG_CTX_DATA_LO) == 0x34 && model.register_read(REG_CTX_DATA_HI) == 0, "map entry");
+  });
+
+  std::cout << passed << " passed, " << failed << " failed\n";
+  return failed == 0 ? 0 : 1;
+}
