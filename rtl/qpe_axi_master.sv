@@ -159,8 +159,15 @@ module qpe_axi_master (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_id <= '0;
+    end else if (ar_free) begin
+      ar_id <= ar_skid_valid ? ar_skid_id : read_id_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (ar_free) begin
-      ar_id   <= ar_skid_valid ? ar_skid_id : read_id_free;
       ar_addr <= ar_skid_valid ? ar_skid_addr : wqe_rd_req_addr;
     end
   end
@@ -180,7 +187,7 @@ module qpe_axi_master (
   // Read data channel
   // --------------------------------------------------------------------------
   // Beats land in the main register, or in the skid register when the main
-  // register stalls; rready is high only while the skid register is empty
+  // register stalls. rready is high only while the skid register is empty.
   logic         r_ready;
   logic         r_accept;
   logic         r_main_valid;
@@ -227,10 +234,18 @@ module qpe_axi_master (
   end
 
   always_ff @(posedge clk) begin
-    if (r_main_free) begin
+    if (!rst_n) begin
+      r_main_id    <= '0;
+      r_main_error <= 1'b0;
+    end else if (r_main_free) begin
       r_main_id    <= r_skid_valid ? r_skid_id : m_axi_rid;
-      r_main_data  <= r_skid_valid ? r_skid_data : m_axi_rdata;
       r_main_error <= r_skid_valid ? r_skid_error : r_beat_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_main_free) begin
+      r_main_data <= r_skid_valid ? r_skid_data : m_axi_rdata;
     end
   end
 
@@ -285,8 +300,8 @@ module qpe_axi_master (
   // Write address and data channels
   // --------------------------------------------------------------------------
   // A CQE is taken only when both output registers are empty, so the ready
-  // depends on registers only; with awready and wready high this gives one
-  // CQE every 2 cycles
+  // depends on registers only. With awready and wready high this gives one
+  // CQE every 2 cycles.
   logic         aw_valid;
   logic [3:0]   aw_id;
   logic [63:0]  aw_addr;
@@ -316,8 +331,15 @@ module qpe_axi_master (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_id <= '0;
+    end else if (write_issue) begin
+      aw_id <= write_id_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (write_issue) begin
-      aw_id   <= write_id_next;
       aw_addr <= cqe_wr_req_addr;
       w_data  <= cqe_wr_req_data;
     end
@@ -372,8 +394,8 @@ module qpe_axi_master (
   // --------------------------------------------------------------------------
   // Error events
   // --------------------------------------------------------------------------
-  // A read error and a write error can meet in one cycle; the second waits
-  // in a small count so that every error gives one pulse
+  // A read error and a write error can meet in one cycle. The second waits
+  // in a small count, so that every error gives one pulse.
   logic       read_error_seen;
   logic       write_error_seen;
   logic [2:0] errors_pending;

@@ -110,9 +110,9 @@ module qpe_cfg_axil
   logic        prefer_write;
   logic        r_valid;
   logic [31:0] r_data;
-  logic [1:0]  r_resp;
+  logic        r_error;
   logic        b_valid;
-  logic [1:0]  b_resp;
+  logic        b_error;
 
   logic        ar_accept;
   logic        aw_accept;
@@ -276,12 +276,15 @@ module qpe_cfg_axil
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (read_abort) begin
-      r_data <= '0;
-      r_resp <= RESP_SLVERR;
+    if (!cfg_rst_n) begin
+      r_data  <= '0;
+      r_error <= 1'b0;
+    end else if (read_abort) begin
+      r_data  <= '0;
+      r_error <= 1'b1;
     end else if (read_done) begin
-      r_data <= core_ack ? response_data : '0;
-      r_resp <= finish_error ? RESP_SLVERR : RESP_OKAY;
+      r_data  <= core_ack ? response_data : '0;
+      r_error <= finish_error;
     end
   end
 
@@ -297,10 +300,12 @@ module qpe_cfg_axil
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (write_abort) begin
-      b_resp <= RESP_SLVERR;
+    if (!cfg_rst_n) begin
+      b_error <= 1'b0;
+    end else if (write_abort) begin
+      b_error <= 1'b1;
     end else if (write_done) begin
-      b_resp <= finish_error ? RESP_SLVERR : RESP_OKAY;
+      b_error <= finish_error;
     end
   end
 
@@ -311,9 +316,9 @@ module qpe_cfg_axil
   assign s_axil_wready  = wready_q & cfg_rst_n;
   assign s_axil_rvalid  = r_valid & cfg_rst_n;
   assign s_axil_rdata   = r_data;
-  assign s_axil_rresp   = r_resp;
+  assign s_axil_rresp   = r_error ? RESP_SLVERR : RESP_OKAY;
   assign s_axil_bvalid  = b_valid & cfg_rst_n;
-  assign s_axil_bresp   = b_resp;
+  assign s_axil_bresp   = b_error ? RESP_SLVERR : RESP_OKAY;
 
   // ==========================================================================
   // core_clk half
@@ -361,9 +366,9 @@ module qpe_cfg_axil
   // --------------------------------------------------------------------------
   // Access decode
   // --------------------------------------------------------------------------
-  // A request is served once, in the cycle after it is first seen; after a
+  // A request is served once, in the cycle after it is first seen. After a
   // core reset the request must first be seen low, so that one raised
-  // before the reset is never served
+  // before the reset is never served.
   logic        armed;
   logic        serve;
   logic [9:0]  word;
@@ -583,7 +588,10 @@ module qpe_cfg_axil
   end
 
   always_ff @(posedge core_clk) begin
-    if (apply_write && word == REG_QP_ERROR[11:2]) begin
+    if (!core_rst_n) begin
+      qp_error_cmd_qpn     <= '0;
+      qp_error_cmd_restore <= 1'b0;
+    end else if (apply_write && word == REG_QP_ERROR[11:2]) begin
       qp_error_cmd_qpn     <= request_wdata[7:0];
       qp_error_cmd_restore <= request_wdata[8];
     end
@@ -592,8 +600,8 @@ module qpe_cfg_axil
   // --------------------------------------------------------------------------
   // Indirect context access
   // --------------------------------------------------------------------------
-  // Every accepted access, read or write, returns one access_rsp_valid;
-  // the busy bit stays set until then
+  // Every accepted access, read or write, returns one access_rsp_valid,
+  // and the busy bit stays set until it arrives
   typedef enum logic [1:0] {
     CTX_IDLE,
     CTX_REQUEST,

@@ -47,15 +47,16 @@ module qpe_cpl_order
   output logic           rx_flush_done
 );
 
-  // The tracker holds 32 slots of 64 entries in each pair of words
+  // The message tracker has room for 32 slots of 64 entries
   if (QPE_SLOTS < 24 || QPE_SLOTS > 32) begin : g_slot_check
     $error("QPE_SLOTS must lie from 24 to 32");
   end
 
-  localparam int COUNT_WIDTH = 10;
+  localparam int COUNT_WIDTH = 8;
   localparam int QUEUE_DEPTH = 8;
   localparam int BANK_DEPTH  = 8;
   localparam int ROOM        = 3;
+  localparam int FAIL_DEPTH  = 4;
 
   localparam logic [1:0] SEQ_READY   = 2'd0;
   localparam logic [1:0] SEQ_CAPTURE = 2'd1;
@@ -79,11 +80,17 @@ module qpe_cpl_order
   // State
   // --------------------------------------------------------------------------
 
-  // Per QP
-  logic [7:0]             frontier    [QP_COUNT];
+  // Per QP. A QP without a slot has at most one incomplete message whose
+  // last segment is issued, and that message is its frontier; a QP with a
+  // slot keeps its frontier in the slot's base.
   logic [COUNT_WIDTH-1:0] outstanding [QP_COUNT];
-  logic [QP_COUNT-1:0]    slot_held;
+  logic [QP_COUNT-1:0]    qp_pending;
   logic [QP_COUNT-1:0]    qp_failed;
+
+  // Messages with a failed done whose last done is still to come
+  logic [FAIL_DEPTH-1:0]  fail_valid;
+  logic [7:0]             fail_qpn    [FAIL_DEPTH];
+  logic [5:0]             fail_entry  [FAIL_DEPTH];
 
   // Reorder slots
   logic [QPE_SLOTS-1:0]   slot_valid;
@@ -91,25 +98,26 @@ module qpe_cpl_order
   logic [7:0]             slot_base   [QPE_SLOTS];
   logic [7:0]             slot_end    [QPE_SLOTS];
   logic [WINDOW-1:0]      slot_done   [QPE_SLOTS];
+  logic [QPE_SLOTS-1:0]   slot_window_full;
 
-  // Registered placement done
-  logic                   d1_valid;
-  logic [7:0]             d1_qpn;
-  logic [5:0]             d1_entry;
-  logic [1:0]             d1_kind;
-  logic                   d1_last_flag;
-  logic                   d1_error_flag;
+  // Registered placement done, the slot tag
+  logic                   tag_valid;
+  logic [7:0]             tag_qpn;
+  logic [5:0]             tag_entry;
+  logic [1:0]             tag_kind;
+  logic                   tag_last_flag;
+  logic                   tag_error_flag;
 
-  // Drain engine and its group buffer
+  // Drain engine and its buffer of one group of 8 records
   logic                   drain_active;
   logic [4:0]             drain_slot;
   logic [4:0]             drain_last;
-  logic                   buf_reading;
-  logic [1:0]             buf_half_valid;
-  logic [4:0]             buf_slot;
-  logic [2:0]             buf_group;
-  logic [2:0]             buf_record  [8];
-  logic [7:0]             buf_snooped;
+  logic                   group_reading;
+  logic [1:0]             group_half_valid;
+  logic [4:0]             group_slot;
+  logic [2:0]             group_index;
+  logic [2:0]             group_record  [8];
+  logic [7:0]             group_snooped;
 
   // Completion queue
   queue_entry_t           queue       [QUEUE_DEPTH];
@@ -120,43 +128,44 @@ module qpe_cpl_order
   // Flush request
   logic                   flush_busy;
   logic [7:0]             flush_qpn;
+  logic                   flush_clear;
 
   // --------------------------------------------------------------------------
   // Per-QP views
   // --------------------------------------------------------------------------
   logic [QP_COUNT-1:0] qp_idle;
+  logic [QP_COUNT-1:0] qp_saturated;
 
   always_comb begin
     for (int q = 0; q < QP_COUNT; q++) begin
-      qp_idle[q] = (outstanding[q] == '0);
+      qp_idle[q]      = (outstanding[q] == '0);
+      qp_saturated[q] = &outstanding[q];
     end
   end
 
   // --------------------------------------------------------------------------
   // Placement done register
   // --------------------------------------------------------------------------
-  logic d1_last;
-  logic d1_error;
+  logic tag_last;
 
-  assign d1_last  = d1_valid & d1_last_flag;
-  assign d1_error = d1_valid & d1_error_flag;
+  assign tag_last = tag_valid & tag_last_flag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      d1_valid <= 1'b0;
+      tag_valid <= 1'b0;
     end else begin
-      d1_valid <= done_valid & done_ready;
+      tag_valid <= done_valid & done_ready;
     end
   end
 
   // This register is the slot tag; synthesis buffers it out to every slot
   always_ff @(posedge clk) begin
     if (done_valid && done_ready) begin
-      d1_qpn        <= done.tag.qpn;
-      d1_entry      <= done.tag.inbound;
-      d1_kind       <= done.tag.kind;
-      d1_last_flag  <= done.last;
-      d1_error_flag <= done.error;
+      tag_qpn        <= done.tag.qpn;
+      tag_entry      <= done.tag.inbound;
+      tag_kind       <= done.tag.kind;
+      tag_last_flag  <= done.last;
+      tag_error_flag <= done.error;
     end
   end
 
@@ -171,37 +180,94 @@ module qpe_cpl_order
   always_comb begin
     done_hit_slot = '0;
     for (int s = 0; s < QPE_SLOTS; s++) begin
-      done_hit[s] = slot_valid[s] & (slot_qpn[s] == d1_qpn);
+      done_hit[s] = slot_valid[s] & (slot_qpn[s] == tag_qpn);
       if (done_hit[s]) begin
         done_hit_slot = done_hit_slot | 5'(s);
       end
     end
     done_hit_any   = |done_hit;
-    done_entry_bit = WINDOW'(1) << d1_entry;
+    done_entry_bit = WINDOW'(1) << tag_entry;
   end
 
-  // A last done of a QP without a slot is its frontier message
-  logic       d1_direct;
-  logic       d1_tracked;
-  logic [7:0] d1_frontier;
-  logic       d1_push;
+  // A last done of a QP without a slot is its pending frontier message
+  logic tag_direct;
+  logic tag_tracked;
+  logic tag_push;
 
-  assign d1_direct   = d1_last & ~done_hit_any;
-  assign d1_tracked  = d1_last & done_hit_any;
-  assign d1_frontier = frontier[d1_qpn];
-  assign d1_push     = d1_direct & ((d1_kind == MSG_SEND) | (d1_kind == MSG_READ_RESP));
+  assign tag_direct  = tag_last & ~done_hit_any;
+  assign tag_tracked = tag_last & done_hit_any;
+  assign tag_push    = tag_direct & ((tag_kind == MSG_SEND) | (tag_kind == MSG_READ_RESP));
+
+  // --------------------------------------------------------------------------
+  // Failed messages
+  // --------------------------------------------------------------------------
+  // The DMA engine returns the dones of one message in order, so a failed
+  // done that is not the last is held by QP and window entry until the
+  // message's last done takes it. When all places are taken, the QP is
+  // marked instead and each of its later completions reports the failure.
+  logic [FAIL_DEPTH-1:0] fail_match;
+  logic                  fail_hit;
+  logic                  fail_insert;
+  logic                  fail_overflow;
+  logic [1:0]            fail_free_index;
+  logic                  fail_free_any;
+  logic                  message_failed;
+
+  always_comb begin
+    fail_free_index = '0;
+    for (int i = FAIL_DEPTH - 1; i >= 0; i--) begin
+      fail_match[i] = fail_valid[i] & (fail_qpn[i] == tag_qpn) & (fail_entry[i] == tag_entry);
+      if (!fail_valid[i]) begin
+        fail_free_index = 2'(i);
+      end
+    end
+    fail_hit      = |fail_match;
+    fail_free_any = ~&fail_valid;
+  end
+
+  assign message_failed = tag_error_flag | fail_hit;
+  assign fail_insert    = tag_valid & ~tag_last_flag & tag_error_flag & ~fail_hit & fail_free_any;
+  assign fail_overflow  = tag_valid & ~tag_last_flag & tag_error_flag & ~fail_hit & ~fail_free_any;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FAIL_DEPTH; i++) begin
+      if (!rst_n) begin
+        fail_valid[i] <= 1'b0;
+      end else if (fail_insert && fail_free_index == 2'(i)) begin
+        fail_valid[i] <= 1'b1;
+      end else if (tag_last && fail_match[i]) begin
+        fail_valid[i] <= 1'b0;
+      end else if (flush_clear && fail_qpn[i] == flush_qpn) begin
+        fail_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FAIL_DEPTH; i++) begin
+      if (fail_insert && fail_free_index == 2'(i)) begin
+        fail_qpn[i]   <= tag_qpn;
+        fail_entry[i] <= tag_entry;
+      end
+    end
+  end
+
+  // One event for each failed message, at its last done
+  logic placement_error_now;
+
+  assign placement_error_now = (tag_last & message_failed) | fail_overflow;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       placement_error_valid <= 1'b0;
     end else begin
-      placement_error_valid <= d1_error;
+      placement_error_valid <= placement_error_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (d1_error) begin
-      placement_error_qpn <= d1_qpn;
+    if (placement_error_now) begin
+      placement_error_qpn <= tag_qpn;
     end
   end
 
@@ -211,36 +277,48 @@ module qpe_cpl_order
   logic [7:0]           issue_qpn;
   logic [7:0]           issue_inbound;
   logic                 issue_last;
-  logic [7:0]           issue_frontier;
-  logic [7:0]           issue_distance;
-  logic                 issue_far;
+  logic [QPE_SLOTS-1:0] issue_hit;
   logic                 issue_held;
+  logic                 issue_window_full;
+  logic                 issue_pending;
   logic                 issue_needs_slot;
   logic                 issue_saturated;
   logic                 issue_fire;
   logic                 issue_take;
+  logic                 issue_alone;
   logic [QPE_SLOTS-1:0] issue_extend;
   logic                 slot_free_any;
   logic [4:0]           take_slot;
   logic [7:0]           take_base;
 
-  assign issue_qpn        = seg_issue.qpn;
-  assign issue_inbound    = seg_issue.inbound;
-  assign issue_last       = seg_issue.last;
-  assign issue_frontier   = frontier[issue_qpn];
-  assign issue_distance   = issue_inbound - issue_frontier;
-  assign issue_far        = (issue_distance >= 8'(WINDOW));
-  assign issue_held       = slot_held[issue_qpn];
-  assign issue_needs_slot = issue_last & ~issue_held & (issue_inbound != issue_frontier);
-  assign issue_saturated  = &outstanding[issue_qpn];
-  assign slot_free_any    = ~&slot_valid;
+  // Messages of a QP are numbered in issue order, so the next message of a
+  // QP with a slot is the slot's end and the frontier of a QP without one
+  // is the message before it. The window check then needs no subtraction
+  // on the issue path.
+  always_comb begin
+    for (int s = 0; s < QPE_SLOTS; s++) begin
+      issue_hit[s] = slot_valid[s] & (slot_qpn[s] == issue_qpn);
+    end
+  end
+
+  assign issue_qpn         = seg_issue.qpn;
+  assign issue_inbound     = seg_issue.inbound;
+  assign issue_last        = seg_issue.last;
+  assign issue_held        = |issue_hit;
+  assign issue_window_full = |(issue_hit & slot_window_full);
+  assign issue_pending     = qp_pending[issue_qpn];
+  assign issue_needs_slot  = issue_last & ~issue_held & issue_pending;
+  assign issue_saturated   = qp_saturated[issue_qpn];
+  assign slot_free_any     = ~&slot_valid;
 
   assign seg_issue_ready = ~issue_saturated
-                         & ~(issue_last & issue_far)
+                         & ~(issue_last & issue_window_full)
                          & ~(issue_needs_slot & ~slot_free_any);
 
-  assign issue_fire = seg_issue_valid & seg_issue_ready;
-  assign issue_take = issue_fire & issue_needs_slot;
+  assign issue_fire   = seg_issue_valid & seg_issue_ready;
+  assign issue_take   = issue_fire & issue_needs_slot;
+  assign issue_alone  = issue_fire & issue_last & ~issue_held & ~issue_pending;
+  assign issue_extend = {QPE_SLOTS{issue_fire & issue_last}} & issue_hit;
 
   always_comb begin
     take_slot = '0;
@@ -251,14 +329,8 @@ module qpe_cpl_order
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < QPE_SLOTS; s++) begin
-      issue_extend[s] = issue_fire & issue_last & slot_valid[s] & (slot_qpn[s] == issue_qpn);
-    end
-  end
-
   // A direct completion in this cycle moves the new slot's base past it
-  assign take_base = (d1_direct && d1_qpn == issue_qpn) ? d1_frontier + 8'd1 : issue_frontier;
+  assign take_base = (tag_direct && tag_qpn == issue_qpn) ? issue_inbound : issue_inbound - 8'd1;
 
   // --------------------------------------------------------------------------
   // Slot free, one a cycle
@@ -266,7 +338,6 @@ module qpe_cpl_order
   logic [QPE_SLOTS-1:0] slot_freeable;
   logic                 free_fire;
   logic [4:0]           free_slot;
-  logic [7:0]           free_qpn;
 
   always_comb begin
     free_slot = '0;
@@ -277,7 +348,6 @@ module qpe_cpl_order
       end
     end
     free_fire = |slot_freeable;
-    free_qpn  = slot_qpn[free_slot];
   end
 
   // --------------------------------------------------------------------------
@@ -287,10 +357,10 @@ module qpe_cpl_order
   logic [QPE_SLOTS-1:0] pick_upper;
   logic [QPE_SLOTS-1:0] pick_from;
   logic [4:0]           pick_slot;
-  logic [7:0]           drain_base;
+  logic [5:0]           drain_position;
   logic [7:0]           drain_qpn;
   logic                 drain_ready;
-  logic                 buf_hit;
+  logic                 group_hit;
   logic [2:0]           drain_record;
   logic                 drain_pushes;
   logic                 drain_emit;
@@ -315,21 +385,21 @@ module qpe_cpl_order
     end
   end
 
-  assign drain_base   = slot_base[drain_slot];
-  assign drain_qpn    = slot_qpn[drain_slot];
-  assign drain_ready  = drain_active & slot_ready[drain_slot];
-  assign buf_hit      = (buf_half_valid == 2'b11) & (buf_slot == drain_slot) & (buf_group == drain_base[5:3]);
-  assign drain_record = buf_record[drain_base[2:0]];
-  assign drain_pushes = (drain_record[1:0] == MSG_SEND) | (drain_record[1:0] == MSG_READ_RESP);
-  assign drain_failed = drain_record[2] | qp_failed[drain_qpn];
+  assign drain_position = slot_base[drain_slot][5:0];
+  assign drain_qpn      = slot_qpn[drain_slot];
+  assign drain_ready    = drain_active & slot_ready[drain_slot];
+  assign group_hit      = (group_half_valid == 2'b11) & (group_slot == drain_slot) & (group_index == drain_position[5:3]);
+  assign drain_record   = group_record[drain_position[2:0]];
+  assign drain_pushes   = (drain_record[1:0] == MSG_SEND) | (drain_record[1:0] == MSG_READ_RESP);
+  assign drain_failed   = drain_record[2] | qp_failed[drain_qpn];
 
-  // Room is judged from registered counts, leaving one place for the done
-  // in the register and one for the done accepted in this cycle
+  // Room is judged from registered counts. Three places cover the done in
+  // the tag register, the drain and the done accepted in this cycle.
   assign bank_room  = (bank_count[0] <= 4'(BANK_DEPTH - ROOM)) & (bank_count[1] <= 4'(BANK_DEPTH - ROOM));
   assign queue_room = (queue_count <= 4'(QUEUE_DEPTH - ROOM));
 
-  assign drain_emit  = drain_ready & buf_hit & (~drain_pushes | queue_room);
-  assign drain_fetch = drain_ready & ~buf_hit & ~buf_reading & bank_room;
+  assign drain_emit  = drain_ready & group_hit & (~drain_pushes | queue_room);
+  assign drain_fetch = drain_ready & ~group_hit & ~group_reading & bank_room;
   assign drain_push  = drain_emit & drain_pushes;
 
   always_ff @(posedge clk) begin
@@ -356,23 +426,10 @@ module qpe_cpl_order
   logic [COUNT_WIDTH-1:0] issue_count;
   logic [COUNT_WIDTH-1:0] done_count;
   logic                   count_same_qp;
-  logic                   flush_clear;
 
   assign issue_count   = outstanding[issue_qpn];
-  assign done_count    = outstanding[d1_qpn];
-  assign count_same_qp = issue_fire & d1_valid & (issue_qpn == d1_qpn);
-
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QP_COUNT; q++) begin
-      if (!rst_n) begin
-        frontier[q] <= '0;
-      end else if (d1_direct && d1_qpn == 8'(q)) begin
-        frontier[q] <= d1_frontier + 8'd1;
-      end else if (drain_emit && drain_qpn == 8'(q)) begin
-        frontier[q] <= drain_base + 8'd1;
-      end
-    end
-  end
+  assign done_count    = outstanding[tag_qpn];
+  assign count_same_qp = issue_fire & tag_valid & (issue_qpn == tag_qpn);
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QP_COUNT; q++) begin
@@ -382,7 +439,7 @@ module qpe_cpl_order
         outstanding[q] <= outstanding[q];
       end else if (issue_fire && issue_qpn == 8'(q)) begin
         outstanding[q] <= issue_count + 1'b1;
-      end else if (d1_valid && d1_qpn == 8'(q)) begin
+      end else if (tag_valid && tag_qpn == 8'(q)) begin
         outstanding[q] <= done_count - 1'b1;
       end
     end
@@ -391,21 +448,22 @@ module qpe_cpl_order
   always_ff @(posedge clk) begin
     for (int q = 0; q < QP_COUNT; q++) begin
       if (!rst_n) begin
-        slot_held[q] <= 1'b0;
+        qp_pending[q] <= 1'b0;
+      end else if (issue_alone && issue_qpn == 8'(q)) begin
+        qp_pending[q] <= 1'b1;
       end else if (issue_take && issue_qpn == 8'(q)) begin
-        slot_held[q] <= 1'b1;
-      end else if (free_fire && free_qpn == 8'(q)) begin
-        slot_held[q] <= 1'b0;
+        qp_pending[q] <= 1'b0;
+      end else if (tag_direct && tag_qpn == 8'(q)) begin
+        qp_pending[q] <= 1'b0;
       end
     end
   end
 
-  // A failed done marks every message of the QP that completes after it
   always_ff @(posedge clk) begin
     for (int q = 0; q < QP_COUNT; q++) begin
       if (!rst_n) begin
         qp_failed[q] <= 1'b0;
-      end else if (d1_error && d1_qpn == 8'(q)) begin
+      end else if (fail_overflow && tag_qpn == 8'(q)) begin
         qp_failed[q] <= 1'b1;
       end else if (flush_clear && flush_qpn == 8'(q)) begin
         qp_failed[q] <= 1'b0;
@@ -428,23 +486,50 @@ module qpe_cpl_order
     end
   end
 
+  // The window check is registered from the next base and end, which
+  // keeps the subtraction off the seg_issue_ready path
+  logic [7:0] slot_base_next [QPE_SLOTS];
+  logic [7:0] slot_end_next  [QPE_SLOTS];
+
+  always_comb begin
+    for (int s = 0; s < QPE_SLOTS; s++) begin
+      slot_base_next[s] = slot_base[s];
+      slot_end_next[s]  = slot_end[s];
+      if (issue_take && take_slot == 5'(s)) begin
+        slot_base_next[s] = take_base;
+        slot_end_next[s]  = issue_inbound + 8'd1;
+      end else begin
+        if (issue_extend[s]) begin
+          slot_end_next[s] = issue_inbound + 8'd1;
+        end
+        if (drain_emit && drain_slot == 5'(s)) begin
+          slot_base_next[s] = slot_base[s] + 8'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < QPE_SLOTS; s++) begin
+      slot_base[s] <= slot_base_next[s];
+      slot_end[s]  <= slot_end_next[s];
+      if (!rst_n) begin
+        slot_window_full[s] <= 1'b0;
+      end else begin
+        slot_window_full[s] <= ((slot_end_next[s] - slot_base_next[s]) >= 8'(WINDOW));
+      end
+    end
+  end
+
   // Fixed one-cycle path: done tag register, tag compare, bitmap set
   always_ff @(posedge clk) begin
     for (int s = 0; s < QPE_SLOTS; s++) begin
       if (issue_take && take_slot == 5'(s)) begin
         slot_qpn[s]  <= issue_qpn;
-        slot_base[s] <= take_base;
-        slot_end[s]  <= issue_inbound + 8'd1;
         slot_done[s] <= '0;
       end else begin
-        if (issue_extend[s]) begin
-          slot_end[s] <= issue_inbound + 8'd1;
-        end
-        if (drain_emit && drain_slot == 5'(s)) begin
-          slot_base[s] <= slot_base[s] + 8'd1;
-        end
         for (int e = 0; e < WINDOW; e++) begin
-          if (d1_last && done_hit[s] && done_entry_bit[e]) begin
+          if (tag_last && done_hit[s] && done_entry_bit[e]) begin
             slot_done[s][e] <= 1'b1;
           end else if (drain_emit && drain_slot == 5'(s) && slot_base[s][5:0] == 6'(e)) begin
             slot_done[s][e] <= 1'b0;
@@ -460,8 +545,8 @@ module qpe_cpl_order
   // Entry e of slot s is record e[2:1] of word {s, e[5:3]} in bank e[0].
   // The macros have no bit mask, so a record write reads its word first,
   // unless the word is the one that the bank wrote last.
-  logic [63:0] bank_rd_data    [2];
-  logic [1:0]  bank_rd_deliver;
+  logic [63:0] bank_read_data [2];
+  logic [1:0]  bank_read_deliver;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     bank_op_t    fifo [BANK_DEPTH];
@@ -475,7 +560,7 @@ module qpe_cpl_order
     bank_op_t    head_op;
     logic        pop;
 
-    logic [1:0]  seq_state;
+    logic [1:0]  sequencer_state;
     logic        cache_valid;
     logic [7:0]  cache_word;
     logic [63:0] cache_data;
@@ -490,22 +575,22 @@ module qpe_cpl_order
     logic [63:0] sram_rdata;
     logic        read_last;
     logic        drain_read_last;
-    logic [63:0] rd_data;
-    logic        rd_deliver;
+    logic [63:0] read_data;
+    logic        read_deliver;
 
     // Write of a tracked done, then the drain's read, in that order
-    assign push_write = d1_tracked & (d1_entry[0] == 1'(b));
+    assign push_write = tag_tracked & (tag_entry[0] == 1'(b));
     assign push_read  = drain_fetch;
 
     always_comb begin
       write_op        = '0;
-      write_op.word   = {done_hit_slot, d1_entry[5:3]};
-      write_op.lane   = d1_entry[2:1];
-      write_op.failed = d1_error_flag;
-      write_op.kind   = d1_kind;
+      write_op.word   = {done_hit_slot, tag_entry[5:3]};
+      write_op.lane   = tag_entry[2:1];
+      write_op.failed = message_failed;
+      write_op.kind   = tag_kind;
       read_op         = '0;
       read_op.read    = 1'b1;
-      read_op.word    = {drain_slot, drain_base[5:3]};
+      read_op.word    = {drain_slot, drain_position[5:3]};
     end
 
     always_ff @(posedge clk) begin
@@ -531,11 +616,11 @@ module qpe_cpl_order
 
     assign head_op    = fifo[fifo_head];
     assign cache_hit  = cache_valid & (cache_word == head_op.word);
-    assign merge_base = (seq_state == SEQ_WRITE) ? rd_data : cache_data;
+    assign merge_base = (sequencer_state == SEQ_WRITE) ? read_data : cache_data;
 
     always_comb begin
       merged = merge_base;
-      merged[16 * head_op.lane +: 16] = {13'd0, head_op.failed, head_op.kind};
+      merged[16 * head_op.lane +: 16] = tracker_record_t'{reserved_3: '0, failed: head_op.failed, kind: head_op.kind};
     end
 
     // Sequencer
@@ -545,11 +630,11 @@ module qpe_cpl_order
       sram_addr  = head_op.word;
       sram_wdata = merged;
       pop        = 1'b0;
-      if (seq_state == SEQ_WRITE) begin
+      if (sequencer_state == SEQ_WRITE) begin
         sram_ce = 1'b1;
         sram_we = 1'b1;
         pop     = 1'b1;
-      end else if (seq_state == SEQ_READY && fifo_count != '0) begin
+      end else if (sequencer_state == SEQ_READY && fifo_count != '0) begin
         sram_ce = 1'b1;
         sram_we = ~head_op.read & cache_hit;
         pop     = head_op.read | cache_hit;
@@ -558,13 +643,13 @@ module qpe_cpl_order
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        seq_state <= SEQ_READY;
-      end else if (seq_state == SEQ_WRITE) begin
-        seq_state <= SEQ_READY;
-      end else if (seq_state == SEQ_CAPTURE) begin
-        seq_state <= SEQ_WRITE;
+        sequencer_state <= SEQ_READY;
+      end else if (sequencer_state == SEQ_WRITE) begin
+        sequencer_state <= SEQ_READY;
+      end else if (sequencer_state == SEQ_CAPTURE) begin
+        sequencer_state <= SEQ_WRITE;
       end else if (fifo_count != '0 && !head_op.read && !cache_hit) begin
-        seq_state <= SEQ_CAPTURE;
+        sequencer_state <= SEQ_CAPTURE;
       end
     end
 
@@ -588,23 +673,23 @@ module qpe_cpl_order
       if (!rst_n) begin
         read_last       <= 1'b0;
         drain_read_last <= 1'b0;
-        rd_deliver      <= 1'b0;
+        read_deliver    <= 1'b0;
       end else begin
         read_last       <= sram_ce & ~sram_we;
-        drain_read_last <= sram_ce & ~sram_we & (seq_state == SEQ_READY) & head_op.read;
-        rd_deliver      <= drain_read_last;
+        drain_read_last <= sram_ce & ~sram_we & (sequencer_state == SEQ_READY) & head_op.read;
+        read_deliver    <= drain_read_last;
       end
     end
 
     always_ff @(posedge clk) begin
       if (read_last) begin
-        rd_data <= sram_rdata;
+        read_data <= sram_rdata;
       end
     end
 
-    assign bank_count[b]      = fifo_count;
-    assign bank_rd_data[b]    = rd_data;
-    assign bank_rd_deliver[b] = rd_deliver;
+    assign bank_count[b]        = fifo_count;
+    assign bank_read_data[b]    = read_data;
+    assign bank_read_deliver[b] = read_deliver;
 
     if (b == 0) begin : g_trk0
       qpe_sram_256x64 u_msg_trk0 (
@@ -628,53 +713,53 @@ module qpe_cpl_order
   end
 
   // --------------------------------------------------------------------------
-  // Group buffer
+  // Group buffer: the 8 records of entries {group_index, 0..7} of group_slot
   // --------------------------------------------------------------------------
   // A tracked done into the group being read or held is written into the
   // buffer as well, because the read may have passed the bank before it
   logic snoop;
 
-  assign snoop = d1_tracked & (done_hit_slot == buf_slot) & (d1_entry[5:3] == buf_group);
+  assign snoop = tag_tracked & (done_hit_slot == group_slot) & (tag_entry[5:3] == group_index);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buf_reading    <= 1'b0;
-      buf_half_valid <= '0;
+      group_reading    <= 1'b0;
+      group_half_valid <= '0;
     end else if (drain_fetch) begin
-      buf_reading    <= 1'b1;
-      buf_half_valid <= '0;
+      group_reading    <= 1'b1;
+      group_half_valid <= '0;
     end else begin
-      if (bank_rd_deliver[0]) begin
-        buf_half_valid[0] <= 1'b1;
+      if (bank_read_deliver[0]) begin
+        group_half_valid[0] <= 1'b1;
       end
-      if (bank_rd_deliver[1]) begin
-        buf_half_valid[1] <= 1'b1;
+      if (bank_read_deliver[1]) begin
+        group_half_valid[1] <= 1'b1;
       end
-      if ((buf_half_valid | bank_rd_deliver) == 2'b11) begin
-        buf_reading <= 1'b0;
+      if ((group_half_valid | bank_read_deliver) == 2'b11) begin
+        group_reading <= 1'b0;
       end
-      if (free_fire && free_slot == buf_slot && !buf_reading) begin
-        buf_half_valid <= '0;
+      if (free_fire && free_slot == group_slot && !group_reading) begin
+        group_half_valid <= '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (drain_fetch) begin
-      buf_slot  <= drain_slot;
-      buf_group <= drain_base[5:3];
+      group_slot  <= drain_slot;
+      group_index <= drain_position[5:3];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 8; e++) begin
       if (drain_fetch) begin
-        buf_snooped[e] <= 1'b0;
-      end else if (snoop && d1_entry[2:0] == 3'(e)) begin
-        buf_snooped[e]    <= 1'b1;
-        buf_record[e]     <= {d1_error_flag, d1_kind};
-      end else if (bank_rd_deliver[e % 2] && !buf_snooped[e]) begin
-        buf_record[e] <= bank_rd_data[e % 2][16 * (e / 2) +: 3];
+        group_snooped[e] <= 1'b0;
+      end else if (snoop && tag_entry[2:0] == 3'(e)) begin
+        group_snooped[e] <= 1'b1;
+        group_record[e]  <= {message_failed, tag_kind};
+      end else if (bank_read_deliver[e % 2] && !group_snooped[e]) begin
+        group_record[e] <= bank_read_data[e % 2][16 * (e / 2) +: 3];
       end
     end
   end
@@ -688,15 +773,15 @@ module qpe_cpl_order
   logic         queue_pop;
   logic         head_is_send;
 
-  assign direct_entry = '{qpn: d1_qpn, kind: d1_kind, failed: d1_error_flag | qp_failed[d1_qpn]};
+  assign direct_entry = '{qpn: tag_qpn, kind: tag_kind, failed: message_failed | qp_failed[tag_qpn]};
   assign drain_entry  = '{qpn: drain_qpn, kind: drain_record[1:0], failed: drain_failed};
 
   always_ff @(posedge clk) begin
-    if (d1_push) begin
+    if (tag_push) begin
       queue[queue_tail] <= direct_entry;
     end
     if (drain_push) begin
-      queue[queue_tail + 3'(d1_push)] <= drain_entry;
+      queue[queue_tail + 3'(tag_push)] <= drain_entry;
     end
   end
 
@@ -707,8 +792,8 @@ module qpe_cpl_order
       queue_count <= '0;
     end else begin
       queue_head  <= queue_head + 3'(queue_pop);
-      queue_tail  <= queue_tail + 3'(d1_push) + 3'(drain_push);
-      queue_count <= queue_count + 4'(d1_push) + 4'(drain_push) - 4'(queue_pop);
+      queue_tail  <= queue_tail + 3'(tag_push) + 3'(drain_push);
+      queue_count <= queue_count + 4'(tag_push) + 4'(drain_push) - 4'(queue_pop);
     end
   end
 
@@ -728,8 +813,18 @@ module qpe_cpl_order
   // Drain query and flush
   // --------------------------------------------------------------------------
   logic queue_holds_flush_qp;
+  logic flush_held;
 
   assign rx_drain_idle = rx_drain_query_valid & qp_idle[rx_drain_query_qpn];
+
+  always_comb begin
+    flush_held = 1'b0;
+    for (int s = 0; s < QPE_SLOTS; s++) begin
+      if (slot_valid[s] && slot_qpn[s] == flush_qpn) begin
+        flush_held = 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     queue_holds_flush_qp = 1'b0;
@@ -744,7 +839,7 @@ module qpe_cpl_order
 
   // Every done of the QP is in, its slot is drained and its completions
   // have left the queue
-  assign flush_clear = flush_busy & qp_idle[flush_qpn] & ~slot_held[flush_qpn] & ~queue_holds_flush_qp;
+  assign flush_clear = flush_busy & qp_idle[flush_qpn] & ~flush_held & ~queue_holds_flush_qp;
 
   assign rx_flush_req_ready = ~flush_busy;
 

@@ -245,9 +245,12 @@ module qpe_cpl_path
   // --------------------------------------------------------------------------
   // Events
   // --------------------------------------------------------------------------
+  // The send queue's protocol errors are counted here; the receive path
+  // counts its own
   always_comb begin
     events                      = '0;
     events[EVT_CQE_WRITTEN]     = cqe_written_event;
+    events[EVT_PROTOCOL_ERROR]  = sq_protocol_error_valid;
     events[EVT_CQ_OVERFLOW]     = cq_overflow_event;
     events[EVT_PLACEMENT_ERROR] = placement_error_valid;
   end

@@ -13,8 +13,8 @@ package qpe_cpl_pkg;
     logic [7:0]  wrid_head;     // 47:40    oldest signalled request
     logic [7:0]  wrid_tail;     // 39:32    newest signalled request
     logic        ort_valid;     // 31       outstanding-read chain not empty
-    logic [6:0]  ort_head;      // 30:24    oldest outstanding Read
-    logic [6:0]  ort_tail;      // 23:17    newest outstanding Read
+    logic [6:0]  ort_head;      // 30:24    oldest Read without its response
+    logic [6:0]  ort_tail;      // 23:17    newest Read without its response
     logic        ack_seen;      // 16       a TCP_ACK has set ack_index
     logic [15:0] ack_index;     // 15:0     first SQ index not yet acknowledged
   } sq_context_t;
@@ -32,7 +32,8 @@ package qpe_cpl_pkg;
   // Outstanding-read table entry, one 64-bit word of u_ort
   // --------------------------------------------------------------------------
   typedef struct packed {
-    logic [46:0] reserved_17;   // 63:17
+    logic [38:0] reserved_25;   // 63:25
+    logic [7:0]  wrid_entry;    // 24:17    its WR-ID entry when signalled
     logic        signalled;     // 16       the Read also holds a WR-ID entry
     logic [15:0] sq_index;      // 15:0
   } ort_entry_t;

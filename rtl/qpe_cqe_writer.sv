@@ -65,10 +65,14 @@ module qpe_cqe_writer
   // --------------------------------------------------------------------------
   // QP-to-CQ map
   // --------------------------------------------------------------------------
+  // One read port serves both the completions and the register access
   logic [7:0] cq_map [QP_COUNT];
   logic       map_access;
   logic       map_rsp_valid;
   logic [7:0] map_rsp_data;
+  logic [7:0] map_index;
+  logic [7:0] map_entry;
+  logic [7:0] lookup_qpn;
 
   assign map_access = access_valid & (access.select == CTX_SELECT_CQ_MAP);
 
@@ -90,16 +94,20 @@ module qpe_cqe_writer
     end
   end
 
+  assign map_index = map_access ? access.index : lookup_qpn;
+  assign map_entry = cq_map[map_index];
+
   always_ff @(posedge clk) begin
     if (map_access) begin
-      map_rsp_data <= cq_map[access.index];
+      map_rsp_data <= map_entry;
     end
   end
 
   // --------------------------------------------------------------------------
   // Request register
   // --------------------------------------------------------------------------
-  // Doorbells go first; the two completion streams take turns
+  // Doorbells go first; the two completion streams take turns. A map
+  // access takes the map's read port for its cycle.
   logic        req_valid;
   logic [7:0]  req_cq;
   cq_lane_op_t req_op;
@@ -112,7 +120,7 @@ module qpe_cqe_writer
   cq_lane_op_t next_op;
   logic [7:0]  next_cq;
 
-  assign req_load = ~req_valid | lane_req_ready;
+  assign req_load = (~req_valid | lane_req_ready) & ~map_access;
   assign take_db  = req_load & cq_db_valid;
   assign take_sq  = req_load & ~cq_db_valid & sq_cqe_valid & (prefer_sq | ~rq_cqe_valid);
   assign take_rq  = req_load & ~cq_db_valid & rq_cqe_valid & ~take_sq;
@@ -121,18 +129,19 @@ module qpe_cqe_writer
   assign sq_cqe_ready = take_sq;
   assign rq_cqe_ready = take_rq;
 
+  assign lookup_qpn = take_sq ? sq_cqe.qpn : rq_cqe.qpn;
+
   always_comb begin
     next_op = '0;
-    next_cq = cq_db.number;
+    next_cq = map_entry;
     if (take_db) begin
       next_op.doorbell          = 1'b1;
       next_op.request.wqe_index = cq_db.index;
+      next_cq                   = cq_db.number;
     end else if (take_sq) begin
       next_op.request = sq_cqe;
-      next_cq         = cq_map[sq_cqe.qpn];
     end else begin
       next_op.request = rq_cqe;
-      next_cq         = cq_map[rq_cqe.qpn];
     end
   end
 

@@ -123,9 +123,11 @@ module qpe_ctx_lane
   assign old_context = m_forward ? w_data : m_data;
   assign new_context = m_config ? cfg_data_held : mod_new;
 
+  // The read stage moves only into an empty modify stage, so the owner's
+  // ready reaches the write register and nothing else
   assign fire       = m_valid & (m_config | mod_ready);
   assign write_now  = fire & (m_config ? cfg_write_held : mod_write);
-  assign s1_advance = s1_valid & (~m_valid | fire);
+  assign s1_advance = s1_valid & ~m_valid;
 
   assign mod_valid = m_valid & ~m_config;
   assign mod_index = m_index;
@@ -245,19 +247,15 @@ module qpe_ctx_lane
     end
   end
 
-  // The read stage's data predates exactly one write: the one in the write
-  // register now, or the one that the firing modify stage loads into it
+  // The read stage's data predates at most one write, the one in the write
+  // register in this cycle
   always_ff @(posedge clk) begin
     if (s1_advance) begin
-      m_config <= s1_config;
-      m_index  <= s1_index;
-      m_op     <= s1_op;
-      m_data   <= sram_rdata;
-      if (write_now) begin
-        m_forward <= (m_index == s1_index);
-      end else begin
-        m_forward <= w_valid & (w_index == s1_index);
-      end
+      m_config  <= s1_config;
+      m_index   <= s1_index;
+      m_op      <= s1_op;
+      m_data    <= sram_rdata;
+      m_forward <= w_valid & (w_index == s1_index);
     end
   end
 

@@ -261,7 +261,9 @@ module qpe_ctx_pipe
     end
   end
 
-  assign desc_ready       = desc_fire[LANE_RQ] | desc_fire[LANE_SQ];
+  // With no descriptor waiting, ready tells the input register that the
+  // sweep is over
+  assign desc_ready       = desc_valid ? (desc_fire[LANE_RQ] | desc_fire[LANE_SQ]) : sweep_done;
   assign doorbell_taken   = (other_grant[LANE_RQ][SOURCE_DOORBELL] & lane_req_ready[LANE_RQ]) |
                             (other_grant[LANE_SQ][SOURCE_DOORBELL] & lane_req_ready[LANE_SQ]);
   assign config_taken     = (lane_cfg_valid[LANE_RQ] & lane_cfg_ready[LANE_RQ]) |

@@ -40,8 +40,8 @@ module qpe_rx_match
   input  logic                          match_busy,
   input  logic                          evicted_valid,
   input  logic [7:0]                    evicted_entry,
-  output logic [2:0]                    entry_in_use_valid,
-  output logic [2:0][7:0]               entry_in_use,
+  output logic [1:0]                    entry_in_use_valid,
+  output logic [1:0][7:0]               entry_in_use,
 
   // WQE fetch
   output logic                          demand_valid,
@@ -52,6 +52,7 @@ module qpe_rx_match
   output logic [7:0]                    prefetch_qpn,
   output logic [15:0]                   prefetch_index,
   output logic [7:0]                    prefetch_count,
+  output logic [7:0]                    prefetch_unmatched,
   input  logic [7:0]                    prefetch_depth,
 
   // Errors and flush
@@ -183,13 +184,12 @@ module qpe_rx_match
     end
   end
 
-  // Entries that eviction must leave alone
-  assign entry_in_use_valid[0] = accept_send & accept_entry_ok;
-  assign entry_in_use[0]       = accept_entry;
-  assign entry_in_use_valid[1] = read_valid & s1_entry_ok;
-  assign entry_in_use[1]       = s1_entry;
-  assign entry_in_use_valid[2] = mod_valid & (m_entry_ok | (lookup_state == LOOKUP_CAPTURE));
-  assign entry_in_use[2]       = m_entry;
+  // Entries that eviction must leave alone; an entry read at the accept
+  // and evicted in the same cycle is caught by the read stage's check
+  assign entry_in_use_valid[0] = read_valid & s1_entry_ok;
+  assign entry_in_use[0]       = s1_entry;
+  assign entry_in_use_valid[1] = mod_valid & (m_entry_ok | (lookup_state == LOOKUP_CAPTURE));
+  assign entry_in_use[1]       = m_entry;
 
   // --------------------------------------------------------------------------
   // Read stage
@@ -221,17 +221,15 @@ module qpe_rx_match
   logic       fire;
   logic       match_now;
   logic       fire_error;
-  logic       fire_match;
   logic       read_match_pending;
   logic [7:0] read_unmatched;
   logic [7:0] read_head;
   logic [7:0] read_next;
 
-  // A match fired now or not yet applied leaves the pool one entry behind
-  assign fire_match         = mod_valid & mod_ready & match_now & (mod_qpn == read_qpn);
-  assign read_match_pending = fire_match | (match_valid & (match_qpn == read_qpn));
-  assign read_unmatched     = qp_unmatched[read_qpn] - {7'd0, match_valid & (match_qpn == read_qpn)} -
-                              {7'd0, fire_match};
+  // The lane moves an update into an empty modify stage only, so the match
+  // of the update before it may still wait to be applied to the pool
+  assign read_match_pending = match_valid & (match_qpn == read_qpn);
+  assign read_unmatched     = qp_unmatched[read_qpn] - {7'd0, read_match_pending};
   assign read_head          = qp_head[read_qpn];
   assign read_next          = entry_next[s1_entry];
 
@@ -278,7 +276,7 @@ module qpe_rx_match
   end
 
   // The error map is set a cycle after the event, so the event itself is
-  // also seen, and an error raised by the firing update reaches the next
+  // also seen
   logic read_in_error;
   logic mod_in_error;
 
@@ -287,9 +285,9 @@ module qpe_rx_match
 
   always_ff @(posedge clk) begin
     if (read_advance) begin
-      m_in_error <= read_in_error | (fire & fire_error & (mod_qpn == read_qpn));
+      m_in_error <= read_in_error;
     end else begin
-      m_in_error <= mod_in_error | (fire & fire_error);
+      m_in_error <= mod_in_error;
     end
   end
 
@@ -524,8 +522,10 @@ module qpe_rx_match
     end
   end
 
+  // The free entry at the write pointer loads every cycle, so the owner's
+  // decision drives only the pointer and the count
   always_ff @(posedge clk) begin
-    if (issue_push) begin
+    if (issue_count != 2'd2) begin
       issue_queue[issue_write_pointer].command      <= command_now;
       issue_queue[issue_write_pointer].issue.qpn     <= mod_qpn;
       issue_queue[issue_write_pointer].issue.inbound <= old_context.inbound;
@@ -573,18 +573,18 @@ module qpe_rx_match
     end
   end
 
+  // Data beside a valid pulse loads every cycle
   always_ff @(posedge clk) begin
-    if (fire) begin
-      match_qpn        <= mod_qpn;
-      match_single     <= flush_now | send_single;
-      match_byte_count <= flush_now ? 32'd0 : send_end[31:0];
-      prefetch_qpn     <= mod_qpn;
-      prefetch_index   <= fetch_index;
-      if (fetch_posted < {8'd0, fetch_room}) begin
-        prefetch_count <= fetch_posted[7:0];
-      end else begin
-        prefetch_count <= fetch_room;
-      end
+    match_qpn          <= mod_qpn;
+    match_single       <= flush_now | send_single;
+    match_byte_count   <= flush_now ? 32'd0 : send_end[31:0];
+    prefetch_qpn       <= mod_qpn;
+    prefetch_index     <= fetch_index;
+    prefetch_unmatched <= m_unmatched;
+    if (fetch_posted < {8'd0, fetch_room}) begin
+      prefetch_count <= fetch_posted[7:0];
+    end else begin
+      prefetch_count <= fetch_room;
     end
   end
 
@@ -625,11 +625,9 @@ module qpe_rx_match
   end
 
   always_ff @(posedge clk) begin
-    if (fire) begin
-      error_qpn        <= mod_qpn;
-      flush_step_qpn   <= mod_qpn;
-      flush_step_empty <= flush_empty_now;
-    end
+    error_qpn        <= mod_qpn;
+    flush_step_qpn   <= mod_qpn;
+    flush_step_empty <= flush_empty_now;
   end
 
   // --------------------------------------------------------------------------

@@ -151,8 +151,9 @@ module qpe_rx_path
   logic                        evict_predecessor_valid;
   logic                        evicted_valid;
   logic [7:0]                  evicted_entry;
-  logic [2:0]                  entry_in_use_valid;
-  logic [2:0][7:0]             entry_in_use;
+  logic [1:0]                  entry_in_use_valid;
+  logic [1:0][7:0]             entry_in_use;
+  logic                        evict_pending;
   logic                        fill_valid;
   logic                        fill_ready;
   logic [7:0]                  fill_entry;
@@ -172,6 +173,7 @@ module qpe_rx_path
   logic [7:0]                  prefetch_qpn;
   logic [15:0]                 prefetch_index;
   logic [7:0]                  prefetch_count;
+  logic [7:0]                  prefetch_unmatched;
 
   // Errors and flush steps
   logic                        rx_error_valid;
@@ -282,6 +284,7 @@ module qpe_rx_path
     .prefetch_qpn          (prefetch_qpn),
     .prefetch_index        (prefetch_index),
     .prefetch_count        (prefetch_count),
+    .prefetch_unmatched    (prefetch_unmatched),
     .prefetch_depth        (prefetch_depth),
     .qp_in_error           (qp_in_error),
     .error_valid           (rx_error_valid),
@@ -337,6 +340,7 @@ module qpe_rx_path
     .evict_qpn               (evict_qpn),
     .evict_predecessor       (evict_predecessor),
     .evict_predecessor_valid (evict_predecessor_valid),
+    .evict_pending           (evict_pending),
     .evicted_valid           (evicted_valid),
     .evicted_entry           (evicted_entry),
     .fill_valid              (fill_valid),
@@ -379,6 +383,7 @@ module qpe_rx_path
     .evict_qpn               (evict_qpn),
     .evict_predecessor       (evict_predecessor),
     .evict_predecessor_valid (evict_predecessor_valid),
+    .evict_pending           (evict_pending),
     .demand_valid            (demand_valid),
     .demand_ready            (demand_ready),
     .demand_qpn              (demand_qpn),
@@ -387,6 +392,7 @@ module qpe_rx_path
     .prefetch_qpn            (prefetch_qpn),
     .prefetch_index          (prefetch_index),
     .prefetch_count          (prefetch_count),
+    .prefetch_unmatched      (prefetch_unmatched),
     .wqe_rd_req_valid        (wqe_rd_req_valid),
     .wqe_rd_req_ready        (wqe_rd_req_ready),
     .wqe_rd_req_addr         (wqe_rd_req_addr),

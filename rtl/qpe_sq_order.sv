@@ -18,7 +18,7 @@ module qpe_sq_order
   output logic [63:0]         sq_mod_new,
   output logic                sq_mod_write,
 
-  // Lane visits asked for by read completions and flush requests
+  // Lane visits asked for by Read Responses and flush requests
   output logic                sq_visit_valid,
   input  logic                sq_visit_ready,
   output logic [7:0]          sq_visit_qpn,
@@ -47,55 +47,61 @@ module qpe_sq_order
   output logic                sq_flush_done
 );
 
-  localparam int VISIT_DEPTH = 4;
+  localparam int RESPONSE_DEPTH = 4;
 
   localparam logic [2:0] WALK_IDLE   = 3'd0;
   localparam logic [2:0] WALK_READ   = 3'd1;
   localparam logic [2:0] WALK_WAIT   = 3'd2;
   localparam logic [2:0] WALK_DECIDE = 3'd3;
-  localparam logic [2:0] WALK_EMIT   = 3'd4;
-  localparam logic [2:0] WALK_FINISH = 3'd5;
+  localparam logic [2:0] WALK_FINISH = 3'd4;
+
+  typedef struct packed {
+    logic [7:0] qpn;
+    logic       failed;
+  } response_t;
 
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
 
-  // WR-ID table links and fields kept beside u_wrid
+  // WR-ID table: links and fields kept beside u_wrid, which holds the WR-ID
   logic [7:0]               wrid_next     [WRID_ENTRIES];
   logic [1:0]               wrid_opcode   [WRID_ENTRIES];
   logic [15:0]              wrid_sq_index [WRID_ENTRIES];
+  logic [WRID_ENTRIES-1:0]  wrid_responded;
+  logic [WRID_ENTRIES-1:0]  wrid_failed;
   logic [7:0]               wrid_free_head;
   logic [7:0]               wrid_free_tail;
   logic [8:0]               wrid_free_count;
 
-  // Outstanding-read table links and answer state kept beside u_ort
+  // Outstanding-read table: links kept beside u_ort. A Read leaves the
+  // table at its response; a signalled one then waits in the WR-ID table.
   logic [6:0]               ort_next      [ORT_ENTRIES];
-  logic [7:0]               ort_qpn       [ORT_ENTRIES];
-  logic [ORT_ENTRIES-1:0]   ort_has_next;
-  logic [ORT_ENTRIES-1:0]   ort_answered;
-  logic [ORT_ENTRIES-1:0]   ort_failed;
-  logic [ORT_ENTRIES-1:0]   ort_oldest;
   logic [6:0]               ort_free_head;
   logic [6:0]               ort_free_tail;
   logic [7:0]               ort_free_count;
 
-  // Walk of one QP's chains
+  // Walk of one QP's chains, holding the lane
   logic [2:0]               walk_state;
   sq_context_t              walk_ctx;
   logic [7:0]               walk_qpn;
   logic                     walk_flush;
+  logic                     walk_response;
+  logic                     walk_response_failed;
+  logic [7:0]               ort_word_wrid_entry;
   logic                     ort_word_signalled;
   logic [15:0]              ort_word_sq_index;
   logic [63:0]              wrid_word;
 
-  // Visit requests
-  logic [7:0]               visit_fifo [VISIT_DEPTH];
-  logic [1:0]               visit_head;
-  logic [1:0]               visit_tail;
-  logic [2:0]               visit_count;
+  // Read Responses: waiting, with a visit asked for, applied at the visit
+  response_t                response_fifo [RESPONSE_DEPTH];
+  logic [2:0]               response_tail;
+  logic [2:0]               response_visit;
+  logic [2:0]               response_head;
 
   // Flush request
   logic                     flush_armed;
+  logic                     flush_visit_asked;
   logic [7:0]               flush_qpn;
 
   // Table SRAM ports
@@ -114,18 +120,27 @@ module qpe_sq_order
 
   assign ort_read = ort_entry_t'(ort_rdata);
 
+  // Index a is before b when b - a lies from 1 to 2^15
+  function automatic logic index_before(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] distance;
+    distance = b - a;
+    return (distance != '0) & ~distance[15];
+  endfunction
+
   // --------------------------------------------------------------------------
-  // Request from the lane
+  // Op from the lane
   // --------------------------------------------------------------------------
   sq_context_t old_ctx;
   /* verilator lint_off UNUSEDSIGNAL */
   sq_request_t request;
   tcp_ack_t    ack;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        op_here;
   logic        request_op;
   logic        qp_error;
   logic        needs_wrid;
   logic        needs_ort;
+  logic        bad_op;
   logic        wrid_full;
   logic        ort_full;
   logic        request_fire;
@@ -139,16 +154,18 @@ module qpe_sq_order
   assign old_ctx    = sq_context_t'(sq_mod_old);
   assign request    = sq_request_t'(sq_mod_op.payload);
   assign ack        = tcp_ack_t'(sq_mod_op.payload);
+  assign op_here    = (walk_state == WALK_IDLE) & sq_mod_valid;
   assign request_op = (sq_mod_op.kind == SQ_LANE_REQUEST);
   assign qp_error   = qp_in_error[sq_mod_qpn];
   assign needs_wrid = request.signalled;
   assign needs_ort  = (request.op == SQ_OP_READ);
+  assign bad_op     = (request.op == 2'd3);
   assign wrid_full  = (wrid_free_count == '0);
   assign ort_full   = (ort_free_count == '0);
 
   // A request never waits on the tables: the offload engine holds credits
-  assign request_fire    = (walk_state == WALK_IDLE) & sq_mod_valid & request_op;
-  assign request_reject  = request_fire & ~qp_error & ((needs_wrid & wrid_full) | (needs_ort & ort_full));
+  assign request_fire    = op_here & request_op;
+  assign request_reject  = request_fire & ~qp_error & (bad_op | (needs_wrid & wrid_full) | (needs_ort & ort_full));
   assign request_discard = request_fire & qp_error;
   assign request_take    = request_fire & ~qp_error & ~request_reject;
   assign take_wrid       = request_take & needs_wrid;
@@ -187,74 +204,81 @@ module qpe_sq_order
   end
 
   // --------------------------------------------------------------------------
-  // Walk
+  // Read Response applied at a lane op of its QP
   // --------------------------------------------------------------------------
-  logic [6:0]  head_read;
-  logic [7:0]  head_wrid;
-  logic        read_done;
-  logic        read_signalled;
-  logic [1:0]  wrid_op;
-  logic [15:0] wrid_index;
-  logic        acked;
-  logic        read_barrier;
-  logic        free_read_only;
-  logic        emit_read;
-  logic        emit_other;
-  logic        emit_fire;
-  logic        free_wrid;
-  logic        free_ort;
+  // The response belongs to the QP's oldest Read, the head of its chain in
+  // the context; responses of a QP arrive in the order of its Reads.
+  response_t     response_now;
+  logic        response_apply;
+  logic        ack_advance;
+  sq_context_t walk_start_ctx;
+  logic        quick_fire;
   logic        walk_start;
 
-  assign head_read      = walk_ctx.ort_head;
-  assign head_wrid      = walk_ctx.wrid_head;
-  assign read_done      = ort_answered[head_read] | walk_flush;
-  assign read_signalled = ort_word_signalled;
-  assign wrid_op        = wrid_opcode[head_wrid];
-  assign wrid_index     = wrid_sq_index[head_wrid];
+  assign response_now   = response_fifo[response_head[1:0]];
+  assign response_apply = op_here & ~request_op & (response_head != response_visit) & (response_now.qpn == sq_mod_qpn);
 
-  // Index a is before b when b - a lies from 1 to 2^15
-  function automatic logic index_before(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] distance;
-    distance = b - a;
-    return (distance != '0) & ~distance[15];
-  endfunction
-
-  assign acked        = walk_ctx.ack_seen & index_before(wrid_index, walk_ctx.ack_index);
-  assign read_barrier = walk_ctx.ort_valid & ~ort_answered[head_read] & index_before(ort_word_sq_index, wrid_index);
+  // A late TCP_ACK never moves ack_index back
+  assign ack_advance = (sq_mod_op.kind == SQ_LANE_ACK) & (~old_ctx.ack_seen | index_before(old_ctx.ack_index, ack.ack_index));
 
   always_comb begin
-    free_read_only = 1'b0;
-    emit_read      = 1'b0;
-    emit_other     = 1'b0;
-    if (walk_ctx.ort_valid && read_done && !read_signalled) begin
-      free_read_only = 1'b1;
-    end else if (walk_ctx.wrid_valid && wrid_op == SQ_OP_READ) begin
-      emit_read = walk_ctx.ort_valid & read_done;
-    end else if (walk_ctx.wrid_valid) begin
-      emit_other = walk_flush | (acked & ~read_barrier);
+    walk_start_ctx = old_ctx;
+    if (ack_advance) begin
+      walk_start_ctx.ack_index = ack.ack_index;
+      walk_start_ctx.ack_seen  = 1'b1;
     end
   end
 
   // An op on a QP with both chains empty has nothing to walk
-  logic        quick_fire;
-  logic        quick_flush;
-  sq_context_t quick_ctx;
+  assign quick_fire = op_here & ~request_op & ~old_ctx.wrid_valid & ~old_ctx.ort_valid;
+  assign walk_start = op_here & ~request_op & ~quick_fire;
 
-  assign quick_fire  = (walk_state == WALK_IDLE) & sq_mod_valid & ~request_op & ~old_ctx.wrid_valid & ~old_ctx.ort_valid;
-  assign quick_flush = quick_fire & flush_armed & (flush_qpn == sq_mod_qpn);
-  assign walk_start  = (walk_state == WALK_IDLE) & sq_mod_valid & ~request_op & ~quick_fire;
+  // --------------------------------------------------------------------------
+  // Walk
+  // --------------------------------------------------------------------------
+  logic [6:0]  head_read;
+  logic [7:0]  head_wrid;
+  logic [1:0]  wrid_op;
+  logic [15:0] wrid_index;
+  logic        acked;
+  logic        read_barrier;
+  logic        free_read;
+  logic        emit;
+  logic        output_free;
+  logic        emit_fire;
+  logic        free_wrid;
+  logic        free_ort;
+  logic        walk_advance;
 
+  assign head_read  = walk_ctx.ort_head;
+  assign head_wrid  = walk_ctx.wrid_head;
+  assign wrid_op    = wrid_opcode[head_wrid];
+  assign wrid_index = wrid_sq_index[head_wrid];
+
+  // The oldest Read without a response holds back every later request
+  assign acked        = walk_ctx.ack_seen & index_before(wrid_index, walk_ctx.ack_index);
+  assign read_barrier = walk_ctx.ort_valid & index_before(ort_word_sq_index, wrid_index);
+
+  // A response, or a flush, takes the oldest Read out of the table first
   always_comb begin
-    quick_ctx = old_ctx;
-    if (sq_mod_op.kind == SQ_LANE_ACK) begin
-      quick_ctx.ack_index = ack.ack_index;
-      quick_ctx.ack_seen  = 1'b1;
+    free_read = 1'b0;
+    emit      = 1'b0;
+    if (walk_ctx.ort_valid && (walk_response || walk_flush)) begin
+      free_read = 1'b1;
+    end else if (walk_ctx.wrid_valid && wrid_op == SQ_OP_READ) begin
+      emit = walk_flush | wrid_responded[head_wrid];
+    end else if (walk_ctx.wrid_valid) begin
+      emit = walk_flush | (acked & ~read_barrier);
     end
   end
-  assign emit_fire  = (walk_state == WALK_EMIT) & sq_cqe_ready;
-  assign free_ort   = ((walk_state == WALK_DECIDE) & free_read_only)
-                    | (emit_fire & (sq_cqe.opcode == CQE_OP_READ));
-  assign free_wrid  = emit_fire;
+
+  // A step frees one entry and reads the new heads at once, so completions
+  // leave at one every 2 cycles
+  assign output_free  = ~sq_cqe_valid | sq_cqe_ready;
+  assign free_ort     = (walk_state == WALK_DECIDE) & free_read;
+  assign emit_fire    = (walk_state == WALK_DECIDE) & emit & output_free;
+  assign free_wrid    = emit_fire;
+  assign walk_advance = free_ort | emit_fire;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,17 +297,10 @@ module qpe_sq_order
           walk_state <= WALK_DECIDE;
         end
         WALK_DECIDE: begin
-          if (free_read_only) begin
-            walk_state <= WALK_READ;
-          end else if (emit_read || emit_other) begin
-            walk_state <= WALK_EMIT;
-          end else begin
+          if (walk_advance) begin
+            walk_state <= WALK_WAIT;
+          end else if (!emit) begin
             walk_state <= WALK_FINISH;
-          end
-        end
-        WALK_EMIT: begin
-          if (sq_cqe_ready) begin
-            walk_state <= WALK_READ;
           end
         end
         default: begin
@@ -296,15 +313,14 @@ module qpe_sq_order
   // Working context: chain heads advance as entries free
   always_ff @(posedge clk) begin
     if (walk_start) begin
-      walk_ctx   <= old_ctx;
-      walk_qpn   <= sq_mod_qpn;
-      walk_flush <= (sq_mod_op.kind == SQ_LANE_FLUSH) | (flush_armed & (flush_qpn == sq_mod_qpn));
-      if (sq_mod_op.kind == SQ_LANE_ACK) begin
-        walk_ctx.ack_index <= ack.ack_index;
-        walk_ctx.ack_seen  <= 1'b1;
-      end
+      walk_ctx             <= walk_start_ctx;
+      walk_qpn             <= sq_mod_qpn;
+      walk_flush           <= (sq_mod_op.kind == SQ_LANE_FLUSH) | (flush_armed & (flush_qpn == sq_mod_qpn));
+      walk_response        <= response_apply;
+      walk_response_failed <= response_now.failed;
     end else begin
       if (free_ort) begin
+        walk_response     <= 1'b0;
         walk_ctx.ort_head <= ort_next[head_read];
         if (head_read == walk_ctx.ort_tail) begin
           walk_ctx.ort_valid <= 1'b0;
@@ -322,20 +338,31 @@ module qpe_sq_order
   // Table words, registered in the cycle after the read
   always_ff @(posedge clk) begin
     if (walk_state == WALK_WAIT) begin
-      ort_word_signalled <= ort_read.signalled;
-      ort_word_sq_index  <= ort_read.sq_index;
-      wrid_word <= wrid_rdata;
+      ort_word_wrid_entry <= ort_read.wrid_entry;
+      ort_word_signalled  <= ort_read.signalled;
+      ort_word_sq_index   <= ort_read.sq_index;
+      wrid_word           <= wrid_rdata;
     end
   end
 
-  // CQE
+  // CQE register
   always_ff @(posedge clk) begin
-    if (walk_state == WALK_DECIDE) begin
+    if (!rst_n) begin
+      sq_cqe_valid <= 1'b0;
+    end else if (emit_fire) begin
+      sq_cqe_valid <= 1'b1;
+    end else if (sq_cqe_ready) begin
+      sq_cqe_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_fire) begin
       sq_cqe.qpn        <= walk_qpn;
       sq_cqe.wqe_index  <= wrid_index;
       sq_cqe.byte_count <= '0;
       sq_cqe.wr_id      <= wrid_word;
-      if (emit_read) begin
+      if (wrid_op == SQ_OP_READ) begin
         sq_cqe.opcode <= CQE_OP_READ;
       end else if (wrid_op == SQ_OP_WRITE) begin
         sq_cqe.opcode <= CQE_OP_WRITE;
@@ -344,15 +371,13 @@ module qpe_sq_order
       end
       if (walk_flush) begin
         sq_cqe.status <= CQE_FLUSHED;
-      end else if (emit_read && ort_failed[head_read]) begin
+      end else if (wrid_failed[head_wrid]) begin
         sq_cqe.status <= CQE_PLACEMENT_ERROR;
       end else begin
         sq_cqe.status <= CQE_OK;
       end
     end
   end
-
-  assign sq_cqe_valid = (walk_state == WALK_EMIT);
 
   // Lane result
   always_comb begin
@@ -364,7 +389,7 @@ module qpe_sq_order
       sq_mod_write = take_wrid | take_ort;
     end else if (quick_fire) begin
       sq_mod_ready = 1'b1;
-      sq_mod_new   = quick_ctx;
+      sq_mod_new   = walk_start_ctx;
       sq_mod_write = 1'b1;
     end else if (walk_state == WALK_FINISH) begin
       sq_mod_ready = 1'b1;
@@ -378,16 +403,33 @@ module qpe_sq_order
   // --------------------------------------------------------------------------
   always_comb begin
     ort_wdata            = '0;
+    ort_wdata.wrid_entry = wrid_free_head;
     ort_wdata.signalled  = request.signalled;
     ort_wdata.sq_index   = request.sq_index;
   end
 
-  assign wrid_ce   = take_wrid | ((walk_state == WALK_READ) & walk_ctx.wrid_valid);
+  logic walk_read;
+
+  assign walk_read = (walk_state == WALK_READ) | walk_advance;
+  assign wrid_ce   = take_wrid | walk_read;
   assign wrid_we   = take_wrid;
-  assign wrid_addr = take_wrid ? wrid_free_head : head_wrid;
-  assign ort_ce    = take_ort | ((walk_state == WALK_READ) & walk_ctx.ort_valid);
+  assign ort_ce    = take_ort | walk_read;
   assign ort_we    = take_ort;
-  assign ort_addr  = take_ort ? ort_free_head : head_read;
+
+  always_comb begin
+    wrid_addr = head_wrid;
+    ort_addr  = head_read;
+    if (take_wrid) begin
+      wrid_addr = wrid_free_head;
+    end else if (free_wrid) begin
+      wrid_addr = wrid_next[head_wrid];
+    end
+    if (take_ort) begin
+      ort_addr = ort_free_head;
+    end else if (free_ort) begin
+      ort_addr = ort_next[head_read];
+    end
+  end
 
   qpe_sram_256x64 u_wrid (
     .clk    (clk),
@@ -451,42 +493,8 @@ module qpe_sq_order
   end
 
   // --------------------------------------------------------------------------
-  // Outstanding-read links, answers and free list
+  // Outstanding-read links, responses and free list
   // --------------------------------------------------------------------------
-  logic [ORT_ENTRIES-1:0] answer_match;
-  logic [ORT_ENTRIES-1:0] oldest_of_request;
-  logic                   answer_fire;
-  logic                   answer_hit;
-  logic [6:0]             answer_entry;
-  logic                   request_has_oldest;
-  logic                   new_read_oldest;
-  logic                   visit_push_answer;
-  logic                   visit_push_flush;
-  logic                   visit_room;
-
-  // The oldest unanswered Read of each QP carries ort_oldest; responses of
-  // a QP arrive in the order of its Reads
-  always_comb begin
-    answer_entry = '0;
-    for (int e = 0; e < ORT_ENTRIES; e++) begin
-      answer_match[e]      = ort_oldest[e] & (ort_qpn[e] == read_cpl.qpn);
-      oldest_of_request[e] = ort_oldest[e] & (ort_qpn[e] == sq_mod_qpn);
-      if (answer_match[e]) begin
-        answer_entry = answer_entry | 7'(e);
-      end
-    end
-    answer_hit         = |answer_match;
-    request_has_oldest = |oldest_of_request;
-  end
-
-  assign visit_room     = (visit_count <= 3'(VISIT_DEPTH - 2));
-  assign read_cpl_ready = visit_room;
-  assign answer_fire    = read_cpl_valid & read_cpl_ready & answer_hit;
-
-  // A Read appended behind the entry answered in this cycle becomes oldest
-  assign new_read_oldest = ~request_has_oldest
-                         | (answer_fire & (read_cpl.qpn == sq_mod_qpn) & ~ort_has_next[answer_entry]);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ort_free_head  <= '0;
@@ -507,41 +515,24 @@ module qpe_sq_order
   always_ff @(posedge clk) begin
     for (int e = 0; e < ORT_ENTRIES; e++) begin
       if (!rst_n) begin
-        ort_next[e]     <= 7'(e + 1);
-        ort_has_next[e] <= 1'b0;
-        ort_answered[e] <= 1'b0;
-        ort_failed[e]   <= 1'b0;
-        ort_oldest[e]   <= 1'b0;
-      end else begin
-        if (take_ort && old_ctx.ort_valid && old_ctx.ort_tail == 7'(e)) begin
-          ort_next[e]     <= ort_free_head;
-          ort_has_next[e] <= 1'b1;
-        end else if (free_ort && ort_free_count != '0 && ort_free_tail == 7'(e)) begin
-          ort_next[e] <= head_read;
-        end
-
-        if (take_ort && ort_free_head == 7'(e)) begin
-          ort_has_next[e] <= 1'b0;
-          ort_answered[e] <= 1'b0;
-          ort_failed[e]   <= 1'b0;
-          ort_oldest[e]   <= new_read_oldest;
-        end else if (answer_fire && answer_entry == 7'(e)) begin
-          ort_answered[e] <= 1'b1;
-          ort_failed[e]   <= (read_cpl.status != CQE_OK);
-          ort_oldest[e]   <= 1'b0;
-        end else if (answer_fire && ort_has_next[answer_entry] && ort_next[answer_entry] == 7'(e)) begin
-          ort_oldest[e] <= 1'b1;
-        end else if (free_ort && head_read == 7'(e)) begin
-          ort_oldest[e] <= 1'b0;
-        end
+        ort_next[e] <= 7'(e + 1);
+      end else if (take_ort && old_ctx.ort_valid && old_ctx.ort_tail == 7'(e)) begin
+        ort_next[e] <= ort_free_head;
+      end else if (free_ort && ort_free_count != '0 && ort_free_tail == 7'(e)) begin
+        ort_next[e] <= head_read;
       end
     end
   end
 
+  // The response of a signalled Read marks its WR-ID entry
   always_ff @(posedge clk) begin
-    for (int e = 0; e < ORT_ENTRIES; e++) begin
-      if (take_ort && ort_free_head == 7'(e)) begin
-        ort_qpn[e] <= sq_mod_qpn;
+    for (int e = 0; e < WRID_ENTRIES; e++) begin
+      if (take_wrid && wrid_free_head == 8'(e)) begin
+        wrid_responded[e] <= 1'b0;
+        wrid_failed[e]    <= 1'b0;
+      end else if (free_ort && walk_response && ort_word_signalled && ort_word_wrid_entry == 8'(e)) begin
+        wrid_responded[e] <= 1'b1;
+        wrid_failed[e]    <= walk_response_failed;
       end
     end
   end
@@ -549,71 +540,84 @@ module qpe_sq_order
   // --------------------------------------------------------------------------
   // Credits
   // --------------------------------------------------------------------------
-  // A discarded request of a QP in error returns the credits it came with
+  // A request of a QP in error is discarded and returns the credits it came
+  // with; a rejected request returns none
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_wrid_credit <= 1'b0;
       desc_ort_credit  <= 1'b0;
     end else begin
-      desc_wrid_credit <= free_wrid | (request_discard & needs_wrid) | (request_reject & needs_wrid & ~wrid_full);
-      desc_ort_credit  <= free_ort | (request_discard & needs_ort) | (request_reject & needs_ort & ~ort_full);
+      desc_wrid_credit <= free_wrid | (request_discard & needs_wrid);
+      desc_ort_credit  <= free_ort | (request_discard & needs_ort);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Visits and flush
+  // Visits
   // --------------------------------------------------------------------------
-  logic visit_pop;
+  logic response_push;
+  logic response_visit_pending;
+  logic flush_visit_pending;
+  logic visit_fire;
+
+  assign read_cpl_ready = ((response_tail - response_head) != 3'(RESPONSE_DEPTH));
+  assign response_push  = read_cpl_valid & read_cpl_ready;
+
+  always_ff @(posedge clk) begin
+    if (response_push) begin
+      response_fifo[response_tail[1:0]] <= '{qpn: read_cpl.qpn, failed: (read_cpl.status != CQE_OK)};
+    end
+  end
+
+  assign response_visit_pending = (response_visit != response_tail);
+  assign flush_visit_pending    = flush_armed & ~flush_visit_asked;
+  assign sq_visit_valid         = response_visit_pending | flush_visit_pending;
+  assign sq_visit_qpn           = response_visit_pending ? response_fifo[response_visit[1:0]].qpn : flush_qpn;
+  assign visit_fire             = sq_visit_valid & sq_visit_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_tail  <= '0;
+      response_visit <= '0;
+      response_head  <= '0;
+    end else begin
+      response_tail  <= response_tail + 3'(response_push);
+      response_visit <= response_visit + 3'(visit_fire & response_visit_pending);
+      response_head  <= response_head + 3'(response_apply);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Flush
+  // --------------------------------------------------------------------------
+  logic quick_flush;
   logic flush_end;
 
-  assign visit_push_answer = answer_fire;
-  assign visit_push_flush  = sq_flush_req_valid & sq_flush_req_ready;
-  assign visit_pop         = sq_visit_valid & sq_visit_ready;
+  assign quick_flush = quick_fire & flush_armed & (flush_qpn == sq_mod_qpn);
+  assign flush_end   = quick_flush | ((walk_state == WALK_FINISH) & walk_flush & flush_armed & (walk_qpn == flush_qpn));
 
-  assign sq_flush_req_ready = ~flush_armed & visit_room & ~answer_fire;
-
-  always_ff @(posedge clk) begin
-    if (visit_push_answer) begin
-      visit_fifo[visit_tail] <= read_cpl.qpn;
-    end
-    if (visit_push_flush) begin
-      visit_fifo[visit_tail] <= sq_flush_req_qpn;
-    end
-  end
+  assign sq_flush_req_ready = ~flush_armed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      visit_head  <= '0;
-      visit_tail  <= '0;
-      visit_count <= '0;
-    end else begin
-      visit_head  <= visit_head + 2'(visit_pop);
-      visit_tail  <= visit_tail + 2'(visit_push_answer | visit_push_flush);
-      visit_count <= visit_count + 3'(visit_push_answer | visit_push_flush) - 3'(visit_pop);
-    end
-  end
-
-  assign sq_visit_valid = (visit_count != '0);
-  assign sq_visit_qpn   = visit_fifo[visit_head];
-
-  assign flush_end = quick_flush | ((walk_state == WALK_FINISH) & walk_flush & flush_armed & (walk_qpn == flush_qpn));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_armed   <= 1'b0;
-      sq_flush_done <= 1'b0;
+      flush_armed       <= 1'b0;
+      flush_visit_asked <= 1'b0;
+      sq_flush_done     <= 1'b0;
     end else begin
       sq_flush_done <= flush_end;
-      if (visit_push_flush) begin
-        flush_armed <= 1'b1;
+      if (sq_flush_req_valid && !flush_armed) begin
+        flush_armed       <= 1'b1;
+        flush_visit_asked <= 1'b0;
       end else if (flush_end) begin
         flush_armed <= 1'b0;
+      end else if (visit_fire && !response_visit_pending) begin
+        flush_visit_asked <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (visit_push_flush) begin
+    if (sq_flush_req_valid && !flush_armed) begin
       flush_qpn <= sq_flush_req_qpn;
     end
   end

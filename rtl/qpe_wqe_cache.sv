@@ -44,6 +44,7 @@ module qpe_wqe_cache
   input  logic [7:0]                       evict_qpn,
   input  logic [7:0]                       evict_predecessor,
   input  logic                             evict_predecessor_valid,
+  input  logic                             evict_pending,
   output logic                             evicted_valid,
   output logic [7:0]                       evicted_entry,
 
@@ -135,18 +136,20 @@ module qpe_wqe_cache
   assign evict_fire  = evict_valid & evict_ready;
 
   // Retire stops while a byte count is being written, so a CQE never reads
-  // a word that is still changing
+  // a word that is still changing, and while an eviction is pending, so the
+  // two never change one chain in the same cycle. The fetch unit never asks
+  // for a take and an eviction together.
   assign cqe_free     = ~retire_data_valid | ~rq_cqe_valid | rq_cqe_ready;
-  assign retire_ready = ~match_valid & ~evict_valid & ~lo_taken & ~fill_fire &
+  assign retire_ready = ~match_valid & ~evict_pending & ~lo_taken &
                         (byte_count_state == BYTE_COUNT_IDLE) &
                         ~retire_read_valid & cqe_free;
   assign retire_fire  = retire_valid & retire_ready;
 
-  assign take_ready = ~match_valid & ~evict_valid & ~retire_fire;
+  assign take_ready = ~match_valid & ~retire_valid;
   assign take_fire  = take_valid & take_ready;
 
   // A match read of u_wqe_hi comes from the lane's accept and always wins
-  assign fill_ready = ~hi_read_valid & ~lo_taken;
+  assign fill_ready = ~hi_read_valid & ~lo_taken & ~retire_fire;
   assign fill_fire  = fill_valid & fill_ready;
 
   assign free_valid = (free_count != 9'd0);
@@ -422,13 +425,13 @@ module qpe_wqe_cache
     end else if (byte_count_read) begin
       lo_ce   = 1'b1;
       lo_addr = match_entry;
+    end else if (retire_fire) begin
+      lo_ce   = 1'b1;
+      lo_addr = retire_entry;
     end else if (fill_fire) begin
       lo_ce   = 1'b1;
       lo_we   = 1'b1;
       lo_addr = fill_entry;
-    end else if (retire_fire) begin
-      lo_ce   = 1'b1;
-      lo_addr = retire_entry;
     end
   end
 
@@ -459,6 +462,9 @@ module qpe_wqe_cache
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+  a_take_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    !(take_valid && evict_valid));
+
   a_take_from_free_list : assert property (@(posedge clk) disable iff (!rst_n)
     (take_fire && !take_evicted) |-> (free_valid && take_entry == free_head));
 

@@ -23,8 +23,8 @@ module qpe_wqe_fetch
   input  logic [WQE_ENTRIES-1:0]        entry_written,
   input  logic [7:0]                    free_head,
   input  logic                          free_valid,
-  input  logic [2:0]                    entry_in_use_valid,
-  input  logic [2:0][7:0]               entry_in_use,
+  input  logic [1:0]                    entry_in_use_valid,
+  input  logic [1:0][7:0]               entry_in_use,
 
   // Pool operations
   output logic                          take_valid,
@@ -37,6 +37,7 @@ module qpe_wqe_fetch
   output logic [7:0]                    evict_qpn,
   output logic [7:0]                    evict_predecessor,
   output logic                          evict_predecessor_valid,
+  output logic                          evict_pending,
 
   // Requests from rx_match
   input  logic                          demand_valid,
@@ -47,6 +48,7 @@ module qpe_wqe_fetch
   input  logic [7:0]                    prefetch_qpn,
   input  logic [15:0]                   prefetch_index,
   input  logic [7:0]                    prefetch_count,
+  input  logic [7:0]                    prefetch_unmatched,
 
   // WQE reads
   output logic                          wqe_rd_req_valid,
@@ -194,7 +196,7 @@ module qpe_wqe_fetch
 
   always_comb begin
     victim_in_use = 1'b0;
-    for (int user = 0; user < 3; user++) begin
+    for (int user = 0; user < 2; user++) begin
       if (entry_in_use_valid[user] && entry_in_use[user] == victim_entry) begin
         victim_in_use = 1'b1;
       end
@@ -358,6 +360,7 @@ module qpe_wqe_fetch
   end
 
   assign evict_valid             = (demand_state == DEMAND_EVICT) & evict_check;
+  assign evict_pending           = (demand_state == DEMAND_EVICT);
   assign evict_qpn               = victim_qpn;
   assign evict_predecessor       = walk_entry;
   assign evict_predecessor_valid = walk_has_predecessor;
@@ -371,7 +374,10 @@ module qpe_wqe_fetch
   assign cancel_valid = (demand_valid & demand_ready) | (evict_valid & evict_ready);
   assign cancel_qpn   = (demand_valid & demand_ready) ? demand_qpn : victim_qpn;
 
+  // A take or eviction since the visit read the unmatched count makes the
+  // request's fetch index stale, and it is dropped
   assign job_push = prefetch_valid & ~job_pending[prefetch_qpn] & (job_count != 3'(JOB_DEPTH)) &
+                    (qp_unmatched[prefetch_qpn] == prefetch_unmatched) &
                     ~(cancel_valid & (cancel_qpn == prefetch_qpn)) &
                     ~((demand_state != DEMAND_IDLE) & (demand_held_qpn == prefetch_qpn));
   assign job_pop  = ~job_active & (job_count != 3'd0);
