@@ -245,3 +245,45 @@ Its findings are given in the table below.
 
 The runs +test=workload, +test=random, +test=cq_overflow and +test=passthru
 cover the function outside these findings.
+
+
+3. Review of the size reduction
+===============================
+
+The first synthesis of the whole block gave about four times the planned
+size. The completion path was reduced by giving every flop array one write
+port and narrowing its fields. The changes seen at the ports are given in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 28 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-17
+     - The per-QP command count of cpl_order, 8 bits with three read ports
+       and two writers, took about 4,500 cells of a block planned at 50,000
+       instances.
+     - medium
+     - The count is 6 bits in one word per QP with the pending and failed
+       bits, one write port and two read ports. A segment that would be the
+       64th outstanding command of its QP stalls the descriptor input.
+       (Specification Section 5.5, Interface Section 4.1)
+     - +test=dr5_tracker: 64 Sends behind a held done on one QP
+     - open
+   * - DR-18
+     - The 16-bit SQ index of each of the 256 WR-ID entries took 4,096 flops
+       and a 16-bit read of 256 entries in sq_order.
+     - medium
+     - The entry keeps the index modulo 512 and rebuilds it from the QP's
+       ack_index. The offload engine sends a signalled request only while it
+       lies from 256 before to 255 after that index. (Specification Section
+       5.7, Interface Section 4.1)
+     - +test=dr1_credits: 256 signalled Sends on one QP before its first
+       TCP_ACK, and +test=dr1_credits case ack_index_wraps
+     - open

@@ -663,6 +663,8 @@ in which they are accepted. desc_ready is low only in the cases below:
 * while a last segment needs a reorder slot and all slots are taken, or its
   message is 64 or more inbound numbers past its QP's oldest incomplete
   message
+* while a segment would be the 64th placement command of its QP without its
+  placement done
 * while placement commands wait on plc_cmd_ready, or completions wait on the
   CQE writer
 * while a lane serves a doorbell, a configuration access or a flush step
@@ -675,6 +677,10 @@ table. The offload engine keeps the rules below:
   freely.
 * The SQ_REQUEST descriptors of a QP arrive in SQ index order.
 * Read Responses of a QP arrive in the order of its Reads.
+* A signalled request is sent only while its SQ index lies from 256 before
+  to 255 after its QP's acknowledged index, the ack_index of the latest
+  TCP_ACK of the QP (0 before the first). This holds for as long as the
+  request waits for its CQE.
 * A Read, signalled or not, is sent only against an ORT credit, and a
   signalled request only against a WR-ID credit. A signalled Read uses one of
   each. The offload engine holds 128 ORT and 256 WR-ID credits after every

@@ -488,7 +488,8 @@ The internal entries are given in the table below.
        15:0 SQ index
    * - WR-ID entry
      - one word of u_wrid
-     - 63:0 WR-ID. The chain link and SQ index of each entry are in flops.
+     - 63:0 WR-ID. The chain link, opcode, SQ index modulo 512 and the
+       response flags of a Read are in flops beside it (Section 5.7).
    * - WQE hi word
      - one word of u_wqe_hi
      - 127:96 STag, 95:64 length, 63:0 address (WQE bytes 16 to 31)
@@ -611,9 +612,11 @@ the context and in cpl_order let the window check compare across the wrap.
 
 Messages of a QP complete in inbound order. A message completes at the
 placement done of its last segment, once all earlier messages of its QP have
-completed. For each QP, cpl_order keeps in flops the frontier (the next
-inbound number to complete), the count of placement commands issued and not
-yet done, and whether it holds a slot.
+completed. For each QP, cpl_order keeps in flops the count of placement
+commands issued and not yet done, a pending bit and a failed bit. A QP
+without a slot has at most one incomplete message whose last segment is
+issued, its frontier, which the pending bit marks. The frontier of a QP with
+a slot is the slot's base.
 
 A QP takes a reorder slot at the last-segment issue of a message while an
 earlier message of it is incomplete. It keeps the slot until none of its
@@ -624,7 +627,9 @@ to all slots, and the match with the bitmap update is one cycle.
 
 seg_issue_ready is low, and so the descriptor input stalls, for a last
 segment that needs a slot when all slots are taken, or whose message is 64 or
-more past its QP's frontier. Slots free only through placement dones, and the
+more past its QP's frontier. The command count of a QP is 6 bits, so
+seg_issue_ready is also low for a segment that would be the QP's 64th
+command without its done. Slots free only through placement dones, and the
 placement-done channel never waits for a slot or for the descriptor input,
 so a stall always ends.
 
@@ -676,7 +681,13 @@ The chain heads and tails are in the SQ context.
 
 A TCP_ACK completes every Send and Write with an SQ index before ack_index. A
 Read completes when cpl_order completes the last segment of its Read
-Response. The CQEs of signalled requests leave in SQ order: the head of the
+Response.
+
+A WR-ID entry keeps the SQ index of its request modulo 512, and the full
+index is rebuilt from the QP's ack_index as the one that lies from 256
+before to 255 after it. The rebuild is exact because every request that
+holds a WR-ID entry lies in that range (Cranbrook-QPE Interface, Section
+4.1). The same offset decides whether a Send or Write is acknowledged. The CQEs of signalled requests leave in SQ order: the head of the
 QP's WR-ID chain leaves first, so a complete request waits for every earlier
 signalled request and for every earlier Read. Unsignalled requests make no
 CQE.
@@ -976,9 +987,9 @@ set by the RTL.
    * - state
      - bits
      - flops
-   * - cpl_order, per QP: frontier 8, command count 8 (estimate), slot 1
-     - 256 x 17
-     - 4,352
+   * - cpl_order, per QP: command count 6, pending frontier 1, failed 1
+     - 256 x 8
+     - 2,048
    * - WQE pool, per QP: oldest, oldest unmatched and newest entry, unmatched
        count (estimate)
      - 256 x 32
@@ -993,10 +1004,10 @@ set by the RTL.
    * - error and flush-done maps
      - 2 x 256
      - 512
-   * - WR-ID chain, per entry: next pointer 8, SQ index 16, opcode and done
-       3 (estimate)
-     - 256 x 27
-     - 6,912
+   * - WR-ID chain, per entry: next pointer 8, SQ index modulo 512 9,
+       opcode 2, Read responded and failed 2
+     - 256 x 21
+     - 5,376
    * - reorder slots at 32
      - 32 x 81
      - 2,592

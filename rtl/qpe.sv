@@ -5,7 +5,7 @@
 module qpe
   import qpe_pkg::*;
 #(
-  parameter int QPE_SLOTS = 32
+  parameter int QPE_SLOTS = 24
 ) (
   // Clocks and resets
   input  logic          core_clk,

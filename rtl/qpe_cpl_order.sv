@@ -6,7 +6,7 @@ module qpe_cpl_order
   import qpe_pkg::*;
   import qpe_cpl_pkg::*;
 #(
-  parameter int QPE_SLOTS = 32
+  parameter int QPE_SLOTS = 24
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -52,7 +52,7 @@ module qpe_cpl_order
     $error("QPE_SLOTS must lie from 24 to 32");
   end
 
-  localparam int COUNT_WIDTH = 8;
+  localparam int COUNT_WIDTH = 6;
   localparam int QUEUE_DEPTH = 8;
   localparam int BANK_DEPTH  = 8;
   localparam int ROOM        = 3;
@@ -76,16 +76,26 @@ module qpe_cpl_order
     logic       failed;
   } queue_entry_t;
 
+  // failed: a message of the QP completed with a failed done, so every
+  // later one reports PLACEMENT_ERROR until the QP is flushed
+  typedef struct packed {
+    logic                   failed;
+    logic                   pending;
+    logic [COUNT_WIDTH-1:0] count;
+  } qp_state_t;
+
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
 
-  // Per QP. A QP without a slot has at most one incomplete message whose
-  // last segment is issued, and that message is its frontier; a QP with a
-  // slot keeps its frontier in the slot's base.
-  logic [COUNT_WIDTH-1:0] outstanding [QP_COUNT];
-  logic [QP_COUNT-1:0]    qp_pending;
-  logic [QP_COUNT-1:0]    qp_failed;
+  // Per QP, one word with one write port. A QP without a slot has at most
+  // one incomplete message whose last segment is issued (pending), and that
+  // message is its frontier; a QP with a slot keeps its frontier in the
+  // slot's base.
+  qp_state_t              qp_state    [QP_COUNT];
+  logic                   state_write_valid;
+  logic [7:0]             state_write_index;
+  qp_state_t              state_write_data;
 
   // Messages with a failed done whose last done is still to come
   logic [FAIL_DEPTH-1:0]  fail_valid;
@@ -99,6 +109,7 @@ module qpe_cpl_order
   logic [7:0]             slot_end    [QPE_SLOTS];
   logic [WINDOW-1:0]      slot_done   [QPE_SLOTS];
   logic [QPE_SLOTS-1:0]   slot_window_full;
+  logic [QPE_SLOTS-1:0]   slot_failed;
 
   // Registered placement done, the slot tag
   logic                   tag_valid;
@@ -129,19 +140,6 @@ module qpe_cpl_order
   logic                   flush_busy;
   logic [7:0]             flush_qpn;
   logic                   flush_clear;
-
-  // --------------------------------------------------------------------------
-  // Per-QP views
-  // --------------------------------------------------------------------------
-  logic [QP_COUNT-1:0] qp_idle;
-  logic [QP_COUNT-1:0] qp_saturated;
-
-  always_comb begin
-    for (int q = 0; q < QP_COUNT; q++) begin
-      qp_idle[q]      = (outstanding[q] == '0);
-      qp_saturated[q] = &outstanding[q];
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Placement done register
@@ -306,14 +304,17 @@ module qpe_cpl_order
   assign issue_last        = seg_issue.last;
   assign issue_held        = |issue_hit;
   assign issue_window_full = |(issue_hit & slot_window_full);
-  assign issue_pending     = qp_pending[issue_qpn];
+  assign issue_pending     = issue_state.pending;
   assign issue_needs_slot  = issue_last & ~issue_held & issue_pending;
-  assign issue_saturated   = qp_saturated[issue_qpn];
+  assign issue_saturated   = &issue_state.count;
   assign slot_free_any     = ~&slot_valid;
 
+  // The per-QP word has one write port. A done of another QP in the tag
+  // register takes it in this cycle, so the issue waits one cycle.
   assign seg_issue_ready = ~issue_saturated
                          & ~(issue_last & issue_window_full)
-                         & ~(issue_needs_slot & ~slot_free_any);
+                         & ~(issue_needs_slot & ~slot_free_any)
+                         & ~(tag_valid & (tag_qpn != issue_qpn));
 
   assign issue_fire   = seg_issue_valid & seg_issue_ready;
   assign issue_take   = issue_fire & issue_needs_slot;
@@ -391,7 +392,7 @@ module qpe_cpl_order
   assign group_hit      = (group_half_valid == 2'b11) & (group_slot == drain_slot) & (group_index == drain_position[5:3]);
   assign drain_record   = group_record[drain_position[2:0]];
   assign drain_pushes   = (drain_record[1:0] == MSG_SEND) | (drain_record[1:0] == MSG_READ_RESP);
-  assign drain_failed   = drain_record[2] | qp_failed[drain_qpn];
+  assign drain_failed   = drain_record[2] | slot_failed[drain_slot];
 
   // Room is judged from registered counts. Three places cover the done in
   // the tag register, the drain and the done accepted in this cycle.
@@ -423,51 +424,110 @@ module qpe_cpl_order
   // --------------------------------------------------------------------------
   // Per-QP state
   // --------------------------------------------------------------------------
-  logic [COUNT_WIDTH-1:0] issue_count;
-  logic [COUNT_WIDTH-1:0] done_count;
-  logic                   count_same_qp;
-
-  assign issue_count   = outstanding[issue_qpn];
-  assign done_count    = outstanding[tag_qpn];
-  assign count_same_qp = issue_fire & tag_valid & (issue_qpn == tag_qpn);
+  // No reset: the words are cleared in the 256 cycles after reset, while
+  // the context sweep holds plc_done_ready and the descriptor input low
+  logic       clear_active;
+  logic [7:0] clear_index;
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < QP_COUNT; q++) begin
-      if (!rst_n) begin
-        outstanding[q] <= '0;
-      end else if (count_same_qp) begin
-        outstanding[q] <= outstanding[q];
-      end else if (issue_fire && issue_qpn == 8'(q)) begin
-        outstanding[q] <= issue_count + 1'b1;
-      end else if (tag_valid && tag_qpn == 8'(q)) begin
-        outstanding[q] <= done_count - 1'b1;
+    if (!rst_n) begin
+      clear_active <= 1'b1;
+      clear_index  <= '0;
+    end else if (clear_active) begin
+      clear_index <= clear_index + 8'd1;
+      if (clear_index == 8'hFF) begin
+        clear_active <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QP_COUNT; q++) begin
-      if (!rst_n) begin
-        qp_pending[q] <= 1'b0;
-      end else if (issue_alone && issue_qpn == 8'(q)) begin
-        qp_pending[q] <= 1'b1;
-      end else if (issue_take && issue_qpn == 8'(q)) begin
-        qp_pending[q] <= 1'b0;
-      end else if (tag_direct && tag_qpn == 8'(q)) begin
-        qp_pending[q] <= 1'b0;
+  // Read port A by the issue, port B by the tag or else by the drain query.
+  // Each read sees the write request of the previous cycle.
+  qp_state_t  issue_state;
+  qp_state_t  tag_state;
+  logic [7:0] query_qpn;
+  logic [7:0] state_read_index;
+  logic       count_same_qp;
+  logic       tag_sets_failed;
+  logic       state_write_now;
+  logic [7:0] state_write_index_next;
+  qp_state_t  state_write_next;
+  qp_state_t  issue_state_next;
+  qp_state_t  tag_state_next;
+
+  assign query_qpn        = flush_busy ? flush_qpn : rx_drain_query_qpn;
+  assign state_read_index = tag_valid ? tag_qpn : query_qpn;
+
+  always_comb begin
+    issue_state = qp_state[issue_qpn];
+    tag_state   = qp_state[state_read_index];
+    if (state_write_valid && state_write_index == issue_qpn) begin
+      issue_state = state_write_data;
+    end
+    if (state_write_valid && state_write_index == state_read_index) begin
+      tag_state = state_write_data;
+    end
+  end
+
+  assign count_same_qp   = issue_fire & tag_valid & (issue_qpn == tag_qpn);
+  assign tag_sets_failed = (tag_last & message_failed) | fail_overflow;
+
+  always_comb begin
+    tag_state_next         = tag_state;
+    tag_state_next.count   = tag_state.count - 1'b1;
+    tag_state_next.failed  = tag_state.failed | tag_sets_failed;
+    if (tag_direct) begin
+      tag_state_next.pending = 1'b0;
+    end
+
+    issue_state_next       = issue_state;
+    issue_state_next.count = issue_state.count + 1'b1;
+    if (issue_alone) begin
+      issue_state_next.pending = 1'b1;
+    end else if (issue_take) begin
+      issue_state_next.pending = 1'b0;
+    end
+    if (count_same_qp) begin
+      issue_state_next.count  = issue_state.count;
+      issue_state_next.failed = issue_state.failed | tag_sets_failed;
+      if (tag_direct) begin
+        issue_state_next.pending = issue_alone;
       end
+    end
+
+    // A flush clears a QP whose counts are already 0
+    state_write_now        = clear_active | issue_fire | tag_valid | flush_clear;
+    state_write_index_next = flush_qpn;
+    state_write_next       = '0;
+    if (clear_active) begin
+      state_write_index_next = clear_index;
+    end else if (issue_fire) begin
+      state_write_index_next = issue_qpn;
+      state_write_next       = issue_state_next;
+    end else if (tag_valid) begin
+      state_write_index_next = tag_qpn;
+      state_write_next       = tag_state_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < QP_COUNT; q++) begin
-      if (!rst_n) begin
-        qp_failed[q] <= 1'b0;
-      end else if (fail_overflow && tag_qpn == 8'(q)) begin
-        qp_failed[q] <= 1'b1;
-      end else if (flush_clear && flush_qpn == 8'(q)) begin
-        qp_failed[q] <= 1'b0;
-      end
+    if (!rst_n) begin
+      state_write_valid <= 1'b0;
+    end else begin
+      state_write_valid <= state_write_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_write_now) begin
+      state_write_index <= state_write_index_next;
+      state_write_data  <= state_write_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_write_valid) begin
+      qp_state[state_write_index] <= state_write_data;
     end
   end
 
@@ -482,6 +542,19 @@ module qpe_cpl_order
         slot_valid[s] <= 1'b1;
       end else if (free_fire && free_slot == 5'(s)) begin
         slot_valid[s] <= 1'b0;
+      end
+    end
+  end
+
+  // A failed message drained from a slot fails every later one of its QP
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < QPE_SLOTS; s++) begin
+      if (issue_take && take_slot == 5'(s)) begin
+        slot_failed[s] <= issue_state.failed | (count_same_qp & tag_sets_failed);
+      end else if (drain_emit && drain_slot == 5'(s) && drain_failed) begin
+        slot_failed[s] <= 1'b1;
+      end else if (fail_overflow && done_hit[s]) begin
+        slot_failed[s] <= 1'b1;
       end
     end
   end
@@ -531,7 +604,7 @@ module qpe_cpl_order
         for (int e = 0; e < WINDOW; e++) begin
           if (tag_last && done_hit[s] && done_entry_bit[e]) begin
             slot_done[s][e] <= 1'b1;
-          end else if (drain_emit && drain_slot == 5'(s) && slot_base[s][5:0] == 6'(e)) begin
+          end else if (drain_emit && drain_slot == 5'(s) && drain_position == 6'(e)) begin
             slot_done[s][e] <= 1'b0;
           end
         end
@@ -773,7 +846,7 @@ module qpe_cpl_order
   logic         queue_pop;
   logic         head_is_send;
 
-  assign direct_entry = '{qpn: tag_qpn, kind: tag_kind, failed: message_failed | qp_failed[tag_qpn]};
+  assign direct_entry = '{qpn: tag_qpn, kind: tag_kind, failed: message_failed | tag_state.failed};
   assign drain_entry  = '{qpn: drain_qpn, kind: drain_record[1:0], failed: drain_failed};
 
   always_ff @(posedge clk) begin
@@ -815,7 +888,17 @@ module qpe_cpl_order
   logic queue_holds_flush_qp;
   logic flush_held;
 
-  assign rx_drain_idle = rx_drain_query_valid & qp_idle[rx_drain_query_qpn];
+  logic query_idle;
+
+  assign query_idle = ~tag_valid & (tag_state.count == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_drain_idle <= 1'b0;
+    end else begin
+      rx_drain_idle <= rx_drain_query_valid & ~flush_busy & query_idle;
+    end
+  end
 
   always_comb begin
     flush_held = 1'b0;
@@ -839,7 +922,7 @@ module qpe_cpl_order
 
   // Every done of the QP is in, its slot is drained and its completions
   // have left the queue
-  assign flush_clear = flush_busy & qp_idle[flush_qpn] & ~flush_held & ~queue_holds_flush_qp;
+  assign flush_clear = flush_busy & query_idle & ~issue_fire & ~flush_held & ~queue_holds_flush_qp;
 
   assign rx_flush_req_ready = ~flush_busy;
 

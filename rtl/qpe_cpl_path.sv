@@ -5,7 +5,7 @@
 module qpe_cpl_path
   import qpe_pkg::*;
 #(
-  parameter int QPE_SLOTS = 32
+  parameter int QPE_SLOTS = 24
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -60,16 +60,30 @@ module qpe_sq_order
     logic       failed;
   } response_t;
 
+  // WR-ID entry fields beside u_wrid. The SQ index is kept modulo 512 and
+  // rebuilt from the QP's ack_index.
+  typedef struct packed {
+    logic [1:0] opcode;
+    logic [8:0] index;
+    logic       responded;
+    logic       failed;
+  } wrid_field_t;
+
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
 
   // WR-ID table: links and fields kept beside u_wrid, which holds the WR-ID
+  // Each array has one registered write request, seen by reads through a
+  // bypass in the cycle before it lands
   logic [7:0]               wrid_next     [WRID_ENTRIES];
-  logic [1:0]               wrid_opcode   [WRID_ENTRIES];
-  logic [15:0]              wrid_sq_index [WRID_ENTRIES];
-  logic [WRID_ENTRIES-1:0]  wrid_responded;
-  logic [WRID_ENTRIES-1:0]  wrid_failed;
+  wrid_field_t              wrid_field    [WRID_ENTRIES];
+  logic                     next_write_valid;
+  logic [7:0]               next_write_index;
+  logic [7:0]               next_write_data;
+  logic                     field_write_valid;
+  logic [7:0]               field_write_index;
+  wrid_field_t              field_write_data;
   logic [7:0]               wrid_free_head;
   logic [7:0]               wrid_free_tail;
   logic [8:0]               wrid_free_count;
@@ -77,6 +91,14 @@ module qpe_sq_order
   // Outstanding-read table: links kept beside u_ort. A Read leaves the
   // table at its response; a signalled one then waits in the WR-ID table.
   logic [6:0]               ort_next      [ORT_ENTRIES];
+  logic                     ort_write_valid;
+  logic [6:0]               ort_write_index;
+  logic [6:0]               ort_write_data;
+
+  // Free lists are chained through the link arrays in the 256 cycles after
+  // reset, while the lane sweeps its context
+  logic                     link_init_active;
+  logic [7:0]               link_init_index;
   logic [6:0]               ort_free_head;
   logic [6:0]               ort_free_tail;
   logic [7:0]               ort_free_count;
@@ -252,11 +274,43 @@ module qpe_sq_order
 
   assign head_read  = walk_ctx.ort_head;
   assign head_wrid  = walk_ctx.wrid_head;
-  assign wrid_op    = wrid_opcode[head_wrid];
-  assign wrid_index = wrid_sq_index[head_wrid];
+  wrid_field_t head_field;
+  logic [7:0]  head_wrid_next;
+  logic [7:0]  free_wrid_next;
+  logic [6:0]  head_read_next;
+  logic [6:0]  free_read_next;
+  logic [8:0]  index_offset;
+
+  always_comb begin
+    head_field     = wrid_field[head_wrid];
+    head_wrid_next = wrid_next[head_wrid];
+    free_wrid_next = wrid_next[wrid_free_head];
+    head_read_next = ort_next[head_read];
+    free_read_next = ort_next[ort_free_head];
+    if (field_write_valid && field_write_index == head_wrid) begin
+      head_field = field_write_data;
+    end
+    if (next_write_valid && next_write_index == head_wrid) begin
+      head_wrid_next = next_write_data;
+    end
+    if (next_write_valid && next_write_index == wrid_free_head) begin
+      free_wrid_next = next_write_data;
+    end
+    if (ort_write_valid && ort_write_index == head_read) begin
+      head_read_next = ort_write_data;
+    end
+    if (ort_write_valid && ort_write_index == ort_free_head) begin
+      free_read_next = ort_write_data;
+    end
+  end
+
+  // The entry lies from 256 before to 255 after ack_index
+  assign index_offset = head_field.index - walk_ctx.ack_index[8:0];
+  assign wrid_op      = head_field.opcode;
+  assign wrid_index   = walk_ctx.ack_index + {{7{index_offset[8]}}, index_offset};
 
   // The oldest Read without a response holds back every later request
-  assign acked        = walk_ctx.ack_seen & index_before(wrid_index, walk_ctx.ack_index);
+  assign acked        = walk_ctx.ack_seen & index_offset[8];
   assign read_barrier = walk_ctx.ort_valid & index_before(ort_word_sq_index, wrid_index);
 
   // A response, or a flush, takes the oldest Read out of the table first
@@ -266,7 +320,7 @@ module qpe_sq_order
     if (walk_ctx.ort_valid && (walk_response || walk_flush)) begin
       free_read = 1'b1;
     end else if (walk_ctx.wrid_valid && wrid_op == SQ_OP_READ) begin
-      emit = walk_flush | wrid_responded[head_wrid];
+      emit = walk_flush | head_field.responded;
     end else if (walk_ctx.wrid_valid) begin
       emit = walk_flush | (acked & ~read_barrier);
     end
@@ -321,13 +375,13 @@ module qpe_sq_order
     end else begin
       if (free_ort) begin
         walk_response     <= 1'b0;
-        walk_ctx.ort_head <= ort_next[head_read];
+        walk_ctx.ort_head <= head_read_next;
         if (head_read == walk_ctx.ort_tail) begin
           walk_ctx.ort_valid <= 1'b0;
         end
       end
       if (free_wrid) begin
-        walk_ctx.wrid_head <= wrid_next[head_wrid];
+        walk_ctx.wrid_head <= head_wrid_next;
         if (head_wrid == walk_ctx.wrid_tail) begin
           walk_ctx.wrid_valid <= 1'b0;
         end
@@ -371,7 +425,7 @@ module qpe_sq_order
       end
       if (walk_flush) begin
         sq_cqe.status <= CQE_FLUSHED;
-      end else if (wrid_failed[head_wrid]) begin
+      end else if (head_field.failed) begin
         sq_cqe.status <= CQE_PLACEMENT_ERROR;
       end else begin
         sq_cqe.status <= CQE_OK;
@@ -422,12 +476,12 @@ module qpe_sq_order
     if (take_wrid) begin
       wrid_addr = wrid_free_head;
     end else if (free_wrid) begin
-      wrid_addr = wrid_next[head_wrid];
+      wrid_addr = head_wrid_next;
     end
     if (take_ort) begin
       ort_addr = ort_free_head;
     end else if (free_ort) begin
-      ort_addr = ort_next[head_read];
+      ort_addr = head_read_next;
     end
   end
 
@@ -460,7 +514,7 @@ module qpe_sq_order
       wrid_free_tail  <= 8'(WRID_ENTRIES - 1);
       wrid_free_count <= 9'(WRID_ENTRIES);
     end else if (take_wrid) begin
-      wrid_free_head  <= wrid_next[wrid_free_head];
+      wrid_free_head  <= free_wrid_next;
       wrid_free_count <= wrid_free_count - 1'b1;
     end else if (free_wrid) begin
       wrid_free_tail  <= head_wrid;
@@ -472,23 +526,79 @@ module qpe_sq_order
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < WRID_ENTRIES; e++) begin
-      if (!rst_n) begin
-        wrid_next[e] <= 8'(e + 1);
-      end else if (take_wrid && old_ctx.wrid_valid && old_ctx.wrid_tail == 8'(e)) begin
-        wrid_next[e] <= wrid_free_head;
-      end else if (free_wrid && wrid_free_count != '0 && wrid_free_tail == 8'(e)) begin
-        wrid_next[e] <= head_wrid;
+    if (!rst_n) begin
+      link_init_active <= 1'b1;
+      link_init_index  <= '0;
+    end else if (link_init_active) begin
+      link_init_index <= link_init_index + 8'd1;
+      if (link_init_index == 8'hFF) begin
+        link_init_active <= 1'b0;
       end
     end
   end
 
+  // Links: a request appends to its chain, a freed entry to the free list
   always_ff @(posedge clk) begin
-    for (int e = 0; e < WRID_ENTRIES; e++) begin
-      if (take_wrid && wrid_free_head == 8'(e)) begin
-        wrid_opcode[e]   <= request.op;
-        wrid_sq_index[e] <= request.sq_index;
-      end
+    if (!rst_n) begin
+      next_write_valid <= 1'b0;
+    end else begin
+      next_write_valid <= link_init_active
+                        | (take_wrid & old_ctx.wrid_valid)
+                        | (free_wrid & (wrid_free_count != '0));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_init_active) begin
+      next_write_index <= link_init_index;
+      next_write_data  <= link_init_index + 8'd1;
+    end else if (take_wrid) begin
+      next_write_index <= old_ctx.wrid_tail;
+      next_write_data  <= wrid_free_head;
+    end else begin
+      next_write_index <= wrid_free_tail;
+      next_write_data  <= head_wrid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_write_valid) begin
+      wrid_next[next_write_index] <= next_write_data;
+    end
+  end
+
+  // Fields: written by a request, and marked by the response of its Read
+  logic mark_response;
+
+  assign mark_response = free_ort & walk_response & ort_word_signalled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      field_write_valid <= 1'b0;
+    end else begin
+      field_write_valid <= take_wrid | mark_response;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_wrid) begin
+      field_write_index           <= wrid_free_head;
+      field_write_data.opcode     <= request.op;
+      field_write_data.index      <= request.sq_index[8:0];
+      field_write_data.responded  <= 1'b0;
+      field_write_data.failed     <= 1'b0;
+    end else if (mark_response) begin
+      field_write_index           <= ort_word_wrid_entry;
+      field_write_data.opcode     <= SQ_OP_READ;
+      field_write_data.index      <= ort_word_sq_index[8:0];
+      field_write_data.responded  <= 1'b1;
+      field_write_data.failed     <= walk_response_failed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (field_write_valid) begin
+      wrid_field[field_write_index] <= field_write_data;
     end
   end
 
@@ -501,7 +611,7 @@ module qpe_sq_order
       ort_free_tail  <= 7'(ORT_ENTRIES - 1);
       ort_free_count <= 8'(ORT_ENTRIES);
     end else if (take_ort) begin
-      ort_free_head  <= ort_next[ort_free_head];
+      ort_free_head  <= free_read_next;
       ort_free_count <= ort_free_count - 1'b1;
     end else if (free_ort) begin
       ort_free_tail  <= head_read;
@@ -513,27 +623,31 @@ module qpe_sq_order
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < ORT_ENTRIES; e++) begin
-      if (!rst_n) begin
-        ort_next[e] <= 7'(e + 1);
-      end else if (take_ort && old_ctx.ort_valid && old_ctx.ort_tail == 7'(e)) begin
-        ort_next[e] <= ort_free_head;
-      end else if (free_ort && ort_free_count != '0 && ort_free_tail == 7'(e)) begin
-        ort_next[e] <= head_read;
-      end
+    if (!rst_n) begin
+      ort_write_valid <= 1'b0;
+    end else begin
+      ort_write_valid <= (link_init_active & ~link_init_index[7])
+                       | (take_ort & old_ctx.ort_valid)
+                       | (free_ort & (ort_free_count != '0));
     end
   end
 
-  // The response of a signalled Read marks its WR-ID entry
   always_ff @(posedge clk) begin
-    for (int e = 0; e < WRID_ENTRIES; e++) begin
-      if (take_wrid && wrid_free_head == 8'(e)) begin
-        wrid_responded[e] <= 1'b0;
-        wrid_failed[e]    <= 1'b0;
-      end else if (free_ort && walk_response && ort_word_signalled && ort_word_wrid_entry == 8'(e)) begin
-        wrid_responded[e] <= 1'b1;
-        wrid_failed[e]    <= walk_response_failed;
-      end
+    if (link_init_active) begin
+      ort_write_index <= link_init_index[6:0];
+      ort_write_data  <= link_init_index[6:0] + 7'd1;
+    end else if (take_ort) begin
+      ort_write_index <= old_ctx.ort_tail;
+      ort_write_data  <= ort_free_head;
+    end else begin
+      ort_write_index <= ort_free_tail;
+      ort_write_data  <= head_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ort_write_valid) begin
+      ort_next[ort_write_index] <= ort_write_data;
     end
   end
 
