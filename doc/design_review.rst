@@ -251,8 +251,9 @@ cover the function outside these findings.
 ===============================
 
 The first synthesis of the whole block gave about four times the planned
-size. The completion path was reduced by giving every flop array one write
-port and narrowing its fields. The changes seen at the ports are given in
+size. The completion and receive paths were reduced by giving every flop
+array one write port and narrowing its fields, and the receive path's
+rework mended the faults that the bench runs found in it. The changes seen at the ports are given in
 the table below.
 
 .. list-table::
@@ -286,4 +287,77 @@ the table below.
        5.7, Interface Section 4.1)
      - +test=dr1_credits: 256 signalled Sends on one QP before its first
        TCP_ACK, and +test=dr1_credits case ack_index_wraps
+     - open
+   * - DR-19
+     - The WQE pool kept four 256 x 8 per-QP arrays with several write
+       sources each and exported them whole to its neighbours, with about 30
+       selections of 256 to 1: qpe_rx_path was 102,502 cells, wqe_cache and
+       wqe_fetch 85,641.
+     - medium
+     - The unmatched count and the newest entry move into RQ context bits
+       22:7, so entries are taken only at lane visits of their QP. Every
+       multi-bit flop array of the WQE pool has one registered write port
+       and one read port, and no array leaves its unit. Context writes set
+       the new fields. qpe_rx_path is 39,896 cells, wqe_cache and wqe_fetch
+       28,927, still above the 20,000 aimed at. (Specification Sections 4.4
+       and 5.6, Interface Section 3.4)
+     - +test=workload, +test=dr4_pool, unit synthesis
+     - open
+   * - DR-20
+     - 14 bits of byte count for each of 256 pool entries.
+     - medium
+     - The flops keep length - 1 of a single-segment message of up to 64
+       bytes. A longer count goes into u_wqe_lo by a read and a write, so
+       such Sends run at one every 4 cycles at most, more than the 200 GbE
+       line rate gives. (Specification Sections 4.2 and 6.4)
+     - +test=random (Sends of up to 16,383 bytes), +test=workload
+     - open
+   * - DR-21
+     - Prefetch kept one job for each QP and dropped later requests, so each
+       Send beyond the prefetch depth waited for a fetch: 143 cycles from
+       descriptor to placement in the workload, and reads past the RQ tail.
+     - high
+     - A lane visit of a QP takes one entry, and a QP with more to fetch
+       asks for prefetch visits, the lane's third source with the flush
+       walker. (Specification Sections 5.6 and 5.10, Interface Section 3.3)
+     - +test=workload: 500 descriptors and CQEs per 1,000 cycles, 7 cycles
+       descriptor to placement
+     - open
+   * - DR-22
+     - A Send waiting for an uncached WQE held the receive lane. A doorbell
+       accepted meanwhile then lost to the next descriptor, a Send of
+       another QP, which found no posted WQE and sent its QP to error.
+     - high
+     - The Send parks beside the lane and holds only the descriptor input.
+       Doorbells, configuration accesses and visits go on, and the Send goes
+       back into the lane first. (Specification Section 5.3, Interface
+       Section 6)
+     - +test=dr4_pool case eviction_with_reads_in_flight
+     - open
+   * - DR-23
+     - An AXI error on a WQE read marked the entry written, and the flush
+       took the WR-ID of its CQE from the errored beat.
+     - high
+     - The block reads the WQE once more after an AXI error. (Specification
+       Section 5.6, Interface Section 4.5)
+     - +test=dr6_flush case wqe_read_error
+     - open
+   * - DR-24
+     - An eviction searched for the predecessor of a QP's newest entry by a
+       walk, and could take an entry still being matched.
+     - high
+     - A sweep keeps a candidate QP whose chain holds only unmatched entries
+       and which is not in the lane; the eviction frees that whole chain.
+       (Specification Section 5.6)
+     - +test=dr4_pool case eviction_with_reads_in_flight
+     - open
+   * - DR-25
+     - The flush walker found a QP in error by a scan of one QP a cycle, up
+       to 256 cycles with the ports quiet, so a flush-done bit could be read
+       before it was set. The drain began after a fixed 8 cycles.
+     - high
+     - A priority encoder takes the lowest QP in error whose flush is not
+       done, and the drain waits until the issue register has passed the
+       QP's segments. (Specification Section 5.9)
+     - +test=cq_overflow, +test=dr6_flush
      - open

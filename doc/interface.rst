@@ -536,8 +536,11 @@ below.
      -
 
 REG_PREFETCH_DEPTH bits 7:0 give the number of unmatched WQEs that the block
-prefetches for a QP ahead of its Sends (0 to 255). At 0 the block fetches a
-WQE only when a Send waits for it.
+prefetches for a QP ahead of its Sends (0 to 255). The block takes at most
+one WQE into its cache at each visit of the QP to its receive lane, so a
+doorbell that posts n WQEs leads to at most n - 1 further visits of the QP,
+fewer when the depth is reached. At 0 the block fetches a WQE only when a
+Send waits for it.
 
 REG_QP_ERROR has the fields below. A write acts once and the register reads
 as 0.
@@ -593,9 +596,12 @@ until the access has completed and, for a read, the data registers hold the
 entry. While it is 1, writes to REG_CTX_INDEX, REG_CTX_DATA_LO, REG_CTX_DATA_HI
 and REG_CTX_COMMAND are refused with SLVERR.
 
-An access replaces or reads the whole entry at one lane slot. A QP-to-CQ map
-entry holds the CQ number in bits 7:0 and reads 0 in bits 63:8. The map is
-the identity after a core reset (QP q uses CQ q), and the three contexts are 0.
+An access replaces or reads the whole entry at one lane slot. RQ context bits
+22:7 hold the block's WQE cache state (Specification, Section 4.4): software
+writes the values it read, or 0 for a QP whose flush is done or that has no
+posted WQE. A QP-to-CQ map entry holds the CQ number in bits 7:0 and reads 0
+in bits 63:8. The map is the identity after a core reset (QP q uses CQ q), and
+the three contexts are 0.
 
 The fields of the RQ, SQ and CQ contexts are given in the Cranbrook-QPE
 Specification, Section 4.4.
@@ -762,10 +768,11 @@ below.
      - 1
 
 Up to 16 reads are in flight, each under its own ARID, and the slave may
-return them in any order. m_axi_rready is low only while the block's read
-data register and its skid register are both full. A read response with
-rresp other than OKAY, or with rlast low, is an AXI error. It is counted, and
-the QP of the WQE goes to error.
+return them in any order. A WQE read answered with an AXI error is issued once
+more, so that the flush has the WQE's WR-ID. m_axi_rready is low only while
+the block's read data register and its skid register are both full. A read
+response with rresp other than OKAY, or with rlast low, is an AXI error. It is
+counted, and the QP of the WQE goes to error.
 
 A CQE write raises m_axi_awvalid and m_axi_wvalid in the same cycle. Each
 stays high until its own handshake, and the next CQE write starts only after
@@ -881,7 +888,9 @@ entry, table or channel.
        descriptor goes first, and a doorbell waits at most 48 descriptor
        slots. A Send taken before the RQ doorbell that posts its WQE finds no
        posted WQE and sends its QP to error. A Send whose WQE is posted but
-       not cached holds the descriptor input until the WQE arrives.
+       not cached holds the descriptor input until the WQE arrives, and
+       doorbells are taken while it waits, so a doorbell accepted before
+       the descriptors behind that Send takes effect before them.
    * - A configuration write of a context entry and traffic on that entry
      - They take effect in lane order. The write replaces the whole entry.
        An update taken before it is lost, and an update taken after it

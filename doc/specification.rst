@@ -332,9 +332,10 @@ holds bytes 16 to 31 (address, length, STag) and is read at each Send
 segment's match. u_wqe_lo holds bytes 0 to 15 and is read when the message's
 CQE is built. Its bytes 0 to 7 hold the WR-ID. The block replaces the
 reserved bytes 8 to 15 in the cache: bytes 12 and 13 take the WQE's RQ index
-at fill, and bytes 8 to 11 the byte count of a multi-segment message. When the
-last segment has message offset 0, the byte count is its length (14 bits)
-and is kept in flops for each entry.
+at fill, and bytes 8 to 11 the byte count of a message whose count is not
+kept in flops. When the last segment has message offset 0 and a length of
+64 bytes or less, the byte count is its length, and it is kept in flops for
+each entry as length - 1 (6 bits).
 
 The macros have no bit mask, so the byte-count write to u_wqe_lo rewrites the
 whole word. The byte count is written by a read of u_wqe_lo, a capture and a
@@ -400,9 +401,22 @@ below.
    * - 23
      - in_message
      - a non-last segment of the current message has arrived
-   * - 22:0
+   * - 22:15
+     - unmatched
+     - WQEs of the QP taken into the WQE pool and not yet matched
+       (Section 5.6)
+   * - 14:7
+     - newest
+     - pool entry taken last for the QP
+   * - 6:0
      - reserved
      -
+
+The pool fields change only at a lane visit of the QP. An eviction marks
+the QP's chain empty, and the lane then reads the count as 0 until the
+QP's next visit writes it. A context write sets the fields: software writes
+the values it read, or 0 for a QP whose flush is done or that has no posted
+WQE.
 
 The SQ context, one 64-bit word of u_sq_ctx for each QP, has the fields
 below.
@@ -496,7 +510,7 @@ The internal entries are given in the table below.
    * - WQE lo word
      - one word of u_wqe_lo
      - 127:112 reserved, 111:96 RQ index (written at fill), 95:64 byte count
-       (written at the last segment of a multi-segment message), 63:0 WR-ID
+       (written at the last segment when it is not kept in flops), 63:0 WR-ID
    * - QP-to-CQ map entry
      - 8 flops for each QP
      - CQ number, read and written as bits 7:0 of the context data
@@ -535,10 +549,11 @@ The units and their functions are given in the table below.
      - numbers inbound messages, matches Sends, builds placement commands,
        reports each issued segment to cpl_order
    * - wqe_fetch
-     - turns RQ tails into WQE reads, prefetches, evicts
+     - reads the WQE of each pool entry taken, up to 16 reads in flight, and
+       reads a WQE again after an AXI error
    * - wqe_cache
      - the 256-entry WQE pool over u_wqe_lo and u_wqe_hi, per-QP order by
-       next and head pointers in flops
+       next and head pointers in flops, eviction, receive CQE requests
    * - cpl_order
      - per-QP frontier and command count, reorder slots, message tracker
    * - sq_order
@@ -586,8 +601,11 @@ STag the WQE's. The cases below depart from a plain match:
 * MSN mismatch, or message offset + length over the WQE length: protocol
   error.
 * No posted WQE (RQ head = RQ tail): the QP goes to error.
-* A WQE posted but not cached: the Send holds the descriptor input until the
-  WQE arrives.
+* A WQE posted but not cached: the Send parks beside the lane and holds the
+  descriptor input until the WQE arrives. The lane serves doorbells,
+  configuration accesses, flush steps and prefetch visits meanwhile, and the
+  Send goes back into the lane before anything else once its entry is
+  filled, a free entry appears for it, or 64 cycles have passed.
 
 At the last segment the RQ head advances, and the byte count (message offset
 + length) is recorded in the entry (Section 4.2). Tagged segments (Write,
@@ -651,25 +669,37 @@ complete the QP's oldest outstanding Read in sq_order. Writes make no CQE.
 ------------
 
 The WQE cache is a pool of 256 entries of 32 bytes shared by all QPs. The
-entries of a QP are kept in order by next pointers and head pointers in
-flops. An entry is taken when its read is issued and freed when its
-message's CQE request is built.
+entries of a QP form a chain in RQ order, kept by next pointers in flops:
+the matched entries whose CQE is not yet built, then the unmatched ones. The
+pool keeps, for each QP in flops, the oldest entry and the head entry (the
+oldest unmatched one). The count of unmatched entries and the newest entry
+are in the RQ context (Section 4.4). Every multi-bit flop array has one
+registered write port and one read port. The one-bit flags of entries and
+QPs are set and cleared by decoded requests.
 
-wqe_fetch prefetches each QP's posted WQEs, from the RQ tail given by its
-doorbells, up to REG_PREFETCH_DEPTH unmatched entries for each QP. A QP's
-fetch index is its RQ head index plus its count of unmatched entries, so
-evicting the newest unmatched entry rewinds it by one. A Send that waits for
-a posted but uncached WQE is fetched for at any depth.
+An entry is taken at a lane visit of its QP and freed when its message's
+CQE request is built. A visit takes at most one entry: a descriptor,
+doorbell or prefetch visit of a QP not in error takes the lowest free entry
+when the QP has posted WQEs beyond its fetch index (RQ head index + unmatched
+count) and fewer than REG_PREFETCH_DEPTH unmatched entries. A visit that
+takes one and leaves more to fetch asks for a prefetch visit, which the lane
+grants as its third source (Section 5.10). A Send whose WQE is posted but
+not taken takes an entry at any depth when it parks (Section 5.3). wqe_fetch
+reads the WQE of each entry taken, up to 16 reads in flight.
 
-With no free entry, a Send that waits makes wqe_fetch evict the newest
-unmatched entry of the QP that holds the most unmatched entries. Only an
-entry whose read beat has been written may be evicted. If the chosen entry
-is still in flight, the eviction waits for its beat, so a late read response
-never lands in a reassigned entry. An AXI error on a WQE read sends the QP to
-error.
+With no free entry, a Send that waits makes the pool evict. A sweep of one QP
+a cycle keeps a candidate: a QP whose chain holds only unmatched entries and
+which is not in the lane or parked. The eviction frees the candidate's whole
+chain, one entry a cycle, each once its read beat has been written, so a
+late read response never lands in a reassigned entry. The QP's context
+fields are written again at its next visit, and its Sends fetch again.
 
-Each macro has a budget of two accesses per single-segment Send, which the
-split of Section 4.2 keeps. The accesses are given in Section 6.4.
+An AXI error on a WQE read sends the QP to error, and the block reads the
+WQE once more, so the flush finds its WR-ID. A second error fills the entry
+as it is.
+
+Each macro has a budget of two accesses per Send of 64 bytes or less, which
+the split of Section 4.2 keeps. The accesses are given in Section 6.4.
 
 5.7 Send queue
 --------------
@@ -725,9 +755,12 @@ returns a QP whose flush is done to normal operation, clearing both bits.
 A QP in error discards its later RX segments and SQ requests, and TCP_ACKs
 still apply. It is then flushed in three steps:
 
-1. Drain. error_flush waits until every placement command already issued
-   for the QP has its done (rx_drain_idle from cpl_order) and cpl_order has
-   passed on all of its completions (rx_flush_req and rx_flush_done).
+1. Drain. error_flush takes the lowest QP in error whose flush is not done,
+   by a priority encoder over the two maps. It waits until the segments
+   already in rx_match's issue register have passed to cpl_order, then until
+   every placement command already issued for the QP has its done
+   (rx_drain_idle from cpl_order) and cpl_order has passed on all of its
+   completions (rx_flush_req and rx_flush_done).
 2. Send queue. sq_order completes the QP's outstanding Reads and every
    remaining signalled request with status FLUSHED, in SQ order, freeing the
    entries and returning their credits (sq_flush_req and sq_flush_done).
@@ -746,11 +779,14 @@ Posted but untransmitted send work is not flushed (Section 10).
 5.10 Lane arbitration
 ---------------------
 
-A lane gives a slot to a doorbell, a configuration access or a flush step
-when no descriptor waits. Under a steady descriptor stream, one count shared
-by the three gives one slot to the oldest of them after 16 descriptor slots,
-and then restarts. Two non-descriptor slots therefore never come in a row
-while a descriptor waits, and a descriptor waits for at most one of them.
+A lane gives a slot to a doorbell, a configuration access or a flush step when
+no descriptor waits. On the receive lane the third source is the flush walker
+or, when it has no step and no doorbell or access waits, a prefetch visit; a
+parked Send goes back into the lane before all of them. Under a steady
+descriptor stream, one count shared by the three gives one slot to the oldest
+of them after 16 descriptor slots, and then restarts. Two non-descriptor slots
+therefore never come in a row while a descriptor waits, and a descriptor waits
+for at most one of them.
 
 The third oldest of the three waits at most 3 x 16 = 48 descriptor slots,
 which is 96 core cycles, plus its own slot. This bounds how long a doorbell
@@ -861,11 +897,16 @@ The tracker has no bit mask either, so a record write is a read-modify-write
 of its 64-bit word. Window entries alternate between the two macros, so each
 macro has at most 3 accesses for every two messages, in 4 cycles.
 
-A multi-segment Send of n segments takes 2n cycles. It adds one u_wqe_hi
-read for each extra segment, and one u_wqe_lo read and one write for the
-byte count, so u_wqe_lo has 4 accesses in at least 4 cycles. The retire of a
-WQE takes its RQ index and WR-ID from u_wqe_lo, never from the receive lane,
-or u_rq_ctx would need four accesses for each Send.
+A multi-segment Send of n segments takes 2n cycles. It adds one u_wqe_hi read
+for each extra segment, and one u_wqe_lo read and one write for the byte
+count, so u_wqe_lo has 4 accesses in at least 4 cycles. A single-segment Send
+of more than 64 bytes writes its byte count the same way, so such Sends run at
+one every 4 cycles at most. A 200 GbE link carries 31.25 bytes a core cycle,
+and each segment carries about 100 bytes of framing (Ethernet with preamble
+and gap 38, IPv4 20, TCP 20, MPA 6, DDP and RDMAP 18), so a segment of more
+than 64 bytes takes more than 5 cycles on the wire. The retire of a WQE takes
+its RQ index and WR-ID from u_wqe_lo, never from the receive lane, or u_rq_ctx
+would need four accesses for each Send.
 
 A send-queue request uses u_sq_ctx (read, write), u_wrid (write at the
 request, read at completion) and u_ort for a Read (write, read), two each.
@@ -990,14 +1031,14 @@ set by the RTL.
    * - cpl_order, per QP: command count 6, pending frontier 1, failed 1
      - 256 x 8
      - 2,048
-   * - WQE pool, per QP: oldest, oldest unmatched and newest entry, unmatched
-       count (estimate)
-     - 256 x 32
-     - 8,192
-   * - WQE pool, per entry: next pointer 8, single-segment byte count 14,
-       state 2
-     - 256 x 24
-     - 6,144
+   * - WQE pool, per QP: oldest and head entry, chain flag (unmatched count
+       and newest entry in the RQ context)
+     - 256 x 17
+     - 4,352
+   * - WQE pool, per entry: next pointer 8, short byte count 6, count in
+       u_wqe_lo 1, state 4
+     - 256 x 19
+     - 4,864
    * - QP-to-CQ map
      - 256 x 8
      - 2,048

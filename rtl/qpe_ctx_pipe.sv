@@ -31,10 +31,21 @@ module qpe_ctx_pipe
   output logic          access_rsp_valid,
   output logic [63:0]   access_rsp_data,
 
-  // Flush walker steps and send-lane visits
+  // Flush walker steps, prefetch visits and send-lane visits
   input  logic          flush_step_req_valid,
   output logic          flush_step_req_ready,
   input  logic [7:0]    flush_step_req_qpn,
+  input  logic          prefetch_req_valid,
+  output logic          prefetch_req_ready,
+  input  logic [7:0]    prefetch_req_qpn,
+
+  // A Send parked for its WQE: it holds the descriptor input and comes
+  // back to the receive lane before anything else
+  input  logic          desc_hold,
+  input  logic          replay_valid,
+  output logic          replay_ready,
+  input  logic [7:0]    replay_qpn,
+  input  rq_lane_op_t   replay_op,
   input  logic          sq_visit_valid,
   output logic          sq_visit_ready,
   input  logic [7:0]    sq_visit_qpn,
@@ -81,8 +92,10 @@ module qpe_ctx_pipe
 
   assign desc_kind              = desc_data[127:126];
   assign desc_qpn               = desc_data[125:118];
-  assign desc_for_lane[LANE_RQ] = desc_valid & ((desc_kind == DESC_RX_SEGMENT) | (desc_kind == DESC_TERMINATE));
-  assign desc_for_lane[LANE_SQ] = desc_valid & ((desc_kind == DESC_SQ_REQUEST) | (desc_kind == DESC_TCP_ACK));
+  assign desc_for_lane[LANE_RQ] = desc_valid & ~desc_hold & ~replay_valid &
+                                  ((desc_kind == DESC_RX_SEGMENT) | (desc_kind == DESC_TERMINATE));
+  assign desc_for_lane[LANE_SQ] = desc_valid & ~desc_hold &
+                                  ((desc_kind == DESC_SQ_REQUEST) | (desc_kind == DESC_TCP_ACK));
 
   // --------------------------------------------------------------------------
   // Doorbell register
@@ -165,6 +178,7 @@ module qpe_ctx_pipe
   // --------------------------------------------------------------------------
   logic [1:0]        lane_sweep_done;
   logic [1:0]        lane_req_valid;
+  logic [1:0]        arbiter_req_valid;
   logic [1:0]        lane_req_ready;
   logic [1:0][7:0]   lane_req_index;
   logic [1:0][129:0] lane_req_op;
@@ -178,9 +192,12 @@ module qpe_ctx_pipe
   logic [1:0]        desc_grant;
   logic [1:0]        desc_fire;
 
-  assign other_valid[LANE_RQ][SOURCE_DOORBELL] = doorbell_for_lane[LANE_RQ];
-  assign other_valid[LANE_RQ][SOURCE_CONFIG]   = config_for_lane[LANE_RQ];
-  assign other_valid[LANE_RQ][SOURCE_THIRD]    = flush_step_req_valid;
+  assign other_valid[LANE_RQ][SOURCE_DOORBELL] = doorbell_for_lane[LANE_RQ] & ~replay_valid;
+  assign other_valid[LANE_RQ][SOURCE_CONFIG]   = config_for_lane[LANE_RQ] & ~replay_valid;
+  // A prefetch visit only fills an idle slot: doorbells and accesses go first
+  assign other_valid[LANE_RQ][SOURCE_THIRD]    = (flush_step_req_valid |
+                                                  (prefetch_req_valid & ~doorbell_for_lane[LANE_RQ] &
+                                                   ~config_for_lane[LANE_RQ])) & ~replay_valid;
   assign other_valid[LANE_SQ][SOURCE_DOORBELL] = doorbell_for_lane[LANE_SQ];
   assign other_valid[LANE_SQ][SOURCE_CONFIG]   = config_for_lane[LANE_SQ];
   assign other_valid[LANE_SQ][SOURCE_THIRD]    = sq_visit_valid;
@@ -236,7 +253,8 @@ module qpe_ctx_pipe
     assign desc_grant[lane]  = desc_for_lane[lane] & ~other_turn;
     assign other_grant[lane] = other_turn ? oldest : 3'b000;
 
-    assign lane_req_valid[lane] = desc_grant[lane] | other_grant[lane][SOURCE_DOORBELL] | other_grant[lane][SOURCE_THIRD];
+    assign arbiter_req_valid[lane] = desc_grant[lane] | other_grant[lane][SOURCE_DOORBELL] |
+                                     other_grant[lane][SOURCE_THIRD];
     assign lane_cfg_valid[lane] = other_grant[lane][SOURCE_CONFIG];
 
     assign desc_fire[lane] = desc_grant[lane] & lane_req_ready[lane];
@@ -245,7 +263,7 @@ module qpe_ctx_pipe
     assign other_taken[SOURCE_DOORBELL] = other_grant[lane][SOURCE_DOORBELL] & lane_req_ready[lane];
     assign other_taken[SOURCE_CONFIG]   = other_grant[lane][SOURCE_CONFIG] & lane_cfg_ready[lane];
     assign other_taken[SOURCE_THIRD]    = other_grant[lane][SOURCE_THIRD] & lane_req_ready[lane];
-    assign lane_fire       = lane_req_valid[lane] & lane_req_ready[lane] |
+    assign lane_fire       = arbiter_req_valid[lane] & lane_req_ready[lane] |
                              lane_cfg_valid[lane] & lane_cfg_ready[lane];
 
     always_ff @(posedge clk) begin
@@ -268,7 +286,9 @@ module qpe_ctx_pipe
                             (other_grant[LANE_SQ][SOURCE_DOORBELL] & lane_req_ready[LANE_SQ]);
   assign config_taken     = (lane_cfg_valid[LANE_RQ] & lane_cfg_ready[LANE_RQ]) |
                             (lane_cfg_valid[LANE_SQ] & lane_cfg_ready[LANE_SQ]);
+  // A flush step goes before a prefetch visit
   assign flush_step_req_ready = other_grant[LANE_RQ][SOURCE_THIRD] & lane_req_ready[LANE_RQ];
+  assign prefetch_req_ready   = flush_step_req_ready & ~flush_step_req_valid;
   assign sq_visit_ready       = other_grant[LANE_SQ][SOURCE_THIRD] & lane_req_ready[LANE_SQ];
 
   always_ff @(posedge clk) begin
@@ -305,15 +325,24 @@ module qpe_ctx_pipe
     end
     rq_index = desc_qpn;
 
-    if (other_grant[LANE_RQ][SOURCE_DOORBELL]) begin
+    if (replay_valid) begin
+      rq_op    = replay_op;
+      rq_index = replay_qpn;
+    end else if (other_grant[LANE_RQ][SOURCE_DOORBELL]) begin
       rq_op.kind              = RQ_LANE_DOORBELL;
       rq_op.payload           = {64'd0, doorbell};
       rq_index = doorbell.number;
     end else if (other_grant[LANE_RQ][SOURCE_THIRD]) begin
-      rq_op.kind                   = RQ_LANE_FLUSH;
-      rq_op.payload                = '0;
-      rq_op.payload[125:118]       = flush_step_req_qpn;
-      rq_index = flush_step_req_qpn;
+      rq_op.kind    = RQ_LANE_VISIT;
+      rq_op.payload = '0;
+      if (flush_step_req_valid) begin
+        rq_op.payload[125:118] = flush_step_req_qpn;
+        rq_index               = flush_step_req_qpn;
+      end else begin
+        rq_op.payload[125:118]            = prefetch_req_qpn;
+        rq_op.payload[VISIT_PREFETCH_BIT] = 1'b1;
+        rq_index                          = prefetch_req_qpn;
+      end
     end
   end
 
@@ -338,6 +367,9 @@ module qpe_ctx_pipe
     end
   end
 
+  assign lane_req_valid[LANE_RQ] = arbiter_req_valid[LANE_RQ] | replay_valid;
+  assign lane_req_valid[LANE_SQ] = arbiter_req_valid[LANE_SQ];
+  assign replay_ready            = replay_valid & lane_req_ready[LANE_RQ];
   assign lane_req_index[LANE_RQ] = rq_index;
   assign lane_req_index[LANE_SQ] = sq_index;
   assign lane_req_op[LANE_RQ]    = rq_op;

@@ -4,6 +4,7 @@
 
 module qpe_error_flush
   import qpe_pkg::*;
+  import qpe_rx_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -41,6 +42,10 @@ module qpe_error_flush
   output logic [7:0]           sq_flush_req_qpn,
   input  logic                 sq_flush_done,
 
+  // Segments issued and not yet taken by cpl_order
+  input  logic [1:0]           issue_pending,
+  input  logic                 issue_taken,
+
   // Flush walker steps on the receive lane
   output logic                 flush_step_req_valid,
   input  logic                 flush_step_req_ready,
@@ -50,9 +55,9 @@ module qpe_error_flush
   input  logic                 flush_step_empty
 );
 
-  // Cycles between picking a QP and the drain query: a descriptor that
-  // passed its error check just before the error reaches cpl_order by then
-  localparam int FENCE_CYCLES = 8;
+  // Cycles between picking a QP and the fence's count of segments still
+  // to pass to cpl_order: the modify stage sees the error map by then
+  localparam int FENCE_CYCLES = 4;
 
   // --------------------------------------------------------------------------
   // Error map
@@ -61,7 +66,6 @@ module qpe_error_flush
 
   logic [SOURCES-1:0]      source_valid;
   logic [SOURCES-1:0][7:0] source_qpn;
-  logic [SOURCES-1:0]      source_new;
   logic                    restore;
 
   assign source_valid = {qp_error_cmd_valid & ~qp_error_cmd_restore, sq_protocol_error_valid,
@@ -69,18 +73,6 @@ module qpe_error_flush
   assign source_qpn   = {qp_error_cmd_qpn, sq_protocol_error_qpn,
                          cq_overflow_qpn, placement_error_qpn, axi_error_qpn, rx_error_qpn};
   assign restore      = qp_error_cmd_valid & qp_error_cmd_restore & qp_flush_done[qp_error_cmd_qpn];
-
-  // A QP named by two sources in one cycle enters error once
-  always_comb begin
-    for (int source = 0; source < SOURCES; source++) begin
-      source_new[source] = source_valid[source] & ~qp_in_error[source_qpn[source]];
-      for (int earlier = 0; earlier < source; earlier++) begin
-        if (source_valid[earlier] && source_qpn[earlier] == source_qpn[source]) begin
-          source_new[source] = 1'b0;
-        end
-      end
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Flush sequence
@@ -99,7 +91,16 @@ module qpe_error_flush
   flush_state_t flush_state;
   logic [7:0]   flush_qpn;
   logic [3:0]   fence_count;
+  logic [1:0]   fence_segments;
   logic         request_sent;
+
+  // Lowest QP in error whose flush is not done
+  logic [QP_COUNT-1:0] flush_pending;
+  logic                pending_found;
+  logic [7:0]          pending_first;
+
+  assign flush_pending                  = qp_in_error & ~qp_flush_done;
+  assign {pending_found, pending_first} = first_set_256(flush_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,50 +125,43 @@ module qpe_error_flush
     end
   end
 
-  // Entries into error may come several in a cycle; the event leaves one a
-  // cycle
-  logic [3:0] event_backlog;
-  logic [2:0] event_arrivals;
-
-  always_comb begin
-    event_arrivals = '0;
-    for (int source = 0; source < SOURCES; source++) begin
-      event_arrivals = event_arrivals + 3'(source_new[source]);
-    end
-  end
-
+  // Each QP that enters error is flushed once, so the event is counted when
+  // the flush takes the QP
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_backlog  <= '0;
       qp_error_event <= 1'b0;
     end else begin
-      qp_error_event <= (event_backlog != 4'd0);
-      event_backlog  <= event_backlog + 4'(event_arrivals) - 4'(event_backlog != 4'd0);
+      qp_error_event <= (flush_state == FLUSH_SCAN) & pending_found;
     end
   end
 
-  // One QP at a time, found by a scan of one QP a cycle
+  // One QP at a time
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flush_state  <= FLUSH_SCAN;
-      flush_qpn    <= 8'd0;
-      fence_count  <= 4'd0;
-      request_sent <= 1'b0;
+      flush_state    <= FLUSH_SCAN;
+      flush_qpn      <= 8'd0;
+      fence_count    <= 4'd0;
+      fence_segments <= 2'd0;
+      request_sent   <= 1'b0;
     end else begin
       case (flush_state)
         FLUSH_SCAN: begin
-          if (qp_in_error[flush_qpn] && !qp_flush_done[flush_qpn]) begin
+          if (pending_found) begin
             flush_state <= FLUSH_FENCE;
+            flush_qpn   <= pending_first;
             fence_count <= 4'd0;
-          end else begin
-            flush_qpn <= flush_qpn + 8'd1;
           end
         end
 
+        // Then every segment already in the issue queue passes on
         FLUSH_FENCE: begin
-          fence_count <= fence_count + 4'd1;
-          if (fence_count == 4'(FENCE_CYCLES - 1)) begin
+          if (fence_count != 4'(FENCE_CYCLES)) begin
+            fence_count    <= fence_count + 4'd1;
+            fence_segments <= issue_pending - 2'(issue_taken);
+          end else if (fence_segments == 2'd0) begin
             flush_state <= FLUSH_DRAIN;
+          end else if (issue_taken) begin
+            fence_segments <= fence_segments - 2'd1;
           end
         end
 
@@ -216,7 +210,6 @@ module qpe_error_flush
 
         default: begin
           flush_state <= FLUSH_SCAN;
-          flush_qpn   <= flush_qpn + 8'd1;
         end
       endcase
     end

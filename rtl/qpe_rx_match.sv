@@ -6,128 +6,144 @@ module qpe_rx_match
   import qpe_pkg::*;
   import qpe_rx_pkg::*;
 (
-  input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
 
   // Receive lane
-  input  logic                          accept_valid,
-  input  logic [7:0]                    accept_qpn,
-  input  rq_lane_op_t                   accept_op,
-  input  logic                          read_valid,
-  input  logic [7:0]                    read_qpn,
-  input  logic [1:0]                    read_kind,
-  input  logic                          read_advance,
-  input  logic                          mod_valid,
-  output logic                          mod_ready,
-  input  logic [7:0]                    mod_qpn,
-  input  rq_lane_op_t                   mod_op,
-  input  logic [63:0]                   mod_old,
-  output logic [63:0]                   mod_new,
-  output logic                          mod_write,
+  input  logic                  accept_valid,
+  input  logic [7:0]            accept_qpn,
+  input  rq_lane_op_t           accept_op,
+  input  logic                  read_valid,
+  input  logic [7:0]            read_qpn,
+  input  logic                  read_advance,
+  input  logic                  mod_valid,
+  output logic                  mod_ready,
+  input  logic [7:0]            mod_qpn,
+  input  rq_lane_op_t           mod_op,
+  input  logic [63:0]           mod_old,
+  output logic [63:0]           mod_new,
+  output logic                  mod_write,
 
-  // WQE pool
-  input  logic [QP_COUNT-1:0][7:0]      qp_head,
-  input  logic [QP_COUNT-1:0][7:0]      qp_unmatched,
-  input  logic [WQE_ENTRIES-1:0][7:0]   entry_next,
-  input  logic [WQE_ENTRIES-1:0]        entry_written,
-  output logic                          hi_read_valid,
-  output logic [7:0]                    hi_read_entry,
-  input  wqe_hi_t                       hi_read_data,
-  output logic                          match_valid,
-  output logic [7:0]                    match_qpn,
-  output logic                          match_single,
-  output logic [31:0]                   match_byte_count,
-  input  logic                          match_busy,
-  input  logic                          evicted_valid,
-  input  logic [7:0]                    evicted_entry,
-  output logic [1:0]                    entry_in_use_valid,
-  output logic [1:0][7:0]               entry_in_use,
+  // WQE pool lookups
+  output logic [7:0]            accept_lookup_qpn,
+  input  logic [7:0]            accept_head,
+  input  logic                  accept_chain_valid,
+  output logic [7:0]            read_entry,
+  input  logic                  read_entry_written,
+  output logic                  lookahead_use,
+  output logic [7:0]            lookahead_entry,
+  input  logic [7:0]            lookahead_next,
+  output logic [7:0]            status_entry,
+  input  logic                  status_entry_written,
+  output logic                  hi_read_valid,
+  output logic [7:0]            hi_read_entry,
+  input  wqe_hi_t               hi_read_data,
+  input  logic                  free_valid,
+  input  logic [7:0]            free_entry,
+  input  logic                  fill_done,
+  input  logic [7:0]            fill_entry,
 
-  // WQE fetch
-  output logic                          demand_valid,
-  input  logic                          demand_ready,
-  output logic [7:0]                    demand_qpn,
-  output logic [15:0]                   demand_index,
-  output logic                          prefetch_valid,
-  output logic [7:0]                    prefetch_qpn,
-  output logic [15:0]                   prefetch_index,
-  output logic [7:0]                    prefetch_count,
-  output logic [7:0]                    prefetch_unmatched,
-  input  logic [7:0]                    prefetch_depth,
+  // WQE pool operation, one a cycle, and the one registered in the pool
+  output logic                  request_valid,
+  output pool_op_t              request,
+  input  logic                  op_valid,
+  input  pool_op_t              op,
+  input  logic                  match_busy,
+  input  logic                  request_space,
+  output logic                  evict_request,
+  output logic [3:0]            lane_busy_valid,
+  output logic [3:0][7:0]       lane_busy_qpn,
+
+  // Send parked for its WQE
+  output logic                  desc_hold,
+  output logic                  replay_valid,
+  input  logic                  replay_ready,
+  output logic [7:0]            replay_qpn,
+  output rq_lane_op_t           replay_op,
+
+  // Prefetch visits to the receive lane
+  output logic                  prefetch_req_valid,
+  input  logic                  prefetch_req_ready,
+  output logic [7:0]            prefetch_req_qpn,
+  input  logic [7:0]            prefetch_depth,
 
   // Errors and flush
-  input  logic [QP_COUNT-1:0]           qp_in_error,
-  output logic                          error_valid,
-  output logic [7:0]                    error_qpn,
-  output logic                          protocol_error,
-  output logic                          flush_step_valid,
-  output logic [7:0]                    flush_step_qpn,
-  output logic                          flush_step_empty,
+  input  logic [QP_COUNT-1:0]   qp_in_error,
+  output logic                  error_valid,
+  output logic [7:0]            error_qpn,
+  output logic                  protocol_error,
+  output logic                  flush_step_valid,
+  output logic [7:0]            flush_step_qpn,
+  output logic                  flush_step_empty,
+  output logic [1:0]            issue_pending,
+  output logic                  issue_taken,
 
   // Placement commands and segment issue
-  output logic                          plc_cmd_valid,
-  input  logic                          plc_cmd_ready,
-  output logic [127:0]                  plc_cmd_data,
-  output logic                          seg_issue_valid,
-  input  logic                          seg_issue_ready,
-  output segment_issue_t                seg_issue,
+  output logic                  plc_cmd_valid,
+  input  logic                  plc_cmd_ready,
+  output logic [127:0]          plc_cmd_data,
+  output logic                  seg_issue_valid,
+  input  logic                  seg_issue_ready,
+  output segment_issue_t        seg_issue,
 
   // Send completions to retire
-  input  logic                          recv_cpl_valid,
-  output logic                          recv_cpl_ready,
-  input  rx_completion_t                recv_cpl,
-  output logic                          retire_valid,
-  input  logic                          retire_ready,
-  output logic [7:0]                    retire_qpn,
-  output logic [7:0]                    retire_status
+  input  logic                  recv_cpl_valid,
+  output logic                  recv_cpl_ready,
+  input  rx_completion_t        recv_cpl,
+  output logic                  retire_valid,
+  input  logic                  retire_ready,
+  output logic [7:0]            retire_qpn,
+  output logic [7:0]            retire_status
 );
+
+  // Segments of up to this many bytes keep their byte count in flops
+  localparam int SHORT_BYTES = 64;
 
   // --------------------------------------------------------------------------
   // Helpers
   // --------------------------------------------------------------------------
-  // Bits 117:116 of a segment hold its DDP operation
-  function automatic logic is_send(input rq_lane_op_t op);
-    return (op.kind == RQ_LANE_SEGMENT) && (op.payload[117:116] == RX_OP_SEND);
+  function automatic logic is_send(input rq_lane_op_t lane_op);
+    return (lane_op.kind == RQ_LANE_SEGMENT) && (lane_op.payload[117:116] == RX_OP_SEND);
   endfunction
+
+  rx_segment_t mod_segment;
+  logic        mod_is_send;
+
+  assign mod_segment = rx_segment_t'(mod_op.payload);
+  assign mod_is_send = is_send(mod_op);
 
   // --------------------------------------------------------------------------
   // Stage state beside the lane
   // --------------------------------------------------------------------------
 
-  // Read stage
-  logic        s1_entry_ok;
+  // Read stage: the entry read from u_wqe_hi at the accept
+  logic        s1_has_data;
   logic [7:0]  s1_entry;
   logic        s1_fresh;
-  wqe_hi_t     s1_wqe;
 
-  // Modify stage
-  logic        m_entry_ok;
+  // Modify stage: the entry whose u_wqe_hi word is held, and its next
+  logic        m_has_data;
   logic [7:0]  m_entry;
   wqe_hi_t     m_wqe;
-  logic        m_next_ok;
-  logic [7:0]  m_next_entry;
-  logic [7:0]  m_unmatched;
+  logic [7:0]  m_next;
+  logic [7:0]  m_next_of;
   logic        m_in_error;
 
-  // Slow WQE lookup of a waiting Send or flush step
-  typedef enum logic [1:0] {
-    LOOKUP_IDLE,
-    LOOKUP_SEARCH,
-    LOOKUP_CAPTURE
-  } lookup_state_t;
+  // Pool state of the modify stage's QP, kept current every cycle
+  logic [7:0]  pool_head;
+  logic        pool_chain_valid;
+  logic        pool_written;
 
-  lookup_state_t lookup_state;
+  // Slow read of u_wqe_hi for the modify stage
+  logic        slow_read;
+  logic        next_lookup;
+  logic        slow_fresh;
+  logic [7:0]  slow_entry;
 
-  // Issue queue, two entries
-  typedef struct packed {
-    segment_issue_t issue;
-    plc_command_t   command;
-  } issue_entry_t;
-
-  issue_entry_t issue_queue [2];
-  logic [1:0]   issue_count;
-  logic         issue_read_pointer;
-  logic         issue_write_pointer;
+  // Issue register: one segment on its way to cpl_order
+  logic           issue_valid;
+  segment_issue_t issue_held;
+  plc_command_t   command_held;
 
   // Placement output, main and skid registers
   logic         plc_main_valid;
@@ -135,61 +151,53 @@ module qpe_rx_match
   logic         plc_skid_valid;
   plc_command_t plc_skid;
 
+  // Send parked for its WQE
+  logic        park_valid;
+  logic [7:0]  park_qpn;
+  logic        park_last;
+  logic [13:0] park_length;
+  logic [15:0] park_msn;
+  logic [31:0] park_offset;
+  logic       park_has_entry;
+  logic [7:0] park_entry;
+  logic       park_ready;
+  logic [5:0] park_timer;
+  logic       park_fire;
+  logic       park_filled;
+
   // Flush retire request
   logic         flush_retire_valid;
   logic [7:0]   flush_retire_qpn;
 
   // --------------------------------------------------------------------------
-  // WQE lookup at the lane's accept
+  // Entry guess at the lane's accept
   // --------------------------------------------------------------------------
-
   // A Send behind a Send of the same QP in the modify stage takes that
-  // Send's entry, or the next one after its last segment, because the
-  // pool's head pointer moves only after the modify stage fires
-  logic         accept_send;
-  logic         accept_follows;
-  logic [7:0]   accept_entry;
-  logic         accept_entry_ok;
-  logic         lookup_read;
-  rx_segment_t  mod_segment;
+  // stage's entry, or the next one after a last segment; the modify stage
+  // checks the guess against the pool's head before it uses the data
+  logic       accept_send;
+  logic       accept_follows;
+  logic [7:0] accept_entry;
 
-  assign mod_segment = rx_segment_t'(mod_op.payload);
+  assign accept_lookup_qpn = accept_qpn;
+  assign accept_send       = accept_valid & is_send(accept_op);
+  assign accept_follows    = mod_valid & (mod_qpn == accept_qpn);
 
   always_comb begin
-    accept_send    = accept_valid & is_send(accept_op);
-    accept_follows = mod_valid & is_send(mod_op) & (mod_qpn == accept_qpn);
-
-    if (accept_follows) begin
-      accept_entry    = mod_segment.last ? m_next_entry : m_entry;
-      accept_entry_ok = m_entry_ok & (mod_segment.last ? m_next_ok : 1'b1);
+    if (accept_follows && mod_is_send && mod_segment.last) begin
+      accept_entry = m_next;
+    end else if (accept_follows && mod_is_send) begin
+      accept_entry = m_entry;
     end else begin
-      accept_entry    = qp_head[accept_qpn];
-      accept_entry_ok = (qp_unmatched[accept_qpn] != 8'd0) & entry_written[accept_entry];
+      accept_entry = accept_head;
     end
   end
 
-  // The slow lookup owns the read port when it needs it
-  assign lookup_read = (lookup_state == LOOKUP_SEARCH) &
-                       (qp_unmatched[mod_qpn] != 8'd0) &
-                       entry_written[qp_head[mod_qpn]];
-
+  // The modify stage's slow read goes first
   always_comb begin
-    hi_read_valid = 1'b0;
-    hi_read_entry = accept_entry;
-    if (lookup_read) begin
-      hi_read_valid = 1'b1;
-      hi_read_entry = qp_head[mod_qpn];
-    end else if (accept_send && accept_entry_ok) begin
-      hi_read_valid = 1'b1;
-    end
+    hi_read_valid = slow_read | accept_send;
+    hi_read_entry = slow_read ? pool_head : accept_entry;
   end
-
-  // Entries that eviction must leave alone; an entry read at the accept
-  // and evicted in the same cycle is caught by the read stage's check
-  assign entry_in_use_valid[0] = read_valid & s1_entry_ok;
-  assign entry_in_use[0]       = s1_entry;
-  assign entry_in_use_valid[1] = mod_valid & (m_entry_ok | (lookup_state == LOOKUP_CAPTURE));
-  assign entry_in_use[1]       = m_entry;
 
   // --------------------------------------------------------------------------
   // Read stage
@@ -202,78 +210,134 @@ module qpe_rx_match
     end
   end
 
+  // The data read at the accept is good if its entry is written in the read
+  // stage and no fill came between; a fill of an entry after its read makes
+  // the data held stale
+  logic s1_refilled;
+  logic m_refilled;
+
+  assign s1_refilled = fill_done & (fill_entry == s1_entry);
+  assign m_refilled  = fill_done & (fill_entry == m_entry);
+
+  // The read data is held only by the modify stage, so a read stage that
+  // waits drops it and the modify stage reads the entry again
   always_ff @(posedge clk) begin
     if (accept_valid) begin
       s1_entry    <= accept_entry;
-      s1_entry_ok <= accept_send & accept_entry_ok & ~lookup_read;
-    end else if (evicted_valid && evicted_entry == s1_entry) begin
-      s1_entry_ok <= 1'b0;
-    end
-
-    if (s1_fresh) begin
-      s1_wqe <= hi_read_data;
+      s1_has_data <= accept_send & ~slow_read;
+    end else if (s1_refilled || s1_fresh) begin
+      s1_has_data <= 1'b0;
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Modify stage state
-  // --------------------------------------------------------------------------
-  logic       fire;
-  logic       match_now;
-  logic       fire_error;
-  logic       read_match_pending;
-  logic [7:0] read_unmatched;
-  logic [7:0] read_head;
-  logic [7:0] read_next;
+  // A take applied now may link the entry looked up
+  logic [7:0] next_found;
 
-  // The lane moves an update into an empty modify stage only, so the match
-  // of the update before it may still wait to be applied to the pool
-  assign read_match_pending = match_valid & (match_qpn == read_qpn);
-  assign read_unmatched     = qp_unmatched[read_qpn] - {7'd0, read_match_pending};
-  assign read_head          = qp_head[read_qpn];
-  assign read_next          = entry_next[s1_entry];
+  assign read_entry         = s1_entry;
+  assign lookahead_use      = read_advance | slow_read | next_lookup;
+  assign lookahead_entry    = (slow_read | next_lookup) ? pool_head : s1_entry;
+  assign next_found         = (op_valid & op.take & (op.take_after == lookahead_entry)) ? op.take_entry
+                                                                                          : lookahead_next;
+
+  // --------------------------------------------------------------------------
+  // Modify stage data
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slow_fresh <= 1'b0;
+    end else begin
+      slow_fresh <= slow_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slow_read) begin
+      slow_entry <= pool_head;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (read_advance) begin
-      m_unmatched  <= read_unmatched;
-      m_next_entry <= read_next;
-      m_next_ok    <= s1_entry_ok & (read_unmatched >= 8'd2) & entry_written[read_next] &
-                      ~(evicted_valid && evicted_entry == read_next);
+      m_next_of <= s1_entry;
+    end else if (slow_read || next_lookup) begin
+      m_next_of <= pool_head;
+    end
+  end
 
-      // A flush step uses the head entry as it is now
-      if (read_kind == RQ_LANE_FLUSH) begin
-        m_entry    <= read_head;
-        m_entry_ok <= (read_unmatched != 8'd0) & entry_written[read_head] & ~read_match_pending &
-                      ~(evicted_valid && evicted_entry == read_head);
-      end else begin
-        m_entry    <= s1_entry;
-        m_entry_ok <= s1_entry_ok & ~(evicted_valid && evicted_entry == s1_entry);
-      end
+  always_ff @(posedge clk) begin
+    if (read_advance) begin
+      m_entry    <= s1_entry;
+      m_has_data <= s1_has_data & s1_fresh & ~s1_refilled & read_entry_written;
+      m_next     <= next_found;
+      m_wqe      <= hi_read_data;
+    end else if (slow_read || next_lookup) begin
+      m_has_data <= m_has_data & ~slow_read;
+      m_next     <= next_found;
+    end else if (slow_fresh) begin
+      m_entry    <= slow_entry;
+      m_has_data <= 1'b1;
+      m_wqe      <= hi_read_data;
+    end else if (m_refilled) begin
+      m_has_data <= 1'b0;
+    end
+  end
 
-      if (s1_fresh) begin
-        m_wqe <= hi_read_data;
-      end else begin
-        m_wqe <= s1_wqe;
+  // --------------------------------------------------------------------------
+  // Pool state of the QP, from the accept on
+  // --------------------------------------------------------------------------
+  // Read at the accept, then kept current by the pool operations of the
+  // same QP; the operation register is applied at the end of its cycle
+  typedef struct packed {
+    logic [7:0] head;
+    logic       chain_valid;
+  } qp_pool_t;
+
+  function automatic qp_pool_t pool_forward(input qp_pool_t state, input logic [7:0] qpn,
+                                            input logic valid, input pool_op_t operation);
+    qp_pool_t result;
+    result = state;
+    if (valid && operation.qpn == qpn) begin
+      if (operation.head_write) begin
+        result.head = operation.head_value;
       end
+      if (operation.take) begin
+        result.chain_valid = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  qp_pool_t accept_pool;
+  qp_pool_t s1_pool;
+  qp_pool_t m_pool;
+
+  assign accept_pool = '{head: accept_head, chain_valid: accept_chain_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_pool <= '0;
+      m_pool  <= '0;
     end else begin
-      if (evicted_valid && evicted_entry == m_entry) begin
-        m_entry_ok <= 1'b0;
-      end
-      if (evicted_valid && evicted_entry == m_next_entry) begin
-        m_next_ok <= 1'b0;
-      end
-
-      if (lookup_read) begin
-        m_entry <= qp_head[mod_qpn];
+      if (accept_valid) begin
+        s1_pool <= pool_forward(accept_pool, accept_qpn, op_valid, op);
+      end else begin
+        s1_pool <= pool_forward(s1_pool, read_qpn, op_valid, op);
       end
 
-      if (lookup_state == LOOKUP_CAPTURE) begin
-        m_wqe      <= hi_read_data;
-        m_entry_ok <= ~(evicted_valid && evicted_entry == m_entry);
-        m_next_ok  <= 1'b0;
+      if (read_advance) begin
+        m_pool <= pool_forward(s1_pool, read_qpn, op_valid, op);
+      end else begin
+        m_pool <= pool_forward(m_pool, mod_qpn, op_valid, op);
       end
     end
   end
+
+  // A retire that empties the chain may leave chain_valid set here, which
+  // is harmless: the context then counts no unmatched entry
+  assign pool_head        = m_pool.head;
+  assign pool_chain_valid = m_pool.chain_valid;
+  assign status_entry     = pool_head;
+  assign pool_written     = status_entry_written;
 
   // The error map is set a cycle after the event, so the event itself is
   // also seen
@@ -296,56 +360,66 @@ module qpe_rx_match
   // --------------------------------------------------------------------------
   rq_context_t  old_context;
   rq_context_t  new_context;
-  logic [15:0]  doorbell_index;
   logic         output_space;
+  logic         is_prefetch_visit;
   logic         send_posted;
   logic         send_msn_ok;
   logic         send_overlength;
-  logic         send_single;
+  logic         count_in_lo;
   logic [32:0]  send_end;
-  logic [15:0]  fetch_index;
-  logic [15:0]  fetch_posted;
-  logic [7:0]   fetch_room;
-  logic         fetch_now;
-  logic         issue_now;
-  logic         protocol_now;
-  logic         demand_now;
-  logic         flush_now;
-  logic         flush_retire_now;
-  logic         flush_empty_now;
-  logic         wait_wqe;
-  plc_command_t command_now;
-  logic [1:0]   kind_now;
+  logic [7:0]   unmatched;
+  logic [7:0]   newest;
+  logic         head_ready;
+  logic         data_ready;
+  logic         can_take;
 
-  assign old_context  = rq_context_t'(mod_old);
-  assign doorbell_index = mod_op.payload[15:0];
-  assign output_space = (issue_count != 2'd2);
+  assign old_context       = rq_context_t'(mod_old);
+  assign output_space      = ~issue_valid;
+  assign is_prefetch_visit = (mod_op.kind == RQ_LANE_VISIT) & mod_op.payload[VISIT_PREFETCH_BIT];
 
   assign send_posted     = (old_context.head != old_context.tail);
   assign send_msn_ok     = (mod_segment.msn_stag[15:0] == old_context.head + 16'd1);
   assign send_end        = {1'b0, mod_segment.offset[31:0]} + {19'd0, mod_segment.length};
   assign send_overlength = (send_end > {1'b0, m_wqe.length});
-  assign send_single     = (mod_segment.offset[31:0] == 32'd0);
+  assign count_in_lo     = (mod_segment.offset[31:0] != 32'd0) | (mod_segment.length > 14'(SHORT_BYTES));
 
-  // Prefetch after the visit: fetch index is head plus unmatched entries
-  assign fetch_index  = old_context.head + {8'd0, m_unmatched};
-  assign fetch_posted = new_context.tail - fetch_index;
-  assign fetch_room   = prefetch_depth - m_unmatched + {7'd0, match_now};
+  // An eviction empties the chain and leaves the context's count stale
+  // until the next write of the context
+  assign unmatched  = pool_chain_valid ? old_context.unmatched : 8'd0;
+  assign newest     = old_context.newest;
+  assign head_ready = (unmatched != 8'd0) & pool_written;
+  assign data_ready    = head_ready & m_has_data & (m_entry == pool_head);
+  assign can_take      = free_valid & request_space & ~(op_valid & op.take);
+
+  logic         fire;
+  logic         fire_error;
+  logic         protocol_now;
+  logic         issue_now;
+  logic         match_now;
+  logic         take_allowed;
+  logic         need_entry;
+  logic         park_now;
+  logic         flush_now;
+  logic         flush_retire_now;
+  logic         flush_empty_now;
+  logic [1:0]   kind_now;
 
   always_comb begin
     new_context      = old_context;
     mod_write        = 1'b0;
     mod_ready        = 1'b1;
-    wait_wqe         = 1'b0;
     issue_now        = 1'b0;
     fire_error       = 1'b0;
     protocol_now     = 1'b0;
     match_now        = 1'b0;
-    fetch_now        = 1'b0;
-    demand_now       = 1'b0;
+    take_allowed     = 1'b0;
+    need_entry       = 1'b0;
     flush_now        = 1'b0;
     flush_retire_now = 1'b0;
     flush_empty_now  = 1'b0;
+    slow_read        = 1'b0;
+    next_lookup      = 1'b0;
+    park_now         = 1'b0;
     kind_now         = MSG_SEND;
 
     case (mod_op.kind)
@@ -359,24 +433,32 @@ module qpe_rx_match
               end else if (!send_msn_ok) begin
                 fire_error   = 1'b1;
                 protocol_now = 1'b1;
-              end else if (!m_entry_ok) begin
-                mod_ready  = 1'b0;
-                wait_wqe   = 1'b1;
-                demand_now = (qp_unmatched[mod_qpn] == 8'd0);
+              end else if (head_ready && !data_ready) begin
+                // The entry is cached: read it again
+                mod_ready = 1'b0;
+                slow_read = mod_valid & ~slow_fresh;
+              end else if (!head_ready) begin
+                // The entry is missing or in flight: the Send parks and
+                // leaves the lane to doorbells and visits, taking an entry
+                // for its WQE at any depth
+                park_now     = 1'b1;
+                mod_write    = 1'b1;
+                take_allowed = 1'b1;
+                need_entry   = (unmatched == 8'd0);
               end else if (send_overlength) begin
                 fire_error   = 1'b1;
                 protocol_now = 1'b1;
-              end else if (!output_space || (mod_segment.last && !send_single && match_busy)) begin
+              end else if (!output_space || (mod_segment.last && count_in_lo && match_busy)) begin
                 mod_ready = 1'b0;
               end else begin
                 issue_now              = 1'b1;
                 mod_write              = 1'b1;
+                take_allowed           = 1'b1;
                 new_context.in_message = ~mod_segment.last;
                 if (mod_segment.last) begin
                   new_context.inbound = old_context.inbound + 8'd1;
                   new_context.head    = old_context.head + 16'd1;
                   match_now           = 1'b1;
-                  fetch_now           = 1'b1;
                 end
               end
             end
@@ -388,6 +470,7 @@ module qpe_rx_match
               end else begin
                 issue_now              = 1'b1;
                 mod_write              = 1'b1;
+                take_allowed           = 1'b1;
                 new_context.in_message = ~mod_segment.last;
                 if (mod_segment.last) begin
                   new_context.inbound = old_context.inbound + 8'd1;
@@ -408,27 +491,36 @@ module qpe_rx_match
       end
 
       RQ_LANE_DOORBELL: begin
-        new_context.tail = doorbell_index;
+        new_context.tail = mod_op.payload[15:0];
         mod_write        = 1'b1;
-        fetch_now        = ~m_in_error;
+        take_allowed     = ~m_in_error;
       end
 
       default: begin
-        // Flush step: one posted WQE a visit, fetched first if uncached
-        flush_now = 1'b1;
-        if (m_in_error) begin
-          new_context.in_message = 1'b0;
+        if (is_prefetch_visit) begin
+          mod_write    = ~m_in_error;
+          take_allowed = ~m_in_error;
+        end else if (m_in_error) begin
+          // Flush step: one posted WQE a visit, fetched first if uncached
+          flush_now              = 1'b1;
           mod_write              = 1'b1;
+          new_context.in_message = 1'b0;
           if (!send_posted) begin
             flush_empty_now = ~flush_retire_valid;
-          end else if (m_entry_ok && !flush_retire_valid) begin
+          end else if (head_ready && !flush_retire_valid && unmatched > 8'd1 && m_next_of != pool_head) begin
+            // The new head is the next entry: look it up first
+            mod_ready   = 1'b0;
+            next_lookup = mod_valid;
+          end else if (head_ready && !flush_retire_valid) begin
             new_context.head = old_context.head + 16'd1;
             match_now        = 1'b1;
             flush_retire_now = 1'b1;
-          end else if (m_unmatched == 8'd0) begin
-            demand_now = 1'b1;
+          end else begin
+            take_allowed = 1'b1;
+            need_entry   = (unmatched == 8'd0);
           end
         end else begin
+          flush_now       = 1'b1;
           flush_empty_now = 1'b1;
         end
       end
@@ -438,37 +530,174 @@ module qpe_rx_match
   assign fire = mod_valid & mod_ready;
 
   // --------------------------------------------------------------------------
-  // Slow WQE lookup
+  // Takes: one entry at a visit for prefetch, or one for a waiting Send
   // --------------------------------------------------------------------------
+  logic [7:0]   after_match;
+  logic [15:0]  fetch_index;
+  logic [15:0]  fetch_posted;
+  logic         depth_room;
+  logic         take_now;
+  logic         more_wanted;
 
-  // The first waiting cycle only lets a pending pool update land
+  assign after_match   = unmatched - {7'd0, match_now};
+  assign fetch_index   = new_context.head + {8'd0, after_match};
+  assign fetch_posted  = new_context.tail - fetch_index;
+  assign depth_room    = (after_match < prefetch_depth) | need_entry;
+  assign take_now      = fire & take_allowed & (fetch_posted != 16'd0) & depth_room & can_take;
+  assign more_wanted    = (fetch_posted > 16'd1) & ({1'b0, after_match} + 9'd1 < {1'b0, prefetch_depth});
+
+  assign evict_request = ((mod_valid & need_entry) | (park_valid & ~park_has_entry)) &
+                         ~free_valid & ~(op_valid & op.take);
+
+  // The lane writes the context only with mod_write, so the pool fields
+  // are always set
+  rq_context_t written_context;
+
+  always_comb begin
+    written_context           = new_context;
+    written_context.unmatched = after_match + {7'd0, take_now};
+    written_context.newest    = take_now ? free_entry : newest;
+  end
+
+  assign mod_new = written_context;
+
+  // Lane stages and the parked Send, which eviction leaves alone
+  assign lane_busy_valid = {park_valid, mod_valid, read_valid, accept_valid};
+  assign lane_busy_qpn   = {park_qpn, mod_qpn, read_qpn, accept_qpn};
+
+  // --------------------------------------------------------------------------
+  // Parked Send
+  // --------------------------------------------------------------------------
+  // It comes back when its entry is filled, when a free entry appears for
+  // one to take, or after 64 cycles in any case; only the fields of a Send
+  // are held
+  localparam int PARK_RETRY = 63;
+
+
+  assign park_fire   = fire & park_now;
+  assign park_filled = fill_done & (fill_entry == park_entry);
+
+  // The Send holds the descriptor input from the cycle it waits in the
+  // modify stage, so nothing passes it
+  assign desc_hold    = park_valid | (mod_valid & mod_is_send & ~data_ready);
+  assign replay_valid = park_valid & (park_ready | (park_timer == 6'(PARK_RETRY)) |
+                                      (~park_has_entry & free_valid));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_state <= LOOKUP_IDLE;
+      park_valid <= 1'b0;
+    end else if (park_fire) begin
+      park_valid <= 1'b1;
+    end else if (replay_ready) begin
+      park_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_fire) begin
+      replay_qpn     <= mod_qpn;
+      park_last      <= mod_segment.last;
+      park_length    <= mod_segment.length;
+      park_msn       <= mod_segment.msn_stag[15:0];
+      park_offset    <= mod_segment.offset[31:0];
+      park_has_entry <= ~need_entry | take_now;
+      park_entry     <= need_entry ? free_entry : pool_head;
+      park_ready     <= ~need_entry & fill_done & (fill_entry == pool_head);
+      park_timer     <= 6'd0;
     end else begin
-      case (lookup_state)
-        LOOKUP_IDLE: begin
-          if (mod_valid && wait_wqe) begin
-            lookup_state <= LOOKUP_SEARCH;
-          end
-        end
-        LOOKUP_SEARCH: begin
-          if (!mod_valid || !wait_wqe) begin
-            lookup_state <= LOOKUP_IDLE;
-          end else if (lookup_read) begin
-            lookup_state <= LOOKUP_CAPTURE;
-          end
-        end
-        default: begin
-          lookup_state <= LOOKUP_IDLE;
-        end
-      endcase
+      if (park_filled && park_has_entry) begin
+        park_ready <= 1'b1;
+      end
+      if (park_timer != 6'(PARK_RETRY)) begin
+        park_timer <= park_timer + 6'd1;
+      end
+    end
+  end
+
+  assign park_qpn = replay_qpn;
+
+  always_comb begin
+    rx_segment_t segment;
+
+    segment                 = '0;
+    segment.kind            = DESC_RX_SEGMENT;
+    segment.qpn             = replay_qpn;
+    segment.op              = RX_OP_SEND;
+    segment.last            = park_last;
+    segment.length          = park_length;
+    segment.msn_stag[15:0]  = park_msn;
+    segment.offset[31:0]    = park_offset;
+    replay_op               = '0;
+    replay_op.kind          = RQ_LANE_SEGMENT;
+    replay_op.payload       = segment;
+  end
+
+  // --------------------------------------------------------------------------
+  // Pool operation, registered in the pool
+  // --------------------------------------------------------------------------
+  // New head: the next entry after a match, or the entry taken now
+  always_comb begin
+    request_valid         = fire & (mod_write | match_now);
+    request               = '0;
+    request.qpn           = mod_qpn;
+    request.match         = fire & match_now;
+    request.match_entry   = pool_head;
+    request.match_in_lo   = ~flush_now & count_in_lo;
+    request.match_short   = flush_now ? 6'd0 : 6'(mod_segment.length - 14'd1);
+    request.match_count   = send_end[31:0];
+    request.head_write    = (fire & match_now & (after_match != 8'd0)) | (take_now & (after_match == 8'd0));
+    request.head_value    = (after_match != 8'd0) ? m_next : free_entry;
+    request.take          = take_now;
+    request.take_entry    = free_entry;
+    request.take_after    = newest;
+    request.take_index    = fetch_index;
+  end
+
+  // --------------------------------------------------------------------------
+  // Prefetch visits: a QP that still has posted WQEs to fetch asks again
+  // --------------------------------------------------------------------------
+  localparam int VISIT_DEPTH = 2;
+
+  logic [7:0] visit_queue [VISIT_DEPTH];
+  logic       visit_read_pointer;
+  logic       visit_write_pointer;
+  logic [1:0] visit_count;
+  logic       visit_push;
+  logic       visit_pop;
+
+  assign visit_push = take_now & more_wanted & ~flush_now & (visit_count != 2'(VISIT_DEPTH));
+  assign visit_pop  = prefetch_req_valid & prefetch_req_ready;
+
+  assign prefetch_req_valid = (visit_count != 2'd0);
+  assign prefetch_req_qpn   = visit_queue[visit_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      visit_read_pointer  <= '0;
+      visit_write_pointer <= '0;
+      visit_count         <= '0;
+    end else begin
+      visit_count <= visit_count + 2'(visit_push) - 2'(visit_pop);
+      if (visit_push) begin
+        visit_write_pointer <= ~visit_write_pointer;
+      end
+      if (visit_pop) begin
+        visit_read_pointer <= ~visit_read_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (visit_push) begin
+      visit_queue[visit_write_pointer] <= mod_qpn;
     end
   end
 
   // --------------------------------------------------------------------------
   // Command build
   // --------------------------------------------------------------------------
+  plc_command_t command_now;
+
   always_comb begin
     command_now             = '0;
     command_now.length      = mod_segment.length;
@@ -500,37 +729,35 @@ module qpe_rx_match
   // Space is taken from registers only, so the DMA engine's ready reaches
   // no further than the output registers
   assign plc_space       = ~plc_skid_valid;
-  assign seg_issue_valid = (issue_count != 2'd0) & plc_space;
-  assign seg_issue       = issue_queue[issue_read_pointer].issue;
+  assign seg_issue_valid = issue_valid & plc_space;
+  assign seg_issue       = issue_held;
   assign issue_pop       = seg_issue_valid & seg_issue_ready;
   assign plc_push        = issue_pop;
   assign plc_pop         = plc_main_valid & plc_cmd_ready;
+  assign issue_pending   = {1'b0, issue_valid};
+  assign issue_taken     = issue_pop;
 
+  // One register is enough at one segment every 2 cycles, since it passes
+  // on in the cycle after it is loaded
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_count         <= 2'd0;
-      issue_read_pointer  <= 1'b0;
-      issue_write_pointer <= 1'b0;
-    end else begin
-      issue_count <= issue_count + {1'b0, issue_push} - {1'b0, issue_pop};
-      if (issue_push) begin
-        issue_write_pointer <= ~issue_write_pointer;
-      end
-      if (issue_pop) begin
-        issue_read_pointer <= ~issue_read_pointer;
-      end
+      issue_valid <= 1'b0;
+    end else if (issue_push) begin
+      issue_valid <= 1'b1;
+    end else if (issue_pop) begin
+      issue_valid <= 1'b0;
     end
   end
 
-  // The free entry at the write pointer loads every cycle, so the owner's
-  // decision drives only the pointer and the count
+  // The empty register loads every cycle, so the owner's decision drives
+  // only the valid bit
   always_ff @(posedge clk) begin
-    if (issue_count != 2'd2) begin
-      issue_queue[issue_write_pointer].command      <= command_now;
-      issue_queue[issue_write_pointer].issue.qpn     <= mod_qpn;
-      issue_queue[issue_write_pointer].issue.inbound <= old_context.inbound;
-      issue_queue[issue_write_pointer].issue.kind    <= kind_now;
-      issue_queue[issue_write_pointer].issue.last    <= mod_segment.last;
+    if (!issue_valid) begin
+      command_held       <= command_now;
+      issue_held.qpn     <= mod_qpn;
+      issue_held.inbound <= old_context.inbound;
+      issue_held.kind    <= kind_now;
+      issue_held.last    <= mod_segment.last;
     end
   end
 
@@ -550,64 +777,14 @@ module qpe_rx_match
 
   always_ff @(posedge clk) begin
     if (!plc_main_valid || plc_pop) begin
-      plc_main <= plc_skid_valid ? plc_skid : issue_queue[issue_read_pointer].command;
+      plc_main <= plc_skid_valid ? plc_skid : command_held;
     end else if (plc_push) begin
-      plc_skid <= issue_queue[issue_read_pointer].command;
+      plc_skid <= command_held;
     end
   end
 
   assign plc_cmd_valid = plc_main_valid;
   assign plc_cmd_data  = plc_main;
-
-  // --------------------------------------------------------------------------
-  // Pool match, prefetch, demand
-  // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      match_valid    <= 1'b0;
-      prefetch_valid <= 1'b0;
-    end else begin
-      match_valid    <= fire & match_now;
-      prefetch_valid <= fire & fetch_now & (fetch_posted != 16'd0) & (fetch_room != 8'd0) &
-                        (prefetch_depth > m_unmatched - {7'd0, match_now});
-    end
-  end
-
-  // Data beside a valid pulse loads every cycle
-  always_ff @(posedge clk) begin
-    match_qpn          <= mod_qpn;
-    match_single       <= flush_now | send_single;
-    match_byte_count   <= flush_now ? 32'd0 : send_end[31:0];
-    prefetch_qpn       <= mod_qpn;
-    prefetch_index     <= fetch_index;
-    prefetch_unmatched <= m_unmatched;
-    if (fetch_posted < {8'd0, fetch_room}) begin
-      prefetch_count <= fetch_posted[7:0];
-    end else begin
-      prefetch_count <= fetch_room;
-    end
-  end
-
-  // A demand stays up until the fetch unit takes it; a waiting Send raises
-  // it again on later cycles if the entry has still not appeared
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      demand_valid <= 1'b0;
-    end else if (demand_valid) begin
-      if (demand_ready) begin
-        demand_valid <= 1'b0;
-      end
-    end else if (mod_valid && demand_now && (lookup_state == LOOKUP_SEARCH || flush_now)) begin
-      demand_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!demand_valid) begin
-      demand_qpn   <= mod_qpn;
-      demand_index <= old_context.head;
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Errors and flush steps
@@ -659,17 +836,15 @@ module qpe_rx_match
     end
   end
 
-  assign mod_new = new_context;
-
   // The lane index already names the QP
   logic unused_segment_bits;
   assign unused_segment_bits = ^{mod_segment.kind, mod_segment.qpn, mod_segment.reserved_114,
-                                 mod_segment.reserved_99, mod_op.payload[127:116]};
+                                 mod_segment.reserved_99, mod_op.payload[127:116], old_context.reserved_0};
 
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  a_issue_queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
-    issue_count <= 2'd2);
+  a_take_has_free_entry : assert property (@(posedge clk) disable iff (!rst_n)
+    take_now |-> free_valid);
 
 endmodule

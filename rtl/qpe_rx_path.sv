@@ -119,43 +119,47 @@ module qpe_rx_path
   logic [63:0]                 rq_mod_old;
   logic [63:0]                 rq_mod_new;
   logic                        rq_mod_write;
+  logic                        prefetch_req_valid;
+  logic                        prefetch_req_ready;
+  logic [7:0]                  prefetch_req_qpn;
 
-  // Pool state
-  logic [QP_COUNT-1:0][7:0]    qp_head;
-  logic [QP_COUNT-1:0][7:0]    qp_oldest;
-  logic [QP_COUNT-1:0][7:0]    qp_newest;
-  logic [QP_COUNT-1:0][7:0]    qp_unmatched;
-  logic [WQE_ENTRIES-1:0][7:0] entry_next;
-  logic [WQE_ENTRIES-1:0]      entry_written;
-  logic [7:0]                  free_head;
-  logic                        free_valid;
-
-  // Pool operations
+  // Pool lookups
+  logic [7:0]                  accept_lookup_qpn;
+  logic [7:0]                  accept_head;
+  logic [7:0]                  read_entry;
+  logic                        read_entry_written;
+  logic                        accept_chain_valid;
+  logic                        lookahead_use;
+  logic [7:0]                  lookahead_entry;
+  logic [7:0]                  lookahead_next;
+  logic [7:0]                  status_entry;
+  logic                        status_entry_written;
   logic                        hi_read_valid;
   logic [7:0]                  hi_read_entry;
   wqe_hi_t                     hi_read_data;
-  logic                        match_valid;
-  logic [7:0]                  match_qpn;
-  logic                        match_single;
-  logic [31:0]                 match_byte_count;
+  logic                        free_valid;
+  logic [7:0]                  free_entry;
+
+  // Pool operation
+  logic                        pool_request_valid;
+  pool_op_t                    pool_request;
+  logic                        op_valid;
+  pool_op_t                    op;
   logic                        match_busy;
-  logic                        take_valid;
-  logic                        take_ready;
-  logic [7:0]                  take_qpn;
-  logic                        take_evicted;
-  logic [7:0]                  take_entry;
-  logic                        evict_valid;
-  logic                        evict_ready;
-  logic [7:0]                  evict_qpn;
-  logic [7:0]                  evict_predecessor;
-  logic                        evict_predecessor_valid;
-  logic                        evicted_valid;
-  logic [7:0]                  evicted_entry;
-  logic [1:0]                  entry_in_use_valid;
-  logic [1:0][7:0]             entry_in_use;
-  logic                        evict_pending;
+  logic                        request_space;
+  logic                        evict_request;
+  logic [3:0]                  lane_busy_valid;
+  logic [3:0][7:0]             lane_busy_qpn;
+  logic                        desc_hold;
+  logic                        replay_valid;
+  logic                        replay_ready;
+  logic [7:0]                  replay_qpn;
+  rq_lane_op_t                 replay_op;
+
+  // Fill and retire
   logic                        fill_valid;
   logic                        fill_ready;
+  logic                        fill_done;
   logic [7:0]                  fill_entry;
   logic [255:0]                fill_data;
   logic [15:0]                 fill_rq_index;
@@ -163,17 +167,6 @@ module qpe_rx_path
   logic                        retire_ready;
   logic [7:0]                  retire_qpn;
   logic [7:0]                  retire_status;
-
-  // Fetch requests
-  logic                        demand_valid;
-  logic                        demand_ready;
-  logic [7:0]                  demand_qpn;
-  logic [15:0]                 demand_index;
-  logic                        prefetch_valid;
-  logic [7:0]                  prefetch_qpn;
-  logic [15:0]                 prefetch_index;
-  logic [7:0]                  prefetch_count;
-  logic [7:0]                  prefetch_unmatched;
 
   // Errors and flush steps
   logic                        rx_error_valid;
@@ -188,6 +181,8 @@ module qpe_rx_path
   logic                        flush_step_valid;
   logic [7:0]                  flush_step_qpn;
   logic                        flush_step_empty;
+  logic [1:0]                  issue_pending;
+  logic                        issue_taken;
 
   // --------------------------------------------------------------------------
   // Context lanes
@@ -214,6 +209,14 @@ module qpe_rx_path
     .flush_step_req_valid  (flush_step_req_valid),
     .flush_step_req_ready  (flush_step_req_ready),
     .flush_step_req_qpn    (flush_step_req_qpn),
+    .prefetch_req_valid    (prefetch_req_valid),
+    .prefetch_req_ready    (prefetch_req_ready),
+    .prefetch_req_qpn      (prefetch_req_qpn),
+    .desc_hold             (desc_hold),
+    .replay_valid          (replay_valid),
+    .replay_ready          (replay_ready),
+    .replay_qpn            (replay_qpn),
+    .replay_op             (replay_op),
     .sq_visit_valid        (sq_visit_valid),
     .sq_visit_ready        (sq_visit_ready),
     .sq_visit_qpn          (sq_visit_qpn),
@@ -244,171 +247,150 @@ module qpe_rx_path
   // Matcher
   // --------------------------------------------------------------------------
   qpe_rx_match u_rx_match (
-    .clk                   (clk),
-    .rst_n                 (rst_n),
-    .accept_valid          (rq_accept_valid),
-    .accept_qpn            (rq_accept_qpn),
-    .accept_op             (rq_accept_op),
-    .read_valid            (rq_read_valid),
-    .read_qpn              (rq_read_qpn),
-    .read_kind             (rq_read_kind),
-    .read_advance          (rq_read_advance),
-    .mod_valid             (rq_mod_valid),
-    .mod_ready             (rq_mod_ready),
-    .mod_qpn               (rq_mod_qpn),
-    .mod_op                (rq_mod_op),
-    .mod_old               (rq_mod_old),
-    .mod_new               (rq_mod_new),
-    .mod_write             (rq_mod_write),
-    .qp_head               (qp_head),
-    .qp_unmatched          (qp_unmatched),
-    .entry_next            (entry_next),
-    .entry_written         (entry_written),
-    .hi_read_valid         (hi_read_valid),
-    .hi_read_entry         (hi_read_entry),
-    .hi_read_data          (hi_read_data),
-    .match_valid           (match_valid),
-    .match_qpn             (match_qpn),
-    .match_single          (match_single),
-    .match_byte_count      (match_byte_count),
-    .match_busy            (match_busy),
-    .evicted_valid         (evicted_valid),
-    .evicted_entry         (evicted_entry),
-    .entry_in_use_valid    (entry_in_use_valid),
-    .entry_in_use          (entry_in_use),
-    .demand_valid          (demand_valid),
-    .demand_ready          (demand_ready),
-    .demand_qpn            (demand_qpn),
-    .demand_index          (demand_index),
-    .prefetch_valid        (prefetch_valid),
-    .prefetch_qpn          (prefetch_qpn),
-    .prefetch_index        (prefetch_index),
-    .prefetch_count        (prefetch_count),
-    .prefetch_unmatched    (prefetch_unmatched),
-    .prefetch_depth        (prefetch_depth),
-    .qp_in_error           (qp_in_error),
-    .error_valid           (rx_error_valid),
-    .error_qpn             (rx_error_qpn),
-    .protocol_error        (protocol_error),
-    .flush_step_valid      (flush_step_valid),
-    .flush_step_qpn        (flush_step_qpn),
-    .flush_step_empty      (flush_step_empty),
-    .plc_cmd_valid         (plc_cmd_valid),
-    .plc_cmd_ready         (plc_cmd_ready),
-    .plc_cmd_data          (plc_cmd_data),
-    .seg_issue_valid       (seg_issue_valid),
-    .seg_issue_ready       (seg_issue_ready),
-    .seg_issue             (seg_issue),
-    .recv_cpl_valid        (recv_cpl_valid),
-    .recv_cpl_ready        (recv_cpl_ready),
-    .recv_cpl              (recv_cpl),
-    .retire_valid          (retire_valid),
-    .retire_ready          (retire_ready),
-    .retire_qpn            (retire_qpn),
-    .retire_status         (retire_status)
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .accept_valid           (rq_accept_valid),
+    .accept_qpn             (rq_accept_qpn),
+    .accept_op              (rq_accept_op),
+    .read_valid             (rq_read_valid),
+    .read_qpn               (rq_read_qpn),
+    .read_advance           (rq_read_advance),
+    .mod_valid              (rq_mod_valid),
+    .mod_ready              (rq_mod_ready),
+    .mod_qpn                (rq_mod_qpn),
+    .mod_op                 (rq_mod_op),
+    .mod_old                (rq_mod_old),
+    .mod_new                (rq_mod_new),
+    .mod_write              (rq_mod_write),
+    .accept_lookup_qpn      (accept_lookup_qpn),
+    .accept_head            (accept_head),
+    .read_entry             (read_entry),
+    .read_entry_written     (read_entry_written),
+    .accept_chain_valid     (accept_chain_valid),
+    .lookahead_use          (lookahead_use),
+    .lookahead_entry        (lookahead_entry),
+    .lookahead_next         (lookahead_next),
+    .status_entry           (status_entry),
+    .status_entry_written   (status_entry_written),
+    .hi_read_valid          (hi_read_valid),
+    .hi_read_entry          (hi_read_entry),
+    .hi_read_data           (hi_read_data),
+    .free_valid             (free_valid),
+    .free_entry             (free_entry),
+    .fill_done              (fill_done),
+    .fill_entry             (fill_entry),
+    .request_valid          (pool_request_valid),
+    .request                (pool_request),
+    .op_valid               (op_valid),
+    .op                     (op),
+    .match_busy             (match_busy),
+    .request_space          (request_space),
+    .evict_request          (evict_request),
+    .lane_busy_valid        (lane_busy_valid),
+    .lane_busy_qpn          (lane_busy_qpn),
+    .desc_hold              (desc_hold),
+    .replay_valid           (replay_valid),
+    .replay_ready           (replay_ready),
+    .replay_qpn             (replay_qpn),
+    .replay_op              (replay_op),
+    .prefetch_req_valid     (prefetch_req_valid),
+    .prefetch_req_ready     (prefetch_req_ready),
+    .prefetch_req_qpn       (prefetch_req_qpn),
+    .prefetch_depth         (prefetch_depth),
+    .qp_in_error            (qp_in_error),
+    .error_valid            (rx_error_valid),
+    .error_qpn              (rx_error_qpn),
+    .protocol_error         (protocol_error),
+    .flush_step_valid       (flush_step_valid),
+    .flush_step_qpn         (flush_step_qpn),
+    .flush_step_empty       (flush_step_empty),
+    .issue_pending          (issue_pending),
+    .issue_taken            (issue_taken),
+    .plc_cmd_valid          (plc_cmd_valid),
+    .plc_cmd_ready          (plc_cmd_ready),
+    .plc_cmd_data           (plc_cmd_data),
+    .seg_issue_valid        (seg_issue_valid),
+    .seg_issue_ready        (seg_issue_ready),
+    .seg_issue              (seg_issue),
+    .recv_cpl_valid         (recv_cpl_valid),
+    .recv_cpl_ready         (recv_cpl_ready),
+    .recv_cpl               (recv_cpl),
+    .retire_valid           (retire_valid),
+    .retire_ready           (retire_ready),
+    .retire_qpn             (retire_qpn),
+    .retire_status          (retire_status)
   );
 
   // --------------------------------------------------------------------------
-  // WQE pool and fetch
+  // WQE pool and reads
   // --------------------------------------------------------------------------
   qpe_wqe_cache u_wqe_cache (
-    .clk                     (clk),
-    .rst_n                   (rst_n),
-    .qp_head                 (qp_head),
-    .qp_oldest               (qp_oldest),
-    .qp_newest               (qp_newest),
-    .qp_unmatched            (qp_unmatched),
-    .entry_next              (entry_next),
-    .entry_written           (entry_written),
-    .free_head               (free_head),
-    .free_valid              (free_valid),
-    .hi_read_valid           (hi_read_valid),
-    .hi_read_entry           (hi_read_entry),
-    .hi_read_data            (hi_read_data),
-    .match_valid             (match_valid),
-    .match_qpn               (match_qpn),
-    .match_single            (match_single),
-    .match_byte_count        (match_byte_count),
-    .match_busy              (match_busy),
-    .take_valid              (take_valid),
-    .take_ready              (take_ready),
-    .take_qpn                (take_qpn),
-    .take_evicted            (take_evicted),
-    .take_entry              (take_entry),
-    .evict_valid             (evict_valid),
-    .evict_ready             (evict_ready),
-    .evict_qpn               (evict_qpn),
-    .evict_predecessor       (evict_predecessor),
-    .evict_predecessor_valid (evict_predecessor_valid),
-    .evict_pending           (evict_pending),
-    .evicted_valid           (evicted_valid),
-    .evicted_entry           (evicted_entry),
-    .fill_valid              (fill_valid),
-    .fill_ready              (fill_ready),
-    .fill_entry              (fill_entry),
-    .fill_data               (fill_data),
-    .fill_rq_index           (fill_rq_index),
-    .retire_valid            (retire_valid),
-    .retire_ready            (retire_ready),
-    .retire_qpn              (retire_qpn),
-    .retire_status           (retire_status),
-    .rq_cqe_valid            (rq_cqe_valid),
-    .rq_cqe_ready            (rq_cqe_ready),
-    .rq_cqe                  (rq_cqe)
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .accept_qpn             (accept_lookup_qpn),
+    .accept_head            (accept_head),
+    .read_entry             (read_entry),
+    .read_entry_written     (read_entry_written),
+    .accept_chain_valid     (accept_chain_valid),
+    .lookahead_use          (lookahead_use),
+    .lookahead_entry        (lookahead_entry),
+    .lookahead_next         (lookahead_next),
+    .status_entry           (status_entry),
+    .status_entry_written   (status_entry_written),
+    .hi_read_valid          (hi_read_valid),
+    .hi_read_entry          (hi_read_entry),
+    .hi_read_data           (hi_read_data),
+    .free_valid             (free_valid),
+    .free_entry             (free_entry),
+    .request_valid          (pool_request_valid),
+    .request                (pool_request),
+    .op_valid               (op_valid),
+    .op                     (op),
+    .match_busy             (match_busy),
+    .evict_request          (evict_request),
+    .lane_busy_valid        (lane_busy_valid),
+    .lane_busy_qpn          (lane_busy_qpn),
+    .fill_valid             (fill_valid),
+    .fill_ready             (fill_ready),
+    .fill_entry             (fill_entry),
+    .fill_data              (fill_data),
+    .fill_rq_index          (fill_rq_index),
+    .fill_done              (fill_done),
+    .retire_valid           (retire_valid),
+    .retire_ready           (retire_ready),
+    .retire_qpn             (retire_qpn),
+    .retire_status          (retire_status),
+    .rq_cqe_valid           (rq_cqe_valid),
+    .rq_cqe_ready           (rq_cqe_ready),
+    .rq_cqe                 (rq_cqe)
   );
 
   qpe_wqe_fetch u_wqe_fetch (
-    .clk                     (clk),
-    .rst_n                   (rst_n),
-    .rq_ring_base            (rq_ring_base),
-    .rq_ring_log2            (rq_ring_log2),
-    .prefetch_depth          (prefetch_depth),
-    .qp_in_error             (qp_in_error),
-    .qp_oldest               (qp_oldest),
-    .qp_newest               (qp_newest),
-    .qp_unmatched            (qp_unmatched),
-    .entry_next              (entry_next),
-    .entry_written           (entry_written),
-    .free_head               (free_head),
-    .free_valid              (free_valid),
-    .entry_in_use_valid      (entry_in_use_valid),
-    .entry_in_use            (entry_in_use),
-    .take_valid              (take_valid),
-    .take_ready              (take_ready),
-    .take_qpn                (take_qpn),
-    .take_evicted            (take_evicted),
-    .take_entry              (take_entry),
-    .evict_valid             (evict_valid),
-    .evict_ready             (evict_ready),
-    .evict_qpn               (evict_qpn),
-    .evict_predecessor       (evict_predecessor),
-    .evict_predecessor_valid (evict_predecessor_valid),
-    .evict_pending           (evict_pending),
-    .demand_valid            (demand_valid),
-    .demand_ready            (demand_ready),
-    .demand_qpn              (demand_qpn),
-    .demand_index            (demand_index),
-    .prefetch_valid          (prefetch_valid),
-    .prefetch_qpn            (prefetch_qpn),
-    .prefetch_index          (prefetch_index),
-    .prefetch_count          (prefetch_count),
-    .prefetch_unmatched      (prefetch_unmatched),
-    .wqe_rd_req_valid        (wqe_rd_req_valid),
-    .wqe_rd_req_ready        (wqe_rd_req_ready),
-    .wqe_rd_req_addr         (wqe_rd_req_addr),
-    .wqe_rd_req_entry        (wqe_rd_req_entry),
-    .wqe_rd_rsp_valid        (wqe_rd_rsp_valid),
-    .wqe_rd_rsp_ready        (wqe_rd_rsp_ready),
-    .wqe_rd_rsp_entry        (wqe_rd_rsp_entry),
-    .wqe_rd_rsp_data         (wqe_rd_rsp_data),
-    .wqe_rd_rsp_error        (wqe_rd_rsp_error),
-    .fill_valid              (fill_valid),
-    .fill_ready              (fill_ready),
-    .fill_entry              (fill_entry),
-    .fill_data               (fill_data),
-    .fill_rq_index           (fill_rq_index),
-    .axi_error_valid         (axi_error_valid),
-    .axi_error_qpn           (axi_error_qpn)
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .rq_ring_base           (rq_ring_base),
+    .rq_ring_log2           (rq_ring_log2),
+    .request_valid          (op_valid & op.take),
+    .request_entry          (op.take_entry),
+    .request_qpn            (op.qpn),
+    .request_index          (op.take_index),
+    .request_space          (request_space),
+    .wqe_rd_req_valid       (wqe_rd_req_valid),
+    .wqe_rd_req_ready       (wqe_rd_req_ready),
+    .wqe_rd_req_addr        (wqe_rd_req_addr),
+    .wqe_rd_req_entry       (wqe_rd_req_entry),
+    .wqe_rd_rsp_valid       (wqe_rd_rsp_valid),
+    .wqe_rd_rsp_ready       (wqe_rd_rsp_ready),
+    .wqe_rd_rsp_entry       (wqe_rd_rsp_entry),
+    .wqe_rd_rsp_data        (wqe_rd_rsp_data),
+    .wqe_rd_rsp_error       (wqe_rd_rsp_error),
+    .fill_valid             (fill_valid),
+    .fill_ready             (fill_ready),
+    .fill_entry             (fill_entry),
+    .fill_data              (fill_data),
+    .fill_rq_index          (fill_rq_index),
+    .axi_error_valid        (axi_error_valid),
+    .axi_error_qpn          (axi_error_qpn)
   );
 
   // --------------------------------------------------------------------------
@@ -444,6 +426,8 @@ module qpe_rx_path
     .sq_flush_req_ready      (sq_flush_req_ready),
     .sq_flush_req_qpn        (sq_flush_req_qpn),
     .sq_flush_done           (sq_flush_done),
+    .issue_pending           (issue_pending),
+    .issue_taken             (issue_taken),
     .flush_step_req_valid    (flush_step_req_valid),
     .flush_step_req_ready    (flush_step_req_ready),
     .flush_step_req_qpn      (flush_step_req_qpn),
@@ -475,6 +459,6 @@ module qpe_rx_path
 
   // The lanes hold the descriptor input during the sweep themselves
   logic unused_inputs;
-  assign unused_inputs = ^{scan_en, sweep_done};
+  assign unused_inputs = ^{scan_en, sweep_done, rq_read_kind};
 
 endmodule

@@ -6,399 +6,551 @@ module qpe_wqe_cache
   import qpe_pkg::*;
   import qpe_rx_pkg::*;
 (
-  input  logic                             clk,
-  input  logic                             rst_n,
+  input  logic                 clk,
+  input  logic                 rst_n,
 
-  // Pool state
-  output logic [QP_COUNT-1:0][7:0]         qp_head,
-  output logic [QP_COUNT-1:0][7:0]         qp_oldest,
-  output logic [QP_COUNT-1:0][7:0]         qp_newest,
-  output logic [QP_COUNT-1:0][7:0]         qp_unmatched,
-  output logic [WQE_ENTRIES-1:0][7:0]      entry_next,
-  output logic [WQE_ENTRIES-1:0]           entry_written,
-  output logic [7:0]                       free_head,
-  output logic                             free_valid,
+  // Head lookup at the lane's accept
+  input  logic [7:0]           accept_qpn,
+  output logic [7:0]           accept_head,
+  output logic                 accept_chain_valid,
 
-  // Match read of u_wqe_hi, data unregistered in the next cycle
-  input  logic                             hi_read_valid,
-  input  logic [7:0]                       hi_read_entry,
-  output wqe_hi_t                          hi_read_data,
+  // Entry read at the accept, checked in the read stage
+  input  logic [7:0]           read_entry,
+  output logic                 read_entry_written,
 
-  // Match: the QP's head entry becomes matched
-  input  logic                             match_valid,
-  input  logic [7:0]                       match_qpn,
-  input  logic                             match_single,
-  input  logic [31:0]                      match_byte_count,
-  output logic                             match_busy,
+  // Next entry after an entry, for the match and the following Send
+  input  logic                 lookahead_use,
+  input  logic [7:0]           lookahead_entry,
+  output logic [7:0]           lookahead_next,
 
-  // Take: an entry joins the QP's chain as its newest
-  input  logic                             take_valid,
-  output logic                             take_ready,
-  input  logic [7:0]                       take_qpn,
-  input  logic                             take_evicted,
-  input  logic [7:0]                       take_entry,
+  // Entry of the modify stage
+  input  logic [7:0]           status_entry,
+  output logic                 status_entry_written,
 
-  // Evict: the QP's newest entry leaves its chain
-  input  logic                             evict_valid,
-  output logic                             evict_ready,
-  input  logic [7:0]                       evict_qpn,
-  input  logic [7:0]                       evict_predecessor,
-  input  logic                             evict_predecessor_valid,
-  input  logic                             evict_pending,
-  output logic                             evicted_valid,
-  output logic [7:0]                       evicted_entry,
+  // Match reads of u_wqe_hi, data in the next cycle
+  input  logic                 hi_read_valid,
+  input  logic [7:0]           hi_read_entry,
+  output wqe_hi_t              hi_read_data,
+
+  // Free entry for the next take
+  output logic                 free_valid,
+  output logic [7:0]           free_entry,
+
+  // Pool operation of the receive lane's owner, registered here
+  input  logic                 request_valid,
+  input  pool_op_t             request,
+  output logic                 op_valid,
+  output pool_op_t             op,
+  output logic                 match_busy,
+
+  // Eviction request of a Send or flush step that finds no free entry
+  input  logic                 evict_request,
+  input  logic [3:0]           lane_busy_valid,
+  input  logic [3:0][7:0]      lane_busy_qpn,
 
   // Fill from a WQE read beat
-  input  logic                             fill_valid,
-  output logic                             fill_ready,
-  input  logic [7:0]                       fill_entry,
-  input  logic [255:0]                     fill_data,
-  input  logic [15:0]                      fill_rq_index,
+  input  logic                 fill_valid,
+  output logic                 fill_ready,
+  input  logic [7:0]           fill_entry,
+  input  logic [255:0]         fill_data,
+  input  logic [15:0]          fill_rq_index,
+  output logic                 fill_done,
 
   // Retire: the QP's oldest entry completes and is freed
-  input  logic                             retire_valid,
-  output logic                             retire_ready,
-  input  logic [7:0]                       retire_qpn,
-  input  logic [7:0]                       retire_status,
-  output logic                             rq_cqe_valid,
-  input  logic                             rq_cqe_ready,
-  output cqe_request_t                     rq_cqe
+  input  logic                 retire_valid,
+  output logic                 retire_ready,
+  input  logic [7:0]           retire_qpn,
+  input  logic [7:0]           retire_status,
+  output logic                 rq_cqe_valid,
+  input  logic                 rq_cqe_ready,
+  output cqe_request_t         rq_cqe
 );
 
   // --------------------------------------------------------------------------
-  // State
+  // Per-QP state
   // --------------------------------------------------------------------------
-  logic [QP_COUNT-1:0]            qp_chain_valid;
-  logic [7:0]                     free_tail;
-  logic [8:0]                     free_count;
-  logic [WQE_ENTRIES-1:0][13:0]   entry_byte_count;
-  logic [WQE_ENTRIES-1:0]         entry_multi;
+  // Each 8-bit array has one write port and at most two read ports
+  logic [QP_COUNT-1:0][7:0]    qp_head;          // oldest unmatched entry
+  logic [QP_COUNT-1:0][7:0]    qp_oldest;        // oldest entry, matched or not
+  logic [QP_COUNT-1:0]         qp_chain_valid;   // the QP holds entries
 
-  // Multi-segment byte count: read, capture, write of u_wqe_lo
-  typedef enum logic [1:0] {
-    BYTE_COUNT_IDLE,
-    BYTE_COUNT_CAPTURE,
-    BYTE_COUNT_WRITE
-  } byte_count_state_t;
-
-  byte_count_state_t              byte_count_state;
-  logic [7:0]                     byte_count_entry;
-  logic [31:0]                    byte_count_value;
-  wqe_lo_t                        byte_count_word;
-
-  // Retire pipeline: read issued, data captured, CQE out
-  logic                           retire_read_valid;
-  logic [7:0]                     retire_read_entry;
-  logic [7:0]                     retire_read_qpn;
-  logic [7:0]                     retire_read_status;
-  logic                           retire_data_valid;
-  logic [7:0]                     retire_data_entry;
-  logic [7:0]                     retire_data_qpn;
-  logic [7:0]                     retire_data_status;
-  wqe_lo_t                        retire_data_word;
+  // --------------------------------------------------------------------------
+  // Per-entry state
+  // --------------------------------------------------------------------------
+  logic [WQE_ENTRIES-1:0][7:0] entry_next;
+  logic [WQE_ENTRIES-1:0][5:0] entry_short_count; // byte count - 1, up to 64 bytes
+  logic [WQE_ENTRIES-1:0]      entry_in_lo;       // byte count held in u_wqe_lo
+  logic [WQE_ENTRIES-1:0]      entry_has_next;
+  logic [WQE_ENTRIES-1:0]      entry_written;
+  logic [WQE_ENTRIES-1:0]      entry_free;
+  logic [WQE_ENTRIES-1:0]      entry_matched;
 
   // Macro ports
-  logic                           hi_ce;
-  logic                           hi_we;
-  logic [7:0]                     hi_addr;
-  logic [127:0]                   hi_wdata;
-  logic [127:0]                   hi_rdata;
-  logic                           lo_ce;
-  logic                           lo_we;
-  logic [7:0]                     lo_addr;
-  logic [127:0]                   lo_wdata;
-  logic [127:0]                   lo_rdata;
+  logic                        hi_ce;
+  logic                        hi_we;
+  logic [7:0]                  hi_addr;
+  logic [127:0]                hi_rdata;
+  logic                        lo_ce;
+  logic                        lo_we;
+  logic [7:0]                  lo_addr;
+  logic [127:0]                lo_wdata;
+  logic [127:0]                lo_rdata;
 
   // --------------------------------------------------------------------------
-  // Pool operations, one a cycle
-  // --------------------------------------------------------------------------
-  logic       byte_count_read;
-  logic       lo_taken;
-  logic       retire_fire;
-  logic       take_fire;
-  logic       evict_fire;
-  logic       fill_fire;
-  logic       cqe_free;
-  logic [7:0] match_entry;
-  logic [7:0] retire_entry;
-  logic [7:0] evict_entry;
-
-  assign match_entry  = qp_head[match_qpn];
-  assign retire_entry = qp_oldest[retire_qpn];
-  assign evict_entry  = qp_newest[evict_qpn];
-
-  // The byte-count read and write take u_wqe_lo before fill and retire
-  assign byte_count_read = match_valid & ~match_single;
-  assign lo_taken        = byte_count_read | (byte_count_state == BYTE_COUNT_WRITE);
-  assign match_busy      = byte_count_read | (byte_count_state == BYTE_COUNT_CAPTURE);
-
-  assign evict_ready = ~match_valid;
-  assign evict_fire  = evict_valid & evict_ready;
-
-  // Retire stops while a byte count is being written, so a CQE never reads
-  // a word that is still changing, and while an eviction is pending, so the
-  // two never change one chain in the same cycle. The fetch unit never asks
-  // for a take and an eviction together.
-  assign cqe_free     = ~retire_data_valid | ~rq_cqe_valid | rq_cqe_ready;
-  assign retire_ready = ~match_valid & ~evict_pending & ~lo_taken &
-                        (byte_count_state == BYTE_COUNT_IDLE) &
-                        ~retire_read_valid & cqe_free;
-  assign retire_fire  = retire_valid & retire_ready;
-
-  assign take_ready = ~match_valid & ~retire_valid;
-  assign take_fire  = take_valid & take_ready;
-
-  // A match read of u_wqe_hi comes from the lane's accept and always wins
-  assign fill_ready = ~hi_read_valid & ~lo_taken & ~retire_fire;
-  assign fill_fire  = fill_valid & fill_ready;
-
-  assign free_valid = (free_count != 9'd0);
-
-  // --------------------------------------------------------------------------
-  // Chains
+  // Operation register: every array write below comes from a register
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      qp_unmatched   <= '0;
-      qp_chain_valid <= '0;
+      op_valid <= 1'b0;
     end else begin
-      if (match_valid) begin
-        qp_unmatched[match_qpn] <= qp_unmatched[match_qpn] - 8'd1;
-      end
-
-      if (take_fire) begin
-        qp_unmatched[take_qpn]   <= qp_unmatched[take_qpn] + 8'd1;
-        qp_chain_valid[take_qpn] <= 1'b1;
-      end
-
-      if (evict_fire) begin
-        qp_unmatched[evict_qpn] <= qp_unmatched[evict_qpn] - 8'd1;
-        if (!evict_predecessor_valid) begin
-          qp_chain_valid[evict_qpn] <= 1'b0;
-        end
-      end
-
-      if (retire_fire && retire_entry == qp_newest[retire_qpn]) begin
-        qp_chain_valid[retire_qpn] <= 1'b0;
-      end
+      op_valid <= request_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (match_valid) begin
-      qp_head[match_qpn] <= entry_next[match_entry];
-    end
-
-    if (take_fire) begin
-      qp_newest[take_qpn] <= take_entry;
-      if (qp_unmatched[take_qpn] == 8'd0) begin
-        qp_head[take_qpn] <= take_entry;
-      end
-      if (!qp_chain_valid[take_qpn]) begin
-        qp_oldest[take_qpn] <= take_entry;
-      end
-    end
-
-    if (evict_fire) begin
-      qp_newest[evict_qpn] <= evict_predecessor;
-    end
-
-    if (retire_fire) begin
-      qp_oldest[retire_qpn] <= entry_next[retire_entry];
-    end
+    op <= request;
   end
 
   // --------------------------------------------------------------------------
-  // Next pointers and free list
+  // Lookups
   // --------------------------------------------------------------------------
+  logic [7:0] next_port_entry;
+  logic [7:0] next_port_data;
 
-  // Free entries are chained through the same next pointers, 0 to 255 after
-  // reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < WQE_ENTRIES; entry++) begin
-        entry_next[entry] <= 8'(entry + 1);
-      end
-    end else begin
-      if (take_fire && qp_chain_valid[take_qpn]) begin
-        entry_next[qp_newest[take_qpn]] <= take_entry;
-      end
-
-      if (retire_fire && free_count != 9'd0) begin
-        entry_next[free_tail] <= retire_entry;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_head  <= 8'd0;
-      free_tail  <= 8'(WQE_ENTRIES - 1);
-      free_count <= 9'(WQE_ENTRIES);
-    end else begin
-      if (take_fire && !take_evicted) begin
-        free_head  <= entry_next[free_head];
-        free_count <= free_count - 9'd1;
-      end
-
-      if (retire_fire) begin
-        free_tail  <= retire_entry;
-        free_count <= free_count + 9'd1;
-        if (free_count == 9'd0) begin
-          free_head <= retire_entry;
-        end
-      end
-    end
-  end
+  assign accept_head            = qp_head[accept_qpn];
+  assign read_entry_written     = entry_written[read_entry];
+  assign accept_chain_valid     = qp_chain_valid[accept_qpn];
+  assign lookahead_next         = next_port_data;
+  assign status_entry_written   = entry_written[status_entry];
 
   // --------------------------------------------------------------------------
-  // Entry flags and single-segment byte counts
+  // The one read port of entry_next: lookahead, then retire, then the walk
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_written <= '0;
-    end else begin
-      if (take_fire) begin
-        entry_written[take_entry] <= 1'b0;
-      end
+  logic            lo_count_write;
+  logic            lo_count_read;
+  logic            retire_apply;
+  logic            walk_apply;
 
-      if (fill_fire) begin
-        entry_written[fill_entry] <= 1'b1;
-      end
+  // Retire and CQE build registers
+  logic            retire_held;
+  logic [7:0]      retire_held_qpn;
+  logic [7:0]      retire_held_status;
+  logic [7:0]      retire_held_entry;
+  logic            build_valid;
+  logic [7:0]      build_qpn;
+  logic [7:0]      build_status;
+  logic            build_in_lo;
+  logic [5:0]      build_short_count;
+
+  // Eviction
+  logic            walk_active;
+  logic [7:0]      walk_entry;
+
+  // Read port of qp_oldest
+  logic [7:0]      oldest_port_qpn;
+  logic [7:0]      oldest_port_data;
+
+  assign lo_count_read = op_valid & op.match & op.match_in_lo;
+
+  always_comb begin
+    next_port_entry = walk_entry;
+    if (lookahead_use) begin
+      next_port_entry = lookahead_entry;
+    end else if (retire_held) begin
+      next_port_entry = retire_held_entry;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (match_valid) begin
-      entry_multi[match_entry] <= ~match_single;
-      if (match_single) begin
-        entry_byte_count[match_entry] <= match_byte_count[13:0];
-      end
-    end
-  end
+  assign next_port_data = entry_next[next_port_entry];
+
+  // --------------------------------------------------------------------------
+  // Retire: the oldest entry of the QP
+  // --------------------------------------------------------------------------
+  logic       build_free;
+  logic       retire_load;
+  logic       oldest_write;
+  logic [7:0] oldest_write_qpn;
+  logic [7:0] oldest_write_value;
+
+  // The u_wqe_lo read waits for a byte-count update in progress, and for a
+  // cycle without a take, which may start the same chain
+  assign build_free      = ~build_valid | ~rq_cqe_valid | rq_cqe_ready;
+  assign retire_apply = retire_held & ~lookahead_use & ~(op_valid & op.take) & ~lo_count_read &
+                        ~lo_count_write & build_free;
+  // A retire of the QP applied now moves its oldest pointer, so the next
+  // retire of that QP waits a cycle and takes it from the write register
+  assign retire_ready = ~retire_held | (retire_apply & (retire_held_qpn != retire_qpn));
+  assign retire_load      = retire_valid & retire_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      evicted_valid <= 1'b0;
-    end else begin
-      evicted_valid <= evict_fire;
+      retire_held <= 1'b0;
+    end else if (retire_load) begin
+      retire_held <= 1'b1;
+    end else if (retire_apply) begin
+      retire_held <= 1'b0;
     end
   end
 
+  // The oldest pointer in the write register is newer than the array
   always_ff @(posedge clk) begin
-    if (evict_fire) begin
-      evicted_entry <= evict_entry;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Multi-segment byte count
-  // --------------------------------------------------------------------------
-
-  // The macros have no bit mask, so the WR-ID is read back and written again
-  // with the byte count beside it
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      byte_count_state <= BYTE_COUNT_IDLE;
-    end else begin
-      case (byte_count_state)
-        BYTE_COUNT_IDLE: begin
-          if (byte_count_read) begin
-            byte_count_state <= BYTE_COUNT_CAPTURE;
-          end
-        end
-        BYTE_COUNT_CAPTURE: begin
-          byte_count_state <= BYTE_COUNT_WRITE;
-        end
-        default: begin
-          byte_count_state <= BYTE_COUNT_IDLE;
-        end
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (byte_count_read) begin
-      byte_count_entry <= match_entry;
-      byte_count_value <= match_byte_count;
-    end
-
-    if (byte_count_state == BYTE_COUNT_CAPTURE) begin
-      byte_count_word            <= wqe_lo_t'(lo_rdata);
-      byte_count_word.byte_count <= byte_count_value;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Retire pipeline
-  // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      retire_read_valid <= 1'b0;
-      retire_data_valid <= 1'b0;
-      rq_cqe_valid      <= 1'b0;
-    end else begin
-      retire_read_valid <= retire_fire;
-
-      if (retire_read_valid) begin
-        retire_data_valid <= 1'b1;
-      end else if (!rq_cqe_valid || rq_cqe_ready) begin
-        retire_data_valid <= 1'b0;
-      end
-
-      if (retire_data_valid && (!rq_cqe_valid || rq_cqe_ready)) begin
-        rq_cqe_valid <= 1'b1;
-      end else if (rq_cqe_ready) begin
-        rq_cqe_valid <= 1'b0;
+    if (retire_load) begin
+      retire_held_qpn    <= retire_qpn;
+      retire_held_status <= retire_status;
+      if (oldest_write && oldest_write_qpn == retire_qpn) begin
+        retire_held_entry <= oldest_write_value;
+      end else begin
+        retire_held_entry <= oldest_port_data;
       end
     end
   end
 
+  // --------------------------------------------------------------------------
+  // CQE build: u_wqe_lo read, entry freed
+  // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (retire_fire) begin
-      retire_read_entry  <= retire_entry;
-      retire_read_qpn    <= retire_qpn;
-      retire_read_status <= retire_status;
+    if (!rst_n) begin
+      build_valid <= 1'b0;
+    end else if (retire_apply) begin
+      build_valid <= 1'b1;
+    end else if (build_free) begin
+      build_valid <= 1'b0;
     end
+  end
 
-    if (retire_read_valid) begin
-      retire_data_entry  <= retire_read_entry;
-      retire_data_qpn    <= retire_read_qpn;
-      retire_data_status <= retire_read_status;
-      retire_data_word   <= wqe_lo_t'(lo_rdata);
+  always_ff @(posedge clk) begin
+    if (retire_apply) begin
+      build_qpn         <= retire_held_qpn;
+      build_status      <= retire_held_status;
+      build_in_lo       <= entry_in_lo[retire_held_entry];
+      build_short_count <= entry_short_count[retire_held_entry];
+    end
+  end
+
+  // The macro's data is valid for one cycle, so it is held for the CQE
+  logic    build_fresh;
+  wqe_lo_t build_word;
+  wqe_lo_t build_word_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      build_fresh <= 1'b0;
+    end else begin
+      build_fresh <= retire_apply;
+    end
+  end
+
+  assign build_word = build_fresh ? wqe_lo_t'(lo_rdata) : build_word_held;
+
+  always_ff @(posedge clk) begin
+    if (build_fresh) begin
+      build_word_held <= wqe_lo_t'(lo_rdata);
     end
   end
 
   // Flushed WQEs report no bytes
   always_ff @(posedge clk) begin
-    if (retire_data_valid && (!rq_cqe_valid || rq_cqe_ready)) begin
-      rq_cqe.qpn       <= retire_data_qpn;
+    if (!rst_n) begin
+      rq_cqe_valid <= 1'b0;
+    end else if (build_valid && build_free) begin
+      rq_cqe_valid <= 1'b1;
+    end else if (rq_cqe_ready) begin
+      rq_cqe_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (build_valid && build_free) begin
+      rq_cqe.qpn       <= build_qpn;
       rq_cqe.opcode    <= CQE_OP_RECV;
-      rq_cqe.status    <= retire_data_status;
-      rq_cqe.wqe_index <= retire_data_word.rq_index;
-      rq_cqe.wr_id     <= retire_data_word.wr_id;
-      if (retire_data_status == CQE_FLUSHED) begin
+      rq_cqe.status    <= build_status;
+      rq_cqe.wqe_index <= build_word.rq_index;
+      rq_cqe.wr_id     <= build_word.wr_id;
+      if (build_status == CQE_FLUSHED) begin
         rq_cqe.byte_count <= 32'd0;
-      end else if (entry_multi[retire_data_entry]) begin
-        rq_cqe.byte_count <= retire_data_word.byte_count;
+      end else if (build_in_lo) begin
+        rq_cqe.byte_count <= build_word.byte_count;
       end else begin
-        rq_cqe.byte_count <= {18'd0, entry_byte_count[retire_data_entry]};
+        rq_cqe.byte_count <= {26'd0, build_short_count} + 32'd1;
       end
     end
   end
 
   // --------------------------------------------------------------------------
+  // Eviction: a sweep of one QP a cycle finds a QP whose chain holds only
+  // unmatched entries; an eviction frees the whole chain
+  // --------------------------------------------------------------------------
+  logic [7:0] sweep_qpn;
+  logic       candidate_valid;
+  logic [7:0] candidate_qpn;
+  logic       candidate_touched;
+  logic       candidate_busy;
+  logic       evict_start;
+  logic       sweep_use;
+  logic       sweep_hit;
+
+  always_comb begin
+    candidate_busy = 1'b0;
+    for (int stage = 0; stage < 4; stage++) begin
+      if (lane_busy_valid[stage] && lane_busy_qpn[stage] == candidate_qpn) begin
+        candidate_busy = 1'b1;
+      end
+    end
+    if ((op_valid && op.qpn == candidate_qpn) || (oldest_write && oldest_write_qpn == candidate_qpn)) begin
+      candidate_busy = 1'b1;
+    end
+  end
+
+  // A request being decided comes from the modify stage, which is busy
+  assign candidate_touched = op_valid & (op.qpn == candidate_qpn);
+  assign evict_start       = evict_request & candidate_valid & ~candidate_busy & ~walk_active &
+                             ~free_valid & ~retire_load;
+  assign sweep_use         = ~candidate_valid & ~retire_load & ~walk_active;
+
+  // One read port of qp_oldest: retire, then eviction, then the sweep
+  always_comb begin
+    oldest_port_qpn = sweep_qpn;
+    if (retire_load) begin
+      oldest_port_qpn = retire_qpn;
+    end else if (candidate_valid) begin
+      oldest_port_qpn = candidate_qpn;
+    end
+  end
+
+  assign oldest_port_data = qp_oldest[oldest_port_qpn];
+  assign sweep_hit        = qp_chain_valid[sweep_qpn] & ~entry_matched[oldest_port_data] &
+                            ~(op_valid & (op.qpn == sweep_qpn)) &
+                            ~(oldest_write & (oldest_write_qpn == sweep_qpn));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_qpn       <= 8'd0;
+      candidate_valid <= 1'b0;
+    end else begin
+      if (sweep_use) begin
+        sweep_qpn <= sweep_qpn + 8'd1;
+        if (sweep_hit) begin
+          candidate_valid <= 1'b1;
+        end
+      end else if (evict_start || candidate_touched) begin
+        candidate_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_use) begin
+      candidate_qpn <= sweep_qpn;
+    end
+  end
+
+  // The walk frees each entry once its read beat has landed
+  logic walk_step;
+
+  assign walk_apply = walk_active & ~lookahead_use & ~retire_held;
+  assign walk_step  = walk_apply & entry_written[walk_entry];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_active <= 1'b0;
+    end else if (evict_start) begin
+      walk_active <= 1'b1;
+    end else if (walk_step && !entry_has_next[walk_entry]) begin
+      walk_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evict_start) begin
+      walk_entry <= oldest_port_data;
+    end else if (walk_step) begin
+      walk_entry <= next_port_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Per-QP writes, one registered request a cycle for each 8-bit array
+  // --------------------------------------------------------------------------
+  // A take when the chain is empty starts it; a retire moves the oldest on.
+  // Retire waits for a cycle without a take, so the two never meet.
+  logic take_starts_chain;
+
+  assign take_starts_chain = op_valid & op.take & ~qp_chain_valid[op.qpn];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest_write <= 1'b0;
+    end else begin
+      oldest_write <= retire_apply | take_starts_chain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    oldest_write_qpn   <= retire_apply ? retire_held_qpn : op.qpn;
+    oldest_write_value <= retire_apply ? next_port_data : op.take_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (oldest_write) begin
+      qp_oldest[oldest_write_qpn] <= oldest_write_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_valid && op.head_write) begin
+      qp_head[op.qpn] <= op.head_value;
+    end
+  end
+
+  // A chain that empties by a retire or an eviction counts no entry, so the
+  // lane reads the context's count as 0 until it writes it again
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      qp_chain_valid <= '0;
+    end else begin
+      if (op_valid && op.take) begin
+        qp_chain_valid[op.qpn] <= 1'b1;
+      end
+
+      if (retire_apply && !entry_has_next[retire_held_entry]) begin
+        qp_chain_valid[retire_held_qpn] <= 1'b0;
+      end
+
+      if (evict_start) begin
+        qp_chain_valid[candidate_qpn] <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Per-entry writes
+  // --------------------------------------------------------------------------
+  logic take_links;
+
+  assign take_links = op_valid & op.take & qp_chain_valid[op.qpn];
+
+  always_ff @(posedge clk) begin
+    if (take_links) begin
+      entry_next[op.take_after] <= op.take_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_valid && op.match) begin
+      entry_short_count[op.match_entry] <= op.match_short;
+      entry_in_lo[op.match_entry]       <= op.match_in_lo;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_has_next <= '0;
+      entry_written  <= '0;
+      entry_free     <= '1;
+      entry_matched  <= '0;
+    end else begin
+      if (op_valid && op.match) begin
+        entry_matched[op.match_entry] <= 1'b1;
+      end
+      if (take_links) begin
+        entry_has_next[op.take_after] <= 1'b1;
+      end
+      if (op_valid && op.take) begin
+        entry_has_next[op.take_entry] <= 1'b0;
+        entry_written[op.take_entry]  <= 1'b0;
+        entry_free[op.take_entry]     <= 1'b0;
+        entry_matched[op.take_entry]  <= 1'b0;
+      end
+
+      if (fill_done) begin
+        entry_written[fill_entry] <= 1'b1;
+      end
+
+      if (retire_apply) begin
+        entry_free[retire_held_entry] <= 1'b1;
+      end
+      if (walk_step) begin
+        entry_free[walk_entry] <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Free entry: the lowest free one, without the entry taken now
+  // --------------------------------------------------------------------------
+  logic [WQE_ENTRIES-1:0] free_now;
+  logic                   free_found;
+  logic [7:0]             free_first;
+
+  always_comb begin
+    free_now = entry_free;
+    if (op_valid && op.take) begin
+      free_now[op.take_entry] = 1'b0;
+    end
+  end
+
+  assign {free_found, free_first} = first_set_256(free_now);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= free_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_entry <= free_first;
+  end
+
+  // --------------------------------------------------------------------------
+  // Byte count held in u_wqe_lo: read, then write in the next cycle
+  // --------------------------------------------------------------------------
+  // The macros have no bit mask, so the WR-ID and RQ index go back from the
+  // read data with the byte count beside them
+  logic [7:0]  lo_count_entry;
+  logic [31:0] lo_count_value;
+  wqe_lo_t     lo_count_word;
+
+  assign match_busy = lo_count_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lo_count_write <= 1'b0;
+    end else begin
+      lo_count_write <= lo_count_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lo_count_read) begin
+      lo_count_entry <= op.match_entry;
+      lo_count_value <= op.match_count;
+    end
+  end
+
+  always_comb begin
+    lo_count_word            = wqe_lo_t'(lo_rdata);
+    lo_count_word.byte_count = lo_count_value;
+  end
+
+  // --------------------------------------------------------------------------
   // Macro ports
   // --------------------------------------------------------------------------
+  logic lo_taken;
+
+  assign lo_taken   = lo_count_read | lo_count_write | retire_apply;
+  assign fill_ready = ~hi_read_valid & ~lo_taken;
+  assign fill_done  = fill_valid & fill_ready;
+
   always_comb begin
-    hi_ce    = 1'b0;
-    hi_we    = 1'b0;
-    hi_addr  = hi_read_entry;
-    hi_wdata = fill_data[255:128];
+    hi_ce   = 1'b0;
+    hi_we   = 1'b0;
+    hi_addr = hi_read_entry;
 
     if (hi_read_valid) begin
       hi_ce = 1'b1;
-    end else if (fill_fire) begin
+    end else if (fill_done) begin
       hi_ce   = 1'b1;
       hi_we   = 1'b1;
       hi_addr = fill_entry;
@@ -408,30 +560,29 @@ module qpe_wqe_cache
   always_comb begin
     wqe_lo_t fill_word;
 
-    fill_word              = '0;
-    fill_word.wr_id        = fill_data[63:0];
-    fill_word.rq_index     = fill_rq_index;
+    fill_word          = '0;
+    fill_word.wr_id    = fill_data[63:0];
+    fill_word.rq_index = fill_rq_index;
 
     lo_ce    = 1'b0;
     lo_we    = 1'b0;
-    lo_addr  = retire_entry;
+    lo_addr  = fill_entry;
     lo_wdata = fill_word;
 
-    if (byte_count_state == BYTE_COUNT_WRITE) begin
+    if (lo_count_write) begin
       lo_ce    = 1'b1;
       lo_we    = 1'b1;
-      lo_addr  = byte_count_entry;
-      lo_wdata = byte_count_word;
-    end else if (byte_count_read) begin
+      lo_addr  = lo_count_entry;
+      lo_wdata = lo_count_word;
+    end else if (lo_count_read) begin
       lo_ce   = 1'b1;
-      lo_addr = match_entry;
-    end else if (retire_fire) begin
+      lo_addr = op.match_entry;
+    end else if (retire_apply) begin
       lo_ce   = 1'b1;
-      lo_addr = retire_entry;
-    end else if (fill_fire) begin
-      lo_ce   = 1'b1;
-      lo_we   = 1'b1;
-      lo_addr = fill_entry;
+      lo_addr = retire_held_entry;
+    end else if (fill_done) begin
+      lo_ce = 1'b1;
+      lo_we = 1'b1;
     end
   end
 
@@ -440,7 +591,7 @@ module qpe_wqe_cache
     .ce     (hi_ce),
     .we     (hi_we),
     .addr   (hi_addr),
-    .wdata  (hi_wdata),
+    .wdata  (fill_data[255:128]),
     .rdata  (hi_rdata)
   );
 
@@ -457,21 +608,18 @@ module qpe_wqe_cache
 
   // WQE bytes 8 to 15 are reserved in host memory and reused in the cache
   logic unused_reserved;
-  assign unused_reserved = ^{fill_data[127:64], retire_data_word.reserved_112};
+  assign unused_reserved = ^{fill_data[127:64], build_word.reserved_112};
 
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  a_take_alone : assert property (@(posedge clk) disable iff (!rst_n)
-    !(take_valid && evict_valid));
+  a_take_is_free : assert property (@(posedge clk) disable iff (!rst_n)
+    (op_valid && op.take) |-> entry_free[op.take_entry]);
 
-  a_take_from_free_list : assert property (@(posedge clk) disable iff (!rst_n)
-    (take_fire && !take_evicted) |-> (free_valid && take_entry == free_head));
+  a_retire_has_chain : assert property (@(posedge clk) disable iff (!rst_n)
+    retire_apply |-> qp_chain_valid[retire_held_qpn]);
 
-  a_retire_has_entry : assert property (@(posedge clk) disable iff (!rst_n)
-    retire_fire |-> qp_chain_valid[retire_qpn]);
-
-  a_match_has_entry : assert property (@(posedge clk) disable iff (!rst_n)
-    match_valid |-> (qp_unmatched[match_qpn] != 8'd0));
+  a_fill_not_free : assert property (@(posedge clk) disable iff (!rst_n)
+    fill_done |-> !entry_free[fill_entry]);
 
 endmodule
