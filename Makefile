@@ -1,0 +1,159 @@
+# ============================================================================
+# Makefile : qpe from RTL to placement, checks and early sign-off
+# ============================================================================
+
+include tools/tools.mk
+
+BUILD  := build/qpe
+TECH   := build/tech
+STAMPS := build/stamps
+RTL    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Each stage runs again when the content of its inputs changes. A stamp
+# holds their hashes and the tool versions, and is rewritten only when
+# these differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A stage's log keeps the run; its tail shows on failure, its time always
+define logged
+	@start=$$(date +%s); \
+	$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }; \
+	echo "$(notdir $(2)): $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: all tech synth floorplan place place-report picture check-tech \
+        check-floorplan check-constraints eqcheck early ci-flow cts route \
+        final gds views signoff FORCE
+
+all: place-report picture
+
+# ----------------------------------------------------------------------------
+# Technology set-up
+# ----------------------------------------------------------------------------
+KIT_FILES := $(FLOW_HOME)/platforms/asap7/config.mk $(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+$(STAMPS)/tech: flow/tech_setup.tcl $(KIT_FILES) FORCE
+	$(stamp)
+
+$(TECH)/tech.tcl: $(STAMPS)/tech
+	tclsh flow/tech_setup.tcl $(TECH)
+
+tech: $(TECH)/tech.tcl
+
+check-tech: $(TECH)/tech.tcl
+	tclsh flow/check_tech.tcl $(TECH)
+	@if tclsh flow/check_tech.tcl tests/cases/tech_loosened > $(TECH)/check_loosened.log; then \
+	  echo "check-tech passed the loosened set-up"; exit 1; \
+	else echo "check-tech: the loosened set-up fails, as it must"; fi
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(STAMPS)/synth: $(RTL) constraints/qpe_func.sdc tools/synth.tcl $(TECH)/tech.tcl FORCE
+	$(stamp)
+
+$(BUILD)/synth/qpe.v: $(STAMPS)/synth
+	@mkdir -p $(@D)
+	$(call logged,$(RUN_SYNTHESIS) $(TECH) $(@D) constraints/qpe_func.sdc $(RTL),$(@D)/synth.log)
+	@cat $(@D)/summary.tsv
+
+synth: $(BUILD)/synth/qpe.v
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid
+# ----------------------------------------------------------------------------
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pdn.tcl flow/settings.tcl flow/read_design.tcl
+
+$(STAMPS)/floorplan: $(BUILD)/synth/qpe.v $(FLOORPLAN_SCRIPTS) constraints/qpe_func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/floorplan/qpe.odb: $(STAMPS)/floorplan
+	@mkdir -p $(@D)
+	$(call logged,QPE_TECH=$(TECH) QPE_NETLIST=$(BUILD)/synth/qpe.v QPE_OUT=$(@D) \
+	  $(RUN_LAYOUT) flow/floorplan.tcl,$(@D)/floorplan.log)
+	@cat $(@D)/floorplan.txt
+
+floorplan: $(BUILD)/floorplan/qpe.odb
+
+# ----------------------------------------------------------------------------
+# Scan, global placement, stitch, repair, legal placement
+# ----------------------------------------------------------------------------
+PLACE_SCRIPTS := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/vt_count.tcl \
+                 flow/settings.tcl flow/read_design.tcl
+
+$(STAMPS)/place: $(BUILD)/floorplan/qpe.odb $(PLACE_SCRIPTS) constraints/qpe_func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/place/qpe.odb: $(STAMPS)/place
+	@mkdir -p $(@D)
+	@rm -f $(BUILD)/vt_share.tsv
+	$(call logged,QPE_TECH=$(TECH) QPE_IN=$(BUILD)/floorplan QPE_OUT=$(BUILD) \
+	  $(RUN_LAYOUT) flow/place.tcl,$(BUILD)/place.log)
+	@cat $(BUILD)/vt_share.tsv
+
+place: $(BUILD)/place/qpe.odb
+
+$(BUILD)/place/summary.tsv: $(BUILD)/place/qpe.odb flow/place_report.tcl
+	$(call logged,QPE_TECH=$(TECH) QPE_IN=$(BUILD)/place $(RUN_LAYOUT) flow/place_report.tcl,\
+	  $(BUILD)/place/report.log)
+	@cat $@
+
+place-report: $(BUILD)/place/summary.tsv
+
+$(BUILD)/place/place.png: $(BUILD)/place/qpe.odb flow/picture.tcl
+	$(call logged,QPE_TECH=$(TECH) QPE_DEF=$(BUILD)/place/qpe.def QPE_PNG=$@ \
+	  $(RUN_PICTURE) flow/picture.tcl,$(BUILD)/place/picture.log)
+
+picture: $(BUILD)/place/place.png
+
+# ----------------------------------------------------------------------------
+# Checks of the project's own, each seen to fail on its bad input
+# ----------------------------------------------------------------------------
+check-floorplan: $(BUILD)/place/qpe.odb
+	$(call logged,QPE_TECH=$(TECH) QPE_DEF=$(BUILD)/floorplan/qpe.def QPE_STAGE=floorplan \
+	  $(RUN_LAYOUT) flow/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
+	$(call logged,QPE_TECH=$(TECH) QPE_DEF=$(BUILD)/place/qpe.def QPE_CHAINS=$(BUILD)/stitch/chains.txt \
+	  $(RUN_LAYOUT) flow/check_floorplan.tcl,$(BUILD)/check_placed.log)
+	@grep "^check_floorplan:" $(BUILD)/check_floorplan.log $(BUILD)/check_placed.log
+	@if QPE_TECH=$(TECH) QPE_DEF=tests/cases/floorplan_bad.def QPE_STAGE=floorplan \
+	    $(RUN_LAYOUT) flow/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan passed the bad floorplan"; exit 1; \
+	else echo "check-floorplan: the bad floorplan fails, as it must"; fi
+
+check-constraints: $(BUILD)/place/qpe.odb
+	$(call logged,QPE_TECH=$(TECH) QPE_IN=$(BUILD)/place QPE_SDC=constraints/qpe_func.sdc \
+	  $(RUN_LAYOUT) flow/check_constraints.tcl,$(BUILD)/check_constraints.log)
+	@grep "^check_constraints:" $(BUILD)/check_constraints.log
+	@if QPE_TECH=$(TECH) QPE_IN=$(BUILD)/place QPE_SDC=tests/cases/sdc_loose.sdc \
+	    $(RUN_LAYOUT) flow/check_constraints.tcl > $(BUILD)/check_constraints_bad.log 2>&1; then \
+	  echo "check-constraints passed the loose constraints"; exit 1; \
+	else echo "check-constraints: the loose constraints fail, as they must"; fi
+
+# ----------------------------------------------------------------------------
+# Equivalence and early sign-off
+# ----------------------------------------------------------------------------
+EQ_LIBS = $(wildcard $(TECH)/lib/asap7sc7p5t_*_SS_*) $(wildcard $(TECH)/lib/fakeram*.lib)
+
+eqcheck: $(BUILD)/place/qpe.odb
+	$(call equivalence,$(BUILD)/place/qpe.v)
+	@echo "eqcheck: the placed netlist equals the RTL"
+
+early: $(BUILD)/place/qpe.odb
+	@mkdir -p build/signoff
+	$(call logged,$(RUN_EARLY) $(BUILD)/place/qpe.def --out build/signoff/early,build/signoff/early.log)
+	@tail -3 build/signoff/early.log
+
+ci-flow: check-tech synth floorplan place check-floorplan check-constraints eqcheck early
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+cts route final gds views signoff:
+	@echo "$@: no script for this stage yet"
+	@exit 1
+
+FORCE:

@@ -1,0 +1,66 @@
+# ============================================================================
+# pdn.tcl : rails on M1 and M2, straps on M8 and M9
+# ============================================================================
+#
+# Reads:  the floorplan in memory, flow/settings.tcl
+# Writes: the grid's wires and the M9 supply pins
+# Checks: check_power_grid on VDD and VSS
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Rails and M9 straps
+# ----------------------------------------------------------------------------
+define_pdn_grid -name core -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width $pdn(m9_width) -pitch $pdn(m9_pitch) \
+  -offset $pdn(m9_offset) -extend_to_boundary
+
+# Via stacks from the M9 straps down to the rails. Cuts keep the pitch that
+# the kit's via spacing rules need above M6.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $pdn(cut_pitch)
+
+# ----------------------------------------------------------------------------
+# M8 straps
+# ----------------------------------------------------------------------------
+
+# M8 runs along the rails, so a strap would cut every rail of the other net
+# under it off from its via stacks. Each strap is kept narrow and centred
+# on a rail of its own net. It is a grid of its own, built after the
+# stacks, because pdngen cannot repair rail channels below a layer that
+# runs parallel to them.
+define_pdn_grid -name upper
+add_pdn_stripe -grid upper -layer M8 -width $pdn(m8_width) -pitch $pdn(m8_pitch) \
+  -offset $pdn(m8_offset) -extend_to_boundary
+add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $pdn(cut_pitch)
+
+# ----------------------------------------------------------------------------
+# Macros: their M4 supply pins to the M9 straps above them
+# ----------------------------------------------------------------------------
+define_pdn_grid -name macros -macro -cells {fakeram.*} -halo $floorplan(macro_halo)
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $pdn(cut_pitch)
+
+pdngen
+
+# The block's supply pins are its M9 straps; pdngen also pins the M8 straps
+# where they reach the die edge, and those shapes go
+foreach net_name {VDD VSS} {
+  foreach bterm [[[ord::get_db_block] findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          odb::dbBox_destroy $box
+        }
+      }
+    }
+  }
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS

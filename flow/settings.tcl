@@ -1,0 +1,41 @@
+# ============================================================================
+# settings.tcl : layout settings of qpe by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set floorplan(utilization)     0.52    ;# cells and macros over the core
+set floorplan(aspect)          1.2     ;# die width over height
+set floorplan(core_margin)     2.16    ;# um, die edge to core, 8 rows
+set floorplan(west_band)       40.0    ;# um kept free of macros for the pass-through
+set floorplan(edge_keep_off)   12.0    ;# um from any pin edge to a macro
+set floorplan(channel_min)     10.0    ;# um between the two macros of a pair
+set floorplan(channel_max)     18.0    ;# um, wide enough for rows with taps
+set floorplan(east_keep_off)   16.0    ;# um from the east edge to the WQE pair
+set floorplan(south_east_gap)  24.0    ;# um from the east edge to the CQ pair
+set floorplan(macro_halo)      2.0     ;# um around a macro kept free of rows
+set floorplan(tap_distance)    25.0    ;# um between taps of one row
+set floorplan(pin_corner)      2.0     ;# um of each corner kept free of pins
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set pdn(m9_width)              1.2     ;# um
+set pdn(m9_pitch)              10.8    ;# um between straps of one net
+set pdn(m9_offset)             2.7     ;# um
+set pdn(m8_width)              0.288   ;# um, clear of the other net's rails
+set pdn(m8_pitch)              11.34   ;# um, 42 rows: VDD straps 21 rows from VSS
+set pdn(m8_offset)             1.08    ;# um, strap centre on the VSS rail of row 4
+set pdn(cut_pitch)             0.114   ;# um, via arrays above M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place(density)             0.62    ;# global placement target
+set place(setup_margin)        30      ;# ps kept by setup repair after placement
+set place(slvt_share_max)      0.28    ;# SLVT instances over all
+set place(slvt_share_stop)     0.22    ;# SLVT barred from repair at this share
+set place(core_chains)         16
+set place(cfg_chains)          1
+set place(pt_chains)           2
