@@ -26,8 +26,7 @@ define logged
 endef
 
 .PHONY: all tech synth floorplan place place-report picture check-tech \
-        check-floorplan check-constraints eqcheck early ci-flow cts route \
-        final gds views signoff FORCE
+        check-floorplan check-constraints eqcheck early ci-flow signoff FORCE
 
 all: place-report picture
 
@@ -152,8 +151,34 @@ ci-flow: check-tech synth floorplan place check-floorplan check-constraints eqch
 # ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------
-cts route final gds views signoff:
-	@echo "$@: no script for this stage yet"
-	@exit 1
+include flow/back_end.mk
+include tools/sim_checks.mk
+
+# ----------------------------------------------------------------------------
+# Whole sign-off of one run, then the project's own checks on the same run
+# ----------------------------------------------------------------------------
+signoff: back-end
+	$(SIGNOFF) run signoff/qpe.toml -D build=$(BUILD) --out build/signoff/qpe
+	$(MAKE) check-scan-shift
+
+# ----------------------------------------------------------------------------
+# Tests of every landing: the README's test command
+# ----------------------------------------------------------------------------
+.PHONY: test lint model-test bench-signoff prove
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME --top-module qpe rtl/models/*.sv $(RTL) \
+	  2>&1 | tee build/lint.log | { ! grep -E "^%Error"; }
+
+model-test:
+	$(MAKE) -C model all test vectors
+
+bench-signoff:
+	$(SIGNOFF) run signoff/qpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+prove:
+	$(MAKE) -C formal -j4 prove
+
+test: lint model-test bench-signoff prove check-reset-x ci-flow
 
 FORCE:

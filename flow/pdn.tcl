@@ -38,7 +38,9 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $pdn(cut_pitch)
 define_pdn_grid -name upper
 add_pdn_stripe -grid upper -layer M8 -width $pdn(m8_width) -pitch $pdn(m8_pitch) \
   -offset $pdn(m8_offset) -extend_to_boundary
-add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $pdn(cut_pitch)
+# The core grid's stacks from M2 to M9 cross these straps and join them.
+# A second M8 to M9 array here would sit beside those cuts and break the
+# V8 spacing rule.
 
 # ----------------------------------------------------------------------------
 # Macros: their M4 supply pins to the M9 straps above them

@@ -299,6 +299,10 @@ module qpe_cpl_order
     end
   end
 
+  logic       clear_active;
+  logic [7:0] clear_index;
+  qp_state_t  issue_state;
+
   assign issue_qpn         = seg_issue.qpn;
   assign issue_inbound     = seg_issue.inbound;
   assign issue_last        = seg_issue.last;
@@ -311,7 +315,8 @@ module qpe_cpl_order
 
   // The per-QP word has one write port. A done of another QP in the tag
   // register takes it in this cycle, so the issue waits one cycle.
-  assign seg_issue_ready = ~issue_saturated
+  assign seg_issue_ready = ~clear_active
+                         & ~issue_saturated
                          & ~(issue_last & issue_window_full)
                          & ~(issue_needs_slot & ~slot_free_any)
                          & ~(tag_valid & (tag_qpn != issue_qpn));
@@ -419,15 +424,13 @@ module qpe_cpl_order
     end
   end
 
-  assign done_ready = bank_room & queue_room;
+  assign done_ready = bank_room & queue_room & ~clear_active;
 
   // --------------------------------------------------------------------------
   // Per-QP state
   // --------------------------------------------------------------------------
-  // No reset: the words are cleared in the 256 cycles after reset, while
-  // the context sweep holds plc_done_ready and the descriptor input low
-  logic       clear_active;
-  logic [7:0] clear_index;
+  // No reset: the words are cleared in the 256 cycles after reset, and
+  // neither a segment nor a done is taken until the clear ends
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -443,7 +446,6 @@ module qpe_cpl_order
 
   // Read port A by the issue, port B by the tag or else by the drain query.
   // Each read sees the write request of the previous cycle.
-  qp_state_t  issue_state;
   qp_state_t  tag_state;
   logic [7:0] query_qpn;
   logic [7:0] state_read_index;

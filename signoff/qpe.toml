@@ -7,10 +7,14 @@ design = "design.json"
 # core_clk and cfg_clk come from one source, cfg_clk divided by 2
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The build folder of the run under judgement: -D build=build/NAME
+[vars]
+build = "build/qpe"
+
 [files]
-synth = "build/qpe/synth/qpe.v"
-def = "build/qpe/final/qpe.def"
-gds = "build/qpe/final/qpe.gds"
+synth = "$build/synth/qpe.v"
+def = "$build/final/qpe.def"
+gds = "$build/final/qpe.gds"
 
 [[mode]]
 name = "func"
