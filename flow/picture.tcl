@@ -18,4 +18,5 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/V7 Layers/V8} {
   lappend hidden -display_option [list $control false]
 }
-save_image -width 2400 {*}$hidden $env(QPE_PNG)
+set width [expr {[info exists env(QPE_WIDTH)] ? $env(QPE_WIDTH) : 2400}]
+save_image -width $width {*}$hidden $env(QPE_PNG)

@@ -18,6 +18,9 @@ RUN_LAYOUT    = $(LAYPNR) -exit
 RUN_PICTURE   = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 RUN_EARLY     = $(SIGNOFF) run signoff/qpe.toml --early
 
+# The tree builder's own skew bound; flow/cts.tcl puts cts(max_skew) for SKEW
+CTS_TOOL_OPTIONS := -max_skew SKEW
+
 # Four-state simulation, built and run in one call; exits 1 on $error
 RUN_SIM   = $(POPPY) sim --threads 3 --build-threads 3 --timescale 1ns/1ps
 SIM_TOP   = --top

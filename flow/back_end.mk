@@ -1,0 +1,136 @@
+# ============================================================================
+# back_end.mk : clock tree, routing, ECO, finishing, views and RC checks
+# ============================================================================
+#
+# Included by the root Makefile after tools/tools.mk, whose RUN_LAYOUT,
+# RUN_PICTURE and CTS_TOOL_OPTIONS it uses, with BUILD, TECH and logged.
+
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+PYTHON         ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+RUN_EXTRACT    ?= $(OPENROAD) -no_splash -exit
+LAYOUT_PICTURE ?= doc/layout.png
+
+B := $(BUILD)
+BACK_END_ENV := QPE_TECH=$(abspath $(TECH)) QPE_BUILD=$(abspath $(BUILD)) CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)"
+STAGE_COMMON := flow/read_stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl \
+                flow/vt_count.tcl constraints/qpe_func.sdc
+
+.PHONY: back-end cts route eco final gds views layer-rc-fit check-layer-rc \
+        check-layer-capacitance check-layer-slack check-stage-margins clock-report \
+        back-end-bad-inputs
+
+back-end: final gds $(LAYOUT_PICTURE) views $(B)/final/timing.tsv check-layer-rc check-stage-margins clock-report
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+cts: $(B)/cts/qpe.odb
+$(B)/cts/qpe.odb: $(B)/place/qpe.odb flow/cts.tcl $(STAGE_COMMON)
+	@mkdir -p $(@D)
+	$(call logged,$(BACK_END_ENV) $(RUN_LAYOUT) flow/cts.tcl,$(@D)/cts.log)
+
+route: $(B)/route/qpe.odb
+$(B)/route/qpe.odb: $(B)/cts/qpe.odb flow/route.tcl $(STAGE_COMMON)
+	@mkdir -p $(@D)
+	$(call logged,$(BACK_END_ENV) $(RUN_LAYOUT) flow/route.tcl,$(@D)/route.log)
+
+eco: $(B)/eco/qpe.odb
+$(B)/eco/qpe.odb: $(B)/route/qpe.odb $(B)/route/qpe.spef flow/eco.tcl $(STAGE_COMMON)
+	@mkdir -p $(@D)
+	$(call logged,$(BACK_END_ENV) $(RUN_LAYOUT) flow/eco.tcl,$(@D)/eco.log)
+
+final: $(B)/final/qpe.odb
+$(B)/final/qpe.odb: $(B)/eco/qpe.odb flow/final.tcl $(STAGE_COMMON)
+	@mkdir -p $(@D)
+	$(call logged,$(BACK_END_ENV) $(RUN_LAYOUT) flow/final.tcl,$(@D)/final.log)
+
+# ----------------------------------------------------------------------------
+# OpenRCX extraction and timing tables of the stages
+# ----------------------------------------------------------------------------
+$(B)/%/qpe.spef: $(B)/%/qpe.odb flow/extract.tcl
+	$(call logged,$(BACK_END_ENV) STAGE=$* $(RUN_EXTRACT) flow/extract.tcl,$(B)/$*/extract.log)
+
+$(B)/place/timing.tsv: $(B)/place/qpe.odb flow/stage_timing.tcl $(STAGE_COMMON)
+	$(call logged,$(BACK_END_ENV) STAGE=place $(RUN_LAYOUT) flow/stage_timing.tcl,$(B)/place/stage_timing.log)
+
+$(B)/%/timing.tsv: $(B)/%/qpe.spef flow/stage_timing.tcl $(STAGE_COMMON)
+	$(call logged,$(BACK_END_ENV) STAGE=$* $(RUN_LAYOUT) flow/stage_timing.tcl,$(B)/$*/stage_timing.log)
+
+# ----------------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------------
+GDS_LEFS  = $(TECH)/lef/asap7_tech_1x_201209.lef $(wildcard $(TECH)/lef/asap7sc7p5t_28_*_1x_*.lef) \
+            $(wildcard $(TECH)/lef/fakeram*.lef)
+CELL_GDS  = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[RL]_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)
+
+gds: $(B)/final/qpe.gds
+$(B)/final/qpe.gds: $(B)/final/qpe.odb flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py $(B)/final/qpe.def $(PLATFORM_DIR)/KLayout/asap7.lyt $@ \
+	  $(GDS_LEFS) -- $(CELL_GDS) --empty 'fakeram*'
+
+$(LAYOUT_PICTURE): $(B)/final/qpe.odb flow/picture.tcl
+	$(call logged,QPE_TECH=$(TECH) QPE_DEF=$(B)/final/qpe.def QPE_PNG=$@ \
+	  $(RUN_PICTURE) flow/picture.tcl,$(B)/final/picture.log)
+
+# ----------------------------------------------------------------------------
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+# ----------------------------------------------------------------------------
+VIEW_FILES = $(addprefix $(B)/views/,qpe.gds qpe.lef qpe_SS.lib qpe_TT.lib qpe_FF.lib qpe.v qpe.spef qpe.sdc)
+views: $(VIEW_FILES)
+
+$(B)/views/qpe_%.lib: $(B)/final/qpe.odb $(B)/final/qpe.spef flow/views.tcl
+	@mkdir -p $(@D)
+	$(call logged,$(BACK_END_ENV) VIEW_CORNER=$* $(RUN_LAYOUT) flow/views.tcl,$(@D)/views_$*.log)
+$(B)/views/qpe.lef: $(B)/views/qpe_SS.lib
+$(B)/views/qpe.gds: $(B)/final/qpe.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(B)/views/qpe.v $(B)/views/qpe.sdc: $(B)/views/qpe.%: $(B)/final/qpe.odb
+	@mkdir -p $(dir $@)
+	cp $(B)/final/qpe.$* $@
+$(B)/views/qpe.spef: $(B)/final/qpe.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Layer RC: fit (writes flow/layer_rc.tcl) and check
+# ----------------------------------------------------------------------------
+layer-rc-fit: $(B)/route/qpe.spef
+	$(PYTHON) scripts/layer_rc.py fit $(B)/route/qpe.def $(B)/route/qpe.spef flow/layer_rc.tcl
+
+check-layer-rc: check-layer-capacitance check-layer-slack
+
+check-layer-capacitance: $(B)/route/qpe.spef
+	$(PYTHON) scripts/layer_rc.py check $(B)/route/qpe.def $(B)/route/qpe.spef flow/layer_rc.tcl \
+	  $(B)/route/layer_rc.tsv
+
+check-layer-slack: $(B)/route/qpe.spef
+	$(call logged,$(BACK_END_ENV) $(RUN_LAYOUT) scripts/rc_slack.tcl,$(B)/route/rc_slack.log)
+	@tail -1 $(B)/route/rc_slack.log
+
+# ----------------------------------------------------------------------------
+# Stage margins
+# ----------------------------------------------------------------------------
+check-stage-margins: $(B)/place/timing.tsv $(B)/cts/qpe.odb $(B)/route/qpe.odb $(B)/route/timing.tsv
+	tclsh scripts/stage_margins.tcl $(B) $(B)/stage_margins.tsv
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay, skew and utilization
+# ----------------------------------------------------------------------------
+clock-report: $(B)/final/qpe.spef
+	for stage in cts final; do for corner in SS FF; do \
+	  $(BACK_END_ENV) STAGE=$$stage CORNER=$$corner $(RUN_LAYOUT) scripts/clock_report.tcl \
+	    > $(B)/$$stage/clock_report_$$corner.log 2>&1 || { tail -20 $(B)/$$stage/clock_report_$$corner.log; exit 1; }; \
+	done; done
+	cat $(B)/final/clocks_SS.tsv $(B)/final/clocks_FF.tsv $(B)/final/utilization.tsv
+
+# ----------------------------------------------------------------------------
+# Each check seen to fail on a bad input
+# ----------------------------------------------------------------------------
+back-end-bad-inputs: $(B)/route/qpe.spef
+	! tclsh scripts/stage_margins.tcl tests/cases/stage_margins_loss
+	! $(PYTHON) scripts/layer_rc.py check $(B)/route/qpe.def $(B)/route/qpe.spef tests/cases/layer_rc_off.tcl
+	! $(BACK_END_ENV) RC_FILE=$(CURDIR)/tests/cases/layer_rc_off.tcl $(RUN_LAYOUT) scripts/rc_slack.tcl \
+	  > $(B)/route/rc_slack_bad.log 2>&1
+	@echo "back-end checks failed on every bad input, as they must"

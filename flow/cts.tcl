@@ -1,0 +1,270 @@
+# ============================================================================
+# cts.tcl : clock trees and timing repair after the tree
+# ============================================================================
+#
+# Reads:  QPE_BUILD/place/qpe.odb
+# Writes: QPE_BUILD/cts/qpe.odb, qpe.def, qpe.v, qpe.sdc, timing.tsv
+# Checks: every SRAM clock pin is back on a register tree leaf; no SLVT
+#         cell in the tree or among the hold buffers; legal placement
+
+source [file join [file dirname [info script]] read_stage.tcl]
+read_stage place
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder puts the SRAMs on a macro tree of their own, clocked far
+# from their flops. They come off now and go onto leaf nets after the tree.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+      set net_name [[$iterm getNet] getName]
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      lappend sram_clock_pins [list $pin_name $net_name]
+      disconnect_pin $net_name $pin_name
+    }
+  }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off their nets"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Clock wire RC from flow/layer_rc.tcl
+
+# The skew bound is an option of the tree builder's own, given from tools/
+# as CTS_TOOL_OPTIONS with cts(max_skew) in place of SKEW
+if {![info exists ::env(CTS_TOOL_OPTIONS)]} {
+  puts "cts: CTS_TOOL_OPTIONS is not set, so the skew bound is missing"
+  exit 1
+}
+set cts_tool_options [string map [list SKEW $cts(max_skew)] $::env(CTS_TOOL_OPTIONS)]
+
+# The tree builder also sizes clock gates, and never to SLVT
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set clock_cells  $tech(clock_cells)
+set root_buffer  BUFx12f_ASAP7_75t_L
+set leaf_buffer  BUFx4_ASAP7_75t_L
+clock_tree_synthesis \
+  -buf_list $clock_cells \
+  -root_buf $root_buffer \
+  -sink_clustering_buffer $leaf_buffer \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
+  {*}$cts_tool_options
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $tech(dont_use)
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the nearest leaf of their own tree
+# ----------------------------------------------------------------------------
+# Tree walk, through clock gates if asked
+proc walk_clock_tree {root_name through_gates} {
+  set leaves {}
+  set cells {}
+  set queue [list $root_name]
+  while {[llength $queue]} {
+    set net [[ord::get_db_block] findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set gate   [string match ICG* $master]
+      if {[$iterm isClocked] && !$gate} {
+        set drives_register 1
+      } elseif {[regexp {^(BUF|INV|CKINVDC)} $master] || ($gate && $through_gates && [$iterm isClocked])} {
+        lappend cells $inst
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [[$out getNet] getName]
+          }
+        }
+      }
+    }
+    if {$drives_register} {
+      lappend leaves [$net getName]
+    }
+  }
+  return [list $leaves $cells]
+}
+
+# The SRAM gets a leaf buffer of its own on the net above the nearest leaf,
+# so its clock arrives with the registers' and its wire load stays off them
+set leaf_cell BUFx4_ASAP7_75t_L
+foreach entry $sram_clock_pins {
+  lassign $entry pin_name root_name
+  set iterm [$block findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best_parent ""
+  set best_distance 1e12
+  foreach leaf [lindex [walk_clock_tree $root_name 0] 0] {
+    set driver [[$block findNet $leaf] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    foreach input [$driver_inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && $distance < $best_distance} {
+        set best_distance $distance
+        set best_parent [[$input getNet] getName]
+      }
+    }
+  }
+  if {$best_parent eq ""} {
+    puts "cts: no leaf found for $pin_name on $root_name"
+    exit 1
+  }
+  connect_pin $best_parent $pin_name
+  set micron [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $leaf_cell -load_pins [list $pin_name] \
+    -buffer_name sram_clock_leaf -net_name sram_clock_leaf
+  puts [format "cts: %s on a leaf buffer below %s, %.1f um from the nearest leaf" \
+          $pin_name $best_parent [expr {$best_distance / double($micron)}]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan enable buffer tree
+# ----------------------------------------------------------------------------
+# The functional SDC holds scan_en by case analysis, so repair leaves its
+# net unbuffered. The widest net behind the port and its buffers gets a
+# tree here: groups of nearby scan flops, one buffer a group, level by level.
+set scan_enable_fanout 32
+set scan_enable_cell   BUFx4_ASAP7_75t_R
+
+set widest_net ""
+set widest_loads {}
+set queue [list [get_nets -of_objects [get_ports scan_en]]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set loads [get_pins -of_objects $net -filter direction==input]
+  if {[llength $loads] > [llength $widest_loads]} {
+    set widest_net $net
+    set widest_loads $loads
+  }
+  foreach pin $loads {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+      lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter direction==output]]
+    }
+  }
+}
+
+set level 0
+while {[llength $widest_loads] > $scan_enable_fanout} {
+  incr level
+  # Columns by x, runs by y
+  set located {}
+  foreach pin $widest_loads {
+    lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+    lappend located [list [get_full_name $pin] $x $y]
+  }
+  set columns [expr {int(ceil(sqrt([llength $located] / double($scan_enable_fanout))))}]
+  set per_column [expr {int(ceil([llength $located] / double($columns)))}]
+  set located [lsort -integer -index 1 $located]
+  for {set start 0} {$start < [llength $located]} {incr start $per_column} {
+    set column [lsort -integer -index 2 [lrange $located $start [expr {$start + $per_column - 1}]]]
+    for {set first 0} {$first < [llength $column]} {incr first $scan_enable_fanout} {
+      set group [lrange $column $first [expr {$first + $scan_enable_fanout - 1}]]
+      insert_buffer -buffer_cell $scan_enable_cell \
+        -load_pins [lmap item $group {lindex $item 0}] \
+        -buffer_name scan_en_l$level -net_name scan_en_l$level
+    }
+  }
+  set widest_loads [get_pins -of_objects $widest_net -filter direction==input]
+}
+if {$level > 0} {
+  puts "cts: scan_en tree of $level levels built on [get_name $widest_net]"
+  detailed_placement
+} else {
+  puts "cts: scan_en nets drive [llength $widest_loads] loads at most, tree kept"
+}
+
+# ----------------------------------------------------------------------------
+# Trees kept as built
+# ----------------------------------------------------------------------------
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    foreach inst [lindex [walk_clock_tree [get_name [get_nets -of_objects $source]] 1] 1] {
+      set_dont_touch [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+# Port budgets from clock arrival
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Setup repair to the stage margin
+# ----------------------------------------------------------------------------
+repair_design
+guard_slvt_share
+repair_timing -setup -setup_margin $cts(setup_margin)
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+set cells_before [lmap inst [$block getInsts] {$inst getName}]
+repair_hold $cts(hold_margin) $cts(setup_margin)
+
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Checks and save
+# ----------------------------------------------------------------------------
+# No SLVT in trees or hold cells
+set checked_cells {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set root [get_name [get_nets -of_objects $source]]
+    lappend checked_cells {*}[lindex [walk_clock_tree $root 1] 1]
+  }
+}
+set known [dict create]
+foreach name $cells_before {
+  dict set known $name 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $known [$inst getName]]} {
+    lappend checked_cells $inst
+  }
+}
+set slvt_cells {}
+foreach inst $checked_cells {
+  if {[string match *_SL [[$inst getMaster] getName]]} {
+    lappend slvt_cells "[$inst getName] ([[$inst getMaster] getName])"
+  }
+}
+if {[llength $slvt_cells]} {
+  puts "cts: [llength $slvt_cells] SLVT cells in the trees or among the hold cells: [join $slvt_cells {, }]"
+  exit 1
+}
+puts "cts: [llength $checked_cells] tree and hold cells checked, none SLVT"
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+save_stage cts
+write_stage_timing $design_dir/cts

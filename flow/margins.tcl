@@ -1,0 +1,22 @@
+# ============================================================================
+# margins.tcl : setup and hold margins of the back-end stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set cts(setup_margin)          30      ;# ps kept by setup repair after the tree
+set cts(hold_margin)           10      ;# ps kept by hold repair at SS and FF
+set cts(max_skew)              30      ;# ps, bound on each tree's skew
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set route(setup_margin)        30      ;# ps kept by setup repair at global route
+set route(hold_margin)         10      ;# ps kept by hold repair at SS and FF
+
+# ----------------------------------------------------------------------------
+# Detailed route and ECO
+# ----------------------------------------------------------------------------
+set eco(setup_margin)          0       ;# ps, extracted slack at sign-off
+set eco(hold_margin)           5       ;# ps, extracted hold slack at SS and FF

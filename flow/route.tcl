@@ -1,0 +1,88 @@
+# ============================================================================
+# route.tcl : global route, repair at global route, detailed route
+# ============================================================================
+#
+# Reads:  QPE_BUILD/cts/qpe.odb
+# Writes: QPE_BUILD/groute/timing.tsv, congestion.rpt;
+#         QPE_BUILD/route/qpe.odb, qpe.def, qpe.v, qpe.sdc, drc.rpt
+# Checks: no global-route overflow before detailed routing, unless
+#         ROUTE_ALLOW_OVERFLOW is set for a diagnostic run
+
+source [file join [file dirname [info script]] read_stage.tcl]
+read_stage cts
+file mkdir $design_dir/groute $design_dir/route
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Kit's capacity cut on every layer
+set_global_routing_layer_adjustment $tech(signal_layers) 0.25
+set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
+
+# Overflow stops the stage. The router counts it against the reduced
+# capacity, and lists each overfull gcell edge in the congestion report.
+proc check_overflow {report} {
+  set edges 0
+  set tracks 0
+  if {[file exists $report]} {
+    set channel [open $report r]
+    foreach {match amount} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+      incr edges
+      incr tracks $amount
+    }
+    close $channel
+  }
+  puts "route: global route overflow $tracks tracks in $edges places"
+  if {$tracks > 0 && ![info exists ::env(ROUTE_ALLOW_OVERFLOW)]} {
+    puts "route: global route overflows, detailed routing not started"
+    exit 1
+  }
+}
+
+set congestion_report $design_dir/groute/congestion.rpt
+file delete $congestion_report
+global_route -verbose -congestion_report_file $congestion_report
+check_overflow $congestion_report
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair at global route
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+guard_slvt_share
+repair_timing -setup -setup_margin $route(setup_margin)
+repair_hold $route(hold_margin) $route(setup_margin)
+
+detailed_placement
+file delete $congestion_report
+global_route -end_incremental -verbose -congestion_report_file $congestion_report
+check_overflow $congestion_report
+estimate_parasitics -global_routing
+write_stage_timing $design_dir/groute
+report_worst_slack -max
+report_worst_slack -min
+
+# The kit has no antenna diode, so a violation left here stops the stage
+set antenna_count [check_antennas]
+if {$antenna_count > 0} {
+  puts "route: $antenna_count antenna violations and no diode cell in the kit"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+  -output_drc $design_dir/route/drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -verbose 1
+
+# Router markers left
+set report [open $design_dir/route/drc.rpt r]
+set marker_count [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "route: $marker_count router markers, [check_antennas] antenna violations after detailed route"
+
+save_stage route

@@ -1,0 +1,51 @@
+# ============================================================================
+# views.tcl : hand-off timing view of one corner, and the abstract
+# ============================================================================
+#
+# Reads:  QPE_BUILD/final/qpe.odb and qpe.spef, the SDC, VIEW_CORNER
+# Writes: QPE_BUILD/views/qpe_CORNER.lib; at SS also qpe.lef
+#
+# One corner a session: with several loaded, a fast view takes the slow
+# clock-to-output and hides hold at the level above.
+
+set root_dir   [file dirname [file dirname [file normalize [info script]]]]
+set tech_dir   [expr {[info exists ::env(QPE_TECH)]  ? $::env(QPE_TECH)  : "$root_dir/build/tech"}]
+set design_dir [expr {[info exists ::env(QPE_BUILD)] ? $::env(QPE_BUILD) : "$root_dir/build/qpe"}]
+set func_sdc   [expr {[info exists ::env(QPE_SDC)]   ? $::env(QPE_SDC)   : "$root_dir/constraints/qpe_func.sdc"}]
+set corner     $::env(VIEW_CORNER)
+set views_dir  $design_dir/views
+source $tech_dir/tech.tcl
+file mkdir $views_dir
+set_thread_count 4
+
+# ----------------------------------------------------------------------------
+# One corner, the finished block, its extracted parasitics
+# ----------------------------------------------------------------------------
+foreach lib [concat $tech(libs_$corner) $tech(macro_libs)] {
+  read_liberty $lib
+}
+read_db $design_dir/final/qpe.odb
+
+# The driving cell would enter every arc of the model: it is left out
+set source [open $func_sdc r]
+set view_sdc [open $views_dir/qpe_views.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $view_sdc $line
+  }
+}
+close $source
+close $view_sdc
+
+set ::clock_tree_built 1
+read_sdc $views_dir/qpe_views.sdc
+set_propagated_clock [all_clocks]
+read_spef $design_dir/final/qpe.spef
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+write_timing_model -library_name qpe_$corner -cell_name qpe $views_dir/qpe_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/qpe.lef
+}
