@@ -693,9 +693,15 @@ module qpe_cpl_order
     assign cache_hit  = cache_valid & (cache_word == head_op.word);
     assign merge_base = (sequencer_state == SEQ_WRITE) ? read_data : cache_data;
 
+    // Constant part-selects: a part-select at a variable offset becomes a
+    // shift by a negative amount, which a simulator of the read RTL drops
     always_comb begin
       merged = merge_base;
-      merged[16 * head_op.lane +: 16] = tracker_record_t'{reserved_3: '0, failed: head_op.failed, kind: head_op.kind};
+      for (int lane = 0; lane < 4; lane++) begin
+        if (head_op.lane == 2'(lane)) begin
+          merged[16 * lane +: 16] = tracker_record_t'{reserved_3: '0, failed: head_op.failed, kind: head_op.kind};
+        end
+      end
     end
 
     // Sequencer
