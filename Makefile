@@ -81,7 +81,7 @@ floorplan: $(BUILD)/floorplan/qpe.odb
 # ----------------------------------------------------------------------------
 # Scan, global placement, stitch, repair, legal placement
 # ----------------------------------------------------------------------------
-PLACE_SCRIPTS := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/vt_count.tcl \
+PLACE_SCRIPTS := flow/layer_rc.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/vt_count.tcl \
                  flow/settings.tcl flow/read_design.tcl
 
 $(STAMPS)/place: $(BUILD)/floorplan/qpe.odb $(PLACE_SCRIPTS) constraints/qpe_func.sdc FORCE
@@ -166,9 +166,17 @@ signoff: back-end
 # ----------------------------------------------------------------------------
 .PHONY: test lint model-test bench-signoff prove
 
+# The slot count outside 24 to 32 must stop elaboration
 lint:
+	@mkdir -p build
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME --top-module qpe rtl/models/*.sv $(RTL) \
 	  2>&1 | tee build/lint.log | { ! grep -E "^%Error"; }
+	for slots in 23 33; do \
+	  if verilator --lint-only -Wno-lint -Wno-style -Werror-USERERROR --top-module qpe -GQPE_SLOTS=$$slots \
+	       rtl/models/*.sv $(RTL) > build/lint_slots_$$slots.log 2>&1; then \
+	    echo "QPE_SLOTS=$$slots elaborated"; exit 1; \
+	  else echo "QPE_SLOTS=$$slots stops elaboration, as it must"; fi; \
+	done
 
 model-test:
 	$(MAKE) -C model all test vectors

@@ -101,3 +101,16 @@ set_input_delay  {*}$pt_outside -max 5000 $pt_inputs
 set_input_delay  {*}$pt_outside -min 0    $pt_inputs
 set_output_delay {*}$pt_outside -max 5000 $pt_outputs
 set_output_delay {*}$pt_outside -min 0    $pt_outputs
+
+# ----------------------------------------------------------------------------
+# Exceptions
+# ----------------------------------------------------------------------------
+
+# With scan_mode at 1 each reset input bypasses its synchronizer, so it
+# reaches the ready and response-valid outputs that the reset masks
+# through logic alone. The tester holds the resets still during shift and
+# reads only the scan outputs, so these port-to-port paths carry no shift
+# data. Functional mode times them through the synchronizers.
+set_false_path -from [get_ports {core_rst_n cfg_rst_n}] \
+  -to [get_ports {desc_ready m_axi_rready m_axi_bready s_axil_awready s_axil_wready
+                  s_axil_arready s_axil_bvalid s_axil_rvalid}]

@@ -193,6 +193,11 @@ if {$level > 0} {
   puts "cts: scan_en nets drive [llength $widest_loads] loads at most, tree kept"
 }
 
+# Slew on the scan_en branches that the tree leaves, such as the long
+# wire to the reset synchronizers at the west edge
+estimate_parasitics -placement
+repair_design -case_ports
+
 # ----------------------------------------------------------------------------
 # Trees kept as built
 # ----------------------------------------------------------------------------

@@ -11,7 +11,9 @@
 source flow/read_design.tcl
 read_db $env(QPE_IN)/qpe.odb
 read_sdc constraints/qpe_func.sdc
+# Kit layer RC, then the values fitted to extraction of this block
 source $tech(rc_file)
+source flow/layer_rc.tcl
 set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
 set_dont_use $tech(dont_use)
 
@@ -82,8 +84,10 @@ foreach inst [$block getInsts] {
 }
 puts "place: pass-through stage 1 has [llength $stage1] registers, stage 2 [llength $stage2]"
 
-# Each stage goes into a box across the band at its edge, deep enough for
-# its registers at the placement density
+# Each stage goes into a box across the band at its edge, three times as
+# deep as its registers need at the placement density. At twice, the 576
+# wires entering stage 2 and leaving it for the south pins overflowed
+# global routing at the box's top edge.
 set core [$block getCoreArea]
 set band_x0 [$core xMin]
 set band_x1 [expr {int($floorplan(west_band) * $dbu)}]
@@ -95,7 +99,7 @@ proc stage_depth {insts} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set width [expr {$floorplan(west_band) * $dbu}]
-  return [expr {int(2.0 * $area / $width / $place(density))}]
+  return [expr {int(3.0 * $area / $width / $place(density))}]
 }
 foreach {stage insts y0 y1} [list \
     stage1 $stage1 [expr {[$core yMax] - [stage_depth $stage1]}] [$core yMax] \
@@ -134,6 +138,9 @@ report_vt_share stitch
 # Repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+
+# A buffer at every port that switches, as sign-off asks
+buffer_ports -inputs -outputs
 
 # scan_en is held by case analysis in this mode, so its tree is asked for
 repair_design -case_ports

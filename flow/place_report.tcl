@@ -10,7 +10,9 @@
 source flow/read_design.tcl
 read_db $env(QPE_IN)/qpe.odb
 read_sdc constraints/qpe_func.sdc
+# Kit layer RC, then the values fitted to extraction of this block
 source $tech(rc_file)
+source flow/layer_rc.tcl
 set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
 
 set report_dir $env(QPE_IN)

@@ -32,7 +32,7 @@ set pdn(cut_pitch)             0.114   ;# um, via arrays above M6
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place(density)             0.62    ;# global placement target
+set place(density)             0.58    ;# global placement target; 0.62 overflowed global routing
 set place(setup_margin)        30      ;# ps kept by setup repair after placement
 set place(slvt_share_max)      0.28    ;# SLVT instances over all
 set place(slvt_share_stop)     0.22    ;# SLVT barred from repair at this share

@@ -47,16 +47,44 @@ ports = ["scan_core_out*", "scan_cfg_out*", "scan_pt_out*"]
 stage = "layout"
 reason = "scan flops replace the flip-flops after the floorplan, and the chains are stitched after global placement"
 
-# Resets enter through two-flop synchronizers in functional mode; in shift
-# mode scan_mode bypasses them so that the tester drives the registers
+# Resets enter through two-flop synchronizers in functional mode. In shift
+# mode scan_mode bypasses them and the shift constraints time the reset
+# inputs as synchronous, so that mode has no crossing.
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "cfg_rst_n", "pt_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, two-flop synchronizer in each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "pt_rst_n"]
-modes = ["shift"]
-reason = "scan_mode routes each reset input past its synchronizer during test"
+# Every AXI4 transfer of the block is one 32-byte beat, so the burst fields
+# are fixed; AXI4-Lite responses are OKAY or SLVERR, so bit 0 is 0
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_arlen", "m_axi_arsize", "m_axi_awburst", "m_axi_awlen",
+         "m_axi_awsize", "m_axi_wstrb", "m_axi_wlast", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "single-beat INCR transfers of 32 bytes, and AXI4-Lite responses of OKAY or SLVERR only"
+
+# Reserved fields that the block ignores by specification
+[[allow]]
+what = "unread_input"
+names = ["desc_data[114]", "plc_done_data[18]", "plc_done_data[19]", "plc_done_data[20]",
+         "plc_done_data[21]", "plc_done_data[22]", "plc_done_data[23]", "plc_done_data[24]",
+         "plc_done_data[25]", "plc_done_data[26]", "plc_done_data[27]", "plc_done_data[28]",
+         "plc_done_data[29]", "plc_done_data[30]", "plc_done_data[31]",
+         "m_axi_rdata[64]", "m_axi_rdata[65]", "m_axi_rdata[66]", "m_axi_rdata[67]",
+         "m_axi_rdata[68]", "m_axi_rdata[69]", "m_axi_rdata[70]", "m_axi_rdata[71]",
+         "m_axi_rdata[72]", "m_axi_rdata[73]", "m_axi_rdata[74]", "m_axi_rdata[75]",
+         "m_axi_rdata[76]", "m_axi_rdata[77]", "m_axi_rdata[78]", "m_axi_rdata[79]",
+         "m_axi_rdata[80]", "m_axi_rdata[81]", "m_axi_rdata[82]", "m_axi_rdata[83]",
+         "m_axi_rdata[84]", "m_axi_rdata[85]", "m_axi_rdata[86]", "m_axi_rdata[87]",
+         "m_axi_rdata[88]", "m_axi_rdata[89]", "m_axi_rdata[90]", "m_axi_rdata[91]",
+         "m_axi_rdata[92]", "m_axi_rdata[93]", "m_axi_rdata[94]", "m_axi_rdata[95]",
+         "m_axi_rdata[96]", "m_axi_rdata[97]", "m_axi_rdata[98]", "m_axi_rdata[99]",
+         "m_axi_rdata[100]", "m_axi_rdata[101]", "m_axi_rdata[102]", "m_axi_rdata[103]",
+         "m_axi_rdata[104]", "m_axi_rdata[105]", "m_axi_rdata[106]", "m_axi_rdata[107]",
+         "m_axi_rdata[108]", "m_axi_rdata[109]", "m_axi_rdata[110]", "m_axi_rdata[111]",
+         "m_axi_rdata[112]", "m_axi_rdata[113]", "m_axi_rdata[114]", "m_axi_rdata[115]",
+         "m_axi_rdata[116]", "m_axi_rdata[117]", "m_axi_rdata[118]", "m_axi_rdata[119]",
+         "m_axi_rdata[120]", "m_axi_rdata[121]", "m_axi_rdata[122]", "m_axi_rdata[123]",
+         "m_axi_rdata[124]", "m_axi_rdata[125]", "m_axi_rdata[126]", "m_axi_rdata[127]"]
+reason = "reserved bits: descriptor bit 114, placement-done bits 31:18, and bytes 8 to 15 of the receive WQE, which the block overwrites with its own byte count and RQ index"
