@@ -30,17 +30,15 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $pdn(cut_pitch)
 # M8 straps
 # ----------------------------------------------------------------------------
 
-# M8 runs along the rails, so a strap would cut every rail of the other net
-# under it off from its via stacks. Each strap is kept narrow and centred
-# on a rail of its own net. It is a grid of its own, built after the
-# stacks, because pdngen cannot repair rail channels below a layer that
-# runs parallel to them.
+# M8 runs along the rails. Each strap lies halfway between two rails and
+# is narrower than the gap, so the via stacks from M2 to M9 at the rails
+# pass beside it; its own cuts join it to the M9 straps. A strap over a
+# rail would put its M8 to M9 cuts beside the stack's cuts and break the
+# V8 spacing rule.
 define_pdn_grid -name upper
 add_pdn_stripe -grid upper -layer M8 -width $pdn(m8_width) -pitch $pdn(m8_pitch) \
   -offset $pdn(m8_offset) -extend_to_boundary
-# The core grid's stacks from M2 to M9 cross these straps and join them.
-# A second M8 to M9 array here would sit beside those cuts and break the
-# V8 spacing rule.
+add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $pdn(cut_pitch)
 
 # ----------------------------------------------------------------------------
 # Macros: their M4 supply pins to the M9 straps above them

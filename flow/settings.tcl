@@ -24,9 +24,9 @@ set floorplan(pin_corner)      2.0     ;# um of each corner kept free of pins
 set pdn(m9_width)              1.2     ;# um
 set pdn(m9_pitch)              10.8    ;# um between straps of one net
 set pdn(m9_offset)             2.7     ;# um
-set pdn(m8_width)              0.288   ;# um, clear of the other net's rails
+set pdn(m8_width)              0.12    ;# um, between two rails, clear of their via stacks
 set pdn(m8_pitch)              11.34   ;# um, 42 rows: VDD straps 21 rows from VSS
-set pdn(m8_offset)             1.08    ;# um, strap centre on the VSS rail of row 4
+set pdn(m8_offset)             1.215   ;# um, strap centre halfway up row 4
 set pdn(cut_pitch)             0.114   ;# um, via arrays above M6
 
 # ----------------------------------------------------------------------------
