@@ -157,9 +157,11 @@ include tools/sim_checks.mk
 # ----------------------------------------------------------------------------
 # Whole sign-off of one run, then the project's own checks on the same run
 # ----------------------------------------------------------------------------
-signoff: back-end
-	$(SIGNOFF) run signoff/qpe.toml -D build=$(BUILD) --out build/signoff/qpe
-	$(MAKE) check-scan-shift
+signoff: $(BUILD)/final/qpe.gds $(LAYOUT_PICTURE) views
+	$(SIGNOFF) run signoff/qpe.toml -D build=$(BUILD) --out build/signoff/qpe; \
+	  echo $$? > build/signoff/qpe.status
+	$(MAKE) -k check-layer-rc check-stage-margins clock-report check-scan-shift
+	exit $$(cat build/signoff/qpe.status)
 
 # ----------------------------------------------------------------------------
 # Tests of every landing: the README's test command

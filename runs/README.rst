@@ -66,6 +66,26 @@ the table.
      - 0
      - 92,126
      - 108,296
+   * - run7
+     - 4a4f9b2
+     - GDS, whole sign-off
+     - +42.0 (extracted)
+     - 0
+     - +8.7
+     - 67
+     - 0
+     - 92,126
+     - 109,342
+   * - run8
+     - 4a4f9b2, M8 straps
+     - detailed route
+     - +37.2 (global route)
+     - 0
+     - +10.0
+     - 67
+     - 0
+     - 92,126
+     - 109,342
 
 Records:
 
@@ -73,3 +93,4 @@ Records:
   reduction.
 * ``run1.rst``: the power grid's V8 cut-spacing markers.
 * ``run3.rst``: the first full pass and its sign-off.
+* ``run7.rst``: the fixes from run3, and the second sign-off.
