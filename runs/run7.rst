@@ -55,7 +55,7 @@ below are the checks it had reported.
 
    PASS  lock, size, placement, design, bench (17 of 17), structure (7 of 7),
          grid, coverage, crossings, equiv (6 of 6), parasitics, corners,
-         lvs (7 of 7), rtl (6 of 6)
+         lvs (7 of 7), rtl (6 of 6), mutants (2 of 2)
    PASS  slack        36 of 36 items passed, 1008 s
    FAIL  electrical   11 of 13 items passed, 996 s
      fail slew/func/SS: 18 pins over; worst rebuffer749/A 0.3583 ns

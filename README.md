@@ -93,7 +93,8 @@ Open (rows in `signoff/pending`):
 
 * Sign-off of run7 (`runs/run7.rst`): lock, size, placement, design, bench,
   structure, grid, coverage, crossings, equiv, parasitics, slack (all 36
-  items, both modes, every corner), corners, lvs and rtl pass. electrical
+  items, both modes, every corner), corners, lvs, rtl and mutants pass; power, ir, clocks, routing and the
+  constraint checks had not reported when the session ended. electrical
   fails on the slew of 18 pins (0.358 ns against 0.32 ns), gatesim on the
   bench's host model at cycle 0 from random starts (fixed in the bench
   after run7, not rerun), and drc on 3,519 M7 landing pads of the grid's
