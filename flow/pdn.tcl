@@ -22,9 +22,12 @@ add_pdn_stripe -grid core -layer M9 -width $pdn(m9_width) -pitch $pdn(m9_pitch) 
   -offset $pdn(m9_offset) -extend_to_boundary
 
 # Via stacks from the M9 straps down to the rails. Cuts keep the pitch that
-# the kit's via spacing rules need above M6.
+# the kit's via spacing rules need above M6. Four columns of cuts at most:
+# a stack as wide as the 1.2 um strap leaves 1.17 um landing pads on M7,
+# over its 0.64 um width limit (rule M7.W.2, 3,519 markers in run7); four
+# columns give 0.37 um pads.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $pdn(cut_pitch)
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $pdn(cut_pitch) -max_columns 4
 
 # ----------------------------------------------------------------------------
 # M8 straps
@@ -43,8 +46,9 @@ add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $pdn(cut_pitch)
 # ----------------------------------------------------------------------------
 # Macros: their M4 supply pins to the M9 straps above them
 # ----------------------------------------------------------------------------
+# Four columns at most, as for the rails
 define_pdn_grid -name macros -macro -cells {fakeram.*} -halo $floorplan(macro_halo)
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $pdn(cut_pitch)
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $pdn(cut_pitch) -max_columns 4
 
 pdngen
 
