@@ -8,7 +8,7 @@
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 PYTHON         ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-RUN_EXTRACT    ?= $(OPENROAD) -no_splash -exit
+RUN_EXTRACT    ?= $(RUN_LAYOUT)
 LAYOUT_PICTURE ?= doc/layout.png
 
 B := $(BUILD)
@@ -46,7 +46,7 @@ $(B)/final/qpe.odb: $(B)/eco/qpe.odb flow/final.tcl $(STAGE_COMMON)
 	$(call logged,$(BACK_END_ENV) $(RUN_LAYOUT) flow/final.tcl,$(@D)/final.log)
 
 # ----------------------------------------------------------------------------
-# OpenRCX extraction and timing tables of the stages
+# Extraction and timing tables of the stages
 # ----------------------------------------------------------------------------
 $(B)/%/qpe.spef: $(B)/%/qpe.odb flow/extract.tcl
 	$(call logged,$(BACK_END_ENV) STAGE=$* $(RUN_EXTRACT) flow/extract.tcl,$(B)/$*/extract.log)

@@ -2,9 +2,10 @@
 # eco.tcl : timing ECO on the routed block
 # ============================================================================
 #
-# Reads:  QPE_BUILD/route/qpe.odb and qpe.spef (OpenRCX)
+# Reads:  QPE_BUILD/route/qpe.odb and qpe.spef (extracted)
 # Writes: QPE_BUILD/eco/qpe.odb, qpe.def, qpe.v, qpe.sdc, eco.txt
-# Checks: the reroute adds no router marker
+# Checks: the reroute adds no router marker; no slew or capacitance
+#         violation remains on the extracted parasitics
 
 source [file join [file dirname [info script]] read_stage.tcl]
 read_stage route
@@ -18,12 +19,15 @@ file mkdir $eco_dir
 read_spef $design_dir/route/qpe.spef
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
-puts [format "eco: worst setup %.1f ps, worst hold %.1f ps before the ECO" $setup_slack $hold_slack]
+lassign [limit_violations] slew_count cap_count
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations before the ECO" \
+        $setup_slack $hold_slack $slew_count $cap_count]
 
 # Clean block saved unchanged
-if {$setup_slack >= $eco(setup_margin) && $hold_slack >= $eco(hold_margin)} {
+if {$setup_slack >= $eco(setup_margin) && $hold_slack >= $eco(hold_margin) &&
+    $slew_count == 0 && $cap_count == 0} {
   set report [open $eco_dir/eco.txt w]
-  puts $report "no change: setup $setup_slack ps, hold $hold_slack ps"
+  puts $report "no change: setup $setup_slack ps, hold $hold_slack ps, no slew or capacitance violation"
   close $report
   save_stage eco
   exit 0
@@ -44,6 +48,12 @@ global_route -start_incremental
 guard_slvt_share
 repair_timing -setup -setup_margin $eco(setup_margin)
 repair_hold $eco(hold_margin) $eco(setup_margin)
+
+# Slew and load last: timing repair's new buffers can break the limits
+# (run7: 18 pins over the 320 ps slew limit at SS on rebuffered nets)
+repair_limits $eco(slew_margin) $eco(cap_margin)
+lassign [limit_violations] slew_after cap_after
+puts "eco: $slew_after slew and $cap_after capacitance violations after repair"
 
 detailed_placement
 check_placement
@@ -104,9 +114,14 @@ global_connect
 
 set report [open $eco_dir/eco.txt w]
 puts $report "changed cells $changed_cells, rerouted nets [dict size $touched], router markers $marker_count, before $route_marker_count"
+puts $report "slew violations $slew_count before, $slew_after after; capacitance violations $cap_count before, $cap_after after"
 close $report
 save_stage eco
 if {$marker_count > $route_marker_count} {
   puts "eco: $marker_count router markers, [expr {$marker_count - $route_marker_count}] more than before"
+  exit 1
+}
+if {$slew_after > 0 || $cap_after > 0} {
+  puts "eco: slew or capacitance violations remain"
   exit 1
 }

@@ -14,9 +14,12 @@ set cts(max_skew)              30      ;# ps, bound on each tree's skew
 # ----------------------------------------------------------------------------
 set route(setup_margin)        30      ;# ps kept by setup repair at global route
 set route(hold_margin)         10      ;# ps kept by hold repair at SS and FF
+set route(slew_margin)         10      ;# % of each slew limit kept at global route
 
 # ----------------------------------------------------------------------------
 # Detailed route and ECO
 # ----------------------------------------------------------------------------
 set eco(setup_margin)          0       ;# ps, extracted slack at sign-off
 set eco(hold_margin)           5       ;# ps, extracted hold slack at SS and FF
+set eco(slew_margin)           5       ;# % of each slew limit kept by the ECO's repair
+set eco(cap_margin)            5       ;# % of each capacitance limit kept by the ECO's repair

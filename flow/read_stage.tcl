@@ -24,7 +24,9 @@ source $flow_dir/vt_count.tcl
 proc read_stage {stage {corners {SS FF}}} {
   global tech design_dir func_sdc flow_dir
 
-  set_thread_count [expr {[info exists ::env(QPE_THREADS)] ? $::env(QPE_THREADS) : 4}]
+  # Ten threads, pinned so that runs repeat (runs 7 to 9 used ten); a
+  # diagnostic run may set QPE_THREADS
+  set_thread_count [expr {[info exists ::env(QPE_THREADS)] ? $::env(QPE_THREADS) : 10}]
 
   # Slow and fast corners
   set ::stage_corners $corners
@@ -51,6 +53,26 @@ proc read_stage {stage {corners {SS FF}}} {
 
   set_dont_use $tech(dont_use)
   set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
+}
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance limits with the test ports free
+# ----------------------------------------------------------------------------
+# The SDC holds scan_en and scan_mode by case analysis, and the timer then
+# checks no limit on the nets behind them. Sign-off's electrical check
+# reads them (run9: 7 pins behind scan_mode at 373 ps against 320 ps), so
+# these two procs free the ports and set them back to the SDC's 0.
+proc limit_violations {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  return $counts
+}
+
+proc repair_limits {slew_margin cap_margin} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
 # ----------------------------------------------------------------------------

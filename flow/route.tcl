@@ -51,10 +51,13 @@ check_overflow $congestion_report
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_limits $route(slew_margin) 0
 guard_slvt_share
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_hold $route(hold_margin) $route(setup_margin)
+# Again after timing repair, whose rebuffered nets broke the slew limit
+# once extracted (run7)
+repair_limits $route(slew_margin) 0
 
 detailed_placement
 file delete $congestion_report

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] read_stage.tcl]
 set stage $::env(STAGE)
 read_stage $stage
 
-# OpenRCX parasitics once routed
+# extracted parasitics once routed
 set spef $design_dir/$stage/qpe.spef
 if {[file exists $spef]} {
   read_spef $spef

@@ -3,7 +3,7 @@
 # layer_rc.py : layer RC fitted to and checked against extraction
 # ============================================================================
 #
-# Reads:  a routed DEF and the SPEF that OpenRCX extracted from it
+# Reads:  a routed DEF and the SPEF extracted from it (flow/extract.tcl)
 # Writes: fit: a Tcl file of set_layer_rc and set_wire_rc values
 # Checks: check: per-layer wire capacitance of a Tcl file within 5% of
 #         extraction, each net's share on a layer by its length there

@@ -2,7 +2,7 @@
 # rc_slack.tcl : global-route slack against extracted slack
 # ============================================================================
 #
-# Reads:  QPE_BUILD/route/qpe.odb and qpe.spef (OpenRCX), the layer RC
+# Reads:  QPE_BUILD/route/qpe.odb and qpe.spef (extracted), the layer RC
 #         of flow/layer_rc.tcl or of RC_FILE
 # Writes: QPE_BUILD/route/rc_slack.tsv
 # Checks: on the 200 worst setup endpoints at SS, slack on global-route

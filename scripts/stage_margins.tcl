@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # Reads:  flow/settings.tcl, flow/margins.tcl; timing.tsv of the stages
-#         place, cts, groute and route (route on OpenRCX parasitics) under
+#         place, cts, groute and route (route on extracted parasitics) under
 #         DESIGN_DIR
 # Writes: TABLE, when given
 # Checks: every stage's worst setup slack at SS meets its margin, and no
