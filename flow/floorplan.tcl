@@ -229,13 +229,18 @@ foreach slot $scan_slots {
   set slot_x [expr {$slot_x + $slot_width}]
 }
 
-# West: AXI4-Lite south, clocks and resets in the middle, descriptors north
+# West: AXI4-Lite south, clocks and resets in the middle, descriptors north.
+# All lie between the pass-through boxes at the band's ends (place.tcl):
+# descriptor wires that crossed the north box overflowed global routing
+# at its south and east edges (run8 to run10).
+set west_low        [expr {$floorplan(west_pins_low) * $die_height}]
 set west_split_low  [expr {0.40 * $die_height}]
 set west_split_high [expr {0.50 * $die_height}]
-set_io_pin_constraint -pin_names [ports_like {s_axil_*}] -region left:$edge0-$west_split_low
+set west_high       [expr {$floorplan(west_pins_high) * $die_height}]
+set_io_pin_constraint -pin_names [ports_like {s_axil_*}] -region left:$west_low-$west_split_low
 set_io_pin_constraint -pin_names [ports_like {core_clk cfg_clk pt_clk *_rst_n}] \
   -region left:$west_split_low-$west_split_high
-set_io_pin_constraint -pin_names [ports_like {desc_*}] -region left:$west_split_high-$top_y
+set_io_pin_constraint -pin_names [ports_like {desc_*}] -region left:$west_split_high-$west_high
 
 # East, south to north: AXI4 write channels, placement done, placement
 # commands and doorbells below the WQE pair, in the free middle of the

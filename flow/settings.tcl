@@ -17,6 +17,8 @@ set floorplan(south_east_gap)  24.0    ;# um from the east edge to the CQ pair
 set floorplan(macro_halo)      2.0     ;# um around a macro kept free of rows
 set floorplan(tap_distance)    25.0    ;# um between taps of one row
 set floorplan(pin_corner)      2.0     ;# um of each corner kept free of pins
+set floorplan(west_pins_low)   0.16    ;# share of the die height: west pins above the south pass-through box
+set floorplan(west_pins_high)  0.80    ;# share of the die height: west pins below the north pass-through box
 
 # ----------------------------------------------------------------------------
 # Power grid
