@@ -142,6 +142,24 @@ estimate_parasitics -placement
 # A buffer at every port that switches, as sign-off asks
 buffer_ports -inputs -outputs
 
+# The pass-through's port buffers join their stage's box. Left outside it,
+# each pt_in wire ran east out of the north box to its buffer and back,
+# and global routing overflowed at the box's east edge (exp11).
+foreach {pattern group_name} {pt_in_* passthru_stage1 pt_out_* passthru_stage2} {
+  set group [$block findGroup $group_name]
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [$inst getGroup] ne "NULL"} continue
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "place: $joined port buffers join $group_name"
+}
+
 # scan_en is held by case analysis in this mode, so its tree is asked for
 repair_design -case_ports
 unset_dont_use $slvt_cells
