@@ -157,11 +157,12 @@ include tools/sim_checks.mk
 # ----------------------------------------------------------------------------
 # Whole sign-off of one run, then the project's own checks on the same run
 # ----------------------------------------------------------------------------
+SIGNOFF_OUT ?= build/signoff/qpe
 signoff: $(BUILD)/final/qpe.gds $(LAYOUT_PICTURE) views
-	$(SIGNOFF) run signoff/qpe.toml -D build=$(BUILD) --out build/signoff/qpe; \
-	  echo $$? > build/signoff/qpe.status
+	$(SIGNOFF) run signoff/qpe.toml -D build=$(BUILD) --out $(SIGNOFF_OUT); \
+	  echo $$? > $(SIGNOFF_OUT).status
 	$(MAKE) -k check-layer-rc check-stage-margins clock-report check-scan-shift
-	exit $$(cat build/signoff/qpe.status)
+	exit $$(cat $(SIGNOFF_OUT).status)
 
 # ----------------------------------------------------------------------------
 # Tests of every landing: the README's test command

@@ -17,10 +17,11 @@ STAGE_COMMON := flow/read_stage.tcl flow/settings.tcl flow/margins.tcl flow/laye
                 flow/vt_count.tcl constraints/qpe_func.sdc
 
 .PHONY: back-end cts route eco final gds views layer-rc-fit check-layer-rc \
-        check-layer-capacitance check-layer-slack check-stage-margins clock-report \
+        check-layer-capacitance check-layer-slack check-stage-margins clock-report cross-clock \
         back-end-bad-inputs
 
-back-end: final gds $(LAYOUT_PICTURE) views $(B)/final/timing.tsv check-layer-rc check-stage-margins clock-report
+back-end: final gds $(LAYOUT_PICTURE) views $(B)/final/timing.tsv check-layer-slack check-stage-margins clock-report \
+          cross-clock
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -96,14 +97,21 @@ $(B)/views/qpe.spef: $(B)/final/qpe.spef
 # ----------------------------------------------------------------------------
 # Layer RC: fit (writes flow/layer_rc.tcl) and check
 # ----------------------------------------------------------------------------
-layer-rc-fit: $(B)/route/qpe.spef
-	$(PYTHON) scripts/layer_rc.py fit $(B)/route/qpe.def $(B)/route/qpe.spef flow/layer_rc.tcl
+# Both read sign-off's extraction of the finished block (its slow-corner
+# SPEF, with the kit's cut resistances), so that the stages' estimates
+# foretell the parasitics that sign-off times with
+SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+
+layer-rc-fit:
+	test -f $(SIGNOFF_SPEF) || { echo "layer-rc-fit: no sign-off SPEF $(SIGNOFF_SPEF)"; exit 1; }
+	$(PYTHON) scripts/layer_rc.py fit $(B)/final/qpe.def $(SIGNOFF_SPEF) flow/layer_rc.tcl
 
 check-layer-rc: check-layer-capacitance check-layer-slack
 
-check-layer-capacitance: $(B)/route/qpe.spef
-	$(PYTHON) scripts/layer_rc.py check $(B)/route/qpe.def $(B)/route/qpe.spef flow/layer_rc.tcl \
-	  $(B)/route/layer_rc.tsv
+check-layer-capacitance:
+	test -f $(SIGNOFF_SPEF) || { echo "check-layer-capacitance: no sign-off SPEF $(SIGNOFF_SPEF)"; exit 1; }
+	$(PYTHON) scripts/layer_rc.py check $(B)/final/qpe.def $(SIGNOFF_SPEF) flow/layer_rc.tcl \
+	  $(B)/final/layer_rc.tsv
 
 check-layer-slack: $(B)/route/qpe.spef
 	$(call logged,$(BACK_END_ENV) $(RUN_LAYOUT) scripts/rc_slack.tcl,$(B)/route/rc_slack.log)
@@ -126,6 +134,16 @@ clock-report: $(B)/final/qpe.spef
 	cat $(B)/final/clocks_SS.tsv $(B)/final/clocks_FF.tsv $(B)/final/utilization.tsv
 
 # ----------------------------------------------------------------------------
+# Paths between core_clk and cfg_clk with the 30 ps pin offset (review DR-7)
+# ----------------------------------------------------------------------------
+cross-clock: $(B)/final/qpe.spef
+	for corner in SS FF; do \
+	  $(BACK_END_ENV) CORNER=$$corner $(RUN_LAYOUT) scripts/cross_clock_paths.tcl \
+	    > $(B)/final/cross_clock_$$corner.log 2>&1 || { tail -5 $(B)/final/cross_clock_$$corner.log; exit 1; }; \
+	  head -4 $(B)/final/cross_clock_$$corner.txt; \
+	done
+
+# ----------------------------------------------------------------------------
 # Each check seen to fail on a bad input
 # ----------------------------------------------------------------------------
 back-end-bad-inputs: $(B)/route/qpe.spef
@@ -133,4 +151,6 @@ back-end-bad-inputs: $(B)/route/qpe.spef
 	! $(PYTHON) scripts/layer_rc.py check $(B)/route/qpe.def $(B)/route/qpe.spef tests/cases/layer_rc_off.tcl
 	! $(BACK_END_ENV) RC_FILE=$(CURDIR)/tests/cases/layer_rc_off.tcl $(RUN_LAYOUT) scripts/rc_slack.tcl \
 	  > $(B)/route/rc_slack_bad.log 2>&1
+	! $(BACK_END_ENV) CORNER=SS QPE_SDC=tests/cases/cross_clock_offset.sdc REPORT=$(B)/final/cross_clock_bad.txt $(RUN_LAYOUT) \
+	  scripts/cross_clock_paths.tcl > $(B)/final/cross_clock_bad.log 2>&1
 	@echo "back-end checks failed on every bad input, as they must"
