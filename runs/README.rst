@@ -10,8 +10,8 @@ Each row below is one run of the flow on the whole block. Slacks are the
 worst at the slow corner (SS) for core_clk, after the stage reached, with
 OCV derates and uncertainty; hold is the worst at the fast corner (FF).
 Overflow is global-route overflow against the capacity left after the
-25% layer adjustment. A record of each run that decided something follows
-the table.
+layer adjustment (25% up to run3, 10% from run7). A record of each run
+that decided something follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +86,36 @@ the table.
      - 0
      - 92,126
      - 109,342
+   * - run9
+     - 4a4f9b2, grid stacks, laypnr extraction
+     - GDS, slack and electrical
+     - +37.7 (extracted)
+     - 0
+     - +3.4 before the ECO
+     - 67
+     - 0
+     - 92,126
+     - 109,475
+   * - run10
+     - 4a4f9b2, slew repair with the test ports free
+     - GDS, sign-off stopped
+     - +34.7 (extracted)
+     - 0
+     - +8.2
+     - 67
+     - 0
+     - 92,126
+     - 109,475
+   * - run11
+     - 4a4f9b2, west pins, port buffers, layer RC
+     - GDS, whole sign-off
+     - +69.4 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 7
+     - 0
+     - 92,126
+     - 108,942
 
 Records:
 
@@ -94,3 +124,5 @@ Records:
 * ``run1.rst``: the power grid's V8 cut-spacing markers.
 * ``run3.rst``: the first full pass and its sign-off.
 * ``run7.rst``: the fixes from run3, and the second sign-off.
+* ``run11.rst``: the fixes from run7 in runs 9 to 11, and the whole
+  sign-off of run11.

@@ -4,6 +4,10 @@
 include = "signoff/qpe.limits.toml"
 design = "design.json"
 
+# The constraint audit times each of the 2,396 port bits at SS in both
+# modes, and had not ended after the default 60 minutes in run11
+patience = 3
+
 # core_clk and cfg_clk come from one source, cfg_clk divided by 2
 related_clocks = [["core_clk", "cfg_clk"]]
 

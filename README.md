@@ -11,29 +11,28 @@ level on the ASAP7 kit at 800 MHz, with ten SRAM macros.
 ![qpe after detailed routing](doc/layout.png)
 
 The block is not signed off. The open items stand in `signoff/pending`;
-`runs/run7.rst` gives the sign-off of run7 check by check.
+`runs/run11.rst` gives the whole sign-off of run11 check by check.
 
-The table below gives each target of the specification against what run7
-measured (flow of commit 80bbd30, RTL of commit 4a4f9b2; the grid fix of commit 5dc5aee
-came after it and was routed in run8 with no marker, but not signed off).
+The table below gives each target of the specification against what run11
+measured (RTL of commit 4a4f9b2, flow of commit 4c0625b, sign-off 1.6d).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1.25 ns, 3% uncertainty, 5% OCV | +42.0 ps worst slack, TNS 0 | run7, OpenRCX parasitics |
-| cfg_clk, pt_clk setup at SS | 2.5 ns, 1.0 ns | +404 ps, +194 ps | run7 clock-tree stage table |
-| hold at FF | 8 ps uncertainty | +8.7 ps worst slack | run7, OpenRCX parasitics |
+| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +69.4 ps worst slack (core_clk, at a WQE macro address pin), TNS 0 | run11 sign-off, func, SS |
+| hold at FF | 8 ps uncertainty | +5.2 ps worst slack (pt_in to the first pass-through stage) | run11 sign-off, func, FF |
 | descriptors per 1,000 cycles | at least 500 | 500 | bench, +test=workload |
 | CQEs per 1,000 cycles | at least 500 | 500 | bench, +test=workload |
 | descriptor to placement command | at most 9 cycles | 7 (9 under arbitration) | bench, workload and dr10_arbitration |
-| SLVT share | at most 28% of instances | 3.6% at most, any stage | run7, threshold-voltage count |
-| placed instances | about 50,000 | 109,342 placed, 117,730 routed | run7 (see section 4) |
-| starting utilization | 52% | 52.00%, 60.4% after routing | run7 floorplan and final |
+| SLVT share | at most 28% of instances | 4.4% at most, any stage | run11, threshold-voltage count |
+| placed instances | about 50,000 | 108,942 placed, 117,819 routed | run11 (see section 4) |
+| starting utilization | 52% | 52.00%, 60.42% after routing | run11 floorplan and final |
 | outline | 1.2 wide to 1 tall | 246.24 x 205.47 um die | floorplan check |
-| layer RC, wire capacitance | within 5% of extraction | +0.32% to +1.46% per layer | run7, layer RC check |
-| layer RC, slack | within 30 ps on 200 worst paths | 154 of 200 outside, worst -108 ps | run7, open |
-| stage margins | each stage meets its margin | clock tree -61.8 ps against 30 ps | run7, open |
-| clock skew, core_clk | measured only | 67 ps at SS, 40 ps at FF; mean insertion 354 ps | run7 clock report |
-| static IR drop | 3% per rail | not reported when this was written | run7 sign-off |
+| layer RC, wire capacitance | within 5% of extraction | +0.15% to +0.41% per layer against sign-off's extraction | run9 layout, run10 fit |
+| layer RC, slack | within 30 ps on 200 worst paths | 27 of 200 outside, largest 52.6 ps | run11, open |
+| stage margins | each stage meets its margin | met at placement, clock tree, global route and routing | run11 |
+| clock skew, core_clk | measured only | 56.6 ps at SS, 46.1 ps at FF; mean insertion 304.6 ps at SS | run11 clock report |
+| static IR drop | 3% per rail | 2.67% (16.8 mV), an estimate with the macros' stated power | run11 sign-off |
+| power at SS | measured only | 66.1 mW, 42.5 mW of it macros | run11 sign-off |
 
 ## 1. Contents
 
@@ -62,21 +61,26 @@ never copied into the repository.
 
 ## 3. Build and test
 
-`build/` is the work folder; it may be a link to a larger disk.
+`build/` is the work folder; it may be a link to a larger disk. Each run
+has its own folder, so run11 is `make BUILD=build/run11
+SIGNOFF_OUT=build/signoff/run11 ROUTE_ALLOW_OVERFLOW=1 place back-end
+signoff`. The back-end stages run ten threads and placement eight, pinned
+so that a run repeats.
 
 | command | what it does |
 |---|---|
 | `make test` | the test command of every landing: lint, model tests, sign-off's lock, design, bench, coverage and mutant checks, the proofs, the four-state reset check, and the flow through placement with its checks, equivalence and early sign-off |
 | `make place` | synthesis, floorplan, grid, scan, placement |
-| `make back-end` | clock tree, routing, ECO, fill, GDS, picture, views and the RC and margin checks |
-| `make signoff` | the whole sign-off of the build, then the scan shift check |
+| `make back-end` | clock tree, routing, ECO, fill, GDS, picture, views, the layer RC slack and stage-margin checks, the clock report and the core_clk and cfg_clk paths |
+| `make signoff` | the whole sign-off of the build into `SIGNOFF_OUT`, then the layer capacitance check against its extraction, the stage margins, the clock report and the scan shift check |
+| `make layer-rc-fit` | fits `flow/layer_rc.tcl` to the sign-off extraction in `SIGNOFF_OUT` |
 | `make model` (in `formal/`) | the Murphi models, outside CI |
 
 ## 4. State
 
 The RTL is frozen at commit 4a4f9b2, its last change; the bench, the
-proofs and run7 are of that RTL. A later RTL change needs a reason from a report, a review or a
-failing test, recorded in the review table.
+proofs and runs 7 to 11 are of that RTL. A later RTL change needs a reason
+from a report, a review or a failing test, recorded in the review table.
 
 Closed:
 
@@ -85,31 +89,36 @@ Closed:
 * The Murphi models of the completion order and the lane pipeline, and the
   lane's forwarding proof by induction.
 * Synthesis, floorplan, grid, scan (19 chains, traced and shifted), clock
-  trees, routing with no router marker, GDS, and the two-step equivalence
-  proof of the placed netlist.
+  trees, routing with no router marker, the ECO with slew, load, setup and
+  hold repair, GDS, and the two-step equivalence proof of the placed
+  netlist.
 * The four-state reset check (27 outputs) and the scan shift check.
+* Stage margins: every stage of run11 meets its margin.
+* Layer RC: fitted to sign-off's extraction, within 0.41% on every layer.
+* The core_clk and cfg_clk paths with the 30 ps pin offset, reported at SS
+  and FF on the routed block (review DR-7).
 
 Open (rows in `signoff/pending`):
 
-* Sign-off of run7 (`runs/run7.rst`): lock, size, placement, design, bench,
-  structure, grid, coverage, crossings, equiv, parasitics, slack (all 36
-  items, both modes, every corner), corners, lvs, rtl and mutants pass; power, ir, clocks, routing and the
-  constraint checks had not reported when the session ended. electrical
-  fails on the slew of 18 pins (0.358 ns against 0.32 ns), gatesim on the
-  bench's host model at cycle 0 from random starts (fixed in the bench
-  after run7, not rerun), and drc on 3,519 M7 landing pads of the grid's
-  via stacks wider than 0.64 um.
-* Size: 109,342 placed instances against about 50,000 planned. The planned
-  size is corrected to the measured one, since the flop arrays of the WQE
-  pool, the reorder slots and the WR-ID table need it; `runs/size.rst`
-  gives the reduction from 193,847 cells.
-* Layer RC slack: 154 of the 200 worst paths differ from extracted slack by
-  more than 30 ps, most of them at SRAM address pins.
-* Stage margins: hold repair at the clock tree costs setup, and the stage
-  ends at -61.8 ps against its 30 ps margin; routing repair recovers it.
-* Global-route overflow: 67 tracks over the reduced capacity, none short of
-  real tracks. The route stage stops on overflow, so `make back-end` and
-  `make signoff` need `ROUTE_ALLOW_OVERFLOW=1` until it is gone; run7 ran
-  so, and the router then finished with no marker.
+* Sign-off of run11 (`runs/run11.rst`): 24 checks pass, slack (36 of 36
+  items, both modes, every corner), electrical, drc, lvs, equiv, rtl,
+  gatesim, mutants, power and ir among them. sdc, exceptions, constrained
+  and clocks were not judged: their shared constraint audit had not
+  finished after the default 60 minutes. The configuration now sets
+  patience = 3; the four checks stay in the pending list until a run with
+  it has judged them.
+* Size: 108,942 placed instances against about 50,000 planned. The
+  planned size is corrected to the measured one, since the flop arrays of
+  the WQE pool, the reorder slots and the WR-ID table need it;
+  `runs/size.rst` gives the reduction from 193,847 cells.
+* Layer RC slack: 27 of the 200 worst paths differ from extracted slack by
+  more than 30 ps, at SRAM address pins, where extraction reads better.
+* Global-route overflow: 7 tracks over the reduced capacity, each with free
+  real tracks, six of them over macros where only M6 crosses. The route
+  stage stops on overflow, so `make back-end` and `make signoff` need
+  `ROUTE_ALLOW_OVERFLOW=1` until it is gone; run11 ran so, and the router
+  then finished with no marker.
 * Posted but untransmitted send work is not flushed (review DR-16).
 * The slot and pool proofs are bounded at 13 and 12 steps, not complete.
+* Review DR-13 has no case that evicts a WQE with reads in flight, and
+  DR-10's formal cover is not written.
