@@ -39,15 +39,19 @@ The table below gives run11's stage figures from the project's scripts
 (core_clk and every clock at SS for setup, FF for hold; global-route and
 placement slack on estimated wires, routing on laypnr's extraction).
 
-===============  ==========  ==========  ============  ===========
-stage            setup (ps)  hold (ps)   instances     SLVT share
-===============  ==========  ==========  ============  ===========
-placement        +62.4       -5.8        108,942       4.4%
-clock tree       +38.0       +10.0       114,316       3.1%
-global route     +31.4       +10.2       -             -
-route, extracted +54.8       +1.2        117,058       3.6%
-after the ECO    see section 4           117,819       see below
-===============  ==========  ==========  ============  ===========
+==================  ==========  ==========  ============  ===========
+stage               setup (ps)  hold (ps)   instances     SLVT share
+==================  ==========  ==========  ============  ===========
+placement           +62.4       -5.8        108,942       4.4%
+clock tree          +38.0       +10.0       114,316       3.1%
+global route        +31.4       +10.2       -             -
+route, extracted    +54.8       +1.2        117,058       3.6%
+after the ECO       +69.4       +5.2        117,819       3.6%
+==================  ==========  ==========  ============  ===========
+
+The last row's slacks are sign-off's (section 4). Its instances and SLVT
+share leave out the filler cells, as the other rows have none: 4,201 SLVT
+cells of 117,819, or 110,429 cells without the taps.
 
 The ECO found no slew or load violation with the test ports free, and
 repaired the hold of 1.2 ps at FF to its 5 ps margin: 801 cells new,
