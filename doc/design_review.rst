@@ -211,7 +211,10 @@ Its findings are given in the table below.
        (Section 5.6)
      - +test=dr4_pool at 400-cycle host read latency with the pool full, and
        the formal proof of take, free and evict
-     - open: eviction now waits for the beat (DR-24), but no case evicts with reads in flight
+     - open: eviction waits for the beat (DR-24); the pool proof's cover
+       reaches an eviction whose first entry's read is in flight at step 10,
+       within the 13 steps that the proof holds, but no bench case is shown
+       to evict with reads in flight
    * - DR-14
      - The single-port WQE cache took a fill, a match read, a byte-count
        write and a CQE read for each Send, four accesses where a Send every

@@ -49,4 +49,4 @@ prove-cpl-order: prove-units
 	$(SBY) --prefix $(BUILD)/sby/cpl_order_slots cpl_order_slots.sby prove no_slot
 
 prove-wqe-pool: prove-units
-	$(SBY) --prefix $(BUILD)/sby/wqe_pool wqe_pool.sby prove walk_unwritten
+	$(SBY) --prefix $(BUILD)/sby/wqe_pool wqe_pool.sby prove walk_unwritten evict_in_flight

@@ -218,6 +218,10 @@ module qpe_wqe_cache_checker
         assert (matched[candidate_qp] == 3'd0);
       end
 
+      // Eviction while the read of the chain's first entry is in flight
+      // (review DR-13): the walk must wait for that beat
+      cover (evict_start && beat_due[chain[candidate_qp][0]]);
+
       // Chain ends and next pointers follow the order of takes
       for (int q = 0; q < QPS; q++) begin
         assert (qp_chain_valid[q] == (chain_length[q] != 3'd0));
