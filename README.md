@@ -120,5 +120,6 @@ Open (rows in `signoff/pending`):
   then finished with no marker.
 * Posted but untransmitted send work is not flushed (review DR-16).
 * The slot and pool proofs are bounded at 13 and 12 steps, not complete.
-* Review DR-13 has no case that evicts a WQE with reads in flight, and
+* Review DR-13: no bench case is shown to evict a WQE with reads in
+  flight; the pool proof's cover reaches such an eviction at step 10.
   DR-10's formal cover is not written.
