@@ -7,9 +7,10 @@
 # Writes: QPE_BUILD/STAGE/qpe.spef
 # Checks: the extraction finds no open or short (it stops on one)
 #
-# Runs in laypnr. Its extraction of the kit's rules gave setup slack 16 ps
-# lower than OpenRCX on the same routed block (run7: +26.0 against
-# +42.0 ps), so the ECO that reads it keeps that much in hand.
+# Runs in laypnr. With the rules file's cut resistance, its extraction gave
+# setup slack 16 ps lower than OpenRCX on the same routed block (run7:
+# +26.0 against +42.0 ps); with the kit's cut resistance, run11's routed
+# block read +54.8 ps here and +69.4 ps in sign-off after the ECO.
 
 source [file join [file dirname [info script]] read_stage.tcl]
 read_stage $::env(STAGE)
