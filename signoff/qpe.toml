@@ -5,8 +5,9 @@ include = "signoff/qpe.limits.toml"
 design = "design.json"
 
 # The constraint audit times each of the 2,396 port bits at SS in both
-# modes, and had not ended after the default 60 minutes in run11
-patience = 3
+# modes, once before and once after the exceptions, at about 3 s a bit
+# (run11: 482 bits in 26 minutes); that is about 4.5 hours
+patience = 6
 
 # core_clk and cfg_clk come from one source, cfg_clk divided by 2
 related_clocks = [["core_clk", "cfg_clk"]]
