@@ -25,7 +25,7 @@ define logged
 	echo "$(notdir $(2)): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all tech synth floorplan place place-report picture check-tech \
+.PHONY: all tech synth clock-gates floorplan place place-report picture check-tech \
         check-floorplan check-constraints eqcheck early ci-flow signoff FORCE
 
 all: place-report picture
@@ -61,6 +61,16 @@ $(BUILD)/synth/qpe.v: $(STAMPS)/synth
 	@cat $(@D)/summary.tsv
 
 synth: $(BUILD)/synth/qpe.v
+
+# Clock gates and the registers behind each (review R-4); the script gives
+# the known table of its small case and fails on a cut-off netlist
+clock-gates: $(BUILD)/synth/qpe.v
+	$(PYTHON) scripts/clock_gates.py $(BUILD)/synth/qpe.v --out $(BUILD)/synth/clock_gates.tsv
+	@cat $(BUILD)/synth/clock_gates.tsv
+	$(PYTHON) scripts/clock_gates.py tests/cases/gates_small.v | diff - tests/cases/gates_small.tsv
+	@if $(PYTHON) scripts/clock_gates.py tests/cases/gates_truncated.v > $(BUILD)/synth/clock_gates_bad.log 2>&1; then \
+	  echo "clock-gates passed the cut-off netlist"; exit 1; \
+	else echo "clock-gates: the cut-off netlist fails, as it must"; fi
 
 # ----------------------------------------------------------------------------
 # Floorplan, power grid
@@ -146,7 +156,7 @@ early: $(BUILD)/place/qpe.odb
 	$(call logged,$(RUN_EARLY) $(BUILD)/place/qpe.def --out build/signoff/early,build/signoff/early.log)
 	@tail -3 build/signoff/early.log
 
-ci-flow: check-tech synth floorplan place check-floorplan check-constraints eqcheck early
+ci-flow: check-tech synth clock-gates floorplan place check-floorplan check-constraints eqcheck early
 
 # ----------------------------------------------------------------------------
 # Later stages

@@ -16,11 +16,11 @@ BACK_END_ENV := QPE_TECH=$(abspath $(TECH)) QPE_BUILD=$(abspath $(BUILD)) CTS_TO
 STAGE_COMMON := flow/read_stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl \
                 flow/vt_count.tcl constraints/qpe_func.sdc
 
-.PHONY: back-end cts route eco final gds views layer-rc-fit check-layer-rc \
+.PHONY: back-end cts route eco final gds floorplan-picture views layer-rc-fit check-layer-rc \
         check-layer-capacitance check-layer-slack check-stage-margins clock-report cross-clock \
         back-end-bad-inputs
 
-back-end: final gds $(LAYOUT_PICTURE) views $(B)/final/timing.tsv check-layer-slack check-stage-margins clock-report \
+back-end: final gds $(LAYOUT_PICTURE) floorplan-picture views $(B)/final/timing.tsv check-layer-slack check-stage-margins clock-report \
           cross-clock
 
 # ----------------------------------------------------------------------------
@@ -73,6 +73,11 @@ $(B)/final/qpe.gds: $(B)/final/qpe.odb flow/stream_gds.py
 $(LAYOUT_PICTURE): $(B)/final/qpe.odb flow/picture.tcl
 	$(call logged,QPE_TECH=$(TECH) QPE_DEF=$(B)/final/qpe.def QPE_PNG=$@ \
 	  $(RUN_PICTURE) flow/picture.tcl,$(B)/final/picture.log)
+
+# Floorplan picture: macros, pass-through band and boxes, port groups
+floorplan-picture: $(B)/final/floorplan.png
+$(B)/final/floorplan.png: $(B)/final/qpe.odb flow/floorplan_picture.py
+	$(KLAYOUT_PYTHON) flow/floorplan_picture.py $(B)/final/qpe.def $@ $(GDS_LEFS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
