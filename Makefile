@@ -162,6 +162,7 @@ ci-flow: check-tech synth clock-gates floorplan place check-floorplan check-cons
 # Later stages
 # ----------------------------------------------------------------------------
 include flow/back_end.mk
+include flow/handoff.mk
 include tools/sim_checks.mk
 
 # ----------------------------------------------------------------------------

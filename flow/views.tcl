@@ -2,8 +2,10 @@
 # views.tcl : hand-off timing view of one corner, and the abstract
 # ============================================================================
 #
-# Reads:  QPE_BUILD/final/qpe.odb and qpe.spef, the SDC, VIEW_CORNER
-# Writes: QPE_BUILD/views/qpe_CORNER.lib; at SS also qpe.lef
+# Reads:  QPE_BUILD/final/qpe.odb, the SPEF (VIEW_SPEF, default
+#         QPE_BUILD/final/qpe.spef), the functional SDC, VIEW_CORNER
+# Writes: VIEW_DIR/qpe_CORNER.lib and qpe_views_CORNER.sdc; at SS also
+#         qpe.lef (VIEW_DIR defaults to QPE_BUILD/views)
 #
 # One corner a session: with several loaded, a fast view takes the slow
 # clock-to-output and hides hold at the level above.
@@ -12,11 +14,13 @@ set root_dir   [file dirname [file dirname [file normalize [info script]]]]
 set tech_dir   [expr {[info exists ::env(QPE_TECH)]  ? $::env(QPE_TECH)  : "$root_dir/build/tech"}]
 set design_dir [expr {[info exists ::env(QPE_BUILD)] ? $::env(QPE_BUILD) : "$root_dir/build/qpe"}]
 set func_sdc   [expr {[info exists ::env(QPE_SDC)]   ? $::env(QPE_SDC)   : "$root_dir/constraints/qpe_func.sdc"}]
+set views_dir  [expr {[info exists ::env(VIEW_DIR)]  ? $::env(VIEW_DIR)  : "$design_dir/views"}]
+set spef       [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$design_dir/final/qpe.spef"}]
+set threads    [expr {[info exists ::env(VIEW_THREADS)] ? $::env(VIEW_THREADS) : 4}]
 set corner     $::env(VIEW_CORNER)
-set views_dir  $design_dir/views
 source $tech_dir/tech.tcl
 file mkdir $views_dir
-set_thread_count 4
+set_thread_count $threads
 
 # ----------------------------------------------------------------------------
 # One corner, the finished block, its extracted parasitics
@@ -28,7 +32,8 @@ read_db $design_dir/final/qpe.odb
 
 # The driving cell would enter every arc of the model: it is left out
 set source [open $func_sdc r]
-set view_sdc [open $views_dir/qpe_views.sdc w]
+set view_sdc_path $views_dir/qpe_views_$corner.sdc
+set view_sdc [open $view_sdc_path w]
 foreach line [split [read $source] \n] {
   if {![string match "set_driving_cell*" [string trim $line]]} {
     puts $view_sdc $line
@@ -38,9 +43,9 @@ close $source
 close $view_sdc
 
 set ::clock_tree_built 1
-read_sdc $views_dir/qpe_views.sdc
+read_sdc $view_sdc_path
 set_propagated_clock [all_clocks]
-read_spef $design_dir/final/qpe.spef
+read_spef $spef
 
 # ----------------------------------------------------------------------------
 # Views

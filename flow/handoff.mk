@@ -1,0 +1,139 @@
+# ============================================================================
+# handoff.mk : production configuration and qpe's views
+# ============================================================================
+#
+# Included by the root Makefile after flow/back_end.mk, whose RUN_LAYOUT,
+# PYTHON, SIGNOFF_SPEF and logged it uses. make handoff follows make
+# signoff: the fit record reads sign-off's extraction.
+
+HANDOFF        = $(BUILD)/handoff
+HANDOFF_CONFIG = $(HANDOFF)/config
+HANDOFF_VIEWS  = $(HANDOFF)/views
+VIEW_CORNERS   = SS TT FF
+FINAL          = $(BUILD)/final
+
+VIEW_ENV = QPE_TECH=$(abspath $(TECH)) QPE_BUILD=$(abspath $(BUILD)) VIEW_DIR=$(abspath $(HANDOFF_VIEWS)) \
+           VIEW_SPEF=$(abspath $(FINAL))/qpe.spef
+
+.PHONY: handoff handoff-config handoff-views check-views
+
+handoff: handoff-config handoff-views
+
+# ----------------------------------------------------------------------------
+# Configuration: technology set-up, cell lists, layer RC, stage margins
+# ----------------------------------------------------------------------------
+CONFIG_FILES = $(addprefix $(HANDOFF_CONFIG)/,manifest.tsv layer_rc.tcl layer_rc_fit.tsv margins.tcl \
+                 stage_margins.tsv)
+handoff-config: $(CONFIG_FILES)
+
+# The set-up is generated afresh from the installed kit, then checked
+$(HANDOFF_CONFIG)/tech/tech.tcl: flow/tech_setup.tcl flow/check_tech.tcl $(KIT_FILES)
+	tclsh flow/tech_setup.tcl $(abspath $(HANDOFF_CONFIG))/tech
+	tclsh flow/check_tech.tcl $(HANDOFF_CONFIG)/tech
+
+$(HANDOFF_CONFIG)/manifest.tsv: $(HANDOFF_CONFIG)/tech/tech.tcl flow/handoff_config.tcl flow/settings.tcl \
+                                flow/margins.tcl
+	tclsh flow/handoff_config.tcl $(HANDOFF_CONFIG)
+
+$(HANDOFF_CONFIG)/layer_rc.tcl: flow/layer_rc.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_CONFIG)/margins.tcl: flow/margins.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Fit record: each layer's wire capacitance against sign-off's extraction
+$(HANDOFF_CONFIG)/layer_rc_fit.tsv: flow/layer_rc.tcl scripts/layer_rc.py $(FINAL)/qpe.def
+	@mkdir -p $(@D)
+	test -f $(SIGNOFF_SPEF) || { echo "handoff: no sign-off SPEF $(SIGNOFF_SPEF)"; exit 1; }
+	$(PYTHON) scripts/layer_rc.py check $(FINAL)/qpe.def $(SIGNOFF_SPEF) flow/layer_rc.tcl $@.new \
+	  > $(HANDOFF_CONFIG)/layer_rc_fit.log 2>&1 || { cat $(HANDOFF_CONFIG)/layer_rc_fit.log; exit 1; }
+	mv $@.new $@
+
+# Degradation from stage to stage that the margins were set from
+$(HANDOFF_CONFIG)/stage_margins.tsv: flow/margins.tcl flow/settings.tcl scripts/stage_margins.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/stage_margins.tcl $(BUILD) $@.new
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Views: GDS, LEF, Liberty by corner, netlist, SPEF by corner, SDC by mode
+# ----------------------------------------------------------------------------
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_VIEWS)/qpe_$(corner).lib)
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_VIEWS)/qpe_$(corner).spef)
+HANDOFF_VIEW_FILES = $(addprefix $(HANDOFF_VIEWS)/,qpe.gds qpe.lef qpe.v qpe_func.sdc qpe_shift.sdc) \
+                     $(VIEW_LIBS) $(VIEW_SPEFS)
+handoff-views: $(HANDOFF_VIEW_FILES)
+
+$(HANDOFF_VIEWS)/qpe.gds: $(FINAL)/qpe.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_VIEWS)/qpe.v: $(FINAL)/qpe.odb
+	@mkdir -p $(@D)
+	cp $(FINAL)/qpe.v $@
+
+# The three corners side by side, one thread each, one corner a session
+$(VIEW_LIBS) $(HANDOFF_VIEWS)/qpe.lef &: $(FINAL)/qpe.odb $(FINAL)/qpe.spef flow/views.tcl \
+                                         constraints/qpe_func.sdc $(TECH)/tech.tcl
+	@mkdir -p $(HANDOFF_VIEWS)
+	@start=$$(date +%s); pids=""; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_THREADS=1 $(RUN_LAYOUT) flow/views.tcl \
+	    > $(HANDOFF_VIEWS)/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then tail -20 $(HANDOFF_VIEWS)/views_*.log; exit 1; fi; \
+	echo "views: $(VIEW_CORNERS) in $$(( $$(date +%s) - start )) s"
+
+# The kit's extraction rules hold one model, so one extraction serves
+# every corner; a kit with a model per corner needs one extraction each
+$(VIEW_SPEFS): $(HANDOFF_VIEWS)/qpe_%.spef: $(FINAL)/qpe.spef $(TECH)/tech.tcl
+	@mkdir -p $(@D)
+	@models=$$(grep -c '^DensityModel' $(TECH)/rcx_patterns.rules); \
+	if [ "$$models" != 1 ]; then echo "handoff: $$models extraction models, one SPEF cannot serve $*"; exit 1; fi
+	cp $< $@
+
+$(HANDOFF_VIEWS)/qpe_func.sdc: $(FINAL)/qpe.odb
+	@mkdir -p $(@D)
+	cp $(FINAL)/qpe.sdc $@
+
+$(HANDOFF_VIEWS)/qpe_shift.sdc: $(FINAL)/qpe.odb constraints/qpe_shift.sdc flow/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	$(call logged,QPE_TECH=$(abspath $(TECH)) QPE_BUILD=$(abspath $(BUILD)) QPE_THREADS=4 \
+	  QPE_SDC=$(abspath constraints/qpe_shift.sdc) SDC_OUT=$(abspath $@) $(RUN_LAYOUT) flow/handoff_sdc.tcl,\
+	  $(HANDOFF_VIEWS)/shift_sdc.log)
+
+# ----------------------------------------------------------------------------
+# View check: LEF pins against the DEF, Liberty arcs against the block
+# ----------------------------------------------------------------------------
+# One corner a session; the LEF is checked with SS. The bad input moves
+# one LEF pin and puts one Liberty arc 20 ps off; both must be reported.
+CHECK_DIR = $(HANDOFF)/check
+BAD_PORT  = desc_valid
+
+check-views: $(HANDOFF_VIEW_FILES) scripts/check_views.tcl
+	@mkdir -p $(CHECK_DIR)/bad
+	@failed=0; for corner in $(VIEW_CORNERS); do \
+	  lef=""; if [ $$corner = SS ]; then lef=VIEW_LEF=$(abspath $(HANDOFF_VIEWS))/qpe.lef; fi; \
+	  env $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_LIB=$(abspath $(HANDOFF_VIEWS))/qpe_$$corner.lib \
+	    VIEW_SDC=$(abspath $(HANDOFF_VIEWS))/qpe_views_$$corner.sdc $$lef \
+	    CHECK_TABLE=$(abspath $(CHECK_DIR))/views_$$corner.tsv \
+	    $(RUN_LAYOUT) scripts/check_views.tcl > $(CHECK_DIR)/views_$$corner.log 2>&1 || failed=1; \
+	  grep "^check_views:" $(CHECK_DIR)/views_$$corner.log || tail -5 $(CHECK_DIR)/views_$$corner.log; \
+	  grep -h "FAIL$$" $(CHECK_DIR)/views_$$corner.tsv | head -5; \
+	done; \
+	awk -v port=$(BAD_PORT) -f tests/cases/views_pin_moved.awk $(HANDOFF_VIEWS)/qpe.lef > $(CHECK_DIR)/bad/qpe.lef; \
+	awk -v port=$(BAD_PORT) -f tests/cases/views_arc_off.awk $(HANDOFF_VIEWS)/qpe_SS.lib > $(CHECK_DIR)/bad/qpe_SS.lib; \
+	if $(VIEW_ENV) VIEW_CORNER=SS VIEW_LIB=$(abspath $(CHECK_DIR))/bad/qpe_SS.lib \
+	    VIEW_SDC=$(abspath $(HANDOFF_VIEWS))/qpe_views_SS.sdc VIEW_LEF=$(abspath $(CHECK_DIR))/bad/qpe.lef \
+	    CHECK_TABLE=$(abspath $(CHECK_DIR))/bad/views_SS.tsv \
+	    $(RUN_LAYOUT) scripts/check_views.tcl > $(CHECK_DIR)/bad/views_SS.log 2>&1; then \
+	  echo "check-views passed the bad views"; exit 1; fi; \
+	grep "^check_views:" $(CHECK_DIR)/bad/views_SS.log; \
+	if grep -P "^pin_shapes\t$(BAD_PORT)\t.*FAIL$$" $(CHECK_DIR)/bad/views_SS.tsv && \
+	   grep -P "^setup\t$(BAD_PORT)\t.*FAIL$$" $(CHECK_DIR)/bad/views_SS.tsv; then \
+	  echo "check-views: the moved pin and the arc 20 ps off fail, as they must"; \
+	else echo "check-views: the bad views did not fail on $(BAD_PORT)"; exit 1; fi; \
+	exit $$failed
