@@ -469,6 +469,12 @@ void CaseCompiler::command(const Arguments &words) {
     emit_simple(record::AXIL_QUIET);
   } else if (name == "cut_next_access") {
     emit_simple(record::CUT_ARM, flag(words, "cfg") ? 1 : 0);
+  } else if (name == "evict_watch") {
+    emit_simple(record::EVICT_WATCH, positional(words, 0));
+  } else if (name == "evict_check") {
+    emit_simple(record::EVICT_CHECK, option(words, "min", 1));
+  } else if (name == "cqe_turns") {
+    emit_simple(record::CQE_TURNS, option(words, "max", 0));
   } else if (name == "check") {
     emit_check();
   } else if (name == "core_reset") {

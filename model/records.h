@@ -39,6 +39,9 @@ constexpr uint8_t REG_READ_ASYNC = 0x19;  // as REG_READ, issued without waiting
 constexpr uint8_t AXIL_QUIET     = 0x1A;  // wait for every AXI4-Lite access to end
 constexpr uint8_t DESC_HOLD      = 0x1C;  // payload 0 hold desc_valid low (1) or release (0)
 constexpr uint8_t CUT_ARM        = 0x1D;  // payload 0: reset cfg (1) or core (0) at the next AXI4-Lite address transfer
+constexpr uint8_t EVICT_WATCH    = 0x20;  // payload 7:0 QP whose next Send must wait for an evicted entry
+constexpr uint8_t EVICT_CHECK    = 0x21;  // payload 31:0 watched evictions that must find reads in flight
+constexpr uint8_t CQE_TURNS      = 0x22;  // payload 31:0 send-queue CQEs a waiting receive CQE may pass, 0 off
 
 // Expected streams
 constexpr uint8_t EXPECT_PLC     = 0x40;  // payload 127:0 command; aux 31:0 descriptor ordinal
