@@ -246,10 +246,28 @@ Its findings are given in the table below.
        transmitted unsignalled. The block holds no WR-ID for that work, so
        the flush cannot complete it.
      - medium
-     - No fix. The block has no send-WQE format, and software completes
-       that work itself. (Section 10, item 1)
-     - none
-     - open
+     - The SQ context keeps the SQ producer index from SQ doorbells and
+       SQ_REQUESTs, and the send WQE has a format. The send-queue step of
+       the flush walks from the oldest unfinished request to the producer
+       index in SQ order: requests in the WR-ID table complete from it, all
+       others from their send WQE, read over the AXI4 master, each with one
+       CQE of status FLUSHED, or NO_WRID when the WQE cannot be read. The
+       walk's end is written into the SQ context's ack_index. The plan was
+       reviewed again (Section 4, DR-26 to DR-36). (Specification Sections
+       4.4, 5.7, 5.9 and 5.11; Interface Sections 2.2, 2.7, 2.8, 4.1, 4.2,
+       6 and 7.1)
+     - +test=dr16_send_flush: the SQ context written with ack_index and
+       producer 10, requests 10 to 19 posted, 10 to 13
+       transmitted, 12 unsignalled, 11 a Read still outstanding, the QP put
+       in error before any TCP_ACK, and an SQ doorbell posting 20 and 21
+       during the walk; each posted request gets exactly one CQE with
+       status FLUSHED, in SQ order, with its own WR-ID and SQ index, and
+       the SQ context's ack_index read after the flush-done bit is the
+       first request without a CQE
+     - open: built, +test=dr16_send_flush not yet run. +test=dr1_credits
+       case read_past_credit and +test=dr6_flush case
+       review5_send_work_not_flushed still expect no CQE for untransmitted
+       or refused requests, and fail until the model follows the flush
 
 The runs +test=workload, +test=random, +test=cq_overflow and +test=passthru
 cover the function outside these findings.
@@ -369,3 +387,149 @@ the table below.
        QP's segments. (Specification Section 5.9)
      - +test=cq_overflow, +test=dr6_flush
      - closed: +test=cq_overflow and +test=dr6_flush pass
+
+
+4. Review of the send-queue flush
+=================================
+
+The plan of the send-queue flush (DR-16) was reviewed by working concrete
+cases through the changed sections, against the requirements only. Its
+findings are given in the table below. The cases use ack_index A = 10,
+producer P = 20 and sq_log2 = 4 unless they say otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 28 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-26
+     - A doorbell posting 20 and 21 is applied after the walk's step at
+       w = 20. The walk ends at 20, and 20 and 21 get no CQE. The host
+       cannot tell where the walk ended, and the rule that software posts
+       no work to a QP in error cannot be kept, since a QP goes to error
+       without warning.
+     - high
+     - At its end the walk writes w into the SQ context's ack_index, the
+       first SQ index that the flush did not complete. Software completes
+       the requests from there to its own producer index. The host rule is
+       removed. (Specification Section 5.11; Interface Sections 6 and 7.1)
+     - +test=dr16_send_flush, and its case doorbell_after_walk: the
+       doorbell held until the flush-done bit is set, ack_index read as 20
+     - open: built, case not yet run
+   * - DR-27
+     - A TCP_ACK during the walk skips requests that the block discarded
+       or refused. The offload engine transmits signalled request 14 after
+       the error, and the peer acknowledges it (ack 15): w jumps from 14 to
+       15, and 14 gets no CQE. With H_W = 300, A = 50 and P = 900, an ack to
+       701 rebuilds H_W as 812, out of order.
+     - high
+     - A TCP_ACK of a QP in error moves no ack_index and makes no CQE. The
+       skip rule then fires only after a step that freed a head, and H_W
+       is rebuilt from a fixed A. (Specification Sections 5.7, 5.9 and
+       5.11; Interface Sections 6 and 7)
+     - +test=dr16_send_flush cases ack_after_error (14 transmitted after
+       the error, ack 15 during the walk) and ack_far_after_error (the
+       H_W = 300 case); each request gets one CQE in SQ order
+     - open: built, case not yet run
+   * - DR-28
+     - The host writes the doorbell posting 10 and hands 10 to the offload
+       engine. SQ_REQUEST 10 is refused for a full WR-ID table while the
+       doorbell still waits in its port. The walk passes P at w = 11 and
+       reads unposted WQEs for 32,767 steps, 13.4 million cycles.
+     - high
+     - The end test comes first, so w never passes P. Every SQ_REQUEST,
+       taken, refused or discarded, moves the producer to its sq_index + 1
+       when that is newer. The write-order host rule is removed.
+       (Specification Sections 5.7 and 5.11; Interface Sections 2.2, 4.1
+       and 4.2)
+     - +test=dr16_send_flush case request_before_doorbell: exactly one CQE
+       for 10, the flush-done bit within 2,000 cycles
+     - open: built, case not yet run
+   * - DR-29
+     - Signalled Reads 10 and 11 complete with OK before any TCP_ACK. The
+       walk then starts at A = 10 and writes a second CQE, FLUSHED, for
+       each. Offload engines that coalesce ACKs need not pass the ACK of a
+       Read before its Response.
+     - high
+     - A completed Read moves ack_index to its SQ index + 1 when that is
+       newer. The offload rule becomes a note. (Specification Section 5.7;
+       Interface Sections 4.1, 5.2 and 7.1)
+     - +test=dr16_send_flush case response_before_ack: one CQE each for 10
+       and 11, the walk starting at 12
+     - open: built, case not yet run
+   * - DR-30
+     - A core reset with a send-WQE read in flight. After the reset the ID
+       is reused, and the old R beat completes the new read.
+     - high
+     - Core reset is asserted only together with a reset of the AXI4
+       interconnect and the host model. axi_master takes, counts as an AXI
+       error and drops a read response whose ID has no read in flight.
+       (Specification Section 2.3; Interface Sections 4.5 and 8)
+     - +test=dr8_resets with a send-WQE read in flight, the bench's AXI4
+       slave reset with the core; +test=dr16_send_flush case stray_read_id
+     - open: built, cases not yet run
+   * - DR-31
+     - A second AXI error on a send-WQE read builds the CQE from the beat
+       as returned, with an undefined wr_id and opcode.
+     - high
+     - CQE status 3 NO_WRID, with wr_id 0 and opcode SEND. Software takes
+       the WR-ID from its own record of wqe_index. (Specification Section
+       5.11; Interface Sections 2.8 and 7.1)
+     - +test=dr16_send_flush case send_wqe_read_errors: both reads of WQE
+       15 answered with SLVERR, AXI_ERROR counts 2
+     - open: built, case not yet run
+   * - DR-32
+     - Unsignalled request 12, acknowledged before the error, gets no CQE,
+       and the plan does not say what that means.
+     - medium
+     - A request with no CQE that lies before a later CQE of its QP
+       finished with status OK. (Interface Section 7.1)
+     - +test=dr16_send_flush case unsignalled_acked
+     - open: case not yet run
+   * - DR-33
+     - The plan gives no bound on flush time. sq_log2 = 15 allows 32,767
+       requests, 16.8 ms idle and 20.7 ms under a full descriptor stream,
+       and with 256 QPs in error the last waits about 5.3 s. Lowest QP
+       first lets a QP that keeps going back to error hold off others.
+     - medium
+     - The figures are given. Lowest QP first is kept, and its starvation
+       case is a stated limitation, since a round-robin pick costs about
+       as much as the present priority encoder. (Specification Sections
+       5.11 and 10)
+     - none: a figure and a limitation
+     - closed: stated
+   * - DR-34
+     - Software may unmap the SQ ring or reuse a WQE while the flush still
+       reads it.
+     - medium
+     - Software keeps the SQ ring mapped, and leaves the WQEs of unfinished
+       requests and the SQ ring registers unchanged, until the flush-done
+       bit is set. (Interface Section 2.2)
+     - none: a host rule
+     - closed: stated
+   * - DR-35
+     - The CQE opcode of a WQE read by the flush is not mapped: read
+       literally, a Send WQE (opcode 0) gives RECV.
+     - high
+     - WQE opcode 0, 1, 2 and 3 give CQE opcode SEND, WRITE, READ and SEND.
+       (Specification Section 5.11; Interface Section 7.1)
+     - +test=dr16_send_flush case opcode_map: untransmitted WQEs with
+       opcodes 0 to 3
+     - open: built, case not yet run
+   * - DR-36
+     - The skip rule is said to fire only after a TCP_ACK. The plan does
+       not say when w moves for a WQE read, and calls every visit a step
+       while a visit with a read in flight takes none. The CQE format gives
+       byte 31 twice.
+     - low
+     - w moves when sq_order takes the beat. An op with a read in flight,
+       or with a Read completion of its QP still to apply, takes no step.
+       The reserved field of the CQE names byte 31 bits 6:0. (Specification
+       Section 5.11; Interface Section 2.8)
+     - none: wording
+     - closed: text fixed

@@ -185,6 +185,21 @@ increment. Its fields are given in the table below.
 An RQ doorbell posts the WQEs from the old tail up to index - 1. The host must
 keep (tail - head) mod 2^16 at or below the RQ ring size.
 
+An SQ doorbell posts the send WQEs from the old SQ producer index up to
+index - 1. The host keeps (producer - oldest incomplete request) mod 2^16 at
+or below the SQ ring size and at or below 32,767. A request is incomplete
+until its CQE is written, and an unsignalled request until the CQE of a
+later request of its QP is written. Software may write the SQ doorbell of a
+request before or after it hands the request to the offload engine, since
+each SQ_REQUEST also moves the producer index (Section 7.1). After a core
+reset the SQ context is 0, so a QP's first request has SQ index 0. Software
+that starts a QP's send queue at another index first writes that index into
+the SQ context's ack_index and producer (Section 3.4).
+
+Software keeps the SQ ring mapped, and leaves the WQEs of unfinished
+requests and the SQ ring registers unchanged, until the flush-done bit of a
+QP in error is set.
+
 2.3 Placement tag
 -----------------
 
@@ -311,7 +326,42 @@ Inside the block, bytes 0 to 15 of a cached WQE are held in u_wqe_lo and
 bytes 16 to 31 in u_wqe_hi, and the cached copy of bytes 8 to 15 holds the
 block's own byte count and RQ index. None of this is visible at the ports.
 
-2.7 CQE
+2.7 Send WQE
+------------
+
+A send WQE is 32 bytes in host memory. The block reads it only in the flush
+of a QP in error (Section 7), as one 256-bit beat, and never writes it. The
+offload engine defines the bytes that the block ignores. The fields are given
+in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 62
+
+   * - bytes
+     - bits
+     - field
+     - description
+   * - 0 to 7
+     - 63:0
+     - wr_id
+     - WR-ID, returned in the CQE. Read by the block.
+   * - 8
+     - 65:64
+     - opcode
+     - 0 Send, 1 RDMA Write, 2 Read, as in SQ_REQUEST. Value 3 is reported
+       as SEND. Read by the block. Bits 71:66 are reserved.
+   * - 9
+     - 72
+     - signalled
+     - 1 for a request that makes a CQE in normal operation. Ignored by the
+       block, which takes the flag from SQ_REQUEST. Bits 79:73 are reserved.
+   * - 10 to 31
+     - 255:80
+     - operation
+     - addresses, lengths and STags of the operation. Ignored by the block.
+
+2.8 CQE
 -------
 
 A CQE is 32 bytes, written to host memory as one 256-bit beat. Its fields are
@@ -344,7 +394,7 @@ given in the table below.
    * - 14
      - 119:112
      - status
-     - 0 OK, 1 FLUSHED, 2 PLACEMENT_ERROR
+     - 0 OK, 1 FLUSHED, 2 PLACEMENT_ERROR, 3 NO_WRID
    * - 15 to 17
      - 143:120
      - reserved
@@ -356,19 +406,22 @@ given in the table below.
    * - 20 to 31
      - 254:160
      - reserved
-     -
+     - byte 31 bits 6:0 included
    * - 31
      - 255
      - phase
      - phase bit of the CQ ring pass
 
-A receive CQE with status FLUSHED carries byte_count 0.
+A receive CQE with status FLUSHED carries byte_count 0. Status NO_WRID is
+given only by the send-queue flush, when the block could not read the send
+WQE (Section 7.1). Such a CQE carries wr_id 0 and opcode SEND, and software
+takes the WR-ID from its own record of the SQ index in wqe_index.
 
-2.8 Ring addresses
+2.9 Ring addresses
 ------------------
 
-Each QP has one RQ ring and each CQ one CQ ring, laid out back to back from a
-base register. The ring size is 2^log2 entries of 32 bytes. The addresses are
+Each QP has one RQ ring and one SQ ring, and each CQ one CQ ring, laid out
+back to back from a base register. The ring size is 2^log2 entries of 32 bytes. The addresses are
 given in the table below.
 
 .. list-table::
@@ -379,12 +432,13 @@ given in the table below.
      - host byte address
    * - RQ WQE i of QP q
      - REG_RQ_BASE + ((q << rq_log2) + (i mod 2^rq_log2)) x 32
+   * - send WQE i of QP q
+     - REG_SQ_BASE + ((q << sq_log2) + (i mod 2^sq_log2)) x 32
    * - CQE at producer index p of CQ c
      - REG_CQ_BASE + ((c << cq_log2) + (p mod 2^cq_log2)) x 32
 
-rq_log2 is REG_RING_LOG2 bits 3:0 and cq_log2 is bits 11:8. Both bases are
-32-byte aligned, since their bits 4:0 are not stored. The SQ base and SQ ring size are held for software and not
-used by the block, which has no send-WQE format.
+rq_log2 is REG_RING_LOG2 bits 3:0, sq_log2 bits 7:4 and cq_log2 bits 11:8.
+The three bases are 32-byte aligned, since their bits 4:0 are not stored.
 
 
 3. Registers
@@ -451,11 +505,11 @@ REG_ID.
    * - 0x018
      - REG_SQ_BASE_LO
      - RW
-     - SQ ring region base, bits 31:5 (for software). Bits 4:0 read 0.
+     - SQ ring region base, bits 31:5. Bits 4:0 read 0.
    * - 0x01C
      - REG_SQ_BASE_HI
      - RW
-     - SQ ring region base, bits 63:32 (for software)
+     - SQ ring region base, bits 63:32
    * - 0x020
      - REG_CQ_BASE_LO
      - RW
@@ -527,7 +581,7 @@ below.
      - RQ ring entries, log2 (1 to 32,768 entries)
    * - 7:4
      - sq_log2
-     - SQ ring entries, log2 (for software)
+     - SQ ring entries, log2 (1 to 32,768 entries)
    * - 11:8
      - cq_log2
      - CQ ring entries, log2
@@ -563,7 +617,7 @@ as 0.
        done.
 
 Before it posts new work on a restored QP, software rewrites the QP's RQ and
-SQ contexts (Section 3.4).
+SQ contexts (Section 3.4), as Section 7 gives.
 
 3.4 Context access
 ------------------
@@ -685,12 +739,18 @@ table. The offload engine keeps the rules below:
 * Read Responses of a QP arrive in the order of its Reads.
 * A signalled request is sent only while its SQ index lies from 256 before
   to 255 after its QP's acknowledged index, the ack_index of the latest
-  TCP_ACK of the QP (0 before the first). This holds for as long as the
-  request waits for its CQE.
+  TCP_ACK of the QP (before the first, the SQ context's ack_index, which is
+  0 after a core reset). This holds for as long as the request waits for its
+  CQE.
 * A Read, signalled or not, is sent only against an ORT credit, and a
   signalled request only against a WR-ID credit. A signalled Read uses one of
   each. The offload engine holds 128 ORT and 256 WR-ID credits after every
   core reset.
+
+A Read Response normally follows the TCP_ACK that covers its Read, since
+the segment that carries the Response also acknowledges the Read. The block
+does not rely on this order: a completed Read moves the QP's ack_index to
+its SQ index + 1 when that is newer (Section 7.1).
 
 desc_ort_credit and desc_wrid_credit are registered outputs. Each cycle in
 which one of them is high returns one credit of its table, so n credits
@@ -715,8 +775,11 @@ Section 5.10.
 
 An RQ doorbell moves the QP's RQ tail, and the block then prefetches the
 posted WQEs (Section 3.3). A CQ doorbell moves the CQ's consumer index. An SQ
-doorbell is accepted and changes no context field, since the block has no
-send-WQE format.
+doorbell moves the QP's SQ producer index to its index, and an SQ_REQUEST
+moves it to its sq_index + 1, each only when that is newer, so a doorbell
+that arrives after the requests it posted does not move the index back. The
+SQ context keeps bits 14:0 of the index, and an SQ doorbell changes no other
+field. The index is used only by the send-queue flush (Section 7.1).
 
 4.3 Placement commands
 ----------------------
@@ -746,7 +809,7 @@ input.
 4.5 AXI4 master
 ---------------
 
-The AXI4 master reads WQEs and writes CQEs. Every transfer is one 256-bit
+The AXI4 master reads receive and send WQEs and writes CQEs. Every transfer is one 256-bit
 beat at a 32-byte aligned address. The fixed fields are given in the table
 below.
 
@@ -768,11 +831,13 @@ below.
      - 1
 
 Up to 16 reads are in flight, each under its own ARID, and the slave may
-return them in any order. A WQE read answered with an AXI error is issued once
-more, so that the flush has the WQE's WR-ID. m_axi_rready is low only while
+return them in any order. A WQE read, receive or send, answered with an AXI error is
+issued once more, so that the flush has the WQE's WR-ID. m_axi_rready is low only while
 the block's read data register and its skid register are both full. A read
 response with rresp other than OKAY, or with rlast low, is an AXI error. It is
-counted, and the QP of the WQE goes to error.
+counted, and the QP of the WQE goes to error. A read response that names an
+ID with no read in flight is taken, counted as an AXI error and dropped. It
+sends no QP to error.
 
 A CQE write raises m_axi_awvalid and m_axi_wvalid in the same cycle. Each
 stays high until its own handshake, and the next CQE write starts only after
@@ -821,6 +886,11 @@ produces:
   It places at the head WQE's address + message offset, and message offset +
   length must not exceed the WQE length. Every segment of one Send carries the
   same MSN, and the head moves on at its last segment.
+* The block does not check that the first segment of a Send has message
+  offset 0, nor that the segments of a message are contiguous. Each segment
+  places at the WQE address + its own message offset, within the WQE length,
+  and the CQE's byte count comes from the last segment alone. A first
+  segment at offset 100 places at the WQE address + 100 with first = 1.
 * The messages of a QP complete in inbound order. A message completes at the
   done of its last segment, once every earlier message of its QP has
   completed.
@@ -842,9 +912,11 @@ produces:
 The rules below give the order and content of the send-queue CQEs:
 
 * A signalled request makes one CQE (opcode SEND, WRITE or READ) with its
-  WR-ID, its SQ index and byte_count 0. An unsignalled request makes none.
-* A Send or Write completes when a TCP_ACK of its QP covers its SQ index. A
-  TCP_ACK never completes a Read.
+  WR-ID, its SQ index and byte_count 0. An unsignalled request makes none
+  outside the send-queue flush (Section 7.1).
+* A Send or Write completes when a TCP_ACK of its QP covers its SQ index, or
+  when a later Read of its QP completes (Section 4.1). A TCP_ACK never
+  completes a Read.
 * A Read completes when the last segment of its Read Response completes
   (Section 5.1).
 * The CQEs of a QP's signalled requests leave in SQ order. A request that is
@@ -928,7 +1000,7 @@ entry, table or channel.
      - The doorbell moves the RQ tail only. The flush walker reads the tail
        at each lane visit and flushes every WQE posted before its last
        visit. After the flush-done bit is set, a doorbell moves the tail and
-       nothing more, so software posts no work to a QP in error.
+       nothing more.
    * - A restore write (REG_QP_ERROR bit 8 = 1) and descriptors of that QP
      - Descriptors taken by the lane before the restore are discarded, and
        later ones are handled normally. The order for descriptors in flight
@@ -938,9 +1010,23 @@ entry, table or channel.
        error.
    * - A request and a full ORT or WR-ID table
      - The request is a protocol error (Section 7). The input does not wait.
+   * - A send-queue flush and an SQ doorbell of the QP
+     - The doorbell moves the SQ producer index only. The send-queue flush
+       reads the index at each step and flushes every request posted by a
+       doorbell taken before its last step. After the flush-done bit is
+       set, a doorbell moves the index and nothing more, and the SQ
+       context's ack_index gives the first request that the flush did not
+       complete (Section 7.1).
    * - A TCP_ACK and a QP in error
-     - The TCP_ACK still completes the Sends and Writes that it covers,
-       until the send-queue flush has completed them.
+     - The TCP_ACK moves no ack_index and makes no CQE. Every posted
+       request from the ack_index that the QP had when it went to error up
+       to the SQ producer index completes as FLUSHED, or as NO_WRID, in the
+       send-queue flush (Section 7.1).
+   * - A send-queue flush and a full ORT, WR-ID table or CQ
+     - The flush takes no table entry, so full tables do not affect it. A
+       flush CQE for a full CQ is dropped and counted as any CQE
+       (Section 5.3). The flush goes on, frees every entry of the QP and
+       returns its credits.
    * - A reset and an access at a port
      - Section 8.
 
@@ -976,23 +1062,114 @@ each QP that enters error, once.
 
 A QP in error discards its later RX_SEGMENT and SQ_REQUEST descriptors, which
 make no command and no table entry, and return their credits (Section 4.1).
-TCP_ACKs still apply.
+An SQ_REQUEST still moves the SQ producer index. A TCP_ACK has no effect.
 TERMINATE has no further effect. An RQ doorbell moves the tail and starts no
 prefetch. The QP is then flushed in the steps below:
 
 1. Drain. Every placement command already issued for the QP gets its done,
    and every message that completes makes its CQEs through the normal order.
-2. Send queue. Outstanding Reads and every remaining signalled request
-   complete with status FLUSHED, in SQ order. Their table entries free and
-   their credits return.
+2. Send queue. Every posted request of the QP that is not finished makes
+   exactly one CQE with status FLUSHED or NO_WRID, in SQ order, up to the SQ
+   producer index (Section 7.1). The QP's ORT and WR-ID entries free and their
+   credits return.
 3. Receive queue. Every posted receive WQE from the RQ head to the RQ tail,
    the WQE of a partly received Send included, completes with status FLUSHED
    (opcode RECV) in RQ order.
 4. The QP's flush-done bit is set. The order between this bit and the write
    responses of its flush CQEs is free.
 
-Posted but untransmitted send work is not flushed, because the block holds no
-WR-ID for it. Software completes that work itself.
+7.1 Send-queue flush
+--------------------
+
+A posted request is finished when it has made its CQE, or, if it is
+unsignalled, when it is complete: a Send or Write when a TCP_ACK taken before
+the QP went to error covers its SQ index, a Read when the last segment of its
+Response completes. A completed Read moves the QP's ack_index to its SQ
+index + 1 when that is newer, since the peer received every earlier request
+in TCP order. A TCP_ACK of a QP in error moves no ack_index and makes no CQE.
+Requests that finish during the drain make their CQEs in the normal way
+(Section 5.2).
+
+The send-queue step gives every other request, from the oldest unfinished one
+up to the SQ producer index, one CQE, signalled or not, in SQ order. The
+producer index is the newest of the SQ doorbell indices and of sq_index + 1
+of the QP's SQ_REQUESTs, taken, refused or discarded. The flush reads it at
+each step and ends when it reaches it. When the flush-done bit is set, the SQ
+context's ack_index is the first SQ index that the flush did not complete.
+Software completes the requests from there up to its own producer index,
+which it posted after the flush's last step.
+
+The CQE fields are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - field
+     - value
+   * - wr_id
+     - a signalled request that holds its WR-ID entry: the SQ_REQUEST's
+       wr_id. Otherwise the send WQE's wr_id, read over the AXI4 master
+       (Section 2.7). Status NO_WRID: 0.
+   * - opcode
+     - from the SQ_REQUEST's op or the send WQE's opcode: 0, 1, 2 and 3
+       give SEND, WRITE, READ and SEND. Status NO_WRID: SEND.
+   * - status
+     - FLUSHED. NO_WRID when both reads of the send WQE failed.
+   * - wqe_index
+     - the request's SQ index
+   * - byte_count
+     - 0
+
+The cases below follow from these rules:
+
+* A Read whose Response had not completed when the drain ended completes as
+  FLUSHED, because later RX_SEGMENTs of the QP are discarded. A signalled
+  request that was complete but whose CQE waited for an earlier request
+  completes as FLUSHED.
+* A request that the offload engine transmits, or the peer acknowledges,
+  after the QP went to error completes as FLUSHED. So does a request refused
+  for a full table.
+* A request with no CQE that lies before a later CQE of its QP finished
+  with status OK.
+* A send-WQE read answered with an AXI error is counted in AXI_ERROR and
+  issued once more. If the second read also fails, the CQE has status
+  NO_WRID.
+* A flush CQE for a full CQ is dropped and counted as any CQE (Section 5.3).
+  The flush goes on, and ack_index still gives its end.
+* A core reset during the flush ends it. Section 8 gives the state after the
+  reset. No CQE of the flush is written after it.
+
+7.2 Restore
+-----------
+
+When the flush-done bit is set, the block has cleared the QP's receive
+completion state: no placement command of the QP is outstanding, its failed
+state is clear, so later messages complete as OK, and the RQ context's
+in-message bit is 0. The QP's ORT and WR-ID chains are empty and their
+credits have returned. Before the restore write (REG_QP_ERROR bit 8 = 1),
+software writes the contexts given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - context
+     - values written
+   * - RQ context
+     - head and tail at the RQ index of the new connection's first WQE, which
+       is 0, because that connection's first MSN is 1 and a Send matches at
+       MSN = head + 1. inbound any value, in_message 0, unmatched 0 and
+       newest 0.
+   * - SQ context
+     - producer (bits 14:0) and ack_index at the SQ index of the new
+       connection's first request, ack_seen 0, chain fields 0.
+   * - CQ context
+     - only for a CQ in error (Section 5.3).
+
+After the restore, the first segment of the QP's next message is issued with
+first = 1, and a Send with MSN 1 matches RQ index 0 and completes with status
+OK.
 
 
 8. Resets at the ports
@@ -1020,8 +1197,9 @@ reset alone is given in the table below.
      - The three contexts are swept to 0 in 256 cycles, the QP-to-CQ map is
        the identity and the credits restart at 128 and 256. desc_ready,
        db_ready and plc_done_ready stay low until the sweep ends. The offload
-       engine, the DMA engine and the host are reset with the block, and no
-       response to a transfer issued before the reset may arrive after it.
+       engine, the DMA engine, the host and the AXI4 interconnect are reset
+       with the block, and no response to a transfer issued before the
+       reset may arrive after it.
    * - cfg_rst_n
      - The AXI4-Lite slave and both halves of its clock crossing reset, and
        its ready and valid outputs are low. The core keeps running and the

@@ -133,8 +133,11 @@ and CQ context SRAMs to zero in 256 cycles, and holds desc_ready, db_ready
 and plc_done_ready low until the sweep ends. The configuration registers live
 in core_clk and return to zero, the QP-to-CQ map returns to the identity and
 the outstanding-read and WR-ID tables empty. The offload engine, the DMA
-engine and the host are reset with the block, so their outstanding work
-restarts, with 128 ORT and 256 WR-ID credits. The core reset is retimed into
+engine, the host and the AXI4 interconnect are reset with the block, so
+their outstanding work restarts, with 128 ORT and 256 WR-ID credits, and no
+response to an AXI4 transfer issued before the reset arrives after it.
+axi_master takes, counts and drops a read response whose ID has no read in
+flight, as it does a write response. The core reset is retimed into
 cfg_clk. The AXI4-Lite slave holds its ready outputs low while it is active,
 and answers an access that it interrupts with SLVERR.
 
@@ -317,6 +320,9 @@ given in the table below.
    * - receive WQE
      - 32 bytes
      - WR-ID, buffer address, length, STag
+   * - send WQE
+     - 32 bytes
+     - WR-ID, opcode, signalled flag (read only by the send-queue flush)
    * - CQE
      - 32 bytes
      - WR-ID, byte count, QP, opcode, status, WQE index, phase
@@ -366,7 +372,8 @@ the table below.
      - QP, opcode, status, WQE index, byte count, WR-ID
    * - sq_lane_op_t
      - send lane, sq_order
-     - request, acknowledgement, SQ doorbell or flush step with its payload
+     - request, acknowledgement, SQ doorbell, or visit (doorbell kind with
+       queue_kind 3), with its payload
    * - ctx_access_t
      - cfg_axil, lanes and QP-to-CQ map
      - write, select, index, 64-bit data
@@ -429,8 +436,8 @@ below.
      - field
      - description
    * - 63:49
-     - reserved
-     -
+     - producer
+     - SQ producer index bits 14:0, from SQ doorbells (Section 5.7)
    * - 48
      - wrid_valid
      - the WR-ID chain is not empty
@@ -550,15 +557,16 @@ The units and their functions are given in the table below.
        reports each issued segment to cpl_order
    * - wqe_fetch
      - reads the WQE of each pool entry taken, up to 16 reads in flight, and
-       reads a WQE again after an AXI error
+       reads a WQE again after an AXI error. Reads the send WQEs of the
+       send-queue flush for sq_order.
    * - wqe_cache
      - the 256-entry WQE pool over u_wqe_lo and u_wqe_hi, per-QP order by
        next and head pointers in flops, eviction, receive CQE requests
    * - cpl_order
      - per-QP frontier and command count, reorder slots, message tracker
    * - sq_order
-     - owns the send lane's update logic, the ORT and WR-ID tables, SQ order
-       and credits
+     - owns the send lane's update logic, the ORT and WR-ID tables, SQ order,
+       credits and the send-queue flush walk
    * - cqe_writer
      - the CQ lane, the QP-to-CQ map, u_cqe_stage and the CQE writes
    * - axi_master
@@ -608,7 +616,16 @@ STag the WQE's. The cases below depart from a plain match:
   filled, a free entry appears for it, or 64 cycles have passed.
 
 At the last segment the RQ head advances, and the byte count (message offset
-+ length) is recorded in the entry (Section 4.2). Tagged segments (Write,
++ length) is recorded in the entry (Section 4.2).
+
+The block does not check that the first segment of a message has message
+offset 0, nor that the segments of a message are contiguous. The check needs
+the next expected offset of each QP, up to 32 bits for 256 QPs, and the RQ
+context has 7 free bits, so it would cost about 8,000 flops. The offload
+engine delivers the segments of a message in order, and a gap or overlap
+comes only from a faulty peer. The bound check above keeps every segment
+inside its WQE's buffer, so such a peer can corrupt only its own receive
+buffer, and the CQE then reports the last segment's offset + length. Tagged segments (Write,
 Read Response) place at the descriptor's STag and tagged offset.
 
 rx_match reports every issued command to cpl_order on seg_issue (QP, inbound
@@ -711,16 +728,37 @@ The chain heads and tails are in the SQ context.
 
 A TCP_ACK completes every Send and Write with an SQ index before ack_index. A
 Read completes when cpl_order completes the last segment of its Read
-Response.
+Response, and then moves ack_index to its SQ index + 1 when that is newer:
+the peer received the Read Request and, in TCP order, every request before
+it. A TCP_ACK of a QP in error moves no ack_index and makes no CQE, so that
+the send-queue flush starts from a fixed ack_index (Section 5.11).
 
 A WR-ID entry keeps the SQ index of its request modulo 512, and the full
 index is rebuilt from the QP's ack_index as the one that lies from 256
 before to 255 after it. The rebuild is exact because every request that
 holds a WR-ID entry lies in that range (Cranbrook-QPE Interface, Section
-4.1). The same offset decides whether a Send or Write is acknowledged. The CQEs of signalled requests leave in SQ order: the head of the
+4.1). A completed Read r moves ack_index past the latest TCP_ACK's only when
+r lies at most 255 after it. The entries before r then lie at most 256
+before r + 1, and they leave the chain in the same walk, since they are now
+acknowledged and no earlier Read holds them back. The range therefore still
+holds every entry. The same offset decides whether a Send or Write is
+acknowledged. The CQEs of signalled requests leave in SQ order: the head of the
 QP's WR-ID chain leaves first, so a complete request waits for every earlier
 signalled request and for every earlier Read. Unsignalled requests make no
 CQE.
+
+An SQ doorbell sets the producer field of the SQ context to bits 14:0 of its
+index when that is newer, and changes no other field. Every SQ_REQUEST,
+taken, refused or discarded, sets the producer to its sq_index + 1 when that
+is newer. A doorbell that arrives after the requests it posted therefore
+does not move the producer back. The compare takes both values as distances
+from ack_index modulo 2^15, with one comparator for both ops. It is exact,
+because the indices lie at or after ack_index and at most 32,767 after the
+oldest unfinished request (Cranbrook-QPE Interface, Section 2.2). The producer is used only by the send-queue flush
+(Section 5.11). A send-lane visit asked for by sq_order
+(a Read Response or a flush step) is a lane op of kind doorbell with
+queue_kind 3, so that it moves no producer. The doorbell port drops queue_kind
+3, so the two never meet.
 
 Each freed ORT entry pulses desc_ort_credit once, and each freed WR-ID entry
 pulses desc_wrid_credit once, from registers. The offload engine starts with
@@ -739,6 +777,11 @@ reads and updates the CQ context: producer index, consumer index (from CQ
 doorbells), phase and error. The CQE goes into u_cqe_stage and then out as
 one 256-bit AXI4 write beat.
 
+When both streams hold a request, cqe_writer takes them in turn, so a
+request waits for at most one request of the other stream. At the ports,
+from the completion of a Send to the start of its CQE write, at most 16
+more send-queue CQE writes start than receive CQE writes.
+
 A CQE for a full CQ (producer - consumer = 2^cq_log2) is dropped and
 counted. The CQ goes to error and drops all later CQEs, and each QP whose CQE
 is dropped goes to error. The CQE writer never stalls on a full CQ, so a
@@ -752,8 +795,9 @@ causes that send a QP to error and the counters are given in the
 Cranbrook-QPE Interface, Section 7. Writing REG_QP_ERROR with bit 8 = 1
 returns a QP whose flush is done to normal operation, clearing both bits.
 
-A QP in error discards its later RX segments and SQ requests, and TCP_ACKs
-still apply. It is then flushed in three steps:
+A QP in error discards its later RX segments and SQ requests. An SQ request
+still moves the SQ producer, and a TCP_ACK has no effect. The QP is then
+flushed in three steps:
 
 1. Drain. error_flush takes the lowest QP in error whose flush is not done,
    by a priority encoder over the two maps. It waits until the segments
@@ -761,9 +805,11 @@ still apply. It is then flushed in three steps:
    every placement command already issued for the QP has its done
    (rx_drain_idle from cpl_order) and cpl_order has passed on all of its
    completions (rx_flush_req and rx_flush_done).
-2. Send queue. sq_order completes the QP's outstanding Reads and every
-   remaining signalled request with status FLUSHED, in SQ order, freeing the
-   entries and returning their credits (sq_flush_req and sq_flush_done).
+2. Send queue. sq_order walks the QP's send queue from its oldest
+   unfinished request up to the SQ producer index and gives each request
+   one CQE with status FLUSHED or NO_WRID, in SQ order, freeing the table
+   entries and returning their credits (Section 5.11, sq_flush_req and
+   sq_flush_done).
 3. Receive queue. The flush walker completes every posted receive WQE from
    the RQ head to the RQ tail with status FLUSHED, in order, reading the tail
    at each visit to the receive lane. A partly received Send's WQE is among
@@ -774,7 +820,15 @@ The drain waits only for dones of commands already issued, never for a Read
 Response or for the rest of a partly received message, so a QP that was
 terminated in the middle of either still flushes. A doorbell on a QP in error
 only moves the tail, and the walker flushes what it adds while it runs.
-Posted but untransmitted send work is not flushed (Section 10).
+
+When the flush-done bit is set, the drain has cleared the QP's word in
+cpl_order (command count, pending and failed bits to 0), and every receive
+flush step has written the RQ context's in-message bit as 0. The QP holds no
+reorder slot and no table entry. The block does not reset the RQ head, tail
+or inbound number, nor the SQ producer or ack_index. Software rewrites the
+RQ and SQ contexts before the restore write, as the Cranbrook-QPE Interface,
+Section 7.2, gives. The inbound number may take any value, because no done of
+the QP is outstanding.
 
 5.10 Lane arbitration
 ---------------------
@@ -792,6 +846,133 @@ The third oldest of the three waits at most 3 x 16 = 48 descriptor slots,
 which is 96 core cycles, plus its own slot. This bounds how long a doorbell
 takes to act under full load.
 
+On the send lane the third source is sq_order's visit request, which serves
+Read Responses first and then the send-queue flush (Section 5.11).
+
+5.11 Send-queue flush
+---------------------
+
+The send-queue step walks one QP at a time, in SQ order, with a walk index w
+of 16 bits in flops in sq_order. A transmitted Send or Write that is
+unsignalled and not yet acknowledged leaves nothing in the block. An
+unsignalled Read leaves its ORT entry, which holds its full SQ index but no
+WR-ID. A signalled request leaves its WR-ID entry. Every other request is
+either finished or not yet transmitted.
+
+The walk uses the values below, read from the SQ context and the table heads
+at each step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - value
+     - meaning
+   * - A
+     - ack_index. It does not move once the QP is in error, except at a Read
+       completion applied before the walk's first step (Section 5.7).
+   * - H_W
+     - SQ index of the WR-ID chain's head, rebuilt from A (Section 5.7),
+       when wrid_valid is 1
+   * - H_O
+     - SQ index of the ORT chain's head, from its u_ort word, when ort_valid
+       is 1
+   * - P
+     - the producer field, 15 bits
+
+A request with an SQ index before A and at neither head is finished: a Send
+or Write is acknowledged, and a Read has completed, because Reads complete in
+order and a completed Read moves A past itself. Every request at or after A,
+and every request at a head, is unfinished. The oldest unfinished request is
+therefore the oldest of A, H_W and H_O, and w starts there at the walk's
+first step. Each step then takes the first rule below that applies:
+
+1. w mod 2^15 = P. The walk ends. Entries left in the chains exist only when
+   the offload engine broke a rule of the Cranbrook-QPE Interface, Section
+   4.1. They free in chain order, the ORT chain without CQEs and then the
+   WR-ID chain with a CQE from its table for each entry. w is written into
+   ack_index, and sq_flush_done pulses.
+2. w is before A and at neither head. w moves to the oldest of A, H_W and
+   H_O. This happens only after a step that freed a head before A.
+3. w = H_O. The ORT entry frees, without a CQE, and the step goes on with
+   rule 4 or 5 at the same w.
+4. w = H_W. The CQE comes from the WR-ID entry (its opcode and u_wrid word).
+   The entry frees, and w moves on by 1.
+5. Otherwise sq_order asks wqe_fetch for send WQE w of the QP and ends the
+   lane visit. w stays while the read is in flight. When sq_order takes the
+   returned beat, it loads its CQE register from it (wr_id bits 63:0, opcode
+   bits 65:64), w moves on by 1, and sq_order asks for the next visit.
+
+Rule 1 comes first, so w never passes P. A request posted by a late
+doorbell but already transmitted has moved P by its SQ_REQUEST, so the walk
+cannot stop before it or run on past it.
+
+A step is taken at a lane op of the QP that is not an SQ_REQUEST: sq_order's
+own visit, an SQ doorbell or a TCP_ACK. An op takes no step, and applies only
+its own effect, while a send-WQE read of the walk is in flight, or while a
+Read completion of the QP applies at the op or waits in sq_order's response
+queue. Such a Read completion applies in the normal way, with its CQEs of
+status OK, before the walk's first step, so that A and the ORT head are
+exact. After an op of the QP that took no step or did not end the walk,
+sq_order asks for a visit again, or, with a read in flight, once its beat
+is taken.
+
+Every CQE of the walk has the QP, wqe_index w and byte count 0. A CQE from
+the table has status FLUSHED. A CQE from a beat has status FLUSHED and its
+opcode from WQE opcode 0, 1, 2 and 3 as SEND, WRITE, READ and SEND, or, when
+the beat came with a second AXI error, status NO_WRID, wr_id 0 and opcode
+SEND. sq_order takes the beat (valid and ready) only in a cycle in which its
+CQE register is empty and its walk is not deciding a step, so that the ready
+comes from flops. The beat waits meanwhile in axi_master's read data
+register. Rules 1 to 4 run within one lane visit, at most 2 cycles for each
+freed entry, as the normal walk does. Rule 5 has one read in flight, so w
+never passes a request whose CQE is not built, and the CQEs leave in SQ
+order. P mod 2^15 is exact because the host keeps the producer at most
+32,767 ahead of the oldest unfinished request (Interface, Section 2.2).
+
+The events below can meet the walk:
+
+* SQ doorbell of the QP. It moves P when newer, and takes a step unless a
+  read is in flight. The walk flushes every request posted by a doorbell taken before
+  its last step.
+* TCP_ACK of the QP. It moves no A and makes no CQE, and takes a step unless
+  a read is in flight.
+* SQ_REQUEST of the QP. The QP is in error, so it is discarded and returns
+  its credits. It moves P when newer (Section 5.7) and takes no step.
+* Read completion of the QP. The drain leaves none to come. Those already in
+  sq_order's response queue apply first, as given above.
+* Full WR-ID table, full ORT, CQ at its last free entry. The walk takes no
+  entry. cqe_writer writes the first CQE into the last entry and drops and
+  counts the later ones (Section 5.8). The walk goes on.
+* AXI error on a send-WQE read. wqe_fetch counts it, sends the QP to error,
+  which has no further effect, and reads once more. A second error returns
+  the beat with its error flag, and rule 5 makes a CQE of status NO_WRID.
+* Core reset. The walk state, the maps and the tables reset and the
+  contexts are swept to 0 (Section 2.3). The host and the AXI4 interconnect
+  are reset with the block, so no read response of the walk arrives after
+  it. axi_master takes, counts and drops a read response whose ID has no
+  read in flight.
+
+wqe_fetch issues a send-WQE read after a read again and before the reads of
+its queue. The read uses REG_SQ_BASE and sq_log2 in place of the RQ ring
+registers. It takes no read slot: sq_order holds its QP and index until the
+beat is taken, and wqe_fetch keeps two flags for it, read again and read
+once more already. axi_master keeps the ARID of the one send-WQE read in
+flight and marks its beat, which goes to sq_order instead of the cache,
+straight from axi_master's read data register. The beat is never written
+into u_wqe_lo or u_wqe_hi.
+
+A step of rule 5 takes one send-lane visit: with the lanes idle an estimated
+L + 10 cycles, where L is the host's read latency from AR to R, and up to 96
+cycles more under a full descriptor stream (Section 5.10). A walk covers at
+most 32,767 requests, and at most 2^sq_log2. At L = 400 cycles, 32,767
+untransmitted requests take 32,767 x 410 = 13.4 million cycles (16.8 ms)
+with the lanes idle, and 16.6 million cycles (20.7 ms) under a full
+descriptor stream. The WR-ID chain adds at most 2 x 256 cycles. error_flush
+takes one QP at a time, the lowest QP in error first, so with 256 QPs in
+error the last waits about 256 x 20.7 ms = 5.3 s. sq_order serves its Read
+completions before its flush visits. A QP that goes back to error after
+each restore can hold off the flush of QPs with higher numbers (Section 10).
 
 6. Latency and rate
 ===================
@@ -1055,6 +1236,12 @@ set by the RTL.
    * - pass-through
      - 2 x 576
      - 1,152
+   * - send-queue flush: walk index 16, its step, walk begun, read asked,
+       read in flight (sq_order); read in flight, read again, read once
+       more, mark (wqe_fetch); marked ARID 4 and its valid, 2 stray flags
+       (axi_master)
+     - 20 + 4 + 7
+     - 31
 
 This is about 32,000 flops before the pipeline, port and AXI4 registers.
 Each 256-entry array also needs a 256-to-1 read multiplexer for every read
@@ -1062,7 +1249,56 @@ port, about 130 cells per bit and port. The estimate therefore lies above
 the planned 50,000 placed instances at any slot count from 24 to 32, and
 below the specification's ceiling of 100,000 cells.
 
-8.3 Rule
+8.3 Send-queue flush
+--------------------
+
+The send-queue flush keeps its per-QP state, the producer, in free bits of
+the SQ context, and reuses the receive path's WQE read, axi_master's read IDs
+and sq_order's CQE register. Its flops are given in Section 8.2. Synthesis of
+each changed unit alone, with the block's cell set and a 1.25 ns clock, gives
+the costs in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - unit
+     - flops
+     - cells
+     - um^2 of cells
+   * - sq_order: w and its rules, producer compare, Read completion moving
+       ack_index, CQE from the beat, response check
+     - 20
+     - -126
+     - +44.8
+   * - wqe_fetch: ring selection, issue order, beat steering
+     - 4
+     - +1,187
+     - +78.6
+   * - axi_master: marked read, stray read responses
+     - 7
+     - +6
+     - -6.0
+   * - ctx_pipe, cfg_axil, qpe: visit kind, SQ ring registers, wiring
+     - 0
+     - 0
+     - 0
+   * - total
+     - 31
+     - +1,067
+     - +117.4
+
+wqe_fetch alone loses the clock gates of its 16 read slots, whose enable
+now follows a port, and spends about 1,000 cells on multiplexers instead.
+In the whole block its cost is +84 cells and +11.5 um^2. Whole-block
+synthesis goes from 92,126 cells and 25,106.6 um^2 to 94,563 cells and
+25,368.2 um^2, +261.6 um^2 or 1.0%. Two versions of equal function differed
+by 408 cells and 69.3 um^2, because synthesis trades the spare time of its
+layout estimate for area. At 60% utilization +261.6 um^2 of cells is
+436 um^2 of outline, inside the 755 um^2 that the outline limit of
+51,350 um^2 leaves.
+
+8.4 Rule
 --------
 
 The first synthesis replaces this estimate. QPE_SLOTS is then set from 24 to
@@ -1190,18 +1426,17 @@ The items below are not settled by this specification.
    * - item
      - description
    * - 1
-     - Posted but untransmitted send work is not flushed. The block has no
-       send-WQE format and so no WR-ID for it. Software completes it.
+     - Settled: the send-queue flush completes every unfinished posted
+       request (Section 5.11).
    * - 2
-     - The SQ context has no SQ producer index, so an SQ doorbell changes no
-       state.
+     - Settled: the SQ context keeps the producer index (Sections 4.4 and
+       5.7).
    * - 3
-     - What software rewrites before it restores a QP (REG_QP_ERROR bit 8),
-       and whether the block resets the QP's frontier and in-message bit
-       itself.
+     - Settled: the block clears the QP's completion state and in-message
+       bit, and software rewrites the contexts (Section 5.9).
    * - 4
-     - The block does not check that the first segment of a message has
-       message offset 0, nor that the segments of a message are contiguous.
+     - Settled as a limitation: segment offsets are not checked for the
+       first segment or for contiguity (Section 5.3).
    * - 5
      - The size estimate of Section 8.2 lies above 50,000 instances. The
        first synthesis decides QPE_SLOTS and the planned size.
@@ -1209,3 +1444,10 @@ The items below are not settled by this specification.
      - At the first estimate of the outline, the south macro row overlaps the
        WQE pair (Section 9.3). The outline from the first synthesis must be
        at least 209 um wide.
+   * - 7
+     - Limitation: error_flush takes the lowest QP in error first. A QP that
+       software restores and that goes back to error each time can hold off
+       the flush of every QP with a higher number, for as long as it does
+       so. A round-robin pick over 256 QPs costs a rotating priority
+       encoder, about as large as the present one, and is not built
+       (Section 5.11).

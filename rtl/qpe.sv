@@ -156,6 +156,17 @@ module qpe
   logic                 sq_visit_ready;
   logic [7:0]           sq_visit_qpn;
 
+  // Send-WQE reads of the send-queue flush
+  logic                 send_read_valid;
+  logic                 send_read_ready;
+  logic [7:0]           send_read_qpn;
+  logic [15:0]          send_read_index;
+  logic                 send_wqe_valid;
+  logic                 send_wqe_ready;
+  logic [63:0]          send_wqe_wr_id;
+  logic [1:0]           send_wqe_opcode;
+  logic                 send_wqe_failed;
+
   // Segments issued and messages completed
   logic                 seg_issue_valid;
   logic                 seg_issue_ready;
@@ -200,6 +211,8 @@ module qpe
   logic                 wqe_rd_req_ready;
   logic [63:0]          wqe_rd_req_addr;
   logic [7:0]           wqe_rd_req_entry;
+  logic                 wqe_rd_req_mark;
+  logic                 wqe_rd_rsp_mark;
   logic                 wqe_rd_rsp_valid;
   logic                 wqe_rd_rsp_ready;
   logic [7:0]           wqe_rd_rsp_entry;
@@ -215,6 +228,8 @@ module qpe
   // Register file
   logic [63:0]          rq_ring_base;
   logic [3:0]           rq_ring_log2;
+  logic [63:0]          sq_ring_base;
+  logic [3:0]           sq_ring_log2;
   logic [63:0]          cq_ring_base;
   logic [3:0]           cq_ring_log2;
   logic [7:0]           prefetch_depth;
@@ -283,6 +298,15 @@ module qpe
     .sq_visit_valid          (sq_visit_valid),
     .sq_visit_ready          (sq_visit_ready),
     .sq_visit_qpn            (sq_visit_qpn),
+    .send_read_valid         (send_read_valid),
+    .send_read_ready         (send_read_ready),
+    .send_read_qpn           (send_read_qpn),
+    .send_read_index         (send_read_index),
+    .send_wqe_valid          (send_wqe_valid),
+    .send_wqe_ready          (send_wqe_ready),
+    .send_wqe_wr_id          (send_wqe_wr_id),
+    .send_wqe_opcode         (send_wqe_opcode),
+    .send_wqe_failed         (send_wqe_failed),
     .seg_issue_valid         (seg_issue_valid),
     .seg_issue_ready         (seg_issue_ready),
     .seg_issue               (seg_issue),
@@ -318,13 +342,17 @@ module qpe
     .wqe_rd_req_ready        (wqe_rd_req_ready),
     .wqe_rd_req_addr         (wqe_rd_req_addr),
     .wqe_rd_req_entry        (wqe_rd_req_entry),
+    .wqe_rd_req_mark         (wqe_rd_req_mark),
     .wqe_rd_rsp_valid        (wqe_rd_rsp_valid),
     .wqe_rd_rsp_ready        (wqe_rd_rsp_ready),
     .wqe_rd_rsp_entry        (wqe_rd_rsp_entry),
     .wqe_rd_rsp_data         (wqe_rd_rsp_data),
     .wqe_rd_rsp_error        (wqe_rd_rsp_error),
+    .wqe_rd_rsp_mark         (wqe_rd_rsp_mark),
     .rq_ring_base            (rq_ring_base),
     .rq_ring_log2            (rq_ring_log2),
+    .sq_ring_base            (sq_ring_base),
+    .sq_ring_log2            (sq_ring_log2),
     .prefetch_depth          (prefetch_depth),
     .access_valid            (pipe_access_valid),
     .access_ready            (pipe_access_ready),
@@ -358,6 +386,15 @@ module qpe
     .sq_visit_valid          (sq_visit_valid),
     .sq_visit_ready          (sq_visit_ready),
     .sq_visit_qpn            (sq_visit_qpn),
+    .send_read_valid         (send_read_valid),
+    .send_read_ready         (send_read_ready),
+    .send_read_qpn           (send_read_qpn),
+    .send_read_index         (send_read_index),
+    .send_wqe_valid          (send_wqe_valid),
+    .send_wqe_ready          (send_wqe_ready),
+    .send_wqe_wr_id          (send_wqe_wr_id),
+    .send_wqe_opcode         (send_wqe_opcode),
+    .send_wqe_failed         (send_wqe_failed),
     .seg_issue_valid         (seg_issue_valid),
     .seg_issue_ready         (seg_issue_ready),
     .seg_issue               (seg_issue),
@@ -414,11 +451,13 @@ module qpe
     .wqe_rd_req_ready  (wqe_rd_req_ready),
     .wqe_rd_req_addr   (wqe_rd_req_addr),
     .wqe_rd_req_entry  (wqe_rd_req_entry),
+    .wqe_rd_req_mark   (wqe_rd_req_mark),
     .wqe_rd_rsp_valid  (wqe_rd_rsp_valid),
     .wqe_rd_rsp_ready  (wqe_rd_rsp_ready),
     .wqe_rd_rsp_entry  (wqe_rd_rsp_entry),
     .wqe_rd_rsp_data   (wqe_rd_rsp_data),
     .wqe_rd_rsp_error  (wqe_rd_rsp_error),
+    .wqe_rd_rsp_mark   (wqe_rd_rsp_mark),
     .cqe_wr_req_valid  (cqe_wr_req_valid),
     .cqe_wr_req_ready  (cqe_wr_req_ready),
     .cqe_wr_req_addr   (cqe_wr_req_addr),
@@ -491,6 +530,8 @@ module qpe
     .s_axil_rready       (s_axil_rready),
     .rq_ring_base        (rq_ring_base),
     .rq_ring_log2        (rq_ring_log2),
+    .sq_ring_base        (sq_ring_base),
+    .sq_ring_log2        (sq_ring_log2),
     .cq_ring_base        (cq_ring_base),
     .cq_ring_log2        (cq_ring_log2),
     .prefetch_depth      (prefetch_depth),

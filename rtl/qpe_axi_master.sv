@@ -11,11 +11,13 @@ module qpe_axi_master (
   output logic         wqe_rd_req_ready,
   input  logic [63:0]  wqe_rd_req_addr,
   input  logic [7:0]   wqe_rd_req_entry,
+  input  logic         wqe_rd_req_mark,
   output logic         wqe_rd_rsp_valid,
   input  logic         wqe_rd_rsp_ready,
   output logic [7:0]   wqe_rd_rsp_entry,
   output logic [255:0] wqe_rd_rsp_data,
   output logic         wqe_rd_rsp_error,
+  output logic         wqe_rd_rsp_mark,
 
   // CQE writes
   input  logic         cqe_wr_req_valid,
@@ -129,6 +131,26 @@ module qpe_axi_master (
     end
   end
 
+  // The one marked read in flight keeps its ID here, not in the entry table
+  logic       mark_valid;
+  logic [3:0] mark_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_valid <= 1'b0;
+    end else if (read_issue && wqe_rd_req_mark) begin
+      mark_valid <= 1'b1;
+    end else if (read_retire && wqe_rd_rsp_mark) begin
+      mark_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue && wqe_rd_req_mark) begin
+      mark_id <= read_id_free;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Read address channel
   // --------------------------------------------------------------------------
@@ -194,10 +216,13 @@ module qpe_axi_master (
   logic [3:0]   r_main_id;
   logic [255:0] r_main_data;
   logic         r_main_error;
+  logic         r_main_stray;
   logic         r_skid_valid;
   logic [3:0]   r_skid_id;
   logic [255:0] r_skid_data;
   logic         r_skid_error;
+  logic         r_skid_stray;
+  logic         r_beat_stray;
   logic         r_main_free;
   logic         r_skid_valid_next;
   logic         r_beat_error;
@@ -206,7 +231,11 @@ module qpe_axi_master (
   // slave fault and counts as an error like SLVERR and DECERR
   assign r_accept     = m_axi_rvalid & m_axi_rready;
   assign r_beat_error = (m_axi_rresp != 2'b00) | ~m_axi_rlast;
-  assign r_main_free  = ~r_main_valid | wqe_rd_rsp_ready;
+  assign r_main_free  = ~r_main_valid | r_main_stray | wqe_rd_rsp_ready;
+
+  // A beat whose ID has no read in flight is dropped and counted, as a stray
+  // write response is
+  assign r_beat_stray = ~read_id_busy[m_axi_rid];
 
   always_comb begin
     r_skid_valid_next = r_skid_valid;
@@ -237,9 +266,11 @@ module qpe_axi_master (
     if (!rst_n) begin
       r_main_id    <= '0;
       r_main_error <= 1'b0;
+      r_main_stray <= 1'b0;
     end else if (r_main_free) begin
       r_main_id    <= r_skid_valid ? r_skid_id : m_axi_rid;
       r_main_error <= r_skid_valid ? r_skid_error : r_beat_error;
+      r_main_stray <= r_skid_valid ? r_skid_stray : r_beat_stray;
     end
   end
 
@@ -254,15 +285,17 @@ module qpe_axi_master (
       r_skid_id    <= m_axi_rid;
       r_skid_data  <= m_axi_rdata;
       r_skid_error <= r_beat_error;
+      r_skid_stray <= r_beat_stray;
     end
   end
 
   assign m_axi_rready     = r_ready & rst_n;
-  assign wqe_rd_rsp_valid = r_main_valid;
+  assign wqe_rd_rsp_valid = r_main_valid & ~r_main_stray;
   assign wqe_rd_rsp_entry = read_id_entry[r_main_id];
   assign wqe_rd_rsp_data  = r_main_data;
   assign wqe_rd_rsp_error = r_main_error;
-  assign read_retire      = r_main_valid & wqe_rd_rsp_ready;
+  assign wqe_rd_rsp_mark  = mark_valid & (mark_id == r_main_id);
+  assign read_retire      = wqe_rd_rsp_valid & wqe_rd_rsp_ready;
   assign read_retire_id   = r_main_id;
 
   // --------------------------------------------------------------------------
@@ -401,7 +434,7 @@ module qpe_axi_master (
   logic [2:0] errors_pending;
   logic [3:0] errors_total;
 
-  assign read_error_seen  = read_retire & r_main_error;
+  assign read_error_seen  = (read_retire & r_main_error) | (r_main_valid & r_main_stray);
   assign write_error_seen = b_valid & b_error;
   assign errors_total     = {1'b0, errors_pending} + 4'(read_error_seen) + 4'(write_error_seen);
 

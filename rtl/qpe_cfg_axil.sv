@@ -32,6 +32,8 @@ module qpe_cfg_axil
   // Configuration, core_clk
   output logic [63:0]          rq_ring_base,
   output logic [3:0]           rq_ring_log2,
+  output logic [63:0]          sq_ring_base,
+  output logic [3:0]           sq_ring_log2,
   output logic [63:0]          cq_ring_base,
   output logic [3:0]           cq_ring_log2,
   output logic [7:0]           prefetch_depth,
@@ -571,6 +573,8 @@ module qpe_cfg_axil
 
   assign rq_ring_base   = {rq_base_hi, rq_base_lo, 5'd0};
   assign rq_ring_log2   = ring_log2[3:0];
+  assign sq_ring_base   = {sq_base_hi, sq_base_lo, 5'd0};
+  assign sq_ring_log2   = ring_log2[7:4];
   assign cq_ring_base   = {cq_base_hi, cq_base_lo, 5'd0};
   assign cq_ring_log2   = ring_log2[11:8];
   assign prefetch_depth = prefetch;

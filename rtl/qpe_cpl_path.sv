@@ -36,6 +36,17 @@ module qpe_cpl_path
   input  logic                 sq_visit_ready,
   output logic [7:0]           sq_visit_qpn,
 
+  // Send-WQE reads of the send-queue flush
+  output logic                 send_read_valid,
+  input  logic                 send_read_ready,
+  output logic [7:0]           send_read_qpn,
+  output logic [15:0]          send_read_index,
+  input  logic                 send_wqe_valid,
+  output logic                 send_wqe_ready,
+  input  logic [63:0]          send_wqe_wr_id,
+  input  logic [1:0]           send_wqe_opcode,
+  input  logic                 send_wqe_failed,
+
   // Issued segments and completed messages
   input  logic                 seg_issue_valid,
   output logic                 seg_issue_ready,
@@ -190,6 +201,15 @@ module qpe_cpl_path
     .read_cpl_valid          (read_cpl_valid),
     .read_cpl_ready          (read_cpl_ready),
     .read_cpl                (read_cpl),
+    .send_read_valid         (send_read_valid),
+    .send_read_ready         (send_read_ready),
+    .send_read_qpn           (send_read_qpn),
+    .send_read_index         (send_read_index),
+    .send_wqe_valid          (send_wqe_valid),
+    .send_wqe_ready          (send_wqe_ready),
+    .send_wqe_wr_id          (send_wqe_wr_id),
+    .send_wqe_opcode         (send_wqe_opcode),
+    .send_wqe_failed         (send_wqe_failed),
     .sq_cqe_valid            (sq_cqe_valid),
     .sq_cqe_ready            (sq_cqe_ready),
     .sq_cqe                  (sq_cqe),

@@ -8,7 +8,7 @@ package qpe_cpl_pkg;
   // Send-queue context, one 64-bit entry of u_sq_ctx
   // --------------------------------------------------------------------------
   typedef struct packed {
-    logic [14:0] reserved_49;   // 63:49
+    logic [14:0] producer;      // 63:49    SQ producer index bits 14:0
     logic        wrid_valid;    // 48       WR-ID chain not empty
     logic [7:0]  wrid_head;     // 47:40    oldest signalled request
     logic [7:0]  wrid_tail;     // 39:32    newest signalled request

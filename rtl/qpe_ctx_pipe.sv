@@ -121,7 +121,7 @@ module qpe_ctx_pipe
       doorbell_valid <= 1'b0;
     end else if (db_valid && db_ready) begin
       doorbell_valid <= 1'b1;
-    end else if (doorbell_taken || doorbell_cq_taken || (doorbell.queue_kind == 2'd3)) begin
+    end else if (doorbell_taken || doorbell_cq_taken || (doorbell.queue_kind == DB_VISIT)) begin
       doorbell_valid <= 1'b0;
     end
   end
@@ -308,10 +308,11 @@ module qpe_ctx_pipe
   logic [7:0]  sq_index;
   doorbell_t   visit_doorbell;
 
-  // A send-lane visit looks like an SQ doorbell that moves nothing
+  // A send-lane visit is a doorbell of the kind that the port drops, so it
+  // moves no SQ producer
   always_comb begin
     visit_doorbell            = '0;
-    visit_doorbell.queue_kind = DB_SQ;
+    visit_doorbell.queue_kind = DB_VISIT;
     visit_doorbell.number     = sq_visit_qpn;
   end
 

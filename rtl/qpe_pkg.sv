@@ -80,6 +80,9 @@ package qpe_pkg;
   localparam logic [1:0] DB_SQ = 2'd1;  // new send-queue producer index
   localparam logic [1:0] DB_CQ = 2'd2;  // new completion-queue consumer index
 
+  // Send-lane visit of sq_order; the doorbell port drops this kind
+  localparam logic [1:0] DB_VISIT = 2'd3;
+
   typedef struct packed {
     logic [1:0]  queue_kind;    // 63:62
     logic [7:0]  number;        // 61:54    QP or CQ number
@@ -130,6 +133,18 @@ package qpe_pkg;
   } rx_wqe_t;
 
   // --------------------------------------------------------------------------
+  // Send WQE, 32 bytes in host memory, read only by the send-queue flush
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic [175:0] operation;    // 255:80   defined by the offload engine
+    logic [6:0]   reserved_73;  // 79:73
+    logic         signalled;    // 72       ignored by the block
+    logic [5:0]   reserved_66;  // 71:66
+    logic [1:0]   opcode;       // 65:64    SQ_OP_*; 3 is reported as SEND
+    logic [63:0]  wr_id;        // 63:0
+  } send_wqe_t;
+
+  // --------------------------------------------------------------------------
   // CQE, 32 bytes in host memory, one 256-bit beat
   // --------------------------------------------------------------------------
   localparam logic [7:0] CQE_OP_RECV  = 8'd0;
@@ -140,6 +155,7 @@ package qpe_pkg;
   localparam logic [7:0] CQE_OK              = 8'd0;
   localparam logic [7:0] CQE_FLUSHED         = 8'd1;
   localparam logic [7:0] CQE_PLACEMENT_ERROR = 8'd2;
+  localparam logic [7:0] CQE_NO_WRID         = 8'd3;  // send WQE unreadable
 
   typedef struct packed {
     logic         phase;        // 255      inverts on every pass around the ring
@@ -147,7 +163,7 @@ package qpe_pkg;
     logic [15:0]  wqe_index;    // 159:144  RQ or SQ index of the completed work
     logic [15:0]  reserved_128; // 143:128
     logic [7:0]   reserved_120; // 127:120
-    logic [7:0]   status;       // 119:112  CQE_OK, CQE_FLUSHED, CQE_PLACEMENT_ERROR
+    logic [7:0]   status;       // 119:112  CQE_OK, CQE_FLUSHED, CQE_PLACEMENT_ERROR, CQE_NO_WRID
     logic [7:0]   opcode;       // 111:104  CQE_OP_*
     logic [7:0]   qpn;          // 103:96
     logic [31:0]  byte_count;   // 95:64    receive CQEs only
@@ -186,8 +202,7 @@ package qpe_pkg;
   // Operation of the send lane, seen by sq_order
   localparam logic [1:0] SQ_LANE_REQUEST  = 2'd0;  // sq_request_t in payload
   localparam logic [1:0] SQ_LANE_ACK      = 2'd1;  // tcp_ack_t in payload
-  localparam logic [1:0] SQ_LANE_DOORBELL = 2'd2;  // doorbell_t in payload[63:0]
-  localparam logic [1:0] SQ_LANE_FLUSH    = 2'd3;  // flush step of error_flush
+  localparam logic [1:0] SQ_LANE_DOORBELL = 2'd2;  // doorbell_t in payload[63:0], DB_SQ or DB_VISIT
 
   typedef struct packed {
     logic [1:0]   kind;         // SQ_LANE_*

@@ -30,6 +30,17 @@ module qpe_sq_order
   input  rx_completion_t      read_cpl,
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Send-WQE reads of the flush walk, one in flight
+  output logic                send_read_valid,
+  input  logic                send_read_ready,
+  output logic [7:0]          send_read_qpn,
+  output logic [15:0]         send_read_index,
+  input  logic                send_wqe_valid,
+  output logic                send_wqe_ready,
+  input  logic [63:0]         send_wqe_wr_id,
+  input  logic [1:0]          send_wqe_opcode,
+  input  logic                send_wqe_failed,
+
   // Completions to the CQE writer
   output logic                sq_cqe_valid,
   input  logic                sq_cqe_ready,
@@ -121,10 +132,13 @@ module qpe_sq_order
   logic [2:0]               response_visit;
   logic [2:0]               response_head;
 
-  // Flush request
+  // Flush request and the send-queue walk of its QP
   logic                     flush_armed;
   logic                     flush_visit_asked;
   logic [7:0]               flush_qpn;
+  logic [15:0]              walk_index;
+  logic                     walk_begun;
+  logic                     send_read_busy;
 
   // Table SRAM ports
   logic                     wrid_ce;
@@ -172,10 +186,22 @@ module qpe_sq_order
   logic        take_wrid;
   logic        take_ort;
   sq_context_t request_ctx;
+  /* verilator lint_off UNUSEDSIGNAL */
+  doorbell_t   doorbell;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        producer_op;
+  logic [14:0] request_next;
+  logic [14:0] producer_candidate;
+  logic [14:0] candidate_distance;
+  logic [14:0] producer_distance;
+  logic        producer_newer;
+  logic        request_moves_producer;
+  logic        doorbell_moves_producer;
 
   assign old_ctx    = sq_context_t'(sq_mod_old);
   assign request    = sq_request_t'(sq_mod_op.payload);
   assign ack        = tcp_ack_t'(sq_mod_op.payload);
+  assign doorbell   = doorbell_t'(sq_mod_op.payload[63:0]);
   assign op_here    = (walk_state == WALK_IDLE) & sq_mod_valid;
   assign request_op = (sq_mod_op.kind == SQ_LANE_REQUEST);
   assign qp_error   = qp_in_error[sq_mod_qpn];
@@ -193,8 +219,25 @@ module qpe_sq_order
   assign take_wrid       = request_take & needs_wrid;
   assign take_ort        = request_take & needs_ort;
 
+  // A request moves the producer past itself, and an SQ doorbell to its
+  // index, when newer, so a late doorbell cannot leave a transmitted request
+  // outside the flush walk. Both indices lie at or after ack_index and
+  // within 2^15 of it. Visits of sq_order carry DB_VISIT and move nothing.
+  assign producer_op        = (sq_mod_op.kind == SQ_LANE_DOORBELL) & (doorbell.queue_kind == DB_SQ);
+  assign request_next       = request.sq_index[14:0] + 15'd1;
+  assign producer_candidate = request_op ? request_next : doorbell.index[14:0];
+  assign candidate_distance = producer_candidate - old_ctx.ack_index[14:0];
+  assign producer_distance  = old_ctx.producer - old_ctx.ack_index[14:0];
+  assign producer_newer     = candidate_distance > producer_distance;
+
+  assign request_moves_producer  = request_fire & producer_newer;
+  assign doorbell_moves_producer = producer_op & producer_newer;
+
   always_comb begin
     request_ctx = old_ctx;
+    if (request_moves_producer) begin
+      request_ctx.producer = request_next;
+    end
     if (take_wrid) begin
       request_ctx.wrid_tail  = wrid_free_head;
       request_ctx.wrid_valid = 1'b1;
@@ -240,8 +283,10 @@ module qpe_sq_order
   assign response_now   = response_fifo[response_head[1:0]];
   assign response_apply = op_here & ~request_op & (response_head != response_visit) & (response_now.qpn == sq_mod_qpn);
 
-  // A late TCP_ACK never moves ack_index back
-  assign ack_advance = (sq_mod_op.kind == SQ_LANE_ACK) & (~old_ctx.ack_seen | index_before(old_ctx.ack_index, ack.ack_index));
+  // A late TCP_ACK never moves ack_index back. A QP in error keeps its
+  // ack_index, where the send-queue flush starts.
+  assign ack_advance = (sq_mod_op.kind == SQ_LANE_ACK) & ~qp_error &
+                       (~old_ctx.ack_seen | index_before(old_ctx.ack_index, ack.ack_index));
 
   always_comb begin
     walk_start_ctx = old_ctx;
@@ -249,10 +294,39 @@ module qpe_sq_order
       walk_start_ctx.ack_index = ack.ack_index;
       walk_start_ctx.ack_seen  = 1'b1;
     end
+    if (doorbell_moves_producer) begin
+      walk_start_ctx.producer = doorbell.index[14:0];
+    end
   end
 
+  // Read Responses of the QP still to apply hold off a flush step
+  logic [2:0] response_count;
+  logic [1:0] response_offset;
+  logic       response_waiting;
+
+  assign response_count = response_tail - response_head;
+
+  always_comb begin
+    response_waiting = 1'b0;
+    response_offset  = '0;
+    for (int slot = 0; slot < RESPONSE_DEPTH; slot++) begin
+      response_offset = 2'(slot) - response_head[1:0];
+      if ({1'b0, response_offset} < response_count && response_fifo[slot].qpn == sq_mod_qpn) begin
+        response_waiting = 1'b1;
+      end
+    end
+  end
+
+  // Any op but a request of the flushed QP is a flush step, unless a
+  // send-WQE read is in flight or a Read Response must apply first
+  logic flush_qp_op;
+  logic flush_step;
+
+  assign flush_qp_op = op_here & ~request_op & flush_armed & (flush_qpn == sq_mod_qpn);
+  assign flush_step  = flush_qp_op & ~response_waiting & ~send_read_busy;
+
   // An op on a QP with both chains empty has nothing to walk
-  assign quick_fire = op_here & ~request_op & ~old_ctx.wrid_valid & ~old_ctx.ort_valid;
+  assign quick_fire = op_here & ~request_op & ~old_ctx.wrid_valid & ~old_ctx.ort_valid & ~flush_step;
   assign walk_start = op_here & ~request_op & ~quick_fire;
 
   // --------------------------------------------------------------------------
@@ -313,16 +387,54 @@ module qpe_sq_order
   assign acked        = walk_ctx.ack_seen & index_offset[8];
   assign read_barrier = walk_ctx.ort_valid & index_before(ort_word_sq_index, wrid_index);
 
-  // A response, or a flush, takes the oldest Read out of the table first
+  // Flush walk rules, with w the walk index
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] window_offset;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        at_wrid;
+  logic        at_ort;
+  logic [15:0] oldest_of_ack_wrid;
+  logic [15:0] walk_target;
+  logic        flush_end_now;
+  logic        flush_skip;
+  logic        flush_issue;
+
+  // w is the WR-ID head when it lies in the head's rebuild range and its low
+  // bits match; this avoids a 16-bit compare behind the rebuild adder
+  assign window_offset = walk_index - walk_ctx.ack_index + 16'd256;
+  assign at_wrid       = walk_ctx.wrid_valid & (head_field.index == walk_index[8:0]) & (window_offset[15:9] == '0);
+  assign at_ort        = walk_ctx.ort_valid & (ort_word_sq_index == walk_index);
+
+  // Oldest unfinished request: the oldest of ack_index and the two heads
+  assign oldest_of_ack_wrid = (walk_ctx.wrid_valid & index_offset[8]) ? wrid_index : walk_ctx.ack_index;
+  assign walk_target        = (walk_ctx.ort_valid & index_before(ort_word_sq_index, oldest_of_ack_wrid)) ?
+                              ort_word_sq_index : oldest_of_ack_wrid;
+
+  // Rule 1 end, rule 2 skip, rule 3 ORT head, rule 4 WR-ID head, rule 5 read
+  assign flush_end_now = walk_begun & (walk_index[14:0] == walk_ctx.producer);
+  assign flush_skip    = walk_begun & ~flush_end_now & index_before(walk_index, walk_ctx.ack_index) &
+                         ~at_wrid & ~at_ort;
+  assign flush_issue   = walk_begun & ~flush_end_now & ~flush_skip & ~at_wrid;
+
+  // A response takes the oldest Read out of the table first. A flush step
+  // at a head never skips, so free_read stays off the head_field path.
   always_comb begin
     free_read = 1'b0;
     emit      = 1'b0;
-    if (walk_ctx.ort_valid && (walk_response || walk_flush)) begin
+    if (walk_flush) begin
+      if (flush_end_now) begin
+        free_read = walk_ctx.ort_valid;
+        emit      = ~walk_ctx.ort_valid & walk_ctx.wrid_valid;
+      end else if (walk_begun) begin
+        free_read = at_ort;
+        emit      = ~at_ort & at_wrid;
+      end
+    end else if (walk_ctx.ort_valid && walk_response) begin
       free_read = 1'b1;
     end else if (walk_ctx.wrid_valid && wrid_op == SQ_OP_READ) begin
-      emit = walk_flush | head_field.responded;
+      emit = head_field.responded;
     end else if (walk_ctx.wrid_valid) begin
-      emit = walk_flush | (acked & ~read_barrier);
+      emit = acked & ~read_barrier;
     end
   end
 
@@ -333,6 +445,16 @@ module qpe_sq_order
   assign emit_fire    = (walk_state == WALK_DECIDE) & emit & output_free;
   assign free_wrid    = emit_fire;
   assign walk_advance = free_ort | emit_fire;
+
+  logic walk_deciding;
+  logic flush_hold;
+  logic flush_read_start;
+  logic flush_finish;
+
+  assign walk_deciding    = (walk_state == WALK_DECIDE);
+  assign flush_hold       = walk_deciding & walk_flush & (~walk_begun | flush_skip);
+  assign flush_read_start = walk_deciding & walk_flush & flush_issue;
+  assign flush_finish     = walk_deciding & walk_flush & flush_end_now & ~free_read & ~emit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -351,7 +473,11 @@ module qpe_sq_order
           walk_state <= WALK_DECIDE;
         end
         WALK_DECIDE: begin
-          if (walk_advance) begin
+          if (flush_hold) begin
+            walk_state <= WALK_DECIDE;
+          end else if (flush_read_start) begin
+            walk_state <= WALK_FINISH;
+          end else if (walk_advance) begin
             walk_state <= WALK_WAIT;
           end else if (!emit) begin
             walk_state <= WALK_FINISH;
@@ -364,15 +490,32 @@ module qpe_sq_order
     end
   end
 
+  // A completed Read moves ack_index past itself: the peer received every
+  // earlier request in TCP order
+  logic [15:0] read_next_index;
+  logic        read_moves_ack;
+
+  assign read_next_index = ort_word_sq_index + 16'd1;
+  assign read_moves_ack  = free_ort & walk_response &
+                           (~walk_ctx.ack_seen | index_before(walk_ctx.ack_index, read_next_index));
+
   // Working context: chain heads advance as entries free
   always_ff @(posedge clk) begin
     if (walk_start) begin
       walk_ctx             <= walk_start_ctx;
       walk_qpn             <= sq_mod_qpn;
-      walk_flush           <= (sq_mod_op.kind == SQ_LANE_FLUSH) | (flush_armed & (flush_qpn == sq_mod_qpn));
+      walk_flush           <= flush_step;
       walk_response        <= response_apply;
       walk_response_failed <= response_now.failed;
     end else begin
+      if (read_moves_ack) begin
+        walk_ctx.ack_index <= read_next_index;
+        walk_ctx.ack_seen  <= 1'b1;
+      end
+      // The end of the flush walk: the first request it did not complete
+      if (flush_finish) begin
+        walk_ctx.ack_index <= walk_index;
+      end
       if (free_ort) begin
         walk_response     <= 1'b0;
         walk_ctx.ort_head <= head_read_next;
@@ -399,11 +542,17 @@ module qpe_sq_order
     end
   end
 
-  // CQE register
+  // CQE register. A send-WQE beat loads it only while no walk decides, so
+  // that its ready comes from flops.
+  logic send_wqe_take;
+
+  assign send_wqe_ready = send_read_busy & ~sq_cqe_valid & ~walk_deciding;
+  assign send_wqe_take  = send_wqe_valid & send_wqe_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sq_cqe_valid <= 1'b0;
-    end else if (emit_fire) begin
+    end else if (emit_fire || send_wqe_take) begin
       sq_cqe_valid <= 1'b1;
     end else if (sq_cqe_ready) begin
       sq_cqe_valid <= 1'b0;
@@ -411,7 +560,26 @@ module qpe_sq_order
   end
 
   always_ff @(posedge clk) begin
-    if (emit_fire) begin
+    if (send_wqe_take) begin
+      sq_cqe.qpn        <= flush_qpn;
+      sq_cqe.wqe_index  <= walk_index;
+      sq_cqe.byte_count <= '0;
+      if (send_wqe_failed) begin
+        sq_cqe.wr_id  <= '0;
+        sq_cqe.opcode <= CQE_OP_SEND;
+        sq_cqe.status <= CQE_NO_WRID;
+      end else begin
+        sq_cqe.wr_id  <= send_wqe_wr_id;
+        sq_cqe.status <= CQE_FLUSHED;
+        if (send_wqe_opcode == SQ_OP_READ) begin
+          sq_cqe.opcode <= CQE_OP_READ;
+        end else if (send_wqe_opcode == SQ_OP_WRITE) begin
+          sq_cqe.opcode <= CQE_OP_WRITE;
+        end else begin
+          sq_cqe.opcode <= CQE_OP_SEND;
+        end
+      end
+    end else if (emit_fire) begin
       sq_cqe.qpn        <= walk_qpn;
       sq_cqe.wqe_index  <= wrid_index;
       sq_cqe.byte_count <= '0;
@@ -440,7 +608,7 @@ module qpe_sq_order
     sq_mod_write = 1'b0;
     if (request_fire) begin
       sq_mod_ready = 1'b1;
-      sq_mod_write = take_wrid | take_ort;
+      sq_mod_write = take_wrid | take_ort | request_moves_producer;
     end else if (quick_fire) begin
       sq_mod_ready = 1'b1;
       sq_mod_new   = walk_start_ctx;
@@ -704,11 +872,13 @@ module qpe_sq_order
   // --------------------------------------------------------------------------
   // Flush
   // --------------------------------------------------------------------------
-  logic quick_flush;
+  // A step that issued a send-WQE read ends its visit with the read in
+  // flight; every other flush walk that ends its visit ends the flush
   logic flush_end;
+  logic flush_visit_again;
 
-  assign quick_flush = quick_fire & flush_armed & (flush_qpn == sq_mod_qpn);
-  assign flush_end   = quick_flush | ((walk_state == WALK_FINISH) & walk_flush & flush_armed & (walk_qpn == flush_qpn));
+  assign flush_end         = (walk_state == WALK_FINISH) & walk_flush & ~send_read_busy;
+  assign flush_visit_again = (flush_qp_op & ~flush_step) | ((walk_state == WALK_FINISH) & walk_flush);
 
   assign sq_flush_req_ready = ~flush_armed;
 
@@ -724,8 +894,13 @@ module qpe_sq_order
         flush_visit_asked <= 1'b0;
       end else if (flush_end) begin
         flush_armed <= 1'b0;
-      end else if (visit_fire && !response_visit_pending) begin
-        flush_visit_asked <= 1'b1;
+      end else begin
+        if (flush_visit_again) begin
+          flush_visit_asked <= 1'b0;
+        end
+        if (visit_fire && !response_visit_pending) begin
+          flush_visit_asked <= 1'b1;
+        end
       end
     end
   end
@@ -735,5 +910,70 @@ module qpe_sq_order
       flush_qpn <= sq_flush_req_qpn;
     end
   end
+
+  // Walk index: set to the oldest unfinished request at the first step and
+  // at a skip, moved on by each CQE of rules 4 and 5
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_begun <= 1'b0;
+    end else if (flush_finish || (sq_flush_req_valid && !flush_armed)) begin
+      walk_begun <= 1'b0;
+    end else if (flush_hold) begin
+      walk_begun <= 1'b1;
+    end
+  end
+
+  // A rule 4 CQE moves w on in the cycle after, in the walk's wait state,
+  // which keeps w's enable off emit_fire, the net behind u_wrid's address
+  logic walk_index_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_index_step <= 1'b0;
+    end else begin
+      walk_index_step <= emit_fire & walk_flush & ~flush_end_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_hold) begin
+      walk_index <= walk_target;
+    end else if (walk_index_step || send_wqe_take) begin
+      walk_index <= walk_index + 16'd1;
+    end
+  end
+
+  // Send-WQE read: asked at rule 5, in flight until its beat is taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_read_valid <= 1'b0;
+      send_read_busy  <= 1'b0;
+    end else if (flush_read_start) begin
+      send_read_valid <= 1'b1;
+      send_read_busy  <= 1'b1;
+    end else begin
+      if (send_read_ready) begin
+        send_read_valid <= 1'b0;
+      end
+      if (send_wqe_take) begin
+        send_read_busy <= 1'b0;
+      end
+    end
+  end
+
+  assign send_read_qpn   = flush_qpn;
+  assign send_read_index = walk_index;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  a_beat_has_read : assert property (@(posedge clk) disable iff (!rst_n)
+    send_wqe_valid |-> send_read_busy);
+
+  a_one_read_in_flight : assert property (@(posedge clk) disable iff (!rst_n)
+    flush_read_start |-> !send_read_busy);
+
+  a_walk_ends_at_producer : assert property (@(posedge clk) disable iff (!rst_n)
+    flush_end |-> (walk_index[14:0] == walk_ctx.producer));
 
 endmodule

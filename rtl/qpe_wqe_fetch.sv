@@ -1,5 +1,5 @@
 // ============================================================================
-// qpe_wqe_fetch.sv : receive-WQE reads for pool entries taken
+// qpe_wqe_fetch.sv : WQE reads for the pool and the flush
 // ============================================================================
 
 module qpe_wqe_fetch
@@ -11,6 +11,8 @@ module qpe_wqe_fetch
   // Configuration
   input  logic [63:0]    rq_ring_base,
   input  logic [3:0]     rq_ring_log2,
+  input  logic [63:0]    sq_ring_base,
+  input  logic [3:0]     sq_ring_log2,
 
   // Reads to issue, one for each entry taken
   input  logic           request_valid,
@@ -19,16 +21,29 @@ module qpe_wqe_fetch
   input  logic [15:0]    request_index,
   output logic           request_space,
 
-  // WQE reads
+  // Send-WQE read of the flush walk; qpn and index hold until its beat
+  input  logic           send_read_valid,
+  output logic           send_read_ready,
+  input  logic [7:0]     send_read_qpn,
+  input  logic [15:0]    send_read_index,
+  output logic           send_wqe_valid,
+  input  logic           send_wqe_ready,
+  output logic [63:0]    send_wqe_wr_id,
+  output logic [1:0]     send_wqe_opcode,
+  output logic           send_wqe_failed,
+
+  // WQE reads; a marked read is the send-WQE read
   output logic           wqe_rd_req_valid,
   input  logic           wqe_rd_req_ready,
   output logic [63:0]    wqe_rd_req_addr,
   output logic [7:0]     wqe_rd_req_entry,
+  output logic           wqe_rd_req_mark,
   input  logic           wqe_rd_rsp_valid,
   output logic           wqe_rd_rsp_ready,
   input  logic [7:0]     wqe_rd_rsp_entry,
   input  logic [255:0]   wqe_rd_rsp_data,
   input  logic           wqe_rd_rsp_error,
+  input  logic           wqe_rd_rsp_mark,
 
   // Fill of the cache
   output logic           fill_valid,
@@ -131,28 +146,54 @@ module qpe_wqe_fetch
   end
 
   // --------------------------------------------------------------------------
-  // Read issue: a read again first
+  // Send-WQE read state
+  // --------------------------------------------------------------------------
+  // The read needs no slot: sq_order holds its QP and index, and only one
+  // is in flight
+  logic send_in_flight;
+  logic send_again;
+  logic send_retried;
+
+  // --------------------------------------------------------------------------
+  // Read issue: a read again first, then a send-WQE read
   // --------------------------------------------------------------------------
   logic  address_valid;
   logic  issue_new;
   logic  issue_again;
+  logic  issue_send;
   read_t issue_read;
 
-  assign issue_again = ~address_valid & again_valid;
-  assign issue_new   = ~address_valid & ~again_valid & slot_available & (queue_count != 3'd0);
-  assign queue_pop   = issue_new;
-  assign issue_read  = issue_again ? slot_read[again_slot] : queue[queue_read_pointer];
+  assign issue_again     = ~address_valid & again_valid;
+  assign issue_send      = ~address_valid & ~again_valid & (send_again | (send_read_valid & ~send_in_flight));
+  assign issue_new       = ~address_valid & ~again_valid & ~issue_send & slot_available & (queue_count != 3'd0);
+  assign queue_pop       = issue_new;
+  assign send_read_ready = issue_send & ~send_again;
 
+  always_comb begin
+    if (issue_send) begin
+      issue_read = '{entry: 8'd0, qpn: send_read_qpn, index: send_read_index};
+    end else if (issue_again) begin
+      issue_read = slot_read[again_slot];
+    end else begin
+      issue_read = queue[queue_read_pointer];
+    end
+  end
+
+  // The send ring's registers in place of the receive ring's
+  logic [63:0] ring_base;
+  logic [3:0]  ring_log2;
   logic [23:0] ring_slot;
   logic [15:0] index_mask;
 
-  assign index_mask = 16'((17'd1 << rq_ring_log2) - 17'd1);
-  assign ring_slot  = (24'(issue_read.qpn) << rq_ring_log2) | 24'(issue_read.index & index_mask);
+  assign ring_base  = issue_send ? sq_ring_base : rq_ring_base;
+  assign ring_log2  = issue_send ? sq_ring_log2 : rq_ring_log2;
+  assign index_mask = 16'((17'd1 << ring_log2) - 17'd1);
+  assign ring_slot  = (24'(issue_read.qpn) << ring_log2) | 24'(issue_read.index & index_mask);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       address_valid <= 1'b0;
-    end else if (issue_new || issue_again) begin
+    end else if (issue_new || issue_again || issue_send) begin
       address_valid <= 1'b1;
     end else if (wqe_rd_req_ready) begin
       address_valid <= 1'b0;
@@ -160,9 +201,10 @@ module qpe_wqe_fetch
   end
 
   always_ff @(posedge clk) begin
-    if (issue_new || issue_again) begin
-      wqe_rd_req_addr  <= rq_ring_base + {35'd0, ring_slot, 5'd0};
+    if (issue_new || issue_again || issue_send) begin
+      wqe_rd_req_addr  <= ring_base + {35'd0, ring_slot, 5'd0};
       wqe_rd_req_entry <= issue_read.entry;
+      wqe_rd_req_mark  <= issue_send;
     end
   end
 
@@ -173,16 +215,52 @@ module qpe_wqe_fetch
   // --------------------------------------------------------------------------
   // The first AXI error on a read sends its QP to error and reads the WQE
   // again, so the flush finds its WR-ID; a second error fills it as it is
-  logic return_fire;
-  logic return_again;
+  logic     return_fire;
+  logic     return_again;
+  logic     send_return_again;
+  /* verilator lint_off UNUSEDSIGNAL */
+  send_wqe_t send_beat;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign return_again     = wqe_rd_rsp_valid & wqe_rd_rsp_error & ~slot_retried[slot_return];
-  assign fill_valid       = wqe_rd_rsp_valid & ~return_again;
-  assign fill_entry       = wqe_rd_rsp_entry;
-  assign fill_data        = wqe_rd_rsp_data;
-  assign fill_rq_index    = slot_read[slot_return].index;
-  assign wqe_rd_rsp_ready = return_again | fill_ready;
-  assign return_fire      = wqe_rd_rsp_valid & wqe_rd_rsp_ready;
+  assign return_again      = wqe_rd_rsp_valid & ~wqe_rd_rsp_mark & wqe_rd_rsp_error & ~slot_retried[slot_return];
+  assign send_return_again = wqe_rd_rsp_valid & wqe_rd_rsp_mark & wqe_rd_rsp_error & ~send_retried;
+  assign fill_valid        = wqe_rd_rsp_valid & ~wqe_rd_rsp_mark & ~return_again;
+  assign fill_entry        = wqe_rd_rsp_entry;
+  assign fill_data         = wqe_rd_rsp_data;
+  assign fill_rq_index     = slot_read[slot_return].index;
+  assign return_fire       = wqe_rd_rsp_valid & wqe_rd_rsp_ready;
+
+  always_comb begin
+    if (wqe_rd_rsp_mark) begin
+      wqe_rd_rsp_ready = send_return_again | send_wqe_ready;
+    end else begin
+      wqe_rd_rsp_ready = return_again | fill_ready;
+    end
+  end
+
+  // Send-WQE beat to sq_order, straight from axi_master's data register
+  assign send_beat       = send_wqe_t'(wqe_rd_rsp_data);
+  assign send_wqe_valid  = wqe_rd_rsp_valid & wqe_rd_rsp_mark & ~send_return_again;
+  assign send_wqe_wr_id  = send_beat.wr_id;
+  assign send_wqe_opcode = send_beat.opcode;
+  assign send_wqe_failed = wqe_rd_rsp_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_in_flight <= 1'b0;
+      send_again     <= 1'b0;
+      send_retried   <= 1'b0;
+    end else begin
+      if (issue_send) begin
+        send_in_flight <= 1'b1;
+        send_again     <= 1'b0;
+        send_retried   <= send_again;
+      end else if (return_fire && wqe_rd_rsp_mark) begin
+        send_in_flight <= send_return_again;
+        send_again     <= send_return_again;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,7 +268,7 @@ module qpe_wqe_fetch
       slot_again   <= '0;
       slot_retried <= '0;
     end else begin
-      if (return_fire) begin
+      if (return_fire && !wqe_rd_rsp_mark) begin
         slot_valid[slot_return] <= return_again;
         slot_again[slot_return] <= return_again;
         slot_retried[slot_return] <= return_again;
@@ -220,7 +298,13 @@ module qpe_wqe_fetch
   end
 
   always_ff @(posedge clk) begin
-    axi_error_qpn <= slot_read[slot_return].qpn;
+    axi_error_qpn <= wqe_rd_rsp_mark ? send_read_qpn : slot_read[slot_return].qpn;
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  a_marked_beat_expected : assert property (@(posedge clk) disable iff (!rst_n)
+    (wqe_rd_rsp_valid && wqe_rd_rsp_mark) |-> send_in_flight);
 
 endmodule
