@@ -168,11 +168,16 @@ include tools/sim_checks.mk
 # ----------------------------------------------------------------------------
 # Whole sign-off of one run, then the project's own checks on the same run
 # ----------------------------------------------------------------------------
-SIGNOFF_OUT ?= build/signoff/qpe
-signoff: $(BUILD)/final/qpe.gds $(LAYOUT_PICTURE) views
-	$(SIGNOFF) run signoff/qpe.toml -D build=$(BUILD) --out $(SIGNOFF_OUT); \
+# Ten cores, alone on the machine: at that count sign-off's own process
+# took about 30 GB and its rtl check two 9 GB jobs, and run10's rtl check
+# was lost to the out-of-memory killer beside another job
+SIGNOFF_OUT  ?= build/signoff/qpe
+SIGNOFF_JOBS ?= 10
+SIGNOFF_ARGS ?=
+signoff: $(BUILD)/final/qpe.gds $(LAYOUT_PICTURE) views floorplan-picture
+	$(SIGNOFF) run signoff/qpe.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	  echo $$? > $(SIGNOFF_OUT).status
-	$(MAKE) -k check-layer-rc check-stage-margins clock-report check-scan-shift
+	$(MAKE) -k check-layer-rc check-stage-margins clock-report cross-clock flow-timing check-scan-shift
 	exit $$(cat $(SIGNOFF_OUT).status)
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,7 @@
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 PYTHON         ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-RUN_EXTRACT    ?= $(RUN_LAYOUT)
+RUN_EXTRACT    ?= $(OPENROAD) -no_splash -exit
 LAYOUT_PICTURE ?= doc/layout.png
 
 B := $(BUILD)
@@ -18,7 +18,7 @@ STAGE_COMMON := flow/read_stage.tcl flow/settings.tcl flow/margins.tcl flow/laye
 
 .PHONY: back-end cts route eco final gds floorplan-picture views layer-rc-fit check-layer-rc \
         check-layer-capacitance check-layer-slack check-stage-margins clock-report cross-clock \
-        back-end-bad-inputs
+        flow-timing back-end-bad-inputs
 
 back-end: final gds $(LAYOUT_PICTURE) floorplan-picture views $(B)/final/timing.tsv check-layer-slack check-stage-margins clock-report \
           cross-clock
@@ -149,13 +149,26 @@ cross-clock: $(B)/final/qpe.spef
 	done
 
 # ----------------------------------------------------------------------------
+# The flow's worst setup at SS and hold at FF beside sign-off's
+# ----------------------------------------------------------------------------
+flow-timing: $(B)/final/qpe.spef
+	test -f $(SIGNOFF_OUT)/report.json || { echo "flow-timing: no sign-off report in $(SIGNOFF_OUT)"; exit 1; }
+	for corner in SS FF; do \
+	  $(BACK_END_ENV) CORNER=$$corner SIGNOFF_REPORT=$(abspath $(SIGNOFF_OUT))/report.json $(RUN_LAYOUT) \
+	    scripts/flow_timing.tcl > $(B)/final/flow_timing_$$corner.log 2>&1 || { tail -5 $(B)/final/flow_timing_$$corner.log; exit 1; }; \
+	  cat $(B)/final/flow_timing_$$corner.tsv; \
+	done
+
+# ----------------------------------------------------------------------------
 # Each check seen to fail on a bad input
 # ----------------------------------------------------------------------------
 back-end-bad-inputs: $(B)/route/qpe.spef
 	! tclsh scripts/stage_margins.tcl tests/cases/stage_margins_loss
 	! $(PYTHON) scripts/layer_rc.py check $(B)/route/qpe.def $(B)/route/qpe.spef tests/cases/layer_rc_off.tcl
-	! $(BACK_END_ENV) RC_FILE=$(CURDIR)/tests/cases/layer_rc_off.tcl $(RUN_LAYOUT) scripts/rc_slack.tcl \
-	  > $(B)/route/rc_slack_bad.log 2>&1
+	! $(BACK_END_ENV) RC_FILE=$(CURDIR)/tests/cases/layer_rc_off.tcl RC_TABLE=$(abspath $(B))/route/rc_slack_bad.tsv \
+	  $(RUN_LAYOUT) scripts/rc_slack.tcl > $(B)/route/rc_slack_bad.log 2>&1
+	! $(BACK_END_ENV) RC_SPEF=$(CURDIR)/tests/cases/rc_foreign.spef RC_TABLE=$(abspath $(B))/route/rc_slack_foreign.tsv \
+	  $(RUN_LAYOUT) scripts/rc_slack.tcl > $(B)/route/rc_slack_foreign.log 2>&1
 	! $(BACK_END_ENV) CORNER=SS QPE_SDC=tests/cases/cross_clock_offset.sdc REPORT=$(B)/final/cross_clock_bad.txt $(RUN_LAYOUT) \
 	  scripts/cross_clock_paths.tcl > $(B)/final/cross_clock_bad.log 2>&1
 	@echo "back-end checks failed on every bad input, as they must"

@@ -52,6 +52,103 @@ add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $pdn(cut_pitch) -max_col
 
 pdngen
 
+# ----------------------------------------------------------------------------
+# Macro stacks: one pin row in pdn(macro_stack_every)
+# ----------------------------------------------------------------------------
+# pdngen puts a stack from M9 down to every M4 supply pin row of a macro,
+# 0.768 um apart. Their M5 to M7 pads fill about half the M6 tracks in each
+# M9 strap column, and over a macro M6 is the only horizontal signal layer:
+# horizontal routes over a macro can cross only where those columns leave
+# room, and global routing overflowed there (run11: 6 of 7 tracks, over
+# u_wqe_lo and u_sq_ctx). The pin rows of a net are one pin, joined inside
+# the macro, so fewer stacks still reach every supply pin.
+proc thin_macro_stacks {keep_every} {
+  set block [ord::get_db_block]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+  set removed 0
+  set kept 0
+  set pads_removed 0
+  foreach net_name {VDD VSS} {
+    # Via boxes of each stack inside a macro, by column and row
+    set stacks [dict create]
+    set pads {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          lappend pads $sbox
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        set in_macro 0
+        foreach box $macro_boxes {
+          if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set in_macro 1
+            break
+          }
+        }
+        if {$in_macro} {
+          dict lappend stacks [list $x $y] $sbox
+        }
+      }
+    }
+    # Keep every n-th row of each column, the lowest first
+    set columns [dict create]
+    foreach place [dict keys $stacks] {
+      lassign $place x y
+      dict lappend columns $x $y
+    }
+    set gone {}
+    dict for {x rows} $columns {
+      set index 0
+      foreach y [lsort -integer -unique $rows] {
+        if {$index % $keep_every == 0} {
+          incr kept
+        } else {
+          foreach sbox [dict get $stacks [list $x $y]] {
+            odb::dbSBox_destroy $sbox
+          }
+          lappend gone [list $x $y]
+          incr removed
+        }
+        incr index
+      }
+    }
+
+    # The stack's pads on M5 to M8 go with it: short wires over its place
+    set gone_rows [dict create]
+    foreach place $gone {
+      lassign $place x y
+      dict lappend gone_rows $x $y
+    }
+    foreach sbox $pads {
+      if {[[$sbox getTechLayer] getName] ni {M5 M6 M7 M8}} continue
+      if {[$sbox getDX] > 1000 || [$sbox getDY] > 1000} continue
+      set hit 0
+      dict for {x rows} $gone_rows {
+        if {$x < [$sbox xMin] || $x > [$sbox xMax]} continue
+        foreach y $rows {
+          if {$y >= [$sbox yMin] && $y <= [$sbox yMax]} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} break
+      }
+      if {$hit} {
+        odb::dbSBox_destroy $sbox
+        incr pads_removed
+      }
+    }
+  }
+  puts "pdn: macro stacks kept $kept, removed $removed, with $pads_removed pads"
+}
+thin_macro_stacks $pdn(macro_stack_every)
+
 # The block's supply pins are its M9 straps; pdngen also pins the M8 straps
 # where they reach the die edge, and those shapes go
 foreach net_name {VDD VSS} {

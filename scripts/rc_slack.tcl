@@ -2,14 +2,20 @@
 # rc_slack.tcl : global-route slack against extracted slack
 # ============================================================================
 #
-# Reads:  QPE_BUILD/route/qpe.odb and qpe.spef (extracted), the layer RC
-#         of flow/layer_rc.tcl or of RC_FILE
-# Writes: QPE_BUILD/route/rc_slack.tsv
-# Checks: on the 200 worst setup endpoints at SS, slack on global-route
-#         estimates within 30 ps of slack on extracted parasitics
+# Reads:  QPE_BUILD/STAGE/qpe.odb (RC_STAGE, default route), the SPEF it
+#         is held to (RC_SPEF, default the stage's own qpe.spef; sign-off's
+#         parasitics/SS.spef for its OpenRCX extraction of the final stage),
+#         the layer RC of flow/layer_rc.tcl or of RC_FILE
+# Writes: QPE_BUILD/STAGE/rc_slack.tsv, or RC_TABLE
+# Checks: the SPEF names every routed net of the database and no other;
+#         on the 200 worst setup endpoints at SS, slack on global-route
+#         estimates within 30 ps of slack on the extracted parasitics
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow read_stage.tcl]
-read_stage route
+set stage      [expr {[info exists ::env(RC_STAGE)] ? $::env(RC_STAGE) : "route"}]
+set spef_file  [expr {[info exists ::env(RC_SPEF)]  ? $::env(RC_SPEF)  : "$design_dir/$stage/qpe.spef"}]
+set table_file [expr {[info exists ::env(RC_TABLE)] ? $::env(RC_TABLE) : "$design_dir/$stage/rc_slack.tsv"}]
+read_stage $stage
 if {[info exists ::env(RC_FILE)]} {
   source $::env(RC_FILE)
 }
@@ -26,9 +32,50 @@ foreach path $worst {
 }
 set estimated [lrange [lsort -real -index 1 $estimated] 0 [expr {$path_count - 1}]]
 
+# Extractor, from the SPEF's header
+set channel [open $spef_file r]
+set program unknown
+while {[gets $channel line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
+  regexp {^\*PROGRAM\s+"(.*)"} $line -> program
+}
+close $channel
+
+# The SPEF must be of this database. Nets that it leaves out would keep
+# their estimates and hide a difference.
+set spef_names {}
+foreach {key name} [exec grep {^\*[0-9]} $spef_file] {
+  dict set spef_names $key [string map {\\ {}} $name]
+}
+set spef_nets {}
+foreach {keyword key total} [exec grep {^\*D_NET} $spef_file] {
+  dict set spef_nets [expr {[dict exists $spef_names $key] ? [dict get $spef_names $key] : $key}] 1
+}
+set missing 0
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [string map {\\ {}} [$net getName]]
+  set in_spef [dict exists $spef_nets $name]
+  dict unset spef_nets $name
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  incr routed
+  if {!$in_spef} {
+    incr missing
+  }
+}
+set foreign [dict size $spef_nets]
+puts "rc_slack: $routed routed nets, $missing of them not in [file tail $spef_file], $foreign of its nets not in the database"
+if {$missing || $foreign} {
+  puts "rc_slack: FAIL, [file tail $spef_file] is not an extraction of this database"
+  exit 1
+}
+
 # Extracted parasitics, same endpoints
-read_spef $design_dir/route/qpe.spef
-set table [open $design_dir/route/rc_slack.tsv w]
+read_spef $spef_file
+set table [open $table_file w]
+puts $table "# database: [file normalize $design_dir/$stage/qpe.odb]"
+puts $table "# extracted: [file normalize $spef_file] (program $program)"
 puts $table "endpoint\tglobal_route_ps\textracted_ps\tdifference_ps"
 set outside 0
 set largest 0.0
@@ -49,8 +96,8 @@ foreach entry $estimated {
 close $table
 
 set verdict [expr {$outside ? "FAIL" : "pass"}]
-puts [format "rc_slack: %s, %d of %d endpoints outside %.0f ps, largest difference %+.1f ps" \
-        $verdict $outside [llength $estimated] $tolerance $largest]
+puts [format "rc_slack: %s, %d of %d endpoints outside %.0f ps, largest difference %+.1f ps, against %s (%s)" \
+        $verdict $outside [llength $estimated] $tolerance $largest [file tail $spef_file] $program]
 if {$outside} {
   exit 1
 }
