@@ -183,7 +183,7 @@ signoff: $(BUILD)/final/qpe.gds $(LAYOUT_PICTURE) views floorplan-picture
 # ----------------------------------------------------------------------------
 # Tests of every landing: the README's test command
 # ----------------------------------------------------------------------------
-.PHONY: test lint model-test bench-signoff prove
+.PHONY: test lint model-test bench-signoff prove rtl-checks
 
 # The slot count outside 24 to 32 must stop elaboration
 lint:
@@ -201,11 +201,16 @@ model-test:
 	$(MAKE) -C model all test vectors
 
 bench-signoff:
-	$(SIGNOFF) run signoff/qpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/qpe.toml --only lock,design,bench,coverage --out build/signoff/ci-function
 
 prove:
 	$(MAKE) -C formal -j4 prove
 
-test: lint model-test bench-signoff prove check-reset-x ci-flow
+# At each RTL change, outside CI: the unit proofs (about 25 minutes) and
+# sign-off's mutant check (about 50 minutes), which took CI to 51 minutes
+rtl-checks: prove
+	$(SIGNOFF) run signoff/qpe.toml --only mutants --out build/signoff/rtl-mutants
+
+test: lint model-test bench-signoff check-reset-x ci-flow
 
 FORCE:
