@@ -7,7 +7,7 @@ MURPHI  := murphi
 RUN     := $(MURPHI)/run_model.sh
 
 .PHONY: model model-message model-pipeline model-broken prove prove-units \
-        prove-ctx-lane prove-cpl-order prove-wqe-pool
+        prove-ctx-lane prove-lane-arbitration prove-cpl-order prove-wqe-pool
 
 # ----------------------------------------------------------------------------
 # Murphi models, each under 5 minutes on 4 threads
@@ -32,18 +32,24 @@ model-broken:
 
 # ----------------------------------------------------------------------------
 # Unit proofs; every task must end as expected, PASS or, for a broken
-# variant, FAIL. The .sby files read the unit copies from ../build/formal.
+# variant, FAIL. prepare_units.sh writes the unit copies to UNIT_COPY, and
+# the .sby files read them from there. One solver process at a time.
 # ----------------------------------------------------------------------------
-SBY        := timeout 3600 sby -f
-UNIT_COPY  := ../build/formal/rtl
+SBY              := timeout 3600 sby -j 1 -f
+export UNIT_COPY := $(BUILD)/rtl
 
-prove: prove-ctx-lane prove-cpl-order prove-wqe-pool
+# The arbitration's wait bound fails on the present RTL, so it runs last
+prove: prove-ctx-lane prove-cpl-order prove-wqe-pool prove-lane-arbitration
 
 prove-units:
 	./prepare_units.sh $(UNIT_COPY)
 
 prove-ctx-lane: prove-units
 	$(SBY) --prefix $(BUILD)/sby/ctx_lane_forward ctx_lane_forward.sby prove no_forward
+
+prove-lane-arbitration: prove-units
+	$(SBY) --prefix $(BUILD)/sby/lane_arbitration lane_arbitration.sby prove reach no_restart
+	$(SBY) --prefix $(BUILD)/sby/lane_arbitration lane_arbitration.sby wait_bound
 
 prove-cpl-order: prove-units
 	$(SBY) --prefix $(BUILD)/sby/cpl_order_slots cpl_order_slots.sby prove no_slot

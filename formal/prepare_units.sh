@@ -3,23 +3,26 @@
 # prepare_units.sh : formal copies and broken variants of the units
 # ============================================================================
 #
-# Reads  : ../rtl/qpe_ctx_lane.sv, qpe_cpl_order.sv, qpe_wqe_cache.sv
+# Usage  : prepare_units.sh OUT
+# Reads  : ../rtl/qpe_ctx_lane.sv, qpe_ctx_pipe.sv, qpe_cpl_order.sv,
+#          qpe_wqe_cache.sv
 # Writes : OUT/<unit>.sv without the unit's concurrent assertions, which the
 #          SystemVerilog front end of the proofs rejects (the checkers state
 #          them again), cpl_order with a short per-QP clear, wqe_cache with
-#          4 free entries and a sweep of 2 QPs, and
+#          4 free entries and a sweep of 2 QPs, ctx_lane_short_sweep with a
+#          reset sweep of 2 entries, and
 #          OUT/<unit>_<variant>.sv, each with one fault
-# Checks : every fault expression changes its file
+# Checks : every reduction and fault expression changes its file
 
 set -euo pipefail
 
-out=$1
+out=${1:?usage: prepare_units.sh OUT}
 rtl=$(dirname "$0")/../rtl
 strip='/^  a_[a-z_]* : assert property/,/;$/d'
 
 mkdir -p "$out"
 
-for unit in qpe_ctx_lane qpe_cpl_order qpe_wqe_cache; do
+for unit in qpe_ctx_lane qpe_ctx_pipe qpe_cpl_order qpe_wqe_cache; do
   sed -e "$strip" "$rtl/$unit.sv" > "$out/$unit.sv"
 done
 
@@ -43,6 +46,15 @@ for reduction in "s/entry_free     <= '1;/entry_free     <= 256'hF;/" \
   fi
   sed -i -e "$reduction" "$out/qpe_wqe_cache.sv"
 done
+
+# The arbitration proof covers slots from reset, so its lanes sweep entries
+# 0 and 1 only; a sweep of 256 cycles would exceed the cover's depth
+short_sweep="s/if (sweep_index == INDEX_WIDTH'(DEPTH - 1)) begin/if (sweep_index == INDEX_WIDTH'(1)) begin/"
+if sed -e "$short_sweep" "$out/qpe_ctx_lane.sv" | cmp -s - "$out/qpe_ctx_lane.sv"; then
+  echo "prepare_units: qpe_ctx_lane: the sweep end was not found"
+  exit 1
+fi
+sed -e "$short_sweep" "$out/qpe_ctx_lane.sv" > "$out/qpe_ctx_lane_short_sweep.sv"
 
 # Broken variant: UNIT NAME SED_EXPRESSION...
 variant() {
@@ -75,3 +87,8 @@ variant qpe_cpl_order no_slot \
 # The eviction walk frees an entry before its read beat has landed
 variant qpe_wqe_cache walk_unwritten \
   's/assign walk_step  = walk_apply & entry_written\[walk_entry\];/assign walk_step  = walk_apply;/'
+
+# The shared count never restarts after a non-descriptor slot, as each
+# source's own count did before DR-10
+variant qpe_ctx_pipe no_restart \
+  "s/end else if (!desc_grant\[lane\]) begin/end else if (1'b0) begin/"

@@ -211,14 +211,24 @@ module qpe_ctx_pipe
     logic            lane_fire;
     logic [2:0]      other_taken;
 
-    // Oldest waiting source by an age matrix; simultaneous arrivals rank
-    // by source number
+    // Oldest waiting source by an age matrix. The matrix is written a
+    // cycle after an arrival, so in its arrival cycle a request ranks
+    // below every request that waited, and arrivals of one cycle rank by
+    // source number: with the stale row, a source that asked again could
+    // take the slot ahead of an older one (unit proof of the lane
+    // arbitration, a wait of 49 descriptor slots).
     always_comb begin
       for (int source = 0; source < 3; source++) begin
         oldest[source] = other_valid[lane][source];
         for (int rival = 0; rival < 3; rival++) begin
-          if (rival != source && other_valid[lane][rival] && !older[source][rival]) begin
-            oldest[source] = 1'b0;
+          if (rival != source && other_valid[lane][rival]) begin
+            if (waited[source] && waited[rival]) begin
+              if (!older[source][rival]) begin
+                oldest[source] = 1'b0;
+              end
+            end else if (!waited[source] && (waited[rival] || rival < source)) begin
+              oldest[source] = 1'b0;
+            end
           end
         end
       end

@@ -21,6 +21,8 @@ module qpe_wqe_cache_checker
   input logic                        r0_valid,
   input logic [7:0]                  r0_qpn,
   input logic [7:0]                  r0_entry,
+  input logic [3:0]                  lane_busy_valid,
+  input logic [3:0][7:0]             lane_busy_qpn,
   input logic                        evict_start,
   input logic [7:0]                  candidate_qpn,
   input logic                        walk_step,
@@ -34,7 +36,14 @@ module qpe_wqe_cache_checker
   input logic [QP_COUNT-1:0][7:0]    qp_oldest,
   input logic [QP_COUNT-1:0]         qp_chain_valid,
   input logic                        oldest_write,
-  input logic [7:0]                  oldest_write_qpn
+  input logic [7:0]                  oldest_write_qpn,
+  // Unit state, for the induction invariants only
+  input logic [7:0]                  oldest_write_value,
+  input logic [WQE_ENTRIES-1:0]      entry_has_next,
+  input logic [WQE_ENTRIES-1:0]      entry_matched,
+  input logic                        walk_active,
+  input logic                        candidate_valid,
+  input logic [7:0]                  sweep_qpn
 );
 
   // Two QPs with up to 4 entries each, and a pool that starts with entries
@@ -91,9 +100,6 @@ module qpe_wqe_cache_checker
         free[op.take_entry]     <= 1'b0;
         beat_due[op.take_entry] <= 1'b1;
       end
-      if (op_valid && op.match) begin
-        matched[op_qp] <= matched[op_qp] + 3'd1;
-      end
 
       // Retire of the oldest entry
       if (retire_apply) begin
@@ -103,16 +109,17 @@ module qpe_wqe_cache_checker
         free[r0_entry] <= 1'b1;
       end
 
-      // Chain lengths; take and retire never meet in one cycle
+      // Chain lengths and match counts; take and retire never meet in one
+      // cycle, but a match and a retire of one QP do
       for (int q = 0; q < QPS; q++) begin
         if (evict_start && candidate_qp == 1'(q)) begin
           chain_length[q] <= '0;
           matched[q]      <= '0;
-        end else if (op_valid && op.take && op_qp == 1'(q)) begin
-          chain_length[q] <= chain_length[q] + 3'd1;
-        end else if (retire_apply && retire_qp == 1'(q)) begin
-          chain_length[q] <= chain_length[q] - 3'd1;
-          matched[q]      <= matched[q] - 3'd1;
+        end else begin
+          chain_length[q] <= chain_length[q] + 3'(op_valid && op.take && op_qp == 1'(q)) -
+                             3'(retire_apply && retire_qp == 1'(q));
+          matched[q]      <= matched[q] + 3'(op_valid && op.match && op_qp == 1'(q)) -
+                             3'(retire_apply && retire_qp == 1'(q));
         end
       end
 
@@ -148,9 +155,14 @@ module qpe_wqe_cache_checker
       assume (!rst_n);
     end
 
-    // The lane gives its owner one update every 2 cycles at most
+    // The lane gives its owner one update every 2 cycles at most, from its
+    // modify stage, which it reports busy
     if (request_valid) begin
       assume (!request_last);
+      assume ((lane_busy_valid[0] && lane_busy_qpn[0] == request.qpn) ||
+              (lane_busy_valid[1] && lane_busy_qpn[1] == request.qpn) ||
+              (lane_busy_valid[2] && lane_busy_qpn[2] == request.qpn) ||
+              (lane_busy_valid[3] && lane_busy_qpn[3] == request.qpn));
       assume (request.qpn < 8'(QPS));
       if (request.take) begin
         assume (free_valid && request.take_entry == free_entry);
@@ -236,6 +248,130 @@ module qpe_wqe_cache_checker
       end
     end
   end
+
+`ifdef INDUCTION
+  // --------------------------------------------------------------------------
+  // Supporting invariants for the induction
+  // --------------------------------------------------------------------------
+  // Every one of entries 0 to 3 has exactly one owner: the free map, one
+  // chain position or one position of the chain under eviction
+  localparam int POOL = 4;
+
+  logic [2:0] owners [POOL];
+
+  always_comb begin
+    for (int e = 0; e < POOL; e++) begin
+      owners[e] = 3'(free[e]);
+      for (int q = 0; q < QPS; q++) begin
+        for (int i = 0; i < CHAIN; i++) begin
+          if (3'(i) < chain_length[q] && chain[q][i] == 8'(e)) begin
+            owners[e] = owners[e] + 3'd1;
+          end
+        end
+      end
+      for (int i = 0; i < CHAIN; i++) begin
+        if (3'(i) < evict_length && evicting[i] == 8'(e)) begin
+          owners[e] = owners[e] + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (rst_n && !first_cycle) begin
+      for (int e = 0; e < POOL; e++) begin
+        assert (owners[e] == 3'd1);
+      end
+      assert (free[WQE_ENTRIES-1:POOL] == '0);
+      assert (beat_due[WQE_ENTRIES-1:POOL] == '0);
+      assert (qp_chain_valid[QP_COUNT-1:QPS] == '0);
+      assert (sweep_qpn[7:1] == '0);
+      assert (request_last == op_valid);
+
+      // Chains: entries, links, beats and matches
+      for (int q = 0; q < QPS; q++) begin
+        assert (chain_length[q] <= 3'(CHAIN));
+        assert (matched[q] <= chain_length[q]);
+        for (int i = 0; i < CHAIN; i++) begin
+          if (3'(i) < chain_length[q]) begin
+            assert (chain[q][i] < 8'(POOL));
+            assert (entry_has_next[chain[q][i]] == (3'(i + 1) < chain_length[q]));
+            assert (entry_matched[chain[q][i]] == (3'(i) < matched[q]));
+            assert (beat_due[chain[q][i]] == !entry_written[chain[q][i]]);
+            if (3'(i) < matched[q]) begin
+              assert (!beat_due[chain[q][i]]);
+            end
+          end
+        end
+      end
+
+      // The chain under eviction
+      assert (walk_active == (evict_length != 3'd0));
+      assert (evict_length <= 3'(CHAIN));
+      if (walk_active) begin
+        assert (walk_entry == evicting[0]);
+      end
+      for (int i = 0; i < CHAIN; i++) begin
+        if (3'(i) < evict_length) begin
+          assert (evicting[i] < 8'(POOL));
+          assert (entry_has_next[evicting[i]] == (3'(i + 1) < evict_length));
+          assert (beat_due[evicting[i]] == !entry_written[evicting[i]]);
+          if (3'(i + 1) < evict_length) begin
+            assert (entry_next[evicting[i]] == evicting[i + 1]);
+          end
+        end
+      end
+
+      // Oldest pointer in the write register
+      if (oldest_write) begin
+        assert (oldest_write_qpn < 8'(QPS));
+        if (chain_length[oldest_write_qpn[0]] != 3'd0) begin
+          assert (oldest_write_value == chain[oldest_write_qpn[0]][0]);
+        end
+      end
+
+      // Retire held for its apply
+      if (r0_valid) begin
+        assert (r0_qpn < 8'(QPS));
+        assert (matched[retire_qp] != 3'd0);
+        assert (r0_entry == chain[retire_qp][0]);
+      end
+
+      // Eviction candidate: a chain with no matched entry
+      if (candidate_valid) begin
+        assert (candidate_qpn < 8'(QPS));
+        assert (chain_length[candidate_qp] != 3'd0);
+        assert (matched[candidate_qp] == 3'd0);
+      end
+
+      // Registered request
+      if (op_valid) begin
+        assert (op.qpn < 8'(QPS));
+        if (op.take) begin
+          assert (op.take_entry < 8'(POOL));
+          assert (chain_length[op_qp] < 3'(CHAIN));
+          if (chain_length[op_qp] != 3'd0) begin
+            assert (op.take_after == chain[op_qp][2'(chain_length[op_qp] - 3'd1)]);
+          end
+        end
+        if (op.match) begin
+          assert (!op.take);
+          assert (entry_written[op.match_entry]);
+          assert (matched[op_qp] < chain_length[op_qp]);
+          assert (op.match_entry == chain[op_qp][matched[op_qp][1:0]]);
+        end
+      end
+
+      // Free entry offered for the next take
+      if (free_valid) begin
+        assert (free_entry < 8'(POOL));
+        if (!(op_valid && op.take && op.take_entry == free_entry)) begin
+          assert (free[free_entry]);
+        end
+      end
+    end
+  end
+`endif
 
 endmodule
 
