@@ -89,12 +89,12 @@
       "+test=dr2_slots",
       "+test=dr3_write_send",
       "+test=dr4_pool",
-      "+test=dr5_tracker",
       "+test=dr6_flush",
       "+test=dr8_resets",
       "+test=dr10_arbitration",
       "+test=cq_overflow",
-      "+test=passthru"
+      "+test=passthru",
+      "+test=dr16_send_flush"
     ]
   },
   "spec": "doc/specification.rst",

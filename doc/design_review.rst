@@ -54,7 +54,8 @@ The findings of the review of the plan are given in the table below.
        until none of its messages is incomplete. (Section 5.5)
      - +test=dr2_slots with both sequences and dones in reverse order, and
        the formal proof of slot match, take and free
-     - closed on the bench; the slot proof is bounded at 13 steps
+     - closed on the bench; the slot proof is bounded at 14 steps (its
+       induction needs invariants not yet written)
    * - DR-3
      - An RDMA Write and then a Send on one QP. The Send's done comes first,
        and its CQE reaches the host while the Write's data is unplaced.
@@ -77,7 +78,8 @@ The findings of the review of the plan are given in the table below.
      - +test=dr4_pool: 1,000 single-segment Sends on one QP at host read
        latencies of 1 and 400 cycles, no QP in error, and the formal proof
        of take, free and evict
-     - closed on the bench; the pool proof is bounded at 12 steps
+     - closed: +test=dr4_pool passes; the pool proof is unbounded
+       (k-induction), on a reduced copy of 4 entries and 2 QPs
    * - DR-5
      - At QPE_SLOTS = 37, slot 32 wraps onto slot 0 of the tracker. A held
        64 KiB Send needs 17 bits of byte count in a 16-bit record. A QP
@@ -87,10 +89,10 @@ The findings of the review of the plan are given in the table below.
      - QPE_SLOTS is at most 32, checked at elaboration. The byte count is
        kept with the WQE entry. Even window entries go to u_msg_trk0 and odd
        ones to u_msg_trk1. (Sections 4.2, 5.5 and 8.1)
-     - elaboration failing at QPE_SLOTS = 33, and +test=dr5_tracker: a held
+     - elaboration failing at QPE_SLOTS = 33, and +test=dr2_slots (its second part): a held
        65,536-byte Send, and the late-frontier case at 500 CQEs per 1,000
        cycles
-     - closed: +test=dr5_tracker passes, and elaboration stops at 23 and 33 slots
+     - closed: +test=dr2_slots (its second part) passes, and elaboration stops at 23 and 33 slots
    * - DR-6
      - A QP goes to error while one message is at the DMA engine and a later
        one is held in a slot. A flush from the first WQE gives it two CQEs
@@ -156,7 +158,12 @@ The findings of the review of the plan are given in the table below.
      - +test=dr10_arbitration with all three waiting under full load,
        reporting the largest latency, and a formal cover that two
        non-descriptor slots never come in a row under load
-     - open: +test=dr10_arbitration passes at 9 cycles; the formal cover is not written
+     - closed: +test=dr10_arbitration passes at 9 cycles. The arbitration
+       proof shows, by induction, no two non-descriptor slots in a row while
+       a descriptor waits, and covers all three kinds waiting under load.
+       Its bounded wait task found a request that waited 49 descriptor
+       slots, since a source asking again kept its old rank for one cycle;
+       the arbiter now ranks a new arrival below every waiting request
    * - DR-11
      - SLVT and RVT cells of one function have the same area, so a mapper
        given every threshold voltage picks SLVT for most of the netlist, and
@@ -211,10 +218,11 @@ Its findings are given in the table below.
        (Section 5.6)
      - +test=dr4_pool at 400-cycle host read latency with the pool full, and
        the formal proof of take, free and evict
-     - open: eviction waits for the beat (DR-24); the pool proof's cover
-       reaches an eviction whose first entry's read is in flight at step 10,
-       within the 13 steps that the proof holds, but no bench case is shown
-       to evict with reads in flight
+     - closed: eviction waits for the beat (DR-24). +test=dr4_pool ends
+       with the pool full and 16 reads outstanding at 400 cycles of host
+       latency; a bench watch sees an eviction with 13 reads in flight and
+       fails the run if there is none, and every CQE matches the model. The
+       pool proof's cover reaches such an eviction at step 10
    * - DR-14
      - The single-port WQE cache took a fill, a match read, a byte-count
        write and a CQE read for each Send, four accesses where a Send every
@@ -301,8 +309,8 @@ the table below.
        bits, one write port and two read ports. A segment that would be the
        64th outstanding command of its QP stalls the descriptor input.
        (Specification Section 5.5, Interface Section 4.1)
-     - +test=dr5_tracker: 64 Sends behind a held done on one QP
-     - closed: +test=dr5_tracker passes
+     - +test=dr2_slots (its second part): 64 Sends behind a held done on one QP
+     - closed: +test=dr2_slots (its second part) passes
    * - DR-18
      - The 16-bit SQ index of each of the 256 WR-ID entries took 4,096 flops
        and a 16-bit read of 256 entries in sq_order.

@@ -99,6 +99,26 @@ Word wqe_word(const Wqe &wqe) {
   return word;
 }
 
+// WR-ID of a posted send WQE. It differs from the SQ_REQUEST's in bits
+// 55:48, so a CQE shows which of the two the block took it from.
+uint64_t send_wqe_wr_id(uint8_t qpn, uint16_t index, uint8_t opcode) {
+  return 0x5357000000000000ULL | (uint64_t(qpn) << 32) | (uint64_t(index) << 8) | opcode;
+}
+
+// The operation bytes 10 to 31 carry a pattern the block must ignore
+Word send_wqe_word(const SendWqe &wqe, uint8_t qpn, uint16_t index) {
+  Word word;
+  word.set(0, 64, wqe.wr_id);
+  word.set(64, 2, wqe.opcode);
+  word.set(66, 6, wqe.reserved);
+  word.set(72, 1, wqe.signalled);
+  word.set(80, 48, 0x0A0B0C0D0E0FULL);
+  word.set(128, 64, 0x0000400000000000ULL | (uint64_t(qpn) << 32) | (uint64_t(index) << 12));
+  word.set(192, 32, 0x1000);
+  word.set(224, 32, 0x6A000000u | (uint32_t(qpn) << 16) | index);
+  return word;
+}
+
 Word cqe_word(const Cqe &cqe, bool phase) {
   Word word;
   word.set(0, 64, cqe.wr_id);
@@ -200,18 +220,53 @@ void CaseCompiler::post(uint8_t qpn, int count) {
   uint16_t tail = model_.rq_tail(qpn);
   for (int step = 0; step < count; ++step) {
     uint16_t index = static_cast<uint16_t>(tail + step);
-    uint64_t address = model_.rq_wqe_address(qpn, index);
-    Word content = wqe_word(model_.host.wqe(qpn, model_.rq_slot(index)));
-    auto found = host_image_.find(address);
-    if (found != host_image_.end() && !(found->second == content))
-      throw std::runtime_error("two WQEs at one host address");
-    if (found != host_image_.end()) continue;
-    host_image_[address] = content;
-    Word word = make_record(record::HOST_WQE, address & ((1ULL << 56) - 1));
-    for (int limb = 0; limb < 4; ++limb) word.limb[limb] = content.limb[limb];
-    records_.push_back(word);
+    host_write(model_.rq_wqe_address(qpn, index), wqe_word(model_.host.wqe(qpn, model_.rq_slot(index))));
   }
   emit_doorbell(DB_RQ, qpn, static_cast<uint16_t>(tail + count));
+}
+
+// One host-memory WQE for the bench's host image, written once
+void CaseCompiler::host_write(uint64_t address, const Word &content) {
+  auto found = host_image_.find(address);
+  if (found != host_image_.end() && !(found->second == content))
+    throw std::runtime_error("two WQEs at one host address");
+  if (found != host_image_.end()) return;
+  host_image_[address] = content;
+  Word word = make_record(record::HOST_WQE, address & ((1ULL << 56) - 1));
+  for (int limb = 0; limb < 4; ++limb) word.limb[limb] = content.limb[limb];
+  records_.push_back(word);
+}
+
+// sq_wqe QPN [send|write|read|op=N] [unsig] [index=N] [wr_id=N] [reserved=N]:
+// one send WQE in the host's SQ ring, without a doorbell
+void CaseCompiler::post_send_wqe(const Arguments &words) {
+  uint8_t qpn = positional(words, 0);
+  SendWqe wqe;
+  wqe.opcode = flag(words, "read") ? SQ_OP_READ : flag(words, "write") ? SQ_OP_WRITE : SQ_OP_SEND;
+  wqe.opcode = option(words, "op", wqe.opcode) & 3;
+  wqe.signalled = !flag(words, "unsig");
+  wqe.reserved = option(words, "reserved", 0) & 0x3F;
+  uint16_t index = option(words, "index", sq_posted_[qpn]);
+  wqe.wr_id = option(words, "wr_id", send_wqe_wr_id(qpn, index, wqe.opcode));
+  sq_posted_[qpn] = static_cast<uint16_t>(index + 1);
+  host_write(model_.sq_wqe_address(qpn, index), send_wqe_word(wqe, qpn, index));
+  model_.post_send_wqe(qpn, index, wqe);
+}
+
+// sq_context_check QPN [ack=N] [producer=N]: reads the SQ context and
+// checks ack_index and producer against the model; the stated values must
+// agree with the model
+void CaseCompiler::check_sq_context(const Arguments &words) {
+  uint8_t qpn = positional(words, 0);
+  uint16_t ack_index = model_.sq_ack_index(qpn);
+  uint16_t producer = model_.sq_producer(qpn);
+  if (option(words, "ack", ack_index) != ack_index)
+    throw std::runtime_error("the model gives ack_index " + std::to_string(ack_index));
+  if (option(words, "producer", producer) != producer)
+    throw std::runtime_error("the model gives producer " + std::to_string(producer));
+  command({"ctx_read", "1", std::to_string(qpn)});
+  emit_register_read(REG_CTX_DATA_LO, model_.register_read(REG_CTX_DATA_LO), 0x0000FFFF, record::REG_READ);
+  emit_register_read(REG_CTX_DATA_HI, model_.register_read(REG_CTX_DATA_HI), 0xFFFE0000, record::REG_READ);
 }
 
 // One message, split into equal segments; only the first 'sent' go out
@@ -240,6 +295,7 @@ CaseCompiler::CaseCompiler() {
   for (int qpn = 0; qpn < QP_COUNT; ++qpn) {
     msn_next_[qpn] = 1;
     sq_next_[qpn] = 0;
+    sq_posted_[qpn] = 0;
   }
 }
 
@@ -328,6 +384,10 @@ void CaseCompiler::command(const Arguments &words) {
     emit_register_write(REG_CQ_BASE_LO, uint32_t(cq_base));
     emit_register_write(REG_CQ_BASE_HI, uint32_t(cq_base >> 32));
     emit_register_write(REG_RING_LOG2, rq_log2 | (option(words, "sq_log2", 8) << 4) | (cq_log2 << 8));
+    if (option(words, "sq_base", 0) != 0) {
+      emit_register_write(REG_SQ_BASE_LO, uint32_t(option(words, "sq_base", 0)));
+      emit_register_write(REG_SQ_BASE_HI, uint32_t(option(words, "sq_base", 0) >> 32));
+    }
     emit_register_write(REG_PREFETCH_DEPTH, option(words, "prefetch", 16));
   } else if (name == "reg") {
     emit_register_write(positional(words, 0), positional(words, 1));
@@ -401,6 +461,10 @@ void CaseCompiler::command(const Arguments &words) {
     uint8_t op = flag(words, "read") ? SQ_OP_READ : flag(words, "write") ? SQ_OP_WRITE : SQ_OP_SEND;
     uint16_t index = sq_next_[qpn]++;
     uint64_t wr_id = 0x5351000000000000ULL | (uint64_t(qpn) << 32) | (uint64_t(index) << 8) | op;
+    auto posted = model_.send_wqes().find(model_.sq_wqe_address(qpn, index));
+    if (posted != model_.send_wqes().end() &&
+        (posted->second.opcode != op || posted->second.signalled == flag(words, "unsig")))
+      throw std::runtime_error("SQ_REQUEST differs from its posted send WQE");
     emit_descriptor(sq_request(qpn, op, !flag(words, "unsig"), index, option(words, "len", 4096), wr_id),
                     flag(words, "force"));
   } else if (name == "ack") {
@@ -408,8 +472,48 @@ void CaseCompiler::command(const Arguments &words) {
     emit_descriptor(tcp_ack(qpn, option(words, "index", sq_next_[qpn])));
   } else if (name == "sq_index") {
     sq_next_[positional(words, 0)] = positional(words, 1);
+    sq_posted_[positional(words, 0)] = positional(words, 1);
   } else if (name == "sq_doorbell") {
-    emit_doorbell(DB_SQ, positional(words, 0), positional(words, 1));
+    // the new producer, by default past the last posted send WQE
+    uint8_t qpn = positional(words, 0);
+    bool given = words.size() > 2 && isdigit(static_cast<unsigned char>(words[2][0]));
+    emit_doorbell(DB_SQ, qpn, given ? positional(words, 1) : sq_posted_[qpn]);
+  } else if (name == "sq_wqe") {
+    post_send_wqe(words);
+  } else if (name == "sq_read_error") {
+    // reads of send WQE INDEX of the QP that get SLVERR: 1, or 2 with 'twice'
+    uint8_t qpn = positional(words, 0);
+    uint16_t index = positional(words, 1);
+    int failures = flag(words, "twice") ? 2 : 1;
+    model_.mark_send_read_errors(qpn, index, failures);
+    Word word = make_record(record::HOST_READ_ERROR,
+                            (model_.sq_wqe_address(qpn, index) & ((1ULL << 48) - 1)) | (uint64_t(failures) << 48));
+    records_.push_back(word);
+  } else if (name == "sq_context") {
+    // software starts the QP's send queue at INDEX (Interface, Section 2.2)
+    uint8_t qpn = positional(words, 0);
+    uint16_t index = positional(words, 1);
+    emit_register_write(REG_CTX_INDEX, (1u << 8) | qpn);
+    emit_register_write(REG_CTX_DATA_LO, index);
+    emit_register_write(REG_CTX_DATA_HI, uint32_t(index & 0x7FFF) << 17);
+    emit_register_write(REG_CTX_COMMAND, 1);
+    emit_register_read(REG_CTX_STATUS, 0, 1, record::REG_POLL);
+    sq_next_[qpn] = index;
+    sq_posted_[qpn] = index;
+  } else if (name == "cq_context") {
+    // cq_context CQ producer=N consumer=N: software sets a CQ's indices
+    uint8_t cq = positional(words, 0);
+    uint16_t producer = option(words, "producer", 0);
+    uint16_t consumer = option(words, "consumer", 0);
+    emit_register_write(REG_CTX_INDEX, (2u << 8) | cq);
+    emit_register_write(REG_CTX_DATA_LO, producer | (uint32_t(consumer) << 16));
+    uint32_t cq_log2 = (model_.register_read(REG_RING_LOG2) >> 8) & 0xF;
+    uint32_t pass_odd = (producer >> cq_log2) & 1;
+    emit_register_write(REG_CTX_DATA_HI, pass_odd);
+    emit_register_write(REG_CTX_COMMAND, 1);
+    emit_register_read(REG_CTX_STATUS, 0, 1, record::REG_POLL);
+  } else if (name == "sq_context_check") {
+    check_sq_context(words);
   } else if (name == "desc") {
     Bits128 bits;
     bits.high = number(words.at(1));
@@ -473,6 +577,10 @@ void CaseCompiler::command(const Arguments &words) {
     emit_simple(record::EVICT_WATCH, positional(words, 0));
   } else if (name == "evict_check") {
     emit_simple(record::EVICT_CHECK, option(words, "min", 1));
+  } else if (name == "stray_read") {
+    // a read beat with no read in flight; give it while the block is idle
+    emit_simple(record::STRAY_READ);
+    model_.stray_read();
   } else if (name == "cqe_turns") {
     emit_simple(record::CQE_TURNS, option(words, "max", 0));
   } else if (name == "check") {
@@ -488,6 +596,7 @@ void CaseCompiler::command(const Arguments &words) {
     for (int qpn = 0; qpn < QP_COUNT; ++qpn) {
       msn_next_[qpn] = 1;
       sq_next_[qpn] = 0;
+      sq_posted_[qpn] = 0;
     }
   } else if (name == "cfg_reset") {
     Word word = make_record(record::CFG_RESET, (flag(words, "access_after") ? 2 : 0) | (flag(words, "after_ar") ? 4 : 0));

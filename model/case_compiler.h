@@ -38,6 +38,9 @@ private:
   void emit_simple(uint8_t code, uint64_t payload_low = 0, uint64_t payload_high = 0);
   void emit_check();
   void post(uint8_t qpn, int count);
+  void host_write(uint64_t address, const Word &content);
+  void post_send_wqe(const Arguments &words);
+  void check_sq_context(const Arguments &words);
   void message(uint8_t qpn, uint8_t op, uint32_t length, int segments, int sent, uint16_t msn,
                uint32_t first_offset);
   void random_traffic(uint32_t seed, int qps, int messages);
@@ -49,6 +52,7 @@ private:
   std::map<uint64_t, Word> host_image_;
   std::map<int, uint16_t> msn_next_;
   std::map<int, uint16_t> sq_next_;
+  std::map<int, uint16_t> sq_posted_;   // next send WQE index of each QP
   std::vector<Word> measure_pending_;
   uint32_t measure_descriptor_ = 0;
   uint32_t measure_cqe_ = 0;
@@ -63,4 +67,6 @@ qpe::Bits128 tcp_ack(uint8_t qpn, uint16_t ack_index);
 qpe::Bits128 terminate(uint8_t qpn);
 uint64_t doorbell_word(uint8_t kind, uint8_t number, uint16_t index);
 Word wqe_word(const qpe::Wqe &wqe);
+Word send_wqe_word(const qpe::SendWqe &wqe, uint8_t qpn, uint16_t index);
+uint64_t send_wqe_wr_id(uint8_t qpn, uint16_t index, uint8_t opcode);
 Word cqe_word(const qpe::Cqe &cqe, bool phase);

@@ -3,6 +3,7 @@
 // ============================================================================
 
 #include <functional>
+#include <stdexcept>
 #include <iostream>
 #include <string>
 #include <vector>
@@ -30,6 +31,9 @@ void run(const std::string &name, const std::function<void()> &body) {
   try {
     body();
     passed++;
+  } catch (const std::exception &fault) {
+    std::cout << "FAIL " << name << ": " << fault.what() << "\n";
+    failed++;
   } catch (...) {
     failed++;
   }
@@ -55,6 +59,28 @@ void send(QpeModel &model, uint8_t qpn, uint16_t msn, uint16_t length, bool last
 
 void sq(QpeModel &model, uint8_t qpn, uint8_t op, bool signalled, uint16_t index) {
   model.descriptor(sq_request(qpn, op, signalled, index, 0, 0x1000 + index));
+}
+
+uint64_t request_wr_id(uint16_t index) { return 0x1000 + index; }
+
+void post_send(QpeModel &model, uint8_t qpn, uint16_t index, uint8_t opcode, bool signalled) {
+  SendWqe wqe;
+  wqe.opcode = opcode;
+  wqe.signalled = signalled;
+  wqe.wr_id = send_wqe_wr_id(qpn, index, opcode);
+  model.post_send_wqe(qpn, index, wqe);
+}
+
+// SQ ring of 2^4 entries, and the QP's send queue started at an index
+QpeModel send_flush_model(uint8_t qpn, uint16_t start) {
+  QpeModel model = configured();
+  model.register_write(REG_SQ_BASE_HI, 0x90);
+  model.register_write(REG_RING_LOG2, 8 | (4 << 4) | (8 << 8));
+  model.register_write(REG_CTX_INDEX, (1 << 8) | qpn);
+  model.register_write(REG_CTX_DATA_LO, start);
+  model.register_write(REG_CTX_DATA_HI, uint32_t(start) << 17);
+  model.register_write(REG_CTX_COMMAND, 1);
+  return model;
 }
 
 }  // namespace
@@ -294,13 +320,17 @@ int main() {
     expect(compiler.model().wrid_credits() == WRID_ENTRIES, "WR-ID credits back");
   });
 
+  // Plan of DR-16: the discarded request moves the producer, and the
+  // send-queue flush completes it from its send WQE
   run("requests on a QP in error use no credit", [] {
     QpeModel model = configured();
     model.descriptor(terminate(14));
+    post_send(model, 14, 0, SQ_OP_READ, true);
     sq(model, 14, SQ_OP_READ, true, 0);
     expect(model.ort_credits() == ORT_ENTRIES && model.wrid_credits() == WRID_ENTRIES, "credits unchanged");
     model.settle();
-    expect(model.cqes.empty(), "nothing to flush");
+    expect(model.cqes.size() == 1 && model.cqes[0].cqe.status == CQE_FLUSHED, "one CQE from the send WQE");
+    expect(model.cqes[0].cqe.wr_id == send_wqe_wr_id(14, 0, SQ_OP_READ), "WR-ID from the WQE");
   });
 
   run("an unsignalled unacknowledged Send does not hold back a later Read", [] {
@@ -311,14 +341,165 @@ int main() {
     expect(model.cqes.size() == 1 && model.cqes[0].cqe.opcode == CQE_OP_READ, "Read completes");
   });
 
-  run("a signalled unacknowledged Send holds back a later Read", [] {
+  // Plan of DR-16: a completed Read also completes the earlier Sends
+  run("a completed Read completes an earlier signalled Send", [] {
     QpeModel model = configured();
     sq(model, 16, SQ_OP_SEND, true, 0);
     sq(model, 16, SQ_OP_READ, true, 1);
     model.descriptor(rx_segment(16, RX_OP_READ_RESP, true, 10, 1, 0));
-    expect(model.cqes.empty(), "Read waits");
-    model.descriptor(tcp_ack(16, 1));
     expect(model.cqes.size() == 2 && model.cqes[0].cqe.opcode == CQE_OP_SEND, "Send, then Read");
+    expect(model.sq_ack_index(16) == 2, "ack_index past the Read");
+  });
+
+  run("a signalled unacknowledged Send holds back a later complete Write", [] {
+    QpeModel model = configured();
+    sq(model, 16, SQ_OP_SEND, true, 0);
+    sq(model, 16, SQ_OP_WRITE, true, 1);
+    expect(model.cqes.empty(), "both wait");
+    model.descriptor(tcp_ack(16, 2));
+    expect(model.cqes.size() == 2 && model.cqes[0].cqe.opcode == CQE_OP_SEND, "Send, then Write");
+  });
+
+  // ---- Send-queue flush (Specification, Section 5.11) ----
+
+  run("send flush: acceptance case of DR-16", [] {
+    QpeModel model = send_flush_model(3, 10);
+    // 10 Send, 11 Read, 12 Write unsignalled, 13 Send, 14 to 19 untransmitted
+    const uint8_t ops[12] = {SQ_OP_SEND, SQ_OP_READ, SQ_OP_WRITE, SQ_OP_SEND, 0, 1, 2, 3, SQ_OP_READ, SQ_OP_WRITE,
+                             SQ_OP_SEND, SQ_OP_READ};
+    for (int step = 0; step < 10; ++step) post_send(model, 3, 10 + step, ops[step], step != 2);
+    model.doorbell(doorbell_word(DB_SQ, 3, 20));
+    for (int step = 0; step < 4; ++step) sq(model, 3, ops[step], step != 2, 10 + step);
+    model.register_write(REG_QP_ERROR, 3);
+
+    // the doorbell of 20 and 21 taken before the walk's last step
+    post_send(model, 3, 20, ops[10], true);
+    post_send(model, 3, 21, ops[11], true);
+    model.doorbell(doorbell_word(DB_SQ, 3, 22));
+    model.settle();
+    const uint8_t opcodes[12] = {CQE_OP_SEND, CQE_OP_READ, CQE_OP_WRITE, CQE_OP_SEND, CQE_OP_SEND, CQE_OP_WRITE,
+                                 CQE_OP_READ, CQE_OP_SEND, CQE_OP_READ, CQE_OP_WRITE, CQE_OP_SEND, CQE_OP_READ};
+    expect(model.cqes.size() == 12, "one CQE for each of 10 to 21");
+    for (int step = 0; step < 12; ++step) {
+      const Cqe &cqe = model.cqes[step].cqe;
+      uint16_t index = 10 + step;
+      bool from_table = index == 10 || index == 11 || index == 13;
+      uint64_t wr_id = from_table ? request_wr_id(index) : send_wqe_wr_id(3, index, ops[step]);
+      expect(cqe.wqe_index == index && cqe.status == CQE_FLUSHED && cqe.byte_count == 0, "SQ order, FLUSHED");
+      expect(cqe.opcode == opcodes[step], "opcode of " + std::to_string(index));
+      expect(cqe.wr_id == wr_id, "WR-ID of " + std::to_string(index));
+      expect(model.cqes[step].send_queue, "send-queue class");
+    }
+    expect(model.sq_ack_index(3) == 22, "ack_index gives the walk's end");
+    expect(model.ort_credits() == ORT_ENTRIES && model.wrid_credits() == WRID_ENTRIES, "credits back");
+    expect(model.qp_flush_done(3), "flush done");
+  });
+
+  run("send flush: a doorbell after the flush moves the producer only", [] {
+    QpeModel model = send_flush_model(3, 10);
+    post_send(model, 3, 10, SQ_OP_SEND, true);
+    model.doorbell(doorbell_word(DB_SQ, 3, 11));
+    model.register_write(REG_QP_ERROR, 3);
+    model.settle();
+    expect(model.cqes.size() == 1, "10 flushed");
+    post_send(model, 3, 11, SQ_OP_SEND, true);
+    model.doorbell(doorbell_word(DB_SQ, 3, 12));
+    model.settle();
+    expect(model.cqes.size() == 1 && model.sq_ack_index(3) == 11 && model.sq_producer(3) == 12, "no CQE for 11");
+  });
+
+  run("send flush: a TCP_ACK after the error moves nothing", [] {
+    QpeModel model = send_flush_model(4, 10);
+    for (int index = 10; index < 15; ++index) post_send(model, 4, index, SQ_OP_SEND, true);
+    model.doorbell(doorbell_word(DB_SQ, 4, 13));
+    sq(model, 4, SQ_OP_SEND, true, 10);
+    sq(model, 4, SQ_OP_SEND, true, 11);
+    model.register_write(REG_QP_ERROR, 4);
+    for (int index = 12; index < 15; ++index) sq(model, 4, SQ_OP_SEND, true, index);
+    model.descriptor(tcp_ack(4, 15));
+    expect(model.cqes.empty() && model.sq_ack_index(4) == 10, "no CQE, ack_index kept");
+    expect(model.sq_producer(4) == 15, "discarded requests move the producer");
+    model.settle();
+    expect(model.cqes.size() == 5, "one CQE for each of 10 to 14");
+    for (int step = 0; step < 5; ++step) expect(model.cqes[step].cqe.wqe_index == 10 + step, "SQ order");
+    expect(model.cqes[1].cqe.wr_id == request_wr_id(11) && model.cqes[2].cqe.wr_id == send_wqe_wr_id(4, 12, 0),
+           "table, then WQE");
+  });
+
+  run("send flush: an acknowledged unsignalled request finished", [] {
+    QpeModel model = send_flush_model(10, 10);
+    const uint8_t ops[5] = {SQ_OP_READ, SQ_OP_SEND, SQ_OP_WRITE, SQ_OP_SEND, SQ_OP_SEND};
+    for (int step = 0; step < 5; ++step) post_send(model, 10, 10 + step, ops[step], step != 2);
+    model.doorbell(doorbell_word(DB_SQ, 10, 15));
+    for (int step = 0; step < 4; ++step) sq(model, 10, ops[step], step != 2, 10 + step);
+    model.descriptor(tcp_ack(10, 13));
+    expect(model.cqes.empty(), "Send 11 waits for Read 10");
+    model.register_write(REG_QP_ERROR, 10);
+    model.settle();
+    expect(model.cqes.size() == 4, "CQEs for 10, 11, 13 and 14");
+    const uint16_t indices[4] = {10, 11, 13, 14};
+    for (int step = 0; step < 4; ++step) {
+      expect(model.cqes[step].cqe.wqe_index == indices[step], "index " + std::to_string(indices[step]));
+      expect(model.cqes[step].cqe.status == CQE_FLUSHED, "FLUSHED");
+    }
+    expect(model.sq_ack_index(10) == 15, "end");
+  });
+
+  run("send flush: a completed Read before its TCP_ACK moves ack_index", [] {
+    QpeModel model = send_flush_model(5, 10);
+    post_send(model, 5, 10, SQ_OP_READ, true);
+    post_send(model, 5, 11, SQ_OP_READ, true);
+    post_send(model, 5, 12, SQ_OP_SEND, true);
+    model.doorbell(doorbell_word(DB_SQ, 5, 13));
+    sq(model, 5, SQ_OP_READ, true, 10);
+    sq(model, 5, SQ_OP_READ, true, 11);
+    model.descriptor(rx_segment(5, RX_OP_READ_RESP, true, 10, 1, 0));
+    model.descriptor(rx_segment(5, RX_OP_READ_RESP, true, 10, 1, 0));
+    expect(model.cqes.size() == 2 && model.cqes[1].cqe.status == CQE_OK, "Reads complete with OK");
+    expect(model.sq_ack_index(5) == 12, "ack_index past the Reads");
+    model.register_write(REG_QP_ERROR, 5);
+    model.settle();
+    expect(model.cqes.size() == 3 && model.cqes[2].cqe.wqe_index == 12, "the walk starts at 12");
+  });
+
+  run("send flush: a request ahead of its doorbell moves the producer", [] {
+    QpeModel model = send_flush_model(6, 10);
+    post_send(model, 6, 10, SQ_OP_SEND, true);
+    model.register_write(REG_QP_ERROR, 6);
+    sq(model, 6, SQ_OP_SEND, true, 10);
+    model.settle();
+    expect(model.cqes.size() == 1 && model.cqes[0].cqe.wqe_index == 10, "exactly one CQE for 10");
+  });
+
+  run("send flush: a second AXI error gives NO_WRID", [] {
+    QpeModel model = send_flush_model(9, 0);
+    for (int index = 0; index < 3; ++index) post_send(model, 9, index, SQ_OP_WRITE, true);
+    model.mark_send_read_errors(9, 1, 2);
+    model.mark_send_read_errors(9, 2, 1);
+    model.doorbell(doorbell_word(DB_SQ, 9, 3));
+    model.register_write(REG_QP_ERROR, 9);
+    model.settle();
+    expect(model.cqes.size() == 3, "three CQEs");
+    const Cqe &lost = model.cqes[1].cqe;
+    expect(lost.status == CQE_NO_WRID && lost.wr_id == 0 && lost.opcode == CQE_OP_SEND, "NO_WRID, 0, SEND");
+    expect(model.cqes[2].cqe.status == CQE_FLUSHED && model.cqes[2].cqe.opcode == CQE_OP_WRITE, "read once more");
+    expect(model.counter(EVT_AXI_ERROR) == 3, "three AXI errors");
+  });
+
+  run("send flush: the first flush CQE takes a CQ's last entry", [] {
+    QpeModel model = send_flush_model(52, 0);
+    for (int index = 0; index < 3; ++index) post_send(model, 52, index, SQ_OP_SEND, true);
+    model.doorbell(doorbell_word(DB_SQ, 52, 3));
+    post(model, 52, 1);
+    model.register_write(REG_CTX_INDEX, (2 << 8) | 52);
+    model.register_write(REG_CTX_DATA_LO, 255);
+    model.register_write(REG_CTX_DATA_HI, 0);
+    model.register_write(REG_CTX_COMMAND, 1);
+    model.register_write(REG_QP_ERROR, 52);
+    model.settle();
+    expect(model.cqes.size() == 4 && !model.cqes[0].dropped, "first written");
+    expect(model.cqes[1].dropped && model.cqes[3].dropped && !model.cqes[3].send_queue, "the rest dropped, RQ last");
+    expect(model.counter(EVT_CQ_OVERFLOW) == 3, "drops counted");
   });
 
   run("receive op 3 is a protocol error", [] {

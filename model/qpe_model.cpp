@@ -6,6 +6,8 @@
 
 #include <cstdlib>
 #include <iostream>
+#include <stdexcept>
+#include <string>
 
 namespace qpe {
 
@@ -26,6 +28,16 @@ uint8_t cqe_opcode_of(uint8_t sq_op) {
   if (sq_op == SQ_OP_WRITE) return CQE_OP_WRITE;
   return CQE_OP_READ;
 }
+
+// Send WQE opcode 3 is reported as SEND (Interface, Section 7.1)
+uint8_t cqe_opcode_of_wqe(uint8_t wqe_opcode) {
+  if (wqe_opcode == SQ_OP_WRITE) return CQE_OP_WRITE;
+  if (wqe_opcode == SQ_OP_READ) return CQE_OP_READ;
+  return CQE_OP_SEND;
+}
+
+// Producer compare: distances from ack_index modulo 2^15
+constexpr uint16_t PRODUCER_MASK = 0x7FFF;
 
 }  // namespace
 
@@ -121,9 +133,46 @@ void QpeModel::register_write(uint16_t address, uint32_t data) {
         ctx_data_low_ = cq_map_[ctx_index_ & 0xFF];
         ctx_data_high_ = 0;
       }
+      if (((ctx_index_ >> 8) & 3) == 1) sq_context_access(data & 1);
+      if (((ctx_index_ >> 8) & 3) == 2) cq_context_access(data & 1);
       break;
     default: break;
   }
+}
+
+// SQ context of Specification, Section 4.4. The chain entry numbers are
+// the block's own choice and read here as 0; only the valid bits are known.
+void QpeModel::sq_context_access(bool write) {
+  QpState &state = qp_[ctx_index_ & 0xFF];
+  if (write) {
+    state.ack_index = ctx_data_low_ & 0xFFFF;
+    state.ack_seen = (ctx_data_low_ >> 16) & 1;
+    state.sq_producer = (ctx_data_high_ >> 17) & PRODUCER_MASK;
+    state.send_queue.clear();
+    return;
+  }
+  bool wrid_valid = false;
+  bool ort_valid = false;
+  for (const auto &request : state.send_queue) {
+    wrid_valid = wrid_valid || request.signalled;
+    ort_valid = ort_valid || (request.op == SQ_OP_READ && !request.read_done);
+  }
+  ctx_data_low_ = state.ack_index | (uint32_t(state.ack_seen) << 16) | (uint32_t(ort_valid) << 31);
+  ctx_data_high_ = (uint32_t(state.sq_producer) << 17) | (uint32_t(wrid_valid) << 16);
+}
+
+// CQ context of Specification, Section 4.4. The model derives pass_odd
+// from the producer and the ring size.
+void QpeModel::cq_context_access(bool write) {
+  CqState &cq = cq_[ctx_index_ & 0xFF];
+  if (write) {
+    cq.producer = ctx_data_low_ & 0xFFFF;
+    cq.consumer = ctx_data_low_ >> 16;
+    cq.error = (ctx_data_high_ >> 1) & 1;
+    return;
+  }
+  ctx_data_low_ = cq.producer | (uint32_t(cq.consumer) << 16);
+  ctx_data_high_ = uint32_t((cq.producer >> cq_log2_) & 1) | (uint32_t(cq.error) << 1);
 }
 
 uint32_t QpeModel::register_read(uint16_t address) const {
@@ -183,10 +232,26 @@ void QpeModel::doorbell(uint64_t data) {
     }
   }
   if (kind == DB_CQ) cq_[number].consumer = index;
+
+  // An SQ doorbell writes the producer and nothing else, in error or not
+  if (kind == DB_SQ) qp_[number].sq_producer = index & PRODUCER_MASK;
 }
 
 uint64_t QpeModel::rq_wqe_address(uint8_t qpn, uint16_t index) const {
   return rq_base_ + (((uint64_t(qpn) << rq_log2_) + rq_slot(index)) * 32);
+}
+
+uint64_t QpeModel::sq_wqe_address(uint8_t qpn, uint16_t index) const {
+  uint32_t slot = index & ((1u << sq_log2_) - 1);
+  return sq_base_ + (((uint64_t(qpn) << sq_log2_) + slot) * 32);
+}
+
+void QpeModel::post_send_wqe(uint8_t qpn, uint16_t index, const SendWqe &wqe) {
+  send_wqes_[sq_wqe_address(qpn, index)] = wqe;
+}
+
+void QpeModel::mark_send_read_errors(uint8_t qpn, uint16_t index, int failures) {
+  send_read_failures_[sq_wqe_address(qpn, index)] = failures;
 }
 
 // ----------------------------------------------------------------------------
@@ -285,6 +350,11 @@ void QpeModel::receive_segment(const Bits128 &data) {
         request.read_status = status;
         ort_used_--;
         ort_credits_++;
+
+        // The peer took every earlier request in TCP order
+        uint16_t next = static_cast<uint16_t>(request.index + 1);
+        if (serial_before(state.ack_index, next)) state.ack_index = next;
+        acknowledge_before(qpn, next);
         break;
       }
     }
@@ -309,8 +379,11 @@ void QpeModel::send_queue_request(const Bits128 &data) {
   if (is_read) ort_credits_--;
   if (request.signalled) wrid_credits_--;
 
-  // A QP in error discards the request, which uses no credit
+  // Taken, refused or discarded, the request moves the producer
   QpState &state = qp_[qpn];
+  move_producer(qpn, static_cast<uint16_t>(request.index + 1));
+
+  // A QP in error discards the request, which uses no credit
   if (state.error) {
     if (is_read) ort_credits_++;
     if (request.signalled) wrid_credits_++;
@@ -332,10 +405,27 @@ void QpeModel::send_queue_request(const Bits128 &data) {
   state.send_queue.push_back(request);
 }
 
+void QpeModel::move_producer(uint8_t qpn, uint16_t next_index) {
+  QpState &state = qp_[qpn];
+  uint16_t request_distance = (next_index - state.ack_index) & PRODUCER_MASK;
+  uint16_t producer_distance = (state.sq_producer - state.ack_index) & PRODUCER_MASK;
+  if (request_distance > producer_distance) state.sq_producer = next_index & PRODUCER_MASK;
+}
+
+// A TCP_ACK of a QP in error has no effect, so the flush starts from a
+// fixed ack_index
 void QpeModel::acknowledge(uint8_t qpn, uint16_t ack_index) {
-  for (auto &request : qp_[qpn].send_queue)
-    if (request.op != SQ_OP_READ && serial_before(request.index, ack_index)) request.acknowledged = true;
+  QpState &state = qp_[qpn];
+  if (state.error) return;
+  state.ack_index = ack_index;
+  state.ack_seen = true;
+  acknowledge_before(qpn, ack_index);
   complete_in_order(qpn);
+}
+
+void QpeModel::acknowledge_before(uint8_t qpn, uint16_t index) {
+  for (auto &request : qp_[qpn].send_queue)
+    if (request.op != SQ_OP_READ && serial_before(request.index, index)) request.acknowledged = true;
 }
 
 // A complete request waits for every earlier signalled request and every
@@ -396,24 +486,7 @@ void QpeModel::flush(uint8_t qpn) {
   state.flush_pending = false;
 
   // Send queue first, in SQ order
-  for (auto &request : state.send_queue) {
-    if (request.op == SQ_OP_READ && !request.read_done) {
-      ort_used_--;
-      ort_credits_++;
-    }
-    if (request.signalled) {
-      Cqe cqe;
-      cqe.qpn = qpn;
-      cqe.opcode = cqe_opcode_of(request.op);
-      cqe.status = CQE_FLUSHED;
-      cqe.wqe_index = request.index;
-      cqe.wr_id = request.wr_id;
-      wrid_used_--;
-      wrid_credits_++;
-      emit_cqe(cqe, true);
-    }
-  }
-  state.send_queue.clear();
+  flush_send_queue(qpn);
 
   // Posted receives from head to tail
   while (state.rq_head != state.rq_tail) {
@@ -428,6 +501,131 @@ void QpeModel::flush(uint8_t qpn) {
   }
   state.in_message = false;
   state.flush_done = true;
+}
+
+// Send-queue walk of Specification, Section 5.11: from the oldest
+// unfinished request up to the producer, one CQE for each request, from
+// its WR-ID entry or from its send WQE in host memory
+void QpeModel::flush_send_queue(uint8_t qpn) {
+  QpState &state = qp_[qpn];
+  auto &queue = state.send_queue;
+
+  auto wrid_head = [&]() -> SqRequest * {
+    for (auto &request : queue)
+      if (request.signalled) return &request;
+    return nullptr;
+  };
+  auto ort_head = [&]() -> SqRequest * {
+    for (auto &request : queue)
+      if (request.op == SQ_OP_READ && !request.read_done) return &request;
+    return nullptr;
+  };
+  auto oldest_unfinished = [&]() {
+    uint16_t start = state.ack_index;
+    SqRequest *wrid = wrid_head();
+    SqRequest *ort = ort_head();
+    if (wrid && serial_before(wrid->index, start)) start = wrid->index;
+    if (ort && serial_before(ort->index, start)) start = ort->index;
+    return start;
+  };
+  auto table_cqe = [&](const SqRequest &request) {
+    Cqe cqe;
+    cqe.qpn = qpn;
+    cqe.opcode = cqe_opcode_of(request.op);
+    cqe.status = CQE_FLUSHED;
+    cqe.wqe_index = request.index;
+    cqe.wr_id = request.wr_id;
+    wrid_used_--;
+    wrid_credits_++;
+    emit_cqe(cqe, true);
+  };
+
+  uint16_t walk = oldest_unfinished();
+  for (uint32_t step = 0;; ++step) {
+    if (step > 0x20000) throw std::runtime_error("send-queue walk does not end");
+
+    // Rule 1: the end
+    if ((walk & PRODUCER_MASK) == state.sq_producer) break;
+    SqRequest *wrid = wrid_head();
+    SqRequest *ort = ort_head();
+    bool at_wrid_head = wrid && wrid->index == walk;
+    bool at_ort_head = ort && ort->index == walk;
+
+    // Rule 2: a finished request
+    if (serial_before(walk, state.ack_index) && !at_wrid_head && !at_ort_head) {
+      walk = oldest_unfinished();
+      continue;
+    }
+
+    // Rule 3: the ORT entry frees without a CQE
+    if (at_ort_head) {
+      ort->read_done = true;
+      ort_used_--;
+      ort_credits_++;
+    }
+
+    // Rule 4: CQE from the WR-ID entry
+    if (at_wrid_head) {
+      table_cqe(*wrid);
+      for (auto request = queue.begin(); request != queue.end(); ++request)
+        if (&*request == wrid) {
+          queue.erase(request);
+          break;
+        }
+      walk++;
+      continue;
+    }
+
+    // Rule 5: CQE from the send WQE
+    for (auto request = queue.begin(); request != queue.end(); ++request)
+      if (request->index == walk) {
+        queue.erase(request);
+        break;
+      }
+    emit_cqe(read_send_wqe(qpn, walk), true);
+    walk++;
+  }
+
+  // Entries left only when the offload engine broke its rules
+  for (auto &request : queue)
+    if (request.op == SQ_OP_READ && !request.read_done) {
+      ort_used_--;
+      ort_credits_++;
+    }
+  for (auto &request : queue)
+    if (request.signalled) table_cqe(request);
+  queue.clear();
+  state.ack_index = walk;
+}
+
+// One send-WQE read, issued once more after an AXI error
+Cqe QpeModel::read_send_wqe(uint8_t qpn, uint16_t index) {
+  uint64_t address = sq_wqe_address(qpn, index);
+  Cqe cqe;
+  cqe.qpn = qpn;
+  cqe.wqe_index = index;
+  cqe.status = CQE_FLUSHED;
+  int failures = 0;
+  auto failing = send_read_failures_.find(address);
+  if (failing != send_read_failures_.end()) {
+    failures = failing->second > 2 ? 2 : failing->second;
+    failing->second -= failures;
+    if (failing->second <= 0) send_read_failures_.erase(failing);
+  }
+  counters_[EVT_AXI_ERROR] += failures;
+  if (failures == 2) {
+    cqe.status = CQE_NO_WRID;
+    cqe.opcode = CQE_OP_SEND;
+    cqe.wr_id = 0;
+    return cqe;
+  }
+  auto found = send_wqes_.find(address);
+  if (found == send_wqes_.end())
+    throw std::runtime_error("send-queue flush of QP " + std::to_string(qpn) + " reads send WQE " +
+                             std::to_string(index) + ", which the case never posted");
+  cqe.opcode = cqe_opcode_of_wqe(found->second.opcode);
+  cqe.wr_id = found->second.wr_id;
+  return cqe;
 }
 
 // ----------------------------------------------------------------------------

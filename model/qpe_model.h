@@ -23,7 +23,7 @@ enum RxOp { RX_OP_SEND = 0, RX_OP_WRITE = 1, RX_OP_READ_RESP = 2 };
 enum SqOp { SQ_OP_SEND = 0, SQ_OP_WRITE = 1, SQ_OP_READ = 2 };
 enum DoorbellKind { DB_RQ = 0, DB_SQ = 1, DB_CQ = 2 };
 enum CqeOpcode { CQE_OP_RECV = 0, CQE_OP_SEND = 1, CQE_OP_WRITE = 2, CQE_OP_READ = 3 };
-enum CqeStatus { CQE_OK = 0, CQE_FLUSHED = 1, CQE_PLACEMENT_ERROR = 2 };
+enum CqeStatus { CQE_OK = 0, CQE_FLUSHED = 1, CQE_PLACEMENT_ERROR = 2, CQE_NO_WRID = 3 };
 
 enum Register : uint16_t {
   REG_ID             = 0x000,
@@ -64,6 +64,14 @@ struct Wqe {
   uint64_t address = 0;
   uint32_t length = 0;
   uint32_t stag = 0;
+};
+
+// Send WQE fields that the block reads (Interface, Section 2.7)
+struct SendWqe {
+  uint64_t wr_id = 0;
+  uint8_t opcode = 0;      // 0 Send, 1 Write, 2 Read, 3 reported as SEND
+  bool signalled = false;  // ignored by the block
+  uint8_t reserved = 0;    // bits 71:66, ignored by the block
 };
 
 struct PlcCommand {
@@ -122,7 +130,16 @@ public:
   void descriptor(const Bits128 &data);
   void mark_done_error(uint8_t qpn, uint8_t inbound);
   void mark_read_error(uint8_t qpn, uint16_t index) { read_error_[(uint32_t(qpn) << 16) | index] = true; }
+  void stray_read() { counters_[EVT_AXI_ERROR]++; }  // taken, counted and dropped
   void settle();
+
+  // Host SQ ring: send WQEs by host address, and reads that fail
+  void post_send_wqe(uint8_t qpn, uint16_t index, const SendWqe &wqe);
+  void mark_send_read_errors(uint8_t qpn, uint16_t index, int failures);
+  uint64_t sq_wqe_address(uint8_t qpn, uint16_t index) const;
+  const std::map<uint64_t, SendWqe> &send_wqes() const { return send_wqes_; }
+  uint16_t sq_producer(uint8_t qpn) const { return qp_[qpn].sq_producer; }
+  uint16_t sq_ack_index(uint8_t qpn) const { return qp_[qpn].ack_index; }
 
   // Host address of RQ WQE index of a QP
   uint64_t rq_wqe_address(uint8_t qpn, uint16_t index) const;
@@ -165,7 +182,10 @@ private:
     bool error = false;
     bool flush_pending = false;
     bool flush_done = false;
-    std::deque<SqRequest> send_queue;
+    std::deque<SqRequest> send_queue;  // transmitted requests not yet finished
+    uint16_t ack_index = 0;            // SQ context, first index not acknowledged
+    bool ack_seen = false;
+    uint16_t sq_producer = 0;          // SQ context, producer bits 14:0
   };
 
   struct CqState {
@@ -177,6 +197,12 @@ private:
   void receive_segment(const Bits128 &data);
   void send_queue_request(const Bits128 &data);
   void acknowledge(uint8_t qpn, uint16_t ack_index);
+  void acknowledge_before(uint8_t qpn, uint16_t index);
+  void move_producer(uint8_t qpn, uint16_t next_index);
+  void flush_send_queue(uint8_t qpn);
+  Cqe read_send_wqe(uint8_t qpn, uint16_t index);
+  void sq_context_access(bool write);
+  void cq_context_access(bool write);
   void complete_in_order(uint8_t qpn);
   void enter_error(uint8_t qpn, const char *cause);
   void flush(uint8_t qpn);
@@ -187,6 +213,8 @@ private:
   std::array<uint8_t, QP_COUNT> cq_map_;
   std::map<uint16_t, bool> done_error_;  // qpn << 8 | inbound
   std::map<uint32_t, bool> read_error_;  // qpn << 16 | RQ index, first read fails
+  std::map<uint64_t, SendWqe> send_wqes_;
+  std::map<uint64_t, int> send_read_failures_;  // host address, reads that fail
   std::array<uint32_t, EVT_COUNT> counters_{};
 
   uint64_t rq_base_ = 0;

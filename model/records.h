@@ -42,13 +42,14 @@ constexpr uint8_t CUT_ARM        = 0x1D;  // payload 0: reset cfg (1) or core (0
 constexpr uint8_t EVICT_WATCH    = 0x20;  // payload 7:0 QP whose next Send must wait for an evicted entry
 constexpr uint8_t EVICT_CHECK    = 0x21;  // payload 31:0 watched evictions that must find reads in flight
 constexpr uint8_t CQE_TURNS      = 0x22;  // payload 31:0 send-queue CQEs a waiting receive CQE may pass, 0 off
+constexpr uint8_t STRAY_READ     = 0x23;  // one read beat whose ID has no read in flight
 
 // Expected streams
 constexpr uint8_t EXPECT_PLC     = 0x40;  // payload 127:0 command; aux 31:0 descriptor ordinal
 constexpr uint8_t EXPECT_CQE     = 0x41;  // payload CQE with phase 0; aux 7:0 CQ, 8 send-queue class
 constexpr uint8_t EXPECT_CQ_SLOT = 0x42;  // payload 63:0 address, 64 phase; aux 7:0 CQ
-constexpr uint8_t HOST_WQE       = 0x43;  // payload WQE; aux 55:0 host address
-constexpr uint8_t HOST_READ_ERROR = 0x44; // aux 55:0 host address whose first read gets SLVERR
+constexpr uint8_t HOST_WQE       = 0x43;  // payload receive or send WQE; aux 55:0 host address
+constexpr uint8_t HOST_READ_ERROR = 0x44; // aux 47:0 host address whose first reads get SLVERR, 55:48 their count (0 for 1)
 
 }  // namespace record
 

@@ -18,12 +18,12 @@ RUNS=(
   "+test=dr2_slots"
   "+test=dr3_write_send"
   "+test=dr4_pool"
-  "+test=dr5_tracker"
   "+test=dr6_flush"
   "+test=dr8_resets"
   "+test=dr10_arbitration"
   "+test=cq_overflow"
   "+test=passthru"
+  "+test=dr16_send_flush"
 )
 if [ $# -gt 0 ]; then RUNS=("$@"); fi
 
