@@ -541,3 +541,15 @@ producer P = 20 and sq_log2 = 4 unless they say otherwise.
        Section 5.11; Interface Section 2.8)
      - none: wording
      - closed: text fixed
+   * - DR-37
+     - A restore case (+test=dr6_flush, restore_after_partial_message):
+       a Send's first segment has a done with error = 1 and a Terminate
+       follows before its last segment. PLACEMENT_ERROR reads 3 where the
+       counter table, which counted each done with error = 1, gives 4.
+     - low
+     - The reference model and the RTL count one event for each message
+       that completes with status PLACEMENT_ERROR, at its last done. The
+       counter table now says so, and that a message cut off before its
+       last done is not counted. (Interface Section 3.5)
+     - +test=dr6_flush, restore_after_partial_message
+     - closed: the text follows the model; the case passes

@@ -694,7 +694,8 @@ below.
      - AXI4 read or write response other than OKAY
    * - 0x098
      - PLACEMENT_ERROR
-     - placement done with error = 1
+     - message that completes with status PLACEMENT_ERROR, at its last
+       done; a message cut off before its last done is not counted
    * - 0x09C
      - QP_ERROR
      - QP that enters error

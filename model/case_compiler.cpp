@@ -500,6 +500,19 @@ void CaseCompiler::command(const Arguments &words) {
     emit_register_read(REG_CTX_STATUS, 0, 1, record::REG_POLL);
     sq_next_[qpn] = index;
     sq_posted_[qpn] = index;
+  } else if (name == "rq_context") {
+    // rq_context QPN head=N tail=N inbound=N: software rewrites a restored
+    // QP's RQ context, in_message and pool fields 0 (Interface, Section 7.2)
+    uint8_t qpn = positional(words, 0);
+    uint16_t head = option(words, "head", 0);
+    uint16_t tail = option(words, "tail", 0);
+    uint32_t inbound = option(words, "inbound", 0) & 0xFF;
+    emit_register_write(REG_CTX_INDEX, qpn);
+    emit_register_write(REG_CTX_DATA_LO, inbound << 24);
+    emit_register_write(REG_CTX_DATA_HI, (uint32_t(tail) << 16) | head);
+    emit_register_write(REG_CTX_COMMAND, 1);
+    emit_register_read(REG_CTX_STATUS, 0, 1, record::REG_POLL);
+    msn_next_[qpn] = static_cast<uint16_t>(head + 1);
   } else if (name == "cq_context") {
     // cq_context CQ producer=N consumer=N: software sets a CQ's indices
     uint8_t cq = positional(words, 0);
@@ -551,8 +564,11 @@ void CaseCompiler::command(const Arguments &words) {
     uint8_t inbound = static_cast<uint8_t>(model_.inbound(qpn) + option(words, "skip", 0));
     bool hold = name == "hold_next";
     uint64_t cycles = option(words, "cycles", 300);
+    // first_segment: the error comes on the first done, for a message that
+    // stops there; the drain counts it (Interface, Section 7)
+    uint64_t first_segment = !hold && flag(words, "first_segment") ? 1ULL << 16 : 0;
     emit_simple(hold ? record::DONE_HOLD : record::DONE_ERROR,
-                inbound | (uint64_t(qpn) << 8) | (hold ? cycles << 32 : 0));
+                inbound | (uint64_t(qpn) << 8) | first_segment | (hold ? cycles << 32 : 0));
     if (!hold) model_.mark_done_error(qpn, inbound);
   } else if (name == "host_latency") {
     emit_simple(record::HOST_LATENCY, positional(words, 0) | (flag(words, "reorder") ? 1ULL << 32 : 0));
@@ -587,9 +603,12 @@ void CaseCompiler::command(const Arguments &words) {
     emit_check();
   } else if (name == "core_reset") {
     finish_epoch();
-    uint64_t flags = (flag(words, "access_after") ? 2 : 0) | (flag(words, "after_ar") ? 4 : 0);
+    // read_qp=N read_index=N: send WQE whose read must be in flight
+    bool read_check = option(words, "read_qp", 256) < 256;
+    uint64_t flags = (flag(words, "access_after") ? 2 : 0) | (flag(words, "after_ar") ? 4 : 0) | (read_check ? 8 : 0);
     Word word = make_record(record::CORE_RESET, flags);
     word.set(0, 32, option(words, "cycles", 8));
+    if (read_check) word.set(64, 64, model_.sq_wqe_address(option(words, "read_qp", 0), option(words, "read_index", 0)));
     records_.push_back(word);
     model_.core_reset();
     cqes_written_ = 0;

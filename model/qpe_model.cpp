@@ -133,11 +133,23 @@ void QpeModel::register_write(uint16_t address, uint32_t data) {
         ctx_data_low_ = cq_map_[ctx_index_ & 0xFF];
         ctx_data_high_ = 0;
       }
+      if (((ctx_index_ >> 8) & 3) == 0 && (data & 1)) rq_context_access(true);
       if (((ctx_index_ >> 8) & 3) == 1) sq_context_access(data & 1);
       if (((ctx_index_ >> 8) & 3) == 2) cq_context_access(data & 1);
       break;
     default: break;
   }
+}
+
+// RQ context write of Specification, Section 4.4, as software makes it
+// before a restore. The pool fields are written as 0 and not modelled.
+void QpeModel::rq_context_access(bool write) {
+  if (!write) return;
+  QpState &state = qp_[ctx_index_ & 0xFF];
+  state.rq_tail = ctx_data_high_ >> 16;
+  state.rq_head = ctx_data_high_ & 0xFFFF;
+  state.inbound = (ctx_data_low_ >> 24) & 0xFF;
+  state.in_message = (ctx_data_low_ >> 23) & 1;
 }
 
 // SQ context of Specification, Section 4.4. The chain entry numbers are

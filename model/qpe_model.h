@@ -201,6 +201,7 @@ private:
   void move_producer(uint8_t qpn, uint16_t next_index);
   void flush_send_queue(uint8_t qpn);
   Cqe read_send_wqe(uint8_t qpn, uint16_t index);
+  void rq_context_access(bool write);
   void sq_context_access(bool write);
   void cq_context_access(bool write);
   void complete_in_order(uint8_t qpn);
