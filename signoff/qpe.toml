@@ -76,7 +76,7 @@ names = ["desc_data[114]", "plc_done_data[18]", "plc_done_data[19]", "plc_done_d
          "plc_done_data[21]", "plc_done_data[22]", "plc_done_data[23]", "plc_done_data[24]",
          "plc_done_data[25]", "plc_done_data[26]", "plc_done_data[27]", "plc_done_data[28]",
          "plc_done_data[29]", "plc_done_data[30]", "plc_done_data[31]",
-         "m_axi_rdata[64]", "m_axi_rdata[65]", "m_axi_rdata[66]", "m_axi_rdata[67]",
+         "m_axi_rdata[66]", "m_axi_rdata[67]",
          "m_axi_rdata[68]", "m_axi_rdata[69]", "m_axi_rdata[70]", "m_axi_rdata[71]",
          "m_axi_rdata[72]", "m_axi_rdata[73]", "m_axi_rdata[74]", "m_axi_rdata[75]",
          "m_axi_rdata[76]", "m_axi_rdata[77]", "m_axi_rdata[78]", "m_axi_rdata[79]",
@@ -92,4 +92,4 @@ names = ["desc_data[114]", "plc_done_data[18]", "plc_done_data[19]", "plc_done_d
          "m_axi_rdata[116]", "m_axi_rdata[117]", "m_axi_rdata[118]", "m_axi_rdata[119]",
          "m_axi_rdata[120]", "m_axi_rdata[121]", "m_axi_rdata[122]", "m_axi_rdata[123]",
          "m_axi_rdata[124]", "m_axi_rdata[125]", "m_axi_rdata[126]", "m_axi_rdata[127]"]
-reason = "reserved bits: descriptor bit 114, placement-done bits 31:18, and bytes 8 to 15 of the receive WQE, which the block overwrites with its own byte count and RQ index"
+reason = "reserved bits: descriptor bit 114, placement-done bits 31:18, and bits 66 to 127 of the read beat: bytes 8 to 15 of a receive WQE, which the block overwrites with its own byte count and RQ index, and of a send WQE, whose opcode (bits 65:64) alone the block reads there"
