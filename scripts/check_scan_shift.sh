@@ -37,6 +37,11 @@ done
 rm -rf "$OUT"
 mkdir -p "$CELLS" "$OUT/good" "$OUT/broken"
 
+# A routed netlist holds taps, fill and decap cells, which have no ports
+# and no simulation model
+SIM_NETLIST=$OUT/netlist.v
+grep -Ev '^ *(TAPCELL|FILLER|FILLERxp5|DECAPx[0-9]+)_ASAP7_75t_(R|L|SL) [^ ]+ \(\);$' "$NETLIST" > "$SIM_NETLIST"
+
 # ----------------------------------------------------------------------------
 # Cell models
 # ----------------------------------------------------------------------------
@@ -80,7 +85,7 @@ run_shift() {
 
 # Design as it stands
 start=$(date +%s)
-run_shift "$NETLIST" "$OUT/good"
+run_shift "$SIM_NETLIST" "$OUT/good"
 read -r traced simulated < "$OUT/good/status"
 seconds=$(( $(date +%s) - start ))
 cat "$OUT/good/chains.log"
@@ -94,7 +99,7 @@ echo "check_scan_shift: $(grep -E '^[0-9]+ passed' "$OUT/good/shift.log") in ${s
 
 # Bad input: scan_cfg[0] skips one flop. Both the trace and the
 # simulation must fail on it.
-python3 tests/scan_shift/break_chain.py "$NETLIST" "$OUT/broken/qpe.v"
+python3 tests/scan_shift/break_chain.py "$SIM_NETLIST" "$OUT/broken/qpe.v"
 run_shift "$OUT/broken/qpe.v" "$OUT/broken"
 read -r traced simulated < "$OUT/broken/status"
 if [ "$traced" -eq 0 ] || [ "$simulated" -eq 0 ] || ! grep -q '^FAIL  scan_cfg\[0\] ' "$OUT/broken/shift.log"; then

@@ -17,6 +17,8 @@ SIM_CHECK_ENV = RUN_SIM="$(RUN_SIM)" SIM_TOP="$(SIM_TOP)" SIM_GATES="$(SIM_GATES
 check-reset-x:
 	$(SIM_CHECK_ENV) bash scripts/check_reset_x.sh
 
-# Placed netlist with stitched chains, after make place
+# The build's final netlist with its stitched chains, or the placed one
+# before routing
+SCAN_NETLIST ?= $(if $(wildcard $(BUILD)/final/qpe.v),$(BUILD)/final/qpe.v,$(BUILD)/place/qpe.v)
 check-scan-shift:
-	$(SIM_CHECK_ENV) bash scripts/check_scan_shift.sh
+	$(SIM_CHECK_ENV) NETLIST=$(SCAN_NETLIST) CHAINS=$(BUILD)/stitch/chains.txt bash scripts/check_scan_shift.sh
