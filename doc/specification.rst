@@ -1413,6 +1413,65 @@ cfg_clk and 2 in pt_clk. The pass-through's 1,152 flops give two chains of
 576, which shift in 5.8 us at 100 MHz. The core chains are balanced to within
 one flop of each other.
 
+9.8 Stage margins
+-----------------
+
+Each layout stage repairs setup to a margin that covers the loss of the
+stages after it, and the flow's stage-margin check fails a run whose slack
+falls below a stage's margin or whose next stage loses more than it. Slack
+is the worst setup slack of core_clk at SS: with ideal clocks after
+placement, with the tree after the clock-tree stage, on global-route
+estimates at global route, and on OpenRCX extraction after routing.
+
+The table below gives the loss from each stage to the next, as measured on
+this block. run11 and run12 (and the trial exp12f) read the routed stage
+with the router's own extraction, which read setup about 15 ps lower than
+OpenRCX; run13 reads it with OpenRCX.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 12 12 18
+
+   * - stage, loss to the next
+     - margin
+     - run11
+     - run12
+     - exp12f
+     - run13
+     - basis
+   * - placement to clock tree
+     - 30 ps
+     - 24.4 ps
+     - 13.0 ps
+     - 11.9 ps
+     - 43.9 ps
+     - largest loss measured
+   * - clock tree to global route
+     - 30 ps
+     - 6.6 ps
+     - 0.4 ps
+     - 1.5 ps
+     - -4.7 ps
+     - global route's own margin
+   * - global route to routing
+     - 30 ps
+     - -23.4 ps
+     - 12.2 ps
+     - 29.1 ps
+     - 7.1 ps
+     - largest loss measured
+
+The loss at the clock tree comes from the crossing of cfg_clk to core_clk.
+cfg_clk's tree ends about 200 ps before core_clk's (run13: 144.6 against
+346.6 ps mean insertion at SS), so the paths from cfg_clk registers to
+core_clk registers need that much hold delay; hold repair after the tree
+puts it on paths that the long context-access paths share (about 1.1 ns
+from the configuration registers to the lane), and setup loses it. A trial
+that brought cfg_clk's tree to core_clk's insertion with nine root buffers
+took away the later capture edge as well, and the same crossing then
+missed setup by 41.8 ps at the clock tree. run13's loss of 43.9 ps exceeds
+the placement margin of 30 ps. The margin that the measured losses give is
+45 ps at placement; no run has been made with it yet.
 
 10. Open items
 ==============

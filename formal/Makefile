@@ -36,9 +36,13 @@ model-broken:
 # the .sby files read them from there. One solver process at a time.
 # ----------------------------------------------------------------------------
 SBY              := timeout 3600 sby -j 1 -f
+# The wait bound's BMC needs about 110 steps, past the first failure the
+# unfixed RTL gave at step 106; at a load of 15 it had reached step 108 after
+# 60 minutes
+SBY_LONG         := timeout 9000 sby -j 1 -f
 export UNIT_COPY := $(BUILD)/rtl
 
-# The arbitration's wait bound fails on the present RTL, so it runs last
+# The arbitration's wait bound is the longest task, so it runs last
 prove: prove-ctx-lane prove-cpl-order prove-wqe-pool prove-lane-arbitration
 
 prove-units:
@@ -49,7 +53,7 @@ prove-ctx-lane: prove-units
 
 prove-lane-arbitration: prove-units
 	$(SBY) --prefix $(BUILD)/sby/lane_arbitration lane_arbitration.sby prove reach no_restart
-	$(SBY) --prefix $(BUILD)/sby/lane_arbitration lane_arbitration.sby wait_bound
+	$(SBY_LONG) --prefix $(BUILD)/sby/lane_arbitration lane_arbitration.sby wait_bound
 
 prove-cpl-order: prove-units
 	$(SBY) --prefix $(BUILD)/sby/cpl_order_slots cpl_order_slots.sby prove no_slot
