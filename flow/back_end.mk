@@ -9,7 +9,7 @@ PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 PYTHON         ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 RUN_EXTRACT    ?= $(OPENROAD) -no_splash -exit
-LAYOUT_PICTURE ?= doc/layout.png
+LAYOUT_PICTURE ?= $(B)/final/layout.png
 
 B := $(BUILD)
 BACK_END_ENV := QPE_TECH=$(abspath $(TECH)) QPE_BUILD=$(abspath $(BUILD)) CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)"
