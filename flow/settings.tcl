@@ -30,7 +30,7 @@ set pdn(m8_width)              0.12    ;# um, between two rails, clear of their 
 set pdn(m8_pitch)              11.34   ;# um, 42 rows: VDD straps 21 rows from VSS
 set pdn(m8_offset)             1.215   ;# um, strap centre halfway up row 4
 set pdn(cut_pitch)             0.114   ;# um, via arrays above M6
-set pdn(macro_stack_every)      8       ;# macro pin rows a stack from M9 serves
+set pdn(macro_stack_every)      1       ;# macro pin rows a stack from M9 serves; 8 broke the 3% IR limit (run13)
 
 # ----------------------------------------------------------------------------
 # Placement
