@@ -158,15 +158,14 @@ The findings of the review of the plan are given in the table below.
      - +test=dr10_arbitration with all three waiting under full load,
        reporting the largest latency, and a formal cover that two
        non-descriptor slots never come in a row under load
-     - open: +test=dr10_arbitration passes at 9 cycles. The arbitration
+     - closed: +test=dr10_arbitration passes at 9 cycles. The arbitration
        proof shows, by induction, no two non-descriptor slots in a row while
        a descriptor waits, and covers all three kinds waiting under load.
        Its bounded wait task found a request that waited 49 descriptor
        slots at step 106, since a source asking again kept its old rank for
        one cycle; the arbiter now ranks a new arrival below every waiting
-       request (RTL 8f1c57e). On that RTL the task found no failure up to
-       step 107 and then reached its 60-minute limit, so the bound is not
-       yet proved
+       request (RTL 8f1c57e), and on that RTL the task passes to depth 110
+       (98 minutes). The wait bound is proved bounded, not by induction
    * - DR-11
      - SLVT and RVT cells of one function have the same area, so a mapper
        given every threshold voltage picks SLVT for most of the netlist, and

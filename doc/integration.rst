@@ -13,13 +13,17 @@ across. The two instances share no signal: each has its own clocks, resets,
 scan chains and register space on the configuration bus. The ports are
 specified in the Cranbrook-QPE Interface and the Cranbrook-QPE
 Specification, Section 3. Figures marked run11 are from the routed block of
-run11 and its sign-off, the block that the views of this release come from.
+run11 and its sign-off. The views of release 1.0 come from run14, the
+routed block of RTL 8f1c57e; ``make check-views`` compared them with run14
+itself (Record of runs 12 to 14, Section 2), and the figures that changed
+from run11 to run14 are given with both runs.
 
 
 1. Placement
 ============
 
-The die is 246.24 um wide and 205.47 um tall. Each instance is placed R0,
+The die is 248.238 um wide and 206.820 um tall (run14; run11 246.24 by
+205.47 um). Each instance is placed R0,
 so that its west edge faces its offload engine, its east edge its DMA
 engine and host interface, and the pass-through runs north to south.
 
@@ -307,7 +311,10 @@ figures within 3 ps, except db_ready (Section 9).
 
 The hold left at the boundary is small. At FF, run11's worst hold slack is
 +5.2 ps, on pt_in_* into the first pass-through stage, with an input delay
-of 0 from the mean register arrival and 8 ps of hold uncertainty. The chip
+of 0 from the mean register arrival and 8 ps of hold uncertainty. run14's
+worst hold slack at FF is +11.2 ps, between the two pass-through stages;
+its ECO keeps 9 ps of hold on the flow's timer, which read hold up to
+3.7 ps above sign-off's on run11. The chip
 must keep the data at pt_in_* stable at least 73.0 ps after the pt_clk
 edge at the block's pin, at FF.
 

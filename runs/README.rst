@@ -116,6 +116,56 @@ that decided something follows the table.
      - 0
      - 92,126
      - 108,942
+   * - run12
+     - 51a1712 (send flush), one macro stack in four
+     - GDS
+     - +17.9 (router's own extraction)
+     - 0
+     - +6.5 (global route)
+     - 1
+     - 0
+     - 94,563
+     - not kept
+   * - exp12f
+     - 4a4f9b2, clock gates of 5 to 16 registers, one macro stack in four
+     - GDS
+     - +3.9 (router's own extraction)
+     - 0
+     - +7.3
+     - 2
+     - 0
+     - 88,738
+     - not kept
+   * - exp12g
+     - 51a1712, one macro stack in eight
+     - detailed route
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - 0
+     - 94,563
+     - not kept
+   * - run13
+     - 8f1c57e, OpenRCX extraction, one macro stack in eight
+     - GDS, sign-off by parts
+     - +34.5 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 1
+     - 0
+     - 96,714
+     - 113,821
+   * - run14
+     - 8f1c57e, a stack on every macro pin row
+     - GDS, sign-off by parts
+     - +47.6 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0
+     - 96,714
+     - 113,761
 
 Records:
 
@@ -126,3 +176,5 @@ Records:
 * ``run7.rst``: the fixes from run3, and the second sign-off.
 * ``run11.rst``: the fixes from run7 in runs 9 to 11, and the whole
   sign-off of run11.
+* ``run14.rst``: the send-queue flush RTL, the grid and extraction changes
+  of runs 12 to 14, and the sign-off of run13 and run14 by parts.

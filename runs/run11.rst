@@ -151,3 +151,15 @@ The power and IR figures are estimates: the macros' power is only what
 their Liberty and the limits' macro figures state, and the activity comes
 from a simulation without cell delays. The drc deck ran on 105 of the
 die's 525 windows, as the sign-off draws them.
+
+5. The constraint audit, run again
+==================================
+
+sdc, exceptions, constrained and clocks were run again on run11 alone
+(``signoff run ... --only sdc,exceptions,constrained,clocks``, patience 6;
+``runs/run11/audit.txt``). Their shared audit took 12,071 s (3 h 21 min).
+Every item of the four checks passes: sdc 22, exceptions 3, constrained
+19 and clocks 22. Each check still failed one item, the pending list's row
+for it, since a row under which nothing fails must be removed; the rows
+are gone. run13 and run14 have the same constraints; on them the audit was
+not run to its end (``runs/run14.rst``).

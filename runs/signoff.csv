@@ -5,7 +5,9 @@ qpe,bench_arb_descriptors_per_kcycle,475.3
 qpe,bench_cqes_per_kcycle,500
 qpe,bench_desc_to_plc_cycles,7
 qpe,bench_descriptors_per_kcycle,500
-qpe,bench_doorbell_wait_cycles,61
+qpe,bench_doorbell_wait_cycles,59
+qpe,bench_evicted_reads_in_flight,13
+qpe,bench_evictions_with_reads_in_flight,1
 qpe,bench_h1_cqes_per_kcycle,500
 qpe,bench_h1_desc_to_plc_cycles,7
 qpe,bench_h1_descriptors_per_kcycle,500
@@ -15,15 +17,17 @@ qpe,bench_h400_descriptors_per_kcycle,39.1
 qpe,bench_late_cqes_per_kcycle,500
 qpe,bench_late_desc_to_plc_cycles,7
 qpe,bench_late_descriptors_per_kcycle,504.1
+qpe,bench_receive_cqe_turns_worst,10
+qpe,bench_send_flush_cqes_checked,1
 qpe,bench_slots_cqes_per_kcycle,208.9
 qpe,bench_slots_desc_to_plc_cycles,7
 qpe,bench_slots_descriptors_per_kcycle,510.9
-qpe,cell_area_um2,20245.3
-qpe,core_area_um2,48662.2
-qpe,die_area_um2,50594.9
-qpe,hold_slack_ns,0.005163
+qpe,cell_area_um2,20797.8
+qpe,core_area_um2,49393.4
+qpe,die_area_um2,51340.6
+qpe,hold_slack_ns,0.011178
 qpe,period_ns,1.25
-qpe,power_mw,66.1184
-qpe,setup_slack_ns,0.069381
-qpe,synth_cells,92116
-qpe,wire_length_um,1.12507e+06
+qpe,power_mw,65.8786
+qpe,setup_slack_ns,0.047564
+qpe,synth_cells,96704
+qpe,wire_length_um,1.15059e+06
