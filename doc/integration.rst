@@ -339,16 +339,16 @@ south edges, where each strap has a pin shape.
 The specification's limit for static IR drop is 3% of the supply per rail
 inside the block, measured from its M9 straps, with the macros at 1.5 mW
 (256x64, 128x64) and 3.0 mW (256x128, 64x256) and the activity of the
-bench's workload run. The block takes 3% of the chip's budget. run11's
-sign-off read 2.67% (16.8 mV at 0.63 V), so 0.33% of the block's share is
-unused. That figure is an estimate: the macros' power is what their Liberty
+bench's workload run. The block takes 3% of the chip's budget. run14's
+sign-off read 2.20% on VDD (13.9 mV at 0.63 V) and 1.45% on VSS, so 0.80%
+of the block's share is unused (run11: 2.67%). That figure is an estimate: the macros' power is what their Liberty
 and the stated figures give, and the activity comes from a simulation
 without cell delays. The drops of the levels add, so the chip's grid from
 its bumps to the block's M9 straps must keep its own static drop within the
 chip's total budget less the block's 3%.
 
-run11's sign-off power at SS is 66.1 mW for each instance, 42.5 mW of it
-in the macros, also an estimate.
+run14's sign-off power at SS is 65.7 mW for each instance, 42.5 mW of it
+in the macros, also an estimate (run11: 66.1 mW).
 
 
 8. Scan and test ports

@@ -1426,11 +1426,11 @@ estimates at global route, and on OpenRCX extraction after routing.
 The table below gives the loss from each stage to the next, as measured on
 this block. run11 and run12 (and the trial exp12f) read the routed stage
 with the router's own extraction, which read setup about 15 ps lower than
-OpenRCX; run13 reads it with OpenRCX.
+OpenRCX; run13 and run14 read it with OpenRCX.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 12 12 12 12 18
+   :widths: 20 10 10 10 10 10 10 20
 
    * - stage, loss to the next
      - margin
@@ -1438,6 +1438,7 @@ OpenRCX; run13 reads it with OpenRCX.
      - run12
      - exp12f
      - run13
+     - run14
      - basis
    * - placement to clock tree
      - 30 ps
@@ -1445,6 +1446,7 @@ OpenRCX; run13 reads it with OpenRCX.
      - 13.0 ps
      - 11.9 ps
      - 43.9 ps
+     - 48.9 ps
      - largest loss measured
    * - clock tree to global route
      - 30 ps
@@ -1452,6 +1454,7 @@ OpenRCX; run13 reads it with OpenRCX.
      - 0.4 ps
      - 1.5 ps
      - -4.7 ps
+     - 2.2 ps
      - global route's own margin
    * - global route to routing
      - 30 ps
@@ -1459,6 +1462,7 @@ OpenRCX; run13 reads it with OpenRCX.
      - 12.2 ps
      - 29.1 ps
      - 7.1 ps
+     - -22.7 ps
      - largest loss measured
 
 The loss at the clock tree comes from the crossing of cfg_clk to core_clk.
@@ -1469,9 +1473,10 @@ puts it on paths that the long context-access paths share (about 1.1 ns
 from the configuration registers to the lane), and setup loses it. A trial
 that brought cfg_clk's tree to core_clk's insertion with nine root buffers
 took away the later capture edge as well, and the same crossing then
-missed setup by 41.8 ps at the clock tree. run13's loss of 43.9 ps exceeds
-the placement margin of 30 ps. The margin that the measured losses give is
-45 ps at placement; no run has been made with it yet.
+missed setup by 41.8 ps at the clock tree. The losses of run13 (43.9 ps)
+and run14 (48.9 ps) exceed the placement margin of 30 ps, and run14's
+global route reads 29.9 ps against its 30 ps. The margin that the measured
+losses give is 50 ps at placement; no run has been made with it yet.
 
 10. Open items
 ==============

@@ -3,36 +3,43 @@
 qpe is the iWARP queue-pair and completion engine of a 200 GbE RDMA NIC. It
 caches the receive, send and completion queue state of 256 QPs and 256 CQs,
 matches received Sends to posted receive WQEs, issues placement commands to
-the DMA engine, puts completions back into MSN order and writes CQEs to host
-memory over an AXI4 master. A 576-bit pass-through bus of the DMA block
-crosses it through two register stages on its own clock. It is one flat
-level on the ASAP7 kit at 800 MHz, with ten SRAM macros.
+the DMA engine, puts completions back into MSN order, flushes the posted
+work of a QP in error, and writes CQEs to host memory over an AXI4 master.
+A 576-bit pass-through bus of the DMA block crosses it through two register
+stages on its own clock. It is one flat level on the ASAP7 kit at 800 MHz,
+with ten SRAM macros.
 
-![qpe after detailed routing](doc/layout.png)
+![qpe floorplan: macros, pass-through band and port groups](doc/floorplan.png)
 
-The block is not signed off. The open items stand in `signoff/pending`;
-`runs/run11.rst` gives the whole sign-off of run11 check by check.
+The picture shows run14's floorplan, drawn by `flow/floorplan_picture.py`
+(`make floorplan-picture`); `runs/run14/layout.png` shows its routing.
 
-The table below gives each target of the specification against what run11
-measured (RTL of commit 4a4f9b2, flow of commit 4c0625b, sign-off 1.6d).
+**qpe is not signed off.** Release 1.0 (Section 5) is the best routed
+database, run14, with the open items of `signoff/pending`. run14's sign-off
+ran in parts (`runs/run14.rst`); no single run of `make signoff` has passed.
+
+The table below gives each target of the specification against what run14
+measured (RTL of commit 8f1c57e, flow of commit d20d910, sign-off 1.6d).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +69.4 ps worst slack (core_clk, at a WQE macro address pin), TNS 0 | run11 sign-off, func, SS |
-| hold at FF | 8 ps uncertainty | +5.2 ps worst slack (pt_in to the first pass-through stage) | run11 sign-off, func, FF |
+| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +47.6 ps worst slack (core_clk, sq_order's walk context to u_wrid's address), TNS 0 | run14 sign-off, func, SS |
+| hold at FF | 8 ps uncertainty | +11.2 ps worst slack (pt_clk, between the pass-through stages) | run14 sign-off, func, FF |
 | descriptors per 1,000 cycles | at least 500 | 500 | bench, +test=workload |
 | CQEs per 1,000 cycles | at least 500 | 500 | bench, +test=workload |
 | descriptor to placement command | at most 9 cycles | 7 (9 under arbitration) | bench, workload and dr10_arbitration |
-| SLVT share | at most 28% of instances | 4.4% at most, any stage | run11, threshold-voltage count |
-| placed instances | about 50,000 | 108,942 placed, 117,819 routed | run11 (see section 4) |
-| starting utilization | 52% | 52.00%, 60.42% after routing | run11 floorplan and final |
-| outline | 1.2 wide to 1 tall | 246.24 x 205.47 um die | floorplan check |
-| layer RC, wire capacitance | within 5% of extraction | +0.15% to +0.41% per layer against sign-off's extraction | run9 layout, run10 fit |
-| layer RC, slack | within 30 ps on 200 worst paths | 27 of 200 outside, largest 52.6 ps | run11, open |
-| stage margins | each stage meets its margin | met at placement, clock tree, global route and routing | run11 |
-| clock skew, core_clk | measured only | 56.6 ps at SS, 46.1 ps at FF; mean insertion 304.6 ps at SS | run11 clock report |
-| static IR drop | 3% per rail | 2.67% (16.8 mV), an estimate with the macros' stated power | run11 sign-off |
-| power at SS | measured only | 66.1 mW, 42.5 mW of it macros | run11 sign-off |
+| send flush | every posted request completes in error | 27 flush CQEs checked, each request once, in SQ order | bench, +test=dr16_send_flush |
+| SLVT share | at most 28% of instances | 5.0% at most, any stage | run14, threshold-voltage count |
+| placed instances | about 50,000 | 113,761 placed, 126,199 routed | run14 (open, Section 4) |
+| die area | at most 51,350 um2 | 51,341 um2 (248.238 x 206.820 um) | run14 floorplan |
+| starting utilization | 52% | 52.00%, 60.65% after routing | run14 floorplan and final |
+| layer RC, wire capacitance | within 5% of OpenRCX on every layer | M2 to M6 within 1.1%, M7 +5.88% | run14, against sign-off's extraction (open) |
+| layer RC, slack | within 30 ps on the 200 worst paths | 24 of 200 outside, largest 40.0 ps | run14, against OpenRCX (open) |
+| stage margins | each met, no later stage losing more | clock tree loses 48.9 ps against 30; global route 29.9 against 30 | run14 (open, Specification Section 9.8) |
+| global-route overflow | none | 0 tracks | run14 |
+| clock skew, core_clk | measured only | 52.6 ps at SS, 37.2 ps at FF; mean insertion 315.3 ps at SS | run14 clock report |
+| static IR drop | 3% per rail | 2.20% (13.9 mV) on VDD, 1.45% on VSS, an estimate with the macros' stated power | run14 sign-off |
+| power at SS | measured only | 65.7 mW, 42.5 mW of it macros | run14 sign-off |
 
 ## 1. Contents
 
@@ -43,83 +50,155 @@ measured (RTL of commit 4a4f9b2, flow of commit 4c0625b, sign-off 1.6d).
 | `model/` | the C++ reference model and its unit tests |
 | `formal/` | Murphi models of the completion order and the unit proofs |
 | `constraints/` | the SDC of each mode, `func` and `shift` |
-| `flow/` | technology set-up, floorplan, power grid, scan, placement, clock tree, routing, ECO and finishing stages |
+| `flow/` | technology set-up, floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing, views and hand-off stages |
 | `tools/` | the tool commands, the synthesis script and the equivalence job; `tools/README.rst` names the tool of each step |
 | `scripts/` | the project's own measurements and checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, integration notes and the design review table |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `doc/` | specification, interface, integration notes, hand-off document, design review table and the floorplan picture |
+| `runs/` | the table of runs, a record of each run that decided something, and run13's routed picture and report excerpts |
 | `tests/` | case files and the bad inputs that each own check must fail on |
 
 ## 2. Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, with Verilator, Yosys with sby, OpenROAD, KLayout and
-rumur. The kit is read from `$FLOW_HOME/platforms/asap7` at build time and
-never copied into the repository.
+`tools/README.rst`, with Verilator, Yosys with sby, OpenROAD, KLayout,
+rumur and tcllib. The kit is read from `$FLOW_HOME/platforms/asap7` at
+build time and never copied into the repository.
 
 ## 3. Build and test
 
 `build/` is the work folder; it may be a link to a larger disk. Each run
-has its own folder, so run11 is `make BUILD=build/run11
-SIGNOFF_OUT=build/signoff/run11 ROUTE_ALLOW_OVERFLOW=1 place back-end
-signoff`. The back-end stages run ten threads and placement eight, pinned
-so that a run repeats.
+has its own folder. `make BUILD=build/run14
+SIGNOFF_OUT=build/signoff/run14 signoff`, then `make handoff` with the same
+variables, rebuilds run14 and judges it in one run; run14 itself was built
+with `make -k back-end` and judged in parts (`runs/run14.rst`). The back-end stages run ten threads and placement eight, pinned
+so that a run repeats: a fresh clone rebuilt run13's databases line for
+line. The route stage stops on global-route overflow; run14 has none.
+
+The table below gives the make targets.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of every landing: lint, model tests, sign-off's lock, design, bench, coverage and mutant checks, the proofs, the four-state reset check, and the flow through placement with its checks, equivalence and early sign-off |
+| `make test` | the test command of every landing (CI): lint, model tests, sign-off's lock, design, bench and coverage checks, the four-state reset check, and the flow through placement with its checks, equivalence and early sign-off |
+| `make rtl-checks` | at each RTL change, outside CI: the unit proofs (about 25 minutes) and sign-off's mutant check (about 50 minutes) |
 | `make place` | synthesis, floorplan, grid, scan, placement |
-| `make back-end` | clock tree, routing, ECO, fill, GDS, picture, views, the layer RC slack and stage-margin checks, the clock report and the core_clk and cfg_clk paths |
-| `make signoff` | the whole sign-off of the build into `SIGNOFF_OUT`, then the layer capacitance check against its extraction, the stage margins, the clock report and the scan shift check |
+| `make back-end` | clock tree, routing, ECO, fill, GDS, pictures, views, the layer RC slack and stage-margin checks, the clock report and the core_clk and cfg_clk paths |
+| `make signoff` | the build through GDS and views, the whole sign-off into `SIGNOFF_OUT` (ten cores, alone on the machine), then the layer capacitance check against its extraction, the stage margins, the clock report, the crossing paths, the flow's timing beside sign-off's and the scan shift check |
+| `make handoff` | the production configuration and qpe's views under `BUILD/handoff` (Hand-off document) |
+| `make check-views` | the views against the routed block, and against its two bad inputs |
 | `make layer-rc-fit` | fits `flow/layer_rc.tcl` to the sign-off extraction in `SIGNOFF_OUT` |
+| `make clock-gates` | the clock gates and the registers behind each |
 | `make model` (in `formal/`) | the Murphi models, outside CI |
+
+CI ran `make test` in 3,039 s at the previous landing, with the unit proofs
+and the mutant check in it; both have moved to `make rtl-checks`, and the
+new time is 12 min 55 s for `make test` on a fresh clone of commit
+0887a35, on a machine shared with sign-off runs.
+
+The back-end stages are remade by file date, not by content: a stage whose
+scripts were only touched runs again. Give `make handoff` on an existing
+build `-o` for the stage databases and the technology set-up, as
+`runs/run14.rst` shows.
 
 ## 4. State
 
-The RTL is frozen at commit 4a4f9b2, its last change; the bench, the
-proofs and runs 7 to 11 are of that RTL. A later RTL change needs a reason
-from a report, a review or a failing test, recorded in the review table.
+The RTL is frozen at commit 8f1c57e, its last change: the send-queue flush
+(review DR-16) and the ranking fix of the lane arbitration (DR-10). The
+bench, the proofs, run13 and run14 are of that RTL. A later RTL change needs a
+reason from a report, a review or a failing test, recorded in the review
+table.
 
 Closed:
 
-* The full RTL, the reference model (27 unit tests), the testbench (twelve
-  runs, all passing), coverage and mutants (29 of 30 and 18 of 20 caught).
-* The Murphi models of the completion order and the lane pipeline, and the
-  lane's forwarding proof by induction.
-* Synthesis, floorplan, grid, scan (19 chains, traced and shifted), clock
-  trees, routing with no router marker, the ECO with slew, load, setup and
-  hold repair, GDS, and the two-step equivalence proof of the placed
-  netlist.
-* The four-state reset check (27 outputs) and the scan shift check.
-* Stage margins: every stage of run11 meets its margin.
-* Layer RC: fitted to sign-off's extraction, within 0.41% on every layer.
-* The core_clk and cfg_clk paths with the 30 ps pin offset, reported at SS
-  and FF on the routed block (review DR-7).
+* The RTL with the send-queue flush: a QP in error completes every posted
+  send request with one CQE in SQ order, from the WR-ID table or from its
+  send WQE read over the AXI4 master (Specification Section 5.11). Its plan
+  was reviewed against the requirements by working concrete cases; the
+  eleven findings (DR-26 to DR-36) are fixed in the plan and covered by
+  +test=dr16_send_flush.
+* The reference model (36 unit tests) and the testbench: twelve runs, all
+  passing on RTL 8f1c57e (33 to 40 s together, by load), coverage 99.2% of
+  lines and 99.0% of branches, mutants 29 of 30 and 20 of 20 in control
+  logic caught. +test=dr4_pool evicts a WQE with 13 reads in flight
+  (DR-13); +test=dr6_flush restores a QP after an error (Specification
+  Section 10 item 3); +test=dr8_resets resets the core with a send-WQE read
+  in flight (DR-30).
+* Unit proofs: the lane forwarding and the WQE pool by induction (the pool
+  on a reduced copy of 4 entries and 2 QPs); the lane arbitration's slot
+  rules by induction, with covers (DR-10).
+* run14: GDS with no router marker and no global-route overflow, OpenRCX
+  extraction in the flow, 9 ps of hold kept by the ECO. Sign-off of run14,
+  in parts: lock, design, bench, coverage, size, placement, structure,
+  crossings, equiv, lvs, drc, routing, grid, macros, parasitics, corners,
+  slack (36 of 36), electrical, goals, power and ir pass, and mutants on
+  the same sources (`runs/run14.rst` Section 3).
+* The constraint checks sdc, exceptions, constrained and clocks pass every
+  item on run11's routed block, whose constraints run14 shares
+  (`runs/run11.rst` Section 5, 3 h 21 min at patience 6).
+* The project's scripts on run14: scan shift through all 19 chains, the
+  four-state reset check (27 outputs), utilization, clock skew and
+  insertion, SLVT share and the crossing paths. The flow's timing agrees
+  with sign-off's: on run14's final database and parasitics the flow
+  reads setup +40.6 ps at SS (sign-off +47.6) and hold +11.2 ps at FF
+  (sign-off +11.2).
+* `make test` (CI) took 12 min 55 s on a fresh clone of commit 0887a35,
+  passing, on a machine shared with sign-off runs; the proofs and the
+  mutant check moved to `make rtl-checks`.
+* The hand-off: `make handoff` and `make check-views`, the hand-off
+  document and the integration notes (their figures are run11's, with
+  run14's where they changed). On run14 `make handoff` writes the views and
+  the configuration but for two records that fail: the layer RC fit
+  record (M7) and the stage margins.
+* Review of run11: R-1 (the floorplan picture above; the routed picture in
+  `runs/run14/`), R-2 and R-3 (the flow extracts with OpenRCX; the gap was
+  the extractor), R-4 (`make clock-gates`: gates of 3 registers are 6.8% of
+  them, so synthesis is unchanged), R-5 (Specification Section 10: restore
+  specified and tested, the segment-offset check a stated limitation).
 
-Open (rows in `signoff/pending`):
+Open (rows in `signoff/pending`, each with its best figure and what limits
+it):
 
-* Sign-off of run11 (`runs/run11.rst`): 24 checks pass, slack (36 of 36
-  items, both modes, every corner), electrical, drc, lvs, equiv, rtl,
-  gatesim, mutants, power and ir among them. sdc, exceptions, constrained
-  and clocks were not judged: their shared constraint audit had not
-  finished after the default 60 minutes. The configuration now sets
-  patience = 3; the four checks stay in the pending list until a run with
-  it has judged them.
-* Size: 108,942 placed instances against about 50,000 planned. The
-  planned size is corrected to the measured one, since the flop arrays of
-  the WQE pool, the reorder slots and the WR-ID table need it;
-  `runs/size.rst` gives the reduction from 193,847 cells.
-* Layer RC slack: 27 of the 200 worst paths differ from extracted slack by
-  more than 30 ps, at SRAM address pins, where extraction reads better.
-* Global-route overflow: 7 tracks over the reduced capacity, each with free
-  real tracks, six of them over macros where only M6 crosses. The route
-  stage stops on overflow, so `make back-end` and `make signoff` need
-  `ROUTE_ALLOW_OVERFLOW=1` until it is gone; run11 ran so, and the router
-  then finished with no marker.
-* Posted but untransmitted send work is not flushed (review DR-16).
-* The slot and pool proofs are bounded at 13 and 12 steps, not complete.
-* Review DR-13: no bench case is shown to evict a WQE with reads in
-  flight; the pool proof's cover reaches such an eviction at step 10.
-  DR-10's formal cover is not written.
+* No single run of `make signoff` has passed. run14 was judged in parts.
+  gatesim and rtl were still running on run14 at this landing: gatesim's
+  first try stopped when the disk filled, and the rtl check needs about
+  30 GB alone (on run13 the out-of-memory killer ended it beside other
+  runs). The constraint audit (sdc, exceptions, constrained, clocks) needs
+  about 3.5 hours alone and was judged on run11 only, whose constraints
+  run14 shares.
+* Requirement 3, layer RC: M7's wire capacitance reads 5.88% above
+  OpenRCX on run14 (+4.03% on run13, M2 to M6 within 1.1%), and 24 of the
+  200 worst paths differ from OpenRCX's extracted slack by more than 30 ps
+  (40.0 ps at most). On the critical nets the route guides are longer than
+  the drawn wires and on other layers.
+* Requirement 4, stage margins: run14's clock tree loses 48.9 ps from
+  placement, over the 30 ps margin, on the cfg_clk to core_clk crossing,
+  and global route reads 29.9 ps against its 30 ps (Specification Section
+  9.8). The margin that the measurements give is 50 ps at placement; no
+  run has been made with it.
+* Size: 113,761 placed instances against about 50,000 planned
+  (`runs/size.rst`).
+* The views: the Liberty's db_ready clock-to-output is 10.5 ps late at SS
+  against the block's own timing (7.7 at TT, 6.3 at FF), against the 3 ps
+  tolerance of `make check-views`.
+* DR-10: the lane arbitration's wait bound is proved to depth 110 only
+  (bounded model check, 98 minutes), not by induction. The slot proof is
+  bounded at 14 steps.
+* Mutant 29 (cpl_order's flush-queue position) survives on RTL 8f1c57e;
+  the case that caught it on the earlier RTL no longer reaches it.
+* The back-end stages are remade by file date, not content.
+
+
+## 5. Release 1.0
+
+Release 1.0 is the commit that carries this section. It holds the RTL of
+commit 8f1c57e, the flow of commit d20d910 that made run14, the production
+configuration (`make handoff`) and the records of run14. **qpe is not
+signed off**: sign-off ran in parts on run14, and the items of
+`signoff/pending` are open, each with its best figure and what limits it.
+
+A fresh clone of commit 0887a35 rebuilt run13's placed, clock-tree, routed
+and final databases line for line with `make -k back-end
+ROUTE_ALLOW_OVERFLOW=1` in 17 min 43 s, and ran `make handoff` in 2 min
+29 s; run14's flow differs from it only in `pdn(macro_stack_every)`. No
+fresh clone has run `make signoff`.
