@@ -55,7 +55,7 @@ measured (RTL of commit 8f1c57e, flow of commit d20d910, sign-off 1.6d).
 | `scripts/` | the project's own measurements and checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, hand-off document, design review table and the floorplan picture |
-| `runs/` | the table of runs, a record of each run that decided something, and run13's routed picture and report excerpts |
+| `runs/` | the table of runs, a record of each run that decided something, and the routed picture and report excerpts of runs 13 and 14 |
 | `tests/` | case files and the bad inputs that each own check must fail on |
 
 ## 2. Tools
