@@ -27,7 +27,7 @@ qpe,core_area_um2,49393.4
 qpe,die_area_um2,51340.6
 qpe,hold_slack_ns,0.011178
 qpe,period_ns,1.25
-qpe,power_mw,65.8786
+qpe,power_mw,65.7008
 qpe,setup_slack_ns,0.047564
 qpe,synth_cells,96704
 qpe,wire_length_um,1.15059e+06
