@@ -8,7 +8,7 @@
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 PYTHON         ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-RUN_EXTRACT    ?= $(OPENROAD) -no_splash -exit
+RUN_EXTRACT    ?= $(RUN_LAYOUT)
 LAYOUT_PICTURE ?= $(B)/final/layout.png
 
 B := $(BUILD)
