@@ -54,11 +54,14 @@ its global route has no overflow.
 The extraction: laypnr's own extractor read 7.5% more wire capacitance
 than OpenRCX on run11's final block, and setup 15.5 ps lower at SS. That,
 and not the ECO, made the gap between run11's route stage (+54.8 ps) and
-its sign-off (+69.4 ps) (review R-3). The flow extracts with OpenRCX in
-OpenROAD since commit 12153f8, with the kit's cut resistances, as sign-off
-does. On run11's final block the flow then read +68.3 ps at SS (sign-off
-+69.4) and hold +8.8 ps at FF (sign-off +5.2), so the ECO keeps 9 ps of
-hold.
+its sign-off (+69.4 ps) (review R-3). From commit 12153f8 to d20d910 the
+flow extracted with OpenRCX in OpenROAD, with the kit's cut resistances,
+as sign-off does; run13 and run14 were made so. That broke the project's
+rule that every stage runs in laypnr and OpenROAD only draws pictures, and
+commit 7878900 moved extraction back to laypnr, with 10 ps of hold in the
+ECO. On run11's final block the OpenRCX flow read +68.3 ps at SS
+(sign-off +69.4) and hold +8.8 ps at FF (sign-off +5.2); laypnr's read
++53.8 ps and +9.6 ps.
 
 A fresh clone of commit 0887a35 rebuilt run13 with ``make -k back-end
 ROUTE_ALLOW_OVERFLOW=1`` in 17 min 43 s: its placed, clock-tree, routed and

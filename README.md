@@ -127,8 +127,8 @@ Closed:
 * Unit proofs: the lane forwarding and the WQE pool by induction (the pool
   on a reduced copy of 4 entries and 2 QPs); the lane arbitration's slot
   rules by induction, with covers (DR-10).
-* run14: GDS with no router marker and no global-route overflow, OpenRCX
-  extraction in the flow, 9 ps of hold kept by the ECO. Sign-off of run14,
+* run14: GDS with no router marker and no global-route overflow, 9 ps of
+  hold kept by the ECO. Sign-off of run14,
   in parts: lock, design, bench, coverage, size, placement, structure,
   crossings, equiv, lvs, drc, routing, grid, macros, parasitics, corners,
   slack (36 of 36), electrical, goals, power and ir pass, and mutants on
@@ -151,8 +151,9 @@ Closed:
   the configuration but for two records that fail: the layer RC fit
   record (M7) and the stage margins.
 * Review of run11: R-1 (the floorplan picture above; the routed picture in
-  `runs/run14/`), R-2 and R-3 (the flow extracts with OpenRCX; the gap was
-  the extractor), R-4 (`make clock-gates`: gates of 3 registers are 6.8% of
+  `runs/run14/`), R-2 and R-3 (the gap was laypnr's extractor, which reads
+  7.5% more capacitance than OpenRCX; rc_slack takes OpenRCX's SPEF by
+  RC_SPEF), R-4 (`make clock-gates`: gates of 3 registers are 6.8% of
   them, so synthesis is unchanged), R-5 (Specification Section 10: restore
   specified and tested, the segment-offset check a stated limitation).
 
@@ -187,13 +188,21 @@ it):
 * Mutant 29 (cpl_order's flush-queue position) survives on RTL 8f1c57e;
   the case that caught it on the earlier RTL no longer reaches it.
 * The back-end stages are remade by file date, not content.
+* run13 and run14 were made with the flow's extraction in OpenROAD's
+  OpenRCX (commits 12153f8 to d20d910), against the project's rule that
+  every stage runs in laypnr and OpenROAD only draws pictures. The flow
+  extracts in laypnr again at the release commit, with 10 ps of hold in
+  the ECO; no run has been made with it, so run14 is not rebuilt by the
+  release commit's flow.
 
 
 ## 5. Release 1.0
 
 Release 1.0 is the commit that carries this section. It holds the RTL of
-commit 8f1c57e, the flow of commit d20d910 that made run14, the production
-configuration (`make handoff`) and the records of run14. **qpe is not
+commit 8f1c57e, the production configuration (`make handoff`) and the
+records of run14. run14 was made by the flow of commit d20d910, whose
+extraction ran in OpenROAD; the release commit's flow extracts in laypnr
+(Section 4), and no run has been made with it. **qpe is not
 signed off**: sign-off ran in parts on run14, and the items of
 `signoff/pending` are open, each with its best figure and what limits it.
 
