@@ -13,16 +13,16 @@ across. The two instances share no signal: each has its own clocks, resets,
 scan chains and register space on the configuration bus. The ports are
 specified in the Cranbrook-QPE Interface and the Cranbrook-QPE
 Specification, Section 3. Figures marked run11 are from the routed block of
-run11 and its sign-off. The views of release 1.0 come from run14, the
-routed block of RTL 8f1c57e; ``make check-views`` compared them with run14
-itself (Record of runs 12 to 14, Section 2), and the figures that changed
-from run11 to run14 are given with both runs.
+run11 and its sign-off. The views of release 1.0 come from run15, the
+routed block of RTL 8f1c57e; ``make check-views`` compared them with run15
+itself (Record of runs 12 to 15, Section 2), and the figures that changed
+from run11 to run15 are given with both runs.
 
 
 1. Placement
 ============
 
-The die is 248.238 um wide and 206.820 um tall (run14; run11 246.24 by
+The die is 248.238 um wide and 206.820 um tall (run15; run11 246.24 by
 205.47 um). Each instance is placed R0,
 so that its west edge faces its offload engine, its east edge its DMA
 engine and host interface, and the pass-through runs north to south.
@@ -311,10 +311,10 @@ figures within 3 ps, except db_ready (Section 9).
 
 The hold left at the boundary is small. At FF, run11's worst hold slack is
 +5.2 ps, on pt_in_* into the first pass-through stage, with an input delay
-of 0 from the mean register arrival and 8 ps of hold uncertainty. run14's
-worst hold slack at FF is +11.2 ps, between the two pass-through stages;
-its ECO keeps 9 ps of hold on the flow's timer, which read hold up to
-3.7 ps above sign-off's on run11. The chip
+of 0 from the mean register arrival and 8 ps of hold uncertainty. run15's
+worst hold slack at FF is +11.3 ps, inside the WQE cache; its ECO keeps
+10 ps of hold on the flow's timer, which read hold 0.7 ps above sign-off's on run15 and 4.4 ps above
+on run11. The chip
 must keep the data at pt_in_* stable at least 73.0 ps after the pt_clk
 edge at the block's pin, at FF.
 
@@ -339,7 +339,7 @@ south edges, where each strap has a pin shape.
 The specification's limit for static IR drop is 3% of the supply per rail
 inside the block, measured from its M9 straps, with the macros at 1.5 mW
 (256x64, 128x64) and 3.0 mW (256x128, 64x256) and the activity of the
-bench's workload run. The block takes 3% of the chip's budget. run14's
+bench's workload run. The block takes 3% of the chip's budget. run15's
 sign-off read 2.20% on VDD (13.9 mV at 0.63 V) and 1.45% on VSS, so 0.80%
 of the block's share is unused (run11: 2.67%). That figure is an estimate: the macros' power is what their Liberty
 and the stated figures give, and the activity comes from a simulation
@@ -347,7 +347,7 @@ without cell delays. The drops of the levels add, so the chip's grid from
 its bumps to the block's M9 straps must keep its own static drop within the
 chip's total budget less the block's 3%.
 
-run14's sign-off power at SS is 65.7 mW for each instance, 42.5 mW of it
+run15's sign-off power at SS is 65.7 mW for each instance, 42.5 mW of it
 in the macros, also an estimate (run11: 66.1 mW).
 
 

@@ -166,6 +166,16 @@ that decided something follows the table.
      - 0
      - 96,714
      - 113,761
+   * - run15
+     - 8f1c57e, run14 to routing, then extraction in laypnr
+     - GDS, sign-off by parts
+     - +51.7 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - 0
+     - 96,714
+     - 113,761
 
 Records:
 
@@ -176,5 +186,5 @@ Records:
 * ``run7.rst``: the fixes from run3, and the second sign-off.
 * ``run11.rst``: the fixes from run7 in runs 9 to 11, and the whole
   sign-off of run11.
-* ``run14.rst``: the send-queue flush RTL, the grid and extraction changes
-  of runs 12 to 14, and the sign-off of run13 and run14 by parts.
+* ``run15.rst``: the send-queue flush RTL, the grid and extraction changes
+  of runs 12 to 15, and the sign-off of runs 13 to 15 by parts.

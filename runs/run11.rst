@@ -161,5 +161,5 @@ sdc, exceptions, constrained and clocks were run again on run11 alone
 Every item of the four checks passes: sdc 22, exceptions 3, constrained
 19 and clocks 22. Each check still failed one item, the pending list's row
 for it, since a row under which nothing fails must be removed; the rows
-are gone. run13 and run14 have the same constraints; on them the audit was
-not run to its end (``runs/run14.rst``).
+are gone. runs 13 to 15 have the same constraints; on them the audit was
+not run to its end (``runs/run15.rst``).

@@ -1,21 +1,26 @@
 .. ===========================================================================
-.. run14.rst : record of runs 12 to 14 and run14's sign-off
+.. run15.rst : record of runs 12 to 15 and run15's sign-off
 .. ===========================================================================
 
 ==============================================================
-Record: the send-queue flush, runs 12 to 14, and the sign-off
+Record: the send-queue flush, runs 12 to 15, and the sign-off
 ==============================================================
 
 1. What was run
 ===============
 
-run13 and run14 are routed blocks of RTL 8f1c57e, the first RTL after
-4a4f9b2: the send-queue flush (review DR-16) and the ranking fix of the
-lane arbitration (DR-10). Each ran from an empty build folder with
-``make -k back-end BUILD=build/RUN ROUTE_ALLOW_OVERFLOW=1``, run13 at the
-flow of commit 7576ec8 and run14 at commit d20d910, which differ only in
-``pdn(macro_stack_every)``. Short excerpts of their reports stand in
-``runs/run13/`` and ``runs/run14/``.
+run13, run14 and run15 are routed blocks of RTL 8f1c57e, the first RTL
+after 4a4f9b2: the send-queue flush (review DR-16) and the ranking fix of
+the lane arbitration (DR-10). run13 and run14 ran from an empty build
+folder with ``make -k back-end BUILD=build/RUN ROUTE_ALLOW_OVERFLOW=1``,
+run13 at the flow of commit 7576ec8 and run14 at commit d20d910, which
+differ only in ``pdn(macro_stack_every)``. Both extracted with OpenROAD's
+OpenRCX, against the project's rule that every stage runs in laypnr. run15
+is the release's database: it takes run14's stages up to routing, whose
+scripts are the same at commit 7878900, and runs the rest of ``make -k
+back-end`` at that commit, with extraction in laypnr and 10 ps of hold in
+the ECO (``-o`` on the earlier stages' databases). Short excerpts of the
+reports stand in ``runs/run13/``, ``runs/run14/`` and ``runs/run15/``.
 
 The table below gives the runs and trials that led to them, each started
 from the first stage whose scripts or netlist had changed.
@@ -40,6 +45,8 @@ exp13c   run13's placement with cfg_clk's tree       setup -41.8 ps after the tr
          balanced to core_clk's
 run14    RTL 8f1c57e, a stack on every macro pin     overflow 0 at the first route and after
          row again                                   repair; 0 router markers; die 51,341 um2
+run15    run14's routed database, then extraction    the release's database (section 2)
+         in laypnr and 10 ps of hold in the ECO
 =======  ==========================================  ==============================================
 
 The macro via stacks: pdngen puts a stack from M9 to every M4 supply pin
@@ -68,12 +75,13 @@ ROUTE_ALLOW_OVERFLOW=1`` in 17 min 43 s: its placed, clock-tree, routed and
 final DEF files equal run13's, line for line but for the date. In the same
 clone ``make handoff`` took 2 min 29 s.
 
-2. run14 by stage
+2. run15 by stage
 =================
 
-The table below gives run14's stage figures from the project's scripts
+The table below gives run15's stage figures from the project's scripts
 (core_clk at SS for setup, every clock at FF for hold; placement and global
-route on estimated wires, routing on OpenRCX extraction).
+route on estimated wires, routing on laypnr's extraction). Up to global
+route they are run14's.
 
 ==================  ==========  ==========  ============  ===========
 stage               setup (ps)  hold (ps)   instances     SLVT share
@@ -81,21 +89,22 @@ stage               setup (ps)  hold (ps)   instances     SLVT share
 placement           +81.0       -6.2        113,761       4.2%
 clock tree          +32.2       +10.0       119,116       4.1%
 global route        +29.9       +10.1       -             -
-route, extracted    +52.6       +7.2        123,132       5.0%
-after the ECO       +47.6       +11.2       126,199       4.5%
+route, extracted    +36.5       +7.6        123,132       5.0%
+after the ECO       +51.7       +11.3       126,209       4.5%
 ==================  ==========  ==========  ============  ===========
 
 The last row's slacks are sign-off's (section 3). The ECO repaired hold
-from 7.2 ps to its 9 ps margin with 3,067 hold buffers and 15 resized
-cells, rerouting 6,150 nets with no router marker
-(``runs/run14/eco.txt``). Synthesis gave 96,714 cells (25,486 um2); the
+from 7.6 ps to its 10 ps margin, changing 3,096 cells and rerouting 6,189
+nets with no router marker (``runs/run15/eco.txt``). run14's ECO, on
+OpenRCX's extraction, had read +52.6 ps and +7.2 ps and added 3,067 hold
+buffers for its 9 ps margin. Synthesis gave 96,714 cells (25,486 um2); the
 die is 248.238 x 206.820 um (51,341 um2; the goal's bound is 51,350 um2),
 60.65% used after routing.
 
 Global route ended with no overflow at the first route and after repair,
 and the route stage ran without needing ``ROUTE_ALLOW_OVERFLOW``.
 
-The stage-margin check fails (``runs/run14/stage_margins.tsv``): the clock
+The stage-margin check fails (``runs/run15/stage_margins.tsv``): the clock
 tree loses 48.9 ps from placement, over the 30 ps placement margin, and
 global route reads +29.9 ps, 0.1 ps under its margin. The loss at the
 tree is on the crossing from cfg_clk to core_clk: cfg_clk's tree ends about
@@ -107,16 +116,18 @@ missed setup by 41.8 ps, so it was not kept (Specification Section 9.8).
 
 Layer RC (requirement 3): with the layer RC fitted on run10, wire
 capacitance is within 1.1% of sign-off's extraction on M2 to M6 and 5.88%
-high on M7, over the 5% limit (``runs/run14/layer_rc.tsv``; run13: M7
-+4.03%). Global-route slack differs from
-OpenRCX's extracted slack by more than 30 ps on 24 of the 200 worst setup
-paths, by 40.0 ps at most (``runs/run14/rc_slack.tsv``).
+high on M7, over the 5% limit (``runs/run15/layer_rc.tsv``; run13: M7
++4.03%). Global-route slack on the final database differs from slack on
+sign-off's OpenRCX extraction of it by more than 30 ps on 25 of the 200
+worst setup paths, by 40.2 ps at most (``runs/run15/rc_slack.tsv``; run14
+at the route stage against OpenRCX: 24, 40.0 ps). Against laypnr's own
+extraction of the route stage, 1 of 200 is outside, by 63.1 ps.
 
-Clocks at SS: core_clk 29,355 sinks, mean insertion 315.3 ps, skew 52.6 ps;
-cfg_clk 112.4 ps, 6.0 ps; pt_clk 180.9 ps, 14.3 ps. At FF core_clk's skew
-is 37.2 ps. The core_clk and cfg_clk paths with the 30 ps pin offset:
-worst setup +52.4 ps (cfg_clk to core_clk, SS), worst hold +34.4 ps (same
-direction, FF).
+Clocks at SS: core_clk 29,355 sinks, mean insertion 310.6 ps, skew 53.1 ps;
+cfg_clk 113.0 ps, 5.8 ps; pt_clk 177.8 ps, 13.6 ps. At FF core_clk's skew
+is 36.0 ps. The core_clk and cfg_clk paths with the 30 ps pin offset:
+worst setup +35.9 ps (cfg_clk to core_clk, SS), worst hold +41.4 ps (same
+direction, FF), on laypnr's extraction.
 
 Clock gates (review R-4): 5,880 gates in the synthesized netlist, 399 with
 3 registers, 5,480 with 4 to 7; 5,643 of 30,659 registers behind no gate
@@ -130,70 +141,72 @@ count; it was not carried on, since its trial layout was not signed off.
 
 Scan: all 19 chains of the final netlist shift (16 core chains of 1,834 or
 1,835 flops, 1 of 160, 2 of 577), and the copy with one chain broken fails
-(``runs/run14/scan_shift.txt``).
+(``runs/run15/scan_shift.txt``).
 
 Views: ``make check-views`` compares 9,302 items at SS and 4,506 at TT and
 FF. The LEF's 2,398 pins equal the routed DEF's. One item fails at each
-corner: the Liberty's late clock-to-output of db_ready is 10.5 ps above the
+corner: the Liberty's late clock-to-output of db_ready is 10.6 ps above the
 block's own timing at SS (7.7 at TT, 6.3 at FF), against a 3 ps tolerance
-(``runs/run14/check_views.txt``). The check fails on its two bad inputs, as
+(``runs/run15/check_views.txt``). The check fails on its two bad inputs, as
 it must.
 
 3. Sign-off
 ===========
 
-run13's and run14's sign-off ran in parts, each with ``--only`` and an
+The sign-off of runs 13 to 15 ran in parts, each with ``--only`` and an
 output folder of its own, since the whole run does not fit the machine's
 47 GB beside other work: the rtl check alone grew to 20 GB before the
-out-of-memory killer ended it, and the constraint audit takes about 3.5
-hours. The function checks (lock, design, bench, coverage, mutants) read
-only the sources, which run13 and run14 share. ``runs/run13/signoff.txt``
-and ``runs/run14/signoff.txt`` hold the lines of each part.
+out-of-memory killer ended it on run13, and the constraint audit takes
+about 3.5 hours. The function checks (lock, design, bench, coverage,
+mutants) read only the sources, which the three runs share.
+``runs/run13/signoff.txt``, ``runs/run14/signoff.txt`` and
+``runs/run15/signoff.txt`` hold the lines of each part.
 
-The table below gives each check of run14 and where it was judged.
+run13 failed ir (5.26% at u_ort, section 1). run14 passed 19 checks in its
+main part, and power and ir in a second part after the disk filled; its
+gatesim and rtl runs were stopped when run15 was started. The table below
+gives each check of run15 and where it was judged.
 
 ============  ==================  ====================================================
 check         result              where
 ============  ==================  ====================================================
-lock          pass, 2 of 2        run14
-design        pass, 14 of 14      run14
-bench         pass, 17 of 17      run14
-coverage      pass, 3 of 3        run14: lines 99.2%, branches 99.0%
+lock          pass, 2 of 2        run15
+design        pass, 14 of 14      run15
+bench         pass, 17 of 17      run15
+coverage      pass, 3 of 3        run15: lines 99.2%, branches 99.0%
 mutants       pass, 2 of 2        run13-function: 29 of 30 and 20 of 20 in control logic
                                   caught; mutant 29 survives
-size          pass, 2 of 2        run14: 96,704 cells after synthesis
-placement     pass, 4 of 4        run14
-structure     pass, 7 of 7        run14
-crossings     pass, 3 of 3        run14
-equiv         pass, 6 of 6        run14
-lvs           pass, 7 of 7        run14
-drc           pass, 3 of 3        run14
-routing       pass, 6 of 6        run14: 0 router markers, wire length 1.151 m
-grid          pass, 7 of 7        run14
-macros        pass, 19 of 19      run14
-parasitics    pass, 3 of 3        run14
-corners       pass, 11 of 11      run14
-slack         pass, 36 of 36      run14: setup +47.6 ps at SS, hold +11.2 ps at FF
-electrical    pass, 13 of 13      run14
-goals         pass, 4 of 4        run14: die 51,341 um2, 500 descriptors and 500 CQEs
+gatesim       pass, 24 of 24      run15
+size          pass, 2 of 2        run15: 96,704 cells after synthesis
+placement     pass, 4 of 4        run15
+structure     pass, 7 of 7        run15
+crossings     pass, 3 of 3        run15
+equiv         pass, 6 of 6        run15
+lvs           pass, 7 of 7        run15
+drc           pass, 3 of 3        run15
+routing       pass, 6 of 6        run15: 0 router markers
+grid          pass, 7 of 7        run15
+macros        pass, 19 of 19      run15
+parasitics    pass, 3 of 3        run15
+corners       pass, 11 of 11      run15
+slack         pass, 36 of 36      run15: setup +51.7 ps at SS, hold +11.3 ps at FF
+electrical    pass, 13 of 13      run15
+goals         pass, 4 of 4        run15: die 51,341 um2, 500 descriptors and 500 CQEs
                                   per 1,000 cycles, 7 cycles to a placement command
-power         pass, 5 of 5        run14-power (the first try stopped on a full disk)
-ir            pass, 2 of 2        run14-power: 2.20% (13.9 mV) on VDD, 1.45% on VSS;
-                                  power 65.7 mW at SS, 42.5 mW of it macros
-gatesim       running at this     run14-gatesim (the first try stopped on a full disk,
-              record              12 of 13 items passed before it)
-rtl           running at this     run14-rtl (needs about 30 GB alone)
+power         pass, 5 of 5        run15: 65.7 mW at SS, 42.5 mW of it macros
+ir            pass, 2 of 2        run15: 2.20% (13.9 mV) on VDD, 1.45% on VSS
+rtl           running at this     run15-rtl (needs about 30 GB alone)
               record
 sdc,          not judged on       run11, same constraints: every item passes (sdc 22,
-exceptions,   run14               exceptions 3, constrained 19, clocks 22) in 3 h 21 min
+exceptions,   run15               exceptions 3, constrained 19, clocks 22) in 3 h 21 min
 constrained,
 clocks
 ============  ==================  ====================================================
 
-Sign-off's worst setup at SS is +47.6 ps, from sq_order's walk context to
-u_wrid's address, and its worst hold at FF +11.2 ps, between the two
-pass-through stages. On the same database and parasitics the flow's own
-timer reads setup +40.6 ps at SS and hold +11.2 ps at FF
-(``runs/run14/flow_timing.tsv``, ``make flow-timing``): 7.0 ps pessimistic
-for setup, equal for hold.
-
+Sign-off's worst setup at SS is +51.7 ps, from sq_order's walk context to
+u_wrid's address, and its worst hold at FF +11.3 ps, inside the WQE cache.
+On the same database laypnr's extraction and timer read setup +31.4 ps at
+SS and hold +12.0 ps at FF (``runs/run15/flow_timing.tsv``,
+``make flow-timing``): 20.3 ps pessimistic for setup, 0.7 ps optimistic for
+hold. On run14, with the flow's extraction in OpenRCX, the same comparison
+read 7.0 ps and 0.0 ps (``runs/run14/flow_timing.tsv``).

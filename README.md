@@ -11,35 +11,35 @@ with ten SRAM macros.
 
 ![qpe floorplan: macros, pass-through band and port groups](doc/floorplan.png)
 
-The picture shows run14's floorplan, drawn by `flow/floorplan_picture.py`
-(`make floorplan-picture`); `runs/run14/layout.png` shows its routing.
+The picture shows run15's floorplan, drawn by `flow/floorplan_picture.py`
+(`make floorplan-picture`); `runs/run15/layout.png` shows its routing.
 
 **qpe is not signed off.** Release 1.0 (Section 5) is the best routed
-database, run14, with the open items of `signoff/pending`. run14's sign-off
-ran in parts (`runs/run14.rst`); no single run of `make signoff` has passed.
+database, run15, with the open items of `signoff/pending`. run15's sign-off
+ran in parts (`runs/run15.rst`); no single run of `make signoff` has passed.
 
-The table below gives each target of the specification against what run14
-measured (RTL of commit 8f1c57e, flow of commit d20d910, sign-off 1.6d).
+The table below gives each target of the specification against what run15
+measured (RTL of commit 8f1c57e, flow of commit 7878900, sign-off 1.6d).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +47.6 ps worst slack (core_clk, sq_order's walk context to u_wrid's address), TNS 0 | run14 sign-off, func, SS |
-| hold at FF | 8 ps uncertainty | +11.2 ps worst slack (pt_clk, between the pass-through stages) | run14 sign-off, func, FF |
+| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +51.7 ps worst slack (core_clk, sq_order's walk context to u_wrid's address), TNS 0 | run15 sign-off, func, SS |
+| hold at FF | 8 ps uncertainty | +11.3 ps worst slack (core_clk, within the WQE cache) | run15 sign-off, func, FF |
 | descriptors per 1,000 cycles | at least 500 | 500 | bench, +test=workload |
 | CQEs per 1,000 cycles | at least 500 | 500 | bench, +test=workload |
 | descriptor to placement command | at most 9 cycles | 7 (9 under arbitration) | bench, workload and dr10_arbitration |
 | send flush | every posted request completes in error | 27 flush CQEs checked, each request once, in SQ order | bench, +test=dr16_send_flush |
-| SLVT share | at most 28% of instances | 5.0% at most, any stage | run14, threshold-voltage count |
-| placed instances | about 50,000 | 113,761 placed, 126,199 routed | run14 (open, Section 4) |
-| die area | at most 51,350 um2 | 51,341 um2 (248.238 x 206.820 um) | run14 floorplan |
-| starting utilization | 52% | 52.00%, 60.65% after routing | run14 floorplan and final |
-| layer RC, wire capacitance | within 5% of OpenRCX on every layer | M2 to M6 within 1.1%, M7 +5.88% | run14, against sign-off's extraction (open) |
-| layer RC, slack | within 30 ps on the 200 worst paths | 24 of 200 outside, largest 40.0 ps | run14, against OpenRCX (open) |
-| stage margins | each met, no later stage losing more | clock tree loses 48.9 ps against 30; global route 29.9 against 30 | run14 (open, Specification Section 9.8) |
-| global-route overflow | none | 0 tracks | run14 |
-| clock skew, core_clk | measured only | 52.6 ps at SS, 37.2 ps at FF; mean insertion 315.3 ps at SS | run14 clock report |
-| static IR drop | 3% per rail | 2.20% (13.9 mV) on VDD, 1.45% on VSS, an estimate with the macros' stated power | run14 sign-off |
-| power at SS | measured only | 65.7 mW, 42.5 mW of it macros | run14 sign-off |
+| SLVT share | at most 28% of instances | 5.0% at most, any stage | run15, threshold-voltage count |
+| placed instances | about 50,000 | 113,761 placed, 126,209 routed | run15 (open, Section 4) |
+| die area | at most 51,350 um2 | 51,341 um2 (248.238 x 206.820 um) | run15 floorplan |
+| starting utilization | 52% | 52.00%, 60.65% after routing | run15 floorplan and final |
+| layer RC, wire capacitance | within 5% of OpenRCX on every layer | M2 to M6 within 1.1%, M7 +5.88% | run15, against sign-off's extraction (open) |
+| layer RC, slack | within 30 ps on the 200 worst paths | 25 of 200 outside, largest 40.2 ps | run15 final database, against OpenRCX (open) |
+| stage margins | each met, no later stage losing more | clock tree loses 48.9 ps against 30; global route 29.9 against 30 | run15 (open, Specification Section 9.8) |
+| global-route overflow | none | 0 tracks | run15 |
+| clock skew, core_clk | measured only | 53.1 ps at SS, 36.0 ps at FF; mean insertion 310.6 ps at SS | run15 clock report |
+| static IR drop | 3% per rail | 2.20% (13.9 mV) on VDD, 1.45% on VSS, an estimate with the macros' stated power | run15 sign-off |
+| power at SS | measured only | 65.7 mW, 42.5 mW of it macros | run15 sign-off |
 
 ## 1. Contents
 
@@ -69,12 +69,14 @@ build time and never copied into the repository.
 ## 3. Build and test
 
 `build/` is the work folder; it may be a link to a larger disk. Each run
-has its own folder. `make BUILD=build/run14
-SIGNOFF_OUT=build/signoff/run14 signoff`, then `make handoff` with the same
-variables, rebuilds run14 and judges it in one run; run14 itself was built
-with `make -k back-end` and judged in parts (`runs/run14.rst`). The back-end stages run ten threads and placement eight, pinned
-so that a run repeats: a fresh clone rebuilt run13's databases line for
-line. The route stage stops on global-route overflow; run14 has none.
+has its own folder. `make BUILD=build/run15
+SIGNOFF_OUT=build/signoff/run15 signoff`, then `make handoff` with the same
+variables, rebuilds run15 and judges it in one run; run15 itself was built
+with `make -k back-end` from run14's routed stages and judged in parts
+(`runs/run15.rst`). The back-end stages run ten threads and placement
+eight, pinned so that a run repeats: a fresh clone rebuilt run13's
+databases line for line. The route stage stops on global-route overflow;
+run14 and run15 have none.
 
 The table below gives the make targets.
 
@@ -99,13 +101,13 @@ new time is 12 min 55 s for `make test` on a fresh clone of commit
 The back-end stages are remade by file date, not by content: a stage whose
 scripts were only touched runs again. Give `make handoff` on an existing
 build `-o` for the stage databases and the technology set-up, as
-`runs/run14.rst` shows.
+`runs/run15.rst` shows.
 
 ## 4. State
 
 The RTL is frozen at commit 8f1c57e, its last change: the send-queue flush
 (review DR-16) and the ranking fix of the lane arbitration (DR-10). The
-bench, the proofs, run13 and run14 are of that RTL. A later RTL change needs a
+bench, the proofs and runs 13 to 15 are of that RTL. A later RTL change needs a
 reason from a report, a review or a failing test, recorded in the review
 table.
 
@@ -127,31 +129,31 @@ Closed:
 * Unit proofs: the lane forwarding and the WQE pool by induction (the pool
   on a reduced copy of 4 entries and 2 QPs); the lane arbitration's slot
   rules by induction, with covers (DR-10).
-* run14: GDS with no router marker and no global-route overflow, 9 ps of
-  hold kept by the ECO. Sign-off of run14,
-  in parts: lock, design, bench, coverage, size, placement, structure,
+* run15: GDS with no router marker and no global-route overflow, 10 ps of
+  hold kept by the ECO, every stage in laypnr. Sign-off of run15, in parts:
+  lock, design, bench, coverage, gatesim, size, placement, structure,
   crossings, equiv, lvs, drc, routing, grid, macros, parasitics, corners,
   slack (36 of 36), electrical, goals, power and ir pass, and mutants on
-  the same sources (`runs/run14.rst` Section 3).
+  the same sources (`runs/run15.rst` Section 3).
 * The constraint checks sdc, exceptions, constrained and clocks pass every
-  item on run11's routed block, whose constraints run14 shares
+  item on run11's routed block, whose constraints run15 shares
   (`runs/run11.rst` Section 5, 3 h 21 min at patience 6).
-* The project's scripts on run14: scan shift through all 19 chains, the
+* The project's scripts on run15: scan shift through all 19 chains, the
   four-state reset check (27 outputs), utilization, clock skew and
-  insertion, SLVT share and the crossing paths. The flow's timing agrees
-  with sign-off's: on run14's final database and parasitics the flow
-  reads setup +40.6 ps at SS (sign-off +47.6) and hold +11.2 ps at FF
-  (sign-off +11.2).
+  insertion, SLVT share and the crossing paths. Beside sign-off's timing,
+  on run15's final database laypnr's extraction and timer read setup
+  +31.4 ps at SS (sign-off +51.7, 20.3 ps pessimistic) and hold +12.0 ps
+  at FF (sign-off +11.3, 0.7 ps optimistic).
 * `make test` (CI) took 12 min 55 s on a fresh clone of commit 0887a35,
   passing, on a machine shared with sign-off runs; the proofs and the
   mutant check moved to `make rtl-checks`.
 * The hand-off: `make handoff` and `make check-views`, the hand-off
   document and the integration notes (their figures are run11's, with
-  run14's where they changed). On run14 `make handoff` writes the views and
+  run15's where they changed). On run15 `make handoff` writes the views and
   the configuration but for two records that fail: the layer RC fit
   record (M7) and the stage margins.
 * Review of run11: R-1 (the floorplan picture above; the routed picture in
-  `runs/run14/`), R-2 and R-3 (the gap was laypnr's extractor, which reads
+  `runs/run15/`), R-2 and R-3 (the gap was laypnr's extractor, which reads
   7.5% more capacitance than OpenRCX; rc_slack takes OpenRCX's SPEF by
   RC_SPEF), R-4 (`make clock-gates`: gates of 3 registers are 6.8% of
   them, so synthesis is unchanged), R-5 (Specification Section 10: restore
@@ -160,26 +162,24 @@ Closed:
 Open (rows in `signoff/pending`, each with its best figure and what limits
 it):
 
-* No single run of `make signoff` has passed. run14 was judged in parts.
-  gatesim and rtl were still running on run14 at this landing: gatesim's
-  first try stopped when the disk filled, and the rtl check needs about
-  30 GB alone (on run13 the out-of-memory killer ended it beside other
-  runs). The constraint audit (sdc, exceptions, constrained, clocks) needs
-  about 3.5 hours alone and was judged on run11 only, whose constraints
-  run14 shares.
+* No single run of `make signoff` has passed. run15 was judged in parts.
+  The rtl check did not run on run15: it needs about 30 GB alone, and on
+  run13 the out-of-memory killer ended it beside other runs. The constraint
+  audit (sdc, exceptions, constrained, clocks) needs about 3.5 hours alone
+  and was judged on run11 only, whose constraints run15 shares.
 * Requirement 3, layer RC: M7's wire capacitance reads 5.88% above
-  OpenRCX on run14 (+4.03% on run13, M2 to M6 within 1.1%), and 24 of the
+  OpenRCX on run15 (+4.03% on run13, M2 to M6 within 1.1%), and 25 of the
   200 worst paths differ from OpenRCX's extracted slack by more than 30 ps
-  (40.0 ps at most). On the critical nets the route guides are longer than
+  (40.2 ps at most). On the critical nets the route guides are longer than
   the drawn wires and on other layers.
-* Requirement 4, stage margins: run14's clock tree loses 48.9 ps from
+* Requirement 4, stage margins: run15's clock tree loses 48.9 ps from
   placement, over the 30 ps margin, on the cfg_clk to core_clk crossing,
   and global route reads 29.9 ps against its 30 ps (Specification Section
   9.8). The margin that the measurements give is 50 ps at placement; no
   run has been made with it.
 * Size: 113,761 placed instances against about 50,000 planned
   (`runs/size.rst`).
-* The views: the Liberty's db_ready clock-to-output is 10.5 ps late at SS
+* The views: the Liberty's db_ready clock-to-output is 10.6 ps late at SS
   against the block's own timing (7.7 at TT, 6.3 at FF), against the 3 ps
   tolerance of `make check-views`.
 * DR-10: the lane arbitration's wait bound is proved to depth 110 only
@@ -190,24 +190,22 @@ it):
 * The back-end stages are remade by file date, not content.
 * run13 and run14 were made with the flow's extraction in OpenROAD's
   OpenRCX (commits 12153f8 to d20d910), against the project's rule that
-  every stage runs in laypnr and OpenROAD only draws pictures. The flow
-  extracts in laypnr again at the release commit, with 10 ps of hold in
-  the ECO; no run has been made with it, so run14 is not rebuilt by the
-  release commit's flow.
+  every stage runs in laypnr and OpenROAD only draws pictures. run15 takes
+  run14's stages up to routing, whose scripts did not change, and the rest
+  from the release commit's flow, which extracts in laypnr; no run has
+  built run15 from an empty folder in one go.
 
 
 ## 5. Release 1.0
 
 Release 1.0 is the commit that carries this section. It holds the RTL of
-commit 8f1c57e, the production configuration (`make handoff`) and the
-records of run14. run14 was made by the flow of commit d20d910, whose
-extraction ran in OpenROAD; the release commit's flow extracts in laypnr
-(Section 4), and no run has been made with it. **qpe is not
-signed off**: sign-off ran in parts on run14, and the items of
-`signoff/pending` are open, each with its best figure and what limits it.
+commit 8f1c57e, the flow of commit 7878900 that made run15 from run14's
+routed stages, the production configuration (`make handoff`) and the
+records of run15. **qpe is not signed off**: sign-off ran in parts on
+run15, and the items of `signoff/pending` are open, each with its best
+figure and what limits it.
 
 A fresh clone of commit 0887a35 rebuilt run13's placed, clock-tree, routed
 and final databases line for line with `make -k back-end
 ROUTE_ALLOW_OVERFLOW=1` in 17 min 43 s, and ran `make handoff` in 2 min
-29 s; run14's flow differs from it only in `pdn(macro_stack_every)`. No
-fresh clone has run `make signoff`.
+29 s. No fresh clone has built run15 in one go or run `make signoff`.
