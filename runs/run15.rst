@@ -160,7 +160,9 @@ out-of-memory killer ended it on run13, and the constraint audit takes
 about 3.5 hours. The function checks (lock, design, bench, coverage,
 mutants) read only the sources, which the three runs share.
 ``runs/run13/signoff.txt``, ``runs/run14/signoff.txt`` and
-``runs/run15/signoff.txt`` hold the lines of each part.
+``runs/run15/signoff.txt`` hold the lines of each part. The rtl part ran
+with ``--record``, and its record check ended in ERROR, since the rtl check
+gives no figure to record.
 
 run13 failed ir (5.26% at u_ort, section 1). run14 passed 19 checks in its
 main part, and power and ir in a second part after the disk filled; its
@@ -195,8 +197,8 @@ goals         pass, 4 of 4        run15: die 51,341 um2, 500 descriptors and 500
                                   per 1,000 cycles, 7 cycles to a placement command
 power         pass, 5 of 5        run15: 65.7 mW at SS, 42.5 mW of it macros
 ir            pass, 2 of 2        run15: 2.20% (13.9 mV) on VDD, 1.45% on VSS
-rtl           running at this     run15-rtl (needs about 30 GB alone)
-              record
+rtl           pass, 6 of 6        run15-rtl, alone on the machine (2,238 s, about 23 GB);
+                                  compared with scan_en = 0
 sdc,          not judged on       run11, same constraints: every item passes (sdc 22,
 exceptions,   run15               exceptions 3, constrained 19, clocks 22) in 3 h 21 min
 constrained,

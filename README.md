@@ -132,9 +132,9 @@ Closed:
 * run15: GDS with no router marker and no global-route overflow, 10 ps of
   hold kept by the ECO, every stage in laypnr. Sign-off of run15, in parts:
   lock, design, bench, coverage, gatesim, size, placement, structure,
-  crossings, equiv, lvs, drc, routing, grid, macros, parasitics, corners,
-  slack (36 of 36), electrical, goals, power and ir pass, and mutants on
-  the same sources (`runs/run15.rst` Section 3).
+  crossings, equiv, rtl, lvs, drc, routing, grid, macros, parasitics,
+  corners, slack (36 of 36), electrical, goals, power and ir pass, and
+  mutants on the same sources (`runs/run15.rst` Section 3).
 * The constraint checks sdc, exceptions, constrained and clocks pass every
   item on run11's routed block, whose constraints run15 shares
   (`runs/run11.rst` Section 5, 3 h 21 min at patience 6).
@@ -162,11 +162,11 @@ Closed:
 Open (rows in `signoff/pending`, each with its best figure and what limits
 it):
 
-* No single run of `make signoff` has passed. run15 was judged in parts.
-  The rtl check did not run on run15: it needs about 30 GB alone, and on
-  run13 the out-of-memory killer ended it beside other runs. The constraint
-  audit (sdc, exceptions, constrained, clocks) needs about 3.5 hours alone
-  and was judged on run11 only, whose constraints run15 shares.
+* No single run of `make signoff` has passed. run15 was judged in parts:
+  the rtl check ran alone on the machine (about 23 GB; on run13 the
+  out-of-memory killer ended it beside other runs), and the constraint
+  audit (sdc, exceptions, constrained, clocks), which needs about 3.5 hours
+  alone, was judged on run11 only, whose constraints run15 shares.
 * Requirement 3, layer RC: M7's wire capacitance reads 5.88% above
   OpenRCX on run15 (+4.03% on run13, M2 to M6 within 1.1%), and 25 of the
   200 worst paths differ from OpenRCX's extracted slack by more than 30 ps
