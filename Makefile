@@ -6,7 +6,7 @@ include tools/tools.mk
 
 BUILD  := build/qpe
 TECH   := build/tech
-STAMPS := build/stamps
+STAMPS := $(BUILD)/stamps
 RTL    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Each stage runs again when the content of its inputs changes. A stamp
@@ -35,10 +35,13 @@ all: place-report picture
 # ----------------------------------------------------------------------------
 KIT_FILES := $(FLOW_HOME)/platforms/asap7/config.mk $(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-$(STAMPS)/tech: flow/tech_setup.tcl $(KIT_FILES) FORCE
+# The set-up is shared by every build folder, and so is its stamp
+TECH_STAMP := build/stamps/tech
+
+$(TECH_STAMP): flow/tech_setup.tcl $(KIT_FILES) FORCE
 	$(stamp)
 
-$(TECH)/tech.tcl: $(STAMPS)/tech
+$(TECH)/tech.tcl: $(TECH_STAMP)
 	tclsh flow/tech_setup.tcl $(TECH)
 
 tech: $(TECH)/tech.tcl

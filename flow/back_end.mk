@@ -27,35 +27,53 @@ back-end: final gds $(LAYOUT_PICTURE) floorplan-picture views $(B)/final/timing.
 # Stages
 # ----------------------------------------------------------------------------
 cts: $(B)/cts/qpe.odb
-$(B)/cts/qpe.odb: $(B)/place/qpe.odb flow/cts.tcl $(STAGE_COMMON)
+$(B)/stamps/cts: $(B)/place/qpe.odb flow/cts.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+$(B)/cts/qpe.odb: $(B)/stamps/cts
 	@mkdir -p $(@D)
 	$(call logged,$(BACK_END_ENV) $(RUN_LAYOUT) flow/cts.tcl,$(@D)/cts.log)
 
 route: $(B)/route/qpe.odb
-$(B)/route/qpe.odb: $(B)/cts/qpe.odb flow/route.tcl $(STAGE_COMMON)
+$(B)/stamps/route: $(B)/cts/qpe.odb flow/route.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+$(B)/route/qpe.odb: $(B)/stamps/route
 	@mkdir -p $(@D)
 	$(call logged,$(BACK_END_ENV) $(RUN_LAYOUT) flow/route.tcl,$(@D)/route.log)
 
 eco: $(B)/eco/qpe.odb
-$(B)/eco/qpe.odb: $(B)/route/qpe.odb $(B)/route/qpe.spef flow/eco.tcl $(STAGE_COMMON)
+$(B)/stamps/eco: $(B)/route/qpe.odb $(B)/route/qpe.spef flow/eco.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+$(B)/eco/qpe.odb: $(B)/stamps/eco
 	@mkdir -p $(@D)
 	$(call logged,$(BACK_END_ENV) $(RUN_LAYOUT) flow/eco.tcl,$(@D)/eco.log)
 
 final: $(B)/final/qpe.odb
-$(B)/final/qpe.odb: $(B)/eco/qpe.odb flow/final.tcl $(STAGE_COMMON)
+$(B)/stamps/final: $(B)/eco/qpe.odb flow/final.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+$(B)/final/qpe.odb: $(B)/stamps/final
 	@mkdir -p $(@D)
 	$(call logged,$(BACK_END_ENV) $(RUN_LAYOUT) flow/final.tcl,$(@D)/final.log)
 
 # ----------------------------------------------------------------------------
 # Extraction and timing tables of the stages
 # ----------------------------------------------------------------------------
-$(B)/%/qpe.spef: $(B)/%/qpe.odb flow/extract.tcl
+# Stamps made by pattern rules are kept, or make would delete them and
+# redo the stages behind them at its next call
+.PRECIOUS: $(B)/stamps/% $(B)/%/qpe.spef $(B)/%/timing.tsv
+
+$(B)/stamps/extract_%: $(B)/%/qpe.odb flow/extract.tcl FORCE
+	$(stamp)
+$(B)/%/qpe.spef: $(B)/stamps/extract_%
 	$(call logged,$(BACK_END_ENV) STAGE=$* $(RUN_EXTRACT) flow/extract.tcl,$(B)/$*/extract.log)
 
-$(B)/place/timing.tsv: $(B)/place/qpe.odb flow/stage_timing.tcl $(STAGE_COMMON)
+$(B)/stamps/timing_place: $(B)/place/qpe.odb flow/stage_timing.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+$(B)/place/timing.tsv: $(B)/stamps/timing_place
 	$(call logged,$(BACK_END_ENV) STAGE=place $(RUN_LAYOUT) flow/stage_timing.tcl,$(B)/place/stage_timing.log)
 
-$(B)/%/timing.tsv: $(B)/%/qpe.spef flow/stage_timing.tcl $(STAGE_COMMON)
+$(B)/stamps/timing_%: $(B)/%/qpe.spef flow/stage_timing.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+$(B)/%/timing.tsv: $(B)/stamps/timing_%
 	$(call logged,$(BACK_END_ENV) STAGE=$* $(RUN_LAYOUT) flow/stage_timing.tcl,$(B)/$*/stage_timing.log)
 
 # ----------------------------------------------------------------------------

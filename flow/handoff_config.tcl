@@ -108,11 +108,13 @@ set rows [list \
      cells/placement_repair.txt] \
   [list hold_repair "[llength $hold_cells] cells" "HB and BUFx2 cells, never SLVT" cells/hold_repair.txt] \
   [list tap_distance "$floorplan(tap_distance) um" "taps of one row" flow/settings.tcl] \
-  [list place_setup_margin "$place(setup_margin) ps" "setup kept by repair after placement" flow/settings.tcl] \
+  [list place_setup_margin "$place(setup_margin) ps" "setup the placed block must keep" flow/settings.tcl] \
+  [list place_setup_aim "$place(setup_aim) ps" "setup aimed at by repair after placement" flow/settings.tcl] \
   [list cts_setup_margin "$cts(setup_margin) ps" "setup kept by repair after the clock tree" margins.tcl] \
   [list cts_hold_margin "$cts(hold_margin) ps" "hold kept at SS and FF after the clock tree" margins.tcl] \
   [list cts_max_skew "$cts(max_skew) ps" "bound on each tree's skew" margins.tcl] \
   [list route_setup_margin "$route(setup_margin) ps" "setup kept at global route" margins.tcl] \
+  [list route_setup_aim "$route(setup_aim) ps" "setup aimed at by repair at global route" margins.tcl] \
   [list route_hold_margin "$route(hold_margin) ps" "hold kept at global route" margins.tcl] \
   [list eco_hold_margin "$eco(hold_margin) ps" "extracted hold slack kept by the ECO" margins.tcl] \
   [list eco_slew_margin "$eco(slew_margin) %" "slew limit kept by the ECO" margins.tcl] \

@@ -13,6 +13,9 @@ set cts(max_skew)              30      ;# ps, bound on each tree's skew
 # Global route
 # ----------------------------------------------------------------------------
 set route(setup_margin)        30      ;# ps kept by setup repair at global route
+# Legal placement and the incremental route after repair took 0.1 ps below
+# the margin in run14, so repair aims 5 ps above it
+set route(setup_aim)           35      ;# ps aimed at by setup repair at global route
 set route(hold_margin)         10      ;# ps kept by hold repair at SS and FF
 set route(slew_margin)         10      ;# % of each slew limit kept at global route
 

@@ -165,7 +165,7 @@ repair_design -case_ports
 unset_dont_use $slvt_cells
 set_dont_use $tech(dont_use)
 limit_slvt
-repair_timing -setup -setup_margin $place(setup_margin)
+repair_timing -setup -setup_margin $place(setup_aim)
 save_stage repair
 report_vt_share repair
 

@@ -53,7 +53,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_limits $route(slew_margin) 0
 guard_slvt_share
-repair_timing -setup -setup_margin $route(setup_margin)
+repair_timing -setup -setup_margin $route(setup_aim)
 repair_hold $route(hold_margin) $route(setup_margin)
 # Again after timing repair, whose rebuffered nets broke the slew limit
 # once extracted (run7)

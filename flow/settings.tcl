@@ -36,7 +36,10 @@ set pdn(macro_stack_every)      1       ;# macro pin rows a stack from M9 serves
 # Placement
 # ----------------------------------------------------------------------------
 set place(density)             0.58    ;# global placement target; 0.62 overflowed global routing
-set place(setup_margin)        30      ;# ps kept by setup repair after placement
+set place(setup_margin)        50      ;# ps the placed block must keep; the tree lost 48.9 ps (run14)
+# Repair aims lower: with ideal clocks the block keeps the margin without
+# it, and repair to 50 ps moved cells into a global-route overflow (trial)
+set place(setup_aim)           30      ;# ps aimed at by setup repair after placement
 set place(slvt_share_max)      0.28    ;# SLVT instances over all
 set place(slvt_share_stop)     0.22    ;# SLVT barred from repair at this share
 set place(core_chains)         16
