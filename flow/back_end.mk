@@ -59,7 +59,7 @@ $(B)/final/qpe.odb: $(B)/stamps/final
 # ----------------------------------------------------------------------------
 # Stamps made by pattern rules are kept, or make would delete them and
 # redo the stages behind them at its next call
-.PRECIOUS: $(B)/stamps/% $(B)/%/qpe.spef $(B)/%/timing.tsv
+.PRECIOUS: $(B)/stamps/extract_% $(B)/stamps/timing_% $(B)/%/qpe.spef $(B)/%/timing.tsv
 
 $(B)/stamps/extract_%: $(B)/%/qpe.odb flow/extract.tcl FORCE
 	$(stamp)
