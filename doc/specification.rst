@@ -1416,17 +1416,17 @@ one flop of each other.
 9.8 Stage margins
 -----------------
 
-Each layout stage repairs setup to a margin that covers the loss of the
-stages after it, and the flow's stage-margin check fails a run whose slack
-falls below a stage's margin or whose next stage loses more than it. Slack
-is the worst setup slack of core_clk at SS: with ideal clocks after
+Each layout stage must keep a setup margin that covers the loss of slack
+to the next stage, and the flow's stage-margin check fails a run whose
+slack falls below a stage's margin or whose next stage loses more than it.
+Slack is the worst setup slack of core_clk at SS: with ideal clocks after
 placement, with the tree after the clock-tree stage, on global-route
-estimates at global route, and on OpenRCX extraction after routing.
+estimates at global route, and on laypnr's extraction after routing.
 
 The table below gives the loss from each stage to the next, as measured on
-this block. run11 and run12 (and the trial exp12f) read the routed stage
-with the router's own extraction, which read setup about 15 ps lower than
-OpenRCX; run13 and run14 read it with OpenRCX.
+this block, and the margin set from it. run11, run12 and exp12f read the
+routed stage with laypnr's extraction; run13 and run14 read it with
+OpenRCX, which reads setup about 15 ps higher.
 
 .. list-table::
    :header-rows: 1
@@ -1441,7 +1441,7 @@ OpenRCX; run13 and run14 read it with OpenRCX.
      - run14
      - basis
    * - placement to clock tree
-     - 30 ps
+     - 50 ps
      - 24.4 ps
      - 13.0 ps
      - 11.9 ps
@@ -1468,15 +1468,20 @@ OpenRCX; run13 and run14 read it with OpenRCX.
 The loss at the clock tree comes from the crossing of cfg_clk to core_clk.
 cfg_clk's tree ends about 200 ps before core_clk's (run13: 144.6 against
 346.6 ps mean insertion at SS), so the paths from cfg_clk registers to
-core_clk registers need that much hold delay; hold repair after the tree
+core_clk registers need that much hold delay. Hold repair after the tree
 puts it on paths that the long context-access paths share (about 1.1 ns
 from the configuration registers to the lane), and setup loses it. A trial
 that brought cfg_clk's tree to core_clk's insertion with nine root buffers
 took away the later capture edge as well, and the same crossing then
-missed setup by 41.8 ps at the clock tree. The losses of run13 (43.9 ps)
-and run14 (48.9 ps) exceed the placement margin of 30 ps, and run14's
-global route reads 29.9 ps against its 30 ps. The margin that the measured
-losses give is 50 ps at placement; no run has been made with it yet.
+missed setup by 41.8 ps at the clock tree. The placement margin is
+therefore 50 ps, above the largest loss measured.
+
+Setup repair aims at a value of its own. After placement it aims at 30 ps:
+with ideal clocks the placed block keeps 81 ps without further repair, and
+a trial that repaired to 50 ps moved cells into a global-route overflow of
+2 tracks. At global route it aims at 35 ps, 5 ps above the margin, since
+legal placement and the incremental route after repair cost run14 0.1 ps
+below its margin. Hold repair keeps each stage's margin, not its aim.
 
 10. Open items
 ==============
