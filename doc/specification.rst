@@ -1483,6 +1483,14 @@ a trial that repaired to 50 ps moved cells into a global-route overflow of
 legal placement and the incremental route after repair cost run14 0.1 ps
 below its margin. Hold repair keeps each stage's margin, not its aim.
 
+The ECO after routing repairs hold at FF to 10 ps and may spend setup down
+to 0 ps, the sign-off target. Its loss is held within the global-route
+margin, counted from global route to the final database. On run16 that
+loss is 25.8 ps on laypnr's extraction (+37.3 to +11.5 ps), most of it
+one hold buffer on u_wrid's address net, and sign-off reads +28.3 ps on
+the final database. The stage-margin check counts this loss in a row of
+its own.
+
 10. Open items
 ==============
 

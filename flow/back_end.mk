@@ -143,7 +143,7 @@ check-layer-slack: $(B)/route/qpe.spef
 # ----------------------------------------------------------------------------
 # Stage margins
 # ----------------------------------------------------------------------------
-check-stage-margins: $(B)/place/timing.tsv $(B)/cts/qpe.odb $(B)/route/qpe.odb $(B)/route/timing.tsv
+check-stage-margins: $(B)/place/timing.tsv $(B)/cts/qpe.odb $(B)/route/qpe.odb $(B)/route/timing.tsv $(B)/final/timing.tsv
 	tclsh scripts/stage_margins.tcl $(B) $(B)/stage_margins.tsv
 
 # ----------------------------------------------------------------------------
@@ -182,6 +182,7 @@ flow-timing: $(B)/final/qpe.spef
 # ----------------------------------------------------------------------------
 back-end-bad-inputs: $(B)/route/qpe.spef
 	! tclsh scripts/stage_margins.tcl tests/cases/stage_margins_loss
+	! tclsh scripts/stage_margins.tcl tests/cases/stage_margins_eco
 	! $(PYTHON) scripts/layer_rc.py check $(B)/route/qpe.def $(B)/route/qpe.spef tests/cases/layer_rc_off.tcl
 	! $(BACK_END_ENV) RC_FILE=$(CURDIR)/tests/cases/layer_rc_off.tcl RC_TABLE=$(abspath $(B))/route/rc_slack_bad.tsv \
 	  $(RUN_LAYOUT) scripts/rc_slack.tcl > $(B)/route/rc_slack_bad.log 2>&1

@@ -3,11 +3,13 @@
 # ============================================================================
 #
 # Reads:  flow/settings.tcl, flow/margins.tcl; timing.tsv of the stages
-#         place, cts, groute and route (route on extracted parasitics) under
-#         DESIGN_DIR
+#         place, cts, groute, route and final (route and final on extracted
+#         parasitics) under DESIGN_DIR
 # Writes: TABLE, when given
-# Checks: every stage's worst setup slack at SS meets its margin, and no
-#         later stage loses more than that margin
+# Checks: every stage's worst setup slack at SS meets its margin, no
+#         later stage loses more than that margin, and the ECO's loss
+#         counted from global route to the final stage stays within the
+#         global-route margin
 #
 # Usage:  tclsh scripts/stage_margins.tcl DESIGN_DIR [TABLE]
 
@@ -64,6 +66,23 @@ foreach stage $stages next [concat [lrange $stages 1 end] {{}}] {
   }
   lappend lines [format "%s\t%.1f\t%.1f\t%s\t%s" $stage $slack $margin($stage) $loss $result]
 }
+# The ECO repairs hold down to the sign-off target, so its loss is held
+# within the global-route margin, counted from global route to final
+set final_slack [worst_setup $design_dir/final]
+set result pass
+if {$final_slack < $eco(setup_margin)} {
+  set result "FAIL (below margin)"
+  set failed 1
+}
+lappend lines [format "final\t%.1f\t%.1f\t-\t%s" $final_slack $eco(setup_margin) $result]
+set span_loss [expr {[worst_setup $design_dir/groute] - $final_slack}]
+set result pass
+if {$span_loss > $route(setup_margin)} {
+  set result "FAIL (loss over margin)"
+  set failed 1
+}
+lappend lines [format "groute_to_final\t-\t%.1f\t%.1f\t%s" $route(setup_margin) $span_loss $result]
+
 puts [join $lines \n]
 if {$table_path ne ""} {
   set table [open $table_path w]
