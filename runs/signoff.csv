@@ -25,9 +25,12 @@ qpe,bench_slots_descriptors_per_kcycle,510.9
 qpe,cell_area_um2,20805.7
 qpe,core_area_um2,49393.4
 qpe,die_area_um2,51340.6
+qpe,excepted_endpoints,8
+qpe,exceptions,5
 qpe,hold_slack_ns,0.011145
 qpe,period_ns,1.25
 qpe,power_mw,65.7261
 qpe,setup_slack_ns,0.028261
 qpe,synth_cells,96704
+qpe,timed_endpoints,138248
 qpe,wire_length_um,1.15189e+06
