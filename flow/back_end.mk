@@ -17,7 +17,7 @@ STAGE_COMMON := flow/read_stage.tcl flow/settings.tcl flow/margins.tcl flow/laye
                 flow/vt_count.tcl constraints/qpe_func.sdc
 
 .PHONY: back-end cts route eco final gds floorplan-picture views layer-rc-fit check-layer-rc \
-        check-layer-capacitance check-layer-slack check-stage-margins clock-report cross-clock \
+        check-layer-capacitance check-layer-slack check-layer-slack-signoff check-stage-margins clock-report cross-clock \
         flow-timing back-end-bad-inputs
 
 back-end: final gds $(LAYOUT_PICTURE) floorplan-picture views $(B)/final/timing.tsv check-layer-slack check-stage-margins clock-report \
@@ -129,7 +129,7 @@ layer-rc-fit:
 	test -f $(SIGNOFF_SPEF) || { echo "layer-rc-fit: no sign-off SPEF $(SIGNOFF_SPEF)"; exit 1; }
 	$(PYTHON) scripts/layer_rc.py fit $(B)/final/qpe.def $(SIGNOFF_SPEF) flow/layer_rc.tcl
 
-check-layer-rc: check-layer-capacitance check-layer-slack
+check-layer-rc: check-layer-capacitance check-layer-slack-signoff
 
 check-layer-capacitance:
 	test -f $(SIGNOFF_SPEF) || { echo "check-layer-capacitance: no sign-off SPEF $(SIGNOFF_SPEF)"; exit 1; }
@@ -139,6 +139,13 @@ check-layer-capacitance:
 check-layer-slack: $(B)/route/qpe.spef
 	$(call logged,$(BACK_END_ENV) $(RUN_LAYOUT) scripts/rc_slack.tcl,$(B)/route/rc_slack.log)
 	@tail -1 $(B)/route/rc_slack.log
+
+# Requirement 3 on the final database, against sign-off's OpenRCX SPEF
+check-layer-slack-signoff: $(B)/final/qpe.odb
+	test -f $(SIGNOFF_SPEF) || { echo "check-layer-slack-signoff: no sign-off SPEF $(SIGNOFF_SPEF)"; exit 1; }
+	$(call logged,$(BACK_END_ENV) RC_STAGE=final RC_SPEF=$(abspath $(SIGNOFF_SPEF)) \
+	  RC_TABLE=$(abspath $(B))/final/rc_slack_signoff.tsv $(RUN_LAYOUT) scripts/rc_slack.tcl,$(B)/final/rc_slack_signoff.log)
+	@tail -1 $(B)/final/rc_slack_signoff.log
 
 # ----------------------------------------------------------------------------
 # Stage margins
