@@ -18,6 +18,9 @@ VIEW_ENV = QPE_TECH=$(abspath $(TECH)) QPE_BUILD=$(abspath $(BUILD)) VIEW_DIR=$(
 .PHONY: handoff handoff-config handoff-views check-views
 
 handoff: handoff-config handoff-views
+	@cat $(HANDOFF_CONFIG)/layer_rc_fit.log
+	@test "$$(cat $(HANDOFF_CONFIG)/layer_rc_fit.status)" = 0 || \
+	  { echo "handoff: every file written; the layer RC fit record fails"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Configuration: technology set-up, cell lists, layer RC, stage margins
@@ -43,12 +46,15 @@ $(HANDOFF_CONFIG)/margins.tcl: flow/margins.tcl
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Fit record: each layer's wire capacitance against sign-off's extraction
+# Fit record: each layer's wire capacitance against sign-off's extraction.
+# A layer outside 5% still leaves its record, and make handoff fails at the
+# end, once every file is written.
 $(HANDOFF_CONFIG)/layer_rc_fit.tsv: flow/layer_rc.tcl scripts/layer_rc.py $(FINAL)/qpe.def
 	@mkdir -p $(@D)
 	test -f $(SIGNOFF_SPEF) || { echo "handoff: no sign-off SPEF $(SIGNOFF_SPEF)"; exit 1; }
 	$(PYTHON) scripts/layer_rc.py check $(FINAL)/qpe.def $(SIGNOFF_SPEF) flow/layer_rc.tcl $@.new \
-	  > $(HANDOFF_CONFIG)/layer_rc_fit.log 2>&1 || { cat $(HANDOFF_CONFIG)/layer_rc_fit.log; exit 1; }
+	  > $(HANDOFF_CONFIG)/layer_rc_fit.log 2>&1; echo $$? > $(HANDOFF_CONFIG)/layer_rc_fit.status
+	grep -q '^M7' $@.new || { cat $(HANDOFF_CONFIG)/layer_rc_fit.log; exit 1; }
 	mv $@.new $@
 
 # Degradation from stage to stage that the margins were set from
