@@ -171,11 +171,11 @@ include tools/sim_checks.mk
 # ----------------------------------------------------------------------------
 # Whole sign-off of one run, then the project's own checks on the same run
 # ----------------------------------------------------------------------------
-# Ten cores, alone on the machine: at that count sign-off's own process
-# took about 30 GB and its rtl check two 9 GB jobs, and run10's rtl check
-# was lost to the out-of-memory killer beside another job
+# Five cores, alone on the machine. Sign-off's own process grows to about
+# 30 GB and its rtl check runs two 9 GB jobs; at ten cores the
+# out-of-memory killer ended the rtl check of one whole run in five minutes
 SIGNOFF_OUT  ?= build/signoff/qpe
-SIGNOFF_JOBS ?= 10
+SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final/qpe.gds $(LAYOUT_PICTURE) views floorplan-picture
 	$(SIGNOFF) run signoff/qpe.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
