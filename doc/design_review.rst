@@ -7,9 +7,10 @@ work, by working concrete cases through it. Each fault found is listed below
 with its failing case, its severity, the fix now in the Cranbrook-QPE
 Specification and the test or run that covers it. Bench runs are named by
 their plusarg (+test=NAME). A finding stays open until its test or run has
-passed. The states below record the RTL of commit 4a4f9b2, the bench of
-commit 51d303e, and the layout run run11 made with the flow of commit
-4c0625b.
+passed. The states of Section 1 record the RTL of commit 8f1c57e, the
+last RTL, and run16, the layout of release 1.0 made with the flow of
+commit c434123; the later sections name the RTL and runs of their own
+states.
 
 Severity is high for a fault that loses, duplicates or misorders a
 completion or data, or deadlocks the block, and medium for a fault that
@@ -118,9 +119,9 @@ The findings of the review of the plan are given in the table below.
        both directions, and hold is repaired. (Section 2.1)
      - the timing run in func at SS and FF with the offset, reporting the
        paths between the two clocks
-     - closed: sign-off's slack passes in func at SS and FF on run11; the
+     - closed: sign-off's slack passes in func at SS and FF on run16; the
        paths between the clocks are reported on the routed block, worst
-       +79.4 ps setup and +43.1 ps hold, both cfg_clk to core_clk
+       +40.4 ps setup and +35.2 ps hold, both cfg_clk to core_clk
    * - DR-8
      - A core reset of 8 cycles in traffic with cfg_clk running: a context
        write is accepted and lost with OKAY, or applied to fresh state. A cfg
@@ -145,8 +146,8 @@ The findings of the review of the plan are given in the table below.
      - the floorplan stage at the outline of the first synthesis, the
        project's floorplan check, and the global-route congestion map of
        the east middle
-     - closed: the floorplan check passes; global route leaves 7 tracks
-       over the reduced capacity in run11, and the router finishes clean
+     - closed: the floorplan check passes; global route leaves no track
+       over the reduced capacity in run16, and the router finishes clean
    * - DR-10
      - Under a steady descriptor stream, a doorbell, a configuration access
        and a flush step each wait 16 slots and then each take one: 6 + 1 + 6
@@ -177,7 +178,7 @@ The findings of the review of the plan are given in the table below.
        (Section 9.6)
      - the project's threshold-voltage count after synthesis, placement,
        clock tree, routing and the final ECO, each at or under 28%
-     - closed: at most 4.4% SLVT after any stage of run11
+     - closed: at most 5.05% SLVT after any stage of run16
 
 
 2. Review of the revised plan

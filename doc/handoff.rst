@@ -15,6 +15,10 @@ files. ``make handoff`` follows ``make signoff``, because the layer RC fit
 record reads sign-off's extraction. ``make check-views`` then checks the
 views against the block.
 
+``make handoff`` writes every file even when a record fails. It then
+prints the layer RC fit record and ends in error if any layer lies
+outside 5% of extraction, as M7 does on run16 (Section 2.3).
+
 
 1. Contents
 ===========
@@ -137,8 +141,8 @@ signal and clock nets. Placement and global routing estimate parasitics
 with it. It was fitted by ``make layer-rc-fit`` to sign-off's extraction of
 run10. The fit record compares each layer's wire capacitance with
 sign-off's extraction of the block that is handed off; the limit is 5% per
-layer. The table below gives the record of run11, a layout that the values
-were not fitted to.
+layer. The table below gives the record of run16, the release's layout,
+which the values were not fitted to.
 
 .. list-table::
    :header-rows: 1
@@ -150,80 +154,93 @@ were not fitted to.
      - estimated (fF)
      - error
    * - M2
-     - 70,576
-     - 20,608.6
-     - 20,569.5
-     - -0.19%
+     - 72,233
+     - 22,380.8
+     - 22,278.2
+     - -0.46%
    * - M3
-     - 71,790
-     - 39,971.4
-     - 39,814.0
-     - -0.39%
+     - 73,354
+     - 40,252.6
+     - 40,253.4
+     - +0.00%
    * - M4
-     - 49,105
-     - 43,460.3
-     - 43,275.1
-     - -0.43%
+     - 50,406
+     - 40,821.9
+     - 40,744.8
+     - -0.19%
    * - M5
-     - 19,245
-     - 34,428.0
-     - 34,226.5
-     - -0.59%
+     - 21,192
+     - 33,928.9
+     - 34,234.8
+     - +0.90%
    * - M6
-     - 9,501
-     - 19,854.2
-     - 19,842.7
-     - -0.06%
+     - 11,474
+     - 24,404.7
+     - 24,162.7
+     - -0.99%
    * - M7
-     - 5,135
-     - 21,521.6
-     - 20,608.5
-     - -4.24%
+     - 7,183
+     - 18,642.8
+     - 19,650.3
+     - +5.40%
 
-Every layer passes. M7 lies within 0.8 points of the limit, and is the
-first layer to watch on the next block.
+M7 fails the 5% limit on run16, and the record written by ``make
+handoff`` says so. A refit to run15's extraction moved qpe's placement
+into a global-route overflow of 3 to 6 tracks, so qpe keeps run10's fit. A new block must fit its own (Section 3).
 
 2.4 Stage margins
 -----------------
 
-Each stage from placement on repairs setup to a margin that covers the
-loss of slack to the next stage. The margins stand in ``config/margins.tcl``
-(placement's in ``flow/settings.tcl``). The table below gives them with the
-worst setup slack at SS that run11 measured at each stage.
+Each stage from placement on keeps a setup margin that covers the loss of
+slack to the next stage. Setup repair aims a little above the margin,
+since the legalisation and routing after repair cost a few ps. The margins
+and aims stand in ``config/margins.tcl`` (placement's in
+``flow/settings.tcl``); Specification Section 9.8 derives them. The table
+below gives them with the worst setup slack at SS that run16 measured at
+each stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 18 22 20
+   :widths: 20 14 14 16 18 18
 
    * - stage
      - margin (ps)
+     - aim (ps)
      - slack (ps)
      - loss to next (ps)
      - hold margin (ps)
    * - placement
+     - 50
      - 30
-     - +62.4
-     - 24.4
+     - +81.0
+     - 48.9
      - -
    * - clock tree
      - 30
-     - +38.0
-     - 6.6
+     - 30
+     - +32.2
+     - -5.1
      - 10
    * - global route
      - 30
-     - +31.4
-     - -23.4
+     - 35
+     - +37.3
+     - -3.9
      - 10
    * - route, extracted
      - 0
-     - +54.8
+     - 0
+     - +41.2
      - -
-     - 5 (ECO)
+     - 10 (ECO)
 
-A negative loss is a gain: detailed routing with extraction reads better
-than global routing's estimate. The ECO keeps 5% of every slew and
-capacitance limit.
+A negative loss is a gain. The placement margin covers the clock tree's
+loss on the crossing from cfg_clk to core_clk, whose hold repair costs
+setup on the long context-access paths. The ECO after routing repairs hold
+only and may spend setup down to 0 ps. Its loss is held within the
+global-route margin, counted from global route to the final stage: on
+run16, 25.8 ps (+37.3 to +11.5 ps on the flow's extraction; sign-off read
++28.3 ps). The ECO keeps 5% of every slew and capacitance limit.
 
 
 3. Measured again on a new block
@@ -244,7 +261,7 @@ below.
    5% of extraction.
 4. Run ``make check-layer-slack`` (``scripts/rc_slack.tcl``): on the 200
    worst endpoints, global-route slack against extracted slack must agree
-   within 30 ps. run11 had 27 endpoints outside, the largest by 52.6 ps, at
+   within 30 ps. run16 had 19 endpoints outside, the largest by 48.7 ps, at
    SRAM address pins, so this check is open on qpe.
 5. Run ``make check-stage-margins`` (``scripts/stage_margins.tcl``): each
    stage's slack must meet its margin and no loss may exceed it. Where a
@@ -310,7 +327,7 @@ libraries and SPEF. The model carries no clock uncertainty, so the block is
 timed with none. Its clock-to-output arcs carry no derate, since the level
 above derates them as cell delays, so outputs are timed without the 5% OCV;
 its setup and hold arcs keep it. The tolerance is 3 ps. The table below
-gives the result on run11.
+gives the result on run16.
 
 .. list-table::
    :header-rows: 1
@@ -321,32 +338,35 @@ gives the result on run11.
      - failed
      - largest differences
    * - SS
-     - 9,298
+     - 9,302
      - 1
-     - every one of the 2,398 pins equal; setup 0.34 ps, hold 0.80 ps,
-       clock-to-output 2.69 ps; db_ready late +9.91 ps
+     - every one of the 2,398 pins equal; setup 0.07 ps, hold 0.50 ps,
+       clock-to-output 1.30 ps; db_ready late +10.46 ps
    * - TT
-     - 4,502
+     - 4,506
      - 1
-     - setup 0.17 ps, hold 0.58 ps, clock-to-output 1.80 ps; db_ready late
-       +7.92 ps
+     - setup 0.04 ps, hold 0.53 ps, clock-to-output 1.04 ps; db_ready late
+       +7.60 ps
    * - FF
-     - 4,502
+     - 4,506
      - 1
-     - setup 0.09 ps, hold 0.39 ps, clock-to-output 1.26 ps; db_ready late
-       +7.00 ps
+     - setup 0.13 ps, hold 0.41 ps, clock-to-output 0.64 ps; db_ready late
+       +6.23 ps
 
 The clock-to-output differences come from the model's load tables, which a
-timer interpolates at 5 fF. db_ready's late arc lies 7 to 10 ps above the
-block's own timing at every corner, while its early arc agrees. The model
-marks the pin ``behind_joint_inputs``, and the arc is pessimistic for setup
-at the chip. The check fails on it, and it stays open.
+timer interpolates at 5 fF. db_ready's late arc lies 6 to 11 ps above the
+block's own timing at every corner, while its early arc agrees within
+1.6 ps. db_ready's path has 37 ps of wire delay, 24.9 ps of it on the net
+to the output's port buffer, the most of any output, and the model writer
+adds wire delay up differently from the timer there. The arc is
+pessimistic for setup at the chip. The check fails on it, and it stays
+open.
 
 The bad input moves one LEF pin by one M4 track
 (``tests/cases/views_pin_moved.awk``) and puts one setup arc 20 ps late
 (``tests/cases/views_arc_off.awk``), both on desc_valid. The check reports
 both, and the target fails unless it does.
 
-On run11, ``make handoff`` took 187 s from an empty hand-off folder, 83 s
-of it for the three Liberty corners side by side, and ``make check-views``
-took 58 to 67 s.
+On the release run (a fresh clone of commit 6fae3ef), ``make handoff``
+took 89 s after ``make signoff`` and ended in error on the layer RC fit
+record, with every file written.

@@ -12,18 +12,16 @@ and host interface, and carries its own DMA block's receive payload bus
 across. The two instances share no signal: each has its own clocks, resets,
 scan chains and register space on the configuration bus. The ports are
 specified in the Cranbrook-QPE Interface and the Cranbrook-QPE
-Specification, Section 3. Figures marked run11 are from the routed block of
-run11 and its sign-off. The views of release 1.0 come from run15, the
-routed block of RTL 8f1c57e; ``make check-views`` compared them with run15
-itself (Record of runs 12 to 15, Section 2), and the figures that changed
-from run11 to run15 are given with both runs.
+Specification, Section 3. The figures are from run16, the routed block of
+RTL 8f1c57e that release 1.0 hands off, and from its sign-off; ``make
+check-views`` compared its views with run16 itself (Record of run16,
+Section 6).
 
 
 1. Placement
 ============
 
-The die is 248.238 um wide and 206.820 um tall (run15; run11 246.24 by
-205.47 um). Each instance is placed R0,
+The die is 248.238 um wide and 206.820 um tall. Each instance is placed R0,
 so that its west edge faces its offload engine, its east edge its DMA
 engine and host interface, and the pass-through runs north to south.
 
@@ -48,7 +46,8 @@ across the block.
 =======
 
 Every signal pin lies on the die edge. The table below gives the groups by
-edge, read from run11's routed DEF, with their span along the edge (from
+edge, read from run16's routed DEF, with the span of their placement
+points along the edge (from
 the west end of the north and south edges, from the south end of the east
 and west edges).
 
@@ -66,55 +65,55 @@ and west edges).
      - west
      - 65
      - 41
-     - 74.4 to 82.2
+     - 71.8 to 82.7
      - M4, M6
    * - clocks, resets
      - west
      - 6
      - 0
-     - 83.6 to 85.4
+     - 82.8 to 87.1
      - M4, M6
    * - desc_*
      - west
      - 129
      - 3
-     - 102.8 to 129.2
+     - 103.4 to 126.4
      - M4, M6
    * - m_axi_aw*, w*, b*
      - east
      - 9
      - 373
-     - 15.7 to 69.0
+     - 24.2 to 69.9
      - M4, M6
    * - plc_done_*
      - east
      - 33
      - 1
-     - 69.1 to 75.0
+     - 69.9 to 75.9
      - M4, M6
    * - plc_cmd_*
      - east
      - 1
      - 129
-     - 88.9 to 97.8
+     - 75.9 to 99.0
      - M4, M6
    * - db_*
      - east
      - 65
      - 1
-     - 105.5 to 109.4
+     - 106.6 to 110.7
      - M4, M6
    * - m_axi_ar*, r*
      - east
      - 265
      - 83
-     - 109.5 to 203.4
+     - 110.8 to 204.8
      - M4, M6
    * - pt_in_*
      - north
      - 576
      - 0
-     - 2.2 to 40.0
+     - 2.2 to 39.0
      - M3, M5, M7
    * - pt_out_*
      - south
@@ -126,7 +125,7 @@ and west edges).
      - south
      - 21
      - 19
-     - 44.0 to 234.6
+     - 44.0 to 236.2
      - M3, M5, M7
 
 The clock and reset pins lie in west order cfg_clk, cfg_rst_n, core_rst_n,
@@ -140,7 +139,7 @@ height of the die.
 3. Clocks
 =========
 
-The block takes three clocks, given in the table below with run11's
+The block takes three clocks, given in the table below with run16's
 insertion delay from the pin to the registers (mean, and the skew across
 the registers).
 
@@ -156,26 +155,26 @@ the registers).
    * - core_clk
      - 800 MHz
      - chip core clock
-     - 304.6 ps, skew 56.6 ps
-     - 186.6 ps, skew 46.1 ps
+     - 310.1 ps, skew 54.6 ps
+     - 186.9 ps, skew 35.3 ps
    * - cfg_clk
      - 400 MHz
      - core_clk divided by 2 in the chip, rising edges aligned
-     - 172.4 ps, skew 3.6 ps
-     - 100.1 ps, skew 4.8 ps
+     - 113.0 ps, skew 5.5 ps
+     - 64.9 ps, skew 5.6 ps
    * - pt_clk
      - 1.0 GHz
      - the DMA block's receive clock, asynchronous to the others
-     - 175.3 ps, skew 19.6 ps
-     - 110.1 ps, skew 14.9 ps
+     - 178.0 ps, skew 13.8 ps
+     - 106.4 ps, skew 12.1 ps
 
 The block times cfg_clk synchronously with core_clk, with no synchronizers
 on the crossing. The rising edge of cfg_clk must reach its pin within
 30 ps of the rising edge of core_clk at its pin, early or late, at every
 corner. The block's SDC adds these 30 ps to the inter-clock uncertainty in
-both directions. With it, run11 left +79.4 ps of setup (cfg_clk to
-core_clk, SS) and +43.1 ps of hold (cfg_clk to core_clk, FF) on the
-crossing. A larger offset makes the block's timing invalid. The two
+both directions. With it, run16 leaves +40.4 ps of setup (cfg_clk to
+core_clk, SS) and +35.2 ps of hold (cfg_clk to core_clk, FF) on the
+crossing, on the flow's extraction. A larger offset makes the block's timing invalid. The two
 instances may share a divider or have one each, as long as the offset
 holds at each instance's pins.
 
@@ -263,7 +262,7 @@ BUFx4_ASAP7_75t_R and each output loads 5 fF. Hold inside the block is met
 with an input delay of 0.
 
 The views give the same paths from the clock pin. The table below gives
-run11's worst figure of each group, as the view check timed the block: the
+run16's worst figure of each group, as the view check timed the block: the
 setup and hold that each input needs at its pin, measured from the clock
 edge at the block's clock pin, and the clock-to-output at 5 fF, at ideal
 input slews and without clock uncertainty. The Liberty views give the same
@@ -279,44 +278,44 @@ figures within 3 ps, except db_ready (Section 9).
      - latest output at SS (ps)
      - earliest output at FF (ps)
    * - desc_*
-     - 152.5
-     - 133.1
-     - 817.5
-     - 301.2
+     - 142.9
+     - 124.0
+     - 773.1
+     - 269.2
    * - db_*, plc_cmd_*, plc_done_*
-     - 128.7
-     - 134.3
-     - 722.1
-     - 232.5
+     - 211.4
+     - 116.4
+     - 714.5
+     - 227.8
    * - m_axi_*
-     - 56.5
-     - 127.5
-     - 655.4
-     - 227.0
+     - 194.6
+     - 113.1
+     - 628.2
+     - 222.4
    * - s_axil_*
-     - 76.7
-     - 59.5
-     - 483.7
-     - 157.2
+     - 111.4
+     - 27.3
+     - 412.5
+     - 122.8
    * - pt_in_*, pt_out_*
-     - 55.5
-     - 73.0
-     - 451.5
-     - 162.2
+     - 50.0
+     - 71.0
+     - 436.2
+     - 153.3
    * - scan_* (core_clk chains)
-     - 20.7
-     - 128.3
-     - 542.9
-     - 233.2
+     - -15.8
+     - 123.0
+     - 486.2
+     - 236.7
 
-The hold left at the boundary is small. At FF, run11's worst hold slack is
-+5.2 ps, on pt_in_* into the first pass-through stage, with an input delay
-of 0 from the mean register arrival and 8 ps of hold uncertainty. run15's
-worst hold slack at FF is +11.3 ps, inside the WQE cache; its ECO keeps
-10 ps of hold on the flow's timer, which read hold 0.7 ps above sign-off's on run15 and 4.4 ps above
-on run11. The chip
-must keep the data at pt_in_* stable at least 73.0 ps after the pt_clk
-edge at the block's pin, at FF.
+The hold left at the boundary is small. At FF, run16's worst hold slack
+in sign-off is +11.1 ps, on pt_in_data[211] into the first pass-through
+stage, with an input delay of 0 from the mean register arrival and 8 ps of
+hold uncertainty. The ECO keeps 10 ps of hold on the flow's timer, which
+read hold at FF within 0.1 ps of sign-off's on run16. Flat timing at the
+chip reads hold inside a block a few ps worse than the block alone. The
+chip must keep the data at pt_in_* stable at least 71.0 ps after the
+pt_clk edge at the block's pin, at FF.
 
 
 6. Pass-through bus
@@ -339,22 +338,22 @@ south edges, where each strap has a pin shape.
 The specification's limit for static IR drop is 3% of the supply per rail
 inside the block, measured from its M9 straps, with the macros at 1.5 mW
 (256x64, 128x64) and 3.0 mW (256x128, 64x256) and the activity of the
-bench's workload run. The block takes 3% of the chip's budget. run15's
-sign-off read 2.20% on VDD (13.9 mV at 0.63 V) and 1.45% on VSS, so 0.80%
-of the block's share is unused (run11: 2.67%). That figure is an estimate: the macros' power is what their Liberty
-and the stated figures give, and the activity comes from a simulation
-without cell delays. The drops of the levels add, so the chip's grid from
-its bumps to the block's M9 straps must keep its own static drop within the
-chip's total budget less the block's 3%.
+bench's workload run. The block takes 3% of the chip's budget. run16's
+sign-off read 2.22% on VDD (14.0 mV at 0.63 V) and 1.47% on VSS, so 0.78%
+of the block's share is unused. That figure is an estimate: the macros'
+power is what their Liberty and the stated figures give, and the activity
+comes from a simulation without cell delays. The drops of the levels add,
+so the chip's grid from its bumps to the block's M9 straps must keep its
+own static drop within the chip's total budget less the block's 3%.
 
-run15's sign-off power at SS is 65.7 mW for each instance, 42.5 mW of it
-in the macros, also an estimate (run11: 66.1 mW).
+run16's sign-off power at SS is 65.7 mW for each instance, 42.5 mW of it
+in the macros, also an estimate.
 
 
 8. Scan and test ports
 ======================
 
-Scan is full. The table below gives the chains of run11, stitched by
+Scan is full. The table below gives the chains of run16, stitched by
 location after placement, with their ports on the south edge.
 
 .. list-table::
@@ -367,7 +366,7 @@ location after placement, with their ports on the south edge.
      - ports
    * - core_clk
      - 16
-     - 1,831 to 1,832
+     - 1,834 to 1,835
      - scan_core_in[15:0], scan_core_out[15:0]
    * - cfg_clk
      - 1
@@ -379,7 +378,7 @@ location after placement, with their ports on the south edge.
      - scan_pt_in[1:0], scan_pt_out[1:0]
 
 In shift mode scan_mode and scan_en are 1, every clock gate is open and the
-clocks run at 100 MHz, so the longest chain shifts in 18.3 us. scan_mode
+clocks run at 100 MHz, so the longest chain shifts in 18.4 us. scan_mode
 also lets the reset ports drive the flops directly. In functional mode the
 chip holds both at 0; the views time the block in that mode only, so
 scan_en and scan_mode have no arcs in the Liberty. The constraints of shift

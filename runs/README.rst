@@ -176,6 +176,16 @@ that decided something follows the table.
      - 0
      - 96,714
      - 113,761
+   * - run16
+     - 8f1c57e, stage margins 50/30/30, global-route repair aim 35 ps
+     - GDS, whole sign-off from a fresh clone
+     - +28.3 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 96,714
+     - 113,761
 
 Records:
 
@@ -188,3 +198,5 @@ Records:
   sign-off of run11.
 * ``run15.rst``: the send-queue flush RTL, the grid and extraction changes
   of runs 12 to 15, and the sign-off of runs 13 to 15 by parts.
+* ``run16.rst``: the stage margins from measured losses, the trials of
+  layer RC and repair aims, and the whole sign-off of release 1.0.

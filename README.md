@@ -11,35 +11,43 @@ with ten SRAM macros.
 
 ![qpe floorplan: macros, pass-through band and port groups](doc/floorplan.png)
 
-The picture shows run15's floorplan, drawn by `flow/floorplan_picture.py`
-(`make floorplan-picture`); `runs/run15/layout.png` shows its routing.
+The picture shows the floorplan of run16, the release's layout, drawn by
+`flow/floorplan_picture.py` (`make floorplan-picture`);
+`runs/run16/layout.png` shows its routing.
 
-**qpe is not signed off.** Release 1.0 (Section 5) is the best routed
-database, run15, with the open items of `signoff/pending`. run15's sign-off
-ran in parts (`runs/run15.rst`); no single run of `make signoff` has passed.
+**qpe is not signed off.** Release 1.0 (Section 5) is commit 6fae3ef. Its
+`make signoff` from a fresh clone on an empty build folder gives SIGNOFF
+PASS, with requirement 4 (stage margins) met on that run, but requirement 3
+(layer RC) is not: M7's wire capacitance lies 5.40% from extraction and 19
+of the 200 worst paths differ by more than 30 ps. The requirements sign a
+block off only with both met on the same run, so that item stays open in
+`signoff/pending`.
 
-The table below gives each target of the specification against what run15
-measured (RTL of commit 8f1c57e, flow of commit 7878900, sign-off 1.6d).
+The table below gives each target of the specification against what run16
+measured (RTL of commit 8f1c57e, flow of commit c434123, sign-off 1.6d).
+The figures come from the release run, `make signoff` on a fresh clone of
+commit 6fae3ef (`runs/run16.rst` Section 3), and from the project's
+scripts on the same database.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +51.7 ps worst slack (core_clk, sq_order's walk context to u_wrid's address), TNS 0 | run15 sign-off, func, SS |
-| hold at FF | 8 ps uncertainty | +11.3 ps worst slack (core_clk, within the WQE cache) | run15 sign-off, func, FF |
+| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +28.3 ps worst slack (core_clk, sq_order's walk context to u_wrid's address), TNS 0 | sign-off, func, SS |
+| hold at FF | 8 ps uncertainty | +11.1 ps worst slack (pass-through input pt_in_data[211]) | sign-off, func, FF |
 | descriptors per 1,000 cycles | at least 500 | 500 | bench, +test=workload |
 | CQEs per 1,000 cycles | at least 500 | 500 | bench, +test=workload |
 | descriptor to placement command | at most 9 cycles | 7 (9 under arbitration) | bench, workload and dr10_arbitration |
-| send flush | every posted request completes in error | 27 flush CQEs checked, each request once, in SQ order | bench, +test=dr16_send_flush |
-| SLVT share | at most 28% of instances | 5.0% at most, any stage | run15, threshold-voltage count |
-| placed instances | about 50,000 | 113,761 placed, 126,209 routed | run15 (open, Section 4) |
-| die area | at most 51,350 um2 | 51,341 um2 (248.238 x 206.820 um) | run15 floorplan |
-| starting utilization | 52% | 52.00%, 60.65% after routing | run15 floorplan and final |
-| layer RC, wire capacitance | within 5% of OpenRCX on every layer | M2 to M6 within 1.1%, M7 +5.88% | run15, against sign-off's extraction (open) |
-| layer RC, slack | within 30 ps on the 200 worst paths | 25 of 200 outside, largest 40.2 ps | run15 final database, against OpenRCX (open) |
-| stage margins | each met, no later stage losing more | clock tree loses 48.9 ps against 30; global route 29.9 against 30 | run15 (open, Specification Section 9.8) |
-| global-route overflow | none | 0 tracks | run15 |
-| clock skew, core_clk | measured only | 53.1 ps at SS, 36.0 ps at FF; mean insertion 310.6 ps at SS | run15 clock report |
-| static IR drop | 3% per rail | 2.20% (13.9 mV) on VDD, 1.45% on VSS, an estimate with the macros' stated power | run15 sign-off |
-| power at SS | measured only | 65.7 mW, 42.5 mW of it macros | run15 sign-off |
+| send flush | every posted request completes in error | each request once, in SQ order | bench, +test=dr16_send_flush |
+| SLVT share | at most 28% of instances | 5.05% at most, any stage (route) | threshold-voltage count |
+| placed instances | about 50,000 | 113,761 placed, 126,253 routed | placement report (open, Section 4) |
+| die area | at most 51,350 um2 | 51,341 um2 (248.238 x 206.820 um) | floorplan |
+| starting utilization | 52% | 52.00%, 60.66% after routing | floorplan and final |
+| layer RC, wire capacitance | within 5% of OpenRCX on every layer | M2 to M6 within 1.0%, M7 +5.40% | against sign-off's extraction (open) |
+| layer RC, slack | within 30 ps on the 200 worst paths | 19 of 200 outside, largest 48.7 ps | final database against OpenRCX (open) |
+| stage margins | each met, no later stage losing more | place 81.0 ps (margin 50, loss 48.9), clock tree 32.2 (30, gain 5.1), global route 37.3 (30, gain 3.9) | stage-margin check |
+| global-route overflow | none | 0 tracks | route stage |
+| clock skew, core_clk | measured only | 54.6 ps at SS, 35.3 ps at FF; mean insertion 310.1 ps at SS | clock report |
+| static IR drop | 3% per rail | 2.22% (14.0 mV) on VDD, 1.47% on VSS, an estimate with the macros' stated power | sign-off |
+| power at SS | measured only | 65.7 mW, 42.5 mW of it macros, an estimate with the macros' stated power | sign-off |
 
 ## 1. Contents
 
@@ -55,7 +63,7 @@ measured (RTL of commit 8f1c57e, flow of commit 7878900, sign-off 1.6d).
 | `scripts/` | the project's own measurements and checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, hand-off document, design review table and the floorplan picture |
-| `runs/` | the table of runs, a record of each run that decided something, and the routed picture and report excerpts of runs 13 and 14 |
+| `runs/` | the table of runs, a record of each run that decided something, and the routed picture and report excerpts of runs 13 to 16 |
 | `tests/` | case files and the bad inputs that each own check must fail on |
 
 ## 2. Tools
@@ -68,15 +76,14 @@ build time and never copied into the repository.
 
 ## 3. Build and test
 
-`build/` is the work folder; it may be a link to a larger disk. Each run
-has its own folder. `make BUILD=build/run15
-SIGNOFF_OUT=build/signoff/run15 signoff`, then `make handoff` with the same
-variables, rebuilds run15 and judges it in one run; run15 itself was built
-with `make -k back-end` from run14's routed stages and judged in parts
-(`runs/run15.rst`). The back-end stages run ten threads and placement
-eight, pinned so that a run repeats: a fresh clone rebuilt run13's
-databases line for line. The route stage stops on global-route overflow;
-run14 and run15 have none.
+`build/` is the work folder; it may be a link to a larger disk. `make
+signoff`, then `make handoff`, rebuilds every result from the committed
+files into `build/qpe` and judges it: technology set-up, synthesis, every
+layout stage, GDS, views, the whole sign-off and the project's scripts.
+`BUILD` and `SIGNOFF_OUT` name other folders for another run. The back-end
+stages run ten threads and placement eight, pinned so that a run repeats:
+three builds of run16, on two machines, gave the same databases line for
+line. The route stage stops on global-route overflow; run16 has none.
 
 The table below gives the make targets.
 
@@ -86,7 +93,7 @@ The table below gives the make targets.
 | `make rtl-checks` | at each RTL change, outside CI: the unit proofs (about 25 minutes) and sign-off's mutant check (about 50 minutes) |
 | `make place` | synthesis, floorplan, grid, scan, placement |
 | `make back-end` | clock tree, routing, ECO, fill, GDS, pictures, views, the layer RC slack and stage-margin checks, the clock report and the core_clk and cfg_clk paths |
-| `make signoff` | the build through GDS and views, the whole sign-off into `SIGNOFF_OUT` (ten cores, alone on the machine), then the layer capacitance check against its extraction, the stage margins, the clock report, the crossing paths, the flow's timing beside sign-off's and the scan shift check |
+| `make signoff` | the build through GDS and views, the whole sign-off into `SIGNOFF_OUT` (five cores, alone on the machine), then the layer capacitance and RC slack checks against its extraction, the stage margins, the clock report, the crossing paths, the flow's timing beside sign-off's and the scan shift check |
 | `make handoff` | the production configuration and qpe's views under `BUILD/handoff` (Hand-off document) |
 | `make check-views` | the views against the routed block, and against its two bad inputs |
 | `make layer-rc-fit` | fits `flow/layer_rc.tcl` to the sign-off extraction in `SIGNOFF_OUT` |
@@ -98,18 +105,17 @@ and the mutant check in it; both have moved to `make rtl-checks`, and the
 new time is 12 min 55 s for `make test` on a fresh clone of commit
 0887a35, on a machine shared with sign-off runs.
 
-The back-end stages are remade by file date, not by content: a stage whose
-scripts were only touched runs again. Give `make handoff` on an existing
-build `-o` for the stage databases and the technology set-up, as
-`runs/run15.rst` shows.
+Each stage is remade when the content of its inputs or the tool versions
+change, not their dates: a stamp under the build folder holds their
+hashes. A second `make back-end` on a finished build runs no stage.
 
 ## 4. State
 
 The RTL is frozen at commit 8f1c57e, its last change: the send-queue flush
 (review DR-16) and the ranking fix of the lane arbitration (DR-10). The
-bench, the proofs and runs 13 to 15 are of that RTL. A later RTL change needs a
-reason from a report, a review or a failing test, recorded in the review
-table.
+bench, the proofs and runs 13 to 16 are of that RTL. A later RTL change
+needs a reason from a report, a review or a failing test, recorded in the
+review table.
 
 Closed:
 
@@ -120,92 +126,85 @@ Closed:
   eleven findings (DR-26 to DR-36) are fixed in the plan and covered by
   +test=dr16_send_flush.
 * The reference model (36 unit tests) and the testbench: twelve runs, all
-  passing on RTL 8f1c57e (33 to 40 s together, by load), coverage 99.2% of
-  lines and 99.0% of branches, mutants 29 of 30 and 20 of 20 in control
-  logic caught. +test=dr4_pool evicts a WQE with 13 reads in flight
-  (DR-13); +test=dr6_flush restores a QP after an error (Specification
-  Section 10 item 3); +test=dr8_resets resets the core with a send-WQE read
-  in flight (DR-30).
+  passing on RTL 8f1c57e, coverage 99.2% of lines and 99.0% of branches.
+  Sign-off's mutant check caught 29 of 30 mutants and 20 of 20 in control
+  logic on run13's sources; the survivor, mutant 29 (cpl_order's
+  flush-queue position), is now caught by +test=dr6_flush, which fails on
+  it with two CQE status errors (commit adbbbe6). +test=dr4_pool evicts a
+  WQE with 13 reads in flight (DR-13); +test=dr6_flush restores a QP after
+  an error (Specification Section 10 item 3); +test=dr8_resets resets the
+  core with a send-WQE read in flight (DR-30).
 * Unit proofs: the lane forwarding and the WQE pool by induction (the pool
   on a reduced copy of 4 entries and 2 QPs); the lane arbitration's slot
   rules by induction, with covers (DR-10).
-* run15: GDS with no router marker and no global-route overflow, 10 ps of
-  hold kept by the ECO, every stage in laypnr. Sign-off of run15, in parts:
-  lock, design, bench, coverage, gatesim, size, placement, structure,
-  crossings, equiv, rtl, lvs, drc, routing, grid, macros, parasitics,
-  corners, slack (36 of 36), electrical, goals, power and ir pass, and
-  mutants on the same sources (`runs/run15.rst` Section 3).
-* The constraint checks sdc, exceptions, constrained and clocks pass every
-  item on run11's routed block, whose constraints run15 shares
-  (`runs/run11.rst` Section 5, 3 h 21 min at patience 6).
-* The project's scripts on run15: scan shift through all 19 chains, the
-  four-state reset check (27 outputs), utilization, clock skew and
-  insertion, SLVT share and the crossing paths. Beside sign-off's timing,
-  on run15's final database laypnr's extraction and timer read setup
-  +31.4 ps at SS (sign-off +51.7, 20.3 ps pessimistic) and hold +12.0 ps
-  at FF (sign-off +11.3, 0.7 ps optimistic).
-* `make test` (CI) took 12 min 55 s on a fresh clone of commit 0887a35,
-  passing, on a machine shared with sign-off runs; the proofs and the
-  mutant check moved to `make rtl-checks`.
-* The hand-off: `make handoff` and `make check-views`, the hand-off
-  document and the integration notes (their figures are run11's, with
-  run15's where they changed). On run15 `make handoff` writes the views and
-  the configuration but for two records that fail: the layer RC fit
-  record (M7) and the stage margins.
+* run16, the release's layout: GDS with no router marker and no
+  global-route overflow, every stage in laypnr, and the stage margins of
+  Specification Section 9.8 met at every stage (requirement 4).
+* The release run: `make signoff` on a fresh clone of commit 6fae3ef,
+  alone on the machine, rebuilt every result from committed files and gave
+  SIGNOFF PASS, 28 checks passing, lock, frozen, antenna, rebuilt, levels
+  and faults not applicable (`runs/run16.rst` Section 3). The constraint
+  audit (sdc, exceptions, constrained, clocks) passes on the release
+  layout itself. Its setup at SS is +28.3 ps and its hold at FF +11.1 ps.
+* The project's scripts on the same build: scan shift through all 19
+  chains, utilization, clock skew and insertion, SLVT share, the crossing
+  paths and the stage margins. Beside sign-off's timing, laypnr's
+  extraction and timer read setup +11.5 ps at SS (16.7 ps pessimistic) and
+  hold +11.1 ps at FF (within 0.1 ps).
+* The hand-off: `make handoff` on the same clone writes the production
+  configuration and qpe's views, and ends in error on the layer RC fit
+  record (M7). `make check-views` passes every item but db_ready's late
+  arc. The hand-off document and the integration notes give run16's
+  figures.
 * Review of run11: R-1 (the floorplan picture above; the routed picture in
-  `runs/run15/`), R-2 and R-3 (the gap was laypnr's extractor, which reads
-  7.5% more capacitance than OpenRCX; rc_slack takes OpenRCX's SPEF by
-  RC_SPEF), R-4 (`make clock-gates`: gates of 3 registers are 6.8% of
-  them, so synthesis is unchanged), R-5 (Specification Section 10: restore
+  `runs/run16/`), R-2 and R-3 (the gap was laypnr's extractor, which reads
+  more capacitance than OpenRCX; rc_slack takes OpenRCX's SPEF by RC_SPEF),
+  R-4 (`make clock-gates`: gates of 3 registers are 6.8% of them, so
+  synthesis is unchanged), R-5 (Specification Section 10: restore
   specified and tested, the segment-offset check a stated limitation).
+* The back-end stages are remade by content: a second `make back-end` on
+  run16's build ran no stage.
 
 Open (rows in `signoff/pending`, each with its best figure and what limits
-it):
+it, and weaknesses found on the way):
 
-* No single run of `make signoff` has passed. run15 was judged in parts:
-  the rtl check ran alone on the machine (about 23 GB; on run13 the
-  out-of-memory killer ended it beside other runs), and the constraint
-  audit (sdc, exceptions, constrained, clocks), which needs about 3.5 hours
-  alone, was judged on run11 only, whose constraints run15 shares.
-* Requirement 3, layer RC: M7's wire capacitance reads 5.88% above
-  OpenRCX on run15 (+4.03% on run13, M2 to M6 within 1.1%), and 25 of the
-  200 worst paths differ from OpenRCX's extracted slack by more than 30 ps
-  (40.2 ps at most). On the critical nets the route guides are longer than
-  the drawn wires and on other layers.
-* Requirement 4, stage margins: run15's clock tree loses 48.9 ps from
-  placement, over the 30 ps margin, on the cfg_clk to core_clk crossing,
-  and global route reads 29.9 ps against its 30 ps (Specification Section
-  9.8). The margin that the measurements give is 50 ps at placement; no
-  run has been made with it.
+* Requirement 3, layer RC: M7's wire capacitance reads 5.40% above OpenRCX
+  on run16 (M2 to M6 within 1.0%), and 19 of the 200 worst paths differ
+  from OpenRCX's extracted slack by more than 30 ps (48.7 ps at most). On
+  the critical nets the route guides are longer than the drawn wires and
+  on other layers. A refit of the layer RC and five other variants moved
+  placement into global-route overflow or left more paths outside.
 * Size: 113,761 placed instances against about 50,000 planned
   (`runs/size.rst`).
-* The views: the Liberty's db_ready clock-to-output is 10.6 ps late at SS
-  against the block's own timing (7.7 at TT, 6.3 at FF), against the 3 ps
+* The views: the Liberty's db_ready clock-to-output is 10.5 ps late at SS
+  against the block's own timing (7.6 at TT, 6.2 at FF), against the 3 ps
   tolerance of `make check-views`.
+* The ECO's hold buffers cost 29.7 ps of setup on the flow's extraction
+  (+41.2 to +11.5 ps), most of it one HB1xp67 on u_wrid's address net
+  after the gate that merges its sources. That loss, counted from global
+  route, is 25.8 ps, within the 30 ps global-route margin, and sign-off
+  reads +28.3 ps. Putting the hold delay on the short branch ahead of
+  that gate has not been tried.
 * DR-10: the lane arbitration's wait bound is proved to depth 110 only
   (bounded model check, 98 minutes), not by induction. The slot proof is
   bounded at 14 steps.
-* Mutant 29 (cpl_order's flush-queue position) survives on RTL 8f1c57e;
-  the case that caught it on the earlier RTL no longer reaches it.
-* The back-end stages are remade by file date, not content.
-* run13 and run14 were made with the flow's extraction in OpenROAD's
-  OpenRCX (commits 12153f8 to d20d910), against the project's rule that
-  every stage runs in laypnr and OpenROAD only draws pictures. run15 takes
-  run14's stages up to routing, whose scripts did not change, and the rest
-  from the release commit's flow, which extracts in laypnr; no run has
-  built run15 from an empty folder in one go.
-
 
 ## 5. Release 1.0
 
-Release 1.0 is the commit that carries this section. It holds the RTL of
-commit 8f1c57e, the flow of commit 7878900 that made run15 from run14's
-routed stages, the production configuration (`make handoff`) and the
-records of run15. **qpe is not signed off**: sign-off ran in parts on
-run15, and the items of `signoff/pending` are open, each with its best
-figure and what limits it.
+Release 1.0 is commit 6fae3ef. It holds the RTL of commit 8f1c57e, the
+flow that made run16, the production configuration (`make handoff`) and
+the sign-off configuration. Later commits add only the records of its run.
+**qpe is not signed off**: requirement 3 and the items of `signoff/pending`
+are open, each with its best figure and what limits it.
 
-A fresh clone of commit 0887a35 rebuilt run13's placed, clock-tree, routed
-and final databases line for line with `make -k back-end
-ROUTE_ALLOW_OVERFLOW=1` in 17 min 43 s, and ran `make handoff` in 2 min
-29 s. No fresh clone has built run15 in one go or run `make signoff`.
+The table below gives the release run, on a fresh clone of commit 6fae3ef
+with an empty build folder.
+
+| step | time | result |
+|---|---|---|
+| `make signoff` | 2 h 5 min (7,503 s, with the build) | SIGNOFF PASS, 28 checks; the project's scripts then pass but for the two layer RC checks of requirement 3, so make ends in error |
+| `make handoff` | 89 s | every file written; ends in error on the layer RC fit record (M7 +5.40%) |
+
+Three builds of run16 (the earlier session's trial, the working tree and
+the fresh clones) gave the same placed, clock-tree, routed and final
+databases line for line.
