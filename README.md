@@ -127,10 +127,10 @@ Closed:
   +test=dr16_send_flush.
 * The reference model (36 unit tests) and the testbench: twelve runs, all
   passing on RTL 8f1c57e, coverage 99.2% of lines and 99.0% of branches.
-  Sign-off's mutant check caught 29 of 30 mutants and 20 of 20 in control
-  logic on run13's sources; the survivor, mutant 29 (cpl_order's
-  flush-queue position), is now caught by +test=dr6_flush, which fails on
-  it with two CQE status errors (commit adbbbe6). +test=dr4_pool evicts a
+  Sign-off's mutant check in the release run caught 30 of 30 mutants and
+  20 of 20 in control logic. Mutant 29 (cpl_order's flush-queue position),
+  which survived on run13's sources, is caught by +test=dr6_flush, which
+  fails on it with two CQE status errors (commit adbbbe6). +test=dr4_pool evicts a
   WQE with 13 reads in flight (DR-13); +test=dr6_flush restores a QP after
   an error (Specification Section 10 item 3); +test=dr8_resets resets the
   core with a send-WQE read in flight (DR-30).
