@@ -16,7 +16,7 @@ BACK_END_ENV := QPE_TECH=$(abspath $(TECH)) QPE_BUILD=$(abspath $(BUILD)) CTS_TO
 STAGE_COMMON := flow/read_stage.tcl flow/settings.tcl flow/margins.tcl flow/layer_rc.tcl \
                 flow/vt_count.tcl constraints/qpe_func.sdc
 
-.PHONY: back-end cts route eco final gds floorplan-picture views layer-rc-fit check-layer-rc \
+.PHONY: back-end cts route eco final gds floorplan-picture views layer-rc-fit check-layer-rc layer-rc-bound layer-rc-macros \
         check-layer-capacitance check-layer-slack check-layer-slack-signoff check-stage-margins clock-report cross-clock \
         flow-timing back-end-bad-inputs
 
@@ -147,6 +147,30 @@ check-layer-slack-signoff: $(B)/final/qpe.odb
 	  RC_TABLE=$(abspath $(B))/final/rc_slack_signoff.tsv $(RUN_LAYOUT) scripts/rc_slack.tcl,$(B)/final/rc_slack_signoff.log)
 	@tail -1 $(B)/final/rc_slack_signoff.log
 
+# Requirement 3's bound on the final database (runs/rc16.rst). The layer RC
+# is fitted anew to sign-off's extraction of this layout, and every
+# capacitance is multiplied by RC_SCALE: 0.951 puts every layer 4.9% below
+# extraction, the lowest uniform values that the 5% rule allows. Global
+# route reads more capacitance than extraction on the worst paths, so the
+# paths that stay outside 30 ps at these values are the rule's limit.
+RC_SCALE ?= 0.951
+layer-rc-bound: $(B)/final/qpe.odb
+	test -f $(SIGNOFF_SPEF) || { echo "layer-rc-bound: no sign-off SPEF $(SIGNOFF_SPEF)"; exit 1; }
+	$(PYTHON) scripts/layer_rc.py fit $(B)/final/qpe.def $(SIGNOFF_SPEF) $(B)/final/layer_rc_refit.tcl
+	$(PYTHON) scripts/layer_rc.py scale $(B)/final/layer_rc_refit.tcl $(RC_SCALE) $(B)/final/layer_rc_bound.tcl
+	$(PYTHON) scripts/layer_rc.py check $(B)/final/qpe.def $(SIGNOFF_SPEF) $(B)/final/layer_rc_bound.tcl \
+	  $(B)/final/layer_rc_bound.tsv
+	$(call logged,$(BACK_END_ENV) RC_STAGE=final RC_SPEF=$(abspath $(SIGNOFF_SPEF)) \
+	  RC_FILE=$(abspath $(B))/final/layer_rc_bound.tcl RC_TABLE=$(abspath $(B))/final/rc_slack_bound.tsv \
+	  $(RUN_LAYOUT) scripts/rc_slack.tcl,$(B)/final/rc_slack_bound.log)
+	@tail -1 $(B)/final/rc_slack_bound.log
+
+# Capacitance per um fitted apart for wire over the macros and elsewhere
+layer-rc-macros: $(B)/final/qpe.odb
+	test -f $(SIGNOFF_SPEF) || { echo "layer-rc-macros: no sign-off SPEF $(SIGNOFF_SPEF)"; exit 1; }
+	$(PYTHON) scripts/layer_rc.py macros $(B)/final/qpe.def $(SIGNOFF_SPEF) $(B)/final/layer_rc_macros.tsv \
+	  $(wildcard $(TECH)/lef/fakeram*.lef)
+
 # ----------------------------------------------------------------------------
 # Stage margins
 # ----------------------------------------------------------------------------
@@ -191,6 +215,9 @@ back-end-bad-inputs: $(B)/route/qpe.spef
 	! tclsh scripts/stage_margins.tcl tests/cases/stage_margins_loss
 	! tclsh scripts/stage_margins.tcl tests/cases/stage_margins_eco
 	! $(PYTHON) scripts/layer_rc.py check $(B)/route/qpe.def $(B)/route/qpe.spef tests/cases/layer_rc_off.tcl
+	! $(PYTHON) scripts/layer_rc.py scale tests/cases/cross_clock_offset.sdc 0.951 $(B)/route/layer_rc_bad.tcl
+	! $(PYTHON) scripts/layer_rc.py macros $(B)/route/qpe.def $(B)/route/qpe.spef $(B)/route/layer_rc_macros_bad.tsv \
+	  $(TECH)/lef/asap7_tech_1x_201209.lef
 	! $(BACK_END_ENV) RC_FILE=$(CURDIR)/tests/cases/layer_rc_off.tcl RC_TABLE=$(abspath $(B))/route/rc_slack_bad.tsv \
 	  $(RUN_LAYOUT) scripts/rc_slack.tcl > $(B)/route/rc_slack_bad.log 2>&1
 	! $(BACK_END_ENV) RC_SPEF=$(CURDIR)/tests/cases/rc_foreign.spef RC_TABLE=$(abspath $(B))/route/rc_slack_foreign.tsv \

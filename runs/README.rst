@@ -200,3 +200,6 @@ Records:
   of runs 12 to 15, and the sign-off of runs 13 to 15 by parts.
 * ``run16.rst``: the stage margins from measured losses, the trials of
   layer RC and repair aims, and the whole sign-off of release 1.0.
+* ``rc16.rst``: requirement 3 on run16's layout, the bound of a layer RC
+  of one value a layer, the capacitance over macros, and the trials of a
+  refit (t17a to t17c).

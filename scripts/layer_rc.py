@@ -5,12 +5,18 @@
 #
 # Reads:  a routed DEF and the SPEF extracted from it (sign-off's, see
 #         layer-rc-fit in flow/back_end.mk)
+#         macros: also the macros' LEF files, for their outlines
 # Writes: fit: a Tcl file of set_layer_rc and set_wire_rc values
+#         scale: a copy of a layer RC file with every capacitance scaled
+#         macros: a table of capacitance per um on each layer, fitted
+#         apart for wire over a macro and for wire elsewhere
 # Checks: check: per-layer wire capacitance of a Tcl file within 5% of
 #         extraction, each net's share on a layer by its length there
 #
-# Usage:  layer_rc.py fit   DEF SPEF OUT.tcl
-#         layer_rc.py check DEF SPEF RC.tcl [TABLE.tsv]
+# Usage:  layer_rc.py fit    DEF SPEF OUT.tcl
+#         layer_rc.py check  DEF SPEF RC.tcl [TABLE.tsv]
+#         layer_rc.py scale  RC.tcl FACTOR OUT.tcl
+#         layer_rc.py macros DEF SPEF TABLE.tsv MACRO.lef...
 
 import re
 import sys
@@ -30,7 +36,7 @@ def plain_name(name):
 # ----------------------------------------------------------------------------
 # Routed DEF: wire length per layer and via count per cut layer of each net
 # ----------------------------------------------------------------------------
-def read_def(path):
+def read_def(path, boxes=None):
     nets = {}
     clock_nets = set()
     units = 1000.0
@@ -56,6 +62,7 @@ def read_def(path):
             if words[0] == "-":
                 name = plain_name(words[1])
                 nets[name] = {"length": dict.fromkeys(SIGNAL_LAYERS + ["M1"], 0.0),
+                              "over": dict.fromkeys(SIGNAL_LAYERS + ["M1"], 0.0),
                               "vias": dict.fromkeys(CUT_LAYERS, 0)}
                 layer = None
             if name is None:
@@ -76,12 +83,63 @@ def read_def(path):
                 y = last_point[1] if y_text == "*" else float(y_text)
                 if last_point is not None and layer in nets[name]["length"]:
                     nets[name]["length"][layer] += (abs(x - last_point[0]) + abs(y - last_point[1])) / units
+                    if boxes:
+                        nets[name]["over"][layer] += length_inside(last_point, (x, y), boxes) / units
                 last_point = (x, y)
             for word in words:
                 match = re.match(r"VIA(\d)(\d)", word)
                 if match:
                     nets[name]["vias"]["V" + match.group(1)] += 1
     return nets, clock_nets
+
+
+# Length of a horizontal or vertical segment that lies inside any box
+def length_inside(start, end, boxes):
+    inside = 0.0
+    for x0, y0, x1, y1 in boxes:
+        if start[0] == end[0]:
+            if x0 <= start[0] <= x1:
+                low, high = max(min(start[1], end[1]), y0), min(max(start[1], end[1]), y1)
+                inside += max(0.0, high - low)
+        elif y0 <= start[1] <= y1:
+            low, high = max(min(start[0], end[0]), x0), min(max(start[0], end[0]), x1)
+            inside += max(0.0, high - low)
+    return inside
+
+
+# Outlines of the placed macros, in DEF units, from the DEF's components
+# and the macros' LEF sizes
+def macro_boxes(def_path, lef_paths):
+    sizes = {}
+    for lef_path in lef_paths:
+        macro = None
+        with open(lef_path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    boxes = []
+    units = 1000.0
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*(?:PLACED|FIXED)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*(\S+)")
+    with open(def_path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:2] == ["UNITS", "DISTANCE"]:
+                units = float(words[3])
+            match = component.match(line)
+            if match and match.group(2) in sizes:
+                width, height = sizes[match.group(2)]
+                if match.group(5) in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                x, y = float(match.group(3)), float(match.group(4))
+                boxes.append((x, y, x + width * units, y + height * units))
+            if words[:1] == ["NETS"]:
+                break
+    if not boxes:
+        sys.exit("layer_rc: no placed macro of %s found in %s" % (" ".join(lef_paths), def_path))
+    return boxes
 
 
 # ----------------------------------------------------------------------------
@@ -244,10 +302,66 @@ def check(def_path, spef_path, rc_path, table_path=None):
     print("layer_rc: pass, every layer within %.0f%% of extraction" % (100 * CAPACITANCE_TOLERANCE))
 
 
+# ----------------------------------------------------------------------------
+# A copy of a layer RC file with every capacitance scaled by one factor
+# ----------------------------------------------------------------------------
+def scale(rc_path, factor_text, out_path):
+    factor = float(factor_text)
+    pattern = re.compile(r"^(set_(?:layer|wire)_rc\s.*-capacitance\s+)(\S+)(.*)$")
+    scaled = 0
+    with open(rc_path) as handle, open(out_path, "w") as out:
+        out.write("# %s with every capacitance times %s (layer_rc.py scale)\n" % (rc_path, factor_text))
+        for line in handle:
+            match = pattern.match(line.rstrip("\n"))
+            if match:
+                line = "%s%.5e%s\n" % (match.group(1), float(match.group(2)) * factor, match.group(3))
+                scaled += 1
+            out.write(line)
+    if scaled == 0:
+        sys.exit("layer_rc: %s sets no capacitance" % rc_path)
+    print("layer_rc: scaled %d capacitances by %s, wrote %s" % (scaled, factor_text, out_path))
+
+
+# ----------------------------------------------------------------------------
+# Capacitance per um on each layer, fitted apart over macros and elsewhere
+# ----------------------------------------------------------------------------
+def macros(def_path, spef_path, table_path, *lef_paths):
+    boxes = macro_boxes(def_path, lef_paths)
+    def_nets, _ = read_def(def_path, boxes)
+    capacitance, resistance = read_spef(spef_path)
+    names, length, vias, cap, res = table(def_nets, capacitance, resistance)
+    over = np.array([[def_nets[n]["over"][layer] for layer in SIGNAL_LAYERS] for n in names])
+    elsewhere = length - over
+    # Same weights as the fit. A layer with under 100 um over macros (pin
+    # access at their edges) keeps one value: so short a length fits noise
+    used = over.sum(axis=0) >= 100.0
+    regressors = np.hstack([elsewhere, over[:, used]])
+    weight = np.sqrt(1.0 / length.sum(axis=1))
+    values, *_ = np.linalg.lstsq(regressors * weight[:, None], cap * weight, rcond=None)
+    over_values = dict(zip([l for l, u in zip(SIGNAL_LAYERS, used) if u], values[len(SIGNAL_LAYERS):]))
+    lines = ["layer\tlength_um\tover_macro_um\tfF_per_um_elsewhere\tfF_per_um_over_macro\tratio"]
+    for index, layer in enumerate(SIGNAL_LAYERS):
+        over_value = over_values.get(layer)
+        lines.append("%s\t%.0f\t%.0f\t%.4f\t%s\t%s" % (
+            layer, length[:, index].sum(), over[:, index].sum(), values[index],
+            "-" if over_value is None else "%.4f" % over_value,
+            "-" if over_value is None else "%.2f" % (over_value / values[index])))
+    text = "\n".join(lines)
+    print("layer_rc: %d macros, %d nets" % (len(boxes), len(names)))
+    print(text)
+    with open(table_path, "w") as out:
+        out.write(text + "\n")
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 5 and sys.argv[1] == "fit":
         fit(*sys.argv[2:5])
     elif len(sys.argv) in (5, 6) and sys.argv[1] == "check":
         check(*sys.argv[2:])
+    elif len(sys.argv) == 5 and sys.argv[1] == "scale":
+        scale(*sys.argv[2:5])
+    elif len(sys.argv) >= 6 and sys.argv[1] == "macros":
+        macros(*sys.argv[2:])
     else:
-        sys.exit("usage: layer_rc.py fit DEF SPEF OUT.tcl | check DEF SPEF RC.tcl [TABLE.tsv]")
+        sys.exit("usage: layer_rc.py fit DEF SPEF OUT.tcl | check DEF SPEF RC.tcl [TABLE.tsv]"
+                 " | scale RC.tcl FACTOR OUT.tcl | macros DEF SPEF TABLE.tsv MACRO.lef...")

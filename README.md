@@ -21,7 +21,11 @@ PASS, with requirement 4 (stage margins) met on that run, but requirement 3
 (layer RC) is not: M7's wire capacitance lies 5.40% from extraction and 19
 of the 200 worst paths differ by more than 30 ps. The requirements sign a
 block off only with both met on the same run, so that item stays open in
-`signoff/pending`.
+`signoff/pending`. Three attempts have missed it. The third (record
+*requirement 3 on run16* in `runs/`, on run16's database) shows that on
+run16's layout no layer RC of one value a layer meets the slack rule at
+any capacitance that the 5% rule allows: OpenRCX reads 37% to 46% less
+capacitance per um on M5 and M7 over the macros.
 
 The table below gives each target of the specification against what run16
 measured (RTL of commit 8f1c57e, flow of commit c434123, sign-off 1.6d).
@@ -97,13 +101,15 @@ The table below gives the make targets.
 | `make handoff` | the production configuration and qpe's views under `BUILD/handoff` (Hand-off document) |
 | `make check-views` | the views against the routed block, and against its two bad inputs |
 | `make layer-rc-fit` | fits `flow/layer_rc.tcl` to the sign-off extraction in `SIGNOFF_OUT` |
+| `make layer-rc-bound` | fits the layer RC anew into the build folder, scales every capacitance by `RC_SCALE` (0.951), and compares global-route with extracted slack at those values |
+| `make layer-rc-macros` | capacitance per um on each layer, fitted apart for wire over the macros and elsewhere |
 | `make clock-gates` | the clock gates and the registers behind each |
 | `make model` (in `formal/`) | the Murphi models, outside CI |
 
-CI ran `make test` in 3,039 s at the previous landing, with the unit proofs
-and the mutant check in it; both have moved to `make rtl-checks`, and the
-new time is 12 min 55 s for `make test` on a fresh clone of commit
-0887a35, on a machine shared with sign-off runs.
+CI aims at 20 minutes. `make test` took 553 s (9 min 13 s) on a fresh
+clone of commit c4baeb5 with an empty build folder, beside a layout trial
+on ten threads. The unit proofs and the mutant check, which took CI to
+51 minutes, run in `make rtl-checks` at each RTL change instead.
 
 Each stage is remade when the content of its inputs or the tool versions
 change, not their dates: a stamp under the build folder holds their
@@ -170,10 +176,21 @@ it, and weaknesses found on the way):
 
 * Requirement 3, layer RC: M7's wire capacitance reads 5.40% above OpenRCX
   on run16 (M2 to M6 within 1.0%), and 19 of the 200 worst paths differ
-  from OpenRCX's extracted slack by more than 30 ps (48.7 ps at most). On
-  the critical nets the route guides are longer than the drawn wires and
-  on other layers. A refit of the layer RC and five other variants moved
-  placement into global-route overflow or left more paths outside.
+  from OpenRCX's extracted slack by more than 30 ps (48.7 ps at most, all
+  19 with global route the more pessimistic; other paths read up to
+  25.7 ps optimistic). The record *requirement 3 on run16* gives the third
+  attempt, on run16's final database: a refit to run16 leaves 53 paths
+  outside; with every layer 4.9% below OpenRCX, the lowest the 5% rule
+  allows, 3 stay outside (40.4 ps, `make layer-rc-bound`). The
+  differences spread over 69 to 76 ps, more than the 60 ps window, and
+  wire over the macros reads 37% to 46% less capacitance per um on M5 and
+  M7 in OpenRCX (`make layer-rc-macros`). laypnr's estimate offers no
+  separate value there. A new layout with the refit overflowed global
+  route by 2 tracks (trial t17a); the same record lists the trials.
+* The pass-through's pt_out inverters (SDFHx1 has only QN) stand outside
+  the stage-2 box in a column at its east edge, so each pt_out wire runs
+  there and back. Putting them into the box (trial t17b) moved the
+  overflow to u_wqe_lo, so the flow is unchanged.
 * Size: 113,761 placed instances against about 50,000 planned
   (`runs/size.rst`).
 * The views: the Liberty's db_ready clock-to-output is 10.5 ps late at SS
