@@ -80,12 +80,28 @@ Findings:
 Excerpts: ``rc16/layer_rc_bound.tsv``, ``rc16/rc_slack_bound_worst.tsv``
 and ``rc16/rc_slack_refit_worst.tsv``.
 
-3. Cause: capacitance over macros
-=================================
+3. What differs on the worst paths
+==================================
 
-OpenRCX reads much less capacitance on wire over a macro, where no wire
-of the block lies beneath it. The table below gives the fit of
-``make layer-rc-macros`` (excerpt ``rc16/layer_rc_macros.tsv``).
+The paths outside 30 ps are long: about 620 um of wire on the WQE pool's
+paths and about 410 um on u_wrid's. On each, the estimate's wire
+capacitance, summed over the path's nets, exceeds OpenRCX's by 12 to
+21 fF, 12% to 19%. Over the 200 paths this excess goes with the slack
+difference (correlation -0.81). On the 1,811 nets of the 200 paths
+together, the estimate reads 4,699 fF, OpenRCX 4,296 fF, and the released
+layer values times the drawn length on each layer 4,239 fF: the excess
+comes from the global routes, which are longer than the drawn wires or lie
+on other layers, more than from the values per um. These sums were read
+from the estimate's SPEF (``estimate_parasitics -global_routing
+-spef_file``), sign-off's SPEF and the final DEF, with a script that is
+not in the repository.
+
+Single long nets differ most. Net _093119_ (110 um, 76 um of it on M6)
+reads 19.5 fF in the estimate and 14.9 fF in OpenRCX; net9408 18.3 fF
+against 14.4 fF. Part of it is wire over the macros: OpenRCX reads much
+less capacitance there, where no wire of the block lies beneath. The
+table below gives the fit of ``make layer-rc-macros`` (excerpt
+``rc16/layer_rc_macros.tsv``).
 
 =====  ===========  ==============  ==================  ==================  =====
 layer  length (um)  over macros     elsewhere           over macros         ratio
@@ -97,15 +113,16 @@ M7     110,011      6,673           0.1818              0.0976              0.54
 =====  ===========  ==============  ==================  ==================  =====
 
 M2 to M4 have no wire over a macro. One value a layer is a mean over both
-kinds of wire. The nets from the WQE pool's logic west of u_wqe_lo to
-u_wqe_hi's address pins cross u_wqe_lo on M5 to M7. On the path to
-u_wqe_hi addr_in[5], net _096531_ has 93.8 um of drawn wire, 58 um of it
-over u_wqe_lo: the estimate reads 15.3 fF, OpenRCX 10.7 fF. Net _096530_
-reads 14.2 fF against 9.6 fF. Other nets on the failing paths read 27% to
-98% above OpenRCX without crossing a macro (_093119_, net9408,
-net11489); their cause was not traced. These values were read from the
-estimate's SPEF
-(``estimate_parasitics -global_routing -spef_file``) beside sign-off's.
+kinds of wire. On the paths to u_wrid's address, net _096531_ has
+93.8 um of drawn wire, 58 um of it over a macro: the estimate reads
+15.3 fF, OpenRCX 10.7 fF. Most of the paths outside, though, have little
+or no wire over a macro: none on the retire and walk registers' paths,
+none or 34 um of about 620 um on u_wqe_hi's address paths. A price for
+wire over macros alone would not close the rule.
+
+Global route also reads some paths optimistic. u_cfg_axil's bit-8
+registers read up to 25.7 ps above extraction with their nets'
+capacitance within 1 fF of OpenRCX's; the cause was not traced.
 
 laypnr's estimate has no value for wire over a macro: ``set_layer_rc
 -crowding`` acts only under extraction rules, whose forecast follows
@@ -114,9 +131,9 @@ laypnr's extractor (Section 2).
 4. A new layout with the refit
 ==============================
 
-A refit must hold on the layout that it makes. Three trials ran the flow of
+A refit must hold on the layout that it makes. Five trials ran the flow of
 commit c4baeb5 in a separate working tree, from run16's synthesis and
-floorplan. The table below gives their overflow at the first global route.
+floorplan. The table below gives their global-route overflow.
 
 =======  ================================================  =======================
 trial    change                                            overflow (tracks)
@@ -128,6 +145,14 @@ t17b     the pass-through inverters in their box           79, over and below
          (``rc16/trial_passthru_inverters.patch``)         u_wqe_lo (x 187 to 194
                                                            um, y 98 to 138 um)
 t17c     both                                              30, in the same place
+t17d     t17a, with the inverters joining the box after    4, two of them over
+         global placement, as the port buffers do          u_wqe_lo's north-west
+                                                           corner
+t17e     t17d, with the stage stopping only on the         3 after repair: the
+         overflow after repair                             incremental route does
+                                                           not reroute the nets
+                                                           of an overflow that it
+                                                           inherits
 =======  ================================================  =======================
 
 In t17a, the nets at the overflow run from stage-2 registers (SDFHx1, which
@@ -135,8 +160,14 @@ has only QN) to the inverters that restore each pt_out bit, which stand
 outside the box in a column at its east edge, and back to the port
 buffers inside it. t17b puts those 576 inverters into the box; placement
 then changed elsewhere too, and the horizontal capacity over and below
-u_wqe_lo overflowed, where the nets of the WQE pool's logic cross. Neither
-change is in the flow: each moved the layout into overflow.
+u_wqe_lo overflowed, where the nets of the WQE pool's logic cross. t17d
+joins them after global placement and clears that spot. What is left
+lies where four-pin nets from the AXI4 read pins, on the east edge beside
+u_wqe_hi, cross both WQE macros westward on M6, the only horizontal layer
+over them, and at a column of cells 7 um east of u_cqe_stage. None of
+these changes is in the flow: each moved the layout into overflow. The
+pin plan that puts the AXI4 read channels beside the WQE pair makes their
+wires cross the macros; that cause has to go before a refit can hold.
 
 5. Conclusion
 =============
@@ -144,12 +175,13 @@ change is in the flow: each moved the layout into overflow.
 Requirement 3 stays open in ``signoff/pending``, with run16's figures:
 M7 +5.40% and 19 of 200 paths outside 30 ps (48.7 ps at most). Three
 attempts have missed it. On run16's layout no layer RC of one value a
-layer meets the slack rule, at any capacitance that the 5% rule allows.
-What would meet it:
+layer meets the slack rule at the capacitance values tried, down to the
+lowest that the 5% rule allows. The estimate's excess comes from the
+global routes on long nets and from nets whose capacitance per um lies
+far from their layer's mean. What would meet it:
 
-* an estimate that prices wire over macros apart, which laypnr does not
-  offer; or
-* a floorplan in which the paths to u_wqe_hi do not cross u_wqe_lo, for
-  example with both WQE macros' pins facing the channel between them.
-  That change also has to clear the overflow over u_wqe_lo that t17b and
-  t17c show.
+* an estimate that prices wire by its surroundings, over macros or with
+  few neighbours, which laypnr does not offer; or
+* global routes on the long paths that keep closer to the drawn wires,
+  which needs room where they detour: around the WQE pair, whose AXI4
+  read wires cross it (Section 4).

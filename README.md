@@ -24,8 +24,9 @@ block off only with both met on the same run, so that item stays open in
 `signoff/pending`. Three attempts have missed it. The third (record
 *requirement 3 on run16* in `runs/`, on run16's database) shows that on
 run16's layout no layer RC of one value a layer meets the slack rule at
-any capacitance that the 5% rule allows: OpenRCX reads 37% to 46% less
-capacitance per um on M5 and M7 over the macros.
+the values tried, down to the lowest that the 5% rule allows: on the long
+paths outside, the global routes read 12% to 19% more wire capacitance
+than OpenRCX.
 
 The table below gives each target of the specification against what run16
 measured (RTL of commit 8f1c57e, flow of commit c434123, sign-off 1.6d).
@@ -182,15 +183,20 @@ it, and weaknesses found on the way):
   attempt, on run16's final database: a refit to run16 leaves 53 paths
   outside; with every layer 4.9% below OpenRCX, the lowest the 5% rule
   allows, 3 stay outside (40.4 ps, `make layer-rc-bound`). The
-  differences spread over 69 to 76 ps, more than the 60 ps window, and
-  wire over the macros reads 37% to 46% less capacitance per um on M5 and
-  M7 in OpenRCX (`make layer-rc-macros`). laypnr's estimate offers no
-  separate value there. A new layout with the refit overflowed global
-  route by 2 tracks (trial t17a); the same record lists the trials.
+  differences spread over 69 to 76 ps, more than the 60 ps window. On the
+  paths outside (about 400 to 620 um of wire each), the estimate reads
+  12% to 19% more wire capacitance than OpenRCX, mostly because the
+  global routes are longer than the drawn wires or on other layers; wire
+  over the macros reads 37% to 46% less per um on M5 and M7 in OpenRCX
+  (`make layer-rc-macros`), which laypnr's estimate cannot price apart.
+  New layouts with the refit overflowed global route by 2 to 79 tracks
+  (trials t17a to t17e in the same record): the AXI4 read wires from the
+  east pins cross both WQE macros on M6, the only horizontal layer there.
 * The pass-through's pt_out inverters (SDFHx1 has only QN) stand outside
-  the stage-2 box in a column at its east edge, so each pt_out wire runs
-  there and back. Putting them into the box (trial t17b) moved the
-  overflow to u_wqe_lo, so the flow is unchanged.
+  the stage-2 box in a column at its edge, so each pt_out wire runs there
+  and back (about 27 um). Joining them to the box after global placement
+  (trial t17d) works, but with the refit that trial still overflowed
+  elsewhere, so the flow is unchanged.
 * Size: 113,761 placed instances against about 50,000 planned
   (`runs/size.rst`).
 * The views: the Liberty's db_ready clock-to-output is 10.5 ps late at SS
