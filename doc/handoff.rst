@@ -259,10 +259,16 @@ below.
 3. Build the block again, run the sign-off, then ``make
    check-layer-capacitance``: each layer's wire capacitance must lie within
    5% of extraction.
-4. Run ``make check-layer-slack`` (``scripts/rc_slack.tcl``): on the 200
-   worst endpoints, global-route slack against extracted slack must agree
+4. Run ``make check-layer-slack-signoff`` (``scripts/rc_slack.tcl`` on
+   the final database against sign-off's SPEF): on the 200 worst
+   endpoints, global-route slack against extracted slack must agree
    within 30 ps. run16 had 19 endpoints outside, the largest by 48.7 ps, at
-   SRAM address pins, so this check is open on qpe.
+   SRAM address pins, so this check is open on qpe. Where it fails, ``make
+   layer-rc-bound`` refits the layer RC and sets every layer 4.9% below
+   extraction, the lowest that step 3 allows; paths that stay outside there
+   are beyond the reach of the layer RC (run16: 3 of 200, record *requirement
+   3 on run16* in ``runs/``), and ``make layer-rc-macros`` shows how much
+   wire over the macros reads below its layer's value.
 5. Run ``make check-stage-margins`` (``scripts/stage_margins.tcl``): each
    stage's slack must meet its margin and no loss may exceed it. Where a
    loss exceeds the margin, raise that stage's margin to the measured loss
