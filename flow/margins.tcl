@@ -27,5 +27,12 @@ set eco(setup_margin)          0       ;# ps, extracted slack at sign-off
 # database (run11: +9.6 against +5.2 ps, at a pass-through input), so 10 ps
 # here leaves 5 at sign-off
 set eco(hold_margin)           10      ;# ps, extracted hold slack at SS and FF
+# Hold repair in the ECO keeps every path's setup slack above the
+# global-route margin. At 0 ps it put a 103 ps hold buffer on an input of
+# the gate that merges u_wrid's address sources, and the block lost
+# 29.7 ps of setup (run16: +41.2 to +11.5 ps) while hold rose from 8.3 to
+# 10.6 ps. At 30 ps the same repair (3,072 buffers, 11 cells resized) left
+# +40.4 ps (trial t18a).
+set eco(hold_setup_margin)     30      ;# ps of setup slack that hold repair keeps
 set eco(slew_margin)           5       ;# % of each slew limit kept by the ECO's repair
 set eco(cap_margin)            5       ;# % of each capacitance limit kept by the ECO's repair
