@@ -29,8 +29,8 @@ qpe,excepted_endpoints,8
 qpe,exceptions,5
 qpe,hold_slack_ns,0.011145
 qpe,period_ns,1.25
-qpe,power_mw,65.7261
-qpe,setup_slack_ns,0.028261
+qpe,power_mw,65.726
+qpe,setup_slack_ns,0.059803
 qpe,synth_cells,96704
 qpe,timed_endpoints,138248
 qpe,wire_length_um,1.15189e+06
