@@ -141,8 +141,8 @@ signal and clock nets. Placement and global routing estimate parasitics
 with it. It was fitted by ``make layer-rc-fit`` to sign-off's extraction of
 run10. The fit record compares each layer's wire capacitance with
 sign-off's extraction of the block that is handed off; the limit is 5% per
-layer. The table below gives the record of run16, the release's layout,
-which the values were not fitted to.
+layer. The table below gives the record of run16, which the values were
+not fitted to; run17, the layout of release 1.1, gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +196,9 @@ slack to the next stage. Setup repair aims a little above the margin,
 since the legalisation and routing after repair cost a few ps. The margins
 and aims stand in ``config/margins.tcl`` (placement's in
 ``flow/settings.tcl``); Specification Section 9.8 derives them. The table
-below gives them with the worst setup slack at SS that run16 measured at
-each stage.
+below gives them with the worst setup slack at SS that run17 measured at
+each stage (run17 is run16 with the ECO below; the stages before it are
+run16's, line for line).
 
 .. list-table::
    :header-rows: 1
@@ -231,16 +232,25 @@ each stage.
      - 0
      - 0
      - +41.2
-     - -
+     - +0.8
      - 10 (ECO)
+   * - after the ECO
+     - 0
+     - 0
+     - +40.4
+     - -
+     - -
 
 A negative loss is a gain. The placement margin covers the clock tree's
 loss on the crossing from cfg_clk to core_clk, whose hold repair costs
-setup on the long context-access paths. The ECO after routing repairs hold
-only and may spend setup down to 0 ps. Its loss is held within the
-global-route margin, counted from global route to the final stage: on
-run16, 25.8 ps (+37.3 to +11.5 ps on the flow's extraction; sign-off read
-+28.3 ps). The ECO keeps 5% of every slew and capacitance limit.
+setup on the long context-access paths. The ECO after routing repairs
+hold, and its hold repair keeps every path's setup slack above the
+global-route margin of 30 ps (``eco(hold_setup_margin)``). Its loss is
+held within that margin, counted from global route to the final stage. On
+run16, with the hold repair allowed down to 0 ps, that loss was 25.8 ps
+(+37.3 to +11.5 ps on the flow's extraction; sign-off read +28.3 ps). On
+run17 the final stage gains 3.1 ps (+40.4 ps; sign-off reads +59.8 ps).
+The ECO keeps 5% of every slew and capacitance limit.
 
 
 3. Measured again on a new block
@@ -333,7 +343,7 @@ libraries and SPEF. The model carries no clock uncertainty, so the block is
 timed with none. Its clock-to-output arcs carry no derate, since the level
 above derates them as cell delays, so outputs are timed without the 5% OCV;
 its setup and hold arcs keep it. The tolerance is 3 ps. The table below
-gives the result on run16.
+gives the result on run16; run17 gives the same.
 
 .. list-table::
    :header-rows: 1
@@ -373,6 +383,7 @@ The bad input moves one LEF pin by one M4 track
 (``tests/cases/views_arc_off.awk``), both on desc_valid. The check reports
 both, and the target fails unless it does.
 
-On the release run (a fresh clone of commit 6fae3ef), ``make handoff``
-took 89 s after ``make signoff`` and ended in error on the layer RC fit
-record, with every file written.
+On the release run of 1.0 (a fresh clone of commit 6fae3ef), ``make
+handoff`` took 89 s after ``make signoff`` and ended in error on the layer
+RC fit record, with every file written; on that of 1.1 (commit 1a551c9)
+it took 63 s and ended the same way.

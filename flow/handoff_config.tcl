@@ -117,6 +117,7 @@ set rows [list \
   [list route_setup_aim "$route(setup_aim) ps" "setup aimed at by repair at global route" margins.tcl] \
   [list route_hold_margin "$route(hold_margin) ps" "hold kept at global route" margins.tcl] \
   [list eco_hold_margin "$eco(hold_margin) ps" "extracted hold slack kept by the ECO" margins.tcl] \
+  [list eco_hold_setup_margin "$eco(hold_setup_margin) ps" "setup slack that the ECO's hold repair keeps" margins.tcl] \
   [list eco_slew_margin "$eco(slew_margin) %" "slew limit kept by the ECO" margins.tcl] \
   [list eco_cap_margin "$eco(cap_margin) %" "capacitance limit kept by the ECO" margins.tcl]]
 set channel [open $config_dir/manifest.tsv w]

@@ -186,6 +186,16 @@ that decided something follows the table.
      - 0
      - 96,714
      - 113,761
+   * - run17
+     - 8f1c57e, run16 with the ECO's hold repair keeping 30 ps of setup
+     - GDS, whole sign-off from a fresh clone
+     - +59.8 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 96,714
+     - 113,761
 
 Records:
 
@@ -200,6 +210,8 @@ Records:
   of runs 12 to 15, and the sign-off of runs 13 to 15 by parts.
 * ``run16.rst``: the stage margins from measured losses, the trials of
   layer RC and repair aims, and the whole sign-off of release 1.0.
+* ``run17.rst``: the ECO's hold repair held to the global-route margin,
+  and the whole sign-off of release 1.1.
 * ``rc16.rst``: requirement 3 on run16's layout, the bound of a layer RC
   of one value a layer, the capacitance over macros, and the trials of a
   refit (t17a to t17c).

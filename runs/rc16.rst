@@ -2,9 +2,9 @@
 .. rc16.rst : record of requirement 3 on run16's layout
 .. ===========================================================================
 
-==========================================================
+==============================================================
 Record: requirement 3 on run16, the limit of one value a layer
-==========================================================
+==============================================================
 
 1. What was run
 ===============

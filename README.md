@@ -11,14 +11,14 @@ with ten SRAM macros.
 
 ![qpe floorplan: macros, pass-through band and port groups](doc/floorplan.png)
 
-The picture shows the floorplan of run16, the release's layout, drawn by
-`flow/floorplan_picture.py` (`make floorplan-picture`);
-`runs/run16/layout.png` shows its routing.
+The picture shows the floorplan of run17, the release's layout (run16's
+floorplan and placement), drawn by `flow/floorplan_picture.py` (`make
+floorplan-picture`); `runs/run17/layout.png` shows its routing.
 
-**qpe is not signed off.** Release 1.0 (Section 5) is commit 6fae3ef. Its
+**qpe is not signed off.** Release 1.1 (Section 5) is commit 1a551c9. Its
 `make signoff` from a fresh clone on an empty build folder gives SIGNOFF
 PASS, with requirement 4 (stage margins) met on that run, but requirement 3
-(layer RC) is not: M7's wire capacitance lies 5.40% from extraction and 19
+(layer RC) is not: M7's wire capacitance lies 5.40% from extraction and 18
 of the 200 worst paths differ by more than 30 ps. The requirements sign a
 block off only with both met on the same run, so that item stays open in
 `signoff/pending`. Three attempts have missed it. The third (record
@@ -28,15 +28,15 @@ the values tried, down to the lowest that the 5% rule allows: on the long
 paths outside, the global routes read 12% to 19% more wire capacitance
 than OpenRCX.
 
-The table below gives each target of the specification against what run16
-measured (RTL of commit 8f1c57e, flow of commit c434123, sign-off 1.6d).
+The table below gives each target of the specification against what run17
+measured (RTL of commit 8f1c57e, flow of commit 5240293, sign-off 1.6d).
 The figures come from the release run, `make signoff` on a fresh clone of
-commit 6fae3ef (`runs/run16.rst` Section 3), and from the project's
+commit 1a551c9 (record of run17, Section 3), and from the project's
 scripts on the same database.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +28.3 ps worst slack (core_clk, sq_order's walk context to u_wrid's address), TNS 0 | sign-off, func, SS |
+| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +59.8 ps worst slack (u_cfg_axil's request_addr[4] to ctx_data[18]), TNS 0 | sign-off, func, SS |
 | hold at FF | 8 ps uncertainty | +11.1 ps worst slack (pass-through input pt_in_data[211]) | sign-off, func, FF |
 | descriptors per 1,000 cycles | at least 500 | 500 | bench, +test=workload |
 | CQEs per 1,000 cycles | at least 500 | 500 | bench, +test=workload |
@@ -47,8 +47,8 @@ scripts on the same database.
 | die area | at most 51,350 um2 | 51,341 um2 (248.238 x 206.820 um) | floorplan |
 | starting utilization | 52% | 52.00%, 60.66% after routing | floorplan and final |
 | layer RC, wire capacitance | within 5% of OpenRCX on every layer | M2 to M6 within 1.0%, M7 +5.40% | against sign-off's extraction (open) |
-| layer RC, slack | within 30 ps on the 200 worst paths | 19 of 200 outside, largest 48.7 ps | final database against OpenRCX (open) |
-| stage margins | each met, no later stage losing more | place 81.0 ps (margin 50, loss 48.9), clock tree 32.2 (30, gain 5.1), global route 37.3 (30, gain 3.9) | stage-margin check |
+| layer RC, slack | within 30 ps on the 200 worst paths | 18 of 200 outside, largest 48.7 ps | final database against OpenRCX (open) |
+| stage margins | each met, no later stage losing more | place 81.0 ps (margin 50, loss 48.9), clock tree 32.2 (30, gain 5.1), global route 37.3 (30, gain 3.9 to routing, 3.1 to the final block), final 40.4 | stage-margin check |
 | global-route overflow | none | 0 tracks | route stage |
 | clock skew, core_clk | measured only | 54.6 ps at SS, 35.3 ps at FF; mean insertion 310.1 ps at SS | clock report |
 | static IR drop | 3% per rail | 2.22% (14.0 mV) on VDD, 1.47% on VSS, an estimate with the macros' stated power | sign-off |
@@ -68,7 +68,7 @@ scripts on the same database.
 | `scripts/` | the project's own measurements and checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, hand-off document, design review table and the floorplan picture |
-| `runs/` | the table of runs, a record of each run that decided something, and the routed picture and report excerpts of runs 13 to 16 |
+| `runs/` | the table of runs, a record of each run that decided something, and the routed picture and report excerpts of runs 13 to 17 |
 | `tests/` | case files and the bad inputs that each own check must fail on |
 
 ## 2. Tools
@@ -120,7 +120,7 @@ hashes. A second `make back-end` on a finished build runs no stage.
 
 The RTL is frozen at commit 8f1c57e, its last change: the send-queue flush
 (review DR-16) and the ranking fix of the lane arbitration (DR-10). The
-bench, the proofs and runs 13 to 16 are of that RTL. A later RTL change
+bench, the proofs and runs 13 to 17 are of that RTL. A later RTL change
 needs a reason from a report, a review or a failing test, recorded in the
 review table.
 
@@ -144,25 +144,32 @@ Closed:
 * Unit proofs: the lane forwarding and the WQE pool by induction (the pool
   on a reduced copy of 4 entries and 2 QPs); the lane arbitration's slot
   rules by induction, with covers (DR-10).
-* run16, the release's layout: GDS with no router marker and no
+* run17, the release's layout: run16's placed, clock-tree and routed
+  databases, line for line, and an ECO whose hold repair keeps the 30 ps
+  global-route margin of setup. GDS with no router marker and no
   global-route overflow, every stage in laypnr, and the stage margins of
-  Specification Section 9.8 met at every stage (requirement 4).
-* The release run: `make signoff` on a fresh clone of commit 6fae3ef,
-  alone on the machine, rebuilt every result from committed files and gave
-  SIGNOFF PASS, 28 checks passing, lock, frozen, antenna, rebuilt, levels
-  and faults not applicable (`runs/run16.rst` Section 3). The constraint
-  audit (sdc, exceptions, constrained, clocks) passes on the release
-  layout itself. Its setup at SS is +28.3 ps and its hold at FF +11.1 ps.
+  Specification Section 9.8 met at every stage (requirement 4): from
+  global route to the final block run17 gains 3.1 ps, where run16 lost
+  25.8 ps to a hold buffer on an input of the gate that merges u_wrid's
+  address sources (record of run17, Section 1).
+* The release run: `make signoff` on a fresh clone of commit 1a551c9,
+  alone on the machine, rebuilt every result from committed files in
+  5,001 s and gave SIGNOFF PASS, 28 checks passing, lock, frozen, antenna,
+  rebuilt, levels and faults not applicable (record of run17, Section 3).
+  Its setup at SS is +59.8 ps (run16: +28.3 ps) and its hold at FF
+  +11.1 ps; the constraint audit (sdc, exceptions, constrained, clocks)
+  passes on the release layout itself.
 * The project's scripts on the same build: scan shift through all 19
   chains, utilization, clock skew and insertion, SLVT share, the crossing
   paths and the stage margins. Beside sign-off's timing, laypnr's
-  extraction and timer read setup +11.5 ps at SS (16.7 ps pessimistic) and
+  extraction and timer read setup +40.4 ps at SS (19.4 ps pessimistic) and
   hold +11.1 ps at FF (within 0.1 ps).
 * The hand-off: `make handoff` on the same clone writes the production
   configuration and qpe's views, and ends in error on the layer RC fit
   record (M7). `make check-views` passes every item but db_ready's late
-  arc. The hand-off document and the integration notes give run16's
-  figures.
+  arc, as on run16. The hand-off document gives run17's stage margins;
+  the integration notes give run16's figures, which run17 keeps but for
+  the ECO's cells.
 * Review of run11: R-1 (the floorplan picture above; the routed picture in
   `runs/run16/`), R-2 and R-3 (the gap was laypnr's extractor, which reads
   more capacitance than OpenRCX; rc_slack takes OpenRCX's SPEF by RC_SPEF),
@@ -176,10 +183,10 @@ Open (rows in `signoff/pending`, each with its best figure and what limits
 it, and weaknesses found on the way):
 
 * Requirement 3, layer RC: M7's wire capacitance reads 5.40% above OpenRCX
-  on run16 (M2 to M6 within 1.0%), and 19 of the 200 worst paths differ
-  from OpenRCX's extracted slack by more than 30 ps (48.7 ps at most, all
-  19 with global route the more pessimistic; other paths read up to
-  25.7 ps optimistic). The record *requirement 3 on run16* gives the third
+  on run17 as on run16 (M2 to M6 within 1.0%), and 18 of the 200 worst
+  paths differ from OpenRCX's extracted slack by more than 30 ps (48.7 ps
+  at most; on run16 19, all with global route the more pessimistic, while
+  other paths read up to 25.7 ps optimistic). The record *requirement 3 on run16* gives the third
   attempt, on run16's final database: a refit to run16 leaves 53 paths
   outside; with every layer 4.9% below OpenRCX, the lowest the 5% rule
   allows, 3 stay outside (40.4 ps, `make layer-rc-bound`). The
@@ -195,39 +202,40 @@ it, and weaknesses found on the way):
 * The pass-through's pt_out inverters (SDFHx1 has only QN) stand outside
   the stage-2 box in a column at its edge, so each pt_out wire runs there
   and back (about 27 um). Joining them to the box after global placement
-  (trial t17d) works, but with the refit that trial still overflowed
-  elsewhere, so the flow is unchanged.
+  moved global route into 4 tracks of overflow over u_wqe_lo, with the
+  refit (trial t17d) and without it (t18b), so the flow is unchanged.
 * Size: 113,761 placed instances against about 50,000 planned
   (`runs/size.rst`).
 * The views: the Liberty's db_ready clock-to-output is 10.5 ps late at SS
   against the block's own timing (7.6 at TT, 6.2 at FF), against the 3 ps
   tolerance of `make check-views`.
-* The ECO's hold buffers cost 29.7 ps of setup on the flow's extraction
-  (+41.2 to +11.5 ps), most of it one HB1xp67 on u_wrid's address net
-  after the gate that merges its sources. That loss, counted from global
-  route, is 25.8 ps, within the 30 ps global-route margin, and sign-off
-  reads +28.3 ps. Putting the hold delay on the short branch ahead of
-  that gate has not been tried.
 * DR-10: the lane arbitration's wait bound is proved to depth 110 only
   (bounded model check, 98 minutes), not by induction. The slot proof is
   bounded at 14 steps.
 
-## 5. Release 1.0
+## 5. Release 1.1
 
-Release 1.0 is commit 6fae3ef. It holds the RTL of commit 8f1c57e, the
-flow that made run16, the production configuration (`make handoff`) and
-the sign-off configuration. Later commits add only the records of its run.
-**qpe is not signed off**: requirement 3 and the items of `signoff/pending`
-are open, each with its best figure and what limits it.
+Release 1.1 is commit 1a551c9. It holds the RTL of commit 8f1c57e, the
+flow that made run17, the production configuration (`make handoff`) and
+the sign-off configuration. It differs from release 1.0 (commit 6fae3ef,
+run16) only in the ECO's hold repair, which keeps 30 ps of setup slack,
+and in the records. Later commits add the records of its run and the
+hand-off manifest's row for that margin; the value itself is in the
+handed-off `config/margins.tcl` of 1.1. **qpe is not signed off**:
+requirement 3 and the items of `signoff/pending` are open, each with its
+best figure and what limits it.
 
-The table below gives the release run, on a fresh clone of commit 6fae3ef
-with an empty build folder.
+The table below gives the release run, on a fresh clone of commit 1a551c9
+with an empty build folder, alone on the machine.
 
 | step | time | result |
 |---|---|---|
-| `make signoff` | 2 h 5 min (7,503 s, with the build) | SIGNOFF PASS, 28 checks; the project's scripts then pass but for the two layer RC checks of requirement 3, so make ends in error |
-| `make handoff` | 89 s | every file written; ends in error on the layer RC fit record (M7 +5.40%) |
+| `make signoff` | 1 h 23 min (5,001 s, with the build) | SIGNOFF PASS, 28 checks; the project's scripts then pass but for the two layer RC checks of requirement 3, so make ends in error |
+| `make handoff` | 63 s | every file written; ends in error on the layer RC fit record (M7 +5.40%) |
 
-Three builds of run16 (the earlier session's trial, the working tree and
-the fresh clones) gave the same placed, clock-tree, routed and final
-databases line for line.
+The release run of 1.0 took 7,503 s for `make signoff`; its clocks
+check, the last of the constraint audit, ended at 6,312 s, against
+3,821 s here, with the same constraints and checks. The routed database
+of run16's stages was the same, line for line, in the release runs of 1.0
+and 1.1 and in the working tree; the final database of run17 was the same
+in the working tree and in the release run.
