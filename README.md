@@ -107,9 +107,9 @@ The table below gives the make targets.
 | `make clock-gates` | the clock gates and the registers behind each |
 | `make model` (in `formal/`) | the Murphi models, outside CI |
 
-CI aims at 20 minutes. `make test` took 553 s (9 min 13 s) on a fresh
-clone of commit c4baeb5 with an empty build folder, beside a layout trial
-on ten threads. The unit proofs and the mutant check, which took CI to
+CI aims at 20 minutes. `make test` took 355 s (5 min 55 s) on a fresh
+clone of commit bb40f68 with an empty build folder, alone on the machine,
+and 553 s on one of commit c4baeb5 beside a layout trial on ten threads. The unit proofs and the mutant check, which took CI to
 51 minutes, run in `make rtl-checks` at each RTL change instead.
 
 Each stage is remade when the content of its inputs or the tool versions
