@@ -26,7 +26,7 @@ define logged
 endef
 
 .PHONY: all tech synth clock-gates floorplan place place-report picture check-tech \
-        check-floorplan check-constraints eqcheck early ci-flow signoff FORCE
+        check-floorplan check-constraints equivalence early ci-flow signoff FORCE
 
 all: place-report picture
 
@@ -150,16 +150,18 @@ check-constraints: $(BUILD)/place/qpe.odb
 # ----------------------------------------------------------------------------
 EQ_LIBS = $(wildcard $(TECH)/lib/asap7sc7p5t_*_SS_*) $(wildcard $(TECH)/lib/fakeram*.lib)
 
-eqcheck: $(BUILD)/place/qpe.odb
-	$(call equivalence,$(BUILD)/place/qpe.v)
-	@echo "eqcheck: the placed netlist equals the RTL"
+# The recipe is tools/tools.mk's; without it the target fails, not passes
+equivalence: $(BUILD)/place/qpe.odb
+	$(if $(value RUN_EQUIVALENCE),,$(error equivalence: tools/tools.mk defines no RUN_EQUIVALENCE))
+	$(call RUN_EQUIVALENCE,$(BUILD)/place/qpe.v)
+	@echo "equivalence: the placed netlist equals the RTL"
 
 early: $(BUILD)/place/qpe.odb
 	@mkdir -p build/signoff
 	$(call logged,$(RUN_EARLY) $(BUILD)/place/qpe.def --out build/signoff/early,build/signoff/early.log)
 	@tail -3 build/signoff/early.log
 
-ci-flow: check-tech synth clock-gates floorplan place check-floorplan check-constraints eqcheck early
+ci-flow: check-tech synth clock-gates floorplan place check-floorplan check-constraints equivalence early
 
 # ----------------------------------------------------------------------------
 # Later stages

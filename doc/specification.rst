@@ -1421,11 +1421,12 @@ to the next stage, and the flow's stage-margin check fails a run whose
 slack falls below a stage's margin or whose next stage loses more than it.
 Slack is the worst setup slack of core_clk at SS: with ideal clocks after
 placement, with the tree after the clock-tree stage, on global-route
-estimates at global route, and on laypnr's extraction after routing.
+estimates at global route, and on the layout tool's extraction after
+routing.
 
 The table below gives the loss from each stage to the next, as measured on
 this block, and the margin set from it. run11, run12 and exp12f read the
-routed stage with laypnr's extraction; run13 and run14 read it with
+routed stage with the layout tool's extraction; run13 and run14 read it with
 OpenRCX, which reads setup about 15 ps higher.
 
 .. list-table::
@@ -1486,7 +1487,7 @@ below its margin. Hold repair keeps each stage's margin, not its aim.
 The ECO after routing repairs hold at FF to 10 ps and may spend setup down
 to 0 ps, the sign-off target. Its loss is held within the global-route
 margin, counted from global route to the final database. On run16 that
-loss is 25.8 ps on laypnr's extraction (+37.3 to +11.5 ps), most of it
+loss is 25.8 ps on the layout tool's extraction (+37.3 to +11.5 ps), most of it
 one hold buffer on u_wrid's address net, and sign-off reads +28.3 ps on
 the final database. The stage-margin check counts this loss in a row of
 its own.

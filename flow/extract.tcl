@@ -7,10 +7,10 @@
 # Writes: QPE_BUILD/STAGE/qpe.spef
 # Checks: the extraction finds no open or short (it stops on one)
 #
-# Runs in laypnr, as every stage does. Its extractor is not OpenRCX: on
-# run11's final block it read 7.5% more wire capacitance than sign-off's
-# OpenRCX (M2 +16%, M7 -3%), setup 15.5 ps lower at SS and hold 4.4 ps
-# higher at FF. No laypnr extraction setting reproduced OpenRCX.
+# Runs in the layout tool, as every stage does. Its extractor is not
+# OpenRCX: on run11's final block it read 7.5% more wire capacitance than
+# sign-off's OpenRCX (M2 +16%, M7 -3%), setup 15.5 ps lower at SS and hold
+# 4.4 ps higher at FF. None of its extraction settings reproduced OpenRCX.
 
 source [file join [file dirname [info script]] read_stage.tcl]
 read_stage $::env(STAGE)

@@ -23,9 +23,9 @@ set route(slew_margin)         10      ;# % of each slew limit kept at global ro
 # Detailed route and ECO
 # ----------------------------------------------------------------------------
 set eco(setup_margin)          0       ;# ps, extracted slack at sign-off
-# laypnr's extraction read hold at FF 4.4 ps above sign-off's on the same
-# database (run11: +9.6 against +5.2 ps, at a pass-through input), so 10 ps
-# here leaves 5 at sign-off
+# The layout tool's extraction read hold at FF 4.4 ps above sign-off's on
+# the same database (run11: +9.6 against +5.2 ps, at a pass-through input),
+# so 10 ps here leaves 5 at sign-off
 set eco(hold_margin)           10      ;# ps, extracted hold slack at SS and FF
 # Hold repair in the ECO keeps every path's setup slack above the
 # global-route margin. At 0 ps it put a 103 ps hold buffer on an input of

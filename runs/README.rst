@@ -87,7 +87,7 @@ that decided something follows the table.
      - 92,126
      - 109,342
    * - run9
-     - 4a4f9b2, grid stacks, laypnr extraction
+     - 4a4f9b2, grid stacks, the layout tool's extraction
      - GDS, slack and electrical
      - +37.7 (extracted)
      - 0
@@ -167,7 +167,7 @@ that decided something follows the table.
      - 96,714
      - 113,761
    * - run15
-     - 8f1c57e, run14 to routing, then extraction in laypnr
+     - 8f1c57e, run14 to routing, then extraction in the layout tool
      - GDS, sign-off by parts
      - +51.7 (sign-off)
      - 0

@@ -29,8 +29,9 @@ the commit that adds this record. The commands are:
   uniform values that the 5% rule allows;
 * ``make layer-rc-macros``: capacitance per um fitted apart for wire over
   the ten macros and for wire elsewhere;
-* ``scripts/rc_slack.tcl`` with ``RC_FILE`` set to a file of the laypnr
-  commands named in the table of Section 2.
+* ``scripts/rc_slack.tcl`` with ``RC_FILE`` set to a file of the layout
+  tool's estimate settings named in the table of Section 2 (its commands
+  are listed in *Tools of the qpe flow*, Section 3.4).
 
 Each sets ``SIGNOFF_SPEF=build/signoff/rec16/parasitics/SS.spef``. Each
 rc_slack run takes about 90 s on four threads.
@@ -50,12 +51,12 @@ released, fitted to run10                          M7 +5.40%,       19 of 200   
                                                    others 1.0%
 fitted to run16                                    0.00%            53 of 200    -55.3, +20.9
 fitted to run16, times 0.951                       -4.90%           3 of 200     -40.4, +28.8
-released, then ``set_extraction_rules_file``       not a layer      126 of 200   -71.7
-with the kit's rules                               value
-the same, ``set_extraction_version`` 79f63564      not a layer      106 of 200   -72.4
-or 164eeb49                                        value
-rules, then ``set_layer_rc -fitted``, with or      not a layer      126 of 200   -71.7
-without ``-crowding {0.7 1.0}``                    value
+released, then estimates by the kit's              not a layer      126 of 200   -71.7
+extraction rules                                   value
+the same, with the older extraction engine         not a layer      106 of 200   -72.4
+79f63564 or 164eeb49                               value
+rules, then layer values marked as fitted, with    not a layer      126 of 200   -71.7
+or without crowding factors 0.7 and 1.0            value
 =================================================  ===============  ===========  =================
 
 Findings:
@@ -72,10 +73,10 @@ Findings:
   u_wrid's address 3, the WQE pool's walk and retire 4, clockgate$_280 to
   $_283 enables 4), while u_cfg_axil's bit-8 registers read up to 25.7 ps
   optimistic.
-* laypnr's estimate by extraction rules (``set_extraction_rules_file``)
-  foretells laypnr's own extractor, which reads 8.6% more wire capacitance
-  than OpenRCX on run16. Under rules, ``-fitted`` layer values and
-  ``-crowding`` factors left every path's slack unchanged.
+* The layout tool's estimate by extraction rules foretells its own
+  extractor, which reads 8.6% more wire capacitance than OpenRCX on run16.
+  Under rules, layer values marked as fitted and crowding factors left
+  every path's slack unchanged.
 
 Excerpts: ``rc16/layer_rc_bound.tsv``, ``rc16/rc_slack_bound_worst.tsv``
 and ``rc16/rc_slack_refit_worst.tsv``.
@@ -124,9 +125,9 @@ Global route also reads some paths optimistic. u_cfg_axil's bit-8
 registers read up to 25.7 ps above extraction with their nets'
 capacitance within 1 fF of OpenRCX's; the cause was not traced.
 
-laypnr's estimate has no value for wire over a macro: ``set_layer_rc
--crowding`` acts only under extraction rules, whose forecast follows
-laypnr's extractor (Section 2).
+The layout tool's estimate has no value for wire over a macro: its
+crowding factors act only under extraction rules, whose forecast follows
+its extractor (Section 2).
 
 4. A new layout with the refit
 ==============================
@@ -181,7 +182,7 @@ global routes on long nets and from nets whose capacitance per um lies
 far from their layer's mean. What would meet it:
 
 * an estimate that prices wire by its surroundings, over macros or with
-  few neighbours, which laypnr does not offer; or
+  few neighbours, which the layout tool does not offer; or
 * global routes on the long paths that keep closer to the drawn wires,
   which needs room where they detour: around the WQE pair, whose AXI4
   read wires cross it (Section 4).

@@ -21,8 +21,8 @@ The table below gives what each run changed and what it measured.
 run    change                                      result
 =====  ==========================================  ==============================================
 run9   grid via stacks of four cut columns;        0 router markers; sign-off (slack, electrical
-       extraction in laypnr; slew repair in the    only): slack 36 of 36, 7 pins over the slew
-       route stage and the ECO                     limit behind scan_mode
+       extraction in the layout tool; slew         only): slack 36 of 36, 7 pins over the slew
+       repair in the route stage and the ECO       limit behind scan_mode
 run10  slew and load repair with scan_en and       sign-off (electrical, gatesim only): both pass;
        scan_mode free (from the route stage)       whole sign-off stopped at 60 minutes, see
                                                    section 3
@@ -37,7 +37,8 @@ run11  west pins between the pass-through boxes;   overflow 7 tracks (run10: 67)
 
 The table below gives run11's stage figures from the project's scripts
 (core_clk and every clock at SS for setup, FF for hold; global-route and
-placement slack on estimated wires, routing on laypnr's extraction).
+placement slack on estimated wires, routing on the layout tool's
+extraction).
 
 ==================  ==========  ==========  ============  ===========
 stage               setup (ps)  hold (ps)   instances     SLVT share

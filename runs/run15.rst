@@ -15,12 +15,13 @@ the lane arbitration (DR-10). run13 and run14 ran from an empty build
 folder with ``make -k back-end BUILD=build/RUN ROUTE_ALLOW_OVERFLOW=1``,
 run13 at the flow of commit 7576ec8 and run14 at commit d20d910, which
 differ only in ``pdn(macro_stack_every)``. Both extracted with OpenROAD's
-OpenRCX, against the project's rule that every stage runs in laypnr. run15
-is the release's database: it takes run14's stages up to routing, whose
-scripts are the same at commit 7878900, and runs the rest of ``make -k
-back-end`` at that commit, with extraction in laypnr and 10 ps of hold in
-the ECO (``-o`` on the earlier stages' databases). Short excerpts of the
-reports stand in ``runs/run13/``, ``runs/run14/`` and ``runs/run15/``.
+OpenRCX, against the project's rule that every stage runs in the layout
+tool (*Tools of the qpe flow*, Section 2). run15 is the release's
+database: it takes run14's stages up to routing, whose scripts are the
+same at commit 7878900, and runs the rest of ``make -k back-end`` at that
+commit, with extraction in the layout tool and 10 ps of hold in the ECO
+(``-o`` on the earlier stages' databases). Short excerpts of the reports
+stand in ``runs/run13/``, ``runs/run14/`` and ``runs/run15/``.
 
 The table below gives the runs and trials that led to them, each started
 from the first stage whose scripts or netlist had changed.
@@ -46,7 +47,8 @@ exp13c   run13's placement with cfg_clk's tree       setup -41.8 ps after the tr
 run14    RTL 8f1c57e, a stack on every macro pin     overflow 0 at the first route and after
          row again                                   repair; 0 router markers; die 51,341 um2
 run15    run14's routed database, then extraction    the release's database (section 2)
-         in laypnr and 10 ps of hold in the ECO
+         in the layout tool and 10 ps of hold in
+         the ECO
 =======  ==========================================  ==============================================
 
 The macro via stacks: pdngen puts a stack from M9 to every M4 supply pin
@@ -58,17 +60,17 @@ netlist to 0 or 1 (exp12g, run12, run13). run13's sign-off then read a
 static drop of 5.26% at u_ort, against 3%, so run14 has every stack again;
 its global route has no overflow.
 
-The extraction: laypnr's own extractor read 7.5% more wire capacitance
-than OpenRCX on run11's final block, and setup 15.5 ps lower at SS. That,
-and not the ECO, made the gap between run11's route stage (+54.8 ps) and
-its sign-off (+69.4 ps) (review R-3). From commit 12153f8 to d20d910 the
-flow extracted with OpenRCX in OpenROAD, with the kit's cut resistances,
-as sign-off does; run13 and run14 were made so. That broke the project's
-rule that every stage runs in laypnr and OpenROAD only draws pictures, and
-commit 7878900 moved extraction back to laypnr, with 10 ps of hold in the
-ECO. On run11's final block the OpenRCX flow read +68.3 ps at SS
-(sign-off +69.4) and hold +8.8 ps at FF (sign-off +5.2); laypnr's read
-+53.8 ps and +9.6 ps.
+The extraction: the layout tool's own extractor read 7.5% more wire
+capacitance than OpenRCX on run11's final block, and setup 15.5 ps lower
+at SS. That, and not the ECO, made the gap between run11's route stage
+(+54.8 ps) and its sign-off (+69.4 ps) (review R-3). From commit 12153f8
+to d20d910 the flow extracted with OpenRCX in OpenROAD, with the kit's cut
+resistances, as sign-off does; run13 and run14 were made so. That broke
+the project's rule that every stage runs in the layout tool and OpenROAD
+only draws pictures, and commit 7878900 moved extraction back to the
+layout tool, with 10 ps of hold in the ECO. On run11's final block the
+OpenRCX flow read +68.3 ps at SS (sign-off +69.4) and hold +8.8 ps at FF
+(sign-off +5.2); the layout tool's read +53.8 ps and +9.6 ps.
 
 A fresh clone of commit 0887a35 rebuilt run13 with ``make -k back-end
 ROUTE_ALLOW_OVERFLOW=1`` in 17 min 43 s: its placed, clock-tree, routed and
@@ -80,8 +82,8 @@ clone ``make handoff`` took 2 min 29 s.
 
 The table below gives run15's stage figures from the project's scripts
 (core_clk at SS for setup, every clock at FF for hold; placement and global
-route on estimated wires, routing on laypnr's extraction). Up to global
-route they are run14's.
+route on estimated wires, routing on the layout tool's extraction). Up to
+global route they are run14's.
 
 ==================  ==========  ==========  ============  ===========
 stage               setup (ps)  hold (ps)   instances     SLVT share
@@ -120,14 +122,15 @@ high on M7, over the 5% limit (``runs/run15/layer_rc.tsv``; run13: M7
 +4.03%). Global-route slack on the final database differs from slack on
 sign-off's OpenRCX extraction of it by more than 30 ps on 25 of the 200
 worst setup paths, by 40.2 ps at most (``runs/run15/rc_slack.tsv``; run14
-at the route stage against OpenRCX: 24, 40.0 ps). Against laypnr's own
-extraction of the route stage, 1 of 200 is outside, by 63.1 ps.
+at the route stage against OpenRCX: 24, 40.0 ps). Against the layout
+tool's own extraction of the route stage, 1 of 200 is outside, by
+63.1 ps.
 
 Clocks at SS: core_clk 29,355 sinks, mean insertion 310.6 ps, skew 53.1 ps;
 cfg_clk 113.0 ps, 5.8 ps; pt_clk 177.8 ps, 13.6 ps. At FF core_clk's skew
 is 36.0 ps. The core_clk and cfg_clk paths with the 30 ps pin offset:
 worst setup +35.9 ps (cfg_clk to core_clk, SS), worst hold +41.4 ps (same
-direction, FF), on laypnr's extraction.
+direction, FF), on the layout tool's extraction.
 
 Clock gates (review R-4): 5,880 gates in the synthesized netlist, 399 with
 3 registers, 5,480 with 4 to 7; 5,643 of 30,659 registers behind no gate
@@ -207,8 +210,8 @@ clocks
 
 Sign-off's worst setup at SS is +51.7 ps, from sq_order's walk context to
 u_wrid's address, and its worst hold at FF +11.3 ps, inside the WQE cache.
-On the same database laypnr's extraction and timer read setup +31.4 ps at
-SS and hold +12.0 ps at FF (``runs/run15/flow_timing.tsv``,
+On the same database the layout tool's extraction and timer read setup
++31.4 ps at SS and hold +12.0 ps at FF (``runs/run15/flow_timing.tsv``,
 ``make flow-timing``): 20.3 ps pessimistic for setup, 0.7 ps optimistic for
 hold. On run14, with the flow's extraction in OpenRCX, the same comparison
 read 7.0 ps and 0.0 ps (``runs/run14/flow_timing.tsv``).

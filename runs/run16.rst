@@ -50,7 +50,7 @@ routes with no overflow, so run16 keeps the layer RC of run10's fit.
 
 The table below gives run16's stage figures from the project's scripts
 (core_clk at SS for setup, every clock at FF for hold; placement and global
-route on estimated wires, routing on laypnr's extraction).
+route on estimated wires, routing on the layout tool's extraction).
 
 ==================  ==========  ==========  ============  ===========
 stage               setup (ps)  hold (ps)   instances     SLVT share
@@ -98,8 +98,9 @@ Clocks at SS (``runs/run16/clocks_SS.tsv``): core_clk 29,355 sinks, mean
 insertion 310.1 ps, skew 54.6 ps; cfg_clk 113.0 ps, 5.5 ps; pt_clk
 178.0 ps, 13.8 ps. At FF core_clk's skew is 35.3 ps. The core_clk and
 cfg_clk paths with the 30 ps pin offset: worst setup +40.4 ps (cfg_clk to
-core_clk, SS), worst hold +35.2 ps (same direction, FF), on laypnr's
-extraction (``runs/run16/cross_clock_SS.txt``, ``cross_clock_FF.txt``).
+core_clk, SS), worst hold +35.2 ps (same direction, FF), on the layout
+tool's extraction (``runs/run16/cross_clock_SS.txt``,
+``cross_clock_FF.txt``).
 
 3. Sign-off
 ===========
@@ -253,7 +254,7 @@ Global-route slack against extracted slack on the 200 worst setup paths
   (``runs/run16/rc_slack_final.tsv``): 19 outside 30 ps, the largest
   -48.7 ps at u_wqe_hi's addr_in[5]. The extracted slack of its worst
   path is +27.9 ps, within 0.4 ps of sign-off's own;
-* the route stage against laypnr's SPEF of it
+* the route stage against the layout tool's SPEF of it
   (``runs/run16/rc_slack_route.tsv``): 19 outside, the largest +44.1 ps.
 
 The paths outside are the address pins of u_wqe_hi (8) and u_wrid (3), the
@@ -264,8 +265,9 @@ of them. Requirement 3 is not met (``signoff/pending``).
 5. Flow against sign-off
 ========================
 
-On the final database, laypnr's extraction and timer against sign-off's
-figures of ``rec16`` (``runs/run16/flow_timing.tsv``, ``make
+On the final database, the layout tool's extraction and timer (the tool
+is named in *Tools of the qpe flow*, Section 1) against sign-off's figures
+of ``rec16`` (``runs/run16/flow_timing.tsv``, ``make
 flow-timing``) are given in the table below.
 
 ======  =====  ==========  =============  ==========
@@ -277,8 +279,8 @@ FF      setup  +325.8      +332.8         -7.0
 FF      hold   +11.1       +11.1          -0.1
 ======  =====  ==========  =============  ==========
 
-laypnr's extraction reads more wire capacitance than OpenRCX (7.5% on
-run11), so the flow's setup is 16.7 ps pessimistic at SS (run15: 20.3 ps).
+The layout tool's extraction reads more wire capacitance than OpenRCX
+(7.5% on run11), so the flow's setup is 16.7 ps pessimistic at SS (run15: 20.3 ps).
 Hold at FF agrees within 0.1 ps, and sign-off's +11.1 ps keeps the ECO's
 5 ps at sign-off with 6 ps to spare for flat timing at the chip.
 

@@ -47,7 +47,7 @@ the partial sign-off ``rec17`` (Section 3) wrote the record at commit
 
 The table below gives run17's stage figures from the project's scripts
 (core_clk at SS for setup, every clock at FF for hold; placement and global
-route on estimated wires, routing on laypnr's extraction).
+route on estimated wires, routing on the layout tool's extraction).
 
 ==================  ==========  ==========  ============  ===========
 stage               setup (ps)  hold (ps)   instances     SLVT share
@@ -160,9 +160,10 @@ OpenRCX. Requirement 3 is not met (``signoff/pending``).
 5. Flow against sign-off
 ========================
 
-On the final database, laypnr's extraction and timer against sign-off's
-figures (``run17/flow_timing.tsv``, ``make flow-timing``) are given in the
-table below.
+On the final database, the layout tool's extraction and timer (the tool
+is named in *Tools of the qpe flow*, Section 1) against sign-off's figures
+(``run17/flow_timing.tsv``, ``make flow-timing``) are given in the table
+below.
 
 ======  =====  ==========  =============  ==========
 corner  check  flow (ps)   sign-off (ps)  difference
@@ -174,7 +175,7 @@ FF      hold   +11.1       +11.1          -0.1
 ======  =====  ==========  =============  ==========
 
 The flow's worst setup path at SS is now u_cfg_axil's ctx_data[18], the
-same endpoint as sign-off's. laypnr's extraction reads more wire
+same endpoint as sign-off's. The layout tool's extraction reads more wire
 capacitance than OpenRCX (8.6% in total on run16), so the flow's setup is
 19.4 ps pessimistic at SS. Hold at FF agrees within 0.1 ps, and sign-off's
 +11.1 ps keeps the ECO's 5 ps at sign-off with 6 ps to spare for flat

@@ -12,7 +12,7 @@
 # corner takes the slow corner's latency up to a divided clock.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow read_stage.tcl]
-# laypnr does not search tcllib's folder by itself
+# The layout tool does not search tcllib's folder by itself
 foreach folder [glob -nocomplain /usr/share/tcltk/tcllib* /usr/lib/tcllib* /usr/share/tcllib*] {
   lappend auto_path $folder
 }

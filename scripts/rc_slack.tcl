@@ -32,13 +32,18 @@ foreach path $worst {
 }
 set estimated [lrange [lsort -real -index 1 $estimated] 0 [expr {$path_count - 1}]]
 
-# Extractor, from the SPEF's header
+# Extractor, from the SPEF's header. A SPEF written by the program that
+# runs this script is of the layout tool, which is named by its role here
+# and by name in tools/README.rst only.
 set channel [open $spef_file r]
 set program unknown
 while {[gets $channel line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
   regexp {^\*PROGRAM\s+"(.*)"} $line -> program
 }
 close $channel
+if {[string equal -nocase $program [file tail [info nameofexecutable]]]} {
+  set program "of the layout tool"
+}
 
 # The SPEF must be of this database. Nets that it leaves out would keep
 # their estimates and hide a difference.
@@ -96,7 +101,7 @@ foreach entry $estimated {
 close $table
 
 set verdict [expr {$outside ? "FAIL" : "pass"}]
-puts [format "rc_slack: %s, %d of %d endpoints outside %.0f ps, largest difference %+.1f ps, against %s (%s)" \
+puts [format "rc_slack: %s, %d of %d endpoints outside %.0f ps, largest difference %+.1f ps, against %s (program %s)" \
         $verdict $outside [llength $estimated] $tolerance $largest [file tail $spef_file] $program]
 if {$outside} {
   exit 1

@@ -147,7 +147,7 @@ Closed:
 * run17, the release's layout: run16's placed, clock-tree and routed
   databases, line for line, and an ECO whose hold repair keeps the 30 ps
   global-route margin of setup. GDS with no router marker and no
-  global-route overflow, every stage in laypnr, and the stage margins of
+  global-route overflow, every stage in the layout tool, and the stage margins of
   Specification Section 9.8 met at every stage (requirement 4): from
   global route to the final block run17 gains 3.1 ps, where run16 lost
   25.8 ps to a hold buffer on an input of the gate that merges u_wrid's
@@ -161,7 +161,7 @@ Closed:
   passes on the release layout itself.
 * The project's scripts on the same build: scan shift through all 19
   chains, utilization, clock skew and insertion, SLVT share, the crossing
-  paths and the stage margins. Beside sign-off's timing, laypnr's
+  paths and the stage margins. Beside sign-off's timing, the layout tool's
   extraction and timer read setup +40.4 ps at SS (19.4 ps pessimistic) and
   hold +11.1 ps at FF (within 0.1 ps).
 * The hand-off: `make handoff` on the same clone writes the production
@@ -171,7 +171,7 @@ Closed:
   the integration notes give run16's figures, which run17 keeps but for
   the ECO's cells.
 * Review of run11: R-1 (the floorplan picture above; the routed picture in
-  `runs/run16/`), R-2 and R-3 (the gap was laypnr's extractor, which reads
+  `runs/run16/`), R-2 and R-3 (the gap was the layout tool's extractor, which reads
   more capacitance than OpenRCX; rc_slack takes OpenRCX's SPEF by RC_SPEF),
   R-4 (`make clock-gates`: gates of 3 registers are 6.8% of them, so
   synthesis is unchanged), R-5 (Specification Section 10: restore
@@ -195,7 +195,7 @@ it, and weaknesses found on the way):
   12% to 19% more wire capacitance than OpenRCX, mostly because the
   global routes are longer than the drawn wires or on other layers; wire
   over the macros reads 37% to 46% less per um on M5 and M7 in OpenRCX
-  (`make layer-rc-macros`), which laypnr's estimate cannot price apart.
+  (`make layer-rc-macros`), which the layout tool's estimate cannot price apart.
   New layouts with the refit overflowed global route by 2 to 79 tracks
   (trials t17a to t17e in the same record): the AXI4 read wires from the
   east pins cross both WQE macros on M6, the only horizontal layer there.
