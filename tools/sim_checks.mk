@@ -9,16 +9,22 @@ endif
 # Cores that the simulations are pinned to
 SIM_CPUS ?= 0-2
 
-SIM_CHECK_ENV = RUN_SIM="$(RUN_SIM)" SIM_TOP="$(SIM_TOP)" SIM_GATES="$(SIM_GATES)" SIM_CPUS="$(SIM_CPUS)"
+# The scripts take the simulator command from the environment, so that the
+# command lines that make echoes, and that run records quote, name no tool
+SIM_CHECKS = check-reset-x check-scan-shift
+$(SIM_CHECKS): export RUN_SIM   := $(RUN_SIM)
+$(SIM_CHECKS): export SIM_TOP   := $(SIM_TOP)
+$(SIM_CHECKS): export SIM_GATES := $(SIM_GATES)
+$(SIM_CHECKS): export SIM_CPUS  := $(SIM_CPUS)
 
-.PHONY: check-reset-x check-scan-shift
+.PHONY: $(SIM_CHECKS)
 
 # RTL only
 check-reset-x:
-	$(SIM_CHECK_ENV) bash scripts/check_reset_x.sh
+	bash scripts/check_reset_x.sh
 
 # The build's final netlist with its stitched chains, or the placed one
 # before routing
 SCAN_NETLIST ?= $(if $(wildcard $(BUILD)/final/qpe.v),$(BUILD)/final/qpe.v,$(BUILD)/place/qpe.v)
 check-scan-shift:
-	$(SIM_CHECK_ENV) NETLIST=$(SCAN_NETLIST) CHAINS=$(BUILD)/stitch/chains.txt bash scripts/check_scan_shift.sh
+	NETLIST=$(SCAN_NETLIST) CHAINS=$(BUILD)/stitch/chains.txt bash scripts/check_scan_shift.sh

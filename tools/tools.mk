@@ -56,10 +56,11 @@ define eq_run
 	if [ $$code -ne 0 ]; then tail -30 eqcheck.log; exit 1; fi
 endef
 
-# equivalence NETLIST: proves NETLIST equal to the RTL with scan held off,
-# in two steps: NETLIST against the synthesized netlist of $(BUILD),
-# register by register, then that netlist against the RTL with its hints
-define equivalence
+# RUN_EQUIVALENCE NETLIST: proves NETLIST equal to the RTL with scan held
+# off, in two steps: NETLIST against the synthesized netlist of $(BUILD),
+# register by register, then that netlist against the RTL with its hints.
+# The Makefile's target equivalence calls it with the placed netlist.
+define RUN_EQUIVALENCE
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)
 	$(call eq_libraries,$(EQ_DIR)/place)
 	tclsh tools/strip_ports.tcl $(BUILD)/synth/qpe.v $(EQ_DIR)/place/in/synth.v $(SCAN_PORTS)
