@@ -12,8 +12,9 @@ that the blocks after it take up, and its GDS and views go to chip
 integration. ``make handoff`` writes both under ``$(BUILD)/handoff/`` from
 the routed block and the installed kit; the repository holds none of these
 files. ``make handoff`` follows ``make signoff``, because the layer RC fit
-record reads sign-off's extraction. ``make check-views`` then checks the
-views against the block.
+record reads sign-off's extraction and the views carry it (Section 4); it
+stops if the sign-off run has left no SPEF of a corner. ``make
+check-views`` then checks the views against the block.
 
 ``make handoff`` writes every file even when a record fails. It then
 prints the layer RC fit record and ends in error if any layer lies
@@ -48,6 +49,9 @@ The table below gives the folders that ``make handoff`` writes.
    * - ``views/``
      - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner,
        and the SDC of modes func and shift (Section 4)
+   * - ``stamps/``
+     - the hash of each sign-off SPEF that the views were written with, so
+       that a sign-off run that leaves the same extraction redoes no view
 
 
 2. Production configuration
@@ -305,13 +309,15 @@ The table below gives each view and how it is written.
    * - ``qpe_SS.lib``, ``qpe_TT.lib``, ``qpe_FF.lib``
      - one timing model a corner, each written in a session of its own
        with only that corner's libraries, from the functional SDC without
-       its driving cells (``qpe_views_CORNER.sdc``) and the final SPEF
+       its driving cells (``qpe_views_CORNER.sdc``) and that corner's SPEF
+       below
    * - ``qpe.v``
      - the final netlist, with scan stitched
    * - ``qpe_SS.spef``, ``qpe_TT.spef``, ``qpe_FF.spef``
-     - the flow's extraction of the final block. The kit's extraction
-       rules hold one model, so one extraction serves every corner; the
-       target stops if the rules hold more than one.
+     - sign-off's OpenRCX extraction of the final block at that corner,
+       copied from the sign-off run's ``parasitics/`` folder; the target
+       stops if the sign-off run has left no SPEF of the corner. The kit's
+       extraction rules hold one model, so the three are equal on run17.
    * - ``qpe_func.sdc``, ``qpe_shift.sdc``
      - each mode's constraints written on the final block, with the port
        budgets resolved to a reference register of mean clock arrival, so
@@ -320,6 +326,13 @@ The table below gives each view and how it is written.
 With several corners in one session, a fast view takes the slow
 clock-to-output and hides hold at the level above. A driving cell on the
 clock port enters every arc of the model, so the views' SDC has none.
+
+The views carry sign-off's extraction because the block is signed off on
+it. The layout tool's own extraction, which the flow's stages read, gives
+8.6% more net capacitance on run17 and 19.4 ps less setup slack at SS
+(+40.4 ps against sign-off's +59.8 ps); hold at FF is +11.1 ps on both.
+Views written on it asked up to 13.0 ps less hold of the inputs at FF.
+The Cranbrook-QPE Integration Notes, Section 10, give every corner.
 
 
 5. View check
@@ -338,12 +351,18 @@ corner, one session at a time. It compares:
 An arc that only one side has fails, and so does an arc of any other kind
 than these and the clock pins' own.
 
-The block is timed in laypnr on the final database with that corner's
-libraries and SPEF. The model carries no clock uncertainty, so the block is
+The block is timed in the layout tool (*Tools of the qpe flow*, Section 2)
+on the final database with that corner's
+libraries and the SPEF that its view carries, sign-off's extraction, so
+that both sides are timed on the same parasitics. The model carries no
+clock uncertainty, so the block is
 timed with none. Its clock-to-output arcs carry no derate, since the level
 above derates them as cell delays, so outputs are timed without the 5% OCV;
 its setup and hold arcs keep it. The tolerance is 3 ps. The table below
-gives the result on run16; run17 gives the same.
+gives the result on run17 with sign-off's extraction. With the layout
+tool's own extraction, run16 and run17 gave db_ready late +10.46 ps at SS,
++7.60 ps at TT and +6.23 ps at FF, and every other largest difference
+within 0.1 ps of the table's.
 
 .. list-table::
    :header-rows: 1
@@ -356,23 +375,25 @@ gives the result on run16; run17 gives the same.
    * - SS
      - 9,302
      - 1
-     - every one of the 2,398 pins equal; setup 0.07 ps, hold 0.50 ps,
-       clock-to-output 1.30 ps; db_ready late +10.46 ps
+     - every one of the 2,398 pins equal; setup 0.07 ps, hold 0.49 ps,
+       clock-to-output 1.22 ps late and 1.43 ps early; db_ready late
+       +10.29 ps
    * - TT
      - 4,506
      - 1
-     - setup 0.04 ps, hold 0.53 ps, clock-to-output 1.04 ps; db_ready late
-       +7.60 ps
+     - setup 0.04 ps, hold 0.52 ps, clock-to-output 0.98 ps late and
+       0.99 ps early; db_ready late +7.52 ps
    * - FF
      - 4,506
      - 1
-     - setup 0.13 ps, hold 0.41 ps, clock-to-output 0.64 ps; db_ready late
-       +6.23 ps
+     - setup 0.13 ps, hold 0.40 ps, clock-to-output 0.59 ps late and
+       0.75 ps early; db_ready late +6.17 ps
 
 The clock-to-output differences come from the model's load tables, which a
 timer interpolates at 5 fF. db_ready's late arc lies 6 to 11 ps above the
 block's own timing at every corner, while its early arc agrees within
-1.6 ps. db_ready's path has 37 ps of wire delay, 24.9 ps of it on the net
+1.6 ps. db_ready's path has 37 ps of wire delay on the layout tool's
+extraction of run16, 24.9 ps of it on the net
 to the output's port buffer, the most of any output, and the model writer
 adds wire delay up differently from the timer there. The arc is
 pessimistic for setup at the chip. The check fails on it, and it stays

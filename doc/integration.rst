@@ -15,7 +15,8 @@ specified in the Cranbrook-QPE Interface and the Cranbrook-QPE
 Specification, Section 3. The figures are from run16, the routed block of
 RTL 8f1c57e that release 1.0 hands off, and from its sign-off; ``make
 check-views`` compared its views with run16 itself (Record of run16,
-Section 6).
+Section 6). Sections 5 and 10 give run17, the layout of release 1.1, timed
+on sign-off's extraction, which the views carry (Section 10).
 
 
 1. Placement
@@ -262,11 +263,12 @@ BUFx4_ASAP7_75t_R and each output loads 5 fF. Hold inside the block is met
 with an input delay of 0.
 
 The views give the same paths from the clock pin. The table below gives
-run16's worst figure of each group, as the view check timed the block: the
-setup and hold that each input needs at its pin, measured from the clock
-edge at the block's clock pin, and the clock-to-output at 5 fF, at ideal
-input slews and without clock uncertainty. The Liberty views give the same
-figures within 3 ps, except db_ready (Section 9).
+run17's worst figure of each group, as the view check timed the block on
+sign-off's extraction (Section 10): the setup and hold that each input
+needs at its pin, measured from the clock edge at the block's clock pin,
+and the clock-to-output at 5 fF, at ideal input slews and without clock
+uncertainty. The Liberty views give the same figures within 3 ps, except
+db_ready (Section 9).
 
 .. list-table::
    :header-rows: 1
@@ -278,35 +280,35 @@ figures within 3 ps, except db_ready (Section 9).
      - latest output at SS (ps)
      - earliest output at FF (ps)
    * - desc_*
-     - 142.9
-     - 124.0
-     - 773.1
-     - 269.2
+     - 125.8
+     - 130.0
+     - 771.2
+     - 270.7
    * - db_*, plc_cmd_*, plc_done_*
-     - 211.4
-     - 116.4
-     - 714.5
-     - 227.8
+     - 202.9
+     - 122.3
+     - 710.3
+     - 232.2
    * - m_axi_*
-     - 194.6
-     - 113.1
-     - 628.2
-     - 222.4
+     - 184.6
+     - 119.7
+     - 623.2
+     - 226.4
    * - s_axil_*
-     - 111.4
-     - 27.3
-     - 412.5
-     - 122.8
+     - 109.7
+     - 28.1
+     - 403.3
+     - 121.5
    * - pt_in_*, pt_out_*
-     - 50.0
-     - 71.0
-     - 436.2
-     - 153.3
+     - 52.8
+     - 72.3
+     - 427.4
+     - 154.8
    * - scan_* (core_clk chains)
-     - -15.8
-     - 123.0
-     - 486.2
-     - 236.7
+     - -7.3
+     - 125.0
+     - 489.4
+     - 238.2
 
 The hold left at the boundary is small. At FF, run16's worst hold slack
 in sign-off is +11.1 ps, on pt_in_data[211] into the first pass-through
@@ -314,8 +316,8 @@ stage, with an input delay of 0 from the mean register arrival and 8 ps of
 hold uncertainty. The ECO keeps 10 ps of hold on the flow's timer, which
 read hold at FF within 0.1 ps of sign-off's on run16. Flat timing at the
 chip reads hold inside a block a few ps worse than the block alone. The
-chip must keep the data at pt_in_* stable at least 71.0 ps after the
-pt_clk edge at the block's pin, at FF.
+chip must keep the data at pt_in_* stable at least 72.3 ps after the
+pt_clk edge at the block's pin, at FF (run17, sign-off's extraction).
 
 
 6. Pass-through bus
@@ -404,11 +406,80 @@ leaves out the items below, which the chip covers by its own means.
 * Power: the model has no leakage or internal power.
 * Exact SRAM timing. Paths that touch the macros rest on their typical-only
   views with a 10% derate, and are estimates.
-* Corner RC. One extraction serves every corner, since the kit's rules
-  hold one model.
+* Corner RC. The kit's extraction rules hold one model, so sign-off's
+  SPEFs of the three corners are one extraction; on run17 the three files
+  are equal.
 
 The view check compares the model with the block's own timing at every
-corner and finds them within 3 ps, except db_ready. Its late clock-to-output
-in the model lies 7.0 to 9.9 ps above the block's own timing, which is
-pessimistic for setup at the chip; its early arc agrees. The views and the
-check are described in the Cranbrook-QPE Hand-off, Sections 4 and 5.
+corner, both on the same SPEF, and finds them within 3 ps, except
+db_ready. Its late clock-to-output in the model lies 6.2 to 10.3 ps above
+the block's own timing on run17, which is pessimistic for setup at the
+chip; its early arc agrees within 1.5 ps. The views and the check are
+described in the Cranbrook-QPE Hand-off, Sections 4 and 5.
+
+
+10. Parasitics of the views
+===========================
+
+Each corner's SPEF and Liberty view carry sign-off's extraction of the
+final block: OpenRCX with the kit's extraction rules and cut resistances.
+These are the parasitics on which sign-off times the block, so the chip
+times qpe as it was signed off. ``make handoff`` copies each corner's SPEF
+from the sign-off run, writes that corner's Liberty view with it, and stops
+if the sign-off run has left no SPEF of a corner. ``make check-views``
+times the block on the same SPEF.
+
+The layout tool's own extraction, which the flow's stages read, gives more
+capacitance. Views written on it ask the chip for more setup at most inputs
+than sign-off's timing does, and for less hold, which is optimistic at the
+chip. The table below compares the two on run17's final database: the
+total net capacitance of each SPEF, and the worst slack of the functional
+mode at each corner, timed in the layout tool with the flow's SDC on each
+SPEF, beside the figure of run17's sign-off report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - figure
+     - layout tool's extraction
+     - sign-off's extraction
+     - sign-off's report
+   * - net capacitance
+     - 203.1 pF
+     - 187.1 pF
+     - -
+   * - setup slack at SS
+     - +40.4 ps
+     - +59.5 ps
+     - +59.8 ps
+   * - setup slack at TT
+     - +242.7 ps
+     - +245.2 ps
+     - +248.9 ps
+   * - setup slack at FF
+     - +325.8 ps
+     - +330.0 ps
+     - +332.5 ps
+   * - hold slack at SS
+     - +25.4 ps
+     - +26.3 ps
+     - +26.3 ps
+   * - hold slack at TT
+     - +16.5 ps
+     - +16.4 ps
+     - +16.4 ps
+   * - hold slack at FF
+     - +11.1 ps
+     - +11.2 ps
+     - +11.1 ps
+
+The layout tool's extraction reads 8.6% more net capacitance. It leaves
+19.1 ps less setup slack at SS on the same timer, and 19.4 ps less than
+sign-off's report. The worst hold slack differs by less than 1 ps at every
+corner. At the ports, the views of the two extractions differ by up to
+25.4 ps (setup of db_data[63] at SS). On sign-off's extraction the setup
+arcs lie 5.2 ps lower and the hold arcs 5.1 ps higher on average at SS.
+At FF, 1,080 of the 1,088 hold arcs lie higher, by up to 13.0 ps
+(db_data[63], 104.4 ps against 91.4 ps). The clock-to-output arcs differ
+by up to 17.9 ps (s_axil_rdata[1] at SS).

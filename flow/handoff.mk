@@ -3,8 +3,9 @@
 # ============================================================================
 #
 # Included by the root Makefile after flow/back_end.mk, whose RUN_LAYOUT,
-# PYTHON, SIGNOFF_SPEF and logged it uses. make handoff follows make
-# signoff: the fit record reads sign-off's extraction.
+# PYTHON, SIGNOFF_SPEF, logged and stamp it uses. make handoff follows make
+# signoff: the fit record reads sign-off's extraction, and the views carry
+# sign-off's OpenRCX SPEF of each corner, which the block is signed off on.
 
 HANDOFF        = $(BUILD)/handoff
 HANDOFF_CONFIG = $(HANDOFF)/config
@@ -12,8 +13,15 @@ HANDOFF_VIEWS  = $(HANDOFF)/views
 VIEW_CORNERS   = SS TT FF
 FINAL          = $(BUILD)/final
 
-VIEW_ENV = QPE_TECH=$(abspath $(TECH)) QPE_BUILD=$(abspath $(BUILD)) VIEW_DIR=$(abspath $(HANDOFF_VIEWS)) \
-           VIEW_SPEF=$(abspath $(FINAL))/qpe.spef
+HANDOFF_STAMPS = $(HANDOFF)/stamps
+
+# The root Makefile gives SIGNOFF_OUT the same default after this file is
+# read, too late for the targets below
+SIGNOFF_OUT        ?= build/signoff/qpe
+SIGNOFF_PARASITICS  = $(SIGNOFF_OUT)/parasitics
+
+# Each corner's views are written and checked on that corner's SPEF
+VIEW_ENV = QPE_TECH=$(abspath $(TECH)) QPE_BUILD=$(abspath $(BUILD)) VIEW_DIR=$(abspath $(HANDOFF_VIEWS))
 
 .PHONY: handoff handoff-config handoff-views check-views
 
@@ -80,26 +88,40 @@ $(HANDOFF_VIEWS)/qpe.v: $(FINAL)/qpe.odb
 	@mkdir -p $(@D)
 	cp $(FINAL)/qpe.v $@
 
-# The three corners side by side, one thread each, one corner a session
-$(VIEW_LIBS) $(HANDOFF_VIEWS)/qpe.lef &: $(FINAL)/qpe.odb $(FINAL)/qpe.spef flow/views.tcl \
+# The three corners side by side, one thread each, one corner a session,
+# each timed on the SPEF that is handed off with it
+$(VIEW_LIBS) $(HANDOFF_VIEWS)/qpe.lef &: $(FINAL)/qpe.odb $(VIEW_SPEFS) flow/views.tcl \
                                          constraints/qpe_func.sdc $(TECH)/tech.tcl
 	@mkdir -p $(HANDOFF_VIEWS)
 	@start=$$(date +%s); pids=""; \
 	for corner in $(VIEW_CORNERS); do \
-	  $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_THREADS=1 $(RUN_LAYOUT) flow/views.tcl \
+	  $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_SPEF=$(abspath $(HANDOFF_VIEWS))/qpe_$$corner.spef VIEW_THREADS=1 \
+	    $(RUN_LAYOUT) flow/views.tcl \
 	    > $(HANDOFF_VIEWS)/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	if [ $$failed -ne 0 ]; then tail -20 $(HANDOFF_VIEWS)/views_*.log; exit 1; fi; \
 	echo "views: $(VIEW_CORNERS) in $$(( $$(date +%s) - start )) s"
 
-# The kit's extraction rules hold one model, so one extraction serves
-# every corner; a kit with a model per corner needs one extraction each
-$(VIEW_SPEFS): $(HANDOFF_VIEWS)/qpe_%.spef: $(FINAL)/qpe.spef $(TECH)/tech.tcl
+# Each corner's SPEF is sign-off's OpenRCX extraction of that corner, the
+# parasitics that sign-off timed the block on. The layout tool's own
+# extraction reads more capacitance (Cranbrook-QPE Hand-off, Section 4).
+SIGNOFF_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_PARASITICS)/$(corner).spef)
+SPEF_STAMPS   = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_STAMPS)/signoff_spef_$(corner))
+
+# make signoff writes them; without them there is nothing to hand off
+$(SIGNOFF_SPEFS):
+	@echo "handoff: no sign-off SPEF $@; run make signoff first, whose extraction the views carry"
+	@exit 1
+
+# A stamp holds the SPEF's hash, so a sign-off run that leaves the same
+# extraction redoes no view
+$(SPEF_STAMPS): $(HANDOFF_STAMPS)/signoff_spef_%: $(SIGNOFF_PARASITICS)/%.spef FORCE
+	$(stamp)
+
+$(VIEW_SPEFS): $(HANDOFF_VIEWS)/qpe_%.spef: $(HANDOFF_STAMPS)/signoff_spef_%
 	@mkdir -p $(@D)
-	@models=$$(grep -c '^DensityModel' $(TECH)/rcx_patterns.rules); \
-	if [ "$$models" != 1 ]; then echo "handoff: $$models extraction models, one SPEF cannot serve $*"; exit 1; fi
-	cp $< $@
+	cp $(SIGNOFF_PARASITICS)/$*.spef $@
 
 $(HANDOFF_VIEWS)/qpe_func.sdc: $(FINAL)/qpe.odb
 	@mkdir -p $(@D)
@@ -114,8 +136,9 @@ $(HANDOFF_VIEWS)/qpe_shift.sdc: $(FINAL)/qpe.odb constraints/qpe_shift.sdc flow/
 # ----------------------------------------------------------------------------
 # View check: LEF pins against the DEF, Liberty arcs against the block
 # ----------------------------------------------------------------------------
-# One corner a session; the LEF is checked with SS. The bad input moves
-# one LEF pin and puts one Liberty arc 20 ps off; both must be reported.
+# One corner a session, the block timed on the SPEF that the corner's view
+# was written with; the LEF is checked with SS. The bad input moves one
+# LEF pin and puts one Liberty arc 20 ps off; both must be reported.
 CHECK_DIR = $(HANDOFF)/check
 BAD_PORT  = desc_valid
 
@@ -124,6 +147,7 @@ check-views: $(HANDOFF_VIEW_FILES) scripts/check_views.tcl
 	@failed=0; for corner in $(VIEW_CORNERS); do \
 	  lef=""; if [ $$corner = SS ]; then lef=VIEW_LEF=$(abspath $(HANDOFF_VIEWS))/qpe.lef; fi; \
 	  env $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_LIB=$(abspath $(HANDOFF_VIEWS))/qpe_$$corner.lib \
+	    VIEW_SPEF=$(abspath $(HANDOFF_VIEWS))/qpe_$$corner.spef \
 	    VIEW_SDC=$(abspath $(HANDOFF_VIEWS))/qpe_views_$$corner.sdc $$lef \
 	    CHECK_TABLE=$(abspath $(CHECK_DIR))/views_$$corner.tsv \
 	    $(RUN_LAYOUT) scripts/check_views.tcl > $(CHECK_DIR)/views_$$corner.log 2>&1 || failed=1; \
@@ -133,6 +157,7 @@ check-views: $(HANDOFF_VIEW_FILES) scripts/check_views.tcl
 	awk -v port=$(BAD_PORT) -f tests/cases/views_pin_moved.awk $(HANDOFF_VIEWS)/qpe.lef > $(CHECK_DIR)/bad/qpe.lef; \
 	awk -v port=$(BAD_PORT) -f tests/cases/views_arc_off.awk $(HANDOFF_VIEWS)/qpe_SS.lib > $(CHECK_DIR)/bad/qpe_SS.lib; \
 	if $(VIEW_ENV) VIEW_CORNER=SS VIEW_LIB=$(abspath $(CHECK_DIR))/bad/qpe_SS.lib \
+	    VIEW_SPEF=$(abspath $(HANDOFF_VIEWS))/qpe_SS.spef \
 	    VIEW_SDC=$(abspath $(HANDOFF_VIEWS))/qpe_views_SS.sdc VIEW_LEF=$(abspath $(CHECK_DIR))/bad/qpe.lef \
 	    CHECK_TABLE=$(abspath $(CHECK_DIR))/bad/views_SS.tsv \
 	    $(RUN_LAYOUT) scripts/check_views.tcl > $(CHECK_DIR)/bad/views_SS.log 2>&1; then \

@@ -6,9 +6,13 @@
 #         QPE_BUILD/final/qpe.spef), the functional SDC, VIEW_CORNER
 # Writes: VIEW_DIR/qpe_CORNER.lib and qpe_views_CORNER.sdc; at SS also
 #         qpe.lef (VIEW_DIR defaults to QPE_BUILD/views)
+# Checks: the SPEF exists; the log names it and the program that wrote it
 #
 # One corner a session: with several loaded, a fast view takes the slow
-# clock-to-output and hides hold at the level above.
+# clock-to-output and hides hold at the level above. The hand-off passes
+# sign-off's extraction of the corner as VIEW_SPEF, so that the views time
+# the block on the parasitics it is signed off on; the default, the
+# layout tool's own extraction, serves the flow's views alone.
 
 set root_dir   [file dirname [file dirname [file normalize [info script]]]]
 set tech_dir   [expr {[info exists ::env(QPE_TECH)]  ? $::env(QPE_TECH)  : "$root_dir/build/tech"}]
@@ -18,6 +22,10 @@ set views_dir  [expr {[info exists ::env(VIEW_DIR)]  ? $::env(VIEW_DIR)  : "$des
 set spef       [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$design_dir/final/qpe.spef"}]
 set threads    [expr {[info exists ::env(VIEW_THREADS)] ? $::env(VIEW_THREADS) : 4}]
 set corner     $::env(VIEW_CORNER)
+if {![file isfile $spef]} {
+  puts "views: FAIL, no SPEF $spef for $corner"
+  exit 1
+}
 source $tech_dir/tech.tcl
 file mkdir $views_dir
 set_thread_count $threads
@@ -46,6 +54,15 @@ set ::clock_tree_built 1
 read_sdc $view_sdc_path
 set_propagated_clock [all_clocks]
 read_spef $spef
+
+# Extractor, from the SPEF's header
+set channel [open $spef r]
+set program unknown
+while {[gets $channel line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
+  regexp {^\*PROGRAM\s+"(.*)"} $line -> program
+}
+close $channel
+puts "views: $corner timed on [file normalize $spef] (program $program)"
 
 # ----------------------------------------------------------------------------
 # Views

@@ -3,13 +3,16 @@
 # ============================================================================
 #
 # Reads:  QPE_TECH/tech.tcl, QPE_BUILD/final/qpe.odb and qpe.def,
-#         VIEW_SPEF, VIEW_LIB and VIEW_SDC of VIEW_CORNER, VIEW_LEF if set
+#         VIEW_SPEF, VIEW_LIB and VIEW_SDC of VIEW_CORNER, VIEW_LEF if set;
+#         VIEW_SPEF is the SPEF that the view was written with (in the
+#         hand-off, sign-off's extraction of the corner), so that both
+#         sides are timed on the same parasitics
 # Writes: CHECK_TABLE, one line a compared arc or pin
 # Checks: LEF pins equal the DEF's pins (name, direction, layer and
 #         rectangles, to the nm); each port arc of the Liberty within
 #         3 ps of the block's own timing at the corner
 #
-# Runs in laypnr, one corner a session. The model carries no clock
+# Runs in the layout tool, one corner a session. The model carries no clock
 # uncertainty, so the block is timed here with none; the level above
 # brings its own.
 
@@ -19,6 +22,10 @@ set corner     $::env(VIEW_CORNER)
 set lib_path   $::env(VIEW_LIB)
 set sdc_path   $::env(VIEW_SDC)
 set spef_path  $::env(VIEW_SPEF)
+if {![file isfile $spef_path]} {
+  puts "check_views: FAIL, no SPEF $spef_path"
+  exit 1
+}
 set table_path $::env(CHECK_TABLE)
 set lef_path   [expr {[info exists ::env(VIEW_LEF)] ? $::env(VIEW_LEF) : ""}]
 set tolerance_ps 3.0
@@ -273,6 +280,14 @@ read_sdc $sdc_path
 set_propagated_clock [all_clocks]
 read_spef $spef_path
 
+# Extractor, from the SPEF's header, for the summary line
+set channel [open $spef_path r]
+set program unknown
+while {[gets $channel line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
+  regexp {^\*PROGRAM\s+"(.*)"} $line -> program
+}
+close $channel
+
 # No uncertainty
 foreach clock [all_clocks] {
   set_clock_uncertainty 0 $clock
@@ -386,7 +401,8 @@ foreach port [lsort [lmap output [all_outputs] {get_name $output}]] {
 }
 
 close $report
-puts "check_views: $corner, $compared compared, $failures failed, tolerance $tolerance_ps ps"
+puts "check_views: $corner, $compared compared, $failures failed, tolerance $tolerance_ps ps,\
+  on [file tail $spef_path] (program $program)"
 if {$failures > 0} {
   exit 1
 }
