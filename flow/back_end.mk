@@ -209,6 +209,20 @@ flow-timing: $(B)/final/qpe.spef
 	done
 
 # ----------------------------------------------------------------------------
+# Hold buffers of the clock-tree stage and of the ECO by clock and unit
+# (review R-7); the script fails on a missing database, as it must
+# ----------------------------------------------------------------------------
+.PHONY: hold-buffers
+hold-buffers: $(B)/cts/qpe.odb $(B)/route/qpe.spef $(B)/final/qpe.spef
+	for stage in eco cts; do for pass in before after; do \
+	  $(BACK_END_ENV) STAGE=$$stage HOLD_PASS=$$pass $(RUN_LAYOUT) scripts/hold_buffers.tcl \
+	    > $(B)/hold_buffers_$${stage}_$$pass.log 2>&1 || { tail -5 $(B)/hold_buffers_$${stage}_$$pass.log; exit 1; }; \
+	done; done
+	! $(BACK_END_ENV) QPE_BUILD=$(abspath $(B))/no_build STAGE=eco HOLD_PASS=before $(RUN_LAYOUT) \
+	  scripts/hold_buffers.tcl > $(B)/hold_buffers_missing.log 2>&1
+	cat $(B)/hold_buffers.tsv
+
+# ----------------------------------------------------------------------------
 # Each check seen to fail on a bad input
 # ----------------------------------------------------------------------------
 back-end-bad-inputs: $(B)/route/qpe.spef

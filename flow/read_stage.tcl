@@ -80,19 +80,9 @@ proc repair_limits {slew_margin cap_margin} {
 # ----------------------------------------------------------------------------
 proc guard_slvt_share {} {
   global place
-  set total 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      continue
-    }
-    incr total
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-      incr slvt
-    }
-  }
-  set share [expr {double($slvt) / $total}]
+  # Share of the logic instances, fill, taps and macros apart (vt_count.tcl)
+  set count [count_instances]
+  set share [expr {double([dict get $count SL]) / [dict get $count logic]}]
   if {$share >= $place(slvt_share_max) - 0.02} {
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
     puts [format "slvt: share %.1f %%, SLVT barred from repair" [expr {100.0 * $share}]]
