@@ -1327,9 +1327,13 @@ A band along the west edge, about 40 um wide and free of macros, carries the
 pass-through. Its pins sit in the band, pt_in_* on the north edge and
 pt_out_* on the south edge, on M3, M5 and M7. The first register stage is
 placed near the north edge and the second near the south edge, so the long
-wire is a register-to-register path with the whole 1 ns. The 576 wires use
-about a quarter of the band's vertical tracks on those layers. Other logic may
-place in the band at low density.
+wire is a register-to-register path with the whole 1 ns. The inverters
+between the second stage's registers, which have only QN, and the pt_out
+ports stand in the second stage's box too. The 576 wires use about a
+quarter of the band's vertical tracks on those layers. Other logic may
+place in the band at low density: between the two boxes, global placement
+fills at most 30% of the band with it, so that the 576 wires keep their
+vertical tracks.
 
 9.3 Macro rows
 --------------
@@ -1350,7 +1354,7 @@ east.
    * - north
      - u_rq_ctx and u_sq_ctx beside the context pipeline, u_wrid and u_ort
        beside the send context, u_wqe_lo and u_wqe_hi at the north-east
-       facing the AXI4 read pins
+       above the AXI4 read pins
      - 3 x 43.44 = 130.32 um
    * - south
      - u_msg_trk0 and u_msg_trk1 below the reorder slots, u_cq_ctx and
@@ -1360,36 +1364,54 @@ east.
 The reorder slots sit in the centre. The middle of the east edge stays free
 of macros for the placement and doorbell registers.
 
-At the 192 um outline, the width between the band and the east keep-off is
-140 um. The north row fits with 9.7 um to spare, which leaves gaps of 4.8 um
-between the backs of the pairs, blocked to placement. The WQE pair is 84 um
-tall, so with the 12 um keep-off it reaches 96 um below the north edge. The
-south row, 46.8 um tall, reaches 58.8 um above the south edge, which leaves
-5.2 um between the rows where they overlap. The south row ends 143.4 um from
-the west edge and the WQE pair starts at 136.6 um, so they overlap by 6.9 um.
-To give the east-middle region a channel of at least 10 um to the centre, the
-outline must be at least 40 + 103.41 + 10 + 43.44 + 12 = 208.9 um wide
-(174 um tall). The floorplan stage places the south row from the first
-synthesis's outline and its check holds this channel.
+The 256-bit AXI4 read data reaches the WQE pair's write-data pins without
+crossing a macro. The pair's pins face its channel, so a wire from the
+east edge can reach them only across u_wqe_hi or through one of the
+channel's two ends. Across u_wqe_hi, M6 is the only horizontal layer (the
+macros block M1 to M4), and in run17 the read data and other nets of the
+north-east crossed the pair there on 754 nets, 13.0 mm of M6 (record of
+run18, Section 1.7). The north
+end lies 12 um below the north edge, where a pin group of 348 pins has no
+room. So the AXI4 read pins stand on the east edge just below the pair,
+and the read data runs west under u_wqe_hi and enters the channel from
+its south end. No pin stands beside the pair. The pair keeps its place,
+its orientations (u_wqe_lo MY, u_wqe_hi R0) and its 18 um channel: the
+place is the corner nearest the read pins, and these orientations turn the
+pins of both macros into the one channel.
+
+Horizontal routes that cross a macro pass the columns of via stacks that
+join its M4 supply pins to the M9 straps above it, and each stack takes M6
+tracks. A stack on every second pin row of a macro (Section 9.5) leaves
+room for the wires that cross the WQE pair near its south end.
 
 9.4 Pin edges
 -------------
 
-The east edge carries, south to north: AXI4 write channels, placement done,
-placement commands, doorbells and AXI4 read channels. The west edge carries
-the descriptors, the AXI4-Lite slave, the clocks and the resets. The
-pass-through pins are in the band on the north and south edges, and the
-scan pins on the south edge. East and west pins are on the horizontal layers
-M4 and M6, north and south pins on the vertical layers M3, M5 and M7.
+The east edge carries, south to north: AXI4 write channels beside the CQ
+pair; then placement done, placement commands, doorbells and AXI4 read
+channels between the CQ pair and the WQE pair, each group on a share of
+that stretch by its pin count. Pins other than the AXI4 write channels stay
+off the CQ pair's side, where their wires would cross u_cqe_stage. The west
+edge carries the descriptors, the AXI4-Lite slave, the clocks and the
+resets. The pass-through pins are in the band on the north and south
+edges, and the scan pins on the south edge. East and west pins are on the
+horizontal layers M4 and M6, north and south pins on the vertical layers
+M3, M5 and M7.
+
+db_ready is a gate of three context-pipeline registers with no register of
+its own. Its gate and registers stand in a 10 um box beside its pin, so the
+output's wire is short; the registers' other loads take the long wire
+inside the cycle.
 
 9.5 Layers and power grid
 -------------------------
 
 Standard-cell rails are on M1 and M2. Signals route on M2 to M7. The power
 grid is straps on M8 and M9 only, with via stacks to the rails and to the
-macros' M4 supply pins. The block's supply pins are its M9 straps. The
-macros block M1 to M4, so M5 to M7 route over them. Static IR drop is at most
-3% of the supply per rail, with the macros at the power of Section 7.
+macros' M4 supply pins, one stack on every second pin row of a macro. The
+block's supply pins are its M9 straps. The macros block M1 to M4, so M5 to
+M7 route over them. Static IR drop is at most 3% of the supply per rail,
+with the macros at the power of Section 7.
 
 9.6 Clock tree and threshold voltages
 -------------------------------------
@@ -1442,13 +1464,13 @@ OpenRCX, which reads setup about 15 ps higher.
      - run14
      - basis
    * - placement to clock tree
-     - 50 ps
+     - 70 ps
      - 24.4 ps
      - 13.0 ps
      - 11.9 ps
      - 43.9 ps
      - 48.9 ps
-     - largest loss measured
+     - largest loss measured, 69.1 ps in trial t36 (record of run18)
    * - clock tree to global route
      - 30 ps
      - 6.6 ps
@@ -1474,15 +1496,20 @@ puts it on paths that the long context-access paths share (about 1.1 ns
 from the configuration registers to the lane), and setup loses it. A trial
 that brought cfg_clk's tree to core_clk's insertion with nine root buffers
 took away the later capture edge as well, and the same crossing then
-missed setup by 41.8 ps at the clock tree. The placement margin is
-therefore 50 ps, above the largest loss measured.
+missed setup by 41.8 ps at the clock tree. The tree's hold repair spends
+setup down to its own 30 ps margin, so the loss to the tree grows with the
+slack that placement leaves: with the AXI4 read pins below the WQE pair
+it was 47.7 to 69.1 ps in the trials of run18. The placement margin is
+therefore 70 ps, above the largest loss measured.
 
-Setup repair aims at a value of its own. After placement it aims at 30 ps:
-with ideal clocks the placed block keeps 81 ps without further repair, and
-a trial that repaired to 50 ps moved cells into a global-route overflow of
-2 tracks. At global route it aims at 35 ps, 5 ps above the margin, since
-legal placement and the incremental route after repair cost run14 0.1 ps
-below its margin. Hold repair keeps each stage's margin, not its aim.
+Setup repair aims at a value of its own. After placement it aims at the
+placement margin, 70 ps, and runs twice: on the global placement, and
+again on the legal places, since legalization took one path from +80.4 to
++53.5 ps in trial t34. With an aim of 30 ps the placed block kept 40.0 to
+46.8 ps in three trials of run18. At global route it aims at 35 ps, 5 ps
+above the margin, since legal placement and the incremental route after
+repair cost run14 0.1 ps below its margin. Hold repair keeps each stage's
+margin, not its aim.
 
 The ECO after routing repairs hold at FF to 10 ps and may spend setup down
 to 0 ps, the sign-off target. Its loss is held within the global-route

@@ -242,28 +242,39 @@ set_io_pin_constraint -pin_names [ports_like {core_clk cfg_clk pt_clk *_rst_n}] 
   -region left:$west_split_low-$west_split_high
 set_io_pin_constraint -pin_names [ports_like {desc_*}] -region left:$west_split_high-$west_high
 
-# East, south to north: AXI4 write channels, placement done, placement
-# commands and doorbells below the WQE pair, in the free middle of the
-# edge; the AXI4 read channels beside the WQE pair. Each group gets a
-# share of its stretch by its pin count.
+# East, south to north: AXI4 write channels beside the CQ pair, then
+# placement done, placement commands, doorbells and AXI4 read channels
+# between the CQ pair and the WQE pair. The WQE pair's pins face its
+# channel, so pins beside the pair reach them only across u_wqe_hi on M6:
+# in run17 the AXI4 read data crossed it there. Just below the pair, the
+# read data runs west under u_wqe_hi and enters the channel from its south
+# end. Groups other than the AXI4 write channels stay off the CQ pair's
+# side, where their wires would cross u_cqe_stage (trial t19a: 2 tracks
+# of overflow at its north-west corner). Each group gets a share of its
+# stretch by its pin count.
 set wqe_bottom [expr {[[$wqe_lo getBBox] yMin] / 1000.0}]
-set lower_groups [list \
-  [ports_like {m_axi_aw* m_axi_w* m_axi_b*}] \
-  [ports_like {plc_done_*}] \
-  [ports_like {plc_cmd_*}] \
-  [ports_like {db_*}]]
-set lower_count 0
-foreach group $lower_groups {
-  incr lower_count [llength $group]
+set cq_top     [expr {[[$cqe_stage getBBox] yMax] / 1000.0}]
+set east_stretches [list \
+  [list $edge0 $cq_top [list [ports_like {m_axi_aw* m_axi_w* m_axi_b*}]]] \
+  [list $cq_top [expr {$wqe_bottom - $floorplan(pin_corner)}] [list \
+    [ports_like {plc_done_*}] \
+    [ports_like {plc_cmd_*}] \
+    [ports_like {db_*}] \
+    [ports_like {m_axi_ar* m_axi_r*}]]]]
+foreach stretch $east_stretches {
+  lassign $stretch y y_end groups
+  set count 0
+  foreach group $groups {
+    incr count [llength $group]
+  }
+  foreach group $groups {
+    set y_next [expr {$y + ($y_end - [lindex $stretch 0]) * [llength $group] / $count}]
+    set_io_pin_constraint -pin_names $group -region right:[format %.3f $y]-[format %.3f $y_next]
+    puts [format "floorplan: east pins %s and %d more at y %.1f to %.1f um" \
+      [lindex $group 0] [expr {[llength $group] - 1}] $y $y_next]
+    set y $y_next
+  }
 }
-set y $edge0
-foreach group $lower_groups {
-  set y_next [expr {$y + ($wqe_bottom - $edge0) * [llength $group] / $lower_count}]
-  set_io_pin_constraint -pin_names $group -region right:[format %.3f $y]-[format %.3f $y_next]
-  set y $y_next
-}
-set_io_pin_constraint -pin_names [ports_like {m_axi_ar* m_axi_r*}] \
-  -region right:[format %.3f $wqe_bottom]-[format %.3f $top_y]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5 M7} \
   -corner_avoidance $floorplan(pin_corner) -min_distance 2 -min_distance_in_tracks

@@ -53,7 +53,8 @@ add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $pdn(cut_pitch) -max_col
 pdngen
 
 # ----------------------------------------------------------------------------
-# Macro stacks: one pin row in pdn(macro_stack_every)
+# Macro stacks: one pin row in pdn(macro_stack_every), in
+# pdn(wqe_stack_every) over the WQE pair
 # ----------------------------------------------------------------------------
 # pdngen puts a stack from M9 down to every M4 supply pin row of a macro,
 # 0.768 um apart. Their M5 to M7 pads fill about half the M6 tracks in each
@@ -61,13 +62,17 @@ pdngen
 # horizontal routes over a macro can cross only where those columns leave
 # room, and global routing overflowed there (run11: 6 of 7 tracks, over
 # u_wqe_lo and u_sq_ctx). The pin rows of a net are one pin, joined inside
-# the macro, so fewer stacks still reach every supply pin.
-proc thin_macro_stacks {keep_every} {
+# the macro, so fewer stacks still reach every supply pin. Horizontal
+# routes from the WQE pair's channel to the logic west of it cross
+# u_wqe_lo, and with a stack on every second row global routing overflowed
+# by 1 to 2 tracks at its strap columns (t20, t31); the pair takes fewer.
+proc thin_macro_stacks {keep_every wqe_keep_every} {
   set block [ord::get_db_block]
   set macro_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      lappend macro_boxes [$inst getBBox]
+      set keep [expr {[regexp {u_wqe_(lo|hi)[./]u_macro$} [$inst getName]] ? $wqe_keep_every : $keep_every}]
+      lappend macro_boxes [list [$inst getBBox] $keep]
     }
   }
   set removed 0
@@ -76,6 +81,8 @@ proc thin_macro_stacks {keep_every} {
   foreach net_name {VDD VSS} {
     # Via boxes of each stack inside a macro, by column and row
     set stacks [dict create]
+    set stack_macro [dict create]
+    set column_keep [dict create]
     set pads {}
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach sbox [$swire getWires] {
@@ -84,29 +91,32 @@ proc thin_macro_stacks {keep_every} {
           continue
         }
         lassign [$sbox getViaXY] x y
-        set in_macro 0
-        foreach box $macro_boxes {
+        set macro_index 0
+        foreach macro $macro_boxes {
+          lassign $macro box keep
           if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-            set in_macro 1
+            dict lappend stacks [list $x $y] $sbox
+            dict set column_keep [list $x $macro_index] $keep
+            dict set stack_macro [list $x $y] $macro_index
             break
           }
-        }
-        if {$in_macro} {
-          dict lappend stacks [list $x $y] $sbox
+          incr macro_index
         }
       }
     }
-    # Keep every n-th row of each column, the lowest first
+    # Keep every n-th row of each column over each macro, the lowest first
     set columns [dict create]
     foreach place [dict keys $stacks] {
       lassign $place x y
-      dict lappend columns $x $y
+      dict lappend columns [list $x [dict get $stack_macro $place]] $y
     }
     set gone {}
-    dict for {x rows} $columns {
+    dict for {column rows} $columns {
+      set x [lindex $column 0]
+      set keep [dict get $column_keep $column]
       set index 0
       foreach y [lsort -integer -unique $rows] {
-        if {$index % $keep_every == 0} {
+        if {$index % $keep == 0} {
           incr kept
         } else {
           foreach sbox [dict get $stacks [list $x $y]] {
@@ -147,7 +157,7 @@ proc thin_macro_stacks {keep_every} {
   }
   puts "pdn: macro stacks kept $kept, removed $removed, with $pads_removed pads"
 }
-thin_macro_stacks $pdn(macro_stack_every)
+thin_macro_stacks $pdn(macro_stack_every) $pdn(wqe_stack_every)
 
 # The block's supply pins are its M9 straps; pdngen also pins the M8 straps
 # where they reach the die edge, and those shapes go

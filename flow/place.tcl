@@ -112,6 +112,83 @@ foreach {stage insts y0 y1} [list \
   }
   puts [format "place: %s box %.1f um deep" $stage [expr {($y1 - $y0) / double($dbu)}]]
 }
+set y_band_low  [expr {[$core yMin] + [stage_depth $stage2]}]
+set y_band_high [expr {[$core yMax] - [stage_depth $stage1]}]
+
+# Other logic stays thin in the band between the two boxes, so that the
+# 576 pass-through wires keep their vertical tracks. Placed at the core's
+# density, it took 53% of the band there in t35 (2,900 um2), and global
+# route overflowed on vertical tracks below the north box. The blockage
+# steers global placement only: the taps under it would fail the
+# placement check, so it goes once the cells have their places.
+set band_blockage [create_blockage -region [list 0 [expr {double($y_band_low) / $dbu}] $floorplan(west_band) \
+  [expr {double($y_band_high) / $dbu}]] -max_density $place(band_density)]
+puts [format "place: band between the boxes held to %d%% density" $place(band_density)]
+
+# The inverters between stage 2's registers, which have only QN, and the
+# pt_out ports join stage 2's box. Left outside it, they stood up to 27 um
+# from the box in run17, and each pt_out wire ran out and back.
+set stage2_group [$block findGroup passthru_stage2]
+set joined 0
+foreach bterm [$block getBTerms] {
+  if {![string match pt_out_* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [[$inst getMaster] isSequential] || [$inst getGroup] ne "NULL"} continue
+    $stage2_group addInst $inst
+    incr joined
+  }
+}
+puts "place: $joined pt_out drivers join passthru_stage2"
+
+# ----------------------------------------------------------------------------
+# Doorbell ready beside its pin
+# ----------------------------------------------------------------------------
+# db_ready is a gate of three ctx_pipe registers with no register of its
+# own. In run17 its gate stood at x 111 um, by the context lanes, and
+# 134 um of wire ran to the pin (37 ps), which the block's timing view
+# adds up otherwise than the timer. Its cone goes into a box by the
+# doorbell pins; the registers' other loads take the long wire instead,
+# inside the cycle.
+proc output_cone {port_name} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm $port_name] getNet]]
+  set seen {}
+  set cone {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[lsearch -exact $cone $inst] >= 0} continue
+      lappend cone $inst
+      if {[[$inst getMaster] isSequential]} continue
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+set db_cone [output_cone db_ready]
+if {[llength $db_cone] == 0 || [llength $db_cone] > $place(port_cone_max)} {
+  error "place: db_ready's cone has [llength $db_cone] cells"
+}
+set db_pin [[lindex [[$block findBTerm db_ready] getBPins] 0] getBBox]
+set box_half [expr {int($place(port_box) * $dbu / 2)}]
+set box_y [expr {([$db_pin yMin] + [$db_pin yMax]) / 2}]
+set region [odb::dbRegion_create $block db_ready_cone]
+odb::dbBox_create $region [expr {[$core xMax] - 2 * $box_half}] [expr {$box_y - $box_half}] \
+  [$core xMax] [expr {$box_y + $box_half}]
+set group [odb::dbGroup_create $region db_ready_cone]
+foreach inst $db_cone {
+  $group addInst $inst
+}
+puts "place: db_ready's cone of [llength $db_cone] cells in a $place(port_box) um box by its pin"
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -121,6 +198,7 @@ foreach {stage insts y0 y1} [list \
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 global_placement -timing_driven -routability_driven -density $place(density)
+odb::dbBlockage_destroy $band_blockage
 save_stage global_place
 report_vt_share global_place
 
@@ -172,6 +250,13 @@ report_vt_share repair
 # ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
+# Legalizing moves cells off the places that repair timed: in t34 it took
+# the worst path from +80.4 to +53.5 ps. A second repair on the legal
+# places, and a second legalization of the cells that it changes, win it
+# back.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place(setup_aim)
 detailed_placement
 check_placement -verbose
 save_stage place

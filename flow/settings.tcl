@@ -30,18 +30,25 @@ set pdn(m8_width)              0.12    ;# um, between two rails, clear of their 
 set pdn(m8_pitch)              11.34   ;# um, 42 rows: VDD straps 21 rows from VSS
 set pdn(m8_offset)             1.215   ;# um, strap centre halfway up row 4
 set pdn(cut_pitch)             0.114   ;# um, via arrays above M6
-set pdn(macro_stack_every)      1       ;# macro pin rows a stack from M9 serves; 8 broke the 3% IR limit (run13)
+set pdn(macro_stack_every)      2       ;# macro pin rows a stack from M9 serves; 8 broke the 3% IR limit (run13), 1 left M6 over u_wqe_lo overfull (t19c)
+set pdn(wqe_stack_every)        4       ;# the same over the WQE pair, whose M6 the channel's routes cross (t20, t31)
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place(density)             0.58    ;# global placement target; 0.62 overflowed global routing
-set place(setup_margin)        50      ;# ps the placed block must keep; the tree lost 48.9 ps (run14)
-# Repair aims lower: with ideal clocks the block keeps the margin without
-# it, and repair to 50 ps moved cells into a global-route overflow (trial)
-set place(setup_aim)           30      ;# ps aimed at by setup repair after placement
+set place(setup_margin)        70      ;# ps the placed block must keep; the tree took up to 69.1 ps (t36)
+# Repair aims at the margin, and runs again after legalization (place.tcl).
+# With the AXI4 read pins below the WQE pair, repair to 30 ps left the
+# placed block 40.0 to 46.8 ps (t23, t25, t26). The tree's hold repair
+# spends setup down to its own 30 ps margin, so the loss to the tree grows
+# with what placement leaves: 47.7 to 69.1 ps in t27 to t36
+set place(setup_aim)           70      ;# ps aimed at by setup repair after placement
 set place(slvt_share_max)      0.28    ;# SLVT instances over all
 set place(slvt_share_stop)     0.22    ;# SLVT barred from repair at this share
 set place(core_chains)         16
 set place(cfg_chains)          1
 set place(pt_chains)           2
+set place(band_density)        30      ;# % of the west band that other logic may fill between the pass-through boxes
+set place(port_box)            10      ;# um, side of the box that holds db_ready's cone by its pin
+set place(port_cone_max)       12      ;# cells that db_ready's cone may have
