@@ -556,3 +556,62 @@ producer P = 20 and sq_log2 = 4 unless they say otherwise.
        last done is not counted. (Interface Section 3.5)
      - +test=dr6_flush, restore_after_partial_message
      - closed: the text follows the model; the case passes
+
+
+5. Review of release 1.1
+========================
+
+The findings of the review of release 1.1 (commit 1a551c9, layout run17)
+are given in the table below. They concern the flow and the hand-off, not
+the RTL; the RTL stays at commit 8f1c57e.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 28 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - R-6
+     - The requirements keep every mention of the four tools of the flow,
+       and their own commands, options and messages, in tools/. They
+       appeared in the README, the specification, the hand-off document,
+       two layout scripts, two scripts of checks, a Makefile target named
+       after the equivalence tool, and run records and excerpts.
+     - medium
+     - Outside tools/, steps go by their plain names (synthesis, the layout
+       tool, its extraction and timer, the simulator, equivalence), and the
+       README points to the tools' page. The Makefile target is named
+       equivalence and takes its recipe from tools/, failing when tools/
+       gives none.
+     - a search of the tree outside tools/ for the four names finds none;
+       make test passes
+     - closed
+   * - R-7
+     - The ECO inserts 3,072 hold buffers where 8 endpoints lie under its
+       10 ps hold margin (8.3 ps at worst).
+     - medium
+     - Report only: make hold-buffers classes the hold buffers of the
+       clock-tree stage and of the ECO by capture clock and by unit or
+       port group. The margin's stated basis is a 4.4 ps flow-to-sign-off
+       hold gap of run11; runs 15 to 17 measure +0.7, -0.1 and -0.1 ps, so
+       the measured gap does not support 10 ps. (Record of run18,
+       Section 4.2)
+     - make hold-buffers on run17 and on run18
+     - closed: reported; the recovery is later work
+   * - R-8
+     - The hand-off SPEF was the layout tool's own extraction, copied under
+       the names of the three corners, while the block is signed off on
+       OpenRCX's, which reads less capacitance (19.4 ps of setup on run17).
+     - medium
+     - make handoff copies sign-off's OpenRCX SPEF of each corner, writes
+       that corner's Liberty view with it, and check-views times the block
+       on the same SPEF. The integration notes say which extraction the
+       views carry and by how much the layout tool's differs. (Integration
+       notes, Section 10)
+     - make handoff and make check-views on run17's build and on the
+       release run
+     - closed
