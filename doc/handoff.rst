@@ -18,7 +18,7 @@ check-views`` then checks the views against the block.
 
 ``make handoff`` writes every file even when a record fails. It then
 prints the layer RC fit record and ends in error if any layer lies
-outside 5% of extraction, as M7 does on run16 (Section 2.3).
+outside 5% of extraction, as M7 does on run18 (Section 2.3).
 
 
 1. Contents
@@ -142,11 +142,12 @@ below gives each list and its length for the installed kit.
 ``config/layer_rc.tcl`` gives the resistance and capacitance per unit
 length of M2 to M7, the resistance of V1 to V6 and the wire values of
 signal and clock nets. Placement and global routing estimate parasitics
-with it. It was fitted by ``make layer-rc-fit`` to sign-off's extraction of
-run10. The fit record compares each layer's wire capacitance with
-sign-off's extraction of the block that is handed off; the limit is 5% per
-layer. The table below gives the record of run16, which the values were
-not fitted to; run17, the layout of release 1.1, gives the same figures.
+with it. It was fitted by ``scripts/layer_rc.py fit`` to an OpenRCX
+extraction of trial t33, the first build of run18's floorplan (record of
+run18, Section 3). The fit record compares each layer's wire capacitance
+with sign-off's extraction of the block that is handed off; the limit is
+5% per layer. The table below gives the record of run18, the layout of
+this hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -158,51 +159,52 @@ not fitted to; run17, the layout of release 1.1, gives the same figures.
      - estimated (fF)
      - error
    * - M2
-     - 72,233
-     - 22,380.8
-     - 22,278.2
-     - -0.46%
+     - 71,886
+     - 20,812.7
+     - 20,752.5
+     - -0.29%
    * - M3
-     - 73,354
-     - 40,252.6
-     - 40,253.4
-     - +0.00%
+     - 72,915
+     - 42,805.3
+     - 42,884.9
+     - +0.19%
    * - M4
-     - 50,406
-     - 40,821.9
-     - 40,744.8
-     - -0.19%
+     - 49,821
+     - 45,619.7
+     - 45,608.3
+     - -0.02%
    * - M5
-     - 21,192
-     - 33,928.9
-     - 34,234.8
-     - +0.90%
+     - 20,398
+     - 38,260.6
+     - 38,572.3
+     - +0.81%
    * - M6
-     - 11,474
-     - 24,404.7
-     - 24,162.7
-     - -0.99%
+     - 10,173
+     - 21,726.2
+     - 21,923.9
+     - +0.91%
    * - M7
-     - 7,183
-     - 18,642.8
-     - 19,650.3
-     - +5.40%
+     - 5,154
+     - 14,449.3
+     - 15,289.4
+     - +5.81%
 
-M7 fails the 5% limit on run16, and the record written by ``make
-handoff`` says so. A refit to run15's extraction moved qpe's placement
-into a global-route overflow of 3 to 6 tracks, so qpe keeps run10's fit. A new block must fit its own (Section 3).
+M7 fails the 5% limit on run18, and the record written by ``make
+handoff`` says so. OpenRCX's M7 capacitance per um moved by 9.8% between
+seven layouts of run18's floorplan, so one value per layer is not held
+within 5% of each of them (record of run18, Section 3). A new block must
+fit its own (Section 3).
 
 2.4 Stage margins
 -----------------
 
 Each stage from placement on keeps a setup margin that covers the loss of
-slack to the next stage. Setup repair aims a little above the margin,
-since the legalisation and routing after repair cost a few ps. The margins
-and aims stand in ``config/margins.tcl`` (placement's in
+slack to the next stage. Setup repair aims at or a little above the
+margin, since the legalisation and routing after repair cost a few ps. The
+margins and aims stand in ``config/margins.tcl`` (placement's in
 ``flow/settings.tcl``); Specification Section 9.8 derives them. The table
-below gives them with the worst setup slack at SS that run17 measured at
-each stage (run17 is run16 with the ECO below; the stages before it are
-run16's, line for line).
+below gives them with the worst setup slack at SS that run18 measured at
+each stage.
 
 .. list-table::
    :header-rows: 1
@@ -215,46 +217,48 @@ run16's, line for line).
      - loss to next (ps)
      - hold margin (ps)
    * - placement
-     - 50
-     - 30
-     - +81.0
-     - 48.9
+     - 70
+     - 70
+     - +105.0
+     - 69.1
      - -
    * - clock tree
      - 30
      - 30
-     - +32.2
-     - -5.1
+     - +35.9
+     - -4.0
      - 10
    * - global route
      - 30
      - 35
-     - +37.3
-     - -3.9
+     - +39.9
+     - -4.1
      - 10
    * - route, extracted
      - 0
      - 0
-     - +41.2
-     - +0.8
+     - +44.0
+     - +0.9
      - 10 (ECO)
    * - after the ECO
      - 0
      - 0
-     - +40.4
+     - +43.1
      - -
      - -
 
 A negative loss is a gain. The placement margin covers the clock tree's
 loss on the crossing from cfg_clk to core_clk, whose hold repair costs
-setup on the long context-access paths. The ECO after routing repairs
-hold, and its hold repair keeps every path's setup slack above the
-global-route margin of 30 ps (``eco(hold_setup_margin)``). Its loss is
-held within that margin, counted from global route to the final stage. On
-run16, with the hold repair allowed down to 0 ps, that loss was 25.8 ps
-(+37.3 to +11.5 ps on the flow's extraction; sign-off read +28.3 ps). On
-run17 the final stage gains 3.1 ps (+40.4 ps; sign-off reads +59.8 ps).
-The ECO keeps 5% of every slew and capacitance limit.
+setup on the long context-access paths down to the tree's own 30 ps
+margin; the loss therefore grows with the slack that placement leaves, and
+the margin is set above the largest loss measured (69.1 ps, run18).
+Placement repairs to its margin twice, on the global placement and on the
+legal places. The ECO after routing repairs hold, and its hold repair
+keeps every path's setup slack above the global-route margin of 30 ps
+(``eco(hold_setup_margin)``). Its loss is held within that margin,
+counted from global route to the final stage: run18 gains 3.2 ps there
+(+43.1 ps on the flow's extraction; sign-off reads +63.4 ps). The ECO
+keeps 5% of every slew and capacitance limit.
 
 
 3. Measured again on a new block
@@ -276,8 +280,8 @@ below.
 4. Run ``make check-layer-slack-signoff`` (``scripts/rc_slack.tcl`` on
    the final database against sign-off's SPEF): on the 200 worst
    endpoints, global-route slack against extracted slack must agree
-   within 30 ps. run16 had 19 endpoints outside, the largest by 48.7 ps, at
-   SRAM address pins, so this check is open on qpe. Where it fails, ``make
+   within 30 ps. run17 had 18 endpoints outside, the largest by 48.7 ps,
+   and run18 50, the largest by 74.2 ps, so this check is open on qpe. Where it fails, ``make
    layer-rc-bound`` refits the layer RC and sets every layer 4.9% below
    extraction, the lowest that step 3 allows; paths that stay outside there
    are beyond the reach of the layer RC (run16: 3 of 200, record *requirement
@@ -317,7 +321,7 @@ The table below gives each view and how it is written.
      - sign-off's OpenRCX extraction of the final block at that corner,
        copied from the sign-off run's ``parasitics/`` folder; the target
        stops if the sign-off run has left no SPEF of the corner. The kit's
-       extraction rules hold one model, so the three are equal on run17.
+       extraction rules hold one model, so the three are equal.
    * - ``qpe_func.sdc``, ``qpe_shift.sdc``
      - each mode's constraints written on the final block, with the port
        budgets resolved to a reference register of mean clock arrival, so
@@ -328,9 +332,10 @@ clock-to-output and hides hold at the level above. A driving cell on the
 clock port enters every arc of the model, so the views' SDC has none.
 
 The views carry sign-off's extraction because the block is signed off on
-it. The layout tool's own extraction, which the flow's stages read, gives
+it. The layout tool's own extraction, which the flow's stages read, gave
 8.6% more net capacitance on run17 and 19.4 ps less setup slack at SS
-(+40.4 ps against sign-off's +59.8 ps); hold at FF is +11.1 ps on both.
+(+40.4 ps against sign-off's +59.8 ps); on run18 it reads +43.1 ps against
+sign-off's +63.4 ps.
 Views written on it asked up to 13.0 ps less hold of the inputs at FF.
 The Cranbrook-QPE Integration Notes, Section 10, give every corner.
 
@@ -359,10 +364,8 @@ clock uncertainty, so the block is
 timed with none. Its clock-to-output arcs carry no derate, since the level
 above derates them as cell delays, so outputs are timed without the 5% OCV;
 its setup and hold arcs keep it. The tolerance is 3 ps. The table below
-gives the result on run17 with sign-off's extraction. With the layout
-tool's own extraction, run16 and run17 gave db_ready late +10.46 ps at SS,
-+7.60 ps at TT and +6.23 ps at FF, and every other largest difference
-within 0.1 ps of the table's.
+gives the result on run18 with sign-off's extraction; the second largest
+difference of each kind is given where the largest fails.
 
 .. list-table::
    :header-rows: 1
@@ -374,30 +377,31 @@ within 0.1 ps of the table's.
      - largest differences
    * - SS
      - 9,302
-     - 1
-     - every one of the 2,398 pins equal; setup 0.07 ps, hold 0.49 ps,
-       clock-to-output 1.22 ps late and 1.43 ps early; db_ready late
-       +10.29 ps
+     - 2
+     - every one of the 2,398 pins equal; setup 0.25 ps, hold 0.53 ps;
+       db_ready late +8.90 ps (next 2.37 ps); plc_cmd_data[59] early
+       -3.24 ps (next 2.67 ps)
    * - TT
      - 4,506
      - 1
-     - setup 0.04 ps, hold 0.52 ps, clock-to-output 0.98 ps late and
-       0.99 ps early; db_ready late +7.52 ps
+     - setup 0.16 ps, hold 0.39 ps; db_ready late +5.83 ps (next
+       1.43 ps); plc_cmd_data[59] early -2.20 ps
    * - FF
      - 4,506
      - 1
-     - setup 0.13 ps, hold 0.40 ps, clock-to-output 0.59 ps late and
-       0.75 ps early; db_ready late +6.17 ps
+     - setup 0.11 ps, hold 0.26 ps; db_ready late +4.10 ps (next
+       1.23 ps); plc_cmd_data[59] early -1.62 ps
 
 The clock-to-output differences come from the model's load tables, which a
-timer interpolates at 5 fF. db_ready's late arc lies 6 to 11 ps above the
-block's own timing at every corner, while its early arc agrees within
-1.6 ps. db_ready's path has 37 ps of wire delay on the layout tool's
-extraction of run16, 24.9 ps of it on the net
-to the output's port buffer, the most of any output, and the model writer
-adds wire delay up differently from the timer there. The arc is
-pessimistic for setup at the chip. The check fails on it, and it stays
-open.
+timer interpolates at 5 fF. db_ready's late arc lies 4 to 9 ps above the
+block's own timing at every corner (run17: 6 to 10 ps). Its cone now
+stands by its pin, and its path has 3.7 ps of wire delay against 37 ps on
+run16, so the wire was not the cause. The path passes an INVx2 that also
+drives the registers' far loads (13.7 fF, 111 ps slew at SS), and the
+cause is not traced further. The arc is pessimistic for setup at the chip.
+plc_cmd_data[59]'s early arc lies 3.24 ps below the block's timing at SS,
+pessimistic for hold at the chip by that much. The check fails on both,
+and they stay open.
 
 The bad input moves one LEF pin by one M4 track
 (``tests/cases/views_pin_moved.awk``) and puts one setup arc 20 ps late

@@ -196,6 +196,17 @@ that decided something follows the table.
      - 0
      - 96,714
      - 113,761
+   * - run18
+     - 8f1c57e, AXI4 read pins below the WQE pair, placement margin 70 ps,
+       layer RC fitted to trial t33
+     - GDS, whole sign-off from a fresh clone
+     - @SETUP@ (sign-off)
+     - 0
+     - @HOLD@ (sign-off)
+     - 0
+     - 0
+     - 96,714
+     - 114,357
 
 Records:
 
@@ -215,3 +226,7 @@ Records:
 * ``rc16.rst``: requirement 3 on run16's layout, the bound of a layer RC
   of one value a layer, the capacitance over macros, and the trials of a
   refit (t17a to t17c).
+* ``run18.rst``: the diagnosis of requirement 3 on run17, the floorplan
+  that keeps the AXI4 read data off the WQE pair (trials t19a to t36), two
+  rounds of the layer RC fit, the review findings R-6 to R-8, and the
+  whole sign-off of run18 from a fresh clone.
