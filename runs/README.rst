@@ -199,10 +199,10 @@ that decided something follows the table.
    * - run18
      - 8f1c57e, AXI4 read pins below the WQE pair, placement margin 70 ps,
        layer RC fitted to trial t33
-     - GDS, whole sign-off from a fresh clone
-     - @SETUP@ (sign-off)
+     - GDS, whole sign-off from a fresh clone (fails on IR drop)
+     - +63.4 (sign-off)
      - 0
-     - @HOLD@ (sign-off)
+     - +10.8 (sign-off)
      - 0
      - 0
      - 96,714
