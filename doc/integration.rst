@@ -12,11 +12,11 @@ and host interface, and carries its own DMA block's receive payload bus
 across. The two instances share no signal: each has its own clocks, resets,
 scan chains and register space on the configuration bus. The ports are
 specified in the Cranbrook-QPE Interface and the Cranbrook-QPE
-Specification, Section 3. The figures are from run16, the routed block of
-RTL 8f1c57e that release 1.0 hands off, and from its sign-off; ``make
-check-views`` compared its views with run16 itself (Record of run16,
-Section 6). Sections 5 and 10 give run17, the layout of release 1.1, timed
-on sign-off's extraction, which the views carry (Section 10).
+Specification, Section 3. The figures are from run18, the routed block of
+commit 5f87040 (RTL 8f1c57e), from its fresh-clone run and from
+its sign-off; ``make check-views`` compared its views with run18 itself
+(Record of run18, Section 5). Sections 5 and 10 time the block on
+sign-off's extraction, which the views carry (Section 10).
 
 
 1. Placement
@@ -47,7 +47,7 @@ across the block.
 =======
 
 Every signal pin lies on the die edge. The table below gives the groups by
-edge, read from run16's routed DEF, with the span of their placement
+edge, read from run18's routed DEF, with the span of their placement
 points along the edge (from
 the west end of the north and south edges, from the south end of the east
 and west edges).
@@ -78,60 +78,61 @@ and west edges).
      - west
      - 129
      - 3
-     - 103.4 to 126.4
+     - 103.4 to 123.9
      - M4, M6
    * - m_axi_aw*, w*, b*
      - east
      - 9
      - 373
-     - 24.2 to 69.9
+     - 17.0 to 58.8
      - M4, M6
    * - plc_done_*
      - east
      - 33
      - 1
-     - 69.9 to 75.9
+     - 58.9 to 61.7
      - M4, M6
    * - plc_cmd_*
      - east
      - 1
      - 129
-     - 75.9 to 99.0
+     - 64.5 to 73.0
      - M4, M6
    * - db_*
      - east
      - 65
      - 1
-     - 106.6 to 110.7
+     - 75.1 to 78.6
      - M4, M6
    * - m_axi_ar*, r*
      - east
      - 265
      - 83
-     - 110.8 to 204.8
+     - 78.7 to 108.8
      - M4, M6
    * - pt_in_*
      - north
      - 576
      - 0
-     - 2.2 to 39.0
+     - 2.2 to 39.2
      - M3, M5, M7
    * - pt_out_*
      - south
      - 0
      - 576
-     - 2.7 to 40.0
+     - 2.6 to 40.0
      - M3, M5, M7
    * - scan_*
      - south
      - 21
      - 19
-     - 44.0 to 236.2
+     - 44.0 to 236.5
      - M3, M5, M7
 
-The clock and reset pins lie in west order cfg_clk, cfg_rst_n, core_rst_n,
-pt_rst_n, pt_clk, core_clk. pt_in_* and pt_out_* lie in the same band
-above the pass-through registers, but the two edges do not keep the same
+The clock and reset pins lie on the west edge in the order cfg_clk,
+cfg_rst_n, pt_rst_n, core_rst_n, pt_clk, core_clk, from south to north.
+pt_in_* and pt_out_* lie in the same band above the pass-through
+registers, but the two edges do not keep the same
 bit order. The supply pins are the M9 straps, VDD and
 VSS, 1.2 um wide at a pitch of 10.8 um for each net, running the full
 height of the die.
@@ -140,7 +141,7 @@ height of the die.
 3. Clocks
 =========
 
-The block takes three clocks, given in the table below with run16's
+The block takes three clocks, given in the table below with run18's
 insertion delay from the pin to the registers (mean, and the skew across
 the registers).
 
@@ -156,28 +157,28 @@ the registers).
    * - core_clk
      - 800 MHz
      - chip core clock
-     - 310.1 ps, skew 54.6 ps
-     - 186.9 ps, skew 35.3 ps
+     - 316.3 ps, skew 67.6 ps
+     - 193.1 ps, skew 48.6 ps
    * - cfg_clk
      - 400 MHz
      - core_clk divided by 2 in the chip, rising edges aligned
-     - 113.0 ps, skew 5.5 ps
-     - 64.9 ps, skew 5.6 ps
+     - 122.4 ps, skew 6.3 ps
+     - 70.4 ps, skew 4.8 ps
    * - pt_clk
      - 1.0 GHz
      - the DMA block's receive clock, asynchronous to the others
-     - 178.0 ps, skew 13.8 ps
-     - 106.4 ps, skew 12.1 ps
+     - 182.2 ps, skew 27.3 ps
+     - 107.8 ps, skew 17.6 ps
 
 The block times cfg_clk synchronously with core_clk, with no synchronizers
 on the crossing. The rising edge of cfg_clk must reach its pin within
 30 ps of the rising edge of core_clk at its pin, early or late, at every
 corner. The block's SDC adds these 30 ps to the inter-clock uncertainty in
-both directions. With it, run16 leaves +40.4 ps of setup (cfg_clk to
-core_clk, SS) and +35.2 ps of hold (cfg_clk to core_clk, FF) on the
-crossing, on the flow's extraction. A larger offset makes the block's timing invalid. The two
-instances may share a divider or have one each, as long as the offset
-holds at each instance's pins.
+both directions. With it, run18 leaves +43.1 ps of setup (cfg_clk to
+core_clk, SS) and +36.6 ps of hold (cfg_clk to core_clk, FF) on the
+crossing, on the flow's extraction. A larger offset makes the block's
+timing invalid. The two instances may share a divider or have one each,
+as long as the offset holds at each instance's pins.
 
 pt_clk has no path to or from the other two clocks. The pass-through has
 its own registers, reset synchronizer and scan chains.
@@ -263,12 +264,15 @@ BUFx4_ASAP7_75t_R and each output loads 5 fF. Hold inside the block is met
 with an input delay of 0.
 
 The views give the same paths from the clock pin. The table below gives
-run17's worst figure of each group, as the view check timed the block on
+run18's worst figure of each group, as the view check timed the block on
 sign-off's extraction (Section 10): the setup and hold that each input
 needs at its pin, measured from the clock edge at the block's clock pin,
 and the clock-to-output at 5 fF, at ideal input slews and without clock
-uncertainty. The Liberty views give the same figures within 3 ps, except
-db_ready (Section 9).
+uncertainty. Each figure is the block's own timing in the check, the
+largest setup, the largest hold, the latest output and the earliest
+output over the group's ports; the scan_* row takes the core_clk chains'
+ports only. The Liberty views give the same figures within 3 ps, except
+db_ready's late arc and plc_cmd_data[59]'s early arc at SS (Section 9).
 
 .. list-table::
    :header-rows: 1
@@ -280,44 +284,44 @@ db_ready (Section 9).
      - latest output at SS (ps)
      - earliest output at FF (ps)
    * - desc_*
-     - 125.8
-     - 130.0
-     - 771.2
-     - 270.7
+     - 93.1
+     - 142.5
+     - 757.3
+     - 272.6
    * - db_*, plc_cmd_*, plc_done_*
-     - 202.9
-     - 122.3
-     - 710.3
-     - 232.2
+     - 144.8
+     - 142.9
+     - 612.8
+     - 249.6
    * - m_axi_*
-     - 184.6
-     - 119.7
-     - 623.2
-     - 226.4
+     - 141.7
+     - 136.6
+     - 655.3
+     - 232.2
    * - s_axil_*
-     - 109.7
-     - 28.1
-     - 403.3
-     - 121.5
+     - 126.2
+     - 33.1
+     - 329.2
+     - 119.1
    * - pt_in_*, pt_out_*
-     - 52.8
-     - 72.3
-     - 427.4
-     - 154.8
+     - 73.9
+     - 69.7
+     - 341.4
+     - 152.4
    * - scan_* (core_clk chains)
-     - -7.3
-     - 125.0
-     - 489.4
-     - 238.2
+     - -19.1
+     - 129.9
+     - 531.1
+     - 234.9
 
-The hold left at the boundary is small. At FF, run16's worst hold slack
-in sign-off is +11.1 ps, on pt_in_data[211] into the first pass-through
+The hold left at the boundary is small. At FF, run18's worst hold slack
+in sign-off is +10.8 ps, on pt_in_data[129] into the first pass-through
 stage, with an input delay of 0 from the mean register arrival and 8 ps of
 hold uncertainty. The ECO keeps 10 ps of hold on the flow's timer, which
-read hold at FF within 0.1 ps of sign-off's on run16. Flat timing at the
-chip reads hold inside a block a few ps worse than the block alone. The
-chip must keep the data at pt_in_* stable at least 72.3 ps after the
-pt_clk edge at the block's pin, at FF (run17, sign-off's extraction).
+read hold at FF 1.3 ps above sign-off's on run18 (+12.1 ps). Flat timing
+at the chip reads hold inside a block a few ps worse than the block alone.
+The chip must keep the data at pt_in_* stable at least 69.7 ps after the
+pt_clk edge at the block's pin, at FF (run18, sign-off's extraction).
 
 
 6. Pass-through bus
@@ -340,22 +344,28 @@ south edges, where each strap has a pin shape.
 The specification's limit for static IR drop is 3% of the supply per rail
 inside the block, measured from its M9 straps, with the macros at 1.5 mW
 (256x64, 128x64) and 3.0 mW (256x128, 64x256) and the activity of the
-bench's workload run. The block takes 3% of the chip's budget. run16's
-sign-off read 2.22% on VDD (14.0 mV at 0.63 V) and 1.47% on VSS, so 0.78%
-of the block's share is unused. That figure is an estimate: the macros'
-power is what their Liberty and the stated figures give, and the activity
-comes from a simulation without cell delays. The drops of the levels add,
+bench's workload run. The block takes 3% of the chip's budget. run18's
+sign-off reads 3.87% on VDD (24.4 mV at 0.63 V) and 2.24% on VSS
+(14.1 mV), so VDD exceeds the 3% limit by 0.87% (5.5 mV) and no part of
+the block's share is unused. The worst drop on VDD lies at the west edge
+by the north pass-through box, at rebuffer6897 (2.43, 178.47 um), west of
+the first VDD strap on M9 (x 10.26 um; the first VSS strap is at
+x 4.86 um), where a row of pt_clk leaf clock buffers stands along the
+box's lower edge. The worst drop on VSS lies at rebuffer7066 (21.11,
+178.20 um). These figures are estimates: the macros' power is what their
+Liberty and the stated figures give, and the activity comes from a
+simulation without cell delays. The drops of the levels add,
 so the chip's grid from its bumps to the block's M9 straps must keep its
 own static drop within the chip's total budget less the block's 3%.
 
-run16's sign-off power at SS is 65.7 mW for each instance, 42.5 mW of it
-in the macros, also an estimate.
+run18's sign-off power at SS is 64.9 mW for each instance, 23.0 mW of it
+in the ten macros by sign-off's table of instances, also an estimate.
 
 
 8. Scan and test ports
 ======================
 
-Scan is full. The table below gives the chains of run16, stitched by
+Scan is full. The table below gives the chains of run18, stitched by
 location after placement, with their ports on the south edge.
 
 .. list-table::
@@ -407,15 +417,19 @@ leaves out the items below, which the chip covers by its own means.
 * Exact SRAM timing. Paths that touch the macros rest on their typical-only
   views with a 10% derate, and are estimates.
 * Corner RC. The kit's extraction rules hold one model, so sign-off's
-  SPEFs of the three corners are one extraction; on run17 the three files
+  SPEFs of the three corners are one extraction; on run18 the three files
   are equal.
 
 The view check compares the model with the block's own timing at every
-corner, both on the same SPEF, and finds them within 3 ps, except
-db_ready. Its late clock-to-output in the model lies 6.2 to 10.3 ps above
-the block's own timing on run17, which is pessimistic for setup at the
-chip; its early arc agrees within 1.5 ps. The views and the check are
-described in the Cranbrook-QPE Hand-off, Sections 4 and 5.
+corner, both on the same SPEF, and finds them within 3 ps, except two
+arcs. db_ready's late clock-to-output in the model lies 4.1 to 8.9 ps
+above the block's own timing on run18 (8.9 ps at SS, 5.8 ps at TT,
+4.1 ps at FF), which is pessimistic for setup at the chip; its early arc
+agrees within 2.7 ps. plc_cmd_data[59]'s early clock-to-output at SS lies
+3.2 ps below the block's own timing (564.4 ps against 567.7 ps), which is
+pessimistic for hold at the chip, since the view reads the data earlier
+than the block does; at TT and FF it agrees within 2.2 ps. The views and
+the check are described in the Cranbrook-QPE Hand-off, Sections 4 and 5.
 
 
 10. Parasitics of the views
@@ -432,10 +446,10 @@ times the block on the same SPEF.
 The layout tool's own extraction, which the flow's stages read, gives more
 capacitance. Views written on it ask the chip for more setup at most inputs
 than sign-off's timing does, and for less hold, which is optimistic at the
-chip. The table below compares the two on run17's final database: the
+chip. The table below compares the two on run18's final database: the
 total net capacitance of each SPEF, and the worst slack of the functional
 mode at each corner, timed in the layout tool with the flow's SDC on each
-SPEF, beside the figure of run17's sign-off report.
+SPEF, beside the figure of run18's sign-off report.
 
 .. list-table::
    :header-rows: 1
@@ -446,40 +460,40 @@ SPEF, beside the figure of run17's sign-off report.
      - sign-off's extraction
      - sign-off's report
    * - net capacitance
-     - 203.1 pF
-     - 187.1 pF
+     - 206.4 pF
+     - 190.3 pF
      - -
    * - setup slack at SS
-     - +40.4 ps
-     - +59.5 ps
-     - +59.8 ps
+     - +43.1 ps
+     - +61.5 ps
+     - +63.4 ps
    * - setup slack at TT
-     - +242.7 ps
-     - +245.2 ps
-     - +248.9 ps
+     - +276.3 ps
+     - +275.8 ps
+     - +271.4 ps
    * - setup slack at FF
-     - +325.8 ps
-     - +330.0 ps
-     - +332.5 ps
+     - +344.7 ps
+     - +343.7 ps
+     - +347.3 ps
    * - hold slack at SS
-     - +25.4 ps
-     - +26.3 ps
-     - +26.3 ps
+     - +23.6 ps
+     - +25.2 ps
+     - +23.8 ps
    * - hold slack at TT
-     - +16.5 ps
-     - +16.4 ps
-     - +16.4 ps
+     - +16.6 ps
+     - +18.1 ps
+     - +17.9 ps
    * - hold slack at FF
-     - +11.1 ps
-     - +11.2 ps
-     - +11.1 ps
+     - +12.1 ps
+     - +11.8 ps
+     - +10.8 ps
 
-The layout tool's extraction reads 8.6% more net capacitance. It leaves
-19.1 ps less setup slack at SS on the same timer, and 19.4 ps less than
-sign-off's report. The worst hold slack differs by less than 1 ps at every
-corner. At the ports, the views of the two extractions differ by up to
-25.4 ps (setup of db_data[63] at SS). On sign-off's extraction the setup
-arcs lie 5.2 ps lower and the hold arcs 5.1 ps higher on average at SS.
-At FF, 1,080 of the 1,088 hold arcs lie higher, by up to 13.0 ps
-(db_data[63], 104.4 ps against 91.4 ps). The clock-to-output arcs differ
-by up to 17.9 ps (s_axil_rdata[1] at SS).
+The layout tool's extraction reads 8.4% more net capacitance. It leaves
+18.4 ps less setup slack at SS on the same timer, and 20.3 ps less than
+sign-off's report. The worst hold slack differs by 1.6 ps or less at
+every corner. At the ports, the views of the two extractions differ by up
+to 20.3 ps (setup of desc_data[26] at SS). On sign-off's extraction the
+setup arcs lie 4.7 ps lower and the hold arcs 4.3 ps higher on average at
+SS. At FF, 1,072 of the 1,088 hold arcs lie higher, by up to 9.9 ps
+(pt_in_ctrl[9], 54.1 ps against 44.2 ps). The clock-to-output arcs differ
+by up to 15.0 ps (m_axi_awaddr[35] at SS).
