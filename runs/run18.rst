@@ -520,6 +520,50 @@ t36 is run18: the working tree of the release commit rebuilt it with the
 same figures (Section 5).
 
 
+2.3 The paths outside 30 ps, before and after
+---------------------------------------------
+
+``scripts/path_wire.tcl`` sums the drawn wire of the worst setup path at SS
+to each endpoint that lay outside 30 ps on run17, on run17's final
+database with sign-off's SPEF of it and on run18's with its own. The
+table below gives the wire in um (excerpts ``run18/path_wire_run17.tsv``
+and ``run18/path_wire_run18.tsv``).
+
+============================================  ======  ======  ======
+endpoint                                      run17   run18   change
+============================================  ======  ======  ======
+clockgate$_280 to $_283, ENA                  292.1   148.2   -49%
+                                              to      to      to
+                                              294.1   148.9   -50%
+u_wrid addr_in[2]                             407.3   413.5   +2%
+u_wqe_cache retire_held_entry[0]              551.4   452.0   -18%
+u_wqe_cache retire_held_entry[1]              551.2   535.3   -3%
+u_wqe_cache retire_held_entry[2]              545.6   536.0   -2%
+u_wqe_cache walk_entry[0]                     552.8   478.2   -13%
+u_wqe_hi addr_in[0]                           616.9   584.1   -5%
+u_wqe_hi addr_in[1]                           629.1   604.0   -4%
+u_wqe_hi addr_in[2]                           629.3   590.9   -6%
+u_wqe_hi addr_in[3]                           681.7   598.0   -12%
+u_wqe_hi addr_in[4]                           658.3   621.3   -6%
+u_wqe_hi addr_in[5]                           645.9   629.8   -2%
+u_wqe_hi addr_in[6]                           675.4   589.4   -13%
+u_wqe_hi addr_in[7]                           656.4   609.4   -7%
+============================================  ======  ======  ======
+
+Only the clock-gate enables lose most of their wire. The other paths run
+through the WQE pool's flop arrays: on run18 they start at its
+entry_written registers (on run17 at u_rx_match's m_pool and
+u_cpl_order's queue_head) and end at the pair or at registers 17 to
+121 um from their start, yet carry 410 to 630 um of wire, because their
+cells lie far apart. The WQE pool has about 9,700 registers, spread over
+the core by placement; no change of the pair's place or of the pins
+brings them near its pins.
+
+db_ready's path now has 3.7 ps of wire delay (run16: 37 ps) and its
+output net is short. The view check still reads its late arc 4.10 to
+8.90 ps above the block's own timing (Section 5), so the wire was not the
+cause of that difference.
+
 3. Layer RC on the new layout
 =============================
 
@@ -684,3 +728,106 @@ and 7,505 taps apart. Three other tables count taps among their cells:
 the placement summary, the utilization table (run17's 126,253 is 118,748
 logic instances and 7,505 taps) and the floorplan check, which counts
 taps apart but not fill. They are listed here and unchanged.
+
+5. Fresh-clone run of commit 5f87040
+====================================
+
+``make signoff``, then ``make handoff``, ran on a fresh clone of commit
+5f87040 with an empty build folder, alone on a machine of 15 cores
+(sign-off with five jobs). ``make signoff`` took 6,265 s with the build
+and ``make handoff`` 67 s; ``make check-views`` ran after them. The
+flow's stages gave the databases of the working tree's run18, line for
+line (the final DEFs are equal), and sign-off's record check found all
+37 figures within 2% of the partial sign-off of the working tree.
+
+5.1 Sign-off
+------------
+
+Sign-off 1.6d ended in SIGNOFF FAIL: 27 checks passed, ir failed, and
+lock, frozen, antenna, rebuilt, levels and faults were not applicable
+(excerpt ``run18/signoff.txt``):
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 5557 s
+           fail drop/VDD: 3.8721 % (at most 3), 24.4 mV at rebuffer6897 (2.43, 178.47)
+   SIGNOFF FAIL qpe (not signed off): 27 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+VDD drops 24.4 mV at the west edge of the core, by the north pass-through
+box; VSS drops 14.1 mV (2.24%). run17 read 14.0 mV (2.22%) on VDD, at the
+same edge by the south box. The grid there is run17's, via for via. The
+first VDD strap on M9 lies at x 10.26 um and the first VSS strap at
+4.86 um, so cells west of x 10.26 um draw VDD through the rails alone.
+run18's pt_clk tree put six leaf buffers in one row at y 177.1 um, x 3.0
+to 9.9 um, along the box's lower edge: the boxes take no other cell, so
+the tree's buffers stand at their edge. They draw 6.9 to 8.0 uW each
+(run17's leaf buffers there, 5.0 to 5.3 uW). The largest branch current of the VDD
+grid is 0.308 mA, in the stack at x 10.26 um that feeds them (run17:
+0.198 mA). @IRTRIAL@
+
+The table below gives the other figures against run17's fresh-clone run.
+
+=====================================  ================  ================
+figure                                 run18             run17
+=====================================  ================  ================
+setup at SS, sign-off                  +63.4 ps          +59.8 ps
+hold at FF, sign-off                   +10.8 ps          +11.1 ps
+power at SS                            64.9 mW           65.7 mW
+mutants caught, control logic          30/30, 20/20      30/30, 20/20
+coverage, lines and branches           99.2%, 99.0%      99.2%, 99.0%
+scan shift                             19 of 19 chains   19 of 19 chains
+flow's setup at SS (its extraction)    +43.1 ps          +40.4 ps
+flow's hold at FF                      +12.1 ps          +11.1 ps
+core_clk skew at SS                    67.6 ps           54.6 ps
+utilization after routing              60.54%            60.66%
+=====================================  ================  ================
+
+Sign-off's worst setup path runs from u_rq_lane's m_op[102] to u_rx_match's
+visit_count[1]; its worst hold is the pass-through input pt_in_data[129]
+at FF. The flow reads hold at FF 1.3 ps above sign-off on run18, on other
+endpoints (excerpt ``run18/flow_timing.tsv``).
+
+5.2 The project's scripts
+-------------------------
+
+The stage margins are met at every stage (excerpt
+``run18/stage_margins.tsv``):
+
+.. code-block:: text
+
+   stage   slack_ps  margin_ps  loss_to_next_ps  result
+   place   105.0     70.0       69.1             pass
+   cts     35.9      30.0       -4.0             pass
+   groute  39.9      30.0       -4.1             pass
+   route   44.0      0.0        -                pass
+   final   43.1      0.0        -                pass
+   groute_to_final  -  30.0     -3.2             pass
+
+Requirement 3 on sign-off's SPEF (excerpts ``run18/layer_rc.tsv`` and
+``run18/rc_slack_final.tsv``): every layer within 0.91% but M7 (+5.81%),
+and 50 of the 200 worst paths outside 30 ps, the largest -74.2 ps. The
+scan shift check passes through all 19 chains. The ECO changed 3,158
+cells and rerouted 6,311 nets with no router marker. ``make hold-buffers``
+finds 4,019 hold buffers of the clock-tree stage and 3,060 of the ECO,
+which found 5 endpoints under its 10 ps margin (excerpt
+``run18/hold_buffers.tsv``).
+
+5.3 Hand-off
+------------
+
+``make handoff`` wrote every file and ended in error on the layer RC fit
+record (M7 +5.81%). ``make check-views`` found every one of the 2,398 LEF
+pins equal, and four arcs outside 3 ps: db_ready's late clock-to-output
+at every corner (+8.90, +5.83 and +4.10 ps at SS, TT and FF) and
+plc_cmd_data[59]'s early one at SS (-3.24 ps); run17 had db_ready's
+three (excerpt ``run18/check_views.txt``).
+
+5.4 Release decision
+--------------------
+
+run18 is not release 1.2. Its sign-off fails on static IR drop, and it is
+not at least as good as run17 on every other target: hold at FF is
+0.3 ps lower, the view check has one more arc outside 3 ps, the placed
+instances are 596 more, and requirement 3 reads worse (M7 +5.81% against
++5.40%, 50 paths outside against 18). Release 1.1 (commit 1a551c9) stays
+the release.

@@ -11,48 +11,47 @@ with ten SRAM macros.
 
 ![qpe floorplan: macros, pass-through band and port groups](doc/floorplan.png)
 
-The picture shows the floorplan of run17, the release's layout (run16's
-floorplan and placement), drawn by `flow/floorplan_picture.py` (`make
-floorplan-picture`); `runs/run17/layout.png` shows its routing.
+The picture shows the floorplan of run18, the layout that the flow at
+commit 5f87040 makes, drawn by `flow/floorplan_picture.py` (`make
+floorplan-picture`); `runs/run18/layout.png` shows its routing.
 
-**qpe is not signed off.** Release 1.1 (Section 5) is commit 1a551c9. Its
-`make signoff` from a fresh clone on an empty build folder gives SIGNOFF
-PASS, with requirement 4 (stage margins) met on that run, but requirement 3
-(layer RC) is not: M7's wire capacitance lies 5.40% from extraction and 18
-of the 200 worst paths differ by more than 30 ps. The requirements sign a
-block off only with both met on the same run, so that item stays open in
-`signoff/pending`. Three attempts have missed it. The third (record
-*requirement 3 on run16* in `runs/`, on run16's database) shows that on
-run16's layout no layer RC of one value a layer meets the slack rule at
-the values tried, down to the lowest that the 5% rule allows: on the long
-paths outside, the global routes read 12% to 19% more wire capacitance
-than OpenRCX.
+**qpe is not signed off.** The release is still release 1.1, commit
+1a551c9 (Section 6): its `make signoff` from a fresh clone gives SIGNOFF
+PASS with requirement 4 (stage margins) met, but requirement 3 (layer RC)
+is not met, and the requirements sign a block off only with both met on
+the same run. The fourth attempt at requirement 3 (Section 5, record of run18 in
+`runs/`) moved the AXI4 read pins below the WQE pair, so that the read
+data crosses no macro, and fitted the layer RC twice to the new layout.
+Its fresh-clone run of commit 5f87040 gives **SIGNOFF FAIL**: static IR
+drop on VDD reaches 3.87% at the west edge, over the 3% limit, while
+every other check passes and requirement 4 is met. Requirement 3 reads
+worse than on run17 as well, so run18 does not become release 1.2.
 
-The table below gives each target of the specification against what run17
-measured (RTL of commit 8f1c57e, flow of commit 5240293, sign-off 1.6d).
-The figures come from the release run, `make signoff` on a fresh clone of
-commit 1a551c9 (record of run17, Section 3), and from the project's
-scripts on the same database.
+The table below gives each target of the specification against what run18
+measured (RTL of commit 8f1c57e, flow of commit 5f87040, sign-off 1.6d),
+with run17's figure where it differs. The figures come from the
+fresh-clone run of commit 5f87040 (record of run18, Section 5), and from
+the project's scripts on the same database.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +59.8 ps worst slack (u_cfg_axil's request_addr[4] to ctx_data[18]), TNS 0 | sign-off, func, SS |
-| hold at FF | 8 ps uncertainty | +11.1 ps worst slack (pass-through input pt_in_data[211]) | sign-off, func, FF |
-| descriptors per 1,000 cycles | at least 500 | 500 | bench, +test=workload |
-| CQEs per 1,000 cycles | at least 500 | 500 | bench, +test=workload |
-| descriptor to placement command | at most 9 cycles | 7 (9 under arbitration) | bench, workload and dr10_arbitration |
-| send flush | every posted request completes in error | each request once, in SQ order | bench, +test=dr16_send_flush |
-| SLVT share | at most 28% of instances | 5.05% at most, any stage (route) | threshold-voltage count |
-| placed instances | about 50,000 | 113,761 placed, 126,253 routed | placement report (open, Section 4) |
-| die area | at most 51,350 um2 | 51,341 um2 (248.238 x 206.820 um) | floorplan |
-| starting utilization | 52% | 52.00%, 60.66% after routing | floorplan and final |
-| layer RC, wire capacitance | within 5% of OpenRCX on every layer | M2 to M6 within 1.0%, M7 +5.40% | against sign-off's extraction (open) |
-| layer RC, slack | within 30 ps on the 200 worst paths | 18 of 200 outside, largest 48.7 ps | final database against OpenRCX (open) |
-| stage margins | each met, no later stage losing more | place 81.0 ps (margin 50, loss 48.9), clock tree 32.2 (30, gain 5.1), global route 37.3 (30, gain 3.9 to routing, 3.1 to the final block), final 40.4 | stage-margin check |
-| global-route overflow | none | 0 tracks | route stage |
-| clock skew, core_clk | measured only | 54.6 ps at SS, 35.3 ps at FF; mean insertion 310.1 ps at SS | clock report |
-| static IR drop | 3% per rail | 2.22% (14.0 mV) on VDD, 1.47% on VSS, an estimate with the macros' stated power | sign-off |
-| power at SS | measured only | 65.7 mW, 42.5 mW of it macros, an estimate with the macros' stated power | sign-off |
+| target | specification | run18 | run17 (release 1.1) | source |
+|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +63.4 ps (u_rq_lane m_op[102] to u_rx_match visit_count[1]), TNS 0 | +59.8 ps | sign-off, func, SS |
+| hold at FF | 8 ps uncertainty | +10.8 ps (pass-through input pt_in_data[129]) | +11.1 ps | sign-off, func, FF |
+| descriptors per 1,000 cycles | at least 500 | 500 | 500 | bench, +test=workload |
+| CQEs per 1,000 cycles | at least 500 | 500 | 500 | bench, +test=workload |
+| descriptor to placement command | at most 9 cycles | 7 (9 under arbitration) | the same | bench, workload and dr10_arbitration |
+| send flush | every posted request completes in error | each request once, in SQ order | the same | bench, +test=dr16_send_flush |
+| SLVT share | at most 28% of logic instances | 4.81% at most, any stage (placement) | 5.37% (route) | threshold-voltage count |
+| placed instances | about 50,000 | 114,357 (106,852 logic, 7,505 taps) | 113,761 | placement (open, Section 4) |
+| die area | at most 51,350 um2 | 51,341 um2 (248.238 x 206.820 um) | the same | floorplan |
+| starting utilization | 52% | 52.00%, 60.54% after routing | 52.00%, 60.66% | floorplan and final |
+| layer RC, wire capacitance | within 5% of OpenRCX on every layer | M2 to M6 within 0.91%, M7 +5.81% | M7 +5.40% | against sign-off's extraction (open) |
+| layer RC, slack | within 30 ps on the 200 worst paths | 50 of 200 outside, largest 74.2 ps | 18, 48.7 ps | final database against OpenRCX (open) |
+| stage margins | each met, no later stage losing more | place 105.0 ps (margin 70, loss 69.1), clock tree 35.9 (30, gain 4.0), global route 39.9 (30, gain 4.1 to routing, 3.2 to the final block), final 43.1 | met, final 40.4 | stage-margin check |
+| global-route overflow | none | 0 tracks | 0 | route stage |
+| clock skew, core_clk | measured only | 67.6 ps at SS, 48.6 ps at FF; mean insertion 316.3 ps at SS | 54.6 ps at SS | clock report |
+| static IR drop | 3% per rail | 3.87% (24.4 mV) on VDD, over the limit, at the west edge by the north pass-through box; 2.24% (14.1 mV) on VSS; an estimate with the macros' stated power | 2.22% on VDD, 1.47% on VSS | sign-off |
+| power at SS | measured only | 64.9 mW, an estimate with the macros' stated power | 65.7 mW | sign-off |
 
 ## 1. Contents
 
@@ -68,7 +67,7 @@ scripts on the same database.
 | `scripts/` | the project's own measurements and checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, hand-off document, design review table and the floorplan picture |
-| `runs/` | the table of runs, a record of each run that decided something, and the routed picture and report excerpts of runs 13 to 17 |
+| `runs/` | the table of runs, a record of each run that decided something, and the routed picture and report excerpts of runs 13 to 18 |
 | `tests/` | case files and the bad inputs that each own check must fail on |
 
 ## 2. Tools
@@ -88,7 +87,7 @@ layout stage, GDS, views, the whole sign-off and the project's scripts.
 `BUILD` and `SIGNOFF_OUT` name other folders for another run. The back-end
 stages run ten threads and placement eight, pinned so that a run repeats:
 three builds of run16, on two machines, gave the same databases line for
-line. The route stage stops on global-route overflow; run16 has none.
+line. The route stage stops on global-route overflow; run18 has none.
 
 The table below gives the make targets.
 
@@ -105,6 +104,7 @@ The table below gives the make targets.
 | `make layer-rc-bound` | fits the layer RC anew into the build folder, scales every capacitance by `RC_SCALE` (0.951), and compares global-route with extracted slack at those values |
 | `make layer-rc-macros` | capacitance per um on each layer, fitted apart for wire over the macros and elsewhere |
 | `make clock-gates` | the clock gates and the registers behind each |
+| `make hold-buffers` | the hold buffers of the clock-tree stage and of the ECO, by capture clock and by unit or port group (review R-7) |
 | `make model` (in `formal/`) | the Murphi models, outside CI |
 
 CI aims at 20 minutes. `make test` took 355 s (5 min 55 s) on a fresh
@@ -120,7 +120,7 @@ hashes. A second `make back-end` on a finished build runs no stage.
 
 The RTL is frozen at commit 8f1c57e, its last change: the send-queue flush
 (review DR-16) and the ranking fix of the lane arbitration (DR-10). The
-bench, the proofs and runs 13 to 17 are of that RTL. A later RTL change
+bench, the proofs and runs 13 to 18 are of that RTL. A later RTL change
 needs a reason from a report, a review or a failing test, recorded in the
 review table.
 
@@ -133,87 +133,103 @@ Closed:
   eleven findings (DR-26 to DR-36) are fixed in the plan and covered by
   +test=dr16_send_flush.
 * The reference model (36 unit tests) and the testbench: twelve runs, all
-  passing on RTL 8f1c57e, coverage 99.2% of lines and 99.0% of branches.
-  Sign-off's mutant check in the release run caught 30 of 30 mutants and
-  20 of 20 in control logic. Mutant 29 (cpl_order's flush-queue position),
-  which survived on run13's sources, is caught by +test=dr6_flush, which
-  fails on it with two CQE status errors (commit adbbbe6). +test=dr4_pool evicts a
+  passing on RTL 8f1c57e, coverage 99.2% of lines and 99.0% of branches. Sign-off's mutant check in
+  the fresh-clone run of 5f87040 caught 30 of 30 mutants and 20 of 20 in control logic. +test=dr4_pool evicts a
   WQE with 13 reads in flight (DR-13); +test=dr6_flush restores a QP after
   an error (Specification Section 10 item 3); +test=dr8_resets resets the
   core with a send-WQE read in flight (DR-30).
 * Unit proofs: the lane forwarding and the WQE pool by induction (the pool
   on a reduced copy of 4 entries and 2 QPs); the lane arbitration's slot
   rules by induction, with covers (DR-10).
-* run17, the release's layout: run16's placed, clock-tree and routed
-  databases, line for line, and an ECO whose hold repair keeps the 30 ps
-  global-route margin of setup. GDS with no router marker and no
-  global-route overflow, every stage in the layout tool, and the stage margins of
-  Specification Section 9.8 met at every stage (requirement 4): from
-  global route to the final block run17 gains 3.1 ps, where run16 lost
-  25.8 ps to a hold buffer on an input of the gate that merges u_wrid's
-  address sources (record of run17, Section 1).
-* The release run: `make signoff` on a fresh clone of commit 1a551c9,
-  alone on the machine, rebuilt every result from committed files in
-  5,001 s and gave SIGNOFF PASS, 28 checks passing, lock, frozen, antenna,
-  rebuilt, levels and faults not applicable (record of run17, Section 3).
-  Its setup at SS is +59.8 ps (run16: +28.3 ps) and its hold at FF
-  +11.1 ps; the constraint audit (sdc, exceptions, constrained, clocks)
-  passes on the release layout itself.
-* The project's scripts on the same build: scan shift through all 19
-  chains, utilization, clock skew and insertion, SLVT share, the crossing
-  paths and the stage margins. Beside sign-off's timing, the layout tool's
-  extraction and timer read setup +40.4 ps at SS (19.4 ps pessimistic) and
-  hold +11.1 ps at FF (within 0.1 ps).
-* The hand-off: `make handoff` on the same clone writes the production
-  configuration and qpe's views, and ends in error on the layer RC fit
-  record (M7). `make check-views` passes every item but db_ready's late
-  arc, as on run16. The hand-off document gives run17's stage margins;
-  the integration notes give run16's figures, which run17 keeps but for
-  the ECO's cells.
-* Review of run11: R-1 (the floorplan picture above; the routed picture in
-  `runs/run16/`), R-2 and R-3 (the gap was the layout tool's extractor, which reads
-  more capacitance than OpenRCX; rc_slack takes OpenRCX's SPEF by RC_SPEF),
-  R-4 (`make clock-gates`: gates of 3 registers are 6.8% of them, so
-  synthesis is unchanged), R-5 (Specification Section 10: restore
-  specified and tested, the segment-offset check a stated limitation).
-* The back-end stages are remade by content: a second `make back-end` on
-  run16's build ran no stage.
+* run18, the layout of commit 5f87040 (record of run18, Section 2): the
+  AXI4 read pins stand on the east edge just below the WQE pair, so the
+  256-bit read data enters the pair's channel from its south end and
+  crosses no macro; no pin stands beside the pair. db_ready's cone stands
+  in a box by its pin, and the pt_out inverters in the second
+  pass-through box. GDS with no router marker and no global-route
+  overflow, and the stage margins of Specification Section 9.8 met at
+  every stage (requirement 4). The placement margin is now 70 ps, above
+  the largest loss to the tree measured (69.1 ps).
+* The diagnosis of requirement 3 on run17 (record of run18, Section 1):
+  71% of the spread of the slack differences comes from the data paths,
+  through cell delays that follow the estimate's extra wire capacitance.
+  On the long paths the global routes are as long as the drawn wires; the
+  excess is the price per um, since OpenRCX reads 13.5% less than the
+  layer values on their nets. The clock nets read 20% to 22% more in the
+  estimate and shift the cfg_clk to core_clk paths by +14 ps.
+* Review of release 1.1 (review table, Section 5): R-6 (the four tools'
+  names, commands and messages only in `tools/`; steps by their plain
+  names elsewhere), R-7 (`make hold-buffers`: the tree's and the ECO's
+  hold buffers by clock and unit; the ECO's 10 ps margin is not derived
+  from the measured flow-to-sign-off hold gap, which is -0.1 to +0.7 ps;
+  report only), R-8 (the hand-off carries sign-off's OpenRCX SPEF of each
+  corner, and its Liberty views are written on it). The threshold-voltage
+  table counts logic instances apart from fill and taps, one row a stage.
+* Review of run11: R-1 to R-5 (record of run17 and earlier).
 
 Open (rows in `signoff/pending`, each with its best figure and what limits
 it, and weaknesses found on the way):
 
-* Requirement 3, layer RC: M7's wire capacitance reads 5.40% above OpenRCX
-  on run17 as on run16 (M2 to M6 within 1.0%), and 18 of the 200 worst
-  paths differ from OpenRCX's extracted slack by more than 30 ps (48.7 ps
-  at most; on run16 19, all with global route the more pessimistic, while
-  other paths read up to 25.7 ps optimistic). The record *requirement 3 on run16* gives the third
-  attempt, on run16's final database: a refit to run16 leaves 53 paths
-  outside; with every layer 4.9% below OpenRCX, the lowest the 5% rule
-  allows, 3 stay outside (40.4 ps, `make layer-rc-bound`). The
-  differences spread over 69 to 76 ps, more than the 60 ps window. On the
-  paths outside (about 400 to 620 um of wire each), the estimate reads
-  12% to 19% more wire capacitance than OpenRCX, mostly because the
-  global routes are longer than the drawn wires or on other layers; wire
-  over the macros reads 37% to 46% less per um on M5 and M7 in OpenRCX
-  (`make layer-rc-macros`), which the layout tool's estimate cannot price apart.
-  New layouts with the refit overflowed global route by 2 to 79 tracks
-  (trials t17a to t17e in the same record): the AXI4 read wires from the
-  east pins cross both WQE macros on M6, the only horizontal layer there.
-* The pass-through's pt_out inverters (SDFHx1 has only QN) stand outside
-  the stage-2 box in a column at its edge, so each pt_out wire runs there
-  and back (about 27 um). Joining them to the box after global placement
-  moved global route into 4 tracks of overflow over u_wqe_lo, with the
-  refit (trial t17d) and without it (t18b), so the flow is unchanged.
-* Size: 113,761 placed instances against about 50,000 planned
+* Static IR drop on run18: the fresh-clone run of commit 5f87040 gave
+  SIGNOFF FAIL on ir alone (27 checks passed; lock, frozen, antenna,
+  rebuilt, levels and faults not applicable). VDD drops 3.87% (24.4 mV) at
+  (2.43, 178.47) um, west of the first VDD strap on M9 (x 10.26 um), where
+  the pt_clk tree's leaf buffers stand in one row along the north
+  pass-through box's lower edge; run17 read 2.22%. The grid there is the
+  same as run17's. @IRTRIAL@
+* Requirement 3, layer RC, after four attempts. Best figures run17's: M7
+  +5.40%, 18 of 200 paths outside 30 ps (48.7 ps). run18, after two
+  rounds of fitting to its own floorplan: M7 +5.81%, 50 outside (74.2 ps).
+  OpenRCX's M7 capacitance per um moves by 9.8% between layouts of one
+  floorplan, more than one fixed value can follow within 5%; and a fit
+  of all nets raises the price of the long nets that decide the slack
+  rule (record of run18, Section 3).
+* The long paths of requirement 3 keep most of their wire: the clock-gate
+  enables fell from 292 to 149 um, u_wqe_hi's address paths by 2% to 13%
+  and the walk and retire paths by 2% to 18%, and u_wrid's grew by 2%
+  (record of run18, Section 2.3). Their cells lie far apart in the WQE pool's flop
+  arrays (9,700 registers spread over the core).
+* Size: 114,357 placed instances against about 50,000 planned
   (`runs/size.rst`).
-* The views: the Liberty's db_ready clock-to-output is 10.5 ps late at SS
-  against the block's own timing (7.6 at TT, 6.2 at FF), against the 3 ps
-  tolerance of `make check-views`.
+* The views: db_ready's late clock-to-output lies 8.90 ps (SS), 5.83 (TT)
+  and 4.10 ps (FF) above the block's own timing, against the 3 ps
+  tolerance, though its cone now stands by its pin with 3.7 ps of wire
+  delay; plc_cmd_data[59]'s early arc lies 3.24 ps below at SS.
+* The hand-off copies whatever SPEF the sign-off folder holds, without
+  proving it an extraction of the same layout.
+* The ECO inserts 3,060 hold buffers on run18 where 5 endpoints lie under
+  its 10 ps margin (R-7, report only).
 * DR-10: the lane arbitration's wait bound is proved to depth 110 only
   (bounded model check, 98 minutes), not by induction. The slot proof is
   bounded at 14 steps.
 
-## 5. Release 1.1
+## 5. Fourth attempt at requirement 3: run18
+
+Commit 5f87040 holds the RTL of commit 8f1c57e and the flow that makes
+run18. It is not a release: its sign-off fails on static IR drop, and
+run18 is not at least as good as run17 on every other target. The table
+below gives what differs.
+
+| figure | run18 | run17 (release 1.1) |
+|---|---|---|
+| setup at SS, sign-off | +63.4 ps (u_rq_lane m_op[102] to u_rx_match visit_count[1]), TNS 0 | +59.8 ps |
+| hold at FF, sign-off | +10.8 ps (pass-through input pt_in_data[129]) | +11.1 ps |
+| static IR drop, VDD and VSS | 3.87% (24.4 mV) on VDD, over the limit, at the west edge by the north pass-through box; 2.24% (14.1 mV) on VSS; an estimate with the macros' stated power | 2.22% and 1.47% |
+| power at SS | 64.9 mW, an estimate with the macros' stated power | 65.7 mW |
+| placed instances | 114,357 | 113,761 |
+| view check, arcs outside 3 ps | 4 (db_ready at three corners, plc_cmd_data[59] at SS) | 3 (db_ready) |
+| layer RC: worst layer, paths outside 30 ps | M7 +5.81%, 50 | M7 +5.40%, 18 |
+
+The table below gives its fresh-clone run: `make signoff` then `make
+handoff` on a fresh clone of commit 5f87040 with an empty build folder,
+alone on a machine of 15 cores (sign-off with five jobs).
+
+| step | time | result |
+|---|---|---|
+| `make signoff` | 1 h 44 min (6,265 s, with the build) | SIGNOFF FAIL: 27 checks passed, ir failed, lock, frozen, antenna, rebuilt, levels and faults not applicable; the project's scripts then pass but for the two layer RC checks of requirement 3 |
+| `make handoff` | 67 s | every file written; ends in error on the layer RC fit record (M7 +5.81%) |
+
+## 6. Release 1.1
 
 Release 1.1 is commit 1a551c9. It holds the RTL of commit 8f1c57e, the
 flow that made run17, the production configuration (`make handoff`) and
