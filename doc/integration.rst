@@ -350,8 +350,8 @@ sign-off reads 3.87% on VDD (24.4 mV at 0.63 V) and 2.24% on VSS
 the block's share is unused. The worst drop on VDD lies at the west edge
 by the north pass-through box, at rebuffer6897 (2.43, 178.47 um), west of
 the first VDD strap on M9 (x 10.26 um; the first VSS strap is at
-x 4.86 um), where a row of pt_clk leaf clock buffers stands along the
-box's lower edge. The worst drop on VSS lies at rebuffer7066 (21.11,
+x 4.86 um), where placement packed the repeaters of the pass-through
+wires along the box's lower edge. The worst drop on VSS lies at rebuffer7066 (21.11,
 178.20 um). These figures are estimates: the macros' power is what their
 Liberty and the stated figures give, and the activity comes from a
 simulation without cell delays. The drops of the levels add,

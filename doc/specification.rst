@@ -1373,8 +1373,11 @@ north-east crossed the pair there on 754 nets, 13.0 mm of M6 (record of
 run18, Section 1.7). The north
 end lies 12 um below the north edge, where a pin group of 348 pins has no
 room. So the AXI4 read pins stand on the east edge just below the pair,
-and the read data runs west under u_wqe_hi and enters the channel from
-its south end. No pin stands beside the pair. The pair keeps its place,
+for the read data to run west under u_wqe_hi and enter the channel from
+its south end. No pin stands beside the pair. The read registers must
+stay out of the strip between u_wqe_hi and the east edge as well: in
+run18 placement put most of them there, and the fill data crossed
+u_wqe_hi from it (Section 10). The pair keeps its place,
 its orientations (u_wqe_lo MY, u_wqe_hi R0) and its 18 um channel: the
 place is the corner nearest the read pins, and these orientations turn the
 pins of both macros into the one channel.
@@ -1556,3 +1559,10 @@ The items below are not settled by this specification.
        so. A round-robin pick over 256 QPs costs a rotating priority
        encoder, about as large as the present one, and is not built
        (Section 5.11).
+   * - 8
+     - The AXI4 read registers are not yet held out of the strip between
+       u_wqe_hi and the east edge. In run18 placement put 135 of the 194
+       r_main_data registers there, and the fill data crossed u_wqe_hi on
+       M6 (2,141 um over the pair, against 2,447 um in run17). A placement
+       blockage over the strip is the next change (Section 9.3; record of
+       run18, Section 2.3).

@@ -401,9 +401,10 @@ beside it (Specification, Sections 9.3 and 9.4):
   share by its pin count. The AXI4 read channels, 348 pins, take the top
   of that stretch, just below u_wqe_hi.
 
-The read data then runs west under u_wqe_hi and enters the channel from
-its south end. Outline (1.2:1), 52% starting utilization, die area and
-every pin side are unchanged.
+The read data was meant to run west under u_wqe_hi and enter the channel
+from its south end; Section 2.3 gives what placement made of it. Outline
+(1.2:1), 52% starting utilization, die area and every pin side are
+unchanged.
 
 Three more changes go with it:
 
@@ -520,8 +521,32 @@ t36 is run18: the working tree of the release commit rebuilt it with the
 same figures (Section 5).
 
 
-2.3 The paths outside 30 ps, before and after
----------------------------------------------
+2.3 The read data, and the paths outside 30 ps, before and after
+----------------------------------------------------------------
+
+The read data still crosses u_wqe_hi. Placement put 135 of the 194 read
+registers r_main_data (and 140 of the 194 r_skid_data) in the 16 um strip
+between u_wqe_hi and the east edge, 32 in the channel and 27 south of the
+pair. The fill data then runs from that strip across u_wqe_hi to its
+write pins. The nets that lie both ahead of the m_axi_rdata ports and
+behind the pair's write pins (through up to seven cells) were measured for
+drawn wire more than 1 um inside either macro, with a script that is not
+in the repository. The table below gives the result.
+
+=====  =============  ==========================  ======================
+run    nets           nets with over 2 um of      wire over the pair,
+                      wire over the pair          M5 / M6 / M7 (um)
+=====  =============  ==========================  ======================
+run17  1,380          166                         92 / 2,447 / 84
+run18  1,292          147                         209 / 2,141 / 9
+=====  =============  ==========================  ======================
+
+Moving the pins removed 13% of the M6 wire over the pair on these nets.
+The registers follow their loads, the pair's write pins, and the strip
+beside u_wqe_hi is the nearest free room. Keeping the strip free of them
+(a placement blockage from the pair's south end to the north keep-off) is
+the next change; it was not tried in this run.
+
 
 ``scripts/path_wire.tcl`` sums the drawn wire of the worst setup path at SS
 to each endpoint that lay outside 30 ps on run17, on run17's final
@@ -755,15 +780,37 @@ lock, frozen, antenna, rebuilt, levels and faults were not applicable
 
 VDD drops 24.4 mV at the west edge of the core, by the north pass-through
 box; VSS drops 14.1 mV (2.24%). run17 read 14.0 mV (2.22%) on VDD, at the
-same edge by the south box. The grid there is run17's, via for via. The
+same edge by the south box, and 13.0 mV at the north box. The grid there is run17's, via for via. The
 first VDD strap on M9 lies at x 10.26 um and the first VSS strap at
 4.86 um, so cells west of x 10.26 um draw VDD through the rails alone.
 run18's pt_clk tree put six leaf buffers in one row at y 177.1 um, x 3.0
-to 9.9 um, along the box's lower edge: the boxes take no other cell, so
-the tree's buffers stand at their edge. They draw 6.9 to 8.0 uW each
-(run17's leaf buffers there, 5.0 to 5.3 uW). The largest branch current of the VDD
-grid is 0.308 mA, in the stack at x 10.26 um that feeds them (run17:
-0.198 mA). @IRTRIAL@
+to 9.9 um, along the box's lower edge. They draw 6.9 to 8.0 uW each
+(run17's leaf buffers there, 5.0 to 5.3 uW). The largest branch current
+of the VDD grid is 0.308 mA, in the stack at x 10.26 um that feeds that
+corner (run17: 0.198 mA, elsewhere).
+
+The clock buffers are not the main load there. The table below gives the
+logic of x 0 to 20 um, y 170 to 180 um by kind, with its power from
+sign-off's table of instances.
+
+=====================================  ==================  ==================
+cells                                  run18               run17
+=====================================  ==================  ==================
+repeaters (rebuffer), mostly on the    237, 0.516 mW       114, 0.206 mW
+pass-through wires
+pt_clk leaf buffers                    12, 0.088 mW        23, 0.114 mW
+pass-through registers                 40, 0.072 mW        42, 0.070 mW
+all                                    0.793 mW            0.480 mW
+=====================================  ==================  ==================
+
+Trial t37 moved the pt_clk tree's buffers into the boxes (55 buffers
+whose loads all lie in one box join it after the tree is built). Its
+stage margins pass (final +45.6 ps on the flow's extraction), and
+sign-off's ir check alone read VDD 3.77% (23.7 mV at rebuffer6892,
+2.43, 177.93 um). The repeaters of the pass-through wires, which
+placement's repair and legalization packed against the north box's lower
+edge, west of the first VDD strap, are the cause to remove next. t37 is
+not in the flow.
 
 The table below gives the other figures against run17's fresh-clone run.
 
@@ -825,8 +872,9 @@ three (excerpt ``run18/check_views.txt``).
 5.4 Release decision
 --------------------
 
-run18 is not release 1.2. Its sign-off fails on static IR drop, and it is
-not at least as good as run17 on every other target: hold at FF is
+run18 is not release 1.2. Its sign-off fails on static IR drop, the AXI4
+read data still crosses u_wqe_hi (Section 2.3), and it is not at least as
+good as run17 on every other target: hold at FF is
 0.3 ps lower, the view check has one more arc outside 3 ps, the placed
 instances are 596 more, and requirement 3 reads worse (M7 +5.81% against
 +5.40%, 50 paths outside against 18). Release 1.1 (commit 1a551c9) stays

@@ -20,8 +20,9 @@ floorplan-picture`); `runs/run18/layout.png` shows its routing.
 PASS with requirement 4 (stage margins) met, but requirement 3 (layer RC)
 is not met, and the requirements sign a block off only with both met on
 the same run. The fourth attempt at requirement 3 (Section 5, record of run18 in
-`runs/`) moved the AXI4 read pins below the WQE pair, so that the read
-data crosses no macro, and fitted the layer RC twice to the new layout.
+`runs/`) moved the AXI4 read pins below the WQE pair and fitted the
+layer RC twice to the new layout; the read registers stayed beside the
+pair, so the read data still crosses u_wqe_hi.
 Its fresh-clone run of commit 5f87040 gives **SIGNOFF FAIL**: static IR
 drop on VDD reaches 3.87% at the west edge, over the 3% limit, while
 every other check passes and requirement 4 is met. Requirement 3 reads
@@ -142,14 +143,13 @@ Closed:
   on a reduced copy of 4 entries and 2 QPs); the lane arbitration's slot
   rules by induction, with covers (DR-10).
 * run18, the layout of commit 5f87040 (record of run18, Section 2): the
-  AXI4 read pins stand on the east edge just below the WQE pair, so the
-  256-bit read data enters the pair's channel from its south end and
-  crosses no macro; no pin stands beside the pair. db_ready's cone stands
-  in a box by its pin, and the pt_out inverters in the second
-  pass-through box. GDS with no router marker and no global-route
-  overflow, and the stage margins of Specification Section 9.8 met at
-  every stage (requirement 4). The placement margin is now 70 ps, above
-  the largest loss to the tree measured (69.1 ps).
+  AXI4 read pins stand on the east edge below the WQE pair, and no pin
+  stands beside the pair. db_ready's cone stands in a box by its pin, and
+  the pt_out inverters in the second pass-through box. GDS with no router
+  marker and no global-route overflow, and the stage margins of
+  Specification Section 9.8 met at every stage (requirement 4). The
+  placement margin is now 70 ps, above the largest loss to the tree
+  measured (69.1 ps).
 * The diagnosis of requirement 3 on run17 (record of run18, Section 1):
   71% of the spread of the slack differences comes from the data paths,
   through cell delays that follow the estimate's extra wire capacitance.
@@ -173,10 +173,22 @@ it, and weaknesses found on the way):
 * Static IR drop on run18: the fresh-clone run of commit 5f87040 gave
   SIGNOFF FAIL on ir alone (27 checks passed; lock, frozen, antenna,
   rebuilt, levels and faults not applicable). VDD drops 3.87% (24.4 mV) at
-  (2.43, 178.47) um, west of the first VDD strap on M9 (x 10.26 um), where
-  the pt_clk tree's leaf buffers stand in one row along the north
-  pass-through box's lower edge; run17 read 2.22%. The grid there is the
-  same as run17's. @IRTRIAL@
+  (2.43, 178.47) um, west of the first VDD strap on M9 (x 10.26 um), by
+  the north pass-through box's lower edge; run17 read 2.22% (13.0 mV
+  there). The
+  grid there is the same as run17's. In x 0 to 20 um, y 170 to 180 um,
+  run18 has 237 repeaters of the pass-through wires drawing 0.52 mW, where
+  run17 had 114 drawing 0.21 mW. Trial t37, with the pt_clk tree's
+  buffers moved into the boxes, still read 3.77% in sign-off's ir check,
+  so the repeaters, not the clock buffers, are the cause to remove next
+  (record of run18, Section 5.1).
+* The AXI4 read data still crosses u_wqe_hi. Placement put 135 of the 194
+  read registers (r_main_data) in the strip between u_wqe_hi and the east
+  edge, so the fill data runs from there across u_wqe_hi to its write
+  pins: the nets from the m_axi_rdata ports to the pair's write pins have
+  2,141 um of M6 over the pair on run18, against 2,447 um on run17
+  (record of run18, Section 2.3). The pins alone did not move the
+  registers; the strip must be kept from them.
 * Requirement 3, layer RC, after four attempts. Best figures run17's: M7
   +5.40%, 18 of 200 paths outside 30 ps (48.7 ps). run18, after two
   rounds of fitting to its own floorplan: M7 +5.81%, 50 outside (74.2 ps).
