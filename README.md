@@ -108,10 +108,12 @@ The table below gives the make targets.
 | `make hold-buffers` | the hold buffers of the clock-tree stage and of the ECO, by capture clock and by unit or port group (review R-7) |
 | `make model` (in `formal/`) | the Murphi models, outside CI |
 
-CI aims at 20 minutes. `make test` took 355 s (5 min 55 s) on a fresh
-clone of commit bb40f68 with an empty build folder, alone on the machine,
-and 553 s on one of commit c4baeb5 beside a layout trial on ten threads. The unit proofs and the mutant check, which took CI to
-51 minutes, run in `make rtl-checks` at each RTL change instead.
+CI aims at 20 minutes. `make test` took 418 s (7 min) on a fresh clone
+of commit 171309b with an empty build folder, on a machine of 15 cores
+with no other run; it took 355 s on one of commit bb40f68, before the
+equivalence target moved its recipe into `tools/`. The unit proofs and the
+mutant check, which took CI to 51 minutes, run in `make rtl-checks` at
+each RTL change instead.
 
 Each stage is remade when the content of its inputs or the tool versions
 change, not their dates: a stamp under the build folder holds their
