@@ -544,8 +544,13 @@ run18  1,292          147                         209 / 2,141 / 9
 Moving the pins removed 13% of the M6 wire over the pair on these nets.
 The registers follow their loads, the pair's write pins, and the strip
 beside u_wqe_hi is the nearest free room. Keeping the strip free of them
-(a placement blockage from the pair's south end to the north keep-off) is
-the next change; it was not tried in this run.
+is the next change. Trial t38, made after the fresh-clone run from commit
+94d3bf7, blocked the strip (from u_wqe_hi's east edge to the core's, and
+from its south end to the core's top) during global placement only. Its
+placement put 190 of the 194 r_main_data registers in the channel and
+none beside u_wqe_hi, but global route overflowed by 1 track at (107.2,
+110.0) um, in the middle of the core, and the flow stopped there. It is
+not in the flow.
 
 
 ``scripts/path_wire.tcl`` sums the drawn wire of the worst setup path at SS

@@ -190,7 +190,9 @@ it, and weaknesses found on the way):
   pins: the nets from the m_axi_rdata ports to the pair's write pins have
   2,141 um of M6 over the pair on run18, against 2,447 um on run17
   (record of run18, Section 2.3). The pins alone did not move the
-  registers; the strip must be kept from them.
+  registers; the strip must be kept from them. Trial t38 blocked the
+  strip during global placement: 190 of the 194 registers went into the
+  channel, but global route overflowed by 1 track elsewhere.
 * Requirement 3, layer RC, after four attempts. Best figures run17's: M7
   +5.40%, 18 of 200 paths outside 30 ps (48.7 ps). run18, after two
   rounds of fitting to its own floorplan: M7 +5.81%, 50 outside (74.2 ps).
