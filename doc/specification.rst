@@ -1333,7 +1333,11 @@ ports stand in the second stage's box too. The 576 wires use about a
 quarter of the band's vertical tracks on those layers. Other logic may
 place in the band at low density: between the two boxes, global placement
 fills at most 30% of the band with it, so that the 576 wires keep their
-vertical tracks.
+vertical tracks. Repair gives each new buffer its driver's box; a cell of
+a box that drives a cell outside it leaves the box and stands at the
+centre of its driver and loads. Kept in stage 1's box, the 474 repeaters
+of the long wires filled its lowest rows, and VDD dropped 3.87% there
+(run18).
 
 9.3 Macro rows
 --------------
@@ -1377,7 +1381,8 @@ for the read data to run west under u_wqe_hi and enter the channel from
 its south end. No pin stands beside the pair. The read registers must
 stay out of the strip between u_wqe_hi and the east edge as well: in
 run18 placement put most of them there, and the fill data crossed
-u_wqe_hi from it (Section 10). The pair keeps its place,
+u_wqe_hi from it (Section 10). Global placement therefore keeps that
+strip empty. The pair keeps its place,
 its orientations (u_wqe_lo MY, u_wqe_hi R0) and its 18 um channel: the
 place is the corner nearest the read pins, and these orientations turn the
 pins of both macros into the one channel.
@@ -1420,7 +1425,11 @@ with the macros at the power of Section 7.
 -------------------------------------
 
 The clock trees of core_clk, cfg_clk and pt_clk are built from LVT buffers
-and inverters of drive x4 and up. Clock gating uses the kit's ICG cells
+and inverters of drive x4 and up. cfg_clk reaches its pin with core_clk,
+and its tree of 160 sinks is about 230 ps shorter than core_clk's. A chain
+of BUFx4 LVT buffers ahead of its root brings its mean arrival at the
+registers to core_clk's at SS, so that paths between the two clocks need
+no hold padding for the difference. Clock gating uses the kit's ICG cells
 through qpe_clock_gate, with the test enable tied to scan_en. Fractional
 drive cells are used only for hold repair.
 

@@ -238,4 +238,8 @@ back-end-bad-inputs: $(B)/route/qpe.spef
 	  $(RUN_LAYOUT) scripts/rc_slack.tcl > $(B)/route/rc_slack_foreign.log 2>&1
 	! $(BACK_END_ENV) CORNER=SS QPE_SDC=tests/cases/cross_clock_offset.sdc REPORT=$(B)/final/cross_clock_bad.txt $(RUN_LAYOUT) \
 	  scripts/cross_clock_paths.tcl > $(B)/final/cross_clock_bad.log 2>&1
+	@mkdir -p $(B)/bad_cts && ln -sfn ../place $(B)/bad_cts/place
+	! $(BACK_END_ENV) QPE_BUILD=$(abspath $(B))/bad_cts CFG_DELAY_CELLS_MAX=1 $(RUN_LAYOUT) flow/cts.tcl \
+	  > $(B)/bad_cts/cts.log 2>&1
+	grep -q "cts: FAIL, cfg_clk's tree still arrives" $(B)/bad_cts/cts.log
 	@echo "back-end checks failed on every bad input, as they must"

@@ -4,7 +4,8 @@
 #
 # Reads:  QPE_BUILD/place/qpe.odb
 # Writes: QPE_BUILD/cts/qpe.odb, qpe.def, qpe.v, qpe.sdc, timing.tsv
-# Checks: every SRAM clock pin is back on a register tree leaf; no SLVT
+# Checks: every SRAM clock pin is back on a register tree leaf; cfg_clk's
+#         mean arrival within half a chain cell of core_clk's; no SLVT
 #         cell in the tree or among the hold buffers; legal placement
 
 source [file join [file dirname [info script]] read_stage.tcl]
@@ -197,6 +198,61 @@ if {$level > 0} {
 # wire to the reset synchronizers at the west edge
 estimate_parasitics -placement
 repair_design -case_ports
+
+# ----------------------------------------------------------------------------
+# cfg_clk's tree delayed to core_clk's
+# ----------------------------------------------------------------------------
+# cfg_clk is core_clk divided outside the block and reaches its pin with
+# core_clk. Its tree of 160 sinks is some 230 ps shorter than core_clk's,
+# so hold repair padded every path from cfg_clk to core_clk by that much
+# (336 hold buffers on u_cfg_axil's paths in run18), and setup paid for
+# it: in trial t44 the 328 worst core_clk endpoints after routing were
+# u_cfg_axil's, the first other one at +50.5 ps. A chain of LVT buffers
+# ahead of the tree's root brings cfg_clk's mean arrival at its registers
+# to core_clk's, at SS.
+proc mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    puts "cts: no register of $clock is timed"
+    exit 1
+  }
+  return [expr {$total / $count}]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_mean [mean_arrival core_clk]
+set cfg_mean  [mean_arrival cfg_clk]
+set cfg_port  [$block findBTerm cfg_clk]
+set cfg_root  [lindex [lmap iterm [[$cfg_port getNet] getITerms] {$iterm getInst}] 0]
+lassign [$cfg_root getLocation] root_x root_y
+# CFG_DELAY_CELLS_MAX lowers the limit for the bad-input test of this check
+set delay_cells_max [expr {[info exists ::env(CFG_DELAY_CELLS_MAX)] ? $::env(CFG_DELAY_CELLS_MAX) : $cts(cfg_delay_cells_max)}]
+set delay_cells 0
+set step 0.0
+while {$cfg_mean + $step / 2 < $core_mean && $delay_cells < $delay_cells_max} {
+  set before $cfg_mean
+  insert_buffer -net [get_nets [[$cfg_port getNet] getName]] -buffer_cell $cts(cfg_delay_cell) \
+    -location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]] \
+    -buffer_name cfg_clk_delay -net_name cfg_clk_delay
+  estimate_parasitics -placement
+  set cfg_mean [mean_arrival cfg_clk]
+  set step [expr {$cfg_mean - $before}]
+  incr delay_cells
+}
+puts [format "cts: %d buffers ahead of cfg_clk's tree; mean arrival %.1f ps, core_clk's %.1f ps" \
+  $delay_cells $cfg_mean $core_mean]
+if {$cfg_mean + $step / 2 < $core_mean} {
+  puts "cts: FAIL, cfg_clk's tree still arrives [format %.1f [expr {$core_mean - $cfg_mean}]] ps before core_clk's"
+  exit 1
+}
 
 # ----------------------------------------------------------------------------
 # Trees kept as built

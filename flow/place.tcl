@@ -125,6 +125,18 @@ set band_blockage [create_blockage -region [list 0 [expr {double($y_band_low) / 
   [expr {double($y_band_high) / $dbu}]] -max_density $place(band_density)]
 puts [format "place: band between the boxes held to %d%% density" $place(band_density)]
 
+# The strip between u_wqe_hi and the east edge stays free during global
+# placement, so that the AXI4 read registers go to the WQE channel and
+# the read data reaches the pair's pins without crossing u_wqe_hi. Left
+# open, it took 135 of the 194 r_main_data registers in run18.
+set wqe_hi_box {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_wqe_hi[./]u_macro$} [$inst getName]]} { set wqe_hi_box [$inst getBBox] }
+}
+set strip_blockage [create_blockage -region [list [expr {[$wqe_hi_box xMax] / double($dbu)}] \
+  [expr {[$wqe_hi_box yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] \
+  [expr {[$core yMax] / double($dbu)}]] -max_density 1]
+
 # The inverters between stage 2's registers, which have only QN, and the
 # pt_out ports join stage 2's box. Left outside it, they stood up to 27 um
 # from the box in run17, and each pt_out wire ran out and back.
@@ -199,6 +211,7 @@ set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 global_placement -timing_driven -routability_driven -density $place(density)
 odb::dbBlockage_destroy $band_blockage
+odb::dbBlockage_destroy $strip_blockage
 save_stage global_place
 report_vt_share global_place
 
@@ -211,6 +224,56 @@ source flow/scan_stitch.tcl
 set env(QPE_OUT) $out_root
 save_stage stitch
 report_vt_share stitch
+
+# Repair gives each buffer its driver's group. The repeaters of the 576
+# wires from stage 1 to stage 2 then belong to stage 1's box, and
+# legalization packed them into the box's lowest rows: in run18, 474
+# repeaters in y 175 to 180 um, where the rails dropped 3.87% of VDD.
+# A cell of a box that drives a cell outside it leaves the box, and stands
+# at the centre of its driver and loads, along its wire in the band.
+proc release_band_repeaters {} {
+  set block [ord::get_db_block]
+  set released {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach name {passthru_stage1 passthru_stage2} {
+      set group [$block findGroup $name]
+      foreach inst [$group getInsts] {
+        if {[[$inst getMaster] isSequential]} continue
+        set leaves 0
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getInst] getGroup] ne $group} { set leaves 1 }
+          }
+        }
+        if {$leaves} {
+          $group removeInst $inst
+          lappend released $inst
+          set changed 1
+        }
+      }
+    }
+  }
+  # Three rounds, so that a chain of repeaters spreads along its wire
+  for {set round 0} {$round < 3} {incr round} {
+    foreach inst $released {
+      set xs 0.0; set ys 0.0; set n 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} continue
+          lassign [[$other getInst] getLocation] x y
+          set xs [expr {$xs + $x}]; set ys [expr {$ys + $y}]; incr n
+        }
+      }
+      if {$n > 0} { $inst setLocation [expr {int($xs / $n)}] [expr {int($ys / $n)}] }
+    }
+  }
+  puts "place: [llength $released] cells of the pass-through boxes that drive cells outside them leave the boxes"
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -244,6 +307,7 @@ unset_dont_use $slvt_cells
 set_dont_use $tech(dont_use)
 limit_slvt
 repair_timing -setup -setup_margin $place(setup_aim)
+release_band_repeaters
 save_stage repair
 report_vt_share repair
 
@@ -257,6 +321,7 @@ report_vt_share repair
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place(setup_aim)
+release_band_repeaters
 detailed_placement
 check_placement -verbose
 save_stage place

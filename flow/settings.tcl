@@ -52,3 +52,9 @@ set place(pt_chains)           2
 set place(band_density)        30      ;# % of the west band that other logic may fill between the pass-through boxes
 set place(port_box)            10      ;# um, side of the box that holds db_ready's cone by its pin
 set place(port_cone_max)       12      ;# cells that db_ready's cone may have
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set cts(cfg_delay_cell)        BUFx4_ASAP7_75t_L ;# chain ahead of cfg_clk's tree (cts.tcl)
+set cts(cfg_delay_cells_max)   24      ;# cells the chain may take
