@@ -18,7 +18,7 @@ STAGE_COMMON := flow/read_stage.tcl flow/settings.tcl flow/margins.tcl flow/laye
 
 .PHONY: back-end cts route eco final gds floorplan-picture views layer-rc-fit check-layer-rc layer-rc-bound layer-rc-macros \
         check-layer-capacitance check-layer-slack check-layer-slack-signoff check-stage-margins clock-report cross-clock \
-        flow-timing back-end-bad-inputs
+        flow-timing back-end-bad-inputs read-crossing
 
 back-end: final gds $(LAYOUT_PICTURE) floorplan-picture views $(B)/final/timing.tsv check-layer-slack check-stage-margins clock-report \
           cross-clock
@@ -213,6 +213,15 @@ flow-timing: $(B)/final/qpe.spef
 # (review R-7); the script fails on a missing database, as it must
 # ----------------------------------------------------------------------------
 .PHONY: hold-buffers
+# Drawn wire of the AXI4 read data over the WQE pair (Specification,
+# Section 9.3); a placed database, which has no wires, must fail it
+read-crossing: $(B)/final/qpe.odb
+	$(BACK_END_ENV) OUT=$(abspath $(B))/final/read_crossing.tsv $(RUN_LAYOUT) scripts/read_crossing.tcl \
+	  > $(B)/final/read_crossing.log 2>&1 || { tail -5 $(B)/final/read_crossing.log; exit 1; }
+	! $(BACK_END_ENV) STAGE=place OUT=$(abspath $(B))/place/read_crossing_bad.tsv $(RUN_LAYOUT) scripts/read_crossing.tcl \
+	  > $(B)/place/read_crossing_bad.log 2>&1
+	grep "^read_crossing:" $(B)/final/read_crossing.log
+
 hold-buffers: $(B)/cts/qpe.odb $(B)/route/qpe.spef $(B)/final/qpe.spef
 	for stage in eco cts; do for pass in before after; do \
 	  $(BACK_END_ENV) STAGE=$$stage HOLD_PASS=$$pass $(RUN_LAYOUT) scripts/hold_buffers.tcl \
