@@ -1382,10 +1382,17 @@ its south end. No pin stands beside the pair. The read registers must
 stay out of the strip between u_wqe_hi and the east edge as well: in
 run18 placement put most of them there, and the fill data crossed
 u_wqe_hi from it (Section 10). Global placement therefore keeps that
-strip empty. The pair keeps its place,
-its orientations (u_wqe_lo MY, u_wqe_hi R0) and its 18 um channel: the
-place is the corner nearest the read pins, and these orientations turn the
-pins of both macros into the one channel.
+strip empty. From a pin below the pair to a register in the channel, a
+route over u_wqe_hi is no longer than one under it and up the channel,
+and the router took it for 166 of the port buffers' wires. M6, the only
+horizontal layer over a macro, is therefore closed to signal wires over
+u_wqe_hi, and the wires turn west under it. u_wqe_hi stands 12 um from
+the east edge, the pin-edge keep-off, so that the channel is 21.9 um
+wide for the read data that runs up it; with an 18 um channel, global
+routing overflowed at u_wqe_hi's south-west corner. The pair keeps its
+place and its orientations (u_wqe_lo MY, u_wqe_hi R0): the place is the
+corner nearest the read pins, and these orientations turn the pins of
+both macros into the one channel.
 
 Horizontal routes that cross a macro pass the columns of via stacks that
 join its M4 supply pins to the M9 straps above it, and each stack takes M6

@@ -142,6 +142,12 @@ foreach pair $north_pairs {
   set east [lindex $pair 1]
   place_macro_at $west $x [expr {$die_height - $keep - [height_of $west]}] MY
   set x [expr {$x + [width_of $west] + $channel}]
+  if {$east eq $wqe_hi} {
+    # u_wqe_hi stands at the pin-edge keep-off from the east edge, and the
+    # rest of the east keep-off widens the WQE channel to 21.9 um, for the
+    # read data that runs up it (Specification, Section 9.3)
+    set x [expr {floor(($die_width - $keep - [width_of $east]) / 0.054 + 1e-6) * 0.054}]
+  }
   place_macro_at $east $x [expr {$die_height - $keep - [height_of $east]}] R0
   set x [expr {$x + [width_of $east] + $north_gap}]
 }
@@ -283,6 +289,25 @@ place_pins -hor_layers {M4 M6} -ver_layers {M3 M5 M7} \
 # Power grid
 # ----------------------------------------------------------------------------
 source flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# No signal wire on M6 over u_wqe_hi
+# ----------------------------------------------------------------------------
+# The AXI4 read pins stand below the WQE pair, and the read registers in
+# its channel. From a pin to a register, a route over u_wqe_hi is no
+# longer than one under it and up the channel, and the router took it:
+# 166 of the port buffers' wires crossed u_wqe_hi, 2,334 um on M6 and
+# 434 um on M7 (make read-crossing on commit cc2fdb3). M6 is the only
+# horizontal layer over the macro, so with M6 closed there the wires turn
+# west under it and run up the channel. Closing M5 to M7 as well, or M6
+# on an 18 um channel, overflowed global routing at u_wqe_hi's south-west
+# corner (trials t46, t48).
+set hi_box [$wqe_hi getBBox]
+foreach layer {M6} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [$hi_box xMin] [$hi_box yMin] [$hi_box xMax] [$hi_box yMax]
+}
+puts "floorplan: M6 closed to signal wires over u_wqe_hi"
 
 # ----------------------------------------------------------------------------
 # Results

@@ -12,7 +12,7 @@ set floorplan(west_band)       40.0    ;# um kept free of macros for the pass-th
 set floorplan(edge_keep_off)   12.0    ;# um from any pin edge to a macro
 set floorplan(channel_min)     10.0    ;# um between the two macros of a pair
 set floorplan(channel_max)     18.0    ;# um, wide enough for rows with taps
-set floorplan(east_keep_off)   16.0    ;# um from the east edge to the WQE pair
+set floorplan(east_keep_off)   16.0    ;# um from the east edge to the north row; u_wqe_hi stands at edge_keep_off
 set floorplan(south_east_gap)  24.0    ;# um from the east edge to the CQ pair
 set floorplan(macro_halo)      2.0     ;# um around a macro kept free of rows
 set floorplan(tap_distance)    25.0    ;# um between taps of one row
