@@ -206,8 +206,8 @@ repair_design -case_ports
 # core_clk. Its tree of 160 sinks is some 230 ps shorter than core_clk's,
 # so hold repair padded every path from cfg_clk to core_clk by that much
 # (336 hold buffers on u_cfg_axil's paths in run18), and setup paid for
-# it: in trial t44 the 328 worst core_clk endpoints after routing were
-# u_cfg_axil's, the first other one at +50.5 ps. A chain of LVT buffers
+# it: in trial t44 all 79 core_clk endpoints under +50.5 ps after
+# routing were u_cfg_axil's. A chain of LVT buffers
 # ahead of the tree's root brings cfg_clk's mean arrival at its registers
 # to core_clk's, at SS.
 proc mean_arrival {clock} {

@@ -22,15 +22,15 @@ qpe,bench_send_flush_cqes_checked,1
 qpe,bench_slots_cqes_per_kcycle,208.9
 qpe,bench_slots_desc_to_plc_cycles,7
 qpe,bench_slots_descriptors_per_kcycle,510.9
-qpe,cell_area_um2,20743.7
+qpe,cell_area_um2,20693.8
 qpe,core_area_um2,49393.4
 qpe,die_area_um2,51340.6
 qpe,excepted_endpoints,8
 qpe,exceptions,5
-qpe,hold_slack_ns,0.010783
+qpe,hold_slack_ns,0.009962
 qpe,period_ns,1.25
-qpe,power_mw,64.9457
-qpe,setup_slack_ns,0.063375
+qpe,power_mw,64.4827
+qpe,setup_slack_ns,0.071803
 qpe,synth_cells,96704
 qpe,timed_endpoints,138248
-qpe,wire_length_um,1.18004e+06
+qpe,wire_length_um,1.12636e+06
