@@ -115,8 +115,10 @@ $(SIGNOFF_SPEFS):
 	@exit 1
 
 # A stamp holds the SPEF's hash, so a sign-off run that leaves the same
-# extraction redoes no view
+# extraction redoes no view. The SPEFs are handed off only when sign-off's
+# report names the final DEF, by its hash, as the layout it judged.
 $(SPEF_STAMPS): $(HANDOFF_STAMPS)/signoff_spef_%: $(SIGNOFF_PARASITICS)/%.spef FORCE
+	$(PYTHON) scripts/same_layout.py $(SIGNOFF_OUT)/report.json $(FINAL)/qpe.def
 	$(stamp)
 
 $(VIEW_SPEFS): $(HANDOFF_VIEWS)/qpe_%.spef: $(HANDOFF_STAMPS)/signoff_spef_%
@@ -144,6 +146,8 @@ BAD_PORT  = desc_valid
 
 check-views: $(HANDOFF_VIEW_FILES) scripts/check_views.tcl
 	@mkdir -p $(CHECK_DIR)/bad
+	printf '{"inputs": {"%s": "%064d"}}\n' $(FINAL)/qpe.def 0 > $(CHECK_DIR)/bad/report.json
+	! $(PYTHON) scripts/same_layout.py $(CHECK_DIR)/bad/report.json $(FINAL)/qpe.def
 	@failed=0; for corner in $(VIEW_CORNERS); do \
 	  lef=""; if [ $$corner = SS ]; then lef=VIEW_LEF=$(abspath $(HANDOFF_VIEWS))/qpe.lef; fi; \
 	  env $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_LIB=$(abspath $(HANDOFF_VIEWS))/qpe_$$corner.lib \
