@@ -207,6 +207,17 @@ that decided something follows the table.
      - 0
      - 96,714
      - 114,357
+   * - run19
+     - 8f1c57e, pass-through repeaters out of the boxes, cfg_clk delay
+       chain, M6 closed over u_wqe_hi, WQE channel 21.9 um
+     - GDS, whole sign-off from a fresh clone (passes)
+     - +71.8 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 96,704
+     - 114,357
 
 Records:
 
@@ -230,3 +241,7 @@ Records:
   that keeps the AXI4 read data off the WQE pair (trials t19a to t36), two
   rounds of the layer RC fit, the review findings R-6 to R-8, and the
   whole sign-off of run18 from a fresh clone.
+* ``run19.rst``: the pass-through repeaters that caused run18's IR drop,
+  cfg_clk's tree delayed to core_clk's, the read data off the WQE pair
+  (trials t40 to t52), requirement 3 on the new layout, and the whole
+  sign-off of run19 from a fresh clone.
