@@ -11,48 +11,48 @@ with ten SRAM macros.
 
 ![qpe floorplan: macros, pass-through band and port groups](doc/floorplan.png)
 
-The picture shows the floorplan of run18, the layout that the flow at
-commit 5f87040 makes, drawn by `flow/floorplan_picture.py` (`make
-floorplan-picture`); `runs/run18/layout.png` shows its routing.
+The picture shows the floorplan of run19, the layout that the flow at
+commit a7afe8c makes, drawn by `flow/floorplan_picture.py` (`make
+floorplan-picture`); `runs/run19/layout.png` shows its routing.
 
 **qpe is not signed off.** The release is still release 1.1, commit
 1a551c9 (Section 6): its `make signoff` from a fresh clone gives SIGNOFF
 PASS with requirement 4 (stage margins) met, but requirement 3 (layer RC)
 is not met, and the requirements sign a block off only with both met on
-the same run. The fourth attempt at requirement 3 (Section 5, record of run18 in
-`runs/`) moved the AXI4 read pins below the WQE pair and fitted the
-layer RC twice to the new layout; the read registers stayed beside the
-pair, so the read data still crosses u_wqe_hi.
-Its fresh-clone run of commit 5f87040 gives **SIGNOFF FAIL**: static IR
-drop on VDD reaches 3.87% at the west edge, over the 3% limit, while
-every other check passes and requirement 4 is met. Requirement 3 reads
-worse than on run17 as well, so run18 does not become release 1.2.
+the same run. The fifth attempt at requirement 3 (Section 5, record of
+run19 in `runs/`) took the pass-through repeaters out of the boxes that
+caused run18's IR drop, delayed cfg_clk's tree to core_clk's, and kept
+the AXI4 read data off the WQE pair. Its fresh-clone run of commit
+a7afe8c gives **SIGNOFF PASS** with requirement 4 met, but requirement 3
+is still not met (M7 +5.42%, 72 of 200 paths outside 30 ps), and run19
+is not at least as good as run17 on hold and size, so it does not become
+release 1.2.
 
-The table below gives each target of the specification against what run18
-measured (RTL of commit 8f1c57e, flow of commit 5f87040, sign-off 1.6d),
+The table below gives each target of the specification against what run19
+measured (RTL of commit 8f1c57e, flow of commit a7afe8c, sign-off 1.6d),
 with run17's figure where it differs. The figures come from the
-fresh-clone run of commit 5f87040 (record of run18, Section 5), and from
+fresh-clone run of commit a7afe8c (record of run19, Section 4), and from
 the project's scripts on the same database.
 
-| target | specification | run18 | run17 (release 1.1) | source |
+| target | specification | run19 | run17 (release 1.1) | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +63.4 ps (u_rq_lane m_op[102] to u_rx_match visit_count[1]), TNS 0 | +59.8 ps | sign-off, func, SS |
-| hold at FF | 8 ps uncertainty | +10.8 ps (pass-through input pt_in_data[129]) | +11.1 ps | sign-off, func, FF |
+| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +71.8 ps, TNS 0 | +59.8 ps | sign-off, func, SS |
+| hold at FF | 8 ps uncertainty | +10.0 ps | +11.1 ps | sign-off, func, FF |
 | descriptors per 1,000 cycles | at least 500 | 500 | 500 | bench, +test=workload |
 | CQEs per 1,000 cycles | at least 500 | 500 | 500 | bench, +test=workload |
 | descriptor to placement command | at most 9 cycles | 7 (9 under arbitration) | the same | bench, workload and dr10_arbitration |
 | send flush | every posted request completes in error | each request once, in SQ order | the same | bench, +test=dr16_send_flush |
-| SLVT share | at most 28% of logic instances | 4.81% at most, any stage (placement) | 5.37% (route) | threshold-voltage count |
+| SLVT share | at most 28% of logic instances | 4.70% at most, any stage (clock tree) | 5.37% (route) | threshold-voltage count |
 | placed instances | about 50,000 | 114,357 (106,852 logic, 7,505 taps) | 113,761 | placement (open, Section 4) |
 | die area | at most 51,350 um2 | 51,341 um2 (248.238 x 206.820 um) | the same | floorplan |
-| starting utilization | 52% | 52.00%, 60.54% after routing | 52.00%, 60.66% | floorplan and final |
-| layer RC, wire capacitance | within 5% of OpenRCX on every layer | M2 to M6 within 0.91%, M7 +5.81% | M7 +5.40% | against sign-off's extraction (open) |
-| layer RC, slack | within 30 ps on the 200 worst paths | 50 of 200 outside, largest 74.2 ps | 18, 48.7 ps | final database against OpenRCX (open) |
-| stage margins | each met, no later stage losing more | place 105.0 ps (margin 70, loss 69.1), clock tree 35.9 (30, gain 4.0), global route 39.9 (30, gain 4.1 to routing, 3.2 to the final block), final 43.1 | met, final 40.4 | stage-margin check |
+| starting utilization | 52% | 52.00%, 60.44% after routing | 52.00%, 60.66% | floorplan and final |
+| layer RC, wire capacitance | within 5% of OpenRCX on every layer | M7 +5.42%, M5 +3.96%, the rest within 2.6% | M7 +5.40% | against sign-off's extraction (open) |
+| layer RC, slack | within 30 ps on the 200 worst paths | 72 of 200 outside, largest 55.4 ps | 18, 48.7 ps | final database against OpenRCX (open) |
+| stage margins | each met, no later stage losing more | place 93.6 ps (margin 70, loss 48.9), clock tree 44.8 (30, gain 18.9), global route 63.7 (30, loss 1.2 to routing, 1.9 to the final block), final 61.8 | met, final 40.4 | stage-margin check |
 | global-route overflow | none | 0 tracks | 0 | route stage |
-| clock skew, core_clk | measured only | 67.6 ps at SS, 48.6 ps at FF; mean insertion 316.3 ps at SS | 54.6 ps at SS | clock report |
-| static IR drop | 3% per rail | 3.87% (24.4 mV) on VDD, over the limit, at the west edge by the north pass-through box; 2.24% (14.1 mV) on VSS; an estimate with the macros' stated power | 2.22% on VDD, 1.47% on VSS | sign-off |
-| power at SS | measured only | 64.9 mW, an estimate with the macros' stated power | 65.7 mW | sign-off |
+| clock skew, core_clk | measured only | 52.8 ps at SS, 31.4 ps at FF; mean insertion 314.1 ps at SS (cfg_clk 320.8 ps) | 54.6 ps at SS | clock report |
+| static IR drop | 3% per rail | 1.88% (11.8 mV) on VDD, 1.47% (9.24 mV) on VSS; an estimate with the macros' stated power | 2.22% on VDD, 1.47% on VSS | sign-off |
+| power at SS | measured only | 64.5 mW, an estimate with the macros' stated power | 65.7 mW | sign-off |
 
 ## 1. Contents
 
@@ -68,7 +68,7 @@ the project's scripts on the same database.
 | `scripts/` | the project's own measurements and checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, hand-off document, design review table and the floorplan picture |
-| `runs/` | the table of runs, a record of each run that decided something, and the routed picture and report excerpts of runs 13 to 18 |
+| `runs/` | the table of runs, a record of each run that decided something, and the routed picture and report excerpts of runs 13 to 19 |
 | `tests/` | case files and the bad inputs that each own check must fail on |
 
 ## 2. Tools
@@ -88,7 +88,7 @@ layout stage, GDS, views, the whole sign-off and the project's scripts.
 `BUILD` and `SIGNOFF_OUT` name other folders for another run. The back-end
 stages run ten threads and placement eight, pinned so that a run repeats:
 three builds of run16, on two machines, gave the same databases line for
-line. The route stage stops on global-route overflow; run18 has none.
+line. The route stage stops on global-route overflow; run19 has none.
 
 The table below gives the make targets.
 
@@ -106,6 +106,7 @@ The table below gives the make targets.
 | `make layer-rc-macros` | capacitance per um on each layer, fitted apart for wire over the macros and elsewhere |
 | `make clock-gates` | the clock gates and the registers behind each |
 | `make hold-buffers` | the hold buffers of the clock-tree stage and of the ECO, by capture clock and by unit or port group (review R-7) |
+| `make read-crossing` | the drawn wire of the AXI4 read data over the WQE pair, by layer |
 | `make model` (in `formal/`) | the Murphi models, outside CI |
 
 CI aims at 20 minutes. `make test` took 418 s (7 min) on a fresh clone
@@ -123,7 +124,7 @@ hashes. A second `make back-end` on a finished build runs no stage.
 
 The RTL is frozen at commit 8f1c57e, its last change: the send-queue flush
 (review DR-16) and the ranking fix of the lane arbitration (DR-10). The
-bench, the proofs and runs 13 to 18 are of that RTL. A later RTL change
+bench, the proofs and runs 13 to 19 are of that RTL. A later RTL change
 needs a reason from a report, a review or a failing test, recorded in the
 review table.
 
@@ -136,114 +137,103 @@ Closed:
   eleven findings (DR-26 to DR-36) are fixed in the plan and covered by
   +test=dr16_send_flush.
 * The reference model (36 unit tests) and the testbench: twelve runs, all
-  passing on RTL 8f1c57e, coverage 99.2% of lines and 99.0% of branches. Sign-off's mutant check in
-  the fresh-clone run of 5f87040 caught 30 of 30 mutants and 20 of 20 in control logic. +test=dr4_pool evicts a
-  WQE with 13 reads in flight (DR-13); +test=dr6_flush restores a QP after
-  an error (Specification Section 10 item 3); +test=dr8_resets resets the
-  core with a send-WQE read in flight (DR-30).
+  passing on RTL 8f1c57e, coverage 99.2% of lines and 99.0% of branches.
+  Sign-off's mutant check in the fresh-clone run of a7afe8c caught 30 of
+  30 mutants and 20 of 20 in control logic.
+  +test=dr4_pool evicts a WQE with 13 reads in flight (DR-13);
+  +test=dr6_flush restores a QP after an error (Specification Section 10
+  item 3); +test=dr8_resets resets the core with a send-WQE read in flight
+  (DR-30).
 * Unit proofs: the lane forwarding and the WQE pool by induction (the pool
   on a reduced copy of 4 entries and 2 QPs); the lane arbitration's slot
   rules by induction, with covers (DR-10).
-* run18, the layout of commit 5f87040 (record of run18, Section 2): the
-  AXI4 read pins stand on the east edge below the WQE pair, and no pin
-  stands beside the pair. db_ready's cone stands in a box by its pin, and
-  the pt_out inverters in the second pass-through box. GDS with no router
-  marker and no global-route overflow, and the stage margins of
-  Specification Section 9.8 met at every stage (requirement 4). The
-  placement margin is now 70 ps, above the largest loss to the tree
-  measured (69.1 ps).
+* run19, the layout of commit a7afe8c (record of run19): SIGNOFF PASS
+  from a fresh clone, with the stage margins of Specification Section 9.8
+  met at every stage (requirement 4), no global-route overflow and no
+  router marker.
+* Static IR drop: the repeaters of the pass-through wires leave the boxes
+  after each placement repair (Specification Section 9.2); VDD drops
+  1.88% (11.8 mV), against 3.87% on run18 (record of run19, Section 1.1).
+* The AXI4 read data: the strip beside u_wqe_hi is kept empty in global
+  placement, M6 over u_wqe_hi is closed to signal wires, and the WQE
+  channel is 21.9 um wide (Specification Section 9.3). No wire from the
+  m_axi_rdata pins crosses the WQE pair (`make read-crossing`: 806 nets,
+  0 over the pair; record of run19, Section 1.3).
+* cfg_clk's tree is delayed to core_clk's by a chain of buffers ahead of
+  its root (Specification Section 9.6): mean insertion 320.8 ps against
+  core_clk's 314.1 ps at SS, and 37 hold buffers of the tree on
+  u_cfg_axil's core_clk endpoints, against 336 on run18.
+* db_ready's clock-to-output arcs lie within 3 ps of the block at every
+  corner (run18: +8.90 ps at SS).
+* The hand-off copies sign-off's SPEF of each corner only when sign-off's
+  report names the final DEF by its hash (`scripts/same_layout.py`); a
+  report with another hash fails it in `make check-views`.
 * The diagnosis of requirement 3 on run17 (record of run18, Section 1):
   71% of the spread of the slack differences comes from the data paths,
   through cell delays that follow the estimate's extra wire capacitance.
   On the long paths the global routes are as long as the drawn wires; the
   excess is the price per um, since OpenRCX reads 13.5% less than the
-  layer values on their nets. The clock nets read 20% to 22% more in the
-  estimate and shift the cfg_clk to core_clk paths by +14 ps.
+  layer values on their nets.
 * Review of release 1.1 (review table, Section 5): R-6 (the four tools'
-  names, commands and messages only in `tools/`; steps by their plain
-  names elsewhere), R-7 (`make hold-buffers`: the tree's and the ECO's
-  hold buffers by clock and unit; the ECO's 10 ps margin is not derived
-  from the measured flow-to-sign-off hold gap, which is -0.1 to +0.7 ps;
-  report only), R-8 (the hand-off carries sign-off's OpenRCX SPEF of each
-  corner, and its Liberty views are written on it). The threshold-voltage
-  table counts logic instances apart from fill and taps, one row a stage.
+  names, commands and messages only in `tools/`), R-7 (`make
+  hold-buffers`; report only), R-8 (the hand-off carries sign-off's
+  OpenRCX SPEF of each corner). The threshold-voltage table counts logic
+  instances apart from fill and taps, one row a stage.
 * Review of run11: R-1 to R-5 (record of run17 and earlier).
 
 Open (rows in `signoff/pending`, each with its best figure and what limits
 it, and weaknesses found on the way):
 
-* Static IR drop on run18: the fresh-clone run of commit 5f87040 gave
-  SIGNOFF FAIL on ir alone (27 checks passed; lock, frozen, antenna,
-  rebuilt, levels and faults not applicable). VDD drops 3.87% (24.4 mV) at
-  (2.43, 178.47) um, west of the first VDD strap on M9 (x 10.26 um), by
-  the north pass-through box's lower edge; run17 read 2.22% (13.0 mV
-  there). The
-  grid there is the same as run17's. In x 0 to 20 um, y 170 to 180 um,
-  run18 has 237 repeaters of the pass-through wires drawing 0.52 mW, where
-  run17 had 114 drawing 0.21 mW. Trial t37, with the pt_clk tree's
-  buffers moved into the boxes, still read 3.77% in sign-off's ir check,
-  so the repeaters, not the clock buffers, are the cause to remove next
-  (record of run18, Section 5.1).
-* The AXI4 read data still crosses u_wqe_hi. Placement put 135 of the 194
-  read registers (r_main_data) in the strip between u_wqe_hi and the east
-  edge, so the fill data runs from there across u_wqe_hi to its write
-  pins: the nets from the m_axi_rdata ports to the pair's write pins have
-  2,141 um of M6 over the pair on run18, against 2,447 um on run17
-  (record of run18, Section 2.3). The pins alone did not move the
-  registers; the strip must be kept from them. Trial t38 blocked the
-  strip during global placement: 190 of the 194 registers went into the
-  channel, but global route overflowed by 1 track elsewhere.
-* Requirement 3, layer RC, after four attempts. Best figures run17's: M7
-  +5.40%, 18 of 200 paths outside 30 ps (48.7 ps). run18, after two
-  rounds of fitting to its own floorplan: M7 +5.81%, 50 outside (74.2 ps).
-  OpenRCX's M7 capacitance per um moves by 9.8% between layouts of one
-  floorplan, more than one fixed value can follow within 5%; and a fit
-  of all nets raises the price of the long nets that decide the slack
-  rule (record of run18, Section 3).
-* The long paths of requirement 3 keep most of their wire: the clock-gate
-  enables fell from 292 to 149 um, u_wqe_hi's address paths by 2% to 13%
-  and the walk and retire paths by 2% to 18%, and u_wrid's grew by 2%
-  (record of run18, Section 2.3). Their cells lie far apart in the WQE pool's flop
-  arrays (9,700 registers spread over the core).
+* Requirement 3, layer RC, after five attempts. Best figures run17's: M7
+  +5.40%, 18 of 200 paths outside 30 ps (48.7 ps). run19: M7 +5.42%, 72
+  outside (55.4 ps, all pessimistic), with the round-2 fit of run18's
+  floorplan; the two rounds that the requirement allows were spent there.
+  The paths outside run between cells of the WQE pool's, the reorder
+  slots' and the match pool's flop arrays, spread over the core, on long
+  nets that OpenRCX prices below the layer values (record of run19,
+  Section 3).
 * Size: 114,357 placed instances against about 50,000 planned
   (`runs/size.rst`).
-* The views: db_ready's late clock-to-output lies 8.90 ps (SS), 5.83 (TT)
-  and 4.10 ps (FF) above the block's own timing, against the 3 ps
-  tolerance, though its cone now stands by its pin with 3.7 ps of wire
-  delay; plc_cmd_data[59]'s early arc lies 3.24 ps below at SS.
-* The hand-off copies whatever SPEF the sign-off folder holds, without
-  proving it an extraction of the same layout.
-* The ECO inserts 3,060 hold buffers on run18 where 5 endpoints lie under
+* The views: 43 clock-to-output arcs of plc_cmd_data at SS lie 3.01 to
+  4.12 ps below the block's own timing, against the 3 ps tolerance; every
+  output arc at SS reads 0.45 to 4.12 ps below, an offset common to the
+  outputs whose cause is not traced. TT and FF are within 3 ps.
+* The ECO inserts 3,077 hold buffers on run19 where 30 endpoints lie under
   its 10 ps margin (R-7, report only).
+* Two make targets that run in one build folder at once can race on the
+  technology set-up's stamp (`build/stamps/tech.new`); `make read-crossing`
+  and `make hold-buffers` started together both failed on it. Run such
+  targets one after the other.
 * DR-10: the lane arbitration's wait bound is proved to depth 110 only
   (bounded model check, 98 minutes), not by induction. The slot proof is
   bounded at 14 steps.
 
-## 5. Fourth attempt at requirement 3: run18
+## 5. Fifth attempt at requirement 3: run19
 
-Commit 5f87040 holds the RTL of commit 8f1c57e and the flow that makes
-run18. It is not a release: its sign-off fails on static IR drop, and
-run18 is not at least as good as run17 on every other target. The table
-below gives what differs.
+Commit a7afe8c holds the RTL of commit 8f1c57e and the flow that makes
+run19. It is not a release: requirement 3 is not met, and run19 is not at
+least as good as run17 on every other target. The fourth attempt, run18
+(commit 5f87040), failed sign-off on static IR drop (record of run18). The
+table below gives what differs from run17.
 
-| figure | run18 | run17 (release 1.1) |
+| figure | run19 | run17 (release 1.1) |
 |---|---|---|
-| setup at SS, sign-off | +63.4 ps (u_rq_lane m_op[102] to u_rx_match visit_count[1]), TNS 0 | +59.8 ps |
-| hold at FF, sign-off | +10.8 ps (pass-through input pt_in_data[129]) | +11.1 ps |
-| static IR drop, VDD and VSS | 3.87% (24.4 mV) on VDD, over the limit, at the west edge by the north pass-through box; 2.24% (14.1 mV) on VSS; an estimate with the macros' stated power | 2.22% and 1.47% |
-| power at SS | 64.9 mW, an estimate with the macros' stated power | 65.7 mW |
+| setup at SS, sign-off | +71.8 ps, TNS 0 | +59.8 ps |
+| hold at FF, sign-off | +10.0 ps | +11.1 ps |
+| static IR drop, VDD and VSS | 1.88% and 1.47% | 2.22% and 1.47% |
+| power at SS | 64.5 mW, an estimate with the macros' stated power | 65.7 mW |
 | placed instances | 114,357 | 113,761 |
-| view check, arcs outside 3 ps | 4 (db_ready at three corners, plc_cmd_data[59] at SS) | 3 (db_ready) |
-| layer RC: worst layer, paths outside 30 ps | M7 +5.81%, 50 | M7 +5.40%, 18 |
+| view check, arcs outside 3 ps | 43 (plc_cmd_data at SS) | 3 (db_ready) |
+| layer RC: worst layer, paths outside 30 ps | M7 +5.42%, 72 | M7 +5.40%, 18 |
 
 The table below gives its fresh-clone run: `make signoff` then `make
-handoff` on a fresh clone of commit 5f87040 with an empty build folder,
+handoff` on a fresh clone of commit a7afe8c with an empty build folder,
 alone on a machine of 15 cores (sign-off with five jobs).
 
 | step | time | result |
 |---|---|---|
-| `make signoff` | 1 h 44 min (6,265 s, with the build) | SIGNOFF FAIL: 27 checks passed, ir failed, lock, frozen, antenna, rebuilt, levels and faults not applicable; the project's scripts then pass but for the two layer RC checks of requirement 3 |
-| `make handoff` | 67 s | every file written; ends in error on the layer RC fit record (M7 +5.81%) |
+| `make signoff` | 1 h 36 min (5,778 s, with the build) | SIGNOFF PASS, 28 checks passed, lock, frozen, antenna, rebuilt, levels and faults not applicable; the project's scripts then pass but for the two layer RC checks of requirement 3, so make ends in error |
+| `make handoff` | 76 s | every file written; ends in error on the layer RC fit record (M7 +5.42%) |
 
 ## 6. Release 1.1
 
