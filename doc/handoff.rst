@@ -13,12 +13,13 @@ integration. ``make handoff`` writes both under ``$(BUILD)/handoff/`` from
 the routed block and the installed kit; the repository holds none of these
 files. ``make handoff`` follows ``make signoff``, because the layer RC fit
 record reads sign-off's extraction and the views carry it (Section 4); it
-stops if the sign-off run has left no SPEF of a corner. ``make
+stops if the sign-off run has left no SPEF of a corner, or if sign-off's
+report does not name the build's final DEF by its sha256. ``make
 check-views`` then checks the views against the block.
 
 ``make handoff`` writes every file even when a record fails. It then
 prints the layer RC fit record and ends in error if any layer lies
-outside 5% of extraction, as M7 does on run18 (Section 2.3).
+outside 5% of extraction, as M7 does on run19 (Section 2.3).
 
 
 1. Contents
@@ -146,7 +147,7 @@ with it. It was fitted by ``scripts/layer_rc.py fit`` to an OpenRCX
 extraction of trial t33, the first build of run18's floorplan (record of
 run18, Section 3). The fit record compares each layer's wire capacitance
 with sign-off's extraction of the block that is handed off; the limit is
-5% per layer. The table below gives the record of run18, the layout of
+5% per layer. The table below gives the record of run19, the layout of
 this hand-off.
 
 .. list-table::
@@ -159,39 +160,39 @@ this hand-off.
      - estimated (fF)
      - error
    * - M2
-     - 71,886
-     - 20,812.7
-     - 20,752.5
-     - -0.29%
+     - 71,084
+     - 21,526.0
+     - 21,648.3
+     - +0.57%
    * - M3
-     - 72,915
-     - 42,805.3
-     - 42,884.9
-     - +0.19%
+     - 72,134
+     - 40,035.9
+     - 41,067.9
+     - +2.58%
    * - M4
-     - 49,821
-     - 45,619.7
-     - 45,608.3
-     - -0.02%
+     - 50,128
+     - 40,323.3
+     - 40,701.5
+     - +0.94%
    * - M5
-     - 20,398
-     - 38,260.6
-     - 38,572.3
-     - +0.81%
+     - 21,682
+     - 31,518.9
+     - 32,766.1
+     - +3.96%
    * - M6
-     - 10,173
-     - 21,726.2
-     - 21,923.9
-     - +0.91%
+     - 11,368
+     - 23,194.2
+     - 23,033.5
+     - -0.69%
    * - M7
-     - 5,154
-     - 14,449.3
-     - 15,289.4
-     - +5.81%
+     - 6,698
+     - 16,172.3
+     - 17,049.4
+     - +5.42%
 
-M7 fails the 5% limit on run18, and the record written by ``make
-handoff`` says so. OpenRCX's M7 capacitance per um moved by 9.8% between
-seven layouts of run18's floorplan, so one value per layer is not held
+M7 fails the 5% limit on run19 (+5.42%), and the record written by
+``make handoff`` says so. OpenRCX's M7 capacitance per um moved by 9.8%
+between seven layouts of run18's floorplan, so one value per layer is not held
 within 5% of each of them (record of run18, Section 3). A new block must
 fit its own (Section 3).
 
@@ -203,7 +204,7 @@ slack to the next stage. Setup repair aims at or a little above the
 margin, since the legalisation and routing after repair cost a few ps. The
 margins and aims stand in ``config/margins.tcl`` (placement's in
 ``flow/settings.tcl``); Specification Section 9.8 derives them. The table
-below gives them with the worst setup slack at SS that run18 measured at
+below gives them with the worst setup slack at SS that run19 measured at
 each stage.
 
 .. list-table::
@@ -219,31 +220,31 @@ each stage.
    * - placement
      - 70
      - 70
-     - +105.0
-     - 69.1
+     - +93.6
+     - 48.9
      - -
    * - clock tree
      - 30
      - 30
-     - +35.9
-     - -4.0
+     - +44.8
+     - -18.9
      - 10
    * - global route
      - 30
      - 35
-     - +39.9
-     - -4.1
+     - +63.7
+     - +1.2
      - 10
    * - route, extracted
      - 0
      - 0
-     - +44.0
-     - +0.9
+     - +62.5
+     - +0.7
      - 10 (ECO)
    * - after the ECO
      - 0
      - 0
-     - +43.1
+     - +61.8
      - -
      - -
 
@@ -251,13 +252,14 @@ A negative loss is a gain. The placement margin covers the clock tree's
 loss on the crossing from cfg_clk to core_clk, whose hold repair costs
 setup on the long context-access paths down to the tree's own 30 ps
 margin; the loss therefore grows with the slack that placement leaves, and
-the margin is set above the largest loss measured (69.1 ps, run18).
+the margin is set above the largest loss measured on run18 (69.1 ps);
+run19 loses 48.9 ps.
 Placement repairs to its margin twice, on the global placement and on the
 legal places. The ECO after routing repairs hold, and its hold repair
 keeps every path's setup slack above the global-route margin of 30 ps
 (``eco(hold_setup_margin)``). Its loss is held within that margin,
-counted from global route to the final stage: run18 gains 3.2 ps there
-(+43.1 ps on the flow's extraction; sign-off reads +63.4 ps). The ECO
+counted from global route to the final stage: run19 loses 1.9 ps there
+(+61.8 ps on the flow's extraction; sign-off reads +71.8 ps). The ECO
 keeps 5% of every slew and capacitance limit.
 
 
@@ -281,8 +283,8 @@ below.
    the final database against sign-off's SPEF): on the 200 worst
    endpoints, global-route slack against extracted slack must agree
    within 30 ps. run17 had 18 endpoints outside, the largest by 48.7 ps,
-   and run18 50, the largest by 74.2 ps, so this check is open on qpe. Where it fails, ``make
-   layer-rc-bound`` refits the layer RC and sets every layer 4.9% below
+   and run19 72, the largest by 55.4 ps, so this check is open on qpe.
+   Where it fails, ``make layer-rc-bound`` refits the layer RC and sets every layer 4.9% below
    extraction, the lowest that step 3 allows; paths that stay outside there
    are beyond the reach of the layer RC (run16: 3 of 200, record *requirement
    3 on run16* in ``runs/``), and ``make layer-rc-macros`` shows how much
@@ -319,9 +321,12 @@ The table below gives each view and how it is written.
      - the final netlist, with scan stitched
    * - ``qpe_SS.spef``, ``qpe_TT.spef``, ``qpe_FF.spef``
      - sign-off's OpenRCX extraction of the final block at that corner,
-       copied from the sign-off run's ``parasitics/`` folder; the target
-       stops if the sign-off run has left no SPEF of the corner. The kit's
-       extraction rules hold one model, so the three are equal.
+       copied from the sign-off run's ``parasitics/`` folder only after
+       ``scripts/same_layout.py`` has found that the sha256 of the final
+       DEF that sign-off's report records equals the build's DEF (the
+       hand-off rule in ``flow/handoff.mk``); the target stops if the
+       sign-off run has left no SPEF of the corner or judged another DEF.
+       The kit's extraction rules hold one model, so the three are equal.
    * - ``qpe_func.sdc``, ``qpe_shift.sdc``
      - each mode's constraints written on the final block, with the port
        budgets resolved to a reference register of mean clock arrival, so
@@ -334,8 +339,8 @@ clock port enters every arc of the model, so the views' SDC has none.
 The views carry sign-off's extraction because the block is signed off on
 it. The layout tool's own extraction, which the flow's stages read, gave
 8.6% more net capacitance on run17 and 19.4 ps less setup slack at SS
-(+40.4 ps against sign-off's +59.8 ps); on run18 it reads +43.1 ps against
-sign-off's +63.4 ps.
+(+40.4 ps against sign-off's +59.8 ps); on run19 it reads +61.8 ps against
+sign-off's +71.8 ps, 10.0 ps less.
 Views written on it asked up to 13.0 ps less hold of the inputs at FF.
 The Cranbrook-QPE Integration Notes, Section 10, give every corner.
 
@@ -364,7 +369,7 @@ clock uncertainty, so the block is
 timed with none. Its clock-to-output arcs carry no derate, since the level
 above derates them as cell delays, so outputs are timed without the 5% OCV;
 its setup and hold arcs keep it. The tolerance is 3 ps. The table below
-gives the result on run18 with sign-off's extraction; the second largest
+gives the result on run19 with sign-off's extraction; the second largest
 difference of each kind is given where the largest fails.
 
 .. list-table::
@@ -377,38 +382,43 @@ difference of each kind is given where the largest fails.
      - largest differences
    * - SS
      - 9,302
-     - 2
-     - every one of the 2,398 pins equal; setup 0.25 ps, hold 0.53 ps;
-       db_ready late +8.90 ps (next 2.37 ps); plc_cmd_data[59] early
-       -3.24 ps (next 2.67 ps)
+     - 43
+     - every one of the 2,398 pins equal; setup 0.07 ps, hold 0.63 ps;
+       plc_cmd_data[37] late -4.12 ps (next -4.04 ps) and early -3.70 ps
+       (next -3.62 ps); 26 late and 17 early arcs of plc_cmd_data fail,
+       from -3.01 ps
    * - TT
      - 4,506
-     - 1
-     - setup 0.16 ps, hold 0.39 ps; db_ready late +5.83 ps (next
-       1.43 ps); plc_cmd_data[59] early -2.20 ps
+     - 0
+     - setup 0.16 ps, hold 0.44 ps; plc_cmd_data[37] late -2.69 ps and
+       early -2.73 ps
    * - FF
      - 4,506
-     - 1
-     - setup 0.11 ps, hold 0.26 ps; db_ready late +4.10 ps (next
-       1.23 ps); plc_cmd_data[59] early -1.62 ps
+     - 0
+     - setup 0.11 ps, hold 0.32 ps; plc_cmd_data[37] late -1.84 ps,
+       plc_cmd_data[31] early -1.89 ps
 
-The clock-to-output differences come from the model's load tables, which a
-timer interpolates at 5 fF. db_ready's late arc lies 4 to 9 ps above the
-block's own timing at every corner (run17: 6 to 10 ps). Its cone now
-stands by its pin, and its path has 3.7 ps of wire delay against 37 ps on
-run16, so the wire was not the cause. The path passes an INVx2 that also
-drives the registers' far loads (13.7 fF, 111 ps slew at SS), and the
-cause is not traced further. The arc is pessimistic for setup at the chip.
-plc_cmd_data[59]'s early arc lies 3.24 ps below the block's timing at SS,
-pessimistic for hold at the chip by that much. The check fails on both,
-and they stay open.
+db_ready's arcs lie within 3 ps of the block's own timing at every
+corner: late -2.20, -0.98 and -0.73 ps, early -2.51, -1.85 and -1.37 ps at
+SS, TT and FF (run17: late 6 to 10 ps above). Every early clock-to-output
+arc of the model reads below the block's own timing, by 0.45 to 3.70 ps at
+SS, up to 2.73 ps at TT and up to 1.89 ps at FF, and the late arcs up to
+4.12, 2.69 and 1.84 ps below: a common offset, whose cause is not traced.
+plc_cmd_data's arcs lie furthest below and fail at SS. A late arc below
+the block is optimistic for setup at the chip by that much, and an early
+arc below it pessimistic for hold. The check fails on the 43 arcs, and
+they stay open.
 
 The bad input moves one LEF pin by one M4 track
 (``tests/cases/views_pin_moved.awk``) and puts one setup arc 20 ps late
 (``tests/cases/views_arc_off.awk``), both on desc_valid. The check reports
-both, and the target fails unless it does.
+both, and the target fails unless it does. The target also runs
+``scripts/same_layout.py`` once on a sign-off report with a wrong hash of
+the final DEF, and fails unless that check fails.
 
 On the release run of 1.0 (a fresh clone of commit 6fae3ef), ``make
 handoff`` took 89 s after ``make signoff`` and ended in error on the layer
 RC fit record, with every file written; on that of 1.1 (commit 1a551c9)
-it took 63 s and ended the same way.
+it took 63 s and ended the same way. On the fresh-clone run of run19
+(commit a7afe8c), ``make handoff`` took 76 s after the 5,778 s of ``make
+signoff`` and ended the same way (M7 +5.42%).

@@ -12,10 +12,10 @@ and host interface, and carries its own DMA block's receive payload bus
 across. The two instances share no signal: each has its own clocks, resets,
 scan chains and register space on the configuration bus. The ports are
 specified in the Cranbrook-QPE Interface and the Cranbrook-QPE
-Specification, Section 3. The figures are from run18, the routed block of
-commit 5f87040 (RTL 8f1c57e), from its fresh-clone run and from
-its sign-off; ``make check-views`` compared its views with run18 itself
-(Record of run18, Section 5). Sections 5 and 10 time the block on
+Specification, Section 3. The figures are from run19, the routed block of
+commit a7afe8c (RTL 8f1c57e), from its fresh-clone run and from
+its sign-off; ``make check-views`` compared its views with run19 itself
+(Record of run19, Section 4). Sections 5 and 10 time the block on
 sign-off's extraction, which the views carry (Section 10).
 
 
@@ -47,7 +47,7 @@ across the block.
 =======
 
 Every signal pin lies on the die edge. The table below gives the groups by
-edge, read from run18's routed DEF, with the span of their placement
+edge, read from run19's routed DEF, with the span of their placement
 points along the edge (from
 the west end of the north and south edges, from the south end of the east
 and west edges).
@@ -66,7 +66,7 @@ and west edges).
      - west
      - 65
      - 41
-     - 71.8 to 82.7
+     - 68.8 to 82.7
      - M4, M6
    * - clocks, resets
      - west
@@ -78,7 +78,7 @@ and west edges).
      - west
      - 129
      - 3
-     - 103.4 to 123.9
+     - 103.4 to 165.4
      - M4, M6
    * - m_axi_aw*, w*, b*
      - east
@@ -114,13 +114,13 @@ and west edges).
      - north
      - 576
      - 0
-     - 2.2 to 39.2
+     - 2.2 to 39.1
      - M3, M5, M7
    * - pt_out_*
      - south
      - 0
      - 576
-     - 2.6 to 40.0
+     - 2.7 to 40.0
      - M3, M5, M7
    * - scan_*
      - south
@@ -130,7 +130,7 @@ and west edges).
      - M3, M5, M7
 
 The clock and reset pins lie on the west edge in the order cfg_clk,
-cfg_rst_n, pt_rst_n, core_rst_n, pt_clk, core_clk, from south to north.
+cfg_rst_n, core_rst_n, pt_rst_n, core_clk, pt_clk, from south to north.
 pt_in_* and pt_out_* lie in the same band above the pass-through
 registers, but the two edges do not keep the same
 bit order. The supply pins are the M9 straps, VDD and
@@ -141,7 +141,7 @@ height of the die.
 3. Clocks
 =========
 
-The block takes three clocks, given in the table below with run18's
+The block takes three clocks, given in the table below with run19's
 insertion delay from the pin to the registers (mean, and the skew across
 the registers).
 
@@ -157,25 +157,30 @@ the registers).
    * - core_clk
      - 800 MHz
      - chip core clock
-     - 316.3 ps, skew 67.6 ps
-     - 193.1 ps, skew 48.6 ps
+     - 314.1 ps, skew 52.8 ps
+     - 192.9 ps, skew 31.4 ps
    * - cfg_clk
      - 400 MHz
      - core_clk divided by 2 in the chip, rising edges aligned
-     - 122.4 ps, skew 6.3 ps
-     - 70.4 ps, skew 4.8 ps
+     - 320.8 ps, skew 7.9 ps
+     - 185.4 ps, skew 5.9 ps
    * - pt_clk
      - 1.0 GHz
      - the DMA block's receive clock, asynchronous to the others
-     - 182.2 ps, skew 27.3 ps
-     - 107.8 ps, skew 17.6 ps
+     - 187.6 ps, skew 23.0 ps
+     - 109.1 ps, skew 16.2 ps
+
+cfg_clk's tree carries a chain of buffers ahead of its root, so that its
+mean insertion equals core_clk's within half a buffer at SS
+(Specification, Section 9.6). On run18, without the chain, cfg_clk's mean
+insertion at SS was 122.4 ps against core_clk's 316.3 ps.
 
 The block times cfg_clk synchronously with core_clk, with no synchronizers
 on the crossing. The rising edge of cfg_clk must reach its pin within
 30 ps of the rising edge of core_clk at its pin, early or late, at every
 corner. The block's SDC adds these 30 ps to the inter-clock uncertainty in
-both directions. With it, run18 leaves +43.1 ps of setup (cfg_clk to
-core_clk, SS) and +36.6 ps of hold (cfg_clk to core_clk, FF) on the
+both directions. With it, run19 leaves +212.8 ps of setup (cfg_clk to
+core_clk, SS) and +33.7 ps of hold (core_clk to cfg_clk, FF) on the
 crossing, on the flow's extraction. A larger offset makes the block's
 timing invalid. The two instances may share a divider or have one each,
 as long as the offset holds at each instance's pins.
@@ -264,7 +269,7 @@ BUFx4_ASAP7_75t_R and each output loads 5 fF. Hold inside the block is met
 with an input delay of 0.
 
 The views give the same paths from the clock pin. The table below gives
-run18's worst figure of each group, as the view check timed the block on
+run19's worst figure of each group, as the view check timed the block on
 sign-off's extraction (Section 10): the setup and hold that each input
 needs at its pin, measured from the clock edge at the block's clock pin,
 and the clock-to-output at 5 fF, at ideal input slews and without clock
@@ -272,7 +277,9 @@ uncertainty. Each figure is the block's own timing in the check, the
 largest setup, the largest hold, the latest output and the earliest
 output over the group's ports; the scan_* row takes the core_clk chains'
 ports only. The Liberty views give the same figures within 3 ps, except
-db_ready's late arc and plc_cmd_data[59]'s early arc at SS (Section 9).
+43 clock-to-output arcs of plc_cmd_data at SS, which the views read 3.01
+to 4.12 ps early (Section 9). The s_axil_* row moves with cfg_clk's
+insertion, which the delay chain of Section 3 lengthens.
 
 .. list-table::
    :header-rows: 1
@@ -284,44 +291,45 @@ db_ready's late arc and plc_cmd_data[59]'s early arc at SS (Section 9).
      - latest output at SS (ps)
      - earliest output at FF (ps)
    * - desc_*
-     - 93.1
-     - 142.5
-     - 757.3
-     - 272.6
+     - 119.5
+     - 143.4
+     - 752.6
+     - 299.1
    * - db_*, plc_cmd_*, plc_done_*
-     - 144.8
-     - 142.9
-     - 612.8
-     - 249.6
+     - 173.3
+     - 144.7
+     - 713.0
+     - 255.0
    * - m_axi_*
-     - 141.7
-     - 136.6
-     - 655.3
-     - 232.2
+     - 156.4
+     - 143.0
+     - 661.0
+     - 238.1
    * - s_axil_*
-     - 126.2
-     - 33.1
-     - 329.2
-     - 119.1
+     - -63.6
+     - 136.5
+     - 567.9
+     - 233.2
    * - pt_in_*, pt_out_*
-     - 73.9
-     - 69.7
-     - 341.4
-     - 152.4
+     - 30.3
+     - 72.3
+     - 351.9
+     - 163.6
    * - scan_* (core_clk chains)
-     - -19.1
-     - 129.9
-     - 531.1
-     - 234.9
+     - -10.2
+     - 138.3
+     - 551.9
+     - 238.3
 
-The hold left at the boundary is small. At FF, run18's worst hold slack
-in sign-off is +10.8 ps, on pt_in_data[129] into the first pass-through
-stage, with an input delay of 0 from the mean register arrival and 8 ps of
-hold uncertainty. The ECO keeps 10 ps of hold on the flow's timer, which
-read hold at FF 1.3 ps above sign-off's on run18 (+12.1 ps). Flat timing
+The hold left at the boundary is small. At FF, run19's worst hold slack
+in sign-off is +10.0 ps. The flow's timer reads its worst, +9.8 ps, on
+pt_in_data[474] into the first pass-through stage, with an input delay of
+0 from the mean register arrival and 8 ps of hold uncertainty. The ECO
+keeps 10 ps of hold on the flow's timer, which read hold at FF 0.2 ps
+below sign-off's on run19 (+9.8 ps). Flat timing
 at the chip reads hold inside a block a few ps worse than the block alone.
-The chip must keep the data at pt_in_* stable at least 69.7 ps after the
-pt_clk edge at the block's pin, at FF (run18, sign-off's extraction).
+The chip must keep the data at pt_in_* stable at least 72.3 ps after the
+pt_clk edge at the block's pin, at FF (run19, sign-off's extraction).
 
 
 6. Pass-through bus
@@ -344,28 +352,30 @@ south edges, where each strap has a pin shape.
 The specification's limit for static IR drop is 3% of the supply per rail
 inside the block, measured from its M9 straps, with the macros at 1.5 mW
 (256x64, 128x64) and 3.0 mW (256x128, 64x256) and the activity of the
-bench's workload run. The block takes 3% of the chip's budget. run18's
-sign-off reads 3.87% on VDD (24.4 mV at 0.63 V) and 2.24% on VSS
-(14.1 mV), so VDD exceeds the 3% limit by 0.87% (5.5 mV) and no part of
-the block's share is unused. The worst drop on VDD lies at the west edge
-by the north pass-through box, at rebuffer6897 (2.43, 178.47 um), west of
-the first VDD strap on M9 (x 10.26 um; the first VSS strap is at
-x 4.86 um), where placement packed the repeaters of the pass-through
-wires along the box's lower edge. The worst drop on VSS lies at rebuffer7066 (21.11,
-178.20 um). These figures are estimates: the macros' power is what their
+bench's workload run. The block takes 3% of the chip's budget. run19's
+sign-off reads 1.88% on VDD (11.8 mV at 0.63 V) and 1.47% on VSS
+(9.24 mV), so both rails lie within the 3% limit (run18: VDD 3.87%, over
+it). The worst drop on VDD lies at the west edge, at the pt_clk leaf buffer
+clkbuf_leaf_2_pt_clk
+(3.267, 29.43 um), west of the first VDD strap on M9 (x 10.26 um; the
+first VSS strap is at x 4.86 um). The repeaters of the pass-through wires
+no longer stand in the boxes (record of run19, Section 1.1). The worst
+drop on VSS lies at u_ort's macro. These figures are
+estimates: the macros' power is what their
 Liberty and the stated figures give, and the activity comes from a
 simulation without cell delays. The drops of the levels add,
 so the chip's grid from its bumps to the block's M9 straps must keep its
 own static drop within the chip's total budget less the block's 3%.
 
-run18's sign-off power at SS is 64.9 mW for each instance, 23.0 mW of it
-in the ten macros by sign-off's table of instances, also an estimate.
+run19's sign-off power at SS is 64.48 mW for each instance, 42.48 mW of
+it in the ten macros and 11.46 mW in the clock network, also an estimate
+with the macros' stated power.
 
 
 8. Scan and test ports
 ======================
 
-Scan is full. The table below gives the chains of run18, stitched by
+Scan is full. The table below gives the chains of run19, stitched by
 location after placement, with their ports on the south edge.
 
 .. list-table::
@@ -417,18 +427,22 @@ leaves out the items below, which the chip covers by its own means.
 * Exact SRAM timing. Paths that touch the macros rest on their typical-only
   views with a 10% derate, and are estimates.
 * Corner RC. The kit's extraction rules hold one model, so sign-off's
-  SPEFs of the three corners are one extraction; on run18 the three files
+  SPEFs of the three corners are one extraction; on run19 the three files
   are equal.
 
 The view check compares the model with the block's own timing at every
-corner, both on the same SPEF, and finds them within 3 ps, except two
-arcs. db_ready's late clock-to-output in the model lies 4.1 to 8.9 ps
-above the block's own timing on run18 (8.9 ps at SS, 5.8 ps at TT,
-4.1 ps at FF), which is pessimistic for setup at the chip; its early arc
-agrees within 2.7 ps. plc_cmd_data[59]'s early clock-to-output at SS lies
-3.2 ps below the block's own timing (564.4 ps against 567.7 ps), which is
-pessimistic for hold at the chip, since the view reads the data earlier
-than the block does; at TT and FF it agrees within 2.2 ps. The views and
+corner, both on the same SPEF, and finds them within 3 ps at TT and FF.
+At SS on run19, 43 arcs lie outside, all clock-to-output arcs of
+plc_cmd_data: the model reads them 3.01 to 4.12 ps below the block's own
+timing (plc_cmd_data[37] late, 495.90 ps against 500.02 ps). A late arc
+below the block is optimistic for setup at the chip, and an early arc
+below it pessimistic for hold, since the view reads the data earlier than
+the block does. Every early clock-to-output arc of the model reads below
+the block's own timing, by 0.45 to 3.70 ps at SS, up to 2.73 ps at TT and
+up to 1.89 ps at FF; the late arcs lie up to 4.12, 2.69 and 1.84 ps
+below. The cause of this common offset is not traced. db_ready's arcs now
+agree within 3 ps at every corner (late -2.20 ps and early -2.51 ps at
+SS). The views and
 the check are described in the Cranbrook-QPE Hand-off, Sections 4 and 5.
 
 
@@ -439,61 +453,48 @@ Each corner's SPEF and Liberty view carry sign-off's extraction of the
 final block: OpenRCX with the kit's extraction rules and cut resistances.
 These are the parasitics on which sign-off times the block, so the chip
 times qpe as it was signed off. ``make handoff`` copies each corner's SPEF
-from the sign-off run, writes that corner's Liberty view with it, and stops
-if the sign-off run has left no SPEF of a corner. ``make check-views``
+from the sign-off run only when sign-off's report names the build's final
+DEF by its sha256, and writes that corner's Liberty view with it. It stops
+if the sign-off run has left no SPEF of a corner, or if its report names
+another DEF. ``make check-views``
 times the block on the same SPEF.
 
 The layout tool's own extraction, which the flow's stages read, gives more
 capacitance. Views written on it ask the chip for more setup at most inputs
 than sign-off's timing does, and for less hold, which is optimistic at the
-chip. The table below compares the two on run18's final database: the
-total net capacitance of each SPEF, and the worst slack of the functional
-mode at each corner, timed in the layout tool with the flow's SDC on each
-SPEF, beside the figure of run18's sign-off report.
+chip. The table below compares the two on run19's final database: the
+worst slack of the functional mode at SS and FF, timed in the layout tool
+with the flow's SDC on its own extraction, beside the figure of run19's
+sign-off report.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 36 36
 
    * - figure
      - layout tool's extraction
-     - sign-off's extraction
      - sign-off's report
-   * - net capacitance
-     - 206.4 pF
-     - 190.3 pF
-     - -
    * - setup slack at SS
-     - +43.1 ps
-     - +61.5 ps
-     - +63.4 ps
-   * - setup slack at TT
-     - +276.3 ps
-     - +275.8 ps
-     - +271.4 ps
+     - +61.8 ps
+     - +71.8 ps
    * - setup slack at FF
-     - +344.7 ps
-     - +343.7 ps
-     - +347.3 ps
+     - +338.6 ps
+     - +339.6 ps
    * - hold slack at SS
-     - +23.6 ps
-     - +25.2 ps
-     - +23.8 ps
-   * - hold slack at TT
-     - +16.6 ps
-     - +18.1 ps
-     - +17.9 ps
+     - +19.6 ps
+     - +26.9 ps
    * - hold slack at FF
-     - +12.1 ps
-     - +11.8 ps
-     - +10.8 ps
+     - +9.8 ps
+     - +10.0 ps
 
-The layout tool's extraction reads 8.4% more net capacitance. It leaves
-18.4 ps less setup slack at SS on the same timer, and 20.3 ps less than
-sign-off's report. The worst hold slack differs by 1.6 ps or less at
-every corner. At the ports, the views of the two extractions differ by up
-to 20.3 ps (setup of desc_data[26] at SS). On sign-off's extraction the
-setup arcs lie 4.7 ps lower and the hold arcs 4.3 ps higher on average at
-SS. At FF, 1,072 of the 1,088 hold arcs lie higher, by up to 9.9 ps
-(pt_in_ctrl[9], 54.1 ps against 44.2 ps). The clock-to-output arcs differ
-by up to 15.0 ps (m_axi_awaddr[35] at SS).
+The layout tool's extraction leaves 10.0 ps less setup slack at SS than
+sign-off's report (run17: 19.4 ps, +40.4 ps against +59.8 ps), and 0.2 ps
+less hold at FF. The other figures of this section are run18's, on its
+final database. There the layout tool's extraction read 8.4% more net
+capacitance (206.4 pF against 190.3 pF) and left 18.4 ps less setup slack
+at SS on the same timer. At the ports, the views of the two extractions
+differed by up to 20.3 ps (setup of desc_data[26] at SS). On sign-off's
+extraction the setup arcs lay 4.7 ps lower and the hold arcs 4.3 ps higher
+on average at SS. At FF, 1,072 of the 1,088 hold arcs lay higher, by up to
+9.9 ps (pt_in_ctrl[9], 54.1 ps against 44.2 ps). The clock-to-output arcs
+differed by up to 15.0 ps (m_axi_awaddr[35] at SS).

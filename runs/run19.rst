@@ -326,10 +326,11 @@ report. ``make check-views`` found the 2,398 LEF pins equal to the DEF's,
 every arc within 3 ps at TT and FF, and 43 of 9,302 outside at SS, all
 clock-to-output arcs of plc_cmd_data, where the view reads 3.01 to
 4.12 ps below the block (excerpt ``run19/check_views.txt``). db_ready is
-within 3 ps at every corner (-2.20 ps late at SS; run18 +8.90 ps). Every
-output arc at SS reads 0.45 to 4.12 ps below the block, at TT up to
-2.73 ps and at FF up to 1.89 ps: the offset is common to the outputs and
-grows with the corner's delays. Its cause is not traced; the paths of
+within 3 ps at every corner (-2.20 ps late at SS; run18 +8.90 ps). At SS
+the early output arcs read 0.45 to 3.70 ps below the block and the late
+ones from 0.26 ps above to 4.12 ps below; at TT no arc is more than
+2.73 ps below and at FF none more than 1.89 ps: the offset is common to
+the outputs and grows with the corner's delays. Its cause is not traced; the paths of
 plc_cmd_data[37] and [24] carry 1.7 and 1.1 ps of wire delay.
 
 5. Release decision

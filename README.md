@@ -196,9 +196,10 @@ it, and weaknesses found on the way):
 * Size: 114,357 placed instances against about 50,000 planned
   (`runs/size.rst`).
 * The views: 43 clock-to-output arcs of plc_cmd_data at SS lie 3.01 to
-  4.12 ps below the block's own timing, against the 3 ps tolerance; every
-  output arc at SS reads 0.45 to 4.12 ps below, an offset common to the
-  outputs whose cause is not traced. TT and FF are within 3 ps.
+  4.12 ps below the block's own timing, against the 3 ps tolerance; at SS
+  the early output arcs read 0.45 to 3.70 ps below and the late ones up
+  to 4.12 ps below, an offset common to the outputs whose cause is not
+  traced. TT and FF are within 3 ps.
 * The ECO inserts 3,077 hold buffers on run19 where 30 endpoints lie under
   its 10 ps margin (R-7, report only).
 * Two make targets that run in one build folder at once can race on the
