@@ -11,11 +11,12 @@ RTL    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design
 
 # Each stage runs again when the content of its inputs changes. A stamp
 # holds their hashes and the tool versions, and is rewritten only when
-# these differ.
+# these differ. The new stamp is written under the shell's process number,
+# because two make runs in one build folder share the set-up's stamp.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(filter-out FORCE,$^); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 # A stage's log keeps the run; its tail shows on failure, its time always
@@ -41,8 +42,12 @@ TECH_STAMP := build/stamps/tech
 $(TECH_STAMP): flow/tech_setup.tcl $(KIT_FILES) FORCE
 	$(stamp)
 
+# One writer at a time. A second make run waits for the first and then
+# finds the set-up newer than the stamp, so it does not write it again
+# while the first run reads it.
 $(TECH)/tech.tcl: $(TECH_STAMP)
-	tclsh flow/tech_setup.tcl $(TECH)
+	flock $(TECH_STAMP).lock sh -c '[ $@ -nt $< ] || tclsh flow/tech_setup.tcl $(TECH)'
+
 
 tech: $(TECH)/tech.tcl
 

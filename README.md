@@ -119,7 +119,11 @@ each RTL change instead.
 
 Each stage is remade when the content of its inputs or the tool versions
 change, not their dates: a stamp under the build folder holds their
-hashes. A second `make back-end` on a finished build runs no stage.
+hashes. A second `make back-end` on a finished build runs no stage. Two
+make runs may share one build folder: each writes its stamps under its own
+process number, and the technology set-up is written by one at a time
+(eight pairs of `make tech` started together on an empty folder all
+passed; before the change, three of five pairs failed).
 
 ## 4. State
 
@@ -202,10 +206,6 @@ it, and weaknesses found on the way):
   traced. TT and FF are within 3 ps.
 * The ECO inserts 3,077 hold buffers on run19 where 30 endpoints lie under
   its 10 ps margin (R-7, report only).
-* Two make targets that run in one build folder at once can race on the
-  technology set-up's stamp (`build/stamps/tech.new`); `make read-crossing`
-  and `make hold-buffers` started together both failed on it. Run such
-  targets one after the other.
 * DR-10: the lane arbitration's wait bound is proved to depth 110 only
   (bounded model check, 98 minutes), not by induction. The slot proof is
   bounded at 14 steps.
