@@ -23,7 +23,7 @@ SIGNOFF_PARASITICS  = $(SIGNOFF_OUT)/parasitics
 # Each corner's views are written and checked on that corner's SPEF
 VIEW_ENV = QPE_TECH=$(abspath $(TECH)) QPE_BUILD=$(abspath $(BUILD)) VIEW_DIR=$(abspath $(HANDOFF_VIEWS))
 
-.PHONY: handoff handoff-config handoff-views check-views
+.PHONY: handoff handoff-config handoff-views check-views view-load
 
 handoff: handoff-config handoff-views
 	@cat $(HANDOFF_CONFIG)/layer_rc_fit.log
@@ -172,3 +172,24 @@ check-views: $(HANDOFF_VIEW_FILES) scripts/check_views.tcl
 	  echo "check-views: the moved pin and the arc 20 ps off fail, as they must"; \
 	else echo "check-views: the bad views did not fail on $(BAD_PORT)"; exit 1; fi; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# The views' output arcs with the driver's load held at the port load
+# ----------------------------------------------------------------------------
+view-load: scripts/view_output_load.tcl
+	@for corner in $(VIEW_CORNERS); do \
+	  test -f $(CHECK_DIR)/views_$$corner.tsv || { echo "view-load: no check table of $$corner, run make check-views"; exit 1; }; \
+	  env $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_SPEF=$(abspath $(HANDOFF_VIEWS))/qpe_$$corner.spef \
+	    VIEW_SDC=$(abspath $(HANDOFF_VIEWS))/qpe_views_$$corner.sdc \
+	    CHECK_TABLE=$(abspath $(CHECK_DIR))/views_$$corner.tsv LOAD_TABLE=$(abspath $(CHECK_DIR))/load_$$corner.tsv \
+	    $(RUN_LAYOUT) scripts/view_output_load.tcl > $(CHECK_DIR)/load_$$corner.log 2>&1 || \
+	    { tail -5 $(CHECK_DIR)/load_$$corner.log; exit 1; }; \
+	  grep "^view_output_load:" $(CHECK_DIR)/load_$$corner.log; \
+	done
+	@if env $(VIEW_ENV) VIEW_CORNER=SS VIEW_SPEF=$(abspath $(HANDOFF_VIEWS))/qpe_SS.spef \
+	    VIEW_SDC=$(abspath $(HANDOFF_VIEWS))/qpe_views_SS.sdc \
+	    CHECK_TABLE=$(abspath $(CHECK_DIR))/bad/missing.tsv LOAD_TABLE=$(abspath $(CHECK_DIR))/bad/load_SS.tsv \
+	    $(RUN_LAYOUT) scripts/view_output_load.tcl > $(CHECK_DIR)/bad/load_SS.log 2>&1; then \
+	  echo "view-load passed a missing check table"; exit 1; fi; \
+	grep "^view_output_load:" $(CHECK_DIR)/bad/load_SS.log; \
+	echo "view-load: a missing check table fails, as it must"
