@@ -144,8 +144,18 @@ $(HANDOFF_VIEWS)/qpe_shift.sdc: $(FINAL)/qpe.odb constraints/qpe_shift.sdc flow/
 CHECK_DIR = $(HANDOFF)/check
 BAD_PORT  = desc_valid
 
-check-views: $(HANDOFF_VIEW_FILES) scripts/check_views.tcl
+check-views: $(HANDOFF_VIEW_FILES) scripts/check_views.tcl scripts/view_top_load.tcl
 	@mkdir -p $(CHECK_DIR)/bad
+	@for corner in $(VIEW_CORNERS); do \
+	  VIEW_LIB=$(abspath $(HANDOFF_VIEWS))/qpe_$$corner.lib TOP_DIR=$(abspath $(CHECK_DIR))/top_$$corner \
+	    $(RUN_LAYOUT) scripts/view_top_load.tcl > $(CHECK_DIR)/top_load_$$corner.log 2>&1 || \
+	    { tail -3 $(CHECK_DIR)/top_load_$$corner.log; exit 1; }; \
+	  grep "^view_top_load:" $(CHECK_DIR)/top_load_$$corner.log; \
+	done
+	@if VIEW_LIB=$(abspath $(CHECK_DIR))/bad/missing.lib TOP_DIR=$(abspath $(CHECK_DIR))/bad/top \
+	    $(RUN_LAYOUT) scripts/view_top_load.tcl > $(CHECK_DIR)/bad/top_load.log 2>&1; then \
+	  echo "view_top_load passed a missing view"; exit 1; fi; \
+	grep "^view_top_load:" $(CHECK_DIR)/bad/top_load.log
 	printf '{"inputs": {"%s": "%064d"}}\n' $(FINAL)/qpe.def 0 > $(CHECK_DIR)/bad/report.json
 	! $(PYTHON) scripts/same_layout.py $(CHECK_DIR)/bad/report.json $(FINAL)/qpe.def
 	@failed=0; for corner in $(VIEW_CORNERS); do \

@@ -12,6 +12,12 @@
 #         rectangles, to the nm); each port arc of the Liberty within
 #         3 ps of the block's own timing at the corner
 #
+# An output pin of the model carries the port net's own wire as its
+# capacitance, and its tables are indexed by the driver's whole load. The
+# timer of the level above adds that capacitance to the load at the port
+# (scripts/view_top_load.tcl shows it), so the output arcs are looked up
+# at the SDC's port load plus the pin's capacitance.
+#
 # Runs in the layout tool, one corner a session. The model carries no clock
 # uncertainty, so the block is timed here with none; the level above
 # brings its own.
@@ -164,7 +170,7 @@ if {$lef_path ne ""} {
 # arcs: {port {clock {type {table values}}}}; type is setup, hold,
 # output_late or output_early; tables are cell_rise, rise_constraint, ...
 proc read_model {path} {
-  global templates unread
+  global templates unread pin_capacitance
   set channel [open $path r]
   set text [read $channel]
   close $channel
@@ -179,12 +185,17 @@ proc read_model {path} {
   }
   set arcs {}
   set unread {}
+  set pin_capacitance {}
   set port ""
   foreach line [split $text \n] {
     if {[regexp {^\s*pin\("?([^"\)]+)"?\)} $line match port]} {
       continue
     }
     if {$port eq ""} {
+      continue
+    }
+    if {[regexp {^\s*capacitance\s*:\s*([0-9.eE+-]+)\s*;} $line match value]} {
+      dict set pin_capacitance $port $value
       continue
     }
     if {[regexp {^\s*timing\(\)} $line]} {
@@ -378,8 +389,9 @@ foreach {kind delay} {output_late max output_early min} {
     dict set block $port $clock $kind [get_property $path arrival]
   }
 }
-set point [concat $slew_zero [list total_output_net_capacitance $output_load]]
 foreach port [lsort [lmap output [all_outputs] {get_name $output}]] {
+  set pin_load [expr {[dict exists $pin_capacitance $port] ? [dict get $pin_capacitance $port] : 0.0}]
+  set point [concat $slew_zero [list total_output_net_capacitance [expr {$output_load + $pin_load}]]]
   set clocks [lsort -unique [concat \
     [expr {[dict exists $block $port] ? [dict keys [dict get $block $port]] : {}}] \
     [expr {[dict exists $model $port] ? [dict keys [dict get $model $port]] : {}}]]]
