@@ -358,6 +358,16 @@ corner, one session at a time. It compares:
 * each output's late and early clock-to-output arc with the block's own
   timing at the SDC's load of 5 fF.
 
+The model gives each output pin the port net's own wire as its
+capacitance, and indexes the pin's tables by the driver's whole load. A
+timer at the level above adds that capacitance to the load at the port,
+so the check looks each output arc up at 5 fF plus the pin's capacitance.
+Before the comparison, ``scripts/view_top_load.tcl`` instantiates each
+corner's view in a top of its own, loads one output with 5 fF and
+requires the timer's load on the arc to be 5 fF plus that pin's
+capacitance within 0.01 fF. On run19 it reads 5.9576 fF for db_ready,
+whose pin carries 0.9576 fF, at every corner.
+
 An arc that only one side has fails, and so does an arc of any other kind
 than these and the clock pins' own.
 
@@ -369,8 +379,9 @@ clock uncertainty, so the block is
 timed with none. Its clock-to-output arcs carry no derate, since the level
 above derates them as cell delays, so outputs are timed without the 5% OCV;
 its setup and hold arcs keep it. The tolerance is 3 ps. The table below
-gives the result on run19 with sign-off's extraction; the second largest
-difference of each kind is given where the largest fails.
+gives the result on run19's hand-off with sign-off's extraction, from the
+rebuild of commit 1828b09 checked by commit 48bc1e3 (record of run19,
+Sections 6 and 7).
 
 .. list-table::
    :header-rows: 1
@@ -382,32 +393,30 @@ difference of each kind is given where the largest fails.
      - largest differences
    * - SS
      - 9,302
-     - 43
+     - 0
      - every one of the 2,398 pins equal; setup 0.07 ps, hold 0.63 ps;
-       plc_cmd_data[37] late -4.12 ps (next -4.04 ps) and early -3.70 ps
-       (next -3.62 ps); 26 late and 17 early arcs of plc_cmd_data fail,
-       from -3.01 ps
+       outputs s_axil_rdata[0] late -1.78 ps and early -1.86 ps
    * - TT
      - 4,506
      - 0
-     - setup 0.16 ps, hold 0.44 ps; plc_cmd_data[37] late -2.69 ps and
-       early -2.73 ps
+     - setup 0.16 ps, hold 0.44 ps; outputs s_axil_rdata[0] late -0.95 ps
+       and early -1.36 ps
    * - FF
      - 4,506
      - 0
-     - setup 0.11 ps, hold 0.32 ps; plc_cmd_data[37] late -1.84 ps,
-       plc_cmd_data[31] early -1.89 ps
+     - setup 0.11 ps, hold 0.32 ps; outputs m_axi_awaddr[41] late
+       +0.61 ps, s_axil_rdata[0] early -1.04 ps
 
-db_ready's arcs lie within 3 ps of the block's own timing at every
-corner: late -2.20, -0.98 and -0.73 ps, early -2.51, -1.85 and -1.37 ps at
-SS, TT and FF (run17: late 6 to 10 ps above). Every early clock-to-output
-arc of the model reads below the block's own timing, by 0.45 to 3.70 ps at
-SS, up to 2.73 ps at TT and up to 1.89 ps at FF, and the late arcs up to
-4.12, 2.69 and 1.84 ps below: a common offset, whose cause is not traced.
-plc_cmd_data's arcs lie furthest below and fail at SS. A late arc below
-the block is optimistic for setup at the chip by that much, and an early
-arc below it pessimistic for hold. The check fails on the 43 arcs, and
-they stay open.
+db_ready's arcs lie within 0.7 ps of the block's own timing at every
+corner: late +0.59, +0.70 and +0.55 ps, early -0.42, -0.33 and -0.01 ps
+at SS, TT and FF (run17: late 6 to 10 ps above). plc_cmd_data[37], whose
+port net carries 1.3252 fF of wire, reads 500.54 ps late at SS against the
+block's 500.02 ps. Looked up at 5 fF alone, as the check did until commit
+48bc1e3, the same views read every output arc below the block, by up to
+4.12 ps at SS, and failed 43 arcs of plc_cmd_data there.
+``scripts/view_output_load.tcl`` (``make view-load``) confirms the cause:
+with each driver's load held at 5 fF, the block agrees with those lookups
+within 0.96 ps at SS.
 
 The bad input moves one LEF pin by one M4 track
 (``tests/cases/views_pin_moved.awk``) and puts one setup arc 20 ps late

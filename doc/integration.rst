@@ -276,9 +276,8 @@ and the clock-to-output at 5 fF, at ideal input slews and without clock
 uncertainty. Each figure is the block's own timing in the check, the
 largest setup, the largest hold, the latest output and the earliest
 output over the group's ports; the scan_* row takes the core_clk chains'
-ports only. The Liberty views give the same figures within 3 ps, except
-43 clock-to-output arcs of plc_cmd_data at SS, which the views read 3.01
-to 4.12 ps early (Section 9). The s_axil_* row moves with cfg_clk's
+ports only. The Liberty views give the same figures within 3 ps at every
+corner (Section 9). The s_axil_* row moves with cfg_clk's
 insertion, which the delay chain of Section 3 lengthens.
 
 .. list-table::
@@ -431,18 +430,15 @@ leaves out the items below, which the chip covers by its own means.
   are equal.
 
 The view check compares the model with the block's own timing at every
-corner, both on the same SPEF, and finds them within 3 ps at TT and FF.
-At SS on run19, 43 arcs lie outside, all clock-to-output arcs of
-plc_cmd_data: the model reads them 3.01 to 4.12 ps below the block's own
-timing (plc_cmd_data[37] late, 495.90 ps against 500.02 ps). A late arc
-below the block is optimistic for setup at the chip, and an early arc
-below it pessimistic for hold, since the view reads the data earlier than
-the block does. Every early clock-to-output arc of the model reads below
-the block's own timing, by 0.45 to 3.70 ps at SS, up to 2.73 ps at TT and
-up to 1.89 ps at FF; the late arcs lie up to 4.12, 2.69 and 1.84 ps
-below. The cause of this common offset is not traced. db_ready's arcs now
-agree within 3 ps at every corner (late -2.20 ps and early -2.51 ps at
-SS). The views and
+corner, both on the same SPEF, and finds every arc within 3 ps. The
+largest output difference is 1.86 ps at SS (s_axil_rdata[0], early). Each
+output pin of the model carries its port net's wire as its capacitance
+(up to 1.33 fF, on plc_cmd_data), and its clock-to-output tables are
+indexed by the driver's whole load. The chip's timer must add the pin's
+capacitance to the load on the port, as the layout tool's timer does; a
+timer that leaves it out reads the outputs up to 4.12 ps early at SS,
+optimistic for setup. db_ready's arcs agree within 0.7 ps at every
+corner. The views and
 the check are described in the Cranbrook-QPE Hand-off, Sections 4 and 5.
 
 

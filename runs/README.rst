@@ -243,5 +243,6 @@ Records:
   whole sign-off of run18 from a fresh clone.
 * ``run19.rst``: the pass-through repeaters that caused run18's IR drop,
   cfg_clk's tree delayed to core_clk's, the read data off the WQE pair
-  (trials t40 to t52), requirement 3 on the new layout, and the whole
-  sign-off of run19 from a fresh clone.
+  (trials t40 to t52), requirement 3 on the new layout, the whole
+  sign-off of run19 from a fresh clone, its rebuild on a replaced machine,
+  and the cause of the views' output offsets.

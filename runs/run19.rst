@@ -352,3 +352,76 @@ It is better on setup (+71.8 against +59.8 ps), power (64.5 against
 (+61.8 against +40.4 ps), and no AXI4 read wire from the pins crosses
 the WQE pair. Release 1.1 (commit 1a551c9) stays the release.
 signoff/pending keeps the best figures, run17's, for requirement 3.
+
+6. Rebuild on a replaced machine
+================================
+
+The machine that made run19 was replaced, and the build folder was lost
+with it. ``make signoff``, then ``make handoff``, ``make check-views`` and
+``make read-crossing``, ran on a fresh clone of commit 1828b09 with an
+empty build folder and an empty HOME, alone on the new machine of 15
+cores (sign-off with five jobs). Commit 1828b09 changes only the
+Makefile's stamps (Section 6.1) and the records since a7afe8c.
+
+``make signoff`` took 6,188 s with the build and ended in error on the two
+layer RC checks of requirement 3, as on run19; ``make handoff`` took 69 s
+and ended in error on the layer RC fit record. Sign-off 1.6d ended in
+SIGNOFF PASS with 28 checks passed and the record check at 37 of 37. Every
+figure equals run19's: setup +71.8 ps (0.071803 ns), hold +10.0 ps
+(0.009962 ns), 64.48 mW, VDD drop 1.88% (11.83 mV), M7 +5.42%, 72 of 200
+paths outside 30 ps (largest -55.4 ps), the same stage margins, clocks
+and read-crossing figures (excerpt ``run19/rebuild_signoff.txt``).
+
+6.1 Stamps shared by two make runs
+----------------------------------
+
+Two make runs in one build folder wrote the technology set-up's stamp
+through one temporary file, ``build/stamps/tech.new``, and one of them
+could fail to move it. Pairs of ``make tech`` started together on an
+empty folder reproduced it: three of five pairs failed. Each stamp is now
+written under the shell's process number, and the set-up is written under
+a lock, once. Eight pairs then all passed, and the set-up was written
+once in each pair.
+
+7. The views' clock-to-output arcs
+==================================
+
+On run19 the view check found 43 clock-to-output arcs of plc_cmd_data at
+SS 3.01 to 4.12 ps below the block's own timing, and every output arc
+below it by up to that much (Section 4.3). The cause is the load at which
+the check looked the view up.
+
+The layout tool's model writer indexes an output arc's tables by the
+driver's whole load, and gives the output pin the port net's own wire as
+its capacitance: plc_cmd_data[37] carries 1.3252 fF, the first load index
+of its tables. The check looked the tables up at the SDC's 5 fF alone,
+while the block's driver drives the port net's wire as well. The
+difference follows that wire: over the 1,165 outputs at SS, the late
+arc's difference and the port net's wire capacitance correlate at -0.97.
+
+``scripts/view_output_load.tcl`` (``make view-load``) times the block
+again with each port's load lowered by its net's wire capacitance, so
+that the driver sees 5 fF in all. Against that, all 2,330 output arcs of
+the view lie within 0.96 ps at SS, 0.77 ps at TT and 0.61 ps at FF.
+plc_cmd_data[37], late at SS, is 495.90 ps in the view, 500.02 ps on the
+block and 495.44 ps on the block with the held load.
+
+The timer of a level above adds the view pin's capacitance to the load at
+its port. ``scripts/view_top_load.tcl`` instantiates the view in a top of
+its own, loads the port with 5 fF and reads the timer's load on the arc:
+5.9576 fF for db_ready, whose pin carries 0.9576 fF, at each corner. The
+check now looks each output arc up at 5 fF plus the pin's capacitance,
+as that timer does, and runs ``view_top_load.tcl`` first at every corner.
+On the hand-off of the rebuild (Section 6), ``make check-views`` of
+commit 48bc1e3 passes at every corner: 0 of 9,302 arcs at SS and 0 of
+4,506 at TT and FF outside 3 ps. The largest output difference is
+-1.86 ps (s_axil_rdata[0], early, at SS); plc_cmd_data[37] late reads
+500.54 ps against 500.02 ps, and db_ready late 713.54 ps against
+712.95 ps. The moved pin and the setup arc 20 ps off of the bad views
+still fail, and a missing view fails ``view_top_load.tcl`` (excerpt
+``run19/rebuild_views.txt``).
+
+The views were not written again: the change is in the check alone, and
+the hand-off's Liberty files are those of the rebuild. run17's views were
+not checked again with the new lookup, so the release decision of
+Section 5 rests on hold, size and requirement 3, which it does not change.

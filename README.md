@@ -32,7 +32,9 @@ The table below gives each target of the specification against what run19
 measured (RTL of commit 8f1c57e, flow of commit a7afe8c, sign-off 1.6d),
 with run17's figure where it differs. The figures come from the
 fresh-clone run of commit a7afe8c (record of run19, Section 4), and from
-the project's scripts on the same database.
+the project's scripts on the same database. A fresh clone of commit
+1828b09 rebuilt run19 on a replaced machine with every figure equal
+(record of run19, Section 6).
 
 | target | specification | run19 | run17 (release 1.1) | source |
 |---|---|---|---|---|
@@ -100,7 +102,8 @@ The table below gives the make targets.
 | `make back-end` | clock tree, routing, ECO, fill, GDS, pictures, views, the layer RC slack and stage-margin checks, the clock report and the core_clk and cfg_clk paths |
 | `make signoff` | the build through GDS and views, the whole sign-off into `SIGNOFF_OUT` (five cores, alone on the machine), then the layer capacitance and RC slack checks against its extraction, the stage margins, the clock report, the crossing paths, the flow's timing beside sign-off's and the scan shift check |
 | `make handoff` | the production configuration and qpe's views under `BUILD/handoff` (Hand-off document) |
-| `make check-views` | the views against the routed block, and against its two bad inputs |
+| `make check-views` | the load that a level above puts on a view's output, then the views against the routed block, and against its two bad inputs |
+| `make view-load` | after `make check-views`: the views' output arcs against the block with each driver's load held at the port load |
 | `make layer-rc-fit` | fits `flow/layer_rc.tcl` to the sign-off extraction in `SIGNOFF_OUT` |
 | `make layer-rc-bound` | fits the layer RC anew into the build folder, scales every capacitance by `RC_SCALE` (0.951), and compares global-route with extracted slack at those values |
 | `make layer-rc-macros` | capacitance per um on each layer, fitted apart for wire over the macros and elsewhere |
@@ -168,8 +171,17 @@ Closed:
   its root (Specification Section 9.6): mean insertion 320.8 ps against
   core_clk's 314.1 ps at SS, and 37 hold buffers of the tree on
   u_cfg_axil's core_clk endpoints, against 336 on run18.
-* db_ready's clock-to-output arcs lie within 3 ps of the block at every
-  corner (run18: +8.90 ps at SS).
+* The views: `make check-views` passes at every corner on run19's
+  hand-off, 0 of 9,302 arcs at SS and 0 of 4,506 at TT and FF outside
+  3 ps (commit 48bc1e3 on the rebuild of commit 1828b09). The 43 output
+  arcs of plc_cmd_data that failed at SS were looked up at the port load
+  alone, while the view's tables take the driver's whole load, and the
+  timer of a level above adds the pin's capacitance, the port net's wire,
+  to the port load (record of run19, Section 7). db_ready's arcs lie within
+  0.7 ps at every corner (run18: +8.90 ps at SS).
+* run19 rebuilt on a replaced machine from a fresh clone of commit 1828b09
+  with every figure equal (record of run19, Section 6). Two make runs may
+  now share one build folder.
 * The hand-off copies sign-off's SPEF of each corner only when sign-off's
   report names the final DEF by its hash (`scripts/same_layout.py`); a
   report with another hash fails it in `make check-views`.
@@ -199,11 +211,6 @@ it, and weaknesses found on the way):
   Section 3).
 * Size: 114,357 placed instances against about 50,000 planned
   (`runs/size.rst`).
-* The views: 43 clock-to-output arcs of plc_cmd_data at SS lie 3.01 to
-  4.12 ps below the block's own timing, against the 3 ps tolerance; at SS
-  the early output arcs read 0.45 to 3.70 ps below and the late ones up
-  to 4.12 ps below, an offset common to the outputs whose cause is not
-  traced. TT and FF are within 3 ps.
 * The ECO inserts 3,077 hold buffers on run19 where 30 endpoints lie under
   its 10 ps margin (R-7, report only).
 * DR-10: the lane arbitration's wait bound is proved to depth 110 only
@@ -225,7 +232,7 @@ table below gives what differs from run17.
 | static IR drop, VDD and VSS | 1.88% and 1.47% | 2.22% and 1.47% |
 | power at SS | 64.5 mW, an estimate with the macros' stated power | 65.7 mW |
 | placed instances | 114,357 | 113,761 |
-| view check, arcs outside 3 ps | 43 (plc_cmd_data at SS) | 3 (db_ready) |
+| view check, arcs outside 3 ps | 43 (plc_cmd_data at SS); 0 with the check of commit 48bc1e3 | 3 (db_ready), not checked again |
 | layer RC: worst layer, paths outside 30 ps | M7 +5.42%, 72 | M7 +5.40%, 18 |
 
 The table below gives its fresh-clone run: `make signoff` then `make
@@ -236,6 +243,10 @@ alone on a machine of 15 cores (sign-off with five jobs).
 |---|---|---|
 | `make signoff` | 1 h 36 min (5,778 s, with the build) | SIGNOFF PASS, 28 checks passed, lock, frozen, antenna, rebuilt, levels and faults not applicable; the project's scripts then pass but for the two layer RC checks of requirement 3, so make ends in error |
 | `make handoff` | 76 s | every file written; ends in error on the layer RC fit record (M7 +5.42%) |
+
+The rebuild of commit 1828b09 on the replaced machine, also of 15 cores
+with sign-off on five jobs, took 6,188 s for `make signoff` and 69 s for
+`make handoff`, with the same results.
 
 ## 6. Release 1.1
 
