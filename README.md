@@ -112,9 +112,10 @@ The table below gives the make targets.
 | `make read-crossing` | the drawn wire of the AXI4 read data over the WQE pair, by layer |
 | `make model` (in `formal/`) | the Murphi models, outside CI |
 
-CI aims at 20 minutes. `make test` took 406 s (7 min) on a fresh clone
-of commit 4e91ece with an empty build folder and an empty HOME, on a
-machine of 15 cores with no other run. It took 418 s on one of commit
+CI aims at 20 minutes. `make test` took 383 s (6 min) on a fresh clone
+of commit 48bc1e3 with an empty build folder and an empty HOME, on the
+replaced machine of 15 cores with no other run, and 406 s on one of
+commit 4e91ece on the machine before it. It took 418 s on one of commit
 171309b and 355 s on one of commit bb40f68, before the
 equivalence target moved its recipe into `tools/`. The unit proofs and the
 mutant check, which took CI to 51 minutes, run in `make rtl-checks` at
