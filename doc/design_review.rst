@@ -128,8 +128,9 @@ The findings of the review of the plan are given in the table below.
        reset between AR and R leaves a stale read response.
      - high
      - The core reset is retimed into cfg_clk. The slave holds its ready
-       outputs low in either reset, both halves of the crossing reset
-       together, and an interrupted access gets SLVERR. (Section 2.3)
+       outputs low in either reset, and an interrupted access gets SLVERR.
+       cfg_rst_n alone resets the slave and the cfg_clk half of the
+       crossing. (Section 2.3)
      - +test=dr8_resets: a core reset with accesses queued, an access in the
        first cfg_clk cycle after it, and a cfg reset between AR and R
      - closed: +test=dr8_resets passes

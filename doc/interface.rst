@@ -694,8 +694,8 @@ below.
      - AXI4 read or write response other than OKAY
    * - 0x098
      - PLACEMENT_ERROR
-     - message that completes with status PLACEMENT_ERROR, at its last
-       done; a message cut off before its last done is not counted
+     - message with error = 1 on one of its dones, at its last done; a
+       message cut off before its last done is not counted
    * - 0x09C
      - QP_ERROR
      - QP that enters error
@@ -717,9 +717,11 @@ in error.
 
 The descriptor port accepts one descriptor a cycle into a two-entry input
 register and sustains one every 2 cycles. Descriptors are handled in the order
-in which they are accepted. desc_ready is low only in the cases below:
+in which they are accepted. desc_ready is low during a core reset and the
+context sweep after it (Section 8), and while the two-entry input register is
+full. The register fills when descriptors arrive faster than one every 2
+cycles, and behind a descriptor held in one of the cases below:
 
-* during a core reset and the context sweep after it (Section 8)
 * while a Send waits for a WQE that is posted but not yet cached
 * while a last segment needs a reorder slot and all slots are taken, or its
   message is 64 or more inbound numbers past its QP's oldest incomplete
@@ -1202,8 +1204,8 @@ reset alone is given in the table below.
        with the block, and no response to a transfer issued before the
        reset may arrive after it.
    * - cfg_rst_n
-     - The AXI4-Lite slave and both halves of its clock crossing reset, and
-       its ready and valid outputs are low. The core keeps running and the
+     - The AXI4-Lite slave and the cfg_clk half of its clock crossing reset,
+       and its ready and valid outputs are low. The core keeps running and the
        registers keep their values. An access accepted before the reset gets
        no response, so the AXI4-Lite master is reset with it.
      - The slave accepts accesses again. A context access that had already

@@ -141,8 +141,8 @@ flight, as it does a write response. The core reset is retimed into
 cfg_clk. The AXI4-Lite slave holds its ready outputs low while it is active,
 and answers an access that it interrupts with SLVERR.
 
-cfg_rst_n alone resets the AXI4-Lite slave and both halves of its crossing.
-The core keeps running and the registers keep their values.
+cfg_rst_n alone resets the AXI4-Lite slave and the cfg_clk half of its
+crossing. The core keeps running and the registers keep their values.
 
 pt_rst_n alone resets the pass-through control bits. pt_out_ctrl reads 0 for
 the 2 cycles after release, while the first sampled control bits move through
@@ -654,11 +654,12 @@ issued, its frontier, which the pending bit marks. The frontier of a QP with
 a slot is the slot's base.
 
 A QP takes a reorder slot at the last-segment issue of a message while an
-earlier message of it is incomplete. It keeps the slot until none of its
-messages is incomplete. A slot holds the QP tag, the base inbound number and
-a 64-bit done bitmap. Each slot compares its QP tag with the QP of every
-placement done. The done's tag is registered once and then buffered as a tree
-to all slots, and the match with the bitmap update is one cycle.
+earlier message of it is incomplete. It keeps the slot until every message of
+it whose last segment is issued has completed. A slot holds the QP tag, the
+base inbound number and a 64-bit done bitmap. Each slot compares its QP tag
+with the QP of every placement done. The done's tag is registered once and
+then buffered as a tree to all slots, and the match with the bitmap update is
+one cycle.
 
 seg_issue_ready is low, and so the descriptor input stalls, for a last
 segment that needs a slot when all slots are taken, or whose message is 64 or
@@ -778,9 +779,8 @@ doorbells), phase and error. The CQE goes into u_cqe_stage and then out as
 one 256-bit AXI4 write beat.
 
 When both streams hold a request, cqe_writer takes them in turn, so a
-request waits for at most one request of the other stream. At the ports,
-from the completion of a Send to the start of its CQE write, at most 16
-more send-queue CQE writes start than receive CQE writes.
+request waits for at most one request of the other stream. CQE writes start
+in the order in which the CQ lane takes the requests.
 
 A CQE for a full CQ (producer - consumer = 2^cq_log2) is dropped and
 counted. The CQ goes to error and drops all later CQEs, and each QP whose CQE
@@ -1037,7 +1037,8 @@ every 2 cycles (read and write), and u_cqe_stage takes one write and one read
 for each CQE. The AXI4 master starts a CQE write when its AW and W registers
 are both empty, and with awready and wready high this is one every 2 cycles.
 The rate holds while the host accepts writes at once and returns each write
-response within 32 cycles, since 16 writes may be in flight.
+response within 29 cycles of the write's AW and W transfers, since 16 writes
+may be in flight.
 
 6.4 Macro access budget
 -----------------------
@@ -1396,8 +1397,9 @@ both macros into the one channel.
 
 Horizontal routes that cross a macro pass the columns of via stacks that
 join its M4 supply pins to the M9 straps above it, and each stack takes M6
-tracks. A stack on every second pin row of a macro (Section 9.5) leaves
-room for the wires that cross the WQE pair near its south end.
+tracks. One stack on every second pin row of a macro, and on every fourth
+over the WQE pair (Section 9.5), leaves room for the wires that cross the
+WQE pair near its south end.
 
 9.4 Pin edges
 -------------
@@ -1423,10 +1425,11 @@ inside the cycle.
 
 Standard-cell rails are on M1 and M2. Signals route on M2 to M7. The power
 grid is straps on M8 and M9 only, with via stacks to the rails and to the
-macros' M4 supply pins, one stack on every second pin row of a macro. The
-block's supply pins are its M9 straps. The macros block M1 to M4, so M5 to
-M7 route over them. Static IR drop is at most 3% of the supply per rail,
-with the macros at the power of Section 7.
+macros' M4 supply pins, one stack on every second pin row of a macro, and
+on every fourth over the WQE pair. The block's supply pins are its M9
+straps. The macros block M1 to M4, so M5 to M7 route over them. Static IR
+drop is at most 3% of the supply per rail, with the macros at the power of
+Section 7.
 
 9.6 Clock tree and threshold voltages
 -------------------------------------
