@@ -655,7 +655,8 @@ An access replaces or reads the whole entry at one lane slot. RQ context bits
 writes the values it read, or 0 for a QP whose flush is done or that has no
 posted WQE. A QP-to-CQ map entry holds the CQ number in bits 7:0 and reads 0
 in bits 63:8. The map is the identity after a core reset (QP q uses CQ q), and
-the three contexts are 0.
+the three contexts are 0. The block keeps the reserved bits of an RQ or CQ
+context entry as software wrote them, and works as if they were 0.
 
 The fields of the RQ, SQ and CQ contexts are given in the Cranbrook-QPE
 Specification, Section 4.4.
@@ -750,6 +751,9 @@ table. The offload engine keeps the rules below:
   each. The offload engine holds 128 ORT and 256 WR-ID credits after every
   core reset.
 
+While the SQ context's ack_seen is 0, a TCP_ACK sets ack_index to its index;
+afterwards only to a newer index.
+
 A Read Response normally follows the TCP_ACK that covers its Read, since
 the segment that carries the Response also acknowledges the Read. The block
 does not rely on this order: a completed Read moves the QP's ack_index to
@@ -835,7 +839,9 @@ below.
 
 Up to 16 reads are in flight, each under its own ARID, and the slave may
 return them in any order. A WQE read, receive or send, answered with an AXI error is
-issued once more, so that the flush has the WQE's WR-ID. m_axi_rready is low only while
+issued once more, so that the flush has the WQE's WR-ID. If the second read of
+a receive WQE also fails, the cache takes the failed beat, and the WQE's
+FLUSHED CQE carries its bytes 0 to 7 as wr_id. m_axi_rready is low only while
 the block's read data register and its skid register are both full. A read
 response with rresp other than OKAY, or with rlast low, is an AXI error. It is
 counted, and the QP of the WQE goes to error. A read response that names an
@@ -921,7 +927,9 @@ The rules below give the order and content of the send-queue CQEs:
   when a later Read of its QP completes (Section 4.1). A TCP_ACK never
   completes a Read.
 * A Read completes when the last segment of its Read Response completes
-  (Section 5.1).
+  (Section 5.1). A Read whose Response completes with status
+  PLACEMENT_ERROR completes with status PLACEMENT_ERROR and moves ack_index
+  as any completed Read.
 * The CQEs of a QP's signalled requests leave in SQ order. A request that is
   complete waits for every earlier signalled request and every earlier Read
   of its QP, the unsignalled ones included.
@@ -1079,7 +1087,8 @@ prefetch. The QP is then flushed in the steps below:
    the WQE of a partly received Send included, completes with status FLUSHED
    (opcode RECV) in RQ order.
 4. The QP's flush-done bit is set. The order between this bit and the write
-   responses of its flush CQEs is free.
+   responses of its flush CQEs is free. When the bit is set, the RQ context's
+   head is the first RQ index that the flush did not complete.
 
 7.1 Send-queue flush
 --------------------

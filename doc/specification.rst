@@ -458,7 +458,7 @@ below.
      - ORT entry of the newest outstanding Read
    * - 16
      - ack_seen
-     - a TCP_ACK has set ack_index
+     - a TCP_ACK or a completed Read has set ack_index
    * - 15:0
      - ack_index
      - first SQ index not yet acknowledged
@@ -1014,6 +1014,10 @@ These figures hold for a descriptor whose WQE is cached, which meets no full
 reorder slot set and no window stall, while plc_cmd_ready is high and the
 completion path does not hold seg_issue_ready low. A Send whose WQE must be
 fetched adds the host's read latency.
+
+These figures hold for descriptors offered no faster than one every 2 cycles.
+A descriptor taken while an earlier one waits in the input register adds that
+wait.
 
 6.2 Descriptor rate
 -------------------
