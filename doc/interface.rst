@@ -696,7 +696,9 @@ below.
    * - 0x098
      - PLACEMENT_ERROR
      - message with error = 1 on one of its dones, at its last done; a
-       message cut off before its last done is not counted
+       message cut off before its last done is not counted. While 4 messages
+       already wait on a failed done, each failed done that is not a
+       message's last is counted at once
    * - 0x09C
      - QP_ERROR
      - QP that enters error
@@ -1224,6 +1226,12 @@ reset alone is given in the table below.
        bits keep moving.
      - pt_out_ctrl stays 0 for 2 more pt_clk cycles, until the first
        pt_in_ctrl sampled after release reaches it.
+
+desc_ready, m_axi_rready and m_axi_bready are low from the 2nd rising edge
+of core_clk after core_rst_n falls at the port, and the other core_clk
+outputs listed above from the 3rd. After core_rst_n rises, m_axi_rready and
+m_axi_bready are high from the 3rd rising edge, db_ready from the 258th, and
+desc_ready and plc_done_ready from the 259th.
 
 An access presented in the first cycle after a reset ends waits with its
 valid high until the port's ready rises, and then completes normally. After

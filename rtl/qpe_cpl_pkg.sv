@@ -15,7 +15,7 @@ package qpe_cpl_pkg;
     logic        ort_valid;     // 31       outstanding-read chain not empty
     logic [6:0]  ort_head;      // 30:24    oldest Read without its response
     logic [6:0]  ort_tail;      // 23:17    newest Read without its response
-    logic        ack_seen;      // 16       a TCP_ACK has set ack_index
+    logic        ack_seen;      // 16       a TCP_ACK or a completed Read has set ack_index
     logic [15:0] ack_index;     // 15:0     first SQ index not yet acknowledged
   } sq_context_t;
 
