@@ -48,6 +48,7 @@ module qpe_rx_match
   output pool_op_t              request,
   input  logic                  op_valid,
   input  pool_op_t              op,
+  input  logic                  op_links,
   input  logic                  match_busy,
   input  logic                  request_space,
   output logic                  evict_request,
@@ -230,14 +231,16 @@ module qpe_rx_match
     end
   end
 
-  // A take applied now may link the entry looked up
+  // A take applied now may link the entry looked up. A take that starts a
+  // chain links nothing: its take_after is a stale newest field, which may
+  // name an entry of another QP's chain
   logic [7:0] next_found;
 
   assign read_entry         = s1_entry;
   assign lookahead_use      = read_advance | slow_read | next_lookup;
   assign lookahead_entry    = (slow_read | next_lookup) ? pool_head : s1_entry;
-  assign next_found         = (op_valid & op.take & (op.take_after == lookahead_entry)) ? op.take_entry
-                                                                                          : lookahead_next;
+  assign next_found         = (op_links & (op.take_after == lookahead_entry)) ? op.take_entry
+                                                                                : lookahead_next;
 
   // --------------------------------------------------------------------------
   // Modify stage data

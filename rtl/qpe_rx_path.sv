@@ -160,6 +160,7 @@ module qpe_rx_path
   pool_op_t                    pool_request;
   logic                        op_valid;
   pool_op_t                    op;
+  logic                        op_links;
   logic                        match_busy;
   logic                        request_space;
   logic                        evict_request;
@@ -298,6 +299,7 @@ module qpe_rx_path
     .request                (pool_request),
     .op_valid               (op_valid),
     .op                     (op),
+    .op_links               (op_links),
     .match_busy             (match_busy),
     .request_space          (request_space),
     .evict_request          (evict_request),
@@ -361,6 +363,7 @@ module qpe_rx_path
     .request                (pool_request),
     .op_valid               (op_valid),
     .op                     (op),
+    .op_links               (op_links),
     .match_busy             (match_busy),
     .evict_request          (evict_request),
     .lane_busy_valid        (lane_busy_valid),

@@ -41,6 +41,7 @@ module qpe_wqe_cache
   input  pool_op_t             request,
   output logic                 op_valid,
   output pool_op_t             op,
+  output logic                 op_links,
   output logic                 match_busy,
 
   // Eviction request of a Send or flush step that finds no free entry
@@ -428,6 +429,8 @@ module qpe_wqe_cache
   logic take_links;
 
   assign take_links = op_valid & op.take & qp_chain_valid[op.qpn];
+  // The lane's owner forwards only the link that is written here
+  assign op_links   = take_links;
 
   always_ff @(posedge clk) begin
     if (take_links) begin
