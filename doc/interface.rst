@@ -592,9 +592,10 @@ below.
 REG_PREFETCH_DEPTH bits 7:0 give the number of unmatched WQEs that the block
 prefetches for a QP ahead of its Sends (0 to 255). The block takes at most
 one WQE into its cache at each visit of the QP to its receive lane, so a
-doorbell that posts n WQEs leads to at most n - 1 further visits of the QP,
-fewer when the depth is reached. At 0 the block fetches a WQE only when a
-Send waits for it.
+doorbell that posts n WQEs leads to at most n - 1 further visits of the QP
+that take one, fewer when the depth is reached. A visit that finds the
+block's queue of WQE reads full takes none and leads to another visit. At 0
+the block fetches a WQE only when a Send waits for it.
 
 REG_QP_ERROR has the fields below. A write acts once and the register reads
 as 0.

@@ -700,7 +700,9 @@ doorbell or prefetch visit of a QP not in error takes the lowest free entry
 when the QP has posted WQEs beyond its fetch index (RQ head index + unmatched
 count) and fewer than REG_PREFETCH_DEPTH unmatched entries. A visit that
 takes one and leaves more to fetch asks for a prefetch visit, which the lane
-grants as its third source (Section 5.10). A Send whose WQE is posted but
+grants as its third source (Section 5.10). So does a visit that finds a
+free entry but cannot take it, because wqe_fetch's request queue is full or
+the pool's operation register holds a take. A Send whose WQE is posted but
 not taken takes an entry at any depth when it parks (Section 5.3). wqe_fetch
 reads the WQE of each entry taken, up to 16 reads in flight.
 

@@ -550,14 +550,21 @@ module qpe_rx_match
   logic [15:0]  fetch_index;
   logic [15:0]  fetch_posted;
   logic         depth_room;
+  logic         take_wanted;
   logic         take_now;
+  logic         take_blocked;
   logic         more_wanted;
 
   assign after_match   = unmatched - {7'd0, match_now};
   assign fetch_index   = new_context.head + {8'd0, after_match};
   assign fetch_posted  = new_context.tail - fetch_index;
   assign depth_room    = (after_match < prefetch_depth) | need_entry;
-  assign take_now      = fire & take_allowed & (fetch_posted != 16'd0) & depth_room & can_take;
+  assign take_wanted   = fire & take_allowed & (fetch_posted != 16'd0) & depth_room;
+  assign take_now      = take_wanted & can_take;
+  // A take held off with a free entry, by a full fetch queue or a take in
+  // the operation register, is tried again at a prefetch visit; with no
+  // free entry, a Send that waits makes the pool evict
+  assign take_blocked  = take_wanted & free_valid & ~can_take;
   assign more_wanted    = (fetch_posted > 16'd1) & ({1'b0, after_match} + 9'd1 < {1'b0, prefetch_depth});
 
   assign evict_request = ((mod_valid & need_entry) | (park_valid & ~park_has_entry)) &
@@ -679,7 +686,7 @@ module qpe_rx_match
   logic       visit_push;
   logic       visit_pop;
 
-  assign visit_push = take_now & more_wanted & ~flush_now & (visit_count != 2'(VISIT_DEPTH));
+  assign visit_push = ((take_now & more_wanted) | take_blocked) & ~flush_now & (visit_count != 2'(VISIT_DEPTH));
   assign visit_pop  = prefetch_req_valid & prefetch_req_ready;
 
   assign prefetch_req_valid = (visit_count != 2'd0);
