@@ -48,6 +48,7 @@ module qpe_rx_match
   output pool_op_t              request,
   input  logic                  op_valid,
   input  pool_op_t              op,
+  input  logic                  op_links,
   input  logic                  match_busy,
   input  logic                  request_space,
   output logic                  evict_request,
@@ -69,6 +70,8 @@ module qpe_rx_match
 
   // Errors and flush
   input  logic [QP_COUNT-1:0]   qp_in_error,
+  input  logic                  sq_error_valid,
+  input  logic [7:0]            sq_error_qpn,
   output logic                  error_valid,
   output logic [7:0]            error_qpn,
   output logic                  protocol_error,
@@ -127,6 +130,7 @@ module qpe_rx_match
   wqe_hi_t     m_wqe;
   logic [7:0]  m_next;
   logic [7:0]  m_next_of;
+  logic        m_error_held;
   logic        m_in_error;
 
   // Pool state of the modify stage's QP, kept current every cycle
@@ -230,14 +234,16 @@ module qpe_rx_match
     end
   end
 
-  // A take applied now may link the entry looked up
+  // A take applied now may link the entry looked up. A take that starts a
+  // chain links nothing: its take_after is a stale newest field, which may
+  // name an entry of another QP's chain
   logic [7:0] next_found;
 
   assign read_entry         = s1_entry;
   assign lookahead_use      = read_advance | slow_read | next_lookup;
   assign lookahead_entry    = (slow_read | next_lookup) ? pool_head : s1_entry;
-  assign next_found         = (op_valid & op.take & (op.take_after == lookahead_entry)) ? op.take_entry
-                                                                                          : lookahead_next;
+  assign next_found         = (op_links & (op.take_after == lookahead_entry)) ? op.take_entry
+                                                                                : lookahead_next;
 
   // --------------------------------------------------------------------------
   // Modify stage data
@@ -340,20 +346,28 @@ module qpe_rx_match
   assign pool_written     = status_entry_written;
 
   // The error map is set a cycle after the event, so the event itself is
-  // also seen
+  // also seen. The send lane's protocol error comes a cycle after its
+  // decision, when a receive op accepted a cycle after the SQ_REQUEST is
+  // already in the modify stage, so the modify stage sees that event too
   logic read_in_error;
   logic mod_in_error;
+  logic read_sq_error;
+  logic mod_sq_error;
 
-  assign read_in_error = qp_in_error[read_qpn] | (error_valid & (error_qpn == read_qpn));
-  assign mod_in_error  = qp_in_error[mod_qpn] | (error_valid & (error_qpn == mod_qpn));
+  assign read_sq_error = sq_error_valid & (sq_error_qpn == read_qpn);
+  assign mod_sq_error  = sq_error_valid & (sq_error_qpn == mod_qpn);
+  assign read_in_error = qp_in_error[read_qpn] | (error_valid & (error_qpn == read_qpn)) | read_sq_error;
+  assign mod_in_error  = qp_in_error[mod_qpn] | (error_valid & (error_qpn == mod_qpn)) | mod_sq_error;
 
   always_ff @(posedge clk) begin
     if (read_advance) begin
-      m_in_error <= read_in_error;
+      m_error_held <= read_in_error;
     end else begin
-      m_in_error <= mod_in_error;
+      m_error_held <= mod_in_error;
     end
   end
+
+  assign m_in_error = m_error_held | mod_sq_error;
 
   // --------------------------------------------------------------------------
   // Owner logic
@@ -536,14 +550,21 @@ module qpe_rx_match
   logic [15:0]  fetch_index;
   logic [15:0]  fetch_posted;
   logic         depth_room;
+  logic         take_wanted;
   logic         take_now;
+  logic         take_blocked;
   logic         more_wanted;
 
   assign after_match   = unmatched - {7'd0, match_now};
   assign fetch_index   = new_context.head + {8'd0, after_match};
   assign fetch_posted  = new_context.tail - fetch_index;
   assign depth_room    = (after_match < prefetch_depth) | need_entry;
-  assign take_now      = fire & take_allowed & (fetch_posted != 16'd0) & depth_room & can_take;
+  assign take_wanted   = fire & take_allowed & (fetch_posted != 16'd0) & depth_room;
+  assign take_now      = take_wanted & can_take;
+  // A take held off with a free entry, by a full fetch queue or a take in
+  // the operation register, is tried again at a prefetch visit; with no
+  // free entry, a Send that waits makes the pool evict
+  assign take_blocked  = take_wanted & free_valid & ~can_take;
   assign more_wanted    = (fetch_posted > 16'd1) & ({1'b0, after_match} + 9'd1 < {1'b0, prefetch_depth});
 
   assign evict_request = ((mod_valid & need_entry) | (park_valid & ~park_has_entry)) &
@@ -665,7 +686,7 @@ module qpe_rx_match
   logic       visit_push;
   logic       visit_pop;
 
-  assign visit_push = take_now & more_wanted & ~flush_now & (visit_count != 2'(VISIT_DEPTH));
+  assign visit_push = ((take_now & more_wanted) | take_blocked) & ~flush_now & (visit_count != 2'(VISIT_DEPTH));
   assign visit_pop  = prefetch_req_valid & prefetch_req_ready;
 
   assign prefetch_req_valid = (visit_count != 2'd0);

@@ -160,6 +160,7 @@ module qpe_rx_path
   pool_op_t                    pool_request;
   logic                        op_valid;
   pool_op_t                    op;
+  logic                        op_links;
   logic                        match_busy;
   logic                        request_space;
   logic                        evict_request;
@@ -298,6 +299,7 @@ module qpe_rx_path
     .request                (pool_request),
     .op_valid               (op_valid),
     .op                     (op),
+    .op_links               (op_links),
     .match_busy             (match_busy),
     .request_space          (request_space),
     .evict_request          (evict_request),
@@ -313,6 +315,8 @@ module qpe_rx_path
     .prefetch_req_qpn       (prefetch_req_qpn),
     .prefetch_depth         (prefetch_depth),
     .qp_in_error            (qp_in_error),
+    .sq_error_valid         (sq_protocol_error_valid),
+    .sq_error_qpn           (sq_protocol_error_qpn),
     .error_valid            (rx_error_valid),
     .error_qpn              (rx_error_qpn),
     .protocol_error         (protocol_error),
@@ -361,6 +365,7 @@ module qpe_rx_path
     .request                (pool_request),
     .op_valid               (op_valid),
     .op                     (op),
+    .op_links               (op_links),
     .match_busy             (match_busy),
     .evict_request          (evict_request),
     .lane_busy_valid        (lane_busy_valid),
