@@ -751,10 +751,17 @@ An SQ doorbell sets the producer field of the SQ context to bits 14:0 of its
 index when that is newer, and changes no other field. Every SQ_REQUEST,
 taken, refused or discarded, sets the producer to its sq_index + 1 when that
 is newer. A doorbell that arrives after the requests it posted therefore
-does not move the producer back. The compare takes both values as distances
-from ack_index modulo 2^15, with one comparator for both ops. It is exact,
-because the indices lie at or after ack_index and at most 32,767 after the
-oldest unfinished request (Cranbrook-QPE Interface, Section 2.2). The producer is used only by the send-queue flush
+does not move the producer back. The compare takes the candidate's 16-bit
+distance from ack_index. A candidate before ack_index, with bit 15 of the
+distance set, is not newer: ack_index passes a late doorbell or request at a
+TCP_ACK, at a completed Read and at the end of the send-queue flush.
+Otherwise bits 14:0 of the distance are compared with the producer's
+distance from ack_index modulo 2^15, with one comparator for both ops. The
+compare is exact, because the producer lies at or after ack_index and a
+newer index at most 32,767 after the oldest unfinished request
+(Cranbrook-QPE Interface, Section 2.2). A TCP_ACK and a completed Read cover
+only requests whose SQ_REQUESTs have moved the producer, and the flush ends
+at the producer. The producer is used only by the send-queue flush
 (Section 5.11). A send-lane visit asked for by sq_order
 (a Read Response or a flush step) is a lane op of kind doorbell with
 queue_kind 3, so that it moves no producer. The doorbell port drops queue_kind

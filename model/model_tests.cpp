@@ -471,6 +471,33 @@ int main() {
     expect(model.cqes.size() == 1 && model.cqes[0].cqe.wqe_index == 10, "exactly one CQE for 10");
   });
 
+  run("a candidate before ack_index leaves the producer", [] {
+    QpeModel model = configured();
+    sq(model, 11, SQ_OP_WRITE, false, 0);
+    sq(model, 11, SQ_OP_WRITE, false, 1);
+    model.descriptor(tcp_ack(11, 2));
+    model.doorbell(doorbell_word(DB_SQ, 11, 1));
+    expect(model.sq_ack_index(11) == 2 && model.sq_producer(11) == 2, "late doorbell after TCP_ACK 2");
+    sq(model, 11, SQ_OP_WRITE, false, 2);
+    expect(model.sq_producer(11) == 3, "request 2 moves the producer");
+    model.doorbell(doorbell_word(DB_SQ, 11, 2));
+    expect(model.sq_producer(11) == 3, "late doorbell 2");
+  });
+
+  run("send flush: late candidates after the flush leave the producer", [] {
+    QpeModel model = send_flush_model(12, 0);
+    for (int index = 0; index < 8; ++index) post_send(model, 12, index, SQ_OP_WRITE, true);
+    model.doorbell(doorbell_word(DB_SQ, 12, 8));
+    model.register_write(REG_QP_ERROR, 12);
+    model.settle();
+    expect(model.cqes.size() == 8 && model.sq_ack_index(12) == 8, "Writes 0 to 7 flushed");
+    sq(model, 12, SQ_OP_WRITE, true, 3);
+    model.doorbell(doorbell_word(DB_SQ, 12, 4));
+    expect(model.sq_producer(12) == 8, "request 3 and doorbell 4 before ack_index");
+    model.doorbell(doorbell_word(DB_SQ, 12, 10));
+    expect(model.sq_producer(12) == 10, "doorbell 10 moves it");
+  });
+
   run("send flush: a second AXI error gives NO_WRID", [] {
     QpeModel model = send_flush_model(9, 0);
     for (int index = 0; index < 3; ++index) post_send(model, 9, index, SQ_OP_WRITE, true);

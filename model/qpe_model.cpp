@@ -36,7 +36,8 @@ uint8_t cqe_opcode_of_wqe(uint8_t wqe_opcode) {
   return CQE_OP_SEND;
 }
 
-// Producer compare: distances from ack_index modulo 2^15
+// Producer compare: distances from ack_index modulo 2^15, a candidate
+// before ack_index never newer
 constexpr uint16_t PRODUCER_MASK = 0x7FFF;
 
 }  // namespace
@@ -245,8 +246,9 @@ void QpeModel::doorbell(uint64_t data) {
   }
   if (kind == DB_CQ) cq_[number].consumer = index;
 
-  // An SQ doorbell writes the producer and nothing else, in error or not
-  if (kind == DB_SQ) qp_[number].sq_producer = index & PRODUCER_MASK;
+  // An SQ doorbell moves the producer when newer and nothing else, in
+  // error or not
+  if (kind == DB_SQ) move_producer(number, index);
 }
 
 uint64_t QpeModel::rq_wqe_address(uint8_t qpn, uint16_t index) const {
@@ -419,9 +421,10 @@ void QpeModel::send_queue_request(const Bits128 &data) {
 
 void QpeModel::move_producer(uint8_t qpn, uint16_t next_index) {
   QpState &state = qp_[qpn];
-  uint16_t request_distance = (next_index - state.ack_index) & PRODUCER_MASK;
+  uint16_t distance = static_cast<uint16_t>(next_index - state.ack_index);
   uint16_t producer_distance = (state.sq_producer - state.ack_index) & PRODUCER_MASK;
-  if (request_distance > producer_distance) state.sq_producer = next_index & PRODUCER_MASK;
+  bool before_ack = distance & 0x8000;
+  if (!before_ack && (distance & PRODUCER_MASK) > producer_distance) state.sq_producer = next_index & PRODUCER_MASK;
 }
 
 // A TCP_ACK of a QP in error has no effect, so the flush starts from a

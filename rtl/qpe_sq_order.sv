@@ -190,9 +190,9 @@ module qpe_sq_order
   doorbell_t   doorbell;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        producer_op;
-  logic [14:0] request_next;
-  logic [14:0] producer_candidate;
-  logic [14:0] candidate_distance;
+  logic [15:0] request_next;
+  logic [15:0] producer_candidate;
+  logic [15:0] candidate_distance;
   logic [14:0] producer_distance;
   logic        producer_newer;
   logic        request_moves_producer;
@@ -221,14 +221,16 @@ module qpe_sq_order
 
   // A request moves the producer past itself, and an SQ doorbell to its
   // index, when newer, so a late doorbell cannot leave a transmitted request
-  // outside the flush walk. Both indices lie at or after ack_index and
-  // within 2^15 of it. Visits of sq_order carry DB_VISIT and move nothing.
+  // outside the flush walk. The producer lies at or after ack_index and
+  // within 2^15 of it. ack_index can pass a late doorbell or request, so a
+  // candidate before ack_index (bit 15 of its distance) is never newer.
+  // Visits of sq_order carry DB_VISIT and move nothing.
   assign producer_op        = (sq_mod_op.kind == SQ_LANE_DOORBELL) & (doorbell.queue_kind == DB_SQ);
-  assign request_next       = request.sq_index[14:0] + 15'd1;
-  assign producer_candidate = request_op ? request_next : doorbell.index[14:0];
-  assign candidate_distance = producer_candidate - old_ctx.ack_index[14:0];
+  assign request_next       = request.sq_index + 16'd1;
+  assign producer_candidate = request_op ? request_next : doorbell.index;
+  assign candidate_distance = producer_candidate - old_ctx.ack_index;
   assign producer_distance  = old_ctx.producer - old_ctx.ack_index[14:0];
-  assign producer_newer     = candidate_distance > producer_distance;
+  assign producer_newer     = ~candidate_distance[15] & (candidate_distance[14:0] > producer_distance);
 
   assign request_moves_producer  = request_fire & producer_newer;
   assign doorbell_moves_producer = producer_op & producer_newer;
@@ -236,7 +238,7 @@ module qpe_sq_order
   always_comb begin
     request_ctx = old_ctx;
     if (request_moves_producer) begin
-      request_ctx.producer = request_next;
+      request_ctx.producer = request_next[14:0];
     end
     if (take_wrid) begin
       request_ctx.wrid_tail  = wrid_free_head;
