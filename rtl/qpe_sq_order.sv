@@ -327,8 +327,11 @@ module qpe_sq_order
   assign flush_qp_op = op_here & ~request_op & flush_armed & (flush_qpn == sq_mod_qpn);
   assign flush_step  = flush_qp_op & ~response_waiting & ~send_read_busy;
 
-  // An op on a QP with both chains empty has nothing to walk
-  assign quick_fire = op_here & ~request_op & ~old_ctx.wrid_valid & ~old_ctx.ort_valid & ~flush_step;
+  // An op on a QP with both chains empty has nothing to walk. Once the
+  // flush walk of its QP has begun, an op that takes no step applies only
+  // its own effect: the walk alone completes the QP's requests, in SQ order.
+  assign quick_fire = op_here & ~request_op & ~flush_step &
+                      ((~old_ctx.wrid_valid & ~old_ctx.ort_valid) | (flush_qp_op & walk_begun));
   assign walk_start = op_here & ~request_op & ~quick_fire;
 
   // --------------------------------------------------------------------------
