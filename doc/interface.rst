@@ -758,8 +758,10 @@ which one of them is high returns one credit of its table, so n credits
 returned back to back keep it high for n cycles. A credit returns when its
 table entry frees, at the completion of its request, flushed or not. A Read
 or signalled request that the block discards returns the credits it came
-with at once: a request of a QP in error returns all of them, and a request refused
-for one full table returns the credit of the other. The offload engine counts
+with at once: a request of a QP in error returns all of them, and a request
+refused as a protocol error returns the credit of each of its tables that is
+not full, so a request refused for one full table returns the credit of the
+other. The offload engine counts
 the credits, and a request that it sends over credit is a protocol error
 (Section 7).
 

@@ -772,7 +772,10 @@ pulses desc_wrid_credit once, from registers. The offload engine starts with
 128 and 256 credits, so the tables are never full in normal operation, and
 the descriptor input never stalls on them. A request that finds its table
 full all the same is a protocol error. It is counted and dropped, and its QP
-goes to error.
+goes to error. A request refused for a full table or for op 3 returns at
+once the credit of each of its tables that is not full, from the same
+registers. A request is handled only outside a walk, so its credit pulse
+never meets that of a freed entry.
 
 5.8 CQE writer and CQ overflow
 ------------------------------

@@ -457,8 +457,10 @@ void CaseCompiler::command(const Arguments &words) {
     int segments = option(words, "segs", 1);
     message(positional(words, 0), op, positional(words, 1), segments, option(words, "partial", segments), 0, 0);
   } else if (name == "sq") {
+    // sq QPN [send|write|read|op=N] [unsig] [force] [len=N]: one SQ_REQUEST
     uint8_t qpn = positional(words, 0);
     uint8_t op = flag(words, "read") ? SQ_OP_READ : flag(words, "write") ? SQ_OP_WRITE : SQ_OP_SEND;
+    op = option(words, "op", op) & 3;
     uint16_t index = sq_next_[qpn]++;
     uint64_t wr_id = 0x5351000000000000ULL | (uint64_t(qpn) << 32) | (uint64_t(index) << 8) | op;
     auto posted = model_.send_wqes().find(model_.sq_wqe_address(qpn, index));

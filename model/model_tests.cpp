@@ -197,6 +197,25 @@ int main() {
     expect(model.ort_credits() == ORT_ENTRIES - 1, "dropped request returns no credit");
   });
 
+  run("a refused request returns the credit of each table that is not full", [] {
+    QpeModel model = configured();
+    // op 3, signalled: its WR-ID credit returns
+    model.descriptor(sq_request(250, 3, true, 0, 0, 0x1000));
+    expect(model.qp_in_error(250) && model.counter(EVT_PROTOCOL_ERROR) == 1, "protocol error");
+    expect(model.wrid_credits() == WRID_ENTRIES, "op 3 returns its WR-ID credit");
+    // a signalled Read past a full ORT returns its WR-ID credit only
+    for (int qpn = 0; qpn < 128; ++qpn) sq(model, qpn, SQ_OP_READ, false, 0);
+    sq(model, 200, SQ_OP_READ, true, 0);
+    expect(model.ort_credits() == -1 && model.wrid_credits() == WRID_ENTRIES, "WR-ID credit back, ORT overspent");
+    for (int qpn = 0; qpn < 128; ++qpn)
+      model.descriptor(rx_segment(qpn, RX_OP_READ_RESP, true, 8, 1, 0));
+    // a signalled Read past a full WR-ID table returns its ORT credit only
+    for (int index = 0; index < 256; ++index) sq(model, 201, SQ_OP_WRITE, true, index);
+    sq(model, 202, SQ_OP_READ, true, 0);
+    expect(model.ort_credits() == ORT_ENTRIES - 1 && model.wrid_credits() == -1, "ORT credit back, WR-ID overspent");
+    expect(model.counter(EVT_PROTOCOL_ERROR) == 3, "three protocol errors");
+  });
+
   run("CQ overflow drops the CQE and the rest", [] {
     QpeModel model = configured(1);
     post(model, 0, 4);

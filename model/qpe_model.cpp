@@ -403,15 +403,16 @@ void QpeModel::send_queue_request(const Bits128 &data) {
     if (request.signalled) wrid_credits_++;
     return;
   }
-  if (request.op == 3) {
+  // A refused request returns the credit of each of its tables that is
+  // not full; the credit of a full table was spent past its count
+  bool ort_full = ort_used_ >= ORT_ENTRIES;
+  bool wrid_full = wrid_used_ >= WRID_ENTRIES;
+  bool table_full = (is_read && ort_full) || (request.signalled && wrid_full);
+  if (request.op == 3 || table_full) {
+    if (is_read && !ort_full) ort_credits_++;
+    if (request.signalled && !wrid_full) wrid_credits_++;
     counters_[EVT_PROTOCOL_ERROR]++;
-    enter_error(qpn, "request op 3");
-    return;
-  }
-  bool table_full = (is_read && ort_used_ >= ORT_ENTRIES) || (request.signalled && wrid_used_ >= WRID_ENTRIES);
-  if (table_full) {
-    counters_[EVT_PROTOCOL_ERROR]++;
-    enter_error(qpn, "request with its table full");
+    enter_error(qpn, request.op == 3 ? "request op 3" : "request with its table full");
     return;
   }
   if (is_read) ort_used_++;

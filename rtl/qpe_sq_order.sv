@@ -828,14 +828,22 @@ module qpe_sq_order
   // Credits
   // --------------------------------------------------------------------------
   // A request of a QP in error is discarded and returns the credits it came
-  // with; a rejected request returns none
+  // with. A rejected request returns the credit of each of its tables that
+  // is not full: a full table's credit was sent past the count. A request
+  // fires only outside a walk, so it never meets a freed entry.
+  logic return_wrid;
+  logic return_ort;
+
+  assign return_wrid = (request_discard | (request_reject & ~wrid_full)) & needs_wrid;
+  assign return_ort  = (request_discard | (request_reject & ~ort_full)) & needs_ort;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_wrid_credit <= 1'b0;
       desc_ort_credit  <= 1'b0;
     end else begin
-      desc_wrid_credit <= free_wrid | (request_discard & needs_wrid);
-      desc_ort_credit  <= free_ort | (request_discard & needs_ort);
+      desc_wrid_credit <= free_wrid | return_wrid;
+      desc_ort_credit  <= free_ort | return_ort;
     end
   end
 
