@@ -733,16 +733,18 @@ the peer received the Read Request and, in TCP order, every request before
 it. A TCP_ACK of a QP in error moves no ack_index and makes no CQE, so that
 the send-queue flush starts from a fixed ack_index (Section 5.11).
 
-A WR-ID entry keeps the SQ index of its request modulo 512, and the full
-index is rebuilt from the QP's ack_index as the one that lies from 256
-before to 255 after it. The rebuild is exact because every request that
-holds a WR-ID entry lies in that range (Cranbrook-QPE Interface, Section
-4.1). A completed Read r moves ack_index past the latest TCP_ACK's only when
-r lies at most 255 after it. The entries before r then lie at most 256
-before r + 1, and they leave the chain in the same walk, since they are now
-acknowledged and no earlier Read holds them back. The range therefore still
-holds every entry. The same offset decides whether a Send or Write is
-acknowledged. The CQEs of signalled requests leave in SQ order: the head of the
+A WR-ID entry keeps the SQ index of its request modulo 512. A walk rebuilds
+the full index as the one that lies from 256 before to 255 after the QP's
+ack_index at the walk's start, its base. The rebuild is exact because every
+request that holds a WR-ID entry lies in that range (Cranbrook-QPE
+Interface, Section 4.1). A completed Read r can move ack_index to r + 1
+however far past the latest TCP_ACK's. An entry after the base then counts
+as acknowledged when its offset from r + 1 modulo 512 is negative, or when
+r + 1 lies 256 or more after the base. The entries before r + 1 leave the
+chain in the same walk, since they are now acknowledged and no earlier Read
+holds them back. The entries left lie from r + 1 to 255 after the latest
+TCP_ACK's ack_index, inside the range of the next walk. The CQEs of
+signalled requests leave in SQ order: the head of the
 QP's WR-ID chain leaves first, so a complete request waits for every earlier
 signalled request and for every earlier Read. Unsignalled requests make no
 CQE.

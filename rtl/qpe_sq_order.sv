@@ -117,6 +117,8 @@ module qpe_sq_order
   // Walk of one QP's chains, holding the lane
   logic [2:0]               walk_state;
   sq_context_t              walk_ctx;
+  logic [15:0]              walk_base_index;
+  logic                     walk_read_far;
   logic [7:0]               walk_qpn;
   logic                     walk_flush;
   logic                     walk_response;
@@ -383,13 +385,24 @@ module qpe_sq_order
     end
   end
 
-  // The entry lies from 256 before to 255 after ack_index
-  assign index_offset = head_field.index - walk_ctx.ack_index[8:0];
+  // The entry lies from 256 before to 255 after the ack_index that the walk
+  // started with, its rebuild base
+  assign index_offset = head_field.index - walk_base_index[8:0];
   assign wrid_op      = head_field.opcode;
-  assign wrid_index   = walk_ctx.ack_index + {{7{index_offset[8]}}, index_offset};
+  assign wrid_index   = walk_base_index + {{7{index_offset[8]}}, index_offset};
+
+  // A Send or Write is acknowledged before ack_index. A completed Read of the
+  // walk moves ack_index past the base: an entry after the base is then
+  // before ack_index when its offset from it is negative, or when ack_index
+  // moved 256 or more, past every entry.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0] ack_offset;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign ack_offset   = head_field.index - walk_ctx.ack_index[8:0];
+  assign acked        = walk_ctx.ack_seen & (index_offset[8] | ack_offset[8] | walk_read_far);
 
   // The oldest Read without a response holds back every later request
-  assign acked        = walk_ctx.ack_seen & index_offset[8];
   assign read_barrier = walk_ctx.ort_valid & index_before(ort_word_sq_index, wrid_index);
 
   // Flush walk rules, with w the walk index
@@ -495,19 +508,26 @@ module qpe_sq_order
     end
   end
 
-  // A completed Read moves ack_index past itself: the peer received every
-  // earlier request in TCP order
+  // A completed Read moves ack_index past itself, however far: the peer
+  // received every earlier request in TCP order. Every entry before it then
+  // leaves in this walk, so the entries left lie after the new ack_index.
   logic [15:0] read_next_index;
   logic        read_moves_ack;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] read_ack_distance;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign read_next_index = ort_word_sq_index + 16'd1;
-  assign read_moves_ack  = free_ort & walk_response &
-                           (~walk_ctx.ack_seen | index_before(walk_ctx.ack_index, read_next_index));
+  assign read_next_index   = ort_word_sq_index + 16'd1;
+  assign read_moves_ack    = free_ort & walk_response &
+                             (~walk_ctx.ack_seen | index_before(walk_ctx.ack_index, read_next_index));
+  assign read_ack_distance = read_next_index - walk_base_index;
 
   // Working context: chain heads advance as entries free
   always_ff @(posedge clk) begin
     if (walk_start) begin
       walk_ctx             <= walk_start_ctx;
+      walk_base_index      <= walk_start_ctx.ack_index;
+      walk_read_far        <= 1'b0;
       walk_qpn             <= sq_mod_qpn;
       walk_flush           <= flush_step;
       walk_response        <= response_apply;
@@ -516,6 +536,7 @@ module qpe_sq_order
       if (read_moves_ack) begin
         walk_ctx.ack_index <= read_next_index;
         walk_ctx.ack_seen  <= 1'b1;
+        walk_read_far      <= (read_ack_distance[15:8] != '0);
       end
       // The end of the flush walk: the first request it did not complete
       if (flush_finish) begin
