@@ -95,7 +95,8 @@
       "+test=cq_overflow",
       "+test=passthru",
       "+test=dr16_send_flush",
-      "+test=repair_rx"
+      "+test=repair_rx",
+      "+test=repair_sq"
     ]
   },
   "spec": "doc/specification.rst",

@@ -736,16 +736,18 @@ the peer received the Read Request and, in TCP order, every request before
 it. A TCP_ACK of a QP in error moves no ack_index and makes no CQE, so that
 the send-queue flush starts from a fixed ack_index (Section 5.11).
 
-A WR-ID entry keeps the SQ index of its request modulo 512, and the full
-index is rebuilt from the QP's ack_index as the one that lies from 256
-before to 255 after it. The rebuild is exact because every request that
-holds a WR-ID entry lies in that range (Cranbrook-QPE Interface, Section
-4.1). A completed Read r moves ack_index past the latest TCP_ACK's only when
-r lies at most 255 after it. The entries before r then lie at most 256
-before r + 1, and they leave the chain in the same walk, since they are now
-acknowledged and no earlier Read holds them back. The range therefore still
-holds every entry. The same offset decides whether a Send or Write is
-acknowledged. The CQEs of signalled requests leave in SQ order: the head of the
+A WR-ID entry keeps the SQ index of its request modulo 512. A walk rebuilds
+the full index as the one that lies from 256 before to 255 after the QP's
+ack_index at the walk's start, its base. The rebuild is exact because every
+request that holds a WR-ID entry lies in that range (Cranbrook-QPE
+Interface, Section 4.1). A completed Read r can move ack_index to r + 1
+however far past the latest TCP_ACK's. An entry after the base then counts
+as acknowledged when its offset from r + 1 modulo 512 is negative, or when
+r + 1 lies 256 or more after the base. The entries before r + 1 leave the
+chain in the same walk, since they are now acknowledged and no earlier Read
+holds them back. The entries left lie from r + 1 to 255 after the latest
+TCP_ACK's ack_index, inside the range of the next walk. The CQEs of
+signalled requests leave in SQ order: the head of the
 QP's WR-ID chain leaves first, so a complete request waits for every earlier
 signalled request and for every earlier Read. Unsignalled requests make no
 CQE.
@@ -754,10 +756,17 @@ An SQ doorbell sets the producer field of the SQ context to bits 14:0 of its
 index when that is newer, and changes no other field. Every SQ_REQUEST,
 taken, refused or discarded, sets the producer to its sq_index + 1 when that
 is newer. A doorbell that arrives after the requests it posted therefore
-does not move the producer back. The compare takes both values as distances
-from ack_index modulo 2^15, with one comparator for both ops. It is exact,
-because the indices lie at or after ack_index and at most 32,767 after the
-oldest unfinished request (Cranbrook-QPE Interface, Section 2.2). The producer is used only by the send-queue flush
+does not move the producer back. The compare takes the candidate's 16-bit
+distance from ack_index. A candidate before ack_index, with bit 15 of the
+distance set, is not newer: ack_index passes a late doorbell or request at a
+TCP_ACK, at a completed Read and at the end of the send-queue flush.
+Otherwise bits 14:0 of the distance are compared with the producer's
+distance from ack_index modulo 2^15, with one comparator for both ops. The
+compare is exact, because the producer lies at or after ack_index and a
+newer index at most 32,767 after the oldest unfinished request
+(Cranbrook-QPE Interface, Section 2.2). A TCP_ACK and a completed Read cover
+only requests whose SQ_REQUESTs have moved the producer, and the flush ends
+at the producer. The producer is used only by the send-queue flush
 (Section 5.11). A send-lane visit asked for by sq_order
 (a Read Response or a flush step) is a lane op of kind doorbell with
 queue_kind 3, so that it moves no producer. The doorbell port drops queue_kind
@@ -768,7 +777,10 @@ pulses desc_wrid_credit once, from registers. The offload engine starts with
 128 and 256 credits, so the tables are never full in normal operation, and
 the descriptor input never stalls on them. A request that finds its table
 full all the same is a protocol error. It is counted and dropped, and its QP
-goes to error.
+goes to error. A request refused for a full table or for op 3 returns at
+once the credit of each of its tables that is not full, from the same
+registers. A request is handled only outside a walk, so its credit pulse
+never meets that of a freed entry.
 
 5.8 CQE writer and CQ overflow
 ------------------------------

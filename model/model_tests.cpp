@@ -197,6 +197,25 @@ int main() {
     expect(model.ort_credits() == ORT_ENTRIES - 1, "dropped request returns no credit");
   });
 
+  run("a refused request returns the credit of each table that is not full", [] {
+    QpeModel model = configured();
+    // op 3, signalled: its WR-ID credit returns
+    model.descriptor(sq_request(250, 3, true, 0, 0, 0x1000));
+    expect(model.qp_in_error(250) && model.counter(EVT_PROTOCOL_ERROR) == 1, "protocol error");
+    expect(model.wrid_credits() == WRID_ENTRIES, "op 3 returns its WR-ID credit");
+    // a signalled Read past a full ORT returns its WR-ID credit only
+    for (int qpn = 0; qpn < 128; ++qpn) sq(model, qpn, SQ_OP_READ, false, 0);
+    sq(model, 200, SQ_OP_READ, true, 0);
+    expect(model.ort_credits() == -1 && model.wrid_credits() == WRID_ENTRIES, "WR-ID credit back, ORT overspent");
+    for (int qpn = 0; qpn < 128; ++qpn)
+      model.descriptor(rx_segment(qpn, RX_OP_READ_RESP, true, 8, 1, 0));
+    // a signalled Read past a full WR-ID table returns its ORT credit only
+    for (int index = 0; index < 256; ++index) sq(model, 201, SQ_OP_WRITE, true, index);
+    sq(model, 202, SQ_OP_READ, true, 0);
+    expect(model.ort_credits() == ORT_ENTRIES - 1 && model.wrid_credits() == -1, "ORT credit back, WR-ID overspent");
+    expect(model.counter(EVT_PROTOCOL_ERROR) == 3, "three protocol errors");
+  });
+
   run("CQ overflow drops the CQE and the rest", [] {
     QpeModel model = configured(1);
     post(model, 0, 4);
@@ -469,6 +488,33 @@ int main() {
     sq(model, 6, SQ_OP_SEND, true, 10);
     model.settle();
     expect(model.cqes.size() == 1 && model.cqes[0].cqe.wqe_index == 10, "exactly one CQE for 10");
+  });
+
+  run("a candidate before ack_index leaves the producer", [] {
+    QpeModel model = configured();
+    sq(model, 11, SQ_OP_WRITE, false, 0);
+    sq(model, 11, SQ_OP_WRITE, false, 1);
+    model.descriptor(tcp_ack(11, 2));
+    model.doorbell(doorbell_word(DB_SQ, 11, 1));
+    expect(model.sq_ack_index(11) == 2 && model.sq_producer(11) == 2, "late doorbell after TCP_ACK 2");
+    sq(model, 11, SQ_OP_WRITE, false, 2);
+    expect(model.sq_producer(11) == 3, "request 2 moves the producer");
+    model.doorbell(doorbell_word(DB_SQ, 11, 2));
+    expect(model.sq_producer(11) == 3, "late doorbell 2");
+  });
+
+  run("send flush: late candidates after the flush leave the producer", [] {
+    QpeModel model = send_flush_model(12, 0);
+    for (int index = 0; index < 8; ++index) post_send(model, 12, index, SQ_OP_WRITE, true);
+    model.doorbell(doorbell_word(DB_SQ, 12, 8));
+    model.register_write(REG_QP_ERROR, 12);
+    model.settle();
+    expect(model.cqes.size() == 8 && model.sq_ack_index(12) == 8, "Writes 0 to 7 flushed");
+    sq(model, 12, SQ_OP_WRITE, true, 3);
+    model.doorbell(doorbell_word(DB_SQ, 12, 4));
+    expect(model.sq_producer(12) == 8, "request 3 and doorbell 4 before ack_index");
+    model.doorbell(doorbell_word(DB_SQ, 12, 10));
+    expect(model.sq_producer(12) == 10, "doorbell 10 moves it");
   });
 
   run("send flush: a second AXI error gives NO_WRID", [] {

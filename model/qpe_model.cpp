@@ -36,7 +36,8 @@ uint8_t cqe_opcode_of_wqe(uint8_t wqe_opcode) {
   return CQE_OP_SEND;
 }
 
-// Producer compare: distances from ack_index modulo 2^15
+// Producer compare: distances from ack_index modulo 2^15, a candidate
+// before ack_index never newer
 constexpr uint16_t PRODUCER_MASK = 0x7FFF;
 
 }  // namespace
@@ -245,8 +246,9 @@ void QpeModel::doorbell(uint64_t data) {
   }
   if (kind == DB_CQ) cq_[number].consumer = index;
 
-  // An SQ doorbell writes the producer and nothing else, in error or not
-  if (kind == DB_SQ) qp_[number].sq_producer = index & PRODUCER_MASK;
+  // An SQ doorbell moves the producer when newer and nothing else, in
+  // error or not
+  if (kind == DB_SQ) move_producer(number, index);
 }
 
 uint64_t QpeModel::rq_wqe_address(uint8_t qpn, uint16_t index) const {
@@ -401,15 +403,16 @@ void QpeModel::send_queue_request(const Bits128 &data) {
     if (request.signalled) wrid_credits_++;
     return;
   }
-  if (request.op == 3) {
+  // A refused request returns the credit of each of its tables that is
+  // not full; the credit of a full table was spent past its count
+  bool ort_full = ort_used_ >= ORT_ENTRIES;
+  bool wrid_full = wrid_used_ >= WRID_ENTRIES;
+  bool table_full = (is_read && ort_full) || (request.signalled && wrid_full);
+  if (request.op == 3 || table_full) {
+    if (is_read && !ort_full) ort_credits_++;
+    if (request.signalled && !wrid_full) wrid_credits_++;
     counters_[EVT_PROTOCOL_ERROR]++;
-    enter_error(qpn, "request op 3");
-    return;
-  }
-  bool table_full = (is_read && ort_used_ >= ORT_ENTRIES) || (request.signalled && wrid_used_ >= WRID_ENTRIES);
-  if (table_full) {
-    counters_[EVT_PROTOCOL_ERROR]++;
-    enter_error(qpn, "request with its table full");
+    enter_error(qpn, request.op == 3 ? "request op 3" : "request with its table full");
     return;
   }
   if (is_read) ort_used_++;
@@ -419,9 +422,10 @@ void QpeModel::send_queue_request(const Bits128 &data) {
 
 void QpeModel::move_producer(uint8_t qpn, uint16_t next_index) {
   QpState &state = qp_[qpn];
-  uint16_t request_distance = (next_index - state.ack_index) & PRODUCER_MASK;
+  uint16_t distance = static_cast<uint16_t>(next_index - state.ack_index);
   uint16_t producer_distance = (state.sq_producer - state.ack_index) & PRODUCER_MASK;
-  if (request_distance > producer_distance) state.sq_producer = next_index & PRODUCER_MASK;
+  bool before_ack = distance & 0x8000;
+  if (!before_ack && (distance & PRODUCER_MASK) > producer_distance) state.sq_producer = next_index & PRODUCER_MASK;
 }
 
 // A TCP_ACK of a QP in error has no effect, so the flush starts from a

@@ -117,6 +117,8 @@ module qpe_sq_order
   // Walk of one QP's chains, holding the lane
   logic [2:0]               walk_state;
   sq_context_t              walk_ctx;
+  logic [15:0]              walk_base_index;
+  logic                     walk_read_far;
   logic [7:0]               walk_qpn;
   logic                     walk_flush;
   logic                     walk_response;
@@ -190,9 +192,9 @@ module qpe_sq_order
   doorbell_t   doorbell;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        producer_op;
-  logic [14:0] request_next;
-  logic [14:0] producer_candidate;
-  logic [14:0] candidate_distance;
+  logic [15:0] request_next;
+  logic [15:0] producer_candidate;
+  logic [15:0] candidate_distance;
   logic [14:0] producer_distance;
   logic        producer_newer;
   logic        request_moves_producer;
@@ -221,14 +223,16 @@ module qpe_sq_order
 
   // A request moves the producer past itself, and an SQ doorbell to its
   // index, when newer, so a late doorbell cannot leave a transmitted request
-  // outside the flush walk. Both indices lie at or after ack_index and
-  // within 2^15 of it. Visits of sq_order carry DB_VISIT and move nothing.
+  // outside the flush walk. The producer lies at or after ack_index and
+  // within 2^15 of it. ack_index can pass a late doorbell or request, so a
+  // candidate before ack_index (bit 15 of its distance) is never newer.
+  // Visits of sq_order carry DB_VISIT and move nothing.
   assign producer_op        = (sq_mod_op.kind == SQ_LANE_DOORBELL) & (doorbell.queue_kind == DB_SQ);
-  assign request_next       = request.sq_index[14:0] + 15'd1;
-  assign producer_candidate = request_op ? request_next : doorbell.index[14:0];
-  assign candidate_distance = producer_candidate - old_ctx.ack_index[14:0];
+  assign request_next       = request.sq_index + 16'd1;
+  assign producer_candidate = request_op ? request_next : doorbell.index;
+  assign candidate_distance = producer_candidate - old_ctx.ack_index;
   assign producer_distance  = old_ctx.producer - old_ctx.ack_index[14:0];
-  assign producer_newer     = candidate_distance > producer_distance;
+  assign producer_newer     = ~candidate_distance[15] & (candidate_distance[14:0] > producer_distance);
 
   assign request_moves_producer  = request_fire & producer_newer;
   assign doorbell_moves_producer = producer_op & producer_newer;
@@ -236,7 +240,7 @@ module qpe_sq_order
   always_comb begin
     request_ctx = old_ctx;
     if (request_moves_producer) begin
-      request_ctx.producer = request_next;
+      request_ctx.producer = request_next[14:0];
     end
     if (take_wrid) begin
       request_ctx.wrid_tail  = wrid_free_head;
@@ -325,8 +329,11 @@ module qpe_sq_order
   assign flush_qp_op = op_here & ~request_op & flush_armed & (flush_qpn == sq_mod_qpn);
   assign flush_step  = flush_qp_op & ~response_waiting & ~send_read_busy;
 
-  // An op on a QP with both chains empty has nothing to walk
-  assign quick_fire = op_here & ~request_op & ~old_ctx.wrid_valid & ~old_ctx.ort_valid & ~flush_step;
+  // An op on a QP with both chains empty has nothing to walk. Once the
+  // flush walk of its QP has begun, an op that takes no step applies only
+  // its own effect: the walk alone completes the QP's requests, in SQ order.
+  assign quick_fire = op_here & ~request_op & ~flush_step &
+                      ((~old_ctx.wrid_valid & ~old_ctx.ort_valid) | (flush_qp_op & walk_begun));
   assign walk_start = op_here & ~request_op & ~quick_fire;
 
   // --------------------------------------------------------------------------
@@ -378,13 +385,24 @@ module qpe_sq_order
     end
   end
 
-  // The entry lies from 256 before to 255 after ack_index
-  assign index_offset = head_field.index - walk_ctx.ack_index[8:0];
+  // The entry lies from 256 before to 255 after the ack_index that the walk
+  // started with, its rebuild base
+  assign index_offset = head_field.index - walk_base_index[8:0];
   assign wrid_op      = head_field.opcode;
-  assign wrid_index   = walk_ctx.ack_index + {{7{index_offset[8]}}, index_offset};
+  assign wrid_index   = walk_base_index + {{7{index_offset[8]}}, index_offset};
+
+  // A Send or Write is acknowledged before ack_index. A completed Read of the
+  // walk moves ack_index past the base: an entry after the base is then
+  // before ack_index when its offset from it is negative, or when ack_index
+  // moved 256 or more, past every entry.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0] ack_offset;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign ack_offset   = head_field.index - walk_ctx.ack_index[8:0];
+  assign acked        = walk_ctx.ack_seen & (index_offset[8] | ack_offset[8] | walk_read_far);
 
   // The oldest Read without a response holds back every later request
-  assign acked        = walk_ctx.ack_seen & index_offset[8];
   assign read_barrier = walk_ctx.ort_valid & index_before(ort_word_sq_index, wrid_index);
 
   // Flush walk rules, with w the walk index
@@ -490,19 +508,26 @@ module qpe_sq_order
     end
   end
 
-  // A completed Read moves ack_index past itself: the peer received every
-  // earlier request in TCP order
+  // A completed Read moves ack_index past itself, however far: the peer
+  // received every earlier request in TCP order. Every entry before it then
+  // leaves in this walk, so the entries left lie after the new ack_index.
   logic [15:0] read_next_index;
   logic        read_moves_ack;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] read_ack_distance;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign read_next_index = ort_word_sq_index + 16'd1;
-  assign read_moves_ack  = free_ort & walk_response &
-                           (~walk_ctx.ack_seen | index_before(walk_ctx.ack_index, read_next_index));
+  assign read_next_index   = ort_word_sq_index + 16'd1;
+  assign read_moves_ack    = free_ort & walk_response &
+                             (~walk_ctx.ack_seen | index_before(walk_ctx.ack_index, read_next_index));
+  assign read_ack_distance = read_next_index - walk_base_index;
 
   // Working context: chain heads advance as entries free
   always_ff @(posedge clk) begin
     if (walk_start) begin
       walk_ctx             <= walk_start_ctx;
+      walk_base_index      <= walk_start_ctx.ack_index;
+      walk_read_far        <= 1'b0;
       walk_qpn             <= sq_mod_qpn;
       walk_flush           <= flush_step;
       walk_response        <= response_apply;
@@ -511,6 +536,7 @@ module qpe_sq_order
       if (read_moves_ack) begin
         walk_ctx.ack_index <= read_next_index;
         walk_ctx.ack_seen  <= 1'b1;
+        walk_read_far      <= (read_ack_distance[15:8] != '0);
       end
       // The end of the flush walk: the first request it did not complete
       if (flush_finish) begin
@@ -823,14 +849,22 @@ module qpe_sq_order
   // Credits
   // --------------------------------------------------------------------------
   // A request of a QP in error is discarded and returns the credits it came
-  // with; a rejected request returns none
+  // with. A rejected request returns the credit of each of its tables that
+  // is not full: a full table's credit was sent past the count. A request
+  // fires only outside a walk, so it never meets a freed entry.
+  logic return_wrid;
+  logic return_ort;
+
+  assign return_wrid = (request_discard | (request_reject & ~wrid_full)) & needs_wrid;
+  assign return_ort  = (request_discard | (request_reject & ~ort_full)) & needs_ort;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_wrid_credit <= 1'b0;
       desc_ort_credit  <= 1'b0;
     end else begin
-      desc_wrid_credit <= free_wrid | (request_discard & needs_wrid);
-      desc_ort_credit  <= free_ort | (request_discard & needs_ort);
+      desc_wrid_credit <= free_wrid | return_wrid;
+      desc_ort_credit  <= free_ort | return_ort;
     end
   end
 

@@ -25,6 +25,7 @@ RUNS=(
   "+test=passthru"
   "+test=dr16_send_flush"
   "+test=repair_rx"
+  "+test=repair_sq"
 )
 if [ $# -gt 0 ]; then RUNS=("$@"); fi
 
