@@ -703,7 +703,13 @@ count) and fewer than REG_PREFETCH_DEPTH unmatched entries. A visit that
 takes one and leaves more to fetch asks for a prefetch visit, which the lane
 grants as its third source (Section 5.10). So does a visit that finds a
 free entry but cannot take it, because wqe_fetch's request queue is full or
-the pool's operation register holds a take. A Send whose WQE is posted but
+the pool's operation register holds a take. rx_match keeps a visit-wanted
+flag for each QP, so no request is lost however many QPs ask at once. A QP
+whose flag is set needs no second visit, since that visit comes after the
+request. The flags are served in round robin in QP order from the QP served
+last, by groups of 16 QPs, so a QP that asks waits for at most 255 other
+prefetch visits. The lane is offered at most one prefetch visit every 2
+cycles. A Send whose WQE is posted but
 not taken takes an entry at any depth when it parks (Section 5.3). wqe_fetch
 reads the WQE of each entry taken, up to 16 reads in flight.
 
@@ -1233,6 +1239,9 @@ set by the RTL.
    * - error and flush-done maps
      - 2 x 256
      - 512
+   * - rx_match, per QP: prefetch visit wanted
+     - 256 x 1
+     - 256
    * - WR-ID chain, per entry: next pointer 8, SQ index modulo 512 9,
        opcode 2, Read responded and failed 2
      - 256 x 21

@@ -677,40 +677,114 @@ module qpe_rx_match
   // --------------------------------------------------------------------------
   // Prefetch visits: a QP that still has posted WQEs to fetch asks again
   // --------------------------------------------------------------------------
-  localparam int VISIT_DEPTH = 2;
-
-  logic [7:0] visit_queue [VISIT_DEPTH];
-  logic       visit_read_pointer;
-  logic       visit_write_pointer;
-  logic [1:0] visit_count;
-  logic       visit_push;
-  logic       visit_pop;
-
-  assign visit_push = ((take_now & more_wanted) | take_blocked) & ~flush_now & (visit_count != 2'(VISIT_DEPTH));
-  assign visit_pop  = prefetch_req_valid & prefetch_req_ready;
-
-  assign prefetch_req_valid = (visit_count != 2'd0);
-  assign prefetch_req_qpn   = visit_queue[visit_read_pointer];
+  // Each QP has a wanted bit, so no request is dropped however many QPs ask
+  // at once. A QP that already waits needs no second visit: its visit comes
+  // after the request and sees the context as the request left it. The
+  // request is registered before it sets its bit, and the pick goes from
+  // registers to registers, so neither the owner's decision nor the lane's
+  // ready reaches the 256-bit map.
+  logic                visit_ask;
+  logic [7:0]          visit_ask_qpn;
+  logic [QP_COUNT-1:0] visit_wanted;
+  logic                visit_load;
+  logic                visit_loaded;
+  logic [7:0]          visit_pick;
+  logic                visit_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      visit_read_pointer  <= '0;
-      visit_write_pointer <= '0;
-      visit_count         <= '0;
+      visit_ask <= 1'b0;
     end else begin
-      visit_count <= visit_count + 2'(visit_push) - 2'(visit_pop);
-      if (visit_push) begin
-        visit_write_pointer <= ~visit_write_pointer;
-      end
-      if (visit_pop) begin
-        visit_read_pointer <= ~visit_read_pointer;
-      end
+      visit_ask <= ((take_now & more_wanted) | take_blocked) & ~flush_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (visit_push) begin
-      visit_queue[visit_write_pointer] <= mod_qpn;
+    visit_ask_qpn <= mod_qpn;
+  end
+
+  // Round robin in QP order: the lowest QP above the one served last, else
+  // the lowest QP, so a QP that asks is served within 256 visits.
+  // prefetch_req_qpn keeps the QP served last after its visit is taken. The
+  // pick is made by groups of 16 QPs: the last group's QPs above the last,
+  // else the lowest QP of the next group with a bit set, which may be the
+  // last group again. This needs no 256-bit mask or shift.
+  function automatic logic [3:0] lowest_of_16(input logic [15:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+      if (bits[bit_index]) begin
+        index = 4'(bit_index);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [15:0] above_of_16(input logic [3:0] index);
+    logic [15:0] above;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      above[bit_index] = (4'(bit_index) > index);
+    end
+    return above;
+  endfunction
+
+  logic [15:0] visit_group_any;
+  logic [15:0] visit_groups_after;
+  logic [15:0] visit_last_group;
+  logic [15:0] visit_last_after;
+  logic [3:0]  visit_next_group;
+  logic [15:0] visit_next_members;
+
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      visit_group_any[group] = |visit_wanted[16 * group +: 16];
+    end
+  end
+
+  assign visit_last_group   = visit_wanted[16 * prefetch_req_qpn[7:4] +: 16];
+  assign visit_last_after   = visit_last_group & above_of_16(prefetch_req_qpn[3:0]);
+  assign visit_groups_after = visit_group_any & above_of_16(prefetch_req_qpn[7:4]);
+  assign visit_next_group   = lowest_of_16((|visit_groups_after) ? visit_groups_after : visit_group_any);
+  assign visit_next_members = visit_wanted[16 * visit_next_group +: 16];
+  assign visit_pick         = (|visit_last_after) ? {prefetch_req_qpn[7:4], lowest_of_16(visit_last_after)}
+                                                  : {visit_next_group, lowest_of_16(visit_next_members)};
+
+  // The picked bit clears a cycle after the pick, from the output register,
+  // which holds the visit in that cycle, so no QP is picked twice
+  assign visit_load         = ~prefetch_req_valid & (|visit_group_any);
+  assign visit_pop          = prefetch_req_valid & prefetch_req_ready;
+
+  // A request in the cycle of the clear keeps its bit, which costs at most
+  // one visit that takes nothing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      visit_wanted <= '0;
+    end else begin
+      for (int qpn = 0; qpn < QP_COUNT; qpn++) begin
+        if (visit_ask && visit_ask_qpn == 8'(qpn)) begin
+          visit_wanted[qpn] <= 1'b1;
+        end else if (visit_loaded && prefetch_req_qpn == 8'(qpn)) begin
+          visit_wanted[qpn] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The output register loads only when empty, so at most one visit every 2
+  // cycles is offered, far above the rate at which wqe_fetch reads WQEs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      visit_loaded       <= 1'b0;
+      prefetch_req_valid <= 1'b0;
+      prefetch_req_qpn   <= '0;
+    end else begin
+      visit_loaded <= visit_load;
+      if (visit_load) begin
+        prefetch_req_valid <= 1'b1;
+        prefetch_req_qpn   <= visit_pick;
+      end else if (visit_pop) begin
+        prefetch_req_valid <= 1'b0;
+      end
     end
   end
 
