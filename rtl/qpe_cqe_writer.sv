@@ -316,7 +316,9 @@ module qpe_cqe_writer
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign access_ready     = map_write_take | take_map_read | cq_cfg_ready;
+  // The lane's cfg_ready does not look at the select, so it counts only for
+  // a CQ-context access; a map read is taken only with the lookup register
+  assign access_ready     = map_write_take | take_map_read | (cq_cfg_valid & cq_cfg_ready);
   assign access_rsp_valid = map_rsp_valid | cq_cfg_rsp_valid;
   assign access_rsp_data  = map_rsp_valid ? {56'd0, map_rsp_data} : cq_cfg_rsp_data;
 
