@@ -597,6 +597,11 @@ void CaseCompiler::command(const Arguments &words) {
     // a read beat with no read in flight; give it while the block is idle
     emit_simple(record::STRAY_READ);
     model_.stray_read();
+  } else if (name == "stray_write") {
+    // stray_write [id=N]: a write response whose BID has no write in
+    // flight; give it while no CQE write is in flight
+    emit_simple(record::STRAY_WRITE, option(words, "id", 7) & 0xF);
+    model_.stray_write();
   } else if (name == "cqe_turns") {
     emit_simple(record::CQE_TURNS, option(words, "max", 0));
   } else if (name == "check") {

@@ -546,6 +546,17 @@ int main() {
     expect(model.register_read(REG_CTX_DATA_LO) == 0x34 && model.register_read(REG_CTX_DATA_HI) == 0, "map entry");
   });
 
+  run("a stray write response is counted as an AXI error and has no other effect", [] {
+    CaseCompiler compiler;
+    compiler.compile("config prefetch=4\nstray_write id=9\n");
+    int strays = 0;
+    for (const Word &word : compiler.records())
+      if (word.get(312, 8) == record::STRAY_WRITE) strays += word.get(0, 4) == 9 ? 1 : 100;
+    expect(strays == 1, "one stray write record with BID 9");
+    expect(compiler.model().counter(EVT_AXI_ERROR) == 1, "one AXI error");
+    expect(compiler.model().counter(EVT_CQE_WRITTEN) == 0 && compiler.model().cqes.empty(), "no CQE");
+  });
+
   std::cout << passed << " passed, " << failed << " failed\n";
   return failed == 0 ? 0 : 1;
 }

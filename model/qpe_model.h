@@ -131,6 +131,7 @@ public:
   void mark_done_error(uint8_t qpn, uint8_t inbound);
   void mark_read_error(uint8_t qpn, uint16_t index) { read_error_[(uint32_t(qpn) << 16) | index] = true; }
   void stray_read() { counters_[EVT_AXI_ERROR]++; }  // taken, counted and dropped
+  void stray_write() { counters_[EVT_AXI_ERROR]++; } // counted, no other effect
   void settle();
 
   // Host SQ ring: send WQEs by host address, and reads that fail

@@ -408,7 +408,8 @@ module qpe_axi_master (
   end
 
   // A response for an ID with no write in flight is a slave fault, and so
-  // is EXOKAY to a normal write
+  // is EXOKAY to a normal write. The first is only counted: it frees no
+  // staged CQE and counts no CQE written.
   assign b_unexpected = ~write_id_busy[b_id];
   assign b_error      = (b_resp != 2'b00) | b_unexpected;
 
@@ -417,7 +418,7 @@ module qpe_axi_master (
       cqe_wr_rsp_valid <= 1'b0;
       cqe_wr_rsp_error <= 1'b0;
     end else begin
-      cqe_wr_rsp_valid <= b_valid;
+      cqe_wr_rsp_valid <= b_valid & ~b_unexpected;
       cqe_wr_rsp_error <= b_valid & b_error;
     end
   end
