@@ -666,7 +666,9 @@ more past its QP's frontier. The command count of a QP is 6 bits, so
 seg_issue_ready is also low for a segment that would be the QP's 64th
 command without its done. Slots free only through placement dones, and the
 placement-done channel never waits for a slot or for the descriptor input,
-so a stall always ends.
+so a stall always ends. A placement done never holds seg_issue_ready low:
+the per-QP word has one write port for the segment issue and one for the
+done, and an issue and a done of the same QP in one cycle make one write.
 
 A done that arrives ahead of the frontier sets its bitmap bit and writes its
 record (kind, status) to the message tracker at slot x 64 + window entry.
@@ -1010,9 +1012,9 @@ granted non-descriptor slot adds 2 cycles, and the shared count of Section
 5.10 allows at most one ahead of a waiting descriptor. The worst case is
 therefore 6 + 1 + 2 = 9 cycles, the specification's limit.
 
-These figures hold for a descriptor whose WQE is cached, which meets no full
-reorder slot set and no window stall, while plc_cmd_ready is high and the
-completion path does not hold seg_issue_ready low. A Send whose WQE must be
+These figures hold for a descriptor whose WQE is cached, which meets none of
+the seg_issue_ready stalls of Section 5.5 (all slots taken, the window, the
+64th command), while plc_cmd_ready is high. A Send whose WQE must be
 fetched adds the host's read latency.
 
 6.2 Descriptor rate
@@ -1022,12 +1024,13 @@ The lanes sustain one descriptor every 2 cycles, back to back on one QP,
 because a lane alternates a read slot and a write slot, and the update path
 from the read register through the forward multiplexer to the write register
 is one cycle. The rate holds for a stream of descriptors alone, with cached
-WQEs and no stall. Each granted doorbell, configuration or flush slot costs
-one descriptor slot. With the shared count at its limit, the rate is at
-least 16 in 17 of the full rate, 470 descriptors per 1,000 cycles. The
-specification's 500 descriptors per 1,000 cycles is therefore measured on a
-workload whose doorbells fall outside the measured window or in gaps of the
-descriptor stream.
+WQEs and no stall, whatever the order and delay of the placement dones.
+Each granted doorbell, configuration or flush slot costs one descriptor
+slot. With the shared count at its limit, the rate is at least 16 in 17 of
+the full rate, 470 descriptors per 1,000 cycles. The specification's 500
+descriptors per 1,000 cycles is therefore measured on a workload whose
+doorbells fall outside the measured window or in gaps of the descriptor
+stream.
 
 6.3 CQE rate
 ------------
@@ -1245,9 +1248,11 @@ set by the RTL.
 
 This is about 32,000 flops before the pipeline, port and AXI4 registers.
 Each 256-entry array also needs a 256-to-1 read multiplexer for every read
-port, about 130 cells per bit and port. The estimate therefore lies above
-the planned 50,000 placed instances at any slot count from 24 to 32, and
-below the specification's ceiling of 100,000 cells.
+port, about 130 cells per bit and port. The per-QP word of cpl_order has
+two write ports (Section 5.5), so each of its 2,048 flops also needs a
+2-to-1 multiplexer on its data input. The estimate therefore lies above the
+planned 50,000 placed instances at any slot count from 24 to 32, and below
+the specification's ceiling of 100,000 cells.
 
 8.3 Send-queue flush
 --------------------

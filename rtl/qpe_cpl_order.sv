@@ -88,14 +88,17 @@ module qpe_cpl_order
   // State
   // --------------------------------------------------------------------------
 
-  // Per QP, one word with one write port. A QP without a slot has at most
-  // one incomplete message whose last segment is issued (pending), and that
-  // message is its frontier; a QP with a slot keeps its frontier in the
-  // slot's base.
+  // Per QP, one word with two write ports, one for the issue and one for
+  // the tag. A QP without a slot has at most one incomplete message whose
+  // last segment is issued (pending), and that message is its frontier; a
+  // QP with a slot keeps its frontier in the slot's base.
   qp_state_t              qp_state    [QP_COUNT];
   logic                   state_write_valid;
   logic [7:0]             state_write_index;
   qp_state_t              state_write_data;
+  logic                   tag_write_valid;
+  logic [7:0]             tag_write_index;
+  qp_state_t              tag_write_data;
 
   // Messages with a failed done whose last done is still to come
   logic [FAIL_DEPTH-1:0]  fail_valid;
@@ -313,13 +316,12 @@ module qpe_cpl_order
   assign issue_saturated   = &issue_state.count;
   assign slot_free_any     = ~&slot_valid;
 
-  // The per-QP word has one write port. A done of another QP in the tag
-  // register takes it in this cycle, so the issue waits one cycle.
+  // A done in the tag register writes the per-QP word through its own
+  // port, so the issue never waits for it
   assign seg_issue_ready = ~clear_active
                          & ~issue_saturated
                          & ~(issue_last & issue_window_full)
-                         & ~(issue_needs_slot & ~slot_free_any)
-                         & ~(tag_valid & (tag_qpn != issue_qpn));
+                         & ~(issue_needs_slot & ~slot_free_any);
 
   assign issue_fire   = seg_issue_valid & seg_issue_ready;
   assign issue_take   = issue_fire & issue_needs_slot;
@@ -445,7 +447,8 @@ module qpe_cpl_order
   end
 
   // Read port A by the issue, port B by the tag or else by the drain query.
-  // Each read sees the write request of the previous cycle.
+  // Each read sees both write requests of the previous cycle, which never
+  // name the same QP.
   qp_state_t  tag_state;
   logic [7:0] query_qpn;
   logic [7:0] state_read_index;
@@ -454,6 +457,7 @@ module qpe_cpl_order
   logic       state_write_now;
   logic [7:0] state_write_index_next;
   qp_state_t  state_write_next;
+  logic       tag_write_now;
   qp_state_t  issue_state_next;
   qp_state_t  tag_state_next;
 
@@ -466,8 +470,14 @@ module qpe_cpl_order
     if (state_write_valid && state_write_index == issue_qpn) begin
       issue_state = state_write_data;
     end
+    if (tag_write_valid && tag_write_index == issue_qpn) begin
+      issue_state = tag_write_data;
+    end
     if (state_write_valid && state_write_index == state_read_index) begin
       tag_state = state_write_data;
+    end
+    if (tag_write_valid && tag_write_index == state_read_index) begin
+      tag_state = tag_write_data;
     end
   end
 
@@ -498,7 +508,7 @@ module qpe_cpl_order
     end
 
     // A flush clears a QP whose counts are already 0
-    state_write_now        = clear_active | issue_fire | tag_valid | flush_clear;
+    state_write_now        = clear_active | issue_fire | flush_clear;
     state_write_index_next = flush_qpn;
     state_write_next       = '0;
     if (clear_active) begin
@@ -506,17 +516,19 @@ module qpe_cpl_order
     end else if (issue_fire) begin
       state_write_index_next = issue_qpn;
       state_write_next       = issue_state_next;
-    end else if (tag_valid) begin
-      state_write_index_next = tag_qpn;
-      state_write_next       = tag_state_next;
     end
+
+    // The tag's own port, unless its update is merged into the issue's
+    tag_write_now = tag_valid & ~count_same_qp;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_write_valid <= 1'b0;
+      tag_write_valid   <= 1'b0;
     end else begin
       state_write_valid <= state_write_now;
+      tag_write_valid   <= tag_write_now;
     end
   end
 
@@ -528,8 +540,18 @@ module qpe_cpl_order
   end
 
   always_ff @(posedge clk) begin
+    if (tag_write_now) begin
+      tag_write_index <= tag_qpn;
+      tag_write_data  <= tag_state_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (state_write_valid) begin
       qp_state[state_write_index] <= state_write_data;
+    end
+    if (tag_write_valid) begin
+      qp_state[tag_write_index] <= tag_write_data;
     end
   end
 
