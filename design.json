@@ -95,7 +95,8 @@
       "+test=cq_overflow",
       "+test=passthru",
       "+test=dr16_send_flush",
-      "+test=repair_cqe"
+      "+test=repair_cqe",
+      "+test=rate_conditions"
     ]
   },
   "spec": "doc/specification.rst",

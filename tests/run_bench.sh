@@ -25,6 +25,7 @@ RUNS=(
   "+test=passthru"
   "+test=dr16_send_flush"
   "+test=repair_cqe"
+  "+test=rate_conditions"
 )
 if [ $# -gt 0 ]; then RUNS=("$@"); fi
 
