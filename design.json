@@ -96,7 +96,9 @@
       "+test=passthru",
       "+test=dr16_send_flush",
       "+test=repair_rx",
-      "+test=repair_sq"
+      "+test=repair_sq",
+      "+test=repair_cqe",
+      "+test=rate_conditions"
     ]
   },
   "spec": "doc/specification.rst",
