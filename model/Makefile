@@ -6,6 +6,7 @@ CXX      ?= g++
 CXXFLAGS := -std=c++17 -O2 -Wall -Wextra
 BUILD    := ../build/model
 CASES    := $(wildcard ../tests/cases/*.case)
+PARTS    := $(wildcard ../tests/cases/parts/*.case)
 VECTORS  := $(patsubst ../tests/cases/%.case,../tb/vectors/%.hex,$(CASES))
 SOURCES  := qpe_model.cpp case_compiler.cpp
 HEADERS  := $(wildcard *.h)
@@ -25,7 +26,7 @@ test: $(BUILD)/model_tests
 
 vectors: $(VECTORS)
 
-../tb/vectors/%.hex: ../tests/cases/%.case $(BUILD)/qpe_model
+../tb/vectors/%.hex: ../tests/cases/%.case $(PARTS) $(BUILD)/qpe_model
 	cd .. && build/model/qpe_model tests/cases/$*.case tb/vectors/$*.hex
 
 .PHONY: all test vectors

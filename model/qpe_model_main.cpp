@@ -1,6 +1,8 @@
 // ============================================================================
 // qpe_model_main.cpp : case file in, bench vector file out
 // ============================================================================
+// A line "include NAME" of the case file is replaced by tests/cases/parts/
+// NAME.case; a part that is missing, or a line with more words, fails.
 
 #include <fstream>
 #include <iostream>
@@ -18,8 +20,28 @@ int main(int argc, char **argv) {
     std::cerr << "qpe_model: cannot read " << argv[1] << "\n";
     return 2;
   }
+  // "include NAME" takes the cases of parts/NAME.case, beside the case
+  // file, in its place, so that one bench run can hold several case files
+  std::string folder(argv[1]);
+  folder = folder.find('/') == std::string::npos ? "." : folder.substr(0, folder.rfind('/'));
   std::stringstream text;
-  text << input.rdbuf();
+  std::string line;
+  while (std::getline(input, line)) {
+    std::istringstream words(line);
+    std::string first, name, extra;
+    words >> first >> name >> extra;
+    if (first != "include") {
+      text << line << "\n";
+      continue;
+    }
+    std::string path = folder + "/parts/" + name + ".case";
+    std::ifstream part(path);
+    if (name.empty() || !extra.empty() || !part) {
+      std::cerr << "qpe_model: " << argv[1] << ": cannot include '" << line << "' (" << path << ")\n";
+      return 2;
+    }
+    text << "# from " << path << "\n" << part.rdbuf() << "\n";
+  }
 
   CaseCompiler compiler;
   try {
