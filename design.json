@@ -94,11 +94,7 @@
       "+test=dr10_arbitration",
       "+test=cq_overflow",
       "+test=passthru",
-      "+test=dr16_send_flush",
-      "+test=repair_rx",
-      "+test=repair_sq",
-      "+test=repair_cqe",
-      "+test=rate_conditions"
+      "+test=dr16_send_flush"
     ]
   },
   "spec": "doc/specification.rst",

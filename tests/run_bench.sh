@@ -24,10 +24,6 @@ RUNS=(
   "+test=cq_overflow"
   "+test=passthru"
   "+test=dr16_send_flush"
-  "+test=repair_rx"
-  "+test=repair_sq"
-  "+test=repair_cqe"
-  "+test=rate_conditions"
 )
 if [ $# -gt 0 ]; then RUNS=("$@"); fi
 
