@@ -684,7 +684,7 @@ below.
      - placement command transferred
    * - 0x088
      - CQE_WRITTEN
-     - CQE write whose write data beat is transferred
+     - CQE write whose write response returns
    * - 0x08C
      - PROTOCOL_ERROR
      - protocol error (Section 7)
