@@ -594,6 +594,16 @@ For an RX_SEGMENT, the lane read is issued in the same cycle as the read of
 the QP's head WQE in u_wqe_hi. The head entry comes from per-QP head pointers
 in flops and needs no context read first.
 
+An error that a descriptor raises in one lane reaches the error map 2 cycles
+after the lane decides it. A descriptor therefore waits at dispatch while the
+read or modify stage of the other lane holds an earlier descriptor of its QP
+that can send the QP to error or be discarded by it: an RX_SEGMENT or
+TERMINATE waits behind an SQ_REQUEST, an SQ_REQUEST or TCP_ACK behind an
+RX_SEGMENT or TERMINATE. The wait lasts through the cycle of the decision, so
+the later descriptor finds the error in the map, and no descriptor sees the
+error of a later one. The compare reads flops in ctx_pipe only. A descriptor
+right behind such a one waits 2 cycles when the other lane decides at once.
+
 5.3 Matching
 ------------
 
@@ -1025,9 +1035,10 @@ granted non-descriptor slot adds 2 cycles, and the shared count of Section
 therefore 6 + 1 + 2 = 9 cycles, the specification's limit.
 
 These figures hold for a descriptor whose WQE is cached, which meets no full
-reorder slot set and no window stall, while plc_cmd_ready is high and the
-completion path does not hold seg_issue_ready low. A Send whose WQE must be
-fetched adds the host's read latency.
+reorder slot set, no window stall and no wait for the other lane (Section
+5.2), while plc_cmd_ready is high and the completion path does not hold
+seg_issue_ready low. A Send whose WQE must be fetched adds the host's read
+latency.
 
 These figures hold for descriptors offered no faster than one every 2 cycles.
 A descriptor taken while an earlier one waits in the input register adds that

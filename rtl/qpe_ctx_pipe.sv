@@ -89,12 +89,13 @@ module qpe_ctx_pipe
   logic [1:0] desc_kind;
   logic [7:0] desc_qpn;
   logic [1:0] desc_for_lane;
+  logic [1:0] desc_behind_other_lane;
 
   assign desc_kind              = desc_data[127:126];
   assign desc_qpn               = desc_data[125:118];
-  assign desc_for_lane[LANE_RQ] = desc_valid & ~desc_hold & ~replay_valid &
+  assign desc_for_lane[LANE_RQ] = desc_valid & ~desc_hold & ~replay_valid & ~desc_behind_other_lane[LANE_RQ] &
                                   ((desc_kind == DESC_RX_SEGMENT) | (desc_kind == DESC_TERMINATE));
-  assign desc_for_lane[LANE_SQ] = desc_valid & ~desc_hold &
+  assign desc_for_lane[LANE_SQ] = desc_valid & ~desc_hold & ~desc_behind_other_lane[LANE_SQ] &
                                   ((desc_kind == DESC_SQ_REQUEST) | (desc_kind == DESC_TCP_ACK));
 
   // --------------------------------------------------------------------------
@@ -471,14 +472,42 @@ module qpe_ctx_pipe
   assign rq_mod_op  = rq_lane_op_t'(rq_mod_op_bits);
   assign sq_mod_op  = sq_lane_op_t'(sq_mod_op_bits);
 
+  // --------------------------------------------------------------------------
+  // Order between the lanes
+  // --------------------------------------------------------------------------
+  // An error that a descriptor raises in one lane reaches the error map two
+  // cycles after its decision. A descriptor of the same QP waits at dispatch
+  // while the other lane holds an earlier one that can raise such an error
+  // or be discarded by it: an RX_SEGMENT or TERMINATE behind an SQ_REQUEST,
+  // an SQ_REQUEST or TCP_ACK behind an RX_SEGMENT or TERMINATE (a replayed
+  // Send included). The hold lasts through the decision cycle, so the error
+  // is in the map when the waiting descriptor reaches its modify stage, and
+  // a descriptor already in a lane never sees the error of a later one. The
+  // compare reads flops only and adds nothing to a lane's update path.
+  logic sq_read_request;
+  logic sq_mod_request;
+  logic rq_read_descriptor;
+  logic rq_mod_descriptor;
+
+  assign sq_read_request    = sq_read_valid & (sq_read_op_bits[129:128] == SQ_LANE_REQUEST);
+  assign sq_mod_request     = sq_mod_valid & (sq_mod_op.kind == SQ_LANE_REQUEST);
+  assign rq_read_descriptor = rq_read_valid &
+                              ((rq_read_kind == RQ_LANE_SEGMENT) | (rq_read_kind == RQ_LANE_TERMINATE));
+  assign rq_mod_descriptor  = rq_mod_valid &
+                              ((rq_mod_op.kind == RQ_LANE_SEGMENT) | (rq_mod_op.kind == RQ_LANE_TERMINATE));
+
+  assign desc_behind_other_lane[LANE_RQ] = (sq_read_request & (sq_read_index == desc_qpn)) |
+                                           (sq_mod_request & (sq_mod_qpn == desc_qpn));
+  assign desc_behind_other_lane[LANE_SQ] = (rq_read_descriptor & (rq_read_qpn == desc_qpn)) |
+                                           (rq_mod_descriptor & (rq_mod_qpn == desc_qpn));
+
   assign sweep_done = &lane_sweep_done;
 
   assign access_rsp_valid = |lane_cfg_rsp_valid;
   assign access_rsp_data  = lane_cfg_rsp_valid[LANE_SQ] ? lane_cfg_rsp_data[LANE_SQ] : lane_cfg_rsp_data[LANE_RQ];
 
-  // The send lane's read stage has no lookahead user
+  // The send lane's read stage serves only the order between the lanes
   logic unused_read_stage;
-  assign unused_read_stage = ^{sq_read_valid, sq_read_index, sq_read_op_bits, sq_read_advance,
-                               rq_read_op_bits[127:0]};
+  assign unused_read_stage = ^{sq_read_op_bits[127:0], sq_read_advance, rq_read_op_bits[127:0]};
 
 endmodule
