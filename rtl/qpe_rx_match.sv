@@ -70,8 +70,6 @@ module qpe_rx_match
 
   // Errors and flush
   input  logic [QP_COUNT-1:0]   qp_in_error,
-  input  logic                  sq_error_valid,
-  input  logic [7:0]            sq_error_qpn,
   output logic                  error_valid,
   output logic [7:0]            error_qpn,
   output logic                  protocol_error,
@@ -130,7 +128,6 @@ module qpe_rx_match
   wqe_hi_t     m_wqe;
   logic [7:0]  m_next;
   logic [7:0]  m_next_of;
-  logic        m_error_held;
   logic        m_in_error;
 
   // Pool state of the modify stage's QP, kept current every cycle
@@ -346,28 +343,22 @@ module qpe_rx_match
   assign pool_written     = status_entry_written;
 
   // The error map is set a cycle after the event, so the event itself is
-  // also seen. The send lane's protocol error comes a cycle after its
-  // decision, when a receive op accepted a cycle after the SQ_REQUEST is
-  // already in the modify stage, so the modify stage sees that event too
+  // also seen. An error of the send lane needs no such term: ctx_pipe holds
+  // an op of the QP out of the lane until the send lane has decided every
+  // earlier SQ_REQUEST of it
   logic read_in_error;
   logic mod_in_error;
-  logic read_sq_error;
-  logic mod_sq_error;
 
-  assign read_sq_error = sq_error_valid & (sq_error_qpn == read_qpn);
-  assign mod_sq_error  = sq_error_valid & (sq_error_qpn == mod_qpn);
-  assign read_in_error = qp_in_error[read_qpn] | (error_valid & (error_qpn == read_qpn)) | read_sq_error;
-  assign mod_in_error  = qp_in_error[mod_qpn] | (error_valid & (error_qpn == mod_qpn)) | mod_sq_error;
+  assign read_in_error = qp_in_error[read_qpn] | (error_valid & (error_qpn == read_qpn));
+  assign mod_in_error  = qp_in_error[mod_qpn] | (error_valid & (error_qpn == mod_qpn));
 
   always_ff @(posedge clk) begin
     if (read_advance) begin
-      m_error_held <= read_in_error;
+      m_in_error <= read_in_error;
     end else begin
-      m_error_held <= mod_in_error;
+      m_in_error <= mod_in_error;
     end
   end
-
-  assign m_in_error = m_error_held | mod_sq_error;
 
   // --------------------------------------------------------------------------
   // Owner logic

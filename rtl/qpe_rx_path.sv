@@ -315,8 +315,6 @@ module qpe_rx_path
     .prefetch_req_qpn       (prefetch_req_qpn),
     .prefetch_depth         (prefetch_depth),
     .qp_in_error            (qp_in_error),
-    .sq_error_valid         (sq_protocol_error_valid),
-    .sq_error_qpn           (sq_protocol_error_qpn),
     .error_valid            (rx_error_valid),
     .error_qpn              (rx_error_qpn),
     .protocol_error         (protocol_error),
