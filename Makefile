@@ -26,7 +26,7 @@ define logged
 	echo "$(notdir $(2)): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all tech synth clock-gates floorplan place place-report picture check-tech \
+.PHONY: all tech synth clock-gates check-clock-gates floorplan place place-report picture check-tech \
         check-floorplan check-constraints equivalence early ci-flow signoff FORCE
 
 all: place-report picture
@@ -79,6 +79,20 @@ clock-gates: $(BUILD)/synth/qpe.v
 	@if $(PYTHON) scripts/clock_gates.py tests/cases/gates_truncated.v > $(BUILD)/synth/clock_gates_bad.log 2>&1; then \
 	  echo "clock-gates passed the cut-off netlist"; exit 1; \
 	else echo "clock-gates: the cut-off netlist fails, as it must"; fi
+
+# Every clock gate of the netlist is a qpe_clock_gate instance of the RTL,
+# with the wrapper's cell and its SE on scan_en. The RTL is elaborated with
+# its hierarchy kept, for the wrapper's instance paths. The script gives
+# the known faults of its small case.
+GATE_LIBS = $(wildcard $(TECH)/lib/asap7sc7p5t_SEQ_RVT_SS_*) $(wildcard $(TECH)/lib/fakeram*.lib)
+GATE_CHECK = $(PYTHON) scripts/check_clock_gates.py --wrapper rtl/qpe_clock_gate.sv --models rtl/models \
+             --gate-cells $(TECH)/cells/clock_gate.txt
+check-clock-gates: $(BUILD)/synth/qpe.v
+	$(GATESYN) elab --top qpe --keep-hier --threads 4 $(addprefix --lib ,$(GATE_LIBS)) \
+	  -o $(BUILD)/synth/hierarchy.v $(RTL) > $(BUILD)/synth/hierarchy.log 2>&1 || { tail -20 $(BUILD)/synth/hierarchy.log; exit 1; }
+	$(GATE_CHECK) $(BUILD)/synth/qpe.v --hierarchy $(BUILD)/synth/hierarchy.v
+	$(GATE_CHECK) tests/cases/clock_gates_bad.v --hierarchy tests/cases/clock_gates_rtl.v | diff - tests/cases/clock_gates_bad.txt
+	@echo "check-clock-gates: the small case gives its known faults"
 
 # ----------------------------------------------------------------------------
 # Floorplan, power grid
@@ -166,7 +180,7 @@ early: $(BUILD)/place/qpe.odb
 	$(call logged,$(RUN_EARLY) $(BUILD)/place/qpe.def --out build/signoff/early,build/signoff/early.log)
 	@tail -3 build/signoff/early.log
 
-ci-flow: check-tech synth clock-gates floorplan place check-floorplan check-constraints equivalence early
+ci-flow: check-tech synth clock-gates check-clock-gates floorplan place check-floorplan check-constraints equivalence early
 
 # ----------------------------------------------------------------------------
 # Later stages

@@ -3,9 +3,11 @@
 # ============================================================================
 #
 # Reads:  the floorplan in memory, $tech(scan_map)
-# Writes: SDFH cells in place of DFFHQN, SE pins and clock-gate test
-#         enables on scan_en; SI pins stay open until the stitch
-# Checks: no flip-flop without a scan twin is left
+# Writes: SDFH cells in place of DFFHQN, their SE pins on scan_en; SI
+#         pins stay open until the stitch
+# Checks: no flip-flop without a scan twin is left; every clock gate's
+#         test enable (SE) is on the scan_en port's net, as the RTL's
+#         qpe_clock_gate instances connect it
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -56,30 +58,20 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Clock gates open for shift
+# Clock gates open for shift: the RTL drives each gate's SE from scan_en,
+# and this stage only checks it, so a gate on any other net fails the run
 set gates 0
+set off_scan_en {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    set enable [$inst findITerm SE]
-    $enable disconnect
-    $enable connect $scan_en_net
+    if {[[$inst findITerm SE] getNet] ne $scan_en_net} {
+      lappend off_scan_en [$inst getName]
+    }
     incr gates
   }
 }
-
-# Ties that only fed the test enables go
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-    }
-  }
+if {[llength $off_scan_en] > 0} {
+  error "scan_swap: [llength $off_scan_en] of $gates clock gates have SE off scan_en, such as [lindex $off_scan_en 0]"
 }
 
 # Every register must now have a scan input
@@ -94,4 +86,4 @@ foreach inst [$block getInsts] {
 if {[llength $left] > 0} {
   error "scan_swap: [llength $left] registers have no scan twin, such as [lindex $left 0]"
 }
-puts "scan_swap: $swapped flip-flops swapped, $gates clock gates on scan_en"
+puts "scan_swap: $swapped flip-flops swapped, $gates clock gates found with SE on scan_en"

@@ -1,6 +1,10 @@
 // ============================================================================
 // qpe_clock_gate.sv : integrated clock gate wrapper
 // ============================================================================
+// Every clock gate of the block is an instance of this wrapper. The kit
+// cell holds the enable in a latch that is open while clk is low, so the
+// gated clock rises only in a cycle whose enable was high before the rising
+// edge. test_enable comes from scan_en and opens the gate for shift.
 
 module qpe_clock_gate (
   input  logic clk,
@@ -9,7 +13,7 @@ module qpe_clock_gate (
   output logic gated_clk
 );
 
-  ICGx2_ASAP7_75t_R u_icg (
+  ICGx1_ASAP7_75t_R u_icg (
     .CLK   (clk),
     .ENA   (enable),
     .SE    (test_enable),

@@ -10,6 +10,7 @@ module qpe_cpl_order
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   // Issued segments; the kind is taken from the done's tag
   input  logic           seg_issue_valid,
@@ -527,9 +528,19 @@ module qpe_cpl_order
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state_write_valid) begin
-      qp_state[state_write_index] <= state_write_data;
+  // One clock gate a QP, open in the cycle of its write
+  for (genvar qp = 0; qp < QP_COUNT; qp++) begin : g_qp_state
+    logic state_clk;
+
+    qpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (state_write_valid && state_write_index == 8'(qp)),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      qp_state[qp] <= state_write_data;
     end
   end
 

@@ -9,9 +9,7 @@ module qpe_cpl_path
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                 scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // Placement done
   input  logic                 plc_done_valid,
@@ -155,6 +153,7 @@ module qpe_cpl_path
   ) u_cpl_order (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .seg_issue_valid       (seg_issue_valid),
     .seg_issue_ready       (seg_issue_ready),
     .seg_issue             (seg_issue),
@@ -188,6 +187,7 @@ module qpe_cpl_path
   qpe_sq_order u_sq_order (
     .clk                     (clk),
     .rst_n                   (rst_n),
+    .scan_en                 (scan_en),
     .sq_mod_valid            (sq_mod_valid),
     .sq_mod_ready            (sq_mod_ready),
     .sq_mod_qpn              (sq_mod_qpn),
@@ -233,6 +233,7 @@ module qpe_cpl_path
   qpe_cqe_writer u_cqe_writer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .sweep_done        (sweep_done),
     .rq_cqe_valid      (rq_cqe_valid),
     .rq_cqe_ready      (rq_cqe_ready),

@@ -8,6 +8,7 @@ module qpe_cqe_writer
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   output logic          sweep_done,
 
   // Completions
@@ -131,9 +132,19 @@ module qpe_cqe_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (map_write_valid) begin
-      cq_map[map_write_index] <= map_write_data;
+  // One clock gate a QP, open in the cycle of its write
+  for (genvar qp = 0; qp < QP_COUNT; qp++) begin : g_cq_map
+    logic map_clk;
+
+    qpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (map_write_valid && map_write_index == 8'(qp)),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk)
+    );
+
+    always_ff @(posedge map_clk) begin
+      cq_map[qp] <= map_write_data;
     end
   end
 

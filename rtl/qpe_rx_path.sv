@@ -342,6 +342,7 @@ module qpe_rx_path
   qpe_wqe_cache u_wqe_cache (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .accept_qpn             (accept_lookup_qpn),
     .accept_head            (accept_head),
     .read_entry             (read_entry),
@@ -383,6 +384,7 @@ module qpe_rx_path
   qpe_wqe_fetch u_wqe_fetch (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .rq_ring_base           (rq_ring_base),
     .rq_ring_log2           (rq_ring_log2),
     .sq_ring_base           (sq_ring_base),

@@ -8,6 +8,7 @@ module qpe_sq_order
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // Send lane, modify stage
   input  logic                sq_mod_valid,
@@ -729,9 +730,19 @@ module qpe_sq_order
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (next_write_valid) begin
-      wrid_next[next_write_index] <= next_write_data;
+  // One clock gate an entry, open in the cycle of its write
+  for (genvar entry = 0; entry < WRID_ENTRIES; entry++) begin : g_wrid_next
+    logic next_clk;
+
+    qpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (next_write_valid && next_write_index == 8'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      wrid_next[entry] <= next_write_data;
     end
   end
 
@@ -764,9 +775,19 @@ module qpe_sq_order
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (field_write_valid) begin
-      wrid_field[field_write_index] <= field_write_data;
+  // One clock gate an entry, open in the cycle of its write
+  for (genvar entry = 0; entry < WRID_ENTRIES; entry++) begin : g_wrid_field
+    logic field_clk;
+
+    qpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (field_write_valid && field_write_index == 8'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      wrid_field[entry] <= field_write_data;
     end
   end
 
@@ -813,9 +834,19 @@ module qpe_sq_order
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ort_write_valid) begin
-      ort_next[ort_write_index] <= ort_write_data;
+  // One clock gate an entry, open in the cycle of its write
+  for (genvar entry = 0; entry < ORT_ENTRIES; entry++) begin : g_ort_next
+    logic next_clk;
+
+    qpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ort_write_valid && ort_write_index == 7'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      ort_next[entry] <= ort_write_data;
     end
   end
 

@@ -8,6 +8,7 @@ module qpe_wqe_cache
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // Head lookup at the lane's accept
   input  logic [7:0]           accept_qpn,
@@ -390,15 +391,31 @@ module qpe_wqe_cache
     oldest_write_value <= retire_apply ? next_port_data : op.take_entry;
   end
 
-  always_ff @(posedge clk) begin
-    if (oldest_write) begin
-      qp_oldest[oldest_write_qpn] <= oldest_write_value;
-    end
-  end
+  // One clock gate a QP and array, open in the cycle of that QP's write
+  for (genvar qp = 0; qp < QP_COUNT; qp++) begin : g_qp_word
+    logic oldest_clk;
+    logic head_clk;
 
-  always_ff @(posedge clk) begin
-    if (op_valid && op.head_write) begin
-      qp_head[op.qpn] <= op.head_value;
+    qpe_clock_gate u_oldest_gate (
+      .clk         (clk),
+      .enable      (oldest_write && oldest_write_qpn == 8'(qp)),
+      .test_enable (scan_en),
+      .gated_clk   (oldest_clk)
+    );
+
+    always_ff @(posedge oldest_clk) begin
+      qp_oldest[qp] <= oldest_write_value;
+    end
+
+    qpe_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (op_valid && op.head_write && op.qpn == 8'(qp)),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      qp_head[qp] <= op.head_value;
     end
   end
 
@@ -429,16 +446,32 @@ module qpe_wqe_cache
 
   assign take_links = op_valid & op.take & qp_chain_valid[op.qpn];
 
-  always_ff @(posedge clk) begin
-    if (take_links) begin
-      entry_next[op.take_after] <= op.take_entry;
-    end
-  end
+  // One clock gate an entry and write port, open in the cycle of its write
+  for (genvar entry = 0; entry < WQE_ENTRIES; entry++) begin : g_entry_word
+    logic next_clk;
+    logic count_clk;
 
-  always_ff @(posedge clk) begin
-    if (op_valid && op.match) begin
-      entry_short_count[op.match_entry] <= op.match_short;
-      entry_in_lo[op.match_entry]       <= op.match_in_lo;
+    qpe_clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (take_links && op.take_after == 8'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      entry_next[entry] <= op.take_entry;
+    end
+
+    qpe_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (op_valid && op.match && op.match_entry == 8'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      entry_short_count[entry] <= op.match_short;
+      entry_in_lo[entry]       <= op.match_in_lo;
     end
   end
 

@@ -7,6 +7,7 @@ module qpe_wqe_fetch
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   // Configuration
   input  logic [63:0]    rq_ring_base,
@@ -283,9 +284,19 @@ module qpe_wqe_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_new) begin
-      slot_read[slot_free] <= issue_read;
+  // One clock gate a slot, open in the cycle in which a read takes it
+  for (genvar slot = 0; slot < READ_SLOTS; slot++) begin : g_slot_read
+    logic read_clk;
+
+    qpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (issue_new && slot_free == 4'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      slot_read[slot] <= issue_read;
     end
   end
 

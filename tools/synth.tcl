@@ -55,7 +55,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# Every clock gate is an instance of qpe_clock_gate in the RTL, which
+# synthesis keeps; it infers none of its own
+set_clock_gating -off
 
 read_sdc -read_dir /opt/signoff $sdc_file
 

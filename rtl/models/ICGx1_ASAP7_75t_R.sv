@@ -1,8 +1,10 @@
 // ============================================================================
-// ICGx2_ASAP7_75t_R.sv : simulation model of the kit clock gate
+// ICGx1_ASAP7_75t_R.sv : simulation model of the kit clock gate
 // ============================================================================
+// The kit cell's function: an enable latch, open while CLK is low, that
+// takes ENA or SE, and an AND of CLK with the latched enable.
 
-module ICGx2_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
