@@ -94,7 +94,8 @@
       "+test=dr10_arbitration",
       "+test=cq_overflow",
       "+test=passthru",
-      "+test=dr16_send_flush"
+      "+test=dr16_send_flush",
+      "+test=clock_gate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -597,6 +597,11 @@ void CaseCompiler::command(const Arguments &words) {
     // a read beat with no read in flight; give it while the block is idle
     emit_simple(record::STRAY_READ);
     model_.stray_read();
+  } else if (name == "scan_enable") {
+    // scan_en high while the block is idle: every clock gate opens, and
+    // the registers behind them load what their write ports hold, which
+    // the model does not follow; the case reads back what it expects
+    emit_simple(record::SCAN_ENABLE, positional(words, 0));
   } else if (name == "cqe_turns") {
     emit_simple(record::CQE_TURNS, option(words, "max", 0));
   } else if (name == "check") {
