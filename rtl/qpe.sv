@@ -261,6 +261,7 @@ module qpe
   qpe_desc_ingress u_desc_ingress (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),
     .desc_data       (desc_data),
@@ -447,6 +448,7 @@ module qpe
   qpe_axi_master u_axi_master (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .wqe_rd_req_valid  (wqe_rd_req_valid),
     .wqe_rd_req_ready  (wqe_rd_req_ready),
     .wqe_rd_req_addr   (wqe_rd_req_addr),
@@ -511,6 +513,7 @@ module qpe
     .cfg_rst_n           (cfg_reset_n),
     .core_clk            (core_clk),
     .core_rst_n          (core_reset_n),
+    .scan_en             (scan_en),
     .s_axil_awaddr       (s_axil_awaddr),
     .s_axil_awvalid      (s_axil_awvalid),
     .s_axil_awready      (s_axil_awready),

@@ -5,6 +5,7 @@
 module qpe_axi_master (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // WQE reads
   input  logic         wqe_rd_req_valid,
@@ -125,9 +126,18 @@ module qpe_axi_master (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issue) begin
-      read_id_entry[read_id_free] <= wqe_rd_req_entry;
+  for (genvar id = 0; id < ID_COUNT; id++) begin : g_read_id_entry
+    logic entry_clk;
+
+    qpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_issue && read_id_free == 4'(id)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      read_id_entry[id] <= wqe_rd_req_entry;
     end
   end
 
@@ -188,17 +198,31 @@ module qpe_axi_master (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_free) begin
-      ar_addr <= ar_skid_valid ? ar_skid_addr : wqe_rd_req_addr;
-    end
+  logic ar_clk;
+
+  qpe_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_free),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    ar_addr <= ar_skid_valid ? ar_skid_addr : wqe_rd_req_addr;
   end
 
-  always_ff @(posedge clk) begin
-    if (!ar_free && read_issue) begin
-      ar_skid_id   <= read_id_free;
-      ar_skid_addr <= wqe_rd_req_addr;
-    end
+  logic ar_skid_clk;
+
+  qpe_clock_gate u_ar_skid_gate (
+    .clk         (clk),
+    .enable      (!ar_free && read_issue),
+    .test_enable (scan_en),
+    .gated_clk   (ar_skid_clk)
+  );
+
+  always_ff @(posedge ar_skid_clk) begin
+    ar_skid_id   <= read_id_free;
+    ar_skid_addr <= wqe_rd_req_addr;
   end
 
   assign m_axi_arvalid = ar_valid;
@@ -274,19 +298,33 @@ module qpe_axi_master (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r_main_free) begin
-      r_main_data <= r_skid_valid ? r_skid_data : m_axi_rdata;
-    end
+  logic r_main_clk;
+
+  qpe_clock_gate u_r_main_gate (
+    .clk         (clk),
+    .enable      (r_main_free),
+    .test_enable (scan_en),
+    .gated_clk   (r_main_clk)
+  );
+
+  always_ff @(posedge r_main_clk) begin
+    r_main_data <= r_skid_valid ? r_skid_data : m_axi_rdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (!r_main_free && r_accept) begin
-      r_skid_id    <= m_axi_rid;
-      r_skid_data  <= m_axi_rdata;
-      r_skid_error <= r_beat_error;
-      r_skid_stray <= r_beat_stray;
-    end
+  logic r_skid_clk;
+
+  qpe_clock_gate u_r_skid_gate (
+    .clk         (clk),
+    .enable      (!r_main_free && r_accept),
+    .test_enable (scan_en),
+    .gated_clk   (r_skid_clk)
+  );
+
+  always_ff @(posedge r_skid_clk) begin
+    r_skid_id    <= m_axi_rid;
+    r_skid_data  <= m_axi_rdata;
+    r_skid_error <= r_beat_error;
+    r_skid_stray <= r_beat_stray;
   end
 
   assign m_axi_rready     = r_ready & rst_n;
@@ -371,11 +409,18 @@ module qpe_axi_master (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_issue) begin
-      aw_addr <= cqe_wr_req_addr;
-      w_data  <= cqe_wr_req_data;
-    end
+  logic write_clk;
+
+  qpe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_issue),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    aw_addr <= cqe_wr_req_addr;
+    w_data  <= cqe_wr_req_data;
   end
 
   assign m_axi_awvalid = aw_valid;

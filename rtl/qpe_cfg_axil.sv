@@ -9,6 +9,7 @@ module qpe_cfg_axil
   input  logic                 cfg_rst_n,
   input  logic                 core_clk,
   input  logic                 core_rst_n,
+  input  logic                 scan_en,
 
   // AXI4-Lite slave, cfg_clk
   input  logic [11:0]          s_axil_awaddr,
@@ -355,11 +356,21 @@ module qpe_cfg_axil
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int counter = 0; counter < EVT_COUNT; counter++) begin
+  // One clock gate a counter, open in reset and in the cycles it counts
+  for (genvar counter = 0; counter < EVT_COUNT; counter++) begin : g_event_count
+    logic count_clk;
+
+    qpe_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (!core_rst_n || events_q[counter]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (!core_rst_n) begin
         event_count[counter] <= '0;
-      end else if (events_q[counter]) begin
+      end else begin
         event_count[counter] <= event_count[counter] + 32'd1;
       end
     end

@@ -595,10 +595,52 @@ module qpe_cpl_order
     end
   end
 
+  // Three clock gates a slot: base, end and QP load only in the cycles in
+  // which a take, a drain or an extension changes them
+  for (genvar s = 0; s < QPE_SLOTS; s++) begin : g_slot_word
+    logic take_here;
+    logic base_clk;
+    logic end_clk;
+    logic qpn_clk;
+
+    assign take_here = issue_take && take_slot == 5'(s);
+
+    qpe_clock_gate u_base_gate (
+      .clk         (clk),
+      .enable      (take_here || (drain_emit && drain_slot == 5'(s))),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      slot_base[s] <= slot_base_next[s];
+    end
+
+    qpe_clock_gate u_end_gate (
+      .clk         (clk),
+      .enable      (take_here || issue_extend[s]),
+      .test_enable (scan_en),
+      .gated_clk   (end_clk)
+    );
+
+    always_ff @(posedge end_clk) begin
+      slot_end[s] <= slot_end_next[s];
+    end
+
+    qpe_clock_gate u_qpn_gate (
+      .clk         (clk),
+      .enable      (take_here),
+      .test_enable (scan_en),
+      .gated_clk   (qpn_clk)
+    );
+
+    always_ff @(posedge qpn_clk) begin
+      slot_qpn[s] <= issue_qpn;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < QPE_SLOTS; s++) begin
-      slot_base[s] <= slot_base_next[s];
-      slot_end[s]  <= slot_end_next[s];
       if (!rst_n) begin
         slot_window_full[s] <= 1'b0;
       end else begin
@@ -611,7 +653,6 @@ module qpe_cpl_order
   always_ff @(posedge clk) begin
     for (int s = 0; s < QPE_SLOTS; s++) begin
       if (issue_take && take_slot == 5'(s)) begin
-        slot_qpn[s]  <= issue_qpn;
         slot_done[s] <= '0;
       end else begin
         for (int e = 0; e < WINDOW; e++) begin
@@ -691,12 +732,23 @@ module qpe_cpl_order
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push_write) begin
-        fifo[fifo_tail] <= write_op;
-      end
-      if (push_read) begin
-        fifo[fifo_tail + 3'(push_write)] <= read_op;
+    // One clock gate an entry; a read pushed with a write takes the entry
+    // after the write's
+    for (genvar entry = 0; entry < BANK_DEPTH; entry++) begin : g_fifo
+      logic entry_clk;
+      logic read_here;
+
+      assign read_here = push_read && fifo_tail + 3'(push_write) == 3'(entry);
+
+      qpe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((push_write && fifo_tail == 3'(entry)) || read_here),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        fifo[entry] <= read_here ? read_op : write_op;
       end
     end
 
@@ -753,11 +805,18 @@ module qpe_cpl_order
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (sram_we) begin
-        cache_word <= head_op.word;
-        cache_data <= merged;
-      end
+    logic cache_clk;
+
+    qpe_clock_gate u_cache_gate (
+      .clk         (clk),
+      .enable      (sram_we),
+      .test_enable (scan_en),
+      .gated_clk   (cache_clk)
+    );
+
+    always_ff @(posedge cache_clk) begin
+      cache_word <= head_op.word;
+      cache_data <= merged;
     end
 
     // Read data, registered in the cycle after the read
@@ -773,10 +832,17 @@ module qpe_cpl_order
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (read_last) begin
-        read_data <= sram_rdata;
-      end
+    logic read_clk;
+
+    qpe_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_last),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_data <= sram_rdata;
     end
 
     assign bank_count[b]        = fifo_count;

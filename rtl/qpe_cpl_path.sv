@@ -135,9 +135,18 @@ module qpe_cpl_path
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done_accept) begin
-      done_entry[done_tail] <= plc_done_t'(plc_done_data);
+  for (genvar entry = 0; entry < 2; entry++) begin : g_done_entry
+    logic entry_clk;
+
+    qpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (done_accept && done_tail == 1'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      done_entry[entry] <= plc_done_t'(plc_done_data);
     end
   end
 

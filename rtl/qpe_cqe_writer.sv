@@ -230,7 +230,16 @@ module qpe_cqe_writer
   // the lane
   payload_t payload;
 
-  always_ff @(posedge clk) begin
+  logic payload_clk;
+
+  qpe_clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (cq_db_ready || sq_cqe_ready || rq_cqe_ready),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
     if (cq_db_ready) begin
       payload           <= '0;
       payload.wqe_index <= cq_db.index;
@@ -301,6 +310,7 @@ module qpe_cqe_writer
   ) u_cq_lane (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .sweep_done     (sweep_done),
     .req_valid      (lane_req_valid),
     .req_ready      (lane_req_ready),
@@ -473,10 +483,17 @@ module qpe_cqe_writer
 
   assign stage_read = staged_cqe_t'(stage_rdata[$bits(staged_cqe_t)-1:0]);
 
-  always_ff @(posedge clk) begin
-    if (read_last) begin
-      out_cqe <= stage_read;
-    end
+  logic out_clk;
+
+  qpe_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (read_last),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_cqe <= stage_read;
   end
 
   always_comb begin

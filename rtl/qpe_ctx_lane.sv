@@ -13,6 +13,7 @@ module qpe_ctx_lane
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   output logic                   sweep_done,
 
   // Update requests
@@ -229,12 +230,19 @@ module qpe_ctx_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      s1_config <= accept_config;
-      s1_index  <= accept_config ? cfg_index : req_index;
-      s1_op     <= req_op;
-    end
+  logic accept_clk;
+
+  qpe_clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    s1_config <= accept_config;
+    s1_index  <= accept_config ? cfg_index : req_index;
+    s1_op     <= req_op;
   end
 
   always_ff @(posedge clk) begin
@@ -249,14 +257,21 @@ module qpe_ctx_lane
 
   // The read stage's data predates at most one write, the one in the write
   // register in this cycle
-  always_ff @(posedge clk) begin
-    if (s1_advance) begin
-      m_config  <= s1_config;
-      m_index   <= s1_index;
-      m_op      <= s1_op;
-      m_data    <= sram_rdata;
-      m_forward <= w_valid & (w_index == s1_index);
-    end
+  logic advance_clk;
+
+  qpe_clock_gate u_advance_gate (
+    .clk         (clk),
+    .enable      (s1_advance),
+    .test_enable (scan_en),
+    .gated_clk   (advance_clk)
+  );
+
+  always_ff @(posedge advance_clk) begin
+    m_config  <= s1_config;
+    m_index   <= s1_index;
+    m_op      <= s1_op;
+    m_data    <= sram_rdata;
+    m_forward <= w_valid & (w_index == s1_index);
   end
 
   always_ff @(posedge clk) begin
@@ -267,11 +282,18 @@ module qpe_ctx_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_now) begin
-      w_index <= m_index;
-      w_data  <= new_context;
-    end
+  logic write_clk;
+
+  qpe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_now),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    w_index <= m_index;
+    w_data  <= new_context;
   end
 
   // --------------------------------------------------------------------------
@@ -287,11 +309,18 @@ module qpe_ctx_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept_config) begin
-      cfg_write_held <= cfg_write;
-      cfg_data_held  <= cfg_wdata;
-    end
+  logic config_clk;
+
+  qpe_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (accept_config),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    cfg_write_held <= cfg_write;
+    cfg_data_held  <= cfg_wdata;
   end
 
   always_ff @(posedge clk) begin
@@ -302,10 +331,17 @@ module qpe_ctx_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire && m_config) begin
-      cfg_rsp_data <= old_context;
-    end
+  logic response_clk;
+
+  qpe_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (fire && m_config),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    cfg_rsp_data <= old_context;
   end
 
   // --------------------------------------------------------------------------

@@ -8,6 +8,7 @@ module qpe_ctx_pipe
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   output logic          sweep_done,
 
   // Descriptors
@@ -126,10 +127,17 @@ module qpe_ctx_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (db_valid && db_ready) begin
-      doorbell <= doorbell_t'(db_data);
-    end
+  logic doorbell_clk;
+
+  qpe_clock_gate u_doorbell_gate (
+    .clk         (clk),
+    .enable      (db_valid && db_ready),
+    .test_enable (scan_en),
+    .gated_clk   (doorbell_clk)
+  );
+
+  always_ff @(posedge doorbell_clk) begin
+    doorbell <= doorbell_t'(db_data);
   end
 
   // --------------------------------------------------------------------------
@@ -167,10 +175,17 @@ module qpe_ctx_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_valid && access_ready) begin
-      config_access <= access;
-    end
+  logic config_clk;
+
+  qpe_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (access_valid && access_ready),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    config_access <= access;
   end
 
   // --------------------------------------------------------------------------
@@ -409,6 +424,7 @@ module qpe_ctx_pipe
   ) u_rq_lane (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .sweep_done     (lane_sweep_done[LANE_RQ]),
     .req_valid      (lane_req_valid[LANE_RQ]),
     .req_ready      (lane_req_ready[LANE_RQ]),
@@ -442,6 +458,7 @@ module qpe_ctx_pipe
   ) u_sq_lane (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .sweep_done     (lane_sweep_done[LANE_SQ]),
     .req_valid      (lane_req_valid[LANE_SQ]),
     .req_ready      (lane_req_ready[LANE_SQ]),

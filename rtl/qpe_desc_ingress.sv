@@ -5,6 +5,7 @@
 module qpe_desc_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Descriptor port
   input  logic         desc_valid,
@@ -52,10 +53,17 @@ module qpe_desc_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      main_data <= skid_valid ? skid_data : desc_data;
-    end
+  logic main_clk;
+
+  qpe_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_free),
+    .test_enable (scan_en),
+    .gated_clk   (main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : desc_data;
   end
 
   // Skid register
@@ -67,10 +75,17 @@ module qpe_desc_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!main_free && accept) begin
-      skid_data <= desc_data;
-    end
+  logic skid_clk;
+
+  qpe_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!main_free && accept),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= desc_data;
   end
 
   // The receive path holds out_ready low while it sweeps the contexts after

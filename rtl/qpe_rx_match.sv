@@ -8,6 +8,7 @@ module qpe_rx_match
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Receive lane
   input  logic                  accept_valid,
@@ -751,14 +752,21 @@ module qpe_rx_match
 
   // The empty register loads every cycle, so the owner's decision drives
   // only the valid bit
-  always_ff @(posedge clk) begin
-    if (!issue_valid) begin
-      command_held       <= command_now;
-      issue_held.qpn     <= mod_qpn;
-      issue_held.inbound <= old_context.inbound;
-      issue_held.kind    <= kind_now;
-      issue_held.last    <= mod_segment.last;
-    end
+  logic held_clk;
+
+  qpe_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (!issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    command_held       <= command_now;
+    issue_held.qpn     <= mod_qpn;
+    issue_held.inbound <= old_context.inbound;
+    issue_held.kind    <= kind_now;
+    issue_held.last    <= mod_segment.last;
   end
 
   always_ff @(posedge clk) begin
@@ -775,12 +783,29 @@ module qpe_rx_match
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!plc_main_valid || plc_pop) begin
-      plc_main <= plc_skid_valid ? plc_skid : command_held;
-    end else if (plc_push) begin
-      plc_skid <= command_held;
-    end
+  logic plc_main_clk;
+  logic plc_skid_clk;
+
+  qpe_clock_gate u_plc_main_gate (
+    .clk         (clk),
+    .enable      (!plc_main_valid || plc_pop),
+    .test_enable (scan_en),
+    .gated_clk   (plc_main_clk)
+  );
+
+  always_ff @(posedge plc_main_clk) begin
+    plc_main <= plc_skid_valid ? plc_skid : command_held;
+  end
+
+  qpe_clock_gate u_plc_skid_gate (
+    .clk         (clk),
+    .enable      (plc_main_valid && !plc_pop && plc_push),
+    .test_enable (scan_en),
+    .gated_clk   (plc_skid_clk)
+  );
+
+  always_ff @(posedge plc_skid_clk) begin
+    plc_skid <= command_held;
   end
 
   assign plc_cmd_valid = plc_main_valid;

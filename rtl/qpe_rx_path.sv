@@ -205,6 +205,7 @@ module qpe_rx_path
   qpe_ctx_pipe u_ctx_pipe (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .sweep_done            (sweep_done),
     .desc_valid            (desc_valid),
     .desc_ready            (desc_ready),
@@ -264,6 +265,7 @@ module qpe_rx_path
   qpe_rx_match u_rx_match (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .accept_valid           (rq_accept_valid),
     .accept_qpn             (rq_accept_qpn),
     .accept_op              (rq_accept_op),
@@ -489,6 +491,6 @@ module qpe_rx_path
 
   // The lanes hold the descriptor input during the sweep themselves
   logic unused_inputs;
-  assign unused_inputs = ^{scan_en, sweep_done, rq_read_kind};
+  assign unused_inputs = ^{sweep_done, rq_read_kind};
 
 endmodule

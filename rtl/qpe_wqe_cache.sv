@@ -243,10 +243,17 @@ module qpe_wqe_cache
 
   assign build_word = build_fresh ? wqe_lo_t'(lo_rdata) : build_word_held;
 
-  always_ff @(posedge clk) begin
-    if (build_fresh) begin
-      build_word_held <= wqe_lo_t'(lo_rdata);
-    end
+  logic build_word_clk;
+
+  qpe_clock_gate u_build_word_gate (
+    .clk         (clk),
+    .enable      (build_fresh),
+    .test_enable (scan_en),
+    .gated_clk   (build_word_clk)
+  );
+
+  always_ff @(posedge build_word_clk) begin
+    build_word_held <= wqe_lo_t'(lo_rdata);
   end
 
   // Flushed WQEs report no bytes
@@ -260,20 +267,27 @@ module qpe_wqe_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (build_valid && build_free) begin
-      rq_cqe.qpn       <= build_qpn;
-      rq_cqe.opcode    <= CQE_OP_RECV;
-      rq_cqe.status    <= build_status;
-      rq_cqe.wqe_index <= build_word.rq_index;
-      rq_cqe.wr_id     <= build_word.wr_id;
-      if (build_status == CQE_FLUSHED) begin
-        rq_cqe.byte_count <= 32'd0;
-      end else if (build_in_lo) begin
-        rq_cqe.byte_count <= build_word.byte_count;
-      end else begin
-        rq_cqe.byte_count <= {26'd0, build_short_count} + 32'd1;
-      end
+  logic cqe_clk;
+
+  qpe_clock_gate u_cqe_gate (
+    .clk         (clk),
+    .enable      (build_valid && build_free),
+    .test_enable (scan_en),
+    .gated_clk   (cqe_clk)
+  );
+
+  always_ff @(posedge cqe_clk) begin
+    rq_cqe.qpn       <= build_qpn;
+    rq_cqe.opcode    <= CQE_OP_RECV;
+    rq_cqe.status    <= build_status;
+    rq_cqe.wqe_index <= build_word.rq_index;
+    rq_cqe.wr_id     <= build_word.wr_id;
+    if (build_status == CQE_FLUSHED) begin
+      rq_cqe.byte_count <= 32'd0;
+    end else if (build_in_lo) begin
+      rq_cqe.byte_count <= build_word.byte_count;
+    end else begin
+      rq_cqe.byte_count <= {26'd0, build_short_count} + 32'd1;
     end
   end
 
@@ -555,11 +569,18 @@ module qpe_wqe_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lo_count_read) begin
-      lo_count_entry <= op.match_entry;
-      lo_count_value <= op.match_count;
-    end
+  logic lo_count_clk;
+
+  qpe_clock_gate u_lo_count_gate (
+    .clk         (clk),
+    .enable      (lo_count_read),
+    .test_enable (scan_en),
+    .gated_clk   (lo_count_clk)
+  );
+
+  always_ff @(posedge lo_count_clk) begin
+    lo_count_entry <= op.match_entry;
+    lo_count_value <= op.match_count;
   end
 
   always_comb begin

@@ -101,9 +101,18 @@ module qpe_wqe_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_valid) begin
-      queue[queue_write_pointer] <= '{entry: request_entry, qpn: request_qpn, index: request_index};
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue
+    logic queue_clk;
+
+    qpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (request_valid && queue_write_pointer == 2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue[slot] <= '{entry: request_entry, qpn: request_qpn, index: request_index};
     end
   end
 
@@ -201,12 +210,19 @@ module qpe_wqe_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_new || issue_again || issue_send) begin
-      wqe_rd_req_addr  <= ring_base + {35'd0, ring_slot, 5'd0};
-      wqe_rd_req_entry <= issue_read.entry;
-      wqe_rd_req_mark  <= issue_send;
-    end
+  logic address_clk;
+
+  qpe_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (issue_new || issue_again || issue_send),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    wqe_rd_req_addr  <= ring_base + {35'd0, ring_slot, 5'd0};
+    wqe_rd_req_entry <= issue_read.entry;
+    wqe_rd_req_mark  <= issue_send;
   end
 
   assign wqe_rd_req_valid = address_valid;
