@@ -116,7 +116,7 @@ The block has two modes. In func, the clocks run at the periods above and
 scan_mode and scan_en are 0. In shift, all three clocks run at 10 ns with
 300 ps setup and 8 ps hold uncertainty, scan_mode and scan_en are 1, the
 reset synchronizers pass the reset ports straight through, and every clock
-gate is open (test enable tied to scan_en). Scan is full, and the chains are
+gate is open (its test enable is scan_en). Scan is full, and the chains are
 16 in core_clk, 1 in cfg_clk and 2 in pt_clk.
 
 2.3 Resets
@@ -1288,9 +1288,11 @@ the costs in the table below.
      - +1,067
      - +117.4
 
-wqe_fetch alone loses the clock gates of its 16 read slots, whose enable
-now follows a port, and spends about 1,000 cells on multiplexers instead.
-In the whole block its cost is +84 cells and +11.5 um^2. Whole-block
+The figures are those of synthesis with inferred clock gates, under which
+wqe_fetch alone has no gates on its 16 read slots, whose enable follows a
+port, and spends about 1,000 cells on multiplexers instead; in the whole
+block its cost is +84 cells and +11.5 um^2. The RTL gives the read slots
+their gates (Section 9.6). Whole-block
 synthesis goes from 92,126 cells and 25,106.6 um^2 to 94,563 cells and
 25,368.2 um^2, +261.6 um^2 or 1.0%. Two versions of equal function differed
 by 408 cells and 69.3 um^2, because synthesis trades the spare time of its
@@ -1436,9 +1438,75 @@ and inverters of drive x4 and up. cfg_clk reaches its pin with core_clk,
 and its tree of 160 sinks is about 230 ps shorter than core_clk's. A chain
 of BUFx4 LVT buffers ahead of its root brings its mean arrival at the
 registers to core_clk's at SS, so that paths between the two clocks need
-no hold padding for the difference. Clock gating uses the kit's ICG cells
-through qpe_clock_gate, with the test enable tied to scan_en. Fractional
-drive cells are used only for hold repair.
+no hold padding for the difference. Fractional drive cells are used only
+for hold repair.
+
+Every clock gate is an instance of qpe_clock_gate, which holds one kit
+cell, ICGx1_ASAP7_75t_R. Synthesis infers no gate of its own. A gate
+stands in front of each register group that loads under one enable: one
+gate a word of each per-entry array, one gate a pipeline or port
+register. Its enable is the group's write enable, so the group loads in
+exactly the cycles in which it loaded with a hold multiplexer, and needs
+none. Its test enable is scan_en, which the hierarchy carries from the
+port to each unit with gates. The table below gives the gates by unit in
+the synthesized netlist; they hold 23,952 of the 30,659 registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 10 10
+
+   * - unit
+     - registers behind gates
+     - gates
+     - registers
+   * - wqe_cache
+     - per QP: oldest and head entry; per entry: next pointer, short byte
+       count with its u_wqe_lo flag; held beat, receive CQE, byte count
+     - 1,027
+     - 8,212
+   * - sq_order
+     - per WR-ID entry: next pointer, fields; per ORT entry: next pointer
+     - 640
+     - 6,272
+   * - cpl_order
+     - per QP state; per slot: base, end, QP; tracker FIFO entries, cache
+       and read registers
+     - 348
+     - 3,120
+   * - cqe_writer, its CQ lane
+     - QP-to-CQ map, one gate a QP; payload, outgoing CQE; lane registers
+     - 263
+     - 2,607
+   * - axi_master
+     - read-ID table, one gate an ID; AR, R and AW/W registers
+     - 21
+     - 974
+   * - ctx_pipe, its RQ and SQ lanes
+     - doorbell and configuration registers; each lane's stage, write,
+       configuration and response registers
+     - 12
+     - 1,107
+   * - wqe_fetch
+     - 16 read slots, request queue, read address
+     - 21
+     - 713
+   * - rx_match
+     - held command, placement command main and skid registers
+     - 3
+     - 401
+   * - cfg_axil, desc_ingress, cpl_path
+     - event counters (open in reset too); descriptor main and skid;
+       placement-done buffer
+     - 12
+     - 546
+   * - total
+     -
+     - 2,347
+     - 23,952
+
+A gate holds 4 to 7 registers (384 gates), 8 to 15 (1,897) or 16 and more
+(66, up to 320). Synthesis and placement keep ICGx1; the clock-tree stage
+may size a gate up to a stronger ICG cell, and builds the tree behind it.
 
 Synthesis maps to RVT and LVT cells only. SLVT cells are allowed only in
 setup repair after placement and after routing, and are counted after every
@@ -1450,7 +1518,10 @@ instances. Hold buffers and clock-tree cells are never SLVT.
 
 After the floorplan every flop becomes a scan flop. After the first global
 placement the chains are stitched by location: 16 chains in core_clk, 1 in
-cfg_clk and 2 in pt_clk. The pass-through's 1,152 flops give two chains of
+cfg_clk and 2 in pt_clk. The scan stage connects each scan flop's SE to
+scan_en and checks that every clock gate's SE is on scan_en already, as
+the RTL connects it; a gate with its SE elsewhere fails the stage.
+Placement repair and the clock-tree stage give scan_en a buffer tree. The pass-through's 1,152 flops give two chains of
 576, which shift in 5.8 us at 100 MHz. The core chains are balanced to within
 one flop of each other.
 

@@ -8,7 +8,8 @@
 #          qpe_wqe_cache.sv
 # Writes : OUT/<unit>.sv without the unit's concurrent assertions, which the
 #          SystemVerilog front end of the proofs rejects (the checkers state
-#          them again), cpl_order with a short per-QP clear, wqe_cache with
+#          them again), and with each clock gate read as the enable of its
+#          registers, cpl_order with a short per-QP clear, wqe_cache with
 #          4 free entries and a sweep of 2 QPs, ctx_lane_short_sweep with a
 #          reset sweep of 2 entries, and
 #          OUT/<unit>_<variant>.sv, each with one fault
@@ -22,8 +23,10 @@ strip='/^  a_[a-z_]* : assert property/,/;$/d'
 
 mkdir -p "$out"
 
+# Each clock gate becomes the enable of its registers (ungate_clocks.py)
 for unit in qpe_ctx_lane qpe_ctx_pipe qpe_cpl_order qpe_wqe_cache; do
-  sed -e "$strip" "$rtl/$unit.sv" > "$out/$unit.sv"
+  sed -e "$strip" "$rtl/$unit.sv" > "$out/$unit.gated.sv"
+  python3 "$(dirname "$0")/ungate_clocks.py" "$out/$unit.gated.sv" "$out/$unit.sv"
 done
 
 # The proof of cpl_order drives QPs 0 and 1 only, so its per-QP clear after
