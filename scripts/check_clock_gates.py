@@ -70,6 +70,11 @@ def hierarchy_modules(path):
     return modules
 
 
+def is_gate(cell, gate_cells):
+    """A clock-gate cell of the kit: listed, or of the ICG family."""
+    return cell in gate_cells or cell.startswith("ICG")
+
+
 def wrapper_paths(modules, top, gate_cells):
     """Paths of the wrapper instances, and of clock-gate cells outside it."""
     wrappers = []
@@ -81,7 +86,7 @@ def wrapper_paths(modules, top, gate_cells):
             path = prefix + instance
             if kind == WRAPPER or kind.startswith(WRAPPER + "__"):
                 wrappers.append(path)
-            elif kind in gate_cells and module != WRAPPER and not module.startswith(WRAPPER + "__"):
+            elif is_gate(kind, gate_cells) and module != WRAPPER and not module.startswith(WRAPPER + "__"):
                 loose.append((path, kind))
             elif kind in modules:
                 pending.append((kind, path + "."))
@@ -133,8 +138,7 @@ def main():
 
     if SCAN_ENABLE not in top_inputs(arguments.netlist):
         faults.append(f"the netlist has no input port {SCAN_ENABLE}")
-    gates = {name: pins for name, (kind, pins) in instances.items()
-             if kind in gate_cells or kind.startswith("ICG")}
+    gates = {name: pins for name, (kind, pins) in instances.items() if is_gate(kind, gate_cells)}
     outside = sorted(name for name in gates if name not in expected)
     other_cell = sorted(name for name in gates if instances[name][0] != cell)
     other_se = sorted(name for name, pins in gates.items() if pins.get("SE") != SCAN_ENABLE)
