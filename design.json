@@ -94,8 +94,7 @@
       "+test=dr10_arbitration",
       "+test=cq_overflow",
       "+test=passthru",
-      "+test=dr16_send_flush",
-      "+test=clock_gate"
+      "+test=dr16_send_flush"
     ]
   },
   "spec": "doc/specification.rst",

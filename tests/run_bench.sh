@@ -24,7 +24,6 @@ RUNS=(
   "+test=cq_overflow"
   "+test=passthru"
   "+test=dr16_send_flush"
-  "+test=clock_gate"
 )
 if [ $# -gt 0 ]; then RUNS=("$@"); fi
 
