@@ -8,6 +8,7 @@ module qpe_cqe_writer
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   output logic          sweep_done,
 
   // Completions
@@ -131,9 +132,19 @@ module qpe_cqe_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (map_write_valid) begin
-      cq_map[map_write_index] <= map_write_data;
+  // One clock gate a QP, open in the cycle of its write
+  for (genvar qp = 0; qp < QP_COUNT; qp++) begin : g_cq_map
+    logic map_clk;
+
+    qpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (map_write_valid && map_write_index == 8'(qp)),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk)
+    );
+
+    always_ff @(posedge map_clk) begin
+      cq_map[qp] <= map_write_data;
     end
   end
 
@@ -219,7 +230,16 @@ module qpe_cqe_writer
   // the lane
   payload_t payload;
 
-  always_ff @(posedge clk) begin
+  logic payload_clk;
+
+  qpe_clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (cq_db_ready || sq_cqe_ready || rq_cqe_ready),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
     if (cq_db_ready) begin
       payload           <= '0;
       payload.wqe_index <= cq_db.index;
@@ -290,6 +310,7 @@ module qpe_cqe_writer
   ) u_cq_lane (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .sweep_done     (sweep_done),
     .req_valid      (lane_req_valid),
     .req_ready      (lane_req_ready),
@@ -464,10 +485,17 @@ module qpe_cqe_writer
 
   assign stage_read = staged_cqe_t'(stage_rdata[$bits(staged_cqe_t)-1:0]);
 
-  always_ff @(posedge clk) begin
-    if (read_last) begin
-      out_cqe <= stage_read;
-    end
+  logic out_clk;
+
+  qpe_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (read_last),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_cqe <= stage_read;
   end
 
   always_comb begin

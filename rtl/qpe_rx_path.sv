@@ -206,6 +206,7 @@ module qpe_rx_path
   qpe_ctx_pipe u_ctx_pipe (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .sweep_done            (sweep_done),
     .desc_valid            (desc_valid),
     .desc_ready            (desc_ready),
@@ -265,6 +266,7 @@ module qpe_rx_path
   qpe_rx_match u_rx_match (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .accept_valid           (rq_accept_valid),
     .accept_qpn             (rq_accept_qpn),
     .accept_op              (rq_accept_op),
@@ -344,6 +346,7 @@ module qpe_rx_path
   qpe_wqe_cache u_wqe_cache (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .accept_qpn             (accept_lookup_qpn),
     .accept_head            (accept_head),
     .read_entry             (read_entry),
@@ -386,6 +389,7 @@ module qpe_rx_path
   qpe_wqe_fetch u_wqe_fetch (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .rq_ring_base           (rq_ring_base),
     .rq_ring_log2           (rq_ring_log2),
     .sq_ring_base           (sq_ring_base),
@@ -490,6 +494,6 @@ module qpe_rx_path
 
   // The lanes hold the descriptor input during the sweep themselves
   logic unused_inputs;
-  assign unused_inputs = ^{scan_en, sweep_done, rq_read_kind};
+  assign unused_inputs = ^{sweep_done, rq_read_kind};
 
 endmodule

@@ -8,6 +8,7 @@ module qpe_wqe_cache
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // Head lookup at the lane's accept
   input  logic [7:0]           accept_qpn,
@@ -243,10 +244,17 @@ module qpe_wqe_cache
 
   assign build_word = build_fresh ? wqe_lo_t'(lo_rdata) : build_word_held;
 
-  always_ff @(posedge clk) begin
-    if (build_fresh) begin
-      build_word_held <= wqe_lo_t'(lo_rdata);
-    end
+  logic build_word_clk;
+
+  qpe_clock_gate u_build_word_gate (
+    .clk         (clk),
+    .enable      (build_fresh),
+    .test_enable (scan_en),
+    .gated_clk   (build_word_clk)
+  );
+
+  always_ff @(posedge build_word_clk) begin
+    build_word_held <= wqe_lo_t'(lo_rdata);
   end
 
   // Flushed WQEs report no bytes
@@ -260,20 +268,27 @@ module qpe_wqe_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (build_valid && build_free) begin
-      rq_cqe.qpn       <= build_qpn;
-      rq_cqe.opcode    <= CQE_OP_RECV;
-      rq_cqe.status    <= build_status;
-      rq_cqe.wqe_index <= build_word.rq_index;
-      rq_cqe.wr_id     <= build_word.wr_id;
-      if (build_status == CQE_FLUSHED) begin
-        rq_cqe.byte_count <= 32'd0;
-      end else if (build_in_lo) begin
-        rq_cqe.byte_count <= build_word.byte_count;
-      end else begin
-        rq_cqe.byte_count <= {26'd0, build_short_count} + 32'd1;
-      end
+  logic cqe_clk;
+
+  qpe_clock_gate u_cqe_gate (
+    .clk         (clk),
+    .enable      (build_valid && build_free),
+    .test_enable (scan_en),
+    .gated_clk   (cqe_clk)
+  );
+
+  always_ff @(posedge cqe_clk) begin
+    rq_cqe.qpn       <= build_qpn;
+    rq_cqe.opcode    <= CQE_OP_RECV;
+    rq_cqe.status    <= build_status;
+    rq_cqe.wqe_index <= build_word.rq_index;
+    rq_cqe.wr_id     <= build_word.wr_id;
+    if (build_status == CQE_FLUSHED) begin
+      rq_cqe.byte_count <= 32'd0;
+    end else if (build_in_lo) begin
+      rq_cqe.byte_count <= build_word.byte_count;
+    end else begin
+      rq_cqe.byte_count <= {26'd0, build_short_count} + 32'd1;
     end
   end
 
@@ -391,15 +406,31 @@ module qpe_wqe_cache
     oldest_write_value <= retire_apply ? next_port_data : op.take_entry;
   end
 
-  always_ff @(posedge clk) begin
-    if (oldest_write) begin
-      qp_oldest[oldest_write_qpn] <= oldest_write_value;
-    end
-  end
+  // One clock gate a QP and array, open in the cycle of that QP's write
+  for (genvar qp = 0; qp < QP_COUNT; qp++) begin : g_qp_word
+    logic oldest_clk;
+    logic head_clk;
 
-  always_ff @(posedge clk) begin
-    if (op_valid && op.head_write) begin
-      qp_head[op.qpn] <= op.head_value;
+    qpe_clock_gate u_oldest_gate (
+      .clk         (clk),
+      .enable      (oldest_write && oldest_write_qpn == 8'(qp)),
+      .test_enable (scan_en),
+      .gated_clk   (oldest_clk)
+    );
+
+    always_ff @(posedge oldest_clk) begin
+      qp_oldest[qp] <= oldest_write_value;
+    end
+
+    qpe_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (op_valid && op.head_write && op.qpn == 8'(qp)),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      qp_head[qp] <= op.head_value;
     end
   end
 
@@ -432,16 +463,32 @@ module qpe_wqe_cache
   // The lane's owner forwards only the link that is written here
   assign op_links   = take_links;
 
-  always_ff @(posedge clk) begin
-    if (take_links) begin
-      entry_next[op.take_after] <= op.take_entry;
-    end
-  end
+  // One clock gate an entry and write port, open in the cycle of its write
+  for (genvar entry = 0; entry < WQE_ENTRIES; entry++) begin : g_entry_word
+    logic next_clk;
+    logic count_clk;
 
-  always_ff @(posedge clk) begin
-    if (op_valid && op.match) begin
-      entry_short_count[op.match_entry] <= op.match_short;
-      entry_in_lo[op.match_entry]       <= op.match_in_lo;
+    qpe_clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (take_links && op.take_after == 8'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      entry_next[entry] <= op.take_entry;
+    end
+
+    qpe_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (op_valid && op.match && op.match_entry == 8'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      entry_short_count[entry] <= op.match_short;
+      entry_in_lo[entry]       <= op.match_in_lo;
     end
   end
 
@@ -525,11 +572,18 @@ module qpe_wqe_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lo_count_read) begin
-      lo_count_entry <= op.match_entry;
-      lo_count_value <= op.match_count;
-    end
+  logic lo_count_clk;
+
+  qpe_clock_gate u_lo_count_gate (
+    .clk         (clk),
+    .enable      (lo_count_read),
+    .test_enable (scan_en),
+    .gated_clk   (lo_count_clk)
+  );
+
+  always_ff @(posedge lo_count_clk) begin
+    lo_count_entry <= op.match_entry;
+    lo_count_value <= op.match_count;
   end
 
   always_comb begin
