@@ -47,7 +47,7 @@ remove_fillers
 global_route -start_incremental
 guard_slvt_share
 repair_timing -setup -setup_margin $eco(setup_margin)
-repair_hold $eco(hold_margin) $eco(hold_setup_margin)
+repair_hold $eco(hold_margin) [hold_setup_keep $eco(hold_setup_margin) groute $route(setup_margin)]
 
 # Slew and load last: timing repair's new buffers can break the limits
 # (run7: 18 pins over the 320 ps slew limit at SS on rebuffered nets)

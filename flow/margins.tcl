@@ -3,6 +3,14 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Hold repair at global route and in the ECO
+# ----------------------------------------------------------------------------
+# Hold repair keeps the stage's own setup margin, and no less than what the
+# earlier stage's margin lets the stage lose, plus this headroom for the
+# legalization and incremental route after it (as route(setup_aim))
+set margins(hold_setup_headroom) 5     ;# ps
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 set cts(setup_margin)          30      ;# ps kept by setup repair after the tree

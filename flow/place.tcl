@@ -137,6 +137,21 @@ set strip_blockage [create_blockage -region [list [expr {[$wqe_hi_box xMax] / do
   [expr {[$wqe_hi_box yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] \
   [expr {[$core yMax] / double($dbu)}]] -max_density 1]
 
+# The mouth of the WQE channel, where the lowest pins of u_wqe_lo's east
+# edge and u_wqe_hi's west edge start, is held thin in global placement,
+# so that the pins' routes keep their tracks there. At the core's density
+# global route overflowed by 1 track on M2 at u_wqe_hi's corner, and with
+# that corner alone held, on M4 at u_wqe_lo's (issue 25's layout).
+set wqe_lo_box {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_wqe_lo[./]u_macro$} [$inst getName]]} { set wqe_lo_box [$inst getBBox] }
+}
+set mouth_y [expr {[$wqe_hi_box yMin] / double($dbu)}]
+set mouth_blockage [create_blockage -region [list \
+  [expr {[$wqe_lo_box xMax] / double($dbu)}] [expr {$mouth_y - $place(wqe_mouth_depth)}] \
+  [expr {[$wqe_hi_box xMin] / double($dbu)}] [expr {$mouth_y + $place(wqe_mouth_depth)}]] \
+  -max_density $place(wqe_mouth_density)]
+
 # The inverters between stage 2's registers, which have only QN, and the
 # pt_out ports join stage 2's box. Left outside it, they stood up to 27 um
 # from the box in run17, and each pt_out wire ran out and back.
@@ -212,6 +227,7 @@ set_dont_use $slvt_cells
 global_placement -timing_driven -routability_driven -density $place(density)
 odb::dbBlockage_destroy $band_blockage
 odb::dbBlockage_destroy $strip_blockage
+odb::dbBlockage_destroy $mouth_blockage
 save_stage global_place
 report_vt_share global_place
 

@@ -54,7 +54,7 @@ global_route -start_incremental
 repair_limits $route(slew_margin) 0
 guard_slvt_share
 repair_timing -setup -setup_margin $route(setup_aim)
-repair_hold $route(hold_margin) $route(setup_margin)
+repair_hold $route(hold_margin) [hold_setup_keep $route(setup_margin) cts $cts(setup_margin)]
 # Again after timing repair, whose rebuffered nets broke the slew limit
 # once extracted (run7)
 repair_limits $route(slew_margin) 0
