@@ -616,3 +616,124 @@ the RTL; the RTL stays at commit 8f1c57e.
      - make handoff and make check-views on run17's build and on the
        release run
      - closed
+
+6. Faults found at the ports of commit 2668b33
+==============================================
+
+The faults below were found at the ports of RTL 8f1c57e. Each breaks a rule
+of the requirements, the Interface or the Specification, and each is the
+reason for an RTL or flow change. The tests are cases of
+tests/cases/parts/, which +test=dr3_write_send runs after a core reset
+each, and the clock-gate check of make test. Each test failed on RTL
+8f1c57e and passes on the repaired RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 8 28 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - F-1
+     - A Send places with another QP's WQE: the pool's chain forward
+       (next_found) took a take that started another QP's chain.
+     - high
+     - The forward takes only a take that links to a chain, as the WQE
+       cache writes it (op_links).
+     - pool_chain_forward_0 to _5
+     - closed
+   * - F-2
+     - The SQ producer index moves back: a candidate before ack_index
+       wrapped to a large distance and won.
+     - high
+     - A candidate before ack_index never moves the producer
+       (Specification Section 5.7).
+     - producer_late_doorbell, producer_read_passes_doorbell,
+       producer_after_flush
+     - closed
+   * - F-3
+     - The send flush completes a waiting request as OK ahead of an
+       earlier one: a lane op of the QP started a normal completion walk
+       while the flush walk's WQE read was in flight.
+     - high
+     - Once a QP's flush walk has begun, its other lane ops complete
+       nothing.
+     - flush_behind_read
+     - closed
+   * - F-4
+     - A QP-to-CQ map read that meets a CQ doorbell never completes, and
+       every later context access is refused.
+     - high
+     - The CQ lane's ready counts only for a CQ-context access that the
+       lane takes.
+     - map_read_meets_cq_doorbell
+     - closed
+   * - F-5
+     - One stray write response stops every CQE write.
+     - high
+     - A write response with no write in flight reaches the CQE writer no
+       more; it is counted in AXI_ERROR alone.
+     - stray_write_response
+     - closed
+   * - F-6
+     - Refused requests keep their credits.
+     - medium
+     - A refused request returns the credit of each of its tables that is
+       not full (Interface Section 4.1).
+     - refused_op3_credit, refused_read_full_ort, refused_read_full_wrid;
+       dr1_credits read_past_credit
+     - closed
+   * - F-7
+     - A receive segment right behind a send-lane protocol error is placed,
+       and an SQ_REQUEST right behind a receive-lane error is taken: the two
+       lanes decide a QP's descriptors apart, and an error reaches the
+       in-error map 2 cycles after its decision.
+     - high
+     - A descriptor waits at dispatch while the other lane holds an earlier
+       descriptor of its QP (Specification Section 5.2, Interface Section
+       4.1).
+     - sq_error_then_write, _read_response, _send, full_ort_then_write,
+       walk_then_sq_error_then_write, _send, _read_response,
+       held_write_then_sq_error and _modify_stage, rx_error_then_sq_request
+       and _b, rx_error_then_ack, terminate_then_sq_request,
+       held_rx_error_then_sq_request
+     - closed
+   * - F-8
+     - Prefetch stops short of the depth: a visit that found the fetch queue
+       full asked for no other, and the two-entry visit queue dropped
+       requests of several QPs at once.
+     - medium
+     - A take held off by a full fetch queue asks for another visit, and a
+       QP's visit request is kept in a per-QP flag served round robin
+       (Specification Section 5.6).
+     - prefetch_depth_slow_host, prefetch_four_qps, prefetch_eight_qps
+     - closed
+   * - F-9
+     - The descriptor rate falls to 398 per 1,000 cycles when dones return
+       2 to 4 cycles late: the per-QP word of the completion order had one
+       write port.
+     - medium
+     - The word has a second write port for the tag register.
+     - late_done_rate (500 per 1,000 cycles required)
+     - closed
+   * - F-10
+     - A completed Read far past the acknowledged index loses an earlier
+       Send's CQE: the WR-ID rebuild used the new ack_index.
+     - high
+     - The rebuild keeps the walk's starting ack_index (Specification
+       Section 5.7).
+     - read_far_past_ack, read_at_wrid_range_end
+     - closed
+   * - F-11
+     - The clock gates bypass qpe_clock_gate: synthesis inferred them, and
+       the scan stage tied their SE pins.
+     - medium
+     - The RTL instantiates qpe_clock_gate in front of each gated register
+       group, with its test enable from scan_en; synthesis infers none
+       (Specification Section 9.6).
+     - make check-clock-gates (in make test), dr8_resets map_word_holds
+       and scan_en_opens_the_gates
+     - closed
