@@ -1285,7 +1285,7 @@ set by the RTL.
      - 20 + 4 + 7
      - 31
 
-This is about 32,000 flops before the pipeline, port and AXI4 registers.
+This is about 23,000 flops before the pipeline, port and AXI4 registers.
 Each 256-entry array also needs a 256-to-1 read multiplexer for every read
 port, about 130 cells per bit and port. The per-QP word of cpl_order has
 two write ports (Section 5.5), so each of its 2,048 flops also needs a
