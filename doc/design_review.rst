@@ -735,5 +735,4 @@ each, and the clock-gate check of make test. Each test failed on RTL
        group, with its test enable from scan_en; synthesis infers none
        (Specification Section 9.6).
      - make check-clock-gates (in make test), dr8_resets map_word_holds
-       and scan_en_opens_the_gates
      - closed

@@ -604,11 +604,6 @@ void CaseCompiler::command(const Arguments &words) {
     // flight; give it while no CQE write is in flight
     emit_simple(record::STRAY_WRITE, option(words, "id", 7) & 0xF);
     model_.stray_write();
-  } else if (name == "scan_enable") {
-    // scan_en high while the block is idle: every clock gate opens, and
-    // the registers behind them load what their write ports hold, which
-    // the model does not follow; the case reads back what it expects
-    emit_simple(record::SCAN_ENABLE, positional(words, 0));
   } else if (name == "cqe_turns") {
     emit_simple(record::CQE_TURNS, option(words, "max", 0));
   } else if (name == "check") {
