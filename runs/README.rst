@@ -218,6 +218,19 @@ that decided something follows the table.
      - 0
      - 96,704
      - 114,357
+   * - run20
+     - 3b622b5, repairs F-1 to F-11 with clock gates through
+       qpe_clock_gate; the WQE channel's mouth held thin; hold repair
+       kept to the earlier stage's margin
+     - GDS, whole sign-off in the working tree (fails gatesim, rtl, clocks
+       and record)
+     - +97.8 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - 95,978
+     - 112,587
 
 Records:
 
@@ -246,3 +259,6 @@ Records:
   (trials t40 to t52), requirement 3 on the new layout, the whole
   sign-off of run19 from a fresh clone, its rebuild on a replaced machine,
   and the cause of the views' output offsets.
+* ``run20.rst``: the layout of the RTL that repairs the faults found at the
+  ports (trials t53 to t56), its whole sign-off, requirement 3 on it, and
+  the causes of the four failed checks.

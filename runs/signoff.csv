@@ -1,7 +1,7 @@
 name,figure,value
-qpe,bench_arb_cqes_per_kcycle,485.4
+qpe,bench_arb_cqes_per_kcycle,484.6
 qpe,bench_arb_desc_to_plc_cycles,9
-qpe,bench_arb_descriptors_per_kcycle,475.3
+qpe,bench_arb_descriptors_per_kcycle,473.7
 qpe,bench_cqes_per_kcycle,500
 qpe,bench_desc_to_plc_cycles,7
 qpe,bench_descriptors_per_kcycle,500
@@ -17,20 +17,25 @@ qpe,bench_h400_descriptors_per_kcycle,39.1
 qpe,bench_late_cqes_per_kcycle,500
 qpe,bench_late_desc_to_plc_cycles,7
 qpe,bench_late_descriptors_per_kcycle,504.1
+qpe,bench_ldone_desc_to_plc_cycles,7
+qpe,bench_ldone_descriptors_per_kcycle,500
+qpe,bench_lsend_cqes_per_kcycle,260.8
+qpe,bench_lsend_desc_to_plc_cycles,17
+qpe,bench_lsend_descriptors_per_kcycle,260.8
 qpe,bench_receive_cqe_turns_worst,10
 qpe,bench_send_flush_cqes_checked,1
 qpe,bench_slots_cqes_per_kcycle,208.9
 qpe,bench_slots_desc_to_plc_cycles,7
 qpe,bench_slots_descriptors_per_kcycle,510.9
-qpe,cell_area_um2,20693.8
-qpe,core_area_um2,49393.4
-qpe,die_area_um2,51340.6
+qpe,cell_area_um2,20265.3
+qpe,core_area_um2,48466.6
+qpe,die_area_um2,50395.6
 qpe,excepted_endpoints,8
 qpe,exceptions,5
-qpe,hold_slack_ns,0.009962
+qpe,hold_slack_ns,0.009696
 qpe,period_ns,1.25
-qpe,power_mw,64.4827
-qpe,setup_slack_ns,0.071803
-qpe,synth_cells,96704
-qpe,timed_endpoints,138248
-qpe,wire_length_um,1.12636e+06
+qpe,power_mw,62.1775
+qpe,setup_slack_ns,0.097839
+qpe,synth_cells,95978
+qpe,timed_endpoints,132350
+qpe,wire_length_um,1.15605e+06
