@@ -251,4 +251,7 @@ back-end-bad-inputs: $(B)/route/qpe.spef
 	! $(BACK_END_ENV) QPE_BUILD=$(abspath $(B))/bad_cts CFG_DELAY_CELLS_MAX=1 $(RUN_LAYOUT) flow/cts.tcl \
 	  > $(B)/bad_cts/cts.log 2>&1
 	grep -q "cts: FAIL, cfg_clk's tree still arrives" $(B)/bad_cts/cts.log
+	! $(BACK_END_ENV) QPE_BUILD=$(abspath $(B))/bad_cts GATE_SPLIT_OFF=1 $(RUN_LAYOUT) flow/cts.tcl \
+	  > $(B)/bad_cts/cts_gates.log 2>&1
+	grep -q "cts: FAIL, clock gates still over" $(B)/bad_cts/cts_gates.log
 	@echo "back-end checks failed on every bad input, as they must"

@@ -63,6 +63,75 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $tech(dont_use)
 
 # ----------------------------------------------------------------------------
+# Registers behind a clock gate: at most cts(gate_fanout_max) on its net
+# ----------------------------------------------------------------------------
+# The tree builder may leave a gate driving its registers with no buffer.
+# In run20 one ICGx8DC drove 32 registers of wqe_fetch's read slots, and 8
+# of them saw 65.4 ps of clock slew at TT, over the limit of 60 ps; the
+# stages time SS and FF only, so none saw it. Such a gate's registers are
+# shared out, by place, over leaf buffers of at most the bound each.
+proc gate_register_loads {gate} {
+  set loads {}
+  set gclk [$gate findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+    return $loads
+  }
+  foreach iterm [[$gclk getNet] getITerms] {
+    if {[$iterm isOutputSignal] || ![$iterm isClocked]} {
+      continue
+    }
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set gate_fanout_max $cts(gate_fanout_max)
+# GATE_SPLIT_OFF leaves the gates as built, for the bad-input test of the check below
+set gate_split_off [expr {[info exists ::env(GATE_SPLIT_OFF)] && $::env(GATE_SPLIT_OFF)}]
+set gates_split 0
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads [gate_register_loads $inst]
+  if {$gate_split_off || [llength $loads] <= $gate_fanout_max} {
+    continue
+  }
+  set located {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend located [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+  }
+  # Groups of equal size along x, then y
+  set groups [expr {int(ceil([llength $located] / double($gate_fanout_max)))}]
+  set per_group [expr {int(ceil([llength $located] / double($groups)))}]
+  set located [lsort -integer -index 1 [lsort -integer -index 2 $located]]
+  for {set first 0} {$first < [llength $located]} {incr first $per_group} {
+    set group [lrange $located $first [expr {$first + $per_group - 1}]]
+    insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap item $group {lindex $item 0}] \
+      -buffer_name gate_leaf -net_name gate_leaf
+    incr gate_buffers
+  }
+  incr gates_split
+}
+puts "cts: $gates_split clock gates over $gate_fanout_max registers, $gate_buffers leaf buffers below them"
+if {$gates_split > 0} {
+  detailed_placement
+}
+set over_bound {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [llength [gate_register_loads $inst]] > $gate_fanout_max} {
+    lappend over_bound [$inst getName]
+  }
+}
+if {[llength $over_bound]} {
+  puts "cts: FAIL, clock gates still over $gate_fanout_max registers: [join $over_bound {, }]"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins onto the nearest leaf of their own tree
 # ----------------------------------------------------------------------------
 # Tree walk, through clock gates if asked

@@ -60,3 +60,4 @@ set place(port_cone_max)       12      ;# cells that db_ready's cone may have
 # ----------------------------------------------------------------------------
 set cts(cfg_delay_cell)        BUFx4_ASAP7_75t_L ;# chain ahead of cfg_clk's tree (cts.tcl)
 set cts(cfg_delay_cells_max)   24      ;# cells the chain may take
+set cts(gate_fanout_max)       16      ;# registers on one clock gate's net; more take leaf buffers (cts.tcl)
