@@ -1553,6 +1553,12 @@ the synthesized netlist; they hold 23,952 of the 30,659 registers.
 A gate holds 4 to 7 registers (384 gates), 8 to 15 (1,897) or 16 and more
 (66, up to 320). Synthesis and placement keep ICGx1; the clock-tree stage
 may size a gate up to a stronger ICG cell, and builds the tree behind it.
+The tree builder leaves a gate of up to about 32 registers with no buffer
+below it, and an ICGx8DC with 32 registers can exceed the 60 ps clock
+slew allowed at TT. The clock-tree stage therefore shares the
+registers of any gate with more than 16 out, by place, over BUFx4 LVT leaf
+buffers of at most 16 registers each, and fails if a gate is left over
+that bound.
 
 Synthesis maps to RVT and LVT cells only. SLVT cells are allowed only in
 setup repair after placement and after routing, and are counted after every
