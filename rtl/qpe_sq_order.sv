@@ -87,9 +87,11 @@ module qpe_sq_order
 
   // WR-ID table: links and fields kept beside u_wrid, which holds the WR-ID
   // Each array has one registered write request, seen by reads through a
-  // bypass in the cycle before it lands
-  logic [7:0]               wrid_next     [WRID_ENTRIES];
-  wrid_field_t              wrid_field    [WRID_ENTRIES];
+  // bypass in the cycle before it lands. The arrays are packed, since each
+  // entry loads on a gated clock of its own: an unpacked array reads as a
+  // memory with a write clock an entry, which Yosys's memory_map leaves.
+  logic [WRID_ENTRIES-1:0][7:0]   wrid_next;
+  wrid_field_t [WRID_ENTRIES-1:0] wrid_field;
   logic                     next_write_valid;
   logic [7:0]               next_write_index;
   logic [7:0]               next_write_data;
@@ -102,7 +104,8 @@ module qpe_sq_order
 
   // Outstanding-read table: links kept beside u_ort. A Read leaves the
   // table at its response; a signalled one then waits in the WR-ID table.
-  logic [6:0]               ort_next      [ORT_ENTRIES];
+  // Packed, as the WR-ID table's arrays are.
+  logic [ORT_ENTRIES-1:0][6:0] ort_next;
   logic                     ort_write_valid;
   logic [6:0]               ort_write_index;
   logic [6:0]               ort_write_data;
