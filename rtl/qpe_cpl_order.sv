@@ -92,8 +92,11 @@ module qpe_cpl_order
   // Per QP, one word with two write ports, one for the issue and one for
   // the tag. A QP without a slot has at most one incomplete message whose
   // last segment is issued (pending), and that message is its frontier; a
-  // QP with a slot keeps its frontier in the slot's base.
-  qp_state_t              qp_state    [QP_COUNT];
+  // QP with a slot keeps its frontier in the slot's base. This array and
+  // the slots' base, end and QP are packed, since each word loads on a
+  // gated clock of its own: an unpacked array reads as a memory with a
+  // write clock a word, which Yosys's memory_map leaves.
+  qp_state_t [QP_COUNT-1:0] qp_state;
   logic                   state_write_valid;
   logic [7:0]             state_write_index;
   qp_state_t              state_write_data;
@@ -108,9 +111,9 @@ module qpe_cpl_order
 
   // Reorder slots
   logic [QPE_SLOTS-1:0]   slot_valid;
-  logic [7:0]             slot_qpn    [QPE_SLOTS];
-  logic [7:0]             slot_base   [QPE_SLOTS];
-  logic [7:0]             slot_end    [QPE_SLOTS];
+  logic [QPE_SLOTS-1:0][7:0] slot_qpn;
+  logic [QPE_SLOTS-1:0][7:0] slot_base;
+  logic [QPE_SLOTS-1:0][7:0] slot_end;
   logic [WINDOW-1:0]      slot_done   [QPE_SLOTS];
   logic [QPE_SLOTS-1:0]   slot_window_full;
   logic [QPE_SLOTS-1:0]   slot_failed;
@@ -700,7 +703,7 @@ module qpe_cpl_order
   logic [1:0]  bank_read_deliver;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    bank_op_t    fifo [BANK_DEPTH];
+    bank_op_t [BANK_DEPTH-1:0] fifo;   // packed, as qp_state is
     logic [2:0]  fifo_head;
     logic [2:0]  fifo_tail;
     logic [3:0]  fifo_count;
