@@ -104,9 +104,12 @@ module qpe_cpl_path
   // Placement-done input buffer
   // --------------------------------------------------------------------------
   // Two entries behind a registered ready, so the port never sees the
-  // slots, the tracker or the descriptor input
+  // slots, the tracker or the descriptor input. The entries are a packed
+  // array, since each loads on a gated clock of its own: an unpacked array
+  // reads as a memory with a write clock an entry, which Yosys's memory_map
+  // leaves.
   logic        sweep_done;
-  plc_done_t   done_entry [2];
+  plc_done_t [1:0] done_entry;
   logic        done_head;
   logic        done_tail;
   logic [1:0]  done_count;
