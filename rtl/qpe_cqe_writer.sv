@@ -88,8 +88,10 @@ module qpe_cqe_writer
   // QP-to-CQ map
   // --------------------------------------------------------------------------
   // No reset on the array: a sweep writes the identity after reset, in the
-  // same 256 cycles as the CQ context sweep
-  logic [7:0] cq_map [QP_COUNT];
+  // same 256 cycles as the CQ context sweep. The array is packed, since each
+  // QP's entry loads on a gated clock of its own: an unpacked array reads as
+  // a memory with a write clock an entry, which Yosys's memory_map leaves.
+  logic [QP_COUNT-1:0][7:0] cq_map;
   logic       map_sweep_active;
   logic [7:0] map_sweep_index;
   logic       map_write_valid;
