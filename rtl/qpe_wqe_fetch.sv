@@ -70,7 +70,10 @@ module qpe_wqe_fetch
   // --------------------------------------------------------------------------
   // Request queue
   // --------------------------------------------------------------------------
-  read_t      queue [QUEUE_DEPTH];
+  // Packed, since each entry loads on a gated clock of its own: an unpacked
+  // array reads as a memory with a write clock an entry, which Yosys's
+  // memory_map leaves
+  read_t [QUEUE_DEPTH-1:0] queue;
   logic [1:0] queue_read_pointer;
   logic [1:0] queue_write_pointer;
   logic [2:0] queue_count;
