@@ -92,8 +92,11 @@ module qpe_axi_master (
   // --------------------------------------------------------------------------
   // Every read in flight holds its own ID, so the slave may return them in
   // any order. The ID stays taken until its beat has left on wqe_rd_rsp.
-  logic [ID_COUNT-1:0] read_id_busy;
-  logic [7:0]          read_id_entry [ID_COUNT];
+  // The entries are a packed array, since each loads on a gated clock of
+  // its own: an unpacked array reads as a memory with a write clock an
+  // entry, which Yosys's memory_map leaves.
+  logic [ID_COUNT-1:0]      read_id_busy;
+  logic [ID_COUNT-1:0][7:0] read_id_entry;
   logic                read_id_available;
   logic [3:0]          read_id_free;
   logic                read_issue;
