@@ -345,8 +345,11 @@ module qpe_cfg_axil
   // --------------------------------------------------------------------------
   // Event counters
   // --------------------------------------------------------------------------
-  logic [EVT_COUNT-1:0] events_q;
-  logic [31:0]          event_count [EVT_COUNT];
+  // The counters are a packed array, since each loads on a gated clock of
+  // its own: an unpacked array reads as a memory with a write clock a
+  // counter, which Yosys's memory_map leaves
+  logic [EVT_COUNT-1:0]       events_q;
+  logic [EVT_COUNT-1:0][31:0] event_count;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
