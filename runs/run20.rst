@@ -117,12 +117,16 @@ causes are given below.
   open every clock gate. On a netlist with scan flops, scan_en also makes
   every flop load its chain input, so the case cannot hold on the block as
   laid out; it passes on the RTL and on the synthesized netlist, which have
-  no scan flops. Commit 6c88220 removes the case. ``signoff run --only
-  gatesim`` on run20 with that bench: @@GATESIM2@@.
+  no scan flops. Commit 6c88220 removes the case. gatesim did not run again on
+  run20 with that bench; the sign-off of run21 runs it on the next layout.
 * rtl: the check's reader found $mem_v2 cells: 14 arrays whose entries are
   written from several gated clocks, which Yosys collects into memories
   that it cannot map to registers. Its second reader then stopped on the
-  packages. @@PACKED@@
+  packages. The merge ced91a1 (commits b2d3b0e to f28148c) writes the 14
+  arrays as packed arrays. The reader then finds no memory, and synthesis
+  gives the same 95,988 cells and 25,006.7 um2, with the arrays' registers
+  renamed; eqcheck proves that netlist equal to the one before. run21's
+  sign-off runs the rtl check on it.
 * clocks: 8 of 30,948 clock pins exceed the 60 ps clock slew at TT, the
   worst 65.4 ps: registers of wqe_fetch's read slots behind one gate,
   g_slot_read[7], an ICGx8DC that drives 32 registers within 4 by 9 um with
@@ -131,7 +135,7 @@ causes are given below.
   The next layout needs a bound of 16 registers behind a gate or a buffer
   below such a gate; run20 is not repaired.
 * record: the figures of the new layout differ from those recorded for
-  run19. Commit @@RECORD_COMMIT@@ records run20's figures from this run's
+  run19. Commit 296ba5d records run20's figures from this run's
   report.
 
 The table below gives the main figures of run20 against run19 and run17.
