@@ -35,7 +35,10 @@ proc check_overflow {report} {
     close $channel
   }
   puts "route: global route overflow $tracks tracks in $edges places"
-  if {$tracks > 0 && ![info exists ::env(ROUTE_ALLOW_OVERFLOW)]} {
+  return $tracks
+}
+proc stop_on_overflow {report} {
+  if {[check_overflow $report] > 0 && ![info exists ::env(ROUTE_ALLOW_OVERFLOW)]} {
     puts "route: global route overflows, detailed routing not started"
     exit 1
   }
@@ -43,8 +46,15 @@ proc check_overflow {report} {
 
 set congestion_report $design_dir/groute/congestion.rpt
 file delete $congestion_report
-global_route -verbose -congestion_report_file $congestion_report
-check_overflow $congestion_report
+# The router weighs nets by slack unless told otherwise, and keeps the
+# critical ones straight. Where such nets share one column of gcells it can
+# end with an edge over its capacity: a trial of run21's tree left one M5
+# edge with 7 nets for 6 tracks after all its rounds, and routing again in
+# the same session left it too. Routed from the start without timing
+# weights, the same database has no overflow. The later incremental routes
+# keep that setting; repair at global route answers for timing.
+global_route -critical_nets_percentage 0 -verbose -congestion_report_file $congestion_report
+stop_on_overflow $congestion_report
 
 # ----------------------------------------------------------------------------
 # Setup and hold repair at global route
@@ -62,7 +72,7 @@ repair_limits $route(slew_margin) 0
 detailed_placement
 file delete $congestion_report
 global_route -end_incremental -verbose -congestion_report_file $congestion_report
-check_overflow $congestion_report
+stop_on_overflow $congestion_report
 estimate_parasitics -global_routing
 write_stage_timing $design_dir/groute
 report_worst_slack -max
