@@ -27,15 +27,15 @@ qpe,bench_send_flush_cqes_checked,1
 qpe,bench_slots_cqes_per_kcycle,208.9
 qpe,bench_slots_desc_to_plc_cycles,7
 qpe,bench_slots_descriptors_per_kcycle,510.9
-qpe,cell_area_um2,20265.3
+qpe,cell_area_um2,20956
 qpe,core_area_um2,48466.6
 qpe,die_area_um2,50395.6
 qpe,excepted_endpoints,8
 qpe,exceptions,5
-qpe,hold_slack_ns,0.009696
+qpe,hold_slack_ns,0.009811
 qpe,period_ns,1.25
-qpe,power_mw,62.1775
-qpe,setup_slack_ns,0.097839
+qpe,power_mw,64.4537
+qpe,setup_slack_ns,0.049395
 qpe,synth_cells,95978
 qpe,timed_endpoints,132350
-qpe,wire_length_um,1.15605e+06
+qpe,wire_length_um,1.1517e+06
