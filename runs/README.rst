@@ -231,6 +231,17 @@ that decided something follows the table.
      - 0
      - 95,978
      - 112,587
+   * - run21
+     - ced91a1, run20's RTL with 14 arrays packed; clock gates bounded at
+       16 registers; global route without timing weights
+     - GDS, whole sign-off from a fresh clone (SIGNOFF PASS)
+     - +49.4 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0
+     - 95,978
+     - 112,450
 
 Records:
 
@@ -262,3 +273,6 @@ Records:
 * ``run20.rst``: the layout of the RTL that repairs the faults found at the
   ports (trials t53 to t56), its whole sign-off, requirement 3 on it, and
   the causes of the four failed checks.
+* ``run21.rst``: the mends of run20's four failed checks (trials t57 and
+  t58), the whole sign-off of run21 from a fresh clone, and requirement 3
+  on it.
