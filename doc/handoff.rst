@@ -19,7 +19,8 @@ check-views`` then checks the views against the block.
 
 ``make handoff`` writes every file even when a record fails. It then
 prints the layer RC fit record and ends in error if any layer lies
-outside 5% of extraction, as M7 does on run19 (Section 2.3).
+outside 5% of extraction. On run21 every layer lies within it
+(Section 2.3).
 
 
 1. Contents
@@ -147,8 +148,8 @@ with it. It was fitted by ``scripts/layer_rc.py fit`` to an OpenRCX
 extraction of trial t33, the first build of run18's floorplan (record of
 run18, Section 3). The fit record compares each layer's wire capacitance
 with sign-off's extraction of the block that is handed off; the limit is
-5% per layer. The table below gives the record of run19, the layout of
-this hand-off.
+5% per layer. The table below gives the record of run21, the layout of
+this hand-off, as ``make handoff`` wrote it.
 
 .. list-table::
    :header-rows: 1
@@ -160,38 +161,40 @@ this hand-off.
      - estimated (fF)
      - error
    * - M2
-     - 71,084
-     - 21,526.0
-     - 21,648.3
-     - +0.57%
+     - 69,669
+     - 20,109.9
+     - 19,889.6
+     - -1.10%
    * - M3
-     - 72,134
-     - 40,035.9
-     - 41,067.9
-     - +2.58%
+     - 70,767
+     - 41,724.2
+     - 41,321.8
+     - -0.96%
    * - M4
-     - 50,128
-     - 40,323.3
-     - 40,701.5
-     - +0.94%
+     - 50,743
+     - 44,860.1
+     - 44,666.3
+     - -0.43%
    * - M5
-     - 21,682
-     - 31,518.9
-     - 32,766.1
-     - +3.96%
+     - 21,379
+     - 36,546.7
+     - 35,668.0
+     - -2.40%
    * - M6
-     - 11,368
-     - 23,194.2
-     - 23,033.5
-     - -0.69%
+     - 10,326
+     - 22,646.3
+     - 22,211.5
+     - -1.92%
    * - M7
-     - 6,698
-     - 16,172.3
-     - 17,049.4
-     - +5.42%
+     - 5,386
+     - 17,518.3
+     - 16,791.0
+     - -4.15%
 
-M7 fails the 5% limit on run19 (+5.42%), and the record written by
-``make handoff`` says so. OpenRCX's M7 capacitance per um moved by 9.8%
+Every layer lies within the 5% limit on run21, and the record written by
+``make handoff`` passes. The estimate lies below extraction on every
+layer; M7 lies furthest, at -4.15% (run19: +5.42%, over the limit).
+OpenRCX's M7 capacitance per um moved by 9.8%
 between seven layouts of run18's floorplan, so one value per layer is not held
 within 5% of each of them (record of run18, Section 3). A new block must
 fit its own (Section 3).
@@ -204,8 +207,8 @@ slack to the next stage. Setup repair aims at or a little above the
 margin, since the legalisation and routing after repair cost a few ps. The
 margins and aims stand in ``config/margins.tcl`` (placement's in
 ``flow/settings.tcl``); Specification Section 9.8 derives them. The table
-below gives them with the worst setup slack at SS that run19 measured at
-each stage.
+below gives them with the worst setup slack at SS that run21 measured at
+each stage (``scripts/stage_margins.tcl``, run by ``make handoff``).
 
 .. list-table::
    :header-rows: 1
@@ -220,46 +223,46 @@ each stage.
    * - placement
      - 70
      - 70
-     - +93.6
-     - 48.9
+     - +97.8
+     - 45.2
      - -
    * - clock tree
      - 30
      - 30
-     - +44.8
-     - -18.9
+     - +52.6
+     - 14.8
      - 10
    * - global route
      - 30
      - 35
-     - +63.7
-     - +1.2
+     - +37.8
+     - 4.0
      - 10
    * - route, extracted
      - 0
      - 0
-     - +62.5
-     - +0.7
+     - +33.8
+     - 0.3
      - 10 (ECO)
    * - after the ECO
      - 0
      - 0
-     - +61.8
+     - +33.5
      - -
      - -
 
-A negative loss is a gain. The placement margin covers the clock tree's
+The placement margin covers the clock tree's
 loss on the crossing from cfg_clk to core_clk, whose hold repair costs
 setup on the long context-access paths down to the tree's own 30 ps
 margin; the loss therefore grows with the slack that placement leaves, and
 the margin is set above the largest loss measured on run18 (69.1 ps);
-run19 loses 48.9 ps.
+run21 loses 45.2 ps.
 Placement repairs to its margin twice, on the global placement and on the
 legal places. The ECO after routing repairs hold, and its hold repair
 keeps every path's setup slack above the global-route margin of 30 ps
 (``eco(hold_setup_margin)``). Its loss is held within that margin,
-counted from global route to the final stage: run19 loses 1.9 ps there
-(+61.8 ps on the flow's extraction; sign-off reads +71.8 ps). The ECO
+counted from global route to the final stage: run21 loses 4.4 ps there
+(+33.5 ps on the flow's extraction; sign-off reads +49.4 ps). The ECO
 keeps 5% of every slew and capacitance limit.
 
 
@@ -283,7 +286,8 @@ below.
    the final database against sign-off's SPEF): on the 200 worst
    endpoints, global-route slack against extracted slack must agree
    within 30 ps. run17 had 18 endpoints outside, the largest by 48.7 ps,
-   and run19 72, the largest by 55.4 ps, so this check is open on qpe.
+   and run21 has 49, the largest by 66.4 ps, so this check is open on
+   qpe.
    Where it fails, ``make layer-rc-bound`` refits the layer RC and sets every layer 4.9% below
    extraction, the lowest that step 3 allows; paths that stay outside there
    are beyond the reach of the layer RC (run16: 3 of 200, record *requirement
@@ -339,8 +343,8 @@ clock port enters every arc of the model, so the views' SDC has none.
 The views carry sign-off's extraction because the block is signed off on
 it. The layout tool's own extraction, which the flow's stages read, gave
 8.6% more net capacitance on run17 and 19.4 ps less setup slack at SS
-(+40.4 ps against sign-off's +59.8 ps); on run19 it reads +61.8 ps against
-sign-off's +71.8 ps, 10.0 ps less.
+(+40.4 ps against sign-off's +59.8 ps); on run21 it reads +33.5 ps against
+sign-off's +49.4 ps, 15.9 ps less (``make flow-timing``).
 Views written on it asked up to 13.0 ps less hold of the inputs at FF.
 The Cranbrook-QPE Integration Notes, Section 10, give every corner.
 
@@ -365,8 +369,8 @@ so the check looks each output arc up at 5 fF plus the pin's capacitance.
 Before the comparison, ``scripts/view_top_load.tcl`` instantiates each
 corner's view in a top of its own, loads one output with 5 fF and
 requires the timer's load on the arc to be 5 fF plus that pin's
-capacitance within 0.01 fF. On run19 it reads 5.9576 fF for db_ready,
-whose pin carries 0.9576 fF, at every corner.
+capacitance within 0.01 fF. On run21 it reads 6.3087 fF for db_ready,
+whose pin carries 1.3087 fF, at every corner.
 
 An arc that only one side has fails, and so does an arc of any other kind
 than these and the clock pins' own.
@@ -379,9 +383,9 @@ clock uncertainty, so the block is
 timed with none. Its clock-to-output arcs carry no derate, since the level
 above derates them as cell delays, so outputs are timed without the 5% OCV;
 its setup and hold arcs keep it. The tolerance is 3 ps. The table below
-gives the result on run19's hand-off with sign-off's extraction, from the
-rebuild of commit 1828b09 checked by commit 48bc1e3 (record of run19,
-Sections 6 and 7).
+gives the result on run21's hand-off with sign-off's extraction: ``make
+handoff``, then ``make check-views``, in the fresh clone of commit 27fab6d
+after its sign-off (record of run21).
 
 .. list-table::
    :header-rows: 1
@@ -393,30 +397,43 @@ Sections 6 and 7).
      - largest differences
    * - SS
      - 9,302
-     - 0
-     - every one of the 2,398 pins equal; setup 0.07 ps, hold 0.63 ps;
-       outputs s_axil_rdata[0] late -1.78 ps and early -1.86 ps
+     - 2
+     - every one of the 2,398 pins equal; db_ready late +6.25 ps and
+       early -11.67 ps; of the other arcs, setup 0.27 ps, hold 0.61 ps,
+       outputs m_axi_araddr[0] late -2.41 ps and early -2.38 ps
    * - TT
      - 4,506
-     - 0
-     - setup 0.16 ps, hold 0.44 ps; outputs s_axil_rdata[0] late -0.95 ps
-       and early -1.36 ps
+     - 2
+     - db_ready late +4.35 ps and early -7.07 ps; of the other arcs,
+       setup 0.21 ps, hold 0.43 ps, outputs m_axi_araddr[0] late -1.52 ps
+       and early -1.76 ps
    * - FF
      - 4,506
-     - 0
-     - setup 0.11 ps, hold 0.32 ps; outputs m_axi_awaddr[41] late
-       +0.61 ps, s_axil_rdata[0] early -1.04 ps
+     - 2
+     - db_ready late +3.35 ps and early -3.44 ps; of the other arcs,
+       setup 0.11 ps, hold 0.31 ps, outputs m_axi_araddr[0] late -1.00 ps
+       and early -1.30 ps
 
-db_ready's arcs lie within 0.7 ps of the block's own timing at every
-corner: late +0.59, +0.70 and +0.55 ps, early -0.42, -0.33 and -0.01 ps
-at SS, TT and FF (run17: late 6 to 10 ps above). plc_cmd_data[37], whose
-port net carries 1.3252 fF of wire, reads 500.54 ps late at SS against the
-block's 500.02 ps. Looked up at 5 fF alone, as the check did until commit
-48bc1e3, the same views read every output arc below the block, by up to
-4.12 ps at SS, and failed 43 arcs of plc_cmd_data there.
-``scripts/view_output_load.tcl`` (``make view-load``) confirms the cause:
-with each driver's load held at 5 fF, the block agrees with those lookups
-within 0.96 ps at SS.
+The check fails on run21, on db_ready's two output arcs at every corner,
+and ``make check-views`` ends in error. The view reads db_ready late
+6.25, 4.35 and 3.35 ps above the block's own timing at SS, TT and FF, and
+early 11.67, 7.07 and 3.44 ps below it, so it is pessimistic for both
+setup and hold at the level above; the cause is not traced (run19: within
+0.7 ps at every corner; run17: late 6 to 10 ps above). Every other arc
+lies within 2.41 ps. plc_cmd_data[101], whose port net carries 1.530 fF
+of wire, the most of any output, reads 590.37 ps late at SS against the
+block's 589.80 ps.
+
+On run19's views, looked up at 5 fF alone, as the check did until commit
+48bc1e3, every output arc read below the block, by up to 4.12 ps at SS,
+and 43 arcs of plc_cmd_data failed there. On run19,
+``scripts/view_output_load.tcl`` (``make view-load``) confirmed the
+cause: with each driver's load held at 5 fF, the block agreed with those
+lookups within 0.96 ps at SS. These figures are run19's. The check no
+longer looks the views up at 5 fF alone, so on run21 ``make view-load``
+sets lookups at 5 fF plus the pin against the held load, and its
+differences (up to 10.77 ps at SS on db_ready, 5.82 ps on the other
+outputs) do not test that cause.
 
 The bad input moves one LEF pin by one M4 track
 (``tests/cases/views_pin_moved.awk``) and puts one setup arc 20 ps late
@@ -428,6 +445,7 @@ the final DEF, and fails unless that check fails.
 On the release run of 1.0 (a fresh clone of commit 6fae3ef), ``make
 handoff`` took 89 s after ``make signoff`` and ended in error on the layer
 RC fit record, with every file written; on that of 1.1 (commit 1a551c9)
-it took 63 s and ended the same way. On the fresh-clone run of run19
-(commit a7afe8c), ``make handoff`` took 76 s after the 5,778 s of ``make
-signoff`` and ended the same way (M7 +5.42%).
+it took 63 s and ended the same way, as it did on run19 (M7 +5.42%). On
+the fresh clone of run21 (commit 27fab6d), ``make handoff`` took 80 s
+after sign-off, wrote every file and passed: every layer lies within 5%
+of extraction (M7 -4.15%).
