@@ -12,24 +12,25 @@ and host interface, and carries its own DMA block's receive payload bus
 across. The two instances share no signal: each has its own clocks, resets,
 scan chains and register space on the configuration bus. The ports are
 specified in the Cranbrook-QPE Interface and the Cranbrook-QPE
-Specification, Section 3. The figures are from run19, the routed block of
-commit a7afe8c (RTL 8f1c57e), from its fresh-clone run and from
-its sign-off; ``make check-views`` compared its views with run19 itself
-(Record of run19, Section 4). Sections 5 and 10 time the block on
-sign-off's extraction, which the views carry (Section 10).
+Specification, Section 3. The figures are from run21, the routed block of
+commit 27fab6d (RTL of merge ced91a1), from its fresh-clone run and from
+its sign-off; ``make check-views`` compared its views with run21 itself
+(record of run21) and found db_ready's output arcs outside its 3 ps
+(Section 9). Sections 5 and 10 time the block on sign-off's extraction,
+which the views carry (Section 10).
 
 
 1. Placement
 ============
 
-The die is 248.238 um wide and 206.820 um tall. Each instance is placed R0,
+The die is 245.916 um wide and 204.930 um tall. Each instance is placed R0,
 so that its west edge faces its offload engine, its east edge its DMA
 engine and host interface, and the pass-through runs north to south.
 
 No other orientation is allowed. A mirrored block leaves pins off the kit's
 routing tracks at any origin. Mirrored about the x axis, its M4 pins need a
-y origin 42 nm past a multiple of 48 nm (the M4 pitch) and its M6 pins one
-2 nm past a multiple of 64 nm (the M6 pitch), which no origin meets;
+y origin 6 nm past a multiple of 48 nm (the M4 pitch) and its M6 pins one
+30 nm past a multiple of 64 nm (the M6 pitch), which no origin meets;
 mirrored about the y axis, its M5 and M7 pins conflict in the same way. A
 mirror also swaps the edges that the neighbours and the pass-through
 assume.
@@ -47,7 +48,7 @@ across the block.
 =======
 
 Every signal pin lies on the die edge. The table below gives the groups by
-edge, read from run19's routed DEF, with the span of their placement
+edge, read from run21's routed DEF, with the span of their placement
 points along the edge (from
 the west end of the north and south edges, from the south end of the east
 and west edges).
@@ -66,55 +67,55 @@ and west edges).
      - west
      - 65
      - 41
-     - 68.8 to 82.7
+     - 74.4 to 81.9
      - M4, M6
    * - clocks, resets
      - west
      - 6
      - 0
-     - 82.8 to 87.1
+     - 82.0 to 101.1
      - M4, M6
    * - desc_*
      - west
      - 129
      - 3
-     - 103.4 to 165.4
+     - 102.5 to 125.1
      - M4, M6
    * - m_axi_aw*, w*, b*
      - east
      - 9
      - 373
-     - 17.0 to 58.8
+     - 16.7 to 58.8
      - M4, M6
    * - plc_done_*
      - east
      - 33
      - 1
-     - 58.9 to 61.7
+     - 58.9 to 61.6
      - M4, M6
    * - plc_cmd_*
      - east
      - 1
      - 129
-     - 64.5 to 73.0
+     - 61.7 to 72.5
      - M4, M6
    * - db_*
      - east
      - 65
      - 1
-     - 75.1 to 78.6
+     - 74.3 to 77.9
      - M4, M6
    * - m_axi_ar*, r*
      - east
      - 265
      - 83
-     - 78.7 to 108.8
+     - 78.0 to 106.9
      - M4, M6
    * - pt_in_*
      - north
      - 576
      - 0
-     - 2.2 to 39.1
+     - 2.2 to 39.5
      - M3, M5, M7
    * - pt_out_*
      - south
@@ -126,11 +127,11 @@ and west edges).
      - south
      - 21
      - 19
-     - 44.0 to 236.5
+     - 44.0 to 235.8
      - M3, M5, M7
 
-The clock and reset pins lie on the west edge in the order cfg_clk,
-cfg_rst_n, core_rst_n, pt_rst_n, core_clk, pt_clk, from south to north.
+The clock and reset pins lie on the west edge in the order core_clk,
+cfg_clk, cfg_rst_n, core_rst_n, pt_rst_n, pt_clk, from south to north.
 pt_in_* and pt_out_* lie in the same band above the pass-through
 registers, but the two edges do not keep the same
 bit order. The supply pins are the M9 straps, VDD and
@@ -141,9 +142,9 @@ height of the die.
 3. Clocks
 =========
 
-The block takes three clocks, given in the table below with run19's
+The block takes three clocks, given in the table below with run21's
 insertion delay from the pin to the registers (mean, and the skew across
-the registers).
+the registers), as ``make clock-report`` reads them on the final block.
 
 .. list-table::
    :header-rows: 1
@@ -157,33 +158,36 @@ the registers).
    * - core_clk
      - 800 MHz
      - chip core clock
-     - 314.1 ps, skew 52.8 ps
-     - 192.9 ps, skew 31.4 ps
+     - 342.5 ps, skew 66.3 ps
+     - 206.7 ps, skew 40.8 ps
    * - cfg_clk
      - 400 MHz
      - core_clk divided by 2 in the chip, rising edges aligned
-     - 320.8 ps, skew 7.9 ps
-     - 185.4 ps, skew 5.9 ps
+     - 377.0 ps, skew 1.9 ps
+     - 213.6 ps, skew 3.3 ps
    * - pt_clk
      - 1.0 GHz
      - the DMA block's receive clock, asynchronous to the others
-     - 187.6 ps, skew 23.0 ps
-     - 109.1 ps, skew 16.2 ps
+     - 168.2 ps, skew 13.3 ps
+     - 98.9 ps, skew 16.0 ps
 
 cfg_clk's tree carries a chain of buffers ahead of its root, so that its
 mean insertion equals core_clk's within half a buffer at SS
-(Specification, Section 9.6). On run18, without the chain, cfg_clk's mean
-insertion at SS was 122.4 ps against core_clk's 316.3 ps.
+(Specification, Section 9.6). On run21 the chain holds 10 buffers.
+cfg_clk's mean insertion at SS is 379.4 ps against core_clk's 363.6 ps
+after the clock tree, and 377.0 ps against 342.5 ps on the final block.
+On run18, without the chain, cfg_clk's mean insertion at SS was 122.4 ps
+against core_clk's 316.3 ps.
 
 The block times cfg_clk synchronously with core_clk, with no synchronizers
 on the crossing. The rising edge of cfg_clk must reach its pin within
 30 ps of the rising edge of core_clk at its pin, early or late, at every
 corner. The block's SDC adds these 30 ps to the inter-clock uncertainty in
-both directions. With it, run19 leaves +212.8 ps of setup (cfg_clk to
-core_clk, SS) and +33.7 ps of hold (core_clk to cfg_clk, FF) on the
-crossing, on the flow's extraction. A larger offset makes the block's
-timing invalid. The two instances may share a divider or have one each,
-as long as the offset holds at each instance's pins.
+both directions. With it, run21 leaves +135.4 ps of setup (cfg_clk to
+core_clk, SS) and +30.1 ps of hold (core_clk to cfg_clk, FF) on the
+crossing, on the flow's extraction (``make cross-clock``). A larger
+offset makes the block's timing invalid. The two instances may share a
+divider or have one each, as long as the offset holds at each instance's pins.
 
 pt_clk has no path to or from the other two clocks. The pass-through has
 its own registers, reset synchronizer and scan chains.
@@ -269,7 +273,7 @@ BUFx4_ASAP7_75t_R and each output loads 5 fF. Hold inside the block is met
 with an input delay of 0.
 
 The views give the same paths from the clock pin. The table below gives
-run19's worst figure of each group, as the view check timed the block on
+run21's worst figure of each group, as the view check timed the block on
 sign-off's extraction (Section 10): the setup and hold that each input
 needs at its pin, measured from the clock edge at the block's clock pin,
 and the clock-to-output at 5 fF, at ideal input slews and without clock
@@ -277,7 +281,9 @@ uncertainty. Each figure is the block's own timing in the check, the
 largest setup, the largest hold, the latest output and the earliest
 output over the group's ports; the scan_* row takes the core_clk chains'
 ports only. The Liberty views give the same figures within 3 ps at every
-corner (Section 9). The s_axil_* row moves with cfg_clk's
+corner, except db_ready's output arcs (Section 9): at FF the view's
+earliest db_ready output is 261.2 ps, below the row's 263.0 ps. The
+s_axil_* row moves with cfg_clk's
 insertion, which the delay chain of Section 3 lengthens.
 
 .. list-table::
@@ -290,45 +296,47 @@ insertion, which the delay chain of Section 3 lengthens.
      - latest output at SS (ps)
      - earliest output at FF (ps)
    * - desc_*
-     - 119.5
-     - 143.4
-     - 752.6
-     - 299.1
+     - 74.5
+     - 161.6
+     - 796.2
+     - 304.9
    * - db_*, plc_cmd_*, plc_done_*
-     - 173.3
-     - 144.7
-     - 713.0
-     - 255.0
+     - 133.3
+     - 157.3
+     - 655.4
+     - 263.0
    * - m_axi_*
-     - 156.4
-     - 143.0
-     - 661.0
-     - 238.1
+     - 81.9
+     - 157.6
+     - 730.4
+     - 250.0
    * - s_axil_*
-     - -63.6
-     - 136.5
-     - 567.9
-     - 233.2
+     - 63.1
+     - 156.6
+     - 837.1
+     - 289.9
    * - pt_in_*, pt_out_*
-     - 30.3
-     - 72.3
-     - 351.9
-     - 163.6
+     - 56.2
+     - 62.6
+     - 322.1
+     - 141.4
    * - scan_* (core_clk chains)
-     - -10.2
-     - 138.3
-     - 551.9
-     - 238.3
+     - -17.8
+     - 155.6
+     - 545.9
+     - 269.3
 
-The hold left at the boundary is small. At FF, run19's worst hold slack
-in sign-off is +10.0 ps. The flow's timer reads its worst, +9.8 ps, on
-pt_in_data[474] into the first pass-through stage, with an input delay of
-0 from the mean register arrival and 8 ps of hold uncertainty. The ECO
-keeps 10 ps of hold on the flow's timer, which read hold at FF 0.2 ps
-below sign-off's on run19 (+9.8 ps). Flat timing
-at the chip reads hold inside a block a few ps worse than the block alone.
-The chip must keep the data at pt_in_* stable at least 72.3 ps after the
-pt_clk edge at the block's pin, at FF (run19, sign-off's extraction).
+The hold left at the boundary is small. At FF, run21's worst hold slack
+in sign-off is +9.8 ps, on a scan path between two registers of the
+pass-through's second stage. The flow's timer reads its worst, +9.3 ps,
+on pt_in_data[293] into the first pass-through stage, with an input delay
+of 0 from the mean register arrival and 8 ps of hold uncertainty. The ECO
+repairs hold to 10 ps on the flow's timer; on run21's final block that
+timer reads hold at FF 0.5 ps below sign-off's (``make flow-timing``).
+Flat timing at the chip reads hold inside a block a few ps worse than the
+block alone. The chip must keep the data at pt_in_* stable at least
+62.6 ps after the pt_clk edge at the block's pin, at FF (run21, sign-off's
+extraction).
 
 
 6. Pass-through bus
@@ -351,30 +359,29 @@ south edges, where each strap has a pin shape.
 The specification's limit for static IR drop is 3% of the supply per rail
 inside the block, measured from its M9 straps, with the macros at 1.5 mW
 (256x64, 128x64) and 3.0 mW (256x128, 64x256) and the activity of the
-bench's workload run. The block takes 3% of the chip's budget. run19's
-sign-off reads 1.88% on VDD (11.8 mV at 0.63 V) and 1.47% on VSS
-(9.24 mV), so both rails lie within the 3% limit (run18: VDD 3.87%, over
+bench's workload run. The block takes 3% of the chip's budget. run21's
+sign-off reads 2.48% on VDD (15.6 mV at 0.63 V) and 1.58% on VSS
+(9.93 mV), so both rails lie within the 3% limit (run18: VDD 3.87%, over
 it). The worst drop on VDD lies at the west edge, at the pt_clk leaf buffer
-clkbuf_leaf_2_pt_clk
-(3.267, 29.43 um), west of the first VDD strap on M9 (x 10.26 um; the
-first VSS strap is at x 4.86 um). The repeaters of the pass-through wires
-no longer stand in the boxes (record of run19, Section 1.1). The worst
-drop on VSS lies at u_ort's macro. These figures are
-estimates: the macros' power is what their
-Liberty and the stated figures give, and the activity comes from a
-simulation without cell delays. The drops of the levels add,
+clkbuf_leaf_0_pt_clk (2.457, 175.23 um), west of the first VDD strap on
+M9 (x 10.26 um; the first VSS strap is at x 4.86 um). The repeaters of
+the pass-through wires no longer stand in the boxes (record of run19,
+Section 1.1). The worst drop on VSS lies at u_ort's macro. These figures
+are estimates: the macros' power is what their Liberty and the stated
+figures give, and the activity comes from a simulation without cell
+delays. The drops of the levels add,
 so the chip's grid from its bumps to the block's M9 straps must keep its
 own static drop within the chip's total budget less the block's 3%.
 
-run19's sign-off power at SS is 64.48 mW for each instance, 42.48 mW of
-it in the ten macros and 11.46 mW in the clock network, also an estimate
+run21's sign-off power at SS is 64.45 mW for each instance, 42.49 mW of
+it in the ten macros and 9.97 mW in the clock network, also an estimate
 with the macros' stated power.
 
 
 8. Scan and test ports
 ======================
 
-Scan is full. The table below gives the chains of run19, stitched by
+Scan is full. The table below gives the chains of run21, stitched by
 location after placement, with their ports on the south edge.
 
 .. list-table::
@@ -387,7 +394,7 @@ location after placement, with their ports on the south edge.
      - ports
    * - core_clk
      - 16
-     - 1,834 to 1,835
+     - 1,852 to 1,853
      - scan_core_in[15:0], scan_core_out[15:0]
    * - cfg_clk
      - 1
@@ -399,7 +406,7 @@ location after placement, with their ports on the south edge.
      - scan_pt_in[1:0], scan_pt_out[1:0]
 
 In shift mode scan_mode and scan_en are 1, every clock gate is open and the
-clocks run at 100 MHz, so the longest chain shifts in 18.4 us. scan_mode
+clocks run at 100 MHz, so the longest chain shifts in 18.5 us. scan_mode
 also lets the reset ports drive the flops directly. In functional mode the
 chip holds both at 0; the views time the block in that mode only, so
 scan_en and scan_mode have no arcs in the Liberty. The constraints of shift
@@ -426,19 +433,22 @@ leaves out the items below, which the chip covers by its own means.
 * Exact SRAM timing. Paths that touch the macros rest on their typical-only
   views with a 10% derate, and are estimates.
 * Corner RC. The kit's extraction rules hold one model, so sign-off's
-  SPEFs of the three corners are one extraction; on run19 the three files
+  SPEFs of the three corners are one extraction; on run21 the three files
   are equal.
 
 The view check compares the model with the block's own timing at every
-corner, both on the same SPEF, and finds every arc within 3 ps. The
-largest output difference is 1.86 ps at SS (s_axil_rdata[0], early). Each
-output pin of the model carries its port net's wire as its capacitance
-(up to 1.33 fF, on plc_cmd_data), and its clock-to-output tables are
-indexed by the driver's whole load. The chip's timer must add the pin's
-capacitance to the load on the port, as the layout tool's timer does; a
-timer that leaves it out reads the outputs up to 4.12 ps early at SS,
-optimistic for setup. db_ready's arcs agree within 0.7 ps at every
-corner. The views and
+corner, both on the same SPEF. On run21 it finds every arc within 3 ps
+except db_ready's two output arcs at each corner: the view reads db_ready
+late up to 6.25 ps above the block and early up to 11.67 ps below it, at
+SS, which is pessimistic for both setup and hold; the cause is not
+traced. The largest other output difference is 2.41 ps at SS
+(m_axi_araddr[0], late). Each output pin of the model carries its port
+net's wire as its capacitance (up to 1.53 fF, on plc_cmd_data[101]), and
+its clock-to-output tables are indexed by the driver's whole load. The
+chip's timer must add the pin's capacitance to the load on the port, as
+the layout tool's timer does; on run19's views a timer that left it out
+read the outputs up to 4.12 ps early at SS, optimistic for setup (run19's
+figure, not measured again on run21). The views and
 the check are described in the Cranbrook-QPE Hand-off, Sections 4 and 5.
 
 
@@ -458,10 +468,10 @@ times the block on the same SPEF.
 The layout tool's own extraction, which the flow's stages read, gives more
 capacitance. Views written on it ask the chip for more setup at most inputs
 than sign-off's timing does, and for less hold, which is optimistic at the
-chip. The table below compares the two on run19's final database: the
+chip. The table below compares the two on run21's final database: the
 worst slack of the functional mode at SS and FF, timed in the layout tool
-with the flow's SDC on its own extraction, beside the figure of run19's
-sign-off report.
+with the flow's SDC on its own extraction (``make flow-timing``), beside
+the figure of run21's sign-off report.
 
 .. list-table::
    :header-rows: 1
@@ -471,20 +481,20 @@ sign-off report.
      - layout tool's extraction
      - sign-off's report
    * - setup slack at SS
-     - +61.8 ps
-     - +71.8 ps
+     - +33.5 ps
+     - +49.4 ps
    * - setup slack at FF
-     - +338.6 ps
-     - +339.6 ps
+     - +350.0 ps
+     - +353.6 ps
    * - hold slack at SS
-     - +19.6 ps
-     - +26.9 ps
+     - +20.2 ps
+     - +23.3 ps
    * - hold slack at FF
+     - +9.3 ps
      - +9.8 ps
-     - +10.0 ps
 
-The layout tool's extraction leaves 10.0 ps less setup slack at SS than
-sign-off's report (run17: 19.4 ps, +40.4 ps against +59.8 ps), and 0.2 ps
+The layout tool's extraction leaves 15.9 ps less setup slack at SS than
+sign-off's report (run17: 19.4 ps, +40.4 ps against +59.8 ps), and 0.5 ps
 less hold at FF. The other figures of this section are run18's, on its
 final database. There the layout tool's extraction read 8.4% more net
 capacitance (206.4 pF against 190.3 pF) and left 18.4 ps less setup slack
