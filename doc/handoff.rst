@@ -259,8 +259,11 @@ the margin is set above the largest loss measured on run18 (69.1 ps);
 run21 loses 45.2 ps.
 Placement repairs to its margin twice, on the global placement and on the
 legal places. The ECO after routing repairs hold, and its hold repair
-keeps every path's setup slack above the global-route margin of 30 ps
-(``eco(hold_setup_margin)``). Its loss is held within that margin,
+keeps every path's setup slack above the larger of the global-route margin
+of 30 ps (``eco(hold_setup_margin)``) and the global-route slack less that
+margin plus 5 ps (``margins(hold_setup_headroom)``); hold repair at global
+route keeps the same rule against the clock tree's slack. On run21 both
+keep 30 ps. Its loss is held within that margin,
 counted from global route to the final stage: run21 loses 4.4 ps there
 (+33.5 ps on the flow's extraction; sign-off reads +49.4 ps). The ECO
 keeps 5% of every slew and capacitance limit.
