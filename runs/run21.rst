@@ -95,7 +95,12 @@ checks passed. The record check wrote 40 figures and compared none, and the
 lock check compared nothing, since the clone lay outside the project's
 folder (excerpt: ``runs/run21/signoff.txt``). The make run then ended in
 error on the layer RC slack rule of requirement 3 (Section 4).
-@@SECOND@@
+A second ``make signoff``, on a fresh clone of commit 7f6e6b4 (which
+records the first run's figures) in the project's folder, built the same
+final DEF byte for byte and gave **SIGNOFF PASS**: 29 checks passed, the
+lock and the record (42 of 42 items) among them, in 5,411 s with the build
+(excerpt: ``runs/run21/signoff_second.txt``). Its make run ended in error
+on the same layer RC slack rule.
 
 The table below gives the main figures of run21 against run20 and run17.
 

@@ -11,50 +11,53 @@ with ten SRAM macros.
 
 ![qpe floorplan: macros, pass-through band and port groups](doc/floorplan.png)
 
-The picture shows the floorplan of run19, the layout that the flow at
-commit a7afe8c makes, drawn by `flow/floorplan_picture.py` (`make
-floorplan-picture`); `runs/run19/layout.png` shows its routing.
+The picture shows the floorplan of run21, drawn by
+`flow/floorplan_picture.py` (`make floorplan-picture`);
+`runs/run21/layout.png` shows its routing.
 
 **qpe is not signed off.** The release is still release 1.1, commit
-1a551c9 (Section 6): its `make signoff` from a fresh clone gives SIGNOFF
-PASS with requirement 4 (stage margins) met, but requirement 3 (layer RC)
-is not met, and the requirements sign a block off only with both met on
-the same run. The fifth attempt at requirement 3 (Section 5, record of
-run19 in `runs/`) took the pass-through repeaters out of the boxes that
-caused run18's IR drop, delayed cfg_clk's tree to core_clk's, and kept
-the AXI4 read data off the WQE pair. Its fresh-clone run of commit
-a7afe8c gives **SIGNOFF PASS** with requirement 4 met, but requirement 3
-is still not met (M7 +5.42%, 72 of 200 paths outside 30 ps), and run19
-is not at least as good as run17 on hold and size, so it does not become
-release 1.2.
+1a551c9 (Section 7). run21 is the layout of the RTL that repairs the eleven
+faults found at the ports (design review, Section 6), with the four
+failures of run20's sign-off mended. A whole `make signoff` from a fresh clone of commit 7f6e6b4 gives **SIGNOFF PASS**, with the lock and the record compared. Requirement 3 (layer RC)
+is still not met: 49 of the 200 worst paths differ by more than 30 ps
+between the global-route estimate and sign-off's extraction. Under lane
+arbitration and for Sends of more than 64 bytes the descriptor and CQE
+rates fall short of 500 per 1,000 cycles, the views of run21 fail the
+project's view check on db_ready, and the block has about twice the
+planned instances.
 
-The table below gives each target of the specification against what run19
-measured (RTL of commit 8f1c57e, flow of commit a7afe8c, sign-off 1.6d),
-with run17's figure where it differs. The figures come from the
-fresh-clone run of commit a7afe8c (record of run19, Section 4), and from
-the project's scripts on the same database. A fresh clone of commit
-1828b09 rebuilt run19 on a replaced machine with every figure equal
-(record of run19, Section 6).
+The table below gives each target of the specification against what run21
+measured (RTL of merge ced91a1, flow of commit 27fab6d, sign-off 1.6d),
+with run17's figure where it differs. The figures come from the sign-off
+of run21 (record of run21, Section 3) and from the project's scripts on the
+same database. The rates come from the bench runs in that sign-off; each
+holds only under the condition given with it.
 
-| target | specification | run19 | run17 (release 1.1) | source |
+| target | specification | run21 | run17 (release 1.1) | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +71.8 ps, TNS 0 | +59.8 ps | sign-off, func, SS |
-| hold at FF | 8 ps uncertainty | +10.0 ps | +11.1 ps | sign-off, func, FF |
-| descriptors per 1,000 cycles | at least 500 | 500 | 500 | bench, +test=workload |
-| CQEs per 1,000 cycles | at least 500 | 500 | 500 | bench, +test=workload |
-| descriptor to placement command | at most 9 cycles | 7 (9 under arbitration) | the same | bench, workload and dr10_arbitration |
+| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +49.4 ps, TNS 0 | +59.8 ps | sign-off, func, SS |
+| hold at FF | 8 ps uncertainty | +9.8 ps | +11.1 ps | sign-off, func, FF |
+| descriptors per 1,000 cycles | at least 500 | 500: single-segment descriptors, each done 1 cycle after its command, no doorbell, configuration access or flush step in the window | 500 | bench, +test=workload |
+| | | 500 with each done 2 to 4 cycles after its command, in any order (fault F-9 repaired) | 398 (RTL 8f1c57e) | bench, +test=workload, ldone_ figures |
+| | | **missed**: 473.7 with lane slots granted to a doorbell, a configuration access and a flush step in the window (Specification Section 6.2 gives at least 470) | 475.3 (RTL 8f1c57e) | bench, +test=dr10_arbitration, arb_ figures |
+| | | **missed**: 260.8 for single-segment Sends of 1,024 bytes, each with a cached WQE (one every 4 cycles at most, Specification Section 6.4) | not measured | bench, +test=workload, lsend_ figures |
+| CQEs per 1,000 cycles | at least 500 | 500 under the conditions of the workload run above | 500 | bench, +test=workload |
+| | | **missed**: 484.6 with lane slots granted to a doorbell, a configuration access and a flush step | 485.4 (RTL 8f1c57e) | bench, +test=dr10_arbitration |
+| | | **missed**: 260.8 for single-segment Sends of 1,024 bytes | not measured | bench, +test=workload, lsend_ figures |
+| descriptor to placement command | at most 9 cycles | 7 (9 under arbitration, 17 for 1,024-byte Sends) | 7 (9) | bench, workload and dr10_arbitration |
 | send flush | every posted request completes in error | each request once, in SQ order | the same | bench, +test=dr16_send_flush |
-| SLVT share | at most 28% of logic instances | 4.70% at most, any stage (clock tree) | 5.37% (route) | threshold-voltage count |
-| placed instances | about 50,000 | 114,357 (106,852 logic, 7,505 taps) | 113,761 | placement (open, Section 4) |
-| die area | at most 51,350 um2 | 51,341 um2 (248.238 x 206.820 um) | the same | floorplan |
-| starting utilization | 52% | 52.00%, 60.44% after routing | 52.00%, 60.66% | floorplan and final |
-| layer RC, wire capacitance | within 5% of OpenRCX on every layer | M7 +5.42%, M5 +3.96%, the rest within 2.6% | M7 +5.40% | against sign-off's extraction (open) |
-| layer RC, slack | within 30 ps on the 200 worst paths | 72 of 200 outside, largest 55.4 ps | 18, 48.7 ps | final database against OpenRCX (open) |
-| stage margins | each met, no later stage losing more | place 93.6 ps (margin 70, loss 48.9), clock tree 44.8 (30, gain 18.9), global route 63.7 (30, loss 1.2 to routing, 1.9 to the final block), final 61.8 | met, final 40.4 | stage-margin check |
+| SLVT share | at most 28% of logic instances | 4.99% at most, any stage (placement); 3.65% final | 5.37% (route) | threshold-voltage count |
+| placed instances | about 50,000 | **missed**: 112,450 (105,073 logic, 7,377 taps) | 113,761 | placement (open, Section 4) |
+| die area | at most 51,350 um2 | 50,396 um2 (245.916 x 204.930 um) | 51,341 um2 | floorplan |
+| starting utilization | 52% | 52.01%, 62.13% after routing | 52.00%, 60.66% | floorplan and final |
+| layer RC, wire capacitance | within 5% of OpenRCX on every layer | M7 -4.15%, M5 -2.40%, the rest within 2% | M7 +5.40% | against sign-off's extraction |
+| layer RC, slack | within 30 ps on the 200 worst paths | **missed**: 49 of 200 outside, largest 66.4 ps | 18, 48.7 ps | final database against OpenRCX (open) |
+| stage margins | each met, no later stage losing more | place 97.8 ps (margin 70, loss 45.2), clock tree 52.6 (30, loss 14.8), global route 37.8 (30, loss 4.4 to the final block), final 33.5 | met, final 40.4 | stage-margin check |
 | global-route overflow | none | 0 tracks | 0 | route stage |
-| clock skew, core_clk | measured only | 52.8 ps at SS, 31.4 ps at FF; mean insertion 314.1 ps at SS (cfg_clk 320.8 ps) | 54.6 ps at SS | clock report |
-| static IR drop | 3% per rail | 1.88% (11.8 mV) on VDD, 1.47% (9.24 mV) on VSS; an estimate with the macros' stated power | 2.22% on VDD, 1.47% on VSS | sign-off |
-| power at SS | measured only | 64.5 mW, an estimate with the macros' stated power | 65.7 mW | sign-off |
+| clock slew at TT | at most 60 ps | 37.1 ps | passed | sign-off, clocks |
+| clock skew, core_clk | measured only | 66.3 ps at SS, 40.8 ps at FF; mean insertion 342.5 ps at SS (cfg_clk 377.0 ps) | 54.6 ps at SS | clock report |
+| static IR drop | 3% per rail | 2.48% (15.6 mV) on VDD, 1.58% (9.93 mV) on VSS; an estimate with the macros' stated power | 2.22% on VDD, 1.47% on VSS | sign-off |
+| power at SS | measured only | 64.45 mW, an estimate with the macros' stated power | 65.7 mW | sign-off |
 
 ## 1. Contents
 
@@ -70,7 +73,7 @@ the project's scripts on the same database. A fresh clone of commit
 | `scripts/` | the project's own measurements and checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, hand-off document, design review table and the floorplan picture |
-| `runs/` | the table of runs, a record of each run that decided something, and the routed picture and report excerpts of runs 13 to 19 |
+| `runs/` | the table of runs, a record of each run that decided something, and the routed picture and report excerpts of runs 13 to 21 |
 | `tests/` | case files and the bad inputs that each own check must fail on |
 
 ## 2. Tools
@@ -90,13 +93,14 @@ layout stage, GDS, views, the whole sign-off and the project's scripts.
 `BUILD` and `SIGNOFF_OUT` name other folders for another run. The back-end
 stages run ten threads and placement eight, pinned so that a run repeats:
 three builds of run16, on two machines, gave the same databases line for
-line. The route stage stops on global-route overflow; run19 has none.
+line, and two builds of run21 from fresh clones gave the same final DEF.
+The route stage stops on global-route overflow; run21 has none.
 
 The table below gives the make targets.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of every landing (CI): lint, model tests, sign-off's lock, design, bench and coverage checks, the four-state reset check, and the flow through placement with its checks, equivalence and early sign-off |
+| `make test` | the test command of every landing (CI): lint, model tests, sign-off's lock, design, bench and coverage checks, the four-state reset check, and the flow through placement with its checks, the clock-gate checks, equivalence and early sign-off |
 | `make rtl-checks` | at each RTL change, outside CI: the unit proofs (about 25 minutes) and sign-off's mutant check (about 50 minutes) |
 | `make place` | synthesis, floorplan, grid, scan, placement |
 | `make back-end` | clock tree, routing, ECO, fill, GDS, pictures, views, the layer RC slack and stage-margin checks, the clock report and the core_clk and cfg_clk paths |
@@ -108,16 +112,16 @@ The table below gives the make targets.
 | `make layer-rc-bound` | fits the layer RC anew into the build folder, scales every capacitance by `RC_SCALE` (0.951), and compares global-route with extracted slack at those values |
 | `make layer-rc-macros` | capacitance per um on each layer, fitted apart for wire over the macros and elsewhere |
 | `make clock-gates` | the clock gates and the registers behind each |
+| `make check-clock-gates` | every clock gate of the netlist is a qpe_clock_gate instance of the RTL, with the wrapper's cell and its SE on scan_en; its small case gives its known faults |
 | `make hold-buffers` | the hold buffers of the clock-tree stage and of the ECO, by capture clock and by unit or port group (review R-7) |
 | `make read-crossing` | the drawn wire of the AXI4 read data over the WQE pair, by layer |
 | `make model` (in `formal/`) | the Murphi models, outside CI |
 
-CI aims at 20 minutes. `make test` took 383 s (6 min) on a fresh clone
-of commit 48bc1e3 with an empty build folder and an empty HOME, on the
-replaced machine of 15 cores with no other run, and 406 s on one of
-commit 4e91ece on the machine before it. It took 418 s on one of commit
-171309b and 355 s on one of commit bb40f68, before the
-equivalence target moved its recipe into `tools/`. The unit proofs and the
+CI aims at 20 minutes. `make test` took 423 s (7 min) on a fresh clone
+of commit 21b21a0 with an empty build folder and an empty HOME, on 15
+cores beside a whole sign-off on five jobs, and passed. Before the clock
+gates of F-11 it took 383 s on one of commit 48bc1e3 with no other run.
+The unit proofs and the
 mutant check, which took CI to 51 minutes, run in `make rtl-checks` at
 each RTL change instead.
 
@@ -131,125 +135,104 @@ passed; before the change, three of five pairs failed).
 
 ## 4. State
 
-The RTL is frozen at commit 8f1c57e, its last change: the send-queue flush
-(review DR-16) and the ranking fix of the lane arbitration (DR-10). The
-bench, the proofs and runs 13 to 19 are of that RTL. A later RTL change
-needs a reason from a report, a review or a failing test, recorded in the
-review table.
+The RTL's last functional change is commit 3b622b5, the repairs of the
+eleven faults found at the ports (design review, Section 6, F-1 to F-11).
+Merge ced91a1 only declares 14 of its arrays as packed arrays, so that
+sign-off's RTL reader maps them to registers; the netlist keeps its cells
+and eqcheck proves it equal to the one before. The bench, the unit proofs
+and run21 are of that RTL. A later RTL change needs a reason from a report,
+a review or a failing test, recorded in the review table.
 
 Closed:
 
-* The RTL with the send-queue flush: a QP in error completes every posted
-  send request with one CQE in SQ order, from the WR-ID table or from its
-  send WQE read over the AXI4 master (Specification Section 5.11). Its plan
-  was reviewed against the requirements by working concrete cases; the
-  eleven findings (DR-26 to DR-36) are fixed in the plan and covered by
-  +test=dr16_send_flush.
-* The reference model (36 unit tests) and the testbench: twelve runs, all
-  passing on RTL 8f1c57e, coverage 99.2% of lines and 99.0% of branches.
-  Sign-off's mutant check in the fresh-clone run of a7afe8c caught 30 of
-  30 mutants and 20 of 20 in control logic.
-  +test=dr4_pool evicts a WQE with 13 reads in flight (DR-13);
-  +test=dr6_flush restores a QP after an error (Specification Section 10
-  item 3); +test=dr8_resets resets the core with a send-WQE read in flight
-  (DR-30).
-* Unit proofs: the lane forwarding and the WQE pool by induction (the pool
-  on a reduced copy of 4 entries and 2 QPs); the lane arbitration's slot
-  rules by induction, with covers (DR-10).
-* run19, the layout of commit a7afe8c (record of run19): SIGNOFF PASS
-  from a fresh clone, with the stage margins of Specification Section 9.8
-  met at every stage (requirement 4), no global-route overflow and no
-  router marker.
-* Static IR drop: the repeaters of the pass-through wires leave the boxes
-  after each placement repair (Specification Section 9.2); VDD drops
-  1.88% (11.8 mV), against 3.87% on run18 (record of run19, Section 1.1).
-* The AXI4 read data: the strip beside u_wqe_hi is kept empty in global
-  placement, M6 over u_wqe_hi is closed to signal wires, and the WQE
-  channel is 21.9 um wide (Specification Section 9.3). No wire from the
-  m_axi_rdata pins crosses the WQE pair (`make read-crossing`: 806 nets,
-  0 over the pair; record of run19, Section 1.3).
-* cfg_clk's tree is delayed to core_clk's by a chain of buffers ahead of
-  its root (Specification Section 9.6): mean insertion 320.8 ps against
-  core_clk's 314.1 ps at SS, and 37 hold buffers of the tree on
-  u_cfg_axil's core_clk endpoints, against 336 on run18.
-* The views: `make check-views` passes at every corner on run19's
-  hand-off, 0 of 9,302 arcs at SS and 0 of 4,506 at TT and FF outside
-  3 ps (commit 48bc1e3 on the rebuild of commit 1828b09). The 43 output
-  arcs of plc_cmd_data that failed at SS were looked up at the port load
-  alone, while the view's tables take the driver's whole load, and the
-  timer of a level above adds the pin's capacitance, the port net's wire,
-  to the port load (record of run19, Section 7). db_ready's arcs lie within
-  0.7 ps at every corner (run18: +8.90 ps at SS).
-* run19 rebuilt on a replaced machine from a fresh clone of commit 1828b09
-  with every figure equal (record of run19, Section 6). Two make runs may
-  now share one build folder.
-* The hand-off copies sign-off's SPEF of each corner only when sign-off's
-  report names the final DEF by its hash (`scripts/same_layout.py`); a
-  report with another hash fails it in `make check-views`.
-* The diagnosis of requirement 3 on run17 (record of run18, Section 1):
-  71% of the spread of the slack differences comes from the data paths,
-  through cell delays that follow the estimate's extra wire capacitance.
-  On the long paths the global routes are as long as the drawn wires; the
-  excess is the price per um, since OpenRCX reads 13.5% less than the
-  layer values on their nets.
-* Review of release 1.1 (review table, Section 5): R-6 (the four tools'
-  names, commands and messages only in `tools/`), R-7 (`make
-  hold-buffers`; report only), R-8 (the hand-off carries sign-off's
-  OpenRCX SPEF of each corner). The threshold-voltage table counts logic
-  instances apart from fill and taps, one row a stage.
-* Review of run11: R-1 to R-5 (record of run17 and earlier).
+* The repairs F-1 to F-11 (design review, Section 6): each has a bench
+  case in `tests/cases/parts/` or the clock-gate check of `make test` that
+  failed on RTL 8f1c57e and passes now. The descriptor rate with dones
+  returned 2 to 4 cycles late is 500 (F-9), and the block holds 2,347
+  clock gates through qpe_clock_gate (F-11).
+* Fourteen corrections of the Interface and the Specification: statements
+  that differed from the block, and gaps; the reset edges of Interface
+  Section 8 are as simulated.
+* run21 (record of run21): SIGNOFF PASS from a fresh clone of commit
+  27fab6d, with the stage margins of Specification Section 9.8 met
+  (requirement 4), no global-route overflow and no router marker. The four
+  failures of run20 are mended: gatesim (the bench case that raised
+  scan_en is gone), rtl (the packed arrays; all 30,948 registers proved
+  equal to the RTL), clocks (no clock gate drives more than 16 registers;
+  37.1 ps of clock slew at TT at worst) and record.
+* The bench: twelve runs pass on the RTL and, in gatesim, on the
+  synthesized and final netlists from four start states each; coverage
+  99.07% of lines and 98.72% of branches. The mutant check catches 30 of
+  30 mutants and 20 of 20 in control logic; it sets aside 10 and 105 by
+  its rule. The bench part `survivors` kills the former survivors 94 and
+  109.
+* Unit proofs on the repaired RTL: the lane forwarding and the WQE pool
+  by induction (the pool on a reduced copy of 4 entries and 2 QPs), with
+  their broken variants failing; the lane arbitration's slot rules by
+  induction, with covers; the completion order's slot proof to depth 14
+  (`make -C formal prove-cpl-order`, after the packed arrays).
+* The hand-off: `make handoff` writes the production configuration and
+  run21's views in 80 s and passes, the layer RC fit record included. The
+  Hand-off document and the Integration Notes give run21's figures; the
+  output offsets of views looked up at the port load alone stay run19's
+  (Hand-off, Section 5), since the check no longer makes that lookup.
 
 Open (rows in `signoff/pending`, each with its best figure and what limits
 it, and weaknesses found on the way):
 
-* Requirement 3, layer RC, after five attempts. Best figures run17's: M7
-  +5.40%, 18 of 200 paths outside 30 ps (48.7 ps). run19: M7 +5.42%, 72
-  outside (55.4 ps, all pessimistic), with the round-2 fit of run18's
-  floorplan; the two rounds that the requirement allows were spent there.
-  The paths outside run between cells of the WQE pool's, the reorder
-  slots' and the match pool's flop arrays, spread over the core, on long
-  nets that OpenRCX prices below the layer values (record of run19,
-  Section 3).
-* Size: 114,357 placed instances against about 50,000 planned
+* Requirement 3, layer RC. run21 meets the capacitance rule (M7 -4.15%)
+  but not the slack rule (49 of 200 paths outside 30 ps, the largest
+  66.4 ps, all pessimistic at global route). The best slack figure is
+  still run17's (18 outside, 48.7 ps). The two rounds of fitting that the
+  requirement allows were spent on run18's floorplan.
+* The rates under arbitration (473.7 descriptors and 484.6 CQEs per 1,000
+  cycles) and for Sends of more than 64 bytes (260.8) miss the target of
+  500 (table above; Specification Sections 6.2 and 6.4).
+* Size: 112,450 placed instances against about 50,000 planned
   (`runs/size.rst`).
-* The ECO inserts 3,077 hold buffers on run19 where 30 endpoints lie under
-  its 10 ps margin (R-7, report only).
-* DR-10: the lane arbitration's wait bound is proved to depth 110 only
-  (bounded model check, 98 minutes), not by induction. The slot proof is
-  bounded at 14 steps.
+* Setup margin: run21 leaves +49.4 ps at SS, against +97.8 ps on run20.
+  The renamed registers of the packed arrays gave another placement (+97.8
+  ps after placement, against +131.1 ps), and the route stage routes
+  without timing weights since commit 27fab6d (record of run21, Section 2).
+* The bench runs take 78 s in sign-off, over the 40 s that sign-off
+  notes, since the gated clocks of F-11 slow the simulation.
+* The ECO inserts 3,135 hold buffers on run21 (R-7, report only).
+* DR-10: the lane arbitration's wait bound was proved to depth 110 only
+  (bounded model check) on RTL 8f1c57e, not by induction, and was not run
+  again on the repaired RTL; nor was the completion order's wait bound.
+* The views of run21: `make check-views` fails on db_ready's two output
+  arcs at every corner, the view pessimistic both ways (at SS late +6.25
+  ps and early -11.67 ps against the block, limit 3 ps); every other arc
+  lies within 2.41 ps. run20's and run19's views passed. The cause is not
+  traced.
 
-## 5. Fifth attempt at requirement 3: run19
+## 5. run21
 
-Commit a7afe8c holds the RTL of commit 8f1c57e and the flow that makes
-run19. It is not a release: requirement 3 is not met, and run19 is not at
-least as good as run17 on every other target. The fourth attempt, run18
-(commit 5f87040), failed sign-off on static IR drop (record of run18). The
-table below gives what differs from run17.
+Commit 27fab6d holds the RTL of merge ced91a1 and the flow that makes
+run21. It is not a release: requirement 3 is not met, and run21 is not at
+least as good as run17 on setup, hold and the layer RC slack rule. The
+table below gives its sign-off runs, each `make signoff` with an empty
+build folder, alone on a machine of 15 cores (sign-off on five jobs).
 
-| figure | run19 | run17 (release 1.1) |
+| run | time | result |
 |---|---|---|
-| setup at SS, sign-off | +71.8 ps, TNS 0 | +59.8 ps |
-| hold at FF, sign-off | +10.0 ps | +11.1 ps |
-| static IR drop, VDD and VSS | 1.88% and 1.47% | 2.22% and 1.47% |
-| power at SS | 64.5 mW, an estimate with the macros' stated power | 65.7 mW |
-| placed instances | 114,357 | 113,761 |
-| view check, arcs outside 3 ps | 43 (plc_cmd_data at SS); 0 with the check of commit 48bc1e3 | 3 (db_ready), not checked again |
-| layer RC: worst layer, paths outside 30 ps | M7 +5.42%, 72 | M7 +5.40%, 18 |
+| fresh clone of commit 27fab6d, with `--record` | 5,286 s with the build | SIGNOFF PASS, 27 checks passed; record wrote 40 figures (commit 7f6e6b4) and compared none; the lock was not compared, since the clone lay outside the project's folder; the project's scripts then pass but for the layer RC slack rule of requirement 3, so make ends in error |
+| fresh clone of commit 7f6e6b4, in the project's folder | 5,411 s with the build | SIGNOFF PASS, 29 checks passed, lock and record (42 of 42 items) among them; the same final DEF as the first run; make ends in error on the layer RC slack rule of requirement 3 |
 
-The table below gives its fresh-clone run: `make signoff` then `make
-handoff` on a fresh clone of commit a7afe8c with an empty build folder,
-alone on a machine of 15 cores (sign-off with five jobs).
+The build of the first three stages took 16 s (synthesis), 20 s
+(placement) and 24 s (clock tree); the whole layout to GDS and views takes
+about 3 minutes, and sign-off the rest. The two builds gave the same final
+DEF, byte for byte.
 
-| step | time | result |
-|---|---|---|
-| `make signoff` | 1 h 36 min (5,778 s, with the build) | SIGNOFF PASS, 28 checks passed, lock, frozen, antenna, rebuilt, levels and faults not applicable; the project's scripts then pass but for the two layer RC checks of requirement 3, so make ends in error |
-| `make handoff` | 76 s | every file written; ends in error on the layer RC fit record (M7 +5.42%) |
+## 6. run20 and run19
 
-The rebuild of commit 1828b09 on the replaced machine, also of 15 cores
-with sign-off on five jobs, took 6,188 s for `make signoff` and 69 s for
-`make handoff`, with the same results.
+run20 (record of run20) is the first layout of the repaired RTL, from
+commit 3bc3134. Its sign-off failed gatesim, rtl, clocks and record, with
+setup +97.8 ps and hold +9.7 ps. run19 (record of run19) is the fifth
+attempt at requirement 3 on RTL 8f1c57e: SIGNOFF PASS from a fresh clone
+of commit a7afe8c, with M7 at +5.42% and 72 of 200 paths outside 30 ps.
 
-## 6. Release 1.1
+## 7. Release 1.1
 
 Release 1.1 is commit 1a551c9. It holds the RTL of commit 8f1c57e, the
 flow that made run17, the production configuration (`make handoff`) and
