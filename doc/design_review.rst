@@ -624,8 +624,9 @@ The faults below were found at the ports of RTL 8f1c57e. Each breaks a rule
 of the requirements, the Interface or the Specification, and each is the
 reason for an RTL or flow change. The tests are cases of
 tests/cases/parts/, which +test=dr3_write_send runs after a core reset
-each, and the clock-gate check of make test. Each test failed on RTL
-8f1c57e and passes on the repaired RTL.
+each, and the clock-gate check of make test. Each test of F-1 to F-11
+failed on RTL 8f1c57e. F-12 was found in the repair of F-7, and its test
+failed on that repair's RTL. Each test passes on the repaired RTL.
 
 .. list-table::
    :header-rows: 1
@@ -692,9 +693,12 @@ each, and the clock-gate check of make test. Each test failed on RTL
        lanes decide a QP's descriptors apart, and an error reaches the
        in-error map 2 cycles after its decision.
      - high
-     - A descriptor waits at dispatch while the other lane holds an earlier
-       descriptor of its QP (Specification Section 5.2, Interface Section
-       4.1).
+     - ctx_pipe decides two descriptors of one QP in the two lanes in
+       their order and at least 2 cycles apart: the later one waits at
+       dispatch while the other lane's read stage holds the earlier one, and
+       in its own modify stage while the earlier one is stalled; rx_match
+       also reads the send lane's error event (Specification Section 5.2,
+       Interface Section 4.1).
      - sq_error_then_write, _read_response, _send, full_ort_then_write,
        walk_then_sq_error_then_write, _send, _read_response,
        held_write_then_sq_error and _modify_stage, rx_error_then_sq_request
@@ -735,4 +739,17 @@ each, and the clock-gate check of make test. Each test failed on RTL
        group, with its test enable from scan_en; synthesis infers none
        (Specification Section 9.6).
      - make check-clock-gates (in make test), dr8_resets map_word_holds
+     - closed
+   * - F-12
+     - The repair of F-7 as first built held the later descriptor at
+       dispatch through the earlier one's decision, so a stream that
+       alternates the lanes on one QP (RX_SEGMENT, SQ_REQUEST, RX_SEGMENT,
+       TCP_ACK) ran at 400 descriptors per 1,000 cycles, below requirement
+       1. RTL 8f1c57e, before F-7's repair, ran it at 1,000.
+     - high
+     - The wait at dispatch covers only the other lane's read stage; a
+       stalled earlier descriptor holds the later one in its modify stage
+       (Specification Sections 5.2 and 6.2).
+     - lane_alternation_rate in +test=workload (500 per 1,000 cycles
+       required): 400.1 on the first repair of F-7, 500.0 after
      - closed

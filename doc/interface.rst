@@ -735,9 +735,14 @@ cycles, and behind a descriptor held in one of the cases below:
 * while placement commands wait on plc_cmd_ready, or completions wait on the
   CQE writer
 * while a lane serves a doorbell, a configuration access or a flush step
-* while an RX_SEGMENT or TERMINATE follows an SQ_REQUEST of its QP that the
-  send lane has not yet handled, or an SQ_REQUEST or TCP_ACK follows an
-  RX_SEGMENT or TERMINATE of its QP that the receive lane has not yet handled
+* while an RX_SEGMENT or TERMINATE follows an SQ_REQUEST of its QP that
+  waits in the send lane, or an SQ_REQUEST or TCP_ACK follows an RX_SEGMENT
+  or TERMINATE of its QP that waits in the receive lane; the later
+  descriptor is handled no sooner than 2 cycles after the earlier one
+
+A stream of one QP that alternates RX_SEGMENT and TCP_ACK descriptors with
+SQ_REQUEST descriptors keeps the rate of one descriptor every 2 cycles,
+since the last case arises only while the earlier descriptor waits.
 
 The descriptor input never waits on the outstanding-read (ORT) or WR-ID
 table. The offload engine keeps the rules below:

@@ -595,14 +595,30 @@ the QP's head WQE in u_wqe_hi. The head entry comes from per-QP head pointers
 in flops and needs no context read first.
 
 An error that a descriptor raises in one lane reaches the error map 2 cycles
-after the lane decides it. A descriptor therefore waits at dispatch while the
-read or modify stage of the other lane holds an earlier descriptor of its QP
-that can send the QP to error or be discarded by it: an RX_SEGMENT or
-TERMINATE waits behind an SQ_REQUEST, an SQ_REQUEST or TCP_ACK behind an
-RX_SEGMENT or TERMINATE. The wait lasts through the cycle of the decision, so
-the later descriptor finds the error in the map, and no descriptor sees the
-error of a later one. The compare reads flops in ctx_pipe only. A descriptor
-right behind such a one waits 2 cycles when the other lane decides at once.
+after the lane decides it. The pairs that this concerns are an RX_SEGMENT or
+TERMINATE behind an SQ_REQUEST of its QP, and an SQ_REQUEST or TCP_ACK behind
+an RX_SEGMENT or TERMINATE of its QP, a replayed Send included. ctx_pipe
+decides the two descriptors of such a pair in their order and at least 2
+cycles apart:
+
+* The later descriptor waits at dispatch while the read stage of the other
+  lane holds the earlier one.
+* Dispatched while the modify stage of the other lane holds the earlier one,
+  the later descriptor carries a wait flag. It waits in its own modify stage
+  until 2 cycles after the earlier one's decision, and holds its lane
+  meanwhile.
+
+rx_match reads the error map and the error events of both lanes of the
+cycle before, sq_order reads the map, so the later descriptor finds the
+error, and no descriptor sees the error of a later one. A Send that a
+descriptor waits for does not park, since the descriptor input is held
+while a Send without its data is in the modify stage. The compares read
+flops in ctx_pipe, and the lanes' update paths gain only the wait flag. When
+the earlier descriptor is decided at once, the later one is dispatched 2
+cycles after it and is not held in its modify stage, so a stream that
+alternates the lanes on one QP runs at one descriptor every 2 cycles
+(Section 6.2). The later descriptor waits longer only while the earlier one
+is stalled.
 
 5.3 Matching
 ------------
@@ -1044,8 +1060,10 @@ therefore 6 + 1 + 2 = 9 cycles, the specification's limit.
 
 These figures hold for a descriptor whose WQE is cached, which meets none of
 the seg_issue_ready stalls of Section 5.5 (all slots taken, the window, the
-64th command) and no wait for the other lane (Section 5.2), while
-plc_cmd_ready is high. A Send whose WQE must be fetched adds the host's read
+64th command), while plc_cmd_ready is high. The order between the lanes
+(Section 5.2) adds no cycle to them, since a descriptor is dispatched no
+sooner than 2 cycles after the previous one of its lane, and the other
+lane's earlier descriptor is then in its modify stage. A Send whose WQE must be fetched adds the host's read
 latency.
 
 These figures hold for descriptors offered no faster than one every 2 cycles.
@@ -1059,7 +1077,12 @@ The lanes sustain one descriptor every 2 cycles, back to back on one QP,
 because a lane alternates a read slot and a write slot, and the update path
 from the read register through the forward multiplexer to the write register
 is one cycle. The rate holds for a stream of descriptors alone, with cached
-WQEs and no stall, whatever the order and delay of the placement dones.
+WQEs and no stall, whatever the order and delay of the placement dones. It
+holds for a stream in one lane and for a stream that alternates the lanes on
+one QP, such as a received segment's RX_SEGMENT and TCP_ACK between the
+QP's SQ_REQUESTs: the order of Section 5.2 makes a descriptor wait only
+while the other lane's earlier one is in its read stage, which a descriptor
+offered every 2 cycles never meets.
 Each granted doorbell, configuration or flush slot costs one descriptor
 slot. With the shared count at its limit, the rate is at least 16 in 17 of
 the full rate, 470 descriptors per 1,000 cycles. The specification's 500

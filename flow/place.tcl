@@ -141,7 +141,7 @@ set strip_blockage [create_blockage -region [list [expr {[$wqe_hi_box xMax] / do
 # edge and u_wqe_hi's west edge start, is held thin in global placement,
 # so that the pins' routes keep their tracks there. At the core's density
 # global route overflowed by 1 track on M2 at u_wqe_hi's corner, and with
-# that corner alone held, on M4 at u_wqe_lo's (issue 25's layout).
+# that corner alone held, on M4 at u_wqe_lo's.
 set wqe_lo_box {}
 foreach inst [$block getInsts] {
   if {[regexp {u_wqe_lo[./]u_macro$} [$inst getName]]} { set wqe_lo_box [$inst getBBox] }

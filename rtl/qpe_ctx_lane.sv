@@ -21,6 +21,11 @@ module qpe_ctx_lane
   output logic                   req_ready,
   input  logic [INDEX_WIDTH-1:0] req_index,
   input  logic [OP_WIDTH-1:0]    req_op,
+  // The update follows an undecided descriptor of its QP in the other
+  // lane, and is decided only 2 cycles after that one's decision
+  input  logic                   req_after_other,
+  input  logic                   other_decided_valid,
+  input  logic [INDEX_WIDTH-1:0] other_decided_index,
 
   // Read stage, for the owner's lookahead
   output logic                   read_valid,
@@ -31,6 +36,8 @@ module qpe_ctx_lane
   // Modify stage, owner logic
   output logic                   mod_valid,
   input  logic                   mod_ready,
+  output logic                   mod_present,
+  output logic                   mod_taken,
   output logic [INDEX_WIDTH-1:0] mod_index,
   output logic [OP_WIDTH-1:0]    mod_op,
   output logic [WIDTH-1:0]       mod_old,
@@ -71,6 +78,10 @@ module qpe_ctx_lane
   logic [OP_WIDTH-1:0]    m_op;
   logic [WIDTH-1:0]       m_data;
   logic                   m_forward;
+
+  // Waits for a decision of the other lane, by stage
+  logic                   s1_wait;
+  logic                   m_wait;
 
   // Write register
   logic                   w_valid;
@@ -125,12 +136,15 @@ module qpe_ctx_lane
   assign new_context = m_config ? cfg_data_held : mod_new;
 
   // The read stage moves only into an empty modify stage, so the owner's
-  // ready reaches the write register and nothing else
-  assign fire       = m_valid & (m_config | mod_ready);
+  // ready reaches the write register and nothing else. An update that
+  // waits for the other lane is hidden from the owner; m_wait is a flop.
+  assign fire       = m_valid & ~m_wait & (m_config | mod_ready);
   assign write_now  = fire & (m_config ? cfg_write_held : mod_write);
   assign s1_advance = s1_valid & ~m_valid;
 
-  assign mod_valid = m_valid & ~m_config;
+  assign mod_valid   = m_valid & ~m_config & ~m_wait;
+  assign mod_present = m_valid & ~m_config;
+  assign mod_taken   = fire & ~m_config;
   assign mod_index = m_index;
   assign mod_op    = m_op;
   assign mod_old   = old_context;
@@ -272,6 +286,33 @@ module qpe_ctx_lane
     m_op      <= s1_op;
     m_data    <= sram_rdata;
     m_forward <= w_valid & (w_index == s1_index);
+  end
+
+  // A wait ends 2 cycles after the other lane decides a descriptor of the
+  // stage's QP: the decision is registered once by ctx_pipe and once here.
+  // The decision seen in the cycle of the accept is an earlier one.
+  logic s1_released;
+  logic m_released;
+
+  assign s1_released = other_decided_valid & (other_decided_index == s1_index);
+  assign m_released  = other_decided_valid & (other_decided_index == m_index);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_wait <= 1'b0;
+      m_wait  <= 1'b0;
+    end else begin
+      if (accept) begin
+        s1_wait <= accept_update & req_after_other;
+      end else begin
+        s1_wait <= s1_wait & ~s1_released;
+      end
+      if (s1_advance) begin
+        m_wait <= s1_wait & ~s1_released;
+      end else begin
+        m_wait <= m_wait & ~m_released;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

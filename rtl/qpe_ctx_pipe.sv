@@ -61,6 +61,7 @@ module qpe_ctx_pipe
   output logic          rq_read_advance,
   output logic          rq_mod_valid,
   input  logic          rq_mod_ready,
+  output logic          rq_mod_present,
   output logic [7:0]    rq_mod_qpn,
   output rq_lane_op_t   rq_mod_op,
   output logic [63:0]   rq_mod_old,
@@ -91,6 +92,7 @@ module qpe_ctx_pipe
   logic [7:0] desc_qpn;
   logic [1:0] desc_for_lane;
   logic [1:0] desc_behind_other_lane;
+  logic [1:0] desc_after_other_lane;
 
   assign desc_kind              = desc_data[127:126];
   assign desc_qpn               = desc_data[125:118];
@@ -412,6 +414,13 @@ module qpe_ctx_pipe
   logic [129:0] rq_read_op_bits;
   logic [129:0] rq_mod_op_bits;
   logic [129:0] sq_mod_op_bits;
+  logic         rq_mod_taken;
+  logic         sq_mod_present;
+  logic         sq_mod_taken;
+  logic         rq_decided_valid;
+  logic [7:0]   rq_decided_qpn;
+  logic         sq_decided_valid;
+  logic [7:0]   sq_decided_qpn;
   logic         sq_read_valid;
   logic [7:0]   sq_read_index;
   logic [129:0] sq_read_op_bits;
@@ -431,12 +440,17 @@ module qpe_ctx_pipe
     .req_ready      (lane_req_ready[LANE_RQ]),
     .req_index      (lane_req_index[LANE_RQ]),
     .req_op         (lane_req_op[LANE_RQ]),
+    .req_after_other     (desc_grant[LANE_RQ] & desc_after_other_lane[LANE_RQ]),
+    .other_decided_valid (sq_decided_valid),
+    .other_decided_index (sq_decided_qpn),
     .read_valid     (rq_read_valid),
     .read_index     (rq_read_qpn),
     .read_op        (rq_read_op_bits),
     .read_advance   (rq_read_advance),
     .mod_valid      (rq_mod_valid),
     .mod_ready      (rq_mod_ready),
+    .mod_present    (rq_mod_present),
+    .mod_taken      (rq_mod_taken),
     .mod_index      (rq_mod_qpn),
     .mod_op         (rq_mod_op_bits),
     .mod_old        (rq_mod_old),
@@ -465,12 +479,17 @@ module qpe_ctx_pipe
     .req_ready      (lane_req_ready[LANE_SQ]),
     .req_index      (lane_req_index[LANE_SQ]),
     .req_op         (lane_req_op[LANE_SQ]),
+    .req_after_other     (desc_grant[LANE_SQ] & desc_after_other_lane[LANE_SQ]),
+    .other_decided_valid (rq_decided_valid),
+    .other_decided_index (rq_decided_qpn),
     .read_valid     (sq_read_valid),
     .read_index     (sq_read_index),
     .read_op        (sq_read_op_bits),
     .read_advance   (sq_read_advance),
     .mod_valid      (sq_mod_valid),
     .mod_ready      (sq_mod_ready),
+    .mod_present    (sq_mod_present),
+    .mod_taken      (sq_mod_taken),
     .mod_index      (sq_mod_qpn),
     .mod_op         (sq_mod_op_bits),
     .mod_old        (sq_mod_old),
@@ -492,31 +511,58 @@ module qpe_ctx_pipe
   // --------------------------------------------------------------------------
   // Order between the lanes
   // --------------------------------------------------------------------------
-  // An error that a descriptor raises in one lane reaches the error map two
-  // cycles after its decision. A descriptor of the same QP waits at dispatch
-  // while the other lane holds an earlier one that can raise such an error
-  // or be discarded by it: an RX_SEGMENT or TERMINATE behind an SQ_REQUEST,
-  // an SQ_REQUEST or TCP_ACK behind an RX_SEGMENT or TERMINATE (a replayed
-  // Send included). The hold lasts through the decision cycle, so the error
-  // is in the map when the waiting descriptor reaches its modify stage, and
-  // a descriptor already in a lane never sees the error of a later one. The
-  // compare reads flops only and adds nothing to a lane's update path.
+  // A descriptor of one lane can send its QP to error or be discarded by an
+  // error of the other lane: an RX_SEGMENT or TERMINATE (a replayed Send
+  // included) against an SQ_REQUEST, an SQ_REQUEST or TCP_ACK against an
+  // RX_SEGMENT or TERMINATE. Such an error reaches the error map 2 cycles
+  // after its decision, and rx_match and sq_order read the map, rx_match
+  // also the send lane's error event of the cycle before. Two descriptors of
+  // one QP in the two lanes are therefore decided in their order and at
+  // least 2 cycles apart:
+  // - A descriptor waits at dispatch while the other lane's read stage
+  //   holds an earlier one of its QP. It waits no longer, so a stream that
+  //   alternates the lanes on one QP runs at one descriptor every 2 cycles.
+  // - A descriptor dispatched while the other lane's modify stage holds an
+  //   earlier one of its QP waits in its own modify stage until 2 cycles
+  //   after that one's decision. No Send that it waits for parks: rx_match
+  //   holds the descriptor input while a Send without its data is in the
+  //   receive lane's modify stage, and a Send that has its data keeps its
+  //   head entry, since eviction leaves a QP in the lane alone.
+  // While a descriptor waits at dispatch, its lane serves doorbells,
+  // accesses and visits; while it waits in the modify stage, it holds its
+  // lane. The compares read flops only, and the lanes' update paths gain
+  // only the wait flop.
   logic sq_read_request;
   logic sq_mod_request;
   logic rq_read_descriptor;
   logic rq_mod_descriptor;
 
   assign sq_read_request    = sq_read_valid & (sq_read_op_bits[129:128] == SQ_LANE_REQUEST);
-  assign sq_mod_request     = sq_mod_valid & (sq_mod_op.kind == SQ_LANE_REQUEST);
+  assign sq_mod_request     = sq_mod_present & (sq_mod_op.kind == SQ_LANE_REQUEST);
   assign rq_read_descriptor = rq_read_valid &
                               ((rq_read_kind == RQ_LANE_SEGMENT) | (rq_read_kind == RQ_LANE_TERMINATE));
-  assign rq_mod_descriptor  = rq_mod_valid &
+  assign rq_mod_descriptor  = rq_mod_present &
                               ((rq_mod_op.kind == RQ_LANE_SEGMENT) | (rq_mod_op.kind == RQ_LANE_TERMINATE));
 
-  assign desc_behind_other_lane[LANE_RQ] = (sq_read_request & (sq_read_index == desc_qpn)) |
-                                           (sq_mod_request & (sq_mod_qpn == desc_qpn));
-  assign desc_behind_other_lane[LANE_SQ] = (rq_read_descriptor & (rq_read_qpn == desc_qpn)) |
-                                           (rq_mod_descriptor & (rq_mod_qpn == desc_qpn));
+  assign desc_behind_other_lane[LANE_RQ] = sq_read_request & (sq_read_index == desc_qpn);
+  assign desc_behind_other_lane[LANE_SQ] = rq_read_descriptor & (rq_read_qpn == desc_qpn);
+  assign desc_after_other_lane[LANE_RQ]  = sq_mod_request & (sq_mod_qpn == desc_qpn);
+  assign desc_after_other_lane[LANE_SQ]  = rq_mod_descriptor & (rq_mod_qpn == desc_qpn);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_decided_valid <= 1'b0;
+      sq_decided_valid <= 1'b0;
+    end else begin
+      rq_decided_valid <= rq_mod_taken & rq_mod_descriptor;
+      sq_decided_valid <= sq_mod_taken & sq_mod_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rq_decided_qpn <= rq_mod_qpn;
+    sq_decided_qpn <= sq_mod_qpn;
+  end
 
   assign sweep_done = &lane_sweep_done;
 

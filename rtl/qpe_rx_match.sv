@@ -19,6 +19,7 @@ module qpe_rx_match
   input  logic                  read_advance,
   input  logic                  mod_valid,
   output logic                  mod_ready,
+  input  logic                  mod_present,
   input  logic [7:0]            mod_qpn,
   input  rq_lane_op_t           mod_op,
   input  logic [63:0]           mod_old,
@@ -71,6 +72,8 @@ module qpe_rx_match
 
   // Errors and flush
   input  logic [QP_COUNT-1:0]   qp_in_error,
+  input  logic                  sq_error_valid,
+  input  logic [7:0]            sq_error_qpn,
   output logic                  error_valid,
   output logic [7:0]            error_qpn,
   output logic                  protocol_error,
@@ -183,7 +186,7 @@ module qpe_rx_match
 
   assign accept_lookup_qpn = accept_qpn;
   assign accept_send       = accept_valid & is_send(accept_op);
-  assign accept_follows    = mod_valid & (mod_qpn == accept_qpn);
+  assign accept_follows    = mod_present & (mod_qpn == accept_qpn);
 
   always_comb begin
     if (accept_follows && mod_is_send && mod_segment.last) begin
@@ -343,15 +346,17 @@ module qpe_rx_match
   assign status_entry     = pool_head;
   assign pool_written     = status_entry_written;
 
-  // The error map is set a cycle after the event, so the event itself is
-  // also seen. An error of the send lane needs no such term: ctx_pipe holds
-  // an op of the QP out of the lane until the send lane has decided every
-  // earlier SQ_REQUEST of it
+  // The error map is set a cycle after an event, so this lane's error event
+  // and the send lane's are also seen. ctx_pipe decides a descriptor at
+  // least 2 cycles after an earlier SQ_REQUEST of its QP, so m_in_error,
+  // registered from these terms, then holds the request's error.
   logic read_in_error;
   logic mod_in_error;
 
-  assign read_in_error = qp_in_error[read_qpn] | (error_valid & (error_qpn == read_qpn));
-  assign mod_in_error  = qp_in_error[mod_qpn] | (error_valid & (error_qpn == mod_qpn));
+  assign read_in_error = qp_in_error[read_qpn] | (error_valid & (error_qpn == read_qpn)) |
+                         (sq_error_valid & (sq_error_qpn == read_qpn));
+  assign mod_in_error  = qp_in_error[mod_qpn] | (error_valid & (error_qpn == mod_qpn)) |
+                         (sq_error_valid & (sq_error_qpn == mod_qpn));
 
   always_ff @(posedge clk) begin
     if (read_advance) begin
@@ -575,7 +580,7 @@ module qpe_rx_match
   assign mod_new = written_context;
 
   // Lane stages and the parked Send, which eviction leaves alone
-  assign lane_busy_valid = {park_valid, mod_valid, read_valid, accept_valid};
+  assign lane_busy_valid = {park_valid, mod_present, read_valid, accept_valid};
   assign lane_busy_qpn   = {park_qpn, mod_qpn, read_qpn, accept_qpn};
 
   // --------------------------------------------------------------------------
@@ -591,8 +596,9 @@ module qpe_rx_match
   assign park_filled = fill_done & (fill_entry == park_entry);
 
   // The Send holds the descriptor input from the cycle it waits in the
-  // modify stage, so nothing passes it
-  assign desc_hold    = park_valid | (mod_valid & mod_is_send & ~data_ready);
+  // modify stage, also while it waits there for the send lane, so nothing
+  // passes it
+  assign desc_hold    = park_valid | (mod_present & mod_is_send & ~data_ready);
   assign replay_valid = park_valid & (park_ready | (park_timer == 6'(PARK_RETRY)) |
                                       (~park_has_entry & free_valid));
 

@@ -129,6 +129,7 @@ module qpe_rx_path
   logic                        rq_read_advance;
   logic                        rq_mod_valid;
   logic                        rq_mod_ready;
+  logic                        rq_mod_present;
   logic [7:0]                  rq_mod_qpn;
   rq_lane_op_t                 rq_mod_op;
   logic [63:0]                 rq_mod_old;
@@ -246,6 +247,7 @@ module qpe_rx_path
     .rq_read_advance       (rq_read_advance),
     .rq_mod_valid          (rq_mod_valid),
     .rq_mod_ready          (rq_mod_ready),
+    .rq_mod_present        (rq_mod_present),
     .rq_mod_qpn            (rq_mod_qpn),
     .rq_mod_op             (rq_mod_op),
     .rq_mod_old            (rq_mod_old),
@@ -275,6 +277,7 @@ module qpe_rx_path
     .read_advance           (rq_read_advance),
     .mod_valid              (rq_mod_valid),
     .mod_ready              (rq_mod_ready),
+    .mod_present            (rq_mod_present),
     .mod_qpn                (rq_mod_qpn),
     .mod_op                 (rq_mod_op),
     .mod_old                (rq_mod_old),
@@ -317,6 +320,8 @@ module qpe_rx_path
     .prefetch_req_qpn       (prefetch_req_qpn),
     .prefetch_depth         (prefetch_depth),
     .qp_in_error            (qp_in_error),
+    .sq_error_valid         (sq_protocol_error_valid),
+    .sq_error_qpn           (sq_protocol_error_qpn),
     .error_valid            (rx_error_valid),
     .error_qpn              (rx_error_qpn),
     .protocol_error         (protocol_error),
