@@ -1661,11 +1661,9 @@ puts it on paths that the long context-access paths share (about 1.1 ns
 from the configuration registers to the lane), and setup loses it. A trial
 that brought cfg_clk's tree to core_clk's insertion with nine root buffers
 took away the later capture edge as well, and the same crossing then
-missed setup by 41.8 ps at the clock tree. The tree's hold repair spends
-setup down to its own 30 ps margin, so the loss to the tree grows with the
-slack that placement leaves: with the AXI4 read pins below the WQE pair
-it was 47.7 to 69.1 ps in the trials of run18. The placement margin is
-therefore 70 ps, above the largest loss measured.
+missed setup by 41.8 ps at the clock tree. With the AXI4 read pins below
+the WQE pair the loss was 47.7 to 69.1 ps in the trials of run18. The
+placement margin is therefore 70 ps, above the largest loss measured.
 
 Setup repair aims at a value of its own. After placement it aims at the
 placement margin, 70 ps, and runs twice: on the global placement, and
@@ -1673,8 +1671,17 @@ again on the legal places, since legalization took one path from +80.4 to
 +53.5 ps in trial t34. With an aim of 30 ps the placed block kept 40.0 to
 46.8 ps in three trials of run18. At global route it aims at 35 ps, 5 ps
 above the margin, since legal placement and the incremental route after
-repair cost run14 0.1 ps below its margin. Hold repair keeps each stage's
-margin, not its aim.
+repair cost run14 0.1 ps below its margin.
+
+A stage that starts with more slack than the earlier stage's margin needs
+must not lose more than that margin either. After the tree and at global
+route, setup repair therefore aims at, and hold repair keeps, the larger of
+the stage's own value and the earlier stage's slack less the earlier
+margin plus 5 ps. Without this rule the hold repair after the tree spent
+setup down to the tree's 30 ps margin: run22's placement ended at
++145.1 ps, and the tree at +56.1 ps, a loss of 89.0 ps. With it the tree
+kept +84.3 ps. The ECO's hold repair follows the same rule against the
+global-route slack.
 
 The ECO after routing repairs hold at FF to 10 ps and may spend setup down
 to 0 ps, the sign-off target. Its loss is held within the global-route

@@ -27,7 +27,7 @@ back-end: final gds $(LAYOUT_PICTURE) floorplan-picture views $(B)/final/timing.
 # Stages
 # ----------------------------------------------------------------------------
 cts: $(B)/cts/qpe.odb
-$(B)/stamps/cts: $(B)/place/qpe.odb flow/cts.tcl $(STAGE_COMMON) FORCE
+$(B)/stamps/cts: $(B)/place/qpe.odb $(B)/place/timing.tsv flow/cts.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(B)/cts/qpe.odb: $(B)/stamps/cts
 	@mkdir -p $(@D)

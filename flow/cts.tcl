@@ -2,7 +2,8 @@
 # cts.tcl : clock trees and timing repair after the tree
 # ============================================================================
 #
-# Reads:  QPE_BUILD/place/qpe.odb
+# Reads:  QPE_BUILD/place/qpe.odb, and place/timing.tsv for the setup that
+#         hold repair keeps
 # Writes: QPE_BUILD/cts/qpe.odb, qpe.def, qpe.v, qpe.sdc, timing.tsv
 # Checks: every SRAM clock pin is back on a register tree leaf; cfg_clk's
 #         mean arrival within half a chain cell of core_clk's; no SLVT
@@ -346,15 +347,16 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Setup repair to the stage margin
 # ----------------------------------------------------------------------------
+set setup_keep [hold_setup_keep $cts(setup_margin) place $place(setup_margin)]
 repair_design
 guard_slvt_share
-repair_timing -setup -setup_margin $cts(setup_margin)
+repair_timing -setup -setup_margin $setup_keep
 
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
 set cells_before [lmap inst [$block getInsts] {$inst getName}]
-repair_hold $cts(hold_margin) $cts(setup_margin)
+repair_hold $cts(hold_margin) $setup_keep
 
 detailed_placement
 check_placement

@@ -120,7 +120,7 @@ set rows [list \
   [list eco_hold_setup_margin "$eco(hold_setup_margin) ps" "setup slack that the ECO's hold repair keeps" margins.tcl] \
   [list eco_slew_margin "$eco(slew_margin) %" "slew limit kept by the ECO" margins.tcl] \
   [list eco_cap_margin "$eco(cap_margin) %" "capacitance limit kept by the ECO" margins.tcl] \
-  [list hold_setup_headroom "$margins(hold_setup_headroom) ps" "setup that hold repair at global route and in the ECO keeps above the earlier stage's slack less its margin" margins.tcl]]
+  [list hold_setup_headroom "$margins(hold_setup_headroom) ps" "setup that repair after the tree, at global route and in the ECO keeps above the earlier stage's slack less its margin" margins.tcl]]
 set channel [open $config_dir/manifest.tsv w]
 puts $channel "setting\tvalue\ttightening\tfile"
 foreach row $rows {

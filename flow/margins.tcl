@@ -3,10 +3,11 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Hold repair at global route and in the ECO
+# Hold repair after the tree, at global route and in the ECO
 # ----------------------------------------------------------------------------
-# Hold repair keeps the stage's own setup margin, and no less than what the
-# earlier stage's margin lets the stage lose, plus this headroom for the
+# Setup repair after the tree and at global route aims at, and hold repair
+# keeps, the stage's own setup margin, and no less than what the earlier
+# stage's margin lets the stage lose, plus this headroom for the
 # legalization and incremental route after it (as route(setup_aim))
 set margins(hold_setup_headroom) 5     ;# ps
 

@@ -90,13 +90,14 @@ proc guard_slvt_share {} {
 }
 
 # ----------------------------------------------------------------------------
-# Setup that a stage's hold repair keeps
+# Setup that a stage's repairs keep
 # ----------------------------------------------------------------------------
 # No stage may lose more setup slack than the margin of the stage before it
-# (Specification Section 9.8). Hold repair at global route and in the ECO
-# keeps the stage's own margin, and
-# no less than the earlier stage's worst SS setup slack less that stage's
-# margin, plus the headroom that legalization and rerouting take after it.
+# (Specification Section 9.8). Setup repair after the tree and at global
+# route aims at, and hold repair there and in the ECO keeps, the stage's own
+# margin, and no less than the earlier stage's worst SS setup slack less
+# that stage's margin, plus the headroom that legalization and rerouting
+# take after it.
 proc hold_setup_keep {stage_margin earlier_stage earlier_margin} {
   global design_dir margins
   set channel [open $design_dir/$earlier_stage/timing.tsv r]
@@ -113,7 +114,7 @@ proc hold_setup_keep {stage_margin earlier_stage earlier_margin} {
     error "hold_setup_keep: no SS setup slack in $design_dir/$earlier_stage/timing.tsv"
   }
   set keep [expr {max($stage_margin, $worst - $earlier_margin + $margins(hold_setup_headroom))}]
-  puts [format "hold repair keeps %.1f ps of setup (%s ended at %.1f ps, margin %.0f ps)" \
+  puts [format "repair keeps %.1f ps of setup (%s ended at %.1f ps, margin %.0f ps)" \
           $keep $earlier_stage $worst $earlier_margin]
   return $keep
 }

@@ -13,6 +13,18 @@ read_stage cts
 file mkdir $design_dir/groute $design_dir/route
 
 # ----------------------------------------------------------------------------
+# Room for routes
+# ----------------------------------------------------------------------------
+# The M2 to M9 via stacks of the grid leave 3 M3 tracks a gcell edge in
+# their columns. Where the tree's hold buffers crowd a column's cells, global
+# route ended 1 track over on two such edges (run22, x = 107.2 um, a mux of
+# the error map). Annealing the legal placement for room for routes, with
+# timing as an aim, cleared them.
+estimate_parasitics -placement
+improve_placement
+check_placement
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Capacity cut on every layer. At 0.25 global routing left about 560
@@ -63,8 +75,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_limits $route(slew_margin) 0
 guard_slvt_share
-repair_timing -setup -setup_margin $route(setup_aim)
-repair_hold $route(hold_margin) [hold_setup_keep $route(setup_margin) cts $cts(setup_margin)]
+set setup_keep [hold_setup_keep $route(setup_margin) cts $cts(setup_margin)]
+repair_timing -setup -setup_margin [expr {max($route(setup_aim), $setup_keep)}]
+repair_hold $route(hold_margin) $setup_keep
 # Again after timing repair, whose rebuffered nets broke the slew limit
 # once extracted (run7)
 repair_limits $route(slew_margin) 0
