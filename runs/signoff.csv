@@ -14,6 +14,8 @@ qpe,bench_h1_descriptors_per_kcycle,500
 qpe,bench_h400_cqes_per_kcycle,39.1
 qpe,bench_h400_desc_to_plc_cycles,384
 qpe,bench_h400_descriptors_per_kcycle,39.1
+qpe,bench_lanes_desc_to_plc_cycles,7
+qpe,bench_lanes_descriptors_per_kcycle,500
 qpe,bench_late_cqes_per_kcycle,500
 qpe,bench_late_desc_to_plc_cycles,7
 qpe,bench_late_descriptors_per_kcycle,504.1
@@ -27,15 +29,15 @@ qpe,bench_send_flush_cqes_checked,1
 qpe,bench_slots_cqes_per_kcycle,208.9
 qpe,bench_slots_desc_to_plc_cycles,7
 qpe,bench_slots_descriptors_per_kcycle,510.9
-qpe,cell_area_um2,20956
+qpe,cell_area_um2,20432
 qpe,core_area_um2,48466.6
 qpe,die_area_um2,50395.6
 qpe,excepted_endpoints,8
 qpe,exceptions,5
-qpe,hold_slack_ns,0.009811
+qpe,hold_slack_ns,0.01022
 qpe,period_ns,1.25
-qpe,power_mw,64.4537
-qpe,setup_slack_ns,0.049395
-qpe,synth_cells,95978
-qpe,timed_endpoints,132350
-qpe,wire_length_um,1.1517e+06
+qpe,power_mw,61.4084
+qpe,setup_slack_ns,0.084247
+qpe,synth_cells,95596
+qpe,timed_endpoints,132446
+qpe,wire_length_um,1.10109e+06
