@@ -207,8 +207,9 @@ slack to the next stage. Setup repair aims at or a little above the
 margin, since the legalisation and routing after repair cost a few ps. The
 margins and aims stand in ``config/margins.tcl`` (placement's in
 ``flow/settings.tcl``); Specification Section 9.8 derives them. The table
-below gives them with the worst setup slack at SS that run21 measured at
-each stage (``scripts/stage_margins.tcl``, run by ``make handoff``).
+below gives them, with the aims that the rule at the end of this section
+set on run22 and the worst setup slack at SS that run22 measured at each
+stage (``scripts/stage_margins.tcl``, run by ``make handoff``).
 
 .. list-table::
    :header-rows: 1
@@ -223,50 +224,58 @@ each stage (``scripts/stage_margins.tcl``, run by ``make handoff``).
    * - placement
      - 70
      - 70
-     - +97.8
-     - 45.2
+     - +145.1
+     - 60.8
      - -
    * - clock tree
      - 30
-     - 30
-     - +52.6
-     - 14.8
+     - 80.1
+     - +84.3
+     - -1.1
      - 10
    * - global route
      - 30
-     - 35
-     - +37.8
-     - 4.0
+     - 59.3
+     - +85.3
+     - -24.1
      - 10
    * - route, extracted
      - 0
      - 0
-     - +33.8
-     - 0.3
+     - +109.4
+     - 34.0
      - 10 (ECO)
    * - after the ECO
      - 0
      - 0
-     - +33.5
+     - +75.4
      - -
      - -
 
 The placement margin covers the clock tree's
 loss on the crossing from cfg_clk to core_clk, whose hold repair costs
-setup on the long context-access paths down to the tree's own 30 ps
-margin; the loss therefore grows with the slack that placement leaves, and
-the margin is set above the largest loss measured on run18 (69.1 ps);
-run21 loses 45.2 ps.
+setup on the long context-access paths. The margin is set above the
+largest loss measured on run18 (69.1 ps); run22 loses 60.8 ps (run21:
+45.2 ps).
 Placement repairs to its margin twice, on the global placement and on the
-legal places. The ECO after routing repairs hold, and its hold repair
-keeps every path's setup slack above the larger of the global-route margin
-of 30 ps (``eco(hold_setup_margin)``) and the global-route slack less that
-margin plus 5 ps (``margins(hold_setup_headroom)``); hold repair at global
-route keeps the same rule against the clock tree's slack. On run21 both
-keep 30 ps. Its loss is held within that margin,
-counted from global route to the final stage: run21 loses 4.4 ps there
-(+33.5 ps on the flow's extraction; sign-off reads +49.4 ps). The ECO
-keeps 5% of every slew and capacitance limit.
+legal places. No later stage may lose more than the margin of the stage
+before it. After the clock tree and at global route, setup repair therefore
+aims at, and hold repair keeps, the larger of the stage's own value and the
+earlier stage's slack less the earlier margin plus 5 ps
+(``margins(hold_setup_headroom)``); the stage's own value is its margin of
+30 ps, and for setup repair at global route its aim of 35 ps. The ECO
+after routing repairs hold, and its hold repair keeps every path's setup
+slack above the larger of the global-route margin of 30 ps
+(``eco(hold_setup_margin)``) and the global-route slack less that margin
+plus 5 ps. Without the rule after the tree, hold repair there spent setup
+down to the tree's own 30 ps margin (Specification Section 9.8). On run22
+the tree keeps 80.1 ps (placement ended at +145.1 ps, margin 70 ps),
+global route keeps 59.3 ps (the tree ended at +84.3 ps, margin 30 ps) and
+the ECO keeps 60.3 ps (global route ended at +85.3 ps, margin 30 ps), as
+each stage's log states; on run21 global route and the ECO kept 30 ps. The
+ECO's loss is held within the global-route margin, counted from global
+route to the final stage: run22 loses 9.9 ps there (+75.4 ps on the flow's
+extraction). The ECO keeps 5% of every slew and capacitance limit.
 
 
 3. Measured again on a new block
