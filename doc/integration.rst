@@ -48,7 +48,7 @@ across the block.
 =======
 
 Every signal pin lies on the die edge. The table below gives the groups by
-edge, read from run21's routed DEF, with the span of their placement
+edge, read from run22's routed DEF, with the span of their placement
 points along the edge (from
 the west end of the north and south edges, from the south end of the east
 and west edges).
@@ -67,25 +67,25 @@ and west edges).
      - west
      - 65
      - 41
-     - 74.4 to 81.9
+     - 74.3 to 81.9
      - M4, M6
    * - clocks, resets
      - west
      - 6
      - 0
-     - 82.0 to 101.1
+     - 82.0 to 95.9
      - M4, M6
    * - desc_*
      - west
      - 129
      - 3
-     - 102.5 to 125.1
+     - 102.5 to 125.4
      - M4, M6
    * - m_axi_aw*, w*, b*
      - east
      - 9
      - 373
-     - 16.7 to 58.8
+     - 17.9 to 58.8
      - M4, M6
    * - plc_done_*
      - east
@@ -97,7 +97,7 @@ and west edges).
      - east
      - 1
      - 129
-     - 61.7 to 72.5
+     - 64.7 to 72.5
      - M4, M6
    * - db_*
      - east
@@ -115,7 +115,7 @@ and west edges).
      - north
      - 576
      - 0
-     - 2.2 to 39.5
+     - 2.2 to 39.4
      - M3, M5, M7
    * - pt_out_*
      - south
@@ -127,11 +127,11 @@ and west edges).
      - south
      - 21
      - 19
-     - 44.0 to 235.8
+     - 44.0 to 235.5
      - M3, M5, M7
 
-The clock and reset pins lie on the west edge in the order core_clk,
-cfg_clk, cfg_rst_n, core_rst_n, pt_rst_n, pt_clk, from south to north.
+The clock and reset pins lie on the west edge in the order cfg_clk,
+cfg_rst_n, core_rst_n, core_clk, pt_rst_n, pt_clk, from south to north.
 pt_in_* and pt_out_* lie in the same band above the pass-through
 registers, but the two edges do not keep the same
 bit order. The supply pins are the M9 straps, VDD and
@@ -142,7 +142,7 @@ height of the die.
 3. Clocks
 =========
 
-The block takes three clocks, given in the table below with run21's
+The block takes three clocks, given in the table below with run22's
 insertion delay from the pin to the registers (mean, and the skew across
 the registers), as ``make clock-report`` reads them on the final block.
 
@@ -158,24 +158,24 @@ the registers), as ``make clock-report`` reads them on the final block.
    * - core_clk
      - 800 MHz
      - chip core clock
-     - 342.5 ps, skew 66.3 ps
-     - 206.7 ps, skew 40.8 ps
+     - 336.7 ps, skew 72.4 ps
+     - 206.0 ps, skew 44.4 ps
    * - cfg_clk
      - 400 MHz
      - core_clk divided by 2 in the chip, rising edges aligned
-     - 377.0 ps, skew 1.9 ps
-     - 213.6 ps, skew 3.3 ps
+     - 357.8 ps, skew 2.0 ps
+     - 205.9 ps, skew 1.8 ps
    * - pt_clk
      - 1.0 GHz
      - the DMA block's receive clock, asynchronous to the others
-     - 168.2 ps, skew 13.3 ps
-     - 98.9 ps, skew 16.0 ps
+     - 173.8 ps, skew 20.8 ps
+     - 103.6 ps, skew 13.0 ps
 
 cfg_clk's tree carries a chain of buffers ahead of its root, so that its
 mean insertion equals core_clk's within half a buffer at SS
-(Specification, Section 9.6). On run21 the chain holds 10 buffers.
-cfg_clk's mean insertion at SS is 379.4 ps against core_clk's 363.6 ps
-after the clock tree, and 377.0 ps against 342.5 ps on the final block.
+(Specification, Section 9.6). On run22 the chain holds 9 buffers.
+cfg_clk's mean insertion at SS is 362.0 ps against core_clk's 364.2 ps
+after the clock tree, and 357.8 ps against 336.7 ps on the final block.
 On run18, without the chain, cfg_clk's mean insertion at SS was 122.4 ps
 against core_clk's 316.3 ps.
 
@@ -183,8 +183,8 @@ The block times cfg_clk synchronously with core_clk, with no synchronizers
 on the crossing. The rising edge of cfg_clk must reach its pin within
 30 ps of the rising edge of core_clk at its pin, early or late, at every
 corner. The block's SDC adds these 30 ps to the inter-clock uncertainty in
-both directions. With it, run21 leaves +135.4 ps of setup (cfg_clk to
-core_clk, SS) and +30.1 ps of hold (core_clk to cfg_clk, FF) on the
+both directions. With it, run22 leaves +211.4 ps of setup (cfg_clk to
+core_clk, SS) and +38.5 ps of hold (core_clk to cfg_clk, FF) on the
 crossing, on the flow's extraction (``make cross-clock``). A larger
 offset makes the block's timing invalid. The two instances may share a
 divider or have one each, as long as the offset holds at each instance's pins.
@@ -381,7 +381,7 @@ with the macros' stated power.
 8. Scan and test ports
 ======================
 
-Scan is full. The table below gives the chains of run21, stitched by
+Scan is full. The table below gives the chains of run22, stitched by
 location after placement, with their ports on the south edge.
 
 .. list-table::
@@ -394,7 +394,7 @@ location after placement, with their ports on the south edge.
      - ports
    * - core_clk
      - 16
-     - 1,852 to 1,853
+     - 1,853 to 1,854
      - scan_core_in[15:0], scan_core_out[15:0]
    * - cfg_clk
      - 1
