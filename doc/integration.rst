@@ -12,11 +12,11 @@ and host interface, and carries its own DMA block's receive payload bus
 across. The two instances share no signal: each has its own clocks, resets,
 scan chains and register space on the configuration bus. The ports are
 specified in the Cranbrook-QPE Interface and the Cranbrook-QPE
-Specification, Section 3. The figures are from run21, the routed block of
-commit 27fab6d (RTL of merge ced91a1), from its fresh-clone run and from
-its sign-off; ``make check-views`` compared its views with run21 itself
-(record of run21) and found db_ready's output arcs outside its 3 ps
-(Section 9). Sections 5 and 10 time the block on sign-off's extraction,
+Specification, Section 3. The figures are from run22, the routed block of
+commit 761b63a (RTL of commit f39e3a5), from its fresh-clone run and from
+its sign-off; ``make check-views`` compared its views with run22 itself
+(record of run22) and found the output arcs of db_ready, m_axi_arid[0]
+and s_axil_rdata[0] outside its 3 ps (Section 9). Sections 5 and 10 time the block on sign-off's extraction,
 which the views carry (Section 10).
 
 
@@ -273,17 +273,16 @@ BUFx4_ASAP7_75t_R and each output loads 5 fF. Hold inside the block is met
 with an input delay of 0.
 
 The views give the same paths from the clock pin. The table below gives
-run21's worst figure of each group, as the view check timed the block on
+run22's worst figure of each group, as the view check timed the block on
 sign-off's extraction (Section 10): the setup and hold that each input
 needs at its pin, measured from the clock edge at the block's clock pin,
 and the clock-to-output at 5 fF, at ideal input slews and without clock
 uncertainty. Each figure is the block's own timing in the check, the
 largest setup, the largest hold, the latest output and the earliest
 output over the group's ports; the scan_* row takes the core_clk chains'
-ports only. The Liberty views give the same figures within 3 ps at every
-corner, except db_ready's output arcs (Section 9): at FF the view's
-earliest db_ready output is 261.2 ps, below the row's 263.0 ps. The
-s_axil_* row moves with cfg_clk's
+ports only. The Liberty views give the same figures within 3 ps, on run22
+within 0.9 ps; the output arcs that the check finds outside 3 ps
+(Section 9) set none of them. The s_axil_* row moves with cfg_clk's
 insertion, which the delay chain of Section 3 lengthens.
 
 .. list-table::
@@ -296,35 +295,35 @@ insertion, which the delay chain of Section 3 lengthens.
      - latest output at SS (ps)
      - earliest output at FF (ps)
    * - desc_*
-     - 74.5
-     - 161.6
-     - 796.2
-     - 304.9
+     - 87.5
+     - 149.8
+     - 700.7
+     - 297.3
    * - db_*, plc_cmd_*, plc_done_*
-     - 133.3
-     - 157.3
-     - 655.4
-     - 263.0
+     - 102.0
+     - 145.7
+     - 661.3
+     - 255.2
    * - m_axi_*
-     - 81.9
-     - 157.6
-     - 730.4
-     - 250.0
+     - 83.6
+     - 150.8
+     - 679.1
+     - 241.5
    * - s_axil_*
-     - 63.1
-     - 156.6
-     - 837.1
-     - 289.9
+     - 85.6
+     - 155.5
+     - 658.8
+     - 251.1
    * - pt_in_*, pt_out_*
-     - 56.2
-     - 62.6
-     - 322.1
-     - 141.4
+     - 43.1
+     - 69.8
+     - 336.5
+     - 143.8
    * - scan_* (core_clk chains)
-     - -17.8
-     - 155.6
-     - 545.9
-     - 269.3
+     - 13.9
+     - 148.6
+     - 539.0
+     - 246.1
 
 The hold left at the boundary is small. At FF, run21's worst hold slack
 in sign-off is +9.8 ps, on a scan path between two registers of the
@@ -335,7 +334,7 @@ repairs hold to 10 ps on the flow's timer; on run21's final block that
 timer reads hold at FF 0.5 ps below sign-off's (``make flow-timing``).
 Flat timing at the chip reads hold inside a block a few ps worse than the
 block alone. The chip must keep the data at pt_in_* stable at least
-62.6 ps after the pt_clk edge at the block's pin, at FF (run21, sign-off's
+69.8 ps after the pt_clk edge at the block's pin, at FF (run22, sign-off's
 extraction).
 
 
@@ -433,22 +432,28 @@ leaves out the items below, which the chip covers by its own means.
 * Exact SRAM timing. Paths that touch the macros rest on their typical-only
   views with a 10% derate, and are estimates.
 * Corner RC. The kit's extraction rules hold one model, so sign-off's
-  SPEFs of the three corners are one extraction; on run21 the three files
+  SPEFs of the three corners are one extraction; on run22 the three files
   are equal.
 
 The view check compares the model with the block's own timing at every
-corner, both on the same SPEF. On run21 it finds every arc within 3 ps
-except db_ready's two output arcs at each corner: the view reads db_ready
-late up to 6.25 ps above the block and early up to 11.67 ps below it, at
-SS, which is pessimistic for both setup and hold; the cause is not
-traced. The largest other output difference is 2.41 ps at SS
-(m_axi_araddr[0], late). Each output pin of the model carries its port
-net's wire as its capacitance (up to 1.53 fF, on plc_cmd_data[101]), and
-its clock-to-output tables are indexed by the driver's whole load. The
+corner, both on the same SPEF. On run22 it finds every arc within 3 ps
+except five output arcs at SS and three at TT and at FF, and ``make
+check-views`` ends in error. The view reads db_ready late 3.61, 4.43 and
+4.23 ps above the block at SS, TT and FF, which is pessimistic for setup;
+its early arc agrees within 0.10 ps. It reads s_axil_rdata[0] late 7.29,
+4.66 and 3.02 ps below the block and early 6.36, 4.32 and 3.22 ps below
+it, which is optimistic for setup and pessimistic for hold. At SS it
+reads m_axi_arid[0] late 4.85 ps and early 4.36 ps below the block (at TT
+2.88 and 2.99 ps, within 3 ps). The cause is not traced (run21: db_ready's
+two arcs alone, late up to 6.25 ps above the block and early up to
+11.67 ps below it, at SS). Every other output arc lies within 2.99 ps
+(m_axi_arid[0], early at TT). Each output pin of the model carries its
+port net's wire as its capacitance (up to 6.18 fF, on m_axi_araddr[63]),
+and its clock-to-output tables are indexed by the driver's whole load. The
 chip's timer must add the pin's capacitance to the load on the port, as
 the layout tool's timer does; on run19's views a timer that left it out
 read the outputs up to 4.12 ps early at SS, optimistic for setup (run19's
-figure, not measured again on run21). The views and
+figure, not measured again on run22). The views and
 the check are described in the Cranbrook-QPE Hand-off, Sections 4 and 5.
 
 
