@@ -381,8 +381,8 @@ so the check looks each output arc up at 5 fF plus the pin's capacitance.
 Before the comparison, ``scripts/view_top_load.tcl`` instantiates each
 corner's view in a top of its own, loads one output with 5 fF and
 requires the timer's load on the arc to be 5 fF plus that pin's
-capacitance within 0.01 fF. On run21 it reads 6.3087 fF for db_ready,
-whose pin carries 1.3087 fF, at every corner.
+capacitance within 0.01 fF. On run22 it reads 10.2484 fF for desc_ready,
+whose pin carries 5.2484 fF, at every corner.
 
 An arc that only one side has fails, and so does an arc of any other kind
 than these and the clock pins' own.
@@ -395,9 +395,9 @@ clock uncertainty, so the block is
 timed with none. Its clock-to-output arcs carry no derate, since the level
 above derates them as cell delays, so outputs are timed without the 5% OCV;
 its setup and hold arcs keep it. The tolerance is 3 ps. The table below
-gives the result on run21's hand-off with sign-off's extraction: ``make
-handoff``, then ``make check-views``, in the fresh clone of commit 27fab6d
-after its sign-off (record of run21).
+gives the result on run22's hand-off with sign-off's extraction: ``make
+handoff``, then ``make check-views``, in a fresh clone of commit 761b63a,
+on the build and the sign-off run of run22's fresh-clone sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -409,32 +409,38 @@ after its sign-off (record of run21).
      - largest differences
    * - SS
      - 9,302
-     - 2
-     - every one of the 2,398 pins equal; db_ready late +6.25 ps and
-       early -11.67 ps; of the other arcs, setup 0.27 ps, hold 0.61 ps,
-       outputs m_axi_araddr[0] late -2.41 ps and early -2.38 ps
+     - 5
+     - every one of the 2,398 pins equal; db_ready late +3.61 ps,
+       m_axi_arid[0] late -4.85 ps and early -4.36 ps, s_axil_rdata[0]
+       late -7.29 ps and early -6.36 ps; of the other arcs, setup 0.27 ps,
+       hold 0.71 ps, outputs pt_out_data[0] late -1.94 ps and early
+       -1.83 ps
    * - TT
      - 4,506
-     - 2
-     - db_ready late +4.35 ps and early -7.07 ps; of the other arcs,
-       setup 0.21 ps, hold 0.43 ps, outputs m_axi_araddr[0] late -1.52 ps
-       and early -1.76 ps
+     - 3
+     - db_ready late +4.43 ps, s_axil_rdata[0] late -4.66 ps and early
+       -4.32 ps; of the other arcs, setup 0.15 ps, hold 0.47 ps, outputs
+       m_axi_arid[0] late -2.88 ps and early -2.99 ps
    * - FF
      - 4,506
-     - 2
-     - db_ready late +3.35 ps and early -3.44 ps; of the other arcs,
-       setup 0.11 ps, hold 0.31 ps, outputs m_axi_araddr[0] late -1.00 ps
-       and early -1.30 ps
+     - 3
+     - db_ready late +4.23 ps, s_axil_rdata[0] late -3.02 ps and early
+       -3.22 ps; of the other arcs, setup 0.11 ps, hold 0.36 ps, outputs
+       m_axi_arid[0] late -1.69 ps and early -2.46 ps
 
-The check fails on run21, on db_ready's two output arcs at every corner,
-and ``make check-views`` ends in error. The view reads db_ready late
-6.25, 4.35 and 3.35 ps above the block's own timing at SS, TT and FF, and
-early 11.67, 7.07 and 3.44 ps below it, so it is pessimistic for both
-setup and hold at the level above; the cause is not traced (run19: within
-0.7 ps at every corner; run17: late 6 to 10 ps above). Every other arc
-lies within 2.41 ps. plc_cmd_data[101], whose port net carries 1.530 fF
-of wire, the most of any output, reads 590.37 ps late at SS against the
-block's 589.80 ps.
+The check fails on run22, on the output arcs of three ports, and ``make
+check-views`` ends in error. The view reads db_ready late 3.61, 4.43 and
+4.23 ps above the block's own timing at SS, TT and FF, which is
+pessimistic for setup at the level above; its early arc lies within
+0.10 ps. It reads s_axil_rdata[0] late 7.29, 4.66 and 3.02 ps below the
+block and early 6.36, 4.32 and 3.22 ps below it, which is optimistic for
+setup and pessimistic for hold, and m_axi_arid[0] at SS late 4.85 ps and
+early 4.36 ps below it. The cause is not traced (run21: db_ready's two
+output arcs alone, late 6.25, 4.35 and 3.35 ps above and early 11.67,
+7.07 and 3.44 ps below; run19: within 0.7 ps at every corner; run17:
+db_ready late 6 to 10 ps above). Every other arc lies within 2.99 ps.
+m_axi_araddr[63], whose port net carries 6.182 fF of wire, the most of
+any output, reads 569.33 ps late at SS against the block's 569.13 ps.
 
 On run19's views, looked up at 5 fF alone, as the check did until commit
 48bc1e3, every output arc read below the block, by up to 4.12 ps at SS,
@@ -442,10 +448,10 @@ and 43 arcs of plc_cmd_data failed there. On run19,
 ``scripts/view_output_load.tcl`` (``make view-load``) confirmed the
 cause: with each driver's load held at 5 fF, the block agreed with those
 lookups within 0.96 ps at SS. These figures are run19's. The check no
-longer looks the views up at 5 fF alone, so on run21 ``make view-load``
+longer looks the views up at 5 fF alone, so on run22 ``make view-load``
 sets lookups at 5 fF plus the pin against the held load, and its
-differences (up to 10.77 ps at SS on db_ready, 5.82 ps on the other
-outputs) do not test that cause.
+differences (up to 17.68 ps at SS, on m_axi_araddr[44]; 8.97 ps on
+db_ready) do not test that cause.
 
 The bad input moves one LEF pin by one M4 track
 (``tests/cases/views_pin_moved.awk``) and puts one setup arc 20 ps late
