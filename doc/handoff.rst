@@ -19,8 +19,8 @@ check-views`` then checks the views against the block.
 
 ``make handoff`` writes every file even when a record fails. It then
 prints the layer RC fit record and ends in error if any layer lies
-outside 5% of extraction. On run21 every layer lies within it
-(Section 2.3).
+outside 5% of extraction. On run22 M7 lies outside it, at -5.01%, and
+``make handoff`` ends in error (Section 2.3).
 
 
 1. Contents
@@ -148,7 +148,7 @@ with it. It was fitted by ``scripts/layer_rc.py fit`` to an OpenRCX
 extraction of trial t33, the first build of run18's floorplan (record of
 run18, Section 3). The fit record compares each layer's wire capacitance
 with sign-off's extraction of the block that is handed off; the limit is
-5% per layer. The table below gives the record of run21, the layout of
+5% per layer. The table below gives the record of run22, the layout of
 this hand-off, as ``make handoff`` wrote it.
 
 .. list-table::
@@ -161,39 +161,40 @@ this hand-off, as ``make handoff`` wrote it.
      - estimated (fF)
      - error
    * - M2
-     - 69,669
-     - 20,109.9
-     - 19,889.6
-     - -1.10%
+     - 65,718
+     - 19,054.0
+     - 18,885.6
+     - -0.88%
    * - M3
-     - 70,767
-     - 41,724.2
-     - 41,321.8
-     - -0.96%
+     - 66,835
+     - 40,737.5
+     - 40,229.9
+     - -1.25%
    * - M4
-     - 50,743
-     - 44,860.1
-     - 44,666.3
-     - -0.43%
+     - 46,879
+     - 41,554.2
+     - 41,763.5
+     - +0.50%
    * - M5
-     - 21,379
-     - 36,546.7
-     - 35,668.0
-     - -2.40%
+     - 20,192
+     - 35,371.3
+     - 34,455.2
+     - -2.59%
    * - M6
-     - 10,326
-     - 22,646.3
-     - 22,211.5
-     - -1.92%
+     - 9,409
+     - 20,249.8
+     - 20,175.6
+     - -0.37%
    * - M7
-     - 5,386
-     - 17,518.3
-     - 16,791.0
-     - -4.15%
+     - 4,965
+     - 17,599.3
+     - 16,716.8
+     - -5.01%
 
-Every layer lies within the 5% limit on run21, and the record written by
-``make handoff`` passes. The estimate lies below extraction on every
-layer; M7 lies furthest, at -4.15% (run19: +5.42%, over the limit).
+On run22 M7 lies outside the 5% limit, at -5.01%, and the record written
+by ``make handoff`` fails; every other layer lies within it. The estimate
+lies below extraction on every layer but M4 (+0.50%); M7 lies furthest
+(run21: -4.15%, within the limit; run19: +5.42%, over it).
 OpenRCX's M7 capacitance per um moved by 9.8%
 between seven layouts of run18's floorplan, so one value per layer is not held
 within 5% of each of them (record of run18, Section 3). A new block must
@@ -275,7 +276,8 @@ the ECO keeps 60.3 ps (global route ended at +85.3 ps, margin 30 ps), as
 each stage's log states; on run21 global route and the ECO kept 30 ps. The
 ECO's loss is held within the global-route margin, counted from global
 route to the final stage: run22 loses 9.9 ps there (+75.4 ps on the flow's
-extraction). The ECO keeps 5% of every slew and capacitance limit.
+extraction; sign-off reads +84.2 ps). The ECO keeps 5% of every slew and
+capacitance limit.
 
 
 3. Measured again on a new block
@@ -298,8 +300,8 @@ below.
    the final database against sign-off's SPEF): on the 200 worst
    endpoints, global-route slack against extracted slack must agree
    within 30 ps. run17 had 18 endpoints outside, the largest by 48.7 ps,
-   and run21 has 49, the largest by 66.4 ps, so this check is open on
-   qpe.
+   and run22 has 27, the largest by 58.0 ps (run21: 49, by 66.4 ps), so
+   this check is open on qpe.
    Where it fails, ``make layer-rc-bound`` refits the layer RC and sets every layer 4.9% below
    extraction, the lowest that step 3 allows; paths that stay outside there
    are beyond the reach of the layer RC (run16: 3 of 200, record *requirement
@@ -355,8 +357,8 @@ clock port enters every arc of the model, so the views' SDC has none.
 The views carry sign-off's extraction because the block is signed off on
 it. The layout tool's own extraction, which the flow's stages read, gave
 8.6% more net capacitance on run17 and 19.4 ps less setup slack at SS
-(+40.4 ps against sign-off's +59.8 ps); on run21 it reads +33.5 ps against
-sign-off's +49.4 ps, 15.9 ps less (``make flow-timing``).
+(+40.4 ps against sign-off's +59.8 ps); on run22 it reads +75.4 ps against
+sign-off's +84.2 ps, 8.8 ps less (``make flow-timing``).
 Views written on it asked up to 13.0 ps less hold of the inputs at FF.
 The Cranbrook-QPE Integration Notes, Section 10, give every corner.
 
@@ -464,6 +466,8 @@ On the release run of 1.0 (a fresh clone of commit 6fae3ef), ``make
 handoff`` took 89 s after ``make signoff`` and ended in error on the layer
 RC fit record, with every file written; on that of 1.1 (commit 1a551c9)
 it took 63 s and ended the same way, as it did on run19 (M7 +5.42%). On
-the fresh clone of run21 (commit 27fab6d), ``make handoff`` took 80 s
-after sign-off, wrote every file and passed: every layer lies within 5%
-of extraction (M7 -4.15%).
+the fresh clone of run21 (commit 27fab6d) it took 80 s after sign-off,
+wrote every file and passed (M7 -4.15%). On run22, in a fresh clone of
+commit 761b63a with the build and sign-off run of run22's fresh clone,
+``make handoff`` took 93 s after sign-off, wrote every file and ended in
+error on the layer RC fit record: M7 lies at -5.01% of extraction.
