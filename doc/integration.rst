@@ -325,13 +325,14 @@ insertion, which the delay chain of Section 3 lengthens.
      - 539.0
      - 246.1
 
-The hold left at the boundary is small. At FF, run21's worst hold slack
-in sign-off is +9.8 ps, on a scan path between two registers of the
-pass-through's second stage. The flow's timer reads its worst, +9.3 ps,
-on pt_in_data[293] into the first pass-through stage, with an input delay
-of 0 from the mean register arrival and 8 ps of hold uncertainty. The ECO
-repairs hold to 10 ps on the flow's timer; on run21's final block that
-timer reads hold at FF 0.5 ps below sign-off's (``make flow-timing``).
+The hold left at the boundary is small. At FF, run22's worst hold slack
+in sign-off is +10.2 ps, on pt_in_data[182] into the first pass-through
+stage, with an input delay of 0 from the mean register arrival and 8 ps
+of hold uncertainty. The flow's timer reads its worst, +10.8 ps, on a
+scan path into a register of the pass-through's second stage
+(stage2_data[352]). The ECO repairs hold to 10 ps on the flow's timer; on
+run22's final block that timer reads hold at FF 0.6 ps above sign-off's
+(``make flow-timing``; run21: 0.5 ps below).
 Flat timing at the chip reads hold inside a block a few ps worse than the
 block alone. The chip must keep the data at pt_in_* stable at least
 69.8 ps after the pt_clk edge at the block's pin, at FF (run22, sign-off's
@@ -358,22 +359,22 @@ south edges, where each strap has a pin shape.
 The specification's limit for static IR drop is 3% of the supply per rail
 inside the block, measured from its M9 straps, with the macros at 1.5 mW
 (256x64, 128x64) and 3.0 mW (256x128, 64x256) and the activity of the
-bench's workload run. The block takes 3% of the chip's budget. run21's
-sign-off reads 2.48% on VDD (15.6 mV at 0.63 V) and 1.58% on VSS
-(9.93 mV), so both rails lie within the 3% limit (run18: VDD 3.87%, over
-it). The worst drop on VDD lies at the west edge, at the pt_clk leaf buffer
-clkbuf_leaf_0_pt_clk (2.457, 175.23 um), west of the first VDD strap on
-M9 (x 10.26 um; the first VSS strap is at x 4.86 um). The repeaters of
-the pass-through wires no longer stand in the boxes (record of run19,
-Section 1.1). The worst drop on VSS lies at u_ort's macro. These figures
-are estimates: the macros' power is what their Liberty and the stated
-figures give, and the activity comes from a simulation without cell
-delays. The drops of the levels add,
+bench's workload run. The block takes 3% of the chip's budget. run22's
+sign-off reads 2.93% on VDD (18.5 mV at 0.63 V) and 1.58% on VSS
+(9.93 mV), so both rails lie within the 3% limit (run21: VDD 2.48%;
+run18: VDD 3.87%, over it). The worst drop on VDD lies at the west edge,
+at the pt_clk leaf buffer clkbuf_leaf_17_pt_clk (2.457, 175.23 um), west
+of the first VDD strap on M9 (x 10.26 um; the first VSS strap is at
+x 4.86 um). The repeaters of the pass-through wires no longer stand in the
+boxes (record of run19, Section 1.1). The worst drop on VSS lies at
+u_ort's macro. These figures are estimates: the macros' power is what
+their Liberty and the stated figures give, and the activity comes from a
+simulation without cell delays. The drops of the levels add,
 so the chip's grid from its bumps to the block's M9 straps must keep its
 own static drop within the chip's total budget less the block's 3%.
 
-run21's sign-off power at SS is 64.45 mW for each instance, 42.49 mW of
-it in the ten macros and 9.97 mW in the clock network, also an estimate
+run22's sign-off power at SS is 61.41 mW for each instance, 42.47 mW of
+it in the ten macros and 7.13 mW in the clock network, also an estimate
 with the macros' stated power.
 
 
@@ -473,10 +474,10 @@ times the block on the same SPEF.
 The layout tool's own extraction, which the flow's stages read, gives more
 capacitance. Views written on it ask the chip for more setup at most inputs
 than sign-off's timing does, and for less hold, which is optimistic at the
-chip. The table below compares the two on run21's final database: the
+chip. The table below compares the two on run22's final database: the
 worst slack of the functional mode at SS and FF, timed in the layout tool
 with the flow's SDC on its own extraction (``make flow-timing``), beside
-the figure of run21's sign-off report.
+the figure of run22's sign-off report.
 
 .. list-table::
    :header-rows: 1
@@ -486,26 +487,27 @@ the figure of run21's sign-off report.
      - layout tool's extraction
      - sign-off's report
    * - setup slack at SS
-     - +33.5 ps
-     - +49.4 ps
+     - +75.4 ps
+     - +84.2 ps
    * - setup slack at FF
-     - +350.0 ps
-     - +353.6 ps
+     - +342.4 ps
+     - +343.8 ps
    * - hold slack at SS
-     - +20.2 ps
-     - +23.3 ps
+     - +21.2 ps
+     - +21.5 ps
    * - hold slack at FF
-     - +9.3 ps
-     - +9.8 ps
+     - +10.8 ps
+     - +10.2 ps
 
-The layout tool's extraction leaves 15.9 ps less setup slack at SS than
-sign-off's report (run17: 19.4 ps, +40.4 ps against +59.8 ps), and 0.5 ps
-less hold at FF. The other figures of this section are run18's, on its
-final database. There the layout tool's extraction read 8.4% more net
-capacitance (206.4 pF against 190.3 pF) and left 18.4 ps less setup slack
-at SS on the same timer. At the ports, the views of the two extractions
-differed by up to 20.3 ps (setup of desc_data[26] at SS). On sign-off's
-extraction the setup arcs lay 4.7 ps lower and the hold arcs 4.3 ps higher
+The layout tool's extraction leaves 8.8 ps less setup slack at SS than
+sign-off's report (run21: 15.9 ps; run17: 19.4 ps, +40.4 ps against
++59.8 ps), and 0.6 ps more hold at FF (run21: 0.5 ps less). The other
+figures of this section are run18's, on its final database. There the
+layout tool's extraction read 8.4% more net capacitance (206.4 pF against
+190.3 pF) and left 18.4 ps less setup slack at SS on the same timer. At
+the ports, the views of the two extractions differed by up to 20.3 ps
+(setup of desc_data[26] at SS). On sign-off's extraction the setup arcs
+lay 4.7 ps lower and the hold arcs 4.3 ps higher
 on average at SS. At FF, 1,072 of the 1,088 hold arcs lay higher, by up to
 9.9 ps (pt_in_ctrl[9], 54.1 ps against 44.2 ps). The clock-to-output arcs
 differed by up to 15.0 ps (m_axi_awaddr[35] at SS).
