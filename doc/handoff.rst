@@ -205,8 +205,9 @@ fit its own (Section 3).
 
 Each stage from placement on keeps a setup margin that covers the loss of
 slack to the next stage. Setup repair aims at or a little above the
-margin, since the legalisation and routing after repair cost a few ps. The
-margins and aims stand in ``config/margins.tcl`` (placement's in
+margin, since the legalisation and routing after repair cost a few ps, and
+higher where the rule at the end of this section asks more. The margins
+and aims stand in ``config/margins.tcl`` (placement's in
 ``flow/settings.tcl``); Specification Section 9.8 derives them. The table
 below gives them, with the aims that the rule at the end of this section
 set on run22 and the worst setup slack at SS that run22 measured at each
