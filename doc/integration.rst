@@ -16,8 +16,8 @@ Specification, Section 3. The figures are from run22, the routed block of
 commit 761b63a (RTL of commit f39e3a5), from its fresh-clone run and from
 its sign-off; ``make check-views`` compared its views with run22 itself
 (record of run22) and found the output arcs of db_ready, m_axi_arid[0]
-and s_axil_rdata[0] outside its 3 ps (Section 9). Sections 5 and 10 time the block on sign-off's extraction,
-which the views carry (Section 10).
+and s_axil_rdata[0] outside its 3 ps (Section 9). Sections 5 and 10 time
+the block on sign-off's extraction, which the views carry (Section 10).
 
 
 1. Placement
@@ -500,8 +500,8 @@ the figure of run22's sign-off report.
      - +10.2 ps
 
 The layout tool's extraction leaves 8.8 ps less setup slack at SS than
-sign-off's report (run21: 15.9 ps; run17: 19.4 ps, +40.4 ps against
-+59.8 ps), and 0.6 ps more hold at FF (run21: 0.5 ps less). The other
+sign-off's report (run21: 15.9 ps; run17: 19.4 ps, +40.4 ps against +59.8
+ps), and 0.6 ps more hold at FF (run21: 0.5 ps less). The other
 figures of this section are run18's, on its final database. There the
 layout tool's extraction read 8.4% more net capacitance (206.4 pF against
 190.3 pF) and left 18.4 ps less setup slack at SS on the same timer. At
