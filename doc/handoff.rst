@@ -400,7 +400,7 @@ above derates them as cell delays, so outputs are timed without the 5% OCV;
 its setup and hold arcs keep it. The tolerance is 3 ps. The table below
 gives the result on run22's hand-off with sign-off's extraction: ``make
 handoff``, then ``make check-views``, in a fresh clone of commit 761b63a,
-on the build and the sign-off run of run22's fresh-clone sign-off.
+with the build and sign-off run of run22's fresh clone.
 
 .. list-table::
    :header-rows: 1
