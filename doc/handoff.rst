@@ -19,8 +19,8 @@ check-views`` then checks the views against the block.
 
 ``make handoff`` writes every file even when a record fails. It then
 prints the layer RC fit record and ends in error if any layer lies
-outside 5% of extraction. On run21 every layer lies within it
-(Section 2.3).
+outside 5% of extraction. On run22 M7 lies outside it, at -5.01%, and
+``make handoff`` ends in error (Section 2.3).
 
 
 1. Contents
@@ -148,7 +148,7 @@ with it. It was fitted by ``scripts/layer_rc.py fit`` to an OpenRCX
 extraction of trial t33, the first build of run18's floorplan (record of
 run18, Section 3). The fit record compares each layer's wire capacitance
 with sign-off's extraction of the block that is handed off; the limit is
-5% per layer. The table below gives the record of run21, the layout of
+5% per layer. The table below gives the record of run22, the layout of
 this hand-off, as ``make handoff`` wrote it.
 
 .. list-table::
@@ -161,39 +161,40 @@ this hand-off, as ``make handoff`` wrote it.
      - estimated (fF)
      - error
    * - M2
-     - 69,669
-     - 20,109.9
-     - 19,889.6
-     - -1.10%
+     - 65,718
+     - 19,054.0
+     - 18,885.6
+     - -0.88%
    * - M3
-     - 70,767
-     - 41,724.2
-     - 41,321.8
-     - -0.96%
+     - 66,835
+     - 40,737.5
+     - 40,229.9
+     - -1.25%
    * - M4
-     - 50,743
-     - 44,860.1
-     - 44,666.3
-     - -0.43%
+     - 46,879
+     - 41,554.2
+     - 41,763.5
+     - +0.50%
    * - M5
-     - 21,379
-     - 36,546.7
-     - 35,668.0
-     - -2.40%
+     - 20,192
+     - 35,371.3
+     - 34,455.2
+     - -2.59%
    * - M6
-     - 10,326
-     - 22,646.3
-     - 22,211.5
-     - -1.92%
+     - 9,409
+     - 20,249.8
+     - 20,175.6
+     - -0.37%
    * - M7
-     - 5,386
-     - 17,518.3
-     - 16,791.0
-     - -4.15%
+     - 4,965
+     - 17,599.3
+     - 16,716.8
+     - -5.01%
 
-Every layer lies within the 5% limit on run21, and the record written by
-``make handoff`` passes. The estimate lies below extraction on every
-layer; M7 lies furthest, at -4.15% (run19: +5.42%, over the limit).
+On run22 M7 lies outside the 5% limit, at -5.01%, and the record written
+by ``make handoff`` fails; every other layer lies within it. The estimate
+lies below extraction on every layer but M4 (+0.50%); M7 lies furthest
+(run21: -4.15%, within the limit; run19: +5.42%, over it).
 OpenRCX's M7 capacitance per um moved by 9.8%
 between seven layouts of run18's floorplan, so one value per layer is not held
 within 5% of each of them (record of run18, Section 3). A new block must
@@ -204,11 +205,13 @@ fit its own (Section 3).
 
 Each stage from placement on keeps a setup margin that covers the loss of
 slack to the next stage. Setup repair aims at or a little above the
-margin, since the legalisation and routing after repair cost a few ps. The
-margins and aims stand in ``config/margins.tcl`` (placement's in
+margin, since the legalisation and routing after repair cost a few ps, and
+higher where the rule at the end of this section asks more. The margins
+and aims stand in ``config/margins.tcl`` (placement's in
 ``flow/settings.tcl``); Specification Section 9.8 derives them. The table
-below gives them with the worst setup slack at SS that run21 measured at
-each stage (``scripts/stage_margins.tcl``, run by ``make handoff``).
+below gives them, with the aims that the rule at the end of this section
+set on run22 and the worst setup slack at SS that run22 measured at each
+stage (``scripts/stage_margins.tcl``, run by ``make handoff``).
 
 .. list-table::
    :header-rows: 1
@@ -223,50 +226,59 @@ each stage (``scripts/stage_margins.tcl``, run by ``make handoff``).
    * - placement
      - 70
      - 70
-     - +97.8
-     - 45.2
+     - +145.1
+     - 60.8
      - -
    * - clock tree
      - 30
-     - 30
-     - +52.6
-     - 14.8
+     - 80.1
+     - +84.3
+     - -1.1
      - 10
    * - global route
      - 30
-     - 35
-     - +37.8
-     - 4.0
+     - 59.3
+     - +85.3
+     - -24.1
      - 10
    * - route, extracted
      - 0
      - 0
-     - +33.8
-     - 0.3
+     - +109.4
+     - 34.0
      - 10 (ECO)
    * - after the ECO
      - 0
      - 0
-     - +33.5
+     - +75.4
      - -
      - -
 
 The placement margin covers the clock tree's
 loss on the crossing from cfg_clk to core_clk, whose hold repair costs
-setup on the long context-access paths down to the tree's own 30 ps
-margin; the loss therefore grows with the slack that placement leaves, and
-the margin is set above the largest loss measured on run18 (69.1 ps);
-run21 loses 45.2 ps.
+setup on the long context-access paths. The margin is set above the
+largest loss measured on run18 (69.1 ps); run22 loses 60.8 ps (run21:
+45.2 ps).
 Placement repairs to its margin twice, on the global placement and on the
-legal places. The ECO after routing repairs hold, and its hold repair
-keeps every path's setup slack above the larger of the global-route margin
-of 30 ps (``eco(hold_setup_margin)``) and the global-route slack less that
-margin plus 5 ps (``margins(hold_setup_headroom)``); hold repair at global
-route keeps the same rule against the clock tree's slack. On run21 both
-keep 30 ps. Its loss is held within that margin,
-counted from global route to the final stage: run21 loses 4.4 ps there
-(+33.5 ps on the flow's extraction; sign-off reads +49.4 ps). The ECO
-keeps 5% of every slew and capacitance limit.
+legal places. No later stage may lose more than the margin of the stage
+before it. After the clock tree and at global route, setup repair therefore
+aims at, and hold repair keeps, the larger of the stage's own value and the
+earlier stage's slack less the earlier margin plus 5 ps
+(``margins(hold_setup_headroom)``); the stage's own value is its margin of
+30 ps, and for setup repair at global route its aim of 35 ps. The ECO
+after routing repairs hold, and its hold repair keeps every path's setup
+slack above the larger of the global-route margin of 30 ps
+(``eco(hold_setup_margin)``) and the global-route slack less that margin
+plus 5 ps. Without the rule after the tree, hold repair there spent setup
+down to the tree's own 30 ps margin (Specification Section 9.8). On run22
+the tree keeps 80.1 ps (placement ended at +145.1 ps, margin 70 ps),
+global route keeps 59.3 ps (the tree ended at +84.3 ps, margin 30 ps) and
+the ECO keeps 60.3 ps (global route ended at +85.3 ps, margin 30 ps), as
+each stage's log states; on run21 global route and the ECO kept 30 ps. The
+ECO's loss is held within the global-route margin, counted from global
+route to the final stage: run22 loses 9.9 ps there (+75.4 ps on the flow's
+extraction; sign-off reads +84.2 ps). The ECO keeps 5% of every slew and
+capacitance limit.
 
 
 3. Measured again on a new block
@@ -289,8 +301,8 @@ below.
    the final database against sign-off's SPEF): on the 200 worst
    endpoints, global-route slack against extracted slack must agree
    within 30 ps. run17 had 18 endpoints outside, the largest by 48.7 ps,
-   and run21 has 49, the largest by 66.4 ps, so this check is open on
-   qpe.
+   and run22 has 27, the largest by 58.0 ps (run21: 49, by 66.4 ps), so
+   this check is open on qpe.
    Where it fails, ``make layer-rc-bound`` refits the layer RC and sets every layer 4.9% below
    extraction, the lowest that step 3 allows; paths that stay outside there
    are beyond the reach of the layer RC (run16: 3 of 200, record *requirement
@@ -346,8 +358,8 @@ clock port enters every arc of the model, so the views' SDC has none.
 The views carry sign-off's extraction because the block is signed off on
 it. The layout tool's own extraction, which the flow's stages read, gave
 8.6% more net capacitance on run17 and 19.4 ps less setup slack at SS
-(+40.4 ps against sign-off's +59.8 ps); on run21 it reads +33.5 ps against
-sign-off's +49.4 ps, 15.9 ps less (``make flow-timing``).
+(+40.4 ps against sign-off's +59.8 ps); on run22 it reads +75.4 ps against
+sign-off's +84.2 ps, 8.8 ps less (``make flow-timing``).
 Views written on it asked up to 13.0 ps less hold of the inputs at FF.
 The Cranbrook-QPE Integration Notes, Section 10, give every corner.
 
@@ -372,8 +384,8 @@ so the check looks each output arc up at 5 fF plus the pin's capacitance.
 Before the comparison, ``scripts/view_top_load.tcl`` instantiates each
 corner's view in a top of its own, loads one output with 5 fF and
 requires the timer's load on the arc to be 5 fF plus that pin's
-capacitance within 0.01 fF. On run21 it reads 6.3087 fF for db_ready,
-whose pin carries 1.3087 fF, at every corner.
+capacitance within 0.01 fF. On run22 it reads 10.2484 fF for desc_ready,
+whose pin carries 5.2484 fF, at every corner.
 
 An arc that only one side has fails, and so does an arc of any other kind
 than these and the clock pins' own.
@@ -386,9 +398,9 @@ clock uncertainty, so the block is
 timed with none. Its clock-to-output arcs carry no derate, since the level
 above derates them as cell delays, so outputs are timed without the 5% OCV;
 its setup and hold arcs keep it. The tolerance is 3 ps. The table below
-gives the result on run21's hand-off with sign-off's extraction: ``make
-handoff``, then ``make check-views``, in the fresh clone of commit 27fab6d
-after its sign-off (record of run21).
+gives the result on run22's hand-off with sign-off's extraction: ``make
+handoff``, then ``make check-views``, in a fresh clone of commit 761b63a,
+with the build and sign-off run of run22's fresh clone.
 
 .. list-table::
    :header-rows: 1
@@ -400,32 +412,38 @@ after its sign-off (record of run21).
      - largest differences
    * - SS
      - 9,302
-     - 2
-     - every one of the 2,398 pins equal; db_ready late +6.25 ps and
-       early -11.67 ps; of the other arcs, setup 0.27 ps, hold 0.61 ps,
-       outputs m_axi_araddr[0] late -2.41 ps and early -2.38 ps
+     - 5
+     - every one of the 2,398 pins equal; db_ready late +3.61 ps,
+       m_axi_arid[0] late -4.85 ps and early -4.36 ps, s_axil_rdata[0]
+       late -7.29 ps and early -6.36 ps; of the other arcs, setup 0.27 ps,
+       hold 0.71 ps, outputs pt_out_data[0] late -1.94 ps and early
+       -1.83 ps
    * - TT
      - 4,506
-     - 2
-     - db_ready late +4.35 ps and early -7.07 ps; of the other arcs,
-       setup 0.21 ps, hold 0.43 ps, outputs m_axi_araddr[0] late -1.52 ps
-       and early -1.76 ps
+     - 3
+     - db_ready late +4.43 ps, s_axil_rdata[0] late -4.66 ps and early
+       -4.32 ps; of the other arcs, setup 0.15 ps, hold 0.47 ps, outputs
+       m_axi_arid[0] late -2.88 ps and early -2.99 ps
    * - FF
      - 4,506
-     - 2
-     - db_ready late +3.35 ps and early -3.44 ps; of the other arcs,
-       setup 0.11 ps, hold 0.31 ps, outputs m_axi_araddr[0] late -1.00 ps
-       and early -1.30 ps
+     - 3
+     - db_ready late +4.23 ps, s_axil_rdata[0] late -3.02 ps and early
+       -3.22 ps; of the other arcs, setup 0.11 ps, hold 0.36 ps, outputs
+       m_axi_arid[0] late -1.69 ps and early -2.46 ps
 
-The check fails on run21, on db_ready's two output arcs at every corner,
-and ``make check-views`` ends in error. The view reads db_ready late
-6.25, 4.35 and 3.35 ps above the block's own timing at SS, TT and FF, and
-early 11.67, 7.07 and 3.44 ps below it, so it is pessimistic for both
-setup and hold at the level above; the cause is not traced (run19: within
-0.7 ps at every corner; run17: late 6 to 10 ps above). Every other arc
-lies within 2.41 ps. plc_cmd_data[101], whose port net carries 1.530 fF
-of wire, the most of any output, reads 590.37 ps late at SS against the
-block's 589.80 ps.
+The check fails on run22, on the output arcs of three ports, and ``make
+check-views`` ends in error. The view reads db_ready late 3.61, 4.43 and
+4.23 ps above the block's own timing at SS, TT and FF, which is
+pessimistic for setup at the level above; its early arc lies within
+0.10 ps. It reads s_axil_rdata[0] late 7.29, 4.66 and 3.02 ps below the
+block and early 6.36, 4.32 and 3.22 ps below it, which is optimistic for
+setup and pessimistic for hold, and m_axi_arid[0] at SS late 4.85 ps and
+early 4.36 ps below it. The cause is not traced (run21: db_ready's two
+output arcs alone, late 6.25, 4.35 and 3.35 ps above and early 11.67,
+7.07 and 3.44 ps below; run19: within 0.7 ps at every corner; run17:
+db_ready late 6 to 10 ps above). Every other arc lies within 2.99 ps.
+m_axi_araddr[63], whose port net carries 6.182 fF of wire, the most of
+any output, reads 569.33 ps late at SS against the block's 569.13 ps.
 
 On run19's views, looked up at 5 fF alone, as the check did until commit
 48bc1e3, every output arc read below the block, by up to 4.12 ps at SS,
@@ -433,10 +451,10 @@ and 43 arcs of plc_cmd_data failed there. On run19,
 ``scripts/view_output_load.tcl`` (``make view-load``) confirmed the
 cause: with each driver's load held at 5 fF, the block agreed with those
 lookups within 0.96 ps at SS. These figures are run19's. The check no
-longer looks the views up at 5 fF alone, so on run21 ``make view-load``
+longer looks the views up at 5 fF alone, so on run22 ``make view-load``
 sets lookups at 5 fF plus the pin against the held load, and its
-differences (up to 10.77 ps at SS on db_ready, 5.82 ps on the other
-outputs) do not test that cause.
+differences (up to 17.68 ps at SS, on m_axi_araddr[44]; 8.97 ps on
+db_ready) do not test that cause.
 
 The bad input moves one LEF pin by one M4 track
 (``tests/cases/views_pin_moved.awk``) and puts one setup arc 20 ps late
@@ -449,6 +467,8 @@ On the release run of 1.0 (a fresh clone of commit 6fae3ef), ``make
 handoff`` took 89 s after ``make signoff`` and ended in error on the layer
 RC fit record, with every file written; on that of 1.1 (commit 1a551c9)
 it took 63 s and ended the same way, as it did on run19 (M7 +5.42%). On
-the fresh clone of run21 (commit 27fab6d), ``make handoff`` took 80 s
-after sign-off, wrote every file and passed: every layer lies within 5%
-of extraction (M7 -4.15%).
+the fresh clone of run21 (commit 27fab6d) it took 80 s after sign-off,
+wrote every file and passed (M7 -4.15%). On run22, in a fresh clone of
+commit 761b63a with the build and sign-off run of run22's fresh clone,
+``make handoff`` took 93 s after sign-off, wrote every file and ended in
+error on the layer RC fit record: M7 lies at -5.01% of extraction.
