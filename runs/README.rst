@@ -242,6 +242,18 @@ that decided something follows the table.
      - 0
      - 95,978
      - 112,450
+   * - run22
+     - f39e3a5, the order between the lanes at one descriptor every 2
+       cycles; repair after the tree and at global route keeps the earlier
+       slack less its margin; placement annealed before global route
+     - GDS, whole sign-off from a fresh clone (SIGNOFF PASS)
+     - +84.2 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 95,596
+     - 111,830
 
 Records:
 
@@ -276,3 +288,7 @@ Records:
 * ``run21.rst``: the mends of run20's four failed checks (trials t57 and
   t58), the whole sign-off of run21 from a fresh clone, and requirement 3
   on it.
+* ``run22.rst``: the order between the lanes at full rate, the repair
+  margins after the tree and the anneal before global route (trials t59 to
+  t60), the whole sign-off of run22 from a fresh clone, and requirement 3
+  and the views on it.
