@@ -214,8 +214,8 @@ it, and weaknesses found on the way):
   (M7 -5.01%, requirement 3).
 * The ECO inserts 3,048 hold buffers on run22 (R-7, report only).
 * The GDS, picture and view rules of the Makefile go by file dates, not
-  content, so a fresh clone streams the GDS again after sign-off; the
-  result differs only in its timestamps.
+  content: `make handoff` in a fresh clone over a copy of run22's build
+  streamed the GDS again, which then differed only in its timestamps.
 * DR-10: the lane arbitration's wait bound is proved by bounded model
   check only, not by induction; the completion order's wait bound was not
   run again on the repaired RTL.
