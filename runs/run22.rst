@@ -161,6 +161,17 @@ and 5.47% on the final block (``runs/run22/vt_share.tsv``). Utilization is
 52.00% at the floorplan and 61.05% on the final block. Repair keeps 80.1 ps
 of setup after the tree, 59.3 ps at global route and 60.3 ps in the ECO.
 
+A second ``make signoff``, on a fresh clone of commit 1af4985 (which
+records the first run's figures and adds the case
+held_write_then_sq_error_then_write) in the project's folder, built the
+same final DEF byte for byte and gave **SIGNOFF PASS**: 29 checks passed,
+the lock and the record (44 of 44 items) among them, in 6,437 s with the
+build, beside ``make test`` and short measurements (excerpt:
+``runs/run22/signoff_second.txt``). Its mutant check caught 30 of 30
+mutants and 20 of 20 in control logic, mutant 109 by
++test=dr3_write_send. Its make run ended in error on the same two rules of
+requirement 3.
+
 
 4. Requirement 3 and the views on run22
 =======================================

@@ -19,7 +19,8 @@ The picture shows the floorplan of run22, drawn by
 1a551c9 (Section 7). run22 is the layout of the RTL whose context lanes
 take a stream that alternates the lanes on one QP at one descriptor every
 2 cycles (design review, F-12). A whole `make signoff` from a fresh clone
-of commit 761b63a gives **SIGNOFF PASS**, with the lock compared, and the
+of commit 761b63a gives **SIGNOFF PASS**, with the lock compared, and so
+does one of commit 1af4985, with the lock and the record compared. The
 stage margins of requirement 4 are met. Requirement 3 (layer RC) is not
 met: M7's wire capacitance lies 5.01% below sign-off's extraction, and 27
 of the 200 worst paths differ by more than 30 ps between the global-route
@@ -171,11 +172,11 @@ Closed:
   lost 89.0 ps against the placement margin of 70 ps (trial t59).
 * The bench: twelve runs pass on the RTL and, in gatesim, on the
   synthesized and final netlists from four start states each; coverage
-  99.08% of lines and 98.73% of branches. The mutant check of run22's
-  sign-off catches 30 of 30 mutants and 19 of 20 in control logic, and sets
-  aside 10 and 105 by its rule. The survivor, control mutant 109, is killed
-  by the case held_write_then_sq_error_then_write of commit 1af4985, with
-  the mutant applied by hand.
+  99.08% of lines and 98.73% of branches. The mutant check catches 30 of
+  30 mutants and 20 of 20 in control logic on commit 1af4985, and sets
+  aside 10 and 105 by its rule. Control mutant 109, which survived the
+  first sign-off of run22, is caught by the case
+  held_write_then_sq_error_then_write that the commit adds.
 * Unit proofs on RTL f39e3a5 (`make prove`, all tasks as expected): the
   lane forwarding and the WQE pool by induction, with their broken
   variants failing; the lane arbitration's slot rules by induction, with
@@ -207,7 +208,7 @@ it, and weaknesses found on the way):
 * The static IR drop on VDD rose to 2.93% (18.5 mV), 0.07 points under the
   3% limit, at a pt_clk leaf buffer in the pass-through band (run21:
   2.48%). It is an estimate with the macros' stated power.
-* The bench runs take 76 s in sign-off, over the 40 s that sign-off
+* The bench runs take 76 to 85 s in sign-off, over the 40 s that sign-off
   notes, since the gated clocks of F-11 slow the simulation.
 * The hand-off: `make handoff` writes the production configuration and
   run22's views in 93 s, then ends in error on the layer RC fit record
@@ -230,6 +231,7 @@ and an empty HOME, on 15 cores (sign-off on five jobs).
 | run | time | result |
 |---|---|---|
 | fresh clone of commit 761b63a, in the project's folder, with `--record` | 5,453 s with the build | SIGNOFF PASS, 28 checks passed, the lock among them; record wrote 42 figures (commit 6b63865) and compared none; the project's scripts then pass but for both rules of requirement 3, so make ends in error |
+| fresh clone of commit 1af4985, in the project's folder | 6,437 s with the build, beside `make test` | SIGNOFF PASS, 29 checks passed, lock and record (44 of 44 items) among them; mutants 30 of 30 and 20 of 20 in control logic; the same final DEF as the first run; make ends in error on both rules of requirement 3 |
 
 The whole layout to GDS and views takes about 5 minutes, and sign-off the
 rest. No script or patch of an ECO or metal change is left over from
