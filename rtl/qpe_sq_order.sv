@@ -73,13 +73,30 @@ module qpe_sq_order
   } response_t;
 
   // WR-ID entry fields beside u_wrid. The SQ index is kept modulo 512 and
-  // rebuilt from the QP's ack_index.
+  // rebuilt from the QP's ack_index. after_read marks a request taken while
+  // a Read of its QP was outstanding: only such a request can be held back
+  // by a Read, since requests arrive in SQ order. A walk that ends at the
+  // entry as the QP's head writes both flags from its ORT compare: held
+  // then says that a Read before it is outstanding, which stays true until
+  // a Read Response of the QP applies, and that walks again.
   typedef struct packed {
     logic [1:0] opcode;
     logic [8:0] index;
     logic       responded;
     logic       failed;
+    logic       after_read;
+    logic       held;
   } wrid_field_t;
+
+  // Completion taken from a chain head by a lane op, waiting for its WR-ID
+  // word and the CQE register
+  typedef struct packed {
+    logic [7:0]  qpn;
+    logic [7:0]  entry;
+    logic [15:0] index;
+    logic [1:0]  opcode;
+    logic        failed;
+  } pop_t;
 
   // --------------------------------------------------------------------------
   // State
@@ -336,9 +353,9 @@ module qpe_sq_order
   // An op on a QP with both chains empty has nothing to walk. Once the
   // flush walk of its QP has begun, an op that takes no step applies only
   // its own effect: the walk alone completes the QP's requests, in SQ order.
-  assign quick_fire = op_here & ~request_op & ~flush_step &
-                      ((~old_ctx.wrid_valid & ~old_ctx.ort_valid) | (flush_qp_op & walk_begun));
-  assign walk_start = op_here & ~request_op & ~quick_fire;
+  logic simple_op;
+
+  assign simple_op = (~old_ctx.wrid_valid & ~old_ctx.ort_valid) | (flush_qp_op & walk_begun);
 
   // --------------------------------------------------------------------------
   // Walk
@@ -353,12 +370,18 @@ module qpe_sq_order
   logic        emit;
   logic        output_free;
   logic        emit_fire;
-  logic        free_wrid;
+  logic        walk_free_wrid;
   logic        free_ort;
   logic        walk_advance;
 
+  // The WR-ID head is the walk's, else the follow check's entry, else the
+  // head of the op in the modify stage; the three never meet in one cycle
+  logic       follow_check_valid;
+  logic [7:0] follow_entry;
+
   assign head_read  = walk_ctx.ort_head;
-  assign head_wrid  = walk_ctx.wrid_head;
+  assign head_wrid  = (walk_state != WALK_IDLE) ? walk_ctx.wrid_head :
+                      follow_check_valid        ? follow_entry       : old_ctx.wrid_head;
   wrid_field_t head_field;
   logic [7:0]  head_wrid_next;
   logic [7:0]  free_wrid_next;
@@ -464,9 +487,71 @@ module qpe_sq_order
   // leave at one every 2 cycles
   assign output_free  = ~sq_cqe_valid | sq_cqe_ready;
   assign free_ort     = (walk_state == WALK_DECIDE) & free_read;
-  assign emit_fire    = (walk_state == WALK_DECIDE) & emit & output_free;
-  assign free_wrid    = emit_fire;
-  assign walk_advance = free_ort | emit_fire;
+  assign emit_fire      = (walk_state == WALK_DECIDE) & emit & output_free;
+  assign walk_free_wrid = emit_fire;
+  assign walk_advance   = free_ort | emit_fire;
+
+  // --------------------------------------------------------------------------
+  // Completion at a lane op, without a walk
+  // --------------------------------------------------------------------------
+  // A TCP_ACK, doorbell or visit decides the QP's WR-ID head in its own
+  // modify cycle from the flop fields, as the walk's first step would, and
+  // takes it from the chain when it completes. The completion then waits in
+  // pop_fifo for its WR-ID word, so the op holds the lane for one cycle.
+  // The op walks only to apply a Read Response, for a flush step, or where
+  // its head is a Send or Write that only the ORT head can tell from a held
+  // one: taken behind a Read, with a Read still outstanding, and not yet
+  // found held by a walk.
+  logic        head_is_read;
+  logic        head_is_tail;
+  logic [8:0]  quick_offset;
+  logic        quick_acked;
+  logic        quick_emit;
+  logic        barrier_unknown;
+  logic        barrier_held;
+  logic        follow_busy;
+  logic        pop_space;
+  logic        emitter_idle;
+  logic        pop_walk;
+  logic        pop_wait;
+  logic        walk_want;
+  logic        pop_fire;
+  logic        op_fires;
+  sq_context_t quick_ctx;
+
+  assign head_is_read    = (head_field.opcode == SQ_OP_READ);
+  assign head_is_tail    = (old_ctx.wrid_head == old_ctx.wrid_tail);
+  assign quick_offset    = head_field.index - walk_start_ctx.ack_index[8:0];
+  assign quick_acked     = walk_start_ctx.ack_seen & quick_offset[8];
+  assign barrier_held    = head_field.after_read & head_field.held & old_ctx.ort_valid;
+  assign barrier_unknown = ~head_is_read & head_field.after_read & ~head_field.held & old_ctx.ort_valid;
+  assign quick_emit      = old_ctx.wrid_valid &
+                           (head_is_read ? head_field.responded : (quick_acked & ~barrier_held));
+
+  // One follow check or follow visit at a time; a head that completes with
+  // more entries behind it while one is pending goes to the walk
+  assign pop_walk  = quick_emit & (barrier_unknown | (~head_is_tail & follow_busy));
+  assign pop_wait  = quick_emit & ~pop_space;
+
+  assign quick_fire = op_here & ~request_op & ~flush_step &
+                      (simple_op | (~response_apply & ~pop_walk & ~pop_wait));
+  assign walk_want  = op_here & ~request_op &
+                      (flush_step | (~simple_op & (response_apply | pop_walk)));
+  // A walk starts once every taken completion has left, so that CQEs keep
+  // SQ order and the walk has u_wrid, the free list and the CQE register
+  assign walk_start = walk_want & emitter_idle;
+  assign pop_fire   = quick_fire & ~simple_op & quick_emit;
+  assign op_fires   = quick_fire | walk_start;
+
+  always_comb begin
+    quick_ctx = walk_start_ctx;
+    if (pop_fire) begin
+      quick_ctx.wrid_head = head_wrid_next;
+      if (head_is_tail) begin
+        quick_ctx.wrid_valid = 1'b0;
+      end
+    end
+  end
 
   logic walk_deciding;
   logic flush_hold;
@@ -553,7 +638,7 @@ module qpe_sq_order
           walk_ctx.ort_valid <= 1'b0;
         end
       end
-      if (free_wrid) begin
+      if (walk_free_wrid) begin
         walk_ctx.wrid_head <= head_wrid_next;
         if (head_wrid == walk_ctx.wrid_tail) begin
           walk_ctx.wrid_valid <= 1'b0;
@@ -572,17 +657,129 @@ module qpe_sq_order
     end
   end
 
-  // CQE register. A send-WQE beat loads it only while no walk decides, so
-  // that its ready comes from flops.
+  // --------------------------------------------------------------------------
+  // Taken completions: WR-ID word, CQE and free
+  // --------------------------------------------------------------------------
+  // pop_fifo holds completions taken by lane ops, in the order taken. The
+  // head's u_wrid word is read when the port has no request write and the
+  // CQE register is free in the next cycle; the word then loads the CQE
+  // register straight from the macro, and the entry frees at once or, in a
+  // request's cycle, in the cycle after, since a request takes from the
+  // free list and sends credits. Requests come at most every 2 cycles.
+  pop_t       pop_fifo [2];
+  logic [1:0] pop_write_ptr;
+  logic [1:0] pop_read_ptr;
+  logic [1:0] pop_count;
+  pop_t       pop_head;
+  logic       pop_empty;
+  logic       pop_read;
+  logic       pop_loading;
+  logic       pop_free_now;
+  logic       free_pending;
+  logic [7:0] free_pending_entry;
+  logic       pop_free;
+  logic [7:0] freed_entry;
+  logic       free_wrid;
+
+  assign pop_count    = pop_write_ptr - pop_read_ptr;
+  assign pop_empty    = (pop_count == 2'd0);
+  assign pop_space    = (pop_count != 2'd2);
+  assign pop_head     = pop_fifo[pop_read_ptr[0]];
+  assign emitter_idle = pop_empty & ~pop_loading & ~free_pending;
+
+  // A send-WQE beat of the flush can load the CQE register while its read
+  // is in flight, so no word is read then
+  assign pop_read     = ~pop_empty & ~pop_loading & ~take_wrid & ~send_read_busy &
+                        (~sq_cqe_valid | sq_cqe_ready);
+  assign pop_free_now = pop_loading & ~request_fire;
+  assign pop_free     = pop_free_now | free_pending;
+  assign free_wrid    = walk_free_wrid | pop_free;
+  assign freed_entry  = walk_free_wrid ? head_wrid :
+                        free_pending   ? free_pending_entry : pop_head.entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_write_ptr <= '0;
+      pop_read_ptr  <= '0;
+      pop_loading   <= 1'b0;
+      free_pending  <= 1'b0;
+    end else begin
+      pop_write_ptr <= pop_write_ptr + 2'(pop_fire);
+      pop_read_ptr  <= pop_read_ptr + 2'(pop_loading);
+      pop_loading   <= pop_read;
+      free_pending  <= pop_loading & request_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_fire) begin
+      pop_fifo[pop_write_ptr[0]] <= '{qpn:    sq_mod_qpn,
+                                      entry:  old_ctx.wrid_head,
+                                      index:  walk_start_ctx.ack_index + {{7{quick_offset[8]}}, quick_offset},
+                                      opcode: head_field.opcode,
+                                      failed: head_field.failed};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_loading && request_fire) begin
+      free_pending_entry <= pop_head.entry;
+    end
+  end
+
+  // Follow check: in the cycle after a completion taken with more entries
+  // behind it, no op is in the modify stage, and the next entry's fields
+  // decide whether the QP needs a visit to take it
+  logic       follow_needed;
+  logic       follow_visit_pending;
+  logic       follow_visit_fire;
+  logic [7:0] follow_qpn;
+  logic [8:0] follow_ack_low;
+  logic       follow_ack_seen;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0] follow_offset;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign follow_offset = head_field.index - follow_ack_low;
+  assign follow_needed = head_is_read ? head_field.responded : (follow_ack_seen & follow_offset[8]);
+  assign follow_busy   = follow_check_valid | follow_visit_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      follow_check_valid   <= 1'b0;
+      follow_visit_pending <= 1'b0;
+    end else begin
+      follow_check_valid <= pop_fire & ~head_is_tail;
+      if (follow_check_valid && follow_needed) begin
+        follow_visit_pending <= 1'b1;
+      end else if (follow_visit_fire) begin
+        follow_visit_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Loaded only by a completion that starts a follow check, so that a
+  // pending follow visit keeps its QP
+  always_ff @(posedge clk) begin
+    if (pop_fire && !head_is_tail) begin
+      follow_qpn      <= sq_mod_qpn;
+      follow_entry    <= head_wrid_next;
+      follow_ack_low  <= walk_start_ctx.ack_index[8:0];
+      follow_ack_seen <= walk_start_ctx.ack_seen;
+    end
+  end
+
+  // CQE register. A send-WQE beat loads it only while no walk decides and
+  // no WR-ID word arrives, so that its ready comes from flops.
   logic send_wqe_take;
 
-  assign send_wqe_ready = send_read_busy & ~sq_cqe_valid & ~walk_deciding;
+  assign send_wqe_ready = send_read_busy & ~sq_cqe_valid & ~walk_deciding & ~pop_loading;
   assign send_wqe_take  = send_wqe_valid & send_wqe_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sq_cqe_valid <= 1'b0;
-    end else if (emit_fire || send_wqe_take) begin
+    end else if (emit_fire || send_wqe_take || pop_loading) begin
       sq_cqe_valid <= 1'b1;
     end else if (sq_cqe_ready) begin
       sq_cqe_valid <= 1'b0;
@@ -628,6 +825,23 @@ module qpe_sq_order
       end else begin
         sq_cqe.status <= CQE_OK;
       end
+    end else if (pop_loading) begin
+      sq_cqe.qpn        <= pop_head.qpn;
+      sq_cqe.wqe_index  <= pop_head.index;
+      sq_cqe.byte_count <= '0;
+      sq_cqe.wr_id      <= wrid_rdata;
+      if (pop_head.opcode == SQ_OP_READ) begin
+        sq_cqe.opcode <= CQE_OP_READ;
+      end else if (pop_head.opcode == SQ_OP_WRITE) begin
+        sq_cqe.opcode <= CQE_OP_WRITE;
+      end else begin
+        sq_cqe.opcode <= CQE_OP_SEND;
+      end
+      if (pop_head.failed) begin
+        sq_cqe.status <= CQE_PLACEMENT_ERROR;
+      end else begin
+        sq_cqe.status <= CQE_OK;
+      end
     end
   end
 
@@ -641,7 +855,7 @@ module qpe_sq_order
       sq_mod_write = take_wrid | take_ort | request_moves_producer;
     end else if (quick_fire) begin
       sq_mod_ready = 1'b1;
-      sq_mod_new   = walk_start_ctx;
+      sq_mod_new   = quick_ctx;
       sq_mod_write = 1'b1;
     end else if (walk_state == WALK_FINISH) begin
       sq_mod_ready = 1'b1;
@@ -662,8 +876,10 @@ module qpe_sq_order
 
   logic walk_read;
 
+  // A walk runs only with pop_fifo empty, so the walk and the taken
+  // completions never share the u_wrid address in one cycle
   assign walk_read = (walk_state == WALK_READ) | walk_advance;
-  assign wrid_ce   = take_wrid | walk_read;
+  assign wrid_ce   = take_wrid | walk_read | pop_read;
   assign wrid_we   = take_wrid;
   assign ort_ce    = take_ort | walk_read;
   assign ort_we    = take_ort;
@@ -673,7 +889,9 @@ module qpe_sq_order
     ort_addr  = head_read;
     if (take_wrid) begin
       wrid_addr = wrid_free_head;
-    end else if (free_wrid) begin
+    end else if (!pop_empty) begin
+      wrid_addr = pop_head.entry;
+    end else if (walk_free_wrid) begin
       wrid_addr = head_wrid_next;
     end
     if (take_ort) begin
@@ -704,8 +922,9 @@ module qpe_sq_order
   // --------------------------------------------------------------------------
   // WR-ID links and free list
   // --------------------------------------------------------------------------
-  // Entries free at a chain head only, and a request takes from the free
-  // list only outside a walk, so the two never meet in one cycle
+  // Entries free at a chain head in a walk, or after their CQE leaves
+  // pop_fifo. A request takes from the free list only outside a walk and
+  // never in the cycle of a free from pop_fifo, so the two never meet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wrid_free_head  <= '0;
@@ -715,10 +934,10 @@ module qpe_sq_order
       wrid_free_head  <= free_wrid_next;
       wrid_free_count <= wrid_free_count - 1'b1;
     end else if (free_wrid) begin
-      wrid_free_tail  <= head_wrid;
+      wrid_free_tail  <= freed_entry;
       wrid_free_count <= wrid_free_count + 1'b1;
       if (wrid_free_count == '0) begin
-        wrid_free_head <= head_wrid;
+        wrid_free_head <= freed_entry;
       end
     end
   end
@@ -755,7 +974,7 @@ module qpe_sq_order
       next_write_data  <= wrid_free_head;
     end else begin
       next_write_index <= wrid_free_tail;
-      next_write_data  <= head_wrid;
+      next_write_data  <= freed_entry;
     end
   end
 
@@ -775,16 +994,21 @@ module qpe_sq_order
     end
   end
 
-  // Fields: written by a request, and marked by the response of its Read
+  // Fields: written by a request, marked by the response of its Read, and
+  // marked held or free by a walk that ends at a Send or Write taken behind
+  // a Read
   logic mark_response;
+  logic mark_head;
 
   assign mark_response = free_ort & walk_response & ort_word_signalled;
+  assign mark_head     = walk_deciding & ~walk_flush & walk_ctx.wrid_valid & (wrid_op != SQ_OP_READ) &
+                         head_field.after_read & ~free_read & ~emit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       field_write_valid <= 1'b0;
     end else begin
-      field_write_valid <= take_wrid | mark_response;
+      field_write_valid <= take_wrid | mark_response | mark_head;
     end
   end
 
@@ -795,12 +1019,21 @@ module qpe_sq_order
       field_write_data.index      <= request.sq_index[8:0];
       field_write_data.responded  <= 1'b0;
       field_write_data.failed     <= 1'b0;
+      field_write_data.after_read <= old_ctx.ort_valid;
+      field_write_data.held       <= 1'b0;
     end else if (mark_response) begin
       field_write_index           <= ort_word_wrid_entry;
       field_write_data.opcode     <= SQ_OP_READ;
       field_write_data.index      <= ort_word_sq_index[8:0];
       field_write_data.responded  <= 1'b1;
       field_write_data.failed     <= walk_response_failed;
+      field_write_data.after_read <= 1'b0;
+      field_write_data.held       <= 1'b0;
+    end else if (mark_head) begin
+      field_write_index           <= head_wrid;
+      field_write_data            <= head_field;
+      field_write_data.after_read <= read_barrier;
+      field_write_data.held       <= read_barrier;
     end
   end
 
@@ -885,7 +1118,8 @@ module qpe_sq_order
   // A request of a QP in error is discarded and returns the credits it came
   // with. A rejected request returns the credit of each of its tables that
   // is not full: a full table's credit was sent past the count. A request
-  // fires only outside a walk, so it never meets a freed entry.
+  // fires only outside a walk and never in the cycle of a free from
+  // pop_fifo, so it never meets a freed entry.
   logic return_wrid;
   logic return_ort;
 
@@ -921,9 +1155,11 @@ module qpe_sq_order
 
   assign response_visit_pending = (response_visit != response_tail);
   assign flush_visit_pending    = flush_armed & ~flush_visit_asked;
-  assign sq_visit_valid         = response_visit_pending | flush_visit_pending;
-  assign sq_visit_qpn           = response_visit_pending ? response_fifo[response_visit[1:0]].qpn : flush_qpn;
+  assign sq_visit_valid         = response_visit_pending | flush_visit_pending | follow_visit_pending;
+  assign sq_visit_qpn           = response_visit_pending ? response_fifo[response_visit[1:0]].qpn :
+                                  flush_visit_pending    ? flush_qpn : follow_qpn;
   assign visit_fire             = sq_visit_valid & sq_visit_ready;
+  assign follow_visit_fire      = visit_fire & ~response_visit_pending & ~flush_visit_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -933,7 +1169,7 @@ module qpe_sq_order
     end else begin
       response_tail  <= response_tail + 3'(response_push);
       response_visit <= response_visit + 3'(visit_fire & response_visit_pending);
-      response_head  <= response_head + 3'(response_apply);
+      response_head  <= response_head + 3'(response_apply & op_fires);
     end
   end
 
@@ -946,7 +1182,7 @@ module qpe_sq_order
   logic flush_visit_again;
 
   assign flush_end         = (walk_state == WALK_FINISH) & walk_flush & ~send_read_busy;
-  assign flush_visit_again = (flush_qp_op & ~flush_step) | ((walk_state == WALK_FINISH) & walk_flush);
+  assign flush_visit_again = (flush_qp_op & ~flush_step & op_fires) | ((walk_state == WALK_FINISH) & walk_flush);
 
   assign sq_flush_req_ready = ~flush_armed;
 
@@ -966,7 +1202,7 @@ module qpe_sq_order
         if (flush_visit_again) begin
           flush_visit_asked <= 1'b0;
         end
-        if (visit_fire && !response_visit_pending) begin
+        if (visit_fire && !response_visit_pending && flush_visit_pending) begin
           flush_visit_asked <= 1'b1;
         end
       end
@@ -1043,5 +1279,17 @@ module qpe_sq_order
 
   a_walk_ends_at_producer : assert property (@(posedge clk) disable iff (!rst_n)
     flush_end |-> (walk_index[14:0] == walk_ctx.producer));
+
+  // The follow check has the WR-ID head mux to itself
+  a_follow_check_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    follow_check_valid |-> !sq_mod_valid && (walk_state == WALK_IDLE));
+
+  // A walk never meets a taken completion
+  a_walk_without_pops : assert property (@(posedge clk) disable iff (!rst_n)
+    (walk_state != WALK_IDLE) |-> emitter_idle);
+
+  // A free from pop_fifo never meets a request
+  a_pop_free_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    pop_free |-> !request_fire);
 
 endmodule
