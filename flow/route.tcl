@@ -56,6 +56,43 @@ proc stop_on_overflow {report} {
   }
 }
 
+# Cells of an overfull gcell edge get free sites beside them. The via
+# stacks' columns keep 3 M3 tracks a gcell edge, and a dense cluster of wide
+# muxes placed on one of them left 1 track over on two edges after
+# improve_placement (run23 trial, x = 107.2 um, cpl_order's queue). The cells
+# within 1 um of each overfull edge of the congestion report get 2 sites a
+# side, the placement is legalised again and routed again, for at most two
+# rounds. The padding stays for the legalisations of this stage.
+proc crowded_cells {report margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set boxes [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text]
+  set names {}
+  foreach {match x1 y1 x2 y2} $boxes {
+    set low_x [expr {($x1 - $margin) * $dbu}]
+    set low_y [expr {($y1 - $margin) * $dbu}]
+    set high_x [expr {($x2 + $margin) * $dbu}]
+    set high_y [expr {($y2 + $margin) * $dbu}]
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$center_x >= $low_x && $center_x <= $high_x && $center_y >= $low_y && $center_y <= $high_y} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  if {[llength $boxes] > 0 && [llength $names] == 0} {
+    puts "route: crowded places listed in $report, but no cell parsed inside them"
+    exit 1
+  }
+  return [lsort -unique $names]
+}
+
 set congestion_report $design_dir/groute/congestion.rpt
 file delete $congestion_report
 # The router weighs nets by slack unless told otherwise, and keeps the
@@ -66,6 +103,16 @@ file delete $congestion_report
 # weights, the same database has no overflow. The later incremental routes
 # keep that setting; repair at global route answers for timing.
 global_route -critical_nets_percentage 0 -verbose -congestion_report_file $congestion_report
+for {set round 1} {$round <= 2 && [check_overflow $congestion_report] > 0} {incr round} {
+  set names [crowded_cells $congestion_report 1.0]
+  puts "route: round $round: [llength $names] cells at overfull edges get 2 free sites a side"
+  set_placement_padding -instances [get_cells $names] -left 2 -right 2
+  detailed_placement
+  check_placement
+  file copy -force $congestion_report $design_dir/groute/congestion_$round.rpt
+  file delete $congestion_report
+  global_route -critical_nets_percentage 0 -verbose -congestion_report_file $congestion_report
+}
 stop_on_overflow $congestion_report
 
 # ----------------------------------------------------------------------------
