@@ -687,9 +687,9 @@ module qpe_sq_order
   assign pop_head     = pop_fifo[pop_read_ptr[0]];
   assign emitter_idle = pop_empty & ~pop_loading & ~free_pending;
 
-  // A send-WQE beat of the flush can load the CQE register while its read
-  // is in flight, so no word is read then
-  assign pop_read     = ~pop_empty & ~pop_loading & ~take_wrid & ~send_read_busy &
+  // A send-WQE beat of the flush loads the CQE register only while
+  // pop_fifo is empty, so the word's cycle never meets the beat
+  assign pop_read     = ~pop_empty & ~pop_loading & ~take_wrid &
                         (~sq_cqe_valid | sq_cqe_ready);
   assign pop_free_now = pop_loading & ~request_fire;
   assign pop_free     = pop_free_now | free_pending;
@@ -770,10 +770,10 @@ module qpe_sq_order
   end
 
   // CQE register. A send-WQE beat loads it only while no walk decides and
-  // no WR-ID word arrives, so that its ready comes from flops.
+  // pop_fifo is empty, so that its ready comes from flops.
   logic send_wqe_take;
 
-  assign send_wqe_ready = send_read_busy & ~sq_cqe_valid & ~walk_deciding & ~pop_loading;
+  assign send_wqe_ready = send_read_busy & ~sq_cqe_valid & ~walk_deciding & pop_empty;
   assign send_wqe_take  = send_wqe_valid & send_wqe_ready;
 
   always_ff @(posedge clk) begin
