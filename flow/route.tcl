@@ -5,8 +5,9 @@
 # Reads:  QPE_BUILD/cts/qpe.odb
 # Writes: QPE_BUILD/groute/timing.tsv, congestion.rpt;
 #         QPE_BUILD/route/qpe.odb, qpe.def, qpe.v, qpe.sdc, drc.rpt
-# Checks: no global-route overflow before detailed routing, unless
-#         ROUTE_ALLOW_OVERFLOW is set for a diagnostic run
+# Checks: no global-route overflow before detailed routing, but for edges
+#         1 track over with free tracks, after which detailed routing must
+#         end with no marker; ROUTE_ALLOW_OVERFLOW lets a diagnostic run on
 
 source [file join [file dirname [info script]] read_stage.tcl]
 read_stage cts
@@ -49,11 +50,36 @@ proc check_overflow {report} {
   puts "route: global route overflow $tracks tracks in $edges places"
   return $tracks
 }
+# One exception: an edge 1 track over the adjusted capacity whose usage
+# stays below its track count (capacity in the report) has free tracks.
+# run23's global route ended so on one M5 edge at x = 53.0 um, in a column of
+# the grid's via stacks (capacity 8, usage 6), before and after repair;
+# moving every cell out of that column changed nothing, and detailed routing
+# ended with no marker. Such edges let detailed routing start, and it must
+# then end with no marker.
+set ::route_free_track_edges 0
 proc stop_on_overflow {report} {
-  if {[check_overflow $report] > 0 && ![info exists ::env(ROUTE_ALLOW_OVERFLOW)]} {
+  if {[check_overflow $report] == 0 || [info exists ::env(ROUTE_ALLOW_OVERFLOW)]} {
+    return
+  }
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set full 0
+  set free 0
+  foreach {match capacity usage amount} [regexp -all -inline {capacity:(\d+) usage:(\d+) congestion:(\d+)} $text] {
+    if {$amount <= 1 && $usage < $capacity} {
+      incr free
+    } else {
+      incr full
+    }
+  }
+  if {$full > 0 || $free == 0} {
     puts "route: global route overflows, detailed routing not started"
     exit 1
   }
+  puts "route: $free edges 1 track over with free tracks; detailed routing must end with no marker"
+  set ::route_free_track_edges $free
 }
 
 # Cells of an overfull gcell edge get free sites beside them. The via
@@ -159,5 +185,9 @@ set report [open $design_dir/route/drc.rpt r]
 set marker_count [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 puts "route: $marker_count router markers, [check_antennas] antenna violations after detailed route"
+if {$::route_free_track_edges > 0 && $marker_count > 0} {
+  puts "route: router markers after a global route with overfull edges"
+  exit 1
+}
 
 save_stage route
