@@ -626,7 +626,9 @@ reason for an RTL or flow change. The tests are cases of
 tests/cases/parts/, which +test=dr3_write_send runs after a core reset
 each, and the clock-gate check of make test. Each test of F-1 to F-11
 failed on RTL 8f1c57e. F-12 was found in the repair of F-7, and its test
-failed on that repair's RTL. Each test passes on the repaired RTL.
+failed on that repair's RTL. F-13 was found on the RTL of F-12's repair,
+commit f39e3a5, and its rate cases failed there. Each test passes on the
+repaired RTL.
 
 .. list-table::
    :header-rows: 1
@@ -752,4 +754,23 @@ failed on that repair's RTL. Each test passes on the repaired RTL.
        (Specification Sections 5.2 and 6.2).
      - lane_alternation_rate in +test=workload (500 per 1,000 cycles
        required): 400.1 on the first repair of F-7, 500.0 after
+     - closed
+   * - F-13
+     - A TCP_ACK, SQ doorbell or visit of a QP with a signalled request or
+       a Read outstanding started a walk of its chains and held the send
+       lane's modify stage 5 cycles, 2 more for each CQE. A received
+       segment's RX_SEGMENT and TCP_ACK on such a QP ran at 333
+       descriptors per 1,000 cycles, signalled Writes with the TCP_ACKs
+       that complete them at 200, and SQ doorbells beside a full request
+       stream at 421, below requirement 1 and Specification Section 6.2.
+     - high
+     - The op decides its QP's WR-ID head from the entry's fields in
+       flops, takes a complete head from the chain in its own cycle, and
+       leaves its CQE to a two-entry queue; a follow visit takes each
+       further entry. Two field bits tell a request held behind a Read
+       (Specification Section 5.7).
+     - tests/cases/parts/send_lane_rate.case in +test=workload (500 per
+       1,000 cycles required, 470 with doorbells): ackr_ and ackw_ 332.9,
+       sqack_ and sqpipe_ 199.8, altsig_ 334.0, dbread_ 420.9 on commit
+       f39e3a5; 500.0, 500.0, 500.0, 500.0 and 470.5 after
      - closed

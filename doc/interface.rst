@@ -734,7 +734,14 @@ cycles, and behind a descriptor held in one of the cases below:
   placement done
 * while placement commands wait on plc_cmd_ready, or completions wait on the
   CQE writer
-* while a lane serves a doorbell, a configuration access or a flush step
+* while a lane serves a doorbell, a configuration access, a flush step or a
+  send-lane visit
+* while the send lane applies a Read Response, takes a send-queue flush
+  step, or decides a TCP_ACK, SQ doorbell or visit whose QP's oldest
+  signalled request is an acknowledged Send or Write posted behind a Read
+  that the block does not yet know to hold it, or is complete with more
+  behind it while another such completion waits for its visit
+  (Specification, Section 5.7)
 * while an RX_SEGMENT or TERMINATE follows an SQ_REQUEST of its QP that
   waits in the send lane, or an SQ_REQUEST or TCP_ACK follows an RX_SEGMENT
   or TERMINATE of its QP that waits in the receive lane; the later
@@ -742,7 +749,9 @@ cycles, and behind a descriptor held in one of the cases below:
 
 A stream of one QP that alternates RX_SEGMENT and TCP_ACK descriptors with
 SQ_REQUEST descriptors keeps the rate of one descriptor every 2 cycles,
-since the last case arises only while the earlier descriptor waits.
+since the case of the two lanes arises only while the earlier descriptor
+waits. It keeps it whatever requests the QP has outstanding, and so does a
+stream of SQ_REQUESTs and the TCP_ACKs that complete them, one at a time.
 
 The descriptor input never waits on the outstanding-read (ORT) or WR-ID
 table. The offload engine keeps the rules below:

@@ -786,6 +786,42 @@ QP's WR-ID chain leaves first, so a complete request waits for every earlier
 signalled request and for every earlier Read. Unsignalled requests make no
 CQE.
 
+A TCP_ACK, an SQ doorbell and a send-lane visit complete the QP's oldest
+signalled request in their own modify cycle, without a walk. sq_order
+decides the WR-ID chain's head from the entry's fields in flops (SQ index
+modulo 512, opcode, Read responded and failed, and the two flags below)
+against the ack_index that the op leaves, as a walk's first step would.
+A complete head leaves the chain in the context that the op writes, and
+waits in a two-entry queue, pop_fifo, for its u_wrid word and the CQE
+register. Its entry frees once its CQE is built. The op holds the send
+lane's modify stage for one cycle. When entries follow the one taken,
+sq_order reads the next entry's fields in the next cycle, in which no op is
+in the modify stage, and asks for a send-lane visit of the QP when that
+entry is complete as well. Each visit takes one more entry. One such follow
+check or visit is pending at a time.
+
+A WR-ID entry carries two flags for the Read that can hold it back.
+after_read is set when the request is taken while a Read of its QP is
+outstanding: requests arrive in SQ order, so only such a request can be
+held back by a Read. held is set by a walk that ends at the entry as its
+QP's head and finds a Read before it outstanding. The walk writes both
+flags from its compare with the ORT head's SQ index. A held head stays held
+until a Read Response of its QP applies, and that application walks.
+
+A lane op other than an SQ_REQUEST walks in the cases below. A walk holds
+the lane for 5 cycles, and 2 more for each CQE.
+
+* It applies a Read Response of its QP.
+* It takes a send-queue flush step (Section 5.11).
+* The head is a Send or Write that is acknowledged, with after_read set and
+  held clear, while the QP has an ORT entry.
+* The head is complete and has entries behind it, while a follow check or
+  follow visit is pending.
+
+A walk starts only once pop_fifo is empty and its last entry has freed, so
+that the CQEs keep SQ order, and the op waits in the modify stage until
+then. An op whose head is complete waits while pop_fifo is full.
+
 An SQ doorbell sets the producer field of the SQ context to bits 14:0 of its
 index when that is newer, and changes no other field. Every SQ_REQUEST,
 taken, refused or discarded, sets the producer to its sq_index + 1 when that
@@ -813,8 +849,9 @@ the descriptor input never stalls on them. A request that finds its table
 full all the same is a protocol error. It is counted and dropped, and its QP
 goes to error. A request refused for a full table or for op 3 returns at
 once the credit of each of its tables that is not full, from the same
-registers. A request is handled only outside a walk, so its credit pulse
-never meets that of a freed entry.
+registers. A request is handled only outside a walk, and an entry of
+pop_fifo that would free in a request's cycle frees in the next one, so a
+request's credit pulse never meets that of a freed entry.
 
 5.8 CQE writer and CQ overflow
 ------------------------------
@@ -895,7 +932,9 @@ which is 96 core cycles, plus its own slot. This bounds how long a doorbell
 takes to act under full load.
 
 On the send lane the third source is sq_order's visit request, which serves
-Read Responses first and then the send-queue flush (Section 5.11).
+Read Responses first, then the send-queue flush (Section 5.11), and then
+the follow visit of a TCP_ACK that completes more than one signalled
+request (Section 5.7).
 
 5.11 Send-queue flush
 ---------------------
@@ -970,8 +1009,8 @@ the table has status FLUSHED. A CQE from a beat has status FLUSHED and its
 opcode from WQE opcode 0, 1, 2 and 3 as SEND, WRITE, READ and SEND, or, when
 the beat came with a second AXI error, status NO_WRID, wr_id 0 and opcode
 SEND. sq_order takes the beat (valid and ready) only in a cycle in which its
-CQE register is empty and its walk is not deciding a step, so that the ready
-comes from flops. The beat waits meanwhile in axi_master's read data
+CQE register is empty, its walk is not deciding a step and pop_fifo
+(Section 5.7) is empty, so that the ready comes from flops. The beat waits meanwhile in axi_master's read data
 register. Rules 1 to 4 run within one lane visit, at most 2 cycles for each
 freed entry, as the normal walk does. Rule 5 has one read in flight, so w
 never passes a request whose CQE is not built, and the CQEs leave in SQ
@@ -1083,8 +1122,13 @@ one QP, such as a received segment's RX_SEGMENT and TCP_ACK between the
 QP's SQ_REQUESTs: the order of Section 5.2 makes a descriptor wait only
 while the other lane's earlier one is in its read stage, which a descriptor
 offered every 2 cycles never meets.
-Each granted doorbell, configuration or flush slot costs one descriptor
-slot. With the shared count at its limit, the rate is at least 16 in 17 of
+On the send lane, a TCP_ACK, SQ doorbell or visit holds the modify stage
+for one cycle whatever its QP has outstanding, unless it walks in one of
+the cases of Section 5.7. A TCP_ACK that completes n signalled requests
+takes the first in its own cycle and the other n - 1 at send-lane visits,
+each a slot of Section 5.10.
+Each granted doorbell, configuration, flush or visit slot costs one
+descriptor slot. With the shared count at its limit, the rate is at least 16 in 17 of
 the full rate, 470 descriptors per 1,000 cycles. The specification's 500
 descriptors per 1,000 cycles is therefore measured on a workload whose
 doorbells fall outside the measured window or in gaps of the descriptor
@@ -1093,7 +1137,9 @@ stream.
 6.3 CQE rate
 ------------
 
-cqe_writer writes one CQE every 2 cycles. The CQ lane updates one CQ context
+cqe_writer writes one CQE every 2 cycles. sq_order builds one every 2
+cycles, from pop_fifo or from a walk; pop_fifo reads a u_wrid word in a
+cycle without a request's write. The CQ lane updates one CQ context
 every 2 cycles (read and write), and u_cqe_stage takes one write and one read
 for each CQE. The AXI4 master starts a CQE write when its AW and W registers
 are both empty, and with awready and wready high this is one every 2 cycles.
@@ -1292,9 +1338,13 @@ set by the RTL.
      - 256 x 1
      - 256
    * - WR-ID chain, per entry: next pointer 8, SQ index modulo 512 9,
-       opcode 2, Read responded and failed 2
-     - 256 x 21
-     - 5,376
+       opcode 2, Read responded and failed 2, after_read and held 2
+     - 256 x 23
+     - 5,888
+   * - send-lane completions (sq_order): pop_fifo 2 x 35 and its pointers
+       4, word read 1, free pending 9, follow check 28
+     - 112
+     - 112
    * - reorder slots at 32
      - 32 x 81
      - 2,592
@@ -1308,7 +1358,7 @@ set by the RTL.
      - 20 + 4 + 7
      - 31
 
-This is about 23,000 flops before the pipeline, port and AXI4 registers.
+This is about 23,600 flops before the pipeline, port and AXI4 registers.
 Each 256-entry array also needs a 256-to-1 read multiplexer for every read
 port, about 130 cells per bit and port. The per-QP word of cpl_order has
 two write ports (Section 5.5), so each of its 2,048 flops also needs a
