@@ -19,8 +19,9 @@ check-views`` then checks the views against the block.
 
 ``make handoff`` writes every file even when a record fails. It then
 prints the layer RC fit record and ends in error if any layer lies
-outside 5% of extraction. On run22 M7 lies outside it, at -5.01%, and
-``make handoff`` ends in error (Section 2.3).
+outside 5% of extraction. On run23 every layer lies within it, M7 at
++1.09%, and the fit record passes (Section 2.3); on run22 M7 lay outside
+it, at -5.01%, and ``make handoff`` ended in error.
 
 
 1. Contents
@@ -148,7 +149,7 @@ with it. It was fitted by ``scripts/layer_rc.py fit`` to an OpenRCX
 extraction of trial t33, the first build of run18's floorplan (record of
 run18, Section 3). The fit record compares each layer's wire capacitance
 with sign-off's extraction of the block that is handed off; the limit is
-5% per layer. The table below gives the record of run22, the layout of
+5% per layer. The table below gives the record of run23, the layout of
 this hand-off, as ``make handoff`` wrote it.
 
 .. list-table::
@@ -161,40 +162,41 @@ this hand-off, as ``make handoff`` wrote it.
      - estimated (fF)
      - error
    * - M2
-     - 65,718
-     - 19,054.0
-     - 18,885.6
-     - -0.88%
+     - 67,908
+     - 20,969.7
+     - 21,030.6
+     - +0.29%
    * - M3
-     - 66,835
-     - 40,737.5
-     - 40,229.9
-     - -1.25%
+     - 68,977
+     - 39,736.2
+     - 40,011.2
+     - +0.69%
    * - M4
-     - 46,879
-     - 41,554.2
-     - 41,763.5
-     - +0.50%
+     - 49,598
+     - 39,204.4
+     - 39,806.5
+     - +1.54%
    * - M5
-     - 20,192
-     - 35,371.3
-     - 34,455.2
-     - -2.59%
+     - 22,182
+     - 31,753.2
+     - 32,228.8
+     - +1.50%
    * - M6
-     - 9,409
-     - 20,249.8
-     - 20,175.6
-     - -0.37%
+     - 11,691
+     - 24,043.7
+     - 23,922.1
+     - -0.51%
    * - M7
-     - 4,965
-     - 17,599.3
-     - 16,716.8
-     - -5.01%
+     - 6,851
+     - 17,556.8
+     - 17,748.1
+     - +1.09%
 
-On run22 M7 lies outside the 5% limit, at -5.01%, and the record written
-by ``make handoff`` fails; every other layer lies within it. The estimate
-lies below extraction on every layer but M4 (+0.50%); M7 lies furthest
-(run21: -4.15%, within the limit; run19: +5.42%, over it).
+On run23 every layer lies within the 5% limit, and the record written by
+``make handoff`` passes. The estimate lies above extraction on every layer
+but M6 (-0.51%); M4 lies furthest, at +1.54%, and M7 at +1.09% (run22:
+-5.01%, outside the limit; run21: -4.15%, within it; run19: +5.42%, over
+it).
 OpenRCX's M7 capacitance per um moved by 9.8%
 between seven layouts of run18's floorplan, so one value per layer is not held
 within 5% of each of them (record of run18, Section 3). A new block must
