@@ -212,7 +212,7 @@ higher where the rule at the end of this section asks more. The margins
 and aims stand in ``config/margins.tcl`` (placement's in
 ``flow/settings.tcl``); Specification Section 9.8 derives them. The table
 below gives them, with the aims that the rule at the end of this section
-set on run22 and the worst setup slack at SS that run22 measured at each
+set on run23 and the worst setup slack at SS that run23 measured at each
 stage (``scripts/stage_margins.tcl``, run by ``make handoff``).
 
 .. list-table::
@@ -228,39 +228,39 @@ stage (``scripts/stage_margins.tcl``, run by ``make handoff``).
    * - placement
      - 70
      - 70
-     - +145.1
-     - 60.8
+     - +126.9
+     - 43.3
      - -
    * - clock tree
      - 30
-     - 80.1
-     - +84.3
-     - -1.1
+     - 61.9
+     - +83.6
+     - 18.2
      - 10
    * - global route
      - 30
-     - 59.3
-     - +85.3
-     - -24.1
+     - 58.6
+     - +65.4
+     - -8.0
      - 10
    * - route, extracted
      - 0
      - 0
-     - +109.4
-     - 34.0
+     - +73.4
+     - 0.5
      - 10 (ECO)
    * - after the ECO
      - 0
      - 0
-     - +75.4
+     - +72.9
      - -
      - -
 
 The placement margin covers the clock tree's
 loss on the crossing from cfg_clk to core_clk, whose hold repair costs
 setup on the long context-access paths. The margin is set above the
-largest loss measured on run18 (69.1 ps); run22 loses 60.8 ps (run21:
-45.2 ps).
+largest loss measured on run18 (69.1 ps); run23 loses 43.3 ps (run22:
+60.8 ps; run21: 45.2 ps).
 Placement repairs to its margin twice, on the global placement and on the
 legal places. No later stage may lose more than the margin of the stage
 before it. After the clock tree and at global route, setup repair therefore
@@ -272,15 +272,16 @@ after routing repairs hold, and its hold repair keeps every path's setup
 slack above the larger of the global-route margin of 30 ps
 (``eco(hold_setup_margin)``) and the global-route slack less that margin
 plus 5 ps. Without the rule after the tree, hold repair there spent setup
-down to the tree's own 30 ps margin (Specification Section 9.8). On run22
-the tree keeps 80.1 ps (placement ended at +145.1 ps, margin 70 ps),
-global route keeps 59.3 ps (the tree ended at +84.3 ps, margin 30 ps) and
-the ECO keeps 60.3 ps (global route ended at +85.3 ps, margin 30 ps), as
+down to the tree's own 30 ps margin (Specification Section 9.8). On run23
+the tree keeps 61.9 ps (placement ended at +126.9 ps, margin 70 ps),
+global route keeps 58.6 ps (the tree ended at +83.6 ps, margin 30 ps) and
+the ECO keeps 40.4 ps (global route ended at +65.4 ps, margin 30 ps), as
 each stage's log states; on run21 global route and the ECO kept 30 ps. The
 ECO's loss is held within the global-route margin, counted from global
-route to the final stage: run22 loses 9.9 ps there (+75.4 ps on the flow's
-extraction; sign-off reads +84.2 ps). The ECO keeps 5% of every slew and
-capacitance limit.
+route to the final stage: run23 gains 7.5 ps there (+72.9 ps on the flow's
+extraction; sign-off reads
+@@SIGNOFF: run23's worst setup slack at SS, func mode@@;
+run22 lost 9.9 ps). The ECO keeps 5% of every slew and capacitance limit.
 
 
 3. Measured again on a new block
