@@ -304,8 +304,9 @@ below.
    the final database against sign-off's SPEF): on the 200 worst
    endpoints, global-route slack against extracted slack must agree
    within 30 ps. run17 had 18 endpoints outside, the largest by 48.7 ps,
-   and run22 has 27, the largest by 58.0 ps (run21: 49, by 66.4 ps), so
-   this check is open on qpe.
+   and run23 has 167, the largest by 50.5 ps, each with less slack on
+   global route than on extraction (run22: 27, by 58.0 ps; run21: 49, by
+   66.4 ps), so this check is open on qpe.
    Where it fails, ``make layer-rc-bound`` refits the layer RC and sets every layer 4.9% below
    extraction, the lowest that step 3 allows; paths that stay outside there
    are beyond the reach of the layer RC (run16: 3 of 200, record *requirement
