@@ -23,7 +23,7 @@ the block on sign-off's extraction, which the views carry (Section 10).
 1. Placement
 ============
 
-The die is 245.916 um wide and 204.930 um tall. Each instance is placed R0,
+run23's die is 247.536 um wide and 206.550 um tall. Each instance is placed R0,
 so that its west edge faces its offload engine, its east edge its DMA
 engine and host interface, and the pass-through runs north to south.
 
@@ -48,7 +48,7 @@ across the block.
 =======
 
 Every signal pin lies on the die edge. The table below gives the groups by
-edge, read from run22's routed DEF, with the span of their placement
+edge, read from run23's routed DEF, with the span of their placement
 points along the edge (from
 the west end of the north and south edges, from the south end of the east
 and west edges).
@@ -67,71 +67,73 @@ and west edges).
      - west
      - 65
      - 41
-     - 74.3 to 81.9
+     - 49.9 to 82.6
      - M4, M6
    * - clocks, resets
      - west
      - 6
      - 0
-     - 82.0 to 95.9
+     - 82.7 to 103.2
      - M4, M6
    * - desc_*
      - west
      - 129
      - 3
-     - 102.5 to 125.4
+     - 103.3 to 128.5
      - M4, M6
    * - m_axi_aw*, w*, b*
      - east
      - 9
      - 373
-     - 17.9 to 58.8
+     - 18.6 to 58.8
      - M4, M6
    * - plc_done_*
      - east
      - 33
      - 1
-     - 58.9 to 61.6
+     - 58.9 to 61.7
      - M4, M6
    * - plc_cmd_*
      - east
      - 1
      - 129
-     - 64.7 to 72.5
+     - 63.7 to 72.9
      - M4, M6
    * - db_*
      - east
      - 65
      - 1
-     - 74.3 to 77.9
+     - 75.0 to 78.6
      - M4, M6
    * - m_axi_ar*, r*
      - east
      - 265
      - 83
-     - 78.0 to 106.9
+     - 78.6 to 108.5
      - M4, M6
    * - pt_in_*
      - north
      - 576
      - 0
-     - 2.2 to 39.4
+     - 2.2 to 38.8
      - M3, M5, M7
    * - pt_out_*
      - south
      - 0
      - 576
-     - 2.7 to 40.0
+     - 2.7 to 39.8
      - M3, M5, M7
    * - scan_*
      - south
      - 21
      - 19
-     - 44.0 to 235.5
+     - 44.0 to 237.8
      - M3, M5, M7
 
-The clock and reset pins lie on the west edge in the order cfg_clk,
-cfg_rst_n, core_rst_n, core_clk, pt_rst_n, pt_clk, from south to north.
+s_axil_bresp[0] and s_axil_rresp[0] lie at 49.9 and 50.0 um, the other
+104 s_axil_* pins from 75.4 um up. The clock and reset pins lie on the
+west edge in the order core_clk, cfg_clk, cfg_rst_n, core_rst_n, pt_rst_n,
+pt_clk, from south to north.
 pt_in_* and pt_out_* lie in the same band above the pass-through
 registers, but the two edges do not keep the same
 bit order. The supply pins are the M9 straps, VDD and
