@@ -144,7 +144,7 @@ height of the die.
 3. Clocks
 =========
 
-The block takes three clocks, given in the table below with run22's
+The block takes three clocks, given in the table below with run23's
 insertion delay from the pin to the registers (mean, and the skew across
 the registers), as ``make clock-report`` reads them on the final block.
 
@@ -160,24 +160,24 @@ the registers), as ``make clock-report`` reads them on the final block.
    * - core_clk
      - 800 MHz
      - chip core clock
-     - 336.7 ps, skew 72.4 ps
-     - 206.0 ps, skew 44.4 ps
+     - 383.0 ps, skew 54.6 ps
+     - 233.0 ps, skew 39.3 ps
    * - cfg_clk
      - 400 MHz
      - core_clk divided by 2 in the chip, rising edges aligned
-     - 357.8 ps, skew 2.0 ps
-     - 205.9 ps, skew 1.8 ps
+     - 394.5 ps, skew 2.9 ps
+     - 226.7 ps, skew 2.2 ps
    * - pt_clk
      - 1.0 GHz
      - the DMA block's receive clock, asynchronous to the others
-     - 173.8 ps, skew 20.8 ps
-     - 103.6 ps, skew 13.0 ps
+     - 176.2 ps, skew 18.6 ps
+     - 103.4 ps, skew 9.8 ps
 
 cfg_clk's tree carries a chain of buffers ahead of its root, so that its
 mean insertion equals core_clk's within half a buffer at SS
-(Specification, Section 9.6). On run22 the chain holds 9 buffers.
-cfg_clk's mean insertion at SS is 362.0 ps against core_clk's 364.2 ps
-after the clock tree, and 357.8 ps against 336.7 ps on the final block.
+(Specification, Section 9.6). On run23 the chain holds 10 buffers.
+cfg_clk's mean insertion at SS is 399.6 ps against core_clk's 405.8 ps
+after the clock tree, and 394.5 ps against 383.0 ps on the final block.
 On run18, without the chain, cfg_clk's mean insertion at SS was 122.4 ps
 against core_clk's 316.3 ps.
 
@@ -185,8 +185,8 @@ The block times cfg_clk synchronously with core_clk, with no synchronizers
 on the crossing. The rising edge of cfg_clk must reach its pin within
 30 ps of the rising edge of core_clk at its pin, early or late, at every
 corner. The block's SDC adds these 30 ps to the inter-clock uncertainty in
-both directions. With it, run22 leaves +211.4 ps of setup (cfg_clk to
-core_clk, SS) and +38.5 ps of hold (core_clk to cfg_clk, FF) on the
+both directions. With it, run23 leaves +128.7 ps of setup (cfg_clk to
+core_clk, SS) and +34.1 ps of hold (core_clk to cfg_clk, FF) on the
 crossing, on the flow's extraction (``make cross-clock``). A larger
 offset makes the block's timing invalid. The two instances may share a
 divider or have one each, as long as the offset holds at each instance's pins.
