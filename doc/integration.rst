@@ -383,7 +383,7 @@ with the macros' stated power.
 8. Scan and test ports
 ======================
 
-Scan is full. The table below gives the chains of run22, stitched by
+Scan is full. The table below gives the chains of run23, stitched by
 location after placement, with their ports on the south edge.
 
 .. list-table::
@@ -396,7 +396,7 @@ location after placement, with their ports on the south edge.
      - ports
    * - core_clk
      - 16
-     - 1,853 to 1,854
+     - 1,892 to 1,893
      - scan_core_in[15:0], scan_core_out[15:0]
    * - cfg_clk
      - 1
@@ -408,7 +408,7 @@ location after placement, with their ports on the south edge.
      - scan_pt_in[1:0], scan_pt_out[1:0]
 
 In shift mode scan_mode and scan_en are 1, every clock gate is open and the
-clocks run at 100 MHz, so the longest chain shifts in 18.5 us. scan_mode
+clocks run at 100 MHz, so the longest chain shifts in 18.9 us. scan_mode
 also lets the reset ports drive the flops directly. In functional mode the
 chip holds both at 0; the views time the block in that mode only, so
 scan_en and scan_mode have no arcs in the Liberty. The constraints of shift
@@ -435,7 +435,7 @@ leaves out the items below, which the chip covers by its own means.
 * Exact SRAM timing. Paths that touch the macros rest on their typical-only
   views with a 10% derate, and are estimates.
 * Corner RC. The kit's extraction rules hold one model, so sign-off's
-  SPEFs of the three corners are one extraction; on run22 the three files
+  SPEFs of the three corners are one extraction; on run23 the three files
   are equal.
 
 The view check compares the model with the block's own timing at every
