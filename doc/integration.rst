@@ -361,23 +361,32 @@ south edges, where each strap has a pin shape.
 The specification's limit for static IR drop is 3% of the supply per rail
 inside the block, measured from its M9 straps, with the macros at 1.5 mW
 (256x64, 128x64) and 3.0 mW (256x128, 64x256) and the activity of the
-bench's workload run. The block takes 3% of the chip's budget. run22's
-sign-off reads 2.93% on VDD (18.5 mV at 0.63 V) and 1.58% on VSS
-(9.93 mV), so both rails lie within the 3% limit (run21: VDD 2.48%;
-run18: VDD 3.87%, over it). The worst drop on VDD lies at the west edge,
-at the pt_clk leaf buffer clkbuf_leaf_17_pt_clk (2.457, 175.23 um), west
-of the first VDD strap on M9 (x 10.26 um; the first VSS strap is at
-x 4.86 um). The repeaters of the pass-through wires no longer stand in the
-boxes (record of run19, Section 1.1). The worst drop on VSS lies at
-u_ort's macro. These figures are estimates: the macros' power is what
+bench's workload run. The block takes 3% of the chip's budget. run23's
+sign-off reads
+@@SIGNOFF: run23's static IR drop on VDD, % and mV at 0.63 V@@
+on VDD and
+@@SIGNOFF: run23's static IR drop on VSS, % and mV@@
+on VSS, against the 3% limit (run22: VDD 2.93%, VSS 1.58%; run21: VDD
+2.48%; run18: VDD 3.87%, over it). The worst drop on VDD lies at
+@@SIGNOFF: place and instance of run23's worst drop on VDD@@.
+On run23 the first VDD strap on M9 lies at x 10.26 um and the first VSS
+strap at x 4.86 um. The repeaters of the pass-through wires no longer
+stand in the boxes (record of run19, Section 1.1). The worst drop on VSS
+lies at
+@@SIGNOFF: place of run23's worst drop on VSS@@.
+These figures are estimates: the macros' power is what
 their Liberty and the stated figures give, and the activity comes from a
 simulation without cell delays. The drops of the levels add,
 so the chip's grid from its bumps to the block's M9 straps must keep its
 own static drop within the chip's total budget less the block's 3%.
 
-run22's sign-off power at SS is 61.41 mW for each instance, 42.47 mW of
-it in the ten macros and 7.13 mW in the clock network, also an estimate
-with the macros' stated power.
+run23's sign-off power at SS is
+@@SIGNOFF: run23's power at SS, mW@@
+for each instance,
+@@SIGNOFF: run23's power of the ten macros at SS, mW@@
+of it in the ten macros and
+@@SIGNOFF: run23's power of the clock network at SS, mW@@
+in the clock network, also an estimate with the macros' stated power.
 
 
 8. Scan and test ports
