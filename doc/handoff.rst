@@ -362,8 +362,10 @@ clock port enters every arc of the model, so the views' SDC has none.
 The views carry sign-off's extraction because the block is signed off on
 it. The layout tool's own extraction, which the flow's stages read, gave
 8.6% more net capacitance on run17 and 19.4 ps less setup slack at SS
-(+40.4 ps against sign-off's +59.8 ps); on run22 it reads +75.4 ps against
-sign-off's +84.2 ps, 8.8 ps less (``make flow-timing``).
+(+40.4 ps against sign-off's +59.8 ps); on run23 it reads +72.9 ps against
+sign-off's
+@@SIGNOFF: run23's worst setup slack at SS, func mode@@
+(``make flow-timing``; run22: +75.4 ps against +84.2 ps, 8.8 ps less).
 Views written on it asked up to 13.0 ps less hold of the inputs at FF.
 The Cranbrook-QPE Integration Notes, Section 10, give every corner.
 

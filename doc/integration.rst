@@ -327,14 +327,17 @@ insertion, which the delay chain of Section 3 lengthens.
      - 539.0
      - 246.1
 
-The hold left at the boundary is small. At FF, run22's worst hold slack
-in sign-off is +10.2 ps, on pt_in_data[182] into the first pass-through
-stage, with an input delay of 0 from the mean register arrival and 8 ps
-of hold uncertainty. The flow's timer reads its worst, +10.8 ps, on a
-scan path into a register of the pass-through's second stage
-(stage2_data[352]). The ECO repairs hold to 10 ps on the flow's timer; on
-run22's final block that timer reads hold at FF 0.6 ps above sign-off's
-(``make flow-timing``; run21: 0.5 ps below).
+The hold left at the boundary is small. At FF, run23's worst hold slack
+in sign-off is
+@@SIGNOFF: run23's worst hold slack at FF, func mode, and its endpoint@@.
+Inputs are timed with an input delay of 0 from the mean register arrival
+and 8 ps of hold uncertainty. The flow's timer reads its worst, +12.0 ps, on
+the data input of a register of the pass-through's first stage
+(stage1_data[138]). The ECO repairs hold to 10 ps on the flow's timer; on
+run23's final block that timer reads hold at FF
+@@SIGNOFF: the flow's +12.0 ps less sign-off's hold at FF, ps@@
+above sign-off's (``make flow-timing``; run22: 0.6 ps above; run21:
+0.5 ps below).
 Flat timing at the chip reads hold inside a block a few ps worse than the
 block alone. The chip must keep the data at pt_in_* stable at least
 69.8 ps after the pt_clk edge at the block's pin, at FF (run22, sign-off's
@@ -485,10 +488,10 @@ times the block on the same SPEF.
 The layout tool's own extraction, which the flow's stages read, gives more
 capacitance. Views written on it ask the chip for more setup at most inputs
 than sign-off's timing does, and for less hold, which is optimistic at the
-chip. The table below compares the two on run22's final database: the
+chip. The table below compares the two on run23's final database: the
 worst slack of the functional mode at SS and FF, timed in the layout tool
 with the flow's SDC on its own extraction (``make flow-timing``), beside
-the figure of run22's sign-off report.
+the figure of run23's sign-off report.
 
 .. list-table::
    :header-rows: 1
@@ -498,21 +501,24 @@ the figure of run22's sign-off report.
      - layout tool's extraction
      - sign-off's report
    * - setup slack at SS
-     - +75.4 ps
-     - +84.2 ps
+     - +72.9 ps
+     - @@SIGNOFF: run23's setup slack at SS, func mode@@
    * - setup slack at FF
-     - +342.4 ps
-     - +343.8 ps
+     - +345.7 ps
+     - @@SIGNOFF: run23's setup slack at FF, func mode@@
    * - hold slack at SS
-     - +21.2 ps
-     - +21.5 ps
+     - +27.9 ps
+     - @@SIGNOFF: run23's hold slack at SS, func mode@@
    * - hold slack at FF
-     - +10.8 ps
-     - +10.2 ps
+     - +12.0 ps
+     - @@SIGNOFF: run23's hold slack at FF, func mode@@
 
-The layout tool's extraction leaves 8.8 ps less setup slack at SS than
-sign-off's report (run21: 15.9 ps; run17: 19.4 ps, +40.4 ps against +59.8
-ps), and 0.6 ps more hold at FF (run21: 0.5 ps less). The other
+On run23 the layout tool's extraction leaves
+@@SIGNOFF: sign-off's setup slack at SS less the flow's +72.9 ps@@
+less setup slack at SS than sign-off's report (run22: 8.8 ps; run21:
+15.9 ps; run17: 19.4 ps, +40.4 ps against +59.8 ps), and
+@@SIGNOFF: the flow's +12.0 ps less sign-off's hold slack at FF@@
+more hold at FF (run22: 0.6 ps more; run21: 0.5 ps less). The other
 figures of this section are run18's, on its final database. There the
 layout tool's extraction read 8.4% more net capacitance (206.4 pF against
 190.3 pF) and left 18.4 ps less setup slack at SS on the same timer. At
