@@ -390,8 +390,10 @@ so the check looks each output arc up at 5 fF plus the pin's capacitance.
 Before the comparison, ``scripts/view_top_load.tcl`` instantiates each
 corner's view in a top of its own, loads one output with 5 fF and
 requires the timer's load on the arc to be 5 fF plus that pin's
-capacitance within 0.01 fF. On run22 it reads 10.2484 fF for desc_ready,
-whose pin carries 5.2484 fF, at every corner.
+capacitance within 0.01 fF. On run22 it read 10.2484 fF for desc_ready,
+whose pin carries 5.2484 fF, at every corner. This figure is run22's and
+is not measured on run23, whose views ``make handoff`` did not write (the
+last paragraph of this section).
 
 An arc that only one side has fails, and so does an arc of any other kind
 than these and the clock pins' own.
@@ -406,7 +408,9 @@ above derates them as cell delays, so outputs are timed without the 5% OCV;
 its setup and hold arcs keep it. The tolerance is 3 ps. The table below
 gives the result on run22's hand-off with sign-off's extraction: ``make
 handoff``, then ``make check-views``, in a fresh clone of commit 761b63a,
-with the build and sign-off run of run22's fresh clone.
+with the build and sign-off run of run22's fresh clone. The table and the
+two paragraphs after it give run22's figures; the check did not run on
+run23, since ``make handoff`` wrote no views of it.
 
 .. list-table::
    :header-rows: 1
@@ -458,9 +462,10 @@ and 43 arcs of plc_cmd_data failed there. On run19,
 cause: with each driver's load held at 5 fF, the block agreed with those
 lookups within 0.96 ps at SS. These figures are run19's. The check no
 longer looks the views up at 5 fF alone, so on run22 ``make view-load``
-sets lookups at 5 fF plus the pin against the held load, and its
+set lookups at 5 fF plus the pin against the held load, and its
 differences (up to 17.68 ps at SS, on m_axi_araddr[44]; 8.97 ps on
-db_ready) do not test that cause.
+db_ready) do not test that cause. These figures are run22's; on run23
+``make view-load`` found no check table and ended in error.
 
 The bad input moves one LEF pin by one M4 track
 (``tests/cases/views_pin_moved.awk``) and puts one setup arc 20 ps late
@@ -477,4 +482,15 @@ the fresh clone of run21 (commit 27fab6d) it took 80 s after sign-off,
 wrote every file and passed (M7 -4.15%). On run22, in a fresh clone of
 commit 761b63a with the build and sign-off run of run22's fresh clone,
 ``make handoff`` took 93 s after sign-off, wrote every file and ended in
-error on the layer RC fit record: M7 lies at -5.01% of extraction.
+error on the layer RC fit record: M7 lies at -5.01% of extraction. On
+run23, with commit 64fb520 and a build of run23 whose final DEF equals,
+byte for byte, the one that run23's sign-off judged, but in another build
+folder (``BUILD=build/qpe23``), ``make handoff`` wrote the configuration
+and the GDS in 128 s, with the layer RC fit record passing, and then
+ended in error on the hand-off rule, since sign-off had not yet written
+its report. Run again after sign-off's report, it ended in error on the
+same rule in 3 s: the report names the final DEF as
+``build/qpe/final/qpe.def``, and ``scripts/same_layout.py`` looks the DEF
+up by its path before it compares the sha256. It wrote no SPEF,
+Liberty, LEF, netlist or SDC view, so ``make check-views`` ended in error
+on the same rule and ``make view-load`` on the missing check table.
