@@ -12,12 +12,15 @@ and host interface, and carries its own DMA block's receive payload bus
 across. The two instances share no signal: each has its own clocks, resets,
 scan chains and register space on the configuration bus. The ports are
 specified in the Cranbrook-QPE Interface and the Cranbrook-QPE
-Specification, Section 3. The figures are from run22, the routed block of
-commit 761b63a (RTL of commit f39e3a5), from its fresh-clone run and from
-its sign-off; ``make check-views`` compared its views with run22 itself
-(record of run22) and found the output arcs of db_ready, m_axi_arid[0]
-and s_axil_rdata[0] outside its 3 ps (Section 9). Sections 5 and 10 time
-the block on sign-off's extraction, which the views carry (Section 10).
+Specification, Section 3. The figures are from run23, the routed block of
+commit 64fb520 (RTL of commit 03a143a), from its build and from its
+sign-off (record of run23). The view check's figures are run22's, the
+routed block of commit 761b63a: run23's views were not written, so ``make
+check-views`` did not compare them (Cranbrook-QPE Hand-off, Section 5).
+On run22 it found the output arcs of db_ready, m_axi_arid[0] and
+s_axil_rdata[0] outside its 3 ps (record of run22; Section 9). Sections 5
+and 10 time the block on sign-off's extraction, which the views carry
+(Section 10).
 
 
 1. Placement
@@ -284,8 +287,10 @@ largest setup, the largest hold, the latest output and the earliest
 output over the group's ports; the scan_* row takes the core_clk chains'
 ports only. The Liberty views give the same figures within 3 ps, on run22
 within 0.9 ps; the output arcs that the check finds outside 3 ps
-(Section 9) set none of them. The s_axil_* row moves with cfg_clk's
-insertion, which the delay chain of Section 3 lengthens.
+(Section 9) set none of them. The table's figures are run22's and are
+not measured on run23, whose views were not written. The s_axil_* row
+moves with cfg_clk's insertion, which the delay chain of Section 3
+lengthens.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +346,7 @@ above sign-off's (``make flow-timing``; run22: 0.6 ps above; run21:
 Flat timing at the chip reads hold inside a block a few ps worse than the
 block alone. The chip must keep the data at pt_in_* stable at least
 69.8 ps after the pt_clk edge at the block's pin, at FF (run22, sign-off's
-extraction).
+extraction; not measured on run23).
 
 
 6. Pass-through bus
@@ -451,7 +456,9 @@ leaves out the items below, which the chip covers by its own means.
   are equal.
 
 The view check compares the model with the block's own timing at every
-corner, both on the same SPEF. On run22 it finds every arc within 3 ps
+corner, both on the same SPEF. It did not run on run23, whose views were
+not written; the figures of this paragraph are run22's. On run22 it finds
+every arc within 3 ps
 except five output arcs at SS and three at TT and at FF, and ``make
 check-views`` ends in error. The view reads db_ready late 3.61, 4.43 and
 4.23 ps above the block at SS, TT and FF, which is pessimistic for setup;
@@ -468,7 +475,7 @@ and its clock-to-output tables are indexed by the driver's whole load. The
 chip's timer must add the pin's capacitance to the load on the port, as
 the layout tool's timer does; on run19's views a timer that left it out
 read the outputs up to 4.12 ps early at SS, optimistic for setup (run19's
-figure, not measured again on run22). The views and
+figure, not measured again on run22 or run23). The views and
 the check are described in the Cranbrook-QPE Hand-off, Sections 4 and 5.
 
 
