@@ -280,7 +280,7 @@ each stage's log states; on run21 global route and the ECO kept 30 ps. The
 ECO's loss is held within the global-route margin, counted from global
 route to the final stage: run23 gains 7.5 ps there (+72.9 ps on the flow's
 extraction; sign-off reads
-@@SIGNOFF: run23's worst setup slack at SS, func mode@@;
++86.8 ps;
 run22 lost 9.9 ps). The ECO keeps 5% of every slew and capacitance limit.
 
 
@@ -364,7 +364,7 @@ it. The layout tool's own extraction, which the flow's stages read, gave
 8.6% more net capacitance on run17 and 19.4 ps less setup slack at SS
 (+40.4 ps against sign-off's +59.8 ps); on run23 it reads +72.9 ps against
 sign-off's
-@@SIGNOFF: run23's worst setup slack at SS, func mode@@
++86.8 ps
 (``make flow-timing``; run22: +75.4 ps against +84.2 ps, 8.8 ps less).
 Views written on it asked up to 13.0 ps less hold of the inputs at FF.
 The Cranbrook-QPE Integration Notes, Section 10, give every corner.
@@ -390,10 +390,9 @@ so the check looks each output arc up at 5 fF plus the pin's capacitance.
 Before the comparison, ``scripts/view_top_load.tcl`` instantiates each
 corner's view in a top of its own, loads one output with 5 fF and
 requires the timer's load on the arc to be 5 fF plus that pin's
-capacitance within 0.01 fF. On run22 it read 10.2484 fF for desc_ready,
-whose pin carries 5.2484 fF, at every corner. This figure is run22's and
-is not measured on run23, whose views ``make handoff`` did not write (the
-last paragraph of this section).
+capacitance within 0.01 fF. On run23 it reads 7.5090 fF for desc_ready,
+whose pin carries 2.5090 fF, at every corner (run22: 10.2484 fF, pin
+5.2484 fF).
 
 An arc that only one side has fails, and so does an arc of any other kind
 than these and the clock pins' own.
@@ -406,11 +405,9 @@ clock uncertainty, so the block is
 timed with none. Its clock-to-output arcs carry no derate, since the level
 above derates them as cell delays, so outputs are timed without the 5% OCV;
 its setup and hold arcs keep it. The tolerance is 3 ps. The table below
-gives the result on run22's hand-off with sign-off's extraction: ``make
-handoff``, then ``make check-views``, in a fresh clone of commit 761b63a,
-with the build and sign-off run of run22's fresh clone. The table and the
-two paragraphs after it give run22's figures; the check did not run on
-run23, since ``make handoff`` wrote no views of it.
+gives the result on run23's hand-off with sign-off's extraction: ``make
+handoff``, then ``make check-views``, in the fresh clone of commit 64fb520,
+with the build and sign-off run of run23 (record of run23).
 
 .. list-table::
    :header-rows: 1
@@ -422,38 +419,39 @@ run23, since ``make handoff`` wrote no views of it.
      - largest differences
    * - SS
      - 9,302
-     - 5
-     - every one of the 2,398 pins equal; db_ready late +3.61 ps,
-       m_axi_arid[0] late -4.85 ps and early -4.36 ps, s_axil_rdata[0]
-       late -7.29 ps and early -6.36 ps; of the other arcs, setup 0.27 ps,
-       hold 0.71 ps, outputs pt_out_data[0] late -1.94 ps and early
-       -1.83 ps
+     - 2
+     - every one of the 2,398 pins equal; s_axil_rdata[0] late -9.49 ps and
+       early -7.95 ps; of the other arcs, setup 0.28 ps, hold 0.72 ps,
+       outputs plc_cmd_data[0] late -2.87 ps and early -2.77 ps
    * - TT
      - 4,506
-     - 3
-     - db_ready late +4.43 ps, s_axil_rdata[0] late -4.66 ps and early
-       -4.32 ps; of the other arcs, setup 0.15 ps, hold 0.47 ps, outputs
-       m_axi_arid[0] late -2.88 ps and early -2.99 ps
+     - 2
+     - s_axil_rdata[0] late -6.17 ps and early -5.79 ps; of the other arcs,
+       setup 0.16 ps, hold 0.49 ps, outputs plc_cmd_data[0] late -1.59 ps
+       and early -2.06 ps
    * - FF
      - 4,506
-     - 3
-     - db_ready late +4.23 ps, s_axil_rdata[0] late -3.02 ps and early
-       -3.22 ps; of the other arcs, setup 0.11 ps, hold 0.36 ps, outputs
-       m_axi_arid[0] late -1.69 ps and early -2.46 ps
+     - 2
+     - s_axil_rdata[0] late -4.17 ps and early -4.09 ps; of the other arcs,
+       setup 0.10 ps, hold 0.36 ps, outputs plc_cmd_data[0] late -1.11 ps
+       and early -1.57 ps
 
-The check fails on run22, on the output arcs of three ports, and ``make
-check-views`` ends in error. The view reads db_ready late 3.61, 4.43 and
-4.23 ps above the block's own timing at SS, TT and FF, which is
-pessimistic for setup at the level above; its early arc lies within
-0.10 ps. It reads s_axil_rdata[0] late 7.29, 4.66 and 3.02 ps below the
-block and early 6.36, 4.32 and 3.22 ps below it, which is optimistic for
-setup and pessimistic for hold, and m_axi_arid[0] at SS late 4.85 ps and
-early 4.36 ps below it. The cause is not traced (run21: db_ready's two
-output arcs alone, late 6.25, 4.35 and 3.35 ps above and early 11.67,
-7.07 and 3.44 ps below; run19: within 0.7 ps at every corner; run17:
-db_ready late 6 to 10 ps above). Every other arc lies within 2.99 ps.
-m_axi_araddr[63], whose port net carries 6.182 fF of wire, the most of
-any output, reads 569.33 ps late at SS against the block's 569.13 ps.
+The check fails on run23, on the two output arcs of s_axil_rdata[0], and
+``make check-views`` ends in error. The view reads s_axil_rdata[0] late
+9.49, 6.17 and 4.17 ps below the block's own timing at SS, TT and FF, and
+early 7.95, 5.79 and 4.09 ps below it, which is optimistic for setup and
+pessimistic for hold at the level above. Every other arc lies within
+2.87 ps; db_ready and m_axi_arid[0], which failed on run22, now pass.
+m_axi_araddr[63] reads 526.66 ps late at SS against the block's
+526.07 ps. ``make view-load`` times each output with its driver's load
+held at 5 fF: there s_axil_rdata[0] agrees with the view within 0.44 ps
+late and 0.03 ps early at SS, so its difference follows the load that the
+block's own timing sees on that driver beyond 5 fF. The cause is not traced
+further. On run22 the check failed on db_ready (late 3.61, 4.43 and
+4.23 ps above), s_axil_rdata[0] (late 7.29, 4.66 and 3.02 ps below) and
+m_axi_arid[0] (at SS late 4.85 ps below); run21 failed on db_ready alone,
+run19 lay within 0.7 ps at every corner, and run17 read db_ready 6 to 10 ps
+above.
 
 On run19's views, looked up at 5 fF alone, as the check did until commit
 48bc1e3, every output arc read below the block, by up to 4.12 ps at SS,
@@ -461,11 +459,11 @@ and 43 arcs of plc_cmd_data failed there. On run19,
 ``scripts/view_output_load.tcl`` (``make view-load``) confirmed the
 cause: with each driver's load held at 5 fF, the block agreed with those
 lookups within 0.96 ps at SS. These figures are run19's. The check no
-longer looks the views up at 5 fF alone, so on run22 ``make view-load``
-set lookups at 5 fF plus the pin against the held load, and its
-differences (up to 17.68 ps at SS, on m_axi_araddr[44]; 8.97 ps on
-db_ready) do not test that cause. These figures are run22's; on run23
-``make view-load`` found no check table and ended in error.
+longer looks the views up at 5 fF alone, so ``make view-load`` sets
+lookups at 5 fF plus the pin against the held load, and its differences
+on run23 (up to 14.58 ps at SS, 9.32 ps at TT and 6.64 ps at FF, the
+largest on s_axil_rdata[25], whose port net carries 4.04 fF) do not test
+that cause (run22: up to 17.68 ps at SS).
 
 The bad input moves one LEF pin by one M4 track
 (``tests/cases/views_pin_moved.awk``) and puts one setup arc 20 ps late
@@ -483,14 +481,11 @@ wrote every file and passed (M7 -4.15%). On run22, in a fresh clone of
 commit 761b63a with the build and sign-off run of run22's fresh clone,
 ``make handoff`` took 93 s after sign-off, wrote every file and ended in
 error on the layer RC fit record: M7 lies at -5.01% of extraction. On
-run23, with commit 64fb520 and a build of run23 whose final DEF equals,
-byte for byte, the one that run23's sign-off judged, but in another build
-folder (``BUILD=build/qpe23``), ``make handoff`` wrote the configuration
-and the GDS in 128 s, with the layer RC fit record passing, and then
-ended in error on the hand-off rule, since sign-off had not yet written
-its report. Run again after sign-off's report, it ended in error on the
-same rule in 3 s: the report names the final DEF as
+run23, in the fresh clone of commit 64fb520 with the build and sign-off
+run of its ``make signoff``, ``make handoff`` took 91 s after sign-off,
+wrote every file and passed: every layer lies within 1.6% of extraction.
+A run of the same commit in another build folder (``BUILD=build/qpe23``),
+whose final DEF equals that one byte for byte, ended in error on the
+hand-off rule, since the sign-off report names the final DEF by its path,
 ``build/qpe/final/qpe.def``, and ``scripts/same_layout.py`` looks the DEF
-up by its path before it compares the sha256. It wrote no SPEF,
-Liberty, LEF, netlist or SDC view, so ``make check-views`` ended in error
-on the same rule and ``make view-load`` on the missing check table.
+up by that path before it compares the sha256.

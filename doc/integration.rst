@@ -14,11 +14,9 @@ scan chains and register space on the configuration bus. The ports are
 specified in the Cranbrook-QPE Interface and the Cranbrook-QPE
 Specification, Section 3. The figures are from run23, the routed block of
 commit 64fb520 (RTL of commit 03a143a), from its build and from its
-sign-off (record of run23). The view check's figures are run22's, the
-routed block of commit 761b63a: run23's views were not written, so ``make
-check-views`` did not compare them (Cranbrook-QPE Hand-off, Section 5).
-On run22 it found the output arcs of db_ready, m_axi_arid[0] and
-s_axil_rdata[0] outside its 3 ps (record of run22; Section 9). Sections 5
+sign-off (record of run23). On run23 the view check finds the two output
+arcs of s_axil_rdata[0] outside its 3 ps (Cranbrook-QPE Hand-off, Section
+5; Section 9). Sections 5
 and 10 time the block on sign-off's extraction, which the views carry
 (Section 10).
 
@@ -278,17 +276,17 @@ BUFx4_ASAP7_75t_R and each output loads 5 fF. Hold inside the block is met
 with an input delay of 0.
 
 The views give the same paths from the clock pin. The table below gives
-run22's worst figure of each group, as the view check timed the block on
+run23's worst figure of each group, as the view check timed the block on
 sign-off's extraction (Section 10): the setup and hold that each input
 needs at its pin, measured from the clock edge at the block's clock pin,
 and the clock-to-output at 5 fF, at ideal input slews and without clock
 uncertainty. Each figure is the block's own timing in the check, the
 largest setup, the largest hold, the latest output and the earliest
 output over the group's ports; the scan_* row takes the core_clk chains'
-ports only. The Liberty views give the same figures within 3 ps, on run22
-within 0.9 ps; the output arcs that the check finds outside 3 ps
-(Section 9) set none of them. The table's figures are run22's and are
-not measured on run23, whose views were not written. The s_axil_* row
+ports only. The figures come from the check tables of ``make
+check-views`` on run23. The Liberty views give the same figures within
+3 ps; the output arcs that the check finds outside 3 ps (Section 9) set
+none of them. The s_axil_* row
 moves with cfg_clk's insertion, which the delay chain of Section 3
 lengthens.
 
@@ -302,51 +300,51 @@ lengthens.
      - latest output at SS (ps)
      - earliest output at FF (ps)
    * - desc_*
-     - 87.5
-     - 149.8
-     - 700.7
-     - 297.3
+     - 40.1
+     - 179.1
+     - 743.1
+     - 339.3
    * - db_*, plc_cmd_*, plc_done_*
-     - 102.0
-     - 145.7
-     - 661.3
-     - 255.2
+     - 50.7
+     - 175.4
+     - 660.1
+     - 276.2
    * - m_axi_*
-     - 83.6
-     - 150.8
-     - 679.1
-     - 241.5
+     - 50.4
+     - 177.3
+     - 710.1
+     - 269.8
    * - s_axil_*
-     - 85.6
-     - 155.5
-     - 658.8
-     - 251.1
+     - 133.9
+     - 172.4
+     - 700.8
+     - 271.7
    * - pt_in_*, pt_out_*
-     - 43.1
-     - 69.8
-     - 336.5
-     - 143.8
+     - 48.4
+     - 68.6
+     - 333.3
+     - 145.3
    * - scan_* (core_clk chains)
-     - 13.9
-     - 148.6
-     - 539.0
-     - 246.1
+     - -92.1
+     - 175.1
+     - 566.8
+     - 277.9
 
 The hold left at the boundary is small. At FF, run23's worst hold slack
 in sign-off is
-@@SIGNOFF: run23's worst hold slack at FF, func mode, and its endpoint@@.
++9.9 ps, on pt_in_data[138] to stage1_data[138].
 Inputs are timed with an input delay of 0 from the mean register arrival
 and 8 ps of hold uncertainty. The flow's timer reads its worst, +12.0 ps, on
 the data input of a register of the pass-through's first stage
 (stage1_data[138]). The ECO repairs hold to 10 ps on the flow's timer; on
 run23's final block that timer reads hold at FF
-@@SIGNOFF: the flow's +12.0 ps less sign-off's hold at FF, ps@@
+2.1 ps
 above sign-off's (``make flow-timing``; run22: 0.6 ps above; run21:
 0.5 ps below).
 Flat timing at the chip reads hold inside a block a few ps worse than the
 block alone. The chip must keep the data at pt_in_* stable at least
-69.8 ps after the pt_clk edge at the block's pin, at FF (run22, sign-off's
-extraction; not measured on run23).
+68.6 ps after the pt_clk edge at the block's pin, at FF (run23, the view
+check's table on sign-off's extraction; run22: 69.8 ps).
 
 
 6. Pass-through bus
@@ -371,30 +369,27 @@ inside the block, measured from its M9 straps, with the macros at 1.5 mW
 (256x64, 128x64) and 3.0 mW (256x128, 64x256) and the activity of the
 bench's workload run. The block takes 3% of the chip's budget. run23's
 sign-off reads
-@@SIGNOFF: run23's static IR drop on VDD, % and mV at 0.63 V@@
+2.24% (14.1 mV at 0.63 V)
 on VDD and
-@@SIGNOFF: run23's static IR drop on VSS, % and mV@@
+1.51% (9.52 mV)
 on VSS, against the 3% limit (run22: VDD 2.93%, VSS 1.58%; run21: VDD
 2.48%; run18: VDD 3.87%, over it). The worst drop on VDD lies at
-@@SIGNOFF: place and instance of run23's worst drop on VDD@@.
+(2.457, 176.85) um, at the leaf buffer clkbuf_leaf_72_pt_clk in the pass-through band.
 On run23 the first VDD strap on M9 lies at x 10.26 um and the first VSS
 strap at x 4.86 um. The repeaters of the pass-through wires no longer
 stand in the boxes (record of run19, Section 1.1). The worst drop on VSS
 lies at
-@@SIGNOFF: place of run23's worst drop on VSS@@.
+(153.134, 183.36) um, on u_sq_order's u_ort macro.
 These figures are estimates: the macros' power is what
 their Liberty and the stated figures give, and the activity comes from a
 simulation without cell delays. The drops of the levels add,
 so the chip's grid from its bumps to the block's M9 straps must keep its
 own static drop within the chip's total budget less the block's 3%.
 
-run23's sign-off power at SS is
-@@SIGNOFF: run23's power at SS, mW@@
-for each instance,
-@@SIGNOFF: run23's power of the ten macros at SS, mW@@
-of it in the ten macros and
-@@SIGNOFF: run23's power of the clock network at SS, mW@@
-in the clock network, also an estimate with the macros' stated power.
+run23's sign-off power at SS is 61.13 mW for each instance, also an
+estimate with the macros' stated power. Its split between the ten macros
+and the clock network was not measured on run23 (run22: 42.47 mW in the
+macros and 7.13 mW in the clock network of 61.41 mW).
 
 
 8. Scan and test ports
@@ -456,21 +451,17 @@ leaves out the items below, which the chip covers by its own means.
   are equal.
 
 The view check compares the model with the block's own timing at every
-corner, both on the same SPEF. It did not run on run23, whose views were
-not written; the figures of this paragraph are run22's. On run22 it finds
-every arc within 3 ps
-except five output arcs at SS and three at TT and at FF, and ``make
-check-views`` ends in error. The view reads db_ready late 3.61, 4.43 and
-4.23 ps above the block at SS, TT and FF, which is pessimistic for setup;
-its early arc agrees within 0.10 ps. It reads s_axil_rdata[0] late 7.29,
-4.66 and 3.02 ps below the block and early 6.36, 4.32 and 3.22 ps below
-it, which is optimistic for setup and pessimistic for hold. At SS it
-reads m_axi_arid[0] late 4.85 ps and early 4.36 ps below the block (at TT
-2.88 and 2.99 ps, within 3 ps). The cause is not traced (run21: db_ready's
-two arcs alone, late up to 6.25 ps above the block and early up to
-11.67 ps below it, at SS). Every other output arc lies within 2.99 ps
-(m_axi_arid[0], early at TT). Each output pin of the model carries its
-port net's wire as its capacitance (up to 6.18 fF, on m_axi_araddr[63]),
+corner, both on the same SPEF. On run23 it finds every arc within 3 ps
+except the two output arcs of s_axil_rdata[0] at each corner, and ``make
+check-views`` ends in error. The view reads s_axil_rdata[0] late 9.49,
+6.17 and 4.17 ps below the block at SS, TT and FF and early 7.95, 5.79
+and 4.09 ps below it, which is optimistic for setup and pessimistic for
+hold. With its driver's load held at 5 fF (``make view-load``) the two
+agree within 0.44 ps at SS. The cause is not traced further. Every other
+output arc lies within 2.87 ps (plc_cmd_data[0], late at SS). On run22 the
+check also failed on db_ready and m_axi_arid[0] (run21: db_ready alone).
+Each output pin of the model carries its port net's wire as its
+capacitance (on run23 up to 4.04 fF, on s_axil_rdata[25]),
 and its clock-to-output tables are indexed by the driver's whole load. The
 chip's timer must add the pin's capacitance to the load on the port, as
 the layout tool's timer does; on run19's views a timer that left it out
@@ -509,22 +500,22 @@ the figure of run23's sign-off report.
      - sign-off's report
    * - setup slack at SS
      - +72.9 ps
-     - @@SIGNOFF: run23's setup slack at SS, func mode@@
+     - +86.8 ps
    * - setup slack at FF
      - +345.7 ps
-     - @@SIGNOFF: run23's setup slack at FF, func mode@@
+     - +362.3 ps
    * - hold slack at SS
      - +27.9 ps
-     - @@SIGNOFF: run23's hold slack at SS, func mode@@
+     - +28.7 ps
    * - hold slack at FF
      - +12.0 ps
-     - @@SIGNOFF: run23's hold slack at FF, func mode@@
+     - +9.9 ps
 
 On run23 the layout tool's extraction leaves
-@@SIGNOFF: sign-off's setup slack at SS less the flow's +72.9 ps@@
+13.9 ps
 less setup slack at SS than sign-off's report (run22: 8.8 ps; run21:
 15.9 ps; run17: 19.4 ps, +40.4 ps against +59.8 ps), and
-@@SIGNOFF: the flow's +12.0 ps less sign-off's hold slack at FF@@
+2.1 ps
 more hold at FF (run22: 0.6 ps more; run21: 0.5 ps less). The other
 figures of this section are run18's, on its final database. There the
 layout tool's extraction read 8.4% more net capacitance (206.4 pF against
