@@ -19,8 +19,9 @@ check-views`` then checks the views against the block.
 
 ``make handoff`` writes every file even when a record fails. It then
 prints the layer RC fit record and ends in error if any layer lies
-outside 5% of extraction. On run22 M7 lies outside it, at -5.01%, and
-``make handoff`` ends in error (Section 2.3).
+outside 5% of extraction. On run23 every layer lies within it, M7 at
++1.09%, and the fit record passes (Section 2.3); on run22 M7 lay outside
+it, at -5.01%, and ``make handoff`` ended in error.
 
 
 1. Contents
@@ -148,7 +149,7 @@ with it. It was fitted by ``scripts/layer_rc.py fit`` to an OpenRCX
 extraction of trial t33, the first build of run18's floorplan (record of
 run18, Section 3). The fit record compares each layer's wire capacitance
 with sign-off's extraction of the block that is handed off; the limit is
-5% per layer. The table below gives the record of run22, the layout of
+5% per layer. The table below gives the record of run23, the layout of
 this hand-off, as ``make handoff`` wrote it.
 
 .. list-table::
@@ -161,40 +162,41 @@ this hand-off, as ``make handoff`` wrote it.
      - estimated (fF)
      - error
    * - M2
-     - 65,718
-     - 19,054.0
-     - 18,885.6
-     - -0.88%
+     - 67,908
+     - 20,969.7
+     - 21,030.6
+     - +0.29%
    * - M3
-     - 66,835
-     - 40,737.5
-     - 40,229.9
-     - -1.25%
+     - 68,977
+     - 39,736.2
+     - 40,011.2
+     - +0.69%
    * - M4
-     - 46,879
-     - 41,554.2
-     - 41,763.5
-     - +0.50%
+     - 49,598
+     - 39,204.4
+     - 39,806.5
+     - +1.54%
    * - M5
-     - 20,192
-     - 35,371.3
-     - 34,455.2
-     - -2.59%
+     - 22,182
+     - 31,753.2
+     - 32,228.8
+     - +1.50%
    * - M6
-     - 9,409
-     - 20,249.8
-     - 20,175.6
-     - -0.37%
+     - 11,691
+     - 24,043.7
+     - 23,922.1
+     - -0.51%
    * - M7
-     - 4,965
-     - 17,599.3
-     - 16,716.8
-     - -5.01%
+     - 6,851
+     - 17,556.8
+     - 17,748.1
+     - +1.09%
 
-On run22 M7 lies outside the 5% limit, at -5.01%, and the record written
-by ``make handoff`` fails; every other layer lies within it. The estimate
-lies below extraction on every layer but M4 (+0.50%); M7 lies furthest
-(run21: -4.15%, within the limit; run19: +5.42%, over it).
+On run23 every layer lies within the 5% limit, and the record written by
+``make handoff`` passes. The estimate lies above extraction on every layer
+but M6 (-0.51%); M4 lies furthest, at +1.54%, and M7 at +1.09% (run22:
+-5.01%, outside the limit; run21: -4.15%, within it; run19: +5.42%, over
+it).
 OpenRCX's M7 capacitance per um moved by 9.8%
 between seven layouts of run18's floorplan, so one value per layer is not held
 within 5% of each of them (record of run18, Section 3). A new block must
@@ -210,7 +212,7 @@ higher where the rule at the end of this section asks more. The margins
 and aims stand in ``config/margins.tcl`` (placement's in
 ``flow/settings.tcl``); Specification Section 9.8 derives them. The table
 below gives them, with the aims that the rule at the end of this section
-set on run22 and the worst setup slack at SS that run22 measured at each
+set on run23 and the worst setup slack at SS that run23 measured at each
 stage (``scripts/stage_margins.tcl``, run by ``make handoff``).
 
 .. list-table::
@@ -226,39 +228,39 @@ stage (``scripts/stage_margins.tcl``, run by ``make handoff``).
    * - placement
      - 70
      - 70
-     - +145.1
-     - 60.8
+     - +126.9
+     - 43.3
      - -
    * - clock tree
      - 30
-     - 80.1
-     - +84.3
-     - -1.1
+     - 61.9
+     - +83.6
+     - 18.2
      - 10
    * - global route
      - 30
-     - 59.3
-     - +85.3
-     - -24.1
+     - 58.6
+     - +65.4
+     - -8.0
      - 10
    * - route, extracted
      - 0
      - 0
-     - +109.4
-     - 34.0
+     - +73.4
+     - 0.5
      - 10 (ECO)
    * - after the ECO
      - 0
      - 0
-     - +75.4
+     - +72.9
      - -
      - -
 
 The placement margin covers the clock tree's
 loss on the crossing from cfg_clk to core_clk, whose hold repair costs
 setup on the long context-access paths. The margin is set above the
-largest loss measured on run18 (69.1 ps); run22 loses 60.8 ps (run21:
-45.2 ps).
+largest loss measured on run18 (69.1 ps); run23 loses 43.3 ps (run22:
+60.8 ps; run21: 45.2 ps).
 Placement repairs to its margin twice, on the global placement and on the
 legal places. No later stage may lose more than the margin of the stage
 before it. After the clock tree and at global route, setup repair therefore
@@ -270,15 +272,16 @@ after routing repairs hold, and its hold repair keeps every path's setup
 slack above the larger of the global-route margin of 30 ps
 (``eco(hold_setup_margin)``) and the global-route slack less that margin
 plus 5 ps. Without the rule after the tree, hold repair there spent setup
-down to the tree's own 30 ps margin (Specification Section 9.8). On run22
-the tree keeps 80.1 ps (placement ended at +145.1 ps, margin 70 ps),
-global route keeps 59.3 ps (the tree ended at +84.3 ps, margin 30 ps) and
-the ECO keeps 60.3 ps (global route ended at +85.3 ps, margin 30 ps), as
+down to the tree's own 30 ps margin (Specification Section 9.8). On run23
+the tree keeps 61.9 ps (placement ended at +126.9 ps, margin 70 ps),
+global route keeps 58.6 ps (the tree ended at +83.6 ps, margin 30 ps) and
+the ECO keeps 40.4 ps (global route ended at +65.4 ps, margin 30 ps), as
 each stage's log states; on run21 global route and the ECO kept 30 ps. The
 ECO's loss is held within the global-route margin, counted from global
-route to the final stage: run22 loses 9.9 ps there (+75.4 ps on the flow's
-extraction; sign-off reads +84.2 ps). The ECO keeps 5% of every slew and
-capacitance limit.
+route to the final stage: run23 gains 7.5 ps there (+72.9 ps on the flow's
+extraction; sign-off reads
++86.8 ps;
+run22 lost 9.9 ps). The ECO keeps 5% of every slew and capacitance limit.
 
 
 3. Measured again on a new block
@@ -301,8 +304,9 @@ below.
    the final database against sign-off's SPEF): on the 200 worst
    endpoints, global-route slack against extracted slack must agree
    within 30 ps. run17 had 18 endpoints outside, the largest by 48.7 ps,
-   and run22 has 27, the largest by 58.0 ps (run21: 49, by 66.4 ps), so
-   this check is open on qpe.
+   and run23 has 167, the largest by 50.5 ps, each with less slack on
+   global route than on extraction (run22: 27, by 58.0 ps; run21: 49, by
+   66.4 ps), so this check is open on qpe.
    Where it fails, ``make layer-rc-bound`` refits the layer RC and sets every layer 4.9% below
    extraction, the lowest that step 3 allows; paths that stay outside there
    are beyond the reach of the layer RC (run16: 3 of 200, record *requirement
@@ -358,8 +362,10 @@ clock port enters every arc of the model, so the views' SDC has none.
 The views carry sign-off's extraction because the block is signed off on
 it. The layout tool's own extraction, which the flow's stages read, gave
 8.6% more net capacitance on run17 and 19.4 ps less setup slack at SS
-(+40.4 ps against sign-off's +59.8 ps); on run22 it reads +75.4 ps against
-sign-off's +84.2 ps, 8.8 ps less (``make flow-timing``).
+(+40.4 ps against sign-off's +59.8 ps); on run23 it reads +72.9 ps against
+sign-off's
++86.8 ps
+(``make flow-timing``; run22: +75.4 ps against +84.2 ps, 8.8 ps less).
 Views written on it asked up to 13.0 ps less hold of the inputs at FF.
 The Cranbrook-QPE Integration Notes, Section 10, give every corner.
 
@@ -384,8 +390,9 @@ so the check looks each output arc up at 5 fF plus the pin's capacitance.
 Before the comparison, ``scripts/view_top_load.tcl`` instantiates each
 corner's view in a top of its own, loads one output with 5 fF and
 requires the timer's load on the arc to be 5 fF plus that pin's
-capacitance within 0.01 fF. On run22 it reads 10.2484 fF for desc_ready,
-whose pin carries 5.2484 fF, at every corner.
+capacitance within 0.01 fF. On run23 it reads 7.5090 fF for desc_ready,
+whose pin carries 2.5090 fF, at every corner (run22: 10.2484 fF, pin
+5.2484 fF).
 
 An arc that only one side has fails, and so does an arc of any other kind
 than these and the clock pins' own.
@@ -398,9 +405,9 @@ clock uncertainty, so the block is
 timed with none. Its clock-to-output arcs carry no derate, since the level
 above derates them as cell delays, so outputs are timed without the 5% OCV;
 its setup and hold arcs keep it. The tolerance is 3 ps. The table below
-gives the result on run22's hand-off with sign-off's extraction: ``make
-handoff``, then ``make check-views``, in a fresh clone of commit 761b63a,
-with the build and sign-off run of run22's fresh clone.
+gives the result on run23's hand-off with sign-off's extraction: ``make
+handoff``, then ``make check-views``, in the fresh clone of commit 64fb520,
+with the build and sign-off run of run23 (record of run23).
 
 .. list-table::
    :header-rows: 1
@@ -412,38 +419,39 @@ with the build and sign-off run of run22's fresh clone.
      - largest differences
    * - SS
      - 9,302
-     - 5
-     - every one of the 2,398 pins equal; db_ready late +3.61 ps,
-       m_axi_arid[0] late -4.85 ps and early -4.36 ps, s_axil_rdata[0]
-       late -7.29 ps and early -6.36 ps; of the other arcs, setup 0.27 ps,
-       hold 0.71 ps, outputs pt_out_data[0] late -1.94 ps and early
-       -1.83 ps
+     - 2
+     - every one of the 2,398 pins equal; s_axil_rdata[0] late -9.49 ps and
+       early -7.95 ps; of the other arcs, setup 0.28 ps, hold 0.72 ps,
+       outputs plc_cmd_data[0] late -2.87 ps and early -2.77 ps
    * - TT
      - 4,506
-     - 3
-     - db_ready late +4.43 ps, s_axil_rdata[0] late -4.66 ps and early
-       -4.32 ps; of the other arcs, setup 0.15 ps, hold 0.47 ps, outputs
-       m_axi_arid[0] late -2.88 ps and early -2.99 ps
+     - 2
+     - s_axil_rdata[0] late -6.17 ps and early -5.79 ps; of the other arcs,
+       setup 0.16 ps, hold 0.49 ps, outputs plc_cmd_data[0] late -1.59 ps
+       and early -2.06 ps
    * - FF
      - 4,506
-     - 3
-     - db_ready late +4.23 ps, s_axil_rdata[0] late -3.02 ps and early
-       -3.22 ps; of the other arcs, setup 0.11 ps, hold 0.36 ps, outputs
-       m_axi_arid[0] late -1.69 ps and early -2.46 ps
+     - 2
+     - s_axil_rdata[0] late -4.17 ps and early -4.09 ps; of the other arcs,
+       setup 0.10 ps, hold 0.36 ps, outputs plc_cmd_data[0] late -1.11 ps
+       and early -1.57 ps
 
-The check fails on run22, on the output arcs of three ports, and ``make
-check-views`` ends in error. The view reads db_ready late 3.61, 4.43 and
-4.23 ps above the block's own timing at SS, TT and FF, which is
-pessimistic for setup at the level above; its early arc lies within
-0.10 ps. It reads s_axil_rdata[0] late 7.29, 4.66 and 3.02 ps below the
-block and early 6.36, 4.32 and 3.22 ps below it, which is optimistic for
-setup and pessimistic for hold, and m_axi_arid[0] at SS late 4.85 ps and
-early 4.36 ps below it. The cause is not traced (run21: db_ready's two
-output arcs alone, late 6.25, 4.35 and 3.35 ps above and early 11.67,
-7.07 and 3.44 ps below; run19: within 0.7 ps at every corner; run17:
-db_ready late 6 to 10 ps above). Every other arc lies within 2.99 ps.
-m_axi_araddr[63], whose port net carries 6.182 fF of wire, the most of
-any output, reads 569.33 ps late at SS against the block's 569.13 ps.
+The check fails on run23, on the two output arcs of s_axil_rdata[0], and
+``make check-views`` ends in error. The view reads s_axil_rdata[0] late
+9.49, 6.17 and 4.17 ps below the block's own timing at SS, TT and FF, and
+early 7.95, 5.79 and 4.09 ps below it, which is optimistic for setup and
+pessimistic for hold at the level above. Every other arc lies within
+2.87 ps; db_ready and m_axi_arid[0], which failed on run22, now pass.
+m_axi_araddr[63] reads 526.66 ps late at SS against the block's
+526.07 ps. ``make view-load`` times each output with its driver's load
+held at 5 fF: there s_axil_rdata[0] agrees with the view within 0.44 ps
+late and 0.03 ps early at SS, so its difference follows the load that the
+block's own timing sees on that driver beyond 5 fF. The cause is not traced
+further. On run22 the check failed on db_ready (late 3.61, 4.43 and
+4.23 ps above), s_axil_rdata[0] (late 7.29, 4.66 and 3.02 ps below) and
+m_axi_arid[0] (at SS late 4.85 ps below); run21 failed on db_ready alone,
+run19 lay within 0.7 ps at every corner, and run17 read db_ready 6 to 10 ps
+above.
 
 On run19's views, looked up at 5 fF alone, as the check did until commit
 48bc1e3, every output arc read below the block, by up to 4.12 ps at SS,
@@ -451,10 +459,11 @@ and 43 arcs of plc_cmd_data failed there. On run19,
 ``scripts/view_output_load.tcl`` (``make view-load``) confirmed the
 cause: with each driver's load held at 5 fF, the block agreed with those
 lookups within 0.96 ps at SS. These figures are run19's. The check no
-longer looks the views up at 5 fF alone, so on run22 ``make view-load``
-sets lookups at 5 fF plus the pin against the held load, and its
-differences (up to 17.68 ps at SS, on m_axi_araddr[44]; 8.97 ps on
-db_ready) do not test that cause.
+longer looks the views up at 5 fF alone, so ``make view-load`` sets
+lookups at 5 fF plus the pin against the held load, and its differences
+on run23 (up to 14.58 ps at SS, 9.32 ps at TT and 6.64 ps at FF, the
+largest on s_axil_rdata[25], whose port net carries 4.04 fF) do not test
+that cause (run22: up to 17.68 ps at SS).
 
 The bad input moves one LEF pin by one M4 track
 (``tests/cases/views_pin_moved.awk``) and puts one setup arc 20 ps late
@@ -471,4 +480,12 @@ the fresh clone of run21 (commit 27fab6d) it took 80 s after sign-off,
 wrote every file and passed (M7 -4.15%). On run22, in a fresh clone of
 commit 761b63a with the build and sign-off run of run22's fresh clone,
 ``make handoff`` took 93 s after sign-off, wrote every file and ended in
-error on the layer RC fit record: M7 lies at -5.01% of extraction.
+error on the layer RC fit record: M7 lies at -5.01% of extraction. On
+run23, in the fresh clone of commit 64fb520 with the build and sign-off
+run of its ``make signoff``, ``make handoff`` took 91 s after sign-off,
+wrote every file and passed: every layer lies within 1.6% of extraction.
+A run of the same commit in another build folder (``BUILD=build/qpe23``),
+whose final DEF equals that one byte for byte, ended in error on the
+hand-off rule, since the sign-off report names the final DEF by its path,
+``build/qpe/final/qpe.def``, and ``scripts/same_layout.py`` looks the DEF
+up by that path before it compares the sha256.

@@ -12,18 +12,19 @@ and host interface, and carries its own DMA block's receive payload bus
 across. The two instances share no signal: each has its own clocks, resets,
 scan chains and register space on the configuration bus. The ports are
 specified in the Cranbrook-QPE Interface and the Cranbrook-QPE
-Specification, Section 3. The figures are from run22, the routed block of
-commit 761b63a (RTL of commit f39e3a5), from its fresh-clone run and from
-its sign-off; ``make check-views`` compared its views with run22 itself
-(record of run22) and found the output arcs of db_ready, m_axi_arid[0]
-and s_axil_rdata[0] outside its 3 ps (Section 9). Sections 5 and 10 time
-the block on sign-off's extraction, which the views carry (Section 10).
+Specification, Section 3. The figures are from run23, the routed block of
+commit 64fb520 (RTL of commit 03a143a), from its build and from its
+sign-off (record of run23). On run23 the view check finds the two output
+arcs of s_axil_rdata[0] outside its 3 ps (Cranbrook-QPE Hand-off, Section
+5; Section 9). Sections 5
+and 10 time the block on sign-off's extraction, which the views carry
+(Section 10).
 
 
 1. Placement
 ============
 
-The die is 245.916 um wide and 204.930 um tall. Each instance is placed R0,
+run23's die is 247.536 um wide and 206.550 um tall. Each instance is placed R0,
 so that its west edge faces its offload engine, its east edge its DMA
 engine and host interface, and the pass-through runs north to south.
 
@@ -48,7 +49,7 @@ across the block.
 =======
 
 Every signal pin lies on the die edge. The table below gives the groups by
-edge, read from run22's routed DEF, with the span of their placement
+edge, read from run23's routed DEF, with the span of their placement
 points along the edge (from
 the west end of the north and south edges, from the south end of the east
 and west edges).
@@ -67,71 +68,73 @@ and west edges).
      - west
      - 65
      - 41
-     - 74.3 to 81.9
+     - 49.9 to 82.6
      - M4, M6
    * - clocks, resets
      - west
      - 6
      - 0
-     - 82.0 to 95.9
+     - 82.7 to 103.2
      - M4, M6
    * - desc_*
      - west
      - 129
      - 3
-     - 102.5 to 125.4
+     - 103.3 to 128.5
      - M4, M6
    * - m_axi_aw*, w*, b*
      - east
      - 9
      - 373
-     - 17.9 to 58.8
+     - 18.6 to 58.8
      - M4, M6
    * - plc_done_*
      - east
      - 33
      - 1
-     - 58.9 to 61.6
+     - 58.9 to 61.7
      - M4, M6
    * - plc_cmd_*
      - east
      - 1
      - 129
-     - 64.7 to 72.5
+     - 63.7 to 72.9
      - M4, M6
    * - db_*
      - east
      - 65
      - 1
-     - 74.3 to 77.9
+     - 75.0 to 78.6
      - M4, M6
    * - m_axi_ar*, r*
      - east
      - 265
      - 83
-     - 78.0 to 106.9
+     - 78.6 to 108.5
      - M4, M6
    * - pt_in_*
      - north
      - 576
      - 0
-     - 2.2 to 39.4
+     - 2.2 to 38.8
      - M3, M5, M7
    * - pt_out_*
      - south
      - 0
      - 576
-     - 2.7 to 40.0
+     - 2.7 to 39.8
      - M3, M5, M7
    * - scan_*
      - south
      - 21
      - 19
-     - 44.0 to 235.5
+     - 44.0 to 237.8
      - M3, M5, M7
 
-The clock and reset pins lie on the west edge in the order cfg_clk,
-cfg_rst_n, core_rst_n, core_clk, pt_rst_n, pt_clk, from south to north.
+s_axil_bresp[0] and s_axil_rresp[0] lie at 49.9 and 50.0 um, the other
+104 s_axil_* pins from 75.4 um up. The clock and reset pins lie on the
+west edge in the order core_clk, cfg_clk, cfg_rst_n, core_rst_n, pt_rst_n,
+pt_clk, from south to north.
 pt_in_* and pt_out_* lie in the same band above the pass-through
 registers, but the two edges do not keep the same
 bit order. The supply pins are the M9 straps, VDD and
@@ -142,7 +145,7 @@ height of the die.
 3. Clocks
 =========
 
-The block takes three clocks, given in the table below with run22's
+The block takes three clocks, given in the table below with run23's
 insertion delay from the pin to the registers (mean, and the skew across
 the registers), as ``make clock-report`` reads them on the final block.
 
@@ -158,24 +161,24 @@ the registers), as ``make clock-report`` reads them on the final block.
    * - core_clk
      - 800 MHz
      - chip core clock
-     - 336.7 ps, skew 72.4 ps
-     - 206.0 ps, skew 44.4 ps
+     - 383.0 ps, skew 54.6 ps
+     - 233.0 ps, skew 39.3 ps
    * - cfg_clk
      - 400 MHz
      - core_clk divided by 2 in the chip, rising edges aligned
-     - 357.8 ps, skew 2.0 ps
-     - 205.9 ps, skew 1.8 ps
+     - 394.5 ps, skew 2.9 ps
+     - 226.7 ps, skew 2.2 ps
    * - pt_clk
      - 1.0 GHz
      - the DMA block's receive clock, asynchronous to the others
-     - 173.8 ps, skew 20.8 ps
-     - 103.6 ps, skew 13.0 ps
+     - 176.2 ps, skew 18.6 ps
+     - 103.4 ps, skew 9.8 ps
 
 cfg_clk's tree carries a chain of buffers ahead of its root, so that its
 mean insertion equals core_clk's within half a buffer at SS
-(Specification, Section 9.6). On run22 the chain holds 9 buffers.
-cfg_clk's mean insertion at SS is 362.0 ps against core_clk's 364.2 ps
-after the clock tree, and 357.8 ps against 336.7 ps on the final block.
+(Specification, Section 9.6). On run23 the chain holds 10 buffers.
+cfg_clk's mean insertion at SS is 399.6 ps against core_clk's 405.8 ps
+after the clock tree, and 394.5 ps against 383.0 ps on the final block.
 On run18, without the chain, cfg_clk's mean insertion at SS was 122.4 ps
 against core_clk's 316.3 ps.
 
@@ -183,8 +186,8 @@ The block times cfg_clk synchronously with core_clk, with no synchronizers
 on the crossing. The rising edge of cfg_clk must reach its pin within
 30 ps of the rising edge of core_clk at its pin, early or late, at every
 corner. The block's SDC adds these 30 ps to the inter-clock uncertainty in
-both directions. With it, run22 leaves +211.4 ps of setup (cfg_clk to
-core_clk, SS) and +38.5 ps of hold (core_clk to cfg_clk, FF) on the
+both directions. With it, run23 leaves +128.7 ps of setup (cfg_clk to
+core_clk, SS) and +34.1 ps of hold (core_clk to cfg_clk, FF) on the
 crossing, on the flow's extraction (``make cross-clock``). A larger
 offset makes the block's timing invalid. The two instances may share a
 divider or have one each, as long as the offset holds at each instance's pins.
@@ -273,17 +276,19 @@ BUFx4_ASAP7_75t_R and each output loads 5 fF. Hold inside the block is met
 with an input delay of 0.
 
 The views give the same paths from the clock pin. The table below gives
-run22's worst figure of each group, as the view check timed the block on
+run23's worst figure of each group, as the view check timed the block on
 sign-off's extraction (Section 10): the setup and hold that each input
 needs at its pin, measured from the clock edge at the block's clock pin,
 and the clock-to-output at 5 fF, at ideal input slews and without clock
 uncertainty. Each figure is the block's own timing in the check, the
 largest setup, the largest hold, the latest output and the earliest
 output over the group's ports; the scan_* row takes the core_clk chains'
-ports only. The Liberty views give the same figures within 3 ps, on run22
-within 0.9 ps; the output arcs that the check finds outside 3 ps
-(Section 9) set none of them. The s_axil_* row moves with cfg_clk's
-insertion, which the delay chain of Section 3 lengthens.
+ports only. The figures come from the check tables of ``make
+check-views`` on run23. The Liberty views give the same figures within
+3 ps; the output arcs that the check finds outside 3 ps (Section 9) set
+none of them. The s_axil_* row
+moves with cfg_clk's insertion, which the delay chain of Section 3
+lengthens.
 
 .. list-table::
    :header-rows: 1
@@ -295,48 +300,51 @@ insertion, which the delay chain of Section 3 lengthens.
      - latest output at SS (ps)
      - earliest output at FF (ps)
    * - desc_*
-     - 87.5
-     - 149.8
-     - 700.7
-     - 297.3
+     - 40.1
+     - 179.1
+     - 743.1
+     - 339.3
    * - db_*, plc_cmd_*, plc_done_*
-     - 102.0
-     - 145.7
-     - 661.3
-     - 255.2
+     - 50.7
+     - 175.4
+     - 660.1
+     - 276.2
    * - m_axi_*
-     - 83.6
-     - 150.8
-     - 679.1
-     - 241.5
+     - 50.4
+     - 177.3
+     - 710.1
+     - 269.8
    * - s_axil_*
-     - 85.6
-     - 155.5
-     - 658.8
-     - 251.1
+     - 133.9
+     - 172.4
+     - 700.8
+     - 271.7
    * - pt_in_*, pt_out_*
-     - 43.1
-     - 69.8
-     - 336.5
-     - 143.8
+     - 48.4
+     - 68.6
+     - 333.3
+     - 145.3
    * - scan_* (core_clk chains)
-     - 13.9
-     - 148.6
-     - 539.0
-     - 246.1
+     - -92.1
+     - 175.1
+     - 566.8
+     - 277.9
 
-The hold left at the boundary is small. At FF, run22's worst hold slack
-in sign-off is +10.2 ps, on pt_in_data[182] into the first pass-through
-stage, with an input delay of 0 from the mean register arrival and 8 ps
-of hold uncertainty. The flow's timer reads its worst, +10.8 ps, on a
-scan path into a register of the pass-through's second stage
-(stage2_data[352]). The ECO repairs hold to 10 ps on the flow's timer; on
-run22's final block that timer reads hold at FF 0.6 ps above sign-off's
-(``make flow-timing``; run21: 0.5 ps below).
+The hold left at the boundary is small. At FF, run23's worst hold slack
+in sign-off is
++9.9 ps, on pt_in_data[138] to stage1_data[138].
+Inputs are timed with an input delay of 0 from the mean register arrival
+and 8 ps of hold uncertainty. The flow's timer reads its worst, +12.0 ps, on
+the data input of a register of the pass-through's first stage
+(stage1_data[138]). The ECO repairs hold to 10 ps on the flow's timer; on
+run23's final block that timer reads hold at FF
+2.1 ps
+above sign-off's (``make flow-timing``; run22: 0.6 ps above; run21:
+0.5 ps below).
 Flat timing at the chip reads hold inside a block a few ps worse than the
 block alone. The chip must keep the data at pt_in_* stable at least
-69.8 ps after the pt_clk edge at the block's pin, at FF (run22, sign-off's
-extraction).
+68.6 ps after the pt_clk edge at the block's pin, at FF (run23, the view
+check's table on sign-off's extraction; run22: 69.8 ps).
 
 
 6. Pass-through bus
@@ -359,29 +367,35 @@ south edges, where each strap has a pin shape.
 The specification's limit for static IR drop is 3% of the supply per rail
 inside the block, measured from its M9 straps, with the macros at 1.5 mW
 (256x64, 128x64) and 3.0 mW (256x128, 64x256) and the activity of the
-bench's workload run. The block takes 3% of the chip's budget. run22's
-sign-off reads 2.93% on VDD (18.5 mV at 0.63 V) and 1.58% on VSS
-(9.93 mV), so both rails lie within the 3% limit (run21: VDD 2.48%;
-run18: VDD 3.87%, over it). The worst drop on VDD lies at the west edge,
-at the pt_clk leaf buffer clkbuf_leaf_17_pt_clk (2.457, 175.23 um), west
-of the first VDD strap on M9 (x 10.26 um; the first VSS strap is at
-x 4.86 um). The repeaters of the pass-through wires no longer stand in the
-boxes (record of run19, Section 1.1). The worst drop on VSS lies at
-u_ort's macro. These figures are estimates: the macros' power is what
+bench's workload run. The block takes 3% of the chip's budget. run23's
+sign-off reads
+2.24% (14.1 mV at 0.63 V)
+on VDD and
+1.51% (9.52 mV)
+on VSS, against the 3% limit (run22: VDD 2.93%, VSS 1.58%; run21: VDD
+2.48%; run18: VDD 3.87%, over it). The worst drop on VDD lies at
+(2.457, 176.85) um, at the leaf buffer clkbuf_leaf_72_pt_clk in the pass-through band.
+On run23 the first VDD strap on M9 lies at x 10.26 um and the first VSS
+strap at x 4.86 um. The repeaters of the pass-through wires no longer
+stand in the boxes (record of run19, Section 1.1). The worst drop on VSS
+lies at
+(153.134, 183.36) um, on u_sq_order's u_ort macro.
+These figures are estimates: the macros' power is what
 their Liberty and the stated figures give, and the activity comes from a
 simulation without cell delays. The drops of the levels add,
 so the chip's grid from its bumps to the block's M9 straps must keep its
 own static drop within the chip's total budget less the block's 3%.
 
-run22's sign-off power at SS is 61.41 mW for each instance, 42.47 mW of
-it in the ten macros and 7.13 mW in the clock network, also an estimate
-with the macros' stated power.
+run23's sign-off power at SS is 61.13 mW for each instance, also an
+estimate with the macros' stated power. Its split between the ten macros
+and the clock network was not measured on run23 (run22: 42.47 mW in the
+macros and 7.13 mW in the clock network of 61.41 mW).
 
 
 8. Scan and test ports
 ======================
 
-Scan is full. The table below gives the chains of run22, stitched by
+Scan is full. The table below gives the chains of run23, stitched by
 location after placement, with their ports on the south edge.
 
 .. list-table::
@@ -394,7 +408,7 @@ location after placement, with their ports on the south edge.
      - ports
    * - core_clk
      - 16
-     - 1,853 to 1,854
+     - 1,892 to 1,893
      - scan_core_in[15:0], scan_core_out[15:0]
    * - cfg_clk
      - 1
@@ -406,7 +420,7 @@ location after placement, with their ports on the south edge.
      - scan_pt_in[1:0], scan_pt_out[1:0]
 
 In shift mode scan_mode and scan_en are 1, every clock gate is open and the
-clocks run at 100 MHz, so the longest chain shifts in 18.5 us. scan_mode
+clocks run at 100 MHz, so the longest chain shifts in 18.9 us. scan_mode
 also lets the reset ports drive the flops directly. In functional mode the
 chip holds both at 0; the views time the block in that mode only, so
 scan_en and scan_mode have no arcs in the Liberty. The constraints of shift
@@ -433,28 +447,26 @@ leaves out the items below, which the chip covers by its own means.
 * Exact SRAM timing. Paths that touch the macros rest on their typical-only
   views with a 10% derate, and are estimates.
 * Corner RC. The kit's extraction rules hold one model, so sign-off's
-  SPEFs of the three corners are one extraction; on run22 the three files
+  SPEFs of the three corners are one extraction; on run23 the three files
   are equal.
 
 The view check compares the model with the block's own timing at every
-corner, both on the same SPEF. On run22 it finds every arc within 3 ps
-except five output arcs at SS and three at TT and at FF, and ``make
-check-views`` ends in error. The view reads db_ready late 3.61, 4.43 and
-4.23 ps above the block at SS, TT and FF, which is pessimistic for setup;
-its early arc agrees within 0.10 ps. It reads s_axil_rdata[0] late 7.29,
-4.66 and 3.02 ps below the block and early 6.36, 4.32 and 3.22 ps below
-it, which is optimistic for setup and pessimistic for hold. At SS it
-reads m_axi_arid[0] late 4.85 ps and early 4.36 ps below the block (at TT
-2.88 and 2.99 ps, within 3 ps). The cause is not traced (run21: db_ready's
-two arcs alone, late up to 6.25 ps above the block and early up to
-11.67 ps below it, at SS). Every other output arc lies within 2.99 ps
-(m_axi_arid[0], early at TT). Each output pin of the model carries its
-port net's wire as its capacitance (up to 6.18 fF, on m_axi_araddr[63]),
+corner, both on the same SPEF. On run23 it finds every arc within 3 ps
+except the two output arcs of s_axil_rdata[0] at each corner, and ``make
+check-views`` ends in error. The view reads s_axil_rdata[0] late 9.49,
+6.17 and 4.17 ps below the block at SS, TT and FF and early 7.95, 5.79
+and 4.09 ps below it, which is optimistic for setup and pessimistic for
+hold. With its driver's load held at 5 fF (``make view-load``) the two
+agree within 0.44 ps at SS. The cause is not traced further. Every other
+output arc lies within 2.87 ps (plc_cmd_data[0], late at SS). On run22 the
+check also failed on db_ready and m_axi_arid[0] (run21: db_ready alone).
+Each output pin of the model carries its port net's wire as its
+capacitance (on run23 up to 4.04 fF, on s_axil_rdata[25]),
 and its clock-to-output tables are indexed by the driver's whole load. The
 chip's timer must add the pin's capacitance to the load on the port, as
 the layout tool's timer does; on run19's views a timer that left it out
 read the outputs up to 4.12 ps early at SS, optimistic for setup (run19's
-figure, not measured again on run22). The views and
+figure, not measured again on run22 or run23). The views and
 the check are described in the Cranbrook-QPE Hand-off, Sections 4 and 5.
 
 
@@ -474,10 +486,10 @@ times the block on the same SPEF.
 The layout tool's own extraction, which the flow's stages read, gives more
 capacitance. Views written on it ask the chip for more setup at most inputs
 than sign-off's timing does, and for less hold, which is optimistic at the
-chip. The table below compares the two on run22's final database: the
+chip. The table below compares the two on run23's final database: the
 worst slack of the functional mode at SS and FF, timed in the layout tool
 with the flow's SDC on its own extraction (``make flow-timing``), beside
-the figure of run22's sign-off report.
+the figure of run23's sign-off report.
 
 .. list-table::
    :header-rows: 1
@@ -487,21 +499,24 @@ the figure of run22's sign-off report.
      - layout tool's extraction
      - sign-off's report
    * - setup slack at SS
-     - +75.4 ps
-     - +84.2 ps
+     - +72.9 ps
+     - +86.8 ps
    * - setup slack at FF
-     - +342.4 ps
-     - +343.8 ps
+     - +345.7 ps
+     - +362.3 ps
    * - hold slack at SS
-     - +21.2 ps
-     - +21.5 ps
+     - +27.9 ps
+     - +28.7 ps
    * - hold slack at FF
-     - +10.8 ps
-     - +10.2 ps
+     - +12.0 ps
+     - +9.9 ps
 
-The layout tool's extraction leaves 8.8 ps less setup slack at SS than
-sign-off's report (run21: 15.9 ps; run17: 19.4 ps, +40.4 ps against +59.8
-ps), and 0.6 ps more hold at FF (run21: 0.5 ps less). The other
+On run23 the layout tool's extraction leaves
+13.9 ps
+less setup slack at SS than sign-off's report (run22: 8.8 ps; run21:
+15.9 ps; run17: 19.4 ps, +40.4 ps against +59.8 ps), and
+2.1 ps
+more hold at FF (run22: 0.6 ps more; run21: 0.5 ps less). The other
 figures of this section are run18's, on its final database. There the
 layout tool's extraction read 8.4% more net capacitance (206.4 pF against
 190.3 pF) and left 18.4 ps less setup slack at SS on the same timer. At
