@@ -254,6 +254,18 @@ that decided something follows the table.
      - 0
      - 95,596
      - 111,830
+   * - run23
+     - 03a143a, TCP_ACKs, doorbells and visits complete a chain head at the
+       lane op (F-13); route stage pads cells at overfull edges and lets
+       edges 1 track over with free tracks pass
+     - GDS, whole sign-off from a fresh clone (SIGNOFF PASS)
+     - +86.8 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 1 (free tracks)
+     - 0
+     - 98,393
+     - 115,588
 
 Records:
 
@@ -292,3 +304,7 @@ Records:
   margins after the tree and the anneal before global route (trials t59 to
   t60), the whole sign-off of run22 from a fresh clone, and requirement 3
   and the views on it.
+* ``run23.rst``: the send lane's completions at the lane op (F-13), its
+  bench figures and hand mutants, the overfull edge in a via-stack column
+  (trials t61 to t64), the whole sign-off of run23 from a fresh clone, and
+  requirement 3 and the views on it.
