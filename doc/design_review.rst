@@ -158,9 +158,14 @@ The findings of the review of the plan are given in the table below.
        descriptor slots and restarts, so the worst case is 6 + 1 + 2 = 9.
        (Section 5.10)
      - +test=dr10_arbitration with all three waiting under full load,
-       reporting the largest latency, and a formal cover that two
-       non-descriptor slots never come in a row under load
-     - closed: +test=dr10_arbitration passes at 9 cycles. The arbitration
+       reporting the largest latency; under a full stream on each lane,
+       two doorbells back to back and a context read, with the longest
+       doorbell wait at db_valid (at most 96 cycles) and the longest
+       REG_CTX_STATUS poll (at most 127 cycles) checked at the ports; and a
+       formal cover that two non-descriptor slots never come in a row under
+       load
+     - closed: +test=dr10_arbitration passes at 9 cycles, with doorbell
+       waits of 59 to 67 cycles and polls of 58 to 90 cycles. The arbitration
        proof shows, by induction, no two non-descriptor slots in a row while
        a descriptor waits, and covers all three kinds waiting under load.
        Its bounded wait task found a request that waited 49 descriptor

@@ -646,6 +646,7 @@ void CaseCompiler::command(const Arguments &words) {
     word.set(144, 16, option(words, "min_cqe", 0));
     word.set(160, 16, option(words, "max_latency", 0xFFFF));
     word.set(176, 16, option(words, "max_doorbell_wait", 0));
+    word.set(192, 16, option(words, "max_poll", 0));
     measure_pending_.push_back(word);
   } else if (name == "measure_report") {
     for (const Word &word : measure_pending_) records_.push_back(word);

@@ -164,6 +164,15 @@ Closed:
   send-queue flush rules hold: the functional cases of the part and every
   earlier case pass. F-7 and F-12 stay repaired, and the descriptor to
   placement command latency stays at 7 cycles.
+* The lane arbitration's waits at the ports (design review, DR-10):
+  +test=dr10_arbitration checks, under a full descriptor stream, the
+  longest wait of a doorbell at db_valid behind one that waits for its lane
+  slot (at most 96 cycles, Interface Section 4.2) and the longest
+  REG_CTX_STATUS poll of a context access (at most 127 cycles), on the
+  receive and the send lane. On the RTL of commit 03a143a the waits are 59
+  to 67 cycles and the polls 58 to 90 cycles. A fair count that stops
+  counting while a source waits starves the three sources until the
+  stream ends and fails these checks (1,801-cycle waits, 1,986-cycle poll).
 * F-12 and the repairs F-1 to F-11 (design review, Section 6): each has a
   bench case in `tests/cases/parts/` or the clock-gate check of `make test`
   that failed before its repair and passes now.
@@ -221,9 +230,10 @@ it, and weaknesses found on the way):
   u_rx_match.slow_read stuck at 0 where it loads m_next_of. By reasoning
   it costs an RQ flush step one more lookup cycle after a Send's slow
   read and changes no CQE; no bench case times that step.
-* The bench runs took 101 s in the function checks of `make test`, over
+* The bench runs took 104 s in the function checks of `make test`, over
   the 40 s that sign-off notes, since the gated clocks of F-11 slow the
-  simulation and the part of F-13 adds about 5 s.
+  simulation, the part of F-13 adds about 5 s and the port-wait cases of
+  DR-10 about 1 s.
 * The GDS, picture and view rules of the Makefile go by file dates, not
   content: `make handoff` in a fresh clone over a copy of run22's build
   streamed the GDS again, which then differed only in its timestamps.
