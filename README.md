@@ -173,6 +173,10 @@ Closed:
   to 67 cycles and the polls 58 to 90 cycles. A fair count that stops
   counting while a source waits starves the three sources until the
   stream ends and fails these checks (1,801-cycle waits, 1,986-cycle poll).
+  On commit 126687a, `make test` on a fresh clone with an empty build
+  folder and an empty HOME passes in 534 s, and sign-off's gatesim check
+  passes the twelve runs on that clone's synthesized and final netlists
+  (24 of 24 items, 668 s).
 * F-12 and the repairs F-1 to F-11 (design review, Section 6): each has a
   bench case in `tests/cases/parts/` or the clock-gate check of `make test`
   that failed before its repair and passes now.
@@ -230,10 +234,11 @@ it, and weaknesses found on the way):
   u_rx_match.slow_read stuck at 0 where it loads m_next_of. By reasoning
   it costs an RQ flush step one more lookup cycle after a Send's slow
   read and changes no CQE; no bench case times that step.
-* The bench runs took 104 s in the function checks of `make test`, over
-  the 40 s that sign-off notes, since the gated clocks of F-11 slow the
-  simulation, the part of F-13 adds about 5 s and the port-wait cases of
-  DR-10 about 1 s.
+* The bench runs took 104 s in sign-off's bench check on commit 126687a
+  with no other run (123 s in the fresh clone's `make test`, beside its
+  flow stages), over the 40 s that sign-off notes, since the gated clocks
+  of F-11 slow the simulation, the part of F-13 adds about 5 s and the
+  port-wait cases of DR-10 about 1 s.
 * The GDS, picture and view rules of the Makefile go by file dates, not
   content: `make handoff` in a fresh clone over a copy of run22's build
   streamed the GDS again, which then differed only in its timestamps.
