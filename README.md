@@ -230,6 +230,10 @@ it, and weaknesses found on the way):
 * `make handoff` and `make check-views` find the final DEF by the path that
   the sign-off report names: with another `BUILD` folder than the one that
   sign-off read they end in error, even on the same DEF.
+* The wait of an RQ flush step under a full descriptor stream has no port
+  check; only the unit proof of the lane arbitration bounds it. The
+  doorbell and context-access checks of +test=dr10_arbitration see the
+  fair count that the flush step shares.
 * Control mutant 106 of run23's sign-off survives:
   u_rx_match.slow_read stuck at 0 where it loads m_next_of. By reasoning
   it costs an RQ flush step one more lookup cycle after a Send's slow
