@@ -152,6 +152,8 @@ module qpe
   logic [63:0]          sq_mod_old;
   logic [63:0]          sq_mod_new;
   logic                 sq_mod_write;
+  sq_lane_look_t        sq_look;
+  logic [8:0]           sq_cfg_wrid;
   logic                 sq_visit_valid;
   logic                 sq_visit_ready;
   logic [7:0]           sq_visit_qpn;
@@ -296,6 +298,8 @@ module qpe
     .sq_mod_old              (sq_mod_old),
     .sq_mod_new              (sq_mod_new),
     .sq_mod_write            (sq_mod_write),
+    .sq_look                 (sq_look),
+    .sq_cfg_wrid             (sq_cfg_wrid),
     .sq_visit_valid          (sq_visit_valid),
     .sq_visit_ready          (sq_visit_ready),
     .sq_visit_qpn            (sq_visit_qpn),
@@ -384,6 +388,8 @@ module qpe
     .sq_mod_old              (sq_mod_old),
     .sq_mod_new              (sq_mod_new),
     .sq_mod_write            (sq_mod_write),
+    .sq_look                 (sq_look),
+    .sq_cfg_wrid             (sq_cfg_wrid),
     .sq_visit_valid          (sq_visit_valid),
     .sq_visit_ready          (sq_visit_ready),
     .sq_visit_qpn            (sq_visit_qpn),

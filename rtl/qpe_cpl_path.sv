@@ -28,6 +28,8 @@ module qpe_cpl_path
   input  logic [63:0]          sq_mod_old,
   output logic [63:0]          sq_mod_new,
   output logic                 sq_mod_write,
+  input  sq_lane_look_t        sq_look,
+  output logic [8:0]           sq_cfg_wrid,
 
   // Send-lane visits for completions that arrive outside a lane op
   output logic                 sq_visit_valid,
@@ -207,6 +209,8 @@ module qpe_cpl_path
     .sq_mod_old              (sq_mod_old),
     .sq_mod_new              (sq_mod_new),
     .sq_mod_write            (sq_mod_write),
+    .sq_look                 (sq_look),
+    .sq_cfg_wrid             (sq_cfg_wrid),
     .sq_visit_valid          (sq_visit_valid),
     .sq_visit_ready          (sq_visit_ready),
     .sq_visit_qpn            (sq_visit_qpn),

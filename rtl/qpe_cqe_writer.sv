@@ -326,6 +326,8 @@ module qpe_cqe_writer
     .read_index     (),
     .read_op        (),
     .read_advance   (),
+    .read_old       (),
+    .stage_advance  (),
     .mod_valid      (mod_valid),
     .mod_ready      (1'b1),
     .mod_present    (),
@@ -341,7 +343,12 @@ module qpe_cqe_writer
     .cfg_index      (access.index),
     .cfg_wdata      (access.data),
     .cfg_rsp_valid  (cq_cfg_rsp_valid),
-    .cfg_rsp_data   (cq_cfg_rsp_data)
+    .cfg_rsp_data   (cq_cfg_rsp_data),
+    .cfg_present    (),
+    .cfg_write_fire (),
+    .cfg_write_data (),
+    .cfg_read_mask  ('0),
+    .cfg_read_patch ('0)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -32,6 +32,10 @@ module qpe_ctx_lane
   output logic [INDEX_WIDTH-1:0] read_index,
   output logic [OP_WIDTH-1:0]    read_op,
   output logic                   read_advance,
+  // The read stage's entry as the modify stage will see it, and any move
+  // of the read stage into the modify stage, configuration included
+  output logic [WIDTH-1:0]       read_old,
+  output logic                   stage_advance,
 
   // Modify stage, owner logic
   output logic                   mod_valid,
@@ -51,7 +55,14 @@ module qpe_ctx_lane
   input  logic [INDEX_WIDTH-1:0] cfg_index,
   input  logic [WIDTH-1:0]       cfg_wdata,
   output logic                   cfg_rsp_valid,
-  output logic [WIDTH-1:0]       cfg_rsp_data
+  output logic [WIDTH-1:0]       cfg_rsp_data,
+  // An owner that keeps fields of the entry in flops of its own sees each
+  // configuration access in the modify stage, and gives the read its fields
+  output logic                   cfg_present,
+  output logic                   cfg_write_fire,
+  output logic [WIDTH-1:0]       cfg_write_data,
+  input  logic [WIDTH-1:0]       cfg_read_mask,
+  input  logic [WIDTH-1:0]       cfg_read_patch
 );
 
   if (DEPTH != 256 || WIDTH != 64) begin : g_size_check
@@ -153,6 +164,12 @@ module qpe_ctx_lane
   assign read_index   = s1_index;
   assign read_op      = s1_op;
   assign read_advance = s1_advance & ~s1_config;
+  assign stage_advance = s1_advance;
+  assign read_old     = (w_valid && w_index == s1_index) ? w_data : sram_rdata;
+
+  assign cfg_present    = m_valid & m_config;
+  assign cfg_write_fire = fire & m_config & cfg_write_held;
+  assign cfg_write_data = cfg_data_held;
 
   // --------------------------------------------------------------------------
   // SRAM port
@@ -382,7 +399,7 @@ module qpe_ctx_lane
   );
 
   always_ff @(posedge response_clk) begin
-    cfg_rsp_data <= old_context;
+    cfg_rsp_data <= (old_context & ~cfg_read_mask) | (cfg_read_patch & cfg_read_mask);
   end
 
   // --------------------------------------------------------------------------

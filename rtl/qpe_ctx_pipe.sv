@@ -75,7 +75,9 @@ module qpe_ctx_pipe
   output sq_lane_op_t   sq_mod_op,
   output logic [63:0]   sq_mod_old,
   input  logic [63:0]   sq_mod_new,
-  input  logic          sq_mod_write
+  input  logic          sq_mod_write,
+  output sq_lane_look_t sq_look,
+  input  logic [8:0]    sq_cfg_wrid
 );
 
   localparam int LANE_RQ        = 0;
@@ -425,7 +427,17 @@ module qpe_ctx_pipe
   logic [7:0]   sq_read_index;
   logic [129:0] sq_read_op_bits;
   logic         sq_read_advance;
+  logic [63:0]  sq_read_old;
+  logic         sq_stage_advance;
+  logic         sq_cfg_present;
+  logic         sq_cfg_write_fire;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]  sq_cfg_write_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
+  localparam logic [63:0] SQ_WRID_FIELDS = 64'h0001_FF00_0000_0000;
+
+  /* verilator lint_off PINCONNECTEMPTY */
   qpe_ctx_lane #(
     .DEPTH          (QP_COUNT),
     .WIDTH          (64),
@@ -447,6 +459,8 @@ module qpe_ctx_pipe
     .read_index     (rq_read_qpn),
     .read_op        (rq_read_op_bits),
     .read_advance   (rq_read_advance),
+    .read_old       (),
+    .stage_advance  (),
     .mod_valid      (rq_mod_valid),
     .mod_ready      (rq_mod_ready),
     .mod_present    (rq_mod_present),
@@ -462,8 +476,14 @@ module qpe_ctx_pipe
     .cfg_index      (config_access.index),
     .cfg_wdata      (config_access.data),
     .cfg_rsp_valid  (lane_cfg_rsp_valid[LANE_RQ]),
-    .cfg_rsp_data   (lane_cfg_rsp_data[LANE_RQ])
+    .cfg_rsp_data   (lane_cfg_rsp_data[LANE_RQ]),
+    .cfg_present    (),
+    .cfg_write_fire (),
+    .cfg_write_data (),
+    .cfg_read_mask  ('0),
+    .cfg_read_patch ('0)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   qpe_ctx_lane #(
     .DEPTH          (QP_COUNT),
@@ -486,6 +506,8 @@ module qpe_ctx_pipe
     .read_index     (sq_read_index),
     .read_op        (sq_read_op_bits),
     .read_advance   (sq_read_advance),
+    .read_old       (sq_read_old),
+    .stage_advance  (sq_stage_advance),
     .mod_valid      (sq_mod_valid),
     .mod_ready      (sq_mod_ready),
     .mod_present    (sq_mod_present),
@@ -501,8 +523,34 @@ module qpe_ctx_pipe
     .cfg_index      (config_access.index),
     .cfg_wdata      (config_access.data),
     .cfg_rsp_valid  (lane_cfg_rsp_valid[LANE_SQ]),
-    .cfg_rsp_data   (lane_cfg_rsp_data[LANE_SQ])
+    .cfg_rsp_data   (lane_cfg_rsp_data[LANE_SQ]),
+    .cfg_present    (sq_cfg_present),
+    .cfg_write_fire (sq_cfg_write_fire),
+    .cfg_write_data (sq_cfg_write_data),
+    .cfg_read_mask  (SQ_WRID_FIELDS),
+    .cfg_read_patch ({15'd0, sq_cfg_wrid, 40'd0})
   );
+
+  // sq_order keeps the WR-ID chain fields (bits 48:40) of each SQ context
+  // in flops and sees the lane's stages for them
+  /* verilator lint_off UNUSEDSIGNAL */
+  sq_context_t sq_read_context;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign sq_read_context = sq_context_t'(sq_read_old);
+
+  always_comb begin
+    sq_look                = '0;
+    sq_look.stage_advance  = sq_stage_advance;
+    sq_look.read_request   = (sq_read_op_bits[129:128] == SQ_LANE_REQUEST);
+    sq_look.read_config    = sq_stage_advance & ~sq_read_advance;
+    sq_look.read_qpn       = sq_read_index;
+    sq_look.read_ort_valid = sq_read_context[31];
+    sq_look.read_ort_head  = sq_read_context[30:24];
+    sq_look.cfg_present    = sq_cfg_present;
+    sq_look.cfg_write      = sq_cfg_write_fire;
+    sq_look.cfg_wrid       = sq_cfg_write_data[48:40];
+  end
 
   assign rq_read_kind = rq_read_op_bits[129:128];
   assign rq_mod_op  = rq_lane_op_t'(rq_mod_op_bits);

@@ -209,6 +209,21 @@ package qpe_pkg;
     logic [127:0] payload;
   } sq_lane_op_t;
 
+  // Send lane's stages as sq_order sees them beside the modify stage:
+  // sq_order keeps each QP's WR-ID chain head in flops and reads the ORT
+  // head's word ahead of the op
+  typedef struct packed {
+    logic       stage_advance;  // the read stage moves into the modify stage
+    logic       read_request;   // its op is an SQ_REQUEST
+    logic       read_config;    // it is a configuration access
+    logic [7:0] read_qpn;
+    logic       read_ort_valid; // ORT chain fields of the entry it read
+    logic [6:0] read_ort_head;
+    logic       cfg_present;    // a configuration access is in the modify stage
+    logic       cfg_write;      // it writes its entry in this cycle
+    logic [8:0] cfg_wrid;       // bits 48:40 of the entry it writes
+  } sq_lane_look_t;
+
   // Indirect access from the register file
   localparam logic [1:0] CTX_SELECT_RQ     = 2'd0;
   localparam logic [1:0] CTX_SELECT_SQ     = 2'd1;

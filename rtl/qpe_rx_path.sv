@@ -36,6 +36,8 @@ module qpe_rx_path
   output logic [63:0]           sq_mod_old,
   input  logic [63:0]           sq_mod_new,
   input  logic                  sq_mod_write,
+  output sq_lane_look_t         sq_look,
+  input  logic [8:0]            sq_cfg_wrid,
   input  logic                  sq_visit_valid,
   output logic                  sq_visit_ready,
   input  logic [7:0]            sq_visit_qpn,
@@ -259,7 +261,9 @@ module qpe_rx_path
     .sq_mod_op             (sq_mod_op),
     .sq_mod_old            (sq_mod_old),
     .sq_mod_new            (sq_mod_new),
-    .sq_mod_write          (sq_mod_write)
+    .sq_mod_write          (sq_mod_write),
+    .sq_look               (sq_look),
+    .sq_cfg_wrid           (sq_cfg_wrid)
   );
 
   // --------------------------------------------------------------------------

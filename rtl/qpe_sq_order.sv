@@ -19,7 +19,12 @@ module qpe_sq_order
   output logic [63:0]         sq_mod_new,
   output logic                sq_mod_write,
 
-  // Lane visits asked for by Read Responses and flush requests
+  // Send lane's read stage and configuration accesses, for the chain heads
+  // kept here and the ORT head's word read ahead of the op
+  input  sq_lane_look_t       sq_look,
+  output logic [8:0]          sq_cfg_wrid,
+
+  // Lane visits asked for by Read Responses and flush steps
   output logic                sq_visit_valid,
   input  logic                sq_visit_ready,
   output logic [7:0]          sq_visit_qpn,
@@ -60,6 +65,7 @@ module qpe_sq_order
 );
 
   localparam int RESPONSE_DEPTH = 4;
+  localparam int JOB_DEPTH      = 4;
 
   localparam logic [2:0] WALK_IDLE   = 3'd0;
   localparam logic [2:0] WALK_READ   = 3'd1;
@@ -75,21 +81,24 @@ module qpe_sq_order
   // WR-ID entry fields beside u_wrid. The SQ index is kept modulo 512 and
   // rebuilt from the QP's ack_index. after_read marks a request taken while
   // a Read of its QP was outstanding: only such a request can be held back
-  // by a Read, since requests arrive in SQ order. A walk that ends at the
-  // entry as the QP's head writes both flags from its ORT compare: held
-  // then says that a Read before it is outstanding, which stays true until
-  // a Read Response of the QP applies, and that walks again.
+  // by a Read, since requests arrive in SQ order, and only for such a
+  // request is the ORT head's SQ index compared.
   typedef struct packed {
     logic [1:0] opcode;
     logic [8:0] index;
     logic       responded;
     logic       failed;
     logic       after_read;
-    logic       held;
   } wrid_field_t;
 
-  // Completion taken from a chain head by a lane op, waiting for its WR-ID
-  // word and the CQE register
+  // WR-ID chain fields of one SQ context, kept here in flops
+  typedef struct packed {
+    logic       valid;
+    logic [7:0] head;
+  } chain_t;
+
+  // Completion taken from a chain head, waiting for its WR-ID word and the
+  // CQE register
   typedef struct packed {
     logic [7:0]  qpn;
     logic [7:0]  entry;
@@ -97,6 +106,23 @@ module qpe_sq_order
     logic [1:0]  opcode;
     logic        failed;
   } pop_t;
+
+  // Drain job: a QP whose chain head the drain takes, one entry a step,
+  // while the head completes. base is the ack_index that the job started
+  // with, the rebuild base of the entries; ack is the QP's ack_index now,
+  // and ack_far says that it moved 256 or more past the base.
+  // The ORT fields are the QP's ORT head and, once read, its SQ index.
+  typedef struct packed {
+    logic [7:0]  qpn;
+    logic [15:0] base;
+    logic [15:0] ack;
+    logic        ack_seen;
+    logic        ack_far;
+    logic        ort_valid;
+    logic [6:0]  ort_head;
+    logic        ort_known;
+    logic [15:0] ort_index;
+  } job_t;
 
   // --------------------------------------------------------------------------
   // State
@@ -109,6 +135,7 @@ module qpe_sq_order
   // memory with a write clock an entry, which Yosys's memory_map leaves.
   logic [WRID_ENTRIES-1:0][7:0]   wrid_next;
   wrid_field_t [WRID_ENTRIES-1:0] wrid_field;
+  logic [WRID_ENTRIES-1:0]        wrid_linked;
   logic                     next_write_valid;
   logic [7:0]               next_write_index;
   logic [7:0]               next_write_data;
@@ -119,6 +146,13 @@ module qpe_sq_order
   logic [7:0]               wrid_free_tail;
   logic [8:0]               wrid_free_count;
 
+  // WR-ID chain heads of every QP (SQ context bits 48:40), with one
+  // registered write request as the arrays above
+  chain_t [QP_COUNT-1:0]    wrid_chain;
+  logic                     chain_write_valid;
+  logic [7:0]               chain_write_index;
+  chain_t                   chain_write_data;
+
   // Outstanding-read table: links kept beside u_ort. A Read leaves the
   // table at its response; a signalled one then waits in the WR-ID table.
   // Packed, as the WR-ID table's arrays are.
@@ -128,24 +162,18 @@ module qpe_sq_order
   logic [6:0]               ort_write_data;
 
   // Free lists are chained through the link arrays in the 256 cycles after
-  // reset, while the lane sweeps its context
+  // reset, while the lane sweeps its context; the chain heads clear then
   logic                     link_init_active;
   logic [7:0]               link_init_index;
   logic [6:0]               ort_free_head;
   logic [6:0]               ort_free_tail;
   logic [7:0]               ort_free_count;
 
-  // Walk of one QP's chains, holding the lane
+  // Send-queue flush walk of one QP, holding the lane
   logic [2:0]               walk_state;
   sq_context_t              walk_ctx;
   logic [15:0]              walk_base_index;
-  logic                     walk_read_far;
   logic [7:0]               walk_qpn;
-  logic                     walk_flush;
-  logic                     walk_response;
-  logic                     walk_response_failed;
-  logic [7:0]               ort_word_wrid_entry;
-  logic                     ort_word_signalled;
   logic [15:0]              ort_word_sq_index;
   logic [63:0]              wrid_word;
 
@@ -187,14 +215,49 @@ module qpe_sq_order
   endfunction
 
   // --------------------------------------------------------------------------
+  // Chain heads
+  // --------------------------------------------------------------------------
+  // The op in the modify stage reads its QP's chain head from mod_chain,
+  // loaded as the op leaves the read stage and kept up to date while it
+  // waits; the drain writes the heads between ops.
+  chain_t mod_chain;
+  chain_t engine_chain_new;
+  logic   engine_pop;
+  logic [7:0] engine_qpn;
+  chain_t read_chain;
+
+  always_comb begin
+    read_chain = wrid_chain[sq_look.read_qpn];
+    if (chain_write_valid && chain_write_index == sq_look.read_qpn) begin
+      read_chain = chain_write_data;
+    end
+    if (engine_pop && engine_qpn == sq_look.read_qpn) begin
+      read_chain = engine_chain_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sq_look.stage_advance) begin
+      mod_chain <= read_chain;
+    end else if (engine_pop && engine_qpn == sq_mod_qpn) begin
+      mod_chain <= engine_chain_new;
+    end
+  end
+
+  // A configuration read of the SQ context gives the chain fields kept here
+  assign sq_cfg_wrid = mod_chain;
+
+  // --------------------------------------------------------------------------
   // Op from the lane
   // --------------------------------------------------------------------------
   sq_context_t old_ctx;
+  sq_context_t cur_ctx;
   /* verilator lint_off UNUSEDSIGNAL */
   sq_request_t request;
   tcp_ack_t    ack;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        op_here;
+  logic        engine_slot;
   logic        request_op;
   logic        qp_error;
   logic        needs_wrid;
@@ -221,11 +284,18 @@ module qpe_sq_order
   logic        request_moves_producer;
   logic        doorbell_moves_producer;
 
-  assign old_ctx    = sq_context_t'(sq_mod_old);
+  // The lane's entry with the chain fields kept here
+  always_comb begin
+    old_ctx            = sq_context_t'(sq_mod_old);
+    cur_ctx            = old_ctx;
+    cur_ctx.wrid_valid = mod_chain.valid;
+    cur_ctx.wrid_head  = mod_chain.head;
+  end
+
   assign request    = sq_request_t'(sq_mod_op.payload);
   assign ack        = tcp_ack_t'(sq_mod_op.payload);
   assign doorbell   = doorbell_t'(sq_mod_op.payload[63:0]);
-  assign op_here    = (walk_state == WALK_IDLE) & sq_mod_valid;
+  assign op_here    = (walk_state == WALK_IDLE) & sq_mod_valid & ~engine_slot;
   assign request_op = (sq_mod_op.kind == SQ_LANE_REQUEST);
   assign qp_error   = qp_in_error[sq_mod_qpn];
   assign needs_wrid = request.signalled;
@@ -259,14 +329,14 @@ module qpe_sq_order
   assign doorbell_moves_producer = producer_op & producer_newer;
 
   always_comb begin
-    request_ctx = old_ctx;
+    request_ctx = cur_ctx;
     if (request_moves_producer) begin
       request_ctx.producer = request_next[14:0];
     end
     if (take_wrid) begin
       request_ctx.wrid_tail  = wrid_free_head;
       request_ctx.wrid_valid = 1'b1;
-      if (!old_ctx.wrid_valid) begin
+      if (!cur_ctx.wrid_valid) begin
         request_ctx.wrid_head = wrid_free_head;
       end
     end
@@ -294,11 +364,39 @@ module qpe_sq_order
   end
 
   // --------------------------------------------------------------------------
+  // ORT head's word, read ahead of the op
+  // --------------------------------------------------------------------------
+  // As a TCP_ACK, doorbell or visit leaves the read stage, u_ort reads its
+  // QP's ORT head, so that the op has the oldest outstanding Read's word in
+  // its modify cycle: a Read Response applies in that cycle, and a Send or
+  // Write behind a Read is told from a held one. An op that waits in the
+  // modify stage reads the word again, since the macro's output is valid
+  // for one cycle only.
+  logic ort_prefetch;
+  logic ort_reread;
+  logic ort_fetched;
+  /* verilator lint_off UNUSEDSIGNAL */
+  ort_entry_t ort_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign ort_word     = ort_read;
+  assign ort_prefetch = sq_look.stage_advance & ~sq_look.read_config & ~sq_look.read_request &
+                        sq_look.read_ort_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ort_fetched <= 1'b0;
+    end else begin
+      ort_fetched <= ort_prefetch | ort_reread;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Read Response applied at a lane op of its QP
   // --------------------------------------------------------------------------
   // The response belongs to the QP's oldest Read, the head of its chain in
   // the context; responses of a QP arrive in the order of its Reads.
-  response_t     response_now;
+  response_t   response_now;
   logic        response_apply;
   logic        ack_advance;
   sq_context_t walk_start_ctx;
@@ -314,7 +412,7 @@ module qpe_sq_order
                        (~old_ctx.ack_seen | index_before(old_ctx.ack_index, ack.ack_index));
 
   always_comb begin
-    walk_start_ctx = old_ctx;
+    walk_start_ctx = cur_ctx;
     if (ack_advance) begin
       walk_start_ctx.ack_index = ack.ack_index;
       walk_start_ctx.ack_seen  = 1'b1;
@@ -350,42 +448,68 @@ module qpe_sq_order
   assign flush_qp_op = op_here & ~request_op & flush_armed & (flush_qpn == sq_mod_qpn);
   assign flush_step  = flush_qp_op & ~response_waiting & ~send_read_busy;
 
-  // An op on a QP with both chains empty has nothing to walk. Once the
+  // An op on a QP with both chains empty has nothing to complete. Once the
   // flush walk of its QP has begun, an op that takes no step applies only
   // its own effect: the walk alone completes the QP's requests, in SQ order.
   logic simple_op;
 
-  assign simple_op = (~old_ctx.wrid_valid & ~old_ctx.ort_valid) | (flush_qp_op & walk_begun);
+  assign simple_op = (~cur_ctx.wrid_valid & ~cur_ctx.ort_valid) | (flush_qp_op & walk_begun);
+
+  // The response takes the ORT head out of the chain in the op's cycle,
+  // marks a signalled Read's WR-ID entry responded, and moves ack_index to
+  // the Read's SQ index + 1 when that is newer. The entries that it lets
+  // complete leave by a drain job.
+  logic        response_now_applies;
+  logic [15:0] response_next_index;
+  logic        response_moves_ack;
+  logic [6:0]  head_read;
+  logic [6:0]  head_read_next;
+  sq_context_t response_ctx;
+
+  assign response_now_applies = response_apply & ~simple_op & cur_ctx.ort_valid;
+  assign response_next_index  = ort_word.sq_index + 16'd1;
+  assign response_moves_ack   = response_now_applies &
+                                (~walk_start_ctx.ack_seen | index_before(walk_start_ctx.ack_index, response_next_index));
+
+  always_comb begin
+    response_ctx = walk_start_ctx;
+    if (response_now_applies) begin
+      response_ctx.ort_head = head_read_next;
+      if (cur_ctx.ort_head == cur_ctx.ort_tail) begin
+        response_ctx.ort_valid = 1'b0;
+      end
+    end
+    if (response_moves_ack) begin
+      response_ctx.ack_index = response_next_index;
+      response_ctx.ack_seen  = 1'b1;
+    end
+  end
 
   // --------------------------------------------------------------------------
-  // Walk
+  // Send-queue flush walk
   // --------------------------------------------------------------------------
-  logic [6:0]  head_read;
   logic [7:0]  head_wrid;
   logic [1:0]  wrid_op;
   logic [15:0] wrid_index;
-  logic        acked;
-  logic        read_barrier;
   logic        free_read;
   logic        emit;
   logic        output_free;
   logic        emit_fire;
   logic        walk_free_wrid;
-  logic        free_ort;
+  logic        walk_free_ort;
   logic        walk_advance;
+  chain_t      engine_chain;
 
-  // The WR-ID head is the walk's, else the follow check's entry, else the
-  // head of the op in the modify stage; the three never meet in one cycle
-  logic       follow_check_valid;
-  logic [7:0] follow_entry;
+  // The WR-ID head is the walk's, else the drain's in its slot, else that
+  // of the op in the modify stage; the op is not decided in the drain's
+  // slot, so the three never meet in one cycle
+  assign head_wrid = (walk_state != WALK_IDLE) ? walk_ctx.wrid_head :
+                     engine_slot               ? engine_chain.head  : cur_ctx.wrid_head;
+  assign head_read = (walk_state != WALK_IDLE) ? walk_ctx.ort_head : cur_ctx.ort_head;
 
-  assign head_read  = walk_ctx.ort_head;
-  assign head_wrid  = (walk_state != WALK_IDLE) ? walk_ctx.wrid_head :
-                      follow_check_valid        ? follow_entry       : old_ctx.wrid_head;
   wrid_field_t head_field;
   logic [7:0]  head_wrid_next;
   logic [7:0]  free_wrid_next;
-  logic [6:0]  head_read_next;
   logic [6:0]  free_read_next;
   logic [8:0]  index_offset;
 
@@ -418,20 +542,6 @@ module qpe_sq_order
   assign wrid_op      = head_field.opcode;
   assign wrid_index   = walk_base_index + {{7{index_offset[8]}}, index_offset};
 
-  // A Send or Write is acknowledged before ack_index. A completed Read of the
-  // walk moves ack_index past the base: an entry after the base is then
-  // before ack_index when its offset from it is negative, or when ack_index
-  // moved 256 or more, past every entry.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0] ack_offset;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign ack_offset   = head_field.index - walk_ctx.ack_index[8:0];
-  assign acked        = walk_ctx.ack_seen & (index_offset[8] | ack_offset[8] | walk_read_far);
-
-  // The oldest Read without a response holds back every later request
-  assign read_barrier = walk_ctx.ort_valid & index_before(ort_word_sq_index, wrid_index);
-
   // Flush walk rules, with w the walk index
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] window_offset;
@@ -461,97 +571,25 @@ module qpe_sq_order
                          ~at_wrid & ~at_ort;
   assign flush_issue   = walk_begun & ~flush_end_now & ~flush_skip & ~at_wrid;
 
-  // A response takes the oldest Read out of the table first. A flush step
-  // at a head never skips, so free_read stays off the head_field path.
   always_comb begin
     free_read = 1'b0;
     emit      = 1'b0;
-    if (walk_flush) begin
-      if (flush_end_now) begin
-        free_read = walk_ctx.ort_valid;
-        emit      = ~walk_ctx.ort_valid & walk_ctx.wrid_valid;
-      end else if (walk_begun) begin
-        free_read = at_ort;
-        emit      = ~at_ort & at_wrid;
-      end
-    end else if (walk_ctx.ort_valid && walk_response) begin
-      free_read = 1'b1;
-    end else if (walk_ctx.wrid_valid && wrid_op == SQ_OP_READ) begin
-      emit = head_field.responded;
-    end else if (walk_ctx.wrid_valid) begin
-      emit = acked & ~read_barrier;
+    if (flush_end_now) begin
+      free_read = walk_ctx.ort_valid;
+      emit      = ~walk_ctx.ort_valid & walk_ctx.wrid_valid;
+    end else if (walk_begun) begin
+      free_read = at_ort;
+      emit      = ~at_ort & at_wrid;
     end
   end
 
-  // A step frees one entry and reads the new heads at once, so completions
-  // leave at one every 2 cycles
-  assign output_free  = ~sq_cqe_valid | sq_cqe_ready;
-  assign free_ort     = (walk_state == WALK_DECIDE) & free_read;
+  // A step frees one entry and reads the new heads at once, so flushed
+  // completions leave at one every 2 cycles
+  assign output_free    = ~sq_cqe_valid | sq_cqe_ready;
+  assign walk_free_ort  = (walk_state == WALK_DECIDE) & free_read;
   assign emit_fire      = (walk_state == WALK_DECIDE) & emit & output_free;
   assign walk_free_wrid = emit_fire;
-  assign walk_advance   = free_ort | emit_fire;
-
-  // --------------------------------------------------------------------------
-  // Completion at a lane op, without a walk
-  // --------------------------------------------------------------------------
-  // A TCP_ACK, doorbell or visit decides the QP's WR-ID head in its own
-  // modify cycle from the flop fields, as the walk's first step would, and
-  // takes it from the chain when it completes. The completion then waits in
-  // pop_fifo for its WR-ID word, so the op holds the lane for one cycle.
-  // The op walks only to apply a Read Response, for a flush step, or where
-  // its head is a Send or Write that only the ORT head can tell from a held
-  // one: taken behind a Read, with a Read still outstanding, and not yet
-  // found held by a walk.
-  logic        head_is_read;
-  logic        head_is_tail;
-  logic [8:0]  quick_offset;
-  logic        quick_acked;
-  logic        quick_emit;
-  logic        barrier_unknown;
-  logic        barrier_held;
-  logic        follow_busy;
-  logic        pop_space;
-  logic        emitter_idle;
-  logic        pop_walk;
-  logic        pop_wait;
-  logic        walk_want;
-  logic        pop_fire;
-  logic        op_fires;
-  sq_context_t quick_ctx;
-
-  assign head_is_read    = (head_field.opcode == SQ_OP_READ);
-  assign head_is_tail    = (old_ctx.wrid_head == old_ctx.wrid_tail);
-  assign quick_offset    = head_field.index - walk_start_ctx.ack_index[8:0];
-  assign quick_acked     = walk_start_ctx.ack_seen & quick_offset[8];
-  assign barrier_held    = head_field.after_read & head_field.held & old_ctx.ort_valid;
-  assign barrier_unknown = ~head_is_read & head_field.after_read & ~head_field.held & old_ctx.ort_valid;
-  assign quick_emit      = old_ctx.wrid_valid &
-                           (head_is_read ? head_field.responded : (quick_acked & ~barrier_held));
-
-  // One follow check or follow visit at a time; a head that completes with
-  // more entries behind it while one is pending goes to the walk
-  assign pop_walk  = quick_emit & (barrier_unknown | (~head_is_tail & follow_busy));
-  assign pop_wait  = quick_emit & ~pop_space;
-
-  assign quick_fire = op_here & ~request_op & ~flush_step &
-                      (simple_op | (~response_apply & ~pop_walk & ~pop_wait));
-  assign walk_want  = op_here & ~request_op &
-                      (flush_step | (~simple_op & (response_apply | pop_walk)));
-  // A walk starts once every taken completion has left, so that CQEs keep
-  // SQ order and the walk has u_wrid, the free list and the CQE register
-  assign walk_start = walk_want & emitter_idle;
-  assign pop_fire   = quick_fire & ~simple_op & quick_emit;
-  assign op_fires   = quick_fire | walk_start;
-
-  always_comb begin
-    quick_ctx = walk_start_ctx;
-    if (pop_fire) begin
-      quick_ctx.wrid_head = head_wrid_next;
-      if (head_is_tail) begin
-        quick_ctx.wrid_valid = 1'b0;
-      end
-    end
-  end
+  assign walk_advance   = walk_free_ort | emit_fire;
 
   logic walk_deciding;
   logic flush_hold;
@@ -559,9 +597,9 @@ module qpe_sq_order
   logic flush_finish;
 
   assign walk_deciding    = (walk_state == WALK_DECIDE);
-  assign flush_hold       = walk_deciding & walk_flush & (~walk_begun | flush_skip);
-  assign flush_read_start = walk_deciding & walk_flush & flush_issue;
-  assign flush_finish     = walk_deciding & walk_flush & flush_end_now & ~free_read & ~emit;
+  assign flush_hold       = walk_deciding & (~walk_begun | flush_skip);
+  assign flush_read_start = walk_deciding & flush_issue;
+  assign flush_finish     = walk_deciding & flush_end_now & ~free_read & ~emit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -597,42 +635,18 @@ module qpe_sq_order
     end
   end
 
-  // A completed Read moves ack_index past itself, however far: the peer
-  // received every earlier request in TCP order. Every entry before it then
-  // leaves in this walk, so the entries left lie after the new ack_index.
-  logic [15:0] read_next_index;
-  logic        read_moves_ack;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0] read_ack_distance;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign read_next_index   = ort_word_sq_index + 16'd1;
-  assign read_moves_ack    = free_ort & walk_response &
-                             (~walk_ctx.ack_seen | index_before(walk_ctx.ack_index, read_next_index));
-  assign read_ack_distance = read_next_index - walk_base_index;
-
   // Working context: chain heads advance as entries free
   always_ff @(posedge clk) begin
     if (walk_start) begin
-      walk_ctx             <= walk_start_ctx;
-      walk_base_index      <= walk_start_ctx.ack_index;
-      walk_read_far        <= 1'b0;
-      walk_qpn             <= sq_mod_qpn;
-      walk_flush           <= flush_step;
-      walk_response        <= response_apply;
-      walk_response_failed <= response_now.failed;
+      walk_ctx        <= walk_start_ctx;
+      walk_base_index <= walk_start_ctx.ack_index;
+      walk_qpn        <= sq_mod_qpn;
     end else begin
-      if (read_moves_ack) begin
-        walk_ctx.ack_index <= read_next_index;
-        walk_ctx.ack_seen  <= 1'b1;
-        walk_read_far      <= (read_ack_distance[15:8] != '0);
-      end
       // The end of the flush walk: the first request it did not complete
       if (flush_finish) begin
         walk_ctx.ack_index <= walk_index;
       end
-      if (free_ort) begin
-        walk_response     <= 1'b0;
+      if (walk_free_ort) begin
         walk_ctx.ort_head <= head_read_next;
         if (head_read == walk_ctx.ort_tail) begin
           walk_ctx.ort_valid <= 1'b0;
@@ -650,17 +664,276 @@ module qpe_sq_order
   // Table words, registered in the cycle after the read
   always_ff @(posedge clk) begin
     if (walk_state == WALK_WAIT) begin
-      ort_word_wrid_entry <= ort_read.wrid_entry;
-      ort_word_signalled  <= ort_read.signalled;
-      ort_word_sq_index   <= ort_read.sq_index;
-      wrid_word           <= wrid_rdata;
+      ort_word_sq_index <= ort_read.sq_index;
+      wrid_word         <= wrid_rdata;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Completion at a lane op
+  // --------------------------------------------------------------------------
+  // A TCP_ACK, doorbell or visit decides the QP's WR-ID head from the
+  // entry's fields in flops against the ack_index that it leaves, and the
+  // ORT head's word for a Send or Write taken behind a Read. A complete
+  // head leaves the chain in the op's cycle and waits in pop_fifo for its
+  // WR-ID word and the CQE register. When entries follow it, a drain job
+  // of the QP takes them between ops. While its QP has a drain job, an op
+  // leaves the completions to the job and gives it the new ack_index and
+  // ORT head. The op holds the lane only while pop_fifo or the job queue
+  // is full, or for the word of an ORT head not yet read.
+  logic        head_is_read;
+  logic        head_is_tail;
+  logic [8:0]  quick_offset;
+  logic        quick_acked;
+  logic [15:0] quick_index;
+  logic        barrier_check;
+  logic        barrier_held;
+  logic        ort_missing;
+  logic        quick_emit;
+  logic        pop_space;
+  logic        emitter_idle;
+  logic        op_other;
+  logic        job_hit;
+  logic        job_full;
+  logic        quick_path;
+  logic        pop_want;
+  logic        job_new;
+  logic        op_wait;
+  logic        walk_want;
+  logic        pop_fire;
+  logic        op_fires;
+  sq_context_t quick_ctx;
+
+  assign head_is_read  = (head_field.opcode == SQ_OP_READ);
+  assign head_is_tail  = (cur_ctx.wrid_head == cur_ctx.wrid_tail);
+  assign quick_offset  = head_field.index - walk_start_ctx.ack_index[8:0];
+  assign quick_acked   = walk_start_ctx.ack_seen & quick_offset[8];
+  assign quick_index   = walk_start_ctx.ack_index + {{7{quick_offset[8]}}, quick_offset};
+  assign barrier_check = ~head_is_read & head_field.after_read & cur_ctx.ort_valid;
+  assign barrier_held  = barrier_check & index_before(ort_word.sq_index, quick_index);
+  assign ort_missing   = barrier_check & quick_acked & ~ort_fetched;
+  assign quick_emit    = cur_ctx.wrid_valid &
+                         (head_is_read ? head_field.responded : (quick_acked & ~barrier_held));
+
+  assign op_other   = op_here & ~request_op;
+  assign quick_path = op_other & ~flush_step & ~simple_op & ~job_hit & ~response_apply;
+  assign pop_want   = quick_path & quick_emit;
+  assign job_new    = (pop_want & ~head_is_tail) | (response_now_applies & ~job_hit & cur_ctx.wrid_valid);
+  assign op_wait    = (response_now_applies & ~ort_fetched) | (quick_path & ort_missing) |
+                      (pop_want & ~pop_space) | (job_new & job_full);
+  assign quick_fire = op_other & ~flush_step & ~op_wait;
+  assign pop_fire   = quick_fire & pop_want;
+  assign ort_reread = op_other & ~flush_step & cur_ctx.ort_valid & ~quick_fire;
+
+  // A flush walk starts once every taken completion has left and no drain
+  // job is left, so that CQEs keep SQ order and the walk has u_wrid, the
+  // free list and the CQE register
+  assign walk_want  = op_other & flush_step;
+  assign walk_start = walk_want & emitter_idle;
+  assign op_fires   = quick_fire | walk_start;
+
+  always_comb begin
+    quick_ctx = response_ctx;
+    if (pop_want) begin
+      quick_ctx.wrid_head = head_wrid_next;
+      if (head_is_tail) begin
+        quick_ctx.wrid_valid = 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Drain jobs
+  // --------------------------------------------------------------------------
+  // A queue of QPs whose chain heads may complete one after another, at
+  // most one job a QP. The drain serves the oldest job in the cycles in
+  // which no op fires: it loads the QP's chain head once, then takes one
+  // complete entry a step into pop_fifo, and ends the job at the first
+  // entry that does not complete or at the end of the chain. A Send or
+  // Write behind a Read waits for one read of the ORT head's word.
+  job_t [JOB_DEPTH-1:0] job;
+  logic [JOB_DEPTH-1:0] job_valid;
+  logic [1:0]           job_head;
+  logic [1:0]           job_tail;
+  logic [1:0]           job_match_slot;
+  logic                 job_any;
+  job_t                 job_now;
+  job_t                 job_created;
+  /* verilator lint_off UNUSEDSIGNAL */
+  sq_context_t          op_new_ctx;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                 op_fire_now;
+  logic                 job_update;
+  logic [15:0]          job_ack_distance;
+
+  always_comb begin
+    job_hit        = 1'b0;
+    job_match_slot = '0;
+    for (int slot = 0; slot < JOB_DEPTH; slot++) begin
+      if (job_valid[slot] && job[slot].qpn == sq_mod_qpn) begin
+        job_hit        = 1'b1;
+        job_match_slot = 2'(slot);
+      end
+    end
+  end
+
+  assign job_full = job_valid[job_tail];
+  assign job_any  = |job_valid;
+  assign job_now  = job[job_head];
+
+  assign op_fire_now      = request_fire | quick_fire;
+  assign op_new_ctx       = request_fire ? request_ctx : quick_ctx;
+  assign job_update       = op_fire_now & job_hit;
+  assign job_ack_distance = op_new_ctx.ack_index - job[job_match_slot].base;
+
+  always_comb begin
+    job_created           = '0;
+    job_created.qpn       = sq_mod_qpn;
+    job_created.base      = walk_start_ctx.ack_index;
+    job_created.ack       = quick_ctx.ack_index;
+    job_created.ack_seen  = quick_ctx.ack_seen;
+    job_created.ack_far       = ((quick_ctx.ack_index - walk_start_ctx.ack_index) >= 16'd256);
+    job_created.ort_valid = quick_ctx.ort_valid;
+    job_created.ort_head  = quick_ctx.ort_head;
+    job_created.ort_known = ~response_now_applies & ort_fetched;
+    job_created.ort_index = ort_word.sq_index;
+  end
+
+  // The drain's chain head, loaded once a job, kept by its own steps and
+  // by the ops of its QP through the chain heads' write request
+  chain_t engine_chain_reg;
+  logic   engine_loaded;
+  logic   engine_load;
+  logic   engine_ort_read;
+  logic   engine_ort_pending;
+  logic   engine_done;
+  logic   chain_write_hits_job;
+
+  assign chain_write_hits_job = chain_write_valid & (chain_write_index == job_now.qpn);
+  assign engine_chain         = chain_write_hits_job ? chain_write_data : engine_chain_reg;
+  assign engine_qpn           = job_now.qpn;
+  assign engine_load          = job_valid[job_head] & ~engine_loaded;
+  // The drain steps in a cycle without an op in the modify stage, and in
+  // every second cycle while an op waits there, which may wait for the
+  // drain itself: the op is then decided in the cycle after
+  logic op_stalled;
+
+  assign engine_slot = job_valid[job_head] & engine_loaded & (walk_state == WALK_IDLE) &
+                       ~sq_look.cfg_present & (~sq_mod_valid | op_stalled);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_stalled <= 1'b0;
+    end else begin
+      op_stalled <= op_here & ~request_fire & ~quick_fire & ~walk_start;
+    end
+  end
+
+  logic [8:0]  engine_offset;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]  engine_ack_offset;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        engine_acked;
+  logic [15:0] engine_index;
+  logic        engine_barrier;
+  logic        engine_need_ort;
+  logic        engine_held;
+  logic        engine_complete;
+  logic        engine_next;
+
+  assign engine_offset     = head_field.index - job_now.base[8:0];
+  assign engine_ack_offset = head_field.index - job_now.ack[8:0];
+  assign engine_acked      = job_now.ack_seen & (engine_offset[8] | engine_ack_offset[8] | job_now.ack_far);
+  assign engine_index      = job_now.base + {{7{engine_offset[8]}}, engine_offset};
+  assign engine_barrier    = ~head_is_read & head_field.after_read & job_now.ort_valid & engine_acked;
+  assign engine_need_ort   = engine_barrier & ~job_now.ort_known;
+  assign engine_held       = engine_barrier & index_before(job_now.ort_index, engine_index);
+  assign engine_complete   = head_is_read ? head_field.responded :
+                             (engine_acked & ~engine_held & ~engine_need_ort);
+  assign engine_next       = wrid_linked[head_wrid];
+
+  assign engine_pop       = engine_slot & engine_chain.valid & engine_complete & pop_space;
+  assign engine_chain_new = '{valid: engine_next, head: head_wrid_next};
+  assign engine_done      = engine_slot & (~engine_chain.valid | (engine_pop & ~engine_next) |
+                                           (~engine_complete & ~engine_need_ort));
+  assign engine_ort_read  = engine_slot & engine_chain.valid & engine_need_ort & ~engine_ort_pending &
+                            ~ort_prefetch & ~ort_reread;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid          <= '0;
+      job_head           <= '0;
+      job_tail           <= '0;
+      engine_loaded      <= 1'b0;
+      engine_ort_pending <= 1'b0;
+    end else begin
+      engine_ort_pending <= engine_ort_read;
+      if (job_new && quick_fire) begin
+        job_valid[job_tail] <= 1'b1;
+        job_tail            <= job_tail + 2'd1;
+      end
+      if (engine_done) begin
+        job_valid[job_head] <= 1'b0;
+        job_head            <= job_head + 2'd1;
+        engine_loaded       <= 1'b0;
+      end else if (engine_load) begin
+        engine_loaded <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_load) begin
+      engine_chain_reg <= wrid_chain[job_now.qpn];
+      if (chain_write_hits_job) begin
+        engine_chain_reg <= chain_write_data;
+      end
+    end else if (engine_pop) begin
+      engine_chain_reg <= engine_chain_new;
+    end else if (chain_write_hits_job) begin
+      engine_chain_reg <= chain_write_data;
+    end
+  end
+
+  // Job fields: created by an op, given the ORT head's word by the drain's
+  // read, and brought up to date by each later op of the QP, which wins
+  always_ff @(posedge clk) begin
+    if (job_new && quick_fire) begin
+      job[job_tail] <= job_created;
+    end
+    if (engine_ort_pending) begin
+      job[job_head].ort_known <= 1'b1;
+      job[job_head].ort_index <= ort_word.sq_index;
+    end
+    if (job_update) begin
+      // A TCP_ACK that moves ack_index gives a new rebuild base: every
+      // request that waits for its CQE lies from 256 before to 255 after it
+      if (ack_advance) begin
+        job[job_match_slot].base <= walk_start_ctx.ack_index;
+      end
+      job[job_match_slot].ack       <= op_new_ctx.ack_index;
+      job[job_match_slot].ack_seen  <= op_new_ctx.ack_seen;
+      job[job_match_slot].ort_valid <= op_new_ctx.ort_valid;
+      job[job_match_slot].ort_head  <= op_new_ctx.ort_head;
+      if (ack_advance) begin
+        job[job_match_slot].ack_far <= ((op_new_ctx.ack_index - walk_start_ctx.ack_index) >= 16'd256);
+      end else if (job_ack_distance >= 16'd256) begin
+        job[job_match_slot].ack_far <= 1'b1;
+      end
+      if (response_now_applies) begin
+        job[job_match_slot].ort_known <= 1'b0;
+      end else if (take_ort && !old_ctx.ort_valid) begin
+        job[job_match_slot].ort_known <= 1'b1;
+        job[job_match_slot].ort_index <= request.sq_index;
+      end
     end
   end
 
   // --------------------------------------------------------------------------
   // Taken completions: WR-ID word, CQE and free
   // --------------------------------------------------------------------------
-  // pop_fifo holds completions taken by lane ops, in the order taken. The
+  // pop_fifo holds completions taken by lane ops and by the drain, in the
+  // order taken. The
   // head's u_wrid word is read when the port has no request write and the
   // CQE register is free in the next cycle; the word then loads the CQE
   // register straight from the macro, and the entry frees at once or, in a
@@ -685,7 +958,7 @@ module qpe_sq_order
   assign pop_empty    = (pop_count == 2'd0);
   assign pop_space    = (pop_count != 2'd2);
   assign pop_head     = pop_fifo[pop_read_ptr[0]];
-  assign emitter_idle = pop_empty & ~pop_loading & ~free_pending;
+  assign emitter_idle = pop_empty & ~pop_loading & ~free_pending & ~job_any;
 
   // A send-WQE beat of the flush loads the CQE register only while
   // pop_fifo is empty, so the word's cycle never meets the beat
@@ -704,7 +977,7 @@ module qpe_sq_order
       pop_loading   <= 1'b0;
       free_pending  <= 1'b0;
     end else begin
-      pop_write_ptr <= pop_write_ptr + 2'(pop_fire);
+      pop_write_ptr <= pop_write_ptr + 2'(pop_fire | engine_pop);
       pop_read_ptr  <= pop_read_ptr + 2'(pop_loading);
       pop_loading   <= pop_read;
       free_pending  <= pop_loading & request_fire;
@@ -714,8 +987,14 @@ module qpe_sq_order
   always_ff @(posedge clk) begin
     if (pop_fire) begin
       pop_fifo[pop_write_ptr[0]] <= '{qpn:    sq_mod_qpn,
-                                      entry:  old_ctx.wrid_head,
-                                      index:  walk_start_ctx.ack_index + {{7{quick_offset[8]}}, quick_offset},
+                                      entry:  cur_ctx.wrid_head,
+                                      index:  quick_index,
+                                      opcode: head_field.opcode,
+                                      failed: head_field.failed};
+    end else if (engine_pop) begin
+      pop_fifo[pop_write_ptr[0]] <= '{qpn:    job_now.qpn,
+                                      entry:  head_wrid,
+                                      index:  engine_index,
                                       opcode: head_field.opcode,
                                       failed: head_field.failed};
     end
@@ -724,48 +1003,6 @@ module qpe_sq_order
   always_ff @(posedge clk) begin
     if (pop_loading && request_fire) begin
       free_pending_entry <= pop_head.entry;
-    end
-  end
-
-  // Follow check: in the cycle after a completion taken with more entries
-  // behind it, no op is in the modify stage, and the next entry's fields
-  // decide whether the QP needs a visit to take it
-  logic       follow_needed;
-  logic       follow_visit_pending;
-  logic       follow_visit_fire;
-  logic [7:0] follow_qpn;
-  logic [8:0] follow_ack_low;
-  logic       follow_ack_seen;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0] follow_offset;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign follow_offset = head_field.index - follow_ack_low;
-  assign follow_needed = head_is_read ? head_field.responded : (follow_ack_seen & follow_offset[8]);
-  assign follow_busy   = follow_check_valid | follow_visit_pending;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      follow_check_valid   <= 1'b0;
-      follow_visit_pending <= 1'b0;
-    end else begin
-      follow_check_valid <= pop_fire & ~head_is_tail;
-      if (follow_check_valid && follow_needed) begin
-        follow_visit_pending <= 1'b1;
-      end else if (follow_visit_fire) begin
-        follow_visit_pending <= 1'b0;
-      end
-    end
-  end
-
-  // Loaded only by a completion that starts a follow check, so that a
-  // pending follow visit keeps its QP
-  always_ff @(posedge clk) begin
-    if (pop_fire && !head_is_tail) begin
-      follow_qpn      <= sq_mod_qpn;
-      follow_entry    <= head_wrid_next;
-      follow_ack_low  <= walk_start_ctx.ack_index[8:0];
-      follow_ack_seen <= walk_start_ctx.ack_seen;
     end
   end
 
@@ -818,13 +1055,7 @@ module qpe_sq_order
       end else begin
         sq_cqe.opcode <= CQE_OP_SEND;
       end
-      if (walk_flush) begin
-        sq_cqe.status <= CQE_FLUSHED;
-      end else if (head_field.failed) begin
-        sq_cqe.status <= CQE_PLACEMENT_ERROR;
-      end else begin
-        sq_cqe.status <= CQE_OK;
-      end
+      sq_cqe.status     <= CQE_FLUSHED;
     end else if (pop_loading) begin
       sq_cqe.qpn        <= pop_head.qpn;
       sq_cqe.wqe_index  <= pop_head.index;
@@ -877,11 +1108,13 @@ module qpe_sq_order
   logic walk_read;
 
   // A walk runs only with pop_fifo empty, so the walk and the taken
-  // completions never share the u_wrid address in one cycle
+  // completions never share the u_wrid address in one cycle. u_ort serves,
+  // by priority, a request's write, the walk, the read ahead of an op
+  // leaving the read stage or waiting in the modify stage, and the drain.
   assign walk_read = (walk_state == WALK_READ) | walk_advance;
   assign wrid_ce   = take_wrid | walk_read | pop_read;
   assign wrid_we   = take_wrid;
-  assign ort_ce    = take_ort | walk_read;
+  assign ort_ce    = take_ort | walk_read | ort_prefetch | ort_reread | engine_ort_read;
   assign ort_we    = take_ort;
 
   always_comb begin
@@ -896,8 +1129,14 @@ module qpe_sq_order
     end
     if (take_ort) begin
       ort_addr = ort_free_head;
-    end else if (free_ort) begin
-      ort_addr = head_read_next;
+    end else if (walk_state != WALK_IDLE) begin
+      ort_addr = walk_free_ort ? head_read_next : head_read;
+    end else if (ort_prefetch) begin
+      ort_addr = sq_look.read_ort_head;
+    end else if (ort_reread) begin
+      ort_addr = cur_ctx.ort_head;
+    end else begin
+      ort_addr = job_now.ort_head;
     end
   end
 
@@ -922,7 +1161,7 @@ module qpe_sq_order
   // --------------------------------------------------------------------------
   // WR-ID links and free list
   // --------------------------------------------------------------------------
-  // Entries free at a chain head in a walk, or after their CQE leaves
+  // Entries free at a chain head in a flush walk, or after their CQE leaves
   // pop_fifo. A request takes from the free list only outside a walk and
   // never in the cycle of a free from pop_fifo, so the two never meet.
   always_ff @(posedge clk) begin
@@ -960,7 +1199,7 @@ module qpe_sq_order
       next_write_valid <= 1'b0;
     end else begin
       next_write_valid <= link_init_active
-                        | (take_wrid & old_ctx.wrid_valid)
+                        | (take_wrid & cur_ctx.wrid_valid)
                         | (free_wrid & (wrid_free_count != '0));
     end
   end
@@ -970,7 +1209,7 @@ module qpe_sq_order
       next_write_index <= link_init_index;
       next_write_data  <= link_init_index + 8'd1;
     end else if (take_wrid) begin
-      next_write_index <= old_ctx.wrid_tail;
+      next_write_index <= cur_ctx.wrid_tail;
       next_write_data  <= wrid_free_head;
     end else begin
       next_write_index <= wrid_free_tail;
@@ -994,21 +1233,76 @@ module qpe_sq_order
     end
   end
 
-  // Fields: written by a request, marked by the response of its Read, and
-  // marked held or free by a walk that ends at a Send or Write taken behind
-  // a Read
-  logic mark_response;
-  logic mark_head;
+  // An entry with a later entry in its chain is linked; the drain reads
+  // this for the end of the chain, whose tail stays in the context
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wrid_linked <= '0;
+    end else if (take_wrid) begin
+      wrid_linked[wrid_free_head] <= 1'b0;
+      if (cur_ctx.wrid_valid) begin
+        wrid_linked[cur_ctx.wrid_tail] <= 1'b1;
+      end
+    end
+  end
 
-  assign mark_response = free_ort & walk_response & ort_word_signalled;
-  assign mark_head     = walk_deciding & ~walk_flush & walk_ctx.wrid_valid & (wrid_op != SQ_OP_READ) &
-                         head_field.after_read & ~free_read & ~emit;
+  // Chain heads: written by an op, a configuration write, the drain, or
+  // cleared after reset. The drain writes only in cycles in which no op
+  // and no configuration access fires.
+  logic op_writes_chain;
+
+  assign op_writes_chain = sq_mod_valid & sq_mod_ready & sq_mod_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_write_valid <= 1'b0;
+    end else begin
+      chain_write_valid <= link_init_active | sq_look.cfg_write | op_writes_chain | engine_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_init_active) begin
+      chain_write_index <= link_init_index;
+      chain_write_data  <= '0;
+    end else if (sq_look.cfg_write) begin
+      chain_write_index <= sq_mod_qpn;
+      chain_write_data  <= sq_look.cfg_wrid;
+    end else if (op_writes_chain) begin
+      chain_write_index <= sq_mod_qpn;
+      chain_write_data  <= '{valid: sq_mod_new[48], head: sq_mod_new[47:40]};
+    end else begin
+      chain_write_index <= engine_qpn;
+      chain_write_data  <= engine_chain_new;
+    end
+  end
+
+  // One clock gate a QP, open in the cycle of its write
+  for (genvar qp = 0; qp < QP_COUNT; qp++) begin : g_wrid_chain
+    logic chain_clk;
+
+    qpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (chain_write_valid && chain_write_index == 8'(qp)),
+      .test_enable (scan_en),
+      .gated_clk   (chain_clk)
+    );
+
+    always_ff @(posedge chain_clk) begin
+      wrid_chain[qp] <= chain_write_data;
+    end
+  end
+
+  // Fields: written by a request and marked by the response of its Read
+  logic mark_response;
+
+  assign mark_response = response_now_applies & quick_fire & ort_word.signalled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       field_write_valid <= 1'b0;
     end else begin
-      field_write_valid <= take_wrid | mark_response | mark_head;
+      field_write_valid <= take_wrid | mark_response;
     end
   end
 
@@ -1020,20 +1314,13 @@ module qpe_sq_order
       field_write_data.responded  <= 1'b0;
       field_write_data.failed     <= 1'b0;
       field_write_data.after_read <= old_ctx.ort_valid;
-      field_write_data.held       <= 1'b0;
     end else if (mark_response) begin
-      field_write_index           <= ort_word_wrid_entry;
+      field_write_index           <= ort_word.wrid_entry;
       field_write_data.opcode     <= SQ_OP_READ;
-      field_write_data.index      <= ort_word_sq_index[8:0];
+      field_write_data.index      <= ort_word.sq_index[8:0];
       field_write_data.responded  <= 1'b1;
-      field_write_data.failed     <= walk_response_failed;
+      field_write_data.failed     <= response_now.failed;
       field_write_data.after_read <= 1'b0;
-      field_write_data.held       <= 1'b0;
-    end else if (mark_head) begin
-      field_write_index           <= head_wrid;
-      field_write_data            <= head_field;
-      field_write_data.after_read <= read_barrier;
-      field_write_data.held       <= read_barrier;
     end
   end
 
@@ -1056,6 +1343,11 @@ module qpe_sq_order
   // --------------------------------------------------------------------------
   // Outstanding-read links, responses and free list
   // --------------------------------------------------------------------------
+  // An ORT entry frees at a Read Response's op or at a flush walk's step
+  logic free_ort;
+
+  assign free_ort = walk_free_ort | (response_now_applies & quick_fire);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ort_free_head  <= '0;
@@ -1118,8 +1410,8 @@ module qpe_sq_order
   // A request of a QP in error is discarded and returns the credits it came
   // with. A rejected request returns the credit of each of its tables that
   // is not full: a full table's credit was sent past the count. A request
-  // fires only outside a walk and never in the cycle of a free from
-  // pop_fifo, so it never meets a freed entry.
+  // fires only outside a walk and beside no Read Response, and never in the
+  // cycle of a free from pop_fifo, so it never meets a freed entry.
   logic return_wrid;
   logic return_ort;
 
@@ -1155,11 +1447,9 @@ module qpe_sq_order
 
   assign response_visit_pending = (response_visit != response_tail);
   assign flush_visit_pending    = flush_armed & ~flush_visit_asked;
-  assign sq_visit_valid         = response_visit_pending | flush_visit_pending | follow_visit_pending;
-  assign sq_visit_qpn           = response_visit_pending ? response_fifo[response_visit[1:0]].qpn :
-                                  flush_visit_pending    ? flush_qpn : follow_qpn;
+  assign sq_visit_valid         = response_visit_pending | flush_visit_pending;
+  assign sq_visit_qpn           = response_visit_pending ? response_fifo[response_visit[1:0]].qpn : flush_qpn;
   assign visit_fire             = sq_visit_valid & sq_visit_ready;
-  assign follow_visit_fire      = visit_fire & ~response_visit_pending & ~flush_visit_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1181,8 +1471,8 @@ module qpe_sq_order
   logic flush_end;
   logic flush_visit_again;
 
-  assign flush_end         = (walk_state == WALK_FINISH) & walk_flush & ~send_read_busy;
-  assign flush_visit_again = (flush_qp_op & ~flush_step & op_fires) | ((walk_state == WALK_FINISH) & walk_flush);
+  assign flush_end         = (walk_state == WALK_FINISH) & ~send_read_busy;
+  assign flush_visit_again = (flush_qp_op & ~flush_step & op_fires) | (walk_state == WALK_FINISH);
 
   assign sq_flush_req_ready = ~flush_armed;
 
@@ -1235,7 +1525,7 @@ module qpe_sq_order
     if (!rst_n) begin
       walk_index_step <= 1'b0;
     end else begin
-      walk_index_step <= emit_fire & walk_flush & ~flush_end_now;
+      walk_index_step <= emit_fire & ~flush_end_now;
     end
   end
 
@@ -1280,16 +1570,27 @@ module qpe_sq_order
   a_walk_ends_at_producer : assert property (@(posedge clk) disable iff (!rst_n)
     flush_end |-> (walk_index[14:0] == walk_ctx.producer));
 
-  // The follow check has the WR-ID head mux to itself
-  a_follow_check_alone : assert property (@(posedge clk) disable iff (!rst_n)
-    follow_check_valid |-> !sq_mod_valid && (walk_state == WALK_IDLE));
+  // The drain takes the WR-ID head mux only in a cycle in which no op fires
+  a_drain_between_ops : assert property (@(posedge clk) disable iff (!rst_n)
+    engine_slot |-> !sq_mod_ready && !sq_look.cfg_write);
 
-  // A walk never meets a taken completion
+  // A walk never meets a taken completion or a drain job
   a_walk_without_pops : assert property (@(posedge clk) disable iff (!rst_n)
     (walk_state != WALK_IDLE) |-> emitter_idle);
 
   // A free from pop_fifo never meets a request
   a_pop_free_alone : assert property (@(posedge clk) disable iff (!rst_n)
     pop_free |-> !request_fire);
+
+  // One source writes the chain heads in a cycle, and one uses u_ort
+  a_one_chain_write : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({link_init_active, sq_look.cfg_write, op_writes_chain, engine_pop}));
+
+  a_one_ort_user : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({take_ort, walk_read, ort_prefetch, ort_reread, engine_ort_read}));
+
+  // A drain job's QP sees no flush step while the job lasts
+  a_job_without_walk : assert property (@(posedge clk) disable iff (!rst_n)
+    job_any |-> (walk_state == WALK_IDLE));
 
 endmodule
