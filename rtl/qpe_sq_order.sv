@@ -108,12 +108,15 @@ module qpe_sq_order
   } pop_t;
 
   // Drain job: a QP whose chain head the drain takes, one entry a step,
-  // while the head completes. base is the ack_index that the job started
-  // with, the rebuild base of the entries; ack is the QP's ack_index now,
-  // and ack_far says that it moved 256 or more past the base.
-  // The ORT fields are the QP's ORT head and, once read, its SQ index.
+  // while the head completes. chain and tail are the QP's WR-ID chain. base
+  // is the rebuild base of the entries, the ack_index of the job's start or
+  // of the latest TCP_ACK; ack is the QP's ack_index now, and ack_far says
+  // that it moved 256 or more past the base. The ORT fields are the QP's
+  // ORT head and, once read, its SQ index.
   typedef struct packed {
     logic [7:0]  qpn;
+    chain_t      chain;
+    logic [7:0]  tail;
     logic [15:0] base;
     logic [15:0] ack;
     logic        ack_seen;
@@ -135,7 +138,6 @@ module qpe_sq_order
   // memory with a write clock an entry, which Yosys's memory_map leaves.
   logic [WRID_ENTRIES-1:0][7:0]   wrid_next;
   wrid_field_t [WRID_ENTRIES-1:0] wrid_field;
-  logic [WRID_ENTRIES-1:0]        wrid_linked;
   logic                     next_write_valid;
   logic [7:0]               next_write_index;
   logic [7:0]               next_write_data;
@@ -747,9 +749,9 @@ module qpe_sq_order
   // --------------------------------------------------------------------------
   // A queue of QPs whose chain heads may complete one after another, at
   // most one job a QP. The drain serves the oldest job in the cycles in
-  // which no op fires: it loads the QP's chain head once, then takes one
-  // complete entry a step into pop_fifo, and ends the job at the first
-  // entry that does not complete or at the end of the chain. A Send or
+  // which no op fires: it takes one complete entry a step into pop_fifo,
+  // and ends the job at the first entry that does not complete or at the
+  // end of the chain. A Send or
   // Write behind a Read waits for one read of the ORT head's word.
   job_t [JOB_DEPTH-1:0] job;
   logic [JOB_DEPTH-1:0] job_valid;
@@ -789,6 +791,8 @@ module qpe_sq_order
   always_comb begin
     job_created           = '0;
     job_created.qpn       = sq_mod_qpn;
+    job_created.chain     = '{valid: quick_ctx.wrid_valid, head: quick_ctx.wrid_head};
+    job_created.tail      = quick_ctx.wrid_tail;
     job_created.base      = walk_start_ctx.ack_index;
     job_created.ack       = quick_ctx.ack_index;
     job_created.ack_seen  = quick_ctx.ack_seen;
@@ -799,26 +803,20 @@ module qpe_sq_order
     job_created.ort_index = ort_word.sq_index;
   end
 
-  // The drain's chain head, loaded once a job, kept by its own steps and
-  // by the ops of its QP through the chain heads' write request
-  chain_t engine_chain_reg;
-  logic   engine_loaded;
-  logic   engine_load;
+  // The job keeps its QP's chain as the chain heads do: ops of the QP and
+  // the drain's steps write both
   logic   engine_ort_read;
   logic   engine_ort_pending;
   logic   engine_done;
-  logic   chain_write_hits_job;
 
-  assign chain_write_hits_job = chain_write_valid & (chain_write_index == job_now.qpn);
-  assign engine_chain         = chain_write_hits_job ? chain_write_data : engine_chain_reg;
-  assign engine_qpn           = job_now.qpn;
-  assign engine_load          = job_valid[job_head] & ~engine_loaded;
+  assign engine_chain = job_now.chain;
+  assign engine_qpn   = job_now.qpn;
   // The drain steps in a cycle without an op in the modify stage, and in
   // every second cycle while an op waits there, which may wait for the
   // drain itself: the op is then decided in the cycle after
   logic op_stalled;
 
-  assign engine_slot = job_valid[job_head] & engine_loaded & (walk_state == WALK_IDLE) &
+  assign engine_slot = job_valid[job_head] & (walk_state == WALK_IDLE) &
                        ~sq_look.cfg_present & (~sq_mod_valid | op_stalled);
 
   always_ff @(posedge clk) begin
@@ -850,7 +848,7 @@ module qpe_sq_order
   assign engine_held       = engine_barrier & index_before(job_now.ort_index, engine_index);
   assign engine_complete   = head_is_read ? head_field.responded :
                              (engine_acked & ~engine_held & ~engine_need_ort);
-  assign engine_next       = wrid_linked[head_wrid];
+  assign engine_next       = (job_now.chain.head != job_now.tail);
 
   assign engine_pop       = engine_slot & engine_chain.valid & engine_complete & pop_space;
   assign engine_chain_new = '{valid: engine_next, head: head_wrid_next};
@@ -864,7 +862,6 @@ module qpe_sq_order
       job_valid          <= '0;
       job_head           <= '0;
       job_tail           <= '0;
-      engine_loaded      <= 1'b0;
       engine_ort_pending <= 1'b0;
     end else begin
       engine_ort_pending <= engine_ort_read;
@@ -875,23 +872,7 @@ module qpe_sq_order
       if (engine_done) begin
         job_valid[job_head] <= 1'b0;
         job_head            <= job_head + 2'd1;
-        engine_loaded       <= 1'b0;
-      end else if (engine_load) begin
-        engine_loaded <= 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (engine_load) begin
-      engine_chain_reg <= wrid_chain[job_now.qpn];
-      if (chain_write_hits_job) begin
-        engine_chain_reg <= chain_write_data;
-      end
-    end else if (engine_pop) begin
-      engine_chain_reg <= engine_chain_new;
-    end else if (chain_write_hits_job) begin
-      engine_chain_reg <= chain_write_data;
     end
   end
 
@@ -900,6 +881,9 @@ module qpe_sq_order
   always_ff @(posedge clk) begin
     if (job_new && quick_fire) begin
       job[job_tail] <= job_created;
+    end
+    if (engine_pop) begin
+      job[job_head].chain <= engine_chain_new;
     end
     if (engine_ort_pending) begin
       job[job_head].ort_known <= 1'b1;
@@ -911,6 +895,8 @@ module qpe_sq_order
       if (ack_advance) begin
         job[job_match_slot].base <= walk_start_ctx.ack_index;
       end
+      job[job_match_slot].chain     <= '{valid: op_new_ctx.wrid_valid, head: op_new_ctx.wrid_head};
+      job[job_match_slot].tail      <= op_new_ctx.wrid_tail;
       job[job_match_slot].ack       <= op_new_ctx.ack_index;
       job[job_match_slot].ack_seen  <= op_new_ctx.ack_seen;
       job[job_match_slot].ort_valid <= op_new_ctx.ort_valid;
@@ -1230,19 +1216,6 @@ module qpe_sq_order
 
     always_ff @(posedge next_clk) begin
       wrid_next[entry] <= next_write_data;
-    end
-  end
-
-  // An entry with a later entry in its chain is linked; the drain reads
-  // this for the end of the chain, whose tail stays in the context
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wrid_linked <= '0;
-    end else if (take_wrid) begin
-      wrid_linked[wrid_free_head] <= 1'b0;
-      if (cur_ctx.wrid_valid) begin
-        wrid_linked[cur_ctx.wrid_tail] <= 1'b1;
-      end
     end
   end
 
