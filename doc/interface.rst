@@ -736,12 +736,8 @@ cycles, and behind a descriptor held in one of the cases below:
   CQE writer
 * while a lane serves a doorbell, a configuration access, a flush step or a
   send-lane visit
-* while the send lane applies a Read Response, takes a send-queue flush
-  step, or decides a TCP_ACK, SQ doorbell or visit whose QP's oldest
-  signalled request is an acknowledged Send or Write posted behind a Read
-  that the block does not yet know to hold it, or is complete with more
-  behind it while another such completion waits for its visit
-  (Specification, Section 5.7)
+* while the send lane takes a send-queue flush step (Specification,
+  Section 5.11)
 * while an RX_SEGMENT or TERMINATE follows an SQ_REQUEST of its QP that
   waits in the send lane, or an SQ_REQUEST or TCP_ACK follows an RX_SEGMENT
   or TERMINATE of its QP that waits in the receive lane; the later
@@ -750,8 +746,11 @@ cycles, and behind a descriptor held in one of the cases below:
 A stream of one QP that alternates RX_SEGMENT and TCP_ACK descriptors with
 SQ_REQUEST descriptors keeps the rate of one descriptor every 2 cycles,
 since the case of the two lanes arises only while the earlier descriptor
-waits. It keeps it whatever requests the QP has outstanding, and so does a
-stream of SQ_REQUESTs and the TCP_ACKs that complete them, one at a time.
+waits. It keeps it whatever requests the QP has outstanding, and so do a
+stream of SQ_REQUESTs and the TCP_ACKs that complete them, however many
+each completes, and a stream of Reads and their Read Responses. The CQEs
+of a TCP_ACK that completes many signalled requests leave at one every 2
+cycles (Specification, Sections 5.7 and 6.3).
 
 The descriptor input never waits on the outstanding-read (ORT) or WR-ID
 table. The offload engine keeps the rules below:

@@ -440,10 +440,11 @@ below.
      - SQ producer index bits 14:0, from SQ doorbells (Section 5.7)
    * - 48
      - wrid_valid
-     - the WR-ID chain is not empty
+     - the WR-ID chain is not empty (kept in flops of sq_order, Section 5.7)
    * - 47:40
      - wrid_head
-     - WR-ID entry of the oldest signalled request
+     - WR-ID entry of the oldest signalled request (kept in flops of
+       sq_order, Section 5.7)
    * - 39:32
      - wrid_tail
      - WR-ID entry of the newest signalled request
@@ -509,8 +510,9 @@ The internal entries are given in the table below.
        15:0 SQ index
    * - WR-ID entry
      - one word of u_wrid
-     - 63:0 WR-ID. The chain link, opcode, SQ index modulo 512 and the
-       response flags of a Read are in flops beside it (Section 5.7).
+     - 63:0 WR-ID. The chain link, opcode, SQ index modulo 512, the
+       response flags of a Read and after_read are in flops beside it
+       (Section 5.7).
    * - WQE hi word
      - one word of u_wqe_hi
      - 127:96 STag, 95:64 length, 63:0 address (WQE bytes 16 to 31)
@@ -770,57 +772,73 @@ the peer received the Read Request and, in TCP order, every request before
 it. A TCP_ACK of a QP in error moves no ack_index and makes no CQE, so that
 the send-queue flush starts from a fixed ack_index (Section 5.11).
 
-A WR-ID entry keeps the SQ index of its request modulo 512. A walk rebuilds
-the full index as the one that lies from 256 before to 255 after the QP's
-ack_index at the walk's start, its base. The rebuild is exact because every
-request that holds a WR-ID entry lies in that range (Cranbrook-QPE
+sq_order keeps the WR-ID chain head and its valid bit of every QP (SQ
+context bits 48:40) in flops, 256 x 9, and not in u_sq_ctx. The op in the
+send lane's modify stage reads its QP's head from them, loaded as the op
+leaves the read stage. A configuration access of the SQ context reads and
+writes these flops with the rest of the entry, so software sees the context
+of Section 4.4.
+
+A WR-ID entry keeps the SQ index of its request modulo 512. sq_order
+rebuilds the full index as the one that lies from 256 before to 255 after a
+base: the QP's ack_index when a lane op decides the head, and for a drain
+job (below) the ack_index at the job's start or at the latest TCP_ACK that
+moved it. The rebuild is exact because every request that holds a WR-ID
+entry lies in that range of the latest TCP_ACK's ack_index (Cranbrook-QPE
 Interface, Section 4.1). A completed Read r can move ack_index to r + 1
 however far past the latest TCP_ACK's. An entry after the base then counts
 as acknowledged when its offset from r + 1 modulo 512 is negative, or when
 r + 1 lies 256 or more after the base. The entries before r + 1 leave the
-chain in the same walk, since they are now acknowledged and no earlier Read
-holds them back. The entries left lie from r + 1 to 255 after the latest
-TCP_ACK's ack_index, inside the range of the next walk. The CQEs of
-signalled requests leave in SQ order: the head of the
-QP's WR-ID chain leaves first, so a complete request waits for every earlier
-signalled request and for every earlier Read. Unsignalled requests make no
-CQE.
+chain in the same drain job, since they are now acknowledged and no earlier
+Read holds them back. The entries left lie from r + 1 to 255 after the
+latest TCP_ACK's ack_index, inside the range of the next decision. The
+CQEs of signalled requests leave in SQ order: the head of the QP's WR-ID
+chain leaves first, so a complete request waits for every earlier signalled
+request and for every earlier Read. Unsignalled requests make no CQE.
 
-A TCP_ACK, an SQ doorbell and a send-lane visit complete the QP's oldest
-signalled request in their own modify cycle, without a walk. sq_order
-decides the WR-ID chain's head from the entry's fields in flops (SQ index
-modulo 512, opcode, Read responded and failed, and the two flags below)
-against the ack_index that the op leaves, as a walk's first step would.
-A complete head leaves the chain in the context that the op writes, and
-waits in a two-entry queue, pop_fifo, for its u_wrid word and the CQE
-register. Its entry frees once its CQE is built. The op holds the send
-lane's modify stage for one cycle. When entries follow the one taken,
-sq_order reads the next entry's fields in the next cycle, in which no op is
-in the modify stage, and asks for a send-lane visit of the QP when that
-entry is complete as well. Each visit takes one more entry. One such follow
-check or visit is pending at a time.
+A TCP_ACK, an SQ doorbell and a send-lane visit hold the send lane's modify
+stage for one cycle. As such an op leaves the read stage, u_ort reads the
+word of its QP's ORT head, so that the op has the oldest outstanding Read's
+SQ index, WR-ID entry and signalled bit in its modify cycle. An op that
+waits in the modify stage reads the word again.
 
-A WR-ID entry carries two flags for the Read that can hold it back.
-after_read is set when the request is taken while a Read of its QP is
-outstanding: requests arrive in SQ order, so only such a request can be
-held back by a Read. held is set by a walk that ends at the entry as its
-QP's head and finds a Read before it outstanding. The walk writes both
-flags from its compare with the ORT head's SQ index. A held head stays held
-until a Read Response of its QP applies, and that application walks.
+The op decides the QP's WR-ID head from the entry's fields in flops (SQ
+index modulo 512, opcode, Read responded and failed, after_read) against
+the ack_index that the op leaves. after_read is set when the request is
+taken while a Read of its QP is outstanding: requests arrive in SQ order,
+so only such a request can be held back by a Read, and only for such a head
+does the op compare the ORT head's SQ index. A complete head leaves the
+chain in the op's cycle and waits in a two-entry queue, pop_fifo, for its
+u_wrid word and the CQE register. Its entry frees once its CQE is built.
+When entries follow the one taken, the op starts a drain job of the QP.
 
-A lane op other than an SQ_REQUEST walks in the cases below. A walk holds
-the lane for 5 cycles, and 2 more for each CQE.
+A Read Response applies at any lane op of its QP other than an SQ_REQUEST,
+normally its visit, in the op's cycle. It takes the ORT head out of the
+chain, marks the WR-ID entry of a signalled Read responded and failed or
+not, and moves ack_index to the Read's SQ index + 1 when that is newer. It
+starts a drain job when the QP's WR-ID chain is not empty.
 
-* It applies a Read Response of its QP.
-* It takes a send-queue flush step (Section 5.11).
-* The head is a Send or Write that is acknowledged, with after_read set and
-  held clear, while the QP has an ORT entry.
-* The head is complete and has entries behind it, while a follow check or
-  follow visit is pending.
+A drain job holds a QP, its WR-ID chain head and tail, the rebuild base,
+ack_index and the ORT head with its SQ index once read. A queue holds four
+jobs, at most one for a QP. The drain serves the oldest job in each cycle
+in which no op is in the modify stage, and in every second cycle while an
+op waits there. Each step decides the chain head as the op does, takes a
+complete head into pop_fifo and writes the new head to the flops. The job
+ends at the first entry that does not complete or at the end of the chain.
+A Send or Write behind a Read whose SQ index the job does not know waits
+for one u_ort read in a cycle in which the macro is free. While a QP has a
+drain job, its lane ops leave the completions to the job and give it the
+new chain head and tail, ack_index and ORT head. Under a full descriptor
+stream a step comes every 2 cycles, so the entries leave at one CQE every 2
+cycles without a lane slot.
 
-A walk starts only once pop_fifo is empty and its last entry has freed, so
-that the CQEs keep SQ order, and the op waits in the modify stage until
-then. An op whose head is complete waits while pop_fifo is full.
+An op waits in the modify stage only while pop_fifo is full and its head is
+complete, while the job queue is full and the op would start a job, or for
+the ORT head's word when the read ahead did not reach it. Only a send-queue
+flush step (Section 5.11) walks: the walk holds the lane for 5 cycles, and
+2 more for each CQE. It starts once pop_fifo is empty, its last entry has
+freed and no drain job is left, so that the CQEs keep SQ order, and the op
+waits in the modify stage until then.
 
 An SQ doorbell sets the producer field of the SQ context to bits 14:0 of its
 index when that is newer, and changes no other field. Every SQ_REQUEST,
@@ -932,9 +950,9 @@ which is 96 core cycles, plus its own slot. This bounds how long a doorbell
 takes to act under full load.
 
 On the send lane the third source is sq_order's visit request, which serves
-Read Responses first, then the send-queue flush (Section 5.11), and then
-the follow visit of a TCP_ACK that completes more than one signalled
-request (Section 5.7).
+Read Responses first and then the send-queue flush (Section 5.11). The
+completions that follow a TCP_ACK's first take no slot: the drain of
+Section 5.7 takes them between ops.
 
 5.11 Send-queue flush
 ---------------------
@@ -999,8 +1017,8 @@ own visit, an SQ doorbell or a TCP_ACK. An op takes no step, and applies only
 its own effect, while a send-WQE read of the walk is in flight, or while a
 Read completion of the QP applies at the op or waits in sq_order's response
 queue. Such a Read completion applies in the normal way, with its CQEs of
-status OK, before the walk's first step, so that A and the ORT head are
-exact. After an op of the QP that took no step or did not end the walk,
+status OK from a drain job, before the walk's first step, so that A and the
+ORT head are exact. After an op of the QP that took no step or did not end the walk,
 sq_order asks for a visit again, or, with a read in flight, once its beat
 is taken.
 
@@ -1012,7 +1030,7 @@ SEND. sq_order takes the beat (valid and ready) only in a cycle in which its
 CQE register is empty, its walk is not deciding a step and pop_fifo
 (Section 5.7) is empty, so that the ready comes from flops. The beat waits meanwhile in axi_master's read data
 register. Rules 1 to 4 run within one lane visit, at most 2 cycles for each
-freed entry, as the normal walk does. Rule 5 has one read in flight, so w
+freed entry. Rule 5 has one read in flight, so w
 never passes a request whose CQE is not built, and the CQEs leave in SQ
 order. P mod 2^15 is exact because the host keeps the producer at most
 32,767 ahead of the oldest unfinished request (Interface, Section 2.2).
@@ -1123,10 +1141,14 @@ QP's SQ_REQUESTs: the order of Section 5.2 makes a descriptor wait only
 while the other lane's earlier one is in its read stage, which a descriptor
 offered every 2 cycles never meets.
 On the send lane, a TCP_ACK, SQ doorbell or visit holds the modify stage
-for one cycle whatever its QP has outstanding, unless it walks in one of
-the cases of Section 5.7. A TCP_ACK that completes n signalled requests
-takes the first in its own cycle and the other n - 1 at send-lane visits,
-each a slot of Section 5.10.
+for one cycle whatever its QP has outstanding, and a Read Response applies
+in the cycle of its visit (Section 5.7). A TCP_ACK that completes n
+signalled requests takes the first in its own cycle; a drain job takes the
+other n - 1 between ops, without a lane slot. Only a send-queue flush step
+walks. A stream of Reads and their Read Responses on one QP therefore
+keeps the rate, with one visit slot for each Read Response in the send
+lane's free slots, and so does a stream of SQ_REQUESTs and the TCP_ACKs
+that complete them, however many each completes.
 Each granted doorbell, configuration, flush or visit slot costs one
 descriptor slot. With the shared count at its limit, the rate is at least 16 in 17 of
 the full rate, 470 descriptors per 1,000 cycles. The specification's 500
@@ -1138,8 +1160,10 @@ stream.
 ------------
 
 cqe_writer writes one CQE every 2 cycles. sq_order builds one every 2
-cycles, from pop_fifo or from a walk; pop_fifo reads a u_wrid word in a
-cycle without a request's write. The CQ lane updates one CQ context
+cycles, from pop_fifo or from the flush walk; pop_fifo reads a u_wrid word
+in a cycle without a request's write, and the drain of Section 5.7 fills it
+at one entry every 2 cycles under a full descriptor stream, without a lane
+slot. The CQ lane updates one CQ context
 every 2 cycles (read and write), and u_cqe_stage takes one write and one read
 for each CQE. The AXI4 master starts a CQE write when its AW and W registers
 are both empty, and with awready and wready high this is one every 2 cycles.
@@ -1338,13 +1362,18 @@ set by the RTL.
      - 256 x 1
      - 256
    * - WR-ID chain, per entry: next pointer 8, SQ index modulo 512 9,
-       opcode 2, Read responded and failed 2, after_read and held 2
-     - 256 x 23
-     - 5,888
+       opcode 2, Read responded and failed 2, after_read 1
+     - 256 x 22
+     - 5,632
+   * - WR-ID chain head and its valid bit, per QP (sq_order)
+     - 256 x 9
+     - 2,304
    * - send-lane completions (sq_order): pop_fifo 2 x 35 and its pointers
-       4, word read 1, free pending 9, follow check 28
-     - 112
-     - 112
+       4, word read 1, free pending 9, op's chain head 9, ORT word read
+       ahead 1, op waited 1; drain jobs 4 x 84 with their valid bits 4,
+       pointers 4 and ORT read 1
+     - 95 + 345
+     - 440
    * - reorder slots at 32
      - 32 x 81
      - 2,592
@@ -1358,7 +1387,7 @@ set by the RTL.
      - 20 + 4 + 7
      - 31
 
-This is about 23,600 flops before the pipeline, port and AXI4 registers.
+This is about 26,000 flops before the pipeline, port and AXI4 registers.
 Each 256-entry array also needs a 256-to-1 read multiplexer for every read
 port, about 130 cells per bit and port. The per-QP word of cpl_order has
 two write ports (Section 5.5), so each of its 2,048 flops also needs a
