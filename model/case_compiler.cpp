@@ -31,6 +31,13 @@ uint64_t option(const std::vector<std::string> &words, const std::string &key, u
   return fallback;
 }
 
+// Whether key=value is among the words
+bool given(const std::vector<std::string> &words, const std::string &key) {
+  for (const auto &word : words)
+    if (word.rfind(key + "=", 0) == 0) return true;
+  return false;
+}
+
 bool flag(const std::vector<std::string> &words, const std::string &key) {
   for (const auto &word : words)
     if (word == key) return true;
@@ -574,6 +581,14 @@ void CaseCompiler::command(const Arguments &words) {
     if (!hold) model_.mark_done_error(qpn, inbound);
   } else if (name == "host_latency") {
     emit_simple(record::HOST_LATENCY, positional(words, 0) | (flag(words, "reorder") ? 1ULL << 32 : 0));
+  } else if (name == "write_response") {
+    // write_response N [max=M]: each AXI4 write response N (to M) cycles
+    // after the write's AW and W transfers; 0 gives the host's own 2 to 5
+    uint64_t minimum = positional(words, 0);
+    uint64_t maximum = option(words, "max", minimum);
+    if (minimum != 0 && (minimum < 2 || maximum < minimum))
+      throw std::runtime_error("write response latency from 2 cycles, max at least the minimum");
+    emit_simple(record::WRITE_RESPONSE, minimum | (maximum << 32));
   } else if (name == "cmd_ready") {
     emit_simple(record::CMD_READY_MODE, positional(words, 0));
   } else if (name == "desc_gap") {
@@ -635,13 +650,29 @@ void CaseCompiler::command(const Arguments &words) {
     measure_cqe_ = model_.counter(EVT_CQE_WRITTEN);
     emit_simple(record::MEASURE_BEGIN);
   } else if (name == "measure_end") {
+    // desc_first=N: the descriptor window starts at the N-th descriptor
+    // after measure_begin. cqe_first=N cqe_last=M: the CQE window is the
+    // N-th to the M-th CQE written after measure_begin, so that a burst's
+    // rate leaves out its start and end. Each counts from 1.
     Word word = make_record(record::MEASURE);
     std::string prefix = words.size() > 1 && words[1].find('=') == std::string::npos ? words[1] : "";
     set_ascii(word, 256, prefix, 7);
-    word.set(0, 32, measure_descriptor_);
+    uint32_t descriptors = model_.descriptor_ordinal() - measure_descriptor_;
+    uint32_t cqes = model_.counter(EVT_CQE_WRITTEN) - measure_cqe_;
+    uint64_t desc_first = option(words, "desc_first", 1);
+    uint64_t cqe_first = option(words, "cqe_first", 1);
+    uint64_t cqe_last = option(words, "cqe_last", cqes);
+    if (given(words, "desc_first") && (desc_first < 1 || desc_first >= descriptors))
+      throw std::runtime_error("desc_first leaves fewer than 2 of the " + std::to_string(descriptors) +
+                               " descriptors of the window");
+    if ((given(words, "cqe_first") || given(words, "cqe_last")) &&
+        (cqe_first < 1 || cqe_first >= cqe_last || cqe_last > cqes))
+      throw std::runtime_error("CQE window " + std::to_string(cqe_first) + " to " + std::to_string(cqe_last) +
+                               " outside the " + std::to_string(cqes) + " CQEs written");
+    word.set(0, 32, measure_descriptor_ + desc_first - 1);
     word.set(32, 32, model_.descriptor_ordinal() - 1);
-    word.set(64, 32, measure_cqe_);
-    word.set(96, 32, model_.counter(EVT_CQE_WRITTEN) - 1);
+    word.set(64, 32, measure_cqe_ + cqe_first - 1);
+    word.set(96, 32, measure_cqe_ + cqe_last - 1);
     word.set(128, 16, option(words, "min_desc", 0));
     word.set(144, 16, option(words, "min_cqe", 0));
     word.set(160, 16, option(words, "max_latency", 0xFFFF));

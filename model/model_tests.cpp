@@ -603,6 +603,62 @@ int main() {
     expect(compiler.model().counter(EVT_CQE_WRITTEN) == 0 && compiler.model().cqes.empty(), "no CQE");
   });
 
+  // The windows of measure_end, and the refusal of one outside the stretch
+  run("measure_end takes a descriptor and a CQE window inside its stretch", [] {
+    const std::string writes = "config cq_log2=12\nrepeat 20\nsq 9 write\nend_repeat\nsq 8 write\n";
+    CaseCompiler compiler;
+    compiler.compile(writes + "measure_begin\nack 9\nrepeat 5\nsq 8 write\nend_repeat\n"
+                              "measure_end burst_ desc_first=3 cqe_first=4 cqe_last=18 min_cqe=500\nmeasure_report\n");
+    int measures = 0;
+    for (const Word &word : compiler.records()) {
+      if (word.get(312, 8) != record::MEASURE) continue;
+      measures++;
+      // 21 descriptors before measure_begin: the TCP_ACK is ordinal 21
+      expect(word.get(0, 32) == 23 && word.get(32, 32) == 26, "descriptors 23 to 26");
+      expect(word.get(64, 32) == 3 && word.get(96, 32) == 17, "CQEs 3 to 17 of the 20");
+      expect(word.get(144, 16) == 500, "CQE limit");
+    }
+    expect(measures == 1, "one measure record");
+    CaseCompiler plain;
+    plain.compile(writes + "measure_begin\nack 9\nrepeat 5\nsq 8 write\nend_repeat\nmeasure_end\nmeasure_report\n");
+    int plain_measures = 0;
+    for (const Word &word : plain.records())
+      if (word.get(312, 8) == record::MEASURE) {
+        plain_measures++;
+        expect(word.get(0, 32) == 21 && word.get(32, 32) == 26 && word.get(64, 32) == 0 && word.get(96, 32) == 19,
+               "without options, the whole stretch");
+      }
+    expect(plain_measures == 1, "one plain measure record");
+    for (const char *window : {"cqe_first=4 cqe_last=21", "cqe_first=10 cqe_last=10", "desc_first=6"}) {
+      bool refused = false;
+      try {
+        CaseCompiler bad;
+        bad.compile(writes + "measure_begin\nack 9\nrepeat 5\nsq 8 write\nend_repeat\nmeasure_end " + window + "\n");
+      } catch (const std::runtime_error &) {
+        refused = true;
+      }
+      expect(refused, std::string("window ") + window + " refused");
+    }
+  });
+
+  run("write_response sets the host's write response latency", [] {
+    CaseCompiler compiler;
+    compiler.compile("write_response 20\nwrite_response 2 max=20\nwrite_response 0\n");
+    std::vector<uint64_t> payloads;
+    for (const Word &word : compiler.records())
+      if (word.get(312, 8) == record::WRITE_RESPONSE) payloads.push_back(word.get(0, 64));
+    expect(payloads.size() == 3, "three records");
+    expect(payloads[0] == (20 | (20ULL << 32)) && payloads[1] == (2 | (20ULL << 32)) && payloads[2] == 0, "payloads");
+    bool refused = false;
+    try {
+      CaseCompiler bad;
+      bad.compile("write_response 1\n");
+    } catch (const std::runtime_error &) {
+      refused = true;
+    }
+    expect(refused, "a 1-cycle response refused");
+  });
+
   std::cout << passed << " passed, " << failed << " failed\n";
   return failed == 0 ? 0 : 1;
 }

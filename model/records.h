@@ -44,6 +44,7 @@ constexpr uint8_t EVICT_CHECK    = 0x21;  // payload 31:0 watched evictions that
 constexpr uint8_t CQE_TURNS      = 0x22;  // payload 31:0 send-queue CQEs a waiting receive CQE may pass, 0 off
 constexpr uint8_t STRAY_READ     = 0x23;  // one read beat whose ID has no read in flight
 constexpr uint8_t STRAY_WRITE    = 0x24;  // payload 3:0 BID of one write response with no write in flight
+constexpr uint8_t WRITE_RESPONSE = 0x25;  // payload 31:0 least, 63:32 most cycles from a write to its response; 0 the host's own
 
 // Expected streams
 constexpr uint8_t EXPECT_PLC     = 0x40;  // payload 127:0 command; aux 31:0 descriptor ordinal
