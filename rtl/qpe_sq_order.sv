@@ -919,12 +919,16 @@ module qpe_sq_order
   // Taken completions: WR-ID word, CQE and free
   // --------------------------------------------------------------------------
   // pop_fifo holds completions taken by lane ops and by the drain, in the
-  // order taken. The
-  // head's u_wrid word is read when the port has no request write and the
-  // CQE register is free in the next cycle; the word then loads the CQE
-  // register straight from the macro, and the entry frees at once or, in a
-  // request's cycle, in the cycle after, since a request takes from the
-  // free list and sends credits. Requests come at most every 2 cycles.
+  // order taken. The head's u_wrid word is read in each cycle in which the
+  // port has no request write, ahead of the CQE register's turn: the word
+  // loads the CQE register straight from the macro in the next cycle if
+  // the register is free then, and is read again if not. So the CQE
+  // register loads in the cycle in which the CQE writer takes the one
+  // before, and CQEs leave at the writer's rate of one every 2 cycles. In
+  // a loading cycle the next entry's word is read. The entry frees at its
+  // load or, in a request's cycle, in the cycle after, since a request
+  // takes from the free list and sends credits. Requests come at most
+  // every 2 cycles.
   pop_t       pop_fifo [2];
   logic [1:0] pop_write_ptr;
   logic [1:0] pop_read_ptr;
@@ -933,6 +937,9 @@ module qpe_sq_order
   logic       pop_empty;
   logic       pop_read;
   logic       pop_loading;
+  logic       pop_load;
+  pop_t       pop_second;
+  logic [7:0] pop_read_entry;
   logic       pop_free_now;
   logic       free_pending;
   logic [7:0] free_pending_entry;
@@ -944,13 +951,15 @@ module qpe_sq_order
   assign pop_empty    = (pop_count == 2'd0);
   assign pop_space    = (pop_count != 2'd2);
   assign pop_head     = pop_fifo[pop_read_ptr[0]];
+  assign pop_second   = pop_fifo[~pop_read_ptr[0]];
   assign emitter_idle = pop_empty & ~pop_loading & ~free_pending & ~job_any;
 
   // A send-WQE beat of the flush loads the CQE register only while
   // pop_fifo is empty, so the word's cycle never meets the beat
-  assign pop_read     = ~pop_empty & ~pop_loading & ~take_wrid &
-                        (~sq_cqe_valid | sq_cqe_ready);
-  assign pop_free_now = pop_loading & ~request_fire;
+  assign pop_load       = pop_loading & ~pop_empty & (~sq_cqe_valid | sq_cqe_ready);
+  assign pop_read       = ~take_wrid & (pop_load ? (pop_count == 2'd2) : ~pop_empty);
+  assign pop_read_entry = pop_load ? pop_second.entry : pop_head.entry;
+  assign pop_free_now = pop_load & ~request_fire;
   assign pop_free     = pop_free_now | free_pending;
   assign free_wrid    = walk_free_wrid | pop_free;
   assign freed_entry  = walk_free_wrid ? head_wrid :
@@ -964,9 +973,9 @@ module qpe_sq_order
       free_pending  <= 1'b0;
     end else begin
       pop_write_ptr <= pop_write_ptr + 2'(pop_fire | engine_pop);
-      pop_read_ptr  <= pop_read_ptr + 2'(pop_loading);
+      pop_read_ptr  <= pop_read_ptr + 2'(pop_load);
       pop_loading   <= pop_read;
-      free_pending  <= pop_loading & request_fire;
+      free_pending  <= pop_load & request_fire;
     end
   end
 
@@ -987,7 +996,7 @@ module qpe_sq_order
   end
 
   always_ff @(posedge clk) begin
-    if (pop_loading && request_fire) begin
+    if (pop_load && request_fire) begin
       free_pending_entry <= pop_head.entry;
     end
   end
@@ -1002,7 +1011,7 @@ module qpe_sq_order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sq_cqe_valid <= 1'b0;
-    end else if (emit_fire || send_wqe_take || pop_loading) begin
+    end else if (emit_fire || send_wqe_take || pop_load) begin
       sq_cqe_valid <= 1'b1;
     end else if (sq_cqe_ready) begin
       sq_cqe_valid <= 1'b0;
@@ -1042,7 +1051,7 @@ module qpe_sq_order
         sq_cqe.opcode <= CQE_OP_SEND;
       end
       sq_cqe.status     <= CQE_FLUSHED;
-    end else if (pop_loading) begin
+    end else if (pop_load) begin
       sq_cqe.qpn        <= pop_head.qpn;
       sq_cqe.wqe_index  <= pop_head.index;
       sq_cqe.byte_count <= '0;
@@ -1109,7 +1118,7 @@ module qpe_sq_order
     if (take_wrid) begin
       wrid_addr = wrid_free_head;
     end else if (!pop_empty) begin
-      wrid_addr = pop_head.entry;
+      wrid_addr = pop_read_entry;
     end else if (walk_free_wrid) begin
       wrid_addr = head_wrid_next;
     end
