@@ -632,7 +632,9 @@ tests/cases/parts/, which +test=dr3_write_send runs after a core reset
 each, and the clock-gate check of make test. Each test of F-1 to F-11
 failed on RTL 8f1c57e. F-12 was found in the repair of F-7, and its test
 failed on that repair's RTL. F-13 was found on the RTL of F-12's repair,
-commit f39e3a5, and its rate cases failed there. Each test passes on the
+commit f39e3a5, and its rate cases failed there. F-14 was found on the RTL
+of F-13's repair, commit 03a143a, and its rate cases failed there (the
+figures of commit 8dd469a, which has that RTL). Each test passes on the
 repaired RTL.
 
 .. list-table::
@@ -778,4 +780,29 @@ repaired RTL.
        1,000 cycles required, 470 with doorbells): ackr_ and ackw_ 332.9,
        sqack_ and sqpipe_ 199.8, altsig_ 334.0, dbread_ 420.9 on commit
        f39e3a5; 500.0, 500.0, 500.0, 500.0 and 470.5 after
+     - closed
+   * - F-14
+     - After F-13's repair the send lane still walked to apply each Read
+       Response and for a complete head behind a pending follow visit, and
+       the CQEs after a TCP_ACK's first left one a send-lane visit. Reads
+       with their Read Responses on one QP ran at 200.7 descriptors per
+       1,000 cycles (166.9 signalled, 250.5 with TCP_ACKs), Writes
+       acknowledged two at a time at 225.1, and the 250 CQEs of one
+       TCP_ACK at 250.0 CQEs per 1,000 cycles alone and 27.8 beside a
+       send-lane stream, below requirement 1 and Specification Sections
+       6.2 and 6.3.
+     - high
+     - sq_order keeps each QP's WR-ID chain head in flops; a drain job
+       takes the entries after a TCP_ACK's first between ops, one every
+       2 cycles, without a lane slot; a Read Response applies in its
+       op's cycle with the ORT head's word read as the op leaves the
+       read stage; pop_fifo reads the next WR-ID word ahead of the CQE
+       register (Specification Section 5.7).
+     - tests/cases/parts/send_lane_completions.case in +test=workload
+       (500 per 1,000 cycles required, 470 descriptors beside the burst):
+       rdu_, rds_, rdack_ 200.7, 166.9, 250.5; ackpr_, ackpr4_ 225.1,
+       225.6; cqb20_, cqb29_, cqbrnd_ 250.0 CQEs; cqbsl_ 27.8 CQEs on
+       commit 8dd469a; after, 500.0 descriptors for each stream and
+       500.0 CQEs for each burst (rds_ 250.0, ackpr_ and ackpr4_ 333.7
+       CQEs, the streams' own shares)
      - closed

@@ -141,7 +141,11 @@ set strip_blockage [create_blockage -region [list [expr {[$wqe_hi_box xMax] / do
 # edge and u_wqe_hi's west edge start, is held thin in global placement,
 # so that the pins' routes keep their tracks there. At the core's density
 # global route overflowed by 1 track on M2 at u_wqe_hi's corner, and with
-# that corner alone held, on M4 at u_wqe_lo's.
+# that corner alone held, on M4 at u_wqe_lo's. The held box reaches past
+# u_wqe_hi's west edge over the grid's via-stack column under the corner:
+# ending at the edge, global route of the RTL with the send lane's drain
+# overflowed by 1 track on M2 in that column (x = 225.7 um, 2 um below the
+# macro), and padding the cells there did not clear it.
 set wqe_lo_box {}
 foreach inst [$block getInsts] {
   if {[regexp {u_wqe_lo[./]u_macro$} [$inst getName]]} { set wqe_lo_box [$inst getBBox] }
@@ -149,7 +153,7 @@ foreach inst [$block getInsts] {
 set mouth_y [expr {[$wqe_hi_box yMin] / double($dbu)}]
 set mouth_blockage [create_blockage -region [list \
   [expr {[$wqe_lo_box xMax] / double($dbu)}] [expr {$mouth_y - $place(wqe_mouth_depth)}] \
-  [expr {[$wqe_hi_box xMin] / double($dbu)}] [expr {$mouth_y + $place(wqe_mouth_depth)}]] \
+  [expr {[$wqe_hi_box xMin] / double($dbu) + $place(wqe_mouth_east)}] [expr {$mouth_y + $place(wqe_mouth_depth)}]] \
   -max_density $place(wqe_mouth_density)]
 
 # The inverters between stage 2's registers, which have only QN, and the

@@ -52,6 +52,7 @@ set place(pt_chains)           2
 set place(band_density)        30      ;# % of the west band that other logic may fill between the pass-through boxes
 set place(wqe_mouth_depth)     6       ;# um above and below the WQE pair's lower edge held thin across the channel
 set place(wqe_mouth_density)   30      ;# % of the channel's mouth that logic may fill in global placement
+set place(wqe_mouth_east)      3       ;# um past u_wqe_hi's west edge that the mouth's held box reaches
 set place(port_box)            10      ;# um, side of the box that holds db_ready's cone by its pin
 set place(port_cone_max)       12      ;# cells that db_ready's cone may have
 
