@@ -725,7 +725,16 @@ module qpe_sq_order
                       (pop_want & ~pop_space) | (job_new & job_full);
   assign quick_fire = op_other & ~flush_step & ~op_wait;
   assign pop_fire   = quick_fire & pop_want;
-  assign ort_reread = op_other & ~flush_step & cur_ctx.ort_valid & ~quick_fire;
+  // The word is read again for an op that stays in the modify stage,
+  // also in the drain's slot unless the drain reads u_ort then; a flush
+  // step needs no word
+  logic flush_step_waiting;
+  logic engine_wants_ort;
+
+  assign flush_step_waiting = (walk_state == WALK_IDLE) & sq_mod_valid & ~request_op & flush_armed &
+                              (flush_qpn == sq_mod_qpn) & ~response_waiting & ~send_read_busy;
+  assign ort_reread         = (walk_state == WALK_IDLE) & sq_mod_valid & ~request_op & ~flush_step_waiting &
+                              cur_ctx.ort_valid & ~quick_fire & ~(engine_slot & engine_wants_ort);
 
   // A flush walk starts once every taken completion has left and no drain
   // job is left, so that CQEs keep SQ order and the walk has u_wrid, the
@@ -854,8 +863,8 @@ module qpe_sq_order
   assign engine_chain_new = '{valid: engine_next, head: head_wrid_next};
   assign engine_done      = engine_slot & (~engine_chain.valid | (engine_pop & ~engine_next) |
                                            (~engine_complete & ~engine_need_ort));
-  assign engine_ort_read  = engine_slot & engine_chain.valid & engine_need_ort & ~engine_ort_pending &
-                            ~ort_prefetch & ~ort_reread;
+  assign engine_wants_ort = engine_chain.valid & engine_need_ort & ~engine_ort_pending;
+  assign engine_ort_read  = engine_slot & engine_wants_ort & ~ort_prefetch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -938,7 +947,9 @@ module qpe_sq_order
   logic       pop_read;
   logic       pop_loading;
   logic       pop_load;
+  /* verilator lint_off UNUSEDSIGNAL */
   pop_t       pop_second;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0] pop_read_entry;
   logic       pop_free_now;
   logic       free_pending;
