@@ -777,7 +777,10 @@ context bits 48:40) in flops, 256 x 9, and not in u_sq_ctx. The op in the
 send lane's modify stage reads its QP's head from them, loaded as the op
 leaves the read stage. A configuration access of the SQ context reads and
 writes these flops with the rest of the entry, so software sees the context
-of Section 4.4.
+of Section 4.4. A drain job (below) keeps its own copy of its QP's chain,
+so a configuration write to the SQ context of a QP while a drain job of the
+QP lasts does not hold; software writes the SQ context only for a QP whose
+flush is done (Cranbrook-QPE Interface, Section 7.2), which has none.
 
 A WR-ID entry keeps the SQ index of its request modulo 512. sq_order
 rebuilds the full index as the one that lies from 256 before to 255 after a
@@ -821,12 +824,13 @@ starts a drain job when the QP's WR-ID chain is not empty.
 A drain job holds a QP, its WR-ID chain head and tail, the rebuild base,
 ack_index and the ORT head with its SQ index once read. A queue holds four
 jobs, at most one for a QP. The drain serves the oldest job in each cycle
-in which no op is in the modify stage, and in every second cycle while an
-op waits there. Each step decides the chain head as the op does, takes a
+in which no op and no configuration access is in the modify stage, and in
+every second cycle while an op waits there. Each step decides the chain head as the op does, takes a
 complete head into pop_fifo and writes the new head to the flops. The job
 ends at the first entry that does not complete or at the end of the chain.
 A Send or Write behind a Read whose SQ index the job does not know waits
-for one u_ort read in a cycle in which the macro is free. While a QP has a
+for one u_ort read in the drain's slot, in which the macro reads for the
+drain before a waiting op. While a QP has a
 drain job, its lane ops leave the completions to the job and give it the
 new chain head and tail, ack_index and ORT head. Under a full descriptor
 stream a step comes every 2 cycles, so the entries leave at one CQE every 2
@@ -1223,6 +1227,11 @@ would need four accesses for each Send.
 
 A send-queue request uses u_sq_ctx (read, write), u_wrid (write at the
 request, read at completion) and u_ort for a Read (write, read), two each.
+A TCP_ACK, SQ doorbell or visit of a QP with a Read outstanding reads u_ort
+once more, as it leaves the read stage, in a cycle in which the send lane's
+modify stage is empty; u_ort has no other use in that cycle. A u_wrid word
+of pop_fifo's head is read again in each cycle in which the CQE register
+cannot take it, in cycles without a request's write.
 
 
 7. Memories
