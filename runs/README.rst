@@ -266,6 +266,19 @@ that decided something follows the table.
      - 0
      - 98,393
      - 115,588
+   * - run24
+     - 5233029, a drain takes the completions after a TCP_ACK's first and
+       a Read Response applies in its op's cycle (F-14); the WQE channel's
+       mouth held 3 um further east
+     - GDS, whole sign-off from a fresh clone (SIGNOFF FAIL: goals,
+       die_area_um2 53,644 um2)
+     - +81.1 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 105,790
+     - 123,875
 
 Records:
 
@@ -308,3 +321,8 @@ Records:
   bench figures and hand mutants, the overfull edge in a via-stack column
   (trials t61 to t64), the whole sign-off of run23 from a fresh clone, and
   requirement 3 and the views on it.
+* ``run24.rst``: the send lane's drain of completions and the Read
+  Responses in one cycle (F-14), its bench figures against RTL 03a143a,
+  the overfull M2 edge under u_wqe_hi's corner (trials t65 to t69), the
+  whole sign-off of run24 from a fresh clone, and requirement 3 and the
+  views on it.

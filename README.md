@@ -11,58 +11,66 @@ with ten SRAM macros.
 
 ![qpe floorplan: macros, pass-through band and port groups](doc/floorplan.png)
 
-The picture shows the floorplan of run23, drawn by
+The picture shows the floorplan of run24, drawn by
 `flow/floorplan_picture.py` (`make floorplan-picture`);
-`runs/run23/layout.png` shows its routing.
+`runs/run24/layout.png` shows its routing.
 
 **qpe is not signed off.** The release is still release 1.1, commit 1a551c9
-(Section 7). run23 is the layout of the RTL whose send lane holds a
-TCP_ACK, SQ doorbell or visit for one cycle whatever its QP has outstanding
-(design review, F-13). A whole `make signoff` from a fresh clone of commit
-64fb520 gives **SIGNOFF PASS**, with the lock compared. The stage margins
-of requirement 4 are met. Requirement 3 (layer RC) is not met: every
-layer's wire capacitance now lies within 1.6% of sign-off's extraction, but
-167 of the 200 worst paths differ by more than 30 ps between the
+(Section 7). run24 is the layout of the RTL whose send lane takes the
+completions after a TCP_ACK's first by a drain between ops, one CQE every 2
+cycles without a lane slot, and applies each Read Response in its op's
+cycle (design review, F-14). A whole `make signoff` from a fresh clone of
+commit 47e1fcb gives **SIGNOFF FAIL** on one item, with the lock compared:
+the die is 53,644 um2 against the limit of 51,350 um2, since the outline
+holds 52% starting utilization and the netlist has 7,397 more cells after
+synthesis than run23's. The item now stands in `signoff/pending`. The stage
+margins of requirement 4 are met. Requirement 3 (layer RC) is not met:
+every layer's wire capacitance lies within 1.9% of sign-off's extraction,
+but 74 of the 200 worst paths differ by more than 30 ps between the
 global-route estimate and sign-off's extraction. Under lane arbitration and
 for Sends of more than 64 bytes the descriptor and CQE rates fall short of
-500 per 1,000 cycles, and the block has about twice the planned instances.
+500 per 1,000 cycles, and the block has about 2.5 times the planned
+instances.
 
-The table below gives each target of the specification against what run23
-measured (RTL of commit 03a143a, flow of commit 35d544d, sign-off 1.6d, on
-a fresh clone of commit 64fb520), with run22's figure where it differs.
-The figures come from the sign-off of run23 (record of run23, Section 3)
+The table below gives each target of the specification against what run24
+measured (RTL of commit 5233029, flow of commit eca5301, sign-off 1.6d, on
+a fresh clone of commit 47e1fcb), with run23's figure where it differs.
+The figures come from the sign-off of run24 (record of run24, Section 3)
 and from the project's scripts on the same database. The rates come from
 the bench runs in that sign-off; each holds only under the condition given
 with it.
 
-| target | specification | run23 | run22 | source |
+| target | specification | run24 | run23 | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +86.8 ps, TNS 0 | +84.2 ps | sign-off, func, SS |
-| hold at FF | 8 ps uncertainty | +9.9 ps | +10.2 ps | sign-off, func, FF |
+| setup at SS, 0.63 V, 100 C | core_clk 1.25 ns, 3% uncertainty, 5% OCV | +81.1 ps, TNS 0 | +86.8 ps | sign-off, func, SS |
+| hold at FF | 8 ps uncertainty | +7.2 ps | +9.9 ps | sign-off, func, FF |
 | descriptors per 1,000 cycles | at least 500 | 500: single-segment descriptors, each done 1 cycle after its command, no doorbell, configuration access or flush step in the window | 500 | bench, +test=workload |
 | | | 500 for a stream that alternates the lanes on one QP (RX_SEGMENT, SQ_REQUEST, RX_SEGMENT, TCP_ACK), offered every cycle, each done 1 cycle after its command (F-12) | 500 | bench, +test=workload, lanes_ figures |
-| | | 500 on QPs with requests outstanding: a received segment's RX_SEGMENT and TCP_ACK beside an unanswered Read or a signalled Write (ackr_, ackw_), signalled Writes with the TCP_ACKs that complete them (sqack_, sqack4_, sqpipe_), the alternating stream with signalled Writes (altsig_) and behind an unanswered Read (held_) (F-13) | 333 (ackr_, ackw_, altsig_), 200 (sqack_, sqack4_, sqpipe_) | bench, +test=workload, send_lane_rate part |
-| | | 470.5 for SQ_REQUESTs with SQ doorbells of a QP with a Read outstanding waiting all through the window (Specification Section 6.2 gives at least 470) (F-13) | 420.9 | bench, +test=workload, dbread_ figures |
+| | | 500 on QPs with requests outstanding: a received segment's RX_SEGMENT and TCP_ACK beside an unanswered Read or a signalled Write (ackr_, ackw_), signalled Writes with the TCP_ACKs that complete them (sqack_, sqack4_, sqpipe_), the alternating stream with signalled Writes (altsig_) and behind an unanswered Read (held_) (F-13) | 500 | bench, +test=workload, send_lane_rate part |
+| | | 500 for Reads and their Read Responses on one QP, unsignalled, signalled or with the TCP_ACK of each (rdu_, rds_, rdack_), and for signalled Writes acknowledged two at a time on one QP and on four (ackpr_, ackpr4_) (F-14) | 200.7, 166.9, 250.5; 225.1, 225.6 | bench, +test=workload, send_lane_completions part |
+| | | 500 beside the 250 CQEs of one TCP_ACK, SQ_REQUESTs of 16 QPs offered every cycle (cqbsl_; Specification Section 6.2 gives at least 470 with visits) (F-14) | 472.7 | bench, +test=workload, cqbsl_ figures |
+| | | 470.5 for SQ_REQUESTs with SQ doorbells of a QP with a Read outstanding waiting all through the window (Specification Section 6.2 gives at least 470) (F-13) | 470.5 | bench, +test=workload, dbread_ figures |
 | | | 500 with each done 2 to 4 cycles after its command, in any order (F-9) | 500 | bench, +test=workload, ldone_ figures |
 | | | **missed**: 473.7 with lane slots granted to a doorbell, a configuration access and a flush step in the window (Specification Section 6.2 gives at least 470) | 473.7 | bench, +test=dr10_arbitration, arb_ figures |
 | | | **missed**: 260.8 for single-segment Sends of 1,024 bytes, each with a cached WQE (one every 4 cycles at most, Specification Section 6.4) | 260.8 | bench, +test=workload, lsend_ figures |
 | CQEs per 1,000 cycles | at least 500 | 500 under the conditions of the workload run above | 500 | bench, +test=workload |
+| | | 500 for the 250 CQEs of one TCP_ACK, write responses 20, 29 or 2 to 20 cycles after the write, alone and beside a send-lane stream (cqb20_, cqb29_, cqbrnd_, cqbsl_) (F-14); the streams above make their own share (rds_ 250.0, ackpr_ and ackpr4_ 333.7) | 250.0 alone, 27.8 beside the stream | bench, +test=workload, send_lane_completions part |
 | | | **missed**: 484.6 with lane slots granted to a doorbell, a configuration access and a flush step | 484.6 | bench, +test=dr10_arbitration |
 | | | **missed**: 260.8 for single-segment Sends of 1,024 bytes | 260.8 | bench, +test=workload, lsend_ figures |
-| descriptor to placement command | at most 9 cycles | 7 (7 on QPs with requests outstanding, 9 under arbitration, 17 for 1,024-byte Sends) | 7 (11 for altsig_'s stream) | bench, workload and dr10_arbitration |
+| descriptor to placement command | at most 9 cycles | 7 (7 on QPs with requests outstanding, 9 under arbitration, 17 for 1,024-byte Sends) | 7 | bench, workload and dr10_arbitration |
 | send flush | every posted request completes in error | each request once, in SQ order | the same | bench, +test=dr16_send_flush |
-| SLVT share | at most 28% of logic instances | 5.85% at most, any stage (route); 5.70% final | 5.62%, 5.47% | threshold-voltage count |
-| placed instances | about 50,000 | **missed**: 115,588 (108,096 logic, 7,492 taps) | 111,830 | placement (open, Section 4) |
-| die area | at most 51,350 um2 | 51,129 um2 (247.536 x 206.550 um) | 50,396 um2 | floorplan |
-| starting utilization | 52% | 52.00%, 60.99% after routing | 52.00%, 61.05% | floorplan and final |
-| layer RC, wire capacitance | within 5% of OpenRCX on every layer | every layer within 1.6% (M4 +1.54%, M7 +1.09%) | M7 -5.01% | against sign-off's extraction (open) |
-| layer RC, slack | within 30 ps on the 200 worst paths | **missed**: 167 of 200 outside, largest 50.5 ps | 27 outside, 58.0 ps | final database against OpenRCX (open) |
-| stage margins | each met, no later stage losing more | place 126.9 ps (margin 70, loss 43.3), clock tree 83.6 (30, loss 18.2), global route 65.4 (30, gains 7.5 to the final block), final 72.9 | place 145.1, final 75.4 | stage-margin check |
-| global-route overflow | none | **1 track** on one M5 edge in a via-stack column, with free tracks (usage 6 of 8); detailed routing 0 markers | 0 | route stage (open, Section 4) |
-| clock slew at TT | at most 60 ps | 45.6 ps | 44.3 ps | sign-off, clocks |
-| clock skew, core_clk | measured only | 54.6 ps at SS, 39.3 ps at FF; mean insertion 383.0 ps at SS (cfg_clk 394.5 ps); sign-off's port skew 33.2 ps | 72.4 ps at SS | clock report |
-| static IR drop | 3% per rail | 2.24% (14.1 mV) on VDD, 1.51% (9.52 mV) on VSS; an estimate with the macros' stated power | 2.93% on VDD, 1.58% on VSS | sign-off |
-| power at SS | measured only | 61.13 mW, an estimate with the macros' stated power | 61.41 mW | sign-off |
+| SLVT share | at most 28% of logic instances | 6.17% at most, any stage (route); 6.02% final | 5.85%, 5.70% | threshold-voltage count |
+| placed instances | about 50,000 | **missed**: 123,875 (116,225 logic, 7,650 taps) | 115,588 | placement (open, Section 4) |
+| die area | at most 51,350 um2 | **missed**: 53,644 um2 (253.746 x 211.410 um) | 51,129 um2 | floorplan, sign-off goals (open, Section 4) |
+| starting utilization | 52% | 52.00%, 61.15% after routing | 52.00%, 60.99% | floorplan and final |
+| layer RC, wire capacitance | within 5% of OpenRCX on every layer | every layer within 1.9% (M7 +1.88%, M5 +1.80%) | within 1.6% | against sign-off's extraction (open) |
+| layer RC, slack | within 30 ps on the 200 worst paths | **missed**: 74 of 200 outside, largest 55.9 ps | 167 outside, 50.5 ps | final database against OpenRCX (open) |
+| stage margins | each met, no later stage losing more | place 109.3 ps (margin 70, loss 57.2), clock tree 52.1 (30, loss 17.8), global route 34.3 (30, gains 28.8 to the final block), final 63.1 | place 126.9, final 72.9 | stage-margin check |
+| global-route overflow | none | 0; detailed routing 0 markers | 1 track on one M5 edge | route stage |
+| clock slew at TT | at most 60 ps | 44.5 ps | 45.6 ps | sign-off, clocks |
+| clock skew, core_clk | measured only | 56.5 ps at SS, 39.1 ps at FF; mean insertion 325.3 ps at SS (cfg_clk 337.0 ps); sign-off's port skew 32.2 ps | 54.6 ps at SS | clock report |
+| static IR drop | 3% per rail | 2.59% (16.3 mV) on VDD, 1.44% (9.07 mV) on VSS; an estimate with the macros' stated power | 2.24% on VDD, 1.51% on VSS | sign-off |
+| power at SS | measured only | 62.12 mW, an estimate with the macros' stated power | 61.13 mW | sign-off |
 
 ## 1. Contents
 
@@ -103,7 +111,7 @@ as the working tree's. The route stage anneals the placement for room for
 routes before global route, pads the cells at overfull edges and routes
 again, and stops on global-route overflow, but for edges 1 track over that
 keep free tracks; detailed routing must then end with no marker. run23
-ends global route with one such edge.
+ended global route with one such edge; run24 ends with none.
 
 The table below gives the make targets.
 
@@ -126,10 +134,10 @@ The table below gives the make targets.
 | `make read-crossing` | the drawn wire of the AXI4 read data over the WQE pair, by layer |
 | `make model` (in `formal/`) | the Murphi models, outside CI |
 
-CI aims at 20 minutes. `make test` took 526 s (9 min) on a fresh clone
-of commit 64fb520 with an empty build folder and an empty HOME, on 15
-cores beside a whole sign-off on five jobs, and passed; on commit 1af4985
-it took 548 s in the same conditions. Before the clock
+CI aims at 20 minutes. `make test` took 658 s (11 min) on a fresh clone
+of commit 47e1fcb with an empty build folder and an empty HOME, on 15
+cores beside a whole sign-off on five jobs, and passed; on commit 64fb520
+it took 526 s in the same conditions. Before the clock
 gates of F-11 it took 383 s on one of commit 48bc1e3 with no other run.
 The unit proofs and the
 mutant check, which took CI to 51 minutes, run in `make rtl-checks` at
@@ -145,16 +153,33 @@ passed; before the change, three of five pairs failed).
 
 ## 4. State
 
-The RTL's last functional change is commit 03a143a, the send lane's
-completions at the lane op (design review, F-13), on top of commit 7009ad5.
-It follows the order between the context lanes of commit f39e3a5 (F-12),
+The RTL's last functional change is commit 5233029, the send lane's drain
+of completions and the Read Responses applied in one cycle (design review,
+F-14), in commits 60b5b62 to 5233029. It follows the send lane's
+completions at the lane op of commit 03a143a (F-13), the order between the
+context lanes of commit f39e3a5 (F-12),
 the repairs F-1 to F-11 of commit 3b622b5 and merge ced91a1, which declares
-14 arrays as packed arrays for sign-off's RTL reader. The bench and run23
-are of RTL 03a143a. A later RTL change needs a reason from a report, a
+14 arrays as packed arrays for sign-off's RTL reader. The bench and run24
+are of RTL 5233029. A later RTL change needs a reason from a report, a
 review or a failing test, recorded in the review table.
 
 Closed:
 
+* F-14 (design review, Section 6): no TCP_ACK, SQ doorbell, visit or Read
+  Response application holds the send lane's modify stage past its own
+  cycle but a send-queue flush step, and the completions after a
+  TCP_ACK's first leave at one CQE every 2 cycles without a lane slot.
+  The cases of `tests/cases/parts/send_lane_completions.case` (Reads with
+  their Read Responses, Writes acknowledged two at a time, the 250 CQEs of
+  one TCP_ACK alone and beside a send-lane stream) run at 500 descriptors
+  and 500 CQEs per 1,000 cycles, against 27.8 to 250.5 on commit 8dd469a
+  (RTL 03a143a; table above). Every earlier case passes, the rate cases of
+  F-13 keep 500 (470.5 with SQ doorbells waiting), and the
+  descriptor-to-command latency stays at 7 cycles. The bench with
+  assertions on passes 13 runs (record of run24, Section 1).
+* The hand mutants of F-13 that survived: send_wqe_ready without its
+  pop_fifo term now fails +test=workload; the follow visit has no place in
+  the new RTL.
 * F-13 (design review, Section 6): a TCP_ACK, SQ doorbell or send-lane
   visit holds the send lane for one cycle whatever its QP has outstanding.
   The rate cases of `tests/cases/parts/send_lane_rate.case` run at 500
@@ -180,53 +205,56 @@ Closed:
 * F-12 and the repairs F-1 to F-11 (design review, Section 6): each has a
   bench case in `tests/cases/parts/` or the clock-gate check of `make test`
   that failed before its repair and passes now.
-* run23 (record of run23): SIGNOFF PASS from a fresh clone of commit
-  64fb520 with the lock compared, 28 checks, setup +86.8 ps at SS and hold
-  +9.9 ps at FF, with the stage margins of Specification Section 9.8 met
-  (requirement 4) and no router marker.
+* run24 (record of run24): from a fresh clone of commit 47e1fcb, with the
+  lock compared, 27 checks pass and goals fails on the die area alone
+  (open below); setup +81.1 ps at SS and hold +7.2 ps at FF, the stage
+  margins of Specification Section 9.8 met (requirement 4), no global-route
+  overflow and no router marker. run23 (record of run23) had SIGNOFF PASS
+  from a fresh clone of commit 64fb520.
 * The bench: twelve runs pass on the RTL; in sign-off, gatesim passes them
   on the synthesized and final netlists from four start states each; coverage
-  98.94% of lines and 98.59% of branches. The mutant check catches 30 of
-  30 mutants and 19 of 20 in control logic (survivor below).
-* `make test` on a fresh clone of commit 64fb520 with an empty build folder
-  and an empty HOME: pass, 526 s, beside the whole sign-off of run23.
-* The hand-off: `make handoff` in the fresh clone of run23 writes the
-  production configuration and run23's views in 91 s and passes, its
-  layer RC fit record with every layer within 1.6%. The Hand-off document
-  and the Integration Notes give run23's figures.
-* Unit proofs: `make prove` on the RTL of commit 03a143a (units unchanged
-  since f39e3a5): every task as expected, the lane arbitration's wait bound by
-  bounded model check to depth 110, in 57 minutes.
+  98.94% of lines and 98.46% of branches. The mutant check of run24
+  catches 30 of 30 mutants and 20 of 20 in control logic.
+* `make test` on a fresh clone of commit 47e1fcb with an empty build folder
+  and an empty HOME: pass, 658 s, beside the whole sign-off of run24.
+* The hand-off: `make handoff` in the fresh clone of run24 writes the
+  production configuration and run24's views in 91 s and passes, its
+  layer RC fit record with every layer within 5%. The Hand-off document
+  and the Integration Notes give run24's figures.
+* Unit proofs: on the RTL of commit 5233029, the two units that F-14
+  touches (ctx_lane_forward and lane_arbitration) end every task as
+  expected, the lane arbitration's wait bound by bounded model check to
+  depth 110 in about 50 minutes; the proofs of cpl_order and the WQE pool,
+  whose units did not change, last ran in full with `make prove` on RTL
+  03a143a.
 
 Open (rows in `signoff/pending`, each with its best figure and what limits
 it, and weaknesses found on the way):
 
-* Requirement 3, layer RC. run23 meets the capacitance rule (every layer
-  within 1.6% of sign-off's extraction) and misses the slack rule: 167 of
-  200 paths lie outside 30 ps, the largest 50.5 ps, all pessimistic at
-  global route; the worst run through the new u_wrid word to sq_cqe.
-  run22 had 27 outside with M7 at -5.01%. The best slack figure is still
+* The die area (sign-off goals): 53,644 um2 on run24 against 51,350 um2.
+  The limit is the outline of the netlist at RTL freeze at the required 52%
+  starting utilization, with 1.5% room; run24's netlist has 7,397 more
+  cells after synthesis than run23's, 3,583 of them the WR-ID chain heads
+  that F-14 keeps in flops. It is a row of `signoff/pending` since run24;
+  a whole sign-off with that row, which would read SIGNOFF OPEN, was not
+  run.
+* Requirement 3, layer RC. run24 meets the capacitance rule (every layer
+  within 1.9% of sign-off's extraction) and misses the slack rule: 74 of
+  200 paths lie outside 30 ps, the largest 55.9 ps, all pessimistic at
+  global route. run23 had 167 outside. The best slack figure is still
   run17's (18 outside, 48.7 ps). The two rounds of fitting that the
   requirement allows were spent on run18's floorplan.
 * The rates under arbitration (473.7 descriptors and 484.6 CQEs per 1,000
   cycles) and for Sends of more than 64 bytes (260.8) miss the target of
   500 (table above; Specification Sections 6.2 and 6.4).
-* Size: 115,588 placed instances against about 50,000 planned
-  (`runs/size.rst`); F-13 added 2,797 cells after synthesis.
-* Global route of run23 ends 1 track over on one M5 edge in a column of the
-  grid's via stacks, with free tracks on it (usage 6 of 8); padding and
-  moving the cells there did not clear it, and detailed routing ends with
-  0 markers (record of run23, Section 2). The route stage lets such edges
-  pass since commit 35d544d.
-* Two hand mutants of the new sq_order logic survive the bench: the
-  send-WQE beat's ready without its pop_fifo term, and a follow visit
-  cleared by a flush visit's grant (record of run23, Section 1).
-* The views of run23: `make check-views` fails on the two output arcs of
-  s_axil_rdata[0] (late -9.49 ps and early -7.95 ps at SS, -4.17 and
-  -4.09 ps at FF) against its 3 ps tolerance; every other arc lies within
-  2.87 ps, and db_ready and m_axi_arid[0], which failed on run22, pass.
-  With the driver's load held at 5 fF (`make view-load`) the arc agrees
-  within 0.44 ps; the cause is not traced further.
+* Size: 123,875 placed instances against about 50,000 planned
+  (`runs/size.rst`); F-13 added 2,797 cells after synthesis and F-14 7,397.
+* The views of run24: `make check-views` fails on the output arcs of
+  s_axil_rdata[0] (late -10.36 ps and early -8.57 ps at SS, -4.18 and
+  -4.86 ps at FF) and of plc_cmd_data[0] (late -3.47 ps and early -3.52 ps
+  at SS) against its 3 ps tolerance; every other arc lies within 3 ps. On
+  run23 with the driver's load held at 5 fF (`make view-load`)
+  s_axil_rdata[0] agreed within 0.44 ps; the cause is not traced further.
 * `make handoff` and `make check-views` find the final DEF by the path that
   the sign-off report names: with another `BUILD` folder than the one that
   sign-off read they end in error, even on the same DEF.
@@ -234,15 +262,17 @@ it, and weaknesses found on the way):
   check; only the unit proof of the lane arbitration bounds it. The
   doorbell and context-access checks of +test=dr10_arbitration see the
   fair count that the flush step shares.
-* Control mutant 106 of run23's sign-off survives:
-  u_rx_match.slow_read stuck at 0 where it loads m_next_of. By reasoning
-  it costs an RQ flush step one more lookup cycle after a Send's slow
-  read and changes no CQE; no bench case times that step.
-* The bench runs took 104 s in sign-off's bench check on commit 126687a
-  with no other run (123 s in the fresh clone's `make test`, beside its
-  flow stages), over the 40 s that sign-off notes, since the gated clocks
-  of F-11 slow the simulation, the part of F-13 adds about 5 s and the
-  port-wait cases of DR-10 about 1 s.
+* Control mutant 106 of run23's sign-off survived: u_rx_match.slow_read
+  stuck at 0 where it loads m_next_of. By reasoning it costs an RQ flush
+  step one more lookup cycle after a Send's slow read and changes no CQE;
+  no bench case times that step. run24's draw caught 20 of 20.
+* A configuration write to the SQ context of a QP while a drain job of the
+  QP lasts does not hold (Specification Section 5.7); software writes it
+  only for a QP whose flush is done. No bench case writes it so.
+* The bench runs took 133 s in sign-off's bench check of run24 (151 s in
+  the fresh clone's `make test`), over the 40 s that sign-off notes, since
+  the gated clocks of F-11 slow the simulation and the parts of F-13 and
+  F-14 add about 5 s and 11 s.
 * The GDS, picture and view rules of the Makefile go by file dates, not
   content: `make handoff` in a fresh clone over a copy of run22's build
   streamed the GDS again, which then differed only in its timestamps.
@@ -250,26 +280,30 @@ it, and weaknesses found on the way):
   check only, not by induction; the completion order's wait bound was not
   run again on the repaired RTL.
 
-## 5. run23
+## 5. run24
 
-Commit 64fb520 holds the RTL of commit 03a143a and the flow of commit
-35d544d that make run23. It is not a release: requirement 3 is not met.
-The table below gives its sign-off run, `make signoff` with an empty build
-folder and an empty HOME, on 15 cores (sign-off on five jobs).
+Commit 47e1fcb holds the RTL of commit 5233029 and the flow of commit
+eca5301 that make run24. It is not a release: requirement 3 and the die
+area are not met. The table below gives its sign-off run, `make signoff`
+with an empty build folder and an empty HOME, on 15 cores (sign-off on
+five jobs).
 
 | run | time | result |
 |---|---|---|
-| fresh clone of commit 64fb520, in the project's folder, with `--record` | 6,464 s with the build, beside `make test` and `make prove` | SIGNOFF PASS, 28 checks passed, the lock among them; record wrote 69 figures (`runs/signoff.csv`) and compared none; mutants 30 of 30 and 19 of 20 in control logic; the project's scripts then pass but for the slack rule of requirement 3, so make ends in error |
+| fresh clone of commit 47e1fcb, in the project's folder, with `--record` | 7,872 s with the build, beside `make test` and the unit proofs | SIGNOFF FAIL: goals, die_area_um2 53,644 (at most 51,350); 27 checks passed, the lock among them; record wrote 98 figures (`runs/signoff.csv`) and compared none; mutants 30 of 30 and 20 of 20 in control logic; the project's scripts then pass but for the slack rule of requirement 3, so make ends in error |
 
 The whole layout to GDS and views takes about 5 minutes, and sign-off the
-rest. In run23 the route stage's padding of cells at overfull edges ran two
-rounds (18 and 17 cells) and left its one edge as it was. No script
-or patch of an ECO or metal change is left over from earlier layouts: the
-ECO stage `flow/eco.tcl` is part of the flow.
+rest. In run24 global route ends with no overflow at its first pass, so
+the route stage's padding rounds did not run. No script or patch of an ECO
+or metal change is left over from earlier layouts: the ECO stage
+`flow/eco.tcl` is part of the flow.
 
-run22 (record of run22) is the layout of the RTL of commit f39e3a5: SIGNOFF
-PASS from fresh clones of commits 761b63a and 1af4985, setup +84.2 ps,
-hold +10.2 ps, M7 at -5.01% and 27 of 200 paths outside 30 ps.
+run23 (record of run23) is the layout of the RTL of commit 03a143a: SIGNOFF
+PASS from a fresh clone of commit 64fb520, setup +86.8 ps, hold +9.9 ps,
+every layer within 1.6% and 167 of 200 paths outside 30 ps. run22 (record
+of run22) is the layout of the RTL of commit f39e3a5: SIGNOFF PASS from
+fresh clones of commits 761b63a and 1af4985, setup +84.2 ps, hold
++10.2 ps, M7 at -5.01% and 27 of 200 paths outside 30 ps.
 
 ## 6. run21, run20 and run19
 
