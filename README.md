@@ -219,8 +219,7 @@ Closed:
   and an empty HOME: pass, 658 s, beside the whole sign-off of run24.
 * The hand-off: `make handoff` in the fresh clone of run24 writes the
   production configuration and run24's views in 91 s and passes, its
-  layer RC fit record with every layer within 5%. The Hand-off document
-  and the Integration Notes give run24's figures.
+  layer RC fit record with every layer within 5%.
 * Unit proofs: on the RTL of commit 5233029, the two units that F-14
   touches (ctx_lane_forward and lane_arbitration) end every task as
   expected, the lane arbitration's wait bound by bounded model check to
@@ -255,6 +254,9 @@ it, and weaknesses found on the way):
   at SS) against its 3 ps tolerance; every other arc lies within 3 ps. On
   run23 with the driver's load held at 5 fF (`make view-load`)
   s_axil_rdata[0] agreed within 0.44 ps; the cause is not traced further.
+* The Hand-off document and the Integration Notes still give run23's
+  figures (die, pins, clocks, power, view offsets); run24's are in the
+  record of run24 and not yet carried into them.
 * `make handoff` and `make check-views` find the final DEF by the path that
   the sign-off report names: with another `BUILD` folder than the one that
   sign-off read they end in error, even on the same DEF.
