@@ -19,9 +19,10 @@ check-views`` then checks the views against the block.
 
 ``make handoff`` writes every file even when a record fails. It then
 prints the layer RC fit record and ends in error if any layer lies
-outside 5% of extraction. On run23 every layer lies within it, M7 at
-+1.09%, and the fit record passes (Section 2.3); on run22 M7 lay outside
-it, at -5.01%, and ``make handoff`` ended in error.
+outside 5% of extraction. On run24 every layer lies within it, M7 at
++1.88%, and the fit record passes (Section 2.3); on run23 it passed with
+M7 at +1.09%, and on run22 M7 lay outside it, at -5.01%, and ``make
+handoff`` ended in error.
 
 
 1. Contents
@@ -149,7 +150,7 @@ with it. It was fitted by ``scripts/layer_rc.py fit`` to an OpenRCX
 extraction of trial t33, the first build of run18's floorplan (record of
 run18, Section 3). The fit record compares each layer's wire capacitance
 with sign-off's extraction of the block that is handed off; the limit is
-5% per layer. The table below gives the record of run23, the layout of
+5% per layer. The table below gives the record of run24, the layout of
 this hand-off, as ``make handoff`` wrote it.
 
 .. list-table::
@@ -162,41 +163,41 @@ this hand-off, as ``make handoff`` wrote it.
      - estimated (fF)
      - error
    * - M2
-     - 67,908
-     - 20,969.7
-     - 21,030.6
-     - +0.29%
+     - 72,136
+     - 21,926.0
+     - 21,969.6
+     - +0.20%
    * - M3
-     - 68,977
-     - 39,736.2
-     - 40,011.2
-     - +0.69%
+     - 73,201
+     - 41,424.8
+     - 41,908.0
+     - +1.17%
    * - M4
-     - 49,598
-     - 39,204.4
-     - 39,806.5
-     - +1.54%
+     - 52,431
+     - 41,437.4
+     - 42,027.3
+     - +1.42%
    * - M5
-     - 22,182
-     - 31,753.2
-     - 32,228.8
-     - +1.50%
+     - 23,340
+     - 34,092.5
+     - 34,704.5
+     - +1.80%
    * - M6
-     - 11,691
-     - 24,043.7
-     - 23,922.1
-     - -0.51%
+     - 12,322
+     - 26,116.9
+     - 26,025.2
+     - -0.35%
    * - M7
-     - 6,851
-     - 17,556.8
-     - 17,748.1
-     - +1.09%
+     - 7,236
+     - 19,026.3
+     - 19,384.7
+     - +1.88%
 
-On run23 every layer lies within the 5% limit, and the record written by
+On run24 every layer lies within the 5% limit, and the record written by
 ``make handoff`` passes. The estimate lies above extraction on every layer
-but M6 (-0.51%); M4 lies furthest, at +1.54%, and M7 at +1.09% (run22:
+but M6 (-0.35%); M7 lies furthest, at +1.88% (run23: +1.09%; run22:
 -5.01%, outside the limit; run21: -4.15%, within it; run19: +5.42%, over
-it).
+it), and M5 at +1.80%.
 OpenRCX's M7 capacitance per um moved by 9.8%
 between seven layouts of run18's floorplan, so one value per layer is not held
 within 5% of each of them (record of run18, Section 3). A new block must
@@ -212,7 +213,7 @@ higher where the rule at the end of this section asks more. The margins
 and aims stand in ``config/margins.tcl`` (placement's in
 ``flow/settings.tcl``); Specification Section 9.8 derives them. The table
 below gives them, with the aims that the rule at the end of this section
-set on run23 and the worst setup slack at SS that run23 measured at each
+set on run24 and the worst setup slack at SS that run24 measured at each
 stage (``scripts/stage_margins.tcl``, run by ``make handoff``).
 
 .. list-table::
@@ -228,39 +229,39 @@ stage (``scripts/stage_margins.tcl``, run by ``make handoff``).
    * - placement
      - 70
      - 70
-     - +126.9
-     - 43.3
+     - +109.3
+     - 57.2
      - -
    * - clock tree
      - 30
-     - 61.9
-     - +83.6
-     - 18.2
+     - 44.3
+     - +52.1
+     - 17.8
      - 10
    * - global route
      - 30
-     - 58.6
-     - +65.4
-     - -8.0
+     - 35
+     - +34.3
+     - -30.6
      - 10
    * - route, extracted
      - 0
      - 0
-     - +73.4
-     - 0.5
+     - +64.9
+     - 1.8
      - 10 (ECO)
    * - after the ECO
      - 0
      - 0
-     - +72.9
+     - +63.1
      - -
      - -
 
 The placement margin covers the clock tree's
 loss on the crossing from cfg_clk to core_clk, whose hold repair costs
 setup on the long context-access paths. The margin is set above the
-largest loss measured on run18 (69.1 ps); run23 loses 43.3 ps (run22:
-60.8 ps; run21: 45.2 ps).
+largest loss measured on run18 (69.1 ps); run24 loses 57.2 ps (run23:
+43.3 ps; run22: 60.8 ps).
 Placement repairs to its margin twice, on the global placement and on the
 legal places. No later stage may lose more than the margin of the stage
 before it. After the clock tree and at global route, setup repair therefore
@@ -272,16 +273,17 @@ after routing repairs hold, and its hold repair keeps every path's setup
 slack above the larger of the global-route margin of 30 ps
 (``eco(hold_setup_margin)``) and the global-route slack less that margin
 plus 5 ps. Without the rule after the tree, hold repair there spent setup
-down to the tree's own 30 ps margin (Specification Section 9.8). On run23
-the tree keeps 61.9 ps (placement ended at +126.9 ps, margin 70 ps),
-global route keeps 58.6 ps (the tree ended at +83.6 ps, margin 30 ps) and
-the ECO keeps 40.4 ps (global route ended at +65.4 ps, margin 30 ps), as
-each stage's log states; on run21 global route and the ECO kept 30 ps. The
-ECO's loss is held within the global-route margin, counted from global
-route to the final stage: run23 gains 7.5 ps there (+72.9 ps on the flow's
-extraction; sign-off reads
-+86.8 ps;
-run22 lost 9.9 ps). The ECO keeps 5% of every slew and capacitance limit.
+down to the tree's own 30 ps margin (Specification Section 9.8). On run24
+the tree keeps 44.3 ps (placement ended at +109.3 ps, margin 70 ps);
+global route keeps its own 30 ps and its setup repair aims at its own
+35 ps, since the tree ended at +52.1 ps (margin 30 ps); and the ECO keeps
+30 ps (global route ended at +34.3 ps, margin 30 ps), as each stage's log
+states. On run23 the tree kept 61.9 ps, global route 58.6 ps and the ECO
+40.4 ps. The ECO's loss is held within the global-route margin, counted
+from global route to the final stage: run24 gains 28.8 ps there (+63.1 ps
+on the flow's extraction; sign-off reads
++81.1 ps;
+run23 gained 7.5 ps). The ECO keeps 5% of every slew and capacitance limit.
 
 
 3. Measured again on a new block
@@ -304,9 +306,9 @@ below.
    the final database against sign-off's SPEF): on the 200 worst
    endpoints, global-route slack against extracted slack must agree
    within 30 ps. run17 had 18 endpoints outside, the largest by 48.7 ps,
-   and run23 has 167, the largest by 50.5 ps, each with less slack on
-   global route than on extraction (run22: 27, by 58.0 ps; run21: 49, by
-   66.4 ps), so this check is open on qpe.
+   and run24 has 74, the largest by 55.9 ps, each with less slack on
+   global route than on extraction (run23: 167, by 50.5 ps; run22: 27, by
+   58.0 ps), so this check is open on qpe.
    Where it fails, ``make layer-rc-bound`` refits the layer RC and sets every layer 4.9% below
    extraction, the lowest that step 3 allows; paths that stay outside there
    are beyond the reach of the layer RC (run16: 3 of 200, record *requirement
@@ -362,11 +364,12 @@ clock port enters every arc of the model, so the views' SDC has none.
 The views carry sign-off's extraction because the block is signed off on
 it. The layout tool's own extraction, which the flow's stages read, gave
 8.6% more net capacitance on run17 and 19.4 ps less setup slack at SS
-(+40.4 ps against sign-off's +59.8 ps); on run23 it reads +72.9 ps against
+(+40.4 ps against sign-off's +59.8 ps); on run24 it reads +63.1 ps against
 sign-off's
-+86.8 ps
-(``make flow-timing``; run22: +75.4 ps against +84.2 ps, 8.8 ps less).
-Views written on it asked up to 13.0 ps less hold of the inputs at FF.
++81.1 ps
+(``make flow-timing``; run23: +72.9 ps against +86.8 ps, 13.9 ps less).
+On run17, views written on it asked up to 13.0 ps less hold of the inputs
+at FF.
 The Cranbrook-QPE Integration Notes, Section 10, give every corner.
 
 
@@ -390,9 +393,9 @@ so the check looks each output arc up at 5 fF plus the pin's capacitance.
 Before the comparison, ``scripts/view_top_load.tcl`` instantiates each
 corner's view in a top of its own, loads one output with 5 fF and
 requires the timer's load on the arc to be 5 fF plus that pin's
-capacitance within 0.01 fF. On run23 it reads 7.5090 fF for desc_ready,
-whose pin carries 2.5090 fF, at every corner (run22: 10.2484 fF, pin
-5.2484 fF).
+capacitance within 0.01 fF. On run24 it reads 7.2170 fF for
+plc_cmd_valid, whose pin carries 2.2170 fF, at every corner (run23:
+7.5090 fF for desc_ready, pin 2.5090 fF).
 
 An arc that only one side has fails, and so does an arc of any other kind
 than these and the clock pins' own.
@@ -405,9 +408,9 @@ clock uncertainty, so the block is
 timed with none. Its clock-to-output arcs carry no derate, since the level
 above derates them as cell delays, so outputs are timed without the 5% OCV;
 its setup and hold arcs keep it. The tolerance is 3 ps. The table below
-gives the result on run23's hand-off with sign-off's extraction: ``make
-handoff``, then ``make check-views``, in the fresh clone of commit 64fb520,
-with the build and sign-off run of run23 (record of run23).
+gives the result on run24's hand-off with sign-off's extraction: ``make
+handoff``, then ``make check-views``, in the fresh clone of commit 47e1fcb,
+with the build and sign-off run of run24 (record of run24, Section 4).
 
 .. list-table::
    :header-rows: 1
@@ -419,35 +422,39 @@ with the build and sign-off run of run23 (record of run23).
      - largest differences
    * - SS
      - 9,302
-     - 2
-     - every one of the 2,398 pins equal; s_axil_rdata[0] late -9.49 ps and
-       early -7.95 ps; of the other arcs, setup 0.28 ps, hold 0.72 ps,
-       outputs plc_cmd_data[0] late -2.87 ps and early -2.77 ps
+     - 4
+     - every one of the 2,398 pins equal; s_axil_rdata[0] late -10.36 ps
+       and early -8.57 ps; plc_cmd_data[0] late -3.47 ps and early
+       -3.52 ps; of the other arcs, setup 0.28 ps, hold 0.59 ps, outputs
+       scan_core_out[0] late -2.66 ps and early -2.63 ps
    * - TT
      - 4,506
      - 2
-     - s_axil_rdata[0] late -6.17 ps and early -5.79 ps; of the other arcs,
-       setup 0.16 ps, hold 0.49 ps, outputs plc_cmd_data[0] late -1.59 ps
-       and early -2.06 ps
+     - s_axil_rdata[0] late -6.64 ps and early -5.93 ps; of the other arcs,
+       setup 0.15 ps, hold 0.42 ps, outputs plc_cmd_data[0] late -1.87 ps
+       and early -2.59 ps
    * - FF
      - 4,506
      - 2
-     - s_axil_rdata[0] late -4.17 ps and early -4.09 ps; of the other arcs,
-       setup 0.10 ps, hold 0.36 ps, outputs plc_cmd_data[0] late -1.11 ps
-       and early -1.57 ps
+     - s_axil_rdata[0] late -4.18 ps and early -4.86 ps; of the other arcs,
+       setup 0.10 ps, hold 0.31 ps, outputs plc_cmd_data[0] late -1.28 ps
+       and early -1.77 ps
 
-The check fails on run23, on the two output arcs of s_axil_rdata[0], and
-``make check-views`` ends in error. The view reads s_axil_rdata[0] late
-9.49, 6.17 and 4.17 ps below the block's own timing at SS, TT and FF, and
-early 7.95, 5.79 and 4.09 ps below it, which is optimistic for setup and
+The check fails on run24, on the two output arcs of s_axil_rdata[0] at
+every corner and on those of plc_cmd_data[0] at SS, and ``make
+check-views`` ends in error. The view reads s_axil_rdata[0] late 10.36,
+6.64 and 4.18 ps below the block's own timing at SS, TT and FF, and early
+8.57, 5.93 and 4.86 ps below it, and plc_cmd_data[0] late 3.47 ps and
+early 3.52 ps below it at SS, which is optimistic for setup and
 pessimistic for hold at the level above. Every other arc lies within
-2.87 ps; db_ready and m_axi_arid[0], which failed on run22, now pass.
-m_axi_araddr[63] reads 526.66 ps late at SS against the block's
-526.07 ps. ``make view-load`` times each output with its driver's load
-held at 5 fF: there s_axil_rdata[0] agrees with the view within 0.44 ps
-late and 0.03 ps early at SS, so its difference follows the load that the
-block's own timing sees on that driver beyond 5 fF. The cause is not traced
-further. On run22 the check failed on db_ready (late 3.61, 4.43 and
+2.66 ps. m_axi_araddr[63] reads 577.63 ps late at SS against the block's
+577.17 ps. ``make view-load`` times each output with its driver's load
+held at 5 fF: there s_axil_rdata[0] agrees with the view within 0.25 ps
+late and 0.04 ps early at SS, and plc_cmd_data[0] within 0.59 ps late and
+0.14 ps early, so their differences follow the load that the block's own
+timing sees on each driver beyond 5 fF. The cause is not traced further.
+On run23 the check failed on s_axil_rdata[0] alone (late 9.49, 6.17 and
+4.17 ps below); on run22 it failed on db_ready (late 3.61, 4.43 and
 4.23 ps above), s_axil_rdata[0] (late 7.29, 4.66 and 3.02 ps below) and
 m_axi_arid[0] (at SS late 4.85 ps below); run21 failed on db_ready alone,
 run19 lay within 0.7 ps at every corner, and run17 read db_ready 6 to 10 ps
@@ -461,9 +468,9 @@ cause: with each driver's load held at 5 fF, the block agreed with those
 lookups within 0.96 ps at SS. These figures are run19's. The check no
 longer looks the views up at 5 fF alone, so ``make view-load`` sets
 lookups at 5 fF plus the pin against the held load, and its differences
-on run23 (up to 14.58 ps at SS, 9.32 ps at TT and 6.64 ps at FF, the
-largest on s_axil_rdata[25], whose port net carries 4.04 fF) do not test
-that cause (run22: up to 17.68 ps at SS).
+on run24 (up to 16.34 ps at SS, 10.53 ps at TT and 7.59 ps at FF, the
+largest on s_axil_rdata[21], whose port net carries 4.53 fF) do not test
+that cause (run23: up to 14.58 ps at SS).
 
 The bad input moves one LEF pin by one M4 track
 (``tests/cases/views_pin_moved.awk``) and puts one setup arc 20 ps late
@@ -480,12 +487,16 @@ the fresh clone of run21 (commit 27fab6d) it took 80 s after sign-off,
 wrote every file and passed (M7 -4.15%). On run22, in a fresh clone of
 commit 761b63a with the build and sign-off run of run22's fresh clone,
 ``make handoff`` took 93 s after sign-off, wrote every file and ended in
-error on the layer RC fit record: M7 lies at -5.01% of extraction. On
+error on the layer RC fit record: M7 lay at -5.01% of extraction. On
 run23, in the fresh clone of commit 64fb520 with the build and sign-off
 run of its ``make signoff``, ``make handoff`` took 91 s after sign-off,
-wrote every file and passed: every layer lies within 1.6% of extraction.
-A run of the same commit in another build folder (``BUILD=build/qpe23``),
-whose final DEF equals that one byte for byte, ended in error on the
+wrote every file and passed, with every layer within 1.6% of extraction.
+On run24, in the fresh clone of commit 47e1fcb with the build and sign-off
+run of its ``make signoff``, ``make handoff`` took 91 s after sign-off,
+wrote every file and passed: every layer lies within 1.9% of extraction.
+On run23, a run of commit 64fb520 in another build folder
+(``BUILD=build/qpe23``), whose final DEF equals run23's byte for byte,
+ended in error on the
 hand-off rule, since the sign-off report names the final DEF by its path,
 ``build/qpe/final/qpe.def``, and ``scripts/same_layout.py`` looks the DEF
 up by that path before it compares the sha256.
