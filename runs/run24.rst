@@ -183,7 +183,8 @@ static IR drop, VDD (estimate)           2.59% (16.3 mV)     2.24% (14.1 mV)
 static IR drop, VSS (estimate)           1.44% (9.07 mV)     1.51% (9.52 mV)
 clock slew at TT, worst clock pin        44.5 ps (limit 60)  45.6 ps
 port skew, core_clk                      32.2 ps             33.2 ps
-placed instances                         123,875             115,588
+placed instances (placement stage)       123,875             115,588
+logic cells on the final block           130,817             121,245
 die                                      53,644 um2          51,129 um2
 cells after synthesis                    105,790             98,393
 =======================================  ==================  ==================
@@ -235,5 +236,9 @@ fails on the output arcs of two ports against the 3 ps tolerance:
 s_axil_rdata[0], late -10.36 ps and early -8.57 ps at SS, -6.64 and -5.93
 ps at TT, -4.18 and -4.86 ps at FF; and plc_cmd_data[0], late -3.47 ps
 and early -3.52 ps at SS. Every other arc of 9,302 at SS and 4,506 at TT
-and FF lies within 3 ps. The check's two bad inputs fail as they must.
-``make view-load`` was not run on run24.
+and FF lies within 2.66 ps. The check's two bad inputs fail as they must.
+The script of ``make view-load`` (scripts/view_output_load.tcl) on run24's
+views, with each driver's load held at the port load, gives s_axil_rdata[0]
+within 0.25 ps late and 0.04 ps early of the view at SS and plc_cmd_data[0]
+within 0.59 and 0.14 ps, so their differences follow the load that the
+block's timing sees on those drivers.

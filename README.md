@@ -219,7 +219,8 @@ Closed:
   and an empty HOME: pass, 658 s, beside the whole sign-off of run24.
 * The hand-off: `make handoff` in the fresh clone of run24 writes the
   production configuration and run24's views in 91 s and passes, its
-  layer RC fit record with every layer within 5%.
+  layer RC fit record with every layer within 1.9%. The Hand-off document
+  and the Integration Notes give run24's figures.
 * Unit proofs: on the RTL of commit 5233029, the two units that F-14
   touches (ctx_lane_forward and lane_arbitration) end every task as
   expected, the lane arbitration's wait bound by bounded model check to
@@ -251,12 +252,10 @@ it, and weaknesses found on the way):
 * The views of run24: `make check-views` fails on the output arcs of
   s_axil_rdata[0] (late -10.36 ps and early -8.57 ps at SS, -4.18 and
   -4.86 ps at FF) and of plc_cmd_data[0] (late -3.47 ps and early -3.52 ps
-  at SS) against its 3 ps tolerance; every other arc lies within 3 ps. On
-  run23 with the driver's load held at 5 fF (`make view-load`)
-  s_axil_rdata[0] agreed within 0.44 ps; the cause is not traced further.
-* The Hand-off document and the Integration Notes still give run23's
-  figures (die, pins, clocks, power, view offsets); run24's are in the
-  record of run24 and not yet carried into them.
+  at SS) against its 3 ps tolerance; every other arc lies within 2.66 ps.
+  With each driver's load held at the port load (the script of `make
+  view-load`) s_axil_rdata[0] agrees within 0.25 ps and plc_cmd_data[0]
+  within 0.59 ps at SS; the cause is not traced further.
 * `make handoff` and `make check-views` find the final DEF by the path that
   the sign-off report names: with another `BUILD` folder than the one that
   sign-off read they end in error, even on the same DEF.
